@@ -1,0 +1,376 @@
+Iasi-RIBS interface specification
+=================================
+
+This document gives everything that is seen at the block's ports and registers. The function behind it is in the specification (``doc/plan.rst``). Times are at the slow corner, counted from the mean clock arrival at the port registers.
+
+Ports
+-----
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
+
+.. list-table:: Signal ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Clock
+     - Budget
+     - Description
+   * - ``rx_i``, ``rx_q``
+     - in
+     - 12 each
+     - West
+     - clk_rx
+     - input 13.0 ns
+     - Complex sample, two's complement, 30.72 Msps
+   * - ``rx_valid``
+     - in
+     - 1
+     - West
+     - clk_rx
+     - input 13.0 ns
+     - Sample on ``rx_i``/``rx_q`` is valid in this cycle
+   * - ``evt_offset``
+     - out
+     - 32
+     - East
+     - clk_core
+     - output 5.6 ns
+     - Arrival time T of the last event, in 1/64 sample
+   * - ``evt_source``
+     - out
+     - 4
+     - East
+     - clk_core
+     - output 5.6 ns
+     - Source of the last event
+   * - ``evt_valid``
+     - out
+     - 1
+     - East
+     - clk_core
+     - output 5.6 ns
+     - High for one clk_core cycle when a new event is on ``evt_offset`` and ``evt_source``
+   * - ``div_sync``
+     - in
+     - 1
+     - East
+     - clk_core
+     - input 5.0 ns
+     - Divider phase pulse from the chip; its rising edge counts
+   * - ``dpll_steer``
+     - out
+     - 32
+     - East
+     - clk_div4
+     - output 22.5 ns
+     - Arrival T of the selected source, or the drift D in holdover
+   * - ``dpll_stratum``
+     - out
+     - 4
+     - East
+     - clk_div4
+     - output 22.5 ns
+     - Stratum of the selected source
+   * - ``dpll_holdover``
+     - out
+     - 1
+     - East
+     - clk_div4
+     - output 22.5 ns
+     - The block is in holdover, and ``dpll_steer`` holds the drift
+   * - ``dpll_lock``
+     - in
+     - 1
+     - East
+     - clk_div4
+     - input 20.0 ns
+     - The DPLL is locked
+   * - ``dpll_phase_err``
+     - in
+     - 24
+     - East
+     - clk_div4
+     - input 20.0 ns
+     - The DPLL's phase error, for status
+   * - ``ahb_*``
+     - in/out
+     - see below
+     - South
+     - hclk
+     - 9.0 ns each way
+     - AHB-Lite slave
+   * - ``scan_mode``
+     - in
+     - 1
+     - South
+     - none (static)
+     - 40% of 50 ns in shift
+     - Test mode: 0 in ``func``, 1 in ``shift``
+   * - ``scan_en``
+     - in
+     - 1
+     - South
+     - clk_core in shift
+     - 40% of 50 ns
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - South
+     - clk_core in shift
+     - 40% of 50 ns
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - South
+     - clk_core in shift
+     - 40% of 50 ns
+     - Scan chain outputs, ANDed with ``scan_mode``, so 0 in ``func``
+
+.. list-table:: Clock and reset ports (South)
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk_core``
+     - 80 MHz from the DPLL-steered oscillator; 20 MHz in ``shift``
+   * - ``clk_rx``
+     - 30.72 MHz from the RF interface, asynchronous to ``clk_core``
+   * - ``hclk``
+     - 50 MHz fabric clock, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - Active low, asynchronous assertion; minimum 32 clk_core cycles
+   * - ``rst_rx_n``
+     - Active low, asynchronous assertion; minimum 16 clk_rx cycles
+   * - ``rst_hclk_n``
+     - Active low, asynchronous assertion; minimum 16 hclk cycles
+
+AHB-Lite slave
+--------------
+
+.. list-table:: AHB ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``ahb_hsel``
+     - in
+     - 1
+   * - ``ahb_haddr``
+     - in
+     - 13
+   * - ``ahb_htrans``
+     - in
+     - 2
+   * - ``ahb_hwrite``
+     - in
+     - 1
+   * - ``ahb_hsize``
+     - in
+     - 3
+   * - ``ahb_hwdata``
+     - in
+     - 32
+   * - ``ahb_hready``
+     - in
+     - 1
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+   * - ``ahb_hrdata``
+     - out
+     - 32
+   * - ``ahb_hresp``
+     - out
+     - 1
+
+The slave registers an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are high. IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers are supported. A transfer is answered with a two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high), and has no effect, when
+
+* ``ahb_hsize`` is not 2 (word) or ``ahb_haddr[1:0]`` is not 0,
+* the address is not mapped, or is a write to the log,
+* the clk_div2 and clk_div4 domains are in reset (``rst_core_n``), or the slave was in reset during the address phase.
+
+Every other transfer is carried to the clk_div2 domain (replica) or the clk_div4 domain (registers, source table, log) by a request/acknowledge handshake, with ``ahb_hreadyout`` low until the access is done; it then completes with OKAY. A transfer takes about 10 hclk cycles. ``ahb_hrdata`` is valid in the last cycle of a read and is 0 otherwise. Writes to read-only registers are ignored and complete with OKAY.
+
+While ``rst_hclk_n`` is low, ``ahb_hreadyout`` is low and ``ahb_hresp`` high. The cycle after the slave leaves reset has both high, which ends any transfer that the master started during the reset in ERROR. The slave accepts a new address phase from that cycle on.
+
+Memory map
+----------
+
+Addresses are byte addresses on ``ahb_haddr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Content
+     - Access
+   * - 0x0000 to 0x00FF
+     - Control and status registers
+     - see below
+   * - 0x0100 to 0x03FF
+     - Unmapped
+     - ERROR
+   * - 0x0400 to 0x07FF
+     - Source table, 16 words a source
+     - read/write
+   * - 0x0800 to 0x0FFF
+     - Replica memory, 32 words a replica
+     - read/write
+   * - 0x1000 to 0x1FFF
+     - Log, 64 words a source
+     - read only
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52494253
+     - Block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - LANES, 16, 64
+     - [7:0] LANES, [15:8] sources (16), [23:16] log entries a source (64)
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0x0004_0200
+     - [0] RUN, [11:8] HYST, [22:16] MIN_COUNT
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x0000_0020
+     - [3:0] SELECTED, [4] SELECTED_VALID, [5] HOLDOVER, [6] PHASED, [7] WINDOW_FULL, [8] ROUND_ACTIVE, [31:16] ROUND_COUNT
+   * - 0x010
+     - ``ROUND_CYCLES``
+     - RO
+     - 0
+     - Core cycles of the last completed round
+   * - 0x014
+     - ``FOUND``
+     - RO
+     - 0
+     - [15:0] path found in the last completed round, [31:16] qualified in it
+   * - 0x018
+     - ``STEER``
+     - RO
+     - 0
+     - Value on ``dpll_steer``
+   * - 0x01C
+     - ``DRIFT``
+     - RO
+     - 0
+     - Last drift D
+   * - 0x020
+     - ``DPLL_STATUS``
+     - RO
+     - 0
+     - [23:0] ``dpll_phase_err``, [24] ``dpll_lock``, as sampled
+   * - 0x024
+     - ``EVENT_COUNT``
+     - RO
+     - 0
+     - Events sent since reset
+   * - 0x028
+     - ``WINDOW_TS``
+     - RO
+     - 0
+     - Timestamp of the window that the current or last round searches
+   * - 0x040 + 4s
+     - ``LOG_STATE[s]``
+     - RO
+     - 0
+     - [6:0] entry count, [13:8] write pointer of source s
+
+Addresses 0x02C to 0x03F and 0x080 to 0x0FF are unmapped. ``ROUND_COUNT`` counts completed rounds and wraps. ``PHASED`` is set by the first ``div_sync`` after ``rst_core_n``. ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``.
+
+Source table
+~~~~~~~~~~~~
+
+Source s (0 to 15) owns words 16s to 16s + 15, at byte address 0x0400 + 64s + 4w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Fields
+   * - 0
+     - ``SRC_CONTROL``
+     - [0] ENABLE, [7:4] STRATUM, [11:8] REPLICA (index of its replica)
+   * - 1
+     - ``SRC_THRESHOLD``
+     - [17:0] magnitude threshold
+   * - 2
+     - ``SRC_PROP_DELAY``
+     - Surveyed propagation delay, 1/64 sample
+   * - 3
+     - ``SRC_PERIOD``
+     - Symbol period P, 1/64 sample
+   * - 4 to 15
+     - spare
+     - Stored, no function
+
+Bits with no function are stored and read back. The table is not cleared by any reset.
+
+Replica memory
+~~~~~~~~~~~~~~
+
+Replica r (0 to 15) is words 32r to 32r + 31, at byte address 0x0800 + 128r + 4j. Word j holds chips 16j to 16j + 15: chip 16j + i has ci in bit 2i + 1 and cq in bit 2i, where a bit of 0 means +1 and 1 means -1. The memory is not cleared by any reset.
+
+Log
+~~~
+
+Entry e (0 to 63, the physical slot) of source s is at byte address 0x1000 + 256s + 4e. It holds the arrival T that was written there last. The next write goes to slot ``LOG_STATE[s]`` write pointer, which then advances by one, modulo 64. The count saturates at 64. Neither the entries nor the table are cleared by reset; only the pointers and counts are.
+
+Collisions and order
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Host replica write and the correlator's chip prefetch, same clk_div2 cycle
+     - The prefetch is served first; the write follows in the next clk_div2 cycle. A prefetch of the word being written returns the old word
+   * - Host replica write during a round, to a replica in use
+     - The order is free: a pass uses each word as it was read by the prefetch, so the results of that search may mix old and new chips
+   * - Host log read and a timing write, same clk_div4 cycle
+     - The write is served first, so a read of the slot being written returns the new arrival
+   * - Drift fit reads and a timing write
+     - The write is served first; the fit reads its entries after the round's last write
+   * - Host source-table access and the parameter fetch
+     - The fetch is served first. Each search takes the parameters that the fetch read one search ahead, so a write takes effect from the next round at the latest, and may already be used in the current one
+   * - Window swap and a fill in progress
+     - The swap happens only when a full window waits; the writer never writes the read buffer. A fill completes into the free buffer while a round runs
+   * - AHB access while ``rst_core_n`` is low
+     - Two-cycle ERROR, no effect, from a synchronized ready flag
+   * - AHB access in flight when ``rst_core_n`` goes low
+     - The request is dropped and the transfer ends in ERROR; a write may or may not have taken effect
+   * - AHB access during ``rst_hclk_n``, or in the first cycle after it
+     - During: ``ahb_hreadyout`` low, ``ahb_hresp`` high. First cycle after: ERROR ends the transfer. A new address phase in that cycle is accepted normally
+   * - ``rst_rx_n`` during a fill
+     - The partly filled window is discarded and restarted after the reset with a new timestamp
+   * - ``rst_core_n`` while samples arrive
+     - The FIFO's clk_rx side is held in reset too; samples taken during the reset are dropped, and the first window after it holds only samples taken after both resets ended
+
+Integration
+-----------
+
+Connect ``scan_mode`` to 0 and ``scan_en`` to 0 in functional operation. ``div_sync`` must reach the block and the DPLL in the same clk_core cycle. The DPLL must sample ``dpll_steer``, ``dpll_stratum`` and ``dpll_holdover`` on its own clk_div4, which the same ``div_sync`` rule phases, and must drive ``dpll_lock`` and ``dpll_phase_err`` from it.

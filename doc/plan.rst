@@ -1,0 +1,420 @@
+Iasi-RIBS specification
+=======================
+
+Iasi-RIBS is the radio-interface synchronization engine of a small-cell timing chip. It searches the downlink of up to 16 neighbour cells for their reference symbols, measures each first-path arrival against the local timebase, and steers the chip's DPLL from the best qualified source. It is one flat sky130hd block (``sky130_fd_sc_hd``) of about 38,000 cells with six SRAM macros, signed off at 80 MHz at ss, 1.60 V, 100 C.
+
+Port, register and memory maps are in the interface specification (``doc/interface.rst``). This document gives the function, the clocking, the resets and the floorplan.
+
+Data flow
+---------
+
+Samples enter at the west edge on ``clk_rx``, are filtered and decimated, and fill one of two window buffers. At the start of a round the buffers swap, and the correlator runs four passes over the full window for each of the 16 sources in turn. Each pass returns one sum per lane, the peak unit finds the first path of the source over its 4N offsets, and the timing unit converts it to an arrival time, logs it and sends it out as an event. At the end of each round the selection unit picks the source that steers the DPLL.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ribs_clkgen``
+     - clk_core
+     - Divider clock gates, phase flags, clock muxes for scan, reset synchronizers
+   * - ``ribs_ingest``
+     - clk_rx, clk_div2
+     - Half-band decimation, 8-bit scaling, sample timestamp, Gray-pointer FIFO
+   * - ``ribs_window``
+     - clk_div2
+     - Two 512x32 window buffers, fill, swap at round start, read port
+   * - ``ribs_replica``
+     - clk_div2
+     - One 512x32 replica memory, chip word read port, host port
+   * - ``ribs_corr``
+     - clk_core
+     - ``LANES`` lanes, sample chain, chip broadcast, pass sequencer, unload chain
+   * - ``ribs_peak``
+     - clk_div2
+     - Magnitude, first-path search, parabolic interpolation
+   * - ``ribs_timing``
+     - clk_div4
+     - Arrival time, log write, event hand-off to clk_core
+   * - ``ribs_log``
+     - clk_div4
+     - Two 512x32 memories, 64 entries for each source
+   * - ``ribs_srctab``
+     - clk_div4
+     - One 256x32 source table and the parameter fetch for each search
+   * - ``ribs_select``
+     - clk_div4
+     - Source selection with hysteresis, holdover fit, DPLL port
+   * - ``ribs_ahb``
+     - hclk
+     - AHB-Lite slave, bridges to clk_div2 and clk_div4, control and status registers
+
+Ingest
+~~~~~~
+
+Each clk_rx cycle with ``rx_valid`` high delivers one complex input sample (``rx_i``, ``rx_q``, 12-bit two's complement) at 30.72 Msps. Two half-band stages each halve the rate. Both stages use the same 7-tap filter with coefficients (-1, 0, 9, 16, 9, 0, -1)/32. A stage keeps every second output, the one whose newest input is the second sample of an input pair counted from reset. For input sequence x (the stage's own input) the kept output m is
+
+.. math::
+
+   y[m] = \left\lfloor \frac{-x[2m+1] + 9x[2m-1] + 16x[2m-2] + 9x[2m-3] - x[2m-5] + 16}{32} \right\rfloor
+
+with x of negative index taken as 0 after a reset, and y saturated to the range -2048 to +2047 (12 bits). The floor is arithmetic (towards minus infinity). The second stage takes the first stage's outputs as its x.
+
+The 7.68 Msps output is scaled to 8 bits by a rounding shift of four places with symmetric saturation: s = floor((y + 8) / 16), clipped to -127 to +127. The value -128 never occurs, so a lane term stays within plus or minus 254 (design review R4).
+
+The sample timestamp is a 32-bit count of 7.68 Msps output samples since the clk_rx domain left reset, wrapping at 2^32. The first output sample after a reset has timestamp 0. Samples and their timestamps cross to clk_div2 through an eight-entry FIFO with Gray-coded pointers. When the FIFO is full, new samples are dropped, and their timestamps are skipped, so the timestamp of every sample that passes stays correct.
+
+Windows
+~~~~~~~
+
+A window is 512 + 4N consecutive samples (768 at N = 64), stored two samples a word: sample 2w in bits 15:0 of word w and sample 2w+1 in bits 31:16, with I in the upper byte of each half and Q in the lower byte. The window timestamp is the timestamp of its sample 0.
+
+The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) ends, the partly filled window is discarded and restarted with a new timestamp (R10).
+
+Correlation
+~~~~~~~~~~~
+
+For source s with replica c (512 QPSK chips, each chip ci + j cq with ci, cq in {+1, -1}) and window samples x[t] = I[t] + jQ[t], lane k of pass p (k = 0 to N-1, p = 0 to 3) accumulates
+
+.. math::
+
+   A_p[k] = \sum_{n=0}^{511} x[pN + n + N - 1 - k] \cdot \overline{c[n]}
+
+so the real part is the sum of ci I + cq Q and the imaginary part the sum of ci Q - cq I. Lane k holds offset tau = pN + N - 1 - k of the source, and the four passes cover offsets 0 to 4N - 1. Every sum is within plus or minus 130,048 and is kept in 18 bits. A chip bit of 1 means -1 (ci is bit 2n+1 and cq bit 2n of the replica, see the interface specification).
+
+A pass streams samples pN to pN + 510 + N through the sample chain, one per core cycle: N - 1 cycles fill the chain, 512 cycles accumulate, and the pass ends with one cycle that copies every lane's sums into its unload register, so a pass takes 512 + N core cycles. The array advances only in core cycles that deliver a sample. The window is read one word (two samples) per clk_div2 cycle, so a clk_div2 cycle that a ``div_sync`` re-phase lengthens delivers two samples in three core cycles, and the lane clock gates, the chip pipeline and the sample chain hold for the missing cycles (R3). A pass then takes one more core cycle for each re-phase that falls inside it.
+
+The unload registers shift towards ``ribs_peak`` one lane per clk_div2 cycle, lane N - 1 (offset pN) first, so the peak unit receives the offsets of a source in ascending order, 0 to 4N - 1, across its four passes. The unload of one pass overlaps the next pass.
+
+A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not, so a round has a fixed length. The correlator starts a round when the ``RUN`` bit is set and a full window is waiting, and a round takes at most 64 (512 + N) + 1,024 core cycles (37,888 at N = 64). The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
+
+First path and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The magnitude of an offset is m = max(|AI|, |AQ|) + floor(min(|AI|, |AQ|) / 2), 18 bits unsigned. Let tau0 be the first offset with m > THRESHOLD of the source. The first path is the first local maximum at or after tau0: the smallest tau >= tau0 with m[tau + 1] <= m[tau]. The search ends with no path found if no offset exceeds the threshold, or if the first path would be offset 0 or offset 4N - 1, which have no neighbour on one side.
+
+The position of the first path is interpolated from the parabola through the first path's magnitude mc and its neighbours ml (tau - 1) and mr (tau + 1). With num = mr - ml and den = 2 (2 mc - ml - mr), the fraction in 1/64 sample is
+
+.. math::
+
+   f = \mathrm{sign}(num) \left\lfloor \frac{64 |num| + \lfloor den/2 \rfloor}{den} \right\rfloor
+
+which lies between -32 and +32. A fit with non-negative curvature (den <= 0) is rejected, and the search then reports no path. With the rule above den is always positive; the check is kept because it protects the divider. The position of the path in the window is 64 tau + f, in 1/64 sample.
+
+Timing and log
+~~~~~~~~~~~~~~
+
+For a source whose search found a path, the arrival time is, modulo 2^32, in 1/64 sample,
+
+.. math::
+
+   T = 64 \cdot ts_{window} + 64\tau + f - PROP\_DELAY
+
+where ts_window is the timestamp of the window that the source was searched in. The window timestamp travels with the source's passes, so the last source of a round, whose result comes after the buffers have swapped, is timed against its own window (R6).
+
+The timing unit writes T into the source's next log entry and sends an event (``evt_offset`` = T, ``evt_source`` = s, ``evt_valid`` for one core cycle). A search that finds no path writes nothing and sends no event. The log keeps the last 64 arrivals of each source in a circular buffer, with a 6-bit write pointer and an entry count (0 to 64) for each source. Both are cleared by ``rst_core_n``.
+
+Selection and holdover
+~~~~~~~~~~~~~~~~~~~~~~
+
+A source is qualified in a round if it is enabled and its search found a path. At the end of each round the candidate is the qualified source of lowest stratum, the lowest source number among equals. The selected source changes to the candidate only after the candidate has been the same source, different from the selected one, at the end of ``HYST`` consecutive rounds (``HYST`` = 0 is taken as 1). The block enters holdover after ``HYST`` consecutive rounds with no qualified source, and leaves it when a source is selected again. After ``rst_core_n`` no source is selected and the block is in holdover.
+
+When the selected source is qualified in a round, the steering word ``dpll_steer`` becomes its arrival T of that round and ``dpll_stratum`` its stratum. In holdover, ``dpll_steer`` carries the drift predicted by the fit below, ``dpll_stratum`` keeps the last stratum, and ``dpll_holdover`` is high. Otherwise the outputs hold their values.
+
+At the end of each round in which the selected source was qualified, the selection unit fits the drift of the selected source from the last K = min(count, 64) log entries of that source, in age order e_0 (oldest) to e_K-1. With P the source's symbol period (``PERIOD``, in 1/64 sample), it takes for each entry
+
+* d_i = e_i - e_0 modulo 2^32, as an unsigned number
+* n_i = floor((d_i + floor(P/2)) / P), the number of symbol periods
+* r_i = d_i - n_i P, a signed residual
+
+and fits r against n by least squares. The drift is
+
+.. math::
+
+   D = \mathrm{trunc}\left( \frac{256 \left(K \sum n_i r_i - \sum n_i \sum r_i\right)}{K \sum n_i^2 - \left(\sum n_i\right)^2} \right)
+
+in 1/16384 sample per symbol period (1/64 sample with eight fraction bits), truncated towards zero and saturated to 32 bits. Differences from the oldest entry keep a wrap of the 32-bit arrival time out of the fit (R11), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT`` and the denominator is positive, otherwise the last drift holds. After ``rst_core_n`` the drift is 0.
+
+DPLL port
+~~~~~~~~~
+
+The DPLL ports are timed on clk_div4, since the DPLL's own divider is phased by the same ``div_sync``. After ``rst_core_n`` the DPLL outputs keep their reset values (all zero) and the inputs ``dpll_lock`` and ``dpll_phase_err`` are ignored until the first ``div_sync`` has re-phased the dividers (R13). From then on the inputs are sampled on every clk_div4 edge into ``DPLL_STATUS``.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Used by
+   * - clk_core
+     - port ``clk_core``
+     - 12.5 ns
+     - correlator, event outputs, phase counter
+   * - clk_div2
+     - divider gate on the clk_core trunk
+     - 25 ns, high 6.25 ns
+     - ingest read side, window, replica, peak
+   * - clk_div4
+     - divider gate on the clk_core trunk
+     - 50 ns, high 6.25 ns
+     - timing, log, source table, selection, registers, DPLL port
+   * - clk_rx
+     - port ``clk_rx``
+     - 32.552 ns, asynchronous
+     - ingest write side
+   * - hclk
+     - port ``hclk``
+     - 20 ns, asynchronous
+     - AHB slave
+
+Each divided clock is the output of an ``sdlclkp`` clock gate on the clk_core trunk, so the divider adds no register to the clock path (R1). A gate passes the clk_core pulse that follows a core cycle in which its enable is high. The enables come from a 2-bit phase counter p in the main clk_core tree: clk_div2 passes the edge after each cycle with p odd, clk_div4 the edge after each cycle with p = 3, so clk_div4 edges always coincide with clk_div2 edges. Both clocks keep the high phase of clk_core, which gives them 25% and 12.5% duty and puts the SRAMs' falling edge 6.25 ns after the rising edge.
+
+``div_sync`` is sampled by clk_core into a register in the main tree. Let S be the clk_core edge that first samples it high. The counter is loaded so that both divided clocks rise together on edge S + 5, and every second (clk_div2) or fourth (clk_div4) edge after it. A re-phase never shortens a period: a clk_div4 edge that would fall on S + 2 is suppressed, and a clk_div2 edge is never passed on two consecutive clk_core edges. So one period of clk_div2 is lengthened by at most one core cycle and one period of clk_div4 by at most three, and none is shortened. A ``div_sync`` that is already in phase (both clocks would rise on S + 5 anyway) changes nothing. ``div_sync`` is taken as a pulse: only its rising edge counts. The DPLL's divider must follow the same rule, so that both dividers rise on the same edge.
+
+.. list-table:: Divider phase after a div_sync sampled on edge S
+   :header-rows: 1
+
+   * - p in the cycle after edge S
+     - clk_div2 edges
+     - clk_div4 edges
+     - clk_div4 period that holds the re-phase
+   * - 0
+     - S, S + 2, S + 3 suppressed, S + 5
+     - S, S + 5
+     - 5 core cycles
+   * - 1
+     - S + 1, S + 3, S + 5
+     - S - 1, S + 5
+     - 6 core cycles
+   * - 2
+     - S, S + 2, S + 3 suppressed, S + 5
+     - S - 2, S + 2 suppressed, S + 5
+     - 7 core cycles
+   * - 3
+     - S + 1, S + 3, S + 5
+     - S + 1, S + 5
+     - 4 core cycles (in phase, unchanged)
+
+The table is the normative behaviour; ``ribs_clkgen`` computes it from registered state alone. Crossings among the three synchronous clocks are timed single-cycle at the faster clock with no exception. Each is enabled by a registered phase flag from ``ribs_clkgen`` (a clk_core cycle that ends on a clk_div2 or clk_div4 edge, or begins on one), or is a level that is held for many cycles and handed over with a toggle.
+
+In ``shift`` the divider gates pass every clk_core pulse (their test enable is ``scan_mode``), the clk_rx and hclk muxes select clk_core, and ``scan_mode`` holds every reset off, so every flop is clocked from the ``clk_core`` pin at 20 MHz.
+
+Clock insertion and skew targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at ss
+     - Skew
+   * - clk_core
+     - 3.0 to 3.5 ns, aim 3.2 ns
+     - 0.6 ns
+   * - clk_div2, clk_div4
+     - at most 4.0 ns from the clk_core port, divider included, mean within 0.6 ns of clk_core's
+     - 0.6 ns
+   * - clk_rx, hclk
+     - no target
+     - 0.6 ns
+
+The clk_core trunk runs from the south port to the centre of the lane array. The divider gates sit on the trunk where the remaining clk_core insertion equals the gate delay plus the divided tree. A buffer tree at ff runs 0.46 to 0.48 of its ss delay, so a clk_core tree of 3.2 ns at ss reads about 1.5 ns at ff and misses the 3.0 ns floor there (R2). The latency script checks both corners, and that miss stays listed with its figure.
+
+Resets
+------
+
+Each domain has its own reset input, asserted asynchronously and released through a two-flop synchronizer in every domain that it clears.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Input
+     - Clears
+     - Minimum length
+   * - ``rst_core_n``
+     - clk_core, clk_div2 and clk_div4 logic, the phase counter (the divided clocks stop while it is low), the FIFO's clk_rx side through a synchronizer, the log pointers and counts, the selection and the DPLL outputs
+     - 32 clk_core cycles (400 ns)
+   * - ``rst_rx_n``
+     - clk_rx logic (filters, timestamp, FIFO write side), and through a synchronizer the FIFO's clk_div2 side and the partly filled window
+     - 16 clk_rx cycles (521 ns)
+   * - ``rst_hclk_n``
+     - the AHB slave and the hclk side of both bridges
+     - 16 hclk cycles (320 ns)
+
+The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
+
+The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset. So ``rst_core_n`` also clears the FIFO's clk_rx side, and the filters and the FIFO write side accept samples only while both the clk_rx reset and the synchronized core reset are released. A window that spans either reset is never marked full.
+
+The AHB slave leaves reset as if it ended an ERROR response (``HREADYOUT`` low and ``HRESP`` high while in reset, then one cycle of ``HREADYOUT`` high with ``HRESP`` high), so a transfer whose address phase came while the slave was in reset ends in ERROR and is never acknowledged with OKAY.
+
+Floorplan
+---------
+
+The macros fill most of the outline, and the data flow runs from west to east, so the block is built as two macro columns with the logic in a central channel.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Column
+     - Macros, north to south
+     - Orientation
+   * - West
+     - ``u_window0``, ``u_replica``, ``u_window1`` (512x32, 683.1 x 416.54 um)
+     - MY, so port 0's west edge faces the central channel
+   * - East
+     - ``u_log0``, ``u_log1`` (512x32), ``u_srctab`` (256x32, 479.78 x 397.5 um)
+     - R0
+
+Channels of at least 60 um separate the macros of a column, and every macro edge that faces the die boundary keeps at least 25 um of routing margin for the tie-offs on port 1. The central channel holds the lane array, with the sample chain starting at the window column, then ``ribs_peak``, ``ribs_timing`` and ``ribs_select`` towards the east column, and ``ribs_ahb`` and ``ribs_clkgen`` at the south. Soft blockages at the channel mouths keep the placer from packing them. Signals route on met1 to met4; met4 straps in the channels and met5 straps over the whole core carry VPWR and VGND, joined to each macro's ``vccd1`` and ``vssd1``.
+
+Starting utilization is 46%, computed as the standard-cell area of the placed netlist (scan flops in) over the core area outside the macros. The central channel width follows from it (see Sizes below).
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Lane sum
+     - 18 bits signed
+     - 512 x 254 = 130,048 < 2^17
+   * - Lane term
+     - 9 bits signed
+     - symmetric saturation to 127 gives 127 + 127 = 254
+   * - Magnitude
+     - 18 bits
+     - 1.5 x 130,048 = 195,072 < 2^18
+   * - Window
+     - 256 + 2N words
+     - 512 + 4N samples, 384 words at N = 64, 416 at N = 80 (of 512)
+   * - Round
+     - 37,888 core cycles at N = 64
+     - 64 (512 + N) + 1,024
+   * - Window fill
+     - 100 us at N = 64
+     - 768 samples at 7.68 Msps, well inside the 474 us round
+   * - Arrival wrap
+     - 8.74 s
+     - 2^32 / 64 / 7.68 MHz
+   * - Fit sums
+     - 64-bit
+     - 64 entries of up to 2^31 residual times period counts
+
+Unit interfaces
+---------------
+
+The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Three rules hold for every crossing among the synchronous clocks:
+
+* A clk_core register that a clk_div2 or clk_div4 register samples changes only in a clk_core cycle whose phase flag (``div2_next`` or ``div4_next``) is high, and a strobe to such a domain is high for exactly that one clk_core cycle.
+* A clk_core register that samples a clk_div2 register uses ``div2_first`` (high in the clk_core cycle that begins on a clk_div2 edge) to tell new data from old.
+* Results that cross rarely (one per source search) are held in registers and announced by a toggle, which the receiving domain compares with its own copy on every edge.
+
+.. list-table:: Phase flags from ``ribs_clkgen`` (clk_core registers)
+   :header-rows: 1
+
+   * - Signal
+     - High in the clk_core cycle that
+   * - ``div2_next``
+     - ends on a clk_div2 rising edge (the clk_div2 gate enable)
+   * - ``div4_next``
+     - ends on a clk_div4 rising edge (the clk_div4 gate enable)
+   * - ``div2_first``
+     - begins on a clk_div2 rising edge
+   * - ``div4_first``
+     - begins on a clk_div4 rising edge
+   * - ``phased``
+     - follows the first ``div_sync`` re-phase after ``rst_core_n`` (stays high)
+
+.. list-table:: Resets from ``ribs_clkgen`` (active low, asserted asynchronously, released on the named clock, held high by ``scan_mode``)
+   :header-rows: 1
+
+   * - Signal
+     - Asserted by
+     - Released on
+   * - ``rst_core_sync_n``
+     - ``rst_core_n``
+     - clk_core
+   * - ``rst_div2_n``
+     - ``rst_core_n``
+     - clk_div2
+   * - ``rst_div4_n``
+     - ``rst_core_n``
+     - clk_div4
+   * - ``rst_rx_sync_n``
+     - ``rst_rx_n``
+     - clk_rx
+   * - ``rst_hclk_sync_n``
+     - ``rst_hclk_n``
+     - hclk
+   * - ``rst_rx_div2_n``
+     - ``rst_rx_n``
+     - clk_div2
+   * - ``rst_core_rx_n``
+     - ``rst_core_n``
+     - clk_rx
+
+.. list-table:: Data paths between units
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Protocol
+   * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_ts``, ``smp_pop``
+     - ingest FIFO read side to window (clk_div2)
+     - ``smp_*`` show the oldest FIFO entry while ``smp_valid`` is high; ``smp_pop`` high on a clk_div2 edge removes it
+   * - ``round_start``
+     - corr (clk_core) to window
+     - Strobe in a ``div2_next`` cycle; allowed only while ``win_full`` is high. The full buffer becomes the read buffer on that clk_div2 edge
+   * - ``win_full``
+     - window to corr
+     - A full window waits (clk_div2 register)
+   * - ``win_rd_en``, ``win_rd_addr``, ``win_rd_data``
+     - corr to window and back
+     - Address and enable are clk_core registers that change only in ``div2_next`` cycles. The word addressed at clk_div2 edge E is on ``win_rd_data`` (a clk_div2 register) from edge E + 1 (the next clk_div2 edge) until the next read's word replaces it
+   * - ``win_ts``
+     - window to peak
+     - Timestamp of the read buffer's window, stable from ``round_start`` to the next
+   * - ``rep_rd_en``, ``rep_rd_addr``, ``rep_rd_data``
+     - corr to replica and back
+     - As the window read port; ``rep_rd_addr`` = 32 x replica + word. At most one read in any two clk_div2 cycles
+   * - ``rep_h*``
+     - ahb (clk_div2 side) to replica
+     - ``rep_hreq`` is a one-cycle clk_div2 strobe with address, write flag and data held until ``rep_hdone``, a one-cycle strobe with ``rep_hrdata`` valid in its cycle
+   * - ``cur_source``, ``par_valid``, ``par_source``, ``par_replica``, ``par_threshold``
+     - corr to srctab and back
+     - ``cur_source`` (clk_core register) names the source being searched and changes before its first pass. srctab presents that source's parameters with ``par_source`` = ``cur_source`` and ``par_valid`` high, and fetches the next source's meanwhile. The correlator waits at the start of a source until they match
+   * - ``unl_valid``, ``unl_i``, ``unl_q``, ``unl_source``, ``unl_first``, ``unl_last``
+     - corr (clk_core) to peak (clk_div2)
+     - One offset per clk_div2 cycle while ``unl_valid`` is high; the signals change only in ``div2_next`` cycles. Offsets of a source arrive in ascending order, ``unl_first`` with offset 0 and ``unl_last`` with offset 4N - 1
+   * - ``res_toggle``, ``res_source``, ``res_found``, ``res_pos``, ``res_ts``, ``res_last``
+     - peak (clk_div2) to timing (clk_div4)
+     - Toggle; ``res_pos`` = 64 tau + f (signed), ``res_ts`` the window timestamp, ``res_last`` for source 15
+   * - ``tl_*``
+     - timing to srctab
+     - ``tl_req`` strobe with ``tl_source`` held; ``tl_done`` strobe with words 0, 2 and 3 of that source
+   * - ``lw_*``
+     - timing to log
+     - ``lw_req`` strobe; the log writes ``lw_data`` into the source's next slot in that cycle or the next
+   * - ``lr_*``, ``ls_*``
+     - select to log
+     - ``lr_req`` strobe with source and physical slot held; ``lr_done`` strobe with ``lr_data``. ``ls_count`` and ``ls_wptr`` show the state of ``ls_source`` combinationally
+   * - ``lh_*``, ``lq_*``
+     - ahb (clk_div4 side) to log
+     - As ``lr_*`` and ``ls_*``, for host reads and ``LOG_STATE``
+   * - ``tr_*``
+     - timing to select
+     - ``tr_valid`` strobe, one for every source search, in source order; ``tr_last`` marks source 15 and ends the round for selection
+   * - ``st_h*``
+     - ahb (clk_div4 side) to srctab
+     - As ``rep_h*``
+   * - ``cfg_*``, status signals
+     - ahb registers to the units and back
+     - clk_div4 registers, or registers of other synchronous domains that change at most once per source search
