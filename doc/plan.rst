@@ -248,7 +248,7 @@ Each domain has its own reset input, asserted asynchronously and released throug
 
 The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
 
-The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset. So ``rst_core_n`` also clears the FIFO's clk_rx side, and the filters and the FIFO write side accept samples only while both the clk_rx reset and the synchronized core reset are released. A window that spans either reset is never marked full.
+The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only while both the clk_rx reset and the synchronized core reset are released. The filters and the timestamp are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``, so a timestamp stays a true sample count. A window that spans either reset is never marked full.
 
 The AHB slave leaves reset as if it ended an ERROR response (``HREADYOUT`` low and ``HRESP`` high while in reset, then one cycle of ``HREADYOUT`` high with ``HRESP`` high), so a transfer whose address phase came while the slave was in reset ends in ERROR and is never acknowledged with OKAY.
 

@@ -1,0 +1,33 @@
+include = "signoff/iasi_ribs.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/iasi_ribs.v"
+def = "build/flow/final/iasi_ribs.def"
+gds = "build/flow/final/iasi_ribs.gds"
+
+# Functional and scan-shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros with behavioural models of their own
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# Scan is stitched into the placed netlist
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan output gates are added by the layout flow after synthesis"
