@@ -1,0 +1,189 @@
+// Clock and reset generation
+
+module ribs_clkgen (
+  input  logic clk_core,
+  input  logic clk_rx,
+  input  logic hclk,
+  input  logic rst_core_n,
+  input  logic rst_rx_n,
+  input  logic rst_hclk_n,
+  input  logic div_sync,
+  input  logic scan_mode,
+  output logic clk_div2,
+  output logic clk_div4,
+  output logic clk_rx_tree,
+  output logic hclk_tree,
+  output logic rst_core_sync_n,
+  output logic rst_div2_n,
+  output logic rst_div4_n,
+  output logic rst_rx_sync_n,
+  output logic rst_hclk_sync_n,
+  output logic rst_rx_div2_n,
+  output logic rst_core_rx_n,
+  output logic div2_next,
+  output logic div4_next,
+  output logic div2_first,
+  output logic div4_first,
+  output logic phased
+);
+
+  // Scan bypass of the asynchronous clocks
+  clock_mux u_rx_mux (
+    .A0 (clk_rx),
+    .A1 (clk_core),
+    .S  (scan_mode),
+    .X  (clk_rx_tree)
+  );
+
+  clock_mux u_hclk_mux (
+    .A0 (hclk),
+    .A1 (clk_core),
+    .S  (scan_mode),
+    .X  (hclk_tree)
+  );
+
+  // Hold the reset inputs off in shift
+  logic core_reset_n;
+  logic rx_reset_n;
+  logic hclk_reset_n;
+
+  assign core_reset_n = rst_core_n | scan_mode;
+  assign rx_reset_n = rst_rx_n | scan_mode;
+  assign hclk_reset_n = rst_hclk_n | scan_mode;
+
+  // Reset synchronizers
+  logic core_release;
+  logic div2_release;
+  logic div4_release;
+  logic rx_release;
+  logic hclk_release;
+  logic rx_div2_release;
+  logic core_rx_release;
+
+  sync_2ff u_rst_core_sync (
+    .clk   (clk_core),
+    .rst_n (core_reset_n),
+    .d     (1'b1),
+    .q     (core_release)
+  );
+
+  sync_2ff u_rst_div2_sync (
+    .clk   (clk_div2),
+    .rst_n (core_reset_n),
+    .d     (1'b1),
+    .q     (div2_release)
+  );
+
+  sync_2ff u_rst_div4_sync (
+    .clk   (clk_div4),
+    .rst_n (core_reset_n),
+    .d     (1'b1),
+    .q     (div4_release)
+  );
+
+  sync_2ff u_rst_rx_sync (
+    .clk   (clk_rx_tree),
+    .rst_n (rx_reset_n),
+    .d     (1'b1),
+    .q     (rx_release)
+  );
+
+  sync_2ff u_rst_hclk_sync (
+    .clk   (hclk_tree),
+    .rst_n (hclk_reset_n),
+    .d     (1'b1),
+    .q     (hclk_release)
+  );
+
+  sync_2ff u_rst_rx_div2_sync (
+    .clk   (clk_div2),
+    .rst_n (rx_reset_n),
+    .d     (1'b1),
+    .q     (rx_div2_release)
+  );
+
+  sync_2ff u_rst_core_rx_sync (
+    .clk   (clk_rx_tree),
+    .rst_n (core_reset_n),
+    .d     (1'b1),
+    .q     (core_rx_release)
+  );
+
+  assign rst_core_sync_n = core_release | scan_mode;
+  assign rst_div2_n = div2_release | scan_mode;
+  assign rst_div4_n = div4_release | scan_mode;
+  assign rst_rx_sync_n = rx_release | scan_mode;
+  assign rst_hclk_sync_n = hclk_release | scan_mode;
+  assign rst_rx_div2_n = rx_div2_release | scan_mode;
+  assign rst_core_rx_n = core_rx_release | scan_mode;
+
+  // Divider sync edge
+  logic div_sync_q;
+  logic div_sync_qq;
+  logic sync_pulse;
+  logic rephase;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      div_sync_q <= 1'b0;
+      div_sync_qq <= 1'b0;
+      rephase <= 1'b0;
+    end else begin
+      div_sync_q <= div_sync;
+      div_sync_qq <= div_sync_q;
+      rephase <= sync_pulse;
+    end
+  end
+
+  assign sync_pulse = div_sync_q & ~div_sync_qq;
+
+  // Phase counter and gate enables
+  // A re-phase loads the counter with 1, so both clocks rise together four edges later. The
+  // clk_div4 enable is dropped when that load would follow it at once, and the clk_div2 enable
+  // never stays high for two cycles, so a re-phase only ever lengthens a period.
+  logic [1:0] phase;
+  logic [1:0] phase_next;
+
+  assign phase_next = rephase ? 2'd1 : phase + 2'd1;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      phase <= 2'd0;
+      div2_next <= 1'b0;
+      div4_next <= 1'b0;
+      div2_first <= 1'b0;
+      div4_first <= 1'b0;
+      phased <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      div2_next <= phase_next[0] & ~div2_next;
+      div4_next <= (phase_next == 2'd3) & ~sync_pulse;
+      div2_first <= div2_next;
+      div4_first <= div4_next;
+      phased <= phased | rephase;
+    end
+  end
+
+  // Divider gates on the clk_core trunk
+  clock_gate u_div2_gate (
+    .CLK  (clk_core),
+    .EN   (div2_next),
+    .TE   (scan_mode),
+    .GCLK (clk_div2)
+  );
+
+  clock_gate u_div4_gate (
+    .CLK  (clk_core),
+    .EN   (div4_next),
+    .TE   (scan_mode),
+    .GCLK (clk_div4)
+  );
+
+  // Divided edges
+  div4_on_div2_edge: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    div4_next |-> div2_next);
+
+  div2_never_consecutive: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    !(div2_next && div2_first));
+
+endmodule
