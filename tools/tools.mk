@@ -1,0 +1,10 @@
+# Tools of the Iasi-RIBS flow
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# EDA_NO_STAMP keeps the version line out of the netlist, so that equal builds give equal files.
+RUN_SYNTHESIS = EDA_NO_STAMP=1 $(SYNTHESIS_TOOL) tools/synth.tcl
+RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
