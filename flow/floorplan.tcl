@@ -1,0 +1,242 @@
+# Iasi-RIBS floorplan
+
+source flow/settings/floorplan.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the netlist
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
+foreach lib [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)] {
+    read_liberty $lib
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(FUNC_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Find the macros by master and instance name
+proc find_macro {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}(\[./\]|\$)" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros match $name"
+    }
+    return [lindex $found 0]
+}
+
+set macro_area 0.0
+foreach name [concat $west_column $east_column] {
+    set master [[find_macro $name] getMaster]
+    set macro_width($name) [expr {[$master getWidth] / double($dbu)}]
+    set macro_height($name) [expr {[$master getHeight] / double($dbu)}]
+    set macro_area [expr {$macro_area + $macro_width($name) * $macro_height($name)}]
+}
+
+# Count the standard-cell area with every flop already in its scan twin
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[regsub {^sky130_fd_sc_hd__(e?df)} [$master getName] {sky130_fd_sc_hd__s\1} twin]} {
+        set master [$db findMaster $twin]
+        incr flops
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Stack each column down from the core top, each SRAM top edge on the 6.9 um grid
+proc top_on_grid {limit grid offset} {
+    expr {floor(($limit - $offset) / $grid) * $grid + $offset}
+}
+
+proc stack_column {names core_top} {
+    global macro_height macro_channel sram_top_grid sram_top_offset
+    set top [top_on_grid $core_top $sram_top_grid $sram_top_offset]
+    set places {}
+    foreach name $names {
+        set bottom [expr {$top - $macro_height($name)}]
+        lappend places $name $bottom
+        set top [top_on_grid [expr {$bottom - $macro_channel}] $sram_top_grid $sram_top_offset]
+    }
+    return $places
+}
+
+set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
+set needed [expr {$south_channel + 2 * $macro_channel}]
+foreach name $west_column {
+    set needed [expr {$needed + $macro_height($name)}]
+}
+set rows [expr {int(ceil($needed / $row_height))}]
+while 1 {
+    set core_top [expr {$core_bottom + $rows * $row_height}]
+    set west_places [stack_column $west_column $core_top]
+    set east_places [stack_column $east_column $core_top]
+    set lowest [expr {min([lindex $west_places end], [lindex $east_places end])}]
+    if {$lowest - $core_bottom >= $south_channel} {
+        break
+    }
+    incr rows
+}
+set core_height [expr {$core_top - $core_bottom}]
+
+# Size the central channel for the target utilization outside the macros
+set west_width 0.0
+foreach name $west_column {
+    set west_width [expr {max($west_width, $macro_width($name))}]
+}
+set east_width 0.0
+foreach name $east_column {
+    set east_width [expr {max($east_width, $macro_width($name))}]
+}
+set core_width [expr {($cell_area / $util_target + $macro_area) / $core_height}]
+set central [expr {$core_width - $west_width - $east_width}]
+if {$central < $central_channel_min} {
+    puts "floorplan: central channel of [format %.1f $central] um raised to $central_channel_min um"
+    set central $central_channel_min
+}
+set sites [expr {int(round(($west_width + $central + $east_width) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set central [expr {$core_width - $west_width - $east_width}]
+
+set core_right [expr {$core_left + $core_width}]
+set die_width [expr {$core_right + $core_left}]
+set die_height [expr {$core_top + $core_bottom}]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+set util [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+
+puts [format "floorplan: %d cells outside the macros, %d flops, %.0f um2 with scan twins" \
+    [expr {[llength [$block getInsts]] - [llength $west_column] - [llength $east_column]}] $flops $cell_area]
+puts [format "floorplan: macros %.0f um2" $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
+    $core_width $core_height $die_width $die_height $aspect]
+puts [format "floorplan: central channel %.2f um, utilization outside the macros %.2f%%" $central [expr {100 * $util}]]
+if {$aspect > $aspect_max} {
+    error "floorplan: aspect [format %.3f $aspect] over $aspect_max"
+}
+
+# Make the die, rows and tracks
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+make_tracks
+
+# Place the macros, the west column mirrored and flush with the west core edge
+foreach {name bottom} $west_places {
+    place_macro -macro_name [[find_macro $name] getName] -location [list $core_left $bottom] \
+        -orientation $west_orient -exact
+}
+foreach {name bottom} $east_places {
+    set left [expr {$core_right - $macro_width($name)}]
+    place_macro -macro_name [[find_macro $name] getName] -location [list $left $bottom] \
+        -orientation $east_orient -exact
+}
+foreach name [concat $west_column $east_column] {
+    set inst [find_macro $name]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "floorplan: %-10s %-4s %8.2f %8.2f %8.2f %8.2f" $name [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Cut the rows at the macros and drop pieces too short for taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_height 14
+
+# Block the channel mouths softly so that global placement leaves them for routing
+proc soft_blockage {x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setSoft
+}
+
+# Each channel runs under a macro, or between two, and opens where the narrower one ends
+proc column_gaps {places core_bottom} {
+    global macro_height macro_width
+    set gaps {}
+    set above {}
+    foreach {name bottom} $places {
+        if {$above ne ""} {
+            lappend gaps [expr {$bottom + $macro_height($name)}] $above \
+                [expr {min($macro_width($name), $macro_width($above_name))}]
+        }
+        set above $bottom
+        set above_name $name
+    }
+    lappend gaps $core_bottom $above $macro_width($above_name)
+}
+
+set west_gaps [column_gaps $west_places $core_bottom]
+set east_gaps [column_gaps $east_places $core_bottom]
+foreach {low high width} $west_gaps {
+    set mouth [expr {$core_left + $width}]
+    soft_blockage [expr {$mouth - $mouth_depth}] $low $mouth $high
+    puts [format "floorplan: west channel %.2f to %.2f um, mouth at %.2f um" $low $high $mouth]
+}
+foreach {low high width} $east_gaps {
+    set mouth [expr {$core_right - $width}]
+    soft_blockage $mouth $low [expr {$mouth + $mouth_depth}] $high
+    puts [format "floorplan: east channel %.2f to %.2f um, mouth at %.2f um" $low $high $mouth]
+}
+set west_mouth [expr {$core_left + $west_width}]
+set east_mouth [expr {$core_right - $east_width}]
+
+# Place the clock pins at the foot of the central channel
+set middle [expr {($west_mouth + $east_mouth) / 2}]
+place_pin -pin_name clk_core -layer $pin_layer_v -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name clk_rx -layer $pin_layer_v -location [list [expr {$middle - 40}] 0] -force_to_die_boundary
+place_pin -pin_name hclk -layer $pin_layer_v -location [list [expr {$middle + 40}] 0] -force_to_die_boundary
+
+# Place the other pins by side, facing the channels they feed
+proc ports_matching {patterns skip} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            set name [get_full_name $port]
+            if {$name ni $skip} {
+                lappend names $name
+            }
+        }
+    }
+    return $names
+}
+
+set rx_channel [lrange $west_gaps 3 4]
+set evt_channel [lrange $east_gaps 0 1]
+set dpll_channel [lrange $east_gaps 3 4]
+set_io_pin_constraint -pin_names [ports_matching $west_pins {}] \
+    -region left:[join [lmap y $rx_channel {format %.2f $y}] -]
+set_io_pin_constraint -pin_names [ports_matching $east_upper_pins {}] \
+    -region right:[join [lmap y $evt_channel {format %.2f $y}] -]
+set_io_pin_constraint -pin_names [ports_matching $east_lower_pins {}] \
+    -region right:[join [lmap y $dpll_channel {format %.2f $y}] -]
+set_io_pin_constraint -pin_names [ports_matching $south_pins $clock_pins] \
+    -region bottom:[format %.2f-%.2f $west_mouth $east_mouth]
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance $pin_pitch_tracks -min_distance_in_tracks
+
+# Save the stage
+write_db $::env(FLOW_STAGE).odb
+write_def $::env(FLOW_STAGE).def

@@ -1,0 +1,74 @@
+# Iasi-RIBS cells by unit
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
+foreach lib [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)] {
+    read_liberty $lib
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design $::env(DESIGN_TOP)
+set block [ord::get_db_block]
+
+# Name each cell's unit from its path, where synthesis kept one
+set unit [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_[^./]+)[./]} [$inst getName] -> name]} {
+        dict set unit [$inst getName] $name
+    }
+}
+
+# Give each made-up cell the unit of a cell that it drives, working back from the named ones
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $unit $name]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                set reader [[$load getInst] getName]
+                if {[dict exists $unit $reader]} {
+                    dict set unit $name [dict get $unit $reader]
+                    set changed 1
+                    break
+                }
+            }
+            if {[dict exists $unit $name]} {
+                break
+            }
+        }
+    }
+}
+
+# Count cells and area by unit; cells that reach only ports count to the top
+set counts [dict create]
+set areas [dict create]
+set total_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set owner [expr {[dict exists $unit $name] ? [dict get $unit $name] : "(top)"}]
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDefUnits], 2)}]
+    dict incr counts $owner
+    if {![dict exists $areas $owner]} {
+        dict set areas $owner 0.0
+    }
+    dict set areas $owner [expr {[dict get $areas $owner] + $area}]
+    incr total_cells
+}
+set report [open $::env(UNITS_REPORT) w]
+puts $report [format "%-14s %8s %12s" unit cells area_um2]
+foreach owner [lsort [dict keys $counts]] {
+    puts $report [format "%-14s %8d %12.0f" $owner [dict get $counts $owner] [dict get $areas $owner]]
+}
+puts $report [format "%-14s %8d" total $total_cells]
+close $report
+puts [exec cat $::env(UNITS_REPORT)]
