@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan output gates are added by the layout flow after synthesis"
+
+# SRAM pins held to the constraints' slew limit (layout flow)
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM views set 0.04 ns on address and mask pins, which no cell meets; the flow reads a copy without it, and constraints/common.sdc holds these pins to 1.5 ns"
