@@ -23,6 +23,7 @@ set_tie_cells -high $tie_high -low $tie_low
 # Read the design and its functional constraints
 read_rtl -top $top -ignore_assertions {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
+set_timing_derate -late $synth_late_derate -cell_delay
 
 # Build, keeping the stages and hints for eqcheck
 synthesize -stages $out/stages
