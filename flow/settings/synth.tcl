@@ -10,3 +10,7 @@ set synth_dont_use_cells {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd
 set reset_inputs {rst_core_n rst_rx_n rst_hclk_n}
 set tie_high {sky130_fd_sc_hd__conb_1 HI}
 set tie_low {sky130_fd_sc_hd__conb_1 LO}
+
+# Synthesis times late paths at 10% derate, 5% over the layout's, to leave room for placement
+# and the clock tree.
+set synth_late_derate 1.10
