@@ -36,7 +36,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - With magnitudes 0.045, 0.077, 0.90 and 0.55 at offsets 98 to 101, a threshold of 0.06 picks offset 99 and a parabola that curves upward (98.46, 1.84 samples off); a threshold of 0.5 gives 100.20.
      - serious
      - Interpolate at the first local maximum after the crossing; reject a fit with non-negative curvature; keep the last magnitude across the pass boundary.
-     - Model self-check; ``main`` case pair of sources with thresholds 0.06 and 0.5 of the peak, whose arrivals must agree
+     - Model self-check; ``path`` case, three sources on one path with thresholds of 0.06 and 0.5 of the peak and just below it, whose arrivals must agree
    * - R6
      - Source 15's result comes about 170 core cycles after its last pass, after the buffers have swapped, so it was timed against the next window.
      - serious

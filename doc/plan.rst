@@ -118,7 +118,7 @@ The timing unit writes T into the source's next log entry and sends an event (``
 Selection and holdover
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A source is qualified in a round if it is enabled and its search found a path. At the end of each round the candidate is the qualified source of lowest stratum, the lowest source number among equals. The selected source changes to the candidate only after the candidate has been the same source, different from the selected one, at the end of ``HYST`` consecutive rounds (``HYST`` = 0 is taken as 1). The block enters holdover after ``HYST`` consecutive rounds with no qualified source, and leaves it when a source is selected again. After ``rst_core_n`` no source is selected and the block is in holdover.
+A source is qualified in a round if it is enabled and its search found a path. At the end of each round the candidate is the qualified source of lowest stratum, the lowest source number among equals. The selected source changes to the candidate only after the candidate has been the same source, different from the selected one, at the end of ``HYST`` consecutive rounds (``HYST`` = 0 is taken as 1). The block enters holdover after ``HYST`` consecutive rounds with no qualified source, and leaves it when a source is selected again. Entering holdover clears the selection, so a source that returns must again be the candidate for ``HYST`` rounds before it is selected and holdover ends. After ``rst_core_n`` no source is selected and the block is in holdover. At the end of a round the selection is updated first, so a source that becomes selected in a round steers with that round's arrival and is fitted in the same round.
 
 When the selected source is qualified in a round, the steering word ``dpll_steer`` becomes its arrival T of that round and ``dpll_stratum`` its stratum. In holdover, ``dpll_steer`` carries the drift predicted by the fit below, ``dpll_stratum`` keeps the last stratum, and ``dpll_holdover`` is high. Otherwise the outputs hold their values.
 
@@ -134,7 +134,7 @@ and fits r against n by least squares. The drift is
 
    D = \mathrm{trunc}\left( \frac{256 \left(K \sum n_i r_i - \sum n_i \sum r_i\right)}{K \sum n_i^2 - \left(\sum n_i\right)^2} \right)
 
-in 1/16384 sample per symbol period (1/64 sample with eight fraction bits), truncated towards zero and saturated to 32 bits. Differences from the oldest entry keep a wrap of the 32-bit arrival time out of the fit (R11), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT`` and the denominator is positive, otherwise the last drift holds. After ``rst_core_n`` the drift is 0.
+in 1/16384 sample per symbol period (1/64 sample with eight fraction bits), truncated towards zero and saturated to 32 bits. Differences from the oldest entry keep a wrap of the 32-bit arrival time out of the fit (R11), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT``, P is not 0 and the denominator is positive, otherwise the last drift holds. The sums are exact in 64 bits for every P of 128 or more. After ``rst_core_n`` the drift is 0.
 
 DPLL port
 ~~~~~~~~~
