@@ -7,6 +7,8 @@
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/ribs_clkgen.sv",
+    "rtl/ribs_halfband.sv",
+    "rtl/ribs_sample_fifo.sv",
     "rtl/ribs_ingest.sv",
     "rtl/ribs_window.sv",
     "rtl/ribs_replica.sv",
@@ -16,34 +18,81 @@
     "rtl/ribs_timing.sv",
     "rtl/ribs_log.sv",
     "rtl/ribs_srctab.sv",
+    "rtl/ribs_divider.sv",
     "rtl/ribs_select.sv",
+    "rtl/ribs_bridge.sv",
+    "rtl/ribs_regs.sv",
     "rtl/ribs_ahb.sv",
     "rtl/iasi_ribs.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_rx", "period_ns": 32.552, "target_ns": 32.552},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx_n", "active": "low", "sync": false},
-    {"port": "rst_hclk_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_hclk_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_iasi_ribs",
-    "files": ["tb/tb_iasi_ribs.sv"],
+    "files": [
+      "tb/tb_iasi_ribs.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ribs_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "round_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "round_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
