@@ -195,7 +195,7 @@ The slave registers an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb
 * the address is not mapped, or is a write to the log,
 * the clk_div2 and clk_div4 domains are in reset (``rst_core_n``), or the slave was in reset during the address phase.
 
-Every other transfer is carried to the clk_div2 domain (replica) or the clk_div4 domain (registers, source table, log) by a request/acknowledge handshake, with ``ahb_hreadyout`` low until the access is done; it then completes with OKAY. A transfer takes about 10 hclk cycles. ``ahb_hrdata`` is valid in the last cycle of a read and is 0 otherwise. Writes to read-only registers are ignored and complete with OKAY.
+Every other transfer is carried to the clk_div2 domain (replica) or the clk_div4 domain (registers, source table, log) by a request/acknowledge handshake, with ``ahb_hreadyout`` low until the access is done; it then completes with OKAY. A transfer takes about 13 hclk cycles to a register, 15 to 17 to the replica, 18 to the log and 21 to 27 to the source table, with the clocks at their nominal periods. ``ahb_hrdata`` is valid in the last cycle of a read and is 0 otherwise. Writes to read-only registers are ignored and complete with OKAY.
 
 While ``rst_hclk_n`` is low, ``ahb_hreadyout`` is low and ``ahb_hresp`` high. The cycle after the slave leaves reset has both high, which ends any transfer that the master started during the reset in ERROR. The slave accepts a new address phase from that cycle on.
 
@@ -362,7 +362,7 @@ Collisions and order
    * - AHB access while ``rst_core_n`` is low
      - Two-cycle ERROR, no effect, from a synchronized ready flag
    * - AHB access in flight when ``rst_core_n`` goes low
-     - The request is dropped and the transfer ends in ERROR; a write may or may not have taken effect
+     - The request is dropped and the transfer ends in ERROR, unless its acknowledge had already reached the hclk side, in which case it ends OKAY with the data read before the reset. A write may or may not have taken effect
    * - AHB access during ``rst_hclk_n``, or in the first cycle after it
      - During: ``ahb_hreadyout`` low, ``ahb_hresp`` high. First cycle after: ERROR ends the transfer. A new address phase in that cycle is accepted normally
    * - ``rst_rx_n`` during a fill

@@ -2,7 +2,7 @@
 
 .PHONY: cases
 
-CASE_LANES ?= 64
+CASE_LANES ?= 80
 
 # Keep NumPy to one thread so that runs side by side share the machine
 cases:

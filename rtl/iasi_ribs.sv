@@ -1,7 +1,7 @@
 // Iasi-RIBS top level
 
 module iasi_ribs #(
-  parameter int LANES = 64
+  parameter int LANES = 80
 ) (
   input  logic        clk_core,
   input  logic        clk_rx,
