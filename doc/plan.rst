@@ -68,7 +68,7 @@ The sample timestamp is a 32-bit count of 7.68 Msps output samples since the clk
 Windows
 ~~~~~~~
 
-A window is 512 + 4N consecutive samples (768 at N = 64), stored two samples a word: sample 2w in bits 15:0 of word w and sample 2w+1 in bits 31:16, with I in the upper byte of each half and Q in the lower byte. The window timestamp is the timestamp of its sample 0.
+A window is 512 + 4N consecutive samples (832 at N = 80), stored two samples a word: sample 2w in bits 15:0 of word w and sample 2w+1 in bits 31:16, with I in the upper byte of each half and Q in the lower byte. The window timestamp is the timestamp of its sample 0.
 
 The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) ends, the partly filled window is discarded and restarted with a new timestamp (R10).
 
@@ -87,7 +87,7 @@ A pass streams samples pN to pN + 510 + N through the sample chain, one per core
 
 The unload registers shift towards ``ribs_peak`` one lane per clk_div2 cycle, lane N - 1 (offset pN) first, so the peak unit receives the offsets of a source in ascending order, 0 to 4N - 1, across its four passes. The unload of one pass overlaps the next pass.
 
-A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not, so a round has a fixed length. The correlator starts a round when the ``RUN`` bit is set and a full window is waiting, and a round takes at most 64 (512 + N) + 1,024 core cycles (37,888 at N = 64). The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
+A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not, so a round has a fixed length. The correlator starts a round when the ``RUN`` bit is set and a full window is waiting, and a round takes at most 64 (512 + N) + 1,024 core cycles (38,912 at N = 80). The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
 
 First path and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,6 +283,9 @@ Sizes and margins
    * - Item
      - Value
      - Derivation
+   * - Lanes
+     - LANES = 80
+     - Synthesis at the slow corner gave 32,804 cells at 64 lanes and 37,744 at 80, about 1,230 cells for each group of eight lanes, so 80 comes nearest the planned 38,000
    * - Lane sum
      - 18 bits signed
      - 512 x 254 = 130,048 < 2^17
@@ -294,13 +297,13 @@ Sizes and margins
      - 1.5 x 130,048 = 195,072 < 2^18
    * - Window
      - 256 + 2N words
-     - 512 + 4N samples, 384 words at N = 64, 416 at N = 80 (of 512)
+     - 512 + 4N samples, 416 words at N = 80 (of 512)
    * - Round
-     - 37,888 core cycles at N = 64
+     - at most 38,912 core cycles at N = 80
      - 64 (512 + N) + 1,024
    * - Window fill
-     - 100 us at N = 64
-     - 768 samples at 7.68 Msps, well inside the 474 us round
+     - 108 us at N = 80
+     - 832 samples at 7.68 Msps, well inside the 486 us round
    * - Arrival wrap
      - 8.74 s
      - 2^32 / 64 / 7.68 MHz
