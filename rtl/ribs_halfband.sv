@@ -71,8 +71,8 @@ module ribs_halfband (
   logic signed [15:0] near_q;
   logic signed [15:0] far_i;
   logic signed [15:0] far_q;
-  logic signed [16:0] center_i;
-  logic signed [16:0] center_q;
+  logic signed [12:0] center_i;
+  logic signed [12:0] center_q;
   logic               partial_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,21 +89,23 @@ module ribs_halfband (
       near_q <= 16'(odd1_q) * 16'sd9 - 16'(in_q);
       far_i <= 16'(odd2_i) * 16'sd9 - 16'(odd3_i);
       far_q <= 16'(odd2_q) * 16'sd9 - 16'(odd3_q);
-      center_i <= {even2_i[11], even2_i, 4'd0} + 17'sd16;
-      center_q <= {even2_q[11], even2_q, 4'd0} + 17'sd16;
+      center_i <= 13'(even2_i) + 13'sd1;
+      center_q <= 13'(even2_q) + 13'sd1;
     end
   end
 
   // Sum, divide by 32 and saturate
+  // The center tap and the rounding constant are held as x + 1 and weighted by 16 here, which
+  // keeps four constant bits out of the partial-sum registers.
   logic signed [17:0] sum_i;
   logic signed [17:0] sum_q;
   logic signed [12:0] scaled_i;
   logic signed [12:0] scaled_q;
 
-  assign sum_i = 18'(near_i) + 18'(far_i) + 18'(center_i);
-  assign sum_q = 18'(near_q) + 18'(far_q) + 18'(center_q);
-  assign scaled_i = sum_i[17:5];
-  assign scaled_q = sum_q[17:5];
+  assign sum_i = 18'(near_i) + 18'(far_i) + {center_i[12], center_i, 4'd0};
+  assign sum_q = 18'(near_q) + 18'(far_q) + {center_q[12], center_q, 4'd0};
+  assign scaled_i = 13'(sum_i >>> 5);
+  assign scaled_q = 13'(sum_q >>> 5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
