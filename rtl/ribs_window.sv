@@ -33,6 +33,8 @@ module ribs_window #(
   logic read_target;
 
   assign swap = round_start & win_full;
+
+  // Send a read sampled on the swap edge to the new read buffer
   assign read_target = read_buffer ^ swap;
 
   // Fill the free buffer
