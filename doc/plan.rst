@@ -70,7 +70,7 @@ Windows
 
 A window is 512 + 4N consecutive samples (832 at N = 80), stored two samples a word: sample 2w in bits 15:0 of word w and sample 2w+1 in bits 31:16, with I in the upper byte of each half and Q in the lower byte. The window timestamp is the timestamp of its sample 0.
 
-The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) ends, the partly filled window is discarded and restarted with a new timestamp (R10).
+The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill with the sample after the one popped on the swap edge. After reset buffer 0 fills first, and only one full window ever waits, so the timestamp of every window after the first depends on when the rounds start. Read it from ``WINDOW_TS``. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) ends, the partly filled window is discarded and restarted with a new timestamp (R10). A full window that waits, the read buffer and its timestamp are kept.
 
 Correlation
 ~~~~~~~~~~~
@@ -87,7 +87,7 @@ A pass streams samples pN to pN + 510 + N through the sample chain, one per core
 
 The unload registers shift towards ``ribs_peak`` one lane per clk_div2 cycle, lane N - 1 (offset pN) first, so the peak unit receives the offsets of a source in ascending order, 0 to 4N - 1, across its four passes. The unload of one pass overlaps the next pass.
 
-A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not, so a round has a fixed length. The correlator starts a round when the ``RUN`` bit is set and a full window is waiting, and a round takes at most 64 (512 + N) + 1,024 core cycles (38,912 at N = 80). The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
+A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not, so a round has a fixed length. The correlator starts a round when the ``RUN`` bit is set and a full window is waiting, and a round that has started always completes its 64 passes, and a round takes at most 64 (512 + N) + 1,024 core cycles (38,912 at N = 80). The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
 
 First path and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,7 +174,7 @@ Clocking
 
 Each divided clock is the output of an ``sdlclkp`` clock gate on the clk_core trunk, so the divider adds no register to the clock path (R1). A gate passes the clk_core pulse that follows a core cycle in which its enable is high. The enables come from a 2-bit phase counter p in the main clk_core tree: clk_div2 passes the edge after each cycle with p odd, clk_div4 the edge after each cycle with p = 3, so clk_div4 edges always coincide with clk_div2 edges. Both clocks keep the high phase of clk_core, which gives them 25% and 12.5% duty and puts the SRAMs' falling edge 6.25 ns after the rising edge.
 
-``div_sync`` is sampled by clk_core into a register in the main tree. Let S be the clk_core edge that first samples it high. The counter is loaded so that both divided clocks rise together on edge S + 5, and every second (clk_div2) or fourth (clk_div4) edge after it. A re-phase never shortens a period: a clk_div4 edge that would fall on S + 2 is suppressed, and a clk_div2 edge is never passed on two consecutive clk_core edges. So one period of clk_div2 is lengthened by at most one core cycle and one period of clk_div4 by at most three, and none is shortened. A ``div_sync`` that is already in phase (both clocks would rise on S + 5 anyway) changes nothing. ``div_sync`` is taken as a pulse: only its rising edge counts. The DPLL's divider must follow the same rule, so that both dividers rise on the same edge.
+``div_sync`` is sampled by clk_core into a register in the main tree. Let S be the clk_core edge that first samples it high. The counter is loaded so that both divided clocks rise together on edge S + 5, and every second (clk_div2) or fourth (clk_div4) edge after it. A re-phase never shortens a period: a clk_div4 edge that would fall on S + 2 is suppressed, and a clk_div2 edge is never passed on two consecutive clk_core edges. So one period of clk_div2 is lengthened by at most one core cycle and one period of clk_div4 by at most three, and none is shortened. A ``div_sync`` that is already in phase (both clocks would rise on S + 5 anyway) changes nothing. ``div_sync`` is taken as a pulse: only its rising edge counts, and a ``div_sync`` that is high when ``rst_core_n`` ends counts as a rising edge. ``phased`` is high from edge S + 2. The DPLL's divider must follow the same rule, so that both dividers rise on the same edge.
 
 .. list-table:: Divider phase after a div_sync sampled on edge S
    :header-rows: 1
