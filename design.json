@@ -63,6 +63,7 @@
   "bench": {
     "top": "tb_iasi_ribs",
     "files": [
+      "tb/ribs_bench_pkg.sv",
       "tb/tb_iasi_ribs.sv"
     ],
     "inc": [],
@@ -70,8 +71,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=holdover",
+      "+test=core_reset",
+      "+test=rx_reset",
+      "+test=hclk_reset",
+      "+test=reset_sweep",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2 +case=weak",
+      "+test=div_sync +case=path",
+      "+test=ahb",
+      "+test=case +case=clipped",
+      "+test=case +case=weak"
     ]
   },
   "spec": "doc/plan.rst",

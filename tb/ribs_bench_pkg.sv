@@ -1,0 +1,126 @@
+// Testbench reference functions
+
+package ribs_bench_pkg;
+
+  // Register map
+  localparam logic [12:0] REG_ID           = 13'h000;
+  localparam logic [12:0] REG_CONFIG       = 13'h004;
+  localparam logic [12:0] REG_CTRL         = 13'h008;
+  localparam logic [12:0] REG_STATUS       = 13'h00C;
+  localparam logic [12:0] REG_ROUND_CYCLES = 13'h010;
+  localparam logic [12:0] REG_FOUND        = 13'h014;
+  localparam logic [12:0] REG_STEER        = 13'h018;
+  localparam logic [12:0] REG_DRIFT        = 13'h01C;
+  localparam logic [12:0] REG_DPLL_STATUS  = 13'h020;
+  localparam logic [12:0] REG_EVENT_COUNT  = 13'h024;
+  localparam logic [12:0] REG_WINDOW_TS    = 13'h028;
+  localparam logic [12:0] REG_LOG_STATE    = 13'h040;
+  localparam logic [12:0] SRCTAB_BASE      = 13'h0400;
+  localparam logic [12:0] REPLICA_BASE     = 13'h0800;
+  localparam logic [12:0] LOG_BASE         = 13'h1000;
+
+  // Register values
+  localparam logic [31:0] ID_VALUE     = 32'h5249_4253;
+  localparam logic [31:0] CTRL_RESET   = 32'h0004_0200;
+  localparam logic [31:0] CTRL_FIELDS  = 32'h007F_0F01;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0020;
+
+  // STATUS fields
+  localparam int ST_SELECTED_VALID = 4;
+  localparam int ST_HOLDOVER       = 5;
+  localparam int ST_PHASED         = 6;
+  localparam int ST_WINDOW_FULL    = 7;
+  localparam int ST_ROUND_ACTIVE   = 8;
+
+  // Decode of a word access: 0 register, 1 source table, 2 replica, 3 log, -1 unmapped
+  function automatic int region_of(logic [12:0] addr);
+    if (addr < 13'h0100) begin
+      if (addr <= REG_WINDOW_TS)
+        return 0;
+      if (addr >= REG_LOG_STATE && addr < 13'h0080)
+        return 0;
+      return -1;
+    end
+    if (addr < 13'h0400)
+      return -1;
+    if (addr < 13'h0800)
+      return 1;
+    if (addr < 13'h1000)
+      return 2;
+    return 3;
+  endfunction
+
+  // Registers that a write leaves unchanged
+  function automatic bit read_only(logic [12:0] addr);
+    return region_of(addr) == 0 && addr != REG_CTRL;
+  endfunction
+
+  // Transfers that must end in a two-cycle ERROR whatever the state
+  function automatic bit decode_error(logic [12:0] addr, bit write, logic [2:0] size);
+    if (size != 3'd2)
+      return 1'b1;
+    if (addr[1:0] != 2'b00)
+      return 1'b1;
+    if (region_of(addr) < 0)
+      return 1'b1;
+    if (write && region_of(addr) == 3)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Arrival time of a path at pos in a window that starts at ts
+  function automatic logic [31:0] arrival(logic [31:0] ts, logic signed [15:0] pos, logic [31:0] prop_delay);
+    logic [31:0] wide_pos;
+    wide_pos = {{16{pos[15]}}, pos};
+    return (ts << 6) + wide_pos - prop_delay;
+  endfunction
+
+  // Holdover drift fit over entries in age order, oldest first
+  function automatic bit drift_fit(input logic [31:0] entries[64], input int count,
+                                   input logic [31:0] period, output logic [31:0] drift);
+    logic signed [127:0] sum_n;
+    logic signed [127:0] sum_r;
+    logic signed [127:0] sum_nr;
+    logic signed [127:0] sum_nn;
+    logic signed [127:0] numerator;
+    logic signed [127:0] denominator;
+    logic signed [127:0] quotient;
+    logic [63:0] difference;
+    logic [63:0] periods;
+    logic signed [127:0] n;
+    logic signed [127:0] r;
+
+    drift = 32'd0;
+    if (period == 32'd0)
+      return 1'b0;
+    sum_n = 0;
+    sum_r = 0;
+    sum_nr = 0;
+    sum_nn = 0;
+    for (int i = 0; i < count; i++) begin
+      difference = {32'd0, entries[i] - entries[0]};
+      periods = (difference + {33'd0, period[31:1]}) / {32'd0, period};
+      n = $signed({64'd0, periods});
+      r = $signed({64'd0, difference}) - n * $signed({96'd0, period});
+      sum_n = sum_n + n;
+      sum_r = sum_r + r;
+      sum_nr = sum_nr + n * r;
+      sum_nn = sum_nn + n * n;
+    end
+    denominator = count * sum_nn - sum_n * sum_n;
+    if (denominator <= 0)
+      return 1'b0;
+    numerator = 256 * (count * sum_nr - sum_n * sum_r);
+    quotient = numerator / denominator;
+
+    // Saturate to 32 bits
+    if (quotient > 128'sd2147483647)
+      drift = 32'h7FFF_FFFF;
+    else if (quotient < -128'sd2147483648)
+      drift = 32'h8000_0000;
+    else
+      drift = quotient[31:0];
+    return 1'b1;
+  endfunction
+
+endpackage

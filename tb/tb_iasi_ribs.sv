@@ -1,0 +1,2744 @@
+// Iasi-RIBS top-level testbench
+
+`timescale 1ns/1ps
+
+module tb_iasi_ribs;
+
+  import ribs_bench_pkg::*;
+
+  // Design ports
+  logic        clk_core = 1'b0;
+  logic        clk_rx = 1'b0;
+  logic        hclk = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_rx_n = 1'b0;
+  logic        rst_hclk_n = 1'b0;
+  logic [11:0] rx_i = 12'd0;
+  logic [11:0] rx_q = 12'd0;
+  logic        rx_valid = 1'b0;
+  logic [31:0] evt_offset;
+  logic [3:0]  evt_source;
+  logic        evt_valid;
+  logic        div_sync = 1'b0;
+  logic [31:0] dpll_steer;
+  logic [3:0]  dpll_stratum;
+  logic        dpll_holdover;
+  logic        dpll_lock = 1'b0;
+  logic [23:0] dpll_phase_err = 24'd0;
+  logic        ahb_hsel = 1'b0;
+  logic [12:0] ahb_haddr = 13'd0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = 32'd0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  logic [7:0]  scan_out;
+
+  iasi_ribs dut (
+    .clk_core       (clk_core),
+    .clk_rx         (clk_rx),
+    .hclk           (hclk),
+    .rst_core_n     (rst_core_n),
+    .rst_rx_n       (rst_rx_n),
+    .rst_hclk_n     (rst_hclk_n),
+    .rx_i           (rx_i),
+    .rx_q           (rx_q),
+    .rx_valid       (rx_valid),
+    .evt_offset     (evt_offset),
+    .evt_source     (evt_source),
+    .evt_valid      (evt_valid),
+    .div_sync       (div_sync),
+    .dpll_steer     (dpll_steer),
+    .dpll_stratum   (dpll_stratum),
+    .dpll_holdover  (dpll_holdover),
+    .dpll_lock      (dpll_lock),
+    .dpll_phase_err (dpll_phase_err),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Run options
+
+  string       test_name = "workload";
+  string       case_name = "main";
+  int unsigned seed = 1;
+  real         core_period = 12.5;
+  real         rx_period = 32.552;
+  real         hclk_period = 20.0;
+  real         core_offset;
+  real         rx_offset;
+  real         hclk_offset;
+  bit          options_ready = 1'b0;
+
+  initial begin : options
+    real period_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period = period_ns;
+    void'($urandom(seed));
+
+    // Start the clocks at odd offsets
+    core_offset = 1.3 + 0.001 * $urandom_range(900);
+    rx_offset = 4.7 + 0.001 * $urandom_range(900);
+    hclk_offset = 7.9 + 0.001 * $urandom_range(900);
+    options_ready = 1'b1;
+  end
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  int    fail_count = 0;
+  string first_fail = "";
+
+  function automatic real now_us();
+    return $realtime / 1000.0;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%9.3f us] %s", now_us(), message);
+  endfunction
+
+  function automatic void fail(string message);
+    fail_count++;
+    if (fail_count == 1)
+      first_fail = $sformatf("%s (at %0.3f us)", message, now_us());
+    if (fail_count <= 40)
+      $display("[%9.3f us] FAIL %s", now_us(), message);
+  endfunction
+
+  task automatic finish_run();
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks, first: %s", fail_count, first_fail);
+      $error("testbench run %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin : clock_core_gen
+    wait (options_ready);
+    #(core_offset);
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin : clock_rx_gen
+    wait (options_ready);
+    #(rx_offset);
+    forever begin
+      clk_rx = 1'b1;
+      #(rx_period / 2.0);
+      clk_rx = 1'b0;
+      #(rx_period / 2.0);
+    end
+  end
+
+  initial begin : clock_hclk_gen
+    wait (options_ready);
+    #(hclk_offset);
+    forever begin
+      hclk = 1'b1;
+      #(hclk_period / 2.0);
+      hclk = 1'b0;
+      #(hclk_period / 2.0);
+    end
+  end
+
+  longint core_cycle = 0;
+  longint hclk_cycle = 0;
+
+  always @(posedge hclk)
+    hclk_cycle++;
+
+  // ------------------------------------------------------------------
+  // Vectors and shadows
+
+  logic [31:0] case_info [0:5];
+  logic [47:0] setup_words [0:4095];
+  logic [23:0] rx_vector [0:1023];
+  logic [31:0] expect_first [0:255];
+  logic [31:0] expect_phase [0:4095];
+  int          setup_count;
+  int          lanes;
+  int          search_cycles;
+  int          round_limit;
+  int          window_samples;
+
+  // Table and replica shadows
+  logic [31:0] table_value [0:255];
+  logic [31:0] table_old [0:255];
+  bit          table_known [0:255];
+  longint      table_change [0:255];
+  logic [31:0] replica_value [0:511];
+  bit          replica_known [0:511];
+  bit [15:0]   replica_used;
+  logic [31:0] ctrl_setup;
+  logic [31:0] ctrl_value;
+  logic [31:0] ctrl_old;
+  longint      ctrl_change = -1000000;
+
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", case_name, "/"};
+    $readmemh({folder, "info.hex"}, case_info);
+    setup_count = case_info[2];
+    $readmemh({folder, "setup.hex"}, setup_words, 0, setup_count - 1);
+    $readmemh({folder, "rx_period.hex"}, rx_vector);
+    $readmemh({folder, "expect_first.hex"}, expect_first);
+    $readmemh({folder, "expect_phase.hex"}, expect_phase);
+    window_samples = case_info[4];
+    if (case_info[1] != 1024 || case_info[3] != 256 || case_info[5] != 16)
+      fail($sformatf("case %s: unexpected vector sizes %0d %0d %0d", case_name, case_info[1], case_info[3], case_info[5]));
+    note($sformatf("case %s: LANES %0d, %0d setup writes, window %0d samples", case_name, case_info[0], setup_count, window_samples));
+
+    // Collect the replicas that the table names
+    ctrl_setup = CTRL_RESET;
+    replica_used = 16'd0;
+    for (int i = 0; i < setup_count; i++) begin
+      if (setup_words[i][47:32] >= 16'h0400 && setup_words[i][47:32] < 16'h0800 && setup_words[i][35:32] == 4'h0 && setup_words[i][37:36] == 2'b00)
+        replica_used[setup_words[i][11:8]] = 1'b1;
+      if (setup_words[i][47:32] == 16'h0008)
+        ctrl_setup = setup_words[i][31:0] & ~32'd1;
+    end
+  endtask
+
+  function automatic bit source_enable(int s);
+    return table_value[16 * s][0];
+  endfunction
+
+  function automatic logic [3:0] source_stratum(int s);
+    return table_value[16 * s][7:4];
+  endfunction
+
+  // Expected search result of source s in the window at ts
+  function automatic logic [31:0] expected_result(logic [31:0] ts, int s);
+    if (ts < 32'd16)
+      return expect_first[ts * 16 + s];
+    return expect_phase[(ts % 256) * 16 + s];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reset history
+
+  localparam int MAX_RESETS = 64;
+  realtime core_assert_ns [MAX_RESETS];
+  realtime core_release_ns [MAX_RESETS];
+  int      core_resets = 0;
+  int      core_generation = 0;
+  longint  core_release_cycle = 0;
+  realtime hclk_assert_ns [MAX_RESETS];
+  realtime hclk_release_ns [MAX_RESETS];
+  int      hclk_resets = 0;
+  int      rx_epoch = 0;
+  bit      core_down = 1'b1;
+
+  // Allow 1 us after rst_core_n rises before every access must succeed, because the ready flag
+  // crosses from clk_div4 to hclk only after the divided clocks have restarted.
+  localparam real CORE_READY_NS = 1000.0;
+  // Allow five hclk cycles after rst_core_n falls before every access must end in a two-cycle ERROR.
+  localparam real CORE_DOWN_NS = 100.0;
+
+  // Classify the core over an access as up (0), in reset (1) or at a reset edge (2)
+  function automatic int core_state(realtime start_ns, realtime end_ns);
+    for (int i = 0; i < core_resets; i++) begin
+      realtime release_ns;
+      release_ns = (core_release_ns[i] == 0.0) ? 1.0e18 : core_release_ns[i];
+      if (start_ns >= core_assert_ns[i] + CORE_DOWN_NS && end_ns <= release_ns)
+        return 1;
+      if (end_ns >= core_assert_ns[i] && start_ns <= release_ns + CORE_READY_NS)
+        return 2;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit core_reset_between(realtime start_ns, realtime end_ns);
+    for (int i = 0; i < core_resets; i++) begin
+      realtime release_ns;
+      release_ns = (core_release_ns[i] == 0.0) ? 1.0e18 : core_release_ns[i];
+      if (end_ns >= core_assert_ns[i] && start_ns <= release_ns + CORE_READY_NS)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit hclk_reset_between(realtime start_ns, realtime end_ns);
+    for (int i = 0; i < hclk_resets; i++) begin
+      realtime release_ns;
+      release_ns = (hclk_release_ns[i] == 0.0) ? 1.0e18 : hclk_release_ns[i];
+      if (end_ns >= hclk_assert_ns[i] && start_ns <= release_ns + 200.0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Sample input
+
+  int unsigned rx_k = 0;
+  bit          rx_run = 1'b0;
+  int          rx_gap_percent = 0;
+  int          rx_guard = 0;
+
+  always @(posedge clk_rx) begin
+    #1;
+    if (!rst_rx_n) begin
+      rx_k = 0;
+      rx_guard = 8;
+    end
+    if (rst_rx_n && rx_guard > 0)
+      rx_guard--;
+    if (rst_rx_n && rx_run && rx_guard == 0 && $urandom_range(99) >= rx_gap_percent) begin
+      rx_valid <= 1'b1;
+      rx_i <= rx_vector[rx_k % 1024][23:12];
+      rx_q <= rx_vector[rx_k % 1024][11:0];
+      rx_k++;
+    end else begin
+      rx_valid <= 1'b0;
+      rx_i <= 12'($urandom);
+      rx_q <= 12'($urandom);
+    end
+  end
+
+  // Decimated samples produced in this rx epoch
+  function automatic int decimated();
+    return int'(rx_k / 4);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Divider model and DPLL neighbour
+
+  int     div_phase = 0;
+  bit     div_known = 1'b0;
+  bit     sync_active = 1'b0;
+  longint sync_edge = -100;
+  longint last_div2_edge = -100;
+  longint last_div4_edge = -100;
+  longint phased_cycle = -1;
+  bit     div4_edge_now = 1'b0;
+  bit     sync_level = 1'b0;
+  bit     sync_sampled = 1'b0;
+  int     sync_request_phase = -1;
+  int     sync_request_width = 0;
+  int     sync_hold = 0;
+  int     sync_count = 0;
+  int     sync_phase_count [4];
+
+  always @(posedge clk_core) begin
+    bit div2;
+    bit div4;
+    core_cycle++;
+
+    // Edges of the model's divided clocks at this edge
+    div2 = div_known && div_phase[0] && last_div2_edge != core_cycle - 1;
+    div4 = div_known && div_phase == 3 && !(sync_active && core_cycle == sync_edge + 2);
+    if (div2)
+      last_div2_edge = core_cycle;
+    if (div4)
+      last_div4_edge = core_cycle;
+    div4_edge_now = div4;
+
+    // Phase for the cycle after this edge
+    if (sync_active && core_cycle == sync_edge + 2)
+      div_phase = 1;
+    else
+      div_phase = (div_phase + 1) % 4;
+    if (sync_active && core_cycle == sync_edge + 4) begin
+      if (!div_known) begin
+        div_known = 1'b1;
+        phased_cycle = core_cycle + 1;
+      end
+      sync_active = 1'b0;
+    end
+
+    // Rising edge of div_sync sampled at this edge
+    if (!rst_core_n) begin
+      div_known = 1'b0;
+      sync_active = 1'b0;
+      phased_cycle = -1;
+    end else if (div_sync && !sync_sampled) begin
+      sync_edge = core_cycle;
+      sync_active = 1'b1;
+      if (div_known)
+        sync_phase_count[div_phase]++;
+    end
+    sync_sampled = rst_core_n && div_sync;
+
+    // Raise div_sync for the requested phase
+    if (sync_hold > 0) begin
+      sync_hold--;
+      sync_level = sync_hold > 0;
+    end else if (sync_request_phase >= 0 && !sync_active && (!div_known || (div_phase + 1) % 4 == sync_request_phase)) begin
+      sync_level = 1'b1;
+      sync_hold = sync_request_width;
+      sync_request_phase = -1;
+      sync_count++;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    #1;
+    div_sync = sync_level;
+  end
+
+  // Pulse div_sync so that the cycle after the sampling edge has phase p
+  task automatic pulse_div_sync(int phase, int width);
+    sync_request_width = width;
+    sync_request_phase = phase;
+    wait (sync_request_phase < 0);
+    wait (sync_hold == 0);
+    repeat (8) @(posedge clk_core);
+  endtask
+
+  // DPLL inputs, with the time of every change
+  typedef struct packed {
+    logic [24:0] value;
+    longint      cycle;
+  } dpll_input_t;
+
+  dpll_input_t dpll_input_history [$];
+  int          dpll_input_rate = 16;
+
+  always @(posedge clk_core) begin
+    bit change;
+    #1;
+
+    // Change only after model clk_div4 edges once phased, anywhere before
+    if (div_known)
+      change = div4_edge_now && $urandom_range(dpll_input_rate - 1) == 0;
+    else
+      change = $urandom_range(3 * dpll_input_rate) == 0;
+    if (change) begin
+      dpll_input_t entry;
+      dpll_lock = 1'($urandom);
+      dpll_phase_err = 24'($urandom);
+      entry.value = {dpll_lock, dpll_phase_err};
+      entry.cycle = core_cycle;
+      dpll_input_history.push_back(entry);
+      if (dpll_input_history.size() > 64)
+        void'(dpll_input_history.pop_front());
+    end
+  end
+
+  // DPLL_STATUS values that a read over cycles first to last may return
+  function automatic bit dpll_status_allowed(logic [31:0] value, longint first, longint last);
+    logic [24:0] held;
+    if (phased_cycle < 0 || last < phased_cycle + 8)
+      return value == 32'd0 || (phased_cycle >= 0 && last >= phased_cycle);
+    if (value[31:25] != 7'd0)
+      return 1'b0;
+    held = 25'd0;
+    for (int i = 0; i < dpll_input_history.size(); i++) begin
+      if (dpll_input_history[i].cycle <= first - 12)
+        held = dpll_input_history[i].value;
+    end
+    if (value[24:0] == held)
+      return 1'b1;
+    for (int i = 0; i < dpll_input_history.size(); i++) begin
+      if (dpll_input_history[i].cycle > first - 12 && dpll_input_history[i].cycle <= last && value[24:0] == dpll_input_history[i].value)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Event outputs
+
+  typedef struct packed {
+    longint      cycle;
+    logic [3:0]  source;
+    logic [31:0] offset;
+    int          generation;
+  } event_t;
+
+  event_t      event_pending [$];
+  int          event_count = 0;
+  int          events_total = 0;
+  logic [31:0] event_hold_offset;
+  logic [3:0]  event_hold_source;
+  bit          event_hold_known = 1'b0;
+  longint      event_history_cycle [16][$];
+  logic [31:0] event_history_offset [16][$];
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n) begin
+      if (evt_valid !== 1'b0)
+        fail("evt_valid is not low during rst_core_n");
+      event_hold_known = 1'b0;
+    end else if (evt_valid === 1'b1) begin
+      event_t entry;
+      if ($isunknown({evt_source, evt_offset}))
+        fail("event outputs unknown with evt_valid");
+      entry.cycle = core_cycle;
+      entry.source = evt_source;
+      entry.offset = evt_offset;
+      entry.generation = core_generation;
+      event_pending.push_back(entry);
+      event_count++;
+      events_total++;
+      event_history_cycle[evt_source].push_back(core_cycle);
+      event_history_offset[evt_source].push_back(evt_offset);
+      log_event(evt_source, evt_offset, core_cycle);
+      event_hold_offset = evt_offset;
+      event_hold_source = evt_source;
+      event_hold_known = 1'b1;
+    end else if (evt_valid !== 1'b0) begin
+      fail("evt_valid unknown");
+    end else if (!event_hold_known) begin
+      if ($isunknown({evt_source, evt_offset}))
+        fail("event outputs unknown after rst_core_n");
+      event_hold_offset = evt_offset;
+      event_hold_source = evt_source;
+      event_hold_known = 1'b1;
+    end else if (evt_offset !== event_hold_offset || evt_source !== event_hold_source) begin
+      fail($sformatf("event outputs changed without evt_valid: source %0d offset %08h", evt_source, evt_offset));
+      event_hold_offset = evt_offset;
+      event_hold_source = evt_source;
+    end
+  end
+
+  // Scan outputs stay low in functional mode
+  always @(negedge clk_core) begin
+    if (scan_out !== 8'd0)
+      fail($sformatf("scan_out %02h in functional mode", scan_out));
+  end
+
+  always @(posedge clk_core) begin
+    #2;
+    scan_in = 8'($urandom);
+  end
+
+  // ------------------------------------------------------------------
+  // DPLL outputs
+
+  typedef struct packed {
+    longint      cycle;
+    logic [36:0] value;
+  } dpll_change_t;
+
+  dpll_change_t dpll_changes [$];
+  logic [36:0]  dpll_last;
+  bit           dpll_last_known = 1'b0;
+
+  function automatic logic [36:0] dpll_now();
+    return {dpll_steer, dpll_stratum, dpll_holdover};
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [36:0] value;
+    value = dpll_now();
+    if (!rst_core_n) begin
+      if (value !== 37'd0)
+        fail($sformatf("DPLL outputs %010h during rst_core_n", value));
+      dpll_last = 37'd0;
+      dpll_last_known = 1'b1;
+    end else if ($isunknown(value)) begin
+      fail("DPLL outputs unknown");
+    end else if (dpll_last_known && value != dpll_last) begin
+      dpll_change_t entry;
+
+      // A change must follow a clk_div4 edge of the DPLL's own divider
+      if (!div_known || last_div4_edge != core_cycle)
+        fail($sformatf("DPLL outputs changed to %010h at core cycle %0d, not just after a clk_div4 edge of the DPLL divider", value, core_cycle));
+      if (phased_cycle < 0 || core_cycle < phased_cycle)
+        fail("DPLL outputs changed before the first div_sync after rst_core_n");
+      entry.cycle = core_cycle;
+      entry.value = value;
+      dpll_changes.push_back(entry);
+      dpll_last = value;
+    end
+  end
+
+  // Check DPLL output changes since the last checkpoint
+  logic [36:0] dpll_checked_value = 37'd0;
+  longint      dpll_checked_cycle = 0;
+
+  // ------------------------------------------------------------------
+  // AHB master and response checker
+
+  typedef struct packed {
+    int          id;
+    bit          select;
+    logic [1:0]  trans;
+    logic [12:0] addr;
+    bit          write;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+  } ahb_request_t;
+
+  localparam int SLOTS = 1024;
+
+  ahb_request_t ahb_queue [$];
+  bit           slot_done [SLOTS];
+  bit           slot_error [SLOTS];
+  logic [31:0]  slot_rdata [SLOTS];
+  int           slot_waits [SLOTS];
+  bit           slot_hit [SLOTS];
+  bit           slot_accepted [SLOTS];
+  realtime      slot_accept_ns [SLOTS];
+  realtime      slot_done_ns [SLOTS];
+  longint       slot_accept_cycle [SLOTS];
+  longint       slot_done_cycle [SLOTS];
+  int           next_id = 0;
+
+  ahb_request_t address_phase;
+  bit           address_valid = 1'b0;
+  ahb_request_t data_phase;
+  bit           data_ours = 1'b0;
+  bit           data_other = 1'b0;
+  int           data_waits = 0;
+  bit           error_first = 1'b0;
+  bit           other_ready = 1'b1;
+  int           other_waits = 0;
+  int           ahb_noise = 0;
+  bit           ahb_noise_other = 1'b0;
+
+  // Bus ready: the other slave's during its data phase, else this slave's
+  assign ahb_hready = data_other ? other_ready : ahb_hreadyout;
+
+  logic        sample_ready;
+  logic        sample_readyout;
+  logic        sample_resp;
+  logic [31:0] sample_rdata;
+  logic        sample_reset;
+
+  always @(negedge hclk) begin
+    sample_ready = ahb_hready;
+    sample_readyout = ahb_hreadyout;
+    sample_resp = ahb_hresp;
+    sample_rdata = ahb_hrdata;
+    sample_reset = rst_hclk_n;
+  end
+
+  // Slave reset state: 0 running, 1 in reset, 2 leaving reset
+  int hclk_reset_state = 1;
+  int hclk_reset_grace = 0;
+
+  task automatic ahb_complete(bit error);
+    int slot;
+    slot = data_phase.id % SLOTS;
+    slot_error[slot] = error;
+    slot_rdata[slot] = (!error && !data_phase.write) ? sample_rdata : 32'd0;
+    slot_waits[slot] = data_waits;
+    slot_done_ns[slot] = $realtime;
+    slot_done_cycle[slot] = core_cycle;
+    if (slot_hit[slot] && !error)
+      fail($sformatf("transfer at %04h completed with OKAY across rst_hclk_n", data_phase.addr));
+    slot_done[slot] = 1'b1;
+  endtask
+
+  // Check the response of the cycle that ended at this edge
+  task automatic ahb_check_cycle();
+    bit ready;
+    bit resp;
+    bit last_read;
+    ready = sample_readyout;
+    resp = sample_resp;
+    last_read = 1'b0;
+    if ($isunknown({sample_readyout, sample_resp}))
+      fail("AHB response unknown");
+    if (!sample_reset) begin
+      if (ready || !resp)
+        fail($sformatf("AHB response %0d/%0d during rst_hclk_n, expected HREADYOUT low and HRESP high", ready, resp));
+      hclk_reset_state = 1;
+      hclk_reset_grace = 0;
+      if (data_ours)
+        slot_hit[data_phase.id % SLOTS] = 1'b1;
+    end else if (hclk_reset_state != 0) begin
+      if (!ready && resp) begin
+        hclk_reset_grace++;
+        if (hclk_reset_grace > 4)
+          fail("slave held HREADYOUT low for more than four cycles after rst_hclk_n");
+        hclk_reset_state = 2;
+      end else if (ready && resp) begin
+        hclk_reset_state = 0;
+        error_first = 1'b0;
+      end else begin
+        fail($sformatf("AHB response %0d/%0d on leaving rst_hclk_n, expected one cycle of HREADYOUT and HRESP high", ready, resp));
+        hclk_reset_state = 0;
+      end
+      if (data_ours)
+        slot_hit[data_phase.id % SLOTS] = 1'b1;
+    end else if (data_ours) begin
+      if (error_first) begin
+        if (!(ready && resp))
+          fail($sformatf("second ERROR cycle %0d/%0d at %04h", ready, resp, data_phase.addr));
+        error_first = 1'b0;
+      end else if (!ready && resp) begin
+        error_first = 1'b1;
+      end else if (ready && resp) begin
+        fail($sformatf("ERROR at %04h without its first cycle", data_phase.addr));
+      end else if (ready) begin
+        last_read = !data_phase.write;
+      end else begin
+        data_waits++;
+        if (data_waits > 64)
+          fail($sformatf("transfer at %04h waited more than 64 cycles", data_phase.addr));
+      end
+    end else if (!(ready && !resp)) begin
+      fail($sformatf("AHB response %0d/%0d outside a data phase", ready, resp));
+    end
+    if (!last_read && sample_rdata !== 32'd0)
+      fail($sformatf("HRDATA %08h outside the last cycle of a read", sample_rdata));
+  endtask
+
+  initial begin : ahb_master
+    forever begin
+      @(posedge hclk);
+      if (hclk_cycle < 2)
+        continue;
+      ahb_check_cycle();
+
+      // Bus ready ends the data phase and takes the address phase
+      if (sample_ready) begin
+        if (data_ours)
+          ahb_complete(sample_resp);
+        data_ours = address_valid && address_phase.select && address_phase.trans[1];
+        data_other = address_valid && !address_phase.select && address_phase.trans[1];
+        data_phase = address_phase;
+        data_waits = 0;
+        error_first = 1'b0;
+        if (data_ours) begin
+          slot_accepted[address_phase.id % SLOTS] = 1'b1;
+          slot_accept_ns[address_phase.id % SLOTS] = $realtime;
+          slot_accept_cycle[address_phase.id % SLOTS] = core_cycle;
+          if (hclk_reset_state != 0 || !sample_reset)
+            slot_hit[address_phase.id % SLOTS] = 1'b1;
+        end
+        other_waits = data_other ? $urandom_range(3) : 0;
+        address_valid = 1'b0;
+        if (ahb_queue.size() > 0) begin
+          address_phase = ahb_queue.pop_front();
+          address_valid = 1'b1;
+        end else begin
+          address_phase.id = -1;
+          address_phase.select = 1'($urandom);
+          address_phase.trans = 2'b00;
+          address_phase.addr = 13'($urandom);
+          address_phase.write = 1'($urandom);
+          address_phase.size = 3'($urandom);
+          address_phase.wdata = $urandom;
+          if (ahb_noise > 0 && $urandom_range(99) < ahb_noise) begin
+            if (ahb_noise_other || $urandom_range(1) == 0) begin
+              address_phase.select = 1'b0;
+              address_phase.trans = 2'b10;
+            end else begin
+              address_phase.select = 1'b1;
+              address_phase.trans = 2'b01;
+            end
+          end
+          address_valid = 1'b1;
+        end
+      end else if (data_other && other_waits > 0) begin
+        other_waits--;
+      end
+
+      #1;
+      ahb_hsel = address_valid && address_phase.select;
+      ahb_htrans = address_valid ? address_phase.trans : 2'b00;
+      ahb_haddr = address_phase.addr;
+      ahb_hwrite = address_phase.write;
+      ahb_hsize = address_phase.size;
+      ahb_hwdata = (data_ours && data_phase.write) ? data_phase.wdata : $urandom;
+      other_ready = !data_other || other_waits == 0;
+    end
+  end
+
+  // Queue one transfer and return its slot
+  task automatic ahb_start(bit write, logic [12:0] addr, logic [31:0] wdata, logic [2:0] size, output int slot);
+    ahb_request_t request;
+    request.id = next_id;
+    next_id = (next_id + 1) % (1 << 30);
+    request.select = 1'b1;
+    request.trans = 2'b10;
+    request.addr = addr;
+    request.write = write;
+    request.size = size;
+    request.wdata = wdata;
+    slot = request.id % SLOTS;
+    slot_done[slot] = 1'b0;
+    slot_hit[slot] = 1'b0;
+    slot_accepted[slot] = 1'b0;
+    ahb_queue.push_back(request);
+  endtask
+
+  // Keep the shadows of what a completed write changed
+  function automatic void note_write(logic [12:0] addr, logic [31:0] wdata, longint cycle);
+    int region;
+    region = region_of(addr);
+    if (region == 1) begin
+      int word;
+      word = (addr - SRCTAB_BASE) >> 2;
+      table_old[word] = table_known[word] ? table_value[word] : wdata;
+      table_value[word] = wdata;
+      table_known[word] = 1'b1;
+      table_change[word] = cycle;
+    end else if (region == 2) begin
+      int word;
+      word = (addr - REPLICA_BASE) >> 2;
+      replica_value[word] = wdata;
+      replica_known[word] = 1'b1;
+    end else if (addr == REG_CTRL) begin
+      ctrl_old = ctrl_value;
+      ctrl_value = wdata & CTRL_FIELDS;
+      ctrl_change = cycle;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Log and event history
+
+  // Events of source s up to cycle, since the last rst_core_n
+  function automatic int events_until(int s, longint cycle);
+    int count;
+    count = 0;
+    for (int i = 0; i < event_history_cycle[s].size(); i++) begin
+      if (event_history_cycle[s][i] <= cycle)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int all_events_until(longint cycle);
+    int count;
+    count = 0;
+    for (int s = 0; s < 16; s++)
+      count += events_until(s, cycle);
+    return count;
+  endfunction
+
+  // Log slot contents from events of this and earlier resets
+  logic [31:0] slot_value [16][64];
+  logic [31:0] slot_previous [16][64];
+  longint      slot_write_cycle [16][64];
+  bit          slot_known [16][64];
+  bit          slot_previous_known [16][64];
+  int          log_written [16];
+
+  // Log slot written by an event
+  function automatic void log_event(int s, logic [31:0] offset, longint cycle);
+    int slot;
+    slot = log_written[s] % 64;
+    slot_previous[s][slot] = slot_value[s][slot];
+    slot_previous_known[s][slot] = slot_known[s][slot];
+    slot_value[s][slot] = offset;
+    slot_write_cycle[s][slot] = cycle;
+    slot_known[s][slot] = 1'b1;
+    log_written[s]++;
+  endfunction
+
+  // Margin around an event in which its log write may fall
+  localparam int LOG_MARGIN = 200;
+
+  function automatic bit log_read_allowed(int s, int slot, logic [31:0] value, longint first, longint last);
+    if (!slot_known[s][slot])
+      return 1'b1;
+    if (value == slot_value[s][slot])
+      return slot_write_cycle[s][slot] <= last + LOG_MARGIN;
+    if (value == slot_previous[s][slot] || !slot_previous_known[s][slot])
+      return slot_write_cycle[s][slot] >= first - LOG_MARGIN;
+    return 1'b0;
+  endfunction
+
+  function automatic bit log_state_allowed(int s, logic [31:0] value, longint first, longint last);
+    int low;
+    int high;
+    low = events_until(s, first - LOG_MARGIN);
+    high = events_until(s, last + LOG_MARGIN);
+    for (int n = low; n <= high; n++) begin
+      logic [31:0] expected;
+      expected = {18'd0, 6'(n % 64), 1'b0, 7'(n > 64 ? 64 : n)};
+      if (value == expected)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit event_count_allowed(logic [31:0] value, longint first, longint last);
+    return value >= all_events_until(first - LOG_MARGIN) && value <= all_events_until(last + LOG_MARGIN);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Rounds
+
+  localparam int MAX_ROUNDS = 48;
+  localparam int SLACK = 1500;
+  localparam int SETTLE = 4000;
+
+  int          rounds = 0;
+  logic [31:0] round_ts [MAX_ROUNDS];
+  longint      round_low [MAX_ROUNDS];
+  longint      round_high [MAX_ROUNDS];
+  int          round_generation [MAX_ROUNDS];
+  bit          round_aborted [MAX_ROUNDS];
+  bit          round_settled [MAX_ROUNDS];
+  bit          round_last [MAX_ROUNDS];
+  bit [15:0]   round_found [MAX_ROUNDS];
+  bit [15:0]   round_seen [MAX_ROUNDS];
+  logic [31:0] round_offset [MAX_ROUNDS][16];
+  int          round_log_count [MAX_ROUNDS][16];
+  int          round_next [MAX_ROUNDS];
+  longint      round_first_cycle [MAX_ROUNDS];
+  int          round_first_source [MAX_ROUNDS];
+  logic [31:0] round_cycles_read [MAX_ROUNDS];
+  int          rounds_in_generation = 0;
+  int          rounds_completed_generation = 0;
+  int          worst_round = 0;
+  int          measured_rounds = 0;
+  bit          run_bit = 1'b0;
+
+  // Bounds on the timestamp of the window being filled
+  bit          fill_known = 1'b0;
+  int          fill_low;
+  int          fill_high;
+  bit          fill_after_round = 1'b0;
+
+  // Find the table word that round r used, old or new
+  task automatic round_word(int r, int word, output logic [31:0] used_old, output logic [31:0] used_new);
+    used_new = table_value[word];
+    used_old = table_value[word];
+    if (table_change[word] > round_high[r] + 16 * search_cycles + 1024)
+      used_new = table_old[word];
+    if (table_change[word] >= round_low[r] - 200)
+      used_old = table_old[word];
+  endtask
+
+  // Check one event against its round
+  task automatic check_event(event_t entry);
+    int r;
+    int s;
+    logic [31:0] result;
+    logic [31:0] delay_old;
+    logic [31:0] delay_new;
+    logic [31:0] offset_old;
+    logic [31:0] offset_new;
+    s = entry.source;
+    r = -1;
+    for (int i = 0; i < rounds; i++) begin
+      if (round_generation[i] == entry.generation && round_low[i] + (s + 1) * search_cycles - SLACK <= entry.cycle)
+        r = i;
+    end
+    if (r < 0) begin
+      fail($sformatf("event source %0d offset %08h at cycle %0d outside any round", s, entry.offset, entry.cycle));
+      return;
+    end
+    if (round_aborted[r] && entry.generation != round_generation[r])
+      return;
+    if (entry.cycle > round_high[r] + (s + 2) * search_cycles + 1024 + SLACK)
+      fail($sformatf("round %0d: event of source %0d came %0d cycles after the round start", r, s, entry.cycle - round_high[r]));
+    if (round_seen[r][s])
+      fail($sformatf("round %0d: second event of source %0d", r, s));
+    if (round_next[r] > s)
+      fail($sformatf("round %0d: event of source %0d after source %0d", r, s, round_next[r] - 1));
+    round_seen[r][s] = 1'b1;
+    round_offset[r][s] = entry.offset;
+    round_log_count[r][s] = events_until(s, entry.cycle);
+    round_next[r] = s + 1;
+    if (round_first_cycle[r] < 0) begin
+      round_first_cycle[r] = entry.cycle;
+      round_first_source[r] = s;
+    end
+    result = expected_result(round_ts[r], s);
+    if (!result[31]) begin
+      fail($sformatf("round %0d (ts %0d): event of source %0d offset %08h, but the model finds no path", r, round_ts[r], s, entry.offset));
+      return;
+    end
+    round_word(r, 16 * s + 2, delay_old, delay_new);
+    offset_old = arrival(round_ts[r], result[15:0], delay_old);
+    offset_new = arrival(round_ts[r], result[15:0], delay_new);
+    if (entry.offset != offset_new && entry.offset != offset_old)
+      fail($sformatf("round %0d (ts %0d): source %0d offset %08h, expected %08h (pos %0d)", r, round_ts[r], s, entry.offset, offset_new, $signed(result[15:0])));
+  endtask
+
+  // Check events old enough that their round is known
+  task automatic process_events(longint older_than);
+    while (event_pending.size() > 0 && event_pending[0].cycle <= older_than) begin
+      event_t entry;
+      entry = event_pending.pop_front();
+      check_event(entry);
+    end
+  endtask
+
+  initial begin : event_checker
+    forever begin
+      repeat (500) @(posedge clk_core);
+      process_events(core_cycle - 1600);
+    end
+  end
+
+  // Register a round seen to start between cycles low and high
+  task automatic register_round(logic [31:0] ts, longint low, longint high, int dec_low, int dec_high);
+    int r;
+    r = rounds;
+    if (r >= MAX_ROUNDS) begin
+      fail("too many rounds");
+      return;
+    end
+    rounds++;
+    round_ts[r] = ts;
+    round_low[r] = low;
+    round_high[r] = high;
+    round_generation[r] = core_generation;
+    round_aborted[r] = 1'b0;
+    round_settled[r] = 1'b0;
+    round_last[r] = 1'b0;
+    round_seen[r] = 16'd0;
+    round_next[r] = 0;
+    round_first_cycle[r] = -1;
+    round_first_source[r] = -1;
+    round_found[r] = 16'd0;
+    for (int s = 0; s < 16; s++) begin
+      logic [31:0] result;
+      result = expected_result(ts, s);
+      round_found[r][s] = result[31];
+      round_offset[r][s] = 32'd0;
+      round_log_count[r][s] = 0;
+    end
+    rounds_in_generation++;
+    note($sformatf("round %0d started, window ts %0d, model finds %04h", r, ts, round_found[r]));
+
+    // Window timestamp against the fill that the bench saw
+    if (fill_known && (int'(ts) < fill_low || int'(ts) > fill_high))
+      fail($sformatf("round %0d: window timestamp %0d outside %0d to %0d", r, ts, fill_low, fill_high));
+    if (fill_known && dec_high < int'(ts) + window_samples - 1)
+      fail($sformatf("round %0d: window at %0d started after %0d samples, before it could be full", r, ts, dec_high));
+    fill_known = 1'b1;
+    fill_after_round = 1'b0;
+    fill_low = dec_low - 1;
+    fill_high = dec_high + 2;
+
+    // Settle the previous round once this one runs
+    if (r > 0 && round_generation[r - 1] == core_generation && !round_settled[r - 1] && !round_last[r - 1]) begin
+      automatic int previous = r - 1;
+      fork
+        settle_round(previous, high + SETTLE);
+      join_none
+    end
+  endtask
+
+  // Selection state
+  bit          selected_valid;
+  int          selected;
+  bit          holdover;
+  int          candidate;
+  int          candidate_rounds;
+  int          empty_rounds;
+  logic [31:0] steer;
+  logic [3:0]  stratum;
+  logic [31:0] drift;
+  int          fits = 0;
+
+  function automatic void selection_reset();
+    selected_valid = 1'b0;
+    selected = 0;
+    holdover = 1'b1;
+    candidate = -1;
+    candidate_rounds = 0;
+    empty_rounds = 0;
+    steer = 32'd0;
+    stratum = 4'd0;
+    drift = 32'd0;
+  endfunction
+
+  function automatic logic [36:0] dpll_expected();
+    if (phased_cycle < 0)
+      return 37'd0;
+    return {steer, stratum, holdover};
+  endfunction
+
+  // Selection at the end of round r from the qualified sources
+  task automatic select_round(int r, bit [15:0] qualified);
+    int hyst;
+    int best;
+    hyst = ctrl_value[11:8] == 4'd0 ? 1 : int'(ctrl_value[11:8]);
+    best = -1;
+    for (int s = 0; s < 16; s++) begin
+      if (qualified[s] && (best < 0 || source_stratum(s) < source_stratum(best)))
+        best = s;
+    end
+    if (best < 0)
+      empty_rounds++;
+    else
+      empty_rounds = 0;
+    if (best < 0 || (selected_valid && best == selected)) begin
+      candidate = -1;
+      candidate_rounds = 0;
+    end else if (best == candidate) begin
+      candidate_rounds++;
+    end else begin
+      candidate = best;
+      candidate_rounds = 1;
+    end
+    if (candidate >= 0 && candidate_rounds >= hyst) begin
+      selected = candidate;
+      selected_valid = 1'b1;
+      holdover = 1'b0;
+      candidate = -1;
+      candidate_rounds = 0;
+      note($sformatf("round %0d: source %0d selected", r, selected));
+    end
+    if (empty_rounds >= hyst) begin
+      if (!holdover)
+        note($sformatf("round %0d: holdover", r));
+      selected_valid = 1'b0;
+      holdover = 1'b1;
+    end
+
+    // Steer from the selected source, refit its drift
+    if (selected_valid && qualified[selected]) begin
+      int count;
+      steer = round_offset[r][selected];
+      stratum = source_stratum(selected);
+      count = round_log_count[r][selected] > 64 ? 64 : round_log_count[r][selected];
+      if (count >= int'(ctrl_value[22:16])) begin
+        logic [31:0] entries [64];
+        logic [31:0] fitted;
+        for (int i = 0; i < count; i++)
+          entries[i] = slot_value[selected][(round_log_count[r][selected] - count + i) % 64];
+        if (drift_fit(entries, count, table_value[16 * selected + 3], fitted)) begin
+          drift = fitted;
+          fits++;
+          note($sformatf("round %0d: drift of source %0d over %0d entries is %0d", r, selected, count, $signed(drift)));
+        end
+      end
+    end else if (holdover) begin
+      steer = drift;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Status poller
+
+  bit          poll_enable = 1'b0;
+  logic [31:0] poll_last_ts = 32'd0;
+  bit          poll_last_active = 1'b0;
+  logic [15:0] poll_last_count = 16'd0;
+  longint      poll_last_cycle = 0;
+  int          poll_last_dec = 0;
+  int          poll_last_generation = -1;
+  longint      run_set_cycle = 0;
+  int          run_set_dec = 0;
+
+  task automatic poll_once();
+    logic [31:0] ts;
+    logic [31:0] status;
+    longint first;
+    longint last;
+    longint status_first;
+    longint status_last;
+    int dec_before;
+    int dec_after;
+    int generation;
+    bit error;
+    int slot;
+    generation = core_generation;
+    dec_before = decimated();
+    ahb_access(1'b0, REG_WINDOW_TS, 32'd0, 3'd2, error, ts, slot);
+    if (error)
+      return;
+    first = slot_accept_cycle[slot];
+    ahb_access(1'b0, REG_STATUS, 32'd0, 3'd2, error, status, slot);
+    if (error)
+      return;
+    status_first = slot_accept_cycle[slot];
+    status_last = slot_done_cycle[slot];
+    dec_after = decimated();
+    if (generation != core_generation || core_down || core_cycle < core_release_cycle + 200)
+      return;
+    if (poll_last_generation != generation) begin
+      poll_last_ts = 32'd0;
+      poll_last_active = 1'b0;
+      poll_last_count = 16'd0;
+      poll_last_generation = generation;
+      poll_last_cycle = core_release_cycle;
+      poll_last_dec = dec_before;
+    end
+
+    // Detect a round start
+    if (ts != poll_last_ts || (status[ST_ROUND_ACTIVE] && !poll_last_active) ||
+        (status[31:16] != poll_last_count && status[ST_ROUND_ACTIVE] && rounds_in_generation > 0 &&
+         core_cycle > round_high[rounds - 1] + 16 * search_cycles - SLACK)) begin
+      if (ts == poll_last_ts)
+        ahb_access(1'b0, REG_WINDOW_TS, 32'd0, 3'd2, error, ts, slot);
+      if (!run_bit && core_cycle > run_set_cycle + 400)
+        fail("round started with RUN clear");
+
+      // Widen the start bounds, because ROUND_COUNT may count a round some time after the next one started.
+      if (ts == poll_last_ts && poll_last_active) begin
+        poll_last_cycle = poll_last_cycle - 2000;
+        poll_last_dec = poll_last_dec - 200;
+      end
+      if (poll_last_cycle > run_set_cycle)
+        register_round(ts, poll_last_cycle, status_last, poll_last_dec, dec_after);
+      else
+        register_round(ts, run_set_cycle, status_last, run_set_dec, dec_after);
+    end else begin
+      check_status_poll(status, status_first, status_last);
+    end
+    poll_last_ts = ts;
+    poll_last_active = status[ST_ROUND_ACTIVE];
+    poll_last_count = status[31:16];
+    poll_last_cycle = first;
+    poll_last_dec = dec_before;
+  endtask
+
+  // STATUS fields that must hold at a poll away from round ends
+  task automatic check_status_poll(logic [31:0] status, longint first, longint last);
+    int r;
+    int completed_low;
+    int completed_high;
+    r = rounds - 1;
+    if (r >= 0 && round_generation[r] != core_generation)
+      r = -1;
+
+    // Rounds completed so far
+    completed_low = 0;
+    completed_high = 0;
+    for (int i = 0; i < rounds; i++) begin
+      if (round_generation[i] == core_generation && !round_aborted[i]) begin
+        if (round_high[i] + round_limit + 2000 <= first)
+          completed_low++;
+        if (round_low[i] + 16 * search_cycles - SLACK <= last)
+          completed_high++;
+      end
+    end
+    if (int'(status[31:16]) < completed_low || int'(status[31:16]) > completed_high)
+      fail($sformatf("STATUS ROUND_COUNT %0d, expected %0d to %0d", status[31:16], completed_low, completed_high));
+
+    // Round activity
+    if (r >= 0 && first >= round_high[r] + 100 && last <= round_low[r] + 16 * search_cycles - SLACK && !status[ST_ROUND_ACTIVE])
+      fail($sformatf("STATUS ROUND_ACTIVE low during round %0d", r));
+    if ((r < 0 || (round_last[r] && first >= round_high[r] + round_limit + 200)) && first > run_set_cycle + 400 && status[ST_ROUND_ACTIVE])
+      fail("STATUS ROUND_ACTIVE high with no round running");
+
+    // Window fill against the samples delivered
+    if (fill_known && !fill_after_round) begin
+      int dec;
+      dec = decimated();
+      if (status[ST_WINDOW_FULL] && dec < fill_low + window_samples - 1)
+        fail($sformatf("STATUS WINDOW_FULL high after %0d samples of a window from %0d", dec, fill_low));
+      if (!status[ST_WINDOW_FULL] && dec > fill_high + window_samples + 40 && (r < 0 || round_last[r] || last < round_low[r] + 16 * search_cycles - SLACK))
+        fail($sformatf("STATUS WINDOW_FULL low after %0d samples of a window from %0d", dec, fill_high));
+    end
+
+    // Divider phase
+    if (phased_cycle >= 0 && first > phased_cycle + 40 && !status[ST_PHASED])
+      fail("STATUS PHASED low after div_sync");
+    if ((phased_cycle < 0 || last < phased_cycle - 8) && status[ST_PHASED])
+      fail("STATUS PHASED high before div_sync");
+
+    // Selection from the last settled round, until the next round can end
+    if (first >= selection_from && last <= selection_until()) begin
+      if (status[ST_HOLDOVER] != holdover || status[ST_SELECTED_VALID] != selected_valid || (selected_valid && status[3:0] != 4'(selected)))
+        fail($sformatf("STATUS %08h: selection valid %0d source %0d holdover %0d, expected %0d %0d %0d",
+                       status, status[ST_SELECTED_VALID], status[3:0], status[ST_HOLDOVER], selected_valid, selected, holdover));
+    end
+  endtask
+
+  longint selection_from = 0;
+
+  function automatic longint selection_until();
+    longint bound;
+    bound = 64'sh3FFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i < rounds; i++) begin
+      if (round_generation[i] == core_generation && !round_settled[i] && !round_aborted[i] && round_low[i] + 15 * search_cycles < bound)
+        bound = round_low[i] + 15 * search_cycles;
+    end
+    return bound;
+  endfunction
+
+  initial begin : poller
+    forever begin
+      wait (poll_enable);
+      poll_once();
+      #(1500.0 + 10.0 * $urandom_range(50));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset_assert();
+    core_assert_ns[core_resets] = $realtime;
+    core_release_ns[core_resets] = 0.0;
+    core_resets++;
+    rst_core_n = 1'b0;
+    core_down = 1'b1;
+    core_generation++;
+
+    // Rounds in progress are lost
+    for (int i = 0; i < rounds; i++)
+      round_aborted[i] = round_aborted[i] || !round_settled[i];
+    process_events(core_cycle);
+    for (int s = 0; s < 16; s++) begin
+      event_history_cycle[s].delete();
+      event_history_offset[s].delete();
+      log_written[s] = 0;
+    end
+    event_count = 0;
+    ctrl_value = CTRL_RESET;
+    run_bit = 1'b0;
+    rounds_in_generation = 0;
+    rounds_completed_generation = 0;
+    fill_known = 1'b0;
+    selection_reset();
+    dpll_changes.delete();
+    dpll_checked_value = 37'd0;
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1'b1;
+    core_release_ns[core_resets - 1] = $realtime;
+    core_release_cycle = core_cycle;
+    core_down = 1'b0;
+    dpll_checked_cycle = core_cycle;
+    selection_from = core_cycle + 200;
+    if (rst_rx_n) begin
+      fill_known = 1'b1;
+      fill_after_round = 1'b0;
+      fill_low = decimated() - 1;
+      fill_high = decimated() + 3;
+    end
+  endtask
+
+  task automatic hclk_reset_assert();
+    hclk_assert_ns[hclk_resets] = $realtime;
+    hclk_release_ns[hclk_resets] = 0.0;
+    hclk_resets++;
+    rst_hclk_n = 1'b0;
+  endtask
+
+  task automatic hclk_reset_release();
+    rst_hclk_n = 1'b1;
+    hclk_release_ns[hclk_resets - 1] = $realtime;
+  endtask
+
+  // Tell whether the writer holds a full window (1), fills one (0) or cannot be told (-1)
+  function automatic int writer_full();
+    if (!fill_known || fill_after_round)
+      return -1;
+    if (decimated() > fill_high + window_samples + 40)
+      return 1;
+    if (decimated() < fill_low + window_samples - 2)
+      return 0;
+    return -1;
+  endfunction
+
+  task automatic rx_reset_assert();
+    int full;
+    full = writer_full();
+    rst_rx_n = 1'b0;
+    rx_epoch++;
+    if (full == 1) begin
+      fill_known = 1'b0;
+      fill_after_round = 1'b1;
+    end else if (full == 0 && !core_down) begin
+      fill_known = 1'b1;
+      fill_after_round = 1'b0;
+      fill_low = 0;
+      fill_high = 1;
+    end else begin
+      fill_known = 1'b0;
+    end
+  endtask
+
+  task automatic rx_reset_release();
+    rst_rx_n = 1'b1;
+  endtask
+
+  // Hold a reset for a number of its own clock periods, starting in the first half of an hclk cycle
+  task automatic pulse_core_reset(int cycles);
+    core_reset_assert();
+    #(cycles * core_period);
+    core_reset_release();
+  endtask
+
+  task automatic pulse_rx_reset(int cycles);
+    rx_reset_assert();
+    #(cycles * rx_period);
+    rx_reset_release();
+  endtask
+
+  task automatic pulse_hclk_reset(int cycles);
+    @(posedge hclk);
+    #(1.0 + 0.001 * $urandom_range(6000));
+    hclk_reset_assert();
+    repeat (cycles) @(posedge hclk);
+    #(1.0 + 0.001 * $urandom_range(6000));
+    hclk_reset_release();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Bring-up
+
+  // Read every register after rst_core_n and compare with its reset value
+  task automatic check_reset_values(string what);
+    expect_read(REG_ID, ID_VALUE, what);
+    expect_read(REG_CONFIG, {8'd0, 8'd64, 8'd16, 8'(lanes)}, what);
+    expect_read(REG_CTRL, CTRL_RESET, what);
+    expect_read(REG_STATUS, STATUS_RESET, what);
+    expect_read(REG_ROUND_CYCLES, 32'd0, what);
+    expect_read(REG_FOUND, 32'd0, what);
+    expect_read(REG_STEER, 32'd0, what);
+    expect_read(REG_DRIFT, 32'd0, what);
+    expect_read(REG_DPLL_STATUS, 32'd0, what);
+    expect_read(REG_EVENT_COUNT, 32'd0, what);
+    expect_read(REG_WINDOW_TS, 32'd0, what);
+    for (int s = 0; s < 16; s++)
+      expect_read(REG_LOG_STATE + 13'(4 * s), 32'd0, what);
+  endtask
+
+  // Write the case's table and replicas
+  task automatic write_setup(bit everything);
+    int writes;
+    writes = 0;
+    for (int i = 0; i < setup_count; i++) begin
+      logic [15:0] addr;
+      logic [31:0] data;
+      bit needed;
+      addr = setup_words[i][47:32];
+      data = setup_words[i][31:0];
+      needed = 1'b1;
+      if (addr == 16'h0008)
+        needed = 1'b0;
+      else if (addr >= 16'h0400 && addr < 16'h0800 && ((addr - 16'h0400) >> 2) % 16 >= 4)
+        needed = everything;
+      else if (addr >= 16'h0800 && addr < 16'h1000 && !replica_used[(addr - 16'h0800) >> 7])
+        needed = everything;
+      if (needed) begin
+        write_ok(13'(addr), data);
+        writes++;
+      end
+    end
+    note($sformatf("setup: %0d writes", writes));
+  endtask
+
+  // Start the rounds once a window waits
+  task automatic start_rounds(logic [31:0] control);
+    logic [31:0] value;
+    longint first;
+    longint last;
+    int waited;
+    waited = 0;
+    do begin
+      read_ok(REG_STATUS, value, first, last);
+      waited++;
+      if (waited > 2000) begin
+        fail("no full window");
+        finish_run();
+      end
+    end while (!value[ST_WINDOW_FULL]);
+    run_set_cycle = core_cycle;
+    run_set_dec = decimated();
+    run_bit = 1'b1;
+    write_ok(REG_CTRL, control | 32'd1);
+    poll_enable = 1'b1;
+    note($sformatf("RUN set, CTRL %08h", control | 32'd1));
+  endtask
+
+  // Clear RUN during the current round, which becomes the last
+  task automatic stop_rounds();
+    int r;
+    r = rounds - 1;
+    write_ok(REG_CTRL, ctrl_value & ~32'd1);
+    run_bit = 1'b0;
+    round_last[r] = 1'b1;
+    note($sformatf("RUN cleared in round %0d", r));
+    fork
+      settle_round(r, round_high[r] + round_limit + SETTLE);
+    join_none
+    wait (core_cycle >= round_high[r] + round_limit + SETTLE + 10);
+    wait (round_settled[r] || round_aborted[r]);
+    repeat (2000) @(posedge clk_core);
+  endtask
+
+  task automatic wait_rounds(int count);
+    wait (rounds >= count);
+  endtask
+
+  // Power-on: resets at their minimum lengths, registers, setup
+  task automatic bring_up(bit everything);
+    logic [31:0] value;
+    longint first;
+    longint last;
+    rx_run = 1'b1;
+    selection_reset();
+    for (int i = 0; i < 256; i++) begin
+      table_known[i] = 1'b0;
+      table_change[i] = -1000000;
+    end
+    for (int i = 0; i < 512; i++)
+      replica_known[i] = 1'b0;
+    ctrl_value = CTRL_RESET;
+    core_assert_ns[0] = 0.0;
+    core_release_ns[0] = 0.0;
+    core_resets = 1;
+    hclk_assert_ns[0] = 0.0;
+    hclk_release_ns[0] = 0.0;
+    hclk_resets = 1;
+
+    // Release hclk, then the core, then clk_rx
+    repeat (20) @(posedge hclk);
+    #3;
+    hclk_reset_release();
+    repeat (40) @(posedge clk_core);
+    #2;
+    core_reset_release();
+    repeat (24) @(posedge clk_rx);
+    #5;
+    rx_reset_release();
+    fill_known = 1'b1;
+    fill_low = 0;
+    fill_high = 1;
+    note("resets released");
+
+    // Reset values before any div_sync, DPLL inputs ignored
+    repeat (100) @(posedge hclk);
+    read_ok(REG_ID, value, first, last);
+    lanes = 0;
+    read_ok(REG_CONFIG, value, first, last);
+    lanes = value[7:0];
+    search_cycles = 4 * (512 + lanes);
+    round_limit = 64 * (512 + lanes) + 1024;
+    if (lanes != int'(case_info[0]))
+      fail($sformatf("CONFIG gives LANES %0d, vectors were made for %0d", lanes, case_info[0]));
+    note($sformatf("CONFIG %08h: LANES %0d, round limit %0d core cycles", value, lanes, round_limit));
+    check_reset_values("after power-on reset");
+    if (dpll_now() !== 37'd0)
+      fail("DPLL outputs not at reset values before div_sync");
+
+    // Phase the dividers
+    pulse_div_sync($urandom_range(3), 1 + $urandom_range(3));
+    repeat (100) @(posedge clk_core);
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "first div_sync");
+    note($sformatf("div_sync at core cycle %0d, phased from %0d", sync_edge, phased_cycle));
+
+    // Re-phase at this run's divider phase, so that the DPLL outputs of the run follow that row of the phase table.
+    if (rephase >= 0) begin
+      pulse_div_sync(rephase, 1);
+      note($sformatf("div_sync at divider phase %0d", rephase));
+    end
+    write_setup(everything);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Background traffic
+
+  bit traffic_enable = 1'b0;
+  int rephase = -1;
+
+  // Read-only registers that random writes may hit
+  localparam logic [12:0] READ_ONLY [9] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ROUND_CYCLES, REG_FOUND,
+                                            REG_STEER, REG_DRIFT, REG_DPLL_STATUS, REG_EVENT_COUNT};
+
+  // Accesses whose outcome the bench knows, at random
+  task automatic traffic_once();
+    int pick;
+    bit error;
+    logic [31:0] value;
+    int slot;
+    pick = $urandom_range(99);
+    if (pick < 10) begin
+      read_known(REG_ID, "traffic");
+    end else if (pick < 18) begin
+      read_known(REG_CONFIG, "traffic");
+    end else if (pick < 26) begin
+      read_known(REG_CTRL, "traffic");
+    end else if (pick < 34) begin
+      read_known(REG_EVENT_COUNT, "traffic");
+    end else if (pick < 42) begin
+      read_known(REG_DPLL_STATUS, "traffic");
+    end else if (pick < 52) begin
+      read_known(REG_LOG_STATE + 13'(4 * $urandom_range(15)), "traffic");
+    end else if (pick < 62) begin
+      read_known(LOG_BASE + 13'(4 * $urandom_range(1023)), "traffic");
+    end else if (pick < 72) begin
+      read_known(SRCTAB_BASE + 13'(4 * $urandom_range(255)), "traffic");
+    end else if (pick < 80) begin
+      read_known(REPLICA_BASE + 13'(4 * $urandom_range(511)), "traffic");
+    end else if (pick < 86) begin
+      ahb_write(SRCTAB_BASE + 13'(64 * $urandom_range(15) + 4 * $urandom_range(4, 15)), $urandom, error);
+    end else if (pick < 90) begin
+      ahb_write(READ_ONLY[$urandom_range(8)], $urandom, error);
+    end else if (pick < 94) begin
+      ahb_access(1'b0, 13'($urandom), 32'd0, 3'($urandom_range(2)), error, value, slot);
+    end else begin
+      ahb_access(1'b1, LOG_BASE + 13'(4 * $urandom_range(1023)), $urandom, 3'd2, error, value, slot);
+    end
+  endtask
+
+  initial begin : traffic
+    forever begin
+      wait (traffic_enable);
+      traffic_once();
+      #(100.0 + 20.0 * $urandom_range(100));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Workload: back-to-back rounds, the round length and a log read across its write
+  task automatic test_workload();
+    bring_up(1'b0);
+    ahb_noise = 20;
+    traffic_enable = 1'b1;
+    start_rounds(ctrl_setup);
+    wait_rounds(3);
+    log_race(2);
+    stop_rounds();
+    traffic_enable = 1'b0;
+    check_log_contents();
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE round_cycles %0d", worst_round);
+    if (worst_round > round_limit)
+      fail($sformatf("worst round %0d core cycles, above %0d", worst_round, round_limit));
+    if (measured_rounds < 2)
+      fail($sformatf("only %0d rounds measured from outside", measured_rounds));
+  endtask
+
+  // Read a log slot back to back around the time its next event is due in round r
+  task automatic log_race(int r);
+    int s;
+    int slot;
+    longint due;
+    int reads;
+    int old_reads;
+    int new_reads;
+    bit seen_new;
+    logic [31:0] values [$];
+    longint firsts [$];
+    longint lasts [$];
+    s = round_first_source[r - 1];
+    if (s < 0 || round_first_source[r - 2] != s || !round_found[r][s]) begin
+      fail($sformatf("log read collision: source %0d is not found in rounds %0d to %0d", s, r - 2, r));
+      return;
+    end
+    slot = log_written[s] % 64;
+    due = round_first_cycle[r - 1] + (round_first_cycle[r - 1] - round_first_cycle[r - 2]);
+    note($sformatf("reading log slot %0d of source %0d around core cycle %0d", slot, s, due));
+    wait (core_cycle >= due - 300);
+    while (core_cycle < due + 300) begin
+      logic [31:0] value;
+      longint first;
+      longint last;
+      read_ok(LOG_BASE + 13'(256 * s + 4 * slot), value, first, last);
+      values.push_back(value);
+      firsts.push_back(first);
+      lasts.push_back(last);
+    end
+    due = lasts[lasts.size() - 1] + LOG_MARGIN + 4;
+    wait (core_cycle >= due);
+
+    // Every read old or new, never old after new, and both seen
+    old_reads = 0;
+    new_reads = 0;
+    seen_new = 1'b0;
+    for (int i = 0; i < values.size(); i++) begin
+      if (log_written[s] % 64 == slot) begin
+        fail("log read collision: no event came");
+        return;
+      end
+      if (!log_read_allowed(s, slot, values[i], firsts[i], lasts[i]))
+        fail($sformatf("log slot %0d of source %0d read %08h while written with %08h", slot, s, values[i], slot_value[s][slot]));
+      if (values[i] == slot_value[s][slot]) begin
+        new_reads++;
+        seen_new = 1'b1;
+      end else begin
+        old_reads++;
+        if (seen_new)
+          fail("log slot read back its old value after the new one");
+      end
+    end
+    if (old_reads == 0 || new_reads == 0)
+      fail($sformatf("log read collision not reached: %0d reads before the write, %0d after", old_reads, new_reads));
+    else
+      note($sformatf("log slot read %0d times before its write and %0d times after", old_reads, new_reads));
+  endtask
+
+  // Read back every log slot written since the last rst_core_n
+  task automatic check_log_contents();
+    int checked;
+    checked = 0;
+    for (int s = 0; s < 16; s++) begin
+      for (int slot = 0; slot < 64 && slot < log_written[s]; slot++) begin
+        expect_read(LOG_BASE + 13'(256 * s + 4 * slot), slot_value[s][slot], "log contents");
+        checked++;
+      end
+    end
+    note($sformatf("log contents: %0d slots read back", checked));
+  endtask
+
+  // Holdover after five rounds, with the arrivals wrapping inside the fit
+  task automatic test_holdover();
+    int wrap_round;
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+
+    // Move every arrival so that it wraps near the third round
+    for (int s = 0; s < 16; s++)
+      write_ok(SRCTAB_BASE + 13'(64 * s + 8), table_value[16 * s + 2] + 32'(64 * 6000));
+    start_rounds((ctrl_setup & ~32'h0000_0F00) | 32'h0000_0100);
+    wait_rounds(5);
+
+    // Lose every source during the fifth round
+    wait (core_cycle >= round_high[4] + 3 * search_cycles);
+    for (int s = 0; s < 16; s++)
+      write_ok(SRCTAB_BASE + 13'(64 * s), table_value[16 * s] & ~32'd1);
+    note("every source disabled");
+
+    // Log state after five rounds, before the sixth round logs anything
+    wait_rounds(6);
+    for (int s = 0; s < 16; s++) begin
+      int found;
+      found = 0;
+      for (int r = 0; r < 5; r++)
+        found += round_found[r][s];
+      if (log_written[s] == found)
+        expect_read(REG_LOG_STATE + 13'(4 * s), {18'd0, 6'(found), 1'b0, 7'(found)}, "log state after five rounds");
+      else
+        fail($sformatf("source %0d: %0d events in five rounds, model finds %0d", s, log_written[s], found));
+    end
+    stop_rounds();
+    if (!holdover)
+      fail("no holdover after every source was lost");
+    if (fits < 2)
+      fail($sformatf("only %0d drift fits reached", fits));
+
+    // The fit must have seen an arrival wrap
+    wrap_round = -1;
+    for (int r = 1; r < 5; r++) begin
+      if (round_seen[r][0] && round_seen[r - 1][0] && round_offset[r][0] < round_offset[r - 1][0])
+        wrap_round = r;
+    end
+    if (wrap_round < 0)
+      fail("arrivals of source 0 did not wrap within the fit");
+    else
+      note($sformatf("arrivals of source 0 wrapped before round %0d", wrap_round));
+    check_log_contents();
+  endtask
+
+  // rst_core_n alone in mid-traffic, then the same function again
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit error;
+    int slot;
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    ahb_noise = 10;
+    start_rounds(ctrl_setup);
+    wait_rounds(1);
+    wait (core_cycle >= round_high[0] + 5 * search_cycles + 700);
+
+    // Assert during a transfer, then access during and just after
+    ahb_start(1'b0, REG_ID, 32'd0, 3'd2, slot);
+    wait (slot_accepted[slot]);
+    repeat (3) @(posedge hclk);
+    #(0.001 * $urandom_range(19000));
+    core_reset_assert();
+    note("rst_core_n asserted in round 0");
+    ahb_wait(slot, 1'b0, REG_ID, 3'd2, error, value);
+    if (!error && value != ID_VALUE)
+      fail($sformatf("read in flight at rst_core_n returned %08h", value));
+    repeat (10) @(posedge hclk);
+    for (int i = 0; i < 6; i++) begin
+      ahb_access(1'b0, REG_ID + 13'(4 * i), 32'd0, 3'd2, error, value, slot);
+      ahb_access(1'b1, REG_CTRL, 32'h0000_0301, 3'd2, error, value, slot);
+    end
+    #(3000.0 - 0.001 * $urandom_range(1000));
+    core_reset_release();
+    ahb_start(1'b0, REG_CTRL, 32'd0, 3'd2, slot);
+    note("rst_core_n released");
+    ahb_wait(slot, 1'b0, REG_CTRL, 3'd2, error, value);
+    if (!error && value != CTRL_RESET)
+      fail($sformatf("CTRL read just after rst_core_n returned %08h", value));
+    repeat (100) @(posedge hclk);
+    check_reset_values("after rst_core_n");
+    check_persistence();
+
+    // DPLL port waits for div_sync
+    repeat (2000) @(posedge clk_core);
+    if (dpll_now() !== 37'd0)
+      fail("DPLL outputs left their reset values before div_sync");
+    read_known(REG_DPLL_STATUS, "before div_sync");
+    pulse_div_sync($urandom_range(3), 2);
+    repeat (100) @(posedge clk_core);
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after rst_core_n");
+    read_known(REG_DPLL_STATUS, "after div_sync");
+
+    // Function again
+    start_rounds(ctrl_setup);
+    wait_rounds(3);
+    stop_rounds();
+    check_log_contents();
+  endtask
+
+  // Table, replicas and log entries survive rst_core_n
+  task automatic check_persistence();
+    int checked;
+    checked = 0;
+    for (int i = 0; i < 256; i += 5) begin
+      if (table_known[i]) begin
+        expect_read(SRCTAB_BASE + 13'(4 * i), table_value[i], "source table after reset");
+        checked++;
+      end
+    end
+    for (int i = 0; i < 512; i += 7) begin
+      if (replica_known[i]) begin
+        expect_read(REPLICA_BASE + 13'(4 * i), replica_value[i], "replica after reset");
+        checked++;
+      end
+    end
+    for (int s = 0; s < 16; s++) begin
+      for (int slot = 0; slot < 64; slot++) begin
+        if (slot_known[s][slot]) begin
+          expect_read(LOG_BASE + 13'(256 * s + 4 * slot), slot_value[s][slot], "log after reset");
+          checked++;
+        end
+      end
+    end
+    note($sformatf("%0d table, replica and log words kept across the reset", checked));
+  endtask
+
+  // rst_rx_n during a fill, over each clk_rx phase of a sample, and while a full window waits
+  task automatic test_rx_reset();
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    start_rounds(ctrl_setup);
+    wait_rounds(1);
+    wait (core_cycle >= round_high[0] + 4000);
+    for (int phase = 0; phase < 4; phase++) begin
+      bit error;
+      logic [31:0] value;
+      int slot;
+      wait (rx_k % 4 == phase);
+      @(posedge clk_rx);
+      #(0.001 * $urandom_range(30000));
+      note($sformatf("rst_rx_n during a fill, sample phase %0d", phase));
+      fork
+        pulse_rx_reset(16);
+        begin
+          #(100.0);
+          read_known(REG_CTRL, "during rst_rx_n");
+        end
+      join
+      ahb_start(1'b0, REG_WINDOW_TS, 32'd0, 3'd2, slot);
+      ahb_wait(slot, 1'b0, REG_WINDOW_TS, 3'd2, error, value);
+      if (value != round_ts[0])
+        fail($sformatf("WINDOW_TS %0d after rst_rx_n, round searches %0d", value, round_ts[0]));
+      repeat (200 + $urandom_range(600)) @(posedge clk_rx);
+    end
+
+    // Once the restarted window is full, reset again; that window must survive
+    while (writer_full() != 1)
+      @(posedge clk_rx);
+    repeat (100) @(posedge clk_rx);
+    note("rst_rx_n while a full window waits");
+    pulse_rx_reset(16);
+    wait_rounds(2);
+    if (round_ts[1] != 32'd0)
+      fail($sformatf("window after rst_rx_n has timestamp %0d, expected 0", round_ts[1]));
+    stop_rounds();
+  endtask
+
+  // rst_hclk_n over each cycle of a transfer, with accesses during and just after
+  task automatic test_hclk_reset();
+    int length;
+    bit error;
+    logic [31:0] value;
+    int slot;
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    start_rounds(ctrl_setup);
+    wait_rounds(1);
+
+    // Length of one register read
+    traffic_enable = 1'b0;
+    repeat (40) @(posedge hclk);
+    ahb_access(1'b0, REG_ID, 32'd0, 3'd2, error, value, slot);
+    length = int'((slot_done_ns[slot] - slot_accept_ns[slot]) / hclk_period) + 1;
+    note($sformatf("register read takes %0d hclk cycles", length));
+    for (int offset = 0; offset <= length + 1; offset++) begin
+      for (int kind = 0; kind < 3; kind++)
+        hclk_reset_in_transfer(kind, offset);
+    end
+    note($sformatf("rst_hclk_n swept over every cycle of a transfer: %0d transfers cut with ERROR, %0d completed first", cut_transfers, whole_transfers));
+    if (cut_transfers == 0 || whole_transfers == 0)
+      fail("rst_hclk_n sweep missed either end of the transfer");
+
+    // Transfer to this slave accepted while it is in reset, through the other slave's ready
+    hclk_transfer_in_reset();
+    traffic_enable = 1'b1;
+    stop_rounds();
+  endtask
+
+  int cut_transfers = 0;
+  int whole_transfers = 0;
+
+  // One rst_hclk_n at its minimum length, offset cycles into a transfer of the given kind
+  task automatic hclk_reset_in_transfer(int kind, int offset);
+    logic [12:0] addr;
+    logic [31:0] data;
+    logic [31:0] value;
+    longint first;
+    longint last;
+    bit error;
+    int slot;
+    int after;
+    int word;
+    bit write;
+    write = kind == 1;
+    word = 16 * $urandom_range(15) + $urandom_range(4, 15);
+    case (kind)
+      0: addr = REG_ID;
+      1: addr = SRCTAB_BASE + 13'(4 * word);
+      default: addr = REPLICA_BASE + 13'(4 * $urandom_range(511));
+    endcase
+    data = $urandom;
+    ahb_start(write, addr, data, 3'd2, slot);
+    wait (slot_accepted[slot]);
+    repeat (offset) @(posedge hclk);
+    fork
+      pulse_hclk_reset(16);
+    join_none
+
+    // Present the next read during the reset so that it is accepted in the first cycle after
+    wait (!rst_hclk_n);
+    ahb_start(1'b0, REG_CONFIG, 32'd0, 3'd2, after);
+    ahb_wait(slot, write, addr, 3'd2, error, value);
+    if (error)
+      cut_transfers++;
+    else
+      whole_transfers++;
+    if (!error && kind == 0 && value != ID_VALUE)
+      fail($sformatf("read completed before rst_hclk_n returned %08h", value));
+    ahb_wait(after, 1'b0, REG_CONFIG, 3'd2, error, value);
+    if (error)
+      fail("read presented during rst_hclk_n ended with ERROR");
+    else if (value != {8'd0, 8'd64, 8'd16, 8'(lanes)})
+      fail($sformatf("read just after rst_hclk_n returned %08h, expected CONFIG", value));
+
+    // A cut write may or may not have taken effect
+    if (write) begin
+      read_ok(addr, value, first, last);
+      if (value != data && table_known[word] && value != table_value[word])
+        fail($sformatf("source table word %0d read %08h after a write cut by rst_hclk_n, neither %08h nor %08h", word, value, table_value[word], data));
+      table_value[word] = value;
+      table_old[word] = value;
+      table_known[word] = 1'b1;
+    end
+    repeat (20) @(posedge hclk);
+  endtask
+
+  // An address phase accepted during rst_hclk_n must end in ERROR
+  task automatic hclk_transfer_in_reset();
+    int slot;
+    logic [31:0] value;
+    longint first;
+    longint last;
+    ahb_noise = 100;
+    ahb_noise_other = 1'b1;
+    wait (data_other);
+    @(posedge hclk);
+    #2;
+    hclk_reset_assert();
+    ahb_start(1'b0, REG_ID, 32'd0, 3'd2, slot);
+    wait (slot_accepted[slot]);
+    ahb_noise = 0;
+    ahb_noise_other = 1'b0;
+    repeat (16) @(posedge hclk);
+    #2;
+    hclk_reset_release();
+    wait (slot_done[slot]);
+    if (!slot_error[slot])
+      fail("transfer accepted during rst_hclk_n ended with OKAY");
+    else
+      note("transfer accepted during rst_hclk_n ended with ERROR");
+    read_ok(REG_ID, value, first, last);
+    if (value != ID_VALUE)
+      fail($sformatf("ID read %08h after rst_hclk_n", value));
+  endtask
+
+  // rst_core_n at its minimum length over each cycle of a transfer, then all three resets together
+  task automatic test_reset_sweep();
+    int length;
+    bit error;
+    logic [31:0] value;
+    int slot;
+    bring_up(1'b0);
+    repeat (200) @(posedge hclk);
+    ahb_access(1'b0, REG_CTRL, 32'd0, 3'd2, error, value, slot);
+    length = int'((slot_done_ns[slot] - slot_accept_ns[slot]) / hclk_period) + 1;
+    note($sformatf("register read takes %0d hclk cycles", length));
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      for (int kind = 0; kind < 3; kind++)
+        core_reset_in_transfer(kind, offset);
+    end
+    note($sformatf("rst_core_n at its minimum length swept over every cycle of a transfer: %0d transfers cut with ERROR, %0d completed first", cut_transfers, whole_transfers));
+    if (cut_transfers == 0 || whole_transfers == 0)
+      fail("rst_core_n sweep missed either end of the transfer");
+
+    // All three at their minimum lengths, with random offsets
+    for (int i = 0; i < 4; i++)
+      reset_together();
+    check_reset_values("after the resets together");
+    pulse_div_sync($urandom_range(3), 1);
+    repeat (100) @(posedge clk_core);
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after the resets");
+    traffic_enable = 1'b1;
+    start_rounds(ctrl_setup);
+    wait_rounds(1);
+    stop_rounds();
+  endtask
+
+  int sweep_total = 0;
+
+  // One rst_core_n at its minimum length, offset hclk cycles into a CTRL read or write, or a replica read
+  task automatic core_reset_in_transfer(int kind, int offset);
+    logic [12:0] addr;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit write;
+    bit error;
+    bit done;
+    int slot;
+    int after;
+    int word;
+    write = kind == 1;
+    word = $urandom_range(511);
+    addr = kind == 2 ? REPLICA_BASE + 13'(4 * word) : REG_CTRL;
+    expected = kind == 2 ? replica_value[word] : ctrl_value;
+    data = write ? 32'h0007_0500 : 32'd0;
+    ahb_start(write, addr, data, 3'd2, slot);
+    wait (slot_accepted[slot]);
+    repeat (offset) @(posedge hclk);
+    #(0.001 * $urandom_range(19000));
+    core_reset_assert();
+    done = 1'b0;
+
+    // The cut access, then one during the reset
+    sweep_total++;
+    fork
+      begin
+        bit cut_error;
+        logic [31:0] cut_value;
+        int during;
+        ahb_wait(slot, write, addr, 3'd2, cut_error, cut_value);
+        if (cut_error)
+          cut_transfers++;
+        else
+          whole_transfers++;
+        if (!cut_error && !write && (kind == 0 || replica_known[word]) && cut_value != expected && !(kind == 0 && cut_value == CTRL_RESET))
+          fail($sformatf("read at %04h cut by rst_core_n returned %08h", addr, cut_value));
+        ahb_access(1'b0, REG_ID, 32'd0, 3'd2, cut_error, cut_value, during);
+        done = 1'b1;
+      end
+    join_none
+    #(32 * core_period);
+    core_reset_release();
+    ahb_start(1'b0, REG_CTRL, 32'd0, 3'd2, after);
+    ahb_wait(after, 1'b0, REG_CTRL, 3'd2, error, value);
+    if (!error && value != CTRL_RESET)
+      fail($sformatf("CTRL read just after rst_core_n returned %08h", value));
+    wait (done);
+    repeat (60) @(posedge hclk);
+    expect_read(REG_CTRL, CTRL_RESET, "after a minimum rst_core_n");
+    if (kind == 2 && replica_known[word])
+      expect_read(addr, replica_value[word], "replica after a minimum rst_core_n");
+  endtask
+
+  // All three resets at their minimum lengths, starts spread at random, with accesses throughout
+  task automatic reset_together();
+    fork
+      begin
+        #(0.001 * $urandom_range(300000));
+        pulse_core_reset(32);
+      end
+      begin
+        #(0.001 * $urandom_range(300000));
+        pulse_rx_reset(16);
+      end
+      begin
+        #(0.001 * $urandom_range(300000));
+        pulse_hclk_reset(16);
+      end
+      begin
+        bit error;
+        logic [31:0] value;
+        int slot;
+        repeat (60)
+          ahb_access(1'b0, REG_ID + 13'(4 * $urandom_range(10)), 32'd0, 3'd2, error, value, slot);
+      end
+    join
+    note("rst_core_n, rst_rx_n and rst_hclk_n together at their minimum lengths");
+    repeat (200) @(posedge hclk);
+  endtask
+
+  // Random resets in random traffic, then one checked round
+  task automatic test_reset_random();
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    ahb_noise = 30;
+    rx_gap_percent = 10;
+    start_rounds(ctrl_setup);
+    repeat (2) begin
+      int kind;
+      string names;
+      #(20000.0 + 0.001 * $urandom_range(150000000));
+      kind = $urandom_range(1, 7);
+      names = "";
+      if (kind[0])
+        names = {names, " rst_core_n"};
+      if (kind[1])
+        names = {names, " rst_rx_n"};
+      if (kind[2])
+        names = {names, " rst_hclk_n"};
+      note($sformatf("random resets:%s", names));
+      fork
+        if (kind[0]) begin
+          #(0.001 * $urandom_range(100000));
+          pulse_core_reset(32 + $urandom_range(8));
+        end
+        if (kind[1]) begin
+          #(0.001 * $urandom_range(100000));
+          pulse_rx_reset(16 + $urandom_range(4));
+        end
+        if (kind[2]) begin
+          #(0.001 * $urandom_range(100000));
+          pulse_hclk_reset(16 + $urandom_range(4));
+        end
+      join
+      repeat (200) @(posedge hclk);
+      if (kind[0]) begin
+        pulse_div_sync($urandom_range(3), 1);
+        repeat (100) @(posedge clk_core);
+        dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after a random reset");
+        start_rounds(ctrl_setup);
+      end
+    end
+    begin
+      int first;
+      first = rounds;
+      wait_rounds(first + 1);
+    end
+    stop_rounds();
+  endtask
+
+  // div_sync at each divider phase in mid-pass, and the DPLL port after rst_core_n
+  task automatic test_div_sync();
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    dpll_input_rate = 4;
+    start_rounds((ctrl_setup & ~32'h0000_0F00) | 32'h0000_0100);
+    wait_rounds(1);
+    for (int i = 0; i < 47; i++) begin
+      longint at;
+      at = round_high[0] + 150 + 740 * i + $urandom_range(300);
+      wait (core_cycle >= at);
+      pulse_div_sync(i % 4, i % 11 == 5 ? 40 : 1);
+    end
+
+    // Re-phase late in each round, so that the DPLL outputs change after phases 0, 1 and 2
+    for (int r = 0; r < 2; r++) begin
+      longint at;
+      wait_rounds(r + 1);
+      at = round_high[r] + 15 * search_cycles + 600;
+      wait (core_cycle >= at);
+      pulse_div_sync(r == 0 ? 0 : 1, 1);
+      at = at + 1200;
+      wait (core_cycle >= at);
+      pulse_div_sync(r == 0 ? 1 : 2, 1);
+    end
+    for (int p = 0; p < 4; p++)
+      note($sformatf("div_sync at divider phase %0d: %0d times", p, sync_phase_count[p]));
+    wait_rounds(3);
+    wait (round_settled[1]);
+
+    // After rst_core_n the DPLL port keeps its reset values until div_sync
+    repeat (3000) @(posedge clk_core);
+    pulse_core_reset(40);
+    note("rst_core_n with a source selected");
+    repeat (200) @(posedge hclk);
+    check_reset_values("after rst_core_n");
+    repeat (4000) @(posedge clk_core);
+    read_known(REG_DPLL_STATUS, "before div_sync");
+    if (dpll_now() !== 37'd0)
+      fail("DPLL outputs left their reset values before div_sync");
+    pulse_div_sync($urandom_range(3), 1);
+    repeat (200) @(posedge clk_core);
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after rst_core_n");
+    repeat (20)
+      read_known(REG_DPLL_STATUS, "after div_sync");
+    for (int p = 0; p < 4; p++) begin
+      if (sync_phase_count[p] == 0)
+        fail($sformatf("no div_sync at divider phase %0d", p));
+    end
+  endtask
+
+  // Registers that hold their values while no round has run
+  task automatic check_idle_values(string what);
+    logic [31:0] value;
+    longint first;
+    longint last;
+    expect_read(REG_ID, ID_VALUE, what);
+    expect_read(REG_CONFIG, {8'd0, 8'd64, 8'd16, 8'(lanes)}, what);
+    expect_read(REG_CTRL, ctrl_value, what);
+    read_ok(REG_STATUS, value, first, last);
+    if ((value & ~32'h0000_0080) != 32'h0000_0060)
+      fail($sformatf("%s: STATUS %08h", what, value));
+    expect_read(REG_ROUND_CYCLES, 32'd0, what);
+    expect_read(REG_FOUND, 32'd0, what);
+    expect_read(REG_STEER, 32'd0, what);
+    expect_read(REG_DRIFT, 32'd0, what);
+    read_known(REG_DPLL_STATUS, what);
+    expect_read(REG_EVENT_COUNT, 32'd0, what);
+    expect_read(REG_WINDOW_TS, 32'd0, what);
+    for (int s = 0; s < 16; s++)
+      expect_read(REG_LOG_STATE + 13'(4 * s), 32'd0, what);
+  endtask
+
+  // Register map, responses and collisions
+  task automatic test_ahb();
+    bit error;
+    logic [31:0] value;
+    int slot;
+    logic [12:0] spare;
+    bring_up(1'b1);
+    ahb_noise = 40;
+    spare = SRCTAB_BASE + 13'(64 + 4 * 5);
+
+    // Sizes and alignment
+    for (int size = 0; size < 8; size++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        if (size == 2 && offset == 0)
+          continue;
+        ahb_access(1'b0, REG_ID + 13'(offset), 32'd0, 3'(size), error, value, slot);
+        ahb_access(1'b1, REG_CTRL + 13'(offset), 32'h0000_0F00, 3'(size), error, value, slot);
+        ahb_access(1'b1, spare + 13'(offset), 32'hFFFF_FFFF, 3'(size), error, value, slot);
+        ahb_access(1'b0, REPLICA_BASE + 13'(offset), 32'd0, 3'(size), error, value, slot);
+      end
+    end
+    expect_read(REG_CTRL, ctrl_value, "after refused writes");
+    read_known(spare, "after refused writes");
+    note("byte, halfword, wider and misaligned transfers refused");
+
+    // Unmapped addresses and log writes
+    for (int addr = 'h02C; addr < 'h0400; addr += 4) begin
+      if (region_of(13'(addr)) < 0 && (addr < 'h0100 || $urandom_range(3) == 0)) begin
+        ahb_access(1'b0, 13'(addr), 32'd0, 3'd2, error, value, slot);
+        ahb_access(1'b1, 13'(addr), $urandom, 3'd2, error, value, slot);
+      end
+    end
+    for (int i = 0; i < 16; i++)
+      ahb_access(1'b1, LOG_BASE + 13'(256 * i + 4 * $urandom_range(63)), $urandom, 3'd2, error, value, slot);
+    note("unmapped addresses and log writes refused");
+
+    // Read-only registers keep their values
+    for (int i = 0; i < 9; i++)
+      write_ok(READ_ONLY[i], $urandom);
+    for (int s = 0; s < 16; s++)
+      write_ok(REG_LOG_STATE + 13'(4 * s), $urandom);
+    check_idle_values("after writes to read-only registers");
+
+    // CTRL fields
+    write_ok(REG_CTRL, 32'h007F_0F00);
+    expect_read(REG_CTRL, 32'h007F_0F00, "CTRL fields");
+    write_ok(REG_CTRL, ctrl_setup);
+    expect_read(REG_CTRL, ctrl_setup, "CTRL fields");
+
+    // Rounds with collisions
+    traffic_enable = 1'b1;
+    start_rounds(ctrl_setup);
+    wait_rounds(1);
+    wait (core_cycle >= round_high[0] + 2 * search_cycles);
+    collide_replica();
+    collide_table();
+    wait_rounds(2);
+    stop_rounds();
+    traffic_enable = 1'b0;
+    read_back_setup();
+  endtask
+
+  // Read back the whole table and replica memory
+  task automatic read_back_setup();
+    for (int batch = 0; batch < 12; batch++) begin
+      logic [12:0] addrs [$];
+      for (int i = 0; i < 64; i++)
+        addrs.push_back(batch < 4 ? SRCTAB_BASE + 13'(4 * (64 * batch + i)) : REPLICA_BASE + 13'(4 * (64 * (batch - 4) + i)));
+      read_known_list(addrs, "table and replica read-back");
+    end
+    note("table and replicas read back");
+  endtask
+
+  // Rewrite replicas in use with the same words, and an unused replica with new words
+  task automatic collide_replica();
+    int unused;
+    unused = -1;
+    for (int r = 15; r >= 0; r--) begin
+      if (!replica_used[r] && unused < 0)
+        unused = r;
+    end
+    for (int word = 0; word < 512; word++) begin
+      if (replica_used[word / 32])
+        write_ok(REPLICA_BASE + 13'(4 * word), replica_value[word]);
+      else if (word / 32 == unused)
+        write_ok(REPLICA_BASE + 13'(4 * word), $urandom);
+    end
+    note($sformatf("replicas rewritten during round %0d, replica %0d changed", rounds - 1, unused));
+  endtask
+
+  // Change the enable of a found source and the delay of another during a round
+  task automatic collide_table();
+    int enabled_source;
+    int delayed_source;
+    enabled_source = -1;
+    delayed_source = -1;
+    for (int s = 15; s >= 0; s--) begin
+      if (round_found[rounds - 1][s] && source_enable(s) && enabled_source < 0)
+        enabled_source = s;
+      else if (round_found[rounds - 1][s] && delayed_source < 0)
+        delayed_source = s;
+    end
+    if (enabled_source >= 0)
+      write_ok(SRCTAB_BASE + 13'(64 * enabled_source), table_value[16 * enabled_source] & ~32'd1);
+    if (delayed_source >= 0)
+      write_ok(SRCTAB_BASE + 13'(64 * delayed_source + 8), table_value[16 * delayed_source + 2] + 32'h0000_1234);
+    for (int s = 0; s < 16; s++)
+      write_ok(SRCTAB_BASE + 13'(64 * s + 4 * $urandom_range(4, 15)), $urandom);
+    note($sformatf("table written during round %0d: source %0d disabled, delay of source %0d moved", rounds - 1, enabled_source, delayed_source));
+  endtask
+
+  // A case through back-to-back rounds
+  task automatic test_case(int count);
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    ahb_noise = 10;
+    start_rounds(ctrl_setup);
+    wait_rounds(count);
+    stop_rounds();
+    check_log_contents();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Bus steps and round checks
+
+  // Keep the bus steps in a class, because the simulator inlines module tasks at every call site,
+  // and the bench then takes minutes to compile.
+  class bench_steps;
+
+    static task automatic dpll_checkpoint(logic [36:0] old_value, logic [36:0] new_value, longint earliest, string what);
+      logic [36:0] final_value;
+      final_value = dpll_checked_value;
+      while (dpll_changes.size() > 0) begin
+        dpll_change_t entry;
+        entry = dpll_changes.pop_front();
+        if (entry.cycle < earliest)
+          fail($sformatf("%s: DPLL outputs changed to %010h at cycle %0d, before the round could end", what, entry.value, entry.cycle));
+        if ((entry.value[36:5] != old_value[36:5] && entry.value[36:5] != new_value[36:5]) ||
+            (entry.value[4:1] != old_value[4:1] && entry.value[4:1] != new_value[4:1]) ||
+            (entry.value[0] != old_value[0] && entry.value[0] != new_value[0]))
+          fail($sformatf("%s: DPLL outputs passed through %010h between %010h and %010h", what, entry.value, old_value, new_value));
+        final_value = entry.value;
+      end
+      if (dpll_now() !== new_value)
+        fail($sformatf("%s: DPLL outputs steer %08h stratum %0d holdover %0d, expected steer %08h stratum %0d holdover %0d",
+                       what, dpll_steer, dpll_stratum, dpll_holdover, new_value[36:5], new_value[4:1], new_value[0]));
+      dpll_checked_value = new_value;
+      dpll_checked_cycle = core_cycle;
+    endtask
+
+    // Wait for a transfer and check its response class
+    static task automatic ahb_wait(int slot, bit write, logic [12:0] addr, logic [2:0] size, output bit error, output logic [31:0] rdata);
+      int state;
+      wait (slot_done[slot]);
+      error = slot_error[slot];
+      rdata = slot_rdata[slot];
+      state = core_state(slot_accept_ns[slot], slot_done_ns[slot]);
+      if (slot_hit[slot]) begin
+        if (!error)
+          fail($sformatf("transfer at %04h across rst_hclk_n ended with OKAY", addr));
+      end else if (decode_error(addr, write, size)) begin
+        if (!error)
+          fail($sformatf("%s at %04h size %0d completed with OKAY, expected ERROR", write ? "write" : "read", addr, size));
+        else if (state != 2 && slot_waits[slot] != 0)
+          fail($sformatf("ERROR at %04h after %0d wait cycles, expected a two-cycle ERROR", addr, slot_waits[slot]));
+      end else if (state == 1) begin
+        if (!error)
+          fail($sformatf("%s at %04h during rst_core_n completed with OKAY", write ? "write" : "read", addr));
+        else if (slot_waits[slot] != 0)
+          fail($sformatf("ERROR at %04h during rst_core_n after %0d wait cycles", addr, slot_waits[slot]));
+      end else if (state == 0 && error) begin
+        fail($sformatf("%s at %04h ended with ERROR", write ? "write" : "read", addr));
+      end
+    endtask
+
+    static task automatic ahb_access(bit write, logic [12:0] addr, logic [31:0] wdata, logic [2:0] size,
+                            output bit error, output logic [31:0] rdata, output int slot);
+      ahb_start(write, addr, wdata, size, slot);
+      ahb_wait(slot, write, addr, size, error, rdata);
+    endtask
+
+    static task automatic ahb_read(logic [12:0] addr, output logic [31:0] rdata, output bit error);
+      int slot;
+      ahb_access(1'b0, addr, 32'd0, 3'd2, error, rdata, slot);
+    endtask
+
+    static task automatic ahb_write(logic [12:0] addr, logic [31:0] wdata, output bit error);
+      logic [31:0] rdata;
+      int slot;
+      ahb_access(1'b1, addr, wdata, 3'd2, error, rdata, slot);
+      if (!error)
+        note_write(addr, wdata, slot_done_cycle[slot]);
+    endtask
+
+    // Read that must complete with OKAY
+    static task automatic read_ok(logic [12:0] addr, output logic [31:0] rdata, output longint first, output longint last);
+      bit error;
+      int slot;
+      ahb_access(1'b0, addr, 32'd0, 3'd2, error, rdata, slot);
+      first = slot_accept_cycle[slot];
+      last = slot_done_cycle[slot];
+      if (error)
+        rdata = 32'hDEAD_0000;
+    endtask
+
+    static task automatic write_ok(logic [12:0] addr, logic [31:0] wdata);
+      bit error;
+      ahb_write(addr, wdata, error);
+    endtask
+
+    static task automatic expect_read(logic [12:0] addr, logic [31:0] expected, string what);
+      logic [31:0] value;
+      longint first;
+      longint last;
+      read_ok(addr, value, first, last);
+      if (value !== expected)
+        fail($sformatf("%s: read %08h at %04h, expected %08h", what, value, addr, expected));
+    endtask
+
+    // Check a read of any address that has a known value
+    static task automatic check_known_read(logic [12:0] addr, logic [31:0] value, longint first, longint last, string what);
+      int region;
+      region = region_of(addr);
+      if (addr == REG_ID) begin
+        if (value != ID_VALUE)
+          fail($sformatf("%s: ID read %08h", what, value));
+      end else if (addr == REG_CONFIG) begin
+        if (value != {8'd0, 8'd64, 8'd16, 8'(lanes)})
+          fail($sformatf("%s: CONFIG read %08h", what, value));
+      end else if (addr == REG_CTRL) begin
+        if (value != ctrl_value && !(value == ctrl_old && ctrl_change >= first - 8))
+          fail($sformatf("%s: CTRL read %08h, expected %08h", what, value, ctrl_value));
+      end else if (addr == REG_EVENT_COUNT) begin
+        if (!event_count_allowed(value, first, last))
+          fail($sformatf("%s: EVENT_COUNT read %0d, bench counted %0d", what, value, all_events_until(last)));
+      end else if (addr == REG_DPLL_STATUS) begin
+        if (!dpll_status_allowed(value, first, last))
+          fail($sformatf("%s: DPLL_STATUS read %08h", what, value));
+      end else if (addr >= REG_LOG_STATE && addr < 13'h0080) begin
+        if (!log_state_allowed((addr - REG_LOG_STATE) >> 2, value, first, last))
+          fail($sformatf("%s: LOG_STATE[%0d] read %08h", what, (addr - REG_LOG_STATE) >> 2, value));
+      end else if (region == 1) begin
+        int word;
+        word = (addr - SRCTAB_BASE) >> 2;
+        if (table_known[word] && value != table_value[word] && !(value == table_old[word] && table_change[word] >= first - 8))
+          fail($sformatf("%s: source table word %0d read %08h, expected %08h", what, word, value, table_value[word]));
+      end else if (region == 2) begin
+        int word;
+        word = (addr - REPLICA_BASE) >> 2;
+        if (replica_known[word] && value != replica_value[word])
+          fail($sformatf("%s: replica word %0d read %08h, expected %08h", what, word, value, replica_value[word]));
+      end else if (region == 3) begin
+        int s;
+        int slot;
+        s = (addr - LOG_BASE) >> 8;
+        slot = ((addr - LOG_BASE) >> 2) % 64;
+        if (!log_read_allowed(s, slot, value, first, last))
+          fail($sformatf("%s: log slot %0d of source %0d read %08h, expected %08h", what, slot, s, value, slot_value[s][slot]));
+      end
+    endtask
+
+    // Read an address with a known value, letting the events around it settle first
+    static task automatic read_known(logic [12:0] addr, string what);
+      logic [31:0] value;
+      longint first;
+      longint last;
+      bit error;
+      int slot;
+      int generation;
+      generation = core_generation;
+      ahb_access(1'b0, addr, 32'd0, 3'd2, error, value, slot);
+      if (error || slot_hit[slot])
+        return;
+      first = slot_accept_cycle[slot];
+      last = slot_done_cycle[slot];
+      wait (core_cycle >= last + LOG_MARGIN + 4);
+      if (generation == core_generation && !core_reset_between(slot_accept_ns[slot], $realtime))
+        check_known_read(addr, value, first, last, what);
+    endtask
+
+    // Check registers and DPLL port after round r
+    static task automatic settle_round(int r, longint at_cycle);
+      logic [31:0] value;
+      logic [31:0] expected;
+      longint first;
+      longint last;
+      bit [15:0] qualified;
+      bit [15:0] unsure;
+      logic [36:0] dpll_before;
+      int generation;
+      generation = round_generation[r];
+      wait (core_cycle >= at_cycle);
+      if (generation != core_generation || round_aborted[r])
+        return;
+      process_events(core_cycle);
+
+      // Missing events
+      for (int s = 0; s < 16; s++) begin
+        if (round_found[r][s] && !round_seen[r][s])
+          fail($sformatf("round %0d (ts %0d): no event from source %0d", r, round_ts[r], s));
+      end
+
+      // Found and qualified sources
+      read_ok(REG_FOUND, value, first, last);
+      if (generation != core_generation)
+        return;
+      if (value[15:0] != round_found[r])
+        fail($sformatf("round %0d: FOUND %04h, model %04h", r, value[15:0], round_found[r]));
+      qualified = 16'd0;
+      unsure = 16'd0;
+      for (int s = 0; s < 16; s++) begin
+        logic [31:0] control_old;
+        logic [31:0] control_new;
+        round_word(r, 16 * s, control_old, control_new);
+        if (control_old[0] != control_new[0])
+          unsure[s] = round_found[r][s];
+        qualified[s] = round_found[r][s] && control_new[0];
+      end
+      if ((value[31:16] & ~unsure) != (qualified & ~unsure))
+        fail($sformatf("round %0d: FOUND qualified %04h, expected %04h", r, value[31:16], qualified));
+      qualified = (qualified & ~unsure) | (value[31:16] & unsure);
+
+      // Selection
+      dpll_before = dpll_checked_value;
+      select_round(r, qualified);
+      round_settled[r] = 1'b1;
+      rounds_completed_generation++;
+      dpll_checkpoint(dpll_before, dpll_expected(), round_low[r] + 15 * search_cycles, $sformatf("round %0d", r));
+      selection_from = core_cycle;
+      read_ok(REG_STATUS, value, first, last);
+      expected = {16'(rounds_completed_generation), 7'd0, value[8], value[7], 1'(phased_cycle >= 0), holdover, selected_valid, selected_valid ? 4'(selected) : value[3:0]};
+      if (value != expected)
+        fail($sformatf("round %0d: STATUS %08h, expected %08h", r, value, expected));
+      if (value[8] != !round_last[r])
+        fail($sformatf("round %0d: ROUND_ACTIVE %0d", r, value[8]));
+      read_ok(REG_STEER, value, first, last);
+      if (value != steer)
+        fail($sformatf("round %0d: STEER %08h, expected %08h", r, value, steer));
+      read_ok(REG_DRIFT, value, first, last);
+      if (value != drift)
+        fail($sformatf("round %0d: DRIFT %08h, expected %08h", r, value, drift));
+      read_ok(REG_ROUND_CYCLES, value, first, last);
+      round_cycles_read[r] = value;
+      if (value > round_limit || value < 64 * (512 + lanes))
+        fail($sformatf("round %0d: ROUND_CYCLES %0d outside %0d to %0d", r, value, 64 * (512 + lanes), round_limit));
+      if (int'(value) > worst_round)
+        worst_round = value;
+
+      // Round length seen from outside, first event to first event
+      if (r > 0 && round_generation[r - 1] == generation && round_settled[r - 1] && round_first_source[r - 1] >= 0 &&
+          round_first_source[r - 1] == round_first_source[r]) begin
+        longint measured;
+        measured = round_first_cycle[r] - round_first_cycle[r - 1];
+        measured_rounds++;
+        if (measured > worst_round)
+          worst_round = measured;
+        if (measured - longint'(round_cycles_read[r - 1]) > 8 || longint'(round_cycles_read[r - 1]) - measured > 8)
+          fail($sformatf("round %0d: %0d core cycles between first events, ROUND_CYCLES read %0d", r - 1, measured, round_cycles_read[r - 1]));
+        else
+          note($sformatf("round %0d: %0d core cycles measured, ROUND_CYCLES %0d", r - 1, measured, round_cycles_read[r - 1]));
+      end
+
+      // Counts and log state
+      begin
+        logic [12:0] addrs [$];
+        addrs.push_back(REG_EVENT_COUNT);
+        for (int s = 0; s < 16; s++)
+          addrs.push_back(REG_LOG_STATE + 13'(4 * s));
+        read_known_list(addrs, $sformatf("round %0d", r));
+      end
+      note($sformatf("round %0d settled: qualified %04h, steer %08h, holdover %0d", r, qualified, steer, holdover));
+    endtask
+
+
+    // Read known addresses as one batch
+    static task automatic read_known_list(logic [12:0] addrs [$], string what);
+      int slots [$];
+      logic [31:0] values [$];
+      bit errors [$];
+      longint settle;
+      int generation;
+      realtime start_ns;
+      generation = core_generation;
+      start_ns = $realtime;
+      foreach (addrs[i]) begin
+        int slot;
+        ahb_start(1'b0, addrs[i], 32'd0, 3'd2, slot);
+        slots.push_back(slot);
+      end
+      settle = 0;
+      foreach (addrs[i]) begin
+        bit error;
+        logic [31:0] value;
+        ahb_wait(slots[i], 1'b0, addrs[i], 3'd2, error, value);
+        values.push_back(value);
+        errors.push_back(error || slot_hit[slots[i]]);
+        if (slot_done_cycle[slots[i]] > settle)
+          settle = slot_done_cycle[slots[i]];
+      end
+      settle = settle + LOG_MARGIN + 4;
+      wait (core_cycle >= settle);
+      if (generation != core_generation || core_reset_between(start_ns, $realtime))
+        return;
+      foreach (addrs[i]) begin
+        if (!errors[i])
+          check_known_read(addrs[i], values[i], slot_accept_cycle[slots[i]], slot_done_cycle[slots[i]], what);
+      end
+    endtask
+
+  endclass
+
+  task automatic dpll_checkpoint(logic [36:0] old_value, logic [36:0] new_value, longint earliest, string what);
+    bench_steps::dpll_checkpoint(old_value, new_value, earliest, what);
+  endtask
+
+  task automatic ahb_wait(int slot, bit write, logic [12:0] addr, logic [2:0] size, output bit error, output logic [31:0] rdata);
+    bench_steps::ahb_wait(slot, write, addr, size, error, rdata);
+  endtask
+
+  task automatic ahb_access(bit write, logic [12:0] addr, logic [31:0] wdata, logic [2:0] size,
+                            output bit error, output logic [31:0] rdata, output int slot);
+    bench_steps::ahb_access(write, addr, wdata, size, error, rdata, slot);
+  endtask
+
+  task automatic ahb_read(logic [12:0] addr, output logic [31:0] rdata, output bit error);
+    bench_steps::ahb_read(addr, rdata, error);
+  endtask
+
+  task automatic ahb_write(logic [12:0] addr, logic [31:0] wdata, output bit error);
+    bench_steps::ahb_write(addr, wdata, error);
+  endtask
+
+  task automatic read_ok(logic [12:0] addr, output logic [31:0] rdata, output longint first, output longint last);
+    bench_steps::read_ok(addr, rdata, first, last);
+  endtask
+
+  task automatic write_ok(logic [12:0] addr, logic [31:0] wdata);
+    bench_steps::write_ok(addr, wdata);
+  endtask
+
+  task automatic expect_read(logic [12:0] addr, logic [31:0] expected, string what);
+    bench_steps::expect_read(addr, expected, what);
+  endtask
+
+  task automatic check_known_read(logic [12:0] addr, logic [31:0] value, longint first, longint last, string what);
+    bench_steps::check_known_read(addr, value, first, last, what);
+  endtask
+
+  task automatic read_known(logic [12:0] addr, string what);
+    bench_steps::read_known(addr, what);
+  endtask
+
+  task automatic read_known_list(logic [12:0] addrs [$], string what);
+    bench_steps::read_known_list(addrs, what);
+  endtask
+
+  task automatic settle_round(int r, longint at_cycle);
+    bench_steps::settle_round(r, at_cycle);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Watchdog and main
+
+  real watchdog_us = 0.0;
+
+  initial begin : watchdog
+    wait (watchdog_us > 0.0);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  initial begin : main
+    wait (options_ready);
+    for (int s = 0; s < 16; s++)
+      log_written[s] = 0;
+    for (int s = 0; s < 16; s++)
+      for (int slot = 0; slot < 64; slot++)
+        slot_known[s][slot] = 1'b0;
+    for (int p = 0; p < 4; p++)
+      sync_phase_count[p] = 0;
+    load_case();
+    note($sformatf("run %s, case %s, seed %0d, clk_core %0.3f ns", test_name, case_name, seed, core_period));
+    case (test_name)
+      "workload", "case": watchdog_us = 2600.0;
+      "holdover": watchdog_us = 4000.0;
+      "core_reset", "rx_reset", "ahb": watchdog_us = 2600.0;
+      default: watchdog_us = 2200.0;
+    endcase
+    case (test_name)
+      "workload", "rx_reset": rephase = 0;
+      "holdover", "hclk_reset", "case": rephase = 1;
+      "core_reset", "reset_sweep", "ahb": rephase = 2;
+      "reset_random": rephase = seed % 3;
+      default: rephase = -1;
+    endcase
+    case (test_name)
+      "workload": test_workload();
+      "holdover": test_holdover();
+      "core_reset": test_core_reset();
+      "rx_reset": test_rx_reset();
+      "hclk_reset": test_hclk_reset();
+      "reset_sweep": test_reset_sweep();
+      "reset_random": test_reset_random();
+      "div_sync": test_div_sync();
+      "ahb": test_ahb();
+      "case": test_case(2);
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    process_events(core_cycle);
+    dpll_checkpoint(dpll_checked_value, dpll_checked_value, core_cycle, "end of run");
+    note($sformatf("%0d rounds, %0d events, %0d div_sync pulses", rounds, events_total, sync_count));
+    finish_run();
+  end
+
+endmodule
