@@ -351,6 +351,9 @@ module tb_iasi_ribs;
   int     sync_hold = 0;
   int     sync_count = 0;
   int     sync_phase_count [4];
+  bit     sync_at_release = 1'b0;
+  bit     sync_after_release = 1'b0;
+  bit     sync_force = 1'b0;
 
   always @(posedge clk_core) begin
     bit div2;
@@ -374,7 +377,9 @@ module tb_iasi_ribs;
     if (sync_active && core_cycle == sync_edge + 4) begin
       if (!div_known) begin
         div_known = 1'b1;
-        phased_cycle = core_cycle + 1;
+        if (phased_cycle < 0)
+          phased_cycle = core_cycle + 1;
+        sync_after_release = 1'b0;
       end
       sync_active = 1'b0;
     end
@@ -384,6 +389,17 @@ module tb_iasi_ribs;
       div_known = 1'b0;
       sync_active = 1'b0;
       phased_cycle = -1;
+      sync_at_release = div_sync;
+    end else if (sync_at_release) begin
+
+      // A div_sync held high through the end of rst_core_n counts on an edge that the reset synchronizer
+      // sets, so the bench knows only the earliest phase until the next div_sync.
+      if (phased_cycle < 0)
+        phased_cycle = core_cycle + 5;
+      if (!div_sync) begin
+        sync_at_release = 1'b0;
+        sync_after_release = 1'b1;
+      end
     end else if (div_sync && !sync_sampled) begin
       sync_edge = core_cycle;
       sync_active = 1'b1;
@@ -406,7 +422,7 @@ module tb_iasi_ribs;
 
   always @(posedge clk_core) begin
     #1;
-    div_sync = sync_level;
+    div_sync = sync_level || sync_force;
   end
 
   // Pulse div_sync so that the cycle after the sampling edge has phase p
@@ -566,7 +582,7 @@ module tb_iasi_ribs;
       dpll_change_t entry;
 
       // A change must follow a clk_div4 edge of the DPLL's own divider
-      if (!div_known || last_div4_edge != core_cycle)
+      if (!((sync_at_release || sync_after_release) && core_cycle >= phased_cycle) && (!div_known || last_div4_edge != core_cycle))
         fail($sformatf("DPLL outputs changed to %010h at core cycle %0d, not just after a clk_div4 edge of the DPLL divider", value, core_cycle));
       if (phased_cycle < 0 || core_cycle < phased_cycle)
         fail("DPLL outputs changed before the first div_sync after rst_core_n");
@@ -2057,7 +2073,7 @@ module tb_iasi_ribs;
           cut_transfers++;
         else
           whole_transfers++;
-        if (!cut_error && !write && (kind == 0 || replica_known[word]) && cut_value != expected && !(kind == 0 && cut_value == CTRL_RESET))
+        if (!cut_error && !write && (kind == 0 || replica_known[word]) && cut_value != expected)
           fail($sformatf("read at %04h cut by rst_core_n returned %08h", addr, cut_value));
         ahb_access(1'b0, REG_ID, 32'd0, 3'd2, cut_error, cut_value, during);
         done = 1'b1;
@@ -2198,6 +2214,22 @@ module tb_iasi_ribs;
     dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after rst_core_n");
     repeat (20)
       read_known(REG_DPLL_STATUS, "after div_sync");
+
+    // A div_sync held high as rst_core_n ends counts as a rising edge
+    sync_force = 1'b1;
+    repeat (20) @(posedge clk_core);
+    pulse_core_reset(40);
+    note("rst_core_n ended with div_sync high");
+    repeat (400) @(posedge clk_core);
+    expect_read(REG_STATUS, STATUS_RESET | 32'h0000_0040, "div_sync high as rst_core_n ends");
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync high as rst_core_n ends");
+    sync_force = 1'b0;
+    repeat (20) @(posedge clk_core);
+    pulse_div_sync($urandom_range(3), 1);
+    repeat (200) @(posedge clk_core);
+    dpll_checkpoint(dpll_checked_value, dpll_expected(), phased_cycle, "div_sync after the held one");
+    repeat (5)
+      read_known(REG_DPLL_STATUS, "after the held div_sync");
     for (int p = 0; p < 4; p++) begin
       if (sync_phase_count[p] == 0)
         fail($sformatf("no div_sync at divider phase %0d", p));
