@@ -1,0 +1,28 @@
+Runs
+====
+
+``runs.csv`` has one row for each run of the flow that decided something, and each such run has a record beside it. The columns are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``run``
+     - Name of the run and of its record
+   * - ``stage``
+     - Last stage that the run reached
+   * - ``wns_ns``
+     - Worst setup slack over all clocks of ``func`` at the slow corner, positive where every path meets
+   * - ``tns_ns``
+     - Total negative setup slack
+   * - ``hold_ns``
+     - Worst hold slack
+   * - ``overflow``
+     - Global-route edges over their real track capacity
+   * - ``drc``
+     - Router violations, ``n/a`` before detailed routing
+   * - ``area_um2``
+     - Standard-cell area without taps and macros
+
+Before the clock tree is built, slacks are taken with ideal clocks and placement estimates of the wires. Every slack that involves an SRAM rests on its typical view, derated by 10%, and is an estimate.
