@@ -2371,10 +2371,16 @@ module tb_iasi_ribs;
 
   // A case through back-to-back rounds
   task automatic test_case(int count);
+    logic [31:0] control;
     bring_up(1'b0);
     traffic_enable = 1'b1;
     ahb_noise = 10;
-    start_rounds(ctrl_setup);
+
+    // Run the weak case with HYST = 0, taken as 1, and a fit from two entries
+    control = ctrl_setup;
+    if (case_name == "weak")
+      control = (ctrl_setup & ~32'h007F_0F00) | 32'h0002_0000;
+    start_rounds(control);
     wait_rounds(count);
     stop_rounds();
     check_log_contents();
