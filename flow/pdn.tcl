@@ -30,6 +30,8 @@ define_pdn_grid -name sram -macro -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky1
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
 
 # Save the stage
 write_db $::env(FLOW_STAGE).odb

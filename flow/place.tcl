@@ -9,6 +9,22 @@ foreach lib [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)] {
 read_sdc $::env(FUNC_SDC)
 set_dont_use $dont_use_cells
 
+# Stop on an endpoint that the constraints leave open
+# The SRAMs' port-1 clock pins are tied low by their wrappers and are the only unclocked pins.
+with_output_to_variable setup_report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+set open_pins {}
+foreach line [split $setup_report \n] {
+    if {[string match "  *" $line] && ![string match "*u_macro/clk1" [string trim $line]]} {
+        lappend open_pins [string trim $line]
+    }
+}
+if {[llength $open_pins]} {
+    puts $setup_report
+    error "place: [llength $open_pins] pins unconstrained or unclocked"
+}
+
 # Route signals on met1 to met4 only, for the estimates too
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layer $signal_wire_layer
@@ -29,6 +45,21 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Stop on a supply pin that no net reaches, or a grid with open shapes
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "place: $open_supplies supply pins unconnected"
+}
+check_power_grid -net VPWR
+check_power_grid -net VGND
 
 # Report timing by clock
 set report $::env(FLOW_STAGE).timing.txt
