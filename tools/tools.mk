@@ -8,3 +8,8 @@ EQUIVALENCE_TOOL := eqcheck
 # EDA_NO_STAMP keeps the version line out of the netlist, so that equal builds give equal files.
 RUN_SYNTHESIS = EDA_NO_STAMP=1 $(SYNTHESIS_TOOL) tools/synth.tcl
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+
+# Equivalence of the placed netlist to the RTL, with the stages of synthesis as hints
+.PHONY: equiv
+equiv: place
+	FLOW=$(FLOW) PLACED=$(PLACED) tools/equiv.sh
