@@ -1,7 +1,7 @@
 Placement at 80 lanes
 =====================
 
-This is the first run of the committed RTL (``LANES`` = 80) through global placement, with ``make place congestion check_floorplan early``. Every clock meets with ideal clocks at the slow corner, the floorplan check passes, and sign-off's early checks of constraints and taps pass.
+This is the first run of the committed RTL (``LANES`` = 80) through global placement, with ``make place congestion check_floorplan early equiv``. Every clock meets with ideal clocks at the slow corner, the floorplan check passes, and sign-off's early checks of constraints and taps pass.
 
 Synthesis
 ---------
@@ -142,7 +142,12 @@ Sign-off early checks
     PASS  exceptions   3 of 3 items passed, 31 s
     SIGNOFF PARTIAL iasi_ribs (not signed off): 5 passed
 
+Equivalence
+-----------
+
+``make equiv`` proved the placed netlist, scan flops and repair buffers included, equal to the RTL with ``scan_en`` held at 0, in 7 s. The SRAMs were compared at their pins, and glitches on clocks and resets were not looked for.
+
 Not checked
 -----------
 
-No clock tree is built, so every slack is taken with ideal clocks and placement estimates of the wires, at the slow corner only. The scan chains are not stitched: each scan flop takes its own output on its scan input and ``scan_en`` on its enable. Neither the equivalence check, the power grid's drop nor routing was run. Slacks into and out of the SRAMs rest on their typical view and are estimates.
+No clock tree is built, so every slack is taken with ideal clocks and placement estimates of the wires, at the slow corner only. The scan chains are not stitched: each scan flop takes its own output on its scan input and ``scan_en`` on its enable. Neither the power grid's drop nor routing was run. Slacks into and out of the SRAMs rest on their typical view and are estimates. A second build from an empty folder gave the same netlist and placed DEF, byte for byte.
