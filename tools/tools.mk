@@ -9,6 +9,9 @@ EQUIVALENCE_TOOL := eqcheck
 RUN_SYNTHESIS = EDA_NO_STAMP=1 $(SYNTHESIS_TOOL) tools/synth.tcl
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
 
+# Lines of the synthesis log that give cells, slack and the self-check
+SYNTHESIS_SUMMARY = grep -E "FLOW-040|PROOF-001"
+
 # Equivalence of the placed netlist to the RTL, with the stages of synthesis as hints
 .PHONY: equiv
 equiv: place
