@@ -74,7 +74,7 @@ The macro channels came out at 66.46 um, 60 um and the rounding that puts each S
 Placement
 ---------
 
-Placement added 214 port buffers, 106 tie cells and about 1,700 buffers of its own timing-driven repair, which raised the utilization outside the macros from 46.00% to 46.87%.
+Placement added 214 port buffers, 106 tie cells and about 1,700 buffers of its own timing-driven repair, which raised the utilization outside the macros from 46.00% to 46.87%. The floorplan check allows 2 points either side of 46% for these cells.
 
 .. list-table::
    :header-rows: 1
