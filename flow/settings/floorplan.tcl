@@ -17,11 +17,12 @@ set macro_channel 60.0
 # their own above the core margin.
 set south_channel 60.0
 
-# SRAM top edges sit this far above a multiple of 6.9 um, where the columns routed cleanly.
+# Each SRAM top edge sits this far above a line of the 6.9 um global-routing grid, since edges
+# 2.5 um or more above a line leave the channel beside them short of tracks.
 set sram_top_grid 6.9
 set sram_top_offset 1.2
 
-# The flow refuses a central channel narrower than this.
+# The central channel is never made narrower than this, whatever the cell area.
 set central_channel_min 200.0
 
 # Rows stop this far from every macro edge.
