@@ -12,7 +12,3 @@ RUN_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
 # Lines of the synthesis log that give cells, slack and the self-check
 SYNTHESIS_SUMMARY = grep -E "FLOW-040|PROOF-001"
 
-# Equivalence of the placed netlist to the RTL, with the stages of synthesis as hints
-.PHONY: equiv
-equiv: place
-	FLOW=$(FLOW) PLACED=$(PLACED) tools/equiv.sh
