@@ -1,7 +1,7 @@
 Placement at 80 lanes
 =====================
 
-This is the first run of the committed RTL (``LANES`` = 80) through global placement, with ``make place congestion check_floorplan early equiv``. Every clock meets with ideal clocks at the slow corner, the floorplan check passes, and sign-off's early checks of constraints and taps pass.
+This is the first run of the committed RTL (``LANES`` = 80) through global placement, with ``make place congestion check_floorplan early`` and an equivalence check. Every clock meets with ideal clocks at the slow corner, the floorplan check passes, and sign-off's early checks of constraints and taps pass.
 
 Synthesis
 ---------
@@ -145,7 +145,7 @@ Sign-off early checks
 Equivalence
 -----------
 
-``make equiv`` proved the placed netlist, scan flops and repair buffers included, equal to the RTL with ``scan_en`` held at 0, in 7 s. The SRAMs were compared at their pins, and glitches on clocks and resets were not looked for.
+The equivalence check proved the placed netlist, scan flops and repair buffers included, equal to the RTL with ``scan_en`` held at 0, in 7 s. The SRAMs were compared at their pins, and glitches on clocks and resets were not looked for.
 
 Not checked
 -----------
