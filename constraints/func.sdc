@@ -94,12 +94,12 @@ set_false_path -hold -from [get_clocks clk_div2] -to [get_clocks clk_rx]
 # AHB bridge request and held write data from hclk into clk_div2
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_div2]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_div2]
-# AHB bridge acknowledge and held read data from clk_div2 back into hclk
+# AHB bridge acknowledge, ready flag and held read data from clk_div2 back into hclk
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_div2] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_div2] -to [get_clocks hclk]
 # AHB bridge request and held write data from hclk into clk_div4
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_div4]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_div4]
-# AHB bridge acknowledge, held read data and reset flags from clk_div4 back into hclk
+# AHB bridge acknowledge, ready flag and held read data from clk_div4 back into hclk
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_div4] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_div4] -to [get_clocks hclk]
