@@ -1,12 +1,15 @@
 # Iasi-RIBS build
 
-.PHONY: all ci signoff clean help
+.PHONY: all ci check signoff clean help
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG := signoff/iasi_ribs.toml
 
-# Tool settings
+SHELL := /bin/bash
+
+# Tool settings, and the checks that name the tools
 -include tools/tools.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 # Test vectors from the reference model
 -include model/cases.mk
@@ -17,12 +20,35 @@ SIGNOFF_CONFIG := signoff/iasi_ribs.toml
 # Synthesis, floorplan and placement
 -include Makefile.flow
 
+# Scan chains and clock trees
+-include Makefile.cts
+
+# Routing, finishing and sign-off
+-include Makefile.route
+
 help:
 	@echo "make bench      run every testbench run in the simulator"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make place      synthesis, floorplan, power grid, scan swap and global placement"
-	@echo "make ci         the checks that every landing runs"
+	@echo "make check      the checks that every landing runs"
 	@echo "make signoff    rebuild to GDS and run the whole sign-off"
+
+# Landing checks: bench, flow to global placement, equivalence, reset check, early sign-off, floorplan
+CI := build/ci
+check:
+	@echo "check: sign-off lock, design and bench"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI)/function
+	@echo "check: flow through global placement"
+	$(MAKE) place
+	@echo "check: floorplan"
+	$(MAKE) check_floorplan
+	@echo "check: equivalence of the synthesized and placed netlists with the RTL"
+	$(MAKE) equiv
+	@echo "check: four-state reset"
+	$(MAKE) reset-check
+	@echo "check: early sign-off on the placed layout"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI)/early
+	@echo "check: all passed"
 
 ci:
 	./.ci/run
