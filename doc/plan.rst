@@ -272,7 +272,27 @@ The macros fill most of the outline, and the data flow runs from west to east, s
 
 Channels of at least 60 um separate the macros of a column, and every macro edge that faces the die boundary keeps at least 25 um of routing margin for the tie-offs on port 1. The central channel holds the lane array, with the sample chain starting at the window column, then ``ribs_peak``, ``ribs_timing`` and ``ribs_select`` towards the east column, and ``ribs_ahb`` and ``ribs_clkgen`` at the south. Soft blockages at the channel mouths keep the placer from packing them. Signals route on met1 to met4; met4 straps in the channels and met5 straps over the whole core carry VPWR and VGND, joined to each macro's ``vccd1`` and ``vssd1``.
 
-Starting utilization is 46%, computed as the standard-cell area of the placed netlist (scan flops in) over the core area outside the macros. The central channel width follows from it (see Sizes below).
+Port 0's data pins lie on each macro's south edge, so the bottom macro of each column also keeps a 60 um channel below it. Each macro's top edge sits 1.2 um above a multiple of the 6.9 um routing grid, which turns the 60 um channels into 66.46 um.
+
+Starting utilization is 46%, computed as the standard-cell area of the placed netlist (scan flops in) over the core area outside the macros. The central channel width follows from it.
+
+.. list-table:: Outline at LANES = 80
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, scan flops in
+     - 542,290 um2
+   * - Macros
+     - 1,613,405 um2
+   * - Core
+     - 1,933.38 x 1,444.32 um
+   * - Die
+     - 1,983.98 x 1,498.72 um (aspect 1.32)
+   * - Central channel
+     - 567.18 um
+   * - Utilization outside the macros
+     - 46.00% at the floorplan, 46.87% after placement
 
 Sizes and margins
 -----------------
