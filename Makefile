@@ -55,3 +55,7 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Layout picture of the placed design, for the README
+picture: $(PLACED).odb
+	PICTURE_DEF=$(PLACED).def PICTURE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
