@@ -33,11 +33,11 @@ help:
 	@echo "make check      the checks that every landing runs"
 	@echo "make signoff    rebuild to GDS and run the whole sign-off"
 
-# Landing checks: bench, flow to global placement, equivalence, reset check, early sign-off, floorplan
+# Landing checks: bench, mutants, coverage, flow to global placement, equivalence, reset check, early sign-off, floorplan
 CI := build/ci
 check:
-	@echo "check: sign-off lock, design and bench"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI)/function
+	@echo "check: sign-off lock, design, bench, mutants and coverage"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/function
 	@echo "check: flow through global placement"
 	$(MAKE) place
 	@echo "check: floorplan"

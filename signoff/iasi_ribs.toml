@@ -36,3 +36,20 @@ reason = "scan flops, chains and the scan output gates are added by the layout f
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
 reason = "the SRAM views set 0.04 ns on address and mask pins, which no cell meets; the flow reads a copy without it, and constraints/common.sdc holds these pins to 1.5 ns"
+
+# Lockup latches of the scan chains (layout flow)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch sits where a scan chain passes from one clock tree to the next; it is clocked by the tree that it leaves and holds that tree's last bit through the high phase, so the next tree may take it late in shift"
+
+# Coverage items that no input reaches
+[[coverage.exclude]]
+module = "ribs_corr"
+text = ["default: begin"]
+reason = "the round state has three values in two bits, and reset and every transition keep it among them"
+
+[[coverage.exclude]]
+module = "ribs_select"
+text = ["streak_next = streak_count == 4'hf ? 4'hf : streak_count + 4'd1;"]
+reason = "HYST is at most 15, so the challenger is taken at a streak of 15 at the latest and the streak never saturates"
