@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/iasi_ribs.v"
-def = "build/flow/final/iasi_ribs.def"
-gds = "build/flow/final/iasi_ribs.gds"
+def = "build/route/final/iasi_ribs.def"
+gds = "build/route/final/iasi_ribs.gds"
 
 # Functional and scan-shift modes
 [[mode]]
@@ -16,14 +16,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# SRAM macros with behavioural models of their own
+# SRAM macros with behavioural models of their own, and run-time copies of their LEFs that give
+# every input pin a gate area, so that the antenna check sees the nets into them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/route/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/route/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Scan is stitched into the placed netlist
 [[inserted]]
