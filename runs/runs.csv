@@ -2,3 +2,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 lanes64_synth_derate_105,global placement,0.348,0.000,0.184,0,n/a,484717
 lanes64_synth_derate_110,global placement,0.973,0.000,0.142,0,n/a,484358
 lanes80_place,global placement,0.741,0.000,0.180,0,n/a,552550
+cts_lanes64_trials,clock tree,-8.258,-8.258,-0.020,n/a,n/a,495016
+cts_lanes80,clock tree,0.687,0.000,0.100,0,n/a,566780
