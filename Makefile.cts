@@ -30,7 +30,7 @@ $(CTS)/5_place.odb: $(CTS_INPUT).odb
 # Stages, each from the database of the one before, on four threads
 define cts_stage
 $(1): $(CTS)/$(2).odb
-$(CTS)/$(2).odb: FLOW_THREADS := $(CTS_THREADS)
+$(CTS)/$(2).odb: private FLOW_THREADS := $(CTS_THREADS)
 $(CTS)/$(2).odb: $(call cts_sum,$(3)) $(SRAM_LIBS)
 	@mkdir -p $(CTS)/logs
 	CTS_STEP=$(5) FLOW_PREVIOUS=$(CTS)/$(4) FLOW_STAGE=$(CTS)/$(2) \
@@ -52,7 +52,7 @@ CLOCK_DIR := $(CTS)/clock_report
 CLOCK_LIBS_ss = $(SLOW_LIB) $(SRAM_LIBS)
 CLOCK_LIBS_ff = $(FAST_LIB) $(SRAM_LIBS)
 
-clock_report: FLOW_THREADS := $(CTS_THREADS)
+clock_report: private FLOW_THREADS := $(CTS_THREADS)
 clock_report: $(CLOCK_DB) $(SRAM_LIBS)
 	@mkdir -p $(CLOCK_DIR)
 	@failed=0; for corner in ss ff; do \
