@@ -223,7 +223,7 @@ Clock insertion and skew targets
      - no target
      - 0.6 ns
 
-The clk_core trunk runs from the south port to the centre of the lane array. The divider gates sit on the trunk where the remaining clk_core insertion equals the gate delay plus the divided tree. A buffer tree at ff runs 0.46 to 0.48 of its ss delay, so a clk_core tree of 3.2 ns at ss reads about 1.5 ns at ff and misses the 3.0 ns floor there (R2). The latency script checks both corners, and that miss stays listed with its figure.
+The clk_core trunk runs from the south port to the centre of the lane array. The divider gates sit on the trunk where the remaining clk_core insertion equals the gate delay plus the divided tree. A buffer tree at ff runs at about 0.39 of its ss delay on this layout (1.27 ns for 3.26 ns), so a clk_core tree inside 3.0 to 3.5 ns at ss misses the 3.0 ns floor at ff (R2). The latency script checks both corners, and that miss stays listed with its figure.
 
 Resets
 ------
