@@ -26,12 +26,16 @@ SHELL := /bin/bash
 # Routing, finishing and sign-off
 -include Makefile.route
 
+# Hand-off views
+-include Makefile.handoff
+
 help:
 	@echo "make bench      run every testbench run in the simulator"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make place      synthesis, floorplan, power grid, scan swap and global placement"
 	@echo "make check      the checks that every landing runs"
 	@echo "make signoff    rebuild to GDS and run the whole sign-off"
+	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC into build/handoff"
 
 # Landing checks: bench, mutants, coverage, flow to global placement, equivalence, reset check, early sign-off, floorplan
 CI := build/ci

@@ -56,3 +56,59 @@ Power
 -----
 
 The block's supply pins are its met5 straps, VPWR and VGND, which run over the whole core. Met5 is the kit's top metal, so the chip grid must join them on met5 at the block's edge, and no chip signal may cross the block. Signals inside the block use met1 to met4 only.
+
+Views
+-----
+
+``make handoff`` writes the views below into ``build/handoff`` from the routed database and then checks them. ``make check_views`` runs the checks alone. Each timing model and its SPEF come from a session with only that corner's libraries loaded, so no corner takes another's delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Made by
+     - Rests on
+   * - ``iasi_ribs.gds``
+     - Copy of the routing stage's GDS
+     - The routed DEF merged with the kit's cell and SRAM layouts, pin shapes also on datatype 20
+   * - ``iasi_ribs.lef``
+     - Abstract of the routed database
+     - Every layer from the wells to met5 blocked over the whole die, signal pins on met2 (north and south edges) and met3 (east and west), the met5 straps as the ``VPWR`` and ``VGND`` pins
+   * - ``iasi_ribs.v``
+     - Netlist of the routed database
+     - Every cell except the fill, decap and tap cells, which carry no signal
+   * - ``iasi_ribs_ss_100C_1v60.spef``, ``iasi_ribs_tt_025C_1v80.spef``, ``iasi_ribs_ff_n40C_1v95.spef``
+     - Extraction of the routed wires, one corner a session
+     - The kit's RC rules, maximum at ss, nominal at tt and minimum at ff
+   * - ``iasi_ribs_ss_100C_1v60.lib``, ``iasi_ribs_tt_025C_1v80.lib``, ``iasi_ribs_ff_n40C_1v95.lib``
+     - Timing model of the routed block, in the session of its SPEF
+     - That corner's cell Liberty, the SRAMs' typical Liberty, the corner's SPEF and a copy of the functional constraints without the ``set_driving_cell`` line
+   * - ``iasi_ribs_func.sdc``, ``iasi_ribs_shift.sdc``
+     - Constraints of each mode, read on the routed database with the ss SPEF and written out whole
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register nearest its clock's mean arrival at ss
+
+The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
+
+Exceptions that name an end point, such as the crossings' ``set_max_delay`` and ``set_false_path -hold``, are not carried into the models. They bound only paths between registers inside the block, because every budgeted port reaches registers of its own clock alone.
+
+Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), which every corner reads with a 10% derate each way. The SRAM paths in the models and in the block's own sign-off figures are therefore estimates at ss and ff.
+
+.. list-table:: Checks that ``make check_views`` makes
+   :header-rows: 1
+
+   * - View
+     - Check
+   * - GDS
+     - Equal to the routing stage's file
+   * - LEF
+     - Every port bit of ``rtl/iasi_ribs.sv`` with its direction, signal pins on met1 to met4 only, ``VPWR`` and ``VGND`` on met5 alone, obstructions on met1 to met4, size equal to the routed die
+   * - Liberty
+     - Library name, voltage and temperature of its corner, every port bit with its direction, clocks on ``clk_core``, ``clk_rx`` and ``hclk`` alone, setup and hold arcs on every budgeted input bit and a clock-to-output arc on every budgeted output bit against the budget's clock alone, and a clk_core tree that is shorter at each faster corner
+   * - Netlist
+     - Every port bit, the six SRAMs by instance
+   * - SPEF
+     - Design name, every port bit, the nets
+   * - SDC
+     - The mode's clocks and dividers, ``scan_mode`` (and in ``func`` also ``scan_en``) held, a delay on every other port except the clocks, and no sourced file
+
+A missing or empty view fails its check, and any failed check fails the make target.
