@@ -135,7 +135,21 @@ def case_weak():
     return dict(components=components, sources=sources, hyst=1, min_count=3, noise=10.0, seed=4)
 
 
-CASES = {"main": case_main, "path": case_path, "clipped": case_clipped, "weak": case_weak}
+def case_faint():
+    # Use seed 7, which puts both paths at half-sample positions on opposite sides and keeps 2 (2 mc - ml - mr)
+    # below 512 for both
+    components = [dict(amplitude=6, delay=300), dict(amplitude=6, delay=700)]
+    sources = [
+        dict(component=0, stratum=2, fraction=0.6, prop_delay=0x0000_0600, period=16384),
+        dict(component=1, stratum=1, fraction=0.6, prop_delay=0x0000_0A00, period=16384),
+        dict(component=0, stratum=4, fraction="below", prop_delay=0x0000_0000, period=16384),
+        dict(component=1, stratum=3, fraction="below", prop_delay=0x0000_0000, period=16384),
+    ]
+    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=16384)] * 12
+    return dict(components=components, sources=sources, hyst=1, min_count=2, noise=3.0, seed=7)
+
+
+CASES = {"main": case_main, "path": case_path, "clipped": case_clipped, "weak": case_weak, "faint": case_faint}
 
 
 # Stimulus
