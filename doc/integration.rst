@@ -87,7 +87,7 @@ Views
      - Constraints of each mode, read on the routed database with the ss SPEF and written out whole
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register nearest its clock's mean arrival at ss
 
-The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
+The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their arcs already hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), so do not derate the block's cell again. The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
 
 Exceptions that name an end point, such as the crossings' ``set_max_delay`` and ``set_false_path -hold``, are not carried into the models. They bound only paths between registers inside the block, because every budgeted port reaches registers of its own clock alone.
 
@@ -105,7 +105,7 @@ Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), 
    * - Liberty
      - Library name, voltage and temperature of its corner, every port bit with its direction, clocks on ``clk_core``, ``clk_rx`` and ``hclk`` alone, setup and hold arcs on every budgeted input bit and a clock-to-output arc on every budgeted output bit against the budget's clock alone, and a clk_core tree that is shorter at each faster corner
    * - Netlist
-     - Every port bit, the six SRAMs by instance
+     - Every port bit, the six SRAMs by instance, and no net that has the name of an instance, because a SPEF reader takes that net's nodes for pins of the instance
    * - SPEF
      - Design name, every port bit, the nets
    * - SDC

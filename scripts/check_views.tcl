@@ -374,6 +374,8 @@ if {[set file [open_view netlist $netlist]] ne ""} {
     set ports [dict create]
     set cells 0
     set macros {}
+    set instances {}
+    set nets [dict create]
     set inside 0
     while {[gets $file line] >= 0} {
         if {[regexp "^module $top\\M" $line]} {
@@ -387,8 +389,11 @@ if {[set file [open_view netlist $netlist]] ne ""} {
                     dict set ports "$name\[$bit\]" $direction
                 }
             }
+        } elseif {[regexp {^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\S+);} $line -> name]} {
+            dict set nets [string trimleft $name \\] 1
         } elseif {[regexp {^\s*(sky130_\w+)\s+(\S+)} $line -> master name]} {
             incr cells
+            lappend instances [string trimleft $name \\]
             if {[string match sky130_sram_* $master]} {
                 lappend macros $name
             }
@@ -396,6 +401,17 @@ if {[set file [open_view netlist $netlist]] ne ""} {
     }
     close $file
     compare_ports netlist $ports
+
+    # A SPEF reader takes a node NET:N of such a net for a pin of the instance, and drops its wires.
+    set shared {}
+    foreach name $instances {
+        if {[dict exists $nets $name]} {
+            lappend shared $name
+        }
+    }
+    if {[llength $shared]} {
+        fail netlist "has nets named as instances, whose SPEF nodes read as instance pins ([llength $shared]): [some $shared]"
+    }
     foreach macro {u_window0 u_window1 u_replica u_log0 u_log1 u_srctab} {
         if {[llength [lsearch -all $macros "*.$macro.u_macro"]] != 1} {
             fail netlist "has no single SRAM $macro"
