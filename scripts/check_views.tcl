@@ -403,14 +403,14 @@ if {[set file [open_view netlist $netlist]] ne ""} {
     compare_ports netlist $ports
 
     # A SPEF reader takes a node NET:N of such a net for a pin of the instance, and drops its wires.
-    set shared {}
+    set clashing {}
     foreach name $instances {
         if {[dict exists $nets $name]} {
-            lappend shared $name
+            lappend clashing $name
         }
     }
-    if {[llength $shared]} {
-        fail netlist "has nets named as instances, whose SPEF nodes read as instance pins ([llength $shared]): [some $shared]"
+    if {[llength $clashing]} {
+        fail netlist "has nets named as instances, whose SPEF nodes read as instance pins ([llength $clashing]): [some $clashing]"
     }
     foreach macro {u_window0 u_window1 u_replica u_log0 u_log1 u_srctab} {
         if {[llength [lsearch -all $macros "*.$macro.u_macro"]] != 1} {
