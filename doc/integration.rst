@@ -73,7 +73,7 @@ Views
      - The routed DEF merged with the kit's cell and SRAM layouts, pin shapes also on datatype 20
    * - ``iasi_ribs.lef``
      - Abstract of the routed database
-     - Every layer from the wells to met5 blocked over the whole die, signal pins on met2 (north and south edges) and met3 (east and west), the met5 straps as the ``VPWR`` and ``VGND`` pins
+     - Every layer from the wells to met5 blocked over the whole die, signal pins on met2 at the south edge and on met3 at the east and west edges, the met5 straps as the ``VPWR`` and ``VGND`` pins
    * - ``iasi_ribs.v``
      - Netlist of the routed database
      - Every cell except the fill, decap and tap cells, which carry no signal
