@@ -118,7 +118,7 @@ if {$step eq "tree"} {
         $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $share)}] \
             [expr {int($start_y + ($end_y - $start_y) * $share)}]
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clk_core_trunk_$stage"]
+        set net [odb::dbNet_create $block "clk_core_trunk_${stage}_out"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $net
@@ -197,7 +197,7 @@ if {$step eq "tree"} {
         set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
         $cell setLocation $start_x [expr {[[$block getCoreArea] yMin] + 2 * $delays * $row_height}]
         $cell setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clk_core_delay_$delays"]
+        set net [odb::dbNet_create $block "clk_core_delay_${delays}_out"]
         $net setSigType CLOCK
         $first disconnect
         $first connect $net
