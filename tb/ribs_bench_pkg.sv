@@ -77,13 +77,13 @@ package ribs_bench_pkg;
 
   // Holdover drift fit over entries in age order, oldest first
   function automatic bit drift_fit(input logic [31:0] entries[64], input int count,
-                                   input logic [31:0] period, output logic [31:0] drift);
+                                   input logic [31:0] period, output logic [31:0] drift,
+                                   output logic signed [127:0] denominator);
     logic signed [127:0] sum_n;
     logic signed [127:0] sum_r;
     logic signed [127:0] sum_nr;
     logic signed [127:0] sum_nn;
     logic signed [127:0] numerator;
-    logic signed [127:0] denominator;
     logic signed [127:0] quotient;
     logic [63:0] difference;
     logic [63:0] periods;
@@ -91,6 +91,7 @@ package ribs_bench_pkg;
     logic signed [127:0] r;
 
     drift = 32'd0;
+    denominator = 0;
     if (period == 32'd0)
       return 1'b0;
     sum_n = 0;

@@ -92,7 +92,10 @@ module tb_iasi_ribs;
   initial begin : options
     real period_ns;
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("case=%s", case_name));
+
+    // Run the hclk reset sweep on the faint case, whose interpolation has the smallest denominators
+    if (!$value$plusargs("case=%s", case_name) && test_name == "hclk_reset")
+      case_name = "faint";
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period_ns))
       core_period = period_ns;
@@ -162,10 +165,15 @@ module tb_iasi_ribs;
     end
   end
 
+  // Stopping hclk holds it low from the end of its current period
+  bit hclk_stop = 1'b0;
+
   initial begin : clock_hclk_gen
     wait (options_ready);
     #(hclk_offset);
     forever begin
+      if (hclk_stop)
+        wait (!hclk_stop);
       hclk = 1'b1;
       #(hclk_period / 2.0);
       hclk = 1'b0;
@@ -178,6 +186,12 @@ module tb_iasi_ribs;
 
   always @(posedge hclk)
     hclk_cycle++;
+
+  // Bus clock of the bench's AHB master: hclk, or clk_core while shift mode moves the slave onto it
+  bit   bus_on_core = 1'b0;
+  logic bus_clock;
+
+  assign bus_clock = bus_on_core ? clk_core : hclk;
 
   // ------------------------------------------------------------------
   // Vectors and shadows
@@ -492,6 +506,7 @@ module tb_iasi_ribs;
     longint      cycle;
     logic [3:0]  source;
     logic [31:0] offset;
+    logic [31:0] period;
     int          generation;
   } event_t;
 
@@ -516,6 +531,10 @@ module tb_iasi_ribs;
       entry.cycle = core_cycle;
       entry.source = evt_source;
       entry.offset = evt_offset;
+
+      // Keep the period that the table held at the event. The bench writes a period only just after
+      // the source's event, so this is the one that the round's fit takes.
+      entry.period = table_value[16 * evt_source + 3];
       entry.generation = core_generation;
       event_pending.push_back(entry);
       event_count++;
@@ -543,7 +562,7 @@ module tb_iasi_ribs;
 
   // Scan outputs stay low in functional mode
   always @(negedge clk_core) begin
-    if (scan_out !== 8'd0)
+    if (!scan_mode && scan_out !== 8'd0)
       fail($sformatf("scan_out %02h in functional mode", scan_out));
   end
 
@@ -581,8 +600,8 @@ module tb_iasi_ribs;
     end else if (dpll_last_known && value != dpll_last) begin
       dpll_change_t entry;
 
-      // A change must follow a clk_div4 edge of the DPLL's own divider
-      if (!((sync_at_release || sync_after_release) && core_cycle >= phased_cycle) && (!div_known || last_div4_edge != core_cycle))
+      // A change must follow a clk_div4 edge of the DPLL's own divider, which shift mode does not keep
+      if (!scan_mode && !((sync_at_release || sync_after_release) && core_cycle >= phased_cycle) && (!div_known || last_div4_edge != core_cycle))
         fail($sformatf("DPLL outputs changed to %010h at core cycle %0d, not just after a clk_div4 edge of the DPLL divider", value, core_cycle));
       if (phased_cycle < 0 || core_cycle < phased_cycle)
         fail("DPLL outputs changed before the first div_sync after rst_core_n");
@@ -646,12 +665,13 @@ module tb_iasi_ribs;
   logic [31:0] sample_rdata;
   logic        sample_reset;
 
-  always @(negedge hclk) begin
+  // Take scan_mode as a released slave reset, since it holds every reset off
+  always @(negedge bus_clock) begin
     sample_ready = ahb_hready;
     sample_readyout = ahb_hreadyout;
     sample_resp = ahb_hresp;
     sample_rdata = ahb_hrdata;
-    sample_reset = rst_hclk_n;
+    sample_reset = rst_hclk_n || scan_mode;
   end
 
   // Slave reset state: 0 running, 1 in reset, 2 leaving reset
@@ -692,7 +712,7 @@ module tb_iasi_ribs;
       if (!ready && resp) begin
         hclk_reset_grace++;
         if (hclk_reset_grace > 4)
-          fail("slave held HREADYOUT low for more than four cycles after rst_hclk_n");
+          fail("slave held HREADYOUT low for more than four cycles after its reset ended");
         hclk_reset_state = 2;
       end else if (ready && resp) begin
         hclk_reset_state = 0;
@@ -728,7 +748,7 @@ module tb_iasi_ribs;
 
   initial begin : ahb_master
     forever begin
-      @(posedge hclk);
+      @(posedge bus_clock);
       if (hclk_cycle < 2)
         continue;
       ahb_check_cycle();
@@ -920,6 +940,7 @@ module tb_iasi_ribs;
   bit [15:0]   round_found [MAX_ROUNDS];
   bit [15:0]   round_seen [MAX_ROUNDS];
   logic [31:0] round_offset [MAX_ROUNDS][16];
+  logic [31:0] round_period [MAX_ROUNDS][16];
   int          round_log_count [MAX_ROUNDS][16];
   int          round_next [MAX_ROUNDS];
   longint      round_first_cycle [MAX_ROUNDS];
@@ -976,6 +997,7 @@ module tb_iasi_ribs;
       fail($sformatf("round %0d: event of source %0d after source %0d", r, s, round_next[r] - 1));
     round_seen[r][s] = 1'b1;
     round_offset[r][s] = entry.offset;
+    round_period[r][s] = entry.period;
     round_log_count[r][s] = events_until(s, entry.cycle);
     round_next[r] = s + 1;
     if (round_first_cycle[r] < 0) begin
@@ -1036,6 +1058,7 @@ module tb_iasi_ribs;
       result = expected_result(ts, s);
       round_found[r][s] = result[31];
       round_offset[r][s] = 32'd0;
+      round_period[r][s] = table_value[16 * s + 3];
       round_log_count[r][s] = 0;
     end
     rounds_in_generation++;
@@ -1071,6 +1094,9 @@ module tb_iasi_ribs;
   logic [3:0]  stratum;
   logic [31:0] drift;
   int          fits = 0;
+  int          fits_held = 0;
+  int          fits_wide = 0;
+  int          fits_beyond = 0;
 
   function automatic void selection_reset();
     selected_valid = 1'b0;
@@ -1134,15 +1160,25 @@ module tb_iasi_ribs;
       steer = round_offset[r][selected];
       stratum = source_stratum(selected);
       count = round_log_count[r][selected] > 64 ? 64 : round_log_count[r][selected];
+
+      // Fit with the period that the source's search of this round used
       if (count >= int'(ctrl_value[22:16])) begin
         logic [31:0] entries [64];
         logic [31:0] fitted;
+        logic signed [127:0] denominator;
         for (int i = 0; i < count; i++)
           entries[i] = slot_value[selected][(round_log_count[r][selected] - count + i) % 64];
-        if (drift_fit(entries, count, table_value[16 * selected + 3], fitted)) begin
+        if (drift_fit(entries, count, round_period[r][selected], fitted, denominator)) begin
           drift = fitted;
           fits++;
-          note($sformatf("round %0d: drift of source %0d over %0d entries is %0d", r, selected, count, $signed(drift)));
+          if (denominator >= 128'sd1 <<< 34)
+            fits_wide++;
+          if (denominator >= 128'sd1 <<< 53)
+            fits_beyond++;
+          note($sformatf("round %0d: drift of source %0d over %0d entries is %0d, denominator %0d", r, selected, count, $signed(drift), denominator));
+        end else if (round_period[r][selected] != 32'd0) begin
+          fits_held++;
+          note($sformatf("round %0d: drift of source %0d held, denominator %0d", r, selected, denominator));
         end
       end
     end else if (holdover) begin
@@ -1914,6 +1950,64 @@ module tb_iasi_ribs;
     hclk_transfer_in_reset();
     traffic_enable = 1'b1;
     stop_rounds();
+    shift_mode_read();
+  endtask
+
+  // Shift mode with scan_en low moves the slave onto clk_core and holds its reset off
+  task automatic shift_mode_read();
+    real functional_period;
+    traffic_enable = 1'b0;
+    poll_enable = 1'b0;
+    rx_run = 1'b0;
+    #(4000.0);
+    wait (ahb_queue.size() == 0 && !data_ours);
+
+    // Hold the slave in reset, then stop hclk
+    @(posedge hclk);
+    #2;
+    hclk_reset_assert();
+    repeat (4) @(posedge hclk);
+    hclk_stop = 1'b1;
+    #(2.0 * hclk_period);
+
+    // Drive the bus from clk_core at the shift period, and raise scan_mode while both clocks are low
+    functional_period = core_period;
+    @(negedge clk_core);
+    #1;
+    bus_on_core = 1'b1;
+    core_period = 50.0;
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    #1;
+    scan_mode = 1'b1;
+    note("shift mode with scan_en low, hclk stopped and rst_hclk_n held low");
+
+    // Expect the slave to leave reset as at the end of rst_hclk_n, and to answer on clk_core
+    repeat (12) @(posedge clk_core);
+    if (hclk_reset_state != 0) begin
+      fail("slave still in reset in shift mode");
+      finish_run();
+    end
+    expect_read(REG_ID, ID_VALUE, "shift mode");
+    expect_read(REG_CONFIG, {8'd0, 8'd64, 8'd16, 8'(lanes)}, "shift mode");
+    note("ID and CONFIG read on clk_core in shift mode");
+
+    // Return to functional mode, where rst_hclk_n holds the slave again
+    @(negedge clk_core);
+    #1;
+    scan_mode = 1'b0;
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    #1;
+    bus_on_core = 1'b0;
+    core_period = functional_period;
+    hclk_stop = 1'b0;
+    repeat (20) @(posedge hclk);
+    #2;
+    hclk_reset_release();
+    repeat (10) @(posedge hclk);
+    expect_read(REG_ID, ID_VALUE, "after shift mode");
+    note("rst_hclk_n released after shift mode");
   endtask
 
   int cut_transfers = 0;
@@ -2381,9 +2475,37 @@ module tb_iasi_ribs;
     if (case_name == "weak")
       control = (ctrl_setup & ~32'h007F_0F00) | 32'h0002_0000;
     start_rounds(control);
-    wait_rounds(count);
+    if (case_name == "weak") begin
+      weak_periods();
+      wait_rounds(4);
+    end else begin
+      wait_rounds(count);
+    end
     stop_rounds();
     check_log_contents();
+    if (case_name == "weak" && (fits_held == 0 || fits_wide == 0 || fits_beyond == 0))
+      fail($sformatf("weak case fits: %0d held, %0d above 2^34, %0d above 2^53, expected one of each", fits_held, fits_wide, fits_beyond));
+  endtask
+
+  // Give the weak case's fits a zero denominator, one above 2^34 and one above 2^53, a round each
+  task automatic weak_periods();
+    logic [31:0] period;
+    period = table_value[3];
+
+    // Round 1: a period far above the arrival spread, so that every n_i is 0 and the drift holds
+    wait (log_written[0] >= 1);
+    write_ok(SRCTAB_BASE + 13'd12, 32'h4000_0000);
+
+    // Round 2: the case's period, with the arrival moved on by 104,000 periods and 6,000. The fit's
+    // denominator is then above 2^34, which no natural spread of a few rounds reaches.
+    wait (log_written[0] >= 2);
+    write_ok(SRCTAB_BASE + 13'd12, period);
+    write_ok(SRCTAB_BASE + 13'd8, table_value[2] - (32'd104_000 * period + 32'd6_000));
+
+    // Round 3: a period of 1, which leaves every residual 0 and the denominator above 2^53
+    wait (log_written[0] >= 3);
+    write_ok(SRCTAB_BASE + 13'd12, 32'd1);
+    note("source 0 period and delay changed after each of its first three arrivals");
   endtask
 
   // ------------------------------------------------------------------
@@ -2748,7 +2870,8 @@ module tb_iasi_ribs;
     load_case();
     note($sformatf("run %s, case %s, seed %0d, clk_core %0.3f ns", test_name, case_name, seed, core_period));
     case (test_name)
-      "workload", "case": watchdog_us = 2600.0;
+      "workload": watchdog_us = 2600.0;
+      "case": watchdog_us = 3000.0;
       "holdover": watchdog_us = 4000.0;
       "core_reset", "rx_reset", "ahb": watchdog_us = 2600.0;
       default: watchdog_us = 2200.0;
