@@ -1,0 +1,119 @@
+# Crossings among the synchronous clocks
+
+set clocks {clk_core clk_div2 clk_div4}
+set corners {ss ff}
+set folder $::env(CROSSING_DIR)
+file mkdir $folder
+
+# Every ordered pair of these clocks carries data by the design, so each must show paths.
+set directions {}
+foreach from $clocks {
+    foreach to $clocks {
+        if {$from ne $to} {
+            lappend directions [list $from $to]
+        }
+    }
+}
+
+# Merge the corners into one table once both have been measured
+if {![info exists ::env(CROSSING_CORNER)]} {
+    set slack [dict create]
+    foreach corner $corners {
+        set rows 0
+        set file [open $folder/$corner.tsv]
+        foreach line [split [read $file] "\n"] {
+            if {[llength [split $line "\t"]] == 6} {
+                lassign [split $line "\t"] from to setup hold setup_end hold_end
+                dict set slack $from,$to,$corner [list $setup $hold]
+                incr rows
+            }
+        }
+        close $file
+        puts "crossings: $rows directions read at $corner"
+    }
+    set table [open $folder/crossings.rst w]
+    puts $table ".. list-table:: Worst slack of each crossing (ns), routed layout with extracted parasitics"
+    puts $table "   :header-rows: 1"
+    puts $table ""
+    puts $table "   * - From"
+    puts $table "     - To"
+    foreach corner $corners {
+        puts $table "     - Setup at $corner"
+        puts $table "     - Hold at $corner"
+    }
+    set missing 0
+    foreach direction $directions {
+        lassign $direction from to
+        puts $table "   * - $from"
+        puts $table "     - $to"
+        foreach corner $corners {
+            if {![dict exists $slack $from,$to,$corner]} {
+                puts "crossings: FAIL $from to $to has no row at $corner"
+                incr missing
+                lassign {n/a n/a} setup hold
+            } else {
+                lassign [dict get $slack $from,$to,$corner] setup hold
+            }
+            puts $table "     - $setup"
+            puts $table "     - $hold"
+        }
+    }
+    close $table
+    puts "crossings: wrote $folder/crossings.rst"
+    if {$missing > 0} {
+        error "crossings: $missing rows missing"
+    }
+    return
+}
+
+# Read the routed layout at one corner, with the wires that sign-off's extraction gives
+source flow/report_timing.tcl
+set corner $::env(CROSSING_CORNER)
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(CROSSING_DB)
+if {$corner eq "ss"} {
+    set libs [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)]
+} else {
+    set libs [list $::env(FAST_LIB) {*}$::env(SRAM_LIBS)]
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_spef $::env(CROSSING_SPEF)
+puts "crossings: $::env(CROSSING_DB) at $corner, parasitics $::env(CROSSING_SPEF)"
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+report_timing_summary $folder/$corner
+
+# Take the worst setup and hold path of each direction
+set tsv [open $folder/$corner.tsv w]
+set empty 0
+foreach direction $directions {
+    lassign $direction from to
+    set row [list $from $to]
+    set ends {}
+    foreach delay {max min} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+            -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            puts "crossings: FAIL $from to $to shows no $delay path at $corner"
+            incr empty
+            lappend row n/a
+            lappend ends n/a
+            continue
+        }
+        set path [lindex $paths 0]
+        lappend row [format %.3f [get_property $path slack]]
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    lassign $row from to setup hold
+    puts [format "crossings: %-8s to %-8s at %s setup %8s hold %8s" $from $to $corner $setup $hold]
+    puts $tsv [join [concat $row $ends] "\t"]
+}
+close $tsv
+if {$empty > 0} {
+    file delete $folder/$corner.tsv
+    error "crossings: $empty checks without a path at $corner"
+}
