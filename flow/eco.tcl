@@ -17,6 +17,7 @@ foreach lib $libs {
     read_liberty $lib
 }
 set_dont_use $dont_use_cells
+set_placement_padding -masters $padded_cells -left 1 -right 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

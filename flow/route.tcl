@@ -13,6 +13,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set_dont_use $dont_use_cells
+set_placement_padding -masters $padded_cells -left 1 -right 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer resistance capacitance} $route_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance

@@ -17,6 +17,10 @@ set route_layer_rc {
     met4 1.567e-4 1.540e-4
 }
 
+# The poly cut of and2_0 and of conb_1 comes within 0.16 um of that of some neighbours, against
+# the 0.27 um of rule npc.2, so every legalization keeps a free site on each side of them.
+set padded_cells {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__conb_1}
+
 # Repair on the global routes
 set route_slew_margin 20
 set route_cap_margin 20
