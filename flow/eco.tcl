@@ -9,6 +9,9 @@ read_db $::env(FLOW_PREVIOUS).odb
 if {$step eq "hold"} {
     set corner ff
     set libs [list $::env(FAST_LIB) {*}$::env(SRAM_LIBS)]
+} elseif {$step eq "clock"} {
+    set corner tt
+    set libs [list $::env(TYPICAL_LIB) {*}$::env(SRAM_LIBS)]
 } else {
     set corner ss
     set libs [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)]
@@ -56,6 +59,7 @@ foreach inst [$block getInsts] {
     }
 }
 set before [layout_state]
+set moved {}
 global_route -start_incremental
 
 if {$step eq "antenna"} {
@@ -84,6 +88,81 @@ if {$step eq "antenna"} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 
+if {$step eq "clock"} {
+    # Find the clock nets whose register or macro clock pins are over the slew target
+    set split_nets {}
+    foreach inst [get_cells *] {
+        if {[string match $clock_gate_pattern [get_property $inst ref_name]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $inst -filter "is_clock==1"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $eco_clock_slew_target} {
+                lappend split_nets [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+    set split_nets [lsort -unique $split_nets]
+    puts "eco: [llength $split_nets] clock nets with a register clock pin over $eco_clock_slew_target ns"
+
+    # Split each such net in two halves by place, one at each side of its wider spread. The
+    # buffer moves to the middle of one half and a copy of it, fed from the same net, drives the
+    # other from its middle, so that both halves keep one buffer stage and a short wire.
+    set copies 0
+    foreach name $split_nets {
+        set net [$block findNet $name]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                set box [$iterm getBBox]
+                lappend sinks [list $iterm [$box xMin] [$box yMin]]
+            }
+        }
+        lappend moved $driver
+
+        # Move the buffer of a single pin beside it
+        if {[llength $sinks] < 2} {
+            $driver setPlacementStatus PLACED
+            $driver setLocation [lindex $sinks 0 1] [lindex $sinks 0 2]
+            continue
+        }
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set middle [expr {[llength $sorted] / 2}]
+        set near [lrange $sorted 0 [expr {$middle - 1}]]
+        set far [lrange $sorted $middle end]
+
+        set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$copies]
+        set copy_net [odb::dbNet_create $block clock_split_net_$copies]
+        $copy_net setSigType CLOCK
+        foreach iterm [$driver getITerms] {
+            set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal]} {
+                $copy_iterm connect [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                $copy_iterm connect $copy_net
+            }
+        }
+        foreach sink $far {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        foreach {cell half} [list $driver $near $copy $far] {
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 1}]] / [llength $half]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 2}]] / [llength $half]}]
+            $cell setPlacementStatus PLACED
+            $cell setLocation $x $y
+        }
+        incr copies
+    }
+    global_connect
+}
+
 if {$step eq "hold"} {
     # Pad the hold paths at the fast corner, where the delay cells are quickest
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -96,7 +175,7 @@ foreach inst $held {
 }
 check_placement
 
-# Reroute every net whose pins changed, with those of resized cells
+# Reroute every net whose pins changed, with those of resized and moved cells
 set after [layout_state]
 set touched {}
 dict for {key value} $after {
@@ -110,6 +189,13 @@ dict for {key value} $after {
                     lappend touched [[$iterm getNet] getName]
                 }
             }
+        }
+    }
+}
+foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched [[$iterm getNet] getName]
         }
     }
 }

@@ -43,6 +43,11 @@ set antenna_buffer_output X
 set eco_slew_margin 10
 set eco_cap_margin 10
 
+# Sign-off holds register clock pins to 150 ps at the typical corner, which the clock tree
+# meets on placement estimates only. The ECO splits the clock nets whose pins are over this.
+set eco_clock_slew_target 0.140
+set clock_gate_pattern sky130_fd_sc_hd__*dlclkp_*
+
 # The hold margin at the fast corner leaves room for the slower corners, at which the same
 # paths have been seen to need up to 10 ps more.
 set eco_hold_margin 0.05
