@@ -56,3 +56,59 @@ reason = "the round state has three values in two bits, and reset and every tran
 module = "ribs_select"
 text = ["streak_next = streak_count == 4'hf ? 4'hf : streak_count + 4'd1;"]
 reason = "HYST is at most 15, so the challenger is taken at a streak of 15 at the latest and the streak never saturates"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ transfers alike, so only htrans[1] (a transfer, against IDLE or BUSY) is read"
+
+# Asynchronous crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_div2_bridge.acknowledge", "u_ahb.u_div2_bridge.request", "u_ahb.u_div4_bridge.acknowledge", "u_ahb.u_div4_bridge.request", "u_ingest.u_fifo.read_gray", "u_ingest.u_fifo.write_gray"]
+reason = "four-phase bridge request and acknowledge between hclk and the divided clocks, and the Gray-coded FIFO pointers between clk_rx and clk_div2, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_rx_n"]
+to = ["u_clkgen.u_rst_rx_div2_sync.stage1", "u_clkgen.u_rst_rx_div2_sync.stage2", "u_clkgen.u_rst_rx_sync.stage1", "u_clkgen.u_rst_rx_sync.stage2"]
+reason = "rst_rx_n asserts asynchronously and is released through synchronizers on clk_rx and on clk_div2, whose side of the FIFO and window it clears"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_hclk_n"]
+to = ["u_clkgen.u_rst_hclk_sync.stage1", "u_clkgen.u_rst_hclk_sync.stage2"]
+reason = "rst_hclk_n asserts asynchronously and is released through a synchronizer on hclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_clkgen.u_rst_core_rx_sync.stage1", "u_clkgen.u_rst_core_rx_sync.stage2", "u_clkgen.u_rst_core_sync.stage1", "u_clkgen.u_rst_core_sync.stage2", "u_clkgen.u_rst_div*_sync.stage*"]
+reason = "rst_core_n asserts asynchronously and is released through synchronizers on clk_core, clk_div2, clk_div4 and, for the FIFO's write side, clk_rx"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.u_div2_bridge.ready", "u_ahb.u_div4_bridge.ready"]
+reason = "each target domain's ready flag falls at once with that domain's reset and is taken into hclk through a two-flop synchronizer, so the host side answers with ERROR while the target is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo.storage"]
+to = ["u_window.even_sample", "u_window.fill_ts", "u_window.write_data"]
+reason = "FIFO words written on clk_rx are read on clk_div2 only once the synchronized Gray write pointer shows them, and stay unchanged until the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_div2_bridge.held_write", "u_ahb.u_div2_bridge.held_wdata", "u_ahb.u_div2_bridge.held_addr", "u_ahb.u_div4_bridge.held_write", "u_ahb.u_div4_bridge.held_wdata", "u_ahb.u_div4_bridge.held_addr"]
+to = ["u_ahb.u_div2_bridge.target_write", "u_ahb.u_div2_bridge.target_wdata", "u_ahb.u_div2_bridge.target_addr", "u_ahb.u_div4_bridge.target_write", "u_ahb.u_div4_bridge.target_wdata", "u_ahb.u_div4_bridge.target_addr"]
+reason = "the host side holds address, write flag and data before it raises the request and until the synchronized acknowledge falls, and the target takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_div2_bridge.held_rdata", "u_ahb.u_div4_bridge.held_rdata"]
+to = ["u_ahb.ahb_hrdata"]
+reason = "the target holds read data before it raises the acknowledge and until the request falls, and the host side takes it only on the synchronized acknowledge"
