@@ -89,10 +89,13 @@ if {$step eq "antenna"} {
 }
 
 if {$step eq "clock"} {
-    # Find the clock nets whose register or macro clock pins are over the slew target
+    # Find the clock nets whose register clock pins are over the slew target
+    # Macros and clock gates are left out, as sign-off's check leaves them out. Moving the buffer
+    # of a macro's clock towards it lengthened the net above and made 0.16 ns of skew.
     set split_nets {}
     foreach inst [get_cells *] {
-        if {[string match $clock_gate_pattern [get_property $inst ref_name]]} {
+        if {[string match $clock_gate_pattern [get_property $inst ref_name]] ||
+            [[[$block findInst [get_full_name $inst]] getMaster] isBlock]} {
             continue
         }
         foreach pin [get_pins -of_objects $inst -filter "is_clock==1"] {
