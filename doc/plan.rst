@@ -441,3 +441,8 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
    * - ``cfg_*``, status signals
      - ahb registers to the units and back
      - clk_div4 registers, or registers of other synchronous domains that change at most once per source search
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``04441c0``. The routed layout of that RTL passes the whole sign-off, and the layout runs called for no RTL change. The outline that 46% starting utilization gives is 1,983.98 x 1,498.72 um (2.973 mm2) for the die and 1,933.38 x 1,444.32 um (2.792 mm2) for the core. A later RTL change needs a reason from a report, a review or a failing test, and goes into the commit that makes it.
