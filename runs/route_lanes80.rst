@@ -74,6 +74,8 @@ Sign-off
      - 0.751
      - 0.183
 
+``make signoff`` from a fresh checkout then rebuilt every stage, gave ``SIGNOFF PASS iasi_ribs: 30 passed`` with the figures held to that file, and ran the project's checks in 17 minutes. The crossing report, the scan shift simulation, the floorplan check and the four-state reset check passed; the clock report failed (below), so ``make signoff`` exits 1.
+
 Every crossing among the synchronous clocks is in ``crossings_lanes80``. The routed layout is ``runs/layout.png``.
 
 Clock insertion
