@@ -17,6 +17,13 @@ Resets
 
 Each reset is active low, asserts asynchronously and must be held for its minimum length: ``rst_core_n`` 32 clk_core cycles, ``rst_rx_n`` 16 clk_rx cycles and ``rst_hclk_n`` 16 hclk cycles. The resets can be applied in any order and alone. While ``rst_core_n`` is low, host accesses end in ERROR.
 
+Local time
+----------
+
+Every arrival is in local time, in units of 1/16 clk_core cycle (0.78125 ns at 80 MHz): ``evt_offset``, the log entries, ``WINDOW_TS`` and ``dpll_steer`` while a source is selected. The count behind it restarts from 0 when ``rst_core_n`` ends, and T wraps every 2^32 units (3.36 s). Write ``SRC_PROP_DELAY`` and ``SRC_PERIOD`` in the same unit. In holdover ``dpll_steer`` carries the drift in 1/4096 cycle per symbol period.
+
+The block reports a path later than its arrival at the ``rx_*`` pins by a constant: the stamp's own latency of 4 clk_rx periods less 1.5 clk_core cycles (8.92 cycles, 142.7 units), the half-band filters' delay of 9 clk_rx cycles, and your path from the antenna to the pins. Calibrate them out as one constant, measured with a source of known timing. Within a window, a path tau samples from the window's sample 127.5 is off by tau x 125/12 x epsilon cycles, where epsilon is the relative error of clk_core against clk_rx's nominal ratio, plus at most 2 units of rounding.
+
 Port timing
 -----------
 

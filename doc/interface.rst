@@ -38,7 +38,7 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 f
      - East
      - clk_core
      - output 5.6 ns
-     - Arrival time T of the last event, in 1/64 sample
+     - Arrival time T of the last event in local time, 1/16 clk_core cycle
    * - ``evt_source``
      - out
      - 4
@@ -66,7 +66,7 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 f
      - East
      - clk_div4
      - output 22.5 ns
-     - Arrival T of the selected source, or the drift D in holdover
+     - Arrival T of the selected source (1/16 clk_core cycle), or the drift D in holdover (1/4096 cycle per symbol period)
    * - ``dpll_stratum``
      - out
      - 4
@@ -276,7 +276,7 @@ Registers
      - ``DRIFT``
      - RO
      - 0
-     - Last drift D
+     - Last drift D, 1/4096 clk_core cycle per symbol period, signed
    * - 0x020
      - ``DPLL_STATUS``
      - RO
@@ -291,12 +291,12 @@ Registers
      - ``WINDOW_TS``
      - RO
      - 0
-     - Timestamp of the window that the current or last round searches
+     - Local time t_window of the window that the current or last round searches, 1/16 clk_core cycle
    * - 0x040 + 4s
      - ``LOG_STATE[s]``
      - RO
      - 0
-     - [6:0] entry count, [13:8] write pointer of source s
+     - [6:0] entry count, [13:8] write pointer, [19:16] age of source s
 
 Addresses 0x02C to 0x03F and 0x080 to 0x0FF are unmapped. ``ROUND_COUNT`` counts completed rounds and wraps. ``PHASED`` is set by the first ``div_sync`` after ``rst_core_n``. ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``.
 
@@ -319,10 +319,10 @@ Source s (0 to 15) owns words 16s to 16s + 15, at byte address 0x0400 + 64s + 4w
      - [17:0] magnitude threshold
    * - 2
      - ``SRC_PROP_DELAY``
-     - Surveyed propagation delay, 1/64 sample
+     - Surveyed propagation delay, 1/16 clk_core cycle, unsigned
    * - 3
      - ``SRC_PERIOD``
-     - Symbol period P, 1/64 sample
+     - Symbol period P, 1/16 clk_core cycle; the drift fit runs only for P of 65,536 or more
    * - 4 to 15
      - spare
      - Stored, no function
@@ -337,7 +337,7 @@ Replica r (0 to 15) is words 32r to 32r + 31, at byte address 0x0800 + 128r + 4j
 Log
 ~~~
 
-Entry e (0 to 63, the physical slot) of source s is at byte address 0x1000 + 256s + 4e. It holds the arrival T that was written there last. The next write goes to slot ``LOG_STATE[s]`` write pointer, which then advances by one, modulo 64. The count saturates at 64. Neither the entries nor the table are cleared by reset; only the pointers and counts are.
+Entry e (0 to 63, the physical slot) of source s is at byte address 0x1000 + 256s + 4e. It holds the arrival T that was written there last. The next write goes to slot ``LOG_STATE[s]`` write pointer, which then advances by one, modulo 64. The count saturates at 64, and it is cleared when the source's age reaches 15, about 1.5 s after its last entry (the age rule is in the specification, under Selection and holdover). Neither the entries nor the table are cleared by reset; only the pointers, counts and ages are.
 
 Collisions and order
 --------------------
@@ -366,7 +366,7 @@ Collisions and order
    * - AHB access during ``rst_hclk_n``, or in the first cycle after it
      - During: ``ahb_hreadyout`` low, ``ahb_hresp`` high. First cycle after: ERROR ends the transfer. A new address phase in that cycle is accepted normally
    * - ``rst_rx_n`` during a fill
-     - The partly filled window is discarded and restarted after the reset with a new timestamp
+     - The partly filled window is discarded and restarted after the reset, and its local time is computed from its new first 256 samples
    * - ``rst_core_n`` while samples arrive
      - The FIFO's clk_rx side is held in reset too; samples taken during the reset are dropped, and the first window after it holds only samples taken after both resets ended
 

@@ -18,13 +18,13 @@ Samples enter at the west edge on ``clk_rx``, are filtered and decimated, and fi
      - Function
    * - ``ribs_clkgen``
      - clk_core
-     - Divider clock gates, phase flags, clock muxes for scan, reset synchronizers
+     - Divider clock gates, phase flags, local time counter, clock muxes for scan, reset synchronizers
    * - ``ribs_ingest``
      - clk_rx, clk_div2
-     - Half-band decimation, 8-bit scaling, sample timestamp, Gray-pointer FIFO
+     - Half-band decimation, 8-bit scaling, local-time stamp of each sample, Gray-pointer FIFO
    * - ``ribs_window``
      - clk_div2
-     - Two 512x32 window buffers, fill, swap at round start, read port
+     - Two 512x32 window buffers, fill, the window's local time, swap at round start, read port
    * - ``ribs_replica``
      - clk_div2
      - One 512x32 replica memory, chip word read port, host port
@@ -63,14 +63,50 @@ with x of negative index taken as 0 after a reset, and y saturated to the range 
 
 The 7.68 Msps output is scaled to 8 bits by a rounding shift of four places with symmetric saturation: s = floor((y + 8) / 16), clipped to -127 to +127. The value -128 never occurs, so a lane term stays within plus or minus 254 (design review R4).
 
-The sample timestamp is a 32-bit count of 7.68 Msps output samples since the clk_rx domain left reset, wrapping at 2^32. The first output sample after a reset has timestamp 0. Samples and their timestamps cross to clk_div2 through an eight-entry FIFO with Gray-coded pointers. When the FIFO is full, new samples are dropped, and their timestamps are skipped, so the timestamp of every sample that passes stays correct.
+Samples cross to clk_div2 through an eight-entry FIFO with Gray-coded pointers, each with the local-time stamp below. The window writer pops a waiting sample in every clk_div2 cycle, whether it keeps it or not, so the FIFO never fills while both of its sides are out of reset. A sample that finds the FIFO full would be dropped; an assertion checks that this never happens.
+
+Local time
+~~~~~~~~~~
+
+Arrivals are measured in local time, the time of clk_core, because clk_core is the clock that the DPLL steers. A count of clk_rx samples would measure a neighbour against the RF interface's clock, and an error of clk_core would never reach the DPLL (design review S1).
+
+``core_time`` is a 32-bit count of clk_core cycles in ``ribs_clkgen``. It is 0 while ``rst_core_n`` is low and until the second clk_core rising edge after ``rst_core_n`` rises, and every later rising edge adds one, modulo 2^32 (a wrap every 53.7 s). For the definitions below, the local time of a moment t between the k-th and the (k+1)-th clk_core rising edge after ``rst_core_n`` rises (k of 2 or more) is l(t) = k - 2 + (t - t_k) / T_core, in clk_core cycles, where t_k is the time of the k-th edge and T_core the clk_core period. ``core_time`` at t is floor(l(t)).
+
+The Gray code of ``core_time`` is registered on clk_core, one cycle behind the count, and crosses into clk_rx through a two-flop synchronizer on each bit. These paths are bounded by set_max_delay -ignore_clock_latency of one clk_core period, so the code that the second stage holds is always one of two adjacent counts. The stamp of an output sample is the binary value of the code that the second stage holds at the clk_rx edge that writes the sample into the FIFO. The FIFO write comes six clk_rx edges after the input register captures the newest input of that output sample from the ``rx_*`` pins, whatever ``rx_valid`` does in between. So, with c the time of that capture and T_rx the clk_rx period,
+
+.. math::
+
+   stamp = \left( \lfloor l(c + 4 T_{rx}) 
+floor - 1 
+ight) mod 2^{32}
+
+and on average a stamp is L = 4 T_rx / T_core - 1.5 cycles later than the local time of the capture (8.917 cycles, 142.7 units of 1/16 cycle, at 80 MHz and 30.72 MHz). The newest input of decimated sample j (counted from 0 after a reset of clk_rx) is input sample 4j + 3, counted among the inputs with ``rx_valid`` high.
+
+The stamp crosses to clk_div2 with its sample, and the window writer computes the window's local time from the stamps of the window's first 256 samples, in 1/16 clk_core cycle (0.78125 ns):
+
+.. math::
+
+   S = \sum_{i=0}^{255} \left( (stamp_i - stamp_0) \bmod 2^{32} \right), \qquad
+   t_{window} = \left( 16 \, stamp_0 + \left\lfloor \frac{S - 340000}{16} \right\rfloor \right) \bmod 2^{32}
+
+340,000 is R times the sum of 0 to 255, with R = 125/12 clk_core cycles a sample, the ratio of 80 MHz to 7.68 Msps. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2), and it is below 2,700 at any rate within 1% of the nominal ones, so S fits 20 bits. The floor is arithmetic. Averaging 256 stamps takes out their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
+
+Accuracy. With rx_valid high in every clk_rx cycle and R_true = 4 T_rx / T_core the true ratio, a path at position tau samples in the window (tau = pos / 64, see Timing and log) is reported within
+
+.. math::
+
+   |T - T_{true}| \le 16 \, |\tau - 127.5| \, R \, |\varepsilon| + 2
+
+units of 1/16 cycle, where epsilon = R_true / R - 1 and T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. The first term is the cost of the nominal R (under 0.25 cycle at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
+
+No sample whose stamp can come from a cleared or settling count is accepted. The FIFO accepts samples only from the fourth clk_rx edge after both ``rst_rx_n`` and the synchronized ``rst_core_n`` are released, so every stamp in a window comes from one run of ``core_time``.
 
 Windows
 ~~~~~~~
 
-A window is 512 + 4N consecutive samples (832 at N = 80), stored two samples a word: sample 2w in bits 15:0 of word w and sample 2w+1 in bits 31:16, with I in the upper byte of each half and Q in the lower byte. The window timestamp is the timestamp of its sample 0.
+A window is 512 + 4N consecutive samples (832 at N = 80), stored two samples a word: sample 2w in bits 15:0 of word w and sample 2w+1 in bits 31:16, with I in the upper byte of each half and Q in the lower byte. The window's local time is t_window above.
 
-The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill with the sample after the one popped on the swap edge. After reset buffer 0 fills first, and only one full window ever waits, so the timestamp of every window after the first depends on when the rounds start. Read it from ``WINDOW_TS``. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) ends, the partly filled window is discarded and restarted with a new timestamp (R10). A full window that waits, the read buffer and its timestamp are kept.
+The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill with the sample after the one popped on the swap edge. After reset buffer 0 fills first, and only one full window ever waits, so the local time of every window after the first depends on when the rounds start. Read it from ``WINDOW_TS``. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) ends, the partly filled window is discarded and restarted, and its local time is computed again from its new first 256 samples (R10). A full window that waits, the read buffer and their local times are kept.
 
 Correlation
 ~~~~~~~~~~~
@@ -105,13 +141,13 @@ which lies between -32 and +32. A fit with non-negative curvature (den <= 0) is 
 Timing and log
 ~~~~~~~~~~~~~~
 
-For a source whose search found a path, the arrival time is, modulo 2^32, in 1/64 sample,
+For a source whose search found a path at position pos = 64 tau + f (in 1/64 sample, always positive), the arrival time in local time is, modulo 2^32, in 1/16 clk_core cycle,
 
 .. math::
 
-   T = 64 \cdot ts_{window} + 64\tau + f - PROP\_DELAY
+   T = t_{window} + \left\lfloor \frac{125 \, pos + 24}{48} \right\rfloor - PROP\_DELAY
 
-where ts_window is the timestamp of the window that the source was searched in. The window timestamp travels with the source's passes, so the last source of a round, whose result comes after the buffers have swapped, is timed against its own window (R6).
+where t_window is the local time of the window that the source was searched in, and 125/48 converts 1/64 sample to 1/16 cycle at the nominal R. ``PROP_DELAY`` is in 1/16 cycle too. T wraps every 2^32 / 16 cycles (3.36 s). The window's local time travels with the source's passes, so the last source of a round, whose result comes after the buffers have swapped, is timed against its own window (R6).
 
 The timing unit writes T into the source's next log entry and sends an event (``evt_offset`` = T, ``evt_source`` = s, ``evt_valid`` for one core cycle). A search that finds no path writes nothing and sends no event. The log keeps the last 64 arrivals of each source in a circular buffer, with a 6-bit write pointer and an entry count (0 to 64) for each source. Both are cleared by ``rst_core_n``.
 
@@ -120,13 +156,14 @@ Selection and holdover
 
 A source is qualified in a round if it is enabled and its search found a path. At the end of each round the candidate is the qualified source of lowest stratum, the lowest source number among equals. The selected source changes to the candidate only after the candidate has been the same source, different from the selected one, at the end of ``HYST`` consecutive rounds (``HYST`` = 0 is taken as 1). The block enters holdover after ``HYST`` consecutive rounds with no qualified source, and leaves it when a source is selected again. Entering holdover clears the selection, so a source that returns must again be the candidate for ``HYST`` rounds before it is selected and holdover ends. After ``rst_core_n`` no source is selected and the block is in holdover. At the end of a round the selection is updated first, so a source that becomes selected in a round steers with that round's arrival and is fitted in the same round.
 
-When the selected source is qualified in a round, the steering word ``dpll_steer`` becomes its arrival T of that round and ``dpll_stratum`` its stratum. In holdover, ``dpll_steer`` carries the drift predicted by the fit below, ``dpll_stratum`` keeps the last stratum, and ``dpll_holdover`` is high. Otherwise the outputs hold their values.
+When the selected source is qualified in a round, the steering word ``dpll_steer`` becomes its arrival T of that round (1/16 cycle) and ``dpll_stratum`` its stratum. In holdover, ``dpll_steer`` carries the drift D predicted by the fit below, ``dpll_stratum`` keeps the last stratum, and ``dpll_holdover`` is high. Otherwise the outputs hold their values.
 
-At the end of each round in which the selected source was qualified, the selection unit fits the drift of the selected source from the last K = min(count, 64) log entries of that source, in age order e_0 (oldest) to e_K-1. With P the source's symbol period (``PERIOD``, in 1/64 sample), it takes for each entry
+At the end of each round in which the selected source was qualified, the selection unit fits the drift of the selected source from the last K = min(count, 64) log entries of that source, in age order e_0 (oldest) to e_K-1. With P the source's symbol period (``PERIOD``, in 1/16 cycle), it takes each gap between consecutive entries and accumulates the whole periods and the residuals from the oldest entry on:
 
-* d_i = e_i - e_0 modulo 2^32, as an unsigned number
-* n_i = floor((d_i + floor(P/2)) / P), the number of symbol periods
-* r_i = d_i - n_i P, a signed residual
+* g_i = e_i - e_i-1 modulo 2^32, as an unsigned number, for i = 1 to K - 1
+* m_i = floor((g_i + floor(P/2)) / P), the whole periods in the gap
+* n_0 = 0 and n_i = n_i-1 + m_i, the periods from the oldest entry
+* r_0 = 0 and r_i = r_i-1 + g_i - m_i P, the signed residual from the oldest entry
 
 and fits r against n by least squares. The drift is
 
@@ -134,7 +171,9 @@ and fits r against n by least squares. The drift is
 
    D = \mathrm{trunc}\left( \frac{256 \left(K \sum n_i r_i - \sum n_i \sum r_i\right)}{K \sum n_i^2 - \left(\sum n_i\right)^2} \right)
 
-in 1/16384 sample per symbol period (1/64 sample with eight fraction bits), truncated towards zero and saturated to 32 bits. Differences from the oldest entry keep a wrap of the 32-bit arrival time out of the fit (R11), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT``, P is not 0 and the denominator is positive, otherwise the last drift holds. The sums are exact in 64 bits for every P of 128 or more. After ``rst_core_n`` the drift is 0.
+in 1/16 cycle per symbol period with eight fraction bits (1/4096 cycle), truncated towards zero and saturated to 32 bits. Working on gaps keeps the wrap of T out of the fit even where the entries span more than 2^32 units, which a source caught once in many rounds does (T1), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT``, P is at least 65,536 (4,096 cycles, 51.2 us) and the denominator is positive, otherwise the last drift holds. After ``rst_core_n`` the drift is 0.
+
+A gap is exact only below 2^31 units (1.68 s), so a source whose log has not been written for that long starts a new history. Each source has an age of 0 to 15, counted in steps of 2^21 clk_div4 cycles (0.105 s, 2^27 units). Writing a source's entry sets its age to 0. A free-running 21-bit count of clk_div4 cycles, cleared by ``rst_core_n``, advances the age of every source by one, saturating at 15, each time it wraps. When a source's age becomes 15, its entry count is cleared (the write pointer is kept). The count is thus cleared between 14 and 15 steps (1.47 to 1.57 s) after the last entry, and two consecutive entries that the fit uses were written less than 15 x 2^27 units (2.01 x 10^9 < 2^31) apart. A round's arrival is written within a round (0.49 ms) of its window, so their gaps stay below 2^31 too. The step length is the parameter ``AGE_STEP_BITS`` (21) of ``iasi_ribs``; only 21 is signed off.
 
 DPLL port
 ~~~~~~~~~
@@ -237,10 +276,10 @@ Each domain has its own reset input, asserted asynchronously and released throug
      - Clears
      - Minimum length
    * - ``rst_core_n``
-     - clk_core, clk_div2 and clk_div4 logic, the phase counter (the divided clocks stop while it is low), the FIFO's clk_rx side through a synchronizer, the log pointers and counts, the selection and the DPLL outputs
+     - clk_core, clk_div2 and clk_div4 logic, ``core_time`` (which restarts from 0 when the reset ends), the phase counter (the divided clocks stop while it is low), the FIFO's clk_rx side through a synchronizer, the log pointers, counts and ages, the selection and the DPLL outputs
      - 32 clk_core cycles (400 ns)
    * - ``rst_rx_n``
-     - clk_rx logic (filters, timestamp, FIFO write side), and through a synchronizer the FIFO's clk_div2 side and the partly filled window
+     - clk_rx logic (filters, the ``core_time`` synchronizer, FIFO write side), and through a synchronizer the FIFO's clk_div2 side and the partly filled window
      - 16 clk_rx cycles (521 ns)
    * - ``rst_hclk_n``
      - the AHB slave and the hclk side of both bridges
@@ -248,7 +287,7 @@ Each domain has its own reset input, asserted asynchronously and released throug
 
 The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
 
-The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only while both the clk_rx reset and the synchronized core reset are released. The filters and the timestamp are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``, so a timestamp stays a true sample count. A window that spans either reset is never marked full.
+The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset, with a stamp from the new run of ``core_time``. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only from the fourth clk_rx edge after both the clk_rx reset and the synchronized core reset are released (see Local time). The filters are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``. A window that spans either reset is never marked full, and a round never searches a window whose stamps span a restart of ``core_time``.
 
 The AHB slave leaves reset as if it ended an ERROR response (``HREADYOUT`` low and ``HRESP`` high while in reset, then one cycle of ``HREADYOUT`` high with ``HRESP`` high), so a transfer whose address phase came while the slave was in reset ends in ERROR and is never acknowledged with OKAY.
 
@@ -325,11 +364,17 @@ Sizes and margins
      - 108 us at N = 80
      - 832 samples at 7.68 Msps, well inside the 486 us round
    * - Arrival wrap
-     - 8.74 s
-     - 2^32 / 64 / 7.68 MHz
-   * - Fit sums
-     - 64-bit
-     - 64 entries of up to 2^31 residual times period counts
+     - 3.36 s
+     - 2^32 units of 1/16 cycle at 80 MHz
+   * - Window local-time sum
+     - 20 bits
+     - 256 differences below 2,700 (255 R = 2,656 plus the stamp's latency and quantization)
+   * - Fit widths
+     - m 17 bits, n 23, sum of n 28, sum of n^2 50, r 38 signed, sum of r 43 signed, sum of n r 49 signed; numerator below 2^55, denominator below 2^56
+     - P of 2^16 or more and gaps below 2^32 give m below 1.5 x 2^16, n_i below 63 m, abs(r_i) at most i P/2, and n_i abs(r_i) at most i^2 (2^31 + P/4); so 256 times the numerator fits a signed 64-bit dividend
+   * - Log age
+     - 4 bits a source, 21-bit step count
+     - 15 steps of 2^27 units stay below 2^31
 
 Unit interfaces
 ---------------
@@ -390,7 +435,10 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
    * - Signals
      - From, to
      - Protocol
-   * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_ts``, ``smp_pop``
+   * - ``core_gray``
+     - clkgen (clk_core) to ingest (clk_rx)
+     - Gray code of ``core_time``, a clk_core register one cycle behind the count; each bit enters its own two-flop synchronizer on clk_rx, bounded by set_max_delay -ignore_clock_latency of 12.5 ns
+   * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_stamp``, ``smp_pop``
      - ingest FIFO read side to window (clk_div2)
      - ``smp_*`` show the oldest FIFO entry while ``smp_valid`` is high; ``smp_pop`` high on a clk_div2 edge removes it
    * - ``round_start``
@@ -402,9 +450,9 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
    * - ``win_rd_en``, ``win_rd_addr``, ``win_rd_data``
      - corr to window and back
      - Address and enable are clk_core registers that change only in ``div2_next`` cycles. The word addressed at clk_div2 edge E is on ``win_rd_data`` (a clk_div2 register) from edge E + 1 (the next clk_div2 edge) until the next read's word replaces it
-   * - ``win_ts``
+   * - ``win_time``
      - window to peak
-     - Timestamp of the read buffer's window, stable from ``round_start`` to the next
+     - Local time t_window of the read buffer's window, stable from ``round_start`` to the next
    * - ``rep_rd_en``, ``rep_rd_addr``, ``rep_rd_data``
      - corr to replica and back
      - As the window read port; ``rep_rd_addr`` = 32 x replica + word. At most one read in any two clk_div2 cycles
@@ -417,9 +465,9 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
    * - ``unl_valid``, ``unl_i``, ``unl_q``, ``unl_source``, ``unl_first``, ``unl_last``
      - corr (clk_core) to peak (clk_div2)
      - One offset per clk_div2 cycle while ``unl_valid`` is high; the signals change only in ``div2_next`` cycles. Offsets of a source arrive in ascending order, ``unl_first`` with offset 0 and ``unl_last`` with offset 4N - 1
-   * - ``res_toggle``, ``res_source``, ``res_found``, ``res_pos``, ``res_ts``, ``res_last``
+   * - ``res_toggle``, ``res_source``, ``res_found``, ``res_pos``, ``res_time``, ``res_last``
      - peak (clk_div2) to timing (clk_div4)
-     - Toggle; ``res_pos`` = 64 tau + f (signed), ``res_ts`` the window timestamp, ``res_last`` for source 15
+     - Toggle; ``res_pos`` = 64 tau + f (signed), ``res_time`` the window's local time, ``res_last`` for source 15
    * - ``tl_*``
      - timing to srctab
      - ``tl_req`` strobe with ``tl_source`` held; ``tl_done`` strobe with words 0, 2 and 3 of that source
@@ -441,6 +489,30 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
    * - ``cfg_*``, status signals
      - ahb registers to the units and back
      - clk_div4 registers, or registers of other synchronous domains that change at most once per source search
+
+The window's local time is computed in ``ribs_window_time``, a module of its own inside ``ribs_window``, so that it can be simulated alone (T2). It is a clk_div2 unit with an active-low asynchronous reset ``rst_n``.
+
+.. list-table:: Ports of ``ribs_window_time``
+   :header-rows: 1
+
+   * - Port
+     - Direction, width
+     - Function
+   * - ``sample_valid``
+     - in, 1
+     - A sample of the window being filled is written on this clk_div2 edge
+   * - ``sample_first``
+     - in, 1
+     - With ``sample_valid``: the sample is sample 0 of a new window, and the sum starts again
+   * - ``sample_stamp``
+     - in, 32
+     - The sample's stamp, valid with ``sample_valid``
+   * - ``time_valid``
+     - out, 1
+     - High from at most four clk_div2 edges after sample 255 was written until the next ``sample_first``
+   * - ``window_time``
+     - out, 32
+     - t_window in 1/16 cycle, valid while ``time_valid`` is high
 
 RTL freeze
 ----------
