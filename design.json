@@ -83,7 +83,7 @@
       "+test=reset_random +seed=2 +case=weak",
       "+test=div_sync +case=path",
       "+test=ahb",
-      "+test=case +case=clipped",
+      "+test=drift +case=clipped",
       "+test=case +case=weak"
     ]
   },

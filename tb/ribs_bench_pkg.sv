@@ -68,14 +68,34 @@ package ribs_bench_pkg;
     return 1'b0;
   endfunction
 
-  // Arrival time of a path at pos in a window that starts at ts
+  // Arrival in 1/16 cycle of a path at pos (1/64 sample) in a window whose local time is ts
   function automatic logic [31:0] arrival(logic [31:0] ts, logic signed [15:0] pos, logic [31:0] prop_delay);
-    logic [31:0] wide_pos;
-    wide_pos = {{16{pos[15]}}, pos};
-    return (ts << 6) + wide_pos - prop_delay;
+    longint scaled;
+    scaled = 125 * longint'(pos) + 24;
+
+    // Round towards minus infinity, as the specification's floor does
+    if (scaled < 0)
+      scaled = -((-scaled + 47) / 48);
+    else
+      scaled = scaled / 48;
+    return ts + 32'(scaled) - prop_delay;
   endfunction
 
-  // Holdover drift fit over entries in age order, oldest first
+  // Window local time from the stamps of its first 256 samples
+  function automatic logic [31:0] window_time(input logic [31:0] stamps[256]);
+    longint sum;
+    longint offset;
+    sum = 0;
+    for (int i = 0; i < 256; i++)
+      sum += longint'({32'd0, stamps[i] - stamps[0]});
+    offset = (sum - 340000) >>> 4;
+    return (stamps[0] << 4) + 32'(offset);
+  endfunction
+
+  // Smallest period that the drift fit accepts, in 1/16 cycle
+  localparam logic [31:0] FIT_MIN_PERIOD = 32'd65536;
+
+  // Holdover drift fit over entries in age order, oldest first, on the gaps between them
   function automatic bit drift_fit(input logic [31:0] entries[64], input int count,
                                    input logic [31:0] period, output logic [31:0] drift,
                                    output logic signed [127:0] denominator);
@@ -85,24 +105,30 @@ package ribs_bench_pkg;
     logic signed [127:0] sum_nn;
     logic signed [127:0] numerator;
     logic signed [127:0] quotient;
-    logic [63:0] difference;
-    logic [63:0] periods;
+    logic signed [127:0] wide_period;
     logic signed [127:0] n;
     logic signed [127:0] r;
+    logic [63:0] gap;
+    logic [63:0] periods;
 
     drift = 32'd0;
     denominator = 0;
-    if (period == 32'd0)
+    if (period < FIT_MIN_PERIOD)
       return 1'b0;
+    wide_period = $signed({96'd0, period});
+
+    // Accumulate whole periods and residuals from the oldest entry on
+    n = 0;
+    r = 0;
     sum_n = 0;
     sum_r = 0;
     sum_nr = 0;
     sum_nn = 0;
-    for (int i = 0; i < count; i++) begin
-      difference = {32'd0, entries[i] - entries[0]};
-      periods = (difference + {33'd0, period[31:1]}) / {32'd0, period};
-      n = $signed({64'd0, periods});
-      r = $signed({64'd0, difference}) - n * $signed({96'd0, period});
+    for (int i = 1; i < count; i++) begin
+      gap = {32'd0, entries[i] - entries[i - 1]};
+      periods = (gap + {33'd0, period[31:1]}) / {32'd0, period};
+      n = n + $signed({64'd0, periods});
+      r = r + $signed({64'd0, gap}) - $signed({64'd0, periods}) * wide_period;
       sum_n = sum_n + n;
       sum_r = sum_r + r;
       sum_nr = sum_nr + n * r;

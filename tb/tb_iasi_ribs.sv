@@ -40,7 +40,17 @@ module tb_iasi_ribs;
   logic [7:0]  scan_in = 8'd0;
   logic [7:0]  scan_out;
 
-  iasi_ribs dut (
+  // Log age step. Only the default of 21 is signed off; the age run builds the bench with a shorter
+  // step (BENCH_AGE_STEP_BITS), because 15 steps of 2^21 clk_div4 cycles take 1.5 s of simulated time.
+`ifdef BENCH_AGE_STEP_BITS
+  localparam int AGE_STEP_BITS = `BENCH_AGE_STEP_BITS;
+  `define BENCH_DUT_PARAMETERS #(.AGE_STEP_BITS(AGE_STEP_BITS))
+`else
+  localparam int AGE_STEP_BITS = 21;
+  `define BENCH_DUT_PARAMETERS
+`endif
+
+  iasi_ribs `BENCH_DUT_PARAMETERS dut (
     .clk_core       (clk_core),
     .clk_rx         (clk_rx),
     .hclk           (hclk),
@@ -143,14 +153,23 @@ module tb_iasi_ribs;
   // ------------------------------------------------------------------
   // Clocks
 
+  // Split a period into whole picoseconds, so that the simulated period is exactly known
+  function automatic longint period_ps(real period_ns);
+    return longint'(period_ns * 1000.0);
+  endfunction
+
   initial begin : clock_core_gen
     wait (options_ready);
     #(core_offset);
     forever begin
+      longint whole;
+      longint high;
+      whole = period_ps(core_period);
+      high = whole / 2;
       clk_core = 1'b1;
-      #(core_period / 2.0);
+      #(high / 1000.0);
       clk_core = 1'b0;
-      #(core_period / 2.0);
+      #((whole - high) / 1000.0);
     end
   end
 
@@ -158,10 +177,14 @@ module tb_iasi_ribs;
     wait (options_ready);
     #(rx_offset);
     forever begin
+      longint whole;
+      longint high;
+      whole = period_ps(rx_period);
+      high = whole / 2;
       clk_rx = 1'b1;
-      #(rx_period / 2.0);
+      #(high / 1000.0);
       clk_rx = 1'b0;
-      #(rx_period / 2.0);
+      #((whole - high) / 1000.0);
     end
   end
 
@@ -253,11 +276,13 @@ module tb_iasi_ribs;
     return table_value[16 * s][7:4];
   endfunction
 
-  // Expected search result of source s in the window at ts
-  function automatic logic [31:0] expected_result(logic [31:0] ts, int s);
-    if (ts < 32'd16)
-      return expect_first[ts * 16 + s];
-    return expect_phase[(ts % 256) * 16 + s];
+  // Expected search result of source s in the window that starts at sample j0
+  function automatic logic [31:0] expected_result(int j0, int s);
+    if (j0 < 0)
+      return 32'd0;
+    if (j0 < 16)
+      return expect_first[j0 * 16 + s];
+    return expect_phase[(j0 % 256) * 16 + s];
   endfunction
 
   // ------------------------------------------------------------------
@@ -319,8 +344,11 @@ module tb_iasi_ribs;
 
   int unsigned rx_k = 0;
   bit          rx_run = 1'b0;
-  int          rx_gap_percent = 0;
+  bit          rx_gaps = 1'b0;
+  int          rx_since_gap = 0;
   int          rx_guard = 0;
+  int          driven_index = -1;
+  int          driven_epoch = -1;
 
   always @(posedge clk_rx) begin
     #1;
@@ -330,10 +358,19 @@ module tb_iasi_ribs;
     end
     if (rst_rx_n && rx_guard > 0)
       rx_guard--;
-    if (rst_rx_n && rx_run && rx_guard == 0 && $urandom_range(99) >= rx_gap_percent) begin
+    driven_index = -1;
+
+    // Leave out at most one input in 128 clk_rx cycles, which keeps the sample rate within the 1% that
+    // the window's 20-bit stamp sum allows
+    rx_since_gap++;
+    if (rx_gaps && rx_since_gap >= 128 && $urandom_range(63) == 0)
+      rx_since_gap = 0;
+    if (rst_rx_n && rx_run && rx_guard == 0 && rx_since_gap != 0) begin
       rx_valid <= 1'b1;
       rx_i <= rx_vector[rx_k % 1024][23:12];
       rx_q <= rx_vector[rx_k % 1024][11:0];
+      driven_index = rx_k;
+      driven_epoch = rx_epoch;
       rx_k++;
     end else begin
       rx_valid <= 1'b0;
@@ -348,9 +385,221 @@ module tb_iasi_ribs;
   endfunction
 
   // ------------------------------------------------------------------
+  // Local time
+
+  localparam real NOMINAL_RATIO = 125.0 / 12.0;
+  localparam int  EDGE_RING = 64;
+  localparam int  SAMPLE_RING = 32768;
+
+  // Take the time into a real first: the simulator rounds $realtime to whole nanoseconds inside a cast
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // clk_core rising edges since rst_core_n last rose, and the period that each cycle takes
+  longint core_edges = 0;
+  longint core_edge_ps = -1000000;
+  longint core_edge_previous_ps = -1000000;
+  longint core_whole_ps = 0;
+  int     period_epoch = 0;
+
+  always @(posedge clk_core) begin : local_time
+    longint whole;
+    whole = period_ps(core_period);
+    if (whole != core_whole_ps) begin
+      period_epoch++;
+      core_whole_ps = whole;
+    end
+    core_edge_previous_ps = core_edge_ps;
+    core_edge_ps = now_ps();
+    if (rst_core_n)
+      core_edges++;
+    else
+      core_edges = 0;
+  end
+
+  // State of the local time at each clk_rx edge
+  longint rx_edges = 0;
+  longint edge_count [EDGE_RING];
+  longint edge_core_ps [EDGE_RING];
+  longint edge_ps [EDGE_RING];
+  longint edge_period [EDGE_RING];
+  bit     edge_near [EDGE_RING];
+  int     edge_generation [EDGE_RING];
+  int     edge_epoch [EDGE_RING];
+
+  // Decimated samples by serial number over every rx epoch: index in the epoch, capture edge of the
+  // newest input, stamp and local time
+  int          sample_serial [SAMPLE_RING];
+  int          sample_index [SAMPLE_RING];
+  int          sample_epoch [SAMPLE_RING];
+  longint      sample_edge [SAMPLE_RING];
+  bit          sample_stamped [SAMPLE_RING];
+  bit          sample_usable [SAMPLE_RING];
+  logic [31:0] sample_stamp [SAMPLE_RING];
+  bit          sample_near [SAMPLE_RING];
+  int          sample_generation [SAMPLE_RING];
+  int          sample_period_epoch [SAMPLE_RING];
+  bit          sample_steady [SAMPLE_RING];
+  real         sample_local [SAMPLE_RING];
+  longint      sample_period [SAMPLE_RING];
+  int          samples_captured = 0;
+  int          epoch_first_serial = -1;
+  int          epoch_of_first = -1;
+  int          pending_stamps [$];
+  int          newest_stamped = -1;
+
+  initial begin
+    for (int i = 0; i < SAMPLE_RING; i++)
+      sample_serial[i] = -1;
+  end
+
+  always @(posedge clk_rx) begin : rx_local_time
+    longint x;
+    longint number;
+    int e;
+    x = now_ps();
+    rx_edges++;
+    number = rx_edges;
+
+    // The input register takes the sample driven after the previous edge
+    if (driven_index >= 0 && driven_epoch == rx_epoch && driven_index % 4 == 3) begin
+      int g;
+      int slot;
+      g = samples_captured++;
+      slot = g % SAMPLE_RING;
+      sample_serial[slot] = g;
+      sample_index[slot] = driven_index / 4;
+      sample_epoch[slot] = rx_epoch;
+      sample_edge[slot] = number;
+      sample_stamped[slot] = 1'b0;
+      if (epoch_of_first != rx_epoch) begin
+        epoch_of_first = rx_epoch;
+        epoch_first_serial = g - driven_index / 4;
+      end
+      pending_stamps.push_back(g);
+    end
+
+    // Wait 3 ps, so that a clk_core edge at this instant has been counted, then take it back out
+    #0.003;
+    e = int'(number % EDGE_RING);
+    edge_ps[e] = x;
+    edge_period[e] = core_whole_ps;
+    edge_generation[e] = rst_core_n ? core_generation : -1;
+    edge_epoch[e] = period_epoch;
+    if (core_edge_ps > x) begin
+      edge_count[e] = core_edges > 0 ? core_edges - 1 : 0;
+      edge_core_ps[e] = core_edge_previous_ps;
+      edge_near[e] = core_edge_ps - x <= 1;
+    end else begin
+      edge_count[e] = core_edges;
+      edge_core_ps[e] = core_edge_ps;
+      edge_near[e] = x - core_edge_ps <= 1;
+    end
+
+    // Stamp the samples captured four edges ago: floor(l(c + 4 T_rx)) - 1
+    while (pending_stamps.size() > 0) begin
+      int g;
+      int slot;
+      int c;
+      g = pending_stamps[0];
+      slot = g % SAMPLE_RING;
+      if (sample_serial[slot] != g) begin
+        void'(pending_stamps.pop_front());
+        continue;
+      end
+      if (sample_edge[slot] + 4 > number)
+        break;
+      void'(pending_stamps.pop_front());
+      c = int'(sample_edge[slot] % EDGE_RING);
+      sample_stamp[slot] = 32'(edge_count[e] - 3);
+      sample_near[slot] = edge_near[e];
+      sample_generation[slot] = edge_generation[e];
+      sample_usable[slot] = edge_generation[e] >= 0;
+      sample_period_epoch[slot] = edge_epoch[c];
+
+      // The local time of the capture is defined from the second clk_core edge after the reset on
+      sample_steady[slot] = edge_epoch[c] == edge_epoch[e] && edge_generation[c] == edge_generation[e] && edge_count[c] >= 2;
+      sample_period[slot] = edge_period[c];
+      sample_local[slot] = real'(edge_count[c] - 2) + real'(edge_ps[c] - edge_core_ps[c]) / real'(edge_period[c]);
+      sample_stamped[slot] = 1'b1;
+      newest_stamped = g;
+    end
+  end
+
+  function automatic bit sample_known(int g);
+    int slot;
+    if (g < 0)
+      return 1'b0;
+    slot = g % SAMPLE_RING;
+    return sample_serial[slot] == g && sample_stamped[slot] && sample_usable[slot];
+  endfunction
+
+  // Serial number of sample j of this rx epoch
+  function automatic int serial_of(int j);
+    if (epoch_of_first != rx_epoch)
+      return -1;
+    return epoch_first_serial + j;
+  endfunction
+
+  // Local time of a window that starts at the sample of serial g0, from the bench's own stamps
+  function automatic bit predict_window(int g0, output logic [31:0] ts, output bit near);
+    logic [31:0] stamps [256];
+    int generation;
+    int epoch;
+    near = 1'b0;
+    ts = 32'd0;
+    generation = -1;
+    epoch = -1;
+    for (int i = 0; i < 256; i++) begin
+      int slot;
+      if (!sample_known(g0 + i))
+        return 1'b0;
+      slot = (g0 + i) % SAMPLE_RING;
+      if (i == 0) begin
+        generation = sample_generation[slot];
+        epoch = sample_epoch[slot];
+      end else if (sample_generation[slot] != generation || sample_epoch[slot] != epoch) begin
+        return 1'b0;
+      end
+      stamps[i] = sample_stamp[slot];
+      near = near || sample_near[slot];
+    end
+    ts = window_time(stamps);
+    return 1'b1;
+  endfunction
+
+  // A window whose inputs came in every clk_rx cycle at one clk_core period, as the accuracy bound assumes
+  function automatic bit window_steady(int g0, int length);
+    int first;
+    first = g0 % SAMPLE_RING;
+    for (int i = 0; i < length; i++) begin
+      int slot;
+      if (!sample_known(g0 + i))
+        return 1'b0;
+      slot = (g0 + i) % SAMPLE_RING;
+      if (sample_edge[slot] != sample_edge[first] + 4 * i || !sample_steady[slot] ||
+          sample_period_epoch[slot] != sample_period_epoch[first] || sample_epoch[slot] != sample_epoch[first])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Keep a release of rst_core_n off clk_core edges, where the count of edges after it is undefined
+  task automatic keep_off_core_edge();
+    longint next_edge;
+    next_edge = core_edge_ps + core_whole_ps;
+    if (now_ps() - core_edge_ps <= 2 || next_edge - now_ps() <= 2)
+      #0.005;
+  endtask
+
+  // ------------------------------------------------------------------
   // Divider model and DPLL neighbour
 
   int     div_phase = 0;
+  int     syncs_since_release = 0;
   bit     div_known = 1'b0;
   bit     sync_active = 1'b0;
   longint sync_edge = -100;
@@ -417,6 +666,7 @@ module tb_iasi_ribs;
     end else if (div_sync && !sync_sampled) begin
       sync_edge = core_cycle;
       sync_active = 1'b1;
+      syncs_since_release++;
       if (div_known)
         sync_phase_count[div_phase]++;
     end
@@ -879,9 +1129,58 @@ module tb_iasi_ribs;
   bit          slot_previous_known [16][64];
   int          log_written [16];
 
-  // Log slot written by an event
+  // First write of each source's current history, after each of its writes
+  int          history_start [16][$];
+  int          age_clears = 0;
+
+  // Margin around an event in which its log write may fall
+  localparam int LOG_MARGIN = 200;
+
+  // Wraps of the age step count between two core cycles, either each one certain or each one possible.
+  // The count starts a few clk_div4 cycles after rst_core_n ends, and every re-phase lengthens a
+  // clk_div4 period by up to three core cycles.
+  function automatic int age_wraps(longint low, longint high, bit certain);
+    longint step;
+    longint spread;
+    longint w;
+    int wraps;
+    step = longint'(4) << AGE_STEP_BITS;
+    spread = 40 + 3 * syncs_since_release;
+    wraps = 0;
+    w = (low - core_release_cycle) / step - 1;
+    if (w < 1)
+      w = 1;
+    for (; core_release_cycle + w * step <= high && wraps < 16; w++) begin
+      longint early;
+      longint late;
+      early = core_release_cycle + w * step;
+      late = early + spread;
+      if (certain ? (early > low && late < high) : (late > low && early < high))
+        wraps++;
+    end
+    return wraps > 15 ? 15 : wraps;
+  endfunction
+
+  // Log slot written by an event; a source whose age reached 15 since its last write starts a new history
   function automatic void log_event(int s, logic [31:0] offset, longint cycle);
     int slot;
+    int start;
+    start = history_start[s].size() > 0 ? history_start[s][history_start[s].size() - 1] : 0;
+    if (log_written[s] > 0) begin
+      longint previous;
+      int surely;
+      int maybe;
+      previous = event_history_cycle[s][log_written[s] - 1];
+      surely = age_wraps(previous + LOG_MARGIN, cycle - LOG_MARGIN, 1'b1);
+      maybe = age_wraps(previous - LOG_MARGIN, cycle + LOG_MARGIN, 1'b0);
+      if (surely >= 15) begin
+        start = log_written[s];
+        age_clears++;
+        note($sformatf("source %0d: count cleared by its age before write %0d", s, log_written[s]));
+      end else if (maybe >= 15) begin
+        fail($sformatf("source %0d: the bench cannot tell whether its age reached 15 before write %0d", s, log_written[s]));
+      end
+    end
     slot = log_written[s] % 64;
     slot_previous[s][slot] = slot_value[s][slot];
     slot_previous_known[s][slot] = slot_known[s][slot];
@@ -889,10 +1188,17 @@ module tb_iasi_ribs;
     slot_write_cycle[s][slot] = cycle;
     slot_known[s][slot] = 1'b1;
     log_written[s]++;
+    history_start[s].push_back(start);
   endfunction
 
-  // Margin around an event in which its log write may fall
-  localparam int LOG_MARGIN = 200;
+  // Entries of the current history after write n of source s, at most 64
+  function automatic int history_count(int s, int n);
+    int count;
+    if (n == 0)
+      return 0;
+    count = n - history_start[s][n - 1];
+    return count > 64 ? 64 : count;
+  endfunction
 
   function automatic bit log_read_allowed(int s, int slot, logic [31:0] value, longint first, longint last);
     if (!slot_known[s][slot])
@@ -904,16 +1210,27 @@ module tb_iasi_ribs;
     return 1'b0;
   endfunction
 
+  // LOG_STATE: count, write pointer and age, for any number of writes that the read may follow
   function automatic bit log_state_allowed(int s, logic [31:0] value, longint first, longint last);
     int low;
     int high;
     low = events_until(s, first - LOG_MARGIN);
     high = events_until(s, last + LOG_MARGIN);
     for (int n = low; n <= high; n++) begin
-      logic [31:0] expected;
-      expected = {18'd0, 6'(n % 64), 1'b0, 7'(n > 64 ? 64 : n)};
-      if (value == expected)
-        return 1'b1;
+      longint written;
+      int margin;
+      int youngest;
+      int oldest;
+      written = n > 0 ? event_history_cycle[s][n - 1] : core_release_cycle;
+      margin = n > 0 ? LOG_MARGIN : 0;
+      youngest = age_wraps(written + margin, first, 1'b1);
+      oldest = age_wraps(written - margin, last, 1'b0);
+      for (int age = youngest; age <= oldest; age++) begin
+        logic [31:0] expected;
+        expected = {12'd0, 4'(age), 2'd0, 6'(n % 64), 1'b0, 7'(age == 15 ? 0 : history_count(s, n))};
+        if (value == expected)
+          return 1'b1;
+      end
     end
     return 1'b0;
   endfunction
@@ -925,7 +1242,7 @@ module tb_iasi_ribs;
   // ------------------------------------------------------------------
   // Rounds
 
-  localparam int MAX_ROUNDS = 48;
+  localparam int MAX_ROUNDS = 80;
   localparam int SLACK = 1500;
   localparam int SETTLE = 4000;
 
@@ -942,6 +1259,17 @@ module tb_iasi_ribs;
   logic [31:0] round_offset [MAX_ROUNDS][16];
   logic [31:0] round_period [MAX_ROUNDS][16];
   int          round_log_count [MAX_ROUNDS][16];
+  int          round_log_written [MAX_ROUNDS][16];
+  int          round_sample [MAX_ROUNDS];
+  int          round_epoch [MAX_ROUNDS];
+  bit          round_near [MAX_ROUNDS];
+  bit          round_steady [MAX_ROUNDS];
+  real         round_local [MAX_ROUNDS];
+  longint      round_core_period [MAX_ROUNDS];
+  real         round_true [MAX_ROUNDS][16];
+  real         round_bound [MAX_ROUNDS][16];
+  real         round_place [MAX_ROUNDS][16];
+  logic [31:0] round_delay [MAX_ROUNDS][16];
   int          round_next [MAX_ROUNDS];
   longint      round_first_cycle [MAX_ROUNDS];
   int          round_first_source [MAX_ROUNDS];
@@ -966,6 +1294,79 @@ module tb_iasi_ribs;
       used_new = table_old[word];
     if (table_change[word] >= round_low[r] - 200)
       used_old = table_old[word];
+  endtask
+
+  // Accuracy and drift of the arrivals in steady windows
+  int  accuracy_checked = 0;
+  real accuracy_worst = 0.0;
+  real accuracy_worst_bound = 0.0;
+  real accuracy_worst_ratio = 0.0;
+  int  drift_checked = 0;
+  bit  drift_report = 1'b0;
+  int  drift_source = 0;
+
+  // Simulated ratio of clk_core cycles to decimated samples, from the periods in whole picoseconds
+  function automatic real true_ratio(longint core_ps);
+    return 4.0 * real'(period_ps(rx_period)) / real'(core_ps);
+  endfunction
+
+  // Signed distance of two arrivals modulo 2^32
+  function automatic real wrapped_difference(real a, real b);
+    real d;
+    d = a - b;
+    d = d - 4294967296.0 * $floor(d / 4294967296.0);
+    if (d >= 2147483648.0)
+      d = d - 4294967296.0;
+    return d;
+  endfunction
+
+  // Check an arrival against the specification's accuracy bound, and its move since the last round
+  task automatic check_accuracy(int r, int s, logic [31:0] offset, logic signed [15:0] pos, logic [31:0] delay);
+    real ratio;
+    real epsilon;
+    real tau;
+    real truth;
+    real error;
+    real bound;
+    ratio = true_ratio(round_core_period[r]);
+    epsilon = ratio / NOMINAL_RATIO - 1.0;
+    tau = real'(pos) / 64.0;
+    truth = 16.0 * (round_local[r] + (ratio - 1.5) + tau * ratio) - real'(delay);
+    error = wrapped_difference(real'(offset), truth);
+    bound = 16.0 * (tau > 127.5 ? tau - 127.5 : 127.5 - tau) * NOMINAL_RATIO * (epsilon < 0.0 ? -epsilon : epsilon) + 2.0;
+    round_true[r][s] = truth;
+    round_bound[r][s] = bound;
+    round_place[r][s] = real'(round_sample[r]) + tau;
+    round_delay[r][s] = delay;
+    accuracy_checked++;
+    if ((error < 0.0 ? -error : error) > bound)
+      fail($sformatf("round %0d: source %0d arrival %08h is %0.2f units from its true time, bound %0.2f (tau %0.2f, epsilon %0.1f ppm)",
+                     r, s, offset, error, bound, tau, 1.0e6 * epsilon));
+    if ((error < 0.0 ? -error : error) / bound > accuracy_worst_ratio) begin
+      accuracy_worst_ratio = (error < 0.0 ? -error : error) / bound;
+      accuracy_worst = error;
+      accuracy_worst_bound = bound;
+    end
+
+    // Move since the previous round, against the move of the true arrival
+    if (r > 0 && round_generation[r - 1] == round_generation[r] && round_epoch[r - 1] == round_epoch[r] &&
+        round_steady[r - 1] && round_seen[r - 1][s] && round_bound[r - 1][s] > 0.0) begin
+      real measured;
+      real expected;
+      real nominal;
+      real samples;
+      measured = wrapped_difference(real'(offset), real'(round_offset[r - 1][s]));
+      expected = wrapped_difference(truth, round_true[r - 1][s]);
+      samples = round_place[r][s] - round_place[r - 1][s];
+      nominal = 16.0 * NOMINAL_RATIO * samples - wrapped_difference(real'(delay), real'(round_delay[r - 1][s]));
+      drift_checked++;
+      if (drift_report && s == drift_source)
+        note($sformatf("round %0d: source %0d moved %0.0f units over %0.2f samples, %0.2f a period of 256 samples against %0.2f expected; drift from the nominal ratio %0.2f units, expected %0.2f (epsilon %0.1f ppm)",
+                       r, s, measured, samples, 256.0 * measured / samples, 256.0 * expected / samples, measured - nominal, expected - nominal, 1.0e6 * epsilon));
+      if ((measured - expected < 0.0 ? expected - measured : measured - expected) > bound + round_bound[r - 1][s])
+        fail($sformatf("round %0d: source %0d moved %0.0f units since round %0d, its true arrival %0.2f (drift %0.2f, expected %0.2f)",
+                       r, s, measured, r - 1, expected, measured - nominal, expected - nominal));
+    end
   endtask
 
   // Check one event against its round
@@ -998,22 +1399,28 @@ module tb_iasi_ribs;
     round_seen[r][s] = 1'b1;
     round_offset[r][s] = entry.offset;
     round_period[r][s] = entry.period;
-    round_log_count[r][s] = events_until(s, entry.cycle);
+    round_log_written[r][s] = events_until(s, entry.cycle);
+    round_log_count[r][s] = history_count(s, round_log_written[r][s]);
     round_next[r] = s + 1;
     if (round_first_cycle[r] < 0) begin
       round_first_cycle[r] = entry.cycle;
       round_first_source[r] = s;
     end
-    result = expected_result(round_ts[r], s);
+    if (round_sample[r] < 0)
+      return;
+    result = expected_result(round_sample[r], s);
     if (!result[31]) begin
-      fail($sformatf("round %0d (ts %0d): event of source %0d offset %08h, but the model finds no path", r, round_ts[r], s, entry.offset));
+      fail($sformatf("round %0d (sample %0d): event of source %0d offset %08h, but the model finds no path", r, round_sample[r], s, entry.offset));
       return;
     end
     round_word(r, 16 * s + 2, delay_old, delay_new);
     offset_old = arrival(round_ts[r], result[15:0], delay_old);
     offset_new = arrival(round_ts[r], result[15:0], delay_new);
     if (entry.offset != offset_new && entry.offset != offset_old)
-      fail($sformatf("round %0d (ts %0d): source %0d offset %08h, expected %08h (pos %0d)", r, round_ts[r], s, entry.offset, offset_new, $signed(result[15:0])));
+      fail($sformatf("round %0d (ts %08h, sample %0d): source %0d offset %08h, expected %08h (pos %0d)",
+                     r, round_ts[r], round_sample[r], s, entry.offset, offset_new, $signed(result[15:0])));
+    if (round_steady[r])
+      check_accuracy(r, s, entry.offset, result[15:0], entry.offset == offset_old ? delay_old : delay_new);
   endtask
 
   // Check events old enough that their round is known
@@ -1032,9 +1439,38 @@ module tb_iasi_ribs;
     end
   end
 
+  int windows_matched = 0;
+  int windows_near = 0;
+  int windows_steady = 0;
+
+  // Find the sample whose window has the local time that WINDOW_TS reads. A tolerance of one unit is
+  // taken only where a stamp's clk_rx edge fell within 1 ps of a clk_core edge, since the simulator
+  // may then order the two edges either way.
+  function automatic int match_window(logic [31:0] ts, int low, int high, output bit near);
+    int found;
+    found = -1;
+    near = 1'b0;
+    for (int g = (low < 0 ? 0 : low); g <= high; g++) begin
+      logic [31:0] predicted;
+      bit close;
+      if (predict_window(g, predicted, close)) begin
+        if (predicted == ts || (close && (predicted + 32'd1 == ts || predicted - 32'd1 == ts))) begin
+          if (found < 0 || predicted == ts) begin
+            found = g;
+            near = close;
+          end
+        end
+      end
+    end
+    return found;
+  endfunction
+
   // Register a round seen to start between cycles low and high
   task automatic register_round(logic [31:0] ts, longint low, longint high, int dec_low, int dec_high);
     int r;
+    int j0;
+    int g0;
+    bit near;
     r = rounds;
     if (r >= MAX_ROUNDS) begin
       fail("too many rounds");
@@ -1045,6 +1481,7 @@ module tb_iasi_ribs;
     round_low[r] = low;
     round_high[r] = high;
     round_generation[r] = core_generation;
+    round_epoch[r] = rx_epoch;
     round_aborted[r] = 1'b0;
     round_settled[r] = 1'b0;
     round_last[r] = 1'b0;
@@ -1053,22 +1490,62 @@ module tb_iasi_ribs;
     round_first_cycle[r] = -1;
     round_first_source[r] = -1;
     round_found[r] = 16'd0;
+
+    // Window's first sample from its local time, near the fill that the bench saw, else anywhere
+    g0 = -1;
+    near = 1'b0;
+    if (fill_known && serial_of(0) >= 0)
+      g0 = match_window(ts, serial_of(fill_low - 8), serial_of(fill_high + 8), near);
+    if (g0 < 0) begin
+      g0 = match_window(ts, newest_stamped - SAMPLE_RING + 1, newest_stamped - 255, near);
+      if (g0 >= 0 && fill_known)
+        fail($sformatf("round %0d: WINDOW_TS %08h is the local time of sample %0d, outside the fill from %0d to %0d",
+                       r, ts, sample_index[g0 % SAMPLE_RING], fill_low, fill_high));
+    end
+    j0 = g0 >= 0 ? sample_index[g0 % SAMPLE_RING] : -1;
+    if (g0 < 0) begin
+      if (fill_known && int'(ts) >= fill_low - 8 && int'(ts) <= fill_high + 8) begin
+        fail($sformatf("round %0d: WINDOW_TS %0d is no sample's local time but a sample index in the fill from %0d to %0d, so the window is timed by a sample count",
+                       r, ts, fill_low, fill_high));
+        j0 = int'(ts);
+        g0 = serial_of(j0);
+      end else begin
+        fail($sformatf("round %0d: WINDOW_TS %08h is the local time of no window the bench delivered", r, ts));
+      end
+    end
+    round_sample[r] = j0;
+    round_near[r] = near;
+    round_steady[r] = g0 >= 0 && window_steady(g0, window_samples);
+    if (round_steady[r]) begin
+      round_local[r] = sample_local[g0 % SAMPLE_RING];
+      round_core_period[r] = sample_period[g0 % SAMPLE_RING];
+    end
+    if (j0 >= 0)
+      windows_matched++;
+    if (near)
+      windows_near++;
+    if (round_steady[r])
+      windows_steady++;
     for (int s = 0; s < 16; s++) begin
       logic [31:0] result;
-      result = expected_result(ts, s);
+      result = expected_result(j0, s);
       round_found[r][s] = result[31];
       round_offset[r][s] = 32'd0;
       round_period[r][s] = table_value[16 * s + 3];
       round_log_count[r][s] = 0;
+      round_log_written[r][s] = 0;
+      round_bound[r][s] = 0.0;
     end
     rounds_in_generation++;
-    note($sformatf("round %0d started, window ts %0d, model finds %04h", r, ts, round_found[r]));
+    note($sformatf("round %0d started, window ts %08h at sample %0d, model finds %04h", r, ts, j0, round_found[r]));
+    if (near)
+      note($sformatf("round %0d: a stamp's clk_rx edge fell within 1 ps of a clk_core edge, WINDOW_TS taken within one unit", r));
 
-    // Window timestamp against the fill that the bench saw
-    if (fill_known && (int'(ts) < fill_low || int'(ts) > fill_high))
-      fail($sformatf("round %0d: window timestamp %0d outside %0d to %0d", r, ts, fill_low, fill_high));
-    if (fill_known && dec_high < int'(ts) + window_samples - 1)
-      fail($sformatf("round %0d: window at %0d started after %0d samples, before it could be full", r, ts, dec_high));
+    // Window start against the fill that the bench saw
+    if (fill_known && j0 >= 0 && (j0 < fill_low || j0 > fill_high))
+      fail($sformatf("round %0d: window starts at sample %0d, outside %0d to %0d", r, j0, fill_low, fill_high));
+    if (fill_known && j0 >= 0 && dec_high < j0 + window_samples - 1)
+      fail($sformatf("round %0d: window at %0d started after %0d samples, before it could be full", r, j0, dec_high));
     fill_known = 1'b1;
     fill_after_round = 1'b0;
     fill_low = dec_low - 1;
@@ -1097,6 +1574,8 @@ module tb_iasi_ribs;
   int          fits_held = 0;
   int          fits_wide = 0;
   int          fits_beyond = 0;
+  int          fits_new_history = 0;
+  int          fits_wrapped = 0;
 
   function automatic void selection_reset();
     selected_valid = 1'b0;
@@ -1159,7 +1638,7 @@ module tb_iasi_ribs;
       int count;
       steer = round_offset[r][selected];
       stratum = source_stratum(selected);
-      count = round_log_count[r][selected] > 64 ? 64 : round_log_count[r][selected];
+      count = round_log_count[r][selected];
 
       // Fit with the period that the source's search of this round used
       if (count >= int'(ctrl_value[22:16])) begin
@@ -1167,16 +1646,31 @@ module tb_iasi_ribs;
         logic [31:0] fitted;
         logic signed [127:0] denominator;
         for (int i = 0; i < count; i++)
-          entries[i] = slot_value[selected][(round_log_count[r][selected] - count + i) % 64];
+          entries[i] = slot_value[selected][(round_log_written[r][selected] - count + i) % 64];
         if (drift_fit(entries, count, round_period[r][selected], fitted, denominator)) begin
           drift = fitted;
           fits++;
-          if (denominator >= 128'sd1 <<< 34)
+          if (round_log_written[r][selected] > 64)
+            fits_wrapped++;
+
+          // After a clear by age, the whole log would give another drift
+          if (count < round_log_written[r][selected] && count < 64) begin
+            logic [31:0] whole;
+            logic signed [127:0] whole_denominator;
+            int length;
+            length = round_log_written[r][selected] > 64 ? 64 : round_log_written[r][selected];
+            for (int i = 0; i < length; i++)
+              entries[i] = slot_value[selected][(round_log_written[r][selected] - length + i) % 64];
+            if (!drift_fit(entries, length, round_period[r][selected], whole, whole_denominator) || whole != fitted)
+              fits_new_history++;
+            note($sformatf("round %0d: fit over the %0d entries since the clear, not the %0d in the log", r, count, length));
+          end
+          if (denominator >= 128'sd1 <<< 32)
             fits_wide++;
           if (denominator >= 128'sd1 <<< 53)
             fits_beyond++;
           note($sformatf("round %0d: drift of source %0d over %0d entries is %0d, denominator %0d", r, selected, count, $signed(drift), denominator));
-        end else if (round_period[r][selected] != 32'd0) begin
+        end else begin
           fits_held++;
           note($sformatf("round %0d: drift of source %0d held, denominator %0d", r, selected, denominator));
         end
@@ -1353,6 +1847,7 @@ module tb_iasi_ribs;
     for (int s = 0; s < 16; s++) begin
       event_history_cycle[s].delete();
       event_history_offset[s].delete();
+      history_start[s].delete();
       log_written[s] = 0;
     end
     event_count = 0;
@@ -1367,7 +1862,9 @@ module tb_iasi_ribs;
   endtask
 
   task automatic core_reset_release();
+    keep_off_core_edge();
     rst_core_n = 1'b1;
+    syncs_since_release = 0;
     core_release_ns[core_resets - 1] = $realtime;
     core_release_cycle = core_cycle;
     core_down = 1'b0;
@@ -1752,12 +2249,14 @@ module tb_iasi_ribs;
   // Holdover after five rounds, with the arrivals wrapping inside the fit
   task automatic test_holdover();
     int wrap_round;
+    logic [31:0] shift;
     bring_up(1'b0);
     traffic_enable = 1'b1;
 
-    // Move every arrival so that it wraps near the third round
+    // Move every arrival by one amount, so that source 0's wraps through 2^32 near the third round
+    shift = 32'(longint'(16.0 * (real'(core_edges) + 2.5 * real'(round_limit) + 1500.0))) - table_value[2];
     for (int s = 0; s < 16; s++)
-      write_ok(SRCTAB_BASE + 13'(64 * s + 8), table_value[16 * s + 2] + 32'(64 * 6000));
+      write_ok(SRCTAB_BASE + 13'(64 * s + 8), table_value[16 * s + 2] + shift);
     start_rounds((ctrl_setup & ~32'h0000_0F00) | 32'h0000_0100);
     wait_rounds(5);
 
@@ -1916,8 +2415,8 @@ module tb_iasi_ribs;
     note("rst_rx_n while a full window waits");
     pulse_rx_reset(16);
     wait_rounds(2);
-    if (round_ts[1] != 32'd0)
-      fail($sformatf("window after rst_rx_n has timestamp %0d, expected 0", round_ts[1]));
+    if (round_sample[1] != 0)
+      fail($sformatf("window after rst_rx_n starts at sample %0d, expected 0", round_sample[1]));
     stop_rounds();
   endtask
 
@@ -2074,6 +2573,9 @@ module tb_iasi_ribs;
     logic [31:0] value;
     longint first;
     longint last;
+    // Hold the poller, so that no transfer of its own waits on the slave ahead of this one through the reset
+    poll_enable = 1'b0;
+    wait (ahb_queue.size() == 0 && !data_ours);
     ahb_noise = 100;
     ahb_noise_other = 1'b1;
     wait (data_other);
@@ -2087,6 +2589,7 @@ module tb_iasi_ribs;
     repeat (16) @(posedge hclk);
     #2;
     hclk_reset_release();
+    poll_enable = 1'b1;
     wait (slot_done[slot]);
     if (!slot_error[slot])
       fail("transfer accepted during rst_hclk_n ended with OKAY");
@@ -2218,7 +2721,7 @@ module tb_iasi_ribs;
     bring_up(1'b0);
     traffic_enable = 1'b1;
     ahb_noise = 30;
-    rx_gap_percent = 10;
+    rx_gaps = 1'b1;
     start_rounds(ctrl_setup);
     repeat (2) begin
       int kind;
@@ -2463,6 +2966,163 @@ module tb_iasi_ribs;
     note($sformatf("table written during round %0d: source %0d disabled, delay of source %0d moved", rounds - 1, enabled_source, delayed_source));
   endtask
 
+  // Drift: clk_core fast, slow and at the nominal period against clk_rx, each for three windows.
+  // The period changes in mid-round, after the round's own window is full, so that every window
+  // that a round searches was taken at one period.
+  task automatic test_drift();
+    real nominal_period;
+    real periods [3];
+    string names [3];
+    logic [31:0] control;
+    int segment_rounds;
+    nominal_period = core_period;
+    periods = '{nominal_period / 1.0004, nominal_period * 1.0004, nominal_period};
+    names = '{"fast", "slow", "nominal"};
+    segment_rounds = 3;
+    void'($value$plusargs("segment_rounds=%d", segment_rounds));
+    drift_report = 1'b1;
+    drift_source = 0;
+    core_period = periods[0];
+    note($sformatf("clk_core %s at %0d ps, epsilon %0.1f ppm", names[0], period_ps(core_period),
+                   1.0e6 * (true_ratio(period_ps(core_period)) / NOMINAL_RATIO - 1.0)));
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+
+    // Select source 0 after one round and fit it from two entries on
+    control = (ctrl_setup & ~32'h007F_0F00) | 32'h0002_0100;
+    start_rounds(control);
+    for (int segment = 1; segment < 3; segment++) begin
+      int change;
+      change = segment * segment_rounds - 2;
+      wait_rounds(change + 1);
+      wait (core_cycle >= round_high[change] + 16000);
+      core_period = periods[segment];
+      note($sformatf("clk_core %s at %0d ps from the window of round %0d on, epsilon %0.1f ppm", names[segment],
+                     period_ps(core_period), change + 2, 1.0e6 * (true_ratio(period_ps(core_period)) / NOMINAL_RATIO - 1.0)));
+    end
+    wait_rounds(3 * segment_rounds);
+    stop_rounds();
+    check_log_contents();
+    if (drift_checked < 3 * segment_rounds - 1)
+      fail($sformatf("only %0d moves between rounds checked", drift_checked));
+    if (windows_steady < 3 * segment_rounds)
+      fail($sformatf("only %0d of the rounds searched a steady window", windows_steady));
+  endtask
+
+  // Age clear, at the shorter age step that this build of the bench gives the block: a source with no
+  // entry for 15 steps loses its count, and the fit afterwards takes only the entries written since
+  task automatic test_age_clear();
+    longint step;
+    longint watch_end;
+    logic [31:0] control;
+    int ages_seen;
+    bit cleared_seen;
+    int last_age;
+    step = longint'(4) << AGE_STEP_BITS;
+    note($sformatf("age step 2^%0d clk_div4 cycles, %0d core cycles", AGE_STEP_BITS, step));
+    if (AGE_STEP_BITS == 21) begin
+      fail("the age run needs the bench built with a shorter age step (BENCH_AGE_STEP_BITS)");
+      finish_run();
+    end
+    bring_up(1'b0);
+    if (14 * step < round_limit + 4000) begin
+      fail($sformatf("an age step of %0d core cycles clears the count between two rounds", step));
+      finish_run();
+    end
+    traffic_enable = 1'b1;
+    control = (ctrl_setup & ~32'h007F_0F00) | 32'h0002_0100;
+    start_rounds(control);
+    wait_rounds(3);
+    stop_rounds();
+    if (log_written[0] != 3)
+      fail($sformatf("source 0 logged %0d times in three rounds", log_written[0]));
+
+    // Move the delay, so that a fit over the old entries too would give another drift
+    write_ok(SRCTAB_BASE + 13'd8, table_value[2] + 32'd40_000);
+
+    // Watch the age of source 0 climb to 15 and its count fall to 0
+    ages_seen = 0;
+    cleared_seen = 1'b0;
+    last_age = -1;
+    watch_end = event_history_cycle[0][log_written[0] - 1] + 16 * step + 200;
+    while (core_cycle < watch_end) begin
+      logic [31:0] value;
+      longint first;
+      longint last;
+      read_ok(REG_LOG_STATE, value, first, last);
+      check_known_read(REG_LOG_STATE, value, first, last, "age of source 0");
+      if (int'(value[19:16]) != last_age) begin
+        note($sformatf("source 0: age %0d, count %0d, write pointer %0d", value[19:16], value[6:0], value[13:8]));
+        if (last_age >= 0 && int'(value[19:16]) != last_age + 1)
+          fail($sformatf("age of source 0 went from %0d to %0d without a write", last_age, value[19:16]));
+        last_age = value[19:16];
+        ages_seen++;
+      end
+      if (value[19:16] == 4'd15 && value[6:0] == 7'd0 && value[13:8] == 6'd3)
+        cleared_seen = 1'b1;
+      repeat (int'(step / 3)) @(posedge clk_core);
+    end
+    if (!cleared_seen)
+      fail("source 0 never showed age 15 with its count cleared and its write pointer kept");
+    if (ages_seen < 4)
+      fail($sformatf("only %0d ages of source 0 seen on the way to 15", ages_seen));
+
+    // New history: the fit from the second new entry on must ignore the old ones
+    start_rounds(control);
+    wait_rounds(6);
+    stop_rounds();
+    if (age_clears == 0)
+      fail("the bench saw no count cleared by the age rule");
+    if (fits_new_history == 0)
+      fail("no fit after the clear that the old entries would have changed");
+    begin
+      logic [31:0] value;
+      longint first;
+      longint last;
+      read_ok(REG_LOG_STATE, value, first, last);
+      check_known_read(REG_LOG_STATE, value, first, last, "source 0 after the clear");
+      if (value[13:0] != {6'd6, 1'b0, 7'd3})
+        fail($sformatf("source 0 after the clear and three rounds: LOG_STATE %08h, expected count 3 and write pointer 6", value));
+    end
+    check_log_contents();
+  endtask
+
+  // Log wrap: more than 64 arrivals of one source, and the fit after the wrap in age order. Each of
+  // source 0's delays is moved after its event, so that the gaps between its entries lie between
+  // 2^31 and 2^32 with a period of 65,536, which takes the fit's sums near their widths.
+  task automatic test_log_wrap();
+    logic [31:0] control;
+    logic [31:0] gap_round;
+    int total;
+    total = 68;
+    void'($value$plusargs("rounds=%d", total));
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    write_ok(SRCTAB_BASE + 13'd12, FIT_MIN_PERIOD);
+    gap_round = 32'(16 * (round_limit - 1016));
+    control = (ctrl_setup & ~32'h007F_0F00) | 32'h0002_0100;
+    start_rounds(control);
+    for (int k = 1; k < total; k++) begin
+      logic [31:0] gap;
+      wait (log_written[0] >= k || rounds >= total);
+      if (rounds >= total)
+        break;
+      gap = 32'h8000_0000 + 32'(k * 69_069 % 32768) * 32'd65_536 + 32'(k * 7_919 % 65_536);
+      write_ok(SRCTAB_BASE + 13'd8, table_value[2] + gap_round - gap);
+      if (k % 16 == 0)
+        note($sformatf("source 0: %0d arrivals logged", log_written[0]));
+    end
+    wait_rounds(total);
+    stop_rounds();
+    check_log_contents();
+    if (log_written[0] <= 64)
+      fail($sformatf("source 0 logged %0d times, which does not wrap its log", log_written[0]));
+    if (fits_wrapped == 0)
+      fail("no drift fit after the log wrapped");
+    else
+      note($sformatf("%0d drift fits after the log wrapped", fits_wrapped));
+  endtask
+
   // A case through back-to-back rounds
   task automatic test_case(int count);
     logic [31:0] control;
@@ -2483,28 +3143,26 @@ module tb_iasi_ribs;
     end
     stop_rounds();
     check_log_contents();
-    if (case_name == "weak" && (fits_held == 0 || fits_wide == 0 || fits_beyond == 0))
-      fail($sformatf("weak case fits: %0d held, %0d above 2^34, %0d above 2^53, expected one of each", fits_held, fits_wide, fits_beyond));
+    if (case_name == "weak" && (fits_held < 2 || fits_wide == 0))
+      fail($sformatf("weak case fits: %0d held, %0d above 2^32, expected two and one", fits_held, fits_wide));
   endtask
 
-  // Give the weak case's fits a zero denominator, one above 2^34 and one above 2^53, a round each
+  // Give the weak case's fits a zero denominator, one above 2^32 and a period just below the fit's
   task automatic weak_periods();
-    logic [31:0] period;
-    period = table_value[3];
 
     // Round 1: a period far above the arrival spread, so that every n_i is 0 and the drift holds
     wait (log_written[0] >= 1);
     write_ok(SRCTAB_BASE + 13'd12, 32'h4000_0000);
 
-    // Round 2: the case's period, with the arrival moved on by 104,000 periods and 6,000. The fit's
-    // denominator is then above 2^34, which no natural spread of a few rounds reaches.
+    // Round 2: the smallest period that the fit takes, with the arrival moved on by 65,000 periods and
+    // 6,000 units. The fit's denominator is then above 2^32, which no natural spread of a few rounds reaches.
     wait (log_written[0] >= 2);
-    write_ok(SRCTAB_BASE + 13'd12, period);
-    write_ok(SRCTAB_BASE + 13'd8, table_value[2] - (32'd104_000 * period + 32'd6_000));
+    write_ok(SRCTAB_BASE + 13'd12, FIT_MIN_PERIOD);
+    write_ok(SRCTAB_BASE + 13'd8, table_value[2] - (32'd65_000 * FIT_MIN_PERIOD + 32'd6_000));
 
-    // Round 3: a period of 1, which leaves every residual 0 and the denominator above 2^53
+    // Round 3: one unit below that period, so that the fit does not run and the drift holds
     wait (log_written[0] >= 3);
-    write_ok(SRCTAB_BASE + 13'd12, 32'd1);
+    write_ok(SRCTAB_BASE + 13'd12, FIT_MIN_PERIOD - 32'd1);
     note("source 0 period and delay changed after each of its first three arrivals");
   endtask
 
@@ -2676,8 +3334,20 @@ module tb_iasi_ribs;
       bit [15:0] unsure;
       logic [36:0] dpll_before;
       int generation;
+      int longest;
       generation = round_generation[r];
       wait (core_cycle >= at_cycle);
+      if (generation != core_generation || round_aborted[r])
+        return;
+      process_events(core_cycle);
+
+      // Give the fit 200 core cycles an entry on top, since the specification sets no time for it
+      longest = 0;
+      for (int s = 0; s < 16; s++) begin
+        if (round_seen[r][s] && round_log_count[r][s] > longest)
+          longest = round_log_count[r][s];
+      end
+      wait (core_cycle >= at_cycle + 200 * longest);
       if (generation != core_generation || round_aborted[r])
         return;
       process_events(core_cycle);
@@ -2685,7 +3355,7 @@ module tb_iasi_ribs;
       // Missing events
       for (int s = 0; s < 16; s++) begin
         if (round_found[r][s] && !round_seen[r][s])
-          fail($sformatf("round %0d (ts %0d): no event from source %0d", r, round_ts[r], s));
+          fail($sformatf("round %0d (sample %0d): no event from source %0d", r, round_sample[r], s));
       end
 
       // Found and qualified sources
@@ -2724,6 +3394,16 @@ module tb_iasi_ribs;
       read_ok(REG_STEER, value, first, last);
       if (value != steer)
         fail($sformatf("round %0d: STEER %08h, expected %08h", r, value, steer));
+      if (drift_report && selected_valid && qualified[selected] && r > 0 && round_seen[r - 1][selected]) begin
+        logic [31:0] entry;
+        int slot;
+        slot = (round_log_written[r][selected] - 1) % 64;
+        read_ok(LOG_BASE + 13'(256 * selected + 4 * slot), entry, first, last);
+        check_known_read(LOG_BASE + 13'(256 * selected + 4 * slot), entry, first, last, $sformatf("round %0d", r));
+        note($sformatf("round %0d: STEER %08h moved %0d units and log slot %0d %0d units, the true arrival %0.2f",
+                       r, value, $signed(value - round_offset[r - 1][selected]), slot, $signed(entry - round_offset[r - 1][selected]),
+                       wrapped_difference(round_true[r][selected], round_true[r - 1][selected])));
+      end
       read_ok(REG_DRIFT, value, first, last);
       if (value != drift)
         fail($sformatf("round %0d: DRIFT %08h, expected %08h", r, value, drift));
@@ -2735,7 +3415,7 @@ module tb_iasi_ribs;
         worst_round = value;
 
       // Round length seen from outside, first event to first event
-      if (r > 0 && round_generation[r - 1] == generation && round_settled[r - 1] && round_first_source[r - 1] >= 0 &&
+      if (r > 0 && round_generation[r - 1] == generation && round_settled[r - 1] && !round_last[r - 1] && round_first_source[r - 1] >= 0 &&
           round_first_source[r - 1] == round_first_source[r]) begin
         longint measured;
         measured = round_first_cycle[r] - round_first_cycle[r - 1];
@@ -2873,6 +3553,8 @@ module tb_iasi_ribs;
       "workload": watchdog_us = 2600.0;
       "case": watchdog_us = 3000.0;
       "holdover": watchdog_us = 4000.0;
+      "drift", "age_clear": watchdog_us = 7000.0;
+      "log_wrap": watchdog_us = 40000.0;
       "core_reset", "rx_reset", "ahb": watchdog_us = 2600.0;
       default: watchdog_us = 2200.0;
     endcase
@@ -2881,6 +3563,8 @@ module tb_iasi_ribs;
       "holdover", "hclk_reset", "case": rephase = 1;
       "core_reset", "reset_sweep", "ahb": rephase = 2;
       "reset_random": rephase = seed % 3;
+      "drift", "log_wrap": rephase = 2;
+      "age_clear": rephase = 1;
       default: rephase = -1;
     endcase
     case (test_name)
@@ -2894,11 +3578,19 @@ module tb_iasi_ribs;
       "div_sync": test_div_sync();
       "ahb": test_ahb();
       "case": test_case(2);
+      "drift": test_drift();
+      "age_clear": test_age_clear();
+      "log_wrap": test_log_wrap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     process_events(core_cycle);
     dpll_checkpoint(dpll_checked_value, dpll_checked_value, core_cycle, "end of run");
     note($sformatf("%0d rounds, %0d events, %0d div_sync pulses", rounds, events_total, sync_count));
+    note($sformatf("local time: %0d windows found by WINDOW_TS, %0d with a stamp edge within 1 ps of clk_core, %0d steady",
+                   windows_matched, windows_near, windows_steady));
+    if (accuracy_checked > 0)
+      note($sformatf("accuracy: %0d arrivals in steady windows, worst %0.2f units from the true time against a bound of %0.2f",
+                     accuracy_checked, accuracy_worst, accuracy_worst_bound));
     finish_run();
   end
 
