@@ -6,3 +6,5 @@ cts_lanes64_trials,clock tree,-8.258,-8.258,-0.020,n/a,n/a,495016
 cts_lanes80,clock tree,0.687,0.000,0.100,0,n/a,566780
 route_timing,detailed route,-0.203,-0.737,0.431,0,0,n/a
 route_lanes80,GDS,0.900,0.000,0.069,0,0,579020
+cts_ff_attempts_inverter_pairs,GDS,0.839,0.000,0.074,0,0,577998
+cts_ff_attempts_serpentine,routed DEF,0.900,0.000,0.063,0,n/a,579020
