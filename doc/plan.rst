@@ -76,9 +76,7 @@ The Gray code of ``core_time`` is registered on clk_core, one cycle behind the c
 
 .. math::
 
-   stamp = \left( \lfloor l(c + 4 T_{rx}) 
-floor - 1 
-ight) mod 2^{32}
+   stamp = \left( \lfloor l(c + 4 T_{rx}) \rfloor - 1 \right) \bmod 2^{32}
 
 and on average a stamp is L = 4 T_rx / T_core - 1.5 cycles later than the local time of the capture (8.917 cycles, 142.7 units of 1/16 cycle, at 80 MHz and 30.72 MHz). The newest input of decimated sample j (counted from 0 after a reset of clk_rx) is input sample 4j + 3, counted among the inputs with ``rx_valid`` high.
 
@@ -89,7 +87,7 @@ The stamp crosses to clk_div2 with its sample, and the window writer computes th
    S = \sum_{i=0}^{255} \left( (stamp_i - stamp_0) \bmod 2^{32} \right), \qquad
    t_{window} = \left( 16 \, stamp_0 + \left\lfloor \frac{S - 340000}{16} \right\rfloor \right) \bmod 2^{32}
 
-340,000 is R times the sum of 0 to 255, with R = 125/12 clk_core cycles a sample, the ratio of 80 MHz to 7.68 Msps. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2), and it is below 2,700 at any rate within 1% of the nominal ones, so S fits 20 bits. The floor is arithmetic. Averaging 256 stamps takes out their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
+340,000 is R times the sum of 0 to 255, with R = 125/12 clk_core cycles a sample, the ratio of 80 MHz to 7.68 Msps. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2). With ``rx_valid`` high in every clk_rx cycle a difference is below 2,700 at any rate within 1% of the nominal ones. S is 20 bits wide and exact while every difference is below 4,096, that is while the first 256 samples arrive within 4,096 clk_core cycles (51.2 us), which ``rx_valid`` high in two clk_rx cycles of three still gives. An assertion checks that bound. The floor is arithmetic. Averaging 256 stamps takes out their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
 
 Accuracy. With rx_valid high in every clk_rx cycle and R_true = 4 T_rx / T_core the true ratio, a path at position tau samples in the window (tau = pos / 64, see Timing and log) is reported within
 
@@ -99,7 +97,7 @@ Accuracy. With rx_valid high in every clk_rx cycle and R_true = 4 T_rx / T_core 
 
 units of 1/16 cycle, where epsilon = R_true / R - 1 and T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. The first term is the cost of the nominal R (under 0.25 cycle at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
 
-No sample whose stamp can come from a cleared or settling count is accepted. The FIFO accepts samples only from the fourth clk_rx edge after both ``rst_rx_n`` and the synchronized ``rst_core_n`` are released, so every stamp in a window comes from one run of ``core_time``.
+No sample whose stamp can come from a cleared or settling count is accepted. The FIFO accepts samples only from the fourth clk_rx edge after the later of the two releases as clk_rx sees them (``rst_rx_n`` and ``rst_core_n``, each through its synchronizer), so every stamp in a window comes from one run of ``core_time``.
 
 Windows
 ~~~~~~~
@@ -173,7 +171,7 @@ and fits r against n by least squares. The drift is
 
 in 1/16 cycle per symbol period with eight fraction bits (1/4096 cycle), truncated towards zero and saturated to 32 bits. Working on gaps keeps the wrap of T out of the fit even where the entries span more than 2^32 units, which a source caught once in many rounds does (T1), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT``, P is at least 65,536 (4,096 cycles, 51.2 us) and the denominator is positive, otherwise the last drift holds. After ``rst_core_n`` the drift is 0.
 
-A gap is exact only below 2^31 units (1.68 s), so a source whose log has not been written for that long starts a new history. Each source has an age of 0 to 15, counted in steps of 2^21 clk_div4 cycles (0.105 s, 2^27 units). Writing a source's entry sets its age to 0. A free-running 21-bit count of clk_div4 cycles, cleared by ``rst_core_n``, advances the age of every source by one, saturating at 15, each time it wraps. When a source's age becomes 15, its entry count is cleared (the write pointer is kept). The count is thus cleared between 14 and 15 steps (1.47 to 1.57 s) after the last entry, and two consecutive entries that the fit uses were written less than 15 x 2^27 units (2.01 x 10^9 < 2^31) apart. A round's arrival is written within a round (0.49 ms) of its window, so their gaps stay below 2^31 too. The step length is the parameter ``AGE_STEP_BITS`` (21) of ``iasi_ribs``; only 21 is signed off.
+A gap is exact only below 2^31 units (1.68 s), so a source whose log has not been written for that long starts a new history. Each source has an age of 0 to 15, counted in steps of 2^21 clk_div4 cycles (0.105 s, 2^27 units). Writing a source's entry sets its age to 0, also in the cycle of a step, and the entry is counted. A free-running 21-bit count of clk_div4 cycles, cleared by ``rst_core_n``, advances the age of every source by one, saturating at 15, each time it wraps. When a source's age becomes 15, its entry count is cleared (the write pointer is kept). The count is thus cleared between 14 and 15 steps (1.47 to 1.57 s) after the last entry, and two consecutive entries that the fit uses were written less than 15 x 2^27 units (2.01 x 10^9 < 2^31) apart. A round's arrival is written within a round (0.49 ms) of its window, so their gaps stay below 2^31 too. The step length is the parameter ``AGE_STEP_BITS`` (21) of ``iasi_ribs``; only 21 is signed off.
 
 DPLL port
 ~~~~~~~~~
@@ -287,7 +285,7 @@ Each domain has its own reset input, asserted asynchronously and released throug
 
 The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
 
-The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset, with a stamp from the new run of ``core_time``. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only from the fourth clk_rx edge after both the clk_rx reset and the synchronized core reset are released (see Local time). The filters are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``. A window that spans either reset is never marked full, and a round never searches a window whose stamps span a restart of ``core_time``.
+The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset, with a stamp from the new run of ``core_time``. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only from the fourth clk_rx edge after the later of the two synchronized releases (see Local time). The filters are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``. A window that spans either reset is never marked full, and a round never searches a window whose stamps span a restart of ``core_time``.
 
 The AHB slave leaves reset as if it ended an ERROR response (``HREADYOUT`` low and ``HRESP`` high while in reset, then one cycle of ``HREADYOUT`` high with ``HRESP`` high), so a transfer whose address phase came while the slave was in reset ends in ERROR and is never acknowledged with OKAY.
 
@@ -368,7 +366,7 @@ Sizes and margins
      - 2^32 units of 1/16 cycle at 80 MHz
    * - Window local-time sum
      - 20 bits
-     - 256 differences below 2,700 (255 R = 2,656 plus the stamp's latency and quantization)
+     - 256 differences below 4,096; below 2,700 (255 R = 2,656 plus quantization) with ``rx_valid`` high in every cycle
    * - Fit widths
      - m 17 bits, n 23, sum of n 28, sum of n^2 50, r 38 signed, sum of r 43 signed, sum of n r 49 signed; numerator below 2^55, denominator below 2^56
      - P of 2^16 or more and gaps below 2^32 give m below 1.5 x 2^16, n_i below 63 m, abs(r_i) at most i P/2, and n_i abs(r_i) at most i^2 (2^31 + P/4); so 256 times the numerator fits a signed 64-bit dividend
