@@ -126,7 +126,7 @@ A round is 16 sources, each searched with four passes, back to back. Every sourc
 First path and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The magnitude of an offset is m = max(|AI|, |AQ|) + floor(min(|AI|, |AQ|) / 2), 18 bits unsigned. Let tau0 be the first offset with m > THRESHOLD of the source. The first path is the first local maximum at or after tau0: the smallest tau >= tau0 with m[tau + 1] <= m[tau]. The search ends with no path found if no offset exceeds the threshold, or if the first path would be offset 0 or offset 4N - 1, which have no neighbour on one side.
+The magnitude of an offset is m = max(abs(AI), abs(AQ)) + floor(min(abs(AI), abs(AQ)) / 2), 18 bits unsigned. Let tau0 be the first offset with m > THRESHOLD of the source. The first path is the first local maximum at or after tau0: the smallest tau >= tau0 with m[tau + 1] <= m[tau]. The search ends with no path found if no offset exceeds the threshold, or if the first path would be offset 0 or offset 4N - 1, which have no neighbour on one side.
 
 The position of the first path is interpolated from the parabola through the first path's magnitude mc and its neighbours ml (tau - 1) and mr (tau + 1). With num = mr - ml and den = 2 (2 mc - ml - mr), the fraction in 1/64 sample is
 
