@@ -59,6 +59,7 @@ module iasi_ribs #(
   logic div2_first;
   logic div4_first;
   logic phased;
+  logic [31:0] core_gray;
 
   ribs_clkgen u_clkgen (
     .clk_core        (clk_core),
@@ -84,7 +85,8 @@ module iasi_ribs #(
     .div4_next       (div4_next),
     .div2_first      (div2_first),
     .div4_first      (div4_first),
-    .phased          (phased)
+    .phased          (phased),
+    .core_gray       (core_gray)
   );
 
   // Ingest to the window writer
@@ -92,7 +94,7 @@ module iasi_ribs #(
   logic        smp_pop;
   logic [7:0]  smp_i;
   logic [7:0]  smp_q;
-  logic [31:0] smp_ts;
+  logic [31:0] smp_stamp;
 
   ribs_ingest u_ingest (
     .clk_rx        (clk_rx_tree),
@@ -101,6 +103,7 @@ module iasi_ribs #(
     .rx_i          (rx_i),
     .rx_q          (rx_q),
     .rx_valid      (rx_valid),
+    .core_gray     (core_gray),
     .clk_div2      (clk_div2),
     .rst_div2_n    (rst_div2_n),
     .rst_rx_div2_n (rst_rx_div2_n),
@@ -108,7 +111,7 @@ module iasi_ribs #(
     .smp_pop       (smp_pop),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
-    .smp_ts        (smp_ts)
+    .smp_stamp     (smp_stamp)
   );
 
   // Window buffers
@@ -127,7 +130,7 @@ module iasi_ribs #(
     .smp_pop       (smp_pop),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
-    .smp_ts        (smp_ts),
+    .smp_stamp     (smp_stamp),
     .round_start   (round_start),
     .win_full      (win_full),
     .win_rd_en     (win_rd_en),

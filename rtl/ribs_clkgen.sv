@@ -1,30 +1,31 @@
 // Clock and reset generation
 
 module ribs_clkgen (
-  input  logic clk_core,
-  input  logic clk_rx,
-  input  logic hclk,
-  input  logic rst_core_n,
-  input  logic rst_rx_n,
-  input  logic rst_hclk_n,
-  input  logic div_sync,
-  input  logic scan_mode,
-  output logic clk_div2,
-  output logic clk_div4,
-  output logic clk_rx_tree,
-  output logic hclk_tree,
-  output logic rst_core_sync_n,
-  output logic rst_div2_n,
-  output logic rst_div4_n,
-  output logic rst_rx_sync_n,
-  output logic rst_hclk_sync_n,
-  output logic rst_rx_div2_n,
-  output logic rst_core_rx_n,
-  output logic div2_next,
-  output logic div4_next,
-  output logic div2_first,
-  output logic div4_first,
-  output logic phased
+  input  logic        clk_core,
+  input  logic        clk_rx,
+  input  logic        hclk,
+  input  logic        rst_core_n,
+  input  logic        rst_rx_n,
+  input  logic        rst_hclk_n,
+  input  logic        div_sync,
+  input  logic        scan_mode,
+  output logic        clk_div2,
+  output logic        clk_div4,
+  output logic        clk_rx_tree,
+  output logic        hclk_tree,
+  output logic        rst_core_sync_n,
+  output logic        rst_div2_n,
+  output logic        rst_div4_n,
+  output logic        rst_rx_sync_n,
+  output logic        rst_hclk_sync_n,
+  output logic        rst_rx_div2_n,
+  output logic        rst_core_rx_n,
+  output logic        div2_next,
+  output logic        div4_next,
+  output logic        div2_first,
+  output logic        div4_first,
+  output logic        phased,
+  output logic [31:0] core_gray
 );
 
   // Scan bypass of the asynchronous clocks
@@ -179,11 +180,30 @@ module ribs_clkgen (
     .GCLK (clk_div4)
   );
 
+  // Local time and its Gray code for clk_rx
+  // The count starts with the clk_core reset's release, so it is 0 up to the second edge after
+  // rst_core_n rises. The Gray register follows one cycle behind.
+  logic [31:0] core_time;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      core_time <= 32'd0;
+      core_gray <= 32'd0;
+    end else begin
+      core_time <= core_time + 32'd1;
+      core_gray <= core_time ^ (core_time >> 1);
+    end
+  end
+
   // Divided edges
   div4_on_div2_edge: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     div4_next |-> div2_next);
 
   div2_never_consecutive: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     !(div2_next && div2_first));
+
+  // One code bit changes a cycle, so a synchronized code is one of two adjacent counts
+  gray_one_bit: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    $onehot0(core_gray ^ $past(core_gray)));
 
 endmodule

@@ -7,6 +7,7 @@ module ribs_ingest (
   input  logic [11:0] rx_i,
   input  logic [11:0] rx_q,
   input  logic        rx_valid,
+  input  logic [31:0] core_gray,
   input  logic        clk_div2,
   input  logic        rst_div2_n,
   input  logic        rst_rx_div2_n,
@@ -14,7 +15,7 @@ module ribs_ingest (
   input  logic        smp_pop,
   output logic [7:0]  smp_i,
   output logic [7:0]  smp_q,
-  output logic [31:0] smp_ts
+  output logic [31:0] smp_stamp
 );
 
   // Register the port
@@ -100,36 +101,60 @@ module ribs_ingest (
     return value[7:0];
   endfunction
 
-  // Count output samples, dropped ones included
-  logic [31:0] sample_count;
+  // Local time into clk_rx
+  logic [31:0] time_gray;
+  logic [31:0] stamp;
 
-  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
-    if (!rst_rx_n) begin
-      sample_count <= '0;
-    end else if (scaled_valid) begin
-      sample_count <= sample_count + 32'd1;
-    end
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_time_sync
+    sync_2ff u_time_sync (
+      .clk   (clk_rx),
+      .rst_n (rst_rx_n),
+      .d     (core_gray[bit_index]),
+      .q     (time_gray[bit_index])
+    );
   end
 
-  // Cross to clk_div2
-  // The write side also waits for the core reset, so that no sample taken while the window
-  // writer is in reset reaches it.
-  logic write_reset_n;
-  logic read_reset_n;
+  // Convert the second stages to binary
+  // The FIFO takes the stamp straight from the second stages on its write edge, six clk_rx edges
+  // after the port register took the newest input of the sample.
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_time_binary
+    assign stamp[bit_index] = ^(time_gray >> bit_index);
+  end
+
+  // Accept samples from the fourth clk_rx edge after both resets end
+  // Until then the synchronizers may still hold a code of the cleared count, so every stamp
+  // in the FIFO comes from one run of core_time.
+  logic       write_reset_n;
+  logic       read_reset_n;
+  logic [2:0] settled;
+  logic       write_valid;
 
   assign write_reset_n = rst_rx_n & rst_core_rx_n;
   assign read_reset_n = rst_div2_n & rst_rx_div2_n;
 
+  always_ff @(posedge clk_rx or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      settled <= 3'b000;
+    end else begin
+      settled <= {settled[1:0], 1'b1};
+    end
+  end
+
+  assign write_valid = scaled_valid & settled[2];
+
+  // Cross to clk_div2
+  // The write side also waits for the core reset, so that no sample taken while the window
+  // writer is in reset reaches it.
   ribs_sample_fifo u_fifo (
     .clk_write   (clk_rx),
     .rst_write_n (write_reset_n),
-    .write_valid (scaled_valid),
-    .write_data  ({sample_count, scaled_i, scaled_q}),
+    .write_valid (write_valid),
+    .write_data  ({stamp, scaled_i, scaled_q}),
     .clk_read    (clk_div2),
     .rst_read_n  (read_reset_n),
     .read_valid  (smp_valid),
     .read_pop    (smp_pop),
-    .read_data   ({smp_ts, smp_i, smp_q})
+    .read_data   ({smp_stamp, smp_i, smp_q})
   );
 
   // Output range

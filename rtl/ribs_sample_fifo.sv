@@ -82,6 +82,9 @@ module ribs_sample_fifo (
   end
 
   // Occupancy
+  never_drop_full: assert property (@(posedge clk_write) disable iff (!rst_write_n)
+    write_valid |-> !full);
+
   never_pop_empty: assert property (@(posedge clk_read) disable iff (!rst_read_n)
     read_pop |-> read_valid);
 

@@ -10,7 +10,7 @@ module ribs_window #(
   output logic        smp_pop,
   input  logic [7:0]  smp_i,
   input  logic [7:0]  smp_q,
-  input  logic [31:0] smp_ts,
+  input  logic [31:0] smp_stamp,
   input  logic        round_start,
   output logic        win_full,
   input  logic        win_rd_en,
@@ -74,7 +74,7 @@ module ribs_window #(
 
   always_ff @(posedge clk_div2) begin
     if (start) begin
-      fill_ts <= smp_ts;
+      fill_ts <= smp_stamp;
     end
   end
 
