@@ -10,6 +10,7 @@
     "rtl/ribs_halfband.sv",
     "rtl/ribs_sample_fifo.sv",
     "rtl/ribs_ingest.sv",
+    "rtl/ribs_window_time.sv",
     "rtl/ribs_window.sv",
     "rtl/ribs_replica.sv",
     "rtl/ribs_lane.sv",

@@ -120,7 +120,7 @@ module iasi_ribs #(
   logic        win_rd_en;
   logic [8:0]  win_rd_addr;
   logic [31:0] win_rd_data;
-  logic [31:0] win_ts;
+  logic [31:0] win_time;
 
   ribs_window #(.LANES(LANES)) u_window (
     .clk_div2      (clk_div2),
@@ -136,7 +136,7 @@ module iasi_ribs #(
     .win_rd_en     (win_rd_en),
     .win_rd_addr   (win_rd_addr),
     .win_rd_data   (win_rd_data),
-    .win_ts        (win_ts)
+    .win_time      (win_time)
   );
 
   // Replica memory
@@ -214,7 +214,7 @@ module iasi_ribs #(
   logic [3:0]  res_source;
   logic        res_found;
   logic [15:0] res_pos;
-  logic [31:0] res_ts;
+  logic [31:0] res_time;
   logic        res_last;
 
   ribs_peak #(.LANES(LANES)) u_peak (
@@ -227,12 +227,12 @@ module iasi_ribs #(
     .unl_first     (unl_first),
     .unl_last      (unl_last),
     .par_threshold (par_threshold),
-    .win_ts        (win_ts),
+    .win_time      (win_time),
     .res_toggle    (res_toggle),
     .res_source    (res_source),
     .res_found     (res_found),
     .res_pos       (res_pos),
-    .res_ts        (res_ts),
+    .res_time      (res_time),
     .res_last      (res_last)
   );
 
@@ -336,7 +336,7 @@ module iasi_ribs #(
     .res_source    (res_source),
     .res_found     (res_found),
     .res_pos       (res_pos),
-    .res_ts        (res_ts),
+    .res_time      (res_time),
     .res_last      (res_last),
     .tl_req        (tl_req),
     .tl_source     (tl_source),
@@ -455,7 +455,7 @@ module iasi_ribs #(
     .holdover        (holdover),
     .phased          (phased),
     .win_full        (win_full),
-    .win_ts          (win_ts),
+    .win_time        (win_time),
     .round_active    (round_active),
     .round_count     (round_count),
     .round_cycles    (round_cycles),

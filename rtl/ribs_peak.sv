@@ -12,12 +12,12 @@ module ribs_peak #(
   input  logic        unl_first,
   input  logic        unl_last,
   input  logic [17:0] par_threshold,
-  input  logic [31:0] win_ts,
+  input  logic [31:0] win_time,
   output logic        res_toggle,
   output logic [3:0]  res_source,
   output logic        res_found,
   output logic [15:0] res_pos,
-  output logic [31:0] res_ts,
+  output logic [31:0] res_time,
   output logic        res_last
 );
 
@@ -58,13 +58,13 @@ module ribs_peak #(
 
   // Latch the source's own threshold and window with its first offset
   logic [17:0] threshold;
-  logic [31:0] window_ts;
+  logic [31:0] window_time;
   logic [3:0]  source;
 
   always_ff @(posedge clk_div2) begin
     if (in_first) begin
       threshold <= par_threshold;
-      window_ts <= win_ts;
+      window_time <= win_time;
       source <= in_source;
     end
   end
@@ -224,7 +224,7 @@ module ribs_peak #(
   always_ff @(posedge clk_div2) begin
     if (peak_state == PEAK_PUBLISH) begin
       res_pos <= path_found ? {1'b0, path_offset, 6'd0} + {{9{fraction[6]}}, fraction} : 16'd0;
-      res_ts <= window_ts;
+      res_time <= window_time;
     end
   end
 

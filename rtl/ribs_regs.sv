@@ -38,7 +38,7 @@ module ribs_regs #(
   input  logic        holdover,
   input  logic        phased,
   input  logic        win_full,
-  input  logic [31:0] win_ts,
+  input  logic [31:0] win_time,
   input  logic        round_active,
   input  logic [15:0] round_count,
   input  logic [31:0] round_cycles,
@@ -109,7 +109,7 @@ module ribs_regs #(
         WORD_DRIFT:        register_value = drift;
         WORD_DPLL_STATUS:  register_value = dpll_status;
         WORD_EVENT_COUNT:  register_value = event_count;
-        WORD_WINDOW_TS:    register_value = win_ts;
+        WORD_WINDOW_TS:    register_value = win_time;
         default:           register_value = 32'h0;
       endcase
     end

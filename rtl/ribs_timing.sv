@@ -10,7 +10,7 @@ module ribs_timing (
   input  logic [3:0]  res_source,
   input  logic        res_found,
   input  logic [15:0] res_pos,
-  input  logic [31:0] res_ts,
+  input  logic [31:0] res_time,
   input  logic        res_last,
 
   output logic        tl_req,
@@ -88,7 +88,7 @@ module ribs_timing (
   always_ff @(posedge clk_div4) begin
     if (new_result) begin
       result_pos <= res_pos;
-      result_ts <= res_ts[25:0];
+      result_ts <= res_time[25:0];
     end
   end
 

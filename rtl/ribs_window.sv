@@ -16,7 +16,7 @@ module ribs_window #(
   input  logic        win_rd_en,
   input  logic [8:0]  win_rd_addr,
   output logic [31:0] win_rd_data,
-  output logic [31:0] win_ts
+  output logic [31:0] win_time
 );
 
   localparam int SAMPLES = 512 + 4 * LANES;
@@ -45,7 +45,6 @@ module ribs_window #(
   logic        last_write;
   logic [9:0]  sample_index;
   logic [15:0] even_sample;
-  logic [31:0] fill_ts;
   logic        start;
   logic        store;
 
@@ -72,11 +71,21 @@ module ribs_window #(
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (start) begin
-      fill_ts <= smp_stamp;
-    end
-  end
+  // Local time of the window being filled
+  // It is reset with the core alone, so a full window that waits keeps its time through a
+  // reset of clk_rx. A restarted window sums its new first samples.
+  logic        fill_time_valid;
+  logic [31:0] fill_time;
+
+  ribs_window_time u_window_time (
+    .clk_div2     (clk_div2),
+    .rst_n        (rst_div2_n),
+    .sample_valid (store),
+    .sample_first (start),
+    .sample_stamp (smp_stamp),
+    .time_valid   (fill_time_valid),
+    .window_time  (fill_time)
+  );
 
   // Pack two samples a word
   logic        write_en;
@@ -106,7 +115,7 @@ module ribs_window #(
     if (!rst_div2_n) begin
       read_buffer <= 1'b1;
       win_full <= 1'b0;
-      win_ts <= '0;
+      win_time <= '0;
     end else begin
       if (last_write) begin
         win_full <= 1'b1;
@@ -114,7 +123,7 @@ module ribs_window #(
       if (swap) begin
         read_buffer <= ~read_buffer;
         win_full <= 1'b0;
-        win_ts <= fill_ts;
+        win_time <= fill_time;
       end
     end
   end
@@ -173,6 +182,9 @@ module ribs_window #(
 
   start_only_when_full: assert property (@(posedge clk_div2) disable iff (!rst_div2_n)
     round_start |-> win_full);
+
+  full_window_timed: assert property (@(posedge clk_div2) disable iff (!rst_div2_n)
+    win_full |-> fill_time_valid);
 
   window_fits: assert property (@(posedge clk_div2) disable iff (!rst_div2_n)
     win_rd_en |-> win_rd_addr < 9'(SAMPLES / 2));
