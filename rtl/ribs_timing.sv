@@ -54,12 +54,12 @@ module ribs_timing (
   logic [3:0]  result_source;
   logic        result_found;
   logic [15:0] result_pos;
-  logic [25:0] result_ts;
+  logic [31:0] result_time;
   logic        result_last;
 
   // Arrival
-  logic [31:0] window_time;
-  logic [31:0] path_offset;
+  logic [21:0] scaled_pos;
+  logic [16:0] path_delay;
   logic [31:0] arrival;
   logic        enabled;
 
@@ -88,14 +88,21 @@ module ribs_timing (
   always_ff @(posedge clk_div4) begin
     if (new_result) begin
       result_pos <= res_pos;
-      result_ts <= res_time[25:0];
+      result_time <= res_time;
     end
   end
 
-  // Arrival modulo 2^32, in 1/64 sample
-  assign window_time = {result_ts, 6'b0};
-  assign path_offset = {{16{result_pos[15]}}, result_pos};
-  assign arrival = window_time + path_offset - tl_prop_delay;
+  // Convert the path position from 1/64 sample to 1/16 cycle, rounded to nearest
+  // 125/48 is the nominal ratio of the two units. The delay is registered in the cycle after the
+  // position, long before the source table answers the lookup.
+  assign scaled_pos = 22'(result_pos[14:0]) * 22'd125 + 22'd24;
+
+  always_ff @(posedge clk_div4) begin
+    path_delay <= 17'(scaled_pos / 22'd48);
+  end
+
+  // Arrival modulo 2^32, in 1/16 cycle
+  assign arrival = result_time + 32'(path_delay) - tl_prop_delay;
 
   // Look up, log, report
   always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
@@ -187,5 +194,11 @@ module ribs_timing (
     state != TIMING_IDLE |-> res_toggle == result_seen);
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
     tl_done |-> state == TIMING_LOOKUP);
+
+  // The delay is ready when the lookup ends, and a found path lies inside the window
+  assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
+    tl_done |-> $past(state) == TIMING_LOOKUP);
+  assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
+    state != TIMING_IDLE && result_found |-> !result_pos[15]);
 
 endmodule
