@@ -1,7 +1,8 @@
 // Iasi-RIBS top level
 
 module iasi_ribs #(
-  parameter int LANES = 80
+  parameter int LANES = 80,
+  parameter int AGE_STEP_BITS = 21
 ) (
   input  logic        clk_core,
   input  logic        clk_rx,
@@ -291,8 +292,9 @@ module iasi_ribs #(
   logic [3:0]  lq_source;
   logic [6:0]  lq_count;
   logic [5:0]  lq_wptr;
+  logic [3:0]  lq_age;
 
-  ribs_log u_log (
+  ribs_log #(.AGE_STEP_BITS(AGE_STEP_BITS)) u_log (
     .clk_div4   (clk_div4),
     .rst_div4_n (rst_div4_n),
     .scan_en    (scan_en),
@@ -313,7 +315,8 @@ module iasi_ribs #(
     .ls_wptr    (ls_wptr),
     .lq_source  (lq_source),
     .lq_count   (lq_count),
-    .lq_wptr    (lq_wptr)
+    .lq_wptr    (lq_wptr),
+    .lq_age     (lq_age)
   );
 
   // Arrival time and events
@@ -447,6 +450,7 @@ module iasi_ribs #(
     .lq_source       (lq_source),
     .lq_count        (lq_count),
     .lq_wptr         (lq_wptr),
+    .lq_age          (lq_age),
     .cfg_run         (cfg_run),
     .cfg_hyst        (cfg_hyst),
     .cfg_min_count   (cfg_min_count),

@@ -43,6 +43,7 @@ module ribs_ahb #(
   output logic [3:0]  lq_source,
   input  logic [6:0]  lq_count,
   input  logic [5:0]  lq_wptr,
+  input  logic [3:0]  lq_age,
 
   output logic        cfg_run,
   output logic [3:0]  cfg_hyst,
@@ -273,6 +274,7 @@ module ribs_ahb #(
     .lq_source      (lq_source),
     .lq_count       (lq_count),
     .lq_wptr        (lq_wptr),
+    .lq_age         (lq_age),
     .cfg_run        (cfg_run),
     .cfg_hyst       (cfg_hyst),
     .cfg_min_count  (cfg_min_count),

@@ -2,18 +2,19 @@
 
 module ribs_divider #(
   parameter int WIDTH = 53,
-  parameter int LOW = 34
+  parameter int LOW = 34,
+  localparam int STEP_BITS = $clog2(WIDTH + 1)
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             start,
-  input  logic             wide,
-  input  logic [5:0]       steps,
-  input  logic [WIDTH-1:0] dividend,
-  input  logic [WIDTH-1:0] divisor,
-  output logic             done,
-  output logic [WIDTH-1:0] quotient,
-  output logic [WIDTH-1:0] remainder
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 start,
+  input  logic                 wide,
+  input  logic [STEP_BITS-1:0] steps,
+  input  logic [WIDTH-1:0]     dividend,
+  input  logic [WIDTH-1:0]     divisor,
+  output logic                 done,
+  output logic [WIDTH-1:0]     quotient,
+  output logic [WIDTH-1:0]     remainder
 );
 
   // Restoring division, one quotient bit a step. The dividend's significant bits must sit at
@@ -25,7 +26,7 @@ module ribs_divider #(
   logic                 busy;
   logic                 wide_run;
   logic                 second;
-  logic [5:0]           count;
+  logic [STEP_BITS-1:0] count;
   logic [WIDTH-1:0]     partial;
   logic [WIDTH-1:0]     shifter;
   logic [WIDTH:0]       shifted;
@@ -62,17 +63,17 @@ module ribs_divider #(
       done <= 1'b0;
       wide_run <= 1'b0;
       second <= 1'b0;
-      count <= 6'd0;
+      count <= '0;
     end else begin
-      done <= busy && step && count == 6'd1;
+      done <= busy && step && count == STEP_BITS'(1);
       if (start) begin
         busy <= 1'b1;
         wide_run <= wide;
         second <= 1'b0;
         count <= steps;
       end else if (busy && step) begin
-        busy <= count != 6'd1;
-        count <= count - 6'd1;
+        busy <= count != STEP_BITS'(1);
+        count <= count - STEP_BITS'(1);
         second <= 1'b0;
       end else if (busy) begin
         second <= 1'b1;
@@ -101,7 +102,7 @@ module ribs_divider #(
   // Check the caller's side of the contract
   assert property (@(posedge clk) disable iff (!rst_n) busy |-> !start);
   assert property (@(posedge clk) disable iff (!rst_n) busy && $past(busy) |-> $stable(divisor));
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> steps != 6'd0 && steps <= 6'(WIDTH));
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> steps != '0 && steps <= STEP_BITS'(WIDTH));
   assert property (@(posedge clk) disable iff (!rst_n)
     busy && !wide_run |-> shifted[WIDTH:LOW-1] == '0 && divisor[WIDTH-1:LOW-2] == '0);
 

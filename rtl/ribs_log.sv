@@ -1,6 +1,8 @@
 // Arrival log
 
-module ribs_log (
+module ribs_log #(
+  parameter int AGE_STEP_BITS = 21
+) (
   input  logic        clk_div4,
   input  logic        rst_div4_n,
   input  logic        scan_en,
@@ -26,12 +28,15 @@ module ribs_log (
 
   input  logic [3:0]  lq_source,
   output logic [6:0]  lq_count,
-  output logic [5:0]  lq_wptr
+  output logic [5:0]  lq_wptr,
+  output logic [3:0]  lq_age
 );
 
-  // Pointer and count of each source
+  // Pointer, count and age of each source
   logic [5:0]  write_pointer [16];
   logic [6:0]  entry_count [16];
+  logic [3:0]  age [16];
+  logic        age_step;
 
   // Arbiter
   logic        clk_log;
@@ -59,7 +64,7 @@ module ribs_log (
 
   // Gate the log logic while it has no work
   assign log_enable = lw_req || lr_req || lh_req || select_pending || host_pending
-                      || select_reading || host_reading || lr_done || lh_done;
+                      || select_reading || host_reading || lr_done || lh_done || age_step;
 
   clock_gate u_log_gate (
     .CLK  (clk_div4),
@@ -147,17 +152,45 @@ module ribs_log (
     end
   end
 
-  // Advance the written source
+  // Count age steps of 2^AGE_STEP_BITS clk_div4 cycles
+  // The count runs on the ungated clock, and its last cycle opens the log gate for the step.
+  logic [AGE_STEP_BITS-1:0] step_count;
+
+  always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      step_count <= '0;
+    end else begin
+      step_count <= step_count + 1'b1;
+    end
+  end
+
+  assign age_step = &step_count;
+
+  // Advance the written source, and age the others
+  // A write sets its source's age to 0, also on a step. A source that reaches age 15 has gone
+  // at least 14 steps without an entry, so its count is cleared and its next entry starts a new
+  // history for the fit, while the write pointer is kept.
   always_ff @(posedge clk_log or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       for (int source = 0; source < 16; source++) begin
         write_pointer[source] <= 6'd0;
         entry_count[source] <= 7'd0;
+        age[source] <= 4'd0;
       end
-    end else if (write_grant) begin
-      write_pointer[lw_source] <= write_pointer[lw_source] + 6'd1;
-      if (entry_count[lw_source] != 7'd64) begin
-        entry_count[lw_source] <= entry_count[lw_source] + 7'd1;
+    end else begin
+      for (int source = 0; source < 16; source++) begin
+        if (write_grant && lw_source == 4'(source)) begin
+          write_pointer[source] <= write_pointer[source] + 6'd1;
+          if (entry_count[source] != 7'd64) begin
+            entry_count[source] <= entry_count[source] + 7'd1;
+          end
+          age[source] <= 4'd0;
+        end else if (age_step && age[source] != 4'd15) begin
+          age[source] <= age[source] + 4'd1;
+          if (age[source] == 4'd14) begin
+            entry_count[source] <= 7'd0;
+          end
+        end
       end
     end
   end
@@ -167,6 +200,7 @@ module ribs_log (
   assign ls_wptr = write_pointer[ls_source];
   assign lq_count = entry_count[lq_source];
   assign lq_wptr = write_pointer[lq_source];
+  assign lq_age = age[lq_source];
 
   // Count range and one read in flight for each requester
   for (genvar source = 0; source < 16; source++) begin : g_count_check

@@ -28,6 +28,7 @@ module ribs_regs #(
   output logic [3:0]  lq_source,
   input  logic [6:0]  lq_count,
   input  logic [5:0]  lq_wptr,
+  input  logic [3:0]  lq_age,
 
   output logic        cfg_run,
   output logic [3:0]  cfg_hyst,
@@ -95,7 +96,7 @@ module ribs_regs #(
   always_comb begin
     register_value = 32'h0;
     if (word[5:4] == 2'b01) begin
-      register_value = {18'h0, lq_wptr, 1'b0, lq_count};
+      register_value = {12'h0, lq_age, 2'h0, lq_wptr, 1'b0, lq_count};
     end else begin
       case (word)
         WORD_ID:           register_value = BLOCK_ID;

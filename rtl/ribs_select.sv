@@ -43,15 +43,19 @@ module ribs_select (
 );
 
   // Fit widths
-  // With n below 2^32 and |r| at most P/2, every |n r| is below 1.5 * 2^31, so the sums of 64
-  // entries fit these widths exactly: sum n below 2^38, sum r and sum n r within 2^38, sum n^2
-  // below 2^70. The numerator K sum(n r) - sum(n) sum(r) stays within 3 * 2^43 and the
-  // denominator below 2^76. A denominator of 2^53 or more exceeds 256 times any numerator, so
-  // D is then 0 and the division only needs 53 bits.
-  localparam int NUM_WIDTH = 48;
-  localparam int DEN_WIDTH = 77;
-  localparam int DEN_LOW = 39;
-  localparam int DIV_WIDTH = 53;
+  // A period P of at least 2^16 puts at most 2^16 periods into a gap below 2^32, so over 64
+  // entries n stays below 2^23, |r| below 2^37 and the sums within the widths below. The
+  // numerator (below 2^55) and the denominator (below 2^56) are built in the 56-bit sums that
+  // first hold sum(n r) and sum(n^2), and 256 times the numerator fits the 64-bit divider.
+  localparam int GAP_PERIODS_WIDTH = 17;
+  localparam int PERIODS_WIDTH = 23;
+  localparam int SUM_N_WIDTH = 28;
+  localparam int RESIDUAL_WIDTH = 38;
+  localparam int SUM_R_WIDTH = 43;
+  localparam int SUM_WIDTH = 56;
+  localparam int MULTIPLIER_WIDTH = 28;
+  localparam int DIV_WIDTH = 64;
+  localparam logic [31:0] MIN_PERIOD = 32'd65536;
 
   typedef enum logic [2:0] {
     FIT_IDLE,
@@ -94,55 +98,51 @@ module ribs_select (
   logic [3:0]           steer_stratum;
 
   // Fit
-  fit_state_t           fit_state;
-  logic [3:0]           fit_source;
-  logic [31:0]          fit_period;
-  logic [6:0]           entry_total;
-  logic [6:0]           entry_index;
-  logic [5:0]           slot;
-  logic [31:0]          oldest;
-  logic [37:0]          sum_n;
-  logic [39:0]          sum_r;
-  logic [NUM_WIDTH-1:0] sum_nr;
-  logic [DEN_WIDTH-1:0] sum_nn;
-  logic [NUM_WIDTH-1:0] operand_a;
-  logic [DEN_WIDTH-1:0] operand_b;
-  logic [37:0]          multiplier_bits;
-  logic                 fit_skip;
-  logic                 last_entry;
-  logic                 shift_done;
-  logic                 product_done;
-  logic                 subtract;
-  logic                 second_half;
-  logic                 den_carry;
-  logic [DEN_WIDTH-1:0] den_operand;
-  logic [DEN_LOW:0]     den_low_sum;
-  logic [DEN_WIDTH-DEN_LOW-1:0] den_high_sum;
-  logic [NUM_WIDTH-1:0] num_sum;
+  fit_state_t                   fit_state;
+  logic [3:0]                   fit_source;
+  logic [31:0]                  fit_period;
+  logic [6:0]                   entry_total;
+  logic [6:0]                   entry_index;
+  logic [5:0]                   slot;
+  logic [31:0]                  previous_entry;
+  logic [PERIODS_WIDTH-1:0]     periods;
+  logic [RESIDUAL_WIDTH-1:0]    residual;
+  logic [SUM_N_WIDTH-1:0]       sum_n;
+  logic [SUM_R_WIDTH-1:0]       sum_r;
+  logic [SUM_WIDTH-1:0]         sum_nr;
+  logic [SUM_WIDTH-1:0]         sum_nn;
+  logic [SUM_WIDTH-1:0]         operand_a;
+  logic [SUM_WIDTH-1:0]         operand_b;
+  logic [MULTIPLIER_WIDTH-1:0]  multiplier_bits;
+  logic                         fit_skip;
+  logic                         last_entry;
+  logic                         product_done;
+  logic                         subtract;
 
   // Per-entry terms
-  logic [30:0]          half;
-  logic [31:0]          distance;
-  logic [32:0]          rounded;
-  logic [31:0]          periods;
-  logic [32:0]          residual;
+  logic [30:0]                  half;
+  logic [31:0]                  gap;
+  logic [32:0]                  rounded;
+  logic [GAP_PERIODS_WIDTH-1:0] gap_periods;
+  logic [32:0]                  gap_residual;
+  logic [PERIODS_WIDTH-1:0]     periods_next;
+  logic [RESIDUAL_WIDTH-1:0]    residual_next;
 
   // Final terms
-  logic                 negative;
-  logic [44:0]          magnitude;
-  logic                 den_zero;
-  logic                 den_large;
-  logic [31:0]          drift_next;
+  logic                         negative;
+  logic [SUM_WIDTH-1:0]         magnitude;
+  logic                         den_zero;
+  logic [31:0]                  drift_next;
 
   // Divider
-  logic                 divider_start;
-  logic                 divider_wide;
-  logic [5:0]           divider_steps;
-  logic [DIV_WIDTH-1:0] divider_dividend;
-  logic [DIV_WIDTH-1:0] divider_divisor;
-  logic                 divider_done;
-  logic [DIV_WIDTH-1:0] divider_quotient;
-  logic [DIV_WIDTH-1:0] divider_remainder;
+  logic                         divider_start;
+  logic                         divider_wide;
+  logic [6:0]                   divider_steps;
+  logic [DIV_WIDTH-1:0]         divider_dividend;
+  logic [DIV_WIDTH-1:0]         divider_divisor;
+  logic                         divider_done;
+  logic [DIV_WIDTH-1:0]         divider_quotient;
+  logic [DIV_WIDTH-1:0]         divider_remainder;
 
   // Collect the round
   // Results arrive in source order, so a strictly lower stratum keeps the lowest source among
@@ -274,17 +274,21 @@ module ribs_select (
   end
 
   // Entry terms
+  // Each gap is taken modulo 2^32 from the entry before, so the wrap of T never reaches the fit.
+  // The divider gives the whole periods m of the gap rounded to nearest, and its remainder less
+  // P/2 is the gap's residual.
   assign half = fit_period[31:1];
-  assign distance = entry_index == 7'd0 ? 32'd0 : lr_data - oldest;
-  assign rounded = {1'b0, distance} + {2'b0, half};
-  assign periods = divider_quotient[31:0];
-  assign residual = 33'(divider_remainder - DIV_WIDTH'(half));
+  assign gap = entry_index == 7'd0 ? 32'd0 : lr_data - previous_entry;
+  assign rounded = {1'b0, gap} + {2'b0, half};
+  assign gap_periods = divider_quotient[GAP_PERIODS_WIDTH-1:0];
+  assign gap_residual = divider_remainder[32:0] - {2'b0, half};
+  assign periods_next = periods + PERIODS_WIDTH'(gap_periods);
+  assign residual_next = residual + {{(RESIDUAL_WIDTH - 33){gap_residual[32]}}, gap_residual};
 
   // Final terms
-  assign negative = sum_nr[NUM_WIDTH-1];
-  assign magnitude = 45'(negative ? -sum_nr : sum_nr);
+  assign negative = sum_nr[SUM_WIDTH-1];
+  assign magnitude = negative ? -sum_nr : sum_nr;
   assign den_zero = sum_nn == '0;
-  assign den_large = sum_nn[DEN_WIDTH-1:DIV_WIDTH] != '0;
 
   always_comb begin
     if (!negative && divider_quotient[DIV_WIDTH-1:31] != '0) begin
@@ -300,17 +304,16 @@ module ribs_select (
 
   // Divide per entry and once at the end
   assign divider_start = (fit_state == FIT_READ && lr_done)
-                         || (fit_state == FIT_SUBTRACT && product_done && !den_zero && !den_large);
-  assign divider_steps = fit_state == FIT_READ ? 6'd33 : 6'(DIV_WIDTH);
+                         || (fit_state == FIT_SUBTRACT && product_done && !den_zero);
+  assign divider_steps = fit_state == FIT_READ ? 7'd33 : 7'(DIV_WIDTH);
   assign divider_wide = fit_state != FIT_READ;
-  assign divider_divisor = fit_state == FIT_QUOTIENT ? sum_nn[DIV_WIDTH-1:0]
-                                                     : DIV_WIDTH'(fit_period);
+  assign divider_divisor = fit_state == FIT_QUOTIENT ? DIV_WIDTH'(sum_nn) : DIV_WIDTH'(fit_period);
 
   always_comb begin
     if (fit_state == FIT_READ) begin
-      divider_dividend = {rounded, 20'd0};
+      divider_dividend = {rounded, 31'd0};
     end else begin
-      divider_dividend = {magnitude, 8'd0};
+      divider_dividend = {1'b0, magnitude[SUM_WIDTH-2:0], 8'd0};
     end
   end
 
@@ -328,7 +331,7 @@ module ribs_select (
   );
 
   // Fit the selected source's drift
-  assign fit_skip = ls_count < 7'd2 || ls_count < cfg_min_count || fit_period == 32'd0;
+  assign fit_skip = ls_count < 7'd2 || ls_count < cfg_min_count || fit_period < MIN_PERIOD;
   assign last_entry = entry_index + 7'd1 == entry_total;
 
   assign lr_source = fit_source;
@@ -382,10 +385,7 @@ module ribs_select (
           end
         end
         FIT_SUBTRACT: begin
-          if (product_done && den_large) begin
-            fit_state <= FIT_IDLE;
-            drift <= 32'd0;
-          end else if (product_done && den_zero) begin
+          if (product_done && den_zero) begin
             fit_state <= FIT_IDLE;
           end else if (product_done) begin
             fit_state <= FIT_QUOTIENT;
@@ -401,33 +401,12 @@ module ribs_select (
     end
   end
 
-  // Shift and add terms
-  // The denominator sum adds its upper part one cycle after the lower, with the carry held in
-  // a register, so that no 77-bit carry chain has to fit one cycle. A step with a set bit thus
-  // takes two cycles and a step without one takes a single cycle.
-  assign shift_done = multiplier_bits == '0;
-  assign product_done = shift_done && !second_half;
-  assign subtract = fit_state == FIT_SUBTRACT;
-  assign den_operand = subtract ? ~operand_b : operand_b;
-  assign den_low_sum = {1'b0, sum_nn[DEN_LOW-1:0]} + {1'b0, den_operand[DEN_LOW-1:0]}
-                       + (DEN_LOW + 1)'(subtract);
-  assign den_high_sum = sum_nn[DEN_WIDTH-1:DEN_LOW] + den_operand[DEN_WIDTH-1:DEN_LOW]
-                        + (DEN_WIDTH - DEN_LOW)'(den_carry);
-  assign num_sum = subtract ? sum_nr - operand_a : sum_nr + operand_a;
-
-  always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
-    if (!rst_div4_n) begin
-      second_half <= 1'b0;
-    end else begin
-      second_half <= !second_half && !shift_done && multiplier_bits[0]
-                     && (fit_state == FIT_MULTIPLY || fit_state == FIT_SCALE
-                         || fit_state == FIT_SUBTRACT);
-    end
-  end
-
   // Fit datapath
-  // Each product is built by shift and add straight into its sum. The sums wrap at their
-  // width, which is exact because every final value fits.
+  // Each product is built by shift and add straight into its sum, one multiplier bit a cycle.
+  // The sums wrap at their width, which is exact because every final value fits.
+  assign product_done = multiplier_bits == '0;
+  assign subtract = fit_state == FIT_SUBTRACT;
+
   always_ff @(posedge clk_div4) begin
     case (fit_state)
       FIT_IDLE: begin
@@ -439,56 +418,56 @@ module ribs_select (
         entry_total <= ls_count;
         entry_index <= 7'd0;
         slot <= ls_wptr - ls_count[5:0];
+        periods <= '0;
+        residual <= '0;
         sum_n <= '0;
         sum_r <= '0;
         sum_nr <= '0;
         sum_nn <= '0;
       end
       FIT_READ: begin
-        if (lr_done && entry_index == 7'd0) begin
-          oldest <= lr_data;
+        if (lr_done) begin
+          previous_entry <= lr_data;
         end
       end
       FIT_DIVIDE: begin
         if (divider_done) begin
-          sum_n <= sum_n + 38'(periods);
-          sum_r <= sum_r + {{7{residual[32]}}, residual};
-          multiplier_bits <= 38'(periods);
-          operand_a <= {{15{residual[32]}}, residual};
-          operand_b <= DEN_WIDTH'(periods);
+          periods <= periods_next;
+          residual <= residual_next;
+          sum_n <= sum_n + SUM_N_WIDTH'(periods_next);
+          sum_r <= sum_r + {{(SUM_R_WIDTH - RESIDUAL_WIDTH){residual_next[RESIDUAL_WIDTH-1]}}, residual_next};
+          multiplier_bits <= MULTIPLIER_WIDTH'(periods_next);
+          operand_a <= {{(SUM_WIDTH - RESIDUAL_WIDTH){residual_next[RESIDUAL_WIDTH-1]}}, residual_next};
+          operand_b <= SUM_WIDTH'(periods_next);
         end
       end
       FIT_MULTIPLY, FIT_SCALE, FIT_SUBTRACT: begin
-        if (second_half) begin
-          sum_nn[DEN_WIDTH-1:DEN_LOW] <= den_high_sum;
-        end else if (!shift_done && multiplier_bits[0]) begin
-          sum_nn[DEN_LOW-1:0] <= den_low_sum[DEN_LOW-1:0];
-          den_carry <= den_low_sum[DEN_LOW];
-          sum_nr <= num_sum;
-        end
-
-        if (second_half || (!shift_done && !multiplier_bits[0])) begin
+        if (!product_done) begin
+          if (multiplier_bits[0]) begin
+            sum_nr <= subtract ? sum_nr - operand_a : sum_nr + operand_a;
+            sum_nn <= subtract ? sum_nn - operand_b : sum_nn + operand_b;
+          end
           multiplier_bits <= multiplier_bits >> 1;
           operand_a <= operand_a << 1;
           operand_b <= operand_b << 1;
         end
 
         // Load the next operands once a product is complete
-        if (!second_half && shift_done && fit_state == FIT_MULTIPLY) begin
+        if (product_done && fit_state == FIT_MULTIPLY) begin
           entry_index <= entry_index + 7'd1;
           slot <= slot + 6'd1;
           if (last_entry) begin
-            multiplier_bits <= 38'(entry_total);
+            multiplier_bits <= MULTIPLIER_WIDTH'(entry_total);
             operand_a <= sum_nr;
             operand_b <= sum_nn;
             sum_nr <= '0;
             sum_nn <= '0;
           end
         end
-        if (!second_half && shift_done && fit_state == FIT_SCALE) begin
+        if (product_done && fit_state == FIT_SCALE) begin
           multiplier_bits <= sum_n;
-          operand_a <= {{8{sum_r[39]}}, sum_r};
-          operand_b <= DEN_WIDTH'(sum_n);
+          operand_a <= {{(SUM_WIDTH - SUM_R_WIDTH){sum_r[SUM_R_WIDTH-1]}}, sum_r};
+          operand_b <= SUM_WIDTH'(sum_n);
         end
       end
       default: begin
@@ -498,12 +477,15 @@ module ribs_select (
 
   // Bounds behind the fit widths
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
-    fit_state == FIT_DIVIDE && divider_done |-> divider_quotient[DIV_WIDTH-1:32] == '0);
+    fit_state == FIT_DIVIDE && divider_done |-> divider_quotient[DIV_WIDTH-1:GAP_PERIODS_WIDTH] == '0);
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
-    fit_state == FIT_DIVIDE && divider_done |-> residual[32] == residual[31]);
+    fit_state == FIT_DIVIDE && divider_done
+    |-> {1'b0, periods} + (PERIODS_WIDTH + 1)'(gap_periods) < (PERIODS_WIDTH + 1)'(1) << PERIODS_WIDTH);
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
-    fit_state == FIT_SUBTRACT && product_done
-    |-> sum_nr[NUM_WIDTH-1:45] == {(NUM_WIDTH - 45){negative}} && !sum_nn[DEN_WIDTH-1]);
+    fit_state == FIT_DIVIDE && divider_done
+    |-> {1'b0, sum_n} + (SUM_N_WIDTH + 1)'(periods_next) < (SUM_N_WIDTH + 1)'(1) << SUM_N_WIDTH);
+  assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
+    fit_state == FIT_SUBTRACT && product_done |-> !magnitude[SUM_WIDTH-1]);
 
   // Selection invariants
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
