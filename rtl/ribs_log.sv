@@ -170,6 +170,12 @@ module ribs_log #(
   // A write sets its source's age to 0, also on a step. A source that reaches age 15 has gone
   // at least 14 steps without an entry, so its count is cleared and its next entry starts a new
   // history for the fit, while the write pointer is kept.
+  logic [5:0] written_pointer;
+  logic [6:0] written_count;
+
+  assign written_pointer = write_pointer[lw_source] + 6'd1;
+  assign written_count = entry_count[lw_source] == 7'd64 ? 7'd64 : entry_count[lw_source] + 7'd1;
+
   always_ff @(posedge clk_log or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       for (int source = 0; source < 16; source++) begin
@@ -180,10 +186,8 @@ module ribs_log #(
     end else begin
       for (int source = 0; source < 16; source++) begin
         if (write_grant && lw_source == 4'(source)) begin
-          write_pointer[source] <= write_pointer[source] + 6'd1;
-          if (entry_count[source] != 7'd64) begin
-            entry_count[source] <= entry_count[source] + 7'd1;
-          end
+          write_pointer[source] <= written_pointer;
+          entry_count[source] <= written_count;
           age[source] <= 4'd0;
         end else if (age_step && age[source] != 4'd15) begin
           age[source] <= age[source] + 4'd1;
