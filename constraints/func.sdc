@@ -91,6 +91,11 @@ set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_div2]
 # FIFO read pointer back into clk_rx
 set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk_div2] -to [get_clocks clk_rx]
 set_false_path -hold -from [get_clocks clk_div2] -to [get_clocks clk_rx]
+# Gray-coded core_time from its clk_core register into the first stages of its clk_rx
+# synchronizers. One clk_core period, not the clk_rx period, is the bound, so the bits that one
+# clk_rx edge samples are never more than one count apart.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
 # AHB bridge request and held write data from hclk into clk_div2
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_div2]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_div2]

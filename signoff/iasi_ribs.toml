@@ -70,6 +70,11 @@ from = ["u_ahb.u_div2_bridge.acknowledge", "u_ahb.u_div2_bridge.request", "u_ahb
 reason = "four-phase bridge request and acknowledge between hclk and the divided clocks, and the Gray-coded FIFO pointers between clk_rx and clk_div2, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clkgen.core_gray"]
+reason = "Gray code of core_time, a clk_core register one cycle behind the count that changes in one bit a cycle, into a two-flop synchronizer on clk_rx for each bit; the delay to the first stages is bounded by one clk_core period, so the second stages hold one of two adjacent counts"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_rx_n"]
@@ -98,8 +103,8 @@ reason = "each target domain's ready flag falls at once with that domain's reset
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingest.u_fifo.storage"]
-to = ["u_window.even_sample", "u_window.fill_ts", "u_window.write_data"]
-reason = "FIFO words written on clk_rx are read on clk_div2 only once the synchronized Gray write pointer shows them, and stay unchanged until the synchronized read pointer frees them"
+to = ["u_window.even_sample", "u_window.write_data", "u_window.u_window_time.first_stamp", "u_window.u_window_time.distance_sum"]
+reason = "FIFO words (sample and local-time stamp) written on clk_rx are read on clk_div2 only once the synchronized Gray write pointer shows them, and stay unchanged until the synchronized read pointer frees them"
 
 [[crossing]]
 scheme = "qualified"
