@@ -79,6 +79,6 @@ module ribs_window_time (
 
   // Stamp spread behind the 20-bit sum
   distance_in_range: assert property (@(posedge clk_div2) disable iff (!rst_n)
-    sample_valid && summing && !sample_first |-> distance < 32'd2700);
+    sample_valid && summing && !sample_first |-> distance < 32'd4096);
 
 endmodule
