@@ -1,7 +1,8 @@
 // Iasi-RIBS top level
 
 module iasi_ribs #(
-  parameter int LANES = 80
+  parameter int LANES = 80,
+  parameter int AGE_STEP_BITS = 21
 ) (
   input  logic        clk_core,
   input  logic        clk_rx,
@@ -59,6 +60,7 @@ module iasi_ribs #(
   logic div2_first;
   logic div4_first;
   logic phased;
+  logic [31:0] core_gray;
 
   ribs_clkgen u_clkgen (
     .clk_core        (clk_core),
@@ -84,7 +86,8 @@ module iasi_ribs #(
     .div4_next       (div4_next),
     .div2_first      (div2_first),
     .div4_first      (div4_first),
-    .phased          (phased)
+    .phased          (phased),
+    .core_gray       (core_gray)
   );
 
   // Ingest to the window writer
@@ -92,7 +95,7 @@ module iasi_ribs #(
   logic        smp_pop;
   logic [7:0]  smp_i;
   logic [7:0]  smp_q;
-  logic [31:0] smp_ts;
+  logic [31:0] smp_stamp;
 
   ribs_ingest u_ingest (
     .clk_rx        (clk_rx_tree),
@@ -101,6 +104,7 @@ module iasi_ribs #(
     .rx_i          (rx_i),
     .rx_q          (rx_q),
     .rx_valid      (rx_valid),
+    .core_gray     (core_gray),
     .clk_div2      (clk_div2),
     .rst_div2_n    (rst_div2_n),
     .rst_rx_div2_n (rst_rx_div2_n),
@@ -108,7 +112,7 @@ module iasi_ribs #(
     .smp_pop       (smp_pop),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
-    .smp_ts        (smp_ts)
+    .smp_stamp     (smp_stamp)
   );
 
   // Window buffers
@@ -117,7 +121,7 @@ module iasi_ribs #(
   logic        win_rd_en;
   logic [8:0]  win_rd_addr;
   logic [31:0] win_rd_data;
-  logic [31:0] win_ts;
+  logic [31:0] win_time;
 
   ribs_window #(.LANES(LANES)) u_window (
     .clk_div2      (clk_div2),
@@ -127,13 +131,13 @@ module iasi_ribs #(
     .smp_pop       (smp_pop),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
-    .smp_ts        (smp_ts),
+    .smp_stamp     (smp_stamp),
     .round_start   (round_start),
     .win_full      (win_full),
     .win_rd_en     (win_rd_en),
     .win_rd_addr   (win_rd_addr),
     .win_rd_data   (win_rd_data),
-    .win_ts        (win_ts)
+    .win_time      (win_time)
   );
 
   // Replica memory
@@ -211,7 +215,7 @@ module iasi_ribs #(
   logic [3:0]  res_source;
   logic        res_found;
   logic [15:0] res_pos;
-  logic [31:0] res_ts;
+  logic [31:0] res_time;
   logic        res_last;
 
   ribs_peak #(.LANES(LANES)) u_peak (
@@ -224,12 +228,12 @@ module iasi_ribs #(
     .unl_first     (unl_first),
     .unl_last      (unl_last),
     .par_threshold (par_threshold),
-    .win_ts        (win_ts),
+    .win_time      (win_time),
     .res_toggle    (res_toggle),
     .res_source    (res_source),
     .res_found     (res_found),
     .res_pos       (res_pos),
-    .res_ts        (res_ts),
+    .res_time      (res_time),
     .res_last      (res_last)
   );
 
@@ -288,8 +292,9 @@ module iasi_ribs #(
   logic [3:0]  lq_source;
   logic [6:0]  lq_count;
   logic [5:0]  lq_wptr;
+  logic [3:0]  lq_age;
 
-  ribs_log u_log (
+  ribs_log #(.AGE_STEP_BITS(AGE_STEP_BITS)) u_log (
     .clk_div4   (clk_div4),
     .rst_div4_n (rst_div4_n),
     .scan_en    (scan_en),
@@ -310,7 +315,8 @@ module iasi_ribs #(
     .ls_wptr    (ls_wptr),
     .lq_source  (lq_source),
     .lq_count   (lq_count),
-    .lq_wptr    (lq_wptr)
+    .lq_wptr    (lq_wptr),
+    .lq_age     (lq_age)
   );
 
   // Arrival time and events
@@ -333,7 +339,7 @@ module iasi_ribs #(
     .res_source    (res_source),
     .res_found     (res_found),
     .res_pos       (res_pos),
-    .res_ts        (res_ts),
+    .res_time      (res_time),
     .res_last      (res_last),
     .tl_req        (tl_req),
     .tl_source     (tl_source),
@@ -444,6 +450,7 @@ module iasi_ribs #(
     .lq_source       (lq_source),
     .lq_count        (lq_count),
     .lq_wptr         (lq_wptr),
+    .lq_age          (lq_age),
     .cfg_run         (cfg_run),
     .cfg_hyst        (cfg_hyst),
     .cfg_min_count   (cfg_min_count),
@@ -452,7 +459,7 @@ module iasi_ribs #(
     .holdover        (holdover),
     .phased          (phased),
     .win_full        (win_full),
-    .win_ts          (win_ts),
+    .win_time        (win_time),
     .round_active    (round_active),
     .round_count     (round_count),
     .round_cycles    (round_cycles),
