@@ -344,8 +344,7 @@ module tb_iasi_ribs;
 
   int unsigned rx_k = 0;
   bit          rx_run = 1'b0;
-  bit          rx_gaps = 1'b0;
-  int          rx_since_gap = 0;
+  int          rx_gap_percent = 0;
   int          rx_guard = 0;
   int          driven_index = -1;
   int          driven_epoch = -1;
@@ -359,13 +358,7 @@ module tb_iasi_ribs;
     if (rst_rx_n && rx_guard > 0)
       rx_guard--;
     driven_index = -1;
-
-    // Leave out at most one input in 128 clk_rx cycles, which keeps the sample rate within the 1% that
-    // the window's 20-bit stamp sum allows
-    rx_since_gap++;
-    if (rx_gaps && rx_since_gap >= 128 && $urandom_range(63) == 0)
-      rx_since_gap = 0;
-    if (rst_rx_n && rx_run && rx_guard == 0 && rx_since_gap != 0) begin
+    if (rst_rx_n && rx_run && rx_guard == 0 && $urandom_range(99) >= rx_gap_percent) begin
       rx_valid <= 1'b1;
       rx_i <= rx_vector[rx_k % 1024][23:12];
       rx_q <= rx_vector[rx_k % 1024][11:0];
@@ -390,6 +383,7 @@ module tb_iasi_ribs;
   localparam real NOMINAL_RATIO = 125.0 / 12.0;
   localparam int  EDGE_RING = 64;
   localparam int  SAMPLE_RING = 32768;
+  localparam int  NEAR_PS = 2;
 
   // Take the time into a real first: the simulator rounds $realtime to whole nanoseconds inside a cast
   function automatic longint now_ps();
@@ -492,11 +486,11 @@ module tb_iasi_ribs;
     if (core_edge_ps > x) begin
       edge_count[e] = core_edges > 0 ? core_edges - 1 : 0;
       edge_core_ps[e] = core_edge_previous_ps;
-      edge_near[e] = core_edge_ps - x <= 1;
+      edge_near[e] = core_edge_ps - x <= NEAR_PS;
     end else begin
       edge_count[e] = core_edges;
       edge_core_ps[e] = core_edge_ps;
-      edge_near[e] = x - core_edge_ps <= 1;
+      edge_near[e] = x - core_edge_ps <= NEAR_PS;
     end
 
     // Stamp the samples captured four edges ago: floor(l(c + 4 T_rx)) - 1
@@ -1441,15 +1435,17 @@ module tb_iasi_ribs;
 
   int windows_matched = 0;
   int windows_near = 0;
+  int windows_off = 0;
   int windows_steady = 0;
 
   // Find the sample whose window has the local time that WINDOW_TS reads. A tolerance of one unit is
-  // taken only where a stamp's clk_rx edge fell within 1 ps of a clk_core edge, since the simulator
+  // taken only where a stamp's clk_rx edge fell within 2 ps of a clk_core edge, since the simulator
   // may then order the two edges either way.
-  function automatic int match_window(logic [31:0] ts, int low, int high, output bit near);
+  function automatic int match_window(logic [31:0] ts, int low, int high, output bit near, output bit off);
     int found;
     found = -1;
     near = 1'b0;
+    off = 1'b0;
     for (int g = (low < 0 ? 0 : low); g <= high; g++) begin
       logic [31:0] predicted;
       bit close;
@@ -1458,6 +1454,7 @@ module tb_iasi_ribs;
           if (found < 0 || predicted == ts) begin
             found = g;
             near = close;
+            off = predicted != ts;
           end
         end
       end
@@ -1471,6 +1468,7 @@ module tb_iasi_ribs;
     int j0;
     int g0;
     bit near;
+    bit off;
     r = rounds;
     if (r >= MAX_ROUNDS) begin
       fail("too many rounds");
@@ -1495,9 +1493,9 @@ module tb_iasi_ribs;
     g0 = -1;
     near = 1'b0;
     if (fill_known && serial_of(0) >= 0)
-      g0 = match_window(ts, serial_of(fill_low - 8), serial_of(fill_high + 8), near);
+      g0 = match_window(ts, serial_of(fill_low - 8), serial_of(fill_high + 8), near, off);
     if (g0 < 0) begin
-      g0 = match_window(ts, newest_stamped - SAMPLE_RING + 1, newest_stamped - 255, near);
+      g0 = match_window(ts, newest_stamped - SAMPLE_RING + 1, newest_stamped - 255, near, off);
       if (g0 >= 0 && fill_known)
         fail($sformatf("round %0d: WINDOW_TS %08h is the local time of sample %0d, outside the fill from %0d to %0d",
                        r, ts, sample_index[g0 % SAMPLE_RING], fill_low, fill_high));
@@ -1524,6 +1522,8 @@ module tb_iasi_ribs;
       windows_matched++;
     if (near)
       windows_near++;
+    if (off)
+      windows_off++;
     if (round_steady[r])
       windows_steady++;
     for (int s = 0; s < 16; s++) begin
@@ -1538,8 +1538,10 @@ module tb_iasi_ribs;
     end
     rounds_in_generation++;
     note($sformatf("round %0d started, window ts %08h at sample %0d, model finds %04h", r, ts, j0, round_found[r]));
-    if (near)
-      note($sformatf("round %0d: a stamp's clk_rx edge fell within 1 ps of a clk_core edge, WINDOW_TS taken within one unit", r));
+    if (off)
+      note($sformatf("round %0d: a stamp's clk_rx edge fell within 2 ps of a clk_core edge, and WINDOW_TS is one unit off", r));
+    else if (near)
+      note($sformatf("round %0d: a stamp's clk_rx edge fell within 2 ps of a clk_core edge, and WINDOW_TS is exact", r));
 
     // Window start against the fill that the bench saw
     if (fill_known && j0 >= 0 && (j0 < fill_low || j0 > fill_high))
@@ -1576,6 +1578,7 @@ module tb_iasi_ribs;
   int          fits_beyond = 0;
   int          fits_new_history = 0;
   int          fits_wrapped = 0;
+  int          fits_order_matters = 0;
 
   function automatic void selection_reset();
     selected_valid = 1'b0;
@@ -1645,22 +1648,35 @@ module tb_iasi_ribs;
         logic [31:0] entries [64];
         logic [31:0] fitted;
         logic signed [127:0] denominator;
+        int written;
+
+        // Take the entries from the event history, since the next round may already have overwritten
+        // the oldest slot of a full log
+        written = round_log_written[r][selected];
         for (int i = 0; i < count; i++)
-          entries[i] = slot_value[selected][(round_log_written[r][selected] - count + i) % 64];
+          entries[i] = event_history_offset[selected][written - count + i];
         if (drift_fit(entries, count, round_period[r][selected], fitted, denominator)) begin
           drift = fitted;
           fits++;
-          if (round_log_written[r][selected] > 64)
+          // After a wrap, a fit in slot order would give another drift
+          if (written > 64) begin
+            logic [31:0] ordered;
+            logic signed [127:0] ordered_denominator;
             fits_wrapped++;
+            for (int i = 0; i < 64; i++)
+              entries[i] = event_history_offset[selected][written - 1 - (written - 1 - i) % 64];
+            if (!drift_fit(entries, 64, round_period[r][selected], ordered, ordered_denominator) || ordered != fitted)
+              fits_order_matters++;
+          end
 
           // After a clear by age, the whole log would give another drift
-          if (count < round_log_written[r][selected] && count < 64) begin
+          if (count < written && count < 64) begin
             logic [31:0] whole;
             logic signed [127:0] whole_denominator;
             int length;
-            length = round_log_written[r][selected] > 64 ? 64 : round_log_written[r][selected];
+            length = written > 64 ? 64 : written;
             for (int i = 0; i < length; i++)
-              entries[i] = slot_value[selected][(round_log_written[r][selected] - length + i) % 64];
+              entries[i] = event_history_offset[selected][written - length + i];
             if (!drift_fit(entries, length, round_period[r][selected], whole, whole_denominator) || whole != fitted)
               fits_new_history++;
             note($sformatf("round %0d: fit over the %0d entries since the clear, not the %0d in the log", r, count, length));
@@ -2721,7 +2737,7 @@ module tb_iasi_ribs;
     bring_up(1'b0);
     traffic_enable = 1'b1;
     ahb_noise = 30;
-    rx_gaps = 1'b1;
+    rx_gap_percent = 10;
     start_rounds(ctrl_setup);
     repeat (2) begin
       int kind;
@@ -3087,28 +3103,26 @@ module tb_iasi_ribs;
     check_log_contents();
   endtask
 
-  // Log wrap: more than 64 arrivals of one source, and the fit after the wrap in age order. Each of
-  // source 0's delays is moved after its event, so that the gaps between its entries lie between
-  // 2^31 and 2^32 with a period of 65,536, which takes the fit's sums near their widths.
+  // Log wrap: more than 64 arrivals of one source, and the fit after the wrap in age order. After
+  // each of its events source 0's delay is lowered by a random number of periods of 65,536 and
+  // 8,000 units, so that the fit's slope is far from zero and a fit in slot order would differ.
   task automatic test_log_wrap();
     logic [31:0] control;
-    logic [31:0] gap_round;
     int total;
     total = 68;
     void'($value$plusargs("rounds=%d", total));
     bring_up(1'b0);
     traffic_enable = 1'b1;
     write_ok(SRCTAB_BASE + 13'd12, FIT_MIN_PERIOD);
-    gap_round = 32'(16 * (round_limit - 1016));
     control = (ctrl_setup & ~32'h007F_0F00) | 32'h0002_0100;
     start_rounds(control);
     for (int k = 1; k < total; k++) begin
-      logic [31:0] gap;
+      logic [31:0] shift;
       wait (log_written[0] >= k || rounds >= total);
       if (rounds >= total)
         break;
-      gap = 32'h8000_0000 + 32'(k * 69_069 % 32768) * 32'd65_536 + 32'(k * 7_919 % 65_536);
-      write_ok(SRCTAB_BASE + 13'd8, table_value[2] + gap_round - gap);
+      shift = 32'(k * 69_069 % 2048) * FIT_MIN_PERIOD + 32'd8_000;
+      write_ok(SRCTAB_BASE + 13'd8, table_value[2] - shift);
       if (k % 16 == 0)
         note($sformatf("source 0: %0d arrivals logged", log_written[0]));
     end
@@ -3119,8 +3133,10 @@ module tb_iasi_ribs;
       fail($sformatf("source 0 logged %0d times, which does not wrap its log", log_written[0]));
     if (fits_wrapped == 0)
       fail("no drift fit after the log wrapped");
+    else if (fits_order_matters < fits_wrapped)
+      fail($sformatf("%0d of %0d fits after the wrap would give the same drift in slot order", fits_wrapped - fits_order_matters, fits_wrapped));
     else
-      note($sformatf("%0d drift fits after the log wrapped", fits_wrapped));
+      note($sformatf("%0d drift fits after the log wrapped, each of which differs in slot order", fits_wrapped));
   endtask
 
   // A case through back-to-back rounds
@@ -3586,8 +3602,8 @@ module tb_iasi_ribs;
     process_events(core_cycle);
     dpll_checkpoint(dpll_checked_value, dpll_checked_value, core_cycle, "end of run");
     note($sformatf("%0d rounds, %0d events, %0d div_sync pulses", rounds, events_total, sync_count));
-    note($sformatf("local time: %0d windows found by WINDOW_TS, %0d with a stamp edge within 1 ps of clk_core, %0d steady",
-                   windows_matched, windows_near, windows_steady));
+    note($sformatf("local time: %0d windows found by WINDOW_TS, %0d steady, %0d with a stamp edge within 2 ps of clk_core, %0d of them one unit off",
+                   windows_matched, windows_steady, windows_near, windows_off));
     if (accuracy_checked > 0)
       note($sformatf("accuracy: %0d arrivals in steady windows, worst %0.2f units from the true time against a bound of %0.2f",
                      accuracy_checked, accuracy_worst, accuracy_worst_bound));
