@@ -1,6 +1,6 @@
 # Testbench runs
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build mutant-proofs
 
 BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/tb_iasi_ribs
@@ -83,3 +83,11 @@ bench: $(BENCH_BIN) $(BENCH_AGE_BIN)
 	cat $(foreach run,$(BENCH_RUNS) age_clear,$(BENCH_DIR)/$(run).time) > $(BENCH_DIR)/summary.txt; \
 	echo "bench: $$failed of $(words $(BENCH_RUNS) age_clear) runs failed"; \
 	test $$failed -eq 0
+
+# Equivalence proof of mutant survivor 11 (the half-band saturation), on smtbmc with Z3
+PROOF_DIR := build/proofs
+
+mutant-proofs:
+	python3 tb/proofs/halfband_saturate.py $(PROOF_DIR)/ribs_halfband_mutant.sv
+	rm -rf $(PROOF_DIR)/halfband
+	eqy -f tb/proofs/halfband_saturate.eqy -d $(PROOF_DIR)/halfband

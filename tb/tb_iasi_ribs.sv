@@ -1681,7 +1681,7 @@ module tb_iasi_ribs;
               fits_new_history++;
             note($sformatf("round %0d: fit over the %0d entries since the clear, not the %0d in the log", r, count, length));
           end
-          if (denominator >= 128'sd1 <<< 32)
+          if (denominator >= 128'sd1 <<< 34)
             fits_wide++;
           if (denominator >= 128'sd1 <<< 53)
             fits_beyond++;
@@ -3160,25 +3160,28 @@ module tb_iasi_ribs;
     stop_rounds();
     check_log_contents();
     if (case_name == "weak" && (fits_held < 2 || fits_wide == 0))
-      fail($sformatf("weak case fits: %0d held, %0d above 2^32, expected two and one", fits_held, fits_wide));
+      fail($sformatf("weak case fits: %0d held, %0d above 2^34, expected two and one", fits_held, fits_wide));
   endtask
 
-  // Give the weak case's fits a zero denominator, one above 2^32 and a period just below the fit's
+  // Give the weak case's fits a zero denominator, a period just below the fit's and one above 2^34
   task automatic weak_periods();
+    logic [31:0] jump;
+    jump = 32'd65_000 * FIT_MIN_PERIOD + 32'd6_000;
 
     // Round 1: a period far above the arrival spread, so that every n_i is 0 and the drift holds
     wait (log_written[0] >= 1);
     write_ok(SRCTAB_BASE + 13'd12, 32'h4000_0000);
 
-    // Round 2: the smallest period that the fit takes, with the arrival moved on by 65,000 periods and
-    // 6,000 units. The fit's denominator is then above 2^32, which no natural spread of a few rounds reaches.
+    // Round 2: one unit below the smallest period that the fit takes, so that the drift holds again
     wait (log_written[0] >= 2);
-    write_ok(SRCTAB_BASE + 13'd12, FIT_MIN_PERIOD);
-    write_ok(SRCTAB_BASE + 13'd8, table_value[2] - (32'd65_000 * FIT_MIN_PERIOD + 32'd6_000));
-
-    // Round 3: one unit below that period, so that the fit does not run and the drift holds
-    wait (log_written[0] >= 3);
     write_ok(SRCTAB_BASE + 13'd12, FIT_MIN_PERIOD - 32'd1);
+    write_ok(SRCTAB_BASE + 13'd8, table_value[2] - jump);
+
+    // Round 3: the smallest period, with the last two arrivals each moved on by 65,000 periods and
+    // 6,000 units. The denominator is then above 2^34, which no natural spread of a few rounds reaches.
+    wait (log_written[0] >= 3);
+    write_ok(SRCTAB_BASE + 13'd12, FIT_MIN_PERIOD);
+    write_ok(SRCTAB_BASE + 13'd8, table_value[2] - jump);
     note("source 0 period and delay changed after each of its first three arrivals");
   endtask
 
