@@ -75,3 +75,8 @@ Not checked
 -----------
 
 The check draws 50 mutants over the RTL as it is read for synthesis, without assertions. Mutants in the netlists and in the SRAM models are not drawn.
+
+Later
+-----
+
+On the RTL in local time, survivor 11 of this run was proved to change no output, and survivor 25 is survivor 26 there, argued but not proved (run record "Mutants in local time").

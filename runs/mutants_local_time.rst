@@ -1,0 +1,74 @@
+Mutants in local time
+=====================
+
+Sign-off's function checks were run on the RTL in local time (commit ``449a74c``) with the bench of commit ``ec88cec`` and the vectors of commit ``eae98c5``, merged in a scratch worktree::
+
+    signoff run signoff/iasi_ribs.toml --only lock,design,bench,mutants,coverage --out build/so_function
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        17 of 17 items passed, 43 s
+    PASS  coverage     5 of 5 items passed, 44 s
+    PASS  mutants      2 of 2 items passed, 248 s
+
+The whole call took 4 min 8 s. The first call, with the bench of commit ``e7af099``, caught one mutant fewer in control logic (105). Coverage is in the run record "Coverage in local time".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench ``e7af099``
+     - Bench ``ec88cec``
+     - Bar
+   * - All modules
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+     - 85%
+   * - Control logic
+     - 17 of 20, one more proved to change no output (85%)
+     - 18 of 20, one more proved to change no output (90%)
+     - 70%
+
+The draw comes from the RTL's text, so its numbers differ from those of the frozen RTL (run record "Mutants at 80 lanes").
+
+Mutant 105 and the weak run
+---------------------------
+
+Mutant 105 holds the drift divider's wide mode off, so the final division runs on the 34-bit low part alone. That part is exact while the remainder stays below 2^33, and the weak run's largest denominator was 8.45 x 10^9, just below it. The weak run now moves two arrivals on by 65,000 periods of 65,536, which gives a denominator of 4.65 x 10^10. A scratch copy of the RTL with the same change (and without the divider's assertion, as the mutant check reads it) fails there::
+
+    FAIL round 3: DRIFT 00000010, expected 00000005
+
+In the second call it is caught by ``test=case,case=weak``.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Place
+     - Change
+     - Disposition
+   * - 11
+     - ``rtl/ribs_halfband.sv:126``
+     - bit 3 of ``u_ingest.u_stage1.scaled_i`` held at 0 in ``value > 13'sd2047``
+     - Changes no output, proved. ``value > 2047`` depends only on bits 12 and 11 of the 13-bit value. ``make mutant-proofs`` writes the stage with the I path's compare changed and proves it equal to the stage as written, partition by partition on smtbmc with Z3 (49 partitions, 19 s, ``DONE (PASS, rc=0)``). With bit 11 held instead the same proof fails on ``ribs_halfband.out_i`` (``DONE (FAIL, rc=2)``)
+   * - 24
+     - ``rtl/ribs_log.sv:192``
+     - bit 2 of the next age held at 0
+     - Caught by the age-clear run, which sign-off does not run. A sign-off run never sees an age step, which comes after 2^21 clk_div4 cycles (105 ms). A scratch copy with the same change fails in the age build with ``FAIL traffic: LOG_STATE[14] read 00010000``, where the age had reached 5
+   * - 94, 110
+     - ``rtl/ribs_log.sv:194`` and ``195``
+     - ``age[source] == 4'd14`` inverted, seen by the entry count and as the condition of its clear
+     - As 24: the count is cleared on every step but the 15th. A scratch copy with the comparison inverted fails in the age build with ``FAIL traffic: LOG_STATE[1] read 00020100``
+   * - 26
+     - ``rtl/ribs_corr.sv:342``
+     - ``u_corr.group[4].first`` is never reset
+     - Changes no output, not proved. The register is loaded from ``first_stage``, which is reset, at every edge of the group's lane clock. Without its reset it keeps its start value only until the first such edge after ``rst_core_n``, where it can at most start the group's lane sums from zero instead of from their unreset values, and the first chip of every pass clears them before any unload. Sign-off's proof did not decide it, and a proof of the unit would have to carry a whole pass of about 600 cycles through an induction, which was not run
+
+Mutant 26 is survivor 25 of the first run at 80 lanes.
+
+Not checked
+-----------
+
+The scratch copies for 24, 94 and 105 were made by hand from the mutants' descriptions, and 110 was taken as the same change as 94. The check draws 50 mutants over the RTL as it is read for synthesis, without assertions. Mutants in the netlists and in the SRAM models are not drawn.
