@@ -1,7 +1,7 @@
 Iasi-RIBS design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan.
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, and T1 to T4 from the review of the local-time change that S1 called for.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R11
      - After a source is lost, most of its 64 log entries are invalid; after a wrap the newest entries sit at low addresses; the 32-bit arrival wraps every 8.74 s and puts a 2^32 step into the fit.
      - serious
-     - An entry count for each source, cleared by ``rst_core_n``; the fit uses the last min(count, 64) entries in age order as differences from the oldest; the drift holds below ``MIN_COUNT``.
-     - Bench runs ``holdover`` (5 rounds, arrivals wrapping through 2^32 in the fit) and ``core_reset``; a wrap of the 64-entry log is not simulated (65 rounds exceed the bench's time)
+     - An entry count for each source, cleared by ``rst_core_n``; the fit uses the last min(count, 64) entries in age order, on the gaps between consecutive entries (T1); the drift holds below ``MIN_COUNT``.
+     - Bench runs ``holdover`` (arrivals wrapping through 2^32 in the fit) and ``core_reset``; bench run ``log_wrap``, 68 rounds that wrap a source's 64-entry log, each fit after the wrap against the bench's own in age order (run by ``make signoff``, outside the landing checks for its length)
    * - R12
      - A host log read meeting a timing write, or a host replica write meeting the prefetch, on two ports in one cycle returns undefined data.
      - minor
@@ -80,8 +80,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - S1
      - Arrival times are counted in clk_rx samples, and clk_rx is asynchronous to clk_core, so a clk_core frequency error never shows in the measured arrival, and the DPLL loop never measures the clock it steers.
      - serious
-     - Open. The fix maps each arrival to clk_core time (a clk_core time counter captured at clk_rx sample ticks and averaged to sub-cycle precision). It changes the timing architecture and is listed as an open item.
-     - Not covered yet
+     - Arrivals are in local time. ``core_time`` counts clk_core cycles, its Gray code is synchronized into clk_rx and stamps every decimated sample, and each window's local time is the average of its first 256 stamps extrapolated to sample 0. T, ``PROP_DELAY``, ``PERIOD`` and ``dpll_steer`` are in 1/16 clk_core cycle.
+     - Bench run ``drift``: clk_core 400 ppm fast, 400 ppm slow and nominal, each arrival against the accuracy bound and its move from round to round; the same run fails on the design before the change (run record "Local time in the testbench")
    * - S2
      - Magnitudes 100, 900, 250, 300, 200 with a threshold of 500: the first local maximum after the crossing is the 300, two samples late.
      - serious
@@ -107,3 +107,23 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - The slave's reset state is ``HREADYOUT`` low and ``HRESP`` high, left through the second ERROR cycle.
      - Bench run ``hclk_reset``, access in the first cycle after the reset
+   * - T1
+     - A selected source with a 1 ms period logs 63 entries one period apart, then no round comes for 4 s. The next entry is 5,199,360,000 units after the oldest, 904,392,704 modulo 2^32, and a fit on differences from the oldest returns about -630 ppm instead of 0. A source caught once in twelve rounds spans more than the 3.36 s wrap over 64 entries without any pause.
+     - serious
+     - The fit works on gaps between consecutive entries, with whole periods and residuals accumulated from the oldest entry in wider arithmetic. Each source has an age in steps of 2^21 clk_div4 cycles, and its entry count is cleared after 15 steps (1.47 to 1.57 s), which keeps every gap in a fit below 2^31 units.
+     - Model self-checks of both cases; bench run ``age_clear`` (the rule at a shorter step, in a build of its own); bench run ``log_wrap``
+   * - T2
+     - A wrap of ``core_time`` between samples 99 and 100 of a window makes the mean of the raw stamps 156 x 2^24 cycles short, and every source found in that window logs and steers 0.84 s off.
+     - serious
+     - t_window = 16 stamp(0) + floor((S - 340,000)/16), modulo 2^32, with S the 20-bit sum of each stamp's difference from stamp(0) modulo 2^32.
+     - Model self-check; ``make window-time``, a simulation of ``ribs_window_time`` alone from random stamp(0) with wraps at four places in the window, against the model
+   * - T3
+     - At 300 ppm a path at offset 318 is 0.60 cycle off from the nominal ratio alone, against the 0.25 cycle that was stated at 100 ppm; two roundings add 1 unit; and a 30.72 MHz clock simulated at 1 ps resolution runs 2.56 ppm fast, which moves a 10 ms run by 2 cycles if the nominal frequency is used.
+     - moderate
+     - Each arrival is checked within 16 abs(tau - 127.5) R abs(epsilon) + 2 units, with epsilon from the simulated clock periods; a run at the nominal ratio is added.
+     - Model self-check over clock phases and offsets 0 to 319; bench run ``drift`` at +400 ppm, -400 ppm and the nominal ratio
+   * - T4
+     - With the window's local time in place of the sample timestamp, the 32-bit sample count has no reader, and synthesis removes it.
+     - minor
+     - The sample count is removed from the specification and the RTL. The window writer pops a waiting sample in every clk_div2 cycle, so no sample is dropped inside a window, and an assertion checks that the FIFO is never written while full.
+     - RTL assertion in every bench run; the bench's own match of each window's first sample by its local time
