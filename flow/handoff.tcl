@@ -6,6 +6,18 @@ set top $::env(DESIGN_TOP)
 read_db $::env(HANDOFF_DB)
 puts "handoff: $step from $::env(HANDOFF_DB)"
 
+# Read a corner's libraries, the hand-off parasitics and the constraints, with the trees built
+proc read_timing {} {
+    foreach lib $::env(HANDOFF_LIBERTY) {
+        read_liberty $lib
+    }
+    read_spef $::env(HANDOFF_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    puts "handoff: parasitics $::env(HANDOFF_SPEF), constraints $::env(HANDOFF_SDC)"
+}
+
 if {$step eq "abstract"} {
     # Block every layer that the block uses over the whole die, since no chip wire may cross it
     write_abstract_lef -bloat_occupied_layers $folder/$top.lef
@@ -17,25 +29,14 @@ if {$step eq "abstract"} {
     write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_master] $folder/$top.v
     puts "handoff: wrote $folder/$top.v"
 
+    # Write the database back as DEF, so that make can hold it to the DEF that sign-off reads
+    write_def $::env(HANDOFF_LAYOUT_DEF)
+    puts "handoff: wrote $::env(HANDOFF_LAYOUT_DEF)"
+
 } elseif {$step eq "corner"} {
     set corner $::env(HANDOFF_CORNER)
-    foreach lib $::env(HANDOFF_LIBERTY) {
-        read_liberty $lib
-    }
-
-    # Extract the routed wires with the kit's rules for this corner
-    puts "handoff: $corner, extraction rules $::env(HANDOFF_RULES)"
-    extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-    set spef $folder/${top}_$corner.spef
-    write_spef $spef
-    read_spef $spef
-    puts "handoff: wrote $spef"
-
-    # The model's constraints leave out the port drivers, which the chip supplies itself.
-    set ::clock_tree_built 1
-    read_sdc $::env(HANDOFF_SDC)
-    set_propagated_clock [all_clocks]
-    puts [format "handoff: %s worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+    read_timing
+    puts [format "handoff: %s worst setup slack %.4f ns, worst hold slack %.4f ns" $corner \
         [worst_slack -max] [worst_slack -min]]
 
     # Write the block as one cell
@@ -45,18 +46,23 @@ if {$step eq "abstract"} {
 
 } elseif {$step eq "mode"} {
     set mode $::env(HANDOFF_MODE)
-    foreach lib $::env(HANDOFF_LIBERTY) {
-        read_liberty $lib
-    }
-
-    # Resolve the port budgets on the routed trees at ss
-    read_spef $::env(HANDOFF_SPEF)
-    set ::clock_tree_built 1
-    read_sdc $::env(HANDOFF_SDC)
-    set_propagated_clock [all_clocks]
+    read_timing
+    puts [format "handoff: %s at ss, worst setup slack %.4f ns, worst hold slack %.4f ns" $mode \
+        [worst_slack -max] [worst_slack -min]]
     set sdc $folder/${top}_$mode.sdc
-    write_sdc -digits 4 $sdc
-    puts "handoff: wrote $sdc"
+    write_sdc -digits 4 $sdc.new
+
+    # Replace the writer's heading, which names the libraries read, so that the file names no file
+    set file [open $sdc.new]
+    set lines [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    set first [lsearch -not -regexp $lines {^\s*(#.*)?$}]
+    set file [open $sdc w]
+    puts $file "# Iasi-RIBS $mode constraints, resolved on the routed clock trees at ss"
+    puts $file [join [lrange $lines $first end] "\n"]
+    close $file
+    file delete $sdc.new
+    puts "handoff: wrote $sdc, [expr {[llength $lines] - $first}] lines"
 
 } else {
     error "handoff: unknown step $step"
