@@ -154,7 +154,7 @@ if {[dict size $budgets] == 0} {
 # Exceptions of a constraint file, one entry a pair of objects
 # The file runs in an interpreter of its own, in which object queries return tagged names and
 # every other command does nothing. Files that it sources from its own folder are read too, and
-# others, such as the sign-off tool's helper, are skipped.
+# others, such as the sign-off tool's SDC procedures, are skipped.
 proc exceptions {path} {
     set reader [interp create]
     $reader eval {
