@@ -58,7 +58,7 @@ The earlier record gave -0.254 ns of setup slack at ss in the hand-off session, 
 
 Two fixes follow. The abstract step writes the database back as DEF and make compares it byte for byte with the DEF that sign-off reads, so views of another layout stop at the first step. The SPEF views are extracted from that DEF by ``flow/extract.tcl``, with the kit's rules of each corner as sign-off uses them, and the model sessions read them. At ss the extraction equals sign-off's own up to the order of some coupling lines.
 
-The trunk nets that shared their buffers' names are renamed on this layout (``clk_core_trunk_2_net``), and the netlist check passes. The derates, the SRAMs' typical views and the propagated clocks are the same in every session and in sign-off, which OpenROAD's flat timing shows by matching sign-off exactly at every corner.
+The trunk nets that shared their buffers' names are renamed on this layout (``clk_core_trunk_2_net``), and the netlist check passes. The derates, the SRAMs' typical views and the propagated clocks are the same in every session and in sign-off. OpenROAD's flat timing shows it: its hold slack equals sign-off's to 0.1 ps at every corner, and its setup slack differs only by what the missing drivers move (below).
 
 ``make handoff`` now ends with the comparison below (``build/handoff/compare.txt``). It fails when sign-off's report names another DEF than the hand-off's, or when a slack differs by more than 20 ps.
 
@@ -122,7 +122,7 @@ The trunk nets that shared their buffers' names are renamed on this layout (``cl
 
 The remaining differences have two causes.
 
-* The model sessions and flat timing read the constraints without ``set_driving_cell``, which also takes the driver off the clock ports. At tt that moves the worst path (a register into the clk_div4 lockup latch) by 8.3 ps. OpenROAD's flat timing at tt with the full constraints gives 3.9469 ns, as sign-off does.
+* The model sessions and flat timing read the constraints without ``set_driving_cell``, which also takes the driver off the clock ports. That moves the worst setup path by 8.3 ps at tt (a register into the clk_div4 lockup latch) and by 4.0 ps at ff. OpenROAD's flat timing at tt with the full constraints gives 3.9469 ns, as sign-off does.
 * The layout tool and OpenROAD calculate a few delays apart on the same SPEF. At ff the model session's worst hold is 12.8 ps below flat timing's and sign-off's, and at ss its setup is 1.1 ps below.
 
 Stand-alone constraints
@@ -169,7 +169,7 @@ Stand-alone constraints
      - 0.0779
      - clk_core
 
-Each equals sign-off's figure of the same mode and corner but one. In shift at ff the hold is 7.7 ps better than sign-off's 0.0702 ns, because the view keeps the reference pins of the port budgets that were chosen at ss. Sign-off chooses them again at ff (``u_peak.window_ts[10]`` against the view's ``u_corr.group[4].lane[6].u_lane.unload[22]``), and the worst hold in shift is the port path from ``rx_q[6]``. By clock, func at ss reads clk_core 0.9250 and 0.5470, clk_rx 14.9009 and 0.6380, hclk 6.4346 and 0.7509, clk_div2 4.3185 and 0.4200, clk_div4 3.1566 and 0.4566 ns.
+Each equals sign-off's figure of the same mode and corner to 0.1 ps but two. In shift the hold at tt and ff is 6.1 and 7.7 ps better than sign-off's 0.1183 and 0.0702 ns, because the view keeps the reference pins of the port budgets that were chosen at ss. Sign-off chooses them again at each corner (at ff ``u_peak.window_ts[10]``, against the view's ``u_corr.group[4].lane[6].u_lane.unload[22]``), and the worst hold in shift is a port path (from ``rx_q[6]`` at ff). By clock, func at ss reads clk_core 0.9250 and 0.5470, clk_rx 14.9009 and 0.6380, hclk 6.4346 and 0.7509, clk_div2 4.3185 and 0.4200, clk_div4 3.1566 and 0.4566 ns.
 
 Timing model content
 --------------------
@@ -250,7 +250,7 @@ Bad inputs
    * - The stand-alone folder in ``build`` or in the checkout
      - fail before any copy
    * - A functional view with an unknown port, no ``hclk`` clock and no ``evt_*`` output delays
-     - fail: five objects not found and 333 unconstrained endpoints at ss
+     - fail: 186 warnings of objects not found (the port, and ``hclk`` wherever it is named) and 333 unconstrained endpoints at ss
    * - The exit-criteria reports of this build
      - fail: two reports missing and one older than the layout
 
@@ -269,7 +269,7 @@ Weaknesses and what was not checked
 * The integration notes tell the chip not to derate the block's cell. The output and clock tree arcs hold no derate, so a chip that follows them sees ``evt_valid`` 0.27 ns early at ss and the clk_core insertion 5% short. The notes must ask for the chip's own derate on the block's cell.
 * The DPLL ports are timed on clk_div4, but their arcs refer to the ``clk_core`` pin. A chip that times them against clk_core's 12.5 ns needs a multicycle of four clk_core periods on them, which no check here covers.
 * The models leave out exceptions with ``-to``, which bound only paths inside the block.
-* A single SDC view keeps the reference pins chosen at ss, so the port budgets at ff count from another register than sign-off's, as the shift hold at ff shows.
-* ``check_setup`` in the stand-alone reading finds 1095 register clock pins of clk_rx and hclk with more than one clock. Sign-off's own checks pass, and this was not pursued.
+* A single SDC view keeps the reference pins chosen at ss, so the port budgets at tt and ff count from other registers than sign-off's, as the shift hold there shows.
+* ``check_setup -multiple_clock`` on the stand-alone views, run by hand, finds 1095 register clock pins of clk_rx and hclk with more than one clock. Sign-off's own checks pass, and this was not pursued.
 * Paths next to the SRAMs rest on their typical-only view, so those arcs are estimates at ss and ff.
 * No chip top has placed the abstract, and the GDS copy was not run through DRC or LVS here. The layout is the one in the build folder, not yet the final layout, which the views must be rebuilt from.
