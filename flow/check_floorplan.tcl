@@ -3,9 +3,6 @@
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 
-# Utilization may stray this many points from the target, for port buffers and repair.
-set util_tolerance 2.0
-
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(SRAM_LEFS) {
@@ -37,7 +34,7 @@ proc um {value} {
 set die [$block getDieArea]
 set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
 set macros {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -55,10 +52,25 @@ foreach inst $macros {
     set box [$inst getBBox]
     set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
-set util [expr {100 * $cell_area / ($core_area - $macro_area)}]
+set free_area [expr {$core_um2 - $macro_area}]
+set util [expr {100 * $cell_area / $free_area}]
 set target [expr {100 * $util_target}]
+set room [expr {($target + $util_tolerance) / 100.0 * $free_area - $cell_area}]
 verdict [expr {abs($util - $target) <= $util_tolerance}] \
-    [format "utilization %.2f%% outside the macros, target %.1f%% within %.1f points" $util $target $util_tolerance]
+    [format "utilization %.2f%% outside the macros, target %.1f%% within %.1f points, %.0f um2 to the upper limit" \
+        $util $target $util_tolerance $room]
+
+# Check the die and core against the frozen outline
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach {name actual frozen} [list die $die_box $die_area core $core_box $core_area] {
+    set equal 1
+    foreach a $actual f $frozen {
+        if {abs($a - $f) > 0.001} {
+            set equal 0
+        }
+    }
+    verdict $equal "$name [join [lmap a $actual {format %.2f $a}]] um, frozen at [join $frozen]"
+}
 
 # Check that every macro is there once
 set found {}

@@ -65,6 +65,21 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
+# Take the frozen outline, which must lie on the site and row grid
+lassign $die_area die_left die_bottom die_right die_top
+lassign $core_area core_left core_bottom core_right core_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+foreach {length step name} [list [expr {$core_left - $die_left}] $site_width "west core inset" \
+        $core_width $site_width "core width" [expr {$core_bottom - $die_bottom}] $row_height "south core inset" \
+        $core_height $row_height "core height"] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        error "floorplan: $name of $length um is not a whole number of $step um steps"
+    }
+}
+
 # Stack each column down from the core top, each SRAM top edge on the 6.9 um grid
 proc top_on_grid {limit grid offset} {
     expr {floor(($limit - $offset) / $grid) * $grid + $offset}
@@ -82,26 +97,15 @@ proc stack_column {names core_top} {
     return $places
 }
 
-set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
-set needed [expr {$south_channel + 2 * $macro_channel}]
-foreach name $west_column {
-    set needed [expr {$needed + $macro_height($name)}]
-}
-set rows [expr {int(ceil($needed / $row_height))}]
-while 1 {
-    set core_top [expr {$core_bottom + $rows * $row_height}]
-    set west_places [stack_column $west_column $core_top]
-    set east_places [stack_column $east_column $core_top]
-    set lowest [expr {min([lindex $west_places end], [lindex $east_places end])}]
-    if {$lowest - $core_bottom >= $south_channel} {
-        break
+set west_places [stack_column $west_column $core_top]
+set east_places [stack_column $east_column $core_top]
+foreach places [list $west_places $east_places] {
+    set below [expr {[lindex $places end] - $core_bottom}]
+    if {$below < $south_channel} {
+        error [format "floorplan: %.2f um below %s, under the %.1f um channel" $below [lindex $places end-1] $south_channel]
     }
-    incr rows
 }
-set core_height [expr {$core_top - $core_bottom}]
 
-# Size the central channel for the target utilization outside the macros
 set west_width 0.0
 foreach name $west_column {
     set west_width [expr {max($west_width, $macro_width($name))}]
@@ -110,36 +114,29 @@ set east_width 0.0
 foreach name $east_column {
     set east_width [expr {max($east_width, $macro_width($name))}]
 }
-set core_width [expr {($cell_area / $util_target + $macro_area) / $core_height}]
 set central [expr {$core_width - $west_width - $east_width}]
-if {$central < $central_channel_min} {
-    puts "floorplan: central channel of [format %.1f $central] um raised to $central_channel_min um"
-    set central $central_channel_min
-}
-set sites [expr {int(round(($west_width + $central + $east_width) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set central [expr {$core_width - $west_width - $east_width}]
-
-set core_right [expr {$core_left + $core_width}]
-set die_width [expr {$core_right + $core_left}]
-set die_height [expr {$core_top + $core_bottom}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
-set util [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 
-puts [format "floorplan: %d cells outside the macros, %d flops, %.0f um2 with scan twins" \
-    [expr {[llength [$block getInsts]] - [llength $west_column] - [llength $east_column]}] $flops $cell_area]
+# Report the starting utilization and the room that its tolerance leaves
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set util [expr {$cell_area / $free_area}]
+set cells [expr {[llength [$block getInsts]] - [llength $west_column] - [llength $east_column]}]
+set room [expr {($util_target + $util_tolerance / 100.0) * $free_area - $cell_area}]
+
+puts [format "floorplan: %d cells outside the macros, %d flops, %.0f um2 with scan twins" $cells $flops $cell_area]
 puts [format "floorplan: macros %.0f um2" $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
     $core_width $core_height $die_width $die_height $aspect]
-puts [format "floorplan: central channel %.2f um, utilization outside the macros %.2f%%" $central [expr {100 * $util}]]
+puts [format "floorplan: central channel %.2f um, utilization outside the macros %.2f%%, target %.1f%% within %.1f points" \
+    $central [expr {100 * $util}] [expr {100 * $util_target}] $util_tolerance]
+puts [format "floorplan: %.0f um2 of cells to the upper limit, %.0f cells of the mean %.2f um2" \
+    $room [expr {$room / ($cell_area / $cells)}] [expr {$cell_area / $cells}]]
 if {$aspect > $aspect_max} {
     error "floorplan: aspect [format %.3f $aspect] over $aspect_max"
 }
 
 # Make the die, rows and tracks
-initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom $core_right $core_top]
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 make_tracks
 
 # Place the macros, the west column mirrored and flush with the west core edge

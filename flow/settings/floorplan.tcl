@@ -1,10 +1,22 @@
 # Floorplan settings
 
-# Outline
-set util_target 0.46
+# Outline, frozen with the RTL
+# The core is 531 rows high, the fewest that stack the west column (three macros 416.54 um high,
+# two 66.46 um channels) above a channel of at least 60 um. It is 4,203 sites wide, the two
+# 683.10 um columns and a 567.18 um central channel, which put the 542,290 um2 of cells at RTL
+# freeze at 46% of the core outside the macros. The inset of 55 sites and 10 rows is the first
+# whole step over the 25 um margin on each side.
+set die_area {0 0 1983.98 1498.72}
+set core_area {25.30 27.20 1958.68 1471.52}
 set aspect_max 1.5
 set core_margin 25.0
 set site_name unithd
+
+# Starting utilization outside the macros
+# The floorplan reports it and the check holds it to the target within the tolerance, which
+# leaves room for the port buffers, ties and repair that placement adds.
+set util_target 0.46
+set util_tolerance 2.0
 
 # Macro columns, north to south
 set west_column {u_window0 u_replica u_window1}
@@ -21,9 +33,6 @@ set south_channel 60.0
 # 2.5 um or more above a line leave the channel beside them short of tracks.
 set sram_top_grid 6.9
 set sram_top_offset 1.2
-
-# The central channel is never made narrower than this, whatever the cell area.
-set central_channel_min 200.0
 
 # Rows stop this far from every macro edge.
 set macro_halo 1.38
