@@ -20,7 +20,3 @@ set cap_margin 20
 
 # Tie cells sit near their loads.
 set tie_separation 5
-
-# Congestion probe after placement
-# The lower layers lose most tracks to pin access and the rails.
-set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
