@@ -158,7 +158,7 @@ foreach entry $boxes {
     }
 }
 
-# Check that a soft blockage covers the mouth of every macro channel
+# Check that a soft blockage covers every channel between two macros, from its mouth to the core edge
 set blockages {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
@@ -174,18 +174,21 @@ foreach column [list $west_column $east_column] side {west east} {
         set low [um [$lower_box yMax]]
         set high [um [$upper_box yMin]]
         if {$side eq "west"} {
-            set mouth [um [expr {min([$upper_box xMax], [$lower_box xMax])}]]
+            set left [um [$core xMin]]
+            set right [um [expr {min([$upper_box xMax], [$lower_box xMax])}]]
         } else {
-            set mouth [um [expr {max([$upper_box xMin], [$lower_box xMin])}]]
+            set left [um [expr {max([$upper_box xMin], [$lower_box xMin])}]]
+            set right [um [$core xMax]]
         }
         set covered 0
         foreach box $blockages {
             lassign $box bx1 by1 bx2 by2
-            if {$bx1 <= $mouth && $mouth <= $bx2 && $by1 <= $low + 1 && $by2 >= $high - 1} {
+            if {$bx1 <= $left + 1 && $bx2 >= $right - 1 && $by1 <= $low + 1 && $by2 >= $high - 1} {
                 set covered 1
             }
         }
-        verdict $covered "soft blockage at the mouth of the channel between $upper and $lower"
+        verdict $covered [format "soft blockage over the channel between %s and %s, %.2f to %.2f um" \
+            $upper $lower $left $right]
     }
 }
 

@@ -161,7 +161,7 @@ foreach name [concat $west_column $east_column] {
 # Cut the rows at the macros and drop pieces too short for taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_height 14
 
-# Block the channel mouths softly so that global placement leaves them for routing
+# Block the macro channels softly so that global placement leaves them for routing
 proc soft_blockage {x1 y1 x2 y2} {
     set dbu [[ord::get_db_block] getDefUnits]
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
@@ -190,13 +190,15 @@ set west_gaps [column_gaps $west_places $core_bottom]
 set east_gaps [column_gaps $east_places $core_bottom]
 foreach {low high width} $west_gaps {
     set mouth [expr {$core_left + $width}]
-    soft_blockage [expr {$mouth - $mouth_depth}] $low $mouth $high
-    puts [format "floorplan: west channel %.2f to %.2f um, mouth at %.2f um" $low $high $mouth]
+    set depth [expr {$low > $core_bottom ? $width : $mouth_depth}]
+    soft_blockage [expr {$mouth - $depth}] $low $mouth $high
+    puts [format "floorplan: west channel %.2f to %.2f um, mouth at %.2f um, blocked for %.2f um" $low $high $mouth $depth]
 }
 foreach {low high width} $east_gaps {
     set mouth [expr {$core_right - $width}]
-    soft_blockage $mouth $low [expr {$mouth + $mouth_depth}] $high
-    puts [format "floorplan: east channel %.2f to %.2f um, mouth at %.2f um" $low $high $mouth]
+    set depth [expr {$low > $core_bottom ? $width : $mouth_depth}]
+    soft_blockage $mouth $low [expr {$mouth + $depth}] $high
+    puts [format "floorplan: east channel %.2f to %.2f um, mouth at %.2f um, blocked for %.2f um" $low $high $mouth $depth]
 }
 set west_mouth [expr {$core_left + $west_width}]
 set east_mouth [expr {$core_right - $east_width}]

@@ -37,7 +37,9 @@ set sram_top_offset 1.2
 # Rows stop this far from every macro edge.
 set macro_halo 1.38
 
-# Soft blockages reach this far into each macro channel from its mouth.
+# A soft blockage covers every channel between two macros from its mouth to the core edge, since
+# the nets of cells placed beyond a mouth all leave through it, and overflowed it at global route.
+# The channels below the columns reach the die edge and are blocked this far from their mouths.
 set mouth_depth 50.0
 
 # Pin sides, each group facing the channel that it feeds

@@ -11,7 +11,9 @@ set clock_wire_layer met3
 set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # Global placement
-set place_density 0.60
+# The macro channels are blocked, so the cells need 0.665 of the free area and the target sits just
+# above that.
+set place_density 0.68
 set place_padding 1
 
 # Design repair
