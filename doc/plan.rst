@@ -270,29 +270,36 @@ The macros fill most of the outline, and the data flow runs from west to east, s
      - ``u_log0``, ``u_log1`` (512x32), ``u_srctab`` (256x32, 479.78 x 397.5 um)
      - R0
 
-Channels of at least 60 um separate the macros of a column, and every macro edge that faces the die boundary keeps at least 25 um of routing margin for the tie-offs on port 1. The central channel holds the lane array, with the sample chain starting at the window column, then ``ribs_peak``, ``ribs_timing`` and ``ribs_select`` towards the east column, and ``ribs_ahb`` and ``ribs_clkgen`` at the south. Soft blockages at the channel mouths keep the placer from packing them. Signals route on met1 to met4; met4 straps in the channels and met5 straps over the whole core carry VPWR and VGND, joined to each macro's ``vccd1`` and ``vssd1``.
+Channels of at least 60 um separate the macros of a column, and every macro edge that faces the die boundary keeps at least 25 um of routing margin for the tie-offs on port 1. The central channel holds the lane array, with the sample chain starting at the window column, then ``ribs_peak``, ``ribs_timing`` and ``ribs_select`` towards the east column, and ``ribs_ahb`` and ``ribs_clkgen`` at the south. Signals route on met1 to met4; met4 straps in the channels and met5 straps over the whole core carry VPWR and VGND, joined to each macro's ``vccd1`` and ``vssd1``.
 
 Port 0's data pins lie on each macro's south edge, so the bottom macro of each column also keeps a 60 um channel below it. Each macro's top edge sits 1.2 um above a multiple of the 6.9 um routing grid, which turns the 60 um channels into 66.46 um.
 
-Starting utilization is 46%, computed as the standard-cell area of the placed netlist (scan flops in) over the core area outside the macros. The central channel width follows from it.
+A soft blockage covers each channel between two macros from its mouth to the core edge, so global placement leaves these channels to the routes that pass through them, and only the port buffers and a few repair cells are legalized into them. The channels below the columns reach the die edge and are blocked for 50 um from their mouths. Cells placed further into a channel send all their nets out through its mouth, which overflowed at global route while the blockages reached only 50 um into every channel (run record "Channel blockages").
+
+Outline
+~~~~~~~
+
+The outline is frozen with the RTL, and the floorplan takes the die and core as fixed. Their sizes are derived under "Sizes and margins". Starting utilization is the standard-cell area of the netlist as placed (scan flops in) over the core area outside the macros, which is 1,179,014 um2. It is a result of each netlist: the floorplan reports it, and the floorplan check fails when the placed design is more than 2 points from 46%. Placement adds port buffers, ties and repair, about 0.7 points.
 
 .. list-table:: Outline at LANES = 80
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells, scan flops in
-     - 542,290 um2
-   * - Macros
-     - 1,613,405 um2
+   * - Die
+     - 1,983.98 x 1,498.72 um, 2,973,431 um2 (aspect 1.32)
    * - Core
      - 1,933.38 x 1,444.32 um
-   * - Die
-     - 1,983.98 x 1,498.72 um (aspect 1.32)
+   * - Macros
+     - 1,613,405 um2
    * - Central channel
      - 567.18 um
+   * - Standard cells, scan flops in
+     - 542,290 um2 at the floorplan, 550,075 um2 placed
    * - Utilization outside the macros
-     - 46.00% at the floorplan, 46.87% after placement
+     - 46.00% at the floorplan (run record "Fixed outline"), 46.66% placed (run record "Channel blockages")
+   * - Room to 48% after placement
+     - 15,852 um2, about 1,140 cells of the placed mean of 13.87 um2, or 590 scan flops
 
 Sizes and margins
 -----------------
@@ -303,6 +310,18 @@ Sizes and margins
    * - Item
      - Value
      - Derivation
+   * - Core height
+     - 1,444.32 um, 531 rows of 2.72 um
+     - The west column takes three macros of 416.54 um, two channels of 66.46 um and 61.16 um below it (at least 60 um, with each top edge on the routing grid), 1,443.70 um in all, rounded up to whole rows
+   * - Core width
+     - 1,933.38 um, 4,203 sites of 0.46 um
+     - (542,290 / 0.46 + 1,613,405) / 1,444.32 = 1,933.30 um rounded up to whole sites, for 46% at RTL freeze, which leaves a central channel of 1,933.38 - 2 x 683.10 = 567.18 um
+   * - Core inset
+     - 25.30 um west and east, 27.20 um south and north
+     - 55 sites and 10 rows, the first whole steps over the 25 um routing margin
+   * - Utilization tolerance
+     - 46% within 2 points
+     - room for the port buffers, ties and repair that placement adds, and for RTL changes after freeze
    * - Lanes
      - LANES = 80
      - Synthesis at the slow corner gave 32,804 cells at 64 lanes and 37,744 at 80, about 1,230 cells for each group of eight lanes, so 80 comes nearest the planned 38,000

@@ -6,3 +6,5 @@ cts_lanes64_trials,clock tree,-8.258,-8.258,-0.020,n/a,n/a,495016
 cts_lanes80,clock tree,0.687,0.000,0.100,0,n/a,566780
 route_timing,detailed route,-0.203,-0.737,0.431,0,0,n/a
 route_lanes80,GDS,0.900,0.000,0.069,0,0,579020
+floorplan_fixed_outline,global placement,0.741,0.000,0.180,0,n/a,552550
+route_channel_mouth,GDS,1.515,0.000,-0.009,0,0,572842
