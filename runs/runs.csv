@@ -8,3 +8,5 @@ route_timing,detailed route,-0.203,-0.737,0.431,0,0,n/a
 route_lanes80,GDS,0.900,0.000,0.069,0,0,579020
 cts_ff_attempts_inverter_pairs,GDS,0.839,0.000,0.074,0,0,577998
 cts_ff_attempts_serpentine,routed DEF,0.900,0.000,0.063,0,n/a,579020
+floorplan_fixed_outline,global placement,0.741,0.000,0.180,0,n/a,552550
+route_channel_mouth,GDS,1.515,0.000,-0.009,0,0,572842
