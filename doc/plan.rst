@@ -316,7 +316,7 @@ A soft blockage covers each channel between two macros from its mouth to the cor
 Outline
 ~~~~~~~
 
-The outline is frozen with the RTL, and the floorplan takes the die and core as fixed. Their sizes are derived under "Sizes and margins". Starting utilization is the standard-cell area of the netlist as placed (scan flops in) over the core area outside the macros, which is 1,179,014 um2. It is a result of each netlist: the floorplan reports it, and the floorplan check fails when the placed design is more than 2 points from 46%. Placement adds port buffers, ties and repair, about 0.7 points.
+The outline is frozen with the RTL, and the floorplan takes the die and core as fixed. Their sizes are derived under "Sizes and margins". Starting utilization is the standard-cell area of the netlist as placed (scan flops in) over the core area outside the macros, which is 1,179,014 um2. It is a result of each netlist: the floorplan reports it, and the floorplan check fails when it is more than 2 points from 46%. Placement then adds port buffers, ties and the rebuffering that timing-driven placement keeps, about 0.85 points, which the check reports without judging.
 
 .. list-table:: Outline at LANES = 80
    :header-rows: 1

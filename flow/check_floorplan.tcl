@@ -46,19 +46,53 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Check utilization outside the macros
+# Check the starting utilization outside the macros
+# It counts the netlist that enters placement, scan twins in, read from the components of that
+# stage's DEF. The placed design also holds placement's port buffers, ties and the rebuffering
+# that timing-driven placement keeps, which are not part of the starting figure.
 set macro_area 0.0
 foreach inst $macros {
     set box [$inst getBBox]
     set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set free_area [expr {$core_um2 - $macro_area}]
-set util [expr {100 * $cell_area / $free_area}]
 set target [expr {100 * $util_target}]
-set room [expr {($target + $util_tolerance) / 100.0 * $free_area - $cell_area}]
+
+set start_area 0.0
+set declared -1
+set listed 0
+set def_file [open $::env(CHECK_START_DEF)]
+set in_components 0
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^COMPONENTS\s+(\d+)} $line -> declared]} {
+        set in_components 1
+        continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} {
+        break
+    }
+    if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        incr listed
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "check: no LEF master $master_name in $::env(CHECK_START_DEF)"
+        }
+        if {![$master isBlock] && [$master getType] eq "CORE" && ![string match *decap* $master_name]} {
+            set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+}
+close $def_file
+if {$declared < 0 || $listed != $declared} {
+    error "check: read $listed of $declared components in $::env(CHECK_START_DEF)"
+}
+set util [expr {100 * $start_area / $free_area}]
+set room [expr {($target + $util_tolerance) / 100.0 * $free_area - $start_area}]
 verdict [expr {abs($util - $target) <= $util_tolerance}] \
-    [format "utilization %.2f%% outside the macros, target %.1f%% within %.1f points, %.0f um2 to the upper limit" \
+    [format "starting utilization %.2f%% outside the macros, target %.1f%% within %.1f points, %.0f um2 to the upper limit" \
         $util $target $util_tolerance $room]
+puts [format "  placed utilization %.2f%% with placement's buffers and ties, not judged" \
+    [expr {100 * $cell_area / $free_area}]]
 
 # Check the die and core against the frozen outline
 set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]

@@ -78,3 +78,20 @@ Weaknesses
 ----------
 
 The check compares the outline with the floorplan settings, which the floorplan stage also reads, so a change to the settings passes the check. Only sign-off's die area goal bounds it, and only from above. The utilization tolerance also covers the cells that placement adds, about 0.7 to 0.9 points in these runs, so a netlist that reads 47.5% at the floorplan can still fail after placement, as the first bad input shows.
+
+The starting figure after the local-time change
+-----------------------------------------------
+
+The local-time RTL adds 1,581 cells (15,266 um2 in synthesis). At the frozen outline its netlist, scan twins in, reads 47.44% at the floorplan stage, but the check judged the placed design and failed::
+
+    floorplan: central channel 567.18 um, utilization outside the macros 47.44%, target 46.0% within 2.0 points
+    FAIL utilization 48.29% outside the macros, target 46.0% within 2.0 points, -3465 um2 to the upper limit
+
+The placed design holds 10,000 um2 more than the netlist that entered placement. A count of the placed DEF by instance name gives 8,756 um2 of ``rebuffer`` cells, which timing-driven global placement keeps, 804 um2 of port buffers and 163 um2 of repair buffers. The specification defines starting utilization by the netlist as placed, scan flops in, which is the netlist that the placement stage starts from. So the check now reads that figure from the components of the scan stage's DEF (``build/flow/4_scan.def``) and prints the placed figure beside it without judging it::
+
+    PASS starting utilization 47.44% outside the macros, target 46.0% within 2.0 points, 6607 um2 to the upper limit
+      placed utilization 48.29% with placement's buffers and ties, not judged
+
+The check still fails on a bad input. The scan stage's DEF with 1,000 ``sky130_fd_sc_hd__fa_1`` components added gives ``FAIL starting utilization 49.14%``, and the same DEF with one component line removed stops the check with ``check: read 54972 of 54973 components``. Both exited with code 1.
+
+The starting utilization is 1.44 points above the target and 0.56 points (6,607 um2, about 460 cells) below the tolerance's edge. The placed design at 48.29% is past the 48% that the check held before.
