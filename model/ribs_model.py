@@ -1,5 +1,8 @@
 """Iasi-RIBS reference model"""
 
+import math
+from fractions import Fraction
+
 import numpy as np
 
 SOURCES = 16
@@ -136,22 +139,152 @@ def search(samples_i, samples_q, chip_i, chip_q, threshold, lanes):
     return True, 64 * tau + fraction
 
 
+# Local time
+
+UNIT = 16
+NOMINAL_RATIO = Fraction(125, 12)
+AVERAGED = 256
+NOMINAL_SUM = 340000
+SUM_BITS = 20
+DIFFERENCE_LIMIT = 2700
+
+
+class WidthError(AssertionError):
+    """An intermediate left the width that the specification gives it."""
+
+
+def check_width(name, value, bits, signed=False):
+    low, high = (-(1 << (bits - 1)), 1 << (bits - 1)) if signed else (0, 1 << bits)
+    if not low <= value < high:
+        kind = "signed" if signed else "unsigned"
+        raise WidthError(f"{name} = {value} does not fit {bits} bits {kind}")
+
+
+def window_time(stamps):
+    """t_window in 1/16 cycle from the stamps of a window's first 256 samples."""
+    first = stamps[0] & MASK32
+    total = 0
+    for stamp in stamps[:AVERAGED]:
+        difference = (stamp - first) & MASK32
+        if difference >= DIFFERENCE_LIMIT:
+            raise WidthError(f"stamp difference {difference} is not below {DIFFERENCE_LIMIT}")
+        total += difference
+    check_width("window sum", total, SUM_BITS)
+
+    # Python's shift of a negative number is the arithmetic floor
+    return (UNIT * first + ((total - NOMINAL_SUM) >> 4)) & MASK32
+
+
+def arrival(t_window, pos, prop_delay):
+    """Arrival T in 1/16 cycle, modulo 2^32, from a path position in 1/64 sample."""
+    if pos <= 0:
+        raise ValueError(f"path position {pos} is not positive")
+    return (t_window + (125 * pos + 24) // 48 - prop_delay) & MASK32
+
+
+class Clocks:
+    """clk_core and clk_rx as exact periods and edges, in any one time unit (integer ps, say).
+
+    core_edge is the first clk_core rising edge after rst_core_n rises, and rx_edge the clk_rx
+    edge that captures the first valid input after the FIFO starts to accept samples.
+    """
+
+    def __init__(self, core_period, rx_period, core_edge=0, rx_edge=0):
+        self.core_period = Fraction(core_period)
+        self.rx_period = Fraction(rx_period)
+        self.core_edge = Fraction(core_edge)
+        self.rx_edge = Fraction(rx_edge)
+
+    def local_time(self, t):
+        """l(t) in clk_core cycles, not reduced modulo 2^32."""
+        if t < self.core_edge + self.core_period:
+            raise ValueError("local time is defined from the second clk_core edge on")
+        return (t - self.core_edge) / self.core_period - 1
+
+    def ratio(self):
+        """R_true, clk_core cycles a decimated sample with rx_valid high in every cycle."""
+        return 4 * self.rx_period / self.core_period
+
+    def epsilon(self):
+        return self.ratio() / NOMINAL_RATIO - 1
+
+    def latency(self):
+        """L, the mean delay of a stamp after the capture, in clk_core cycles."""
+        return self.ratio() - Fraction(3, 2)
+
+    def capture(self, sample, valid_inputs=None):
+        """Capture time of the newest input of decimated sample j (input 4j + 3).
+
+        valid_inputs, if given, lists the clk_rx cycle of each valid input in order.
+        """
+        index = 4 * sample + 3
+        cycle = index if valid_inputs is None else valid_inputs[index]
+        return self.rx_edge + cycle * self.rx_period
+
+    def stamp(self, capture):
+        return (math.floor(self.local_time(capture + 4 * self.rx_period)) - 1) & MASK32
+
+    def stamps(self, first_sample, count, valid_inputs=None):
+        return [self.stamp(self.capture(first_sample + i, valid_inputs)) for i in range(count)]
+
+    def true_arrival(self, capture, tau, prop_delay=0):
+        """T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, exact and not wrapped."""
+        return UNIT * (self.local_time(capture) + self.latency() + Fraction(tau) * self.ratio()) - prop_delay
+
+    def bound(self, tau):
+        """Accuracy bound on |T - T_true| in 1/16 cycle for a path at tau samples."""
+        return UNIT * abs(Fraction(tau) - Fraction(255, 2)) * NOMINAL_RATIO * abs(self.epsilon()) + 2
+
+
+def wrapped_difference(a, b):
+    """a - b for a, b modulo 2^32 (or exact), as the nearest signed value."""
+    difference = (a - b) % (1 << 32)
+    return difference - (1 << 32) if difference >= 1 << 31 else difference
+
+
 # Timing and log
 
-def arrival(window_ts, pos, prop_delay):
-    return (64 * window_ts + pos - prop_delay) & MASK32
+AGE_STEP_BITS = 21
+AGE_LIMIT = 15
+
+
+def log_age(last_write, time, step_bits=AGE_STEP_BITS):
+    """Age of a source at clk_div4 cycle `time` after its last write (or rst_core_n) at `last_write`.
+
+    The age counter wraps on every cycle that is a multiple of 2^step_bits. A write in the cycle of a
+    wrap sets the age to 0.
+    """
+    return min(AGE_LIMIT, (time >> step_bits) - (last_write >> step_bits))
 
 
 class Log:
-    def __init__(self):
+    def __init__(self, step_bits=AGE_STEP_BITS):
         self.entries = [[0] * LOG_DEPTH for _ in range(SOURCES)]
         self.pointer = [0] * SOURCES
         self.count = [0] * SOURCES
+        self.step_bits = step_bits
+        self.last_write = [0] * SOURCES
+        self.time = 0
 
-    def write(self, source, value):
+    def advance(self, time):
+        """Move to clk_div4 cycle `time`, clearing the count of every source whose age reaches 15."""
+        if time < self.time:
+            raise ValueError("log time runs backwards")
+        for s in range(SOURCES):
+            if log_age(self.last_write[s], time, self.step_bits) >= AGE_LIMIT:
+                self.count[s] = 0
+        self.time = time
+
+    def age(self, source):
+        return log_age(self.last_write[source], self.time, self.step_bits)
+
+    def write(self, source, value, time=None):
+        if time is not None:
+            self.advance(time)
         self.entries[source][self.pointer[source]] = value & MASK32
         self.pointer[source] = (self.pointer[source] + 1) % LOG_DEPTH
         self.count[source] = min(self.count[source] + 1, LOG_DEPTH)
+        self.last_write[source] = self.time
 
     def newest(self, source, length):
         """The last `length` entries of a source, oldest first."""
@@ -161,38 +294,72 @@ class Log:
 
 # Drift fit
 
+MIN_PERIOD = 1 << 16
+
+# Widths of the fit's terms: (bits, signed)
+FIT_WIDTHS = {
+    "m": (17, False),
+    "n": (23, False),
+    "sum_n": (28, False),
+    "sum_nn": (50, False),
+    "r": (38, True),
+    "sum_r": (43, True),
+    "sum_nr": (49, True),
+    "numerator": (56, True),
+    "denominator": (56, False),
+}
+
+
 def to_signed32(value):
     value &= MASK32
     return value - (1 << 32) if value & 0x80000000 else value
 
 
-def drift_fit(entries, period):
-    """Drift in 1/16384 sample per period from entries oldest first, or None if no fit."""
+def fit_terms(entries, period):
+    """Periods, residuals and sums of the fit on gaps, each checked against its width."""
+    periods = [0]
+    residuals = [0]
+    largest = dict(m=0, n=0, r=0)
+    for previous, entry in zip(entries, entries[1:]):
+        gap = (entry - previous) & MASK32
+        whole = (gap + period // 2) // period
+        periods.append(periods[-1] + whole)
+        residuals.append(residuals[-1] + gap - whole * period)
+        check_width("m", whole, *FIT_WIDTHS["m"])
+        check_width("n", periods[-1], *FIT_WIDTHS["n"])
+        check_width("r", residuals[-1], *FIT_WIDTHS["r"])
+        largest["m"] = max(largest["m"], whole)
+        largest["n"] = max(largest["n"], periods[-1])
+        largest["r"] = max(largest["r"], abs(residuals[-1]))
+
     count = len(entries)
-    if period == 0:
-        return None
+    terms = dict(
+        sum_n=sum(periods),
+        sum_nn=sum(n * n for n in periods),
+        sum_r=sum(residuals),
+        sum_nr=sum(n * r for n, r in zip(periods, residuals)),
+    )
+    terms["numerator"] = count * terms["sum_nr"] - terms["sum_n"] * terms["sum_r"]
+    terms["denominator"] = count * terms["sum_nn"] - terms["sum_n"] ** 2
+    for name, value in terms.items():
+        check_width(name, value, *FIT_WIDTHS[name])
+    terms.update(largest)
+    return terms
 
-    # Split each difference from the oldest into periods and residual
-    periods = []
-    residuals = []
-    for entry in entries:
-        difference = (entry - entries[0]) & MASK32
-        n = (difference + period // 2) // period
-        periods.append(n)
-        residuals.append(difference - n * period)
 
-    sum_n = sum(periods)
-    sum_r = sum(residuals)
-    sum_nn = sum(n * n for n in periods)
-    sum_nr = sum(n * r for n, r in zip(periods, residuals))
-    den = count * sum_nn - sum_n * sum_n
-    if den <= 0:
+def drift_fit(entries, period):
+    """Drift in 1/4096 cycle per period from entries oldest first, or None if no fit."""
+    if period < MIN_PERIOD or len(entries) < 2:
         return None
-    num = 256 * (count * sum_nr - sum_n * sum_r)
+    terms = fit_terms(entries, period)
+    if terms["denominator"] <= 0:
+        return None
+    dividend = 256 * terms["numerator"]
+    check_width("dividend", dividend, 64, signed=True)
 
     # Truncate toward zero, then saturate
-    drift = abs(num) // den
-    if num < 0:
+    drift = abs(dividend) // terms["denominator"]
+    if dividend < 0:
         drift = -drift
     return max(-(1 << 31), min((1 << 31) - 1, drift))
 
@@ -274,8 +441,13 @@ class Selection:
             self.steer = self.drift & MASK32
 
 
-def run_round(window_i, window_q, window_ts, sources, replicas, lanes, log, selection):
-    """Search every source in one window, log and select; returns (found, pos, arrivals)."""
+def run_round(window_i, window_q, t_window, sources, replicas, lanes, log, selection, time=None):
+    """Search every source in one window, log and select; returns (found, pos, arrivals).
+
+    time is the clk_div4 cycle of the round's log writes, for the age rule.
+    """
+    if time is not None:
+        log.advance(time)
     found = []
     positions = []
     arrivals = []
@@ -284,7 +456,7 @@ def run_round(window_i, window_q, window_ts, sources, replicas, lanes, log, sele
         hit, pos = search(window_i, window_q, chip_i, chip_q, source.threshold, lanes)
         found.append(hit)
         positions.append(pos)
-        arrivals.append(arrival(window_ts, pos, source.prop_delay) if hit else None)
+        arrivals.append(arrival(t_window, pos, source.prop_delay) if hit else None)
         if hit:
             log.write(s, arrivals[-1])
     selection.end_round(sources, found, arrivals, log)

@@ -1,12 +1,23 @@
 """Model self-checks"""
 
+import argparse
+import math
+import random
 import sys
+from fractions import Fraction
 
 import numpy as np
 
 from model import ribs_model as rm
 
-PERIOD = 16384
+PERIOD = 1 << 16
+CORE_PS = 12_500
+NOMINAL_RX_PS = Fraction(10 ** 12, 30_720_000)
+LANES = 80
+
+
+def report(text):
+    print(f"  {text}", flush=True)
 
 
 def check_half_band(impulse=32):
@@ -78,7 +89,9 @@ def check_missed_symbols(last=5 * PERIOD):
     """S4: entries at 0, P, 2P and 5P give a drift of 0, also across the 32-bit wrap."""
     for base in (0, (1 << 32) - PERIOD):
         entries = [(base + offset) & rm.MASK32 for offset in (0, PERIOD, 2 * PERIOD, last)]
-        if rm.drift_fit(entries, PERIOD) != 0:
+        drift = rm.drift_fit(entries, PERIOD)
+        report(f"base {base:#010x}: drift {drift}")
+        if drift != 0:
             return False
     return True
 
@@ -93,6 +106,212 @@ def check_drift_saturation(residual=(1 << 29) - 1):
     period = 1 << 30
     entries = [0, period, 2 * period + residual]
     return rm.drift_fit(entries, period) == (1 << 31) - 1 and rm.drift_fit([0, 0, 0], period) is None
+
+
+def check_short_period(period=rm.MIN_PERIOD - 1):
+    # A period below 65,536 units is never fitted, and 65,536 is
+    entries = [0, 1 << 16, 2 << 16, (3 << 16) + 1]
+    return rm.drift_fit(entries, period) is None and rm.drift_fit(entries, rm.MIN_PERIOD) == 76
+
+
+def raw_mean_time(stamps):
+    """The window's time from the mean of the raw stamps, which a wrap breaks."""
+    return (16 * sum(stamps[:rm.AVERAGED]) // rm.AVERAGED - 16 * rm.NOMINAL_SUM // rm.AVERAGED) & rm.MASK32
+
+
+def check_window_wrap(window=rm.window_time, trials=200):
+    """T2: a wrap of core_time between samples 99 and 100, and random stamp(0)."""
+    rng = random.Random(2)
+    clocks = rm.Clocks(CORE_PS, NOMINAL_RX_PS, rx_edge=7 * CORE_PS)
+
+    # Put the wrap between the stamps of samples 99 and 100
+    wrap_at = clocks.capture(99) + 4 * clocks.rx_period
+    clocks.core_edge = wrap_at - (Fraction(1 << 32) + Fraction(3, 2)) * clocks.core_period
+    cases = [("wrap between 99 and 100", clocks)]
+    for trial in range(trials):
+        offset = rng.randrange(1 << 32) * clocks.core_period + Fraction(rng.randrange(12), 12) * clocks.core_period
+        cases.append((f"random {trial}", rm.Clocks(CORE_PS, NOMINAL_RX_PS, core_edge=-offset, rx_edge=7 * CORE_PS)))
+
+    for name, case in cases:
+        exact = [math.floor(case.local_time(case.capture(i) + 4 * case.rx_period)) - 1 for i in range(rm.AVERAGED)]
+        stamps = [stamp & rm.MASK32 for stamp in exact]
+        expected = (16 * exact[0] + ((sum(exact) - rm.AVERAGED * exact[0] - rm.NOMINAL_SUM) >> 4)) & rm.MASK32
+        result = window(stamps)
+        if name.startswith("wrap"):
+            report(f"{name}: stamps {stamps[99]:#010x} and {stamps[100]:#010x}, t_window {result:#010x}, "
+                   f"unwrapped {expected:#010x}")
+        if result != expected:
+            report(f"{name}: t_window {result:#010x}, expected {expected:#010x}")
+            return False
+    report(f"{trials} windows from random stamp(0) agree with the unwrapped sum")
+    return True
+
+
+def check_age_clear(step_bits=rm.AGE_STEP_BITS):
+    """T1: 63 entries one period apart, then 4 s without a round; the age rule clears the count."""
+    period = 1_280_000
+    cycles = 20_000
+    sources = [rm.Source(enable=s == 0, stratum=1, period=period) for s in range(rm.SOURCES)]
+    log = rm.Log(step_bits)
+    selection = rm.Selection(hyst=1, min_count=4)
+
+    def play(value, time):
+        found = [s == 0 for s in range(rm.SOURCES)]
+        arrivals = [value & rm.MASK32 if s == 0 else None for s in range(rm.SOURCES)]
+        log.advance(time)
+        log.write(0, arrivals[0])
+        selection.end_round(sources, found, arrivals, log)
+
+    for i in range(63):
+        play(i * period, i * cycles)
+    if selection.drift != 0 or log.count[0] != 63:
+        return False
+
+    # Let 4 s pass (80,000,000 clk_div4 cycles), then log one more arrival
+    pause = 4 * 16 * 80_000_000
+    play(62 * period + pause, 62 * cycles + 80_000_000)
+    entries = [i * period for i in range(63)] + [(62 * period + pause) & rm.MASK32]
+    wrong = rm.drift_fit(entries, period)
+    report(f"after the pause: count {log.count[0]}, age {log.age(0)}, drift {selection.drift}; "
+           f"a fit over all 64 entries would give {wrong} ({wrong / (256 * period) * 1e6:.0f} ppm)")
+    return log.count[0] == 1 and selection.drift == 0
+
+
+def check_age_steps(step_bits=rm.AGE_STEP_BITS):
+    """The count is cleared between 14 and 15 steps of 2^21 clk_div4 cycles after the last write."""
+    step = 1 << 21
+    for last in (0, 12_345, step - 1, step, 5 * step + 77):
+        log = rm.Log(step_bits)
+        log.advance(last)
+        log.write(3, 42)
+        time = last
+        while log.count[3]:
+            time += 1 << 10
+            log.advance(time)
+        cleared = time - last
+        if not 14 * step < cleared <= 15 * step + (1 << 10):
+            report(f"write at {last}: count cleared {cleared} cycles later")
+            return False
+
+    # A write in the cycle of a wrap sets the age to 0
+    log = rm.Log(step_bits)
+    log.advance(3 * step)
+    log.write(3, 42)
+    return log.age(3) == 0 and rm.log_age(3 * step, 4 * step - 1) == 0 and rm.log_age(3 * step, 4 * step) == 1
+
+
+def fit_from_oldest(entries, period):
+    """The fit on differences from the oldest entry, which a span above 2^32 breaks."""
+    periods = []
+    residuals = []
+    for entry in entries:
+        difference = (entry - entries[0]) & rm.MASK32
+        whole = (difference + period // 2) // period
+        periods.append(whole)
+        residuals.append(difference - whole * period)
+    count = len(entries)
+    numerator = 256 * (count * sum(n * r for n, r in zip(periods, residuals)) - sum(periods) * sum(residuals))
+    denominator = count * sum(n * n for n in periods) - sum(periods) ** 2
+    drift = abs(numerator) // denominator
+    return -drift if numerator < 0 else drift
+
+
+def check_sparse_source(fit=rm.drift_fit):
+    """T1: a source found once in twelve rounds, rounds 10 ms apart, so 64 entries span 7.56 s."""
+    rng = random.Random(5)
+    period = 1_280_000
+    drift_ppm = 2
+    true_drift = 256 * period * drift_ppm / 1e6
+    log = rm.Log()
+    start = rng.randrange(1 << 32)
+    for k in range(64):
+        symbols = 120 * k
+        true = start + symbols * period * (1 + drift_ppm / 1e6)
+        log.write(0, round(true) + rng.randint(-2, 2), time=k * 2_400_000)
+    entries = log.newest(0, log.count[0])
+    span = 63 * 120 * period
+    drift = fit(entries, period)
+    report(f"count {log.count[0]}, span {span} units ({span / (1 << 32):.2f} x 2^32), drift {drift}, "
+           f"true {true_drift:.2f}")
+    return log.count[0] == 64 and abs(drift - true_drift) <= 1
+
+
+def check_accuracy(truth="simulated", phases=40):
+    """T3: every offset 0 to 319 within 16 |tau - 127.5| R |eps| + 2 units of the true arrival."""
+    rng = random.Random(3)
+    nominal = rm.Clocks(CORE_PS, NOMINAL_RX_PS)
+    runs = [
+        ("nominal ratio", CORE_PS, NOMINAL_RX_PS),
+        ("30.72 MHz at 1 ps", CORE_PS, 32_552),
+        ("clk_core 300 ppm fast", CORE_PS * (1 - Fraction(3, 10_000)), NOMINAL_RX_PS),
+        ("clk_core 300 ppm slow", CORE_PS * (1 + Fraction(3, 10_000)), NOMINAL_RX_PS),
+        ("clk_core 12.496 ns at 1 ps", 12_496, 32_552),
+        ("clk_core 12.504 ns at 1 ps", 12_504, 32_552),
+    ]
+    for name, core, rx in runs:
+        worst = None
+        for phase in range(phases):
+            clocks = rm.Clocks(core, rx, core_edge=-rng.randrange(1 << 40), rx_edge=rng.randrange(1 << 20))
+            reference = clocks if truth == "simulated" else rm.Clocks(
+                nominal.core_period, nominal.rx_period, clocks.core_edge, clocks.rx_edge)
+
+            # Start some windows about 10 ms after reset
+            first = rng.randrange(80_000) if phase % 4 else 76_800 + rng.randrange(256)
+            t_window = rm.window_time(clocks.stamps(first, rm.AVERAGED))
+            capture = reference.capture(first)
+            for tau in range(4 * LANES):
+                for fraction in (0, -32, 17, 32) if tau % 7 == 3 else (0,):
+                    pos = 64 * tau + fraction
+                    if pos <= 0:
+                        continue
+                    result = rm.arrival(t_window, pos, 0)
+                    error = abs(rm.wrapped_difference(result, reference.true_arrival(capture, Fraction(pos, 64))))
+                    slack = reference.bound(Fraction(pos, 64)) - error
+                    if worst is None or slack < worst[0]:
+                        worst = (slack, error, tau, fraction, first)
+        slack, error, tau, fraction, first = worst
+        report(f"{name}: eps {float(clocks.epsilon()) * 1e6:+.2f} ppm, worst error {float(error):.3f} units "
+               f"at tau {tau} f {fraction} (window at sample {first}), slack {float(slack):.3f}")
+        if slack < 0:
+            return False
+    return True
+
+
+def check_fit_widths(period=rm.MIN_PERIOD, trials=300):
+    """The fit's terms stay within the widths of the specification's table in its worst cases."""
+    top = (1 << 32) - 1
+    third = 2_863_311_530
+    cases = [
+        ("largest m, n and sums of n", period, [top] * 63),
+        ("largest numerator", period, [(1 << 32) - period // 2] * 63),
+        ("largest positive r", top, [(1 << 31) - 1] * 63),
+        ("largest negative r", top, [1 << 31] * 63),
+        ("largest n r", third, [(3 * third + 1) // 2] * 63),
+    ]
+    rng = random.Random(7)
+    for trial in range(trials):
+        length = rng.randrange(2, 64)
+        trial_period = rng.choice([period, rng.randrange(period, 1 << 20), rng.randrange(period, 1 << 32)])
+        cases.append((f"random {trial}", trial_period, [rng.randrange(1 << 32) for _ in range(length)]))
+
+    largest = {name: 0 for name in rm.FIT_WIDTHS}
+    for name, case_period, gaps in cases:
+        entries = [0]
+        for gap in gaps:
+            entries.append((entries[-1] + gap) & rm.MASK32)
+        try:
+            terms = rm.fit_terms(entries, case_period)
+            rm.drift_fit(entries, case_period)
+        except rm.WidthError as error:
+            report(f"{name} (P {case_period}): {error}")
+            return False
+        for term in largest:
+            largest[term] = max(largest[term], abs(terms[term]))
+
+    for term, (bits, signed) in rm.FIT_WIDTHS.items():
+        needed = largest[term].bit_length() + signed
+        report(f"{term}: largest {largest[term]}, needs {needed} bits{' signed' if signed else ''}, table {bits}")
+    return True
 
 
 def check_lanes(skew=0):
@@ -146,17 +365,55 @@ def check_selection(hyst=2):
 
 CHECKS = [check_half_band, check_full_scale, check_threshold_crossing, check_first_maximum,
           check_window_edges, check_interpolation_range, check_missed_symbols, check_drift_rounding,
-          check_drift_saturation, check_lanes, check_selection]
+          check_drift_saturation, check_short_period, check_lanes, check_selection, check_window_wrap,
+          check_age_clear, check_age_steps, check_sparse_source, check_accuracy, check_fit_widths]
+
+# An input for each check on which it must fail
+BAD_INPUTS = {
+    check_half_band: dict(impulse=48),
+    check_full_scale: dict(rail=-2000),
+    check_threshold_crossing: dict(sidelobe=700),
+    check_first_maximum: dict(threshold=950),
+    check_window_edges: dict(peak=200),
+    check_interpolation_range: dict(right=800),
+    check_missed_symbols: dict(last=5 * PERIOD + 3000),
+    check_drift_rounding: dict(residual=-2),
+    check_drift_saturation: dict(residual=0),
+    check_short_period: dict(period=rm.MIN_PERIOD),
+    check_lanes: dict(skew=1),
+    check_selection: dict(hyst=3),
+    check_window_wrap: dict(window=raw_mean_time),
+    check_age_clear: dict(step_bits=24),
+    check_age_steps: dict(step_bits=20),
+    check_sparse_source: dict(fit=fit_from_oldest),
+    check_accuracy: dict(truth="nominal"),
+    check_fit_widths: dict(period=rm.MIN_PERIOD // 2),
+}
 
 
 def main():
-    failed = 0
-    for check in CHECKS:
-        result = check()
-        print(f"{'PASS' if result else 'FAIL'} {check.__name__}")
-        failed += not result
-    print(f"{len(CHECKS) - failed} of {len(CHECKS)} self-checks pass")
-    return 1 if failed else 0
+    parser = argparse.ArgumentParser(description="Run the reference model's self-checks")
+    parser.add_argument("--bad", action="store_true", help="run each check on its bad input, which must fail")
+    parser.add_argument("checks", nargs="*", help="names of the checks to run (default: all)")
+    args = parser.parse_args()
+    checks = [check for check in CHECKS if not args.checks or check.__name__ in args.checks]
+    if len(checks) != len(set(args.checks)) and args.checks:
+        sys.exit(f"unknown check in {args.checks}")
+
+    wrong = 0
+    for check in checks:
+        print(f"{check.__name__}{' on its bad input' if args.bad else ''}", flush=True)
+        result = check(**BAD_INPUTS[check]) if args.bad else check()
+        if args.bad:
+            print(f"{'FAIL as expected' if not result else 'PASS on a bad input'} {check.__name__}", flush=True)
+        else:
+            print(f"{'PASS' if result else 'FAIL'} {check.__name__}", flush=True)
+        wrong += result if args.bad else not result
+    if args.bad:
+        print(f"{len(checks) - wrong} of {len(checks)} self-checks fail on their bad input")
+    else:
+        print(f"{len(checks) - wrong} passed, {wrong} failed")
+    return 1 if wrong else 0
 
 
 if __name__ == "__main__":
