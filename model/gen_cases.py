@@ -2,7 +2,9 @@
 
 import argparse
 import pathlib
+import random
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -13,6 +15,12 @@ INPUT_PERIOD = 1024
 SEQUENCE = 256
 DECIMATED_DUMP = 2048
 FIRST_WINDOWS = 16
+
+# The input repeats every 256 decimated samples, 42,666.67 units of 1/16 cycle at the nominal ratio. The fit
+# needs a period of 65,536 or more, so fitted sources take three repeats (exactly 128,000 units) and one source
+# takes a single repeat, which is never fitted.
+FIT_PERIOD = 128_000
+SIGNAL_PERIOD = 42_667
 QPSK = np.array([1 + 1j, 1 - 1j, -1 + 1j, -1 - 1j])
 
 
@@ -78,22 +86,22 @@ def case_main():
         dict(amplitude=220, delay=1010),
     ]
     sources = [
-        dict(component=0, stratum=1, fraction=0.5, prop_delay=0x0001_2345, period=16384 - 3),
-        dict(component=1, stratum=2, fraction=0.55, prop_delay=0x0000_8A00, period=16384),
-        dict(component=2, stratum=3, fraction=0.42, prop_delay=0x0002_0000, period=16384 + 1),
-        dict(component=2, stratum=5, fraction=0.75, prop_delay=0x0002_0040, period=16384 + 1),
-        dict(component=3, stratum=4, fraction="below", prop_delay=0x0000_0100, period=16384),
-        dict(component=4, stratum=6, fraction=0.6, prop_delay=0xFFFF_F000, period=16384 + 2),
-        dict(component=5, stratum=7, fraction=0.5, prop_delay=0x0003_3333, period=16384),
-        dict(component=4, stratum=8, fraction=0.7, prop_delay=0x0000_0000, period=16384),
-        dict(component=5, stratum=9, fraction=0.65, prop_delay=0x0001_0000, period=16384 - 1),
-        dict(component=None, stratum=0, fraction="never", prop_delay=0x0000_4000, period=16384),
-        dict(component=0, stratum=0, fraction=0.5, enable=False, prop_delay=0x0000_1000, period=16384),
-        dict(component=1, stratum=1, fraction=0.5, enable=False, prop_delay=0x0000_2000, period=16384),
-        dict(component=3, stratum=10, fraction=0.6, prop_delay=0x0007_FFFF, period=16384),
-        dict(component=4, stratum=11, fraction=0.5, prop_delay=0x0000_0777, period=16384),
-        dict(component=5, stratum=12, fraction=0.75, prop_delay=0x0000_0ABC, period=16384),
-        dict(component=0, stratum=13, fraction=0.8, prop_delay=0x0010_0000, period=16384),
+        dict(component=0, stratum=1, fraction=0.5, prop_delay=0x0001_2345, period=FIT_PERIOD - 3),
+        dict(component=1, stratum=2, fraction=0.55, prop_delay=0x0000_8A00, period=SIGNAL_PERIOD),
+        dict(component=2, stratum=3, fraction=0.42, prop_delay=0x0002_0000, period=FIT_PERIOD + 1),
+        dict(component=2, stratum=5, fraction=0.75, prop_delay=0x0002_0040, period=FIT_PERIOD + 1),
+        dict(component=3, stratum=4, fraction="below", prop_delay=0x0000_0100, period=FIT_PERIOD),
+        dict(component=4, stratum=6, fraction=0.6, prop_delay=0xFFFF_F000, period=FIT_PERIOD + 2),
+        dict(component=5, stratum=7, fraction=0.5, prop_delay=0x0003_3333, period=FIT_PERIOD),
+        dict(component=4, stratum=8, fraction=0.7, prop_delay=0x0000_0000, period=FIT_PERIOD),
+        dict(component=5, stratum=9, fraction=0.65, prop_delay=0x0001_0000, period=FIT_PERIOD - 1),
+        dict(component=None, stratum=0, fraction="never", prop_delay=0x0000_4000, period=FIT_PERIOD),
+        dict(component=0, stratum=0, fraction=0.5, enable=False, prop_delay=0x0000_1000, period=FIT_PERIOD),
+        dict(component=1, stratum=1, fraction=0.5, enable=False, prop_delay=0x0000_2000, period=FIT_PERIOD),
+        dict(component=3, stratum=10, fraction=0.6, prop_delay=0x0007_FFFF, period=FIT_PERIOD),
+        dict(component=4, stratum=11, fraction=0.5, prop_delay=0x0000_0777, period=FIT_PERIOD),
+        dict(component=5, stratum=12, fraction=0.75, prop_delay=0x0000_0ABC, period=FIT_PERIOD),
+        dict(component=0, stratum=13, fraction=0.8, prop_delay=0x0010_0000, period=FIT_PERIOD),
     ]
     return dict(components=components, sources=sources, hyst=2, min_count=4, noise=3.0, seed=SEED_MAIN)
 
@@ -102,23 +110,23 @@ def case_path():
     # Equalize the chips so that a threshold of 0.06 of the peak clears every sidelobe
     components = [dict(amplitude=420, delay=402, equalize=True)]
     sources = [
-        dict(component=0, stratum=2, fraction=0.06, prop_delay=0x0000_0800, period=16384),
-        dict(component=0, stratum=3, fraction=0.5, prop_delay=0x0000_0800, period=16384),
-        dict(component=0, stratum=4, fraction="below", prop_delay=0x0000_0000, period=16384),
+        dict(component=0, stratum=2, fraction=0.06, prop_delay=0x0000_0800, period=FIT_PERIOD),
+        dict(component=0, stratum=3, fraction=0.5, prop_delay=0x0000_0800, period=FIT_PERIOD),
+        dict(component=0, stratum=4, fraction="below", prop_delay=0x0000_0000, period=FIT_PERIOD),
     ]
-    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=16384)] * 13
+    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=FIT_PERIOD)] * 13
     return dict(components=components, sources=sources, hyst=1, min_count=2, noise=2.0, seed=2)
 
 
 def case_clipped():
     components = [dict(amplitude=1700, delay=64), dict(amplitude=1400, delay=517)]
     sources = [
-        dict(component=0, stratum=1, fraction=0.5, prop_delay=0x0000_0400, period=16384),
-        dict(component=1, stratum=2, fraction=0.5, prop_delay=0x0000_0C00, period=16384),
-        dict(component=0, stratum=3, fraction=0.7, prop_delay=0x8000_0000, period=16384 + 4),
-        dict(component=None, stratum=0, fraction="never", prop_delay=0, period=16384),
+        dict(component=0, stratum=1, fraction=0.5, prop_delay=0x0000_0400, period=FIT_PERIOD),
+        dict(component=1, stratum=2, fraction=0.5, prop_delay=0x0000_0C00, period=FIT_PERIOD),
+        dict(component=0, stratum=3, fraction=0.7, prop_delay=0x8000_0000, period=FIT_PERIOD + 4),
+        dict(component=None, stratum=0, fraction="never", prop_delay=0, period=FIT_PERIOD),
     ]
-    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=16384)] * 12
+    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=FIT_PERIOD)] * 12
 
     # Force both rails and the I = Q = -2048 corner in three stretches
     stretches = [(200, 48, -2048, -2048), (600, 40, 2047, 2047), (900, 32, 2047, -2048)]
@@ -128,10 +136,10 @@ def case_clipped():
 def case_weak():
     components = [dict(amplitude=48, delay=333)]
     sources = [
-        dict(component=0, stratum=3, fraction=0.85, prop_delay=0x0000_0200, period=16384 + 2),
-        dict(component=None, stratum=1, fraction="never", prop_delay=0x0000_0300, period=16384),
+        dict(component=0, stratum=3, fraction=0.85, prop_delay=0x0000_0200, period=FIT_PERIOD + 2),
+        dict(component=None, stratum=1, fraction="never", prop_delay=0x0000_0300, period=FIT_PERIOD),
     ]
-    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=16384)] * 14
+    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=FIT_PERIOD)] * 14
     return dict(components=components, sources=sources, hyst=1, min_count=3, noise=10.0, seed=4)
 
 
@@ -140,12 +148,12 @@ def case_faint():
     # below 512 for both
     components = [dict(amplitude=6, delay=300), dict(amplitude=6, delay=700)]
     sources = [
-        dict(component=0, stratum=2, fraction=0.6, prop_delay=0x0000_0600, period=16384),
-        dict(component=1, stratum=1, fraction=0.6, prop_delay=0x0000_0A00, period=16384),
-        dict(component=0, stratum=4, fraction="below", prop_delay=0x0000_0000, period=16384),
-        dict(component=1, stratum=3, fraction="below", prop_delay=0x0000_0000, period=16384),
+        dict(component=0, stratum=2, fraction=0.6, prop_delay=0x0000_0600, period=FIT_PERIOD),
+        dict(component=1, stratum=1, fraction=0.6, prop_delay=0x0000_0A00, period=FIT_PERIOD),
+        dict(component=0, stratum=4, fraction="below", prop_delay=0x0000_0000, period=FIT_PERIOD),
+        dict(component=1, stratum=3, fraction="below", prop_delay=0x0000_0000, period=FIT_PERIOD),
     ]
-    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=16384)] * 12
+    sources += [dict(component=None, stratum=15, fraction="never", enable=False, prop_delay=0, period=FIT_PERIOD)] * 12
     return dict(components=components, sources=sources, hyst=1, min_count=2, noise=3.0, seed=7)
 
 
@@ -342,16 +350,88 @@ def generate(name, lanes, root):
     print(f"  wrote {folder}")
 
 
+# Window local time
+
+WINDOW_TIME_CASES = 64
+CORE_PS = 12_500
+NOMINAL_RX_PS = Fraction(10 ** 12, 30_720_000)
+
+
+def clocks_with_stamp(core, rx, rx_edge, sample, value):
+    """Clocks that give decimated sample `sample` the stamp `value`, half a cycle after that count begins."""
+    clocks = rm.Clocks(core, rx, rx_edge=rx_edge)
+    moment = clocks.capture(sample) + 4 * clocks.rx_period
+    clocks.core_edge = moment - (value + Fraction(5, 2)) * clocks.core_period
+    return clocks
+
+
+def wrapping_clocks(core, rx, rx_edge, sample):
+    """Clocks whose core_time wraps between the stamps of samples sample - 1 and sample."""
+    return clocks_with_stamp(core, rx, rx_edge, sample - 1, (1 << 32) - 1)
+
+
+def window_time_cases():
+    """Clocks for each window: fixed corners first, then random ratios within 1% and random phases."""
+    rng = random.Random(11)
+    fast = CORE_PS * (1 - Fraction(3, 10_000))
+    slow = CORE_PS * (1 + Fraction(3, 10_000))
+    cases = [
+        ("nominal ratio, stamp(0) 0", clocks_with_stamp(CORE_PS, NOMINAL_RX_PS, 0, 0, 0)),
+        ("nominal ratio, wrap between samples 99 and 100", wrapping_clocks(CORE_PS, NOMINAL_RX_PS, 5_000, 100)),
+        ("nominal ratio, wrap between samples 0 and 1", wrapping_clocks(CORE_PS, NOMINAL_RX_PS, 5_000, 1)),
+        ("nominal ratio, wrap between samples 254 and 255", wrapping_clocks(CORE_PS, NOMINAL_RX_PS, 5_000, 255)),
+        ("30.72 MHz at 1 ps, wrap between samples 99 and 100", wrapping_clocks(CORE_PS, 32_552, 777, 100)),
+        ("clk_core 300 ppm fast", rm.Clocks(fast, NOMINAL_RX_PS, core_edge=-rng.randrange(1 << 45))),
+        ("clk_core 300 ppm slow", rm.Clocks(slow, NOMINAL_RX_PS, core_edge=-rng.randrange(1 << 45))),
+        ("clk_rx 1% fast", rm.Clocks(CORE_PS, NOMINAL_RX_PS * Fraction(100, 101), core_edge=-rng.randrange(1 << 45))),
+        ("clk_rx 1% slow, wrap between samples 200 and 201", wrapping_clocks(CORE_PS, NOMINAL_RX_PS * Fraction(101, 100), 99, 201)),
+    ]
+    while len(cases) < WINDOW_TIME_CASES:
+        ratio = 1 + Fraction(rng.randrange(-10_000, 10_001), 1_000_000)
+        rx = NOMINAL_RX_PS * ratio
+        edge = rng.randrange(1 << 20)
+        if len(cases) % 8 == 0:
+            sample = rng.randrange(1, rm.AVERAGED)
+            cases.append((f"random ratio {float(ratio):.6f}, wrap before sample {sample}",
+                          wrapping_clocks(CORE_PS, rx, edge, sample)))
+        else:
+            offset = rng.randrange(1 << 32) * CORE_PS + rng.randrange(CORE_PS)
+            cases.append((f"random ratio {float(ratio):.6f}", rm.Clocks(CORE_PS, rx, core_edge=-offset, rx_edge=edge)))
+    return cases
+
+
+def generate_window_time(root):
+    print("window time: stamps and t_window")
+    stamps = []
+    expected = []
+    for name, clocks in window_time_cases():
+        window = clocks.stamps(0, rm.AVERAGED)
+        t_window = rm.window_time(window)
+        stamps += window
+        expected.append(t_window)
+        print(f"  window {len(expected) - 1:2d}: stamp(0) {window[0]:#010x} t_window {t_window:#010x}  {name}")
+
+    folder = root / "window_time"
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "info.hex", [len(expected), rm.AVERAGED], 8)
+    write_hex(folder / "stamps.hex", stamps, 8)
+    write_hex(folder / "expect.hex", expected, 8)
+    print(f"  wrote {folder}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors in tests/cases")
     parser.add_argument("--lanes", type=int, default=64)
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + ["window_time"])
     args = parser.parse_args()
     if args.lanes % 8 or not 48 <= args.lanes <= 80:
         sys.exit("LANES must be a multiple of 8 from 48 to 80")
     for name in args.cases:
-        generate(name, args.lanes, pathlib.Path(args.out))
+        if name == "window_time":
+            generate_window_time(pathlib.Path(args.out))
+        else:
+            generate(name, args.lanes, pathlib.Path(args.out))
 
 
 if __name__ == "__main__":
