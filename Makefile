@@ -17,6 +17,9 @@ SHELL := /bin/bash
 # Testbench runs
 -include tb/bench.mk
 
+# Unit simulation and proof of the window's local time
+-include tests/window_time/window_time.mk
+
 # Synthesis, floorplan and placement
 -include Makefile.flow
 

@@ -1,0 +1,33 @@
+# Window local-time unit simulation
+
+.PHONY: window-time window-time-build
+
+WINDOW_TIME_RTL ?= rtl/ribs_window_time.sv
+WINDOW_TIME_CLOCK ?= clk_div2
+WINDOW_TIME_DIR := build/window_time
+WINDOW_TIME_BIN := $(WINDOW_TIME_DIR)/obj/tb_window_time
+WINDOW_TIME_SEEDS ?= 1 2
+
+# Build every time, since WINDOW_TIME_RTL may name another file than the last build took
+window-time-build:
+	@test -f $(WINDOW_TIME_RTL) || { echo "window-time: $(WINDOW_TIME_RTL) is missing"; exit 1; }
+	@mkdir -p $(WINDOW_TIME_DIR)
+	@echo "window-time: build $(WINDOW_TIME_RTL)"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	  -DWINDOW_TIME_CLOCK=$(WINDOW_TIME_CLOCK) --x-initial unique --x-assign unique \
+	  --top-module tb_window_time -Mdir $(WINDOW_TIME_DIR)/obj -o tb_window_time \
+	  $(WINDOW_TIME_RTL) tests/window_time/tb_window_time.sv > $(WINDOW_TIME_DIR)/build.log 2>&1 \
+	  || (grep -m5 '%Error' $(WINDOW_TIME_DIR)/build.log; exit 1)
+
+# Fail on a run that exits non-zero or whose last line is not the pass line
+window-time: window-time-build
+	@for seed in $(WINDOW_TIME_SEEDS); do \
+	  echo "window-time: run with seed $$seed"; \
+	  ./$(WINDOW_TIME_BIN) +vectors=tests/cases/window_time/ +seed=$$seed +verilator+rand+reset+2 \
+	    > $(WINDOW_TIME_DIR)/seed$$seed.log 2>&1; \
+	  status=$$?; \
+	  grep -E "MISS|pass|edges|windows compared" $(WINDOW_TIME_DIR)/seed$$seed.log | head -20; \
+	  last=$$(grep -v "^- " $(WINDOW_TIME_DIR)/seed$$seed.log | tail -1); \
+	  echo "window-time: seed $$seed: $$last"; \
+	  test $$status -eq 0 && test "$$last" = "WINDOW TIME PASS" || exit 1; \
+	done
