@@ -13,7 +13,7 @@ window-time-build:
 	@test -f $(WINDOW_TIME_RTL) || { echo "window-time: $(WINDOW_TIME_RTL) is missing"; exit 1; }
 	@mkdir -p $(WINDOW_TIME_DIR)
 	@echo "window-time: build $(WINDOW_TIME_RTL)"
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
 	  -DWINDOW_TIME_CLOCK=$(WINDOW_TIME_CLOCK) --x-initial unique --x-assign unique \
 	  --top-module tb_window_time -Mdir $(WINDOW_TIME_DIR)/obj -o tb_window_time \
 	  $(WINDOW_TIME_RTL) tests/window_time/tb_window_time.sv > $(WINDOW_TIME_DIR)/build.log 2>&1 \
