@@ -35,7 +35,7 @@ def scale8(y):
 
 
 def ingest(rx_i, rx_q):
-    """Input samples from reset to 8-bit decimated samples; sample m has timestamp m."""
+    """Input samples from reset to 8-bit decimated samples, indexed from the first after reset."""
     out_i = scale8(half_band(half_band(rx_i)))
     out_q = scale8(half_band(half_band(rx_q)))
     return out_i, out_q

@@ -147,6 +147,23 @@ def check_window_wrap(window=rm.window_time, trials=200):
     return True
 
 
+def check_window_phases(limit=Fraction(21, 16), steps=(7920, 8000, 8064, 8080)):
+    """The window's time against the line through its stamps, over 768 phases of a cycle.
+
+    Stamp i is stamp(0) + floor((i step + p) / 768), so the line is 16 (stamp(0) + p / 768 - 1/2) plus the
+    cost of the nominal ratio, 2040 (step / 768 - R).
+    """
+    worst = {}
+    for step in steps:
+        for phase in range(768):
+            stamps = [(i * step + phase) // 768 for i in range(rm.AVERAGED)]
+            line = Fraction(phase, 48) - 8 + 2040 * (Fraction(step, 768) - rm.NOMINAL_RATIO)
+            error = abs(rm.wrapped_difference(rm.window_time(stamps), 0) - line)
+            worst[step] = max(worst.get(step, 0), error)
+    report(", ".join(f"ratio {step}/768: {float(error):.4f} units" for step, error in worst.items()))
+    return worst[8000] <= limit
+
+
 def check_age_clear(step_bits=rm.AGE_STEP_BITS):
     """T1: 63 entries one period apart, then 4 s without a round; the age rule clears the count."""
     period = 1_280_000
@@ -236,11 +253,11 @@ def check_sparse_source(fit=rm.drift_fit):
     return log.count[0] == 64 and abs(drift - true_drift) <= 1
 
 
-def check_accuracy(truth="simulated", phases=40):
+def check_accuracy(truth="simulated", phases=40, ratios=None):
     """T3: every offset 0 to 319 within 16 |tau - 127.5| R |eps| + 2 units of the true arrival."""
     rng = random.Random(3)
     nominal = rm.Clocks(CORE_PS, NOMINAL_RX_PS)
-    runs = [
+    runs = [(f"R_true {ratio}", CORE_PS, CORE_PS * ratio / 4) for ratio in ratios] if ratios else [
         ("nominal ratio", CORE_PS, NOMINAL_RX_PS),
         ("30.72 MHz at 1 ps", CORE_PS, 32_552),
         ("clk_core 300 ppm fast", CORE_PS * (1 - Fraction(3, 10_000)), NOMINAL_RX_PS),
@@ -248,6 +265,7 @@ def check_accuracy(truth="simulated", phases=40):
         ("clk_core 12.496 ns at 1 ps", 12_496, 32_552),
         ("clk_core 12.504 ns at 1 ps", 12_504, 32_552),
     ]
+    failed = False
     for name, core, rx in runs:
         worst = None
         for phase in range(phases):
@@ -272,9 +290,8 @@ def check_accuracy(truth="simulated", phases=40):
         slack, error, tau, fraction, first = worst
         report(f"{name}: eps {float(clocks.epsilon()) * 1e6:+.2f} ppm, worst error {float(error):.3f} units "
                f"at tau {tau} f {fraction} (window at sample {first}), slack {float(slack):.3f}")
-        if slack < 0:
-            return False
-    return True
+        failed |= slack < 0
+    return not failed
 
 
 def check_fit_widths(period=rm.MIN_PERIOD, trials=300):
@@ -366,7 +383,7 @@ def check_selection(hyst=2):
 CHECKS = [check_half_band, check_full_scale, check_threshold_crossing, check_first_maximum,
           check_window_edges, check_interpolation_range, check_missed_symbols, check_drift_rounding,
           check_drift_saturation, check_short_period, check_lanes, check_selection, check_window_wrap,
-          check_age_clear, check_age_steps, check_sparse_source, check_accuracy, check_fit_widths]
+          check_window_phases, check_age_clear, check_age_steps, check_sparse_source, check_accuracy, check_fit_widths]
 
 # An input for each check on which it must fail
 BAD_INPUTS = {
@@ -383,6 +400,7 @@ BAD_INPUTS = {
     check_lanes: dict(skew=1),
     check_selection: dict(hyst=3),
     check_window_wrap: dict(window=raw_mean_time),
+    check_window_phases: dict(limit=1),
     check_age_clear: dict(step_bits=24),
     check_age_steps: dict(step_bits=20),
     check_sparse_source: dict(fit=fit_from_oldest),
@@ -394,16 +412,22 @@ BAD_INPUTS = {
 def main():
     parser = argparse.ArgumentParser(description="Run the reference model's self-checks")
     parser.add_argument("--bad", action="store_true", help="run each check on its bad input, which must fail")
+    parser.add_argument("--ratio", action="append", type=Fraction,
+                        help="run only check_accuracy, at this ratio R_true of clk_core cycles a sample")
     parser.add_argument("checks", nargs="*", help="names of the checks to run (default: all)")
     args = parser.parse_args()
-    checks = [check for check in CHECKS if not args.checks or check.__name__ in args.checks]
-    if len(checks) != len(set(args.checks)) and args.checks:
-        sys.exit(f"unknown check in {args.checks}")
+    names = ["check_accuracy"] if args.ratio else args.checks
+    checks = [check for check in CHECKS if not names or check.__name__ in names]
+    if names and len(checks) != len(set(names)):
+        sys.exit(f"unknown check in {names}")
 
     wrong = 0
     for check in checks:
         print(f"{check.__name__}{' on its bad input' if args.bad else ''}", flush=True)
-        result = check(**BAD_INPUTS[check]) if args.bad else check()
+        if args.ratio:
+            result = check(ratios=args.ratio)
+        else:
+            result = check(**BAD_INPUTS[check]) if args.bad else check()
         if args.bad:
             print(f"{'FAIL as expected' if not result else 'PASS on a bad input'} {check.__name__}", flush=True)
         else:
