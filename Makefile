@@ -35,16 +35,21 @@ SHELL := /bin/bash
 help:
 	@echo "make bench      run every testbench run in the simulator"
 	@echo "make cases      regenerate tests/cases from the reference model"
+	@echo "make window-time simulate the window's local time alone against the model's vectors"
 	@echo "make place      synthesis, floorplan, power grid, scan swap and global placement"
 	@echo "make check      the checks that every landing runs"
 	@echo "make signoff    rebuild to GDS and run the whole sign-off"
 	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC into build/handoff"
 
-# Landing checks: bench, mutants, coverage, flow to global placement, equivalence, reset check, early sign-off, floorplan
+# Landing checks: bench, mutants, coverage, model self-checks, window time, flow to global placement, equivalence, reset check, early sign-off, floorplan
 CI := build/ci
 check:
 	@echo "check: sign-off lock, design, bench, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/function
+	@echo "check: reference model self-checks"
+	python3 -m model.selftest
+	@echo "check: window local time alone"
+	$(MAKE) window-time
 	@echo "check: flow through global placement"
 	$(MAKE) place
 	@echo "check: floorplan"

@@ -89,13 +89,13 @@ The stamp crosses to clk_div2 with its sample, and the window writer computes th
 
 340,000 is R times the sum of 0 to 255, with R = 125/12 clk_core cycles a sample, the ratio of 80 MHz to 7.68 Msps. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2). With ``rx_valid`` high in every clk_rx cycle a difference is below 2,700 at any rate within 1% of the nominal ones. S is 20 bits wide and exact while every difference is below 4,096, that is while the first 256 samples arrive within 4,096 clk_core cycles (51.2 us), which ``rx_valid`` high in two clk_rx cycles of three still gives. An assertion checks that bound. The floor is arithmetic. Averaging 256 stamps takes out their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
 
-Accuracy. With rx_valid high in every clk_rx cycle and R_true = 4 T_rx / T_core the true ratio, a path at position tau samples in the window (tau = pos / 64, see Timing and log) is reported within
+Accuracy. With rx_valid high in every clk_rx cycle, R_true = 4 T_rx / T_core the true ratio and its relative error epsilon = R_true / R - 1 within 800 ppm, a path at position tau samples in the window (tau = pos / 64, see Timing and log) is reported within
 
 .. math::
 
    |T - T_{true}| \le 16 \, |\tau - 127.5| \, R \, |\varepsilon| + 2
 
-units of 1/16 cycle, where epsilon = R_true / R - 1 and T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. The first term is the cost of the nominal R (under 0.25 cycle at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
+units of 1/16 cycle, where T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. The first term is the cost of the nominal R (under 0.25 cycle at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
 
 No sample whose stamp can come from a cleared or settling count is accepted. The FIFO accepts samples only from the fourth clk_rx edge after the later of the two releases as clk_rx sees them (``rst_rx_n`` and ``rst_core_n``, each through its synchronizer), so every stamp in a window comes from one run of ``core_time``.
 
@@ -507,7 +507,7 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
      - ahb registers to the units and back
      - clk_div4 registers, or registers of other synchronous domains that change at most once per source search
 
-The window's local time is computed in ``ribs_window_time``, a module of its own inside ``ribs_window``, so that it can be simulated alone (T2). It is a clk_div2 unit with an active-low asynchronous reset ``rst_n``.
+The window's local time is computed in ``ribs_window_time``, a module of its own inside ``ribs_window``, so that it can be simulated alone (T2). It is clocked by ``clk_div2`` and has an active-low asynchronous reset ``rst_n``.
 
 .. list-table:: Ports of ``ribs_window_time``
    :header-rows: 1
