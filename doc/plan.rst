@@ -89,13 +89,13 @@ The stamp crosses to clk_div2 with its sample, and the window writer computes th
 
 340,000 is R times the sum of 0 to 255, with R = 125/12 clk_core cycles a sample, the ratio of 80 MHz to 7.68 Msps. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2). With ``rx_valid`` high in every clk_rx cycle a difference is below 2,700 at any rate within 1% of the nominal ones. S is 20 bits wide and exact while every difference is below 4,096, that is while the first 256 samples arrive within 4,096 clk_core cycles (51.2 us), which ``rx_valid`` high in two clk_rx cycles of three still gives. An assertion checks that bound. The floor is arithmetic. Averaging 256 stamps takes out their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
 
-Accuracy. With rx_valid high in every clk_rx cycle and R_true = 4 T_rx / T_core the true ratio, a path at position tau samples in the window (tau = pos / 64, see Timing and log) is reported within
+Accuracy. With rx_valid high in every clk_rx cycle, R_true = 4 T_rx / T_core the true ratio and its relative error epsilon = R_true / R - 1 within 800 ppm, a path at position tau samples in the window (tau = pos / 64, see Timing and log) is reported within
 
 .. math::
 
    |T - T_{true}| \le 16 \, |\tau - 127.5| \, R \, |\varepsilon| + 2
 
-units of 1/16 cycle, where epsilon = R_true / R - 1 and T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. The first term is the cost of the nominal R (under 0.25 cycle at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
+units of 1/16 cycle, where T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. The first term is the cost of the nominal R (under 0.25 cycle at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
 
 No sample whose stamp can come from a cleared or settling count is accepted. The FIFO accepts samples only from the fourth clk_rx edge after the later of the two releases as clk_rx sees them (``rst_rx_n`` and ``rst_core_n``, each through its synchronizer), so every stamp in a window comes from one run of ``core_time``.
 
@@ -307,29 +307,36 @@ The macros fill most of the outline, and the data flow runs from west to east, s
      - ``u_log0``, ``u_log1`` (512x32), ``u_srctab`` (256x32, 479.78 x 397.5 um)
      - R0
 
-Channels of at least 60 um separate the macros of a column, and every macro edge that faces the die boundary keeps at least 25 um of routing margin for the tie-offs on port 1. The central channel holds the lane array, with the sample chain starting at the window column, then ``ribs_peak``, ``ribs_timing`` and ``ribs_select`` towards the east column, and ``ribs_ahb`` and ``ribs_clkgen`` at the south. Soft blockages at the channel mouths keep the placer from packing them. Signals route on met1 to met4; met4 straps in the channels and met5 straps over the whole core carry VPWR and VGND, joined to each macro's ``vccd1`` and ``vssd1``.
+Channels of at least 60 um separate the macros of a column, and every macro edge that faces the die boundary keeps at least 25 um of routing margin for the tie-offs on port 1. The central channel holds the lane array, with the sample chain starting at the window column, then ``ribs_peak``, ``ribs_timing`` and ``ribs_select`` towards the east column, and ``ribs_ahb`` and ``ribs_clkgen`` at the south. Signals route on met1 to met4; met4 straps in the channels and met5 straps over the whole core carry VPWR and VGND, joined to each macro's ``vccd1`` and ``vssd1``.
 
 Port 0's data pins lie on each macro's south edge, so the bottom macro of each column also keeps a 60 um channel below it. Each macro's top edge sits 1.2 um above a multiple of the 6.9 um routing grid, which turns the 60 um channels into 66.46 um.
 
-Starting utilization is 46%, computed as the standard-cell area of the placed netlist (scan flops in) over the core area outside the macros. The central channel width follows from it.
+A soft blockage covers each channel between two macros from its mouth to the core edge, so global placement leaves these channels to the routes that pass through them, and only the port buffers and a few repair cells are legalized into them. The channels below the columns reach the die edge and are blocked for 50 um from their mouths. Cells placed further into a channel send all their nets out through its mouth, which overflowed at global route while the blockages reached only 50 um into every channel (run record "Channel blockages").
+
+Outline
+~~~~~~~
+
+The outline is frozen with the RTL, and the floorplan takes the die and core as fixed. Their sizes are derived under "Sizes and margins". Starting utilization is the standard-cell area of the netlist as placed (scan flops in) over the core area outside the macros, which is 1,179,014 um2. It is a result of each netlist: the floorplan reports it, and the floorplan check fails when it is more than 2 points from 46%. Placement then adds port buffers, ties and the rebuffering that timing-driven placement keeps, about 0.85 points, which the check reports without judging.
 
 .. list-table:: Outline at LANES = 80
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells, scan flops in
-     - 542,290 um2
-   * - Macros
-     - 1,613,405 um2
+   * - Die
+     - 1,983.98 x 1,498.72 um, 2,973,431 um2 (aspect 1.32)
    * - Core
      - 1,933.38 x 1,444.32 um
-   * - Die
-     - 1,983.98 x 1,498.72 um (aspect 1.32)
+   * - Macros
+     - 1,613,405 um2
    * - Central channel
      - 567.18 um
+   * - Standard cells, scan flops in
+     - 542,290 um2 at the floorplan, 550,075 um2 placed
    * - Utilization outside the macros
-     - 46.00% at the floorplan, 46.87% after placement
+     - 46.00% at the floorplan (run record "Fixed outline"), 46.66% placed (run record "Channel blockages")
+   * - Room to 48% after placement
+     - 15,852 um2, about 1,140 cells of the placed mean of 13.87 um2, or 590 scan flops
 
 Sizes and margins
 -----------------
@@ -340,6 +347,18 @@ Sizes and margins
    * - Item
      - Value
      - Derivation
+   * - Core height
+     - 1,444.32 um, 531 rows of 2.72 um
+     - The west column takes three macros of 416.54 um, two channels of 66.46 um and 61.16 um below it (at least 60 um, with each top edge on the routing grid), 1,443.70 um in all, rounded up to whole rows
+   * - Core width
+     - 1,933.38 um, 4,203 sites of 0.46 um
+     - (542,290 / 0.46 + 1,613,405) / 1,444.32 = 1,933.30 um rounded up to whole sites, for 46% at RTL freeze, which leaves a central channel of 1,933.38 - 2 x 683.10 = 567.18 um
+   * - Core inset
+     - 25.30 um west and east, 27.20 um south and north
+     - 55 sites and 10 rows, the first whole steps over the 25 um routing margin
+   * - Utilization tolerance
+     - 46% within 2 points
+     - room for the port buffers, ties and repair that placement adds, and for RTL changes after freeze
    * - Lanes
      - LANES = 80
      - Synthesis at the slow corner gave 32,804 cells at 64 lanes and 37,744 at 80, about 1,230 cells for each group of eight lanes, so 80 comes nearest the planned 38,000
@@ -488,7 +507,7 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
      - ahb registers to the units and back
      - clk_div4 registers, or registers of other synchronous domains that change at most once per source search
 
-The window's local time is computed in ``ribs_window_time``, a module of its own inside ``ribs_window``, so that it can be simulated alone (T2). It is a clk_div2 unit with an active-low asynchronous reset ``rst_n``.
+The window's local time is computed in ``ribs_window_time``, a module of its own inside ``ribs_window``, so that it can be simulated alone (T2). It is clocked by ``clk_div2`` and has an active-low asynchronous reset ``rst_n``.
 
 .. list-table:: Ports of ``ribs_window_time``
    :header-rows: 1

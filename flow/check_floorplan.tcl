@@ -3,9 +3,6 @@
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 
-# Utilization may stray this many points from the target, for port buffers and repair.
-set util_tolerance 2.0
-
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(SRAM_LEFS) {
@@ -37,7 +34,7 @@ proc um {value} {
 set die [$block getDieArea]
 set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
 set macros {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -49,16 +46,65 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Check utilization outside the macros
+# Check the starting utilization outside the macros
+# It counts the netlist that enters placement, scan twins in, read from the components of that
+# stage's DEF. The placed design also holds placement's port buffers, ties and the rebuffering
+# that timing-driven placement keeps, which are not part of the starting figure.
 set macro_area 0.0
 foreach inst $macros {
     set box [$inst getBBox]
     set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
-set util [expr {100 * $cell_area / ($core_area - $macro_area)}]
+set free_area [expr {$core_um2 - $macro_area}]
 set target [expr {100 * $util_target}]
+
+set start_area 0.0
+set declared -1
+set listed 0
+set def_file [open $::env(CHECK_START_DEF)]
+set in_components 0
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^COMPONENTS\s+(\d+)} $line -> declared]} {
+        set in_components 1
+        continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} {
+        break
+    }
+    if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        incr listed
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "check: no LEF master $master_name in $::env(CHECK_START_DEF)"
+        }
+        if {![$master isBlock] && [$master getType] eq "CORE" && ![string match *decap* $master_name]} {
+            set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+}
+close $def_file
+if {$declared < 0 || $listed != $declared} {
+    error "check: read $listed of $declared components in $::env(CHECK_START_DEF)"
+}
+set util [expr {100 * $start_area / $free_area}]
+set room [expr {($target + $util_tolerance) / 100.0 * $free_area - $start_area}]
 verdict [expr {abs($util - $target) <= $util_tolerance}] \
-    [format "utilization %.2f%% outside the macros, target %.1f%% within %.1f points" $util $target $util_tolerance]
+    [format "starting utilization %.2f%% outside the macros, target %.1f%% within %.1f points, %.0f um2 to the upper limit" \
+        $util $target $util_tolerance $room]
+puts [format "  placed utilization %.2f%% with placement's buffers and ties, not judged" \
+    [expr {100 * $cell_area / $free_area}]]
+
+# Check the die and core against the frozen outline
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach {name actual frozen} [list die $die_box $die_area core $core_box $core_area] {
+    set equal 1
+    foreach a $actual f $frozen {
+        if {abs($a - $f) > 0.001} {
+            set equal 0
+        }
+    }
+    verdict $equal "$name [join [lmap a $actual {format %.2f $a}]] um, frozen at [join $frozen]"
+}
 
 # Check that every macro is there once
 set found {}
@@ -146,7 +192,7 @@ foreach entry $boxes {
     }
 }
 
-# Check that a soft blockage covers the mouth of every macro channel
+# Check that a soft blockage covers every channel between two macros, from its mouth to the core edge
 set blockages {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
@@ -162,18 +208,21 @@ foreach column [list $west_column $east_column] side {west east} {
         set low [um [$lower_box yMax]]
         set high [um [$upper_box yMin]]
         if {$side eq "west"} {
-            set mouth [um [expr {min([$upper_box xMax], [$lower_box xMax])}]]
+            set left [um [$core xMin]]
+            set right [um [expr {min([$upper_box xMax], [$lower_box xMax])}]]
         } else {
-            set mouth [um [expr {max([$upper_box xMin], [$lower_box xMin])}]]
+            set left [um [expr {max([$upper_box xMin], [$lower_box xMin])}]]
+            set right [um [$core xMax]]
         }
         set covered 0
         foreach box $blockages {
             lassign $box bx1 by1 bx2 by2
-            if {$bx1 <= $mouth && $mouth <= $bx2 && $by1 <= $low + 1 && $by2 >= $high - 1} {
+            if {$bx1 <= $left + 1 && $bx2 >= $right - 1 && $by1 <= $low + 1 && $by2 >= $high - 1} {
                 set covered 1
             }
         }
-        verdict $covered "soft blockage at the mouth of the channel between $upper and $lower"
+        verdict $covered [format "soft blockage over the channel between %s and %s, %.2f to %.2f um" \
+            $upper $lower $left $right]
     }
 }
 

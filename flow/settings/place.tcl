@@ -11,7 +11,9 @@ set clock_wire_layer met3
 set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # Global placement
-set place_density 0.60
+# The macro channels are blocked, so the cells need 0.665 of the free area and the target sits just
+# above that.
+set place_density 0.68
 set place_padding 1
 
 # Design repair
@@ -20,7 +22,3 @@ set cap_margin 20
 
 # Tie cells sit near their loads.
 set tie_separation 5
-
-# Congestion probe after placement
-# The lower layers lose most tracks to pin access and the rails.
-set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
