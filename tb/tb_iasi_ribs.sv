@@ -1515,8 +1515,13 @@ module tb_iasi_ribs;
     round_near[r] = near;
     round_steady[r] = g0 >= 0 && window_steady(g0, window_samples);
     if (round_steady[r]) begin
+      real epsilon;
       round_local[r] = sample_local[g0 % SAMPLE_RING];
       round_core_period[r] = sample_period[g0 % SAMPLE_RING];
+
+      // Hold the window to the bound only within the 800 ppm that the specification gives it
+      epsilon = true_ratio(round_core_period[r]) / NOMINAL_RATIO - 1.0;
+      round_steady[r] = epsilon <= 0.0008 && epsilon >= -0.0008;
     end
     if (j0 >= 0)
       windows_matched++;
