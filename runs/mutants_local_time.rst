@@ -10,7 +10,7 @@ Sign-off's function checks were run on the RTL in local time (commit ``449a74c``
     PASS  coverage     5 of 5 items passed, 44 s
     PASS  mutants      2 of 2 items passed, 248 s
 
-The whole call took 4 min 8 s. The first call, with the bench of commit ``e7af099``, caught one mutant fewer in control logic (105). Coverage is in the run record "Coverage in local time".
+The whole call took 4 min 8 s. The same call at commit ``0f281c4``, which holds all three, gave the same verdicts and survivors in 4 min 10 s, with ``lock`` not applicable in that worktree. Its bench check noted ``the runs took 42 s in all; over 40 s makes gatesim and mutants slow``, while the log-wrap run was using another core; alone they take 35.9 s. The first call, with the bench of commit ``e7af099``, caught one mutant fewer in control logic (105). Coverage is in the run record "Coverage in local time".
 
 .. list-table::
    :header-rows: 1
