@@ -1,5 +1,5 @@
-Testbench in local time
-=======================
+Local time in the testbench
+===========================
 
 The specification now times every arrival in local time, in 1/16 clk_core cycle, from the stamps of each window's first 256 samples (design review S1, T1 to T4). The testbench was rewritten to keep its own local time from its clk_core edges, to stamp every decimated sample by the specification's definition, and to find each window's first sample by matching ``WINDOW_TS`` to its own t_window. Every event is then checked exactly, every arrival in a steady window against the accuracy bound, and the holdover fit on the gaps between entries with the age rule. The clipped run became the drift run, so sign-off's list keeps twelve runs, and the age clear and the log wrap run outside it.
 
