@@ -50,6 +50,8 @@ check:
 	python3 -m model.selftest
 	@echo "check: window local time alone"
 	$(MAKE) window-time
+	@echo "check: log age rule at a shorter step"
+	$(MAKE) bench-age_clear
 	@echo "check: flow through global placement"
 	$(MAKE) place
 	@echo "check: floorplan"
