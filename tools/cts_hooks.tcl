@@ -1,8 +1,8 @@
 # Clock tree and scan net hooks
 
-# Build the trees below the trunk, with skew and register clock-pin slew bounded
-proc build_clock_trees {max_skew max_slew} {
-    clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+# Build the trees on the given nets, with skew and register clock-pin slew bounded
+proc build_clock_trees {nets max_skew max_slew} {
+    clock_tree_synthesis -clk_nets $nets -max_skew $max_skew -max_slew $max_slew
 }
 
 # Repair slew and load, on the nets of the scan ports under case analysis too
