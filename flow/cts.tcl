@@ -69,6 +69,56 @@ proc clock_insertions {} {
     return $result
 }
 
+# Estimate the clock nets on wires scaled to the routed extraction
+# The estimate takes the clock values for the nets above the leaves and the signal values for
+# the leaf nets, which drive register clock pins, so each kind gets its own calibrated values.
+# Data nets are only ever estimated this way for a reading of the clocks.
+proc estimate_routed_clocks {} {
+    global clock_wire_rc leaf_wire_rc
+    set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+    set_wire_rc -signal -resistance [lindex $leaf_wire_rc 0] -capacitance [lindex $leaf_wire_rc 1]
+    estimate_parasitics -placement
+}
+
+# Check that every divider gate is clocked from a trunk net that no register, tree buffer or
+# other gate shares
+proc check_divider_nets {} {
+    global divider_gates trunk_prefix
+    set block [ord::get_db_block]
+    foreach name $divider_gates {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} {
+            error "cts: no divider gate $name"
+        }
+        set net [[$gate findITerm CLK] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getName] in $divider_gates} {
+                continue
+            }
+            if {![string match $trunk_prefix* [$inst getName]]} {
+                error "cts: $name shares its clock net [$net getName] with [$inst getName]"
+            }
+        }
+        puts "cts: $name clocked from trunk net [$net getName] with [expr {[llength [$net getITerms]] - 1}] other trunk pins"
+    }
+}
+
+# Check that no net is named as an instance, since a parasitics reader takes such a net's nodes
+# for the instance's pins
+proc check_net_names {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes]} {
+        error "cts: [llength $clashes] nets named as instances: [lrange $clashes 0 9]"
+    }
+}
+
 if {$step eq "tree"} {
     read_db $::env(FLOW_PREVIOUS).odb
     foreach lib [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)] {
@@ -78,150 +128,692 @@ if {$step eq "tree"} {
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_wire_rc -signal -layer $signal_wire_layer
-    set_wire_rc -clock -layer $clock_wire_layer
+    set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
+    set hand_placed {}
+    set pin_nets {}
 
-    # Find the centre of the lane array, where the trunk ends
-    set count 0
-    set sum_x 0
-    set sum_y 0
-    foreach cell [get_cells -filter "is_sequential == true" $lane_registers] {
-        set box [[$block findInst [get_full_name $cell]] getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
+    # Pin places, centroids, new cells and new nets
+    proc pin_point {iterm} {
+        set box [$iterm getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    if {!$count} {
-        error "cts: no lane registers match $lane_registers"
-    }
-    set end_x [expr {$sum_x / $count}]
-    set end_y [expr {$sum_y / $count}]
-    set port_box [[$block findBTerm clk_core] getBBox]
-    set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-    set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
-    set trunk_stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
-    puts [format "cts: trunk of %d stages over %.1f um from (%.1f, %.1f) to the centre of %d lane registers at (%.1f, %.1f)" \
-        $trunk_stages $length [expr {1.0 * $start_x / $dbu}] [expr {1.0 * $start_y / $dbu}] $count \
-        [expr {1.0 * $end_x / $dbu}] [expr {1.0 * $end_y / $dbu}]]
 
-    # Build the trunk in evenly spaced stages, and hang everything that the port drove on its end
-    set port_net [[$block findBTerm clk_core] getNet]
-    set loads [$port_net getITerms]
-    set master [[ord::get_db] findMaster $trunk_cell]
-    set previous $port_net
-    set trunk {}
-    for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-        set share [expr {($stage + 1.0) / $trunk_stages}]
-        set buffer [odb::dbInst_create $block $master "clk_core_trunk_$stage"]
-        $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $share)}] \
-            [expr {int($start_y + ($end_y - $start_y) * $share)}]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clk_core_trunk_${stage}_out"]
+    proc centroid {points {weights {}}} {
+        if {![llength $weights]} {
+            set weights [lrepeat [llength $points] 1]
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points weight $weights {
+            set sum_x [expr {$sum_x + $weight * [lindex $point 0]}]
+            set sum_y [expr {$sum_y + $weight * [lindex $point 1]}]
+        }
+        set total [tcl::mathop::+ {*}$weights]
+        list [expr {int($sum_x / $total)}] [expr {int($sum_y / $total)}]
+    }
+
+    proc microns {point} {
+        format "(%.1f, %.1f)" [expr {1.0 * [lindex $point 0] / $::dbu}] [expr {1.0 * [lindex $point 1] / $::dbu}]
+    }
+
+    proc new_clock_cell {master_name name point} {
+        set block [ord::get_db_block]
+        if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+            error "cts: the name $name is taken"
+        }
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "cts: no cell $master_name"
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation {*}$point
+        $inst setPlacementStatus PLACED
+        lappend ::hand_placed $inst
+        return $inst
+    }
+
+    proc new_clock_net {name} {
+        set block [ord::get_db_block]
+        if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+            error "cts: the name $name is taken"
+        }
+        set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $net
-        lappend trunk $buffer
-        set previous $net
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $previous
+        return $net
     }
 
-    # Place the divider gates on either side of the trunk's end
-    set side -1
-    foreach name $divider_gates {
-        set gate [$block findInst $name]
-        if {$gate eq "NULL"} {
-            error "cts: no divider gate $name"
+    proc load_pins {net} {
+        lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+    }
+
+    proc output_of {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return $iterm
+            }
         }
-        if {[[$gate findITerm CLK] getNet] ne $previous} {
-            error "cts: $name is not clocked from the clk_core port"
+        return NULL
+    }
+
+    proc is_clock_gate {inst} {
+        string match $::clock_gate_cells [[$inst getMaster] getName]
+    }
+
+    # Register and macro clock pins behind a net, through buffers and gates; a clock mux ends
+    # the walk, since its output is another clock
+    proc sinks_behind {net} {
+        set sinks {}
+        foreach iterm [load_pins $net] {
+            set inst [$iterm getInst]
+            set output [output_of $inst]
+            if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$inst findITerm SCD] ne "NULL"
+                || [$inst findITerm GATE_N] ne "NULL" || [string match $::clock_mux_cells [[$inst getMaster] getName]]} {
+                lappend sinks $iterm
+            } elseif {[$output getNet] ne "NULL"} {
+                lappend sinks {*}[sinks_behind [$output getNet]]
+            }
         }
-        $gate setLocation [expr {int($end_x + $side * $divider_gate_offset * $dbu)}] $end_y
+        return $sinks
+    }
+
+    # Place a gate at the centroid of the registers behind it
+    proc place_gate {gate} {
+        set sinks [sinks_behind [[output_of $gate] getNet]]
+        set point [centroid [lmap sink $sinks {pin_point $sink}]]
+        $gate setLocation {*}$point
         $gate setPlacementStatus PLACED
-        incr side 2
+        lappend ::hand_placed $gate
+        puts "cts: gate [$gate getName], [llength $sinks] sinks, placed at [microns $point]"
+        return [list $point [llength $sinks]]
+    }
+
+    # Legalize the new cells, then hold every hand-placed cell where it stands
+    proc legalize {} {
+        detailed_placement
+        foreach inst $::hand_placed {
+            $inst setPlacementStatus FIRM
+            set_dont_touch [$inst getName]
+        }
+    }
+
+    # Index of the centre nearest a point
+    proc nearest {point centres} {
+        set best 0
+        set best_distance inf
+        for {set member 0} {$member < [llength $centres]} {incr member} {
+            lassign [lindex $centres $member] x y
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $member
+                set best_distance $distance
+            }
+        }
+        return $best
+    }
+
+    # Split points into groups by place, weighted
+    # The seeds are runs of the points in angle about their centroid, and each pass moves every
+    # point to the group whose weighted centroid is nearest.
+    proc split_by_place {points weights count} {
+        lassign [centroid $points $weights] centre_x centre_y
+        set order [lsort -real -indices [lmap point $points {
+            expr {atan2([lindex $point 1] - $centre_y, [lindex $point 0] - $centre_x)}}]]
+        set total [tcl::mathop::+ {*}$weights]
+        set group [lrepeat [llength $points] 0]
+        set running 0
+        foreach index $order {
+            lset group $index [expr {min($count - 1, $running * $count / $total)}]
+            incr running [lindex $weights $index]
+        }
+        for {set pass 0} {$pass < 50} {incr pass} {
+            set centres {}
+            for {set member 0} {$member < $count} {incr member} {
+                set indices [lsearch -all -exact $group $member]
+                lappend centres [expr {[llength $indices] ? [centroid [lmap index $indices {lindex $points $index}] \
+                    [lmap index $indices {lindex $weights $index}]] : {inf inf}}]
+            }
+            set moved 0
+            for {set index 0} {$index < [llength $points]} {incr index} {
+                set best [nearest [lindex $points $index] $centres]
+                if {$best != [lindex $group $index]} {
+                    lset group $index $best
+                    incr moved
+                }
+            }
+            if {!$moved} {
+                break
+            }
+        }
+        return [list $group $centres]
+    }
+
+    # Split pins into the fewest groups by place that keep within root_sinks pins and root_span
+    # of half perimeter each
+    proc split_pins {iterms} {
+        set points [lmap iterm $iterms {pin_point $iterm}]
+        set weights [lrepeat [llength $points] 1]
+        for {set count [expr {int(ceil([llength $points] / double($::root_sinks)))}]} {$count < [llength $points]} {incr count} {
+            lassign [split_by_place $points $weights $count] group
+            set wide 0
+            for {set member 0} {$member < $count} {incr member} {
+                set xs [lmap index [lsearch -all -exact $group $member] {lindex $points $index 0}]
+                set ys [lmap index [lsearch -all -exact $group $member] {lindex $points $index 1}]
+                if {[llength $xs] && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $::root_span * $::dbu} {
+                    incr wide
+                }
+            }
+            if {!$wide} {
+                break
+            }
+        }
+        set groups {}
+        for {set member 0} {$member < $count} {incr member} {
+            set loads [lmap index [lsearch -all -exact $group $member] {lindex $iterms $index}]
+            if {[llength $loads]} {
+                lappend groups $loads
+            }
+        }
+        return $groups
+    }
+
+    # Drive the given loads of a net from a new cell, by default at their centroid
+    proc buffer_loads {net loads master name {point {}}} {
+        if {![llength $point]} {
+            set point [centroid [lmap iterm $loads {pin_point $iterm}]]
+        }
+        set cell [new_clock_cell $master $name $point]
+        set out [new_clock_net ${name}_clock]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $out
+        return $cell
+    }
+
+    # Put a divided net's free loads behind root buffers by region, so that they start at the
+    # depth of its gates
+    proc split_divided_net {gate prefix} {
+        set net [[output_of $gate] getNet]
+        set gates {}
+        set macros {}
+        set others {}
+        foreach iterm [load_pins $net] {
+            if {[is_clock_gate [$iterm getInst]]} {
+                lappend gates $iterm
+                place_gate [$iterm getInst]
+            } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend macros $iterm
+            } else {
+                lappend others $iterm
+            }
+        }
+
+        # Give each macro clock pin a buffer of its own beside it, fed from a root at the gate, since
+        # the tree builder joins macros far apart on one leaf, whose long wire breaks the antenna
+        # rule at the macro's small clock pin
+        if {[llength $macros]} {
+            set root [buffer_loads $net $macros $::root_cell ${prefix}_macro_root [$gate getLocation]]
+            set member 0
+            foreach iterm $macros {
+                set buffer [buffer_loads [[output_of $root] getNet] [list $iterm] $::macro_cell ${prefix}_macro_$member \
+                    [pin_point $iterm]]
+                lappend ::pin_nets [[output_of $buffer] getNet]
+                incr member
+            }
+            puts "cts: root [$root getName], [llength $macros] macros, beside its gate"
+        }
+        if {![llength $others]} {
+            return
+        }
+        set count [expr {int(ceil([llength $others] / double($::root_sinks)))}]
+        if {![llength $gates] && $count == 1} {
+            return
+        }
+        lassign [split_by_place [lmap iterm $others {pin_point $iterm}] [lrepeat [llength $others] 1] $count] group
+        set groups {}
+        for {set member 0} {$member < $count} {incr member} {
+            lappend groups [lmap index [lsearch -all -exact $group $member] {lindex $others $index}]
+        }
+        for {set member 0} {$member < $count} {incr member} {
+            set loads [lindex $groups $member]
+            set root [buffer_loads $net $loads $::root_cell ${prefix}_root_$member [$gate getLocation]]
+            puts "cts: root [$root getName], [llength $loads] sinks, beside its gate"
+        }
+    }
+
+    # Find the gates and the other loads of clk_core
+    set port_net [[$block findBTerm clk_core] getNet]
+    set gates {}
+    set others {}
+    set dividers {}
+    foreach iterm [load_pins $port_net] {
+        set inst [$iterm getInst]
+        if {[$inst getName] in $divider_gates} {
+            lappend dividers $iterm
+        } elseif {[is_clock_gate $inst]} {
+            lappend gates $iterm
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {[llength $dividers] != [llength $divider_gates]} {
+        error "cts: [llength $dividers] of the divider gates $divider_gates are clocked from the clk_core port"
+    }
+    if {![llength $gates]} {
+        error "cts: no clock gate on the clk_core port"
+    }
+
+    # Place the gates of clk_core and group them into regions
+    set gate_points {}
+    set gate_weights {}
+    foreach iterm $gates {
+        lassign [place_gate [$iterm getInst]] point weight
+        lappend gate_points $point
+        lappend gate_weights $weight
+    }
+    lassign [split_by_place $gate_points $gate_weights $clock_regions] region_of centres
+    set hub [centroid $gate_points $gate_weights]
+
+    # Group the free loads of clk_core by place, and give each group to the region whose centre
+    # is nearest
+    set region_others [lrepeat $clock_regions {}]
+    set muxes [lmap iterm $others {expr {[string match $clock_mux_cells [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+    set others [lmap iterm $others {expr {$iterm in $muxes ? [continue] : $iterm}}]
+    foreach loads [concat [split_pins $others] [lmap iterm $muxes {list $iterm}]] {
+        set best [nearest [centroid [lmap iterm $loads {pin_point $iterm}]] $centres]
+        lset region_others $best [concat [lindex $region_others $best] [list $loads]]
+    }
+
+    # Build the trunk from a stage at the port to a branch stage for each region at the hub
+    set port_box [[$block findBTerm clk_core] getBBox]
+    set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [[$block getCoreArea] yMin]]
+    foreach iterm [load_pins $port_net] {
+        $iterm disconnect
+    }
+    set trunk_start [new_clock_cell $trunk_cell ${trunk_prefix}start $port_point]
+    set trunk_net [new_clock_net ${trunk_prefix}clock]
+    [$trunk_start findITerm A] connect $port_net
+    [$trunk_start findITerm X] connect $trunk_net
+    puts "cts: trunk from the port at [microns $port_point] to the hub at [microns $hub]"
+    set roots 0
+    for {set region 0} {$region < $clock_regions} {incr region} {
+        set members [lmap index [lsearch -all -exact $region_of $region] {lindex $gates $index}]
+        set free [lindex $region_others $region]
+        if {![llength $members] && ![llength $free]} {
+            continue
+        }
+        set branch [new_clock_cell $trunk_cell ${trunk_prefix}branch_$region $hub]
+        set branch_net [new_clock_net ${trunk_prefix}branch_${region}_clock]
+        [$branch findITerm A] connect $trunk_net
+        [$branch findITerm X] connect $branch_net
+        foreach iterm $members {
+            $iterm connect $branch_net
+        }
+        foreach loads $free {
+            foreach iterm $loads {
+                $iterm connect $branch_net
+            }
+            if {[lindex $loads 0] in $muxes} {
+                puts "cts: clock mux [[[lindex $loads 0] getInst] getName] on branch $region"
+                continue
+            }
+            set root [buffer_loads $branch_net $loads $root_cell clk_core_root_$roots]
+            puts "cts: root [$root getName], [llength $loads] sinks, at [microns [$root getLocation]]"
+            incr roots
+        }
+        puts "cts: branch $region, [llength $members] gates and [llength $free] roots around [microns [lindex $centres $region]]"
+    }
+
+    # Clock each divider gate from the trunk, at the centroid of its registers
+    foreach iterm $dividers {
+        $iterm connect $trunk_net
+        set gate [$iterm getInst]
+        place_gate $gate
+        split_divided_net $gate [lindex [split [$gate getName] .] 1]
     }
     global_connect
 
-    # Legalize the trunk and the gates, then hold them where they stand
+    # Legalize the hand-placed cells and hold them and the trunk net
     set_placement_padding -global -left $place_padding -right $place_padding
-    detailed_placement
-    foreach name $divider_gates {
-        [$block findInst $name] setPlacementStatus FIRM
-    }
-    foreach buffer $trunk {
-        $buffer setPlacementStatus FIRM
-        set_dont_touch [$buffer getName]
-        lassign [$buffer getLocation] x y
-        puts [format "cts: trunk stage %s at (%.1f, %.1f)" [$buffer getName] [expr {1.0 * $x / $dbu}] [expr {1.0 * $y / $dbu}]]
-    }
-    foreach buffer [lrange $trunk 0 end-1] {
-        set_dont_touch [[[$buffer findITerm X] getNet] getName]
-    }
+    legalize
+    set_dont_touch [$trunk_net getName]
 
-    # Build the trees below the trunk
-    estimate_parasitics -placement
-    build_clock_trees $cts_max_skew $cts_max_slew
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-
-    # Check that no register shares a net with a divider gate's clock input
-    foreach name $divider_gates {
-        set net [[[$block findInst $name] findITerm CLK] getNet]
-        foreach iterm [$net getITerms] {
+    # Build the trees on every net that reaches a register
+    set tree_nets {}
+    set pending [lmap port {clk_core clk_rx hclk} {[$block findBTerm $port] getNet}]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set direct 0
+        foreach iterm [load_pins $net] {
             set inst [$iterm getInst]
-            if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"} {
-                error "cts: register [$inst getName] sits on the clock input net of $name"
+            set output [output_of $inst]
+            if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$inst findITerm SCD] ne "NULL"
+                || [$inst findITerm GATE_N] ne "NULL"} {
+                incr direct
+            } elseif {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
             }
         }
-        puts "cts: $name clocked from [$net getName], [expr {[llength [$net getITerms]] - 1}] loads, no register"
+        if {$direct && $net ni $pin_nets} {
+            lappend tree_nets [$net getName]
+        }
+    }
+    puts "cts: trees on [llength $tree_nets] nets"
+    estimate_parasitics -placement
+    build_clock_trees $tree_nets $cts_max_skew $cts_max_slew
+    set_propagated_clock [all_clocks]
+
+    # Judge the trees on the calibrated wires
+    estimate_routed_clocks
+
+    # Mean insertion behind each root of a tree: the first cell below the trunk, a branch or a
+    # divider gate
+    proc pin_arrival {iterm} {
+        set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        expr {$early eq "" || $late eq "" ? "" : ($early + $late) / 2.0}
     }
 
-    # Add delay cells at the port end of the trunk until clk_core's mean insertion reaches the aim
-    set insertion [lindex [dict get [clock_insertions] clk_core] 1]
-    puts [format "cts: clk_core mean insertion %.3f ns before delay cells, aim %.3f ns" $insertion $insertion_aim]
-    set master [[ord::get_db] findMaster $trunk_delay_cell]
-    set step_delay 0.15
-    set delays 0
-    while {$insertion_aim - $insertion > $step_delay / 2} {
-        if {$delays == $trunk_delay_limit} {
-            error "cts: $delays delay cells leave clk_core at $insertion ns"
+    # Arrival at a register or macro pin; behind a clock mux, that at the registers of the mux's
+    # tree as the mux input would give it in shift, where it selects clk_core
+    proc sink_times {iterm} {
+        set inst [$iterm getInst]
+        if {![string match $::clock_mux_cells [[$inst getMaster] getName]]} {
+            set time [pin_arrival $iterm]
+            return [expr {$time eq "" ? {} : [list $time]}]
         }
-        set first [lindex [$port_net getITerms] 0]
+        set own [pin_arrival $iterm]
+        set other ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && $input ne $iterm && [$input getNet] ne "NULL"
+                && [llength [get_property [get_pins [string map {\\ {}} "[$inst getName]/[[$input getMTerm] getName]"]] clocks]]} {
+                set other [pin_arrival $input]
+            }
+        }
+        if {$own eq "" || $other eq ""} {
+            return {}
+        }
+        set times {}
+        foreach sink [sinks_behind [[output_of $inst] getNet]] {
+            set time [pin_arrival $sink]
+            if {$time ne ""} {
+                lappend times [expr {$own - $other + $time}]
+            }
+        }
+        return $times
+    }
+
+    proc root_insertions {} {
+        set block [ord::get_db_block]
+        set sources [lmap name $::divider_gates {$block findInst $name}]
+        foreach inst [$block getInsts] {
+            if {[string match $::trunk_prefix* [$inst getName]] && [$inst getName] ni $::delay_cells} {
+                lappend sources $inst
+            }
+        }
+        set result {}
+        foreach source $sources {
+            foreach iterm [load_pins [[output_of $source] getNet]] {
+                set root [$iterm getInst]
+                if {$root in $sources} {
+                    continue
+                }
+                set times {}
+                if {[string match $::clock_mux_cells [[$root getMaster] getName]]} {
+                    set times [sink_times $iterm]
+                } else {
+                    foreach sink [sinks_behind [[output_of $root] getNet]] {
+                        lappend times {*}[sink_times $sink]
+                    }
+                }
+                if {[llength $times]} {
+                    lappend result [list $root $iterm [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+                }
+            }
+        }
+        return $result
+    }
+
+    # Delay the early roots to the latest, each by the pad cell whose delay comes nearest
+    set delay_cells {}
+    set pads 0
+    set latest ""
+    for {set pass 0} {$pass < $pad_passes} {incr pass} {
+        set roots [root_insertions]
+        if {$latest eq ""} {
+            set latest [tcl::mathfunc::max {*}[lmap row $roots {lindex $row 2}]]
+        }
+        set means [lmap row $roots {lindex $row 2}]
+        puts [format "cts: balance pass %d, %d roots from %.3f to %.3f ns, aim %.3f ns" $pass [llength $roots] \
+            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest]
+        set added 0
+        foreach row $roots {
+            lassign $row root input mean
+            set short [expr {$latest - $mean}]
+            if {$short < $pad_tolerance} {
+                continue
+            }
+            set best ""
+            dict for {cell delay} $pad_cells {
+                if {$delay < $short + $pad_tolerance && ($best eq "" || abs($delay - $short) < abs([dict get $pad_cells $best] - $short))} {
+                    set best $cell
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            set pad [new_clock_cell $best clock_pad_$pads [$root getLocation]]
+            set pad_net [new_clock_net clock_pad_${pads}_clock]
+            [$pad findITerm A] connect [$input getNet]
+            unset_dont_touch [$root getName]
+            $input disconnect
+            $input connect $pad_net
+            set_dont_touch [$root getName]
+            [$pad findITerm X] connect $pad_net
+            incr pads
+            incr added
+            puts [format "cts: %s %.3f ns early, %s ahead of it" [$root getName] $short $best]
+        }
+        if {!$added} {
+            break
+        }
+        global_connect
+        legalize
+        estimate_routed_clocks
+    }
+    set roots [root_insertions]
+    set means [lmap row $roots {lindex $row 2}]
+    puts [format "cts: %d roots between %.3f and %.3f ns after %d pad cells" [llength $roots] \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $pads]
+    check_divider_nets
+
+    # Delay cells at the port, each in front of the first cell that the port drives
+    proc add_delay_cell {master} {
+        global delay_cells trunk_prefix port_net port_point
+        set block [ord::get_db_block]
+        set first [lindex [load_pins $port_net] 0]
         set first_cell [[$first getInst] getName]
-        unset_dont_touch $first_cell
-        set cell [odb::dbInst_create $block $master "clk_core_delay_$delays"]
+        set name ${trunk_prefix}delay_[llength $delay_cells]
         set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-        $cell setLocation $start_x [expr {[[$block getCoreArea] yMin] + 2 * $delays * $row_height}]
-        $cell setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clk_core_delay_${delays}_out"]
-        $net setSigType CLOCK
+        set cell [new_clock_cell $master $name \
+            [list [lindex $port_point 0] [expr {[lindex $port_point 1] + 2 * ([llength $delay_cells] + 1) * $row_height}]]]
+        lappend delay_cells $name
+        set net [new_clock_net ${name}_clock]
+        unset_dont_touch $first_cell
         $first disconnect
         $first connect $net
         [$cell findITerm A] connect $port_net
         [$cell findITerm X] connect $net
         set_dont_touch $first_cell
         global_connect
-        detailed_placement
-        $cell setPlacementStatus FIRM
-        set_dont_touch [$cell getName]
+        legalize
         set_dont_touch [$net getName]
-        estimate_parasitics -placement
-        set previous_insertion $insertion
-        set insertion [lindex [dict get [clock_insertions] clk_core] 1]
-        set step_delay [expr {$insertion - $previous_insertion}]
-        incr delays
-        puts [format "cts: delay cell %d adds %.3f ns, clk_core at %.3f ns" $delays $step_delay $insertion]
+        return $cell
     }
 
-    # Report the trees
-    dict for {clock row} [clock_insertions] {
+    proc remove_delay_cell {cell} {
+        global delay_cells hand_placed
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm X] getNet]
+        unset_dont_touch [$cell getName]
+        unset_dont_touch [$output getName]
+        foreach iterm [load_pins $output] {
+            set inst [$iterm getInst]
+            unset_dont_touch [$inst getName]
+            $iterm disconnect
+            $iterm connect $input
+            set_dont_touch [$inst getName]
+        }
+        set delay_cells [lsearch -all -inline -not -exact $delay_cells [$cell getName]]
+        set hand_placed [lsearch -all -inline -not -exact $hand_placed $cell]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+
+    # Earliest and latest clk_core insertion on the calibrated wires
+    proc core_range {} {
+        estimate_routed_clocks
+        lassign [dict get [clock_insertions] clk_core] low mean high
+        list $low $high
+    }
+
+    # Add delay cells of the trunk's size while one more still leaves clk_core short of its aim by
+    # the reach of the sizing below
+    lassign $core_window floor ceiling
+    set aim $insertion_aim
+    lassign [core_range] low high
+    puts [format "cts: clk_core from %.3f to %.3f ns before delay cells, aim %.3f ns" $low $high $aim]
+    set step_delay $delay_step
+    while {$aim - ($low + $high) / 2.0 > 1.5 * $step_delay} {
+        if {[llength $delay_cells] == $delay_limit} {
+            error "cts: [llength $delay_cells] delay cells leave clk_core from $low to $high ns"
+        }
+        set previous [expr {($low + $high) / 2.0}]
+        add_delay_cell $delay_cell
+        lassign [core_range] low high
+        set step_delay [expr {($low + $high) / 2.0 - $previous}]
+        puts [format "cts: delay cell %d adds %.3f ns, clk_core from %.3f to %.3f ns" [llength $delay_cells] $step_delay $low $high]
+    }
+
+    # Size the trunk's first stage, which every clock of the trunk shares, and one more delay cell,
+    # to bring clk_core nearest its aim inside its window, since one delay cell is a coarse step
+    lassign [list $low $high] base_low base_high
+    unset_dont_touch [$trunk_start getName]
+    set default_start [[$trunk_start getMaster] getName]
+    set start_shifts [list $default_start 0.0]
+    foreach master $trunk_start_cells {
+        $trunk_start swapMaster [[ord::get_db] findMaster $master]
+        lappend start_shifts $master [expr {[lindex [core_range] 0] - $base_low}]
+    }
+    $trunk_start swapMaster [[ord::get_db] findMaster $default_start]
+    set extra [add_delay_cell $delay_cell]
+    unset_dont_touch [$extra getName]
+    set extra_shifts [list none 0.0]
+    foreach master [concat $delay_cell $delay_trim_cells] {
+        $extra swapMaster [[ord::get_db] findMaster $master]
+        lappend extra_shifts $master [expr {[lindex [core_range] 0] - $base_low}]
+    }
+    set best {}
+    foreach {start start_shift} $start_shifts {
+        foreach {cell cell_shift} $extra_shifts {
+            set shift [expr {$start_shift + $cell_shift}]
+            set middle [expr {($base_low + $base_high) / 2.0 + $shift}]
+            if {$base_low + $shift >= $floor && $base_high + $shift <= $ceiling
+                && (![llength $best] || abs($aim - $middle) < abs($aim - [lindex $best 2]))} {
+                set best [list $start $cell $middle]
+            }
+        }
+    }
+    if {![llength $best]} {
+        error [format "cts: no delay and trunk sizing puts clk_core from %.3f to %.3f ns inside its window" $base_low $base_high]
+    }
+    lassign $best start cell middle
+    unset_dont_touch [$trunk_start getName]
+    $trunk_start swapMaster [[ord::get_db] findMaster $start]
+    set_dont_touch [$trunk_start getName]
+    if {$cell eq "none"} {
+        remove_delay_cell $extra
+    } else {
+        $extra swapMaster [[ord::get_db] findMaster $cell]
+        set_dont_touch [$extra getName]
+    }
+    lassign [core_range] low high
+    puts [format "cts: trunk start %s, last delay cell %s, clk_core from %.3f to %.3f ns, middle %.3f ns against %.3f ns foreseen" \
+        $start $cell $low $high [expr {($low + $high) / 2.0}] $middle]
+    check_net_names
+
+    # Report the depth of each clock's trees and the cells in them
+    set depths {}
+    set kinds {}
+    set pending [lmap port {clk_core clk_rx hclk} {list [[$block findBTerm $port] getNet] 0}]
+    set seen {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net depth
+        set pending [lrange $pending 1 end]
+        foreach iterm [load_pins $net] {
+            set inst [$iterm getInst]
+            set output [output_of $inst]
+            if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$inst findITerm SCD] ne "NULL"
+                || [$inst findITerm GATE_N] ne "NULL"} {
+                set clocks [get_property [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] clocks]
+                if {[llength $clocks] == 1} {
+                    dict lappend depths [get_name [lindex $clocks 0]] $depth
+                }
+            } elseif {![dict exists $seen [$inst getName]] && [$output getNet] ne "NULL"} {
+                dict set seen [$inst getName] 1
+                lappend pending [list [$output getNet] [expr {$depth + 1}]]
+                set name [$inst getName]
+                set kind [expr {[string match ${trunk_prefix}delay* $name] ? "delay" :
+                    [string match $trunk_prefix* $name] ? "trunk" : [is_clock_gate $inst] ? "gate" :
+                    [string match $clock_mux_cells [[$inst getMaster] getName]] ? "mux" :
+                    [string match clock_pad_* $name] ? "pad" : $inst ni $hand_placed ? "tree" :
+                    [string match *_macro_\[0-9\]* $name] ? "macro" : "root"}]
+                dict incr kinds $kind
+            }
+        }
+    }
+    dict for {clock levels} $depths {
+        puts [format "cts: %-8s %5d sinks, %d to %d cells from its port" $clock [llength $levels] \
+            [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+    }
+    puts "cts: clock cells by kind: [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
+
+    # Report the trees and hold them to the targets
+    set failures {}
+    set insertions [clock_insertions]
+    dict for {clock row} $insertions {
         lassign $row low mean high slew
         puts [format "cts: %-8s insertion %6.3f to %6.3f ns, mean %6.3f ns, skew %5.3f ns, clock-pin slew %5.3f ns" \
             $clock $low $high $mean [expr {$high - $low}] $slew]
+        if {$high - $low > $skew_max} {
+            lappend failures "$clock skew"
+        }
+    }
+    lassign [dict get $insertions clk_core] low core_mean high
+    if {$low < $floor || $high > $ceiling} {
+        lappend failures "clk_core window"
+    }
+    foreach clock $divided_clocks {
+        lassign [dict get $insertions $clock] low mean high
+        if {$high > $divided_max || abs($mean - $core_mean) > $divided_mean_offset} {
+            lappend failures "$clock insertion"
+        }
+    }
+    if {[llength $failures]} {
+        write_db $::env(FLOW_STAGE).failed.odb
+        error "cts: the tree misses its targets on the calibrated wires: [join $failures {, }]"
     }
 }
 
@@ -238,7 +830,7 @@ if {$step eq "repair"} {
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_wire_rc -signal -layer $signal_wire_layer
-    set_wire_rc -clock -layer $clock_wire_layer
+    set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 
     # Read both modes behind the tree, so that port budgets count from the mean clock arrival
     set ::clock_tree_built 1
@@ -260,6 +852,8 @@ if {$step eq "repair"} {
     timing_summary $::env(FLOW_STAGE).summary.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_STAGE).limits.txt
     puts "cts: [llength [lsearch -all [split [exec cat $::env(FLOW_STAGE).limits.txt] \n] *VIOLATED*]] slew, load and fanout violations"
+    check_divider_nets
+    check_net_names
 
     # Report the worst paths of each scene
     set report $::env(FLOW_STAGE).timing.txt

@@ -33,28 +33,72 @@ set sync_first_stage {*.stage1$*}
 # Search grid of the nearest-neighbour ordering, in um
 set scan_grid 40.0
 
-# Clock trunk
-# clk_core runs from its south port to the centre of the lane array in stages no further apart
-# than this, in um.
-set lane_registers {u_corr.*}
+# Clock wires
+# The placement estimate takes the clock values for the nets above the leaves and the signal
+# values for the leaf nets, which drive register clock pins. Over the clock nets of the tree of
+# the first routed layout, the kit's max rules extracted 2.33 times the estimate's capacitance
+# above the leaves (182 nets, on met3's LEF values) and 2.06 times at the leaves (530 nets, on
+# met2's). The extracted resistance was 3.24 and 3.31 times the estimate's, each net weighted by
+# its own wire R times C, since a short net's resistance lies mostly in the vias at its pins and
+# delays nothing. Clock nets are estimated on met3's and met2's LEF values scaled by these, in
+# kohm and pF per um.
+set clock_wire_rc {5.08e-4 1.998e-4}
+set leaf_wire_rc {2.955e-3 1.605e-4}
+
+# Trunk
+# clk_core runs from a stage at its port to a branch stage for each region of clock gates, all
+# at the centroid of the lane gates. The divider gates hang on the trunk stage's own net.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_spacing 300.0
-
-# The divider gates sit beside the trunk's last stage, this far to either side, in um.
+set trunk_prefix clk_core_trunk_
+set clock_regions 12
 set divider_gates {u_clkgen.u_div2_gate.u_cell u_clkgen.u_div4_gate.u_cell}
-set divider_gate_offset 15.0
 
-# Tree
-# Sign-off holds register clock pins to 150 ps at the typical corner, about 190 ps at ss. The
-# leaves aim at 150 ps at ss, so that routed wires keep within it.
+# Gates and roots
+# Each gate stands at the centroid of its registers. The registers that share a net with gates
+# hang on root buffers, at most root_sinks of them and root_span um of half perimeter on each.
+# Every macro clock pin has a buffer of its own beside it.
+set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
+set clock_mux_cells sky130_fd_sc_hd__mux2_*
+set root_cell sky130_fd_sc_hd__clkbuf_16
+set root_sinks 400
+set root_span 500.0
+set macro_cell sky130_fd_sc_hd__clkbuf_16
+
+# Tree below the gates and roots
+# Register clock pins aim at 150 ps at ss, under sign-off's 150 ps at tt.
 set cts_max_skew 0.3
 set cts_max_slew 0.150
 
-# Delay cells at the port end of the trunk, at most trunk_delay_limit of them, bring clk_core's
-# mean insertion at ss to this aim, in ns. They delay every tree alike, since all hang below the trunk.
-set insertion_aim 3.2
-set trunk_delay_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_delay_limit 12
+# Balance
+# Each root that is early by more than pad_tolerance gets the pad cell whose delay at ss, driving
+# one clock pin from a 0.2 ns edge, comes nearest. A root behind a clock mux is balanced as the
+# mux passes clk_core in shift.
+set pad_cells {
+    sky130_fd_sc_hd__clkbuf_2 0.24
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.41
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.88
+}
+set pad_tolerance 0.10
+set pad_passes 3
+
+# Insertion at ss
+# Delay cells at the port bring the middle of clk_core's insertion to the aim. The calibrated
+# estimate read it 0.09 ns above the routed extraction, so the aim lies that much above the
+# middle of the window.
+set delay_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_start_cells {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__bufbuf_16 sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__buf_8}
+set delay_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set delay_limit 12
+set delay_step 0.15
+set insertion_aim 3.35
+
+# The specification's clocking targets
+set core_window {3.0 3.5}
+set divided_clocks {clk_div2 clk_div4}
+set divided_max 4.0
+set divided_mean_offset 0.6
+set skew_max 0.6
 
 # Timing repair behind the tree
 set setup_margin 0.0
