@@ -166,6 +166,145 @@ if {$step eq "clock"} {
     global_connect
 }
 
+if {$step eq "trunk"} {
+    # Centre clk_core's insertion in its window on the extracted wires, by sizing the trunk's
+    # first stage and adding or taking away a delay cell at the port
+    source flow/settings/cts.tcl
+    lassign $core_window floor ceiling
+
+    # Earliest and latest clk_core insertion at the registers, midway between early and late
+    proc core_range {} {
+        set times {}
+        foreach pin [all_registers -clock_pins] {
+            set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+            if {1 in [lmap output $outputs {get_property $output is_clock}]} {
+                continue
+            }
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} {
+                continue
+            }
+            lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        }
+        list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+    }
+
+    # Smaller of the two margins to the window
+    proc margin {range} {
+        global floor ceiling
+        expr {min([lindex $range 0] - $floor, $ceiling - [lindex $range 1])}
+    }
+
+    set port_net [[$block findBTerm clk_core] getNet]
+    set start [$block findInst ${trunk_prefix}start]
+    if {$start eq "NULL"} {
+        error "eco: no trunk stage ${trunk_prefix}start"
+    }
+    set delays [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match ${trunk_prefix}delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+    set base [core_range]
+    puts [format "eco: clk_core from %.3f to %.3f ns at ss, margin %.3f ns, %d delay cells" {*}$base [margin $base] [llength $delays]]
+
+    # Shift of each size of the trunk's first stage
+    unset_dont_touch [$start getName]
+    set start_master [[$start getMaster] getName]
+    set start_shifts [list $start_master 0.0]
+    foreach master [concat $trunk_cell $trunk_start_cells] {
+        if {$master ne $start_master} {
+            $start swapMaster [[ord::get_db] findMaster $master]
+            lappend start_shifts $master [expr {[lindex [core_range] 0] - [lindex $base 0]}]
+        }
+    }
+    $start swapMaster [[ord::get_db] findMaster $start_master]
+
+    # Shift of one more delay cell of each size, or of one less
+    set first [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set first_cell [$first getInst]
+    lassign [$first_cell getLocation] x y
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set name ${trunk_prefix}delay_[llength $delays]
+    set extra [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $name]
+    $extra setLocation $x [expr {$y + 2 * $row_height}]
+    $extra setPlacementStatus PLACED
+    set extra_net [odb::dbNet_create $block ${name}_clock]
+    $extra_net setSigType CLOCK
+    unset_dont_touch [$first_cell getName]
+    $first disconnect
+    $first connect $extra_net
+    [$extra findITerm A] connect $port_net
+    [$extra findITerm X] connect $extra_net
+    set delay_shifts [list none 0.0]
+    foreach master [concat $delay_cell $delay_trim_cells] {
+        $extra swapMaster [[ord::get_db] findMaster $master]
+        lappend delay_shifts $master [expr {[lindex [core_range] 0] - [lindex $base 0]}]
+    }
+    $first disconnect
+    $first connect $port_net
+    odb::dbInst_destroy $extra
+    odb::dbNet_destroy $extra_net
+    if {[llength $delays]} {
+        set last [$block findInst [lindex $delays end]]
+        set last_net [[$last findITerm X] getNet]
+        set loads [lmap iterm [$last_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        unset_dont_touch [$last getName]
+        unset_dont_touch [$last_net getName]
+        foreach iterm $loads {
+            unset_dont_touch [[$iterm getInst] getName]
+            $iterm disconnect
+            $iterm connect [[$last findITerm A] getNet]
+        }
+        lappend delay_shifts remove [expr {[lindex [core_range] 0] - [lindex $base 0]}]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $last_net
+        }
+    }
+
+    # Take the change that leaves the wider margin, if it gains
+    set best [list [margin $base] $start_master none]
+    foreach {master start_shift} $start_shifts {
+        foreach {cell delay_shift} $delay_shifts {
+            set shift [expr {$start_shift + $delay_shift}]
+            set range [list [expr {[lindex $base 0] + $shift}] [expr {[lindex $base 1] + $shift}]]
+            if {[margin $range] > [lindex $best 0] + $trim_gain} {
+                set best [list [margin $range] $master $cell]
+            }
+        }
+    }
+    lassign $best foreseen master cell
+    $start swapMaster [[ord::get_db] findMaster $master]
+    if {$cell eq "remove"} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect [[$last findITerm A] getNet]
+        }
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $last_net
+    } elseif {$cell ne "none"} {
+        set extra [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        $extra setLocation $x [expr {$y + 2 * $row_height}]
+        $extra setPlacementStatus PLACED
+        set extra_net [odb::dbNet_create $block ${name}_clock]
+        $extra_net setSigType CLOCK
+        $first disconnect
+        $first connect $extra_net
+        [$extra findITerm A] connect $port_net
+        [$extra findITerm X] connect $extra_net
+        set_dont_touch [$extra getName]
+        set_dont_touch [$extra_net getName]
+    }
+    foreach inst [$block getInsts] {
+        if {[string match $trunk_prefix* [$inst getName]]} {
+            set_dont_touch [$inst getName]
+            set_dont_touch [[[$inst findITerm X] getNet] getName]
+        }
+    }
+    set range [core_range]
+    puts [format "eco: trunk start %s, delay cell %s, clk_core from %.3f to %.3f ns at ss, margin %.3f ns" \
+        $master $cell {*}$range [margin $range]]
+    global_connect
+}
+
 if {$step eq "hold"} {
     # Pad the hold paths at the fast corner, where the delay cells are quickest
     repair_timing -hold -hold_margin $eco_hold_margin

@@ -48,6 +48,10 @@ set eco_cap_margin 10
 set eco_clock_slew_target 0.140
 set clock_gate_pattern sky130_fd_sc_hd__*dlclkp_*
 
+# The trunk ECO sizes the trunk's first stage and the delay cells at the port only where that
+# widens clk_core's smaller margin to its insertion window at ss by this much, in ns.
+set trim_gain 0.05
+
 # The hold margin at the fast corner leaves room for the slower corners, at which the same
 # paths have been seen to need up to 10 ps more.
 set eco_hold_margin 0.05
