@@ -5,6 +5,7 @@ CTS_THREADS := 4
 CTS_INPUT ?= $(PLACED)
 CTS_SETTINGS := flow/settings/place.tcl flow/settings/cts.tcl
 FAST_LIB ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SHIFT_SDC := constraints/shift.sdc
 SCAN_CHAINS := $(CTS)/scan_chains.tsv
 
@@ -44,29 +45,38 @@ $(eval $(call cts_stage,stitch,6_stitch,$(CTS)/5_place.odb flow/scan_stitch.tcl 
 $(eval $(call cts_stage,tree,7_tree,$(CTS)/6_stitch.odb flow/cts.tcl $(CTS_SETTINGS) $(CTS_HOOKS) $(SDC_FILES),6_stitch,tree,cts))
 $(eval $(call cts_stage,cts,8_cts,$(CTS)/7_tree.odb flow/cts.tcl $(CTS_SETTINGS) $(CTS_HOOKS) $(SDC_FILES),7_tree,repair,cts))
 
-# Clock insertion and skew at ss and ff, one corner a session; CLOCK_DB and CLOCK_SPEF_ss,
-# CLOCK_SPEF_ff take the report to another layout, such as the routed one
+# Clock insertion and skew at ss and ff, and clock-network slew at ss, tt and ff in both modes,
+# one corner and mode a session; CLOCK_DB and CLOCK_SPEF_ss, _tt and _ff take the report to
+# another layout, such as the routed one
 CLOCK_DB ?= $(CTS)/8_cts.odb
 CLOCK_NAME ?= $(basename $(notdir $(CLOCK_DB)))
 CLOCK_DIR := $(CTS)/clock_report
+CLOCK_CORNERS := ss tt ff
+CLOCK_MODES := func shift
 CLOCK_LIBS_ss = $(SLOW_LIB) $(SRAM_LIBS)
+CLOCK_LIBS_tt = $(TYPICAL_LIB) $(SRAM_LIBS)
 CLOCK_LIBS_ff = $(FAST_LIB) $(SRAM_LIBS)
+CLOCK_SDC_func = $(FUNC_SDC)
+CLOCK_SDC_shift = $(SHIFT_SDC)
 
 clock_report: private FLOW_THREADS := $(CTS_THREADS)
-clock_report: $(CLOCK_DB) $(SRAM_LIBS)
+clock_report: $(CLOCK_DB) $(SRAM_LIBS) $(CLOCK_SPEF_ss) $(CLOCK_SPEF_tt) $(CLOCK_SPEF_ff)
 	@mkdir -p $(CLOCK_DIR)
-	@failed=0; for corner in ss ff; do \
-	    case $$corner in ss) libs="$(CLOCK_LIBS_ss)"; spef="$(CLOCK_SPEF_ss)";; ff) libs="$(CLOCK_LIBS_ff)"; spef="$(CLOCK_SPEF_ff)";; esac; \
-	    report=$(CLOCK_DIR)/$(CLOCK_NAME)_$$corner.txt; \
-	    echo "clock report: $(CLOCK_DB) at $$corner into $$report"; \
-	    CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_LIBS="$$libs" CLOCK_SPEF="$$spef" CLOCK_SDC=$(FUNC_SDC) \
-	    CLOCK_REPORT=$$report \
-	        $(RUN_LAYOUT) -log $(CLOCK_DIR)/$(CLOCK_NAME)_$$corner.log scripts/clock_report.tcl > /dev/null 2>&1 \
+	@failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	    case $$corner in ss) libs="$(CLOCK_LIBS_ss)"; spef="$(CLOCK_SPEF_ss)";; \
+	        tt) libs="$(CLOCK_LIBS_tt)"; spef="$(CLOCK_SPEF_tt)";; ff) libs="$(CLOCK_LIBS_ff)"; spef="$(CLOCK_SPEF_ff)";; esac; \
+	    case $$mode in func) sdc="$(CLOCK_SDC_func)";; shift) sdc="$(CLOCK_SDC_shift)";; esac; \
+	    report=$(CLOCK_DIR)/$(CLOCK_NAME)_$${corner}_$$mode.txt; \
+	    echo "clock report: $(CLOCK_DB) at $$corner in $$mode into $$report"; \
+	    rm -f $$report; \
+	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_DB=$(CLOCK_DB) CLOCK_LIBS="$$libs" CLOCK_SPEF="$$spef" \
+	    CLOCK_SDC=$$sdc CLOCK_REPORT=$$report \
+	        $(RUN_LAYOUT) -log $(CLOCK_DIR)/$(CLOCK_NAME)_$${corner}_$$mode.log scripts/clock_report.tcl > /dev/null 2>&1 \
 	        || failed=$$((failed + 1)); \
-	    test -s $$report || { echo "clock report: no report at $$corner"; failed=$$((failed + 1)); }; \
+	    test -s $$report || { echo "clock report: no report at $$corner in $$mode"; failed=$$((failed + 1)); }; \
 	    grep -E "^(clk_|hclk|FAIL)" $$report; \
-	done; \
-	echo "clock report: $$failed corners failed"; test $$failed -eq 0
+	done; done; \
+	echo "clock report: $$failed corners and modes failed"; test $$failed -eq 0
 
 # Scan shift simulation of a stitched netlist, by default the one with its trees; SCAN_SIM_NETLIST
 # takes another, such as the stitched or the routed one, and SCAN_SIM_CHAINS another chain order

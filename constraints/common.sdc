@@ -9,6 +9,13 @@ set_load 0.020 [all_outputs]
 # Liberty without it and holds those pins to this limit instead.
 set_max_transition 1.5 [current_design]
 
+# The kit's cells are characterized on their clock pins up to 1.5 ns at tt and ff (5 ns at ss), the
+# clock gates' sdlclkp included, so the clock paths are held to that at every corner. The SRAMs'
+# clock pins are characterized only up to 0.04 ns, which no kit cell gives at ss (0.041 ns from an
+# unloaded clkbuf_16), so that range is no limit here; the clock tree drives each SRAM clock pin
+# from a buffer of its own beside it instead, and SRAM timing stays an estimate.
+set_max_transition -clock_path 1.5 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

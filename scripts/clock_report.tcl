@@ -1,14 +1,8 @@
-# Clock insertion and skew report
+# Clock insertion, skew and slew report
 
 set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
 set report_file $::env(CLOCK_REPORT)
-
-# Clock targets, in ns
-set core_window {3.0 3.5}
-set divided_max 4.0
-set divided_mean_offset 0.6
-set skew_max 0.6
-set divided_clocks {clk_div2 clk_div4}
 
 # Note every slew limit that the constraints put on a clock network
 rename set_max_transition clock_report_set_max_transition
@@ -30,8 +24,9 @@ proc set_max_transition {args} {
     uplevel 1 [list clock_report_set_max_transition {*}$args]
 }
 
-# Read the layout at one corner
+# Read the layout at one corner in one mode
 source flow/settings/place.tcl
+source flow/settings/cts.tcl
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(CLOCK_DB)
 foreach lib $::env(CLOCK_LIBS) {
@@ -44,10 +39,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "extracted, $::env(CLOCK_SPEF)"
 } else {
-    set_wire_rc -signal -layer $signal_wire_layer
-    set_wire_rc -clock -layer $clock_wire_layer
+    # The estimate takes the clock values above the leaves and the signal values at the leaves.
+    set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+    set_wire_rc -signal -resistance [lindex $leaf_wire_rc 0] -capacitance [lindex $leaf_wire_rc 1]
     estimate_parasitics -placement
-    set parasitics "estimated from the placement"
+    set parasitics "estimated from the placement on wires scaled to the extraction"
 }
 
 set report [open $report_file w]
@@ -56,93 +52,124 @@ proc say {text} {
     puts $text
     puts $report $text
 }
-say "clock report: $::env(CLOCK_DB) at $corner, parasitics $parasitics"
-say "clock report: arrivals are the rising edge at each register and macro clock pin, midway between early and late"
+say "clock report: $::env(CLOCK_DB) at $corner in $mode, parasitics $parasitics"
 
-# Collect each clock's sinks, leaving out clock gates, whose outputs are clocks themselves
-set clock_names [lmap clock [all_clocks] {get_name $clock}]
-foreach name $clock_names {
-    set arrivals($name) {}
-}
-foreach pin [all_registers -clock_pins] {
-    set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-    if {1 in [lmap output $outputs {get_property $output is_clock}]} {
-        continue
-    }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} {
-        continue
-    }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
-        continue
-    }
-    lappend arrivals([get_name [lindex $clocks 0]]) [expr {($early + $late) / 2.0}]
-}
-
-# Insertion and skew of each clock
 set failures 0
 proc fail {text} {
     global failures
     say "FAIL $text"
     incr failures
 }
-say [format "%-9s %6s %7s %7s %7s %7s" clock sinks min mean max skew]
-foreach name $clock_names {
-    set times $arrivals($name)
-    if {![llength $times]} {
-        fail "$name reaches no register"
+
+# Check that each divider gate is clocked from a trunk net that no register, tree buffer or
+# other gate shares
+set block [ord::get_db_block]
+foreach name $divider_gates {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+        fail "no divider gate $name"
         continue
     }
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set mean($name) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set skew($name) [expr {$high - $low}]
-    set lowest($name) $low
-    set highest($name) $high
-    say [format "%-9s %6d %7.3f %7.3f %7.3f %7.3f" $name [llength $times] $low $mean($name) $high $skew($name)]
+    set net [[$gate findITerm CLK] getNet]
+    set strangers {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver [$inst getName]
+        } elseif {[$inst getName] ni $divider_gates && ![string match $trunk_prefix* [$inst getName]]} {
+            lappend strangers [$inst getName]
+        }
+    }
+    if {![string match $trunk_prefix* $driver] || [llength $strangers]} {
+        fail "$name clocked from [$net getName], driven by $driver and shared with [llength $strangers] other cells: [join [lrange $strangers 0 4] {, }]"
+    } else {
+        say "PASS $name clocked from trunk net [$net getName]"
+    }
 }
 
-# Hold the clocks to the specification's targets
-if {[info exists mean(clk_core)]} {
-    lassign $core_window floor ceiling
-    if {$lowest(clk_core) < $floor || $highest(clk_core) > $ceiling} {
-        fail [format "clk_core insertion %.3f to %.3f ns, outside %.1f to %.1f ns" $lowest(clk_core) $highest(clk_core) $floor $ceiling]
-    } else {
-        say [format "PASS clk_core insertion %.3f to %.3f ns, within %.1f to %.1f ns" $lowest(clk_core) $highest(clk_core) $floor $ceiling]
+# Insertion and skew of the functional clocks at ss and ff, midway between early and late
+if {$mode eq "func" && $corner in {ss ff}} {
+    say "clock report: arrivals are the rising edge at each register and macro clock pin, midway between early and late"
+
+    # Collect each clock's sinks, leaving out clock gates, whose outputs are clocks themselves
+    set clock_names [lmap clock [all_clocks] {get_name $clock}]
+    foreach name $clock_names {
+        set arrivals($name) {}
     }
-    foreach name $divided_clocks {
-        if {![info exists mean($name)]} {
+    foreach pin [all_registers -clock_pins] {
+        set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        if {1 in [lmap output $outputs {get_property $output is_clock}]} {
             continue
         }
-        if {$highest($name) > $divided_max} {
-            fail [format "%s insertion up to %.3f ns, over %.1f ns" $name $highest($name) $divided_max]
-        } else {
-            say [format "PASS %s insertion up to %.3f ns, at most %.1f ns" $name $highest($name) $divided_max]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
         }
-        set offset [expr {$mean($name) - $mean(clk_core)}]
-        if {abs($offset) > $divided_mean_offset} {
-            fail [format "%s mean %.3f ns lies %+.3f ns from clk_core's, over %.1f ns" $name $mean($name) $offset $divided_mean_offset]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} {
+            continue
+        }
+        lappend arrivals([get_name [lindex $clocks 0]]) [expr {($early + $late) / 2.0}]
+    }
+
+    # Insertion and skew of each clock
+    say [format "%-9s %6s %7s %7s %7s %7s" clock sinks min mean max skew]
+    foreach name $clock_names {
+        set times $arrivals($name)
+        if {![llength $times]} {
+            fail "$name reaches no register"
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean($name) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set skew($name) [expr {$high - $low}]
+        set lowest($name) $low
+        set highest($name) $high
+        say [format "%-9s %6d %7.3f %7.3f %7.3f %7.3f" $name [llength $times] $low $mean($name) $high $skew($name)]
+    }
+
+    # Hold the clocks to the specification's targets
+    if {[info exists mean(clk_core)]} {
+        lassign $core_window floor ceiling
+        if {$lowest(clk_core) < $floor || $highest(clk_core) > $ceiling} {
+            fail [format "clk_core insertion %.3f to %.3f ns, outside %.1f to %.1f ns" $lowest(clk_core) $highest(clk_core) $floor $ceiling]
         } else {
-            say [format "PASS %s mean %.3f ns lies %+.3f ns from clk_core's, within %.1f ns" $name $mean($name) $offset $divided_mean_offset]
+            say [format "PASS clk_core insertion %.3f to %.3f ns, within %.1f to %.1f ns" $lowest(clk_core) $highest(clk_core) $floor $ceiling]
+        }
+        foreach name $divided_clocks {
+            if {![info exists mean($name)]} {
+                continue
+            }
+            if {$highest($name) > $divided_max} {
+                fail [format "%s insertion up to %.3f ns, over %.1f ns" $name $highest($name) $divided_max]
+            } else {
+                say [format "PASS %s insertion up to %.3f ns, at most %.1f ns" $name $highest($name) $divided_max]
+            }
+            set offset [expr {$mean($name) - $mean(clk_core)}]
+            if {abs($offset) > $divided_mean_offset} {
+                fail [format "%s mean %.3f ns lies %+.3f ns from clk_core's, over %.1f ns" $name $mean($name) $offset $divided_mean_offset]
+            } else {
+                say [format "PASS %s mean %.3f ns lies %+.3f ns from clk_core's, within %.1f ns" $name $mean($name) $offset $divided_mean_offset]
+            }
         }
     }
-}
-foreach name $clock_names {
-    if {![info exists skew($name)]} {
-        continue
-    }
-    if {$skew($name) > $skew_max} {
-        fail [format "%s skew %.3f ns, over %.1f ns" $name $skew($name) $skew_max]
-    } else {
-        say [format "PASS %s skew %.3f ns, at most %.1f ns" $name $skew($name) $skew_max]
+    foreach name $clock_names {
+        if {![info exists skew($name)]} {
+            continue
+        }
+        if {$skew($name) > $skew_max} {
+            fail [format "%s skew %.3f ns, over %.1f ns" $name $skew($name) $skew_max]
+        } else {
+            say [format "PASS %s skew %.3f ns, at most %.1f ns" $name $skew($name) $skew_max]
+        }
     }
 }
 
 # Walk a clock network from its source, listing every pin on its nets
 proc clock_network_pins {source_net} {
-    set block [ord::get_db_block]
     set pending [list $source_net]
     set seen {}
     set pins {}
@@ -173,48 +200,92 @@ proc clock_network_pins {source_net} {
     return $pins
 }
 
-# Clock-pin slew, held to the constraints' limit on clock networks where they set one
-set block [ord::get_db_block]
-foreach name {clk_core clk_rx hclk} {
-    set pins [clock_network_pins [[$block findBTerm $name] getNet]]
+# Kind of a clock-network pin, for the slew table
+proc pin_kind {pin_name} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return macro
+    }
+    if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"} {
+        return register
+    }
+    if {[string match $::clock_gate_cells [$master getName]]} {
+        return gate
+    }
+    if {[string match $::clock_mux_cells [$master getName]]} {
+        return mux
+    }
+    return buffer
+}
+
+# Slew at every pin of the clock networks, buffers, gates, muxes and clock pins alike, held to
+# the constraints' clock-path limit of each clock that reaches the pin
+say [format "%-9s %-9s %6s %9s %9s  %s" network kind pins limit largest pin]
+foreach port {clk_core clk_rx hclk} {
+    set pins [clock_network_pins [[$block findBTerm $port] getNet]]
+    set timed 0
     set worst 0.0
     set worst_pin ""
-    set over 0
-    set limit ""
-    foreach clock [dict keys $clock_slew_limits] {
-        if {$clock eq $name || ($name eq "clk_core" && $clock in $divided_clocks)} {
-            set value [dict get $clock_slew_limits $clock]
-            if {$limit eq "" || $value < $limit} {
-                set limit $value
-            }
-        }
-    }
+    set over {}
+    array unset kind_worst
     foreach pin_name $pins {
         set pin [get_pins [string map {\\ {}} $pin_name]]
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} {
+            continue
+        }
+        set limit ""
+        foreach clock $clocks {
+            set name [get_name $clock]
+            if {[dict exists $clock_slew_limits $name] && ($limit eq "" || [dict get $clock_slew_limits $name] < $limit)} {
+                set limit [dict get $clock_slew_limits $name]
+            }
+        }
+        incr timed
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set kind [pin_kind $pin_name]
+        if {![info exists kind_worst($kind)] || $slew > [lindex $kind_worst($kind) 1]} {
+            set kind_worst($kind) [list [expr {[info exists kind_worst($kind)] ? [lindex $kind_worst($kind) 0] + 1 : 1}] \
+                $slew $pin_name $limit]
+        } else {
+            lset kind_worst($kind) 0 [expr {[lindex $kind_worst($kind) 0] + 1}]
+        }
         if {$slew > $worst} {
             set worst $slew
             set worst_pin $pin_name
         }
-        if {$limit ne ""} {
-            say [format "slew %-8s %7.3f %s" $name $slew $pin_name]
-            if {$slew > $limit} {
-                incr over
-            }
+        if {$limit ne "" && $slew > $limit} {
+            lappend over [list $pin_name $slew $limit]
         }
     }
-    if {$limit eq ""} {
-        say [format "clock report: %s network, %d pins, largest slew %.3f ns at %s; the constraints set no clock-path slew limit" \
-            $name [llength $pins] $worst $worst_pin]
-    } elseif {$over} {
-        fail [format "%s network, %d of %d pins over the clock-path slew limit of %.3f ns, largest %.3f ns at %s" \
-            $name $over [llength $pins] $limit $worst $worst_pin]
+    foreach kind {buffer gate mux register macro} {
+        if {[info exists kind_worst($kind)]} {
+            lassign $kind_worst($kind) count slew pin_name limit
+            set shown none
+            if {$limit ne ""} {
+                set shown [format %.3f $limit]
+            }
+            say [format "%-9s %-9s %6d %9s %9.3f  %s" $port $kind $count $shown $slew $pin_name]
+        }
+    }
+    if {!$timed} {
+        continue
+    }
+    if {![dict size $clock_slew_limits]} {
+        fail "$port network: the constraints set no clock-path slew limit in $mode"
+    } elseif {[llength $over]} {
+        foreach row [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
+            say [format "slew %-8s %7.3f over %.3f at %s" $port [lindex $row 1] [lindex $row 2] [lindex $row 0]]
+        }
+        fail [format "%s network at %s in %s, %d of %d pins over the clock-path slew limit, largest %.3f ns at %s" \
+            $port $corner $mode [llength $over] $timed $worst $worst_pin]
     } else {
-        say [format "PASS %s network, %d pins within the clock-path slew limit of %.3f ns, largest %.3f ns" \
-            $name [llength $pins] $limit $worst]
+        say [format "PASS %s network at %s in %s, %d pins within the clock-path slew limit, largest %.3f ns" \
+            $port $corner $mode $timed $worst]
     }
 }
 
-say "clock report: $corner, $failures failed"
+say "clock report: $corner in $mode, $failures failed"
 close $report
 exit [expr {$failures ? 1 : 0}]
