@@ -6,3 +6,11 @@ cts_lanes64_trials,clock tree,-8.258,-8.258,-0.020,n/a,n/a,495016
 cts_lanes80,clock tree,0.687,0.000,0.100,0,n/a,566780
 route_timing,detailed route,-0.203,-0.737,0.431,0,0,n/a
 route_lanes80,GDS,0.900,0.000,0.069,0,0,579020
+cts_regions_unbalanced,clock tree,n/a,n/a,n/a,n/a,n/a,n/a
+cts_far_roots,clock tree,n/a,n/a,n/a,n/a,n/a,n/a
+cts_padded_roots,GDS,0.897,0.000,n/a,0,0,n/a
+cts_macro_buffers,GDS,0.867,0.000,n/a,0,0,n/a
+cts_shift_muxes,GDS,0.899,0.000,0.129,0,0,n/a
+cts_hub_stages,clock tree,n/a,n/a,n/a,n/a,n/a,n/a
+cts_trunk_sizing,GDS,0.904,0.000,n/a,0,0,n/a
+cts_routed_window,GDS,0.890,0.000,0.084,0,0,583258
