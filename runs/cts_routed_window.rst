@@ -109,7 +109,9 @@ Sign-off
 
 Sign-off's own clock figures: latency 3.388 ns, skew 0.476 ns (its count over all ways and edges with the derates), register clock-pin slew 131.6 ps at tt, port skew 0.197 ns. The clock ECO split no net, since no register clock pin came over 140 ps at tt. The hold ECO added 995 hold buffers (797 on the committed tree), and the standard cells take 583,258 um2, 0.7% more.
 
+Sign-off's ``electrical`` and ``sdc`` checks, run apart on the same layout with the new clock-path limit (``--out build/so_electrical``), passed 19 of 19 and 22 of 22 items. ``make crossings`` gave a worst setup slack of 2.986 ns among the synchronous clocks at ss (clk_core to clk_div4) and a worst hold slack of 0.155 ns at ff (clk_core to clk_div2), as on the committed tree, and ``make scan_sim`` passed on the netlist with its trees (12,710 output bits, 0 errors).
+
 Not checked
 -----------
 
-The whole sign-off was not run on this layout; ``slack`` and ``clocks`` were. The scan shift simulation, the crossing report, the hand-off views and the four-state reset check were not run on it. Timing that touches the SRAMs rests on their typical view and is an estimate.
+The whole sign-off was not run on this layout, nor the hand-off views, the floorplan check or the four-state reset check. The scan shift simulation ran on the netlist after the tree, not on the routed one. Timing that touches the SRAMs rests on their typical view and is an estimate.
