@@ -24,7 +24,7 @@ Structure
 
 A lane register is now reached through the delay cell, the trunk's first stage, a branch stage, a pad where its gate was early, the lane gate and two levels of the builder's tree: 6 to 11 cells from the port, the builder's inverters counted singly. The committed tree took 11 cells of buffers: two delay cells, three trunk stages, two tree levels to the gate, the gate and three levels below it.
 
-The tree stage judged it on the calibrated wires: clk_core 3.281 to 3.464 ns (skew 0.183), clk_div2 3.316 to 3.471 ns, clk_div4 3.285 to 3.494 ns. On the routed layout the trunk ECO first took a ``bufbuf_16`` for the trunk's first stage and took the delay cell away, foreseeing a margin of 0.111 ns where the layout had 0.091 ns, and reached 0.097 ns; ``trim_gain`` was raised from 0.02 to 0.05 ns so that the ECO moves the trunk only for a real gain, and in the committed run it changed nothing.
+The tree stage judged it on the calibrated wires: clk_core 3.281 to 3.464 ns (skew 0.183), clk_div2 3.316 to 3.471 ns, clk_div4 3.285 to 3.494 ns. On the routed layout the trunk ECO first took a ``bufbuf_16`` for the trunk's first stage and took the delay cell away, foreseeing a margin of 0.111 ns where the layout had 0.091 ns, and reached 0.097 ns; ``trim_gain`` was raised from 0.02 to 0.05 ns so that the ECO moves the trunk only for a real gain, and in the committed run it changed nothing. Its other edit, a delay cell added on the routed layout, was seen on a scratch copy of the settings with the window moved to 3.3 to 3.8 ns: it added a ``clkbuf_16`` at the port and moved clk_core from 3.159 to 3.409 ns to 3.370 to 3.620 ns, with 4 nets routed again and no router violation.
 
 Insertion and skew
 ------------------
