@@ -10,3 +10,11 @@ cts_ff_attempts_inverter_pairs,GDS,0.839,0.000,0.074,0,0,577998
 cts_ff_attempts_serpentine,routed DEF,0.900,0.000,0.063,0,n/a,579020
 floorplan_fixed_outline,global placement,0.741,0.000,0.180,0,n/a,552550
 route_channel_mouth,GDS,1.515,0.000,-0.009,0,0,572842
+cts_regions_unbalanced,clock tree,n/a,n/a,n/a,n/a,n/a,n/a
+cts_far_roots,clock tree,n/a,n/a,n/a,n/a,n/a,n/a
+cts_padded_roots,GDS,0.897,0.000,n/a,0,0,n/a
+cts_macro_buffers,GDS,0.867,0.000,n/a,0,0,n/a
+cts_shift_muxes,GDS,0.899,0.000,0.129,0,0,n/a
+cts_hub_stages,clock tree,n/a,n/a,n/a,n/a,n/a,n/a
+cts_trunk_sizing,GDS,0.904,0.000,n/a,0,0,n/a
+cts_routed_window,GDS,0.890,0.000,0.084,0,0,583258
