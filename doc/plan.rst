@@ -260,7 +260,7 @@ Clock insertion and skew targets
      - no target
      - 0.6 ns
 
-The clk_core trunk runs from the south port to the centre of the lane array. The divider gates sit on the trunk where the remaining clk_core insertion equals the gate delay plus the divided tree. A buffer tree at ff runs at about 0.39 of its ss delay on this layout (1.27 ns for 3.26 ns), so a clk_core tree inside 3.0 to 3.5 ns at ss misses the 3.0 ns floor at ff (R2). The latency script checks both corners, and that miss stays listed with its figure.
+The clk_core trunk starts at the south port with a delay cell sized to the aim and a ``buf_16`` stage, and runs about 870 um to a hub at the centroid of the lane gates, where ten ``clkbuf_16`` branch stages feed the gates in twelve regions. Both divider gates sit on the trunk's own net, which carries no register and no tree buffer, so the divided clocks pass the same trunk as clk_core and their gate delay plus own tree equals the rest of clk_core's tree. Every clock gate is placed at the centroid of its registers, and each SRAM clock pin has a buffer of its own beside it. The tree is built and judged on wires calibrated to the extraction (see the run record "Clock trees inside the insertion window"), so the tree stage refuses a tree that misses the targets, and a scripted ECO on the routed layout trims the trunk on sign-off's extraction. A buffer tree at ff runs at about 0.37 of its ss delay, and no cell of the kit keeps more than 0.44 of its ss delay at ff, so a clk_core tree inside 3.0 to 3.5 ns at ss misses the 3.0 ns floor at ff (R2; run record "Clock insertion at the fast corner"). The latency script checks both corners, and that miss stays listed with its figure.
 
 Resets
 ------
