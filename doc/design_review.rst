@@ -20,8 +20,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R2
      - Clock buffers at ff run 0.46 to 0.48 of their ss delay, so a 3.2 ns tree at ss is about 1.5 ns at ff, below the 3.0 ns floor.
      - serious
-     - None in the plan. The target stands at both corners; the ff miss is listed with its figure and cause.
-     - ``make clock_report`` at ff; listed in ``signoff/pending``
+     - None in the plan. The target stands at both corners; the ff miss is listed with its figure and cause. On this layout the tree keeps about 0.37 of its ss delay at ff, and the kit's best cell 0.44. Three attempts (the buffer tree, a trunk delay of ``clkinv_16`` pairs, a met1 serpentine whose extracted RC keeps 0.51) reached at best 1.308 to 1.359 ns at ff with the ss window kept.
+     - ``make clock_report`` at ff; run record "Clock insertion at the fast corner"; listed in ``signoff/pending``
    * - R3
      - A ``div_sync`` re-phase stretches one clk_div2 cycle, which delivers two samples in three core cycles, so every lane pairs sample n+1 with chip n. An odd LANES starts a pass on an odd sample.
      - serious

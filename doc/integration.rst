@@ -10,12 +10,30 @@ Drive ``clk_core`` at 80 MHz from the DPLL-steered oscillator, ``clk_rx`` at 30.
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
-The clk_core tree inside the block has an insertion delay of about 3.26 ns at ss, which matches the neighbours' 3.2 ns trees for single-cycle paths on ``evt_*`` and ``div_sync``. At ff the insertion is about 1.27 ns, below the 3.0 ns window, because the tree's delay scales with the corner; allow for that in paths to the neighbours at the fast corner.
+The clk_core tree inside the block reaches every register and SRAM clock pin in @@SS_CORE@@ ns at ss (mean @@SS_MEAN@@ ns), inside the 3.0 to 3.5 ns window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. The divided clocks reach their sinks in at most @@SS_DIV@@ ns, divider included. At ff the same tree reads @@FF_CORE@@ ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
+
+The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer their arcs to the ``clk_core`` pin, the divider's source, with the divider gate and the clk_div4 tree in the arc. If you time them against ``clk_core``, give them a multicycle of four clk_core periods (setup 4, hold 3), as the DPLL samples and drives them on its own clk_div4 of the same phase.
 
 Resets
 ------
 
-Each reset is active low, asserts asynchronously and must be held for its minimum length: ``rst_core_n`` 32 clk_core cycles, ``rst_rx_n`` 16 clk_rx cycles and ``rst_hclk_n`` 16 hclk cycles. The resets can be applied in any order and alone. While ``rst_core_n`` is low, host accesses end in ERROR.
+Each reset is active low, asserts asynchronously and must be held for its minimum length. The resets can be applied in any order and alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_core_n``
+     - 32 clk_core cycles (400 ns)
+     - The clk_core, clk_div2 and clk_div4 logic, ``core_time`` (local time restarts from 0), the log pointers, counts and ages, the selection and the DPLL outputs. Host accesses end in ERROR while it is low, and the DPLL outputs keep their reset values until the first ``div_sync`` after it
+   * - ``rst_rx_n``
+     - 16 clk_rx cycles (521 ns)
+     - The filters, the stamp synchronizer, the FIFO and the window being filled, which restarts
+   * - ``rst_hclk_n``
+     - 16 hclk cycles (320 ns)
+     - The AHB slave and the hclk side of its bridges
 
 Local time
 ----------
@@ -52,17 +70,38 @@ Port timing
      - hclk
      - 9.0 ns each way
 
-Every input is characterised with a ``sky130_fd_sc_hd__buf_4`` driver and every output with a 20 fF load.
+Every input is characterised with a ``sky130_fd_sc_hd__buf_4`` driver and every output with a 20 fF load. ``rx_valid`` must be high in at least two clk_rx cycles of three while a window's first 256 samples arrive, and in every cycle for the accuracy of local time.
+
+Registers
+---------
+
+The block is an AHB-Lite slave with a 13-bit byte address. The map in brief is below; the interface specification (``doc/interface.rst``) gives every field, its reset value and the outcome of requests that meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Content
+   * - 0x0000 to 0x00FF
+     - ``ID``, ``CONFIG`` (LANES), ``CTRL`` (RUN, HYST, MIN_COUNT), ``STATUS``, ``ROUND_CYCLES``, ``FOUND``, ``STEER``, ``DRIFT``, ``DPLL_STATUS``, ``EVENT_COUNT``, ``WINDOW_TS`` and ``LOG_STATE`` of each source
+   * - 0x0400 to 0x07FF
+     - Source table, 16 words a source: enable, stratum, replica, threshold, ``SRC_PROP_DELAY`` and ``SRC_PERIOD`` in 1/16 cycle
+   * - 0x0800 to 0x0FFF
+     - Replica memory, 512 chips a replica
+   * - 0x1000 to 0x1FFF
+     - Log, 64 arrivals a source, read only
+
+Write the source table and the replicas, then set ``RUN``. Unmapped addresses end in ERROR.
 
 Test
 ----
 
-Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz; the eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation.
+Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port.
 
 Power
 -----
 
-The block's supply pins are its met5 straps, VPWR and VGND, which run over the whole core. Met5 is the kit's top metal, so the chip grid must join them on met5 at the block's edge, and no chip signal may cross the block. Signals inside the block use met1 to met4 only.
+The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The static IR drop of @@IR@@ at @@POWER@@ mW was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.93 mm strap, which was not computed here, and must budget it in its own IR analysis.
 
 Views
 -----
@@ -94,7 +133,7 @@ Views
      - Constraints of each mode, read on the routed database with the ss SPEF and written out whole
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register nearest its clock's mean arrival at ss
 
-The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their arcs already hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), so do not derate the block's cell again. The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
+The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their input arcs hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), but their output and clock tree arcs do not, so put your own derate on the block's cell as on any other cell (without it ``evt_valid`` reads 0.27 ns early at ss). The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
 
 Exceptions that name an end point, such as the crossings' ``set_max_delay`` and ``set_false_path -hold``, are not carried into the models. They bound only paths between registers inside the block, because every budgeted port reaches registers of its own clock alone.
 
