@@ -57,7 +57,7 @@ foreach path $::env(EXCERPT_CLOCK) {
     if {![llength $lines]} {
         continue
     }
-    if {![regexp {^clock report: (\S+) at (\S+), parasitics (.*)$} [lindex $lines 0] -> database corner parasitics]} {
+    if {![regexp {^clock report: (\S+) at (\S+) in (\S+), parasitics (.*)$} [lindex $lines 0] -> database corner mode parasitics]} {
         fail "$path does not begin with the clock report's heading"
         continue
     }
@@ -66,7 +66,7 @@ foreach path $::env(EXCERPT_CLOCK) {
         fail "$path holds no PASS or FAIL line"
         continue
     }
-    excerpt clock_report_$corner.txt $path "make clock_report on $database at $corner, parasitics $parasitics" $kept
+    excerpt clock_report_$corner.txt $path "make clock_report on $database at $corner in $mode, parasitics $parasitics" $kept
 }
 
 # Copy the crossing table, named by the sessions that measured it
