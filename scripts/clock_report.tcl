@@ -221,6 +221,7 @@ proc pin_kind {pin_name} {
 
 # Slew at every pin of the clock networks, buffers, gates, muxes and clock pins alike, held to
 # the constraints' clock-path limit of each clock that reaches the pin
+set macro_pins {}
 say [format "%-9s %-9s %6s %9s %9s  %s" network kind pins limit largest pin]
 foreach port {clk_core clk_rx hclk} {
     set pins [clock_network_pins [[$block findBTerm $port] getNet]]
@@ -250,6 +251,9 @@ foreach port {clk_core clk_rx hclk} {
                 $slew $pin_name $limit]
         } else {
             lset kind_worst($kind) 0 [expr {[lindex $kind_worst($kind) 0] + 1}]
+        }
+        if {$kind eq "macro"} {
+            lappend macro_pins [list $pin_name $slew]
         }
         if {$slew > $worst} {
             set worst $slew
@@ -284,6 +288,130 @@ foreach port {clk_core clk_rx hclk} {
         say [format "PASS %s network at %s in %s, %d pins within the clock-path slew limit, largest %.3f ns" \
             $port $corner $mode $timed $worst]
     }
+}
+
+# Range of clock-pin slew over which a cell's Liberty characterizes the arcs of a pin: the
+# clock-side transition index of every table on an arc related to the pin
+proc group_end {text start} {
+    set depth 0
+    set length [string length $text]
+    for {set index $start} {$index < $length} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" {incr depth}
+            "\}" {
+                incr depth -1
+                if {!$depth} {
+                    return $index
+                }
+            }
+        }
+    }
+    error "unbalanced group from character $start"
+}
+
+proc liberty_clock_range {file cell pin} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all {/\*.*?\*/} $text {} text
+    regsub -all {\\\n} $text { } text
+
+    # Table templates of the library
+    set templates {}
+    foreach {- name body} [regexp -all -inline {lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^{}]*)\}} $text] {
+        foreach number {1 2 3} {
+            if {[regexp [string map [list @ $number] {variable_@\s*:\s*(\w+)}] $body - variable]
+                && [regexp [string map [list @ $number] {index_@\s*\(\s*"([^"]*)"}] $body - values]} {
+                dict set templates $name $number [list $variable [split [string map {" " ""} $values] ,]]
+            }
+        }
+    }
+
+    # The cell's own group
+    if {![regexp -indices [string map [list @ $cell] {cell\s*\(\s*"?@"?\s*\)\s*\{}] $text found]} {
+        error "no cell $cell in $file"
+    }
+    set start [expr {[lindex $found 1]}]
+    set body [string range $text $start [group_end $text $start]]
+
+    # Clock-side index of every table on an arc related to the pin
+    set indices {}
+    set tables 0
+    foreach found [regexp -all -indices -inline {timing\s*\(\s*\)\s*\{} $body] {
+        set open [lindex $found 1]
+        set arc [string range $body $open [group_end $body $open]]
+        if {![regexp [string map [list @ $pin] {related_pin\s*:\s*"?@"?\s*;}] $arc]} {
+            continue
+        }
+        foreach {- kind template table} [regexp -all -inline {(\w+)\s*\(\s*(\w+)\s*\)\s*\{([^{}]*)\}} $arc] {
+            if {$template eq "scalar" || [string match *power $kind]} {
+                continue
+            }
+            if {![dict exists $templates $template]} {
+                error "table $kind of $cell uses the unknown template $template"
+            }
+            dict for {number row} [dict get $templates $template] {
+                lassign $row variable values
+                if {$variable ni {input_net_transition related_pin_transition}} {
+                    continue
+                }
+                if {[regexp [string map [list @ $number] {index_@\s*\(\s*"([^"]*)"}] $table - inline]} {
+                    set values [split [string map {" " ""} $inline] ,]
+                }
+                lappend indices {*}$values
+                incr tables
+            }
+        }
+    }
+    if {!$tables} {
+        error "no table of $cell in $file is indexed by the slew at $pin"
+    }
+    list [tcl::mathfunc::min {*}$indices] [tcl::mathfunc::max {*}$indices] $tables
+}
+
+# Hold each SRAM clock pin to the slew range of its Liberty's tables
+say "clock report: the SRAMs have a typical view only (tt, 1.8 V, 25 C), so their clock pins are held to its range at every corner"
+set sram_ranges {}
+foreach row $macro_pins {
+    lassign $row pin_name slew
+    set inst [$block findInst [file dirname $pin_name]]
+    set master [[$inst getMaster] getName]
+    set pin [file tail $pin_name]
+    if {![dict exists $sram_ranges $master,$pin]} {
+        set range ""
+        foreach lib $::env(CLOCK_LIBS) {
+            set channel [open $lib]
+            set head [read $channel]
+            close $channel
+            if {[regexp [string map [list @ $master] {cell\s*\(\s*"?@"?\s*\)}] $head]} {
+                if {[catch {liberty_clock_range $lib $master $pin} range]} {
+                    fail "$master/$pin: $range"
+                    set range ""
+                } else {
+                    say [format "sram     %s/%s characterized for clock slews %g to %g ns (%d tables of %s)" \
+                        $master $pin {*}$range [file tail $lib]]
+                }
+                break
+            }
+        }
+        if {$range eq ""} {
+            fail "$master/$pin: no Liberty table gives its slew range"
+        }
+        dict set sram_ranges $master,$pin $range
+    }
+    set range [dict get $sram_ranges $master,$pin]
+    if {$range eq ""} {
+        continue
+    }
+    set high [lindex $range 1]
+    if {$slew > $high} {
+        fail [format "sram clock pin %s at %s in %s, slew %.3f ns over the characterized %.3f ns" $pin_name $corner $mode $slew $high]
+    } else {
+        say [format "PASS sram clock pin %s at %s in %s, slew %.3f ns within the characterized %.3f ns" $pin_name $corner $mode $slew $high]
+    }
+}
+if {![llength $macro_pins]} {
+    fail "no SRAM clock pin on the clock networks"
 }
 
 say "clock report: $corner in $mode, $failures failed"
