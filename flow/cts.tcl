@@ -363,6 +363,11 @@ if {$step eq "tree"} {
                 set buffer [buffer_loads [[output_of $root] getNet] [list $iterm] $::macro_cell ${prefix}_macro_$member \
                     [pin_point $iterm]]
                 lappend ::pin_nets [[output_of $buffer] getNet]
+
+                # Drive the buffer from a cell of its own beside it, since the root's long net gives
+                # a slow edge that the buffer passes on to the pin
+                buffer_loads [[output_of $root] getNet] [list [$buffer findITerm A]] $::macro_driver_cell \
+                    ${prefix}_macro_${member}_driver [pin_point $iterm]
                 incr member
             }
             puts "cts: root [$root getName], [llength $macros] macros, beside its gate"
@@ -801,6 +806,15 @@ if {$step eq "tree"} {
             lappend failures "$clock skew"
         }
     }
+    set macro_slews {}
+    foreach net $pin_nets {
+        foreach iterm [load_pins $net] {
+            set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            lappend macro_slews [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    puts [format "cts: %d SRAM clock pins, slew %.3f to %.3f ns" [llength $macro_slews] \
+        [tcl::mathfunc::min {*}$macro_slews] [tcl::mathfunc::max {*}$macro_slews]]
     lassign [dict get $insertions clk_core] low core_mean high
     if {$low < $floor || $high > $ceiling} {
         lappend failures "clk_core window"

@@ -62,7 +62,17 @@ set clock_mux_cells sky130_fd_sc_hd__mux2_*
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set root_sinks 400
 set root_span 500.0
-set macro_cell sky130_fd_sc_hd__clkbuf_16
+
+# Macro clock drive
+# The SRAMs are characterized for clock slews up to 0.04 ns. Fed from the macro root's long net
+# (0.28 ns at tt), a clkbuf_16 gave 0.048 to 0.051 ns at the pins at tt and 0.075 to 0.081 ns at
+# ss on the routed extraction. Behind a driver beside it, the buffer's input edge is sharp, and
+# of the kit's buffers buf_12 then gives the sharpest pin edge into the pin's 6.9 fF, 0.035 to
+# 0.039 ns at tt and 0.057 to 0.064 ns at ss on the same extraction (clkbuf_16 0.042 to 0.045 and
+# buf_16 0.040 to 0.044 at tt). The driver's own size changes the pin slew by under 1 ps, so it is
+# the buffer of least delay.
+set macro_cell sky130_fd_sc_hd__buf_12
+set macro_driver_cell sky130_fd_sc_hd__buf_8
 
 # Tree below the gates and roots
 # Register clock pins aim at 150 ps at ss, under sign-off's 150 ps at tt.
