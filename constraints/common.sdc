@@ -11,9 +11,10 @@ set_max_transition 1.5 [current_design]
 
 # The kit's cells are characterized on their clock pins up to 1.5 ns at tt and ff (5 ns at ss), the
 # clock gates' sdlclkp included, so the clock paths are held to that at every corner. The SRAMs'
-# clock pins are characterized only up to 0.04 ns, which no kit cell gives at ss (0.041 ns from an
-# unloaded clkbuf_16), so that range is no limit here; the clock tree drives each SRAM clock pin
-# from a buffer of its own beside it instead, and SRAM timing stays an estimate.
+# clock pins are characterized only up to 0.04 ns, in their typical view alone, which no kit cell
+# gives at ss (0.041 ns from an unloaded clkbuf_16), so that range is no limit that a tree could
+# meet here. The clock report holds those pins to it at each corner instead, the tree drives each
+# from a buffer pair beside it, and SRAM timing stays an estimate.
 set_max_transition -clock_path 1.5 [all_clocks]
 
 # On-chip variation
