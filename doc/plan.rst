@@ -534,4 +534,4 @@ The window's local time is computed in ``ribs_window_time``, a module of its own
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``04441c0``. The routed layout of that RTL passes the whole sign-off, and the layout runs called for no RTL change. The outline that 46% starting utilization gives is 1,983.98 x 1,498.72 um (2.973 mm2) for the die and 1,933.38 x 1,444.32 um (2.792 mm2) for the core. A later RTL change needs a reason from a report, a review or a failing test, and goes into the commit that makes it.
+The RTL was first frozen at commit ``04441c0``, and the outline of that RTL at 46% starting utilization was frozen with it: a die of 1,983.98 x 1,498.72 um (2,973,431 um2) and a core of 1,933.38 x 1,444.32 um, which the floorplan now takes as fixed. The RTL was changed after that freeze for local time (design review S1, with T1 to T4), because arrivals counted in clk_rx samples never showed a clk_core error to the DPLL that steers clk_core. It is frozen again at commit ``449a74c``, the last commit that changes ``rtl/``; equivalence, the four-state reset check and the flow were run again on it. Its netlist starts at 47.44% utilization at the frozen outline, within the floorplan check's 46% plus or minus 2 points (run record "Fixed outline"). A later RTL change needs a reason from a report, a review or a failing test, and goes into the commit that makes it.
