@@ -149,12 +149,32 @@ Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), 
    * - LEF
      - Every port bit of ``rtl/iasi_ribs.sv`` with its direction, signal pins on met1 to met4 only, ``VPWR`` and ``VGND`` on met5 alone, obstructions on met1 to met4, size equal to the routed die
    * - Liberty
-     - Library name, voltage and temperature of its corner, every port bit with its direction, clocks on ``clk_core``, ``clk_rx`` and ``hclk`` alone, setup and hold arcs on every budgeted input bit and a clock-to-output arc on every budgeted output bit against the budget's clock alone, and a clk_core tree that is shorter at each faster corner
+     - Library name, voltage and temperature of its corner, every port bit with its direction, clocks on ``clk_core``, ``clk_rx`` and ``hclk`` alone, setup and hold arcs on every budgeted input bit and a clock-to-output arc on every budgeted output bit against the budget's clock alone, each within 30 ps of flat timing of the same layout, the clk_core insertion and each clock pin's minimum period against flat timing, and a clk_core tree that is shorter at each faster corner
    * - Netlist
      - Every port bit, the six SRAMs by instance, and no net that has the name of an instance, because a SPEF reader takes that net's nodes for pins of the instance
    * - SPEF
      - Design name, every port bit, the nets
    * - SDC
-     - The mode's clocks and dividers, ``scan_mode`` (and in ``func`` also ``scan_en``) held, a delay on every other port except the clocks, and no sourced file
+     - The mode's clocks and dividers, ``scan_mode`` (and in ``func`` also ``scan_en``) held, a delay on every other port except the clocks, the port table's budgets, every ``set_max_delay`` and ``set_false_path -hold`` of the source constraints (the ``core_time`` bound from clk_core to clk_rx among them), and no sourced or named file
+   * - Whole set
+     - Worst setup and hold of the hand-off session at each corner and mode against sign-off's on the same DEF (``make handoff_compare``), and the netlist, SPEF and SDC read alone in OpenSTA with the kit's Liberty outside the checkout (``make handoff_standalone``)
 
 A missing or empty view fails its check, and any failed check fails the make target.
+
+Open items
+----------
+
+The block is handed over with two open items, both in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - clk_core insertion at ff
+     - 1.112 to 1.229 ns against 3.0 to 3.5 ns (ss: 3.135 to 3.326 ns, inside)
+     - A buffer tree keeps about 0.37 of its ss delay at ff, and no cell of the kit keeps more than 0.44, while both windows need 0.86. Balance your tree against the block's own insertion at each corner.
+   * - SRAM clock-pin slew at ss
+     - 0.057 to 0.062 ns against the 0.04 ns over which the SRAMs' Liberty is characterized (tt 0.035 to 0.038, ff 0.026 to 0.028)
+     - No kit cell drives 8 fF faster than about 0.044 ns at ss. The SRAM timing at ss is an estimate in any case, because the SRAMs have a typical view only.

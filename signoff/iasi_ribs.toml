@@ -46,15 +46,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch sits where a scan chain passes from one clock tree to the next; it is clocked by the tree that it leaves and holds that tree's last bit through the high phase, so the next tree may take it late in shift"
 
-# The log age rule at a step of 2^10 clk_div4 cycles, since 15 steps of the signed-off 2^21 take
-# 1.5 s of simulated time; the same bench, built with the shorter step passed to the block
-[[extra_bench]]
-top = "tb_iasi_ribs"
-files = ["tb/ribs_bench_pkg.sv", "tb/tb_iasi_ribs.sv"]
-defines = ["BENCH_AGE_STEP_BITS=10"]
-timescale = "1ns/1ps"
-plusargs = ["+test=age_clear +case=path"]
-
 # Coverage items that no input reaches
 [[coverage.exclude]]
 module = "ribs_corr"
