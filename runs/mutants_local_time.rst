@@ -68,6 +68,16 @@ Survivors
 
 Mutant 26 is survivor 25 of the first run at 80 lanes.
 
+The age build as an extra bench of sign-off
+--------------------------------------------
+
+The age-clear build was listed once as an ``[[extra_bench]]`` of sign-off (the same bench with ``BENCH_AGE_STEP_BITS=10``), so that the mutant check would run it against 24, 94 and 110. The whole sign-off at commit ``391bbf7`` then stopped the mutant check, because it elaborates the block without its parameters::
+
+    ERROR mutants      0 of 1 items passed, 144 s
+            error run: the bench does not build: %Error-PINNOTFOUND: tb/tb_iasi_ribs.sv:53:16: Parameter not found: 'AGE_STEP_BITS'
+
+The entry was taken out again, and the three age mutants stay answered by the age-clear run, which ``make check`` and ``make signoff`` run.
+
 Not checked
 -----------
 
