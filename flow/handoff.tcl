@@ -44,6 +44,36 @@ if {$step eq "abstract"} {
     write_timing_model -library_name ${top}_$corner -cell_name $top $lib
     puts "handoff: wrote $lib"
 
+    # Raise clk_core's minimum period to what the divided clocks need
+    # The model writer counts the paths of clk_core itself, but clk_div2 and clk_div4 come from the
+    # same pin, and where their own paths are the tighter, each scaled to clk_core sets the period.
+    set core_period [get_property [get_clocks clk_core] period]
+    set needed [sta::time_sta_ui [sta::find_clk_min_period [get_clocks clk_core] 0]]
+    foreach name {clk_div2 clk_div4} {
+        set clock [get_clocks $name]
+        set scaled [expr {[sta::time_sta_ui [sta::find_clk_min_period $clock 0]] * $core_period \
+            / [get_property $clock period]}]
+        puts [format "handoff: %s needs a clk_core period of %.5f ns" $name $scaled]
+        set needed [expr {max($needed, $scaled)}]
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set pattern {(related_pin : "clk_core";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")([0-9.]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([0-9.]+)("\);)}
+    if {![regexp $pattern $text -> head rise middle fall tail]} {
+        error "handoff: no minimum period of clk_core in $lib"
+    }
+    if {$needed > $rise} {
+        set value [format %.5f $needed]
+        regsub $pattern $text "\\1$value\\3$value\\5" text
+        set file [open $lib w]
+        puts -nonewline $file $text
+        close $file
+        puts [format "handoff: clk_core minimum period raised from %.5f to %s ns" $rise $value]
+    } else {
+        puts [format "handoff: clk_core minimum period %.5f ns, set by clk_core's own paths" $rise]
+    }
+
 } elseif {$step eq "mode"} {
     set mode $::env(HANDOFF_MODE)
     read_timing
