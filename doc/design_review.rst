@@ -40,7 +40,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R6
      - Source 15's result comes about 170 core cycles after its last pass, after the buffers have swapped, so it was timed against the next window.
      - serious
-     - The window timestamp travels with each source's passes to ``ribs_timing``.
+     - The window's time (now its local time, T2) travels with each source's passes to ``ribs_timing``.
      - Bench run ``workload``, every source's arrival over three back-to-back rounds
    * - R7
      - 16 chips a word at one chip per core cycle last eight clk_div2 cycles, not four.
@@ -60,7 +60,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R10
      - ``rst_rx_n`` alone clears the write pointer only, so the reader takes stale entries and the window timestamp is off.
      - serious
-     - A synchronized rx reset clears the FIFO's read side and the partly filled window, which restarts with a new timestamp.
+     - A synchronized rx reset clears the FIFO's read side and the partly filled window, which restarts, and its local time is computed again from its new first samples.
      - Bench run ``rx_reset``: ``rst_rx_n`` during a fill at each sample phase, the next window checked against the model
    * - R11
      - After a source is lost, most of its 64 log entries are invalid; after a wrap the newest entries sit at low addresses; the 32-bit arrival wraps every 8.74 s and puts a 2^32 step into the fit.

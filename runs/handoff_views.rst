@@ -14,6 +14,74 @@ It took 7 minutes with one session at a time on four threads, of which sign-off'
     compare: 8 sessions against sign-off, 0 checks failed, table in build/handoff/compare.txt
     standalone: 0 readings failed
 
+The release layout
+------------------
+
+The sections below were written on an earlier layout. The views of release 1.0 come from ``make signoff`` and then ``make handoff`` in one clean checkout of commit ``0d6a041``, on the layout that sign-off passed there (DEF written back exactly, sha256 ``9c88d3c7e0523b89``). ``make handoff`` took 9 min 48 s beside the sign-off run and exited 0::
+
+    views: PASS lib/ss_100C_1v60 236 ports, clocks on clk_core, clk_rx, hclk, budget arcs on 211 bits, largest gaps to flat timing
+        setup_rising max -0.0023, hold_rising min +0.0276, rising_edge max +0.0066, rising_edge min -0.0058 ns,
+        clk_core insertion 2.899 to 3.501 ns, minimum period clk_core 11.361, clk_rx 22.392, hclk 6.534 ns
+    views: 0 checks failed
+    compare: 8 sessions against sign-off, 0 checks failed, table in build/handoff/compare.txt
+    standalone: 0 readings failed
+
+.. list-table:: Worst slack of each session against sign-off on the release layout (ns)
+   :header-rows: 1
+
+   * - Session
+     - Mode, corner
+     - Setup
+     - Sign-off
+     - Hold
+     - Sign-off
+   * - Model session
+     - func, ss
+     - 1.5852
+     - 1.5858
+     - 0.4407
+     - 0.4406
+   * - Model session
+     - func, tt
+     - 4.0985
+     - 4.0897
+     - 0.2342
+     - 0.2344
+   * - Model session
+     - func, ff
+     - 4.3718
+     - 4.3680
+     - 0.1199
+     - 0.1200
+   * - Mode session
+     - shift, ss
+     - 4.5558
+     - 4.5578
+     - 0.5611
+     - 0.5613
+   * - Stand-alone OpenSTA
+     - func, ss / tt / ff
+     - 1.5858 / 4.0897 / 4.3680
+     - same
+     - 0.4406 / 0.2344 / 0.1200
+     - same
+   * - Stand-alone OpenSTA
+     - shift, ss / tt / ff
+     - 4.5578 / 20.8150 / 21.7081
+     - 4.5578 / 20.8150 / 21.7081
+     - 0.5613 / 0.2370 / 0.1200
+     - 0.5613 / 0.2370 / 0.1200
+
+The differences have the causes given below: the layout tool's own delay calculation in the model sessions (under 1 ps at ss and ff on hold) and, at tt, the port drivers that the model constraints leave out (+8.8 ps of setup). The stand-alone reading of the netlist, SPEF and SDC equals sign-off's figures to 0.1 ps.
+
+The first ``make handoff`` on this layout, at commit ``064a315``, failed one check::
+
+    views: FAIL lib/ss_100C_1v60 gives clk_core a minimum period of 10.9148 ns, flat timing 11.3605 ns
+
+The model writer gives the clk_core pin the minimum period of clk_core's own paths, 12.5 ns less their worst setup slack. clk_div2 and clk_div4 come from the same pin, and at ss clk_div4's tightest paths need 45.442 ns of its 50 ns period, 11.361 ns of clk_core. The model session now computes each divided clock's need, scaled to clk_core, and raises the model's figure where one is larger; at ss it printed ``clk_core minimum period raised from 10.91482 to 11.36105 ns``, and at tt and ff clk_core's own paths set the figure (5.566 and 3.442 ns). The check then passed.
+
+The views carry the local-time change. The netlist and every view have the same 236 ports as ``rtl/iasi_ribs.sv``, and the functional SDC view holds all of the source constraints' 10 ``set_max_delay`` and their ``set_false_path -hold`` pairs, among them the 12.5 ns bound from clk_core to clk_rx on the Gray-coded ``core_time``, which the check requires by name.
+
 Agreement with sign-off
 -----------------------
 
