@@ -3,7 +3,7 @@
 CTS := build/cts
 CTS_THREADS := 4
 CTS_INPUT ?= $(PLACED)
-CTS_SETTINGS := flow/settings/place.tcl flow/settings/cts.tcl
+CTS_SETTINGS := flow/settings/place.tcl flow/settings/cts.tcl flow/clock_procs.tcl
 FAST_LIB ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TYPICAL_LIB ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SHIFT_SDC := constraints/shift.sdc
@@ -60,7 +60,7 @@ CLOCK_SDC_func = $(FUNC_SDC)
 CLOCK_SDC_shift = $(SHIFT_SDC)
 
 clock_report: private FLOW_THREADS := $(CTS_THREADS)
-clock_report: $(CLOCK_DB) $(SRAM_LIBS) $(CLOCK_SPEF_ss) $(CLOCK_SPEF_tt) $(CLOCK_SPEF_ff)
+clock_report: $(CLOCK_DB) $(SRAM_LIBS) scripts/clock_report.tcl flow/clock_procs.tcl $(CLOCK_SPEF_ss) $(CLOCK_SPEF_tt) $(CLOCK_SPEF_ff)
 	@mkdir -p $(CLOCK_DIR)
 	@failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 	    case $$corner in ss) libs="$(CLOCK_LIBS_ss)"; spef="$(CLOCK_SPEF_ss)";; \

@@ -3,6 +3,7 @@
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source $::env(CTS_HOOKS)
+source flow/clock_procs.tcl
 set_thread_count $::env(FLOW_THREADS)
 set step $::env(CTS_STEP)
 
@@ -35,40 +36,6 @@ proc timing_summary {file} {
     puts [exec cat $file]
 }
 
-# Insertion of each clock at its registers, midway between early and late, as {min mean max slew}
-proc clock_insertions {} {
-    set found {}
-    foreach pin [all_registers -clock_pins] {
-        set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-        if {1 in [lmap output $outputs {get_property $output is_clock}]} {
-            continue
-        }
-        set clocks [get_property $pin clocks]
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {[llength $clocks] != 1 || $early eq "" || $late eq ""} {
-            continue
-        }
-        set name [get_name [lindex $clocks 0]]
-        dict lappend found $name [expr {($early + $late) / 2.0}]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {![dict exists $found $name,slew] || $slew > [dict get $found $name,slew]} {
-            dict set found $name,slew $slew
-        }
-    }
-    set result {}
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
-        if {![dict exists $found $name]} {
-            continue
-        }
-        set times [dict get $found $name]
-        dict set result $name [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-            [tcl::mathfunc::max {*}$times] [dict get $found $name,slew]]
-    }
-    return $result
-}
-
 # Estimate the clock nets on wires scaled to the routed extraction
 # The estimate takes the clock values for the nets above the leaves and the signal values for
 # the leaf nets, which drive register clock pins, so each kind gets its own calibrated values.
@@ -84,22 +51,12 @@ proc estimate_routed_clocks {} {
 # other gate shares
 proc check_divider_nets {} {
     global divider_gates trunk_prefix
+    foreach fault [divider_net_faults $divider_gates $trunk_prefix] {
+        error "cts: [lindex $fault 1]"
+    }
     set block [ord::get_db_block]
     foreach name $divider_gates {
-        set gate [$block findInst $name]
-        if {$gate eq "NULL"} {
-            error "cts: no divider gate $name"
-        }
-        set net [[$gate findITerm CLK] getNet]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst getName] in $divider_gates} {
-                continue
-            }
-            if {![string match $trunk_prefix* [$inst getName]]} {
-                error "cts: $name shares its clock net [$net getName] with [$inst getName]"
-            }
-        }
+        set net [[[$block findInst $name] findITerm CLK] getNet]
         puts "cts: $name clocked from trunk net [$net getName] with [expr {[llength [$net getITerms]] - 1}] other trunk pins"
     }
 }
@@ -490,24 +447,13 @@ if {$step eq "tree"} {
 
     # Build the trees on every net that reaches a register
     set tree_nets {}
-    set pending [lmap port {clk_core clk_rx hclk} {[$block findBTerm $port] getNet}]
-    set seen {}
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
+    foreach row [clock_nets {clk_core clk_rx hclk}] {
+        set net [lindex $row 0]
         set direct 0
         foreach iterm [load_pins $net] {
             set inst [$iterm getInst]
-            set output [output_of $inst]
-            if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$inst findITerm SCD] ne "NULL"
-                || [$inst findITerm GATE_N] ne "NULL"} {
+            if {[is_clock_sink $inst] || [output_of $inst] eq "NULL"} {
                 incr direct
-            } elseif {[$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
             }
         }
         if {$direct && $net ni $pin_nets} {
@@ -762,23 +708,19 @@ if {$step eq "tree"} {
     # Report the depth of each clock's trees and the cells in them
     set depths {}
     set kinds {}
-    set pending [lmap port {clk_core clk_rx hclk} {list [[$block findBTerm $port] getNet] 0}]
     set seen {}
-    while {[llength $pending]} {
-        lassign [lindex $pending 0] net depth
-        set pending [lrange $pending 1 end]
+    foreach row [clock_nets {clk_core clk_rx hclk}] {
+        lassign $row net depth
         foreach iterm [load_pins $net] {
             set inst [$iterm getInst]
             set output [output_of $inst]
-            if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$inst findITerm SCD] ne "NULL"
-                || [$inst findITerm GATE_N] ne "NULL"} {
+            if {[is_clock_sink $inst] || $output eq "NULL"} {
                 set clocks [get_property [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] clocks]
                 if {[llength $clocks] == 1} {
                     dict lappend depths [get_name [lindex $clocks 0]] $depth
                 }
             } elseif {![dict exists $seen [$inst getName]] && [$output getNet] ne "NULL"} {
                 dict set seen [$inst getName] 1
-                lappend pending [list [$output getNet] [expr {$depth + 1}]]
                 set name [$inst getName]
                 set kind [expr {[string match ${trunk_prefix}delay* $name] ? "delay" :
                     [string match $trunk_prefix* $name] ? "trunk" : [is_clock_gate $inst] ? "gate" :

@@ -3,6 +3,7 @@
 source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/report_timing.tcl
+source flow/clock_procs.tcl
 set_thread_count $::env(FLOW_THREADS)
 set step $::env(ROUTE_STEP)
 read_db $::env(FLOW_PREVIOUS).odb
@@ -174,19 +175,8 @@ if {$step eq "trunk"} {
 
     # Earliest and latest clk_core insertion at the registers, midway between early and late
     proc core_range {} {
-        set times {}
-        foreach pin [all_registers -clock_pins] {
-            set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-            if {1 in [lmap output $outputs {get_property $output is_clock}]} {
-                continue
-            }
-            set clocks [get_property $pin clocks]
-            if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} {
-                continue
-            }
-            lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-        }
-        list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+        lassign [dict get [clock_insertions] clk_core] low mean high
+        list $low $high
     }
 
     # Smaller of the two margins to the window

@@ -27,6 +27,7 @@ proc set_max_transition {args} {
 # Read the layout at one corner in one mode
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
+source flow/clock_procs.tcl
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(CLOCK_DB)
 foreach lib $::env(CLOCK_LIBS) {
@@ -64,27 +65,13 @@ proc fail {text} {
 # Check that each divider gate is clocked from a trunk net that no register, tree buffer or
 # other gate shares
 set block [ord::get_db_block]
+set divider_faults [divider_net_faults $divider_gates $trunk_prefix]
 foreach name $divider_gates {
-    set gate [$block findInst $name]
-    if {$gate eq "NULL"} {
-        fail "no divider gate $name"
-        continue
-    }
-    set net [[$gate findITerm CLK] getNet]
-    set strangers {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            set driver [$inst getName]
-        } elseif {[$inst getName] ni $divider_gates && ![string match $trunk_prefix* [$inst getName]]} {
-            lappend strangers [$inst getName]
-        }
-    }
-    if {![string match $trunk_prefix* $driver] || [llength $strangers]} {
-        fail "$name clocked from [$net getName], driven by $driver and shared with [llength $strangers] other cells: [join [lrange $strangers 0 4] {, }]"
+    set fault [lsearch -inline -index 0 -exact $divider_faults $name]
+    if {[llength $fault]} {
+        fail [lindex $fault 1]
     } else {
-        say "PASS $name clocked from trunk net [$net getName]"
+        say "PASS $name clocked from trunk net [[[[$block findInst $name] findITerm CLK] getNet] getName]"
     }
 }
 
@@ -97,21 +84,9 @@ if {$mode eq "func" && $corner in {ss ff}} {
     foreach name $clock_names {
         set arrivals($name) {}
     }
-    foreach pin [all_registers -clock_pins] {
-        set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-        if {1 in [lmap output $outputs {get_property $output is_clock}]} {
-            continue
-        }
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] != 1} {
-            continue
-        }
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} {
-            continue
-        }
-        lappend arrivals([get_name [lindex $clocks 0]]) [expr {($early + $late) / 2.0}]
+    foreach reading [clock_sink_readings] {
+        lassign $reading pin name early late
+        lappend arrivals($name) [expr {($early + $late) / 2.0}]
     }
 
     # Insertion and skew of each clock
@@ -168,33 +143,12 @@ if {$mode eq "func" && $corner in {ss ff}} {
     }
 }
 
-# Walk a clock network from its source, listing every pin on its nets
-proc clock_network_pins {source_net} {
-    set pending [list $source_net]
-    set seen {}
+# Every pin on the nets of a clock network
+proc clock_network_pins {port} {
     set pins {}
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set master [$inst getMaster]
-            if {[$master isBlock] || [$inst findITerm SCD] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"} {
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
+    foreach row [clock_nets [list $port]] {
+        foreach iterm [[lindex $row 0] getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
     return $pins
@@ -224,7 +178,7 @@ proc pin_kind {pin_name} {
 set macro_pins {}
 say [format "%-9s %-9s %6s %9s %9s  %s" network kind pins limit largest pin]
 foreach port {clk_core clk_rx hclk} {
-    set pins [clock_network_pins [[$block findBTerm $port] getNet]]
+    set pins [clock_network_pins $port]
     set timed 0
     set worst 0.0
     set worst_pin ""

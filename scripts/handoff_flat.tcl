@@ -1,6 +1,7 @@
 # Flat timing of the hand-off layout
 
 set corner $::env(FLAT_CORNER)
+source flow/clock_procs.tcl
 set_thread_count $::env(FLAT_THREADS)
 
 # Read the routed DEF, this corner's libraries and the hand-off parasitics
@@ -53,21 +54,11 @@ foreach clock [all_clocks] {
 }
 
 # Write the clock arrival at every register and macro clock pin, clock gates left out
-foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    if {1 in [lmap output $outputs {get_property $output is_clock}]} {
-        continue
-    }
-    set clocks [get_property $pin clocks]
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {[llength $clocks] != 1 || $early eq "" || $late eq ""} {
-        continue
-    }
-    set master [get_property [get_lib_cells -of_objects $cell] name]
+foreach reading [clock_sink_readings] {
+    lassign $reading pin name early late
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
     set kind [expr {[string match sky130_sram_* $master] ? "macro" : "register"}]
-    fact arrival [get_name [lindex $clocks 0]] $kind [format %.5f $early] [format %.5f $late]
+    fact arrival $name $kind [format %.5f $early] [format %.5f $late]
 }
 
 # Time the port paths without the credit for a common clock path, which a model of the block cannot give
