@@ -34,6 +34,7 @@ SHELL := /bin/bash
 
 help:
 	@echo "make bench      run every testbench run in the simulator"
+	@echo "make bench-verilator  build and run sign-off's runs and the age clear in Verilator"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make window-time simulate the window's local time alone against the model's vectors"
 	@echo "make place      synthesis, floorplan, power grid, scan swap and global placement"
@@ -41,7 +42,7 @@ help:
 	@echo "make signoff    rebuild to GDS and run the whole sign-off"
 	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC into build/handoff"
 
-# Landing checks: bench, mutants, coverage, model self-checks, window time, flow to global placement, equivalence, reset check, early sign-off, floorplan
+# Landing checks: bench, mutants, coverage, model self-checks, window time, bench runs in the simulator, flow to global placement, equivalence, reset check, early sign-off, floorplan
 CI := build/ci
 check:
 	@echo "check: sign-off lock, design, bench, mutants and coverage"
@@ -50,8 +51,8 @@ check:
 	python3 -m model.selftest
 	@echo "check: window local time alone"
 	$(MAKE) window-time
-	@echo "check: log age rule at a shorter step"
-	$(MAKE) bench-age_clear
+	@echo "check: every bench run in the simulator, the age clear and the log wrap included"
+	$(MAKE) bench
 	@echo "check: flow through global placement"
 	$(MAKE) place
 	@echo "check: floorplan"

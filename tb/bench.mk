@@ -1,6 +1,6 @@
-# Testbench runs
+# Testbench builds and runs in Verilator
 
-.PHONY: bench bench-build mutant-proofs
+.PHONY: bench-verilator bench-build mutant-proofs
 
 BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/tb_iasi_ribs
@@ -59,11 +59,11 @@ $(BENCH_BIN): $(BENCH_SOURCES)
 $(BENCH_AGE_BIN): $(BENCH_SOURCES)
 	$(call bench_verilate,$(BENCH_DIR)/obj_age,-DBENCH_AGE_STEP_BITS=$(BENCH_AGE_STEP_BITS))
 
-# Run one: make bench-workload; the log and wall time land in build/tb/
-bench-age_clear: BENCH_BIN = $(BENCH_AGE_BIN)
-bench-age_clear: $(BENCH_AGE_BIN)
+# Run one: make bench-verilator-workload; the log and wall time land in build/tb/
+bench-verilator-age_clear: BENCH_BIN = $(BENCH_AGE_BIN)
+bench-verilator-age_clear: $(BENCH_AGE_BIN)
 
-bench-%: $(BENCH_BIN)
+bench-verilator-%: $(BENCH_BIN)
 	@echo "bench $*: $(BENCH_ARGS_$*)"
 	@test -n "$(BENCH_ARGS_$*)" || (echo "bench $*: no such run"; exit 1)
 	@start=$$(date +%s.%N); \
@@ -75,10 +75,10 @@ bench-%: $(BENCH_BIN)
 	test $$status -eq 0 && test "$$last" = "BENCH PASS"
 
 # Run all of sign-off's runs and the age clear, and fail if any failed
-bench: $(BENCH_BIN) $(BENCH_AGE_BIN)
+bench-verilator: $(BENCH_BIN) $(BENCH_AGE_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS) age_clear; do \
-	  $(MAKE) --no-print-directory bench-$$run || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory bench-verilator-$$run || failed=$$((failed + 1)); \
 	done; \
 	cat $(foreach run,$(BENCH_RUNS) age_clear,$(BENCH_DIR)/$(run).time) > $(BENCH_DIR)/summary.txt; \
 	echo "bench: $$failed of $(words $(BENCH_RUNS) age_clear) runs failed"; \
