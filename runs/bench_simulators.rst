@@ -124,7 +124,7 @@ The pass check was seen to fail. A run of ``workload`` against a copy of the ``m
 Decision
 --------
 
-The simulator passes every run and takes less than half of Verilator's time with no separate build, so ``make bench`` runs all fourteen runs in it (``tools/bench_poppy.mk``), four at a time. ``make check`` and ``make signoff`` call ``make bench``, which puts the log wrap into the landing checks for about 26 s, in place of the age-clear run in Verilator (about 59 s with the two builds that its target made). Sign-off's twelve runs then run in both simulators on every landing, since sign-off's own bench check stays in Verilator. The Verilator build stays as ``make bench-verilator`` so that the bench can be seen to build and pass as sign-off runs it.
+The simulator passes every run and takes less than half of Verilator's time with no separate build, so ``make bench`` runs all fourteen runs in it through the make include in ``tools/``, four at a time. ``make check`` and ``make signoff`` call ``make bench``, which puts the log wrap into the landing checks for about 26 s, in place of the age-clear run in Verilator (about 59 s with the two builds that its target made). Sign-off's twelve runs then run in both simulators on every landing, since sign-off's own bench check stays in Verilator. The Verilator build stays as ``make bench-verilator`` so that the bench can be seen to build and pass as sign-off runs it.
 
 Not run
 -------
