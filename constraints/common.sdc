@@ -5,16 +5,14 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Design rules
-# The SRAMs' own 0.04 ns limit on address and mask pins is met by no cell, so the flow reads their
-# Liberty without it and holds those pins to this limit instead.
+# The SRAM views are typical-only and flat across their slew index, so they model no dependence
+# on the input edge and SRAM timing is an estimate. Their own limit is the views' default of
+# 0.5 ns, which the flow's run-time copies state on every SRAM input pin; the kit's copies also
+# write the index's last point on the address and mask pins, which no cell meets.
 set_max_transition 1.5 [current_design]
 
 # The kit's cells are characterized on their clock pins up to 1.5 ns at tt and ff (5 ns at ss), the
-# clock gates' sdlclkp included, so the clock paths are held to that at every corner. The SRAMs'
-# clock pins are characterized only up to 0.04 ns, in their typical view alone, which no kit cell
-# gives at ss (0.041 ns from an unloaded clkbuf_16), so that range is no limit that a tree could
-# meet here. The clock report holds those pins to it at each corner instead, the tree drives each
-# from a buffer pair beside it, and SRAM timing stays an estimate.
+# clock gates' sdlclkp included, so the clock paths are held to that at every corner.
 set_max_transition -clock_path 1.5 [all_clocks]
 
 # On-chip variation

@@ -173,8 +173,83 @@ proc pin_kind {pin_name} {
     return buffer
 }
 
+# End of the group that opens at a brace
+proc group_end {text start} {
+    set depth 0
+    set length [string length $text]
+    for {set index $start} {$index < $length} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" {incr depth}
+            "\}" {
+                incr depth -1
+                if {!$depth} {
+                    return $index
+                }
+            }
+        }
+    }
+    error "unbalanced group from character $start"
+}
+
+# Text of a group's own attributes, its inner groups taken out
+proc group_attributes {body} {
+    set inner [string range $body 1 end-1]
+    while {[regexp -indices {\{} $inner found]} {
+        set open [lindex $found 0]
+        set inner [string replace $inner $open [group_end $inner $open]]
+    }
+    return $inner
+}
+
+# A Liberty file's text without comments and line continuations, read once
+proc liberty_text {file} {
+    global liberty_texts
+    if {![info exists liberty_texts($file)]} {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        regsub -all {/\*.*?\*/} $text {} text
+        regsub -all {\\\n} $text { } text
+        set liberty_texts($file) $text
+    }
+    return $liberty_texts($file)
+}
+
+# Slew limit of a cell's pin in the first of the views that holds the cell: the pin's or its bus's
+# own max_transition, else the library's default_max_transition, as {limit where}
+proc liberty_pin_limit {files cell pin} {
+    global pin_limits
+    set bus [regsub {\[[0-9]+\]$} $pin {}]
+    if {[info exists pin_limits($cell,$bus)]} {
+        return $pin_limits($cell,$bus)
+    }
+    foreach file $files {
+        set text [liberty_text $file]
+        if {![regexp -indices [string map [list @ $cell] {cell\s*\(\s*"?@"?\s*\)\s*\{}] $text found]} {
+            continue
+        }
+        set start [lindex $found 1]
+        set body [string range $text $start [group_end $text $start]]
+        if {![regexp -indices [string map [list @ $bus] {(?:pin|bus)\s*\(\s*"?@"?\s*\)\s*\{}] $body found]} {
+            error "no pin $bus of $cell in [file tail $file]"
+        }
+        set open [lindex $found 1]
+        set own [group_attributes [string range $body $open [group_end $body $open]]]
+        if {[regexp {(?:^|[\s;])max_transition\s*:\s*([0-9.eE+-]+)\s*;} $own - limit]} {
+            set pin_limits($cell,$bus) [list $limit "$bus of [file tail $file]"]
+        } elseif {[regexp {default_max_transition\s*:\s*([0-9.eE+-]+)\s*;} $text - limit]} {
+            set pin_limits($cell,$bus) [list $limit "default of [file tail $file]"]
+        } else {
+            error "neither $bus of $cell nor [file tail $file] gives a slew limit"
+        }
+        return $pin_limits($cell,$bus)
+    }
+    error "no view of $cell among the libraries read"
+}
+
 # Slew at every pin of the clock networks, buffers, gates, muxes and clock pins alike, held to
-# the constraints' clock-path limit of each clock that reaches the pin
+# the smaller of the constraints' clock-path limit of each clock that reaches the pin and the
+# pin's own limit in its Liberty view
 set macro_pins {}
 say [format "%-9s %-9s %6s %9s %9s  %s" network kind pins limit largest pin]
 foreach port {clk_core clk_rx hclk} {
@@ -197,6 +272,15 @@ foreach port {clk_core clk_rx hclk} {
                 set limit [dict get $clock_slew_limits $name]
             }
         }
+        set inst [$block findInst [file dirname $pin_name]]
+        if {[catch {liberty_pin_limit $::env(CLOCK_LIBS) [[$inst getMaster] getName] [file tail $pin_name]} own]} {
+            fail "$pin_name: $own"
+            continue
+        }
+        set own_limit [lindex $own 0]
+        if {$limit eq "" || $own_limit < $limit} {
+            set limit $own_limit
+        }
         incr timed
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         set kind [pin_kind $pin_name]
@@ -207,24 +291,20 @@ foreach port {clk_core clk_rx hclk} {
             lset kind_worst($kind) 0 [expr {[lindex $kind_worst($kind) 0] + 1}]
         }
         if {$kind eq "macro"} {
-            lappend macro_pins [list $pin_name $slew]
+            lappend macro_pins [list $pin_name $slew $limit [lindex $own 1]]
         }
         if {$slew > $worst} {
             set worst $slew
             set worst_pin $pin_name
         }
-        if {$limit ne "" && $slew > $limit} {
+        if {$slew > $limit} {
             lappend over [list $pin_name $slew $limit]
         }
     }
     foreach kind {buffer gate mux register macro} {
         if {[info exists kind_worst($kind)]} {
             lassign $kind_worst($kind) count slew pin_name limit
-            set shown none
-            if {$limit ne ""} {
-                set shown [format %.3f $limit]
-            }
-            say [format "%-9s %-9s %6d %9s %9.3f  %s" $port $kind $count $shown $slew $pin_name]
+            say [format "%-9s %-9s %6d %9.3f %9.3f  %s" $port $kind $count $limit $slew $pin_name]
         }
     }
     if {!$timed} {
@@ -236,136 +316,74 @@ foreach port {clk_core clk_rx hclk} {
         foreach row [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
             say [format "slew %-8s %7.3f over %.3f at %s" $port [lindex $row 1] [lindex $row 2] [lindex $row 0]]
         }
-        fail [format "%s network at %s in %s, %d of %d pins over the clock-path slew limit, largest %.3f ns at %s" \
+        fail [format "%s network at %s in %s, %d of %d pins over their slew limit, largest %.3f ns at %s" \
             $port $corner $mode [llength $over] $timed $worst $worst_pin]
     } else {
-        say [format "PASS %s network at %s in %s, %d pins within the clock-path slew limit, largest %.3f ns" \
+        say [format "PASS %s network at %s in %s, %d pins within their slew limits, largest %.3f ns" \
             $port $corner $mode $timed $worst]
     }
 }
 
-# Range of clock-pin slew over which a cell's Liberty characterizes the arcs of a pin: the
-# clock-side transition index of every table on an arc related to the pin
-proc group_end {text start} {
-    set depth 0
-    set length [string length $text]
-    for {set index $start} {$index < $length} {incr index} {
-        switch -- [string index $text $index] {
-            "\{" {incr depth}
-            "\}" {
-                incr depth -1
-                if {!$depth} {
-                    return $index
-                }
-            }
-        }
-    }
-    error "unbalanced group from character $start"
-}
-
-proc liberty_clock_range {file cell pin} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    regsub -all {/\*.*?\*/} $text {} text
-    regsub -all {\\\n} $text { } text
-
-    # Table templates of the library
-    set templates {}
-    foreach {- name body} [regexp -all -inline {lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^{}]*)\}} $text] {
-        foreach number {1 2 3} {
-            if {[regexp [string map [list @ $number] {variable_@\s*:\s*(\w+)}] $body - variable]
-                && [regexp [string map [list @ $number] {index_@\s*\(\s*"([^"]*)"}] $body - values]} {
-                dict set templates $name $number [list $variable [split [string map {" " ""} $values] ,]]
-            }
-        }
-    }
-
-    # The cell's own group
-    if {![regexp -indices [string map [list @ $cell] {cell\s*\(\s*"?@"?\s*\)\s*\{}] $text found]} {
-        error "no cell $cell in $file"
-    }
-    set start [expr {[lindex $found 1]}]
-    set body [string range $text $start [group_end $text $start]]
-
-    # Clock-side index of every table on an arc related to the pin
-    set indices {}
-    set tables 0
-    foreach found [regexp -all -indices -inline {timing\s*\(\s*\)\s*\{} $body] {
-        set open [lindex $found 1]
-        set arc [string range $body $open [group_end $body $open]]
-        if {![regexp [string map [list @ $pin] {related_pin\s*:\s*"?@"?\s*;}] $arc]} {
-            continue
-        }
-        foreach {- kind template table} [regexp -all -inline {(\w+)\s*\(\s*(\w+)\s*\)\s*\{([^{}]*)\}} $arc] {
-            if {$template eq "scalar" || [string match *power $kind]} {
-                continue
-            }
-            if {![dict exists $templates $template]} {
-                error "table $kind of $cell uses the unknown template $template"
-            }
-            dict for {number row} [dict get $templates $template] {
-                lassign $row variable values
-                if {$variable ni {input_net_transition related_pin_transition}} {
-                    continue
-                }
-                if {[regexp [string map [list @ $number] {index_@\s*\(\s*"([^"]*)"}] $table - inline]} {
-                    set values [split [string map {" " ""} $inline] ,]
-                }
-                lappend indices {*}$values
-                incr tables
-            }
-        }
-    }
-    if {!$tables} {
-        error "no table of $cell in $file is indexed by the slew at $pin"
-    }
-    list [tcl::mathfunc::min {*}$indices] [tcl::mathfunc::max {*}$indices] $tables
-}
-
-# Hold each SRAM clock pin to the slew range of its Liberty's tables
-say "clock report: the SRAMs have a typical view only (tt, 1.8 V, 25 C), so their clock pins are held to its range at every corner"
-set sram_ranges {}
+# Every SRAM clock pin, with the limit that it was held to above
 foreach row $macro_pins {
-    lassign $row pin_name slew
-    set inst [$block findInst [file dirname $pin_name]]
-    set master [[$inst getMaster] getName]
-    set pin [file tail $pin_name]
-    if {![dict exists $sram_ranges $master,$pin]} {
-        set range ""
-        foreach lib $::env(CLOCK_LIBS) {
-            set channel [open $lib]
-            set head [read $channel]
-            close $channel
-            if {[regexp [string map [list @ $master] {cell\s*\(\s*"?@"?\s*\)}] $head]} {
-                if {[catch {liberty_clock_range $lib $master $pin} range]} {
-                    fail "$master/$pin: $range"
-                    set range ""
-                } else {
-                    say [format "sram     %s/%s characterized for clock slews %g to %g ns (%d tables of %s)" \
-                        $master $pin {*}$range [file tail $lib]]
-                }
-                break
-            }
-        }
-        if {$range eq ""} {
-            fail "$master/$pin: no Liberty table gives its slew range"
-        }
-        dict set sram_ranges $master,$pin $range
-    }
-    set range [dict get $sram_ranges $master,$pin]
-    if {$range eq ""} {
-        continue
-    }
-    set high [lindex $range 1]
-    if {$slew > $high} {
-        fail [format "sram clock pin %s at %s in %s, slew %.3f ns over the characterized %.3f ns" $pin_name $corner $mode $slew $high]
-    } else {
-        say [format "PASS sram clock pin %s at %s in %s, slew %.3f ns within the characterized %.3f ns" $pin_name $corner $mode $slew $high]
-    }
+    lassign $row pin_name slew limit where
+    say [format "sram clock pin %s at %s in %s, slew %.3f ns, limit %.3f ns (%s)" $pin_name $corner $mode $slew $limit $where]
 }
 if {![llength $macro_pins]} {
     fail "no SRAM clock pin on the clock networks"
+}
+
+# Every other SRAM input pin, held to its own limit in the view, with the worst of each bus
+say [format "%-28s %-8s %5s %9s %9s  %s" macro bus pins limit largest pin]
+set sram_pins 0
+set sram_over {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    array unset bus_worst
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins [string map {\\ {}} $pin_name]]
+        if {[llength [get_property $pin clocks]]} {
+            continue
+        }
+        if {[catch {liberty_pin_limit $::env(CLOCK_LIBS) [[$inst getMaster] getName] [[$iterm getMTerm] getName]} own]} {
+            fail "$pin_name: $own"
+            continue
+        }
+        set limit [lindex $own 0]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        incr sram_pins
+        set bus [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]
+        if {![info exists bus_worst($bus)]} {
+            set bus_worst($bus) [list 0 -1.0 "" $limit]
+        }
+        lset bus_worst($bus) 0 [expr {[lindex $bus_worst($bus) 0] + 1}]
+        if {$slew > [lindex $bus_worst($bus) 1]} {
+            set bus_worst($bus) [list [lindex $bus_worst($bus) 0] $slew $pin_name $limit]
+        }
+        if {$slew > $limit} {
+            lappend sram_over [list $pin_name $slew $limit]
+        }
+    }
+    foreach bus [lsort [array names bus_worst]] {
+        lassign $bus_worst($bus) count slew pin_name limit
+        say [format "%-28s %-8s %5d %9.3f %9.3f  %s" [$inst getName] $bus $count $limit $slew $pin_name]
+    }
+}
+if {!$sram_pins} {
+    fail "no SRAM input pin read"
+} elseif {[llength $sram_over]} {
+    foreach row [lrange [lsort -real -decreasing -index 1 $sram_over] 0 19] {
+        say [format "slew sram %7.3f over %.3f at %s" [lindex $row 1] [lindex $row 2] [lindex $row 0]]
+    }
+    fail [format "SRAM input pins at %s in %s, %d of %d over their own limit" $corner $mode [llength $sram_over] $sram_pins]
+} else {
+    say [format "PASS SRAM input pins at %s in %s, %d pins within their own limits" $corner $mode $sram_pins]
 }
 
 say "clock report: $corner in $mode, $failures failed"

@@ -35,10 +35,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan output gates are added by the layout flow after synthesis"
 
-# SRAM pins held to the constraints' slew limit (layout flow)
+# SRAM pins whose kit view writes a slew index point as their limit (layout flow)
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
-reason = "the SRAM views set 0.04 ns on address and mask pins, which no cell meets; the flow reads a copy without it, and constraints/common.sdc holds these pins to 1.5 ns"
+reason = "the kit's SRAM views write 0.04 ns on the address and mask pins, the last point of a slew index over which every table is flat, so the views model no slew dependence and no cell meets it; the macros' own limit is the views' default of 0.5 ns, which the flow's run-time views state on every SRAM input pin and repair meets, and the project's clock report holds every SRAM input pin to it at ss, tt and ff"
 
 # Lockup latches of the scan chains (layout flow)
 [[allow]]
