@@ -402,6 +402,20 @@ if {$step eq "tree"} {
     [$trunk_start findITerm A] connect $port_net
     [$trunk_start findITerm X] connect $trunk_net
     puts "cts: trunk from the port at [microns $port_point] to the hub at [microns $hub]"
+
+    # Split the trunk at the port into a run to the hub and a run to the divider gates
+    # Each stage drives one long wire or a cluster of inputs, so every trunk pin sees an edge
+    # near the branch stages' at ss, and the gates sit as deep below the port as the branches.
+    proc trunk_stage {name point input} {
+        set stage [new_clock_cell $::trunk_cell $::trunk_prefix$name $point]
+        set net [new_clock_net $::trunk_prefix${name}_clock]
+        [$stage findITerm A] connect $input
+        [$stage findITerm X] connect $net
+        return $net
+    }
+    set hub_run [trunk_stage hub_run $port_point $trunk_net]
+    set hub_net [trunk_stage hub $hub $hub_run]
+    set divider_run [trunk_stage divider_run $port_point $trunk_net]
     set roots 0
     for {set region 0} {$region < $clock_regions} {incr region} {
         set members [lmap index [lsearch -all -exact $region_of $region] {lindex $gates $index}]
@@ -411,7 +425,7 @@ if {$step eq "tree"} {
         }
         set branch [new_clock_cell $trunk_cell ${trunk_prefix}branch_$region $hub]
         set branch_net [new_clock_net ${trunk_prefix}branch_${region}_clock]
-        [$branch findITerm A] connect $trunk_net
+        [$branch findITerm A] connect $hub_net
         [$branch findITerm X] connect $branch_net
         foreach iterm $members {
             $iterm connect $branch_net
@@ -431,19 +445,27 @@ if {$step eq "tree"} {
         puts "cts: branch $region, [llength $members] gates and [llength $free] roots around [microns [lindex $centres $region]]"
     }
 
-    # Clock each divider gate from the trunk, at the centroid of its registers
+    # Place each divider gate at the centroid of its registers, and clock both from a trunk stage
+    # at their own centroid
+    set divider_points {}
     foreach iterm $dividers {
-        $iterm connect $trunk_net
         set gate [$iterm getInst]
-        place_gate $gate
+        lappend divider_points [lindex [place_gate $gate] 0]
+    }
+    set divider_net [trunk_stage divider [centroid $divider_points] $divider_run]
+    foreach iterm $dividers {
+        $iterm connect $divider_net
+        set gate [$iterm getInst]
         split_divided_net $gate [lindex [split [$gate getName] .] 1]
     }
     global_connect
 
-    # Legalize the hand-placed cells and hold them and the trunk net
+    # Legalize the hand-placed cells and hold them and the trunk nets
     set_placement_padding -global -left $place_padding -right $place_padding
     legalize
-    set_dont_touch [$trunk_net getName]
+    foreach net [list $trunk_net $hub_run $hub_net $divider_run $divider_net] {
+        set_dont_touch [$net getName]
+    }
 
     # Build the trees on every net that reaches a register
     set tree_nets {}

@@ -46,8 +46,11 @@ set clock_wire_rc {5.08e-4 1.998e-4}
 set leaf_wire_rc {2.955e-3 1.605e-4}
 
 # Trunk
-# clk_core runs from a stage at its port to a branch stage for each region of clock gates, all
-# at the centroid of the lane gates. The divider gates hang on the trunk stage's own net.
+# clk_core runs from a stage at its port to two stages beside it. One drives the run to a hub
+# stage at the centroid of the lane gates, which drives a branch stage for each region of clock
+# gates. The other drives the run to a stage between the divider gates, which drives both, so
+# each gate sits as deep below the port as a branch and no trunk stage drives more than one long
+# wire or one cluster of inputs.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_prefix clk_core_trunk_
 set clock_regions 12
@@ -64,13 +67,10 @@ set root_sinks 400
 set root_span 500.0
 
 # Macro clock drive
-# The SRAMs are characterized for clock slews up to 0.04 ns. Fed from the macro root's long net
-# (0.28 ns at tt), a clkbuf_16 gave 0.048 to 0.051 ns at the pins at tt and 0.075 to 0.081 ns at
-# ss on the routed extraction. Behind a driver beside it, the buffer's input edge is sharp, and
-# of the kit's buffers buf_12 then gives the sharpest pin edge into the pin's 6.9 fF, 0.035 to
-# 0.039 ns at tt and 0.057 to 0.064 ns at ss on the same extraction (clkbuf_16 0.042 to 0.045 and
-# buf_16 0.040 to 0.044 at tt). The driver's own size changes the pin slew by under 1 ps, so it is
-# the buffer of least delay.
+# Every macro clock pin has a buf_12 beside it, driven by a buf_8, so the pin's edge does not
+# depend on the macro root's long net: 0.057 to 0.064 ns at ss and 0.035 to 0.039 ns at tt on the
+# routed extraction, against 0.075 to 0.081 ns at ss from a clkbuf_16 on the root's net. The
+# driver's own size changes the pin slew by under 1 ps, so it is the buffer of least delay.
 set macro_cell sky130_fd_sc_hd__buf_12
 set macro_driver_cell sky130_fd_sc_hd__buf_8
 
@@ -95,9 +95,11 @@ set pad_passes 3
 # Insertion at ss
 # Delay cells at the port bring the middle of clk_core's insertion to the aim. The calibrated
 # estimate read it 0.09 ns above the routed extraction, so the aim lies that much above the
-# middle of the window.
+# middle of the window. Each delay cell drives only the next one, so each sees a sharp edge, and
+# the last is sized for the fine step. The trunk stages keep their size: a smaller first stage
+# trims the delay too, but by a slow edge on every clock.
 set delay_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_start_cells {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__bufbuf_16 sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__buf_8}
+set trunk_start_cells {}
 set delay_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set delay_limit 12
 set delay_step 0.15
