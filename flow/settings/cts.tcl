@@ -95,11 +95,12 @@ set pad_passes 3
 # Insertion at ss
 # Delay cells at the port bring the middle of clk_core's insertion to the aim. The calibrated
 # estimate read it 0.09 ns above the routed extraction, so the aim lies that much above the
-# middle of the window. Each delay cell drives only the next one, so each sees a sharp edge, and
-# the last is sized for the fine step. The trunk stages keep their size: a smaller first stage
-# trims the delay too, but by a slow edge on every clock.
+# middle of the window. Each delay cell drives only the next one, so each sees a sharp edge. A
+# delay cell moves the insertion by about 0.16 ns or more, so the fine step comes from sizing the
+# first trunk stage and the last delay cell: the first stage drives only the two stages beside it,
+# so its edge stays sharp at any of these sizes. The stages that drive the long runs keep theirs.
 set delay_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_start_cells {}
+set trunk_start_cells {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__bufbuf_16 sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4}
 set delay_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set delay_limit 12
 set delay_step 0.15
