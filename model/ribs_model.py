@@ -461,3 +461,246 @@ def run_round(window_i, window_q, t_window, sources, replicas, lanes, log, selec
             log.write(s, arrivals[-1])
     selection.end_round(sources, found, arrivals, log)
     return found, positions, arrivals
+
+
+# Switch record
+
+STATUS = 0x00C
+SWITCH_COUNT = 0x02C
+SWITCH_SEL = 0x080
+SWITCH_TIME = 0x084
+SWITCH_SLOTS = 4
+SWITCH_STRIDE = 8
+COUNT_MODULUS = 1 << 12
+CORE_RESETS_MODULUS = 1 << 4
+SWITCH_UNMAPPED = (range(0x030, 0x040), range(0x0A0, 0x100))
+
+# clk_core cycles of a clk_div4 period that no div_sync re-phase lengthens
+DIV4_CYCLES = 4
+
+# clk_core cycles that the host takes for one register read (13 hclk cycles, about 260 ns)
+READ_CYCLES = 20
+
+NO_SELECTION = (False, 0)
+
+
+def is_change(before, after):
+    """A selection update is a change if SELECTED_VALID moves, or both are valid and SELECTED moves."""
+    return before[0] != after[0] or (after[0] and before[1] != after[1])
+
+
+def selection_word(selection):
+    valid, source = selection
+    return (int(valid) << 4) | source
+
+
+def decode_selection(word):
+    return bool((word >> 4) & 1), word & 0xF
+
+
+class SwitchRun:
+    """One run of core_time, from an rst_core_n assertion to the next."""
+
+    def __init__(self, asserted, released, ready, slots):
+        self.asserted = asserted
+        self.released = released
+        self.ready = ready
+        self.updates = []
+        self.writes = []
+        self.status = NO_SELECTION
+        self.count = 0
+        self.slots = [(NO_SELECTION, 0)] * slots
+
+
+class SwitchRecord:
+    """The switch record and CORE_RESETS, driven by selection updates and resets.
+
+    Every time `at` is a count of clk_core cycles on one line through the whole run, and names the clk_core
+    edge that it counts. A clk_div4 edge is named by the clk_core edge that it falls on. Give the updates and
+    resets in time order first; reads may then come in any order.
+    """
+
+    slots = SWITCH_SLOTS
+
+    def __init__(self):
+        # Power-on: both resets end together before time 0, so core_time counts from 0
+        self.runs = [SwitchRun(None, 0, 0, self.slots)]
+        self.hclk_resets = []
+        self.last = None
+
+    def _advance(self, at):
+        if self.last is not None and at <= self.last:
+            raise ValueError(f"event at {at} is not after the last event at {self.last}")
+        self.last = at
+
+    def update(self, at, selected, core_time=None, write_at=None):
+        """A round's selection update, taken by the selection registers at clk_div4 edge `at`.
+
+        selected is the source selected after the update, or None in holdover, where SELECTED keeps its
+        value. core_time is the count in the clk_core cycle that ends at `at` (by default `at` less the last
+        release of rst_core_n), and write_at the next clk_div4 edge, which writes COUNT and the slot.
+        Returns True if the update is a change.
+        """
+        run = self.runs[-1]
+        if at < run.ready:
+            raise ValueError(f"update at {at} while the core domain is in reset")
+        self._advance(at)
+        core_time = at - run.released if core_time is None else core_time
+        write_at = at + DIV4_CYCLES if write_at is None else write_at
+        if write_at <= at:
+            raise ValueError("the slot is written after the update edge")
+
+        after = (True, selected) if selected is not None else (False, run.status[1])
+        before = run.status
+        run.status = after
+        run.updates.append((at, after))
+        if not is_change(before, after):
+            return False
+        run.count = (run.count + 1) % COUNT_MODULUS
+        run.slots[run.count % self.slots] = (after, (UNIT * core_time) & MASK32)
+        run.writes.append((write_at, run.count, tuple(run.slots)))
+        return True
+
+    def core_reset(self, asserted, released, ready):
+        """rst_core_n low from `asserted` to `released`; the hclk side sees the ready flag high from `ready`."""
+        if not asserted < released <= ready:
+            raise ValueError("a reset is asserted, released and then seen as ready")
+        self._advance(asserted)
+        self.last = ready
+        self.runs.append(SwitchRun(asserted, released, ready, self.slots))
+
+    def hclk_reset(self, at):
+        """rst_hclk_n ends at `at`."""
+        self.hclk_resets.append(at)
+
+    def _run(self, at):
+        for run in reversed(self.runs):
+            if run.asserted is None or run.asserted <= at:
+                return run
+        raise ValueError(f"no run at {at}")
+
+    def core_ready(self, at):
+        return at >= self._run(at).ready
+
+    def core_resets(self, at):
+        """CORE_RESETS at `at`: rising edges of the ready flag since rst_hclk_n, which counts the flag as low."""
+        events = [(run.ready, "core") for run in self.runs[1:] if run.ready <= at]
+        events += [(time, "hclk") for time in self.hclk_resets if time <= at]
+        value = 1
+        for time, kind in sorted(events):
+            if kind == "hclk":
+                value = int(self.core_ready(time))
+            else:
+                value += 1
+        return value % CORE_RESETS_MODULUS
+
+    def state(self, at):
+        """COUNT, the slots and the selection registers as a read whose data is taken at edge `at` sees them."""
+        run = self._run(at)
+        count, slots = 0, ((NO_SELECTION, 0),) * self.slots
+        for write_at, written_count, written_slots in run.writes:
+            if write_at >= at:
+                break
+            count, slots = written_count, written_slots
+        status = NO_SELECTION
+        for update_at, selection in run.updates:
+            if update_at >= at:
+                break
+            status = selection
+        return count, slots, status
+
+    def read(self, at, address):
+        """The word that a host read returns when its data is taken at clk_div4 edge `at`, or None for ERROR."""
+        if any(address in block for block in SWITCH_UNMAPPED) or not self.core_ready(at):
+            return None
+        count, slots, status = self.state(at)
+        if address == SWITCH_COUNT:
+            return count | (self.core_resets(at) << 16)
+        if address == STATUS:
+            return selection_word(status) | (int(not status[0]) << 5)
+        offset = address - SWITCH_SEL
+        if 0 <= offset < SWITCH_SLOTS * SWITCH_STRIDE and offset % 4 == 0:
+            slot = offset // SWITCH_STRIDE
+            if slot >= self.slots:
+                return 0
+            selection, time = slots[slot]
+            return time if offset % SWITCH_STRIDE else selection_word(selection)
+        raise ValueError(f"address {address:#05x} is not modelled")
+
+
+class SwitchHost:
+    """The host's read rule: SWITCH_COUNT, the slots not yet seen, SWITCH_COUNT again, while COUNT moves.
+
+    transitions lists (number, before, after, time) for every change read, with before None where the change
+    before it was lost. lost counts the changes known to be lost, restarts the record restarts seen.
+    """
+
+    def __init__(self, read_cycles=READ_CYCLES, passes=64):
+        self.read_cycles = read_cycles
+        self.passes = passes
+        self.count = 0
+        self.core_resets = None
+        self.selection = NO_SELECTION
+        self.transitions = []
+        self.lost = 0
+        self.restarts = 0
+        self.errors = 0
+
+    def read(self, record, at, address):
+        word = record.read(at, address)
+        if word is None:
+            self.errors += 1
+        return word, at + self.read_cycles
+
+    def poll(self, record, at):
+        """One poll, its first read taken at `at`; returns the time after its last read."""
+        for _ in range(self.passes):
+            first, at = self.read(record, at, SWITCH_COUNT)
+            if first is None:
+                continue
+            count = first % COUNT_MODULUS
+            resets = (first >> 16) % CORE_RESETS_MODULUS
+            restarted = self.core_resets is not None and resets != self.core_resets
+            seen = 0 if restarted or self.core_resets is None else self.count
+            new = (count - seen) % COUNT_MODULUS
+            read_count = min(new, SWITCH_SLOTS)
+
+            # Read the newest slots, oldest first
+            entries = []
+            for back in range(read_count - 1, -1, -1):
+                number = (count - back) % COUNT_MODULUS
+                slot = number % SWITCH_SLOTS
+                selection, at = self.read(record, at, SWITCH_SEL + SWITCH_STRIDE * slot)
+                time, at = self.read(record, at, SWITCH_TIME + SWITCH_STRIDE * slot)
+                if selection is None or time is None:
+                    break
+                entries.append((number, decode_selection(selection), time))
+            if len(entries) < read_count:
+                continue
+
+            last, at = self.read(record, at, SWITCH_COUNT)
+            if last == first:
+                break
+        else:
+            raise RuntimeError(f"no consistent pass in {self.passes} passes")
+
+        # Log the pass
+        lost = new - read_count
+        before = NO_SELECTION if restarted or self.core_resets is None else self.selection
+        for index, (number, selection, time) in enumerate(entries):
+            if index == 0 and lost:
+                previous = None
+            elif index == 0:
+                previous = before
+            else:
+                previous = entries[index - 1][1]
+            self.transitions.append((number, previous, selection, time))
+        self.lost += lost
+        self.restarts += restarted
+        self.count = count
+        self.core_resets = resets
+        if entries:
+            self.selection = entries[-1][1]
+        elif restarted:
+            self.selection = NO_SELECTION
+        return at

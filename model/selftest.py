@@ -380,10 +380,265 @@ def check_selection(hyst=2):
     return selection.drift == 768 and selection.steer == 768
 
 
+# Switch record
+
+SOURCE_A, SOURCE_B, SOURCE_C = 2, 5, 9
+
+# Core cycles: a round at 80 lanes, a window's first sample after reset, its fill (832 samples at R), and the
+# last pass to the selection update
+ROUND = 37_896
+FIRST_SAMPLE = 96
+WINDOW_FILL = 8_672
+ROUND_END = 176
+POLL = 800_000
+
+
+def valid(source):
+    return (True, source)
+
+
+def held(source):
+    return (False, source)
+
+
+def play_rounds(record, selections, start, round_cycles=ROUND):
+    """One selection update a round; returns the update times."""
+    times = [start + round_cycles * r for r in range(len(selections))]
+    for at, selected in zip(times, selections):
+        record.update(at, selected)
+    return times
+
+
+def stamp(at):
+    return (rm.UNIT * at) & rm.MASK32
+
+
+class OneRecord(rm.SwitchRecord):
+    """A single record, as the first form had."""
+    slots = 1
+
+
+def check_switch_ring(record_class=rm.SwitchRecord):
+    """W1: one, four and five changes between two polls, a change and its return, and A, B, C, A."""
+    a, b, c = SOURCE_A, SOURCE_B, SOURCE_C
+
+    # Each expected change: number, selection before and after, and the round whose update made it
+    cases = [
+        ("one change", [b], [(5, valid(a), valid(b), 0)], 0),
+        ("four changes", [b, c, None, a],
+         [(5, valid(a), valid(b), 0), (6, valid(b), valid(c), 1), (7, valid(c), held(c), 2),
+          (8, held(c), valid(a), 3)], 0),
+        ("five changes", [b, c, None, a, c],
+         [(6, None, valid(c), 1), (7, valid(c), held(c), 2), (8, held(c), valid(a), 3), (9, valid(a), valid(c), 4)],
+         1),
+        ("a change and its return", [b, a], [(5, valid(a), valid(b), 0), (6, valid(b), valid(a), 1)], 0),
+        ("A, B, C, A", [b, c, a], [(5, valid(a), valid(b), 0), (6, valid(b), valid(c), 1), (7, valid(c), valid(a), 2)],
+         0),
+        ("rounds without a change", [a, None, None, a], [(5, valid(a), held(a), 1), (6, held(a), valid(a), 3)], 0),
+    ]
+    for name, selections, expected, lost in cases:
+        record = record_class()
+        host = rm.SwitchHost()
+
+        # Reach COUNT 4 with A selected, and let the host see it
+        history = play_rounds(record, [a, None, b, a], 50_000)
+        times = play_rounds(record, selections, history[-1] + ROUND)
+        host.poll(record, history[-1] + 2 * rm.DIV4_CYCLES)
+        logged = len(host.transitions)
+        host.poll(record, times[-1] + 2 * rm.DIV4_CYCLES)
+
+        wanted = [(number, before, after, stamp(times[r])) for number, before, after, r in expected]
+        seen = host.transitions[logged:]
+        report(f"{name}: {len(selections)} rounds, {len(seen)} changes read, {host.lost} lost")
+        if seen != wanted or host.lost != lost or host.count != expected[-1][0]:
+            report(f"{name}: read {seen}, expected {wanted}")
+            return False
+
+    # COUNT wraps from 4,095 to 0
+    record = record_class()
+    host = rm.SwitchHost()
+    times = play_rounds(record, [a, b] * 2047, 50_000)
+    host.poll(record, times[-1] + 2 * rm.DIV4_CYCLES)
+    more = play_rounds(record, [a, b, a, b], times[-1] + ROUND)
+    host.poll(record, more[-1] + 2 * rm.DIV4_CYCLES)
+    numbers = [number for number, _, _, _ in host.transitions[-4:]]
+    report(f"across the wrap: changes {numbers} read, {host.lost} lost before the first poll")
+    return numbers == [4095, 0, 1, 2] and host.lost == 4090 and host.transitions[-1][3] == stamp(more[-1])
+
+
+class StatusHost(rm.SwitchHost):
+    """The first form's host, which takes the newest selection from STATUS after its pass."""
+
+    def poll(self, record, at):
+        logged = len(self.transitions)
+        at = super().poll(record, at)
+        if len(self.transitions) > logged:
+            word, at = self.read(record, at, rm.STATUS)
+            number, before, _, time = self.transitions[-1]
+            self.selection = rm.decode_selection(word)
+            self.transitions[-1] = (number, before, self.selection, time)
+        return at
+
+
+def check_switch_between_reads(host_class=rm.SwitchHost):
+    """W2: change 7 placed at every clk_div4 edge of a poll; the host must log every transition."""
+    a, b, c = SOURCE_A, SOURCE_B, SOURCE_C
+    span = 12 * rm.READ_CYCLES
+    repeated = 0
+    for offset in range(-2 * rm.DIV4_CYCLES, span, rm.DIV4_CYCLES):
+        record = rm.SwitchRecord()
+        host = host_class()
+
+        # COUNT 5 with A selected, seen by the host; change 6 moves A to B
+        history = play_rounds(record, [a, b, None, c, a], 50_000)
+        sixth = history[-1] + ROUND
+        record.update(sixth, b)
+        poll = sixth + 8 * rm.DIV4_CYCLES
+        seventh = poll + offset
+        record.update(seventh, c)
+        host.poll(record, history[-1] + 2 * rm.DIV4_CYCLES)
+        logged = len(host.transitions)
+
+        end = host.poll(record, poll)
+        repeated += (end - poll) // rm.READ_CYCLES > 5
+        host.poll(record, seventh + ROUND)
+        wanted = [(6, valid(a), valid(b), stamp(sixth)), (7, valid(b), valid(c), stamp(seventh))]
+        if host.transitions[logged:] != wanted:
+            report(f"change 7 {offset} cycles after the poll's first read: logged {host.transitions[logged:]}")
+            return False
+    report(f"change 7 at {span // rm.DIV4_CYCLES + 2} clk_div4 edges around the poll, "
+           f"{repeated} polls read COUNT again; every transition logged")
+    return True
+
+
+def check_switch_time(capture="update"):
+    """W3: the time of a change is the update's, for an ordinary change and holdover after a round with no event."""
+    a, b = SOURCE_A, SOURCE_B
+    sources = [rm.Source(enable=s in (a, b), stratum=2 if s == a else 1, period=PERIOD) for s in range(rm.SOURCES)]
+    log = rm.Log()
+    selection = rm.Selection(hyst=1, min_count=4)
+    record = rm.SwitchRecord()
+    rounds = [({a}, "first selection"), ({a}, None), ({a, b}, "ordinary change"), (set(), "holdover, no event"),
+              ({a}, "leaves holdover")]
+
+    # Window 0 fills from reset; each later window fills during the round before it
+    start = FIRST_SAMPLE + WINDOW_FILL
+    last_window = None
+    expected = []
+    for r, (present, name) in enumerate(rounds):
+        window = FIRST_SAMPLE if r == 0 else start + (r - 1) * ROUND + FIRST_SAMPLE
+        update = start + (r + 1) * ROUND + ROUND_END
+        found = [s in present for s in range(rm.SOURCES)]
+        arrivals = [rm.arrival(rm.UNIT * window, 64 * 40, 0) if found[s] else None for s in range(rm.SOURCES)]
+        for s in present:
+            log.write(s, arrivals[s])
+        if present:
+            last_window = window
+        selection.end_round(sources, found, arrivals, log)
+        core_time = update if capture == "update" else last_window
+        if record.update(update, selection.selected, core_time=core_time):
+            expected.append((name, update, window if present else None))
+
+    host = rm.SwitchHost()
+    host.poll(record, expected[-1][1] + 2 * rm.DIV4_CYCLES)
+    if len(host.transitions) != len(expected):
+        report(f"{len(host.transitions)} changes read, expected {len(expected)}")
+        return False
+    failed = False
+    for (number, _, _, time), (name, update, window) in zip(host.transitions, expected):
+        if window is None:
+            own = f"no window of its own, the last event's is {(update - last_seen) * CORE_PS / 1e9:.3f} ms earlier"
+        else:
+            own = f"{(update - window) * CORE_PS / 1e9:.3f} ms after its window"
+            last_seen = window
+        report(f"change {number} ({name}): time {time:#010x}, update {stamp(update):#010x}, {own}")
+        failed |= time != stamp(update)
+    return not failed
+
+
+class CoreDomainCount(rm.SwitchRecord):
+    """A reset count kept in the core domain, which rst_core_n clears before it counts its own release."""
+
+    def core_resets(self, at):
+        return 1
+
+
+def check_switch_core_reset(record_class=rm.SwitchRecord):
+    """W4: rst_core_n alone in mid-round; COUNT returns to 0 and CORE_RESETS moves by one."""
+    a = SOURCE_A
+    record = record_class()
+    first = FIRST_SAMPLE + WINDOW_FILL + ROUND + ROUND_END
+    record.update(first, a)
+
+    # Pulse rst_core_n for its 32 cycles in mid-round, after the first poll
+    asserted = POLL + ROUND // 2
+    released = asserted + 32
+    ready = released + 24
+    record.core_reset(asserted, released, ready)
+    again = ready + first
+    record.update(again, a)
+
+    host = rm.SwitchHost()
+    host.poll(record, POLL)
+    before = record.read(POLL, rm.SWITCH_COUNT)
+    during = record.read(asserted + 16, rm.SWITCH_COUNT)
+    early = record.read(released + 4, rm.SWITCH_COUNT)
+    after = record.read(ready, rm.SWITCH_COUNT)
+    slot = record.read(ready, rm.SWITCH_SEL + rm.SWITCH_STRIDE)
+    host.poll(record, 2 * POLL)
+    shown = ["ERROR" if word is None else f"{word:#010x}" for word in (before, during, early, after)]
+    report(f"SWITCH_COUNT {shown[0]} before the reset, {shown[1]} during it, {shown[2]} in the first cycle after it, "
+           f"{shown[3]} once the ready flag is seen")
+    report(f"host: {host.restarts} restart seen, transitions {host.transitions}")
+    wanted = [(1, rm.NO_SELECTION, valid(a), stamp(first)), (1, rm.NO_SELECTION, valid(a), stamp(again - released))]
+    return (before == 0x0001_0001 and during is None and early is None and after == 0x0002_0000 and slot == 0
+            and host.restarts == 1 and host.transitions == wanted)
+
+
+def check_switch_edges(write_delay=rm.DIV4_CYCLES):
+    """The edges at which a read sees an update, the time's wrap, unmapped words and each reset alone."""
+    record = rm.SwitchRecord()
+    update = 1_000
+    record.update(update, SOURCE_B, write_at=update + write_delay)
+    record.update(update + ROUND, SOURCE_C, core_time=(1 << 28) + 5, write_at=update + ROUND + write_delay)
+    reads = [
+        ("STATUS at the update edge", update, rm.STATUS, 0x20),
+        ("STATUS an edge later", update + 4, rm.STATUS, 0x10 | SOURCE_B),
+        ("SWITCH_COUNT at the write edge", update + 4, rm.SWITCH_COUNT, 0x0001_0000),
+        ("SWITCH_COUNT an edge later", update + 8, rm.SWITCH_COUNT, 0x0001_0001),
+        ("SWITCH_SEL[1] at the write edge", update + 4, rm.SWITCH_SEL + 8, 0),
+        ("SWITCH_SEL[1] an edge later", update + 8, rm.SWITCH_SEL + 8, 0x10 | SOURCE_B),
+        ("SWITCH_TIME[1] an edge later", update + 8, rm.SWITCH_TIME + 8, stamp(update)),
+        ("SWITCH_TIME[2] after core_time 2^28 + 5", update + ROUND + 8, rm.SWITCH_TIME + 16, 80),
+        ("unmapped 0x030", update + 8, 0x030, None),
+        ("unmapped 0x0A0", update + 8, 0x0A0, None),
+    ]
+
+    # rst_hclk_n alone, then both resets together
+    hclk_alone = 100_000
+    record.hclk_reset(hclk_alone)
+    record.core_reset(200_000, 200_032, 200_056)
+    record.hclk_reset(200_040)
+    reads += [
+        ("SWITCH_COUNT after rst_hclk_n alone", hclk_alone, rm.SWITCH_COUNT, 0x0001_0002),
+        ("SWITCH_COUNT after both resets", 200_056, rm.SWITCH_COUNT, 0x0001_0000),
+    ]
+    failed = False
+    for name, at, address, expected in reads:
+        value = record.read(at, address)
+        shown = "ERROR" if value is None else f"{value:#010x}"
+        if value != expected:
+            report(f"{name}: {shown}, expected {'ERROR' if expected is None else f'{expected:#010x}'}")
+            failed = True
+    report(f"{len(reads)} reads at the update, write and reset edges")
+    return not failed
+
+
 CHECKS = [check_half_band, check_full_scale, check_threshold_crossing, check_first_maximum,
           check_window_edges, check_interpolation_range, check_missed_symbols, check_drift_rounding,
           check_drift_saturation, check_short_period, check_lanes, check_selection, check_window_wrap,
-          check_window_phases, check_age_clear, check_age_steps, check_sparse_source, check_accuracy, check_fit_widths]
+          check_window_phases, check_age_clear, check_age_steps, check_sparse_source, check_accuracy, check_fit_widths,
+          check_switch_ring, check_switch_between_reads, check_switch_time, check_switch_core_reset, check_switch_edges]
 
 # An input for each check on which it must fail
 BAD_INPUTS = {
@@ -406,6 +661,11 @@ BAD_INPUTS = {
     check_sparse_source: dict(fit=fit_from_oldest),
     check_accuracy: dict(truth="nominal"),
     check_fit_widths: dict(period=rm.MIN_PERIOD // 2),
+    check_switch_ring: dict(record_class=OneRecord),
+    check_switch_between_reads: dict(host_class=StatusHost),
+    check_switch_time: dict(capture="window"),
+    check_switch_core_reset: dict(record_class=CoreDomainCount),
+    check_switch_edges: dict(write_delay=2 * rm.DIV4_CYCLES),
 }
 
 
