@@ -49,6 +49,12 @@ Samples enter at the west edge on ``clk_rx``, are filtered and decimated, and fi
    * - ``ribs_ahb``
      - hclk
      - AHB-Lite slave, bridges to clk_div2 and clk_div4, control and status registers
+   * - ``ribs_switch_record``
+     - clk_div4
+     - Switch record, from release 1.2
+   * - ``ribs_core_resets``
+     - hclk
+     - Count of ``rst_core_n`` releases, from release 1.2
 
 Ingest
 ~~~~~~
@@ -178,6 +184,53 @@ DPLL port
 
 The DPLL ports are timed on clk_div4, since the DPLL's own divider is phased by the same ``div_sync``. After ``rst_core_n`` the DPLL outputs keep their reset values (all zero) and the inputs ``dpll_lock`` and ``dpll_phase_err`` are ignored until the first ``div_sync`` has re-phased the dividers (R13). From then on the inputs are sampled on every clk_div4 edge into ``DPLL_STATUS``.
 
+Switch record
+~~~~~~~~~~~~~
+
+The switch record lets the host see every change of the selected reference and when it took effect. ``STATUS`` shows only the current selection, and a round lasts about 0.47 ms, so a change and its return can both fall between two polls (design review W1). The record and its registers exist from release 1.2. They are added as an ECO on the routed layout of release 1.1, in which their addresses are unmapped, and the frozen RTL and scripts of release 1.1 stay as they are.
+
+A change is a selection update at the end of a round after which SELECTED_VALID differs from its value before the update, or after which both values are 1 and SELECTED differs. Entering holdover and leaving it are changes, so the first selection after ``rst_core_n`` is change 1. An update that leaves the selection as it was is no change, even if the steering word moved.
+
+COUNT is a 12-bit count of the changes since ``rst_core_n``, which wraps from 4,095 to 0. Change n is written into slot n mod 4 of a ring of four slots, so the slots hold the last four changes. Each slot holds the selection after its change, as ``STATUS`` shows it from then on, and the time of the change. In the slot of a change into holdover SELECTED_VALID is 0 and SELECTED keeps the source that was selected before. COUNT and the slot of a change are written at the same clk_div4 edge. After ``rst_core_n`` COUNT and every slot read 0.
+
+Update and capture edges
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Let E be the clk_div4 edge at which a round's update reaches the selection registers. SELECTED, SELECTED_VALID and HOLDOVER of ``STATUS`` take the round's values at E, together with ``ROUND_COUNT`` and ``FOUND``. E is the second clk_div4 edge after the timing unit hands over the result of source 15. ``dpll_steer``, ``dpll_stratum`` and ``dpll_holdover`` are registered from the selection registers, so they take the update's values one clk_div4 edge later, at E + 1, and only once ``phased`` is high.
+
+The record keeps a copy of SELECTED and SELECTED_VALID that is one clk_div4 cycle old, and sees a change in the clk_div4 cycle after E, when the two differ. It writes COUNT and the slot at E + 1, the edge at which the DPLL outputs change.
+
+The time of a change is 16 times the value that ``core_time`` holds in the clk_core cycle that ends at E, modulo 2^32, in 1/16 clk_core cycle. Bits 3:0 of a time read 0, and the time wraps every 3.36 s, as the arrivals do. With the local time l of the section Local time and t_E the clk_core edge on which E falls, the time is 16 (l(t_E) - 1) modulo 2^32. The DPLL outputs change at E + 1, which is 80 units (five clk_core cycles) after that time, or up to 128 units when a ``div_sync`` re-phase lengthens the clk_div4 period after E.
+
+The time is that of the update, not the local time of the window that the round searched. Under sustained work the window lies about 0.95 ms before the update, and after a round in which no source is found no event carries that round's window at all (W3).
+
+A 32-bit clk_div4 register samples ``core_time`` at every clk_div4 edge, and the slot takes the sample of edge E. Note that this path does not follow the first rule under Unit interfaces, because ``core_time`` changes on every clk_core edge. The sample is still exact, since the path is a plain single-cycle path at the clk_core period, timed with no exception like every other path among the synchronous clocks. It is listed with the other crossings.
+
+Count of core resets
+^^^^^^^^^^^^^^^^^^^^
+
+CORE_RESETS is a 4-bit count of the releases of ``rst_core_n``, which wraps from 15 to 0. It is kept in hclk and cleared by ``rst_hclk_n`` alone, so it survives the reset that it counts. A release is a rising edge, seen in hclk, of the synchronized ready flag with which the AHB slave answers ERROR while the core domain is in reset. The flag counts as low while ``rst_hclk_n`` is asserted, so CORE_RESETS reads 1 after both resets end together and after ``rst_hclk_n`` alone, and every ``rst_core_n`` alone moves it by one. It moves within two hclk cycles of the flag's rise, long before a read that the slave accepts after the rise returns its data. The slave puts CORE_RESETS into bits 19:16 when it returns the read data of ``SWITCH_COUNT``.
+
+Reading the record
+^^^^^^^^^^^^^^^^^^
+
+You read the record in passes:
+
+#. Read ``SWITCH_COUNT``.
+#. Read the slots of the changes that you have not seen, oldest first. These are the changes after the last COUNT of your previous pass up to the new COUNT, or the last four of them.
+#. Read ``SWITCH_COUNT`` again. If it differs from the first read, start the pass again.
+
+COUNT and a slot are written at one edge, so the slots of a pass whose two reads of ``SWITCH_COUNT`` agree hold exactly the changes that COUNT names. The transition of change n goes from the selection in the slot of change n - 1 to that of change n, so the record alone gives every transition, even one that falls between your reads (W2).
+
+If COUNT moved by more than four since your previous pass, the changes before the last four are lost, and their number is the difference less four. The difference is exact if you run a pass at least every 1.9 s (see Sizes and margins).
+
+A CORE_RESETS that differs from your previous pass means that ``rst_core_n`` restarted the record (W4). COUNT then counts from that reset, every time after it belongs to a new run of ``core_time``, and the changes before it that you had not read are lost. An ERROR on any read means that the core domain is in reset, and you start the pass again once the reads succeed.
+
+Structure
+^^^^^^^^^
+
+The record is built to be added to a routed layout. It is two new modules, ``ribs_switch_record`` on clk_div4 and ``ribs_core_resets`` on hclk, which read only registers of the release 1.1 design: SELECTED and SELECTED_VALID in ``ribs_select``, ``core_time`` in ``ribs_clkgen``, the word address of the read that the register block serves, and the clk_div4 bridge's synchronized ready flag. The record's read data is 0 outside its own addresses and is ORed onto the register block's read data, which is 0 at those addresses. The slave's address decode is widened by an OR in the same way.
+
 Clocking
 --------
 
@@ -274,13 +327,13 @@ Each domain has its own reset input, asserted asynchronously and released throug
      - Clears
      - Minimum length
    * - ``rst_core_n``
-     - clk_core, clk_div2 and clk_div4 logic, ``core_time`` (which restarts from 0 when the reset ends), the phase counter (the divided clocks stop while it is low), the FIFO's clk_rx side through a synchronizer, the log pointers, counts and ages, the selection and the DPLL outputs
+     - clk_core, clk_div2 and clk_div4 logic, ``core_time`` (which restarts from 0 when the reset ends), the phase counter (the divided clocks stop while it is low), the FIFO's clk_rx side through a synchronizer, the log pointers, counts and ages, the selection, the switch record and the DPLL outputs
      - 32 clk_core cycles (400 ns)
    * - ``rst_rx_n``
      - clk_rx logic (filters, the ``core_time`` synchronizer, FIFO write side), and through a synchronizer the FIFO's clk_div2 side and the partly filled window
      - 16 clk_rx cycles (521 ns)
    * - ``rst_hclk_n``
-     - the AHB slave and the hclk side of both bridges
+     - the AHB slave, the hclk side of both bridges and the count of core resets
      - 16 hclk cycles (320 ns)
 
 The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
@@ -392,13 +445,19 @@ Sizes and margins
    * - Log age
      - 4 bits a source, 21-bit step count
      - 15 steps of 2^27 units stay below 2^31
+   * - Switch record
+     - 177 clk_div4 flops and 5 hclk flops
+     - COUNT 12, four slots of 5 selection and 28 time bits (bits 3:0 of a time are 0), the selection's one-cycle copy 5 and the 28 bits of the ``core_time`` sample that a time uses, on clk_div4. CORE_RESETS 4 and its copy of the ready flag 1, on hclk
+   * - COUNT
+     - 12 bits
+     - 4,096 changes take at least 4,096 rounds of 37,888 core cycles, 1.94 s, so a pass every 1.9 s sees every loss
 
 Unit interfaces
 ---------------
 
 The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Three rules hold for every crossing among the synchronous clocks:
 
-* A clk_core register that a clk_div2 or clk_div4 register samples changes only in a clk_core cycle whose phase flag (``div2_next`` or ``div4_next``) is high, and a strobe to such a domain is high for exactly that one clk_core cycle.
+* A clk_core register that a clk_div2 or clk_div4 register samples changes only in a clk_core cycle whose phase flag (``div2_next`` or ``div4_next``) is high, and a strobe to such a domain is high for exactly that one clk_core cycle. The one exception is the switch record's sample of ``core_time`` (see Switch record).
 * A clk_core register that samples a clk_div2 register uses ``div2_first`` (high in the clk_core cycle that begins on a clk_div2 edge) to tell new data from old.
 * Results that cross rarely (one per source search) are held in registers and announced by a toggle, which the receiving domain compares with its own copy on every edge.
 
