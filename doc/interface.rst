@@ -292,13 +292,30 @@ Registers
      - RO
      - 0
      - Local time t_window of the window that the current or last round searches, 1/16 clk_core cycle
+   * - 0x02C
+     - ``SWITCH_COUNT``
+     - RO
+     - 0x0001_0000
+     - [11:0] COUNT, changes of the selection since ``rst_core_n``, wraps; [19:16] CORE_RESETS, releases of ``rst_core_n`` since ``rst_hclk_n``, wraps
    * - 0x040 + 4s
      - ``LOG_STATE[s]``
      - RO
      - 0
      - [6:0] entry count, [13:8] write pointer, [19:16] age of source s
+   * - 0x080 + 8k
+     - ``SWITCH_SEL[k]``
+     - RO
+     - 0
+     - [3:0] SELECTED, [4] SELECTED_VALID after the last change n with n mod 4 = k
+   * - 0x084 + 8k
+     - ``SWITCH_TIME[k]``
+     - RO
+     - 0
+     - Time of that change, 16 ``core_time`` in 1/16 clk_core cycle, modulo 2^32; [3:0] read 0
 
-Addresses 0x02C to 0x03F and 0x080 to 0x0FF are unmapped. ``ROUND_COUNT`` counts completed rounds and wraps. ``PHASED`` is set by the first ``div_sync`` after ``rst_core_n``. ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``.
+Addresses 0x030 to 0x03F and 0x0A0 to 0x0FF are unmapped, and bits that the table does not list read 0. ``ROUND_COUNT`` counts completed rounds and wraps. ``PHASED`` is set by the first ``div_sync`` after ``rst_core_n``. ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``, except CORE_RESETS, which is kept in hclk and reset by ``rst_hclk_n`` alone. The reset value of ``SWITCH_COUNT`` is the one read after both resets.
+
+``SWITCH_COUNT``, ``SWITCH_SEL`` and ``SWITCH_TIME`` (k = 0 to 3) form the switch record, and exist from release 1.2. In release 1.1 and before, 0x02C and 0x080 to 0x09F are unmapped too. The record, its time and the rule by which you read it are in the specification, section Switch record. The record's registers are read only, reading them has no side effect, and writes to them are ignored and complete with OKAY.
 
 Source table
 ~~~~~~~~~~~~
@@ -369,6 +386,20 @@ Collisions and order
      - The partly filled window is discarded and restarted after the reset, and its local time is computed from its new first 256 samples
    * - ``rst_core_n`` while samples arrive
      - The FIFO's clk_rx side is held in reset too; samples taken during the reset are dropped, and the first window after it holds only samples taken after both resets ended
+   * - A change of the selection and a read of ``SWITCH_COUNT``, ``SWITCH_SEL`` or ``SWITCH_TIME`` at the clk_div4 edge that writes the record
+     - The read returns the value from before the change, and the next read the new one. A read returns what the registers hold in the clk_div4 cycle in which the register block serves it, which ends at the edge that takes its data. COUNT and the slot are written at the same edge, so a read of COUNT never runs ahead of the slots
+   * - A selection update and reads of ``STATUS`` and ``SWITCH_COUNT``
+     - ``STATUS`` shows the update in a read whose data is taken at edge E + 1 or later (E being the edge at which the selection registers take it), ``SWITCH_COUNT`` at E + 2 or later. For that one clk_div4 cycle ``STATUS`` can be ahead of the record
+   * - A read of ``SWITCH_COUNT`` or a slot while ``rst_core_n`` is asserted
+     - Two-cycle ERROR with no data, as for every register behind the slave, from the synchronized ready flag. CORE_RESETS cannot be read until the flag is seen high again
+   * - A release of ``rst_core_n`` during a read of ``SWITCH_COUNT``
+     - The read ends in ERROR, because the slave accepts a read only while the ready flag is high and ends it in ERROR if the flag is low in any cycle before its data returns. So no read that ends with OKAY spans a release. The first read that the slave accepts after the flag rises returns the new CORE_RESETS
+   * - First read of the record after ``rst_core_n`` alone
+     - ERROR until the ready flag is seen high in hclk. Then COUNT reads 0 until the first change, every slot 0, and CORE_RESETS one more than before the reset
+   * - First read of the record after ``rst_hclk_n`` alone
+     - A transfer started during the reset ends in ERROR in the first cycle after it, as above. The next read returns COUNT and the slots as they were, and CORE_RESETS 1
+   * - First read of the record after both resets
+     - COUNT 0, every slot 0 and CORE_RESETS 1, once the ready flag is seen high
 
 Integration
 -----------
