@@ -1,7 +1,7 @@
 Iasi-RIBS design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, and T1 to T4 from the review of the local-time change that S1 called for.
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,33 @@ The plan was reviewed against the requirements by working concrete cases through
      - minor
      - The sample count is removed from the specification and the RTL. The window writer pops a waiting sample in every clk_div2 cycle, so no sample is dropped inside a window, and an assertion checks that the FIFO is never written while full.
      - RTL assertion in every bench run; the bench's own match of each window's first sample by its local time
+   * - W1
+     - A is selected with COUNT 4. Round r moves to B and round r + 1 back to A. A record of one change shows COUNT 6 and one time to a host that polls every 1 ms, so the host never learns when B took over, and with A, B, C, A between two polls B is not seen at all.
+     - serious
+     - A ring of the last four changes, each with its selection and time, change n in slot n mod 4, and a 12-bit COUNT. The host reads the slots that it has not seen and knows from COUNT how many changes were lost.
+     - Model self-check ``check_switch_ring`` (one, four and five changes between two polls, a change and its return, A, B, C, A, and COUNT across its wrap); bench run ``sw_ring`` with the same cases
+   * - W2
+     - The host reads the record (COUNT 6, previous selection A) and then ``STATUS`` for the new selection. A round that ends between those reads changes B to C, and the host logs A to C at the time of change 6.
+     - moderate
+     - Each slot holds the selection after its change, so the record alone gives every transition. The host reads ``SWITCH_COUNT``, the slots and ``SWITCH_COUNT`` again, and repeats while it moved.
+     - Model self-check ``check_switch_between_reads`` (change 7 at each of 62 clk_div4 edges around a poll); bench run ``sw_between_reads``, a change placed between the host's reads
+   * - W3
+     - Under sustained work a round's window lies about 0.95 ms before the update that the DPLL sees (0.58 ms for the first round after reset). After a round in which every source is rejected no event carries its window time, so the record took the time of an older round.
+     - moderate
+     - The time is 16 ``core_time`` of the clk_core cycle that ends at the clk_div4 edge E at which the selection registers take the update. COUNT and the slot are written at E + 1, when the DPLL outputs change. A clk_div4 register samples ``core_time`` at every edge, a single-cycle path with no exception, listed with the other crossings.
+     - Model self-check ``check_switch_time``; bench run ``sw_time``, an ordinary change and holdover entered after a round with no event, each time checked against the update edge; the crossing list on the ECO layout
+   * - W4
+     - A has been selected since boot (COUNT 1). ``rst_core_n`` is pulsed, and about 0.57 ms later the first round selects A again, so COUNT is 1 again. A host that polls every 10 ms sees no change, though the reference was lost, hysteresis restarted and every time is in a new run of ``core_time``.
+     - serious
+     - CORE_RESETS, a 4-bit count of ``rst_core_n`` releases kept in hclk and reset by ``rst_hclk_n`` alone, read in ``SWITCH_COUNT`` beside COUNT.
+     - Model self-check ``check_switch_core_reset``; bench run ``sw_core_reset``, ``rst_core_n`` alone in mid-round with ``SWITCH_COUNT`` read before it, during it, in the first cycle after it and after the next round
+   * - W5
+     - About 180 new clock pins of near 1.8 fF each, with their wire, on one existing clk_div4 leaf buffer add several times its load. Every sink already on it then clocks later, with a slower edge, in a tree that was balanced without them.
+     - moderate
+     - New leaf buffers, driven from the level above the existing leaves and balanced to their arrival, counted in the ECO's bounds on added cells.
+     - The clock report on the ECO layout at ss and ff, the new flops included; sign-off of the ECO's own configuration
+   * - W6
+     - The register logic at the south of the channel sits beside hclk and clk_core flops. A new clk_div4 flop stitched after an hclk flop takes its scan input about 1.5 ns late at ss in shift, about 0.7 ns at ff, against a clock-to-scan-input delay of about 0.2 ns, so shift hold fails.
+     - moderate
+     - The new clk_div4 flops are stitched between two flops of a clk_div4 chain, and the hclk flops of CORE_RESETS between two flops of an hclk chain, so no chain crosses a clock tree.
+     - The scan shift simulation through every chain on the ECO netlist; sign-off's hold in shift for the ECO's configuration
