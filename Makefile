@@ -32,6 +32,9 @@ SHELL := /bin/bash
 # Hand-off views
 -include Makefile.handoff
 
+# Release 1.2 switch record, on a patched copy
+-include Makefile.eco
+
 help:
 	@echo "make bench      run every testbench run in the simulator"
 	@echo "make cases      regenerate tests/cases from the reference model"
