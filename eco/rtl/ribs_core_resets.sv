@@ -15,11 +15,11 @@ module ribs_core_resets (
   logic [3:0] release_count;
 
   // Count the rising edges of the synchronized ready flag
-  // The delayed flag resets high, so a reset of hclk alone counts no release of the core
-  // domain, and the first release after both resets counts once.
+  // The delayed flag resets low, so the flag counts as low during rst_hclk_n and the count reads
+  // 1 once the core domain is ready after any reset of hclk, whichever reset ends first.
   always_ff @(posedge hclk or negedge rst_hclk_n) begin
     if (!rst_hclk_n) begin
-      ready_delayed <= 1'b1;
+      ready_delayed <= 1'b0;
       release_count <= 4'd0;
     end else begin
       ready_delayed <= core_ready;
