@@ -61,7 +61,7 @@ The record is two new modules, each in its own file and on one clock, placed ins
 
 SWITCH_TIME reads 16 times ``core_time`` modulo 2^32, so only ``core_time[27:0]`` is sampled and stored, and bits [3:0] read 0. That gives 4 x 33 + 12 + 28 + 5 = 177 flops in the record and 182 with the reset count.
 
-``ready_delayed`` resets high, so a reset of hclk alone counts no release of the core domain and CORE_RESETS then reads 0. When both resets end together, the hclk side leaves reset first (two hclk edges, against at least three clk_div4 edges and the synchronizer for the ready flag), sees the flag low and counts its rise once, so CORE_RESETS reads 1.
+``ready_delayed`` resets low, so the flag counts as low during ``rst_hclk_n`` and its first rise after any reset of hclk is counted: CORE_RESETS reads 1 once the core domain is ready, whether ``rst_hclk_n`` ends alone, together with ``rst_core_n`` or after it.
 
 Timing of a change
 ~~~~~~~~~~~~~~~~~~
