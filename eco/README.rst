@@ -1,7 +1,7 @@
 Switch record ECO
 =================
 
-Release 1.2 adds the switch record (the SWITCH_COUNT, SWITCH_SEL and SWITCH_TIME registers) to the frozen design as an ECO. The frozen RTL, testbench, constraints and scripts stay as they are, so ``make`` still rebuilds the release 1.0 database. The RTL change is the patch ``eco/rtl.patch``, which the ECO targets apply to a copy of the sources in ``build/eco/src``, together with the bench patch ``eco/tb.patch`` where that file exists.
+Release 1.2 adds the switch record (the SWITCH_COUNT, SWITCH_SEL and SWITCH_TIME registers) to the frozen design as an ECO. The frozen RTL, testbench, constraints and scripts stay as they are, so ``make`` still rebuilds the release 1.1 database. The RTL change is the patch ``eco/rtl.patch``, which the ECO targets apply to a copy of the sources in ``build/eco/src``, together with the bench patch ``eco/tb.patch`` where that file exists.
 
 Design
 ------
@@ -52,7 +52,7 @@ The record is two new modules, each in its own file and on one clock, placed ins
      - Selection after change n and its ``time_sample``, for n mod 4 = k
    * - ``ready_delayed``
      - 1
-     - 1
+     - 0
      - The ready flag one hclk cycle late
    * - ``release_count``
      - 4
