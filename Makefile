@@ -32,6 +32,9 @@ SHELL := /bin/bash
 # Hand-off views
 -include Makefile.handoff
 
+# Release 1.2 switch record, on a patched copy
+-include Makefile.eco
+
 help:
 	@echo "make bench      run every testbench run in the simulator"
 	@echo "make bench-verilator  build and run sign-off's runs and the age clear in Verilator"
