@@ -173,6 +173,24 @@ set y 0
 set sequence {}
 foreach {tree root} $scan_trees {
     set order [nearest_order $flops($tree) $x $y]
+
+    # Keep a synchronizer's first stage off the tree's end, where a lockup latch or the chain's
+    # end may follow it, by swapping it with the nearest flop before it in the walk
+    set last [expr {[llength $order] - 1}]
+    if {[string match $sync_first_stage [[lindex $order $last] getName]]} {
+        for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
+            if {![string match $sync_first_stage [[lindex $order $other] getName]]} {
+                break
+            }
+        }
+        if {$other < 0} {
+            error "scan stitch: tree $tree has no flop to end on"
+        }
+        set end [lindex $order $last]
+        lset order $last [lindex $order $other]
+        lset order $other $end
+        puts "scan stitch: tree $tree ends on [[lindex $order $last] getName] in place of [$end getName]"
+    }
     lappend sequence {*}$order
     lassign [center [lindex $order end]] x y
 }
