@@ -10,7 +10,7 @@ Drive ``clk_core`` at 80 MHz from the DPLL-steered oscillator, ``clk_rx`` at 30.
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
-The clk_core tree inside the block reaches every register and SRAM clock pin in 3.135 to 3.326 ns at ss (mean 3.224 ns), inside the 3.0 to 3.5 ns window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. The divided clocks reach their sinks in at most 3.418 ns, divider included. At ff the same tree reads 1.112 to 1.229 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
+The clk_core tree inside the block reaches every register and SRAM clock pin in 3.066 to 3.356 ns at ss (mean 3.182 ns), inside the 3.0 to 3.5 ns window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. The divided clocks reach their sinks in at most 3.445 ns, divider included. At ff the same tree reads 1.135 to 1.289 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
 
 The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer their arcs to the ``clk_core`` pin, the divider's source, with the divider gate and the clk_div4 tree in the arc. If you time them against ``clk_core``, give them a multicycle of four clk_core periods (setup 4, hold 3), as the DPLL samples and drives them on its own clk_div4 of the same phase.
 
@@ -137,7 +137,7 @@ The timing models describe the functional mode. Scan shift is covered by the net
 
 Exceptions that name an end point, such as the crossings' ``set_max_delay`` and ``set_false_path -hold``, are not carried into the models. They bound only paths between registers inside the block, because every budgeted port reaches registers of its own clock alone.
 
-Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), which every corner reads with a 10% derate each way. The SRAM paths in the models and in the block's own sign-off figures are therefore estimates at ss and ff.
+Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), which every corner reads with a 10% derate each way, and whose tables are flat across the input slew, so the views model no dependence on the input edge. The SRAM paths in the models and in the block's own sign-off figures are therefore estimates at ss and ff. Every SRAM input pin is held to the views' own limit of 0.5 ns at every corner.
 
 .. list-table:: Checks that ``make check_views`` makes
    :header-rows: 1
@@ -164,7 +164,7 @@ A missing or empty view fails its check, and any failed check fails the make tar
 Open items
 ----------
 
-The block is handed over with two open items, both in ``signoff/pending``.
+The block is handed over with one open item, in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +173,5 @@ The block is handed over with two open items, both in ``signoff/pending``.
      - Figure
      - Cause
    * - clk_core insertion at ff
-     - 1.112 to 1.229 ns against 3.0 to 3.5 ns (ss: 3.135 to 3.326 ns, inside)
+     - 1.135 to 1.289 ns against 3.0 to 3.5 ns (ss: 3.066 to 3.356 ns, inside)
      - A buffer tree keeps about 0.37 of its ss delay at ff, and no cell of the kit keeps more than 0.44, while both windows need 0.86. Balance your tree against the block's own insertion at each corner.
-   * - SRAM clock-pin slew at ss
-     - 0.057 to 0.062 ns against the 0.04 ns over which the SRAMs' Liberty is characterized (tt 0.035 to 0.038, ff 0.026 to 0.028)
-     - No kit cell drives 8 fF faster than about 0.044 ns at ss. The SRAM timing at ss is an estimate in any case, because the SRAMs have a typical view only.
