@@ -64,7 +64,7 @@ Survivors
    * - 26
      - ``rtl/ribs_corr.sv:342``
      - ``u_corr.group[4].first`` is never reset
-     - Changes no output, not proved. The register is loaded from ``first_stage``, which is reset, at every edge of the group's lane clock. Without its reset it keeps its start value only until the first such edge after ``rst_core_n``, where it can at most start the group's lane sums from zero instead of from their unreset values, and the first chip of every pass clears them before any unload. Sign-off's proof did not decide it, and a proof of the unit would have to carry a whole pass of about 600 cycles through an induction, which was not run
+     - Changes no output, proved. ``make mutant-proofs`` writes the correlator at 80 lanes with that register's reset input held inactive (``tb/proofs/corr_lost_reset.py``) and proves a miter of it and the unit as written, from a common reset with the mutant's register free, every input shared and every output compared, by k-induction on smtbmc with Z3 (``tb/proofs/corr_first_reset.sby``, with asserted invariants that follow the first-chip pulse): ``summary: successful proof by k-induction``, ``DONE (PASS, rc=0)``, in about 5 minutes at commit ``b59e099``. With ``copy_stage``'s reset lost instead (``CORR_REGISTER``), the proof fails, and a bounded run shows the outputs differ in cycle 3. The clock gate and mux cells of the proof are plain behavioural models in ``tb/proofs/kit_cells.sv``, not the kit's
 
 Mutant 26 is survivor 25 of the first run at 80 lanes.
 
