@@ -79,4 +79,4 @@ The check draws 50 mutants over the RTL as it is read for synthesis, without ass
 Later
 -----
 
-On the RTL in local time, survivor 11 of this run was proved to change no output, and survivor 25 is survivor 26 there, argued but not proved (run record "Mutants in local time").
+On the RTL in local time, survivor 11 of this run was proved to change no output, and survivor 25 is survivor 26 there, since proved by induction to change no output (run record "Mutants in local time").

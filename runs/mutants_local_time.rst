@@ -64,9 +64,84 @@ Survivors
    * - 26
      - ``rtl/ribs_corr.sv:342``
      - ``u_corr.group[4].first`` is never reset
-     - Changes no output, not proved. The register is loaded from ``first_stage``, which is reset, at every edge of the group's lane clock. Without its reset it keeps its start value only until the first such edge after ``rst_core_n``, where it can at most start the group's lane sums from zero instead of from their unreset values, and the first chip of every pass clears them before any unload. Sign-off's proof did not decide it, and a proof of the unit would have to carry a whole pass of about 600 cycles through an induction, which was not run
+     - Changes no output, proved. ``make mutant-proofs`` writes the correlator with that register's reset input held inactive and proves a miter of it and the RTL at 80 lanes, fed by the clock generator's phase flags, by k-induction on smtbmc with Z3 (depth 2, 6 min 56 s, ``DONE (PASS, rc=0)``), with the invariants in "Survivor 26 by induction" below. With ``copy_stage``'s reset lost instead the same proof fails (``DONE (FAIL, rc=2)``)
 
-Mutant 26 is survivor 25 of the first run at 80 lanes.
+Mutant 26 is survivor 25 of the first run at 80 lanes. Sign-off's mutant check still lists it as a survivor, since its own proof gives up after about a minute, so the counts above are unchanged.
+
+Survivor 26 by induction
+------------------------
+
+Group 4's ``first`` flag restarts the sums of lanes 32 to 39 on the first chip of a pass. It is loaded from ``first_stage[2]`` at every edge of the group's lane clock, and ``first_stage`` is reset, so the mutant's flag can differ from the original's only in a cycle in which ``rst_core_n`` is asserted. The lane clock runs in that cycle, because ``advance`` resets to 1. There the mutant's flag can clear the group's sums where the original adds to them, so the sums differ from then on. They become equal again at the next first chip, which clears both, and the proof shows that no copy into the unload registers comes before it.
+
+The miter holds ``ribs_corr`` as written and the mutated copy, both at 80 lanes, on one set of inputs, and compares all 14 outputs in every cycle. In the first cycle both resets are asserted. Registers without a reset start at one unconstrained value shared by both copies, which is the only assumption, and the mutant's flag starts free. Every input is free in every later cycle, ``rst_core_n``, ``scan_en``, ``scan_mode`` and ``div_sync`` included, and the correlator's reset is independent of the clock generator's, which covers the block, where both come from one synchronizer.
+
+``div2_next`` and ``div2_first`` come from ``ribs_clkgen`` as written rather than from free inputs. With free flags both can be high in one cycle, and a slot then falls on a cycle in which the array is held, so the first-chip pulse of that pass is lost. A scratch copy of the miter with the flags as inputs reaches such a slot in cycle 6 (bounded run, the held-cycle invariant fails). Whether an output then differs was not run, since it needs a trace of about 650 cycles.
+
+The clock gates are turned into enables of ``clk_core`` on a latch-and-gate model of the clock-gate cell, and each asynchronous reset is taken as held over whole ``clk_core`` cycles. The correlator's reset in the block asserts between edges and is held across at least two, so this covers it. A reset shorter than one cycle is not modelled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Invariant
+     - Why it holds
+   * - ``register_check``, ``group_check``, ``lane_check``
+     - Every register is equal in both copies except group 4's flag and the sums of its lanes. The unload registers of lanes 32 to 79, which the flag can reach, are equal too
+     - Outside the changed register's fan-out each register has one next-state function in both copies. An unload register loads its lane's sums only with ``copy`` set, and then the group's sums are equal (``cleared_check``)
+   * - ``control_check[6]``
+     - ``div2_next`` and ``div2_first`` are never high together
+     - ``div2_first`` is ``div2_next`` one cycle later, and ``div2_next`` never stays high for two cycles
+   * - ``control_check[5]``
+     - A held cycle (``advance`` low) has no slot
+     - ``advance`` falls only after a cycle with ``div2_next``, ``win_asked`` and at most one slot left, and no word can land in that cycle, since ``div2_first`` is low
+   * - ``control_check[4:1]``
+     - The first-chip pulse in ``first_stage[0]``, ``[1]`` and ``[2]`` and in the group's flag, with ``slot_index`` at 80, 80 to 81, 80 to 82 and 80 to 83, and never two pulses
+     - The pulse is made at slot 79. The front and lane clocks share one enable, and ``slot_index`` moves only on a slot, which is never held, so it cannot outrun the pulse
+   * - ``control_check[0]``
+     - The mutant's flag equals the original's except while the reset is asserted
+     - Both load ``first_stage[2]`` at every lane edge
+   * - ``cleared_check``
+     - A lane of group 4 has different sums only while ``copy_stage`` and the group's ``copy`` are clear and the pulse is still to come (``slot_index`` at most 79) or on its way
+     - Sums part only in a reset cycle, after which ``slot_index`` is 0 and both pipes are empty, and no copy pulse is made before slot 591
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+     - Time
+   * - Survivor 26
+     - ``make mutant-proofs``
+     - base case and induction pass, ``DONE (PASS, rc=0)``
+     - 6 min 56 s (6 min 2 s in an earlier identical run), 7 min 15 s with survivor 11
+   * - ``copy_stage`` without reset
+     - ``make mutant-proofs CORR_REGISTER=copy_stage``
+     - base case fails in cycle 0 on ``register_check``, ``DONE (FAIL, rc=2)``, make exits 2
+     - 4 s
+   * - The same, outputs alone
+     - ``sby -f tb/proofs/corr_first_reset.sby -d build/proofs/corr_outputs outputs``
+     - fails in cycle 3, where the mutant's ``unl_valid``, ``unl_first`` and ``unl_i`` leave the original's
+     - 15 s
+   * - Free phase flags (scratch copy of the miter)
+     - the ``outputs`` task at depth 16 on copies of the miter and run file with the flags as inputs, the invariants kept and ``control_check[6]`` taken out
+     - ``control_check[5]`` fails in cycle 6
+     - 34 s
+
+The lines of the proof::
+
+    SBY 11:12:17 [build/proofs/corr_first] engine_0.induction: ##   0:06:52  Temporal induction successful.
+    SBY 11:12:17 [build/proofs/corr_first] summary: Elapsed clock time [H:MM:SS (secs)]: 0:06:56 (416)
+    SBY 11:12:17 [build/proofs/corr_first] DONE (PASS, rc=0)
+
+and of the bad input::
+
+    corr_lost_reset: wrote build/proofs/ribs_corr_mutant.sv with the reset of copy_stage lost
+    SBY 14:30:12 [build/proofs/corr_first] summary:   failed assertion corr_first_miter._witness_.check_flatten_u_checks__50 at corr_checks.sv:32.19-32.46
+    SBY 14:30:12 [build/proofs/corr_first] DONE (FAIL, rc=2)
+    SBY 14:30:27 [build/proofs/corr_outputs] summary:   failed assertion corr_first_miter._witness_.check_flatten_u_checks__17 at corr_checks.sv:26.17-26.42 step 3
+
+Note that the ``outputs`` task reads whatever ``build/proofs/ribs_corr_mutant.sv`` the last ``make mutant-proofs`` wrote. The proof covers ``LANES`` = 80 only, and ``make check`` does not run it.
 
 The age build as an extra bench of sign-off
 --------------------------------------------
