@@ -64,7 +64,7 @@ shutil.copytree(source, folder / "src")
 
 # Plant the fault
 title, edits = FAULTS[arguments.fault]
-print(f"eco_bench_fault: {arguments.fault}: {title}")
+print(f"eco_bench_fault: {arguments.fault}: {title}", flush=True)
 for name, text, replacement in edits:
     path = folder / "src" / "rtl" / name
     content = path.read_text()
