@@ -3,6 +3,7 @@
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source $::env(CTS_HOOKS)
+source flow/clock_procs.tcl
 set_thread_count $::env(FLOW_THREADS)
 set step $::env(CTS_STEP)
 
@@ -35,40 +36,6 @@ proc timing_summary {file} {
     puts [exec cat $file]
 }
 
-# Insertion of each clock at its registers, midway between early and late, as {min mean max slew}
-proc clock_insertions {} {
-    set found {}
-    foreach pin [all_registers -clock_pins] {
-        set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-        if {1 in [lmap output $outputs {get_property $output is_clock}]} {
-            continue
-        }
-        set clocks [get_property $pin clocks]
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {[llength $clocks] != 1 || $early eq "" || $late eq ""} {
-            continue
-        }
-        set name [get_name [lindex $clocks 0]]
-        dict lappend found $name [expr {($early + $late) / 2.0}]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {![dict exists $found $name,slew] || $slew > [dict get $found $name,slew]} {
-            dict set found $name,slew $slew
-        }
-    }
-    set result {}
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
-        if {![dict exists $found $name]} {
-            continue
-        }
-        set times [dict get $found $name]
-        dict set result $name [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-            [tcl::mathfunc::max {*}$times] [dict get $found $name,slew]]
-    }
-    return $result
-}
-
 # Estimate the clock nets on wires scaled to the routed extraction
 # The estimate takes the clock values for the nets above the leaves and the signal values for
 # the leaf nets, which drive register clock pins, so each kind gets its own calibrated values.
@@ -84,22 +51,12 @@ proc estimate_routed_clocks {} {
 # other gate shares
 proc check_divider_nets {} {
     global divider_gates trunk_prefix
+    foreach fault [divider_net_faults $divider_gates $trunk_prefix] {
+        error "cts: [lindex $fault 1]"
+    }
     set block [ord::get_db_block]
     foreach name $divider_gates {
-        set gate [$block findInst $name]
-        if {$gate eq "NULL"} {
-            error "cts: no divider gate $name"
-        }
-        set net [[$gate findITerm CLK] getNet]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst getName] in $divider_gates} {
-                continue
-            }
-            if {![string match $trunk_prefix* [$inst getName]]} {
-                error "cts: $name shares its clock net [$net getName] with [$inst getName]"
-            }
-        }
+        set net [[[$block findInst $name] findITerm CLK] getNet]
         puts "cts: $name clocked from trunk net [$net getName] with [expr {[llength [$net getITerms]] - 1}] other trunk pins"
     }
 }
@@ -445,6 +402,20 @@ if {$step eq "tree"} {
     [$trunk_start findITerm A] connect $port_net
     [$trunk_start findITerm X] connect $trunk_net
     puts "cts: trunk from the port at [microns $port_point] to the hub at [microns $hub]"
+
+    # Split the trunk at the port into a run to the hub and a run to the divider gates
+    # Each stage drives one long wire or a cluster of inputs, so every trunk pin sees an edge
+    # near the branch stages' at ss, and the gates sit as deep below the port as the branches.
+    proc trunk_stage {name point input} {
+        set stage [new_clock_cell $::trunk_cell $::trunk_prefix$name $point]
+        set net [new_clock_net $::trunk_prefix${name}_clock]
+        [$stage findITerm A] connect $input
+        [$stage findITerm X] connect $net
+        return $net
+    }
+    set hub_run [trunk_stage hub_run $port_point $trunk_net]
+    set hub_net [trunk_stage hub $hub $hub_run]
+    set divider_run [trunk_stage divider_run $port_point $trunk_net]
     set roots 0
     for {set region 0} {$region < $clock_regions} {incr region} {
         set members [lmap index [lsearch -all -exact $region_of $region] {lindex $gates $index}]
@@ -454,7 +425,7 @@ if {$step eq "tree"} {
         }
         set branch [new_clock_cell $trunk_cell ${trunk_prefix}branch_$region $hub]
         set branch_net [new_clock_net ${trunk_prefix}branch_${region}_clock]
-        [$branch findITerm A] connect $trunk_net
+        [$branch findITerm A] connect $hub_net
         [$branch findITerm X] connect $branch_net
         foreach iterm $members {
             $iterm connect $branch_net
@@ -474,40 +445,37 @@ if {$step eq "tree"} {
         puts "cts: branch $region, [llength $members] gates and [llength $free] roots around [microns [lindex $centres $region]]"
     }
 
-    # Clock each divider gate from the trunk, at the centroid of its registers
+    # Place each divider gate at the centroid of its registers, and clock both from a trunk stage
+    # at their own centroid
+    set divider_points {}
     foreach iterm $dividers {
-        $iterm connect $trunk_net
         set gate [$iterm getInst]
-        place_gate $gate
+        lappend divider_points [lindex [place_gate $gate] 0]
+    }
+    set divider_net [trunk_stage divider [centroid $divider_points] $divider_run]
+    foreach iterm $dividers {
+        $iterm connect $divider_net
+        set gate [$iterm getInst]
         split_divided_net $gate [lindex [split [$gate getName] .] 1]
     }
     global_connect
 
-    # Legalize the hand-placed cells and hold them and the trunk net
+    # Legalize the hand-placed cells and hold them and the trunk nets
     set_placement_padding -global -left $place_padding -right $place_padding
     legalize
-    set_dont_touch [$trunk_net getName]
+    foreach net [list $trunk_net $hub_run $hub_net $divider_run $divider_net] {
+        set_dont_touch [$net getName]
+    }
 
     # Build the trees on every net that reaches a register
     set tree_nets {}
-    set pending [lmap port {clk_core clk_rx hclk} {[$block findBTerm $port] getNet}]
-    set seen {}
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
+    foreach row [clock_nets {clk_core clk_rx hclk}] {
+        set net [lindex $row 0]
         set direct 0
         foreach iterm [load_pins $net] {
             set inst [$iterm getInst]
-            set output [output_of $inst]
-            if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$inst findITerm SCD] ne "NULL"
-                || [$inst findITerm GATE_N] ne "NULL"} {
+            if {[is_clock_sink $inst] || [output_of $inst] eq "NULL"} {
                 incr direct
-            } elseif {[$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
             }
         }
         if {$direct && $net ni $pin_nets} {
@@ -762,23 +730,19 @@ if {$step eq "tree"} {
     # Report the depth of each clock's trees and the cells in them
     set depths {}
     set kinds {}
-    set pending [lmap port {clk_core clk_rx hclk} {list [[$block findBTerm $port] getNet] 0}]
     set seen {}
-    while {[llength $pending]} {
-        lassign [lindex $pending 0] net depth
-        set pending [lrange $pending 1 end]
+    foreach row [clock_nets {clk_core clk_rx hclk}] {
+        lassign $row net depth
         foreach iterm [load_pins $net] {
             set inst [$iterm getInst]
             set output [output_of $inst]
-            if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$inst findITerm SCD] ne "NULL"
-                || [$inst findITerm GATE_N] ne "NULL"} {
+            if {[is_clock_sink $inst] || $output eq "NULL"} {
                 set clocks [get_property [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] clocks]
                 if {[llength $clocks] == 1} {
                     dict lappend depths [get_name [lindex $clocks 0]] $depth
                 }
             } elseif {![dict exists $seen [$inst getName]] && [$output getNet] ne "NULL"} {
                 dict set seen [$inst getName] 1
-                lappend pending [list [$output getNet] [expr {$depth + 1}]]
                 set name [$inst getName]
                 set kind [expr {[string match ${trunk_prefix}delay* $name] ? "delay" :
                     [string match $trunk_prefix* $name] ? "trunk" : [is_clock_gate $inst] ? "gate" :
