@@ -60,6 +60,38 @@ if {![info exists ::env(CROSSING_CORNER)]} {
     }
     close $table
     puts "crossings: wrote $folder/crossings.rst"
+
+    # Add the named paths, where the caller lists them
+    if {[info exists ::env(CROSSING_NAMED)]} {
+        set table [open $folder/crossings.rst a]
+        puts $table ""
+        puts $table ".. list-table:: Worst slack of each named path (ns)"
+        puts $table "   :header-rows: 1"
+        puts $table ""
+        puts $table "   * - From"
+        puts $table "     - To"
+        foreach corner $corners {
+            puts $table "     - Setup at $corner"
+            puts $table "     - Hold at $corner"
+        }
+        foreach {from to} $::env(CROSSING_NAMED) {
+            puts $table "   * - ``$from``"
+            puts $table "     - ``$to``"
+            foreach corner $corners {
+                set file [open $folder/$corner.named.tsv]
+                set row [lsearch -inline -exact -index 0 [lmap line [split [read $file] "\n"] {split $line "\t"}] $from]
+                close $file
+                if {![llength $row]} {
+                    puts "crossings: FAIL $from to $to has no row at $corner"
+                    incr missing
+                    set row {- - n/a n/a}
+                }
+                puts $table "     - [lindex $row 2]"
+                puts $table "     - [lindex $row 3]"
+            }
+        }
+        close $table
+    }
     if {$missing > 0} {
         error "crossings: $missing rows missing"
     }
@@ -116,4 +148,25 @@ close $tsv
 if {$empty > 0} {
     file delete $folder/$corner.tsv
     error "crossings: $empty checks without a path at $corner"
+}
+
+# Take the worst setup and hold path of each named pair of pin patterns
+if {[info exists ::env(CROSSING_NAMED)]} {
+    set named [open $folder/$corner.named.tsv w]
+    foreach {from to} $::env(CROSSING_NAMED) {
+        set row [list $from $to]
+        foreach delay {max min} {
+            set paths [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay $delay \
+                -group_path_count 1 -sort_by_slack]
+            if {![llength $paths]} {
+                close $named
+                file delete $folder/$corner.named.tsv
+                error "crossings: no $delay path from $from to $to at $corner"
+            }
+            lappend row [format %.3f [get_property [lindex $paths 0] slack]]
+        }
+        puts [format "crossings: %s to %s at %s setup %s hold %s" $from $to $corner [lindex $row 2] [lindex $row 3]]
+        puts $named [join $row "\t"]
+    }
+    close $named
 }

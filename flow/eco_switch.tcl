@@ -1,0 +1,786 @@
+# Iasi-RIBS switch record ECO
+
+source flow/settings/place.tcl
+source flow/settings/route.tcl
+source flow/settings/cts.tcl
+source flow/settings/eco_switch.tcl
+source flow/clock_procs.tcl
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(FLOW_PREVIOUS).odb
+foreach lib [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)] {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_placement_padding -masters $padded_cells -left 1 -right 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set start_cells [llength [$block getInsts]]
+puts "eco: switch record on $::env(FLOW_PREVIOUS).odb, $start_cells cells"
+
+# Hold every placed cell, so that only new cells move
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+global_route -start_incremental
+
+# Commands of the generated netlist
+set new_cells {}
+set touched {}
+set clock_sinks {}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+    }
+    return $inst
+}
+
+proc find_iterm {name pin} {
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin on $name"
+    }
+    return $iterm
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+proc eco_cell {master name} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no master $master"
+    }
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "eco: the name $name is taken"
+    }
+    lappend ::new_cells [odb::dbInst_create [ord::get_db_block] $cell $name]
+}
+
+proc eco_net {name} {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        error "eco: the net $name is taken"
+    }
+    odb::dbNet_create [ord::get_db_block] $name
+    lappend ::touched $name
+}
+
+proc eco_pin {name pin net} {
+    [find_iterm $name $pin] connect [find_net $net]
+}
+
+# Connect to the net that a frozen cell's pin is on
+proc eco_join {name pin source source_pin} {
+    set net [[find_iterm $source $source_pin] getNet]
+    if {$net eq "NULL"} {
+        error "eco: $source/$source_pin is on no net"
+    }
+    [find_iterm $name $pin] connect $net
+    lappend ::touched [$net getName]
+}
+
+# Move a frozen cell's pin onto another net
+proc eco_rewire {name pin net} {
+    set iterm [find_iterm $name $pin]
+    lappend ::touched [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [find_net $net]
+}
+
+# Move every frozen load of a driver's net onto another net
+proc eco_take_loads {driver pin net} {
+    set old [[find_iterm $driver $pin] getNet]
+    set moved 0
+    foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $::new_cells} {
+            $iterm disconnect
+            $iterm connect [find_net $net]
+            incr moved
+        }
+    }
+    lappend ::touched [$old getName]
+    puts "eco: $moved loads of [$old getName] moved to $net"
+}
+
+# Note a clock pin for the new leaves, with a frozen register of the same tree
+proc eco_clock {clock name pin reference} {
+    dict lappend ::clock_sinks $clock [list [find_iterm $name $pin] [find_inst $reference]]
+}
+
+# Centre of a cell
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_pin {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            return [$inst findITerm [$mterm getName]]
+        }
+    }
+    error "eco: [$inst getName] has no output"
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Box of the register block, in which the new cells start and around which fill comes out
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+    foreach pattern $eco_region_cells {
+        if {[string match $pattern [$inst getName]]} {
+            lassign [center $inst] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+}
+set margin [expr {int($eco_region_margin * $dbu)}]
+lassign [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] left bottom right top
+puts [format "eco: region %.1f %.1f to %.1f %.1f um" [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+
+# Take the fill out around the region, noting each cell to put it back where no new cell lands
+# The new flops are 30 sites wide, and few gaps between the frozen cells and taps are that wide,
+# so the fill comes out of a wider box than the one in which the cells start.
+proc take_out_fill {} {
+    global block dbu eco_fill_margin fill_pattern left bottom right top held removed_fill
+    set fill_margin [expr {int($eco_fill_margin * $dbu)}]
+    set removed_fill {}
+    foreach inst [$block getInsts] {
+        if {![string match $fill_pattern [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > $left - $fill_margin && [$box xMin] < $right + $fill_margin
+            && [$box yMax] > $bottom - $fill_margin && [$box yMin] < $top + $fill_margin} {
+            lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            set destroyed($inst) 1
+            odb::dbInst_destroy $inst
+        }
+    }
+    set held [lmap inst $held {expr {[info exists destroyed($inst)] ? [continue] : $inst}}]
+    puts "eco: [llength $removed_fill] fill cells taken out around the region"
+}
+
+# Repair slew, load and long wires on the nets of the change alone
+# Every frozen cell and every frozen net that the change left alone is held for the repair, and
+# released after it, so the repair buffers only what the change added or joined.
+proc repair_change {} {
+    global block new_cells touched switch_slew_margin switch_cap_margin switch_wire_length eco_max_displacement
+    foreach inst $new_cells {
+        set is_new($inst) 1
+    }
+    foreach name $touched {
+        set is_changed($name) 1
+    }
+    set held_for_repair {}
+    foreach inst [$block getInsts] {
+        set existed($inst) 1
+        if {![info exists is_new($inst)] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_for_repair $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net isSpecial] || [info exists is_changed([$net getName])]} {
+            continue
+        }
+        set new_pin 0
+        foreach iterm [$net getITerms] {
+            if {[info exists is_new([$iterm getInst])]} {
+                set new_pin 1
+                break
+            }
+        }
+        if {!$new_pin} {
+            $net setDoNotTouch 1
+            lappend held_for_repair $net
+        }
+    }
+    repair_design -slew_margin $switch_slew_margin -cap_margin $switch_cap_margin -max_wire_length $switch_wire_length
+    foreach object $held_for_repair {
+        $object setDoNotTouch 0
+    }
+
+    # Count the repair's cells among the change's, with their nets
+    set repaired 0
+    foreach inst [$block getInsts] {
+        if {![info exists existed($inst)]} {
+            lappend new_cells $inst
+            incr repaired
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend touched [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+    puts "eco: repair added $repaired cells on the nets of the change"
+    detailed_placement -max_displacement $eco_max_displacement
+    check_placement
+}
+
+set step $::env(ECO_STEP)
+if {$step eq "change"} {
+    # Add the cells and nets of the change
+    source $::env(ECO_NETLIST)
+    global_connect
+    puts "eco: [llength $new_cells] cells and [llength $touched] nets added or joined"
+
+    # Pad the capture of core_time with a delay cell in front of each sample flop
+    # Without it the capture's hold read 7 ps at ff on the routed change, and the frozen flow's hold
+    # ECO mended its 8 ends with 36 buffers, frozen loads of the core_time nets among them.
+    set pads 0
+    foreach inst $new_cells {
+        if {![string match $capture_pattern [$inst getName]]} {
+            continue
+        }
+        set data [$inst findITerm D]
+        set pad [odb::dbInst_create $block [$db findMaster $capture_pad_cell] capture_pad_$pads]
+        set pad_net [odb::dbNet_create $block capture_pad_${pads}_net]
+        [$pad findITerm A] connect [$data getNet]
+        $data disconnect
+        $data connect $pad_net
+        [$pad findITerm X] connect $pad_net
+        lappend new_cells $pad
+        lappend touched [$pad_net getName]
+        incr pads
+    }
+    set new_logic [llength $new_cells]
+    global_connect
+    puts "eco: $pads delay cells in front of the core_time samples"
+
+    # Start each new cell at the centroid of the cells that it shares a net with
+    # Nets of more than eco_place_fanout pins (resets, scan enable) pull towards no place in particular
+    # and are left out.
+    foreach inst $new_cells {
+        set place($inst) [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+    }
+    for {set pass 0} {$pass < $eco_place_passes} {incr pass} {
+        foreach inst $new_cells {
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $eco_place_fanout} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst} {
+                        continue
+                    }
+                    lassign [expr {[info exists place($cell)] ? $place($cell) : [center $cell]}] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+            if {$count} {
+                set place($inst) [list [expr {min(max(int($sum_x / $count), $left), $right)}] \
+                    [expr {min(max(int($sum_y / $count), $bottom), $top)}]]
+            }
+        }
+    }
+
+    take_out_fill
+
+    # Legalize the new cells from their starting places
+    foreach inst $new_cells {
+        $inst setLocation {*}$place($inst)
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement $eco_max_displacement
+
+    # Clock leaves for the new flops
+    # Each clock's flops are halved by place until no group holds more than leaf_sinks, and each
+    # group gets a leaf of the existing leaves' master at its centroid, on the nearest net one level
+    # above the existing leaves of that tree.
+    proc is_inverting {inst} {
+        string match *inv* [[$inst getMaster] getName]
+    }
+
+    proc is_tree_cell {inst} {
+        set name [[$inst getMaster] getName]
+        expr {[string match *buf* $name] || [string match *inv* $name]}
+    }
+
+    # Nets one level above the leaves of a register's clock tree, each with the centre of its leaves,
+    # that reach the leaves' inputs through as many inverters as the register's own leaf does
+    proc leaf_candidates {reference} {
+        set leaf [[driver_of [[$reference findITerm CLK] getNet]] getInst]
+        set net [[$leaf findITerm A] getNet]
+        set parity 0
+        while {[set driver [driver_of $net]] ne "NULL" && [is_tree_cell [$driver getInst]]} {
+            set parity [expr {$parity ^ [is_inverting [$driver getInst]]}]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        set candidates {}
+        set pending [list [list $net 0]]
+        while {[llength $pending]} {
+            lassign [lindex $pending 0] net level_parity
+            set pending [lrange $pending 1 end]
+            set leaves {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![is_tree_cell $inst]} {
+                    continue
+                }
+                set output [[output_pin $inst] getNet]
+                set registers 0
+                foreach load [$output getITerms] {
+                    if {[$load isInputSignal] && [[$load getInst] findITerm SCD] ne "NULL"} {
+                        incr registers
+                    }
+                }
+                if {$registers} {
+                    lappend leaves [center $inst]
+                } else {
+                    lappend pending [list $output [expr {$level_parity ^ [is_inverting $inst]}]]
+                }
+            }
+            if {[llength $leaves] && $level_parity == $parity} {
+                lappend candidates [list $net [expr {[tcl::mathop::+ {*}[lmap point $leaves {lindex $point 0}]] / [llength $leaves]}] \
+                    [expr {[tcl::mathop::+ {*}[lmap point $leaves {lindex $point 1}]] / [llength $leaves]}]]
+            }
+        }
+        list $leaf $candidates
+    }
+
+    proc halve {iterms limit} {
+        if {[llength $iterms] <= $limit} {
+            return [list $iterms]
+        }
+        set points [lmap iterm $iterms {center [$iterm getInst]}]
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set order [lmap index [lsort -integer -indices [lmap point $points {lindex $point $axis}]] {lindex $iterms $index}]
+        set middle [expr {[llength $order] / 2}]
+        concat [halve [lrange $order 0 [expr {$middle - 1}]] $limit] [halve [lrange $order $middle end] $limit]
+    }
+
+    set leaves {}
+    set joined {}
+    set leaf_count 0
+    dict for {clock sinks} $clock_sinks {
+        lassign [leaf_candidates [lindex $sinks 0 1]] leaf candidates
+        set master [$leaf getMaster]
+        set groups [halve [lmap sink $sinks {lindex $sink 0}] $leaf_sinks]
+        set group 0
+        foreach members $groups {
+            set points [lmap iterm $members {center [$iterm getInst]}]
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+
+            # Take the nearest net above that has room for another new leaf
+            set best ""
+            foreach candidate $candidates {
+                lassign $candidate net cx cy
+                if {[dict exists $joined [$net getName]] && [dict get $joined [$net getName]] >= $leaves_per_net} {
+                    continue
+                }
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                error "eco: no net above the $clock leaves has room for another leaf"
+            }
+            dict incr joined [$best getName]
+
+            set name ${clock}_switch_leaf_$group
+            set leaf_cell [odb::dbInst_create $block $master $name]
+            set leaf_net [odb::dbNet_create $block ${name}_clock]
+            $leaf_net setSigType CLOCK
+            [$leaf_cell findITerm A] connect $best
+            [output_pin $leaf_cell] connect $leaf_net
+            foreach iterm $members {
+                $iterm connect $leaf_net
+            }
+            $leaf_cell setLocation $x $y
+            $leaf_cell setPlacementStatus PLACED
+            lappend new_cells $leaf_cell
+            lappend touched [$leaf_net getName] [$best getName]
+            lappend leaves [list $clock $leaf_cell $best]
+            puts [format "eco: %s leaf %s, %d flops around %.1f %.1f um, from %s %.1f um away" $clock $name [llength $members] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+            incr group
+        }
+    }
+    global_connect
+    detailed_placement -max_displacement $eco_max_displacement
+
+    # Size each new leaf to the mean arrival of the existing flops on the same net above
+    # The clock wires are estimated on the values calibrated to the extraction, as the tree stage does.
+    proc mean_arrival {iterms} {
+        set times {}
+        foreach iterm $iterms {
+            set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {$early ne "" && $late ne ""} {
+                lappend times [expr {($early + $late) / 2.0}]
+            }
+        }
+        expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}
+    }
+
+    proc register_clock_pins {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+                lappend pins $iterm
+            }
+        }
+        return $pins
+    }
+
+    set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+    set_wire_rc -signal -resistance [lindex $leaf_wire_rc 0] -capacitance [lindex $leaf_wire_rc 1]
+    foreach row $leaves {
+        lassign $row clock leaf_cell above
+        set existing {}
+        foreach iterm [$above getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $leaf_cell && [$iterm getInst] ni $new_cells} {
+                lappend existing {*}[register_clock_pins [[output_pin [$iterm getInst]] getNet]]
+            }
+        }
+        set own [register_clock_pins [[output_pin $leaf_cell] getNet]]
+        set sizes [expr {[string match *inv* [[$leaf_cell getMaster] getName]] ? $inverting_leaves : $buffering_leaves}]
+        set best ""
+        foreach size $sizes {
+            $leaf_cell swapMaster [$db findMaster $size]
+            estimate_parasitics -placement
+            set target [mean_arrival $existing]
+            set arrival [mean_arrival $own]
+            if {$target eq "" || $arrival eq ""} {
+                error "eco: no arrival at the flops of [$leaf_cell getName] or beside it"
+            }
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - [lindex $best 2])} {
+                set best [list $size $arrival $target]
+            }
+        }
+        lassign $best size arrival target
+        $leaf_cell swapMaster [$db findMaster $size]
+        puts [format "eco: %s leaf %s in %s, its flops at %.3f ns against %.3f ns beside them at ss, estimated" \
+            $clock [$leaf_cell getName] $size $arrival $target]
+    }
+
+    # Legalize once more, since a resized leaf may overlap its neighbours
+    detailed_placement -max_displacement $eco_max_displacement
+    check_placement
+
+    # Stitch the new flops of each clock between two neighbouring flops of a chain on its tree
+    proc read_chains {file} {
+        set channel [open $file]
+        set rows {}
+        foreach line [split [read $channel] "\n"] {
+            if {$line ne "" && [string index $line 0] ne "#"} {
+                lappend rows [split $line "\t"]
+            }
+        }
+        close $channel
+        return $rows
+    }
+
+    set chains [read_chains $::env(ECO_SCAN_CHAINS_IN)]
+    dict for {clock sinks} $clock_sinks {
+        set tree [dict get $scan_tree_of_clock $clock]
+        set flops [lmap sink $sinks {[lindex $sink 0] getInst}]
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex [center $flop] 0}]] / [llength $flops]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex [center $flop] 1}]] / [llength $flops]}]
+
+        # Find the nearest pair of neighbouring flops of the tree, with no lockup latch between them
+        set best ""
+        for {set index 0} {$index < [llength $chains] - 1} {incr index} {
+            lassign [lindex $chains $index] chain position kind row_tree name
+            lassign [lindex $chains [expr {$index + 1}]] next_chain next_position next_kind next_tree next_name
+            if {$kind ne "flop" || $next_kind ne "flop" || $chain ne $next_chain || $row_tree ne $tree || $next_tree ne $tree} {
+                continue
+            }
+            lassign [center [find_inst $name]] px py
+            lassign [center [find_inst $next_name]] nx ny
+            set distance [expr {abs(($px + $nx) / 2 - $x) + abs(($py + $ny) / 2 - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $index $distance]
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no two neighbouring $tree flops in a chain"
+        }
+        set index [lindex $best 0]
+        lassign [lindex $chains $index] chain position kind row_tree name
+        set next_name [lindex $chains [expr {$index + 1}] 4]
+
+        # Order the new flops by nearest neighbour from the flop before them
+        set order {}
+        lassign [center [find_inst $name]] cx cy
+        set left_flops $flops
+        while {[llength $left_flops]} {
+            set nearest ""
+            foreach flop $left_flops {
+                lassign [center $flop] fx fy
+                set distance [expr {abs($fx - $cx) + abs($fy - $cy)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $flop
+                    set nearest_distance $distance
+                }
+            }
+            lappend order $nearest
+            set left_flops [lsearch -all -inline -not -exact $left_flops $nearest]
+            lassign [center $nearest] cx cy
+        }
+
+        # Take the scan input of the next flop, whatever drives it, and hand it on through the new flops
+        set next_input [find_iterm $next_name SCD]
+        set shift_net [$next_input getNet]
+        set enable [[find_iterm $name SCE] getNet]
+        lappend touched [$shift_net getName]
+        set rows {}
+        set new_position $position
+        foreach flop $order {
+            incr new_position
+            [$flop findITerm SCD] connect $shift_net
+            [$flop findITerm SCE] connect $enable
+            set shift_net [[$flop findITerm Q] getNet]
+            lappend rows [list $chain $new_position flop $tree [$flop getName]]
+        }
+        $next_input disconnect
+        $next_input connect $shift_net
+        lappend touched [$enable getName]
+
+        # Renumber the rest of the chain
+        set shifted [lmap row [lrange $chains [expr {$index + 1}] end] {
+            expr {[lindex $row 0] eq $chain ? [lreplace $row 1 1 [expr {[lindex $row 1] + [llength $order]}]] : $row}}]
+        set chains [concat [lrange $chains 0 $index] $rows $shifted]
+        puts "eco: $clock, [llength $order] flops stitched into chain $chain between $name and $next_name"
+    }
+
+    # Write the chain order and lengths
+    set channel [open $::env(ECO_SCAN_CHAINS) w]
+    puts $channel "# chain\tposition\tkind\ttree\tinstance"
+    foreach row $chains {
+        puts $channel [join $row "\t"]
+        if {[lindex $row 2] eq "flop"} {
+            dict incr lengths [lindex $row 0]
+        }
+    }
+    close $channel
+    puts "eco: chain lengths [join [lmap {chain length} $lengths {format %d:%d $chain $length}] { }]"
+
+    # Spread the reset and scan-enable pins of the new flops over the buffered copies of each signal
+    # A frozen flop's reset or scan-enable net drives a few dozen pins, so the 182 new ones go to the
+    # nearest copies in the same buffer tree, at most spread_loads on each.
+    proc is_buffer {inst} {
+        expr {[string match *buf* [[$inst getMaster] getName]] && ![string match *clkbuf* [[$inst getMaster] getName]]}
+    }
+
+    proc signal_copies {net} {
+        while {[set driver [driver_of $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        set copies {}
+        set pending [list $net]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            lappend copies $net
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && [$iterm getInst] ni $::new_cells} {
+                    lappend pending [[output_pin [$iterm getInst]] getNet]
+                }
+            }
+        }
+        return $copies
+    }
+
+    set new_registers [lmap inst $new_cells {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]
+    foreach pin {RESET_B SCE} {
+        set groups {}
+        foreach inst $new_registers {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict lappend groups [[$iterm getNet] getName] $iterm
+            }
+        }
+        dict for {name iterms} $groups {
+            set copies {}
+            foreach net [signal_copies [find_net $name]] {
+                set driver [driver_of $net]
+                if {$driver ne "NULL"} {
+                    lappend copies [list $net {*}[center [$driver getInst]]]
+                }
+            }
+            set added {}
+            foreach iterm $iterms {
+                lassign [center [$iterm getInst]] x y
+                set best ""
+                foreach copy $copies {
+                    lassign $copy net cx cy
+                    if {[dict exists $added $net] && [dict get $added $net] >= $spread_loads} {
+                        continue
+                    }
+                    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
+                }
+
+                # Leave a pin on its own net where every copy is full, for the repair below
+                if {$best eq ""} {
+                    continue
+                }
+                dict incr added $best
+                $iterm disconnect
+                $iterm connect $best
+                lappend touched [$best getName]
+            }
+            puts "eco: [llength $iterms] $pin pins on $name spread over [dict size $added] of its [llength $copies] copies"
+        }
+    }
+
+    # Repair the new nets on estimated wires
+    foreach {layer resistance capacitance} $route_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -layer $signal_wire_layer
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    repair_change
+}
+
+if {$step eq "repair"} {
+    # Repair the new nets again on the extracted wires of the routed change
+    read_spef $::env(ECO_SPEF)
+    set new_cells {}
+    set file [open $::env(FLOW_PREVIOUS).cells]
+    foreach name [split [string trim [read $file]] "\n"] {
+        lappend new_cells [find_inst $name]
+    }
+    close $file
+    set new_logic [llength $new_cells]
+
+    # Let the repair resize and move the change's own cells
+    foreach inst $new_cells {
+        $inst setPlacementStatus PLACED
+    }
+    set held [lmap inst $held {expr {[$inst getPlacementStatus] eq "LOCKED" ? $inst : [continue]}}]
+    take_out_fill
+    repair_change
+}
+
+# Put back the fill that no new cell covers
+set boxes {}
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+set covered 0
+foreach row $removed_fill {
+    lassign $row name master_name x y orient
+    set master [$db findMaster $master_name]
+    set x_end [expr {$x + [$master getWidth]}]
+    set y_end [expr {$y + [$master getHeight]}]
+    set free 1
+    foreach box $boxes {
+        lassign $box bx by bx_end by_end
+        if {$x < $bx_end && $x_end > $bx && $y < $by_end && $y_end > $by} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    } else {
+        incr covered
+    }
+}
+global_connect
+puts "eco: $restored fill cells put back, $covered removed under the new cells"
+
+# Free the frozen cells again
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Reroute every net that the change added or joined
+set touched [lsort -unique $touched]
+set rerouted 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [llength $touched] nets to route, $rerouted of them routed before"
+global_route -end_incremental
+set violations $::env(FLOW_STAGE).drc.rpt
+detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
+set file [open $violations]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+puts "eco: $markers router violations after rerouting"
+
+set summary [open $::env(FLOW_STAGE).summary.txt w]
+puts $summary "cells $start_cells before, [llength [$block getInsts]] after"
+if {$step eq "change"} {
+    puts $summary "new cells $new_logic of the netlist, [llength $leaves] clock leaves, [llength $new_cells] in all"
+} else {
+    puts $summary "new cells $new_logic before the repair, [llength $new_cells] after"
+}
+puts $summary "fill [llength $removed_fill] taken out, $restored put back, $covered removed"
+puts $summary "nets [llength $touched] added or changed, $rerouted routed again"
+puts $summary "violations $markers"
+close $summary
+
+if {$markers > 0} {
+    write_db $::env(FLOW_STAGE).failed.odb
+    error "eco: $markers router violations"
+}
+write_db $::env(FLOW_STAGE).odb
+write_def $::env(FLOW_STAGE).def
+
+# List the cells of the change for the next step
+set file [open $::env(FLOW_STAGE).cells w]
+puts $file [join [lsort [lmap inst $new_cells {$inst getName}]] "\n"]
+close $file
