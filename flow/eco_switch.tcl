@@ -190,16 +190,20 @@ proc take_out_fill {} {
     puts "eco: [llength $removed_fill] fill cells taken out around the region"
 }
 
-# Repair slew, load and long wires on the nets of the change alone
+# Repair slew, load and long wires, resizing only to cells of the same footprint
 # Every frozen cell and every frozen net that the change left alone is held for the repair, and
-# released after it, so the repair buffers only what the change added or joined.
-proc repair_change {} {
+# released after it, so that the repair buffers only what the change added or joined and the
+# released frozen nets, whose drivers it may size in place.
+proc repair_change {released} {
     global block new_cells touched switch_slew_margin switch_cap_margin switch_wire_length eco_max_displacement
     foreach inst $new_cells {
         set is_new($inst) 1
     }
-    foreach name $touched {
+    foreach name [concat $touched $released] {
         set is_changed($name) 1
+    }
+    foreach name $released {
+        set is_new([[driver_of [find_net $name]] getInst]) 1
     }
     set held_for_repair {}
     foreach inst [$block getInsts] {
@@ -225,7 +229,8 @@ proc repair_change {} {
             lappend held_for_repair $net
         }
     }
-    repair_design -slew_margin $switch_slew_margin -cap_margin $switch_cap_margin -max_wire_length $switch_wire_length
+    repair_design -slew_margin $switch_slew_margin -cap_margin $switch_cap_margin -max_wire_length $switch_wire_length \
+        -match_cell_footprint
     foreach object $held_for_repair {
         $object setDoNotTouch 0
     }
@@ -278,6 +283,40 @@ if {$step eq "change"} {
     global_connect
     puts "eco: $pads delay cells in front of the core_time samples"
 
+    # Give every frozen net that the change reads a buffer of its own beside its driver
+    # The new loads then hang on the buffer's net, which the repair below may buffer further, since
+    # the frozen driver and its net are held from the repair. Resets are left to the spreading below.
+    array set is_new {}
+    foreach inst $new_cells {
+        set is_new($inst) 1
+    }
+    set isolated {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [set driver [driver_of $net]] eq "NULL" || [info exists is_new([$driver getInst])]} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            expr {[info exists is_new([$iterm getInst])] && [[$iterm getMTerm] getName] ne "RESET_B" ? $iterm : [continue]}}]
+        if {![llength $loads]} {
+            continue
+        }
+        set name switch_isolate_[llength $isolated]
+        set buffer [odb::dbInst_create $block [$db findMaster $isolation_cell] $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        [$buffer findITerm A] connect $net
+        [output_pin $buffer] connect $buffer_net
+        lappend new_cells $buffer
+        lappend isolated [list $buffer [$driver getInst]]
+        lappend touched [$buffer_net getName]
+    }
+    set new_logic [llength $new_cells]
+    global_connect
+    puts "eco: [llength $isolated] frozen nets read through a buffer beside their drivers"
+
     # Start each new cell at the centroid of the cells that it shares a net with
     # Nets of more than eco_place_fanout pins (resets, scan enable) pull towards no place in particular
     # and are left out.
@@ -312,6 +351,10 @@ if {$step eq "change"} {
         }
     }
 
+    foreach row $isolated {
+        lassign $row buffer driver
+        set place($buffer) [center $driver]
+    }
     take_out_fill
 
     # Legalize the new cells from their starting places
@@ -679,11 +722,13 @@ if {$step eq "change"} {
     set_wire_rc -signal -layer $signal_wire_layer
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
-    repair_change
+    repair_change {}
 }
 
 if {$step eq "repair"} {
-    # Repair the new nets again on the extracted wires of the routed change
+    # Repair again on the extracted wires of the routed change
+    # The router moves frozen nets beside the new cells, and some come back longer, so the frozen
+    # nets that now break a slew or load limit inside the box of the change are released too.
     read_spef $::env(ECO_SPEF)
     set new_cells {}
     set file [open $::env(FLOW_PREVIOUS).cells]
@@ -698,8 +743,33 @@ if {$step eq "repair"} {
         $inst setPlacementStatus PLACED
     }
     set held [lmap inst $held {expr {[$inst getPlacementStatus] eq "LOCKED" ? $inst : [continue]}}]
+    set report $::env(FLOW_STAGE).limits.txt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set file [open $report]
+    set released {}
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> name pin]} {
+            continue
+        }
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [center [$driver getInst]] x y
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            lappend released [$net getName]
+        }
+    }
+    close $file
+    set released [lsort -unique $released]
+    puts "eco: [llength $released] nets over a slew or load limit inside the box of the change"
     take_out_fill
-    repair_change
+    repair_change $released
 }
 
 # Put back the fill that no new cell covers

@@ -13,11 +13,13 @@ set eco_place_fanout 40
 set fill_pattern FILLER_*
 
 # Clock leaves
-# The new flops hang on new leaf cells of the master of the existing leaves, each driving about
-# as many flops as those do, from the nets one level above the existing leaves nearest them. At
-# most two new leaves join one such net, so that no existing leaf slows by much.
-set leaf_sinks 36
-set leaves_per_net 2
+# The new flops hang on new leaf cells of the master of the existing leaves, from the nets one
+# level above the existing leaves nearest them. Each drives a third of the 36 flops of an existing
+# leaf, since the new flops lie scattered over the gaps of the filled rows, and a leaf of 22 of
+# them read 163 ps at the clock pins at tt against sign-off's 150 ps. At most three new leaves
+# join one such net, so that no existing leaf slows by much.
+set leaf_sinks 12
+set leaves_per_net 3
 
 # Sizes tried for each new leaf, of the existing leaf's polarity, to bring its flops to the mean
 # arrival of the existing flops below the same net
@@ -27,6 +29,9 @@ set buffering_leaves {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4 sky130_fd_sc
 # Capture of core_time
 set capture_pattern {u_ahb.u_switch_record.time_sample*}
 set capture_pad_cell sky130_fd_sc_hd__dlygate4sd1_1
+
+# Buffer of each frozen net that the change reads
+set isolation_cell sky130_fd_sc_hd__buf_2
 
 # Reset and scan enable
 set spread_loads 12
