@@ -170,4 +170,33 @@ A bench patch applies to the copy after the RTL patch, so where it changes ``des
 
 Synthesis ends each register's cell name with a tag of its generic form. The tag follows how the reset reached the register, so it differs between a module built alone and the same module in the flat design, and ``eco-cells`` compares names with the tag dropped. A layout ECO that adds the cells of ``new_cells.v`` names them after the flat netlist's registers. The netlist of ``ribs_core_resets`` alone drives its 28 outputs that are constant 0 from a tie cell through a buffer each, which a layout ECO leaves out.
 
-The synthesis and equivalence tools behind these targets are named in the tools' README.
+Layout ECO
+----------
+
+The layout ECO adds the record to release 1.1's routed and filled database, ``build/route/7_final.odb``, which ``make`` builds first. The frozen cells never move: the new cells go into free sites beside the AHB slave, with the fill taken out where they land, and only the nets that the change adds or joins are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Results in
+   * - ``eco-switch-script``
+     - Writes ``eco/switch_netlist.tcl`` from the frozen netlist, the patched netlist and ``new_cells.v`` (run ``eco-synth`` and ``eco-cells`` first)
+     - ``eco/switch_netlist.tcl``
+   * - ``eco-switch-check``
+     - Writes the script again and fails where the committed one differs
+     - ``build/eco/switch_netlist.tcl``
+   * - ``eco-layout``
+     - The change with a repair of its nets (``8_1_switch``), the repair again on the extracted wires (``8_2_repair``), fill and checks (``9_final``), GDS and parasitics at ss, tt and ff
+     - ``build/eco/route/final``, ``build/eco/route/scan_chains.tsv``
+   * - ``eco-checks``
+     - ``eco-switch-check``, ``eco-clock-report``, ``eco-crossings`` (with the capture of ``core_time`` listed on its own), ``eco-scan-sim``, ``eco-reset-check`` and ``eco-floorplan``, each as on the frozen layout
+     - ``build/eco/clock_report``, ``crossings``, ``scan_sim``, ``verif``, ``logs``
+   * - ``eco-signoff-part``, ``eco-signoff``
+     - Sign-off of ``signoff/iasi_ribs_eco.toml`` on the netlists and the frozen layout, or whole, then ``eco-checks``
+     - ``build/eco/so_part``, ``build/eco/signoff.log``
+
+The script ``flow/eco_switch.tcl`` and its settings in ``flow/settings/eco_switch.tcl`` explain each step. Note that the new flops of each clock are stitched between two neighbouring flops of one chain on their own tree, which lengthens that chain (chain 5 to 1,783 flops and chain 6 to 1,611 on release 1.1), and that the scan shift simulation reads the ECO's chain order from ``build/eco/route/scan_chains.tsv``.
+
+The synthesis, layout, simulation and equivalence tools behind these targets are named in the tools' README.

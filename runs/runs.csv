@@ -20,3 +20,4 @@ cts_trunk_sizing,GDS,0.904,0.000,n/a,0,0,n/a
 cts_routed_window,GDS,0.890,0.000,0.084,0,0,583258
 sram_clock_drive,GDS,1.586,0.000,0.120,0,0,n/a
 release_1_0,GDS,1.586,0.000,0.120,0,0,596002
+eco_switch_record,GDS,1.600,0.000,0.093,n/a,0,606666
