@@ -1,7 +1,7 @@
 Switch record layout ECO
 ========================
 
-The switch record of release 1.2 was added to the routed, filled layout of release 1.1 by ``make eco-layout``, on four threads. The start was a copy of the release 1.1 database, DEF and views in the ECO's build folder (DEF SHA-256 ``f61cba20...``), since the release build had not yet marked its database final. The ECO targets were run with ``make -o build/route/7_final.odb -o build/cts/scan_chains.tsv``, so that make took those copies as built and rebuilt nothing of the frozen flow. The layout took 7 min 45 s from the start database to GDS.
+The switch record of release 1.2 was added to the routed, filled layout of release 1.1 by ``make eco-layout``, on four threads. The start was a copy of the release 1.1 database, DEF and views in the ECO's build folder (DEF SHA-256 ``f61cba20...``), since the release build had not yet marked its database final. The ECO targets were run with ``make -o build/route/7_final.odb -o build/cts/scan_chains.tsv``, so that make took those copies as built and rebuilt nothing of the frozen flow. The layout took 7 min 45 s to 10 min 9 s from the start database to GDS, and two builds from the same start gave the same DEF (SHA-256 ``6d2b6de0...``), the one that sign-off judged.
 
 What the ECO adds
 -----------------
@@ -98,7 +98,7 @@ The 177 clk_div4 flops are stitched into chain 5 between ``u_timing.result_pos[1
      - 0.454, 0.485, 0.487, 0.033
      - 0.481, 0.503, 0.540, 0.059
 
-Every ss target still holds: clk_div4 reaches at most 3.676 ns against 4.0 ns, its mean lies 0.301 ns from clk_core's against 0.6 ns, and no skew exceeds 0.309 ns. The ff window of clk_core fails as it did before (design review R2). The largest register clock-pin slew at tt rose from 0.123 to 0.152 ns, at ``time_sample[5]``, and sign-off's clock check fails on 12 new flops over 150 ps. Their leaves sit up to 256 um from the nearest net above the existing leaves, and sizing the leaves for their slew as well made 49 pins fail instead, the worst a frozen flop (153 ps at ``u_timing.event_count[10]``), with electrical misses again and setup at ss down to 0.604 ns, so that form was not kept. One SRAM input pin now fails the project's clock report: ``u_srctab`` ``addr0[0]`` at 0.521 ns against its own 0.5 ns at ss, in both modes.
+Every ss target still holds: clk_div4 reaches at most 3.676 ns against 4.0 ns, its mean lies 0.301 ns from clk_core's against 0.6 ns, and no skew exceeds 0.309 ns. The ff window of clk_core fails as it did before (design review R2). The largest register clock-pin slew at tt rose from 0.123 to 0.152 ns, at ``time_sample[5]``, and sign-off's clock check fails on 12 new flops over 150 ps. Their leaves sit up to 256 um from the nearest net above the existing leaves, and sizing the leaves for their slew as well made 49 pins fail instead, the worst a frozen flop (153 ps at ``u_timing.event_count[10]``), with electrical misses again and setup at ss down to 0.604 ns, so that form was not kept. Feeding each leaf further than 80 um from its net above from a copy of that net's driver beside it was tried as well: the clock-pin slew at tt rose to 368 ps on 88 pins, hold at ff failed by 27 ps on two frozen ends and setup at ss fell to 1.117 ns, so it was not kept either. One SRAM input pin now fails the project's clock report: ``u_srctab`` ``addr0[0]`` at 0.521 ns against its own 0.5 ns at ss, in both modes.
 
 Timing
 ------
