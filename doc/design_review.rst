@@ -136,12 +136,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - The host reads the record (COUNT 6, previous selection A) and then ``STATUS`` for the new selection. A round that ends between those reads changes B to C, and the host logs A to C at the time of change 6.
      - moderate
      - Each slot holds the selection after its change, so the record alone gives every transition. The host reads ``SWITCH_COUNT``, the slots and ``SWITCH_COUNT`` again, and repeats while it moved.
-     - Model self-check ``check_switch_between_reads`` (change 7 at each of 62 clk_div4 edges around a poll); bench run ``sw_between_reads``, a change placed between the host's reads
+     - Model self-check ``check_switch_between_reads`` (change 7 at each of 62 clk_div4 edges around a poll); bench run ``sw_ring``, whose host pass in round 5 takes its first ``SWITCH_COUNT`` read at E + 1, so that the change falls between its two reads
    * - W3
      - Under sustained work a round's window lies about 0.95 ms before the update that the DPLL sees (0.58 ms for the first round after reset). After a round in which every source is rejected no event carries its window time, so the record took the time of an older round.
      - moderate
      - The time is 16 ``core_time`` of the clk_core cycle that ends at the clk_div4 edge E at which the selection registers take the update. COUNT and the slot are written at E + 1, when the DPLL outputs change. A clk_div4 register samples ``core_time`` at every edge, a single-cycle path with no exception, listed with the other crossings.
-     - Model self-check ``check_switch_time``; bench run ``sw_time``, an ordinary change and holdover entered after a round with no event, each time checked against the update edge; the crossing list on the ECO layout
+     - Model self-check ``check_switch_time``; bench run ``sw_ring`` (an ordinary change, and holdover entered in round 8 after a round with no event) and every other run, each change's time checked against its update edge; the crossing list on the ECO layout
    * - W4
      - A has been selected since boot (COUNT 1). ``rst_core_n`` is pulsed, and about 0.57 ms later the first round selects A again, so COUNT is 1 again. A host that polls every 10 ms sees no change, though the reference was lost, hysteresis restarted and every time is in a new run of ``core_time``.
      - serious

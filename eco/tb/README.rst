@@ -91,7 +91,7 @@ The other ten runs are those of the frozen list, and each of them checks the rec
      - ``sw_core_reset``
      - ``rst_core_n`` alone in mid-round, CORE_RESETS before and after, the first access after each reset
 
-The design review names ``sw_between_reads`` and ``sw_time`` as runs of their own. Their cases are parts of ``sw_ring``, because a thirteenth run is not allowed.
+The cases of W2 and W3 are parts of ``sw_ring`` rather than runs of their own, because sign-off's design check allows no thirteenth run.
 
 Not covered
 -----------
