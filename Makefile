@@ -1,6 +1,6 @@
 # Iasi-RIBS build
 
-.PHONY: all ci check signoff clean help
+.PHONY: all ci check signoff signoff-base clean help
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG := signoff/iasi_ribs.toml
@@ -42,14 +42,19 @@ help:
 	@echo "make window-time simulate the window's local time alone against the model's vectors"
 	@echo "make place      synthesis, floorplan, power grid, scan swap and global placement"
 	@echo "make check      the checks that every landing runs"
-	@echo "make signoff    rebuild to GDS and run the whole sign-off"
+	@echo "make signoff    rebuild both layouts to GDS, release 1.1's and the switch record ECO on it, and sign off each"
+	@echo "make signoff-base  the same for release 1.1's layout alone"
 	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC into build/handoff"
+	@echo "make eco-handoff  the same views of the switch record ECO into build/eco/handoff"
 
-# Landing checks: bench, mutants, coverage, model self-checks, window time, bench runs in the simulator, flow to global placement, equivalence, reset check, early sign-off, floorplan
+# Landing checks: bench, mutants, coverage, the same on the switch record's patched copy, model self-checks, window time, bench runs in the simulator, flow to global placement, equivalence, reset check, early sign-off, floorplan
 CI := build/ci
 check:
 	@echo "check: sign-off lock, design, bench, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/function
+	@echo "check: the switch record's patched copy, with its own configuration's lock, design, bench, mutants and coverage"
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/eco_function
 	@echo "check: reference model self-checks"
 	python3 -m model.selftest
 	@echo "check: window local time alone"
@@ -67,6 +72,15 @@ check:
 	@echo "check: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI)/early
 	@echo "check: all passed"
+
+# Both levels, release 1.1's layout and the switch record's ECO on it, each run when the other fails
+signoff:
+	@rm -f $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); status=0; \
+	    $(MAKE) --no-print-directory signoff-base || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; \
+	    echo "signoff: release 1.1 layout $$(tail -1 $(SIGNOFF_LOG) 2>/dev/null)"; \
+	    echo "signoff: switch record ECO $$(tail -1 $(ECO_SIGNOFF_LOG) 2>/dev/null)"; \
+	    exit $$status
 
 ci:
 	./.ci/run
