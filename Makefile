@@ -1,6 +1,6 @@
 # Iasi-RIBS build
 
-.PHONY: all ci check signoff signoff-base clean help
+.PHONY: all ci check signoff signoff-base handoff clean help
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG := signoff/iasi_ribs.toml
@@ -44,8 +44,9 @@ help:
 	@echo "make check      the checks that every landing runs"
 	@echo "make signoff    rebuild both layouts to GDS, release 1.1's and the switch record ECO on it, and sign off each"
 	@echo "make signoff-base  the same for release 1.1's layout alone"
-	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC into build/handoff"
-	@echo "make eco-handoff  the same views of the switch record ECO into build/eco/handoff"
+	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC of both layouts, release 1.1's into build/handoff"
+	@echo "                and the switch record ECO's into build/eco/handoff"
+	@echo "make handoff-base, make eco-handoff  the views of one layout"
 
 # Landing checks: bench, mutants, coverage, the same on the switch record's patched copy, model self-checks, window time, bench runs in the simulator, flow to global placement, equivalence, reset check, early sign-off, floorplan
 CI := build/ci
@@ -80,6 +81,13 @@ signoff:
 	    $(MAKE) --no-print-directory eco-signoff || status=1; \
 	    echo "signoff: release 1.1 layout $$(tail -1 $(SIGNOFF_LOG) 2>/dev/null)"; \
 	    echo "signoff: switch record ECO $$(tail -1 $(ECO_SIGNOFF_LOG) 2>/dev/null)"; \
+	    exit $$status
+
+# Views of both layouts, each built when the other fails
+handoff:
+	@status=0; \
+	    $(MAKE) --no-print-directory handoff-base || status=1; \
+	    $(MAKE) --no-print-directory eco-handoff || status=1; \
 	    exit $$status
 
 ci:
