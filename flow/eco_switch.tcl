@@ -25,6 +25,21 @@ set dbu [$block getDefUnits]
 set start_cells [llength [$block getInsts]]
 puts "eco: switch record on $::env(FLOW_PREVIOUS).odb, $start_cells cells"
 
+# Note each cell's master and place and each net's pins, to find the nets that the change alters
+proc layout_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state inst:[$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set state net:[$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+        }
+    }
+    return $state
+}
+set before [layout_state]
+
 # Hold every placed cell, so that only new cells move
 set held {}
 foreach inst [$block getInsts] {
@@ -33,7 +48,6 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-global_route -start_incremental
 
 # Commands of the generated netlist
 set new_cells {}
@@ -812,24 +826,40 @@ foreach inst $held {
 }
 check_placement
 
-# Reroute every net that the change added or joined
-set touched [lsort -unique $touched]
-set rerouted 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+# List the nets that the change alters: new nets, nets whose pins changed and nets of the cells
+# that were added, resized or moved. Only these lose their wiring, and the routing stage routes
+# them with every other net held as it was.
+set after [layout_state]
+set route {}
+dict for {key value} $after {
+    if {[dict exists $before $key] && [dict get $before $key] eq $value} {
+        continue
+    }
+    lassign [split $key :] kind name
+    if {$kind eq "net"} {
+        lappend route $name
+    } elseif {![string match $fill_pattern $name]} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend route [$net getName]
+            }
+        }
     }
 }
-puts "eco: [llength $touched] nets to route, $rerouted of them routed before"
-global_route -end_incremental
-set violations $::env(FLOW_STAGE).drc.rpt
-detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
-set file [open $violations]
-set markers [regexp -all {violation type} [read $file]]
+set route [lsort -unique $route]
+set unwired 0
+foreach name $route {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
+puts "eco: [llength $route] nets to route, $unwired of them wired before; [llength [lsort -unique $touched]] noted by the steps"
+set file [open $::env(FLOW_STAGE).route.txt w]
+puts $file [join $route "\n"]
 close $file
-puts "eco: $markers router violations after rerouting"
 
 set summary [open $::env(FLOW_STAGE).summary.txt w]
 puts $summary "cells $start_cells before, [llength [$block getInsts]] after"
@@ -839,16 +869,9 @@ if {$step eq "change"} {
     puts $summary "new cells $new_logic before the repair, [llength $new_cells] after"
 }
 puts $summary "fill [llength $removed_fill] taken out, $restored put back, $covered removed"
-puts $summary "nets [llength $touched] added or changed, $rerouted routed again"
-puts $summary "violations $markers"
+puts $summary "nets [llength $route] to route, $unwired of them wired before"
 close $summary
-
-if {$markers > 0} {
-    write_db $::env(FLOW_STAGE).failed.odb
-    error "eco: $markers router violations"
-}
-write_db $::env(FLOW_STAGE).odb
-write_def $::env(FLOW_STAGE).def
+write_def $::env(FLOW_STAGE).patched.def
 
 # List the cells of the change for the next step
 set file [open $::env(FLOW_STAGE).cells w]
