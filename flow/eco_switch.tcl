@@ -379,9 +379,6 @@ if {$step eq "change"} {
     detailed_placement -max_displacement $eco_max_displacement
 
     # Clock leaves for the new flops
-    # Each clock's flops are halved by place until no group holds more than leaf_sinks, and each
-    # group gets a leaf of the existing leaves' master at its centroid, on the nearest net one level
-    # above the existing leaves of that tree.
     proc is_inverting {inst} {
         string match *inv* [[$inst getMaster] getName]
     }
@@ -434,66 +431,121 @@ if {$step eq "change"} {
     }
 
     proc halve {iterms limit} {
-        if {[llength $iterms] <= $limit} {
-            return [list $iterms]
-        }
         set points [lmap iterm $iterms {center [$iterm getInst]}]
         set xs [lmap point $points {lindex $point 0}]
         set ys [lmap point $points {lindex $point 1}]
+        set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        if {[llength $iterms] <= $limit && ($span <= $::leaf_span * $::dbu || [llength $iterms] == 1)} {
+            return [list $iterms]
+        }
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
         set order [lmap index [lsort -integer -indices [lmap point $points {lindex $point $axis}]] {lindex $iterms $index}]
         set middle [expr {[llength $order] / 2}]
         concat [halve [lrange $order 0 [expr {$middle - 1}]] $limit] [halve [lrange $order $middle end] $limit]
     }
 
+    # Halve items by place until no group holds more than limit, from a list of {x y item}
+    proc halve_points {rows limit} {
+        if {[llength $rows] <= $limit} {
+            return [list [lmap row $rows {lindex $row 2}]]
+        }
+        set xs [lmap row $rows {lindex $row 0}]
+        set ys [lmap row $rows {lindex $row 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set order [lsort -integer -index $axis $rows]
+        set middle [expr {[llength $order] / 2}]
+        concat [halve_points [lrange $order 0 [expr {$middle - 1}]] $limit] [halve_points [lrange $order $middle end] $limit]
+    }
+
+    proc centroid {points} {
+        list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    }
+
+    # Take the nearest candidate net that has room for another new cell
+    proc nearest_net {candidates x y joined limit} {
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate net cx cy
+            if {[dict exists $joined [$net getName]] && [dict get $joined [$net getName]] >= $limit} {
+                continue
+            }
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $net $distance]
+            }
+        }
+        return $best
+    }
+
+    proc new_tree_cell {master name input x y} {
+        set cell [odb::dbInst_create [ord::get_db_block] $master $name]
+        set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $input
+        [output_pin $cell] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend ::new_cells $cell
+        lappend ::touched [$net getName] [$input getName]
+        return $cell
+    }
+
+    # Each clock's flops are halved by place into groups of at most leaf_sinks, each with a leaf of
+    # the existing leaves' master at its centroid. Where a clock has several leaves, they are halved
+    # into branches of at most branch_leaves, and each branch takes a copy of the cell that drives
+    # the nearest net one level above the existing leaves, fed from that cell's own input net. The
+    # new flops so keep the existing depth, and a frozen net one level above the leaves, whose few
+    # leaves a long stub to a new leaf slowed, carries no new load.
     set leaves {}
+    set branches {}
     set joined {}
-    set leaf_count 0
     dict for {clock sinks} $clock_sinks {
         lassign [leaf_candidates [lindex $sinks 0 1]] leaf candidates
         set master [$leaf getMaster]
         set groups [halve [lmap sink $sinks {lindex $sink 0}] $leaf_sinks]
+        set leaf_rows [lmap members $groups {list {*}[centroid [lmap iterm $members {center [$iterm getInst]}]] $members}]
+        set branched [expr {[llength $groups] > 1}]
+        set branch_groups [expr {$branched ? [halve_points $leaf_rows $branch_leaves] : [list $groups]}]
         set group 0
-        foreach members $groups {
-            set points [lmap iterm $members {center [$iterm getInst]}]
-            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-
-            # Take the nearest net above that has room for another new leaf
-            set best ""
-            foreach candidate $candidates {
-                lassign $candidate net cx cy
-                if {[dict exists $joined [$net getName]] && [dict get $joined [$net getName]] >= $leaves_per_net} {
-                    continue
+        set branch 0
+        foreach branch_members $branch_groups {
+            if {$branched} {
+                lassign [centroid [lmap members $branch_members {centroid [lmap iterm $members {center [$iterm getInst]}]}]] x y
+                lassign [nearest_net $candidates $x $y $joined $branches_per_net] above distance
+                if {$above eq ""} {
+                    error "eco: no net above the $clock leaves has room for another branch"
                 }
-                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
+                dict incr joined [$above getName]
+                set copied [[driver_of $above] getInst]
+                set input [[$copied findITerm A] getNet]
+                set branch_cell [new_tree_cell [$copied getMaster] ${clock}_switch_branch_$branch $input $x $y]
+                lappend branches [list $clock $branch_cell $above]
+                puts [format "eco: %s branch %s of %d leaves around %.1f %.1f um, a copy of %s on %s" $clock \
+                    [$branch_cell getName] [llength $branch_members] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                    [$copied getName] [$input getName]]
+                set feed [[output_pin $branch_cell] getNet]
+                incr branch
+            }
+            foreach members $branch_members {
+                lassign [centroid [lmap iterm $members {center [$iterm getInst]}]] x y
+                if {!$branched} {
+                    lassign [nearest_net $candidates $x $y $joined $leaves_per_net] above distance
+                    if {$above eq ""} {
+                        error "eco: no net above the $clock leaves has room for another leaf"
+                    }
+                    dict incr joined [$above getName]
+                    set feed $above
                 }
+                set leaf_cell [new_tree_cell $master ${clock}_switch_leaf_$group $feed $x $y]
+                foreach iterm $members {
+                    $iterm connect [[output_pin $leaf_cell] getNet]
+                }
+                lappend leaves [list $clock $leaf_cell $above]
+                puts [format "eco: %s leaf %s, %d flops around %.1f %.1f um, from %s" $clock [$leaf_cell getName] \
+                    [llength $members] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$feed getName]]
+                incr group
             }
-            if {$best eq ""} {
-                error "eco: no net above the $clock leaves has room for another leaf"
-            }
-            dict incr joined [$best getName]
-
-            set name ${clock}_switch_leaf_$group
-            set leaf_cell [odb::dbInst_create $block $master $name]
-            set leaf_net [odb::dbNet_create $block ${name}_clock]
-            $leaf_net setSigType CLOCK
-            [$leaf_cell findITerm A] connect $best
-            [output_pin $leaf_cell] connect $leaf_net
-            foreach iterm $members {
-                $iterm connect $leaf_net
-            }
-            $leaf_cell setLocation $x $y
-            $leaf_cell setPlacementStatus PLACED
-            lappend new_cells $leaf_cell
-            lappend touched [$leaf_net getName] [$best getName]
-            lappend leaves [list $clock $leaf_cell $best]
-            puts [format "eco: %s leaf %s, %d flops around %.1f %.1f um, from %s %.1f um away" $clock $name [llength $members] \
-                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
-            incr group
         }
     }
     global_connect
@@ -526,6 +578,49 @@ if {$step eq "change"} {
 
     set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
     set_wire_rc -signal -resistance [lindex $leaf_wire_rc 0] -capacitance [lindex $leaf_wire_rc 1]
+
+    # Size each branch first, with its leaves still of the existing leaves' master, to the mean
+    # arrival of the existing flops below the net that it copies. The flops' own rising edge is
+    # compared, since an inverter's input edges differ between the two clock edges.
+    proc flops_below {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ni $::new_cells} {
+                lappend pins {*}[register_clock_pins [[output_pin [$iterm getInst]] getNet]]
+            }
+        }
+        return $pins
+    }
+
+    foreach row $branches {
+        lassign $row clock branch_cell above
+        set existing [flops_below $above]
+        set own {}
+        foreach iterm [[[output_pin $branch_cell] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend own {*}[register_clock_pins [[output_pin [$iterm getInst]] getNet]]
+            }
+        }
+        set sizes [expr {[is_inverting $branch_cell] ? $inverting_branches : $buffering_branches}]
+        set best ""
+        foreach size $sizes {
+            $branch_cell swapMaster [$db findMaster $size]
+            estimate_parasitics -placement
+            set target [mean_arrival $existing]
+            set arrival [mean_arrival $own]
+            if {$target eq "" || $arrival eq ""} {
+                error "eco: no arrival at the flops of [$branch_cell getName] or beside them"
+            }
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - [lindex $best 2])} {
+                set best [list $size $arrival $target]
+            }
+        }
+        lassign $best size arrival target
+        $branch_cell swapMaster [$db findMaster $size]
+        puts [format "eco: %s branch %s in %s, its flops at %.3f ns against %.3f ns below %s at ss, estimated" \
+            $clock [$branch_cell getName] $size $arrival $target [$above getName]]
+    }
+
     foreach row $leaves {
         lassign $row clock leaf_cell above
         set existing {}
@@ -864,7 +959,7 @@ close $file
 set summary [open $::env(FLOW_STAGE).summary.txt w]
 puts $summary "cells $start_cells before, [llength [$block getInsts]] after"
 if {$step eq "change"} {
-    puts $summary "new cells $new_logic of the netlist, [llength $leaves] clock leaves, [llength $new_cells] in all"
+    puts $summary "new cells $new_logic of the netlist, [llength $branches] clock branches, [llength $leaves] clock leaves, [llength $new_cells] in all"
 } else {
     puts $summary "new cells $new_logic before the repair, [llength $new_cells] after"
 }

@@ -13,18 +13,30 @@ set eco_place_fanout 40
 set fill_pattern FILLER_*
 
 # Clock leaves
-# The new flops hang on new leaf cells of the master of the existing leaves, from the nets one
-# level above the existing leaves nearest them. Each drives a third of the 36 flops of an existing
-# leaf, since the new flops lie scattered over the gaps of the filled rows, and a leaf of 22 of
-# them read 163 ps at the clock pins at tt against sign-off's 150 ps. At most three new leaves
-# join one such net, so that no existing leaf slows by much.
+# The new flops hang on new leaf cells of the master of the existing leaves, a third of the 36
+# flops of an existing leaf each, since the new flops lie scattered over the gaps of the filled
+# rows. Hung on the nets one level above the existing leaves, up to 256 um from them, 16 such
+# leaves read up to 152 ps at the clock pins at tt against sign-off's 150 ps, behind input edges
+# of up to 300 ps on the weakest of those nets (an inv_8 with two leaves of its own). So the leaves
+# hang on new branches of two leaves each, copies of the cell that drives the nearest such net,
+# fed from its input net, which keeps the existing depth and leaves every frozen net one level
+# above the leaves as it was. At most three branches join one net. A clock with one leaf (hclk)
+# hangs it on the net above, at most three to a net. A group that spans more than leaf_span is
+# halved as well, since the one hclk leaf of five flops, one of them 200 um from the others, read
+# over 150 ps at tt once routed around the held wiring.
 set leaf_sinks 12
+set leaf_span 200
+set branch_leaves 2
+set branches_per_net 3
 set leaves_per_net 3
 
-# Sizes tried for each new leaf, of the existing leaf's polarity, to bring its flops to the mean
-# arrival of the existing flops below the same net
-set inverting_leaves {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+# Sizes tried for each new leaf and branch, of the polarity of the cell that it copies, to bring
+# its flops to the mean arrival of the existing flops below the same net. A clkinv_4 leaf of 11
+# flops read 209 ps at tt, so the smaller inverters are not tried.
+set inverting_leaves {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
 set buffering_leaves {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set inverting_branches {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+set buffering_branches {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_8}
 
 # Capture of core_time
 set capture_pattern {u_ahb.u_switch_record.time_sample*}
