@@ -881,6 +881,44 @@ if {$step eq "repair"} {
     repair_change $released
 }
 
+if {$step eq "antenna"} {
+    # Buffer each gate pin over an antenna limit from beside it, which leaves the long wire on the
+    # buffer's larger gate. Every cell placed before, those of the change included, stays locked.
+    set new_cells {}
+    set file [open $::env(FLOW_PREVIOUS).cells]
+    foreach name [split [string trim [read $file]] "\n"] {
+        lappend new_cells [find_inst $name]
+    }
+    close $file
+    set new_logic [llength $new_cells]
+    set file [open $::env(ECO_ANTENNA_LIST)]
+    set antenna_pins {}
+    foreach line [split [read $file] "\n"] {
+        if {[llength [split $line "\t"]] == 3} {
+            lappend antenna_pins [lindex [split $line "\t"] 1]
+        }
+    }
+    close $file
+    puts "eco: [llength $antenna_pins] gate pins over an antenna limit"
+    take_out_fill
+    foreach inst [$block getInsts] {
+        set existed($inst) 1
+    }
+    foreach name $antenna_pins {
+        set box [[$block findITerm $name] getBBox]
+        insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins $name] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name antenna_buffer -net_name antenna_net
+    }
+    foreach inst [$block getInsts] {
+        if {![info exists existed($inst)]} {
+            lappend new_cells $inst
+        }
+    }
+    detailed_placement -max_displacement $eco_max_displacement
+    check_placement
+}
+
 # Put back the fill that no new cell covers
 set boxes {}
 foreach inst $new_cells {
@@ -961,7 +999,7 @@ puts $summary "cells $start_cells before, [llength [$block getInsts]] after"
 if {$step eq "change"} {
     puts $summary "new cells $new_logic of the netlist, [llength $branches] clock branches, [llength $leaves] clock leaves, [llength $new_cells] in all"
 } else {
-    puts $summary "new cells $new_logic before the repair, [llength $new_cells] after"
+    puts $summary "new cells $new_logic before the step, [llength $new_cells] after"
 }
 puts $summary "fill [llength $removed_fill] taken out, $restored put back, $covered removed"
 puts $summary "nets [llength $route] to route, $unwired of them wired before"
