@@ -10,8 +10,10 @@ foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ECO_LEFS)] {
 read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
 
-# Room given back around a marker between routed nets alone, in um
+# Room given back around a marker between routed nets alone, in um, where there are no more
+# markers than marker_limit
 set marker_room 1.0
+set marker_limit 100
 
 # Count the router's markers in a report, and the held nets that they name or that lie beside them
 proc read_markers {report} {
@@ -36,8 +38,8 @@ proc read_markers {report} {
         }
     }
 
-    # Markers that name no held net are given room by the held nets around them instead
-    if {![llength $held] && [llength $boxes]} {
+    # A few markers that name no held net are given room by the held nets around them instead
+    if {![llength $held] && [llength $boxes] && [llength $boxes] <= $::marker_limit} {
         set margin [expr {round($::marker_room * [$block getDefUnits])}]
         foreach net [$block getNets] {
             if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {

@@ -51,10 +51,10 @@ set spread_loads 12
 # Repair of the new nets
 # The change step repairs on estimated wires, with the routing stage's layer values calibrated to
 # the extraction, and the repair step again on the extracted wires of the routed change, since
-# the estimate read some new nets at half their extracted slew. Only wires over 500 um are cut:
-# at 150 um, 613 of the 829 buffers of both repairs cut wires that met every slew and load limit,
-# and each was one more net to route. The router mends the antenna ratio of the longer wires, and
-# the antenna check of the repair step holds them to the rule.
+# the estimate read some new nets at half their extracted slew. Only wires over 500 um are cut,
+# since at 150 um 613 of the 829 buffers of both repairs cut wires that met every slew and load
+# limit, each one more net to route. The antenna stage buffers a gate pin that a long wire puts
+# over its antenna limit.
 set switch_slew_margin 20
 set switch_cap_margin 20
 set switch_wire_length 500
