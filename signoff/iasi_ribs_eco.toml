@@ -15,10 +15,16 @@ gds = "build/eco/route/final/iasi_ribs.gds"
 start = "build/route/final/iasi_ribs.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
-# The ECO's own bounds, at about twice the estimate made before the first layout run: about
-# 1,250 cells added (the 525 of the netlist script, clock leaves and repair), no logic cell
-# removed, since sign-off counts no fill, and about 850 nets rerouted (the 654 that the first
-# run's change step routed again and some 200 that the router moves beside them)
+# The ECO's own bounds, at about twice the estimate. Cells added: about 1,250 (the 525 of the
+# netlist script, clock cells and repair), none removed, since sign-off counts no fill. Nets
+# rerouted: about 1,700, restated from the 850 of the first layout run, which counted only the 654
+# nets that its change step routed. Every added cell drives a new net (about 910: the 525, 28
+# capture pads, 107 buffers beside frozen drivers, 25 clock cells and some 250 repair and antenna
+# buffers). About 150 frozen nets change their pins (the signals that the record reads, the clock
+# nets that its branches join, the scan, reset and enable nets and the merges into the read
+# data). And about 600 frozen nets must leave their wiring, because their met1 covers every
+# access point of a new cell's pin in the filled rows or stands in the way of the new wiring that
+# the router cannot clear. Every other net keeps its wiring.
 [[goal]]
 figure = "cells_added"
 max = 2500
@@ -29,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1700
+max = 3400
 
 # Functional and scan-shift modes
 [[mode]]
