@@ -173,7 +173,11 @@ Synthesis ends each register's cell name with a tag of its generic form. The tag
 Layout ECO
 ----------
 
-The layout ECO adds the record to release 1.1's routed and filled database, ``build/route/7_final.odb``, which ``make`` builds first. The frozen cells never move: the new cells go into free sites beside the AHB slave, with the fill taken out where they land, and only the nets that the change adds or joins are routed again.
+The layout ECO adds the record to release 1.1's routed and filled database, ``build/route/7_final.odb``, which ``make`` builds first. The frozen cells never move: the new cells go into free sites beside the AHB slave, with the fill taken out where they land.
+
+Each stage that changes the layout lists the nets that it alters (new nets, nets whose pins changed and the nets of added, resized or moved cells) and writes its DEF with them unwired. The router then routes them in a session of its own, in which every other wired net is special and keeps its wiring as fixed shapes, and the new wiring is spliced into the stage's DEF. A frozen net is given back to the router only where its met1 covers every access point of a new cell's pin, or where a violation names it. The stage fails where any net outside its list changed its wiring, and ``build/eco/route/wiring.tsv`` lists every net of the ECO layout whose wiring differs from release 1.1's, by kind (``new``, ``pins``, ``wiring``).
+
+The new flops hang on new clock leaves, and the leaves in pairs on new branches. Each branch is a copy of the cell that drives the nearest net one level above the existing leaves, fed from that cell's own input net, so the new flops keep the existing depth and are sized to the existing flops' mean arrival below the same net.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +192,8 @@ The layout ECO adds the record to release 1.1's routed and filled database, ``bu
      - Writes the script again and fails where the committed one differs
      - ``build/eco/switch_netlist.tcl``
    * - ``eco-layout``
-     - The change with a repair of its nets (``8_1_switch``), the repair again on the extracted wires (``8_2_repair``), fill and checks (``9_final``), GDS and parasitics at ss, tt and ff
-     - ``build/eco/route/final``, ``build/eco/route/scan_chains.tsv``
+     - The change with a repair of its nets (``8_1_switch``), the repair again on the extracted wires (``8_2_repair``), a buffer beside each gate pin over an antenna limit (``8_3_antenna``), fill and checks (``9_final``), GDS and parasitics at ss, tt and ff, and the count of rerouted nets against release 1.1
+     - ``build/eco/route/final``, ``build/eco/route/scan_chains.tsv``, ``build/eco/route/wiring.tsv``
    * - ``eco-checks``
      - ``eco-switch-check``, ``eco-clock-report``, ``eco-crossings`` (with the capture of ``core_time`` listed on its own), ``eco-scan-sim``, ``eco-reset-check`` and ``eco-floorplan``, each as on the frozen layout
      - ``build/eco/clock_report``, ``crossings``, ``scan_sim``, ``verif``, ``logs``
@@ -197,6 +201,6 @@ The layout ECO adds the record to release 1.1's routed and filled database, ``bu
      - Sign-off of ``signoff/iasi_ribs_eco.toml`` on the netlists and the frozen layout, or whole, then ``eco-checks``
      - ``build/eco/so_part``, ``build/eco/signoff.log``
 
-The script ``flow/eco_switch.tcl`` and its settings in ``flow/settings/eco_switch.tcl`` explain each step. Note that the new flops of each clock are stitched between two neighbouring flops of one chain on their own tree, which lengthens that chain (chain 5 to 1,783 flops and chain 6 to 1,611 on release 1.1), and that the scan shift simulation reads the ECO's chain order from ``build/eco/route/scan_chains.tsv``.
+The script ``flow/eco_switch.tcl`` and its settings in ``flow/settings/eco_switch.tcl`` explain each step, ``flow/eco_route.tcl`` routes a stage's nets, and ``scripts/eco_wiring.py`` holds, splices and counts the wiring. Note that the new flops of each clock are stitched between two neighbouring flops of one chain on their own tree, which lengthens that chain (chain 5 to 1,783 flops and chain 6 to 1,611 on release 1.1), and that the scan shift simulation reads the ECO's chain order from ``build/eco/route/scan_chains.tsv``.
 
 The synthesis, layout, simulation and equivalence tools behind these targets are named in the tools' README.

@@ -23,3 +23,4 @@ release_1_0,GDS,1.586,0.000,0.120,0,0,596002
 cts_trunk_split,GDS,1.579,0.000,0.091,0,0,595970
 sram_pin_slew,GDS,1.601,0.000,0.087,0,0,n/a
 eco_switch_record,GDS,1.600,0.000,0.093,n/a,0,606666
+eco_switch_record_held,GDS,1.600,0.000,0.052,n/a,0,605000
