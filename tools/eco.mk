@@ -7,6 +7,9 @@
 ECO_MAKE = $(MAKE) --no-print-directory
 ECO_CELLS_SDC := constraints/eco_cells.sdc
 
+# The router's log line that names a pin without an access point, with the pin after it
+ECO_SHUT_PIN_LINE := No access point for
+
 # Patched design with the frozen design's script and settings
 eco-netlist:
 	@test -e $(ECO_DESIGN) || { echo "eco-synth: no $(ECO_DESIGN); run make eco-src"; exit 1; }
