@@ -51,7 +51,7 @@ Rerouted nets
 
 The first form rerouted 3,533 nets against the bound of 1,700. My count of the DEFs (``scripts/eco_wiring.py compare``) gave the same figure as sign-off, made of 1,506 new nets, 146 frozen nets whose pins the change altered and 1,881 frozen nets whose pins it never touched. The steps had not rerouted 1,690 existing nets, as the estimate supposed, but routed one new net for each added cell. The 1,881 came from the router, whose incremental global route took the neighbours of the congested new nets along, and whose detailed route moved more. One of them, ``net2167``, drives ``u_srctab`` ``addr0[0]`` from ``rebuffer2167``, and its detour put that pin at 0.521 ns at ss against the views' 0.5 ns.
 
-Now every stage that changes the layout lists the nets that it alters, and ``flow/eco_route.tcl`` routes them in a session of their own from a DEF in which every other wired net is special, with its wiring as fixed shapes. The routed wiring is spliced back into the stage's DEF, and each stage fails where a net outside its list changed its wiring. A frozen net is given back to the router only for one of two reasons: its met1 covers every met1 track crossing of a new cell's pin, so that the router finds no access point (``DRT-0073`` stops it otherwise), or a violation of the previous round names it. The rest of the cut came from the repairs, whose wire limit of 150 um made 613 of their 829 buffers, and which now cut only wires over 500 um.
+Now every stage that changes the layout lists the nets that it alters, and ``flow/eco_route.tcl`` routes them in a session of their own from a DEF in which every other wired net is special, with its wiring as fixed shapes. The routed wiring is spliced back into the stage's DEF, and each stage fails where a net outside its list changed its wiring. A frozen net is given back to the router only for one of two reasons: its met1 covers every met1 track crossing of a new cell's pin, so that the router finds no access point and stops, or a violation of the previous round names it. The rest of the cut came from the repairs, whose wire limit of 150 um made 613 of their 829 buffers, and which now cut only wires over 500 um.
 
 .. list-table:: Nets rerouted against release 1.1, by my count and sign-off's
    :header-rows: 1
