@@ -1,7 +1,7 @@
 Switch record layout ECO
 ========================
 
-The switch record of release 1.2 was added to the routed, filled layout of release 1.1 by ``make eco-layout``, on four threads. The start was a copy of the release 1.1 database, DEF and views in the ECO's build folder (DEF SHA-256 ``f61cba20...``), and the ECO targets were run with ``make -o build/route/7_final.odb -o build/cts/scan_chains.tsv``, so that make took those copies as built. Two builds from the same start gave the same DEF (SHA-256 ``a1904204...``), the one that sign-off judged. The first form of the ECO, judged before, gave DEF ``6d2b6de0...``, and its figures stand in the "before" columns below.
+The switch record of release 1.2 was added to the routed, filled layout of release 1.1 by ``make eco-layout``, on four threads. The start was a copy of the release 1.1 database, DEF and views in the ECO's build folder (DEF SHA-256 ``f61cba20...``), and the ECO targets were run with ``make -o build/route/7_final.odb -o build/cts/scan_chains.tsv``, so that make took those copies as built. Three builds from the same start gave the same DEF (SHA-256 ``a1904204...``), the one that sign-off judged. The first form of the ECO, judged before, gave DEF ``6d2b6de0...``, and its figures stand in the "before" columns below.
 
 What the ECO adds
 -----------------
@@ -75,7 +75,7 @@ Now every stage that changes the layout lists the nets that it alters, and ``flo
      - 3,533
      - 1,682
 
-The 625 frozen nets that must move are those whose met1 shut in the pins of the new cells in the filled rows (454 given back by the pin check of the change stage and 185 of the repair stage, some of them new nets of the change) and those that the router's violations named (97 and 12). The 143 are the signals that the record reads, the clock nets that its branches join, the scan, reset and scan-enable nets, and the merges into the read data. So the minimum is well above the estimate of 850, which counted only the 654 nets that the first run's change step routed. The configuration now states an estimate of about 1,700 with this derivation and a bound of 3,400, set before the judged run. The earlier run's miss (3,533 against 1,700) is the one in the table.
+The 625 frozen nets that must move are those whose met1 shut in the pins of the new cells in the filled rows (454 given back by the pin check of the change stage and 185 by that of the repair stage, some of them new nets of the change) and those that the router's violations named (97, all in the change stage). The 143 are the signals that the record reads, the clock nets that its branches join, the scan, reset and scan-enable nets, and the merges into the read data. So the minimum is well above the estimate of 850, which counted only the 654 nets that the first run's change step routed. The configuration now states an estimate of about 1,700 with this derivation and a bound of 3,400, set before the judged run. The earlier run's miss (3,533 against 1,700) is the one in the table.
 
 ``u_srctab`` ``addr0[0]`` now reads 0.280 ns at ss, since ``net2167`` keeps its release 1.1 wiring, and the clock report's SRAM input check passes on all 346 pins in both modes.
 
@@ -140,7 +140,7 @@ Before, the 16 clk_div4 leaves hung on the nets one level above the existing lea
      - 0.454, 0.485, 0.487, 0.033
      - 0.527, 0.561, 0.567, 0.040
 
-Every ss target still holds: clk_div4 reaches at most 3.856 ns against 4.0 ns, its mean lies 0.445 ns from clk_core's against 0.6 ns, and no skew exceeds 0.402 ns. The ff window of clk_core fails as it did before (design review R2). Note that the whole of clk_div4 and hclk came later, the frozen flops too (clk_div4's earliest from 3.307 to 3.454 ns), by more than the estimate foresaw: the branches load the nets two levels above the leaves, and 24 frozen clock leaf nets and one clk_core root net were among the nets given back for pin access, so they were rerouted, though none was rebuilt. The clk_div4 mean came 0.14 ns nearer its limit than in the first form, and the hold of clk_core to clk_div4 at ff fell from 0.102 to 0.068 ns.
+Every ss target still holds: clk_div4 reaches at most 3.856 ns against 4.0 ns, its mean lies 0.445 ns from clk_core's against 0.6 ns, and no skew exceeds 0.402 ns. The ff window of clk_core fails as it did before (design review R2). Note that the whole of clk_div4 and hclk came later, the frozen flops too (clk_div4's earliest from 3.307 to 3.454 ns), by more than the estimate foresaw: the branches load the nets two levels above the leaves, and 23 frozen clock leaf nets and one clk_core root net were among the nets given back for pin access, so they were rerouted, though none was rebuilt. The clk_div4 mean came 0.14 ns nearer its limit than in the first form, and the hold of clk_core to clk_div4 at ff fell from 0.102 to 0.068 ns.
 
 Timing
 ------
@@ -224,7 +224,7 @@ Sign-off
          fail capacitance/func/ss_100C_1v60: 16 pins over; worst load_slew134/X 182.4 fF (at most 81.49), load_slew4119/X 159.9 fF (at most 81.49)
          fail slew/func/tt_025C_1v80: 9 pins over; worst u_ahb.u_switch_record._0325_/B 1.887 ns (at most 1.5)
 
-The electrical miss is new. The 89 pins lie on six nets of two to five pins that the repair step itself added or split (``load_slew134``, ``load_slew4119``, ``load_slew101``, ``load_slew87``, ``_0257_`` and one more), which it estimated short and which the router, with the frozen nets held, took 415 to 832 um round. The first form passed this check because its repair cut every wire at 150 um. Three ways to close it were built and not kept: a wire limit of 250 um (377 repair buffers in place of 227, and 144 pins still over a limit at ss), repair margins of 50 in place of 20 (441 buffers, then 1,768 router violations in a third repair step), and a third repair on the extracted wires of the repair step, with the change's cells free or held (400 to 1,300 violations left in its routing in every round). The earlier run of the same layout with the stale clock row (``build/eco/so_final_a190``) gave the same figures.
+The electrical miss is new. The 89 pins lie on six nets of two to five pins that the repair step itself added or split (``load_slew134``, ``load_slew4119``, ``load_slew101``, ``load_slew87``, ``_0257_`` and one more), which it estimated short and which the router, with the frozen nets held, took 415 to 832 um round. The first form passed this check because its repair cut every wire at 150 um. Three ways to close it were built and not kept: a wire limit of 250 um (377 repair buffers in place of 227, and 144 pins still over a limit at ss), repair margins of 50 in place of 20 (441 buffers, then 1,768 router violations in a third repair step), a third repair on the extracted wires of the repair step, with the change's cells free or held (400 to 1,300 violations left in its routing in every round), and sizing the change's eight drivers of the nets over a limit up to a drive of 8 in the antenna stage (its routing swung between 2 and 297 violations over six rounds and did not converge). The earlier run of the same layout with the stale clock row (``build/eco/so_final_a190``) gave the same figures.
 
 Project checks
 --------------
