@@ -49,11 +49,11 @@ The new cells start at the centroid of their connections inside the box of ``u_a
 Rerouted nets
 -------------
 
-The first form rerouted 3,533 nets against the bound of 1,700. My count of the DEFs (``scripts/eco_wiring.py compare``) gave the same figure as sign-off, made of 1,506 new nets, 146 frozen nets whose pins the change altered and 1,881 frozen nets whose pins it never touched. The steps had not rerouted 1,690 existing nets, as the estimate supposed, but routed one new net for each added cell. The 1,881 came from the router, whose incremental global route took the neighbours of the congested new nets along, and whose detailed route moved more. One of them, ``net2167``, drives ``u_srctab`` ``addr0[0]`` from ``rebuffer2167``, and its detour put that pin at 0.521 ns at ss against the views' 0.5 ns.
+The first form rerouted 3,533 nets against the bound of 1,700. The count of ``scripts/eco_wiring.py compare`` on the two DEFs gave the same figure as sign-off, made of 1,506 new nets, 146 frozen nets whose pins the change altered and 1,881 frozen nets whose pins it never touched. The steps had not rerouted 1,690 existing nets, as the estimate supposed, but routed one new net for each added cell. The 1,881 came from the router, whose incremental global route took the neighbours of the congested new nets along, and whose detailed route moved more. One of them, ``net2167``, drives ``u_srctab`` ``addr0[0]`` from ``rebuffer2167``, and its detour put that pin at 0.521 ns at ss against the views' 0.5 ns.
 
 Now every stage that changes the layout lists the nets that it alters, and ``flow/eco_route.tcl`` routes them in a session of their own from a DEF in which every other wired net is special, with its wiring as fixed shapes. The routed wiring is spliced back into the stage's DEF, and each stage fails where a net outside its list changed its wiring. A frozen net is given back to the router only for one of two reasons: its met1 covers every met1 track crossing of a new cell's pin, so that the router finds no access point and stops, or a violation of the previous round names it. The rest of the cut came from the repairs, whose wire limit of 150 um made 613 of their 829 buffers, and which now cut only wires over 500 um.
 
-.. list-table:: Nets rerouted against release 1.1, by my count and sign-off's
+.. list-table:: Nets rerouted against release 1.1, by the project's count and sign-off's
    :header-rows: 1
 
    * - Kind
@@ -161,22 +161,22 @@ Sign-off's worst slack in ns, on the start DEF (``build/eco/so_before``), on the
      - 1.601
      - 1.601
      - 1.600
-     - 0.483
-     - 0.388
+     - 0.305
+     - 0.332
      - 0.288
    * - func, tt
      - 3.939
      - 4.028
      - 4.028
-     - 0.206
+     - 0.147
      - 0.154
      - 0.093
    * - func, ff
      - 4.224
      - 4.280
      - 4.271
-     - 0.123
-     - 0.102
+     - 0.087
+     - 0.094
      - 0.052
    * - shift, ss
      - 3.039
@@ -200,7 +200,7 @@ Sign-off's worst slack in ns, on the start DEF (``build/eco/so_before``), on the
      - 0.101
      - 0.052
 
-The capture of ``core_time`` into clk_div4 is listed by ``make eco-crossings``: setup 7.448 ns and hold 1.151 ns at ss, setup 9.871 ns and hold 0.344 ns at ff. The direction clk_core to clk_div4 as a whole reads setup 3.405 and hold 0.288 ns at ss, 4.271 and 0.068 ns at ff, and clk_div4 to clk_core reads setup 2.137 ns at ss (release 1.1: 3.272).
+The capture of ``core_time`` into clk_div4 is listed by ``make eco-crossings``: setup 7.448 ns and hold 1.151 ns at ss, setup 9.871 ns and hold 0.344 ns at ff. The direction clk_core to clk_div4 as a whole reads setup 3.405 and hold 0.288 ns at ss, 4.271 and 0.068 ns at ff, and clk_div4 to clk_core reads setup 2.137 ns at ss (release 1.1: 3.127).
 
 Sign-off
 --------

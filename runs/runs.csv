@@ -25,3 +25,4 @@ sram_pin_slew,GDS,1.601,0.000,0.087,0,0,n/a
 eco_switch_record,GDS,1.600,0.000,0.093,n/a,0,606666
 release_1_1,GDS,1.600,0.000,0.087,0,0,594018
 eco_switch_record_held,GDS,1.600,0.000,0.052,n/a,0,605000
+release_1_2_eco,GDS,1.600,0.000,0.052,n/a,0,605000
