@@ -36,7 +36,7 @@ if {$step eq "abstract"} {
 } elseif {$step eq "corner"} {
     set corner $::env(HANDOFF_CORNER)
     read_timing
-    puts [format "handoff: %s worst setup slack %.4f ns, worst hold slack %.4f ns" $corner \
+    puts [format "handoff: %s without port drivers, worst setup slack %.4f ns, worst hold slack %.4f ns" $corner \
         [worst_slack -max] [worst_slack -min]]
 
     # Write the block as one cell
@@ -74,25 +74,12 @@ if {$step eq "abstract"} {
         puts [format "handoff: clk_core minimum period %.5f ns, set by clk_core's own paths" $rise]
     }
 
-} elseif {$step eq "mode"} {
-    set mode $::env(HANDOFF_MODE)
-    read_timing
-    puts [format "handoff: %s at ss, worst setup slack %.4f ns, worst hold slack %.4f ns" $mode \
+    # Time the block again with the source constraints' port drivers, as sign-off does
+    # The model leaves them out because the chip brings its own drivers. Without them an input port
+    # switches with an ideal edge, which reads a hold path from that port tens of ps early at ss.
+    read_sdc $::env(HANDOFF_DRIVERS)
+    puts [format "handoff: %s with the port drivers, worst setup slack %.4f ns, worst hold slack %.4f ns" $corner \
         [worst_slack -max] [worst_slack -min]]
-    set sdc $folder/${top}_$mode.sdc
-    write_sdc -digits 4 $sdc.new
-
-    # Replace the writer's heading, which names the libraries read, so that the file names no file
-    set file [open $sdc.new]
-    set lines [split [string trimright [read $file] "\n"] "\n"]
-    close $file
-    set first [lsearch -not -regexp $lines {^\s*(#.*)?$}]
-    set file [open $sdc w]
-    puts $file "# Iasi-RIBS $mode constraints, resolved on the routed clock trees at ss"
-    puts $file [join [lrange $lines $first end] "\n"]
-    close $file
-    file delete $sdc.new
-    puts "handoff: wrote $sdc, [expr {[llength $lines] - $first}] lines"
 
 } else {
     error "handoff: unknown step $step"

@@ -45,19 +45,21 @@ if {[llength $judged] != 2} {
 }
 
 # Collect the worst slack of each session: session, mode, corner, setup, hold
+# The model sessions and flat timing read the model constraints without port drivers. Their rows
+# take the slack that each timed again with the source constraints' drivers, as sign-off times the block.
 set rows {}
 foreach corner $::env(COMPARE_CORNERS) {
-    set pattern "^handoff: $corner worst setup slack (\\S+) ns, worst hold slack (\\S+) ns$"
+    set pattern "^handoff: $corner with the port drivers, worst setup slack (\\S+) ns, worst hold slack (\\S+) ns$"
     if {[regexp -line $pattern [slurp $folder/logs/$corner.log] -> setup hold]} {
         lappend rows [list "model session" func $corner $setup $hold]
     } else {
-        fail "no slack line in $folder/logs/$corner.log"
+        fail "no slack line with the port drivers in $folder/logs/$corner.log"
     }
     set facts [slurp $folder/flat/$corner.tsv]
-    if {[regexp -line {^worst\tsetup\t(\S+)$} $facts -> setup] && [regexp -line {^worst\thold\t(\S+)$} $facts -> hold]} {
+    if {[regexp -line {^driven\tsetup\t(\S+)$} $facts -> setup] && [regexp -line {^driven\thold\t(\S+)$} $facts -> hold]} {
         lappend rows [list "flat timing" func $corner $setup $hold]
     } else {
-        fail "no worst slack in $folder/flat/$corner.tsv"
+        fail "no worst slack with the port drivers in $folder/flat/$corner.tsv"
     }
 }
 foreach mode $::env(COMPARE_MODES) {

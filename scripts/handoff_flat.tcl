@@ -37,7 +37,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 fact worst setup [format %.5f $setup]
 fact worst hold [format %.5f $hold]
-puts [format "flat: %s worst setup slack %.4f ns, worst hold slack %.4f ns" $corner $setup $hold]
+puts [format "flat: %s without port drivers, worst setup slack %.4f ns, worst hold slack %.4f ns" $corner $setup $hold]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set row [list group $name [get_property $clock period]]
@@ -101,5 +101,15 @@ foreach port [all_outputs] {
             [format %.5f [get_property $path slack]]
     }
 }
+
+# Time the block again as sign-off does, with the common clock path's credit and the source
+# constraints' port drivers
+sta::set_crpr_enabled 1
+read_sdc $::env(FLAT_DRIVERS)
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+fact driven setup [format %.5f $setup]
+fact driven hold [format %.5f $hold]
+puts [format "flat: %s with the port drivers, worst setup slack %.4f ns, worst hold slack %.4f ns" $corner $setup $hold]
 close $facts
 puts "flat: wrote $::env(FLAT_FACTS)"
