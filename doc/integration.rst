@@ -130,8 +130,8 @@ Views
      - Timing model of the routed block, in the session of its SPEF
      - That corner's cell Liberty, the SRAMs' typical Liberty, the corner's SPEF and a copy of the functional constraints without the ``set_driving_cell`` line
    * - ``iasi_ribs_func.sdc``, ``iasi_ribs_shift.sdc``
-     - Constraints of each mode, read on the routed database with the ss SPEF and written out whole
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register nearest its clock's mean arrival at ss
+     - Constraints of each mode, read on the routed DEF with the ss SPEF and written out whole
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register or latch nearest its clock's mean arrival at ss, the one that the block's sign-off counts from
 
 The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their input arcs hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), but their output and clock tree arcs do not, so put your own derate on the block's cell as on any other cell (without it ``evt_valid`` reads 0.27 ns early at ss). The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
 
@@ -157,7 +157,7 @@ Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), 
    * - SDC
      - The mode's clocks and dividers, ``scan_mode`` (and in ``func`` also ``scan_en``) held, a delay on every other port except the clocks, the port table's budgets, every ``set_max_delay`` and ``set_false_path -hold`` of the source constraints (the ``core_time`` bound from clk_core to clk_rx among them), and no sourced or named file
    * - Whole set
-     - Worst setup and hold of the hand-off session at each corner and mode against sign-off's on the same DEF (``make handoff_compare``), and the netlist, SPEF and SDC read alone in OpenSTA with the kit's Liberty outside the checkout (``make handoff_standalone``)
+     - Worst setup and hold of the hand-off sessions at each corner and mode against sign-off's on the same DEF, the model sessions and flat timing with the source constraints' port drivers put back (``make handoff_compare``), and the netlist, SPEF and SDC read alone in OpenSTA with the kit's Liberty outside the checkout (``make handoff_standalone``)
 
 A missing or empty view fails its check, and any failed check fails the make target.
 

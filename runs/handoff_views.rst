@@ -193,6 +193,8 @@ The remaining differences have two causes.
 * The model sessions and flat timing read the constraints without ``set_driving_cell``, which also takes the driver off the clock ports. That moves the worst setup path by 8.3 ps at tt (a register into the clk_div4 lockup latch) and by 4.0 ps at ff. OpenROAD's flat timing at tt with the full constraints gives 3.9469 ns, as sign-off does.
 * The layout tool and OpenROAD calculate a few delays apart on the same SPEF. At ff the model session's worst hold is 12.8 ps below flat timing's and sign-off's, and at ss its setup is 1.1 ps below.
 
+The comparison has changed since. The model sessions and flat timing now time the block again with the source constraints' port drivers before their slack is compared, and the constraints views are resolved in OpenROAD, which picks sign-off's reference pins for the port budgets. The run record "Hand-off comparison under sign-off's port conditions" gives the cause, found on the switch record ECO layout, and the figures of both layouts.
+
 Stand-alone constraints
 -----------------------
 
