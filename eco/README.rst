@@ -192,7 +192,7 @@ The new flops hang on new clock leaves, and the leaves in pairs on new branches.
      - Writes the script again and fails where the committed one differs
      - ``build/eco/switch_netlist.tcl``
    * - ``eco-layout``
-     - The change with a repair of its nets (``8_1_switch``), the repair again on the extracted wires (``8_2_repair``), a buffer beside each gate pin over an antenna limit (``8_3_antenna``), fill and checks (``9_final``), GDS and parasitics at ss, tt and ff, and the count of rerouted nets against release 1.1
+     - The change with a repair of its nets (``8_1_switch``), the repair again on the extracted wires of the stage before, three times (``8_2_repair``, ``8_3_repair``, ``8_4_repair``), a buffer beside each gate pin over an antenna limit (``8_5_antenna``), fill and checks (``9_final``), GDS and parasitics at ss, tt and ff, and the count of rerouted nets against release 1.1
      - ``build/eco/route/final``, ``build/eco/route/scan_chains.tsv``, ``build/eco/route/wiring.tsv``
    * - ``eco-checks``
      - ``eco-switch-check``, ``eco-clock-report``, ``eco-crossings`` (with the capture of ``core_time`` listed on its own), ``eco-scan-sim``, ``eco-reset-check`` and ``eco-floorplan``, each as on the frozen layout

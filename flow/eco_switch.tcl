@@ -209,7 +209,8 @@ proc take_out_fill {} {
 # released after it, so that the repair buffers only what the change added or joined and the
 # released frozen nets, whose drivers it may size in place.
 proc repair_change {released} {
-    global block new_cells touched switch_slew_margin switch_cap_margin switch_wire_length eco_max_displacement
+    global block new_cells touched switch_slew_margin switch_cap_margin switch_wire_length eco_max_displacement \
+        switch_repair_dont_use
     foreach inst $new_cells {
         set is_new($inst) 1
     }
@@ -243,6 +244,7 @@ proc repair_change {released} {
             lappend held_for_repair $net
         }
     }
+    set_dont_use $switch_repair_dont_use
     repair_design -slew_margin $switch_slew_margin -cap_margin $switch_cap_margin -max_wire_length $switch_wire_length \
         -match_cell_footprint
     foreach object $held_for_repair {
@@ -836,8 +838,16 @@ if {$step eq "change"} {
 
 if {$step eq "repair"} {
     # Repair again on the extracted wires of the routed change
-    # The router moves frozen nets beside the new cells, and some come back longer, so the frozen
-    # nets that now break a slew or load limit inside the box of the change are released too.
+    # The router moves frozen nets beside the new cells, and some come back longer. Release 1.1
+    # breaks no slew or load limit, so every frozen net that now does is released too.
+    # Give the repair the wire values of the change step before reading the extraction. Without
+    # them it sized the buffers that it added as if they had no wire (buf_1 on nets routed at 800 um).
+    foreach {layer resistance capacitance} $route_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -layer $signal_wire_layer
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
     read_spef $::env(ECO_SPEF)
     set new_cells {}
     set file [open $::env(FLOW_PREVIOUS).cells]
@@ -847,11 +857,9 @@ if {$step eq "repair"} {
     close $file
     set new_logic [llength $new_cells]
 
-    # Let the repair resize and move the change's own cells
-    foreach inst $new_cells {
-        $inst setPlacementStatus PLACED
-    }
-    set held [lmap inst $held {expr {[$inst getPlacementStatus] eq "LOCKED" ? $inst : [continue]}}]
+    # Keep the change's cells where they are, so that only the nets whose pins the repair changes
+    # are routed again. When they were free to move, the nets of the cells that legalization pushed
+    # aside were routed again too, some of them twice as long and over a limit.
     set report $::env(FLOW_STAGE).limits.txt
     report_check_types -max_slew -max_capacitance -violators > $report
     set file [open $report]
@@ -869,14 +877,11 @@ if {$step eq "repair"} {
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
             continue
         }
-        lassign [center [$driver getInst]] x y
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-            lappend released [$net getName]
-        }
+        lappend released [$net getName]
     }
     close $file
     set released [lsort -unique $released]
-    puts "eco: [llength $released] nets over a slew or load limit inside the box of the change"
+    puts "eco: [llength $released] nets over a slew or load limit"
     take_out_fill
     repair_change $released
 }

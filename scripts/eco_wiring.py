@@ -7,6 +7,7 @@ import sys
 
 NET_START = re.compile(r"^\s*- (\S+)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+FILL_CELL = re.compile(r"FILLER_")
 
 
 def read_sections(path):
@@ -389,8 +390,20 @@ def splice(arguments):
     # Take the cells that the router's antenna repair added, with the rest as they were
     text, start, end = components(head)
     routed_text, routed_start, routed_end = components(routed_head)
-    added = set(read_cells_text(routed_text[routed_start:routed_end])) - set(read_cells_text(text[start:end]))
+    cells = set(read_cells_text(text[start:end]))
+    routed_cells = set(read_cells_text(routed_text[routed_start:routed_end]))
+    added = routed_cells - cells
+    removed = cells - routed_cells
     head = [text[:start] + routed_text[routed_start:routed_end] + text[end:]]
+
+    # Drop the supply connections of the fill that the router's antenna cells replaced
+    if any(not FILL_CELL.match(name) for name in removed):
+        print(f"eco wiring: the router removed cells other than fill: {sorted(removed)[:5]}")
+        return 1
+    if removed:
+        connection = re.compile(r"\( (" + "|".join(re.escape(name) for name in removed) + r") \S+ \) ?")
+        head = [connection.sub("", part) for part in head]
+        tail = [connection.sub("", part) for part in tail]
     for name in route:
         if name in routed:
             pins, _ = split_entry(nets[name])
@@ -409,7 +422,8 @@ def splice(arguments):
         file.writelines(nets[name] for name in order)
         file.writelines(tail)
     print(f"eco wiring: wiring of {len(route) - len(unrouted)} routed nets spliced into {arguments.out}, "
-          f"{len(unrouted)} left without wiring, {len(added)} cells of the router's antenna repair")
+          f"{len(unrouted)} left without wiring, {len(added)} cells of the router's antenna repair, "
+          f"{len(removed)} fill cells taken out for them")
     for name in unrouted[:20]:
         print(f"eco wiring: no wiring for {name}")
     return 0

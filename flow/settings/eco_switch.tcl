@@ -59,6 +59,12 @@ set switch_slew_margin 20
 set switch_cap_margin 20
 set switch_wire_length 500
 
+# Repair buffers
+# The router takes a new net round the held wiring at 1.2 times its half-perimeter at the median,
+# twice at the 90th percentile and up to four times, so no repair buffer is smaller than buf_4,
+# whose 353 fF at ss drive about 1.7 mm.
+set switch_repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+
 # Scan
 # The new flops of each clock go between two neighbouring flops of one chain on the same tree.
 set scan_tree_of_clock {clk_div4 clk_div4 hclk hclk}
