@@ -24,9 +24,19 @@ if {$step eq "abstract"} {
     puts "handoff: wrote $folder/$top.lef"
 
     # Leave out the cells that carry no signal
+    # The router's antenna repair fills its gaps with fill masters that the flow's list does not
+    # name (FILLER_ANT_4, a fill_4, on the ECO layout), so every fill master in the block goes too.
     source flow/settings/taps.tcl
     source flow/settings/route.tcl
-    write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_master] $folder/$top.v
+    set physical [concat $decap_cells $fill_cells $tap_master]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__fill_* $master] && $master ni $physical} {
+            lappend physical $master
+            puts "handoff: $master left out of the netlist too, first placed as [$inst getName]"
+        }
+    }
+    write_verilog -remove_cells $physical $folder/$top.v
     puts "handoff: wrote $folder/$top.v"
 
     # Write the database back as DEF, so that make can hold it to the DEF that sign-off reads
