@@ -26,3 +26,7 @@ eco_switch_record,GDS,1.600,0.000,0.093,n/a,0,606666
 release_1_1,GDS,1.600,0.000,0.087,0,0,594018
 eco_switch_record_held,GDS,1.600,0.000,0.052,n/a,0,605000
 release_1_2_eco,GDS,1.600,0.000,0.052,n/a,0,605000
+eco_slew_repair_wire_values,GDS,1.61,n/a,n/a,n/a,0,n/a
+eco_slew_repair_cells_held,GDS,1.61,n/a,n/a,n/a,0,n/a
+eco_slew_repair_two_rounds,GDS,1.61,n/a,n/a,n/a,0,n/a
+eco_slew_repair,GDS,1.608,0.000,0.055,n/a,0,606280
