@@ -30,4 +30,4 @@ eco_slew_repair_wire_values,GDS,1.61,n/a,n/a,n/a,0,n/a
 eco_slew_repair_cells_held,GDS,1.61,n/a,n/a,n/a,0,n/a
 eco_slew_repair_two_rounds,GDS,1.61,n/a,n/a,n/a,0,n/a
 eco_slew_repair,GDS,1.608,0.000,0.055,n/a,0,606280
-release_1_2,GDS,1.608,0.000,0.055,0,0,606281
+release_1_2,GDS,1.608,0.000,0.055,n/a,0,606281
