@@ -1,14 +1,16 @@
 Release 1.2 sign-off run
 ========================
 
-Release 1.2 is the switch record, added by ECO to release 1.1's routed layout. A clean checkout of commit ``735dfc5`` in a fresh folder ran ``make signoff`` (71 min 18 s), which built release 1.1's layout, signed it off with the project's checks, then built the ECO on it and signed that off with its own configuration and the project's checks on the ECO layout. ``make handoff-base`` and then ``make eco-handoff`` in the same checkout built and checked the views of both layouts, and after the fix of the netlist view below, ``make handoff`` at commit ``372b046`` rebuilt and checked them again. Release 1.1's DEF came out as before (sha256 ``f61cba2067925546``), and the ECO's as the working build of the run record "Switch record ECO: slew and load repair on held routing" (sha256 ``918ab17f133ad133``).
+Release 1.2 is the switch record, added by ECO to release 1.1's routed layout. A clean checkout of commit ``372b046`` in a fresh folder ran ``make signoff`` and then ``make handoff`` (81 min 23 s for both). ``make signoff`` built release 1.1's layout, signed it off with the project's checks, then built the ECO on it and signed that off with its own configuration and the project's checks on the ECO layout. ``make handoff`` built and checked the views of both layouts. Release 1.1's DEF came out as before (sha256 ``f61cba2067925546``), and the ECO's as the working build of the run record "Switch record ECO: slew and load repair on held routing" (sha256 ``918ab17f133ad133``).
+
+An earlier clean checkout of ``735dfc5`` had run ``make signoff`` (71 min 18 s) with the same DEFs and the same figures, and then ``make handoff-base`` and ``make eco-handoff``, whose stand-alone reading of the ECO's views failed (below). ``372b046`` differs from it in the fix of the hand-off netlist, in ``flow/handoff.tcl``, and in two files of ``tools``. The figures and report lines below are those of ``372b046``, which equal those of ``735dfc5`` wherever both ran.
 
 Both sign-offs gave SIGNOFF PASS. The project's checks failed only on the clock report's ff window on both layouts (design review R2), which is the one allowed miss, so ``make signoff`` exited 2.
 
 Release 1.1's layout
 --------------------
 
-``signoff run signoff/iasi_ribs.toml`` gave ``SIGNOFF PASS iasi_ribs: 30 passed`` with the figures of the run record "Release 1.1 sign-off run" (setup +1.600 ns, hold +0.087 ns, 74.54 mW). The project's checks failed only on the clock report at ff (clk_core 1.148 to 1.292 ns). ``make handoff-base`` passed ``check_views``, ``handoff_compare`` (8 sessions, 0 checks failed, every one within 0.5 ps of sign-off) and ``handoff_standalone`` (0 readings failed) in 8 min 21 s.
+``signoff run signoff/iasi_ribs.toml`` gave ``SIGNOFF PASS iasi_ribs: 30 passed`` with the figures of the run record "Release 1.1 sign-off run" (setup +1.600 ns, hold +0.087 ns, 74.54 mW). The project's checks failed only on the clock report at ff (clk_core 1.148 to 1.292 ns). Its views passed ``check_views``, ``handoff_compare`` (8 sessions, 0 checks failed, every one within 0.5 ps of sign-off) and ``handoff_standalone`` (0 readings failed).
 
 The ECO layout
 --------------
@@ -119,7 +121,7 @@ The ECO layout
 
 The ECO adds 214 mm of wire (10.6%), about 115 um for each rerouted net, as the layout of the attempt did (2,247 mm in ``runs/signoff.csv``). Its cells lie scattered over the free sites of the filled rows, and the router takes the new nets round the held wiring of the frozen ones (run record "Switch record ECO: slew and load repair on held routing"). Every slew, load and timing limit holds with that wire.
 
-Excerpts of this run are in ``runs/excerpts`` (release 1.1's layout) and ``runs/excerpts/eco``, taken by ``make excerpts`` and, for the verdict lines, by grep, and the ECO layout's picture is ``runs/layout_eco.png``.
+Excerpts of the run at ``735dfc5`` are in ``runs/excerpts`` (release 1.1's layout) and ``runs/excerpts/eco``, taken by ``make excerpts`` and, for the verdict lines, by grep, and the ECO layout's picture is ``runs/layout_eco.png``.
 
 Project checks on the ECO layout
 --------------------------------
@@ -145,7 +147,7 @@ Project checks on the ECO layout
 Hand-off views of the ECO
 -------------------------
 
-``make eco-handoff`` (8 min 43 s) built the ECO's views into ``build/eco/handoff``. ``check_views`` and ``handoff_compare`` passed, with every session within 0.6 ps of sign-off::
+In the checkout of ``735dfc5``, ``make eco-handoff`` (8 min 43 s) built the ECO's views into ``build/eco/handoff``. ``check_views`` and ``handoff_compare`` passed, with every session within 0.6 ps of sign-off, as at ``372b046``::
 
     compare: model session  func  ss_100C_1v60     1.6076    1.6082  -0.0006    0.2831    0.2829  +0.0002
     compare: flat timing    func  ss_100C_1v60     1.6082    1.6082  +0.0000    0.2828    0.2829  -0.0000
@@ -157,7 +159,7 @@ Hand-off views of the ECO
     Warning 198: iasi_ribs.v line 46765, module sky130_fd_sc_hd__fill_4 not found. Creating black box for FILLER_ANT_4.
     standalone: func at ss_100C_1v60 names objects that the netlist lacks
 
-The router's antenna repair in the ECO's routing rounds fills its gaps with fill cells of its own (``FILLER_ANT_1`` to ``FILLER_ANT_4``), and one of them is a ``fill_4``, which the flow's list of fill masters (``fill_1``, ``fill_2``) does not name, so the netlist view kept it. Commit ``372b046`` leaves every fill master in the block out of the hand-off netlist. It changes only ``flow/handoff.tcl``, which no layout or sign-off target reads. The checkout was moved to it, and ``make handoff`` (7 min 14 s) rebuilt the views of both layouts and nothing else. Every check of both passed: ``check_views`` 0 failed, ``handoff_compare`` 8 sessions and 0 checks failed, ``handoff_standalone`` 0 readings failed. The ECO's netlist view holds 44,326 cells with the six SRAMs and release 1.1's 43,317, as before.
+The router's antenna repair in the ECO's routing rounds fills its gaps with fill cells of its own (``FILLER_ANT_1`` to ``FILLER_ANT_4``), and one of them is a ``fill_4``, which the flow's list of fill masters (``fill_1``, ``fill_2``) does not name, so the netlist view kept it. Commit ``372b046`` leaves every fill master in the block out of the hand-off netlist. It changes only ``flow/handoff.tcl``, which no layout or sign-off target reads. In the checkout of ``735dfc5`` moved to it, ``make handoff`` (7 min 14 s) rebuilt the views of both layouts and nothing else, and in the clean checkout of ``372b046`` ``make handoff`` gave the same. Every check of both layouts passed: ``check_views`` 0 failed, ``handoff_compare`` 8 sessions and 0 checks failed (the same tables at both commits), ``handoff_standalone`` 0 readings failed. The ECO's netlist view holds 44,326 cells with the six SRAMs and release 1.1's 43,317, as before.
 
 The routed netlist of the ECO layout (``build/eco/route/final/iasi_ribs.v``, which the scan shift simulation and the reset check read) keeps the ``fill_4``, since the finishing stage writes it with the flow's list. Both checks passed on it.
 
