@@ -23,6 +23,8 @@
     "rtl/ribs_select.sv",
     "rtl/ribs_bridge.sv",
     "rtl/ribs_regs.sv",
+    "rtl/ribs_switch_record.sv",
+    "rtl/ribs_core_resets.sv",
     "rtl/ribs_ahb.sv",
     "rtl/iasi_ribs.sv"
   ],
@@ -75,8 +77,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=holdover",
-      "+test=core_reset",
+      "+test=sw_ring",
+      "+test=sw_core_reset",
       "+test=rx_reset",
       "+test=hclk_reset",
       "+test=reset_sweep",

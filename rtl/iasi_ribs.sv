@@ -61,6 +61,7 @@ module iasi_ribs #(
   logic div4_first;
   logic phased;
   logic [31:0] core_gray;
+  logic [31:0] core_time;
 
   ribs_clkgen u_clkgen (
     .clk_core        (clk_core),
@@ -87,7 +88,8 @@ module iasi_ribs #(
     .div2_first      (div2_first),
     .div4_first      (div4_first),
     .phased          (phased),
-    .core_gray       (core_gray)
+    .core_gray       (core_gray),
+    .core_time       (core_time)
   );
 
   // Ingest to the window writer
@@ -468,7 +470,8 @@ module iasi_ribs #(
     .steer           (dpll_steer),
     .drift           (drift),
     .dpll_status     (dpll_status),
-    .event_count     (event_count)
+    .event_count     (event_count),
+    .core_time       (core_time[27:0])
   );
 
   // Scan outputs are stitched after placement

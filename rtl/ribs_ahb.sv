@@ -63,7 +63,8 @@ module ribs_ahb #(
   input  logic [31:0] steer,
   input  logic [31:0] drift,
   input  logic [31:0] dpll_status,
-  input  logic [31:0] event_count
+  input  logic [31:0] event_count,
+  input  logic [27:0] core_time
 );
 
   typedef enum logic [2:0] {
@@ -82,6 +83,7 @@ module ribs_ahb #(
   logic        word_access;
   logic        in_regs;
   logic        regs_mapped;
+  logic        record_mapped;
   logic        in_srctab;
   logic        in_replica;
   logic        in_log;
@@ -118,6 +120,11 @@ module ribs_ahb #(
   logic [31:0] target_wdata;
   logic        target_done;
   logic [31:0] target_rdata;
+  logic [31:0] regs_rdata;
+
+  // Switch record and core reset count
+  logic [31:0] record_rdata;
+  logic [31:0] resets_rdata;
 
   // Take a transfer only while the previous one is ending
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hreadyout;
@@ -126,11 +133,12 @@ module ribs_ahb #(
   assign word_access = ahb_hsize == 3'b010 && ahb_haddr[1:0] == 2'b00;
   assign in_regs = ahb_haddr[12:8] == 5'h00;
   assign regs_mapped = in_regs && (ahb_haddr[7:2] <= 6'd10 || ahb_haddr[7:6] == 2'b01);
+  assign record_mapped = in_regs && (ahb_haddr[7:2] == 6'd11 || ahb_haddr[7:5] == 3'b100);
   assign in_srctab = ahb_haddr[12:10] == 3'b001;
   assign in_replica = ahb_haddr[12:11] == 2'b01;
   assign in_log = ahb_haddr[12];
   assign to_div2 = in_replica;
-  assign to_div4 = regs_mapped || in_srctab || (in_log && !ahb_hwrite);
+  assign to_div4 = regs_mapped || record_mapped || in_srctab || (in_log && !ahb_hwrite);
   assign refuse = !word_access || !((to_div2 && div2_ready) || (to_div4 && div4_ready));
 
   // Select the bridge in the data phase
@@ -184,7 +192,7 @@ module ribs_ahb #(
       ahb_hreadyout <= hreadyout_next;
       ahb_hresp <= hresp_next;
       if (state_next == PORT_DONE && !write) begin
-        ahb_hrdata <= bridge_rdata;
+        ahb_hrdata <= bridge_rdata | resets_rdata;
       end else begin
         ahb_hrdata <= 32'h0;
       end
@@ -260,7 +268,7 @@ module ribs_ahb #(
     .target_write   (target_write),
     .target_wdata   (target_wdata),
     .target_done    (target_done),
-    .target_rdata   (target_rdata),
+    .target_rdata   (regs_rdata),
     .st_hreq        (st_hreq),
     .st_hwrite      (st_hwrite),
     .st_haddr       (st_haddr),
@@ -293,6 +301,28 @@ module ribs_ahb #(
     .drift          (drift),
     .dpll_status    (dpll_status),
     .event_count    (event_count)
+  );
+
+  // Merge the record into the register read data
+  assign target_rdata = regs_rdata | record_rdata;
+
+  ribs_switch_record u_switch_record (
+    .clk_div4     (clk_div4),
+    .rst_div4_n   (rst_div4_n),
+    .sel_source   (sel_source),
+    .sel_valid    (sel_valid),
+    .core_time    (core_time),
+    .target_req   (target_req),
+    .target_addr  (target_addr),
+    .record_rdata (record_rdata)
+  );
+
+  ribs_core_resets u_core_resets (
+    .hclk         (hclk),
+    .rst_hclk_n   (rst_hclk_n),
+    .core_ready   (div4_ready),
+    .word_addr    (word_addr),
+    .resets_rdata (resets_rdata)
   );
 
   // Bus protocol

@@ -25,7 +25,8 @@ module ribs_clkgen (
   output logic        div2_first,
   output logic        div4_first,
   output logic        phased,
-  output logic [31:0] core_gray
+  output logic [31:0] core_gray,
+  output logic [31:0] core_time
 );
 
   // Scan bypass of the asynchronous clocks
@@ -183,8 +184,6 @@ module ribs_clkgen (
   // Local time and its Gray code for clk_rx
   // The count starts with the clk_core reset's release, so it is 0 up to the second edge after
   // rst_core_n rises. The Gray register follows one cycle behind.
-  logic [31:0] core_time;
-
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       core_time <= 32'd0;

@@ -14,7 +14,10 @@ package ribs_bench_pkg;
   localparam logic [12:0] REG_DPLL_STATUS  = 13'h020;
   localparam logic [12:0] REG_EVENT_COUNT  = 13'h024;
   localparam logic [12:0] REG_WINDOW_TS    = 13'h028;
+  localparam logic [12:0] REG_SWITCH_COUNT = 13'h02C;
   localparam logic [12:0] REG_LOG_STATE    = 13'h040;
+  localparam logic [12:0] REG_SWITCH_SEL   = 13'h080;
+  localparam logic [12:0] REG_SWITCH_TIME  = 13'h084;
   localparam logic [12:0] SRCTAB_BASE      = 13'h0400;
   localparam logic [12:0] REPLICA_BASE     = 13'h0800;
   localparam logic [12:0] LOG_BASE         = 13'h1000;
@@ -24,6 +27,12 @@ package ribs_bench_pkg;
   localparam logic [31:0] CTRL_RESET   = 32'h0004_0200;
   localparam logic [31:0] CTRL_FIELDS  = 32'h007F_0F01;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0020;
+
+  // Switch record: four slots of a selection word and a time, eight bytes apart
+  localparam int SWITCH_SLOTS   = 4;
+  localparam int SWITCH_STRIDE  = 8;
+  localparam int COUNT_MODULUS  = 4096;
+  localparam int RESETS_MODULUS = 16;
 
   // STATUS fields
   localparam int ST_SELECTED_VALID = 4;
@@ -35,9 +44,9 @@ package ribs_bench_pkg;
   // Decode of a word access: 0 register, 1 source table, 2 replica, 3 log, -1 unmapped
   function automatic int region_of(logic [12:0] addr);
     if (addr < 13'h0100) begin
-      if (addr <= REG_WINDOW_TS)
+      if (addr <= REG_SWITCH_COUNT)
         return 0;
-      if (addr >= REG_LOG_STATE && addr < 13'h0080)
+      if (addr >= REG_LOG_STATE && addr < REG_SWITCH_SEL + 13'(SWITCH_SLOTS * SWITCH_STRIDE))
         return 0;
       return -1;
     end
@@ -48,6 +57,13 @@ package ribs_bench_pkg;
     if (addr < 13'h1000)
       return 2;
     return 3;
+  endfunction
+
+  // Registers of the switch record, which release 1.2 adds
+  function automatic bit switch_register(logic [12:0] addr);
+    if (addr == REG_SWITCH_COUNT)
+      return 1'b1;
+    return addr >= REG_SWITCH_SEL && addr < REG_SWITCH_SEL + 13'(SWITCH_SLOTS * SWITCH_STRIDE) && addr[1:0] == 2'b00;
   endfunction
 
   // Registers that a write leaves unchanged

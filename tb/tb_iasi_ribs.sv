@@ -207,8 +207,12 @@ module tb_iasi_ribs;
   longint core_cycle = 0;
   longint hclk_cycle = 0;
 
-  always @(posedge hclk)
+  longint hclk_edge_ps = 0;
+
+  always @(posedge hclk) begin
     hclk_cycle++;
+    hclk_edge_ps = now_ps();
+  end
 
   // Bus clock of the bench's AHB master: hclk, or clk_core while shift mode moves the slave onto it
   bit   bus_on_core = 1'b0;
@@ -349,6 +353,12 @@ module tb_iasi_ribs;
   int          driven_index = -1;
   int          driven_epoch = -1;
 
+  // Inputs of zero, so that no source finds a path in a window taken from them
+  bit          rx_silent = 1'b0;
+  int          silent_epoch = -1;
+  int          silent_from = -1;
+  int          silent_to = -1;
+
   always @(posedge clk_rx) begin
     #1;
     if (!rst_rx_n) begin
@@ -360,8 +370,15 @@ module tb_iasi_ribs;
     driven_index = -1;
     if (rst_rx_n && rx_run && rx_guard == 0 && $urandom_range(99) >= rx_gap_percent) begin
       rx_valid <= 1'b1;
-      rx_i <= rx_vector[rx_k % 1024][23:12];
-      rx_q <= rx_vector[rx_k % 1024][11:0];
+      rx_i <= rx_silent ? 12'd0 : rx_vector[rx_k % 1024][23:12];
+      rx_q <= rx_silent ? 12'd0 : rx_vector[rx_k % 1024][11:0];
+      if (rx_silent) begin
+        if (silent_epoch != rx_epoch) begin
+          silent_epoch = rx_epoch;
+          silent_from = rx_k;
+        end
+        silent_to = rx_k + 1;
+      end
       driven_index = rx_k;
       driven_epoch = rx_epoch;
       rx_k++;
@@ -590,6 +607,39 @@ module tb_iasi_ribs;
   endtask
 
   // ------------------------------------------------------------------
+  // Edge history
+
+  // Cycle and time of the clk_div4 edges of the divider model
+  localparam int DIV4_RING = 131072;
+
+  longint div4_cycle [DIV4_RING];
+  longint div4_ps [DIV4_RING];
+  longint div4_total = 0;
+
+  function automatic void note_div4_edge();
+    div4_cycle[div4_total % DIV4_RING] = core_cycle;
+    div4_ps[div4_total % DIV4_RING] = now_ps();
+    div4_total++;
+  endfunction
+
+  // Nanoseconds at the clk_core edge of a recent cycle, at the present period
+  function automatic real cycle_ns(longint cycle);
+    return real'(core_edge_ps - (core_cycle - cycle) * core_whole_ps) / 1000.0;
+  endfunction
+
+  // DPLL output changes, each with the clk_div4 edge before it, which is the update edge E when the change
+  // comes from a selection update, and the count of clk_core edges since rst_core_n at E
+  typedef struct {
+    longint cycle;
+    longint update;
+    longint edges;
+    bit     known;
+    int     generation;
+  } dpll_update_t;
+
+  dpll_update_t dpll_updates [$];
+
+  // ------------------------------------------------------------------
   // Divider model and DPLL neighbour
 
   int     div_phase = 0;
@@ -599,6 +649,7 @@ module tb_iasi_ribs;
   longint sync_edge = -100;
   longint last_div2_edge = -100;
   longint last_div4_edge = -100;
+  longint previous_div4_edge = -100;
   longint phased_cycle = -1;
   bit     div4_edge_now = 1'b0;
   bit     sync_level = 1'b0;
@@ -622,8 +673,11 @@ module tb_iasi_ribs;
     div4 = div_known && div_phase == 3 && !(sync_active && core_cycle == sync_edge + 2);
     if (div2)
       last_div2_edge = core_cycle;
-    if (div4)
+    if (div4) begin
+      previous_div4_edge = last_div4_edge;
       last_div4_edge = core_cycle;
+      note_div4_edge();
+    end
     div4_edge_now = div4;
 
     // Phase for the cycle after this edge
@@ -831,6 +885,19 @@ module tb_iasi_ribs;
     return {dpll_steer, dpll_stratum, dpll_holdover};
   endfunction
 
+  // Note a change of the DPLL outputs, which follows the clk_div4 edge after an update
+  function automatic void note_dpll_update();
+    dpll_update_t entry;
+    entry.cycle = core_cycle;
+    entry.update = previous_div4_edge;
+    entry.edges = core_edges - (core_cycle - previous_div4_edge);
+    entry.known = div_known && !scan_mode && last_div4_edge == core_cycle && previous_div4_edge > core_release_cycle;
+    entry.generation = core_generation;
+    dpll_updates.push_back(entry);
+    if (dpll_updates.size() > 64)
+      void'(dpll_updates.pop_front());
+  endfunction
+
   always @(negedge clk_core) begin
     logic [36:0] value;
     value = dpll_now();
@@ -853,6 +920,7 @@ module tb_iasi_ribs;
       entry.value = value;
       dpll_changes.push_back(entry);
       dpll_last = value;
+      note_dpll_update();
     end
   end
 
@@ -883,6 +951,8 @@ module tb_iasi_ribs;
   bit           slot_hit [SLOTS];
   bit           slot_accepted [SLOTS];
   realtime      slot_accept_ns [SLOTS];
+  longint       slot_accept_ps [SLOTS];
+  longint       bus_done_ps = 0;
   realtime      slot_done_ns [SLOTS];
   longint       slot_accept_cycle [SLOTS];
   longint       slot_done_cycle [SLOTS];
@@ -929,6 +999,7 @@ module tb_iasi_ribs;
     slot_rdata[slot] = (!error && !data_phase.write) ? sample_rdata : 32'd0;
     slot_waits[slot] = data_waits;
     slot_done_ns[slot] = $realtime;
+    bus_done_ps = now_ps();
     slot_done_cycle[slot] = core_cycle;
     if (slot_hit[slot] && !error)
       fail($sformatf("transfer at %04h completed with OKAY across rst_hclk_n", data_phase.addr));
@@ -1009,6 +1080,7 @@ module tb_iasi_ribs;
         if (data_ours) begin
           slot_accepted[address_phase.id % SLOTS] = 1'b1;
           slot_accept_ns[address_phase.id % SLOTS] = $realtime;
+          slot_accept_ps[address_phase.id % SLOTS] = now_ps();
           slot_accept_cycle[address_phase.id % SLOTS] = core_cycle;
           if (hclk_reset_state != 0 || !sample_reset)
             slot_hit[address_phase.id % SLOTS] = 1'b1;
@@ -1248,6 +1320,7 @@ module tb_iasi_ribs;
   bit          round_aborted [MAX_ROUNDS];
   bit          round_settled [MAX_ROUNDS];
   bit          round_last [MAX_ROUNDS];
+  bit          round_silent [MAX_ROUNDS];
   bit [15:0]   round_found [MAX_ROUNDS];
   bit [15:0]   round_seen [MAX_ROUNDS];
   logic [31:0] round_offset [MAX_ROUNDS][16];
@@ -1403,6 +1476,8 @@ module tb_iasi_ribs;
     if (round_sample[r] < 0)
       return;
     result = expected_result(round_sample[r], s);
+    if (round_silent[r])
+      result = 32'd0;
     if (!result[31]) begin
       fail($sformatf("round %0d (sample %0d): event of source %0d offset %08h, but the model finds no path", r, round_sample[r], s, entry.offset));
       return;
@@ -1462,6 +1537,22 @@ module tb_iasi_ribs;
     return found;
   endfunction
 
+  // Whether the window from sample j0 was taken from silent inputs only (1), partly (-1) or not at all (0).
+  // Decimated sample j depends on inputs 4j - 15 to 4j + 3.
+  function automatic int window_silence(int j0);
+    int low;
+    int high;
+    if (j0 < 0 || silent_epoch != rx_epoch)
+      return 0;
+    low = 4 * j0 - 15;
+    high = 4 * (j0 + window_samples - 1) + 3;
+    if (high < silent_from || low >= silent_to)
+      return 0;
+    if (low >= silent_from && high < silent_to)
+      return 1;
+    return -1;
+  endfunction
+
   // Register a round seen to start between cycles low and high
   task automatic register_round(logic [31:0] ts, longint low, longint high, int dec_low, int dec_high);
     int r;
@@ -1512,6 +1603,15 @@ module tb_iasi_ribs;
       end
     end
     round_sample[r] = j0;
+    round_silent[r] = 1'b0;
+    case (window_silence(j0))
+      1: begin
+        round_silent[r] = 1'b1;
+        note($sformatf("round %0d: its window holds silent inputs only, so no source can be found", r));
+      end
+      -1: fail($sformatf("round %0d: the silent inputs cover only part of its window", r));
+      default: ;
+    endcase
     round_near[r] = near;
     round_steady[r] = g0 >= 0 && window_steady(g0, window_samples);
     if (round_steady[r]) begin
@@ -1534,7 +1634,7 @@ module tb_iasi_ribs;
     for (int s = 0; s < 16; s++) begin
       logic [31:0] result;
       result = expected_result(j0, s);
-      round_found[r][s] = result[31];
+      round_found[r][s] = result[31] && !round_silent[r];
       round_offset[r][s] = 32'd0;
       round_period[r][s] = table_value[16 * s + 3];
       round_log_count[r][s] = 0;
@@ -1608,6 +1708,8 @@ module tb_iasi_ribs;
     int hyst;
     int best;
     hyst = ctrl_value[11:8] == 4'd0 ? 1 : int'(ctrl_value[11:8]);
+    switch_valid_before = selected_valid;
+    switch_selected_before = selected;
     best = -1;
     for (int s = 0; s < 16; s++) begin
       if (qualified[s] && (best < 0 || source_stratum(s) < source_stratum(best)))
@@ -1699,7 +1801,323 @@ module tb_iasi_ribs;
     end else if (holdover) begin
       steer = drift;
     end
+    switch_round(r);
   endtask
+
+  // ------------------------------------------------------------------
+  // Switch record
+
+  // Every change of the selection in every run of core_time, with the clk_div4 edge that writes it (E + 1)
+  // and the time that its slot must hold
+  typedef struct {
+    int          generation;
+    int          number;
+    int          round;
+    logic [4:0]  selection;
+    logic [31:0] change_time;
+    bit          time_known;
+    longint      update;
+    longint      write_low;
+    longint      write_high;
+  } switch_change_t;
+
+  switch_change_t switch_changes [$];
+  int             switch_count = 0;
+  int             switch_updates = 0;
+  int             switch_unlocated = 0;
+  int             switch_held = 0;
+  int             switch_settles = 0;
+  int             switch_reads_checked = 0;
+  int             switch_reads_dropped = 0;
+  int             switch_silent_changes = 0;
+  bit             switch_valid_before;
+  int             switch_selected_before;
+
+  // Update edge of each round, from the DPLL outputs, or -1, and ROUND_COUNT and COUNT after it
+  longint         round_update [MAX_ROUNDS];
+  int             round_completed [MAX_ROUNDS];
+  int             round_switch_count [MAX_ROUNDS];
+
+  // Reset the record with the run of core_time
+  function automatic void switch_reset();
+    switch_count = 0;
+  endfunction
+
+  // Change number n of this run of core_time, or -1
+  function automatic int switch_index(int generation, int n);
+    int seen;
+    seen = 0;
+    foreach (switch_changes[i]) begin
+      if (switch_changes[i].generation == generation) begin
+        seen++;
+        if (seen == n)
+          return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Record the update of round r: a change if SELECTED_VALID moved, or both are 1 and SELECTED moved
+  function automatic void switch_round(int r);
+    longint earliest;
+    int located;
+    bit change;
+    switch_change_t entry;
+    switch_updates++;
+    earliest = round_low[r] + 15 * search_cycles;
+    located = -1;
+    foreach (dpll_updates[i]) begin
+      if (located < 0 && dpll_updates[i].generation == core_generation && dpll_updates[i].cycle >= earliest)
+        located = i;
+    end
+    round_update[r] = (located >= 0 && dpll_updates[located].known) ? dpll_updates[located].update : -1;
+    round_completed[r] = rounds_completed_generation + 1;
+    if (candidate >= 0)
+      switch_held++;
+    change = switch_valid_before != selected_valid || (selected_valid && switch_selected_before != selected);
+    round_switch_count[r] = switch_count + change;
+    if (!change) begin
+      if (candidate >= 0)
+        note($sformatf("round %0d: source %0d held back by hysteresis, no change", r, candidate));
+      return;
+    end
+    switch_count++;
+    entry.generation = core_generation;
+    entry.number = switch_count % COUNT_MODULUS;
+    entry.round = r;
+    entry.selection = {selected_valid, 4'(selected)};
+    if (round_update[r] >= 0) begin
+
+      // The time is 16 core_time of the cycle that ends at E: the count of edges at E less three
+      entry.update = round_update[r];
+      entry.write_low = dpll_updates[located].cycle;
+      entry.write_high = dpll_updates[located].cycle;
+      entry.change_time = 32'(16 * (dpll_updates[located].edges - 3));
+      entry.time_known = 1'b1;
+    end else begin
+      entry.update = -1;
+      entry.write_low = earliest;
+      entry.write_high = core_cycle;
+      entry.change_time = 32'd0;
+      entry.time_known = 1'b0;
+      switch_unlocated++;
+    end
+    if (round_found[r] == 16'd0)
+      switch_silent_changes++;
+    switch_changes.push_back(entry);
+    if (entry.time_known)
+      note($sformatf("round %0d: change %0d to valid %0d source %0d, update edge at core cycle %0d, time %08h",
+                     r, entry.number, entry.selection[4], entry.selection[3:0], entry.update, entry.change_time));
+    else
+      note($sformatf("round %0d: change %0d to valid %0d source %0d, update edge unknown because the DPLL outputs did not show it",
+                     r, entry.number, entry.selection[4], entry.selection[3:0]));
+  endfunction
+
+  // Register word of the record after the first n changes of a run; any is set for a time the bench does not know
+  function automatic logic [31:0] switch_word(logic [12:0] addr, int generation, int n, output bit any);
+    logic [31:0] word;
+    int k;
+    int seen;
+    any = 1'b0;
+    if (addr == REG_SWITCH_COUNT)
+      return 32'(n % COUNT_MODULUS);
+    k = (addr - REG_SWITCH_SEL) / SWITCH_STRIDE;
+    word = 32'd0;
+    seen = 0;
+    foreach (switch_changes[i]) begin
+      if (switch_changes[i].generation == generation && seen < n) begin
+        seen++;
+        if (switch_changes[i].number % SWITCH_SLOTS == k) begin
+          word = addr[2] ? switch_changes[i].change_time : {27'd0, switch_changes[i].selection};
+          any = addr[2] && !switch_changes[i].time_known;
+        end
+      end
+    end
+    return word;
+  endfunction
+
+  // CORE_RESETS that a read accepted at accept_ns may return. The count restarts at each release of
+  // rst_hclk_n and reads 1 once the ready flag is seen, then moves by one for each later rst_core_n. A
+  // reset that starts within 200 ns of that release may or may not have been seen as a second rise.
+  localparam real RESETS_NEAR_NS = 200.0;
+
+  function automatic bit core_resets_allowed(logic [3:0] value, real accept_ns, output int low, output int high);
+    real released;
+    released = -1.0;
+    low = 1;
+    high = 1;
+    for (int i = 0; i < hclk_resets; i++) begin
+      if (hclk_release_ns[i] > 0.0 && hclk_release_ns[i] <= accept_ns)
+        released = hclk_release_ns[i];
+    end
+    for (int i = 0; i < core_resets; i++) begin
+      if (core_assert_ns[i] > released && core_assert_ns[i] < accept_ns - CORE_DOWN_NS) begin
+        high++;
+        if (core_assert_ns[i] > released + RESETS_NEAR_NS)
+          low++;
+      end
+    end
+    for (int count = low; count <= high; count++) begin
+      if (value == 4'(count))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Reads of the record wait here until the bench knows every update that could come before their end
+  typedef struct {
+    logic [12:0] addr;
+    logic [31:0] value;
+    longint      first;
+    longint      last;
+    int          generation;
+    string       what;
+  } switch_read_t;
+
+  switch_read_t switch_pending [$];
+
+  function automatic longint switch_known_until();
+    longint bound;
+    bound = core_cycle;
+    for (int i = 0; i < rounds; i++) begin
+      if (round_generation[i] == core_generation && !round_settled[i] && !round_aborted[i] && round_low[i] + 15 * search_cycles < bound)
+        bound = round_low[i] + 15 * search_cycles;
+    end
+    return bound;
+  endfunction
+
+  // Check one read against the record's states between the first and last cycle of its transfer
+  function automatic void switch_check_read(switch_read_t entry);
+    int low;
+    int high;
+    int generation_changes;
+    bit matched;
+    logic [31:0] expected;
+    generation_changes = 0;
+    low = 0;
+    high = 0;
+    foreach (switch_changes[i]) begin
+      if (switch_changes[i].generation == entry.generation) begin
+        generation_changes++;
+        if (switch_changes[i].write_high <= entry.first)
+          low = generation_changes;
+        if (switch_changes[i].write_low < entry.last)
+          high = generation_changes;
+      end
+    end
+    matched = 1'b0;
+    expected = 32'd0;
+    for (int n = low; n <= high && !matched; n++) begin
+      bit any;
+      expected = switch_word(entry.addr, entry.generation, n, any);
+      if (entry.addr == REG_SWITCH_COUNT)
+        matched = entry.value[11:0] == expected[11:0] && (entry.value & 32'hFFF0_F000) == 32'd0;
+      else
+        matched = entry.value == expected || (any && entry.value[3:0] == 4'd0);
+    end
+    switch_reads_checked++;
+    if (!matched && entry.addr == REG_SWITCH_COUNT)
+      fail($sformatf("%s: SWITCH_COUNT read %08h, expected COUNT %0d (after %0d to %0d changes of this run of core_time)",
+                     entry.what, entry.value, expected[11:0], low, high));
+    else if (!matched)
+      fail($sformatf("%s: %s read %08h, expected %08h (after %0d to %0d changes of this run of core_time)",
+                     entry.what, switch_name(entry.addr), entry.value, expected, low, high));
+  endfunction
+
+  function automatic string switch_name(logic [12:0] addr);
+    if (addr == REG_SWITCH_COUNT)
+      return "SWITCH_COUNT";
+    return $sformatf("%s[%0d]", addr[2] ? "SWITCH_TIME" : "SWITCH_SEL", (addr - REG_SWITCH_SEL) / SWITCH_STRIDE);
+  endfunction
+
+  // Check the reads that the bench can judge now; drop those of an earlier run of core_time
+  function automatic void switch_check_reads();
+    longint known;
+    switch_read_t waiting [$];
+    known = switch_known_until();
+    foreach (switch_pending[i]) begin
+      if (switch_pending[i].generation != core_generation)
+        switch_reads_dropped++;
+      else if (switch_pending[i].last <= known)
+        switch_check_read(switch_pending[i]);
+      else
+        waiting.push_back(switch_pending[i]);
+    end
+    switch_pending = waiting;
+  endfunction
+
+  // Take a completed read of the record: CORE_RESETS now, the rest once the updates before it are known
+  function automatic void switch_read(logic [12:0] addr, logic [31:0] value, longint first, longint last, int generation, string what);
+    switch_read_t entry;
+    if (addr == REG_SWITCH_COUNT) begin
+      int low;
+      int high;
+      if (!core_resets_allowed(value[19:16], cycle_ns(first), low, high))
+        fail($sformatf("%s: SWITCH_COUNT read %08h, CORE_RESETS expected %0d to %0d", what, value, low % RESETS_MODULUS, high % RESETS_MODULUS));
+    end
+    entry.addr = addr;
+    entry.value = value;
+    entry.first = first;
+    entry.last = last;
+    entry.generation = generation;
+    entry.what = what;
+    switch_pending.push_back(entry);
+    switch_check_reads();
+  endfunction
+
+  // Addresses of the record in reading order
+  function automatic logic [12:0] switch_address(int i);
+    if (i == 0 || i == 2 * SWITCH_SLOTS + 1)
+      return REG_SWITCH_COUNT;
+    return REG_SWITCH_SEL + 13'(SWITCH_STRIDE * ((i - 1) / 2) + 4 * ((i - 1) % 2));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Host reads of the record
+
+  localparam int HOSTS = 4;
+  localparam int HOST_EACH = 0;
+  localparam int HOST_FOUR = 1;
+  localparam int HOST_FIVE = 2;
+  localparam int HOST_DENSE = 3;
+
+  typedef struct {
+    int          host;
+    int          generation;
+    int          number;
+    bit          before_known;
+    logic [4:0]  from_selection;
+    logic [4:0]  to_selection;
+    logic [31:0] change_time;
+  } host_transition_t;
+
+  string            host_name [HOSTS] = '{"each", "four", "five", "dense"};
+  int               host_count [HOSTS];
+  int               host_resets [HOSTS];
+  logic [4:0]       host_selection [HOSTS];
+  int               host_lost [HOSTS];
+  int               host_restarts [HOSTS];
+  int               host_passes [HOSTS];
+  int               host_repeats [HOSTS];
+  int               host_logged [HOSTS];
+  int               host_pass_logged [HOSTS];
+  int               host_pass_lost [HOSTS];
+  host_transition_t host_log [$];
+
+  initial begin
+    for (int h = 0; h < HOSTS; h++) begin
+      host_count[h] = 0;
+      host_resets[h] = -1;
+      host_selection[h] = 5'd0;
+      host_lost[h] = 0;
+      host_restarts[h] = 0;
+      host_passes[h] = 0;
+      host_repeats[h] = 0;
+      host_logged[h] = 0;
+    end
+    for (int r = 0; r < MAX_ROUNDS; r++)
+      round_update[r] = -1;
+  end
 
   // ------------------------------------------------------------------
   // Status poller
@@ -1854,6 +2272,7 @@ module tb_iasi_ribs;
   // Resets
 
   task automatic core_reset_assert();
+    switch_check_reads();
     core_assert_ns[core_resets] = $realtime;
     core_release_ns[core_resets] = 0.0;
     core_resets++;
@@ -1878,6 +2297,7 @@ module tb_iasi_ribs;
     rounds_completed_generation = 0;
     fill_known = 1'b0;
     selection_reset();
+    switch_reset();
     dpll_changes.delete();
     dpll_checked_value = 37'd0;
   endtask
@@ -1984,6 +2404,23 @@ module tb_iasi_ribs;
     expect_read(REG_WINDOW_TS, 32'd0, what);
     for (int s = 0; s < 16; s++)
       expect_read(REG_LOG_STATE + 13'(4 * s), 32'd0, what);
+    switch_read_all(what);
+  endtask
+
+  // Read SWITCH_COUNT, every slot and SWITCH_COUNT again, and check them against the record
+  task automatic switch_read_all(string what);
+    int generation;
+    generation = core_generation;
+    for (int i = 0; i < 2 * SWITCH_SLOTS + 2; i++) begin
+      logic [31:0] value;
+      bit error;
+      int slot;
+      ahb_access(1'b0, switch_address(i), 32'd0, 3'd2, error, value, slot);
+      if (!error && !slot_hit[slot])
+        switch_read(switch_address(i), value, slot_accept_cycle[slot], slot_done_cycle[slot], generation, what);
+      if (!error && i == 0)
+        note($sformatf("%s: SWITCH_COUNT %08h", what, value));
+    end
   endtask
 
   // Write the case's table and replicas
@@ -2126,8 +2563,12 @@ module tb_iasi_ribs;
   int rephase = -1;
 
   // Read-only registers that random writes may hit
-  localparam logic [12:0] READ_ONLY [9] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ROUND_CYCLES, REG_FOUND,
-                                            REG_STEER, REG_DRIFT, REG_DPLL_STATUS, REG_EVENT_COUNT};
+  localparam logic [12:0] READ_ONLY [18] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ROUND_CYCLES, REG_FOUND,
+                                             REG_STEER, REG_DRIFT, REG_DPLL_STATUS, REG_EVENT_COUNT,
+                                             REG_SWITCH_COUNT, REG_SWITCH_SEL, REG_SWITCH_TIME,
+                                             REG_SWITCH_SEL + 13'h008, REG_SWITCH_TIME + 13'h008,
+                                             REG_SWITCH_SEL + 13'h010, REG_SWITCH_TIME + 13'h010,
+                                             REG_SWITCH_SEL + 13'h018, REG_SWITCH_TIME + 13'h018};
 
   // Accesses whose outcome the bench knows, at random
   task automatic traffic_once();
@@ -2193,6 +2634,8 @@ module tb_iasi_ribs;
       fail($sformatf("worst round %0d core cycles, above %0d", worst_round, round_limit));
     if (measured_rounds < 2)
       fail($sformatf("only %0d rounds measured from outside", measured_rounds));
+    if (switch_held == 0)
+      fail("no update held back by hysteresis, which must count no change");
   endtask
 
   // Read a log slot back to back around the time its next event is due in round r
@@ -2269,7 +2712,16 @@ module tb_iasi_ribs;
 
   // Holdover after five rounds, with the arrivals wrapping inside the fit
   task automatic test_holdover();
-    int wrap_round;
+    holdover_rounds();
+    stop_rounds();
+    holdover_checks();
+  endtask
+
+  // Source controls as the case wrote them, before the holdover sequence disabled every source
+  logic [31:0] case_control [16];
+
+  // Six rounds with HYST = 1, every source disabled during the fifth
+  task automatic holdover_rounds();
     logic [31:0] shift;
     bring_up(1'b0);
     traffic_enable = 1'b1;
@@ -2283,8 +2735,10 @@ module tb_iasi_ribs;
 
     // Lose every source during the fifth round
     wait (core_cycle >= round_high[4] + 3 * search_cycles);
-    for (int s = 0; s < 16; s++)
+    for (int s = 0; s < 16; s++) begin
+      case_control[s] = table_value[16 * s];
       write_ok(SRCTAB_BASE + 13'(64 * s), table_value[16 * s] & ~32'd1);
+    end
     note("every source disabled");
 
     // Log state after five rounds, before the sixth round logs anything
@@ -2299,7 +2753,11 @@ module tb_iasi_ribs;
       else
         fail($sformatf("source %0d: %0d events in five rounds, model finds %0d", s, log_written[s], found));
     end
-    stop_rounds();
+  endtask
+
+  // Holdover at the end, the fits and the arrival wrap inside them
+  task automatic holdover_checks();
+    int wrap_round;
     if (!holdover)
       fail("no holdover after every source was lost");
     if (fits < 2)
@@ -2318,17 +2776,205 @@ module tb_iasi_ribs;
     check_log_contents();
   endtask
 
-  // rst_core_n alone in mid-traffic, then the same function again
-  task automatic test_core_reset();
+  // Switch ring: the holdover sequence, then source 15 out of holdover, over to source 14 and a silent
+  // window into holdover. Host "each" reads after every round, "four" and "five" read before and after
+  // four and five changes, and "dense" reads back to back around the updates of rounds 0 and 8.
+  bit ring_hosts_done = 1'b0;
+  bit ring_each_stop = 1'b0;
+
+  task automatic test_sw_ring();
+    fork
+      ring_hosts();
+      ring_each();
+      ring_dense();
+      ring_probes();
+    join_none
+    holdover_rounds();
+
+    // Source 15 alone once round 5 has entered holdover, so that round 6 selects it. Its number sets
+    // every SELECTED bit of slot 3.
+    wait_rounds(7);
+    while (!(round_settled[5] || round_aborted[5]))
+      @(posedge clk_core);
+    write_ok(SRCTAB_BASE + 13'(64 * 15), case_control[15]);
+    note("source 15 enabled again");
+
+    // Silence the window of round 8, which fills from the start of round 7. The window of round 7 is full by now.
+    wait_rounds(7);
+    while (core_cycle < round_high[6] + 8 * search_cycles)
+      @(posedge clk_core);
+    rx_silent = 1'b1;
+    note("inputs silent");
+
+    // Source 14 once round 6 has selected source 15, so that round 7 moves to it
+    wait_rounds(8);
+    while (!(round_settled[6] || round_aborted[6]))
+      @(posedge clk_core);
+    write_ok(SRCTAB_BASE + 13'(64 * 14), case_control[14]);
+    note("source 14 enabled again");
+    while (core_cycle < round_high[7] + 12000)
+      @(posedge clk_core);
+    rx_silent = 1'b0;
+    note("inputs back");
+
+    // Round 8, the silent one, is the last
+    wait_rounds(9);
+    stop_rounds();
+    while (switch_settles < rounds)
+      @(posedge clk_core);
+    ring_each_stop = 1'b1;
+    while (!(ring_hosts_done && ring_probes_done))
+      @(posedge clk_core);
+    holdover_checks();
+    probe_judge();
+    if (exact_status[0] == 0 || exact_status[1] == 0)
+      fail("no STATUS read served exactly at E or at E + 1");
+    if (exact_count[1] == 0 || exact_count[2] == 0)
+      fail("no SWITCH_COUNT read served exactly at E + 1 or at E + 2 of a change");
+
+    // Changes, hosts and the cases they must have met
+    switch_check_hosts();
+    if (switch_count != 5)
+      fail($sformatf("%0d changes, expected 5: source 0, holdover, source 15, source 14, holdover", switch_count));
+    if (switch_unlocated > 0)
+      fail($sformatf("%0d updates whose edge the bench could not locate", switch_unlocated));
+    if (switch_silent_changes == 0)
+      fail("no change after a round with no event");
+    if (host_pass_logged[HOST_FOUR] != 4 || host_pass_lost[HOST_FOUR] != 0)
+      fail($sformatf("host four's second pass logged %0d changes and lost %0d, expected 4 and 0", host_pass_logged[HOST_FOUR], host_pass_lost[HOST_FOUR]));
+    if (host_pass_logged[HOST_FIVE] != 4 || host_pass_lost[HOST_FIVE] != 1)
+      fail($sformatf("host five's second pass logged %0d changes and lost %0d, expected 4 and 1", host_pass_logged[HOST_FIVE], host_pass_lost[HOST_FIVE]));
+    if (host_logged[HOST_EACH] != 5 || host_lost[HOST_EACH] != 0)
+      fail($sformatf("host each logged %0d changes and lost %0d, expected 5 and 0", host_logged[HOST_EACH], host_lost[HOST_EACH]));
+    if (host_repeats[HOST_DENSE] == 0)
+      fail("no change fell between the two SWITCH_COUNT reads of a pass");
+  endtask
+
+  // Host five reads at COUNT 0 and 5, host four at COUNT 1 and 5
+  task automatic ring_hosts();
+    while (!run_bit)
+      @(posedge clk_core);
+    switch_pass(HOST_FIVE);
+    while (switch_count < 1)
+      @(posedge clk_core);
+    switch_pass(HOST_FOUR);
+    while (switch_count < 5)
+      @(posedge clk_core);
+    switch_pass(HOST_FOUR);
+    switch_pass(HOST_FIVE);
+    ring_hosts_done = 1'b1;
+  endtask
+
+  task automatic ring_each();
+    int done;
+    done = 0;
+    while (!ring_each_stop) begin
+      while (!(switch_settles > done || ring_each_stop))
+        @(posedge clk_core);
+      if (switch_settles > done) begin
+        done = switch_settles;
+        switch_pass(HOST_EACH);
+      end
+    end
+  endtask
+
+  // Single reads placed at chosen edges around the updates of rounds 1 to 7: STATUS at E and E + 1 in
+  // rounds 1 to 4, a host pass whose first SWITCH_COUNT read is served at E + 1 in round 5, and
+  // SWITCH_COUNT at E + 2 and E + 1 in rounds 6 and 7. E is predicted from the updates before it,
+  // which come alternately 9,473 and 9,474 clk_div4 periods apart.
+  bit ring_probes_done = 1'b0;
+
+  task automatic ring_probes();
+    int offsets [8] = '{0, 1, 0, 1, 0, 1, 2, 1};
+    while (!run_bit)
+      @(posedge clk_core);
+    repeat (200) @(posedge hclk);
+    probe_pause(1'b1);
+    probe_calibrate(30);
+    probe_pause(1'b0);
+    note($sformatf("probe: read offsets measured at %0d phases", probes_calibrated));
+    for (int r = 1; r <= 7; r++) begin
+      longint predicted;
+      longint aim;
+      logic [31:0] value;
+      bit ok;
+      while (!(rounds > r && round_update[r - 1] >= 0 || rounds > r + 1))
+        @(posedge clk_core);
+      if (r >= 4 && round_update[r - 2] >= 0 && round_update[r - 4] >= 0)
+        predicted = 2 * round_update[r - 2] - round_update[r - 4];
+      else if (r >= 2 && round_update[r - 2] >= 0 && round_update[r - 1] >= 0)
+        predicted = round_update[r - 1] + (round_update[r - 1] - round_update[r - 2]);
+      else if (round_update[r - 1] >= 0)
+        predicted = round_update[r - 1] + 4 * 9473;
+      else
+        continue;
+      while (core_cycle < predicted - 800)
+        @(posedge clk_core);
+      probe_pause(1'b1);
+      aim = div4_total - 1 + (predicted - last_div4_edge) / 4 + offsets[r];
+      if (r <= 4)
+        probe_read(REG_STATUS, aim, r, value, ok);
+      else if (r == 5)
+        switch_pass(HOST_DENSE, aim, r);
+      else
+        probe_read(REG_SWITCH_COUNT, aim, r, value, ok);
+      probe_pause(1'b0);
+    end
+    ring_probes_done = 1'b1;
+  endtask
+
+  // Hold the poller and background traffic around a placed read
+  bit probe_traffic;
+  bit probe_poll;
+
+  task automatic probe_pause(bit hold);
+    if (hold) begin
+      probe_traffic = traffic_enable;
+      probe_poll = poll_enable;
+      traffic_enable = 1'b0;
+      poll_enable = 1'b0;
+    end else begin
+      traffic_enable = probe_traffic;
+      poll_enable = probe_poll;
+    end
+  endtask
+
+  // Back-to-back passes from shortly before each round can end until after its update
+  task automatic ring_dense();
+    wait_rounds(1);
+    for (int r = 0; r < 9; r++) begin
+      if (r != 0 && r != 8)
+        continue;
+      wait_rounds(r + 1);
+      while (core_cycle < round_high[r] + 64 * (512 + lanes) - 1500)
+        @(posedge clk_core);
+      switch_dense(round_high[r] + round_limit + 2500);
+    end
+  endtask
+
+  // rst_core_n alone in mid-traffic, then the same function again. With the record, the reset falls in
+  // round 1, after change 1, and SWITCH_COUNT is read before, during and in the first cycle after it, and
+  // after the next round, which selects the same source again.
+  task automatic test_core_reset(bit record);
     logic [31:0] value;
+    logic [31:0] control;
     bit error;
     int slot;
+    int round;
+    int attempts;
     bring_up(1'b0);
     traffic_enable = 1'b1;
     ahb_noise = 10;
-    start_rounds(ctrl_setup);
-    wait_rounds(1);
-    wait (core_cycle >= round_high[0] + 5 * search_cycles + 700);
+    control = record ? (ctrl_setup & ~32'h0000_0F00) | 32'h0000_0100 : ctrl_setup;
+    round = record ? 1 : 0;
+    start_rounds(control);
+    wait_rounds(round + 1);
+    while (core_cycle < round_high[round] + 5 * search_cycles + 700)
+      @(posedge clk_core);
+    if (record) begin
+      switch_pass(HOST_EACH);
+      switch_expect_count("before rst_core_n", 1, 1);
+    end
 
     // Assert during a transfer, then access during and just after
     ahb_start(1'b0, REG_ID, 32'd0, 3'd2, slot);
@@ -2336,7 +2982,7 @@ module tb_iasi_ribs;
     repeat (3) @(posedge hclk);
     #(0.001 * $urandom_range(19000));
     core_reset_assert();
-    note("rst_core_n asserted in round 0");
+    note($sformatf("rst_core_n asserted in round %0d", round));
     ahb_wait(slot, 1'b0, REG_ID, 3'd2, error, value);
     if (!error && value != ID_VALUE)
       fail($sformatf("read in flight at rst_core_n returned %08h", value));
@@ -2344,14 +2990,41 @@ module tb_iasi_ribs;
     for (int i = 0; i < 6; i++) begin
       ahb_access(1'b0, REG_ID + 13'(4 * i), 32'd0, 3'd2, error, value, slot);
       ahb_access(1'b1, REG_CTRL, 32'h0000_0301, 3'd2, error, value, slot);
+      if (record)
+        ahb_access(1'b0, switch_address(i), 32'd0, 3'd2, error, value, slot);
     end
     #(3000.0 - 0.001 * $urandom_range(1000));
     core_reset_release();
-    ahb_start(1'b0, REG_CTRL, 32'd0, 3'd2, slot);
+    if (record) begin
+      int first;
+      ahb_start(1'b0, REG_SWITCH_COUNT, 32'd0, 3'd2, first);
+      ahb_start(1'b0, REG_CTRL, 32'd0, 3'd2, slot);
+      ahb_wait(first, 1'b0, REG_SWITCH_COUNT, 3'd2, error, value);
+      note($sformatf("SWITCH_COUNT in the first cycle after rst_core_n: %s", error ? "ERROR" : $sformatf("%08h", value)));
+      if (!error)
+        switch_read(REG_SWITCH_COUNT, value, slot_accept_cycle[first], slot_done_cycle[first], core_generation, "first read after rst_core_n");
+    end else begin
+      ahb_start(1'b0, REG_CTRL, 32'd0, 3'd2, slot);
+    end
     note("rst_core_n released");
     ahb_wait(slot, 1'b0, REG_CTRL, 3'd2, error, value);
     if (!error && value != CTRL_RESET)
       fail($sformatf("CTRL read just after rst_core_n returned %08h", value));
+
+    // The first read that succeeds shows the new CORE_RESETS and an empty record
+    if (record) begin
+      attempts = 0;
+      do begin
+        ahb_access(1'b0, REG_SWITCH_COUNT, 32'd0, 3'd2, error, value, slot);
+        attempts++;
+      end while (error && attempts < 200);
+      if (error)
+        fail("SWITCH_COUNT still answers ERROR 200 reads after rst_core_n");
+      else if (value != 32'h0002_0000)
+        fail($sformatf("first SWITCH_COUNT that succeeds after rst_core_n reads %08h, expected 00020000", value));
+      else
+        note($sformatf("SWITCH_COUNT reads %08h after %0d reads that ended in ERROR", value, attempts - 1));
+    end
     repeat (100) @(posedge hclk);
     check_reset_values("after rst_core_n");
     check_persistence();
@@ -2367,10 +3040,485 @@ module tb_iasi_ribs;
     read_known(REG_DPLL_STATUS, "after div_sync");
 
     // Function again
-    start_rounds(ctrl_setup);
-    wait_rounds(3);
+    start_rounds(control);
+    wait_rounds(round + 3);
     stop_rounds();
     check_log_contents();
+    if (record) begin
+      switch_pass(HOST_EACH);
+      switch_expect_count("after the next round", 1, 2);
+      if (host_restarts[HOST_EACH] != 1)
+        fail($sformatf("the host saw %0d restarts of the record, expected 1", host_restarts[HOST_EACH]));
+      switch_reset_alone();
+      switch_check_hosts();
+    end
+  endtask
+
+  // Read SWITCH_COUNT and require exactly the count and CORE_RESETS given
+  task automatic switch_expect_count(string what, int count, int resets);
+    logic [31:0] value;
+    bit error;
+    int slot;
+    ahb_access(1'b0, REG_SWITCH_COUNT, 32'd0, 3'd2, error, value, slot);
+    if (error) begin
+      fail($sformatf("%s: SWITCH_COUNT read ended in ERROR", what));
+      return;
+    end
+    switch_read(REG_SWITCH_COUNT, value, slot_accept_cycle[slot], slot_done_cycle[slot], core_generation, what);
+    if (value != {12'd0, 4'(resets), 4'd0, 12'(count)})
+      fail($sformatf("%s: SWITCH_COUNT %08h, expected COUNT %0d and CORE_RESETS %0d", what, value, count, resets));
+    else
+      note($sformatf("%s: SWITCH_COUNT %08h", what, value));
+  endtask
+
+  // rst_hclk_n alone, cutting a read of SWITCH_COUNT, with the next read presented during it; then
+  // rst_rx_n alone with a read in the first cycle after it. The record stays, and CORE_RESETS reads 1.
+  task automatic switch_reset_alone();
+    logic [31:0] value;
+    bit error;
+    int slot;
+    int after;
+    int count;
+    count = switch_count;
+    ahb_start(1'b0, REG_SWITCH_COUNT, 32'd0, 3'd2, slot);
+    while (!slot_accepted[slot])
+      @(posedge clk_core);
+    repeat (2) @(posedge hclk);
+    fork
+      pulse_hclk_reset(16);
+    join_none
+    while (rst_hclk_n)
+      @(posedge clk_core);
+    ahb_start(1'b0, REG_SWITCH_COUNT, 32'd0, 3'd2, after);
+    ahb_wait(slot, 1'b0, REG_SWITCH_COUNT, 3'd2, error, value);
+    note($sformatf("SWITCH_COUNT read cut by rst_hclk_n: %s", error ? "ERROR" : $sformatf("%08h", value)));
+    ahb_wait(after, 1'b0, REG_SWITCH_COUNT, 3'd2, error, value);
+    if (error)
+      fail("SWITCH_COUNT read presented during rst_hclk_n ended in ERROR");
+    else if (value != {12'd0, 4'd1, 4'd0, 12'(count)})
+      fail($sformatf("SWITCH_COUNT in the first cycle after rst_hclk_n reads %08h, expected COUNT %0d and CORE_RESETS 1", value, count));
+    else
+      note($sformatf("SWITCH_COUNT in the first cycle after rst_hclk_n reads %08h", value));
+    if (!error)
+      switch_read(REG_SWITCH_COUNT, value, slot_accept_cycle[after], slot_done_cycle[after], core_generation, "first read after rst_hclk_n");
+    repeat (20) @(posedge hclk);
+    switch_read_all("after rst_hclk_n");
+
+    // rst_rx_n reaches neither the record nor the count of core resets
+    pulse_rx_reset(16);
+    ahb_start(1'b0, REG_SWITCH_COUNT, 32'd0, 3'd2, slot);
+    ahb_wait(slot, 1'b0, REG_SWITCH_COUNT, 3'd2, error, value);
+    if (error || value != {12'd0, 4'd1, 4'd0, 12'(count)})
+      fail($sformatf("SWITCH_COUNT just after rst_rx_n: %s, expected COUNT %0d and CORE_RESETS 1", error ? "ERROR" : $sformatf("%08h", value), count));
+    else
+      switch_read(REG_SWITCH_COUNT, value, slot_accept_cycle[slot], slot_done_cycle[slot], core_generation, "first read after rst_rx_n");
+    switch_read_all("after rst_rx_n");
+  endtask
+
+  // One pass of the host's read rule: SWITCH_COUNT, the slots not yet seen oldest first, SWITCH_COUNT again,
+  // and the whole pass again while COUNT moved or a read ended in ERROR
+  task automatic switch_pass(int h, longint aim = -1, int round = -1);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      logic [31:0] first_word;
+      logic [31:0] last_word;
+      logic [31:0] words [$];
+      int numbers [$];
+      int generation;
+      int count;
+      int resets;
+      int seen;
+      int fresh;
+      int wanted;
+      bit restarted;
+      bit ok;
+      generation = core_generation;
+      if (attempt == 0 && aim >= 0)
+        probe_read(REG_SWITCH_COUNT, aim, round, first_word, ok);
+      else
+        host_read(h, REG_SWITCH_COUNT, first_word, ok);
+      if (!ok) begin
+        repeat (10) @(posedge hclk);
+        continue;
+      end
+      count = first_word[11:0];
+      resets = first_word[19:16];
+      restarted = host_resets[h] >= 0 && resets != host_resets[h];
+      seen = (restarted || host_resets[h] < 0) ? 0 : host_count[h];
+      fresh = (count - seen + COUNT_MODULUS) % COUNT_MODULUS;
+      if (!restarted && host_resets[h] >= 0 && fresh >= COUNT_MODULUS / 2)
+        fail($sformatf("host %s: COUNT went back from %0d to %0d", host_name[h], seen, count));
+      wanted = fresh < SWITCH_SLOTS ? fresh : SWITCH_SLOTS;
+
+      // Slots of the newest changes, oldest first
+      for (int back = wanted - 1; back >= 0 && ok; back--) begin
+        logic [31:0] selection;
+        logic [31:0] moment;
+        int number;
+        number = (count - back + COUNT_MODULUS) % COUNT_MODULUS;
+        host_read(h, REG_SWITCH_SEL + 13'(SWITCH_STRIDE * (number % SWITCH_SLOTS)), selection, ok);
+        if (ok)
+          host_read(h, REG_SWITCH_TIME + 13'(SWITCH_STRIDE * (number % SWITCH_SLOTS)), moment, ok);
+        numbers.push_back(number);
+        words.push_back(selection);
+        words.push_back(moment);
+      end
+      if (ok)
+        host_read(h, REG_SWITCH_COUNT, last_word, ok);
+      if (!ok) begin
+        repeat (10) @(posedge hclk);
+        continue;
+      end
+      if (last_word != first_word) begin
+        host_repeats[h]++;
+        note($sformatf("host %s: SWITCH_COUNT moved from %08h to %08h during its pass, which it repeats", host_name[h], first_word, last_word));
+        continue;
+      end
+
+      // Log every transition that the pass read
+      host_passes[h]++;
+      for (int i = 0; i < numbers.size(); i++) begin
+        host_transition_t entry;
+        entry.host = h;
+        entry.generation = generation;
+        entry.number = numbers[i];
+        entry.to_selection = words[2 * i][4:0];
+        entry.change_time = words[2 * i + 1];
+        entry.before_known = i > 0 || fresh == wanted;
+        entry.from_selection = i > 0 ? words[2 * i - 2][4:0] : (restarted || host_resets[h] < 0) ? 5'd0 : host_selection[h];
+        host_log.push_back(entry);
+        host_logged[h]++;
+        note($sformatf("host %s: change %0d from %s to valid %0d source %0d at %08h", host_name[h], entry.number,
+                       entry.before_known ? $sformatf("valid %0d source %0d", entry.from_selection[4], entry.from_selection[3:0]) : "a lost change",
+                       entry.to_selection[4], entry.to_selection[3:0], entry.change_time));
+      end
+      if (fresh > wanted)
+        note($sformatf("host %s: %0d changes lost before change %0d", host_name[h], fresh - wanted, numbers[0]));
+      if (restarted)
+        note($sformatf("host %s: CORE_RESETS moved from %0d to %0d, so the record restarted", host_name[h], host_resets[h], resets));
+      host_lost[h] += fresh - wanted;
+      host_pass_logged[h] = numbers.size();
+      host_pass_lost[h] = fresh - wanted;
+      host_restarts[h] += restarted;
+      host_count[h] = count;
+      host_resets[h] = resets;
+      if (numbers.size() > 0)
+        host_selection[h] = words[words.size() - 2][4:0];
+      else if (restarted)
+        host_selection[h] = 5'd0;
+      return;
+    end
+    fail($sformatf("host %s: no pass with two equal reads of SWITCH_COUNT in 64 attempts", host_name[h]));
+  endtask
+
+  // One read of a host, checked against the record
+  task automatic host_read(int h, logic [12:0] addr, output logic [31:0] value, output bit ok);
+    bit error;
+    int slot;
+    int generation;
+    generation = core_generation;
+    ahb_access(1'b0, addr, 32'd0, 3'd2, error, value, slot);
+    ok = !error && !slot_hit[slot];
+    if (ok)
+      switch_read(addr, value, slot_accept_cycle[slot], slot_done_cycle[slot], generation, {"host ", host_name[h]});
+  endtask
+
+  // Passes back to back until the given core cycle
+  task automatic switch_dense(longint end_cycle);
+    while (core_cycle < end_cycle)
+      switch_pass(HOST_DENSE);
+  endtask
+
+  // Every transition that a host logged against the bench's own changes
+  task automatic switch_check_hosts();
+    int checked;
+    switch_check_reads();
+    checked = 0;
+    foreach (host_log[i]) begin
+      int index;
+      int previous;
+      logic [4:0] previous_selection;
+      index = switch_index(host_log[i].generation, host_log[i].number);
+      if (index < 0) begin
+        fail($sformatf("host %s logged change %0d, which the bench did not see", host_name[host_log[i].host], host_log[i].number));
+        continue;
+      end
+      if (host_log[i].to_selection != switch_changes[index].selection)
+        fail($sformatf("host %s: change %0d to %02h, the bench has %02h", host_name[host_log[i].host], host_log[i].number,
+                       host_log[i].to_selection, switch_changes[index].selection));
+      if (switch_changes[index].time_known && host_log[i].change_time != switch_changes[index].change_time)
+        fail($sformatf("host %s: change %0d at %08h, the update was at %08h (%0d units off)", host_name[host_log[i].host],
+                       host_log[i].number, host_log[i].change_time, switch_changes[index].change_time, $signed(host_log[i].change_time - switch_changes[index].change_time)));
+      previous = host_log[i].number > 1 ? switch_index(host_log[i].generation, host_log[i].number - 1) : -1;
+      previous_selection = previous >= 0 ? switch_changes[previous].selection : 5'd0;
+      if (host_log[i].before_known && host_log[i].from_selection != previous_selection)
+        fail($sformatf("host %s: change %0d from %02h, the bench has %02h", host_name[host_log[i].host], host_log[i].number,
+                       host_log[i].from_selection, previous_selection));
+      checked++;
+    end
+    for (int h = 0; h < HOSTS; h++) begin
+      if (host_passes[h] > 0)
+        note($sformatf("host %s: %0d passes, %0d repeated, %0d changes logged, %0d lost, %0d restarts", host_name[h],
+                       host_passes[h], host_repeats[h], host_logged[h], host_lost[h], host_restarts[h]));
+    end
+    note($sformatf("switch record: %0d updates, %0d changes, %0d held back by hysteresis, %0d update edges not located, %0d reads checked, %0d dropped at a reset, %0d host transitions checked",
+                   switch_updates, switch_changes.size(), switch_held, switch_unlocated, switch_reads_checked, switch_reads_dropped, checked));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Serving edges of single reads
+
+  // A read on an idle bus is served at clk_div4 edge d0 + m + c, where d0 is the first clk_div4 served
+  // after the hclk served that takes its address phase. m depends only on where that hclk served falls in
+  // the clk_div4 period, and the bench measures it with DPLL_STATUS while the DPLL inputs change after
+  // every clk_div4 served: an input set just after edge e is read by a read served at e + c. STATUS
+  // reads around an update then give c, because STATUS shows an update from edge E + 1 on.
+  localparam int PROBE_IDLE = 12;
+  localparam int PHASES = 100;
+
+  typedef struct {
+    logic [12:0] addr;
+    logic [31:0] value;
+    longint      accept_ps;
+    int          round;
+    int          generation;
+    bit          aimed;
+  } probe_t;
+
+  probe_t probes [$];
+  int     probe_offset [PHASES];
+  bit     probe_offset_known [PHASES];
+  bit     probe_offset_bad [PHASES];
+  int     probes_calibrated = 0;
+  int     probe_c = -1;
+  int     exact_status [4];
+  int     exact_count [4];
+
+  initial begin
+    for (int k = 0; k < PHASES; k++) begin
+      probe_offset_known[k] = 1'b0;
+      probe_offset_bad[k] = 1'b0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      exact_status[k] = 0;
+      exact_count[k] = 0;
+    end
+  end
+
+  // Index of the first clk_div4 edge after a time, and where that time falls in the period
+  function automatic longint div4_after(longint at_ps, output int phase);
+    longint period;
+    longint index;
+    period = 4 * core_whole_ps;
+    index = div4_total - 1;
+    while (index > 0 && index > div4_total - DIV4_RING + 1 && div4_ps[(index - 1) % DIV4_RING] > at_ps)
+      index--;
+    if (div4_ps[index % DIV4_RING] <= at_ps) begin
+
+      // A time after the last served so far: count the edges to come at the present period
+      longint ahead;
+      ahead = (at_ps - div4_ps[index % DIV4_RING]) / period + 1;
+      phase = int'((at_ps - div4_ps[index % DIV4_RING]) % period / 1000);
+      return index + ahead;
+    end
+    phase = int'((at_ps - div4_ps[(index - 1) % DIV4_RING]) / 1000);
+    return index;
+  endfunction
+
+  function automatic longint div4_index(longint cycle);
+    for (longint index = div4_total - 1; index >= 0 && index > div4_total - DIV4_RING; index--) begin
+      if (div4_cycle[index % DIV4_RING] == cycle)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit bus_idle();
+    return ahb_queue.size() == 0 && !data_ours && !data_other && address_phase.id < 0 &&
+           now_ps() - bus_done_ps >= longint'(PROBE_IDLE * hclk_period * 1000.0);
+  endfunction
+
+  // One read on an idle bus. With aim of 0 or more, the address phase is placed so that the read is
+  // served at that clk_div4 edge, taking c as 2 until STATUS has given it; else it goes at once.
+  task automatic probe_read(logic [12:0] addr, longint aim, int round, output logic [31:0] value, output bit ok);
+    int slot;
+    bit error;
+    bit placed;
+    probe_t entry;
+    placed = 1'b0;
+    ok = 1'b0;
+    while (!placed) begin
+      @(posedge hclk);
+      #2;
+      if (!bus_idle())
+        continue;
+      if (aim >= 0) begin
+        longint accept_ps;
+        longint first;
+        int phase;
+        accept_ps = hclk_edge_ps + 2 * longint'(hclk_period * 1000.0);
+        first = div4_after(accept_ps, phase);
+        if (!probe_offset_known[phase] || probe_offset_bad[phase])
+          continue;
+        if (first + probe_offset[phase] + (probe_c >= 0 ? probe_c : 2) < aim)
+          continue;
+        if (first + probe_offset[phase] + (probe_c >= 0 ? probe_c : 2) > aim) begin
+          note($sformatf("probe of %04h missed its served", addr));
+          return;
+        end
+      end
+      ahb_start(1'b0, addr, 32'd0, 3'd2, slot);
+      placed = 1'b1;
+      if (aim >= 0)
+        note($sformatf("probe of %04h placed to be served at clk_div4 edge %0d", addr, aim));
+    end
+    ahb_wait(slot, 1'b0, addr, 3'd2, error, value);
+    if (error || slot_hit[slot])
+      return;
+    ok = 1'b1;
+    entry.addr = addr;
+    entry.value = value;
+    entry.accept_ps = slot_accept_ps[slot];
+    entry.round = round;
+    entry.generation = core_generation;
+    entry.aimed = aim >= 0;
+    probes.push_back(entry);
+    if (switch_register(addr))
+      switch_read(addr, value, slot_accept_cycle[slot], slot_done_cycle[slot], core_generation, "probe");
+    else if (addr == REG_DPLL_STATUS)
+      check_known_read(addr, value, slot_accept_cycle[slot], slot_done_cycle[slot], "probe");
+  endtask
+
+  // Measure m at every phase with DPLL_STATUS, while the inputs change after every clk_div4 served
+  task automatic probe_calibrate(int count);
+    int saved_rate;
+    saved_rate = dpll_input_rate;
+    dpll_input_rate = 1;
+    repeat (8) @(posedge clk_core);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] value;
+      bit ok;
+      while (!bus_idle())
+        @(posedge hclk);
+      repeat ($urandom_range(4)) @(posedge hclk);
+      probe_read(REG_DPLL_STATUS, -1, -1, value, ok);
+      if (ok) begin
+        longint first;
+        longint input_edge;
+        int phase;
+        probe_t entry;
+        entry = probes[probes.size() - 1];
+        first = div4_after(entry.accept_ps, phase);
+        input_edge = -1;
+        foreach (dpll_input_history[j]) begin
+          if (dpll_input_history[j].value == value[24:0])
+            input_edge = div4_index(dpll_input_history[j].cycle);
+        end
+        if (input_edge < 0) begin
+          note($sformatf("DPLL_STATUS probe read %08h, which no recent input had", value));
+        end else if (!probe_offset_known[phase]) begin
+          probe_offset[phase] = int'(input_edge - first);
+          probe_offset_known[phase] = 1'b1;
+          probes_calibrated++;
+        end else if (probe_offset[phase] != int'(input_edge - first)) begin
+          probe_offset_bad[phase] = 1'b1;
+          note($sformatf("reads at phase %0d ns were served %0d and %0d edges after it", phase, probe_offset[phase], input_edge - first));
+        end
+      end
+    end
+    dpll_input_rate = saved_rate;
+    for (int k = 0; k < PHASES; k++) begin
+      if (probe_offset_known[k])
+        note($sformatf("a read whose address phase falls %0d ns into a clk_div4 period is served %0d edges after the next one, less c",
+                       k, probe_offset[k]));
+    end
+  endtask
+
+  // Serving edge of a probe, less c
+  function automatic longint probe_edge(probe_t entry, output bit known);
+    longint first;
+    int phase;
+    first = div4_after(entry.accept_ps, phase);
+    known = probe_offset_known[phase] && !probe_offset_bad[phase];
+    return first + probe_offset[phase];
+  endfunction
+
+  // Judge the probes once every update is known: STATUS first, which gives c, then SWITCH_COUNT
+  task automatic probe_judge();
+    bit [7:0] possible;
+    possible = 8'hFF;
+    foreach (probes[i]) begin
+      longint served;
+      longint update;
+      bit known;
+      bit shown;
+      int r;
+      r = probes[i].round;
+      if (probes[i].addr != REG_STATUS || r < 0 || round_update[r] < 0)
+        continue;
+      served = probe_edge(probes[i], known);
+      update = div4_index(round_update[r]);
+      if (!known || update < 0)
+        continue;
+      shown = probes[i].value[31:16] == 16'(round_completed[r]);
+      if (!shown && probes[i].value[31:16] != 16'(round_completed[r] - 1)) begin
+        fail($sformatf("probe: STATUS %08h around the update of round %0d, ROUND_COUNT neither %0d nor %0d",
+                       probes[i].value, r, round_completed[r] - 1, round_completed[r]));
+        continue;
+      end
+      for (int c = 0; c < 8; c++) begin
+        if ((served + c >= update + 1) != shown)
+          possible[c] = 1'b0;
+      end
+    end
+    probe_c = -1;
+    for (int c = 0; c < 8; c++) begin
+      if (possible[c] && probe_c < 0)
+        probe_c = c;
+    end
+    if (possible == 8'd0) begin
+      fail("probe: no serving edge agrees with every STATUS read around an update");
+      return;
+    end
+    if ($countones(possible) > 1) begin
+      fail($sformatf("probe: STATUS reads leave c at any of %08b", possible));
+      return;
+    end
+    note($sformatf("probe: STATUS shows each update from edge E + 1 on with c = %0d", probe_c));
+
+    // Each read against the rules: STATUS from E + 1 on, SWITCH_COUNT from E + 2 on
+    foreach (probes[i]) begin
+      longint served;
+      longint update;
+      bit known;
+      bit shown;
+      int offset;
+      int r;
+      r = probes[i].round;
+      if (r < 0 || round_update[r] < 0 || (probes[i].addr != REG_STATUS && probes[i].addr != REG_SWITCH_COUNT))
+        continue;
+      served = probe_edge(probes[i], known) + probe_c;
+      update = div4_index(round_update[r]);
+      if (!known || update < 0)
+        continue;
+      offset = int'(served - update);
+      if (probes[i].addr == REG_STATUS) begin
+        if (offset >= 0 && offset < 4)
+          exact_status[offset]++;
+        note($sformatf("probe: STATUS served at E %s %0d of round %0d reads %08h", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, r, probes[i].value));
+      end else begin
+        if (round_switch_count[r] == (r > 0 ? round_switch_count[r - 1] : 0))
+          continue;
+        shown = probes[i].value[11:0] == 12'(round_switch_count[r]);
+        if (offset >= 0 && offset < 4)
+          exact_count[offset]++;
+        note($sformatf("probe: SWITCH_COUNT served at E %s %0d of round %0d reads %08h", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, r, probes[i].value));
+        if (shown != (offset >= 2))
+          fail($sformatf("probe: SWITCH_COUNT served at E + %0d of round %0d reads COUNT %0d, the %s value", offset, r,
+                         probes[i].value[11:0], shown ? "new" : "old"));
+      end
+    end
+    note($sformatf("probe: exact STATUS reads at E + 0 to 3: %0d %0d %0d %0d, exact SWITCH_COUNT reads: %0d %0d %0d %0d",
+                   exact_status[0], exact_status[1], exact_status[2], exact_status[3], exact_count[0], exact_count[1], exact_count[2], exact_count[3]));
   endtask
 
   // Table, replicas and log entries survive rst_core_n
@@ -2640,6 +3788,9 @@ module tb_iasi_ribs;
     if (cut_transfers == 0 || whole_transfers == 0)
       fail("rst_core_n sweep missed either end of the transfer");
 
+    // CORE_RESETS has wrapped through the sweep's resets
+    switch_read_all("after the rst_core_n sweep");
+
     // All three at their minimum lengths, with random offsets
     for (int i = 0; i < 4; i++)
       reset_together();
@@ -2874,6 +4025,7 @@ module tb_iasi_ribs;
     expect_read(REG_WINDOW_TS, 32'd0, what);
     for (int s = 0; s < 16; s++)
       expect_read(REG_LOG_STATE + 13'(4 * s), 32'd0, what);
+    switch_read_all(what);
   endtask
 
   // Register map, responses and collisions
@@ -2913,7 +4065,7 @@ module tb_iasi_ribs;
     note("unmapped addresses and log writes refused");
 
     // Read-only registers keep their values
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < $size(READ_ONLY); i++)
       write_ok(READ_ONLY[i], $urandom);
     for (int s = 0; s < 16; s++)
       write_ok(REG_LOG_STATE + 13'(4 * s), $urandom);
@@ -3309,6 +4461,8 @@ module tb_iasi_ribs;
       end else if (addr >= REG_LOG_STATE && addr < 13'h0080) begin
         if (!log_state_allowed((addr - REG_LOG_STATE) >> 2, value, first, last))
           fail($sformatf("%s: LOG_STATE[%0d] read %08h", what, (addr - REG_LOG_STATE) >> 2, value));
+      end else if (switch_register(addr)) begin
+        switch_read(addr, value, first, last, core_generation, what);
       end else if (region == 1) begin
         int word;
         word = (addr - SRCTAB_BASE) >> 2;
@@ -3460,7 +4614,11 @@ module tb_iasi_ribs;
           addrs.push_back(REG_LOG_STATE + 13'(4 * s));
         read_known_list(addrs, $sformatf("round %0d", r));
       end
-      note($sformatf("round %0d settled: qualified %04h, steer %08h, holdover %0d", r, qualified, steer, holdover));
+
+      // Switch record after the update
+      switch_read_all($sformatf("round %0d", r));
+      switch_settles++;
+      note($sformatf("round %0d settled: qualified %04h, steer %08h, holdover %0d, %0d changes", r, qualified, steer, holdover, switch_count));
     endtask
 
 
@@ -3577,6 +4735,8 @@ module tb_iasi_ribs;
       "workload": watchdog_us = 2600.0;
       "case": watchdog_us = 3000.0;
       "holdover": watchdog_us = 4000.0;
+      "sw_ring": watchdog_us = 7000.0;
+      "sw_core_reset": watchdog_us = 3200.0;
       "drift", "age_clear": watchdog_us = 7000.0;
       "log_wrap": watchdog_us = 40000.0;
       "core_reset", "rx_reset", "ahb": watchdog_us = 2600.0;
@@ -3584,8 +4744,8 @@ module tb_iasi_ribs;
     endcase
     case (test_name)
       "workload", "rx_reset": rephase = 0;
-      "holdover", "hclk_reset", "case": rephase = 1;
-      "core_reset", "reset_sweep", "ahb": rephase = 2;
+      "holdover", "hclk_reset", "case", "sw_ring": rephase = 1;
+      "core_reset", "reset_sweep", "ahb", "sw_core_reset": rephase = 2;
       "reset_random": rephase = seed % 3;
       "drift", "log_wrap": rephase = 2;
       "age_clear": rephase = 1;
@@ -3594,7 +4754,9 @@ module tb_iasi_ribs;
     case (test_name)
       "workload": test_workload();
       "holdover": test_holdover();
-      "core_reset": test_core_reset();
+      "core_reset": test_core_reset(1'b0);
+      "sw_ring": test_sw_ring();
+      "sw_core_reset": test_core_reset(1'b1);
       "rx_reset": test_rx_reset();
       "hclk_reset": test_hclk_reset();
       "reset_sweep": test_reset_sweep();
@@ -3608,7 +4770,10 @@ module tb_iasi_ribs;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     process_events(core_cycle);
+    switch_check_reads();
     dpll_checkpoint(dpll_checked_value, dpll_checked_value, core_cycle, "end of run");
+    note($sformatf("switch record: %0d changes, %0d reads checked, %0d dropped at a reset, %0d left unchecked",
+                   switch_changes.size(), switch_reads_checked, switch_reads_dropped, switch_pending.size()));
     note($sformatf("%0d rounds, %0d events, %0d div_sync pulses", rounds, events_total, sync_count));
     note($sformatf("local time: %0d windows found by WINDOW_TS, %0d steady, %0d with a stamp edge within 2 ps of clk_core, %0d of them one unit off",
                    windows_matched, windows_steady, windows_near, windows_off));
