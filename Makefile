@@ -1,6 +1,6 @@
 # Iasi-RIBS build
 
-.PHONY: all ci check signoff signoff-base handoff clean help
+.PHONY: all ci check signoff handoff clean help
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG := signoff/iasi_ribs.toml
@@ -32,9 +32,6 @@ SHELL := /bin/bash
 # Hand-off views
 -include Makefile.handoff
 
-# Release 1.2 switch record, on a patched copy
--include Makefile.eco
-
 help:
 	@echo "make bench      run every testbench run in the simulator"
 	@echo "make bench-verilator  build and run sign-off's runs and the age clear in Verilator"
@@ -42,20 +39,14 @@ help:
 	@echo "make window-time simulate the window's local time alone against the model's vectors"
 	@echo "make place      synthesis, floorplan, power grid, scan swap and global placement"
 	@echo "make check      the checks that every landing runs"
-	@echo "make signoff    rebuild both layouts to GDS, release 1.1's and the switch record ECO on it, and sign off each"
-	@echo "make signoff-base  the same for release 1.1's layout alone"
-	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC of both layouts, release 1.1's into build/handoff"
-	@echo "                and the switch record ECO's into build/eco/handoff"
-	@echo "make handoff-base, make eco-handoff  the views of one layout"
+	@echo "make signoff    rebuild the layout to GDS, sign it off and run the project's own checks on it"
+	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC of the layout into build/handoff, and their checks"
 
-# Landing checks: bench, mutants, coverage, the same on the switch record's patched copy, model self-checks, window time, bench runs in the simulator, flow to global placement, equivalence, reset check, early sign-off, floorplan
+# Landing checks: bench, mutants, coverage, model self-checks, window time, bench runs in the simulator, flow to global placement, equivalence, reset check, early sign-off, floorplan
 CI := build/ci
 check:
 	@echo "check: sign-off lock, design, bench, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/function
-	@echo "check: the switch record's patched copy, with its own configuration's lock, design, bench, mutants and coverage"
-	$(MAKE) eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/eco_function
 	@echo "check: reference model self-checks"
 	python3 -m model.selftest
 	@echo "check: window local time alone"
@@ -73,22 +64,6 @@ check:
 	@echo "check: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI)/early
 	@echo "check: all passed"
-
-# Both levels, release 1.1's layout and the switch record's ECO on it, each run when the other fails
-signoff:
-	@rm -f $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); status=0; \
-	    $(MAKE) --no-print-directory signoff-base || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; \
-	    echo "signoff: release 1.1 layout $$(tail -1 $(SIGNOFF_LOG) 2>/dev/null)"; \
-	    echo "signoff: switch record ECO $$(tail -1 $(ECO_SIGNOFF_LOG) 2>/dev/null)"; \
-	    exit $$status
-
-# Views of both layouts, each built when the other fails
-handoff:
-	@status=0; \
-	    $(MAKE) --no-print-directory handoff-base || status=1; \
-	    $(MAKE) --no-print-directory eco-handoff || status=1; \
-	    exit $$status
 
 ci:
 	./.ci/run
