@@ -42,7 +42,7 @@ help:
 	@echo "make signoff    rebuild the layout to GDS, sign it off and run the project's own checks on it"
 	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC of the layout into build/handoff, and their checks"
 
-# Landing checks: bench, mutants, coverage, model self-checks, window time, bench runs in the simulator, flow to global placement, equivalence, reset check, early sign-off, floorplan
+# Landing checks: bench, mutants, coverage, model self-checks, window time, bench runs in the simulator, flow to global placement, floorplan, spare clusters, equivalence, reset check, early sign-off
 CI := build/ci
 check:
 	@echo "check: sign-off lock, design, bench, mutants and coverage"
@@ -57,6 +57,8 @@ check:
 	$(MAKE) place
 	@echo "check: floorplan"
 	$(MAKE) check_floorplan
+	@echo "check: spare clusters"
+	$(MAKE) check_spares
 	@echo "check: equivalence of the synthesized and placed netlists with the RTL"
 	$(MAKE) equiv
 	@echo "check: four-state reset"

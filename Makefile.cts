@@ -3,7 +3,7 @@
 CTS := build/cts
 CTS_THREADS := 4
 CTS_INPUT ?= $(PLACED)
-CTS_SETTINGS := flow/settings/place.tcl flow/settings/cts.tcl flow/clock_procs.tcl
+CTS_SETTINGS := flow/settings/place.tcl flow/settings/cts.tcl flow/clock_procs.tcl flow/scan_procs.tcl
 FAST_LIB ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TYPICAL_LIB ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SHIFT_SDC := constraints/shift.sdc

@@ -3,6 +3,7 @@
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source $::env(CTS_HOOKS)
+source flow/scan_procs.tcl
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(FLOW_PREVIOUS).odb
 foreach lib [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)] {
@@ -31,15 +32,6 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 proc new_cell {master_name name x y} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
@@ -49,48 +41,6 @@ proc new_cell {master_name name x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     return $inst
-}
-
-# Name the tree of a clock net by walking up through gates and buffers
-array set tree_of {}
-foreach {tree root} $scan_trees {
-    if {$root ne ""} {
-        set tree_root($root) $tree
-    }
-}
-
-proc tree_of_net {net} {
-    global tree_of tree_root
-    set name [$net getName]
-    if {[info exists tree_of($name)]} {
-        return $tree_of($name)
-    }
-    set tree ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "clk_core"} {
-            set tree clk_core
-        }
-    }
-    set driver [driver_of $net]
-    if {$tree eq "" && $driver ne "NULL"} {
-        set inst [$driver getInst]
-        if {[info exists tree_root([$inst getName])]} {
-            set tree $tree_root([$inst getName])
-        } else {
-            foreach pin {CLK A} {
-                set input [$inst findITerm $pin]
-                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                    set tree [tree_of_net [$input getNet]]
-                    break
-                }
-            }
-        }
-    }
-    if {$tree eq ""} {
-        error "scan stitch: no clock tree reaches net $name"
-    }
-    set tree_of($name) $tree
-    return $tree
 }
 
 # Sort the scan flops into their trees
