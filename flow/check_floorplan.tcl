@@ -295,5 +295,37 @@ foreach layer $high_layers {
 }
 verdict [expr {$high_wires == 0}] "$high_wires signal wire shapes above met4"
 
+# Check the footprint against the frozen table: die, pin shapes, macro places and supply straps
+source flow/footprint.tcl
+set frozen {}
+set table [open $footprint_table]
+while {[gets $table line] >= 0} {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+        lappend frozen [split $line "\t"]
+    }
+}
+close $table
+set actual [footprint_rows]
+foreach kind {die pin macro strap} {
+    array unset want
+    array unset have
+    foreach row [lsearch -all -inline -index 0 $frozen $kind] {
+        set want($row) 1
+    }
+    foreach row [lsearch -all -inline -index 0 $actual $kind] {
+        set have($row) 1
+    }
+    set missing [lsort [lmap row [array names want] {expr {[info exists have($row)] ? [continue] : $row}}]]
+    set extra [lsort [lmap row [array names have] {expr {[info exists want($row)] ? [continue] : $row}}]]
+    set text "[array size want] $kind rows of $footprint_table, [llength $missing] missing, [llength $extra] not in it"
+    if {[llength $missing]} {
+        append text ", first missing: [lindex $missing 0]"
+    }
+    if {[llength $extra]} {
+        append text ", first not in it: [lindex $extra 0]"
+    }
+    verdict [expr {[array size want] > 0 && ![llength $missing] && ![llength $extra]}] $text
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -1,6 +1,7 @@
 # Iasi-RIBS floorplan
 
 source flow/settings/floorplan.tcl
+source flow/settings/pdn.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # Read the netlist
@@ -200,41 +201,35 @@ foreach {low high width} $east_gaps {
     soft_blockage $mouth $low [expr {$mouth + $depth}] $high
     puts [format "floorplan: east channel %.2f to %.2f um, mouth at %.2f um, blocked for %.2f um" $low $high $mouth $depth]
 }
-set west_mouth [expr {$core_left + $west_width}]
-set east_mouth [expr {$core_right - $east_width}]
 
-# Place the clock pins at the foot of the central channel
-set middle [expr {($west_mouth + $east_mouth) / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_v -location [list $middle 0] -force_to_die_boundary
-place_pin -pin_name clk_rx -layer $pin_layer_v -location [list [expr {$middle - 40}] 0] -force_to_die_boundary
-place_pin -pin_name hclk -layer $pin_layer_v -location [list [expr {$middle + 40}] 0] -force_to_die_boundary
-
-# Place the other pins by side, facing the channels they feed
-proc ports_matching {patterns skip} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            set name [get_full_name $port]
-            if {$name ni $skip} {
-                lappend names $name
-            }
-        }
+# Place every pin on its frozen shape
+# The chip floorplan takes release 1.1's footprint, so each pin keeps the layer and box of the
+# footprint table, not a place that the pin placer would choose for this netlist. The supply
+# pins are the met5 straps, which the power grid stage draws.
+set tech [[ord::get_db] getTech]
+set table [open $footprint_table]
+set placed_pins 0
+while {[gets $table line] >= 0} {
+    lassign [split $line "\t"] kind name layer x0 y0 x1 y1
+    if {$kind ne "pin" || $name in [list $power_net $ground_net]} {
+        continue
     }
-    return $names
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: the footprint table names pin $name, which the netlist lacks"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+    incr placed_pins
 }
-
-set rx_channel [lrange $west_gaps 3 4]
-set evt_channel [lrange $east_gaps 0 1]
-set dpll_channel [lrange $east_gaps 3 4]
-set_io_pin_constraint -pin_names [ports_matching $west_pins {}] \
-    -region left:[join [lmap y $rx_channel {format %.2f $y}] -]
-set_io_pin_constraint -pin_names [ports_matching $east_upper_pins {}] \
-    -region right:[join [lmap y $evt_channel {format %.2f $y}] -]
-set_io_pin_constraint -pin_names [ports_matching $east_lower_pins {}] \
-    -region right:[join [lmap y $dpll_channel {format %.2f $y}] -]
-set_io_pin_constraint -pin_names [ports_matching $south_pins $clock_pins] \
-    -region bottom:[format %.2f-%.2f $west_mouth $east_mouth]
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance $pin_pitch_tracks -min_distance_in_tracks
+close $table
+foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]]} {
+        error "floorplan: pin [$bterm getName] has no shape in $footprint_table"
+    }
+}
+puts "floorplan: $placed_pins pins placed from $footprint_table"
 
 # Save the stage
 write_db $::env(FLOW_STAGE).odb

@@ -100,16 +100,24 @@ foreach inst [$block getInsts] {
     lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
         [tree_of_net [[$inst findITerm CLK] getNet]]]
 }
+# Give each cluster the tree of most flops within reach of it, or clk_core where none lies so near
+# A cluster far from every sink of a tree built from its gate would stretch that whole tree, while
+# clk_core's trunk gives a far cluster a root of its own.
+set reach [expr {$spare_reach * $dbu}]
 set domains {}
 foreach centre $centres {
     lassign $centre cx cy
     set near {}
     foreach flop $flops {
         lassign $flop fx fy tree
-        lappend near [list [expr {abs($fx - $cx) + abs($fy - $cy)}] $tree]
+        set distance [expr {hypot($fx - $cx, $fy - $cy)}]
+        if {$distance <= $reach} {
+            lappend near [list $distance $tree]
+        }
     }
     array unset votes
-    foreach pair [lrange [lsort -integer -index 0 $near] 0 [expr {$spare_domain_flops - 1}]] {
+    set votes(clk_core) 0
+    foreach pair [lrange [lsort -real -index 0 $near] 0 [expr {$spare_domain_flops - 1}]] {
         incr votes([lindex $pair 1])
     }
     set best ""

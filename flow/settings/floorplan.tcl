@@ -47,9 +47,8 @@ set west_pins {rx_*}
 set east_upper_pins {evt_* div_sync}
 set east_lower_pins {dpll_*}
 set south_pins {ahb_* clk_core clk_rx hclk rst_* scan_*}
-set clock_pins {clk_core clk_rx hclk}
-set pin_layer_h met3
-set pin_layer_v met2
 
-# The DPLL port needs every met3 track of its channel.
-set pin_pitch_tracks 1
+# Frozen footprint
+# Release 1.1's die, pin shapes, macro places and supply straps, which the chip floorplan holds;
+# the floorplan places the pins from it and the floorplan check compares the layout with it.
+set footprint_table flow/footprint.tsv

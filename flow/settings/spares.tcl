@@ -23,5 +23,5 @@ set spare_min_height 20.0
 # spacing rule, so the cells keep two sites apart and off the taps.
 set spare_gap_sites 2
 
-# Flops whose clock trees name a cluster's domain
+# Most flops within reach whose clock trees name a cluster's domain
 set spare_domain_flops 50
