@@ -315,7 +315,7 @@ Registers
 
 Addresses 0x030 to 0x03F and 0x0A0 to 0x0FF are unmapped, and bits that the table does not list read 0. ``ROUND_COUNT`` counts completed rounds and wraps. ``PHASED`` is set by the first ``div_sync`` after ``rst_core_n``. ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``, except CORE_RESETS, which is kept in hclk and reset by ``rst_hclk_n`` alone. The reset value of ``SWITCH_COUNT`` is the one read after both resets.
 
-``SWITCH_COUNT``, ``SWITCH_SEL`` and ``SWITCH_TIME`` (k = 0 to 3) form the switch record, and exist from release 1.2. In release 1.1 and before, 0x02C and 0x080 to 0x09F are unmapped too. The record, its time and the rule by which you read it are in the specification, section Switch record. The record's registers are read only, reading them has no side effect, and writes to them are ignored and complete with OKAY.
+``SWITCH_COUNT``, ``SWITCH_SEL`` and ``SWITCH_TIME`` (k = 0 to 3) form the switch record. They exist from release 1.2, which added them by ECO, and from release 2.0 they are part of the design like every other register. In release 1.1 and before, 0x02C and 0x080 to 0x09F are unmapped too. The record, its time and the rule by which you read it are in the specification, section Switch record. The record's registers are read only, reading them has no side effect, and writes to them are ignored and complete with OKAY.
 
 Source table
 ~~~~~~~~~~~~

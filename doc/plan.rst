@@ -187,7 +187,7 @@ The DPLL ports are timed on clk_div4, since the DPLL's own divider is phased by 
 Switch record
 ~~~~~~~~~~~~~
 
-The switch record lets the host see every change of the selected reference and when it took effect. ``STATUS`` shows only the current selection, and a round lasts about 0.47 ms, so a change and its return can both fall between two polls (design review W1). The record and its registers exist from release 1.2. They are added as an ECO on the routed layout of release 1.1, in which their addresses are unmapped, and the frozen RTL and scripts of release 1.1 stay as they are.
+The switch record lets the host see every change of the selected reference and when it took effect. ``STATUS`` shows only the current selection, and a round lasts about 0.47 ms, so a change and its return can both fall between two polls (design review W1). The record and its registers exist from release 1.2, which added them by ECO to the routed layout of release 1.1, where their addresses are unmapped. From release 2.0 the record is part of the design like any other unit. Its 182 flops (177 on clk_div4 and 5 on hclk) are ordinary registers, placed with the rest of the logic from synthesis and clocked and scanned in the ordinary clock trees and chains.
 
 A change is a selection update at the end of a round after which SELECTED_VALID differs from its value before the update, or after which both values are 1 and SELECTED differs. Entering holdover and leaving it are changes, so the first selection after ``rst_core_n`` is change 1. An update that leaves the selection as it was is no change, even if the steering word moved.
 
@@ -229,7 +229,7 @@ A CORE_RESETS that differs from your previous pass means that ``rst_core_n`` res
 Structure
 ^^^^^^^^^
 
-The record is built to be added to a routed layout. It is two new modules, ``ribs_switch_record`` on clk_div4 and ``ribs_core_resets`` on hclk, which read only registers of the release 1.1 design: SELECTED and SELECTED_VALID in ``ribs_select``, ``core_time`` in ``ribs_clkgen``, the word address of the read that the register block serves, and the clk_div4 bridge's synchronized ready flag. The record's read data is 0 outside its own addresses and is ORed onto the register block's read data, which is 0 at those addresses. The slave's address decode is widened by an OR in the same way.
+The record is two modules, ``ribs_switch_record`` on clk_div4 and ``ribs_core_resets`` on hclk, which read only registers of the other units: SELECTED and SELECTED_VALID in ``ribs_select``, ``core_time`` in ``ribs_clkgen``, the word address of the read that the register block serves, and the clk_div4 bridge's synchronized ready flag. This is the form in which release 1.2 could add the record to a routed layout without changing the logic around it. The record's read data is 0 outside its own addresses and is ORed onto the register block's read data, which is 0 at those addresses. The slave's address decode is widened by an OR in the same way.
 
 Clocking
 --------
@@ -595,4 +595,6 @@ The window's local time is computed in ``ribs_window_time``, a module of its own
 RTL freeze
 ----------
 
-The RTL was first frozen at commit ``04441c0``, and the outline of that RTL at 46% starting utilization was frozen with it: a die of 1,983.98 x 1,498.72 um (2,973,431 um2) and a core of 1,933.38 x 1,444.32 um, which the floorplan now takes as fixed. The RTL was changed after that freeze for local time (design review S1, with T1 to T4), because arrivals counted in clk_rx samples never showed a clk_core error to the DPLL that steers clk_core. It is frozen again at commit ``449a74c``, the last commit that changes ``rtl/``; equivalence, the four-state reset check and the flow were run again on it. Its netlist starts at 47.44% utilization at the frozen outline, within the floorplan check's 46% plus or minus 2 points (run record "Fixed outline"). A later RTL change needs a reason from a report, a review or a failing test, and goes into the commit that makes it.
+The RTL was first frozen at commit ``04441c0``, and the outline of that RTL at 46% starting utilization was frozen with it: a die of 1,983.98 x 1,498.72 um (2,973,431 um2) and a core of 1,933.38 x 1,444.32 um, which the floorplan now takes as fixed. The RTL was changed after that freeze for local time (design review S1, with T1 to T4), because arrivals counted in clk_rx samples never showed a clk_core error to the DPLL that steers clk_core. It was frozen again at commit ``449a74c``, the RTL of releases 1.0 and 1.1, and equivalence, the four-state reset check and the flow were run again on it. Its netlist starts at 47.44% utilization at the frozen outline, within the floorplan check's 46% plus or minus 2 points (run record "Fixed outline"). A later RTL change needs a reason from a report, a review or a failing test, and goes into the commit that makes it.
+
+Release 1.2 added the switch record by ECO to release 1.1's routed layout, with the RTL change as a patch on a copy of the frozen sources. Release 2.0 takes that patched RTL into ``rtl/`` unchanged at commit ``bd965f5`` (two new modules, ``ribs_switch_record`` and ``ribs_core_resets``, and edits to ``iasi_ribs``, ``ribs_ahb`` and ``ribs_clkgen``), and the bench of release 1.2 into ``tb/``. The equivalence check compares the 2.0 netlist with that RTL. The 2.0 layout is built again from synthesis at release 1.1's footprint, so no ECO flow remains. Releases 1.1 and 1.2 are rebuilt from their release commits, which the README names.
