@@ -3,7 +3,7 @@ Iasi-RIBS specification
 
 Iasi-RIBS is the radio-interface synchronization engine of a small-cell timing chip. It searches the downlink of up to 16 neighbour cells for their reference symbols, measures each first-path arrival against the local timebase, and steers the chip's DPLL from the best qualified source. It is one flat sky130hd block (``sky130_fd_sc_hd``) of about 38,000 cells with six SRAM macros, signed off at 80 MHz at ss, 1.60 V, 100 C.
 
-Port, register and memory maps are in the interface specification (``doc/interface.rst``). This document gives the function, the clocking, the resets and the floorplan.
+Port, register and memory maps are in the interface specification (``doc/interface.rst``). This document gives the function, the clocking, the resets, the floorplan and the test structure.
 
 Data flow
 ---------
@@ -371,9 +371,11 @@ A soft blockage covers each channel between two macros from its mouth to the cor
 Outline
 ~~~~~~~
 
-The outline is frozen with the RTL, and the floorplan takes the die and core as fixed. Their sizes are derived under "Sizes and margins". Starting utilization is the standard-cell area of the netlist as placed (scan flops in) over the core area outside the macros, which is 1,179,014 um2. It is a result of each netlist: the floorplan reports it, and the floorplan check fails when it is more than 2 points from 46%. Placement then adds port buffers, ties and the rebuffering that timing-driven placement keeps, about 0.85 points, which the check reports without judging.
+The outline was frozen with the first RTL freeze, and the floorplan takes the die and core as fixed. Their sizes are derived under "Sizes and margins". Starting utilization is the standard-cell area of the netlist as placed (scan flops and spare cells in) over the core area outside the macros, which is 1,179,014 um2. It is a result of each netlist: the floorplan reports it, and the floorplan check fails when it is more than 2 points from 46%. Placement then adds port buffers, ties and the rebuffering that timing-driven placement keeps, about 0.85 points, which the check reports without judging.
 
-.. list-table:: Outline at LANES = 80
+The table gives the figures of the first RTL freeze, from which the outline was derived. The netlist of releases 1.0 and 1.1 starts at 47.44% at the same outline (run record "Fixed outline").
+
+.. list-table:: Outline at LANES = 80, first RTL freeze
    :header-rows: 1
 
    * - Item
@@ -392,6 +394,60 @@ The outline is frozen with the RTL, and the floorplan takes the die and core as 
      - 46.00% at the floorplan (run record "Fixed outline"), 46.66% placed (run record "Channel blockages")
    * - Room to 48% after placement
      - 15,852 um2, about 1,140 cells of the placed mean of 13.87 um2, or 590 scan flops
+
+Footprint
+~~~~~~~~~
+
+Release 2.0 keeps the footprint of release 1.1, so the chip floorplan takes the block without change. The footprint is the outline, every pin's shape, layer, side and order, the macro places and orientations, and the supply straps. The floorplan check compares the outline, the pins and the macro places and orientations with committed tables of release 1.1's footprint, and fails on any difference (design review X3).
+
+The switch record and the spare cells take release 1.1's start of 47.44% to about 48.6% (see Sizes and margins), over the 48% limit. Release 2.0 therefore recovers area from the logic off the critical paths, and removes no function, pipeline stage or scan flop. The start must come within 46% plus 2 points with the spare cells in, and the aim is 47.44% or less.
+
+The footprint is binding until three different, well-founded recovery attempts have missed 48%. Only then does the 46% target win over it. The outline is then derived again at 46% by widening the central channel, the east column and its pins move east by the added width with their order and spacing kept, the die-area goal of the sign-off limits is changed at the 2.0 RTL freeze, and the integration notes give the new footprint.
+
+Spare cells
+~~~~~~~~~~~
+
+About 40 clusters of spare cells are kept for metal-only ECOs. They lie on a regular grid over the central channel and the macro channels, so that every logic cell has a cluster within about 150 um. Each cluster holds the cells below.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+
+   * - Cell (``sky130_fd_sc_hd__``)
+     - Count
+     - Connection
+   * - ``sdfrtp_2``
+     - 2
+     - Scan flop with reset, D tied, clock, reset and scan as an ordinary register
+   * - ``mux2_2``
+     - 1
+     - Inputs tied, output open
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - Inputs tied, output open
+   * - ``a21oi_2``, ``o21ai_2``, ``xor2_2``
+     - 1 each
+     - Inputs tied, output open
+   * - ``buf_4``
+     - 1
+     - Input tied, output open
+   * - ``conb_1``
+     - 1
+     - Tie cell of the cluster, its LO output drives every tie
+
+Every spare gate input and the D input of each spare flop is tied to the LO output of the cluster's own ``conb_1``, and every gate output is left open. A metal change then only has to cut one tie and wire the input. The spare cells are listed among the exceptions of sign-off's structure check, because a tied input gives a constant output and an open output is never read.
+
+The spare flops are ordinary registers (design review X1). Each is clocked from a leaf of the clock tree that serves its place: clk_core in the lane channel, clk_div2 beside the west column's macros, clk_div4 beside the east column's, and elsewhere the tree of the logic around it. It is reset by that domain's synchronized reset from ``ribs_clkgen`` (see Unit interfaces) and stitched into that tree's scan chain. Sign-off times it in both modes like every other register. With D tied, the flop loads 0 in every functional cycle, and in shift it passes the chain's data on.
+
+The clusters are placed and fixed by a layout stage of their own after the power grid and before global placement, so that the placed design that the landing checks read holds them, and their area counts in the starting utilization (X2). A fixed cluster inside a blocked macro channel is allowed, since a soft blockage only keeps the placer's movable cells out. The spare check (``make check_spares``) holds every spare input to its tie and every spare flop to its leaf, reset and chain. The integration notes give the table of clusters and the way to use a spare.
+
+Test
+----
+
+The block has full scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain lies within one clock tree, and a lockup latch joins it to the next tree where a chain must cross. No chain ends on the first stage of a synchronizer. In ``shift`` every flop is clocked from the ``clk_core`` pin at 20 MHz (see Clocking), and each ``scan_out`` is ANDed with ``scan_mode``, so it is 0 in ``func``. The lane and log clock gates take their test enable from ``scan_en``.
+
+From release 2.0 the switch record's flops are scan flops in the ordinary chains, the 177 clk_div4 flops in chains of the clk_div4 tree and the 5 hclk flops in a chain of the hclk tree. The spare flops are stitched into the chain of the tree that clocks them, with D tied (see Spare cells). Full scan thus covers every register of the block.
+
+The scan shift simulation (``make scan_sim``, which ``make signoff`` runs on the routed netlist) shifts a pattern through every chain from its scan input to its scan output, and the spare check holds each spare flop to its place in its chain.
 
 Sizes and margins
 -----------------
@@ -414,6 +470,12 @@ Sizes and margins
    * - Utilization tolerance
      - 46% within 2 points
      - room for the port buffers, ties and repair that placement adds, and for RTL changes after freeze
+   * - Spare cells
+     - 40 clusters of 14 cells, 6,156 um2, 0.52 points of utilization
+     - Two ``sdfrtp_2`` of 32.53 um2, a ``mux2_2`` of 11.26, two each of ``nand2_2`` and ``nor2_2`` of 6.26 and ``inv_2`` of 3.75, an ``a21oi_2`` and an ``o21ai_2`` of 8.76, an ``xor2_2`` of 16.27, a ``buf_4`` of 7.51 and a ``conb_1`` of 3.75 make 153.9 um2 a cluster, over the 1,179,014 um2 outside the macros
+   * - Area to recover in release 2.0
+     - about 13,700 um2 for 47.44%, at least about 7,000 um2 for 48%
+     - Release 1.1 starts at 47.44%, 559,324 um2. The switch record adds 6,351 um2 in synthesis (run record "Switch record RTL on a patched copy") and 1,140 um2 when its 182 flops become scan flops (6.26 um2 more for each ``sdfrtp_1`` than its ``dfrtp_1``, 7.51 for the one ``sdfstp_1``), about 7,500 um2 or 0.64 points. With the spare cells the start would be 48.60%
    * - Lanes
      - LANES = 80
      - Synthesis at the slow corner gave 32,804 cells at 64 lanes and 37,744 at 80, about 1,230 cells for each group of eight lanes, so 80 comes nearest the planned 38,000
@@ -597,4 +659,4 @@ RTL freeze
 
 The RTL was first frozen at commit ``04441c0``, and the outline of that RTL at 46% starting utilization was frozen with it: a die of 1,983.98 x 1,498.72 um (2,973,431 um2) and a core of 1,933.38 x 1,444.32 um, which the floorplan now takes as fixed. The RTL was changed after that freeze for local time (design review S1, with T1 to T4), because arrivals counted in clk_rx samples never showed a clk_core error to the DPLL that steers clk_core. It was frozen again at commit ``449a74c``, the RTL of releases 1.0 and 1.1, and equivalence, the four-state reset check and the flow were run again on it. Its netlist starts at 47.44% utilization at the frozen outline, within the floorplan check's 46% plus or minus 2 points (run record "Fixed outline"). A later RTL change needs a reason from a report, a review or a failing test, and goes into the commit that makes it.
 
-Release 1.2 added the switch record by ECO to release 1.1's routed layout, with the RTL change as a patch on a copy of the frozen sources. Release 2.0 takes that patched RTL into ``rtl/`` unchanged at commit ``bd965f5`` (two new modules, ``ribs_switch_record`` and ``ribs_core_resets``, and edits to ``iasi_ribs``, ``ribs_ahb`` and ``ribs_clkgen``), and the bench of release 1.2 into ``tb/``. The equivalence check compares the 2.0 netlist with that RTL. The 2.0 layout is built again from synthesis at release 1.1's footprint, so no ECO flow remains. Releases 1.1 and 1.2 are rebuilt from their release commits, which the README names.
+Release 1.2 added the switch record by ECO to release 1.1's routed layout, with the RTL change as a patch on a copy of the frozen sources. Release 2.0 takes that patched RTL into ``rtl/`` unchanged at commit ``bd965f5`` (two new modules, ``ribs_switch_record`` and ``ribs_core_resets``, and edits to ``iasi_ribs``, ``ribs_ahb`` and ``ribs_clkgen``), and the bench of release 1.2 into ``tb/``. The equivalence check compares the 2.0 netlist with that RTL. The 2.0 layout is built again from synthesis at the kept footprint (see Footprint), so no ECO flow remains. Releases 1.1 and 1.2 are rebuilt from their release commits, which the README names.
