@@ -3,6 +3,13 @@ Iasi-RIBS integration notes
 
 Iasi-RIBS is delivered as a hardened sky130hd block with its GDS, LEF, Liberty timing models at the slow, typical and fast corners, the routed netlist, SPEF and the constraints of both modes. This document tells you what the chip around it must provide. The ports and registers are specified in the interface specification (``doc/interface.rst``).
 
+From release 2.0 the switch record is part of the design, and the layout is built again from synthesis. Release 1.2 had added the record by ECO to the routed layout of release 1.1.
+
+Footprint
+---------
+
+Release 2.0 keeps the footprint of releases 1.1 and 1.2, so a chip floorplan made for them takes the block without change. The footprint is the outline of 1,983.98 x 1,498.72 um, every pin's shape, layer, side and order, the places and orientations of the six macros, and the met5 supply straps. The block's floorplan check compares the outline, the pins and the macro places with tables of release 1.1's footprint and fails on any difference.
+
 Clocks
 ------
 
@@ -10,7 +17,7 @@ Drive ``clk_core`` at 80 MHz from the DPLL-steered oscillator, ``clk_rx`` at 30.
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
-The clk_core tree inside the block reaches every register and SRAM clock pin in 3.088 to 3.373 ns at ss (mean 3.177 ns), inside the 3.0 to 3.5 ns window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. The divided clocks reach their sinks in at most 3.492 ns, divider included. At ff the same tree reads 1.148 to 1.292 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
+The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 1.1 (run record "Release 1.1 sign-off run") it reached them in 3.088 to 3.373 ns at ss (mean 3.177 ns), and the divided clocks reached their sinks in at most 3.492 ns, divider included. At ff the same tree read 1.148 to 1.292 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
 
 The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer their arcs to the ``clk_core`` pin, the divider's source, with the divider gate and the clk_div4 tree in the arc. If you time them against ``clk_core``, give them a multicycle of four clk_core periods (setup 4, hold 3), as the DPLL samples and drives them on its own clk_div4 of the same phase.
 
@@ -96,7 +103,7 @@ Write the source table and the replicas, then set ``RUN``. Unmapped addresses en
 Test
 ----
 
-Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port.
+Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port. From release 2.0 the chains also hold the switch record's flops.
 
 Power
 -----
@@ -164,7 +171,7 @@ A missing or empty view fails its check, and any failed check fails the make tar
 Open items
 ----------
 
-The block is handed over with one open item, in ``signoff/pending``.
+Release 1.1 was handed over with the one open item below, listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
