@@ -103,7 +103,7 @@ Write the source table and the replicas, then set ``RUN``. Unmapped addresses en
 Test
 ----
 
-Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port. From release 2.0 the chains also hold the switch record's flops.
+Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port. From release 2.0 the chains also hold the switch record's flops and the spare flops, whose D is tied low, so a spare flop captures 0.
 
 Power
 -----
@@ -167,6 +167,63 @@ Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), 
      - Worst setup and hold of the hand-off sessions at each corner and mode against sign-off's on the same DEF, the model sessions and flat timing with the source constraints' port drivers put back (``make handoff_compare``), and the netlist, SPEF and SDC read alone in OpenSTA with the kit's Liberty outside the checkout (``make handoff_standalone``)
 
 A missing or empty view fails its check, and any failed check fails the make target.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+About 40 clusters of spare cells let a late logic change be made in the metal layers alone, with the block's base layers and every cell place unchanged. The specification (section Spare cells) lists the cells of a cluster. Every spare gate input and each spare flop's D is tied to the LO output of the cluster's own ``conb_1``, every gate output is open, and each spare flop is an ordinary register of the clock tree, reset and scan chain that serve its place. The table at the end of this section gives every cluster.
+
+Using a spare gate
+~~~~~~~~~~~~~~~~~~
+
+Cut the tie of each input that the new logic needs and wire the input to the new logic. Take the output from the gate's open pin. Inputs that the change does not use stay on their tie.
+
+A metal-only change adds no cell, so a new net that misses a slew or load limit can be buffered only with a spare ``buf_4`` or ``inv_2``. Pick gates in the cluster nearest the loads to keep the new wires short.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+A spare flop already has its clock, reset and scan connections. Cut the tie of D and wire D to the new logic, and take Q to the new loads. Q is already its chain's next scan input, and that connection stays. The flop is then a register of the domain whose tree clocks it, as the table below names.
+
+Moving a flop to another domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop that must serve another domain moves to that domain's clock, reset and chain:
+
+#. Move CLK to a leaf net of the other tree nearby.
+#. Move RESET_B to that domain's synchronized reset (specification, section Unit interfaces).
+#. Take the flop out of its chain by wiring its predecessor's Q to its successor's scan input.
+#. Stitch it between two flops of the new tree's chain, with the first flop's Q on its scan input and its Q on the second flop's scan input.
+
+No chain then crosses trees without a lockup latch. Note that the moved clock pin adds load to the new leaf, so the clock report must still show that leaf's sinks within the skew target.
+
+Checks after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Route only the nets that the change touches, with every other net held. ``flow/eco_route.tcl`` does this and was used for release 1.2's switch record ECO, but it has no make target in release 2.0. Then run the checks below on the changed layout. The change is done only when all of them pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - The full sign-off, in a configuration of the change's own with the same limits and a ``[frozen]`` table of the layout that it starts from
+     - Setup and hold in both modes at every corner, crossings, slew, load and the layout checks, with the moved flops at their new leaves
+   * - The scan shift simulation through every chain (``make scan_sim`` on the changed netlist)
+     - Every chain shifts from its scan input to its scan output, a moved flop at its new place included
+   * - The spare check (``make check_spares``), with the cells that the change uses named
+     - Every unused spare input is still on its tie, and every spare flop on its leaf, reset and chain
+   * - The equivalence check against the new RTL
+     - The changed netlist does what the changed RTL does
+   * - The antenna check
+     - No new wire breaks an antenna rule at the gate inputs that it reaches
+
+Clusters
+~~~~~~~~
+
+The table below is generated from the layout. It gives each cluster's place and cells, and the clock tree and scan chain of each of its flops.
+
+.. include:: spare_clusters.rst
 
 Open items
 ----------
