@@ -1,7 +1,7 @@
 Iasi-RIBS design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change.
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0, in a section of their own below.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,35 @@ The plan was reviewed against the requirements by working concrete cases through
      - moderate
      - The new clk_div4 flops are stitched between two flops of a clk_div4 chain, and the hclk flops of CORE_RESETS between two flops of an hclk chain, so no chain crosses a clock tree.
      - The scan shift simulation through every chain on the ECO netlist; sign-off's hold in shift for the ECO's configuration
+
+W3, W5 and W6 were covered on the ECO layout and netlist of release 1.2. From release 2.0 the record's flops are ordinary sinks of the clk_div4 and hclk trees and members of their chains, so the crossing list, the clock report, the scan shift simulation and sign-off's hold in shift on the 2.0 layout cover them with every other flop.
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (the switch record in the RTL, area recovered at the kept footprint, and spare cells for metal-only ECOs) was reviewed against the rest of the plan, sign-off's help and the kit's cell sizes. Three faults were shown, and the specification now carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - 80 spare scan flops, two in each of 40 clusters, have CLK on their cluster's tie cell. Sign-off's constrained check requires a clean ``check_setup``, which lists every register clock pin that no clock reaches, so all 80 fail in ``func`` and ``shift`` at every corner, and no exception can cover them, since none matches a real path. The 80 flops are also off the ``clk_core`` pin in shift and outside full scan, and clusters placed after global placement are missing from the database that the landing checks read.
+     - serious
+     - The spare flops are ordinary registers. Each is clocked from a leaf of the tree that serves its place, reset by that domain's synchronized reset and stitched into that tree's chain, with D tied. The clusters are placed and fixed by a layout stage after the power grid and before global placement.
+     - Sign-off's ``constrained``, ``clocks`` and ``slack`` checks on the 2.0 layout; the scan shift simulation through every chain; the landing checks' flow through global placement, which fails on an unconstrained endpoint, with the clusters in; the spare check (``make check_spares``)
+   * - X2
+     - One cluster is 153.9 um2 (two ``sdfrtp_2`` of 32.53 um2, ``mux2_2``, two each of ``nand2_2``, ``nor2_2`` and ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``, ``buf_4`` and ``conb_1``), and 40 clusters are 6,156 um2, 0.52 points of the 1,179,014 um2 outside the macros. Left out of the figure, a start reported at 47.40% is 47.92% with the spares, 0.08 points from the 48% bound, and a start passed at 47.99% is really 48.51%.
+     - moderate
+     - The spare cells count in the starting utilization. The start with them must be within 46% plus 2 points, and matching release 1.1's 47.44% needs about 13,700 um2 recovered, not the 7,500 um2 of the switch record alone.
+     - The floorplan check's starting utilization on the 2.0 netlist with the clusters in; run record "Area recovery to the frozen outline"
+   * - X3
+     - Recovery falls short, so the outline is derived again at 46%. The placed logic of about 566,900 um2 then needs 53,300 to 66,700 um2 more outside the macros, about 37 to 46 um of core width. The east column, its straps and every east pin move, so the chip floorplan cannot take the block unchanged, and the die-area goal of the sign-off limits no longer holds.
+     - serious
+     - The footprint is binding until three different, well-founded recovery attempts miss 46% plus 2 points. Only then does the 46% target win: the central channel widens, the east column and its pins move east with their order and spacing kept, the die-area goal is changed at the 2.0 RTL freeze, and the integration notes give the new footprint. While the footprint is binding, the floorplan check holds the outline, the pins and the macro places to committed tables of release 1.1's footprint.
+     - The floorplan check against the committed footprint tables, seen to fail on a moved pin; sign-off's ``goals`` check on die area
