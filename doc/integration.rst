@@ -140,7 +140,7 @@ Views
      - Constraints of each mode, read on the routed DEF with the ss SPEF and written out whole
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register or latch nearest its clock's mean arrival at ss, the one that the block's sign-off counts from
 
-The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their input arcs hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), but their output and clock tree arcs do not, so put your own derate on the block's cell as on any other cell (without it ``evt_valid`` reads 0.27 ns early at ss). The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
+The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their input arcs hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), but their output and clock tree arcs do not, so put your own derate on the block's cell as on any other cell (without it ``evt_valid`` read 0.27 ns early at ss on a layout before release 1.0, run record "Hand-off views of the routed layout"). The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
 
 Exceptions that name an end point, such as the crossings' ``set_max_delay`` and ``set_false_path -hold``, are not carried into the models. They bound only paths between registers inside the block, because every budgeted port reaches registers of its own clock alone.
 
