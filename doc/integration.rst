@@ -171,7 +171,7 @@ A missing or empty view fails its check, and any failed check fails the make tar
 Spare cells and metal-only ECOs
 -------------------------------
 
-About 40 clusters of spare cells let a late logic change be made in the metal layers alone, with the block's base layers and every cell place unchanged. The specification (section Spare cells) lists the cells of a cluster. Every spare gate input and each spare flop's D is tied to the LO output of the cluster's own ``conb_1``, every gate output is open, and each spare flop is an ordinary register of the clock tree, reset and scan chain that serve its place. The table at the end of this section gives every cluster.
+About 40 clusters of spare cells let a late logic change be made in the metal layers alone, with the block's base layers and every cell place unchanged. The specification (section Spare cells) lists the cells of a cluster. Every spare gate input and each spare flop's D is tied to the LO output of the cluster's own ``conb_1``, every gate output is open, and each spare flop is an ordinary register of the clock tree, reset and scan chain that serve its place. The cells of a cluster are named ``spare_NN_`` and their role (``spare_07_nand1``, for example), and its tie net ``spare_NN_tie_lo``. The table at the end of this section gives every cluster.
 
 Using a spare gate
 ~~~~~~~~~~~~~~~~~~
@@ -217,6 +217,8 @@ Route only the nets that the change touches, with every other net held. ``flow/e
      - The changed netlist does what the changed RTL does
    * - The antenna check
      - No new wire breaks an antenna rule at the gate inputs that it reaches
+
+Note that the spare check of release 2.0 takes no list of used cells, so it fails on every spare cell that a change rewires. Such a list must be added to the check before the first metal-only change.
 
 Clusters
 ~~~~~~~~

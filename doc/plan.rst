@@ -407,7 +407,7 @@ The footprint is binding until three different, well-founded recovery attempts h
 Spare cells
 ~~~~~~~~~~~
 
-About 40 clusters of spare cells are kept for metal-only ECOs. They lie on a regular grid over the central channel and the macro channels, so that every logic cell has a cluster within about 150 um. Each cluster holds the cells below.
+About 40 clusters of spare cells are kept for metal-only ECOs. They lie on a regular grid over the free rectangles between the macros, which are the central channel and the macro channels, so that every logic cell has a cluster within 150 um (see Sizes and margins). Each cluster holds the cells below, named ``spare_NN_`` and their role (``spare_07_nand1``, for example).
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
@@ -434,9 +434,9 @@ About 40 clusters of spare cells are kept for metal-only ECOs. They lie on a reg
      - 1
      - Tie cell of the cluster, its LO output drives every tie
 
-Every spare gate input and the D input of each spare flop is tied to the LO output of the cluster's own ``conb_1``, and every gate output is left open. A metal change then only has to cut one tie and wire the input. The spare cells are listed among the exceptions of sign-off's structure check, because a tied input gives a constant output and an open output is never read.
+Every spare gate input and the D input of each spare flop is tied to the LO output of the cluster's own ``conb_1``, and every gate output is left open. A metal change then only has to cut one tie and wire the input. The spare cells must be listed among the exceptions of sign-off's structure check, because a tied input gives a constant output and an open output is never read.
 
-The spare flops are ordinary registers (design review X1). Each is clocked from a leaf of the clock tree that serves its place: clk_core in the lane channel, clk_div2 beside the west column's macros, clk_div4 beside the east column's, and elsewhere the tree of the logic around it. It is reset by that domain's synchronized reset from ``ribs_clkgen`` (see Unit interfaces) and stitched into that tree's scan chain. Sign-off times it in both modes like every other register. With D tied, the flop loads 0 in every functional cycle, and in shift it passes the chain's data on.
+The spare flops are ordinary registers (design review X1). Each takes the clock tree of the logic around its cluster, which is the tree of most of the 50 flops nearest the cluster's centre: clk_core in the lane channel, clk_div2 beside the west column's macros and clk_div4 beside the east column's. The flop is clocked from that tree's root net when it is placed, and the tree stage then hangs it on a leaf like every other sink. It is reset by the synchronized reset from ``ribs_clkgen`` that most flops of that tree take (see Unit interfaces), and it is stitched into that tree's scan chain. Sign-off times it in both modes like every other register. With D tied, the flop loads 0 in every functional cycle, and in shift it passes the chain's data on.
 
 The clusters are placed and fixed by a layout stage of their own after the power grid and before global placement, so that the placed design that the landing checks read holds them, and their area counts in the starting utilization (X2). A fixed cluster inside a blocked macro channel is allowed, since a soft blockage only keeps the placer's movable cells out. The spare check (``make check_spares``) holds every spare input to its tie and every spare flop to its leaf, reset and chain. The integration notes give the table of clusters and the way to use a spare.
 
@@ -473,6 +473,9 @@ Sizes and margins
    * - Spare cells
      - 40 clusters of 14 cells, 6,156 um2, 0.52 points of utilization
      - Two ``sdfrtp_2`` of 32.53 um2, a ``mux2_2`` of 11.26, two each of ``nand2_2`` and ``nor2_2`` of 6.26 and ``inv_2`` of 3.75, an ``a21oi_2`` and an ``o21ai_2`` of 8.76, an ``xor2_2`` of 16.27, a ``buf_4`` of 7.51 and a ``conb_1`` of 3.75 make 153.9 um2 a cluster, over the 1,179,014 um2 outside the macros
+   * - Spare grid
+     - pitch 200 um, every logic cell within 150 um of a cluster's centre
+     - A free rectangle of w by h gets round(w / 200) by round(h / 200) clusters, at least one, at the centres of equal tiles, and a tile of 200 um on a side has its corners 141 um from its centre. Rectangles lower than 20 um get none. The spare check measures the distance from every logic cell to the nearest centre
    * - Area to recover in release 2.0
      - about 13,700 um2 for 47.44%, at least about 7,000 um2 for 48%
      - Release 1.1 starts at 47.44%, 559,324 um2. The switch record adds 6,351 um2 in synthesis (run record "Switch record RTL on a patched copy") and 1,140 um2 when its 182 flops become scan flops (6.26 um2 more for each ``sdfrtp_1`` than its ``dfrtp_1``, 7.51 for the one ``sdfstp_1``), about 7,500 um2 or 0.64 points. With the spare cells the start would be 48.60%
