@@ -3,6 +3,13 @@ Iasi-RIBS integration notes
 
 Iasi-RIBS is delivered as a hardened sky130hd block with its GDS, LEF, Liberty timing models at the slow, typical and fast corners, the routed netlist, SPEF and the constraints of both modes. This document tells you what the chip around it must provide. The ports and registers are specified in the interface specification (``doc/interface.rst``).
 
+From release 2.0 the switch record is part of the design, and the layout is built again from synthesis. Release 1.2 had added the record by ECO to the routed layout of release 1.1.
+
+Footprint
+---------
+
+Release 2.0 keeps the footprint of releases 1.1 and 1.2, so a chip floorplan made for them takes the block without change. The footprint is the outline of 1,983.98 x 1,498.72 um, every pin's shape, layer, side and order, the places and orientations of the six macros, and the met5 supply straps. The block's floorplan check compares the outline, the pins and the macro places with tables of release 1.1's footprint and fails on any difference.
+
 Clocks
 ------
 
@@ -10,7 +17,7 @@ Drive ``clk_core`` at 80 MHz from the DPLL-steered oscillator, ``clk_rx`` at 30.
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
-The clk_core tree inside the block reaches every register and SRAM clock pin in 3.088 to 3.373 ns at ss (mean 3.177 ns), inside the 3.0 to 3.5 ns window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. The divided clocks reach their sinks in at most 3.492 ns, divider included. At ff the same tree reads 1.148 to 1.292 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
+The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 1.1 (run record "Release 1.1 sign-off run") it reached them in 3.088 to 3.373 ns at ss (mean 3.177 ns), and the divided clocks reached their sinks in at most 3.492 ns, divider included. At ff the same tree read 1.148 to 1.292 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
 
 The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer their arcs to the ``clk_core`` pin, the divider's source, with the divider gate and the clk_div4 tree in the arc. If you time them against ``clk_core``, give them a multicycle of four clk_core periods (setup 4, hold 3), as the DPLL samples and drives them on its own clk_div4 of the same phase.
 
@@ -96,7 +103,7 @@ Write the source table and the replicas, then set ``RUN``. Unmapped addresses en
 Test
 ----
 
-Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port.
+Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port. From release 2.0 the chains also hold the switch record's flops and the spare flops, whose D is tied low, so a spare flop captures 0.
 
 Power
 -----
@@ -133,7 +140,7 @@ Views
      - Constraints of each mode, read on the routed DEF with the ss SPEF and written out whole
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register or latch nearest its clock's mean arrival at ss, the one that the block's sign-off counts from
 
-The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their input arcs hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), but their output and clock tree arcs do not, so put your own derate on the block's cell as on any other cell (without it ``evt_valid`` reads 0.27 ns early at ss). The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
+The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their input arcs hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), but their output and clock tree arcs do not, so put your own derate on the block's cell as on any other cell (without it ``evt_valid`` read 0.27 ns early at ss on a layout before release 1.0, run record "Hand-off views of the routed layout"). The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
 
 Exceptions that name an end point, such as the crossings' ``set_max_delay`` and ``set_false_path -hold``, are not carried into the models. They bound only paths between registers inside the block, because every budgeted port reaches registers of its own clock alone.
 
@@ -161,10 +168,69 @@ Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), 
 
 A missing or empty view fails its check, and any failed check fails the make target.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+About 40 clusters of spare cells let a late logic change be made in the metal layers alone, with the block's base layers and every cell place unchanged. The specification (section Spare cells) lists the cells of a cluster. Every spare gate input and each spare flop's D is tied to the LO output of the cluster's own ``conb_1``, every gate output is open, and each spare flop is an ordinary register of the clock tree, reset and scan chain that serve its place. The cells of a cluster are named ``spare_NN_`` and their role (``spare_07_nand1``, for example), and its tie net ``spare_NN_tie_lo``. The table at the end of this section gives every cluster.
+
+Using a spare gate
+~~~~~~~~~~~~~~~~~~
+
+Cut the tie of each input that the new logic needs and wire the input to the new logic. Take the output from the gate's open pin. Inputs that the change does not use stay on their tie.
+
+A metal-only change adds no cell, so a new net that misses a slew or load limit can be buffered only with a spare ``buf_4`` or ``inv_2``. Pick gates in the cluster nearest the loads to keep the new wires short.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+A spare flop already has its clock, reset and scan connections. Cut the tie of D and wire D to the new logic, and take Q to the new loads. Q is already its chain's next scan input, and that connection stays. The flop is then a register of the domain whose tree clocks it, as the table below names.
+
+Moving a flop to another domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop that must serve another domain moves to that domain's clock, reset and chain:
+
+#. Move CLK to a leaf net of the other tree nearby.
+#. Move RESET_B to that domain's synchronized reset (specification, section Unit interfaces).
+#. Take the flop out of its chain by wiring its predecessor's Q to its successor's scan input.
+#. Stitch it between two flops of the new tree's chain, with the first flop's Q on its scan input and its Q on the second flop's scan input.
+
+No chain then crosses trees without a lockup latch. Note that the moved clock pin adds load to the new leaf, so the clock report must still show that leaf's sinks within the skew target.
+
+Checks after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Route only the nets that the change touches, with every other net held. ``flow/eco_route.tcl`` does this and was used for release 1.2's switch record ECO, but it has no make target in release 2.0. Then run the checks below on the changed layout. The change is done only when all of them pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - The full sign-off, in a configuration of the change's own with the same limits and a ``[frozen]`` table of the layout that it starts from
+     - Setup and hold in both modes at every corner, crossings, slew, load and the layout checks, with the moved flops at their new leaves
+   * - The scan shift simulation through every chain (``make scan_sim`` on the changed netlist)
+     - Every chain shifts from its scan input to its scan output, a moved flop at its new place included
+   * - The spare check (``make check_spares``), with the cells that the change uses named
+     - Every unused spare input is still on its tie, and every spare flop on its leaf, reset and chain
+   * - The equivalence check against the new RTL
+     - The changed netlist does what the changed RTL does
+   * - The antenna check
+     - No new wire breaks an antenna rule at the gate inputs that it reaches
+
+Note that the spare check of release 2.0 takes no list of used cells, so it fails on every spare cell that a change rewires. Such a list must be added to the check before the first metal-only change.
+
+Clusters
+~~~~~~~~
+
+The table below is generated from the layout. It gives each cluster's place and cells, and the clock tree and scan chain of each of its flops.
+
+.. include:: spare_clusters.rst
+
 Open items
 ----------
 
-The block is handed over with one open item, in ``signoff/pending``.
+Release 1.1 was handed over with the one open item below, listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
