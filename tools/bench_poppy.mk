@@ -8,8 +8,11 @@ POPPY_BENCH_SEED ?= 1
 POPPY_BENCH_LIMIT ?= 900
 
 # The runs and their plusargs, the sources, models and clock period come from tb/bench.mk, which is
-# read after this file, so they are used in recipes only.
-POPPY_BENCH_RUNS = $(BENCH_RUNS) age_clear log_wrap
+# read after this file, so they are used in recipes only. The switch record's two runs of
+# design.json, which that file does not list, are added here.
+POPPY_BENCH_RUNS = $(BENCH_RUNS) sw_ring sw_core_reset age_clear log_wrap
+BENCH_ARGS_sw_ring := +test=sw_ring
+BENCH_ARGS_sw_core_reset := +test=sw_core_reset
 
 # Run one in its own folder: make bench-workload
 bench-%:
