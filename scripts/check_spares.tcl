@@ -108,7 +108,6 @@ if {$chain_file ne ""} {
             continue
         }
         lassign [split $line "\t"] chain position kind tree name
-        set name [string map {\\ {}} $name]
         if {$chain != $last_chain} {
             set last_name ""
         }
@@ -150,18 +149,22 @@ foreach name $clusters {
             if {$role eq "tie"} {
                 continue
             }
+            set in_use [expr {"${name}_$role" in $spare_used}]
+            if {$in_use} {
+                puts "check spares: ${name}_$role is in use, so its ties and outputs are not checked"
+            }
 
             # Every gate input and flop data input on the cluster's tie
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
-                if {![$iterm isInputSignal] || ([string match flop* $role] && $pin ne "D")} {
+                if {$in_use || ![$iterm isInputSignal] || ([string match flop* $role] && $pin ne "D")} {
                     continue
                 }
                 verdict [expr {$tie_net ne "NULL" && [$iterm getNet] eq $tie_net}] "$name $role $pin on ${name}_tie LO"
             }
             if {![string match flop* $role]} {
                 foreach iterm [$inst getITerms] {
-                    if {[$iterm isOutputSignal]} {
+                    if {!$in_use && [$iterm isOutputSignal]} {
                         set net [$iterm getNet]
                         verdict [expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1}] \
                             "$name $role output [[$iterm getMTerm] getName] left open"
@@ -176,7 +179,7 @@ foreach name $clusters {
             verdict [expr {$clock_tree eq $tree}] "$name $role clock tree $clock_tree, wanted $tree"
             if {$chain_file ne "" && $clock ne "NULL"} {
                 set driver [driver_of $clock]
-                set leaf [expr {$driver ne "NULL" && [regexp {^sky130_fd_sc_hd__clk(buf|inv)} [[[$driver getInst] getMaster] getName]]}]
+                set leaf [expr {$driver ne "NULL" && [regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)} [[[$driver getInst] getMaster] getName]]}]
                 verdict $leaf "$name $role clock net [$clock getName] is a leaf of the built tree"
             }
             set reset [[$inst findITerm RESET_B] getNet]

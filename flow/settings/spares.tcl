@@ -25,3 +25,7 @@ set spare_gap_sites 2
 
 # Most flops within reach whose clock trees name a cluster's domain
 set spare_domain_flops 50
+
+# Spare cells that a metal-only ECO has taken into use, by instance name
+# The spare check holds only their place and master, since the ECO cut their ties.
+set spare_used {}
