@@ -218,7 +218,7 @@ Route only the nets that the change touches, with every other net held. ``flow/e
    * - The antenna check
      - No new wire breaks an antenna rule at the gate inputs that it reaches
 
-Note that the spare check of release 2.0 takes no list of used cells, so it fails on every spare cell that a change rewires. Such a list must be added to the check before the first metal-only change.
+Before the spare check runs on a changed layout, name every spare cell that the change uses in ``spare_used`` (``flow/settings/spares.tcl``). The check then holds those cells only to their place and master, and still holds a used flop to its leaf, reset and chain.
 
 Clusters
 ~~~~~~~~

@@ -434,9 +434,9 @@ About 40 clusters of spare cells are kept for metal-only ECOs. They lie on a reg
      - 1
      - Tie cell of the cluster, its LO output drives every tie
 
-Every spare gate input and the D input of each spare flop is tied to the LO output of the cluster's own ``conb_1``, and every gate output is left open. A metal change then only has to cut one tie and wire the input. The spare cells must be listed among the exceptions of sign-off's structure check, because a tied input gives a constant output and an open output is never read.
+Every spare gate input and the D input of each spare flop is tied to the LO output of the cluster's own ``conb_1``, and every gate output is left open. A metal change then only has to cut one tie and wire the input. Sign-off's structure check reports no constant output on the spare cells, since their gate outputs drive no net and each flop's output drives the next scan input, so the sign-off configuration lists none. An entry that matches no finding fails that check, so one is added only when the check reports a spare cell.
 
-The spare flops are ordinary registers (design review X1). Each takes the clock tree of the logic around its cluster, which is the tree of most of the 50 flops nearest the cluster's centre: clk_core in the lane channel, clk_div2 beside the west column's macros and clk_div4 beside the east column's. The flop is clocked from that tree's root net when it is placed, and the tree stage then hangs it on a leaf like every other sink. It is reset by the synchronized reset from ``ribs_clkgen`` that most flops of that tree take (see Unit interfaces), and it is stitched into that tree's scan chain. Sign-off times it in both modes like every other register. With D tied, the flop loads 0 in every functional cycle, and in shift it passes the chain's data on.
+The spare flops are ordinary registers (design review X1). Each takes the clock tree of the logic around its cluster, which is the tree of most of the flops (at most the 50 nearest) within 150 um of the cluster's centre in a trial placement that the stage then discards. A cluster with no flop that near takes clk_core, whose trunk gives a far cluster a root of its own, because a far sink added to a tree built from its gate stretches that whole tree. The result is clk_core in the lane channel and in the macro channels far from other logic, clk_div2 and clk_div4 beside the logic of their macros, and clk_rx along the south edge of the west column. The flop is clocked from that tree's root net when it is placed, and the tree stage then hangs it on a leaf like every other sink. It is reset by the synchronized reset from ``ribs_clkgen`` that most flops of that tree take (see Unit interfaces), and it is stitched into that tree's scan chain. Sign-off times it in both modes like every other register. With D tied, the flop loads 0 in every functional cycle, and in shift it passes the chain's data on.
 
 The clusters are placed and fixed by a layout stage of their own after the power grid and before global placement, so that the placed design that the landing checks read holds them, and their area counts in the starting utilization (X2). A fixed cluster inside a blocked macro channel is allowed, since a soft blockage only keeps the placer's movable cells out. The spare check (``make check_spares``) holds every spare input to its tie and every spare flop to its leaf, reset and chain. The integration notes give the table of clusters and the way to use a spare.
 
