@@ -11,6 +11,7 @@ set reset_inputs {rst_core_n rst_rx_n rst_hclk_n}
 set tie_high {sky130_fd_sc_hd__conb_1 HI}
 set tie_low {sky130_fd_sc_hd__conb_1 LO}
 
-# Synthesis times late paths at 10% derate, 5% over the layout's, to leave room for placement
-# and the clock tree.
-set synth_late_derate 1.10
+# Synthesis times late paths at the layout's own 5% derate. Its estimate of the lane accumulate,
+# the only cone within 3 ns of its clock after placement, is already 1.4 ns slower than the placed
+# path, so a further 5% only bought area that the routed layout did not need.
+set synth_late_derate 1.05
