@@ -32,7 +32,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Place globally, driven by timing
 set_placement_padding -global -left $place_padding -right $place_padding
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
+global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout

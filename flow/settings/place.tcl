@@ -16,11 +16,6 @@ set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky13
 set place_density 0.68
 set place_padding 1
 
-# Timing-driven placement keeps none of its own repairs, since every clock meets with a margin at
-# placement and its repairs had added 10,000 um2 of buffers and larger cells. The repair after
-# placement still buffers every net over a slew, load or fanout limit.
-set place_keep_resize 0
-
 # Design repair
 set slew_margin 20
 set cap_margin 20
