@@ -31,3 +31,7 @@ eco_slew_repair_cells_held,GDS,1.61,n/a,n/a,n/a,0,n/a
 eco_slew_repair_two_rounds,GDS,1.61,n/a,n/a,n/a,0,n/a
 eco_slew_repair,GDS,1.608,0.000,0.055,n/a,0,606280
 release_1_2,GDS,1.608,0.000,0.055,n/a,0,606281
+area_recovery_before,GDS,1.702,0.000,0.126,0,0,605246
+area_recovery_derate,global placement,1.549,0.000,0.275,n/a,n/a,578672
+area_recovery_attempt1,GDS,1.334,0.000,0.109,0,0,606389
+area_recovery_attempt2,GDS,1.300,0.000,0.120,0,0,599366
