@@ -54,7 +54,7 @@ At ``da10fb3`` the floorplan check reads::
 
 The check passes because it judges 46% within 2 points without the spare cells. The limit of this record, 47.48% without them, is missed by 3,214 um2. Placement now sizes 768 ``fa_1`` up to ``fa_2`` on the lane loop, which gives back 1,922 um2 of the synthesized saving, and its rebuffering is 1,927 cells of 9,481 um2. The global routes read ``route: setup -0.052 ns, hold 0.283 ns at ss before repair``, two endpoints failed, and the repair sized 1,397 cells up. The routed layout is still 5,850 um2 smaller than that of ``bd965f5`` and keeps 1.300 ns of setup at ss.
 
-The synthesized and placed netlists are equivalent to the RTL (``make equiv``, 10 s each), and the four-state reset check passes on both netlists (``make reset-check-synth reset-check-place``).
+The synthesized and placed netlists are equivalent to the RTL (``make equiv``, 10 s each), and the four-state reset check passes on both netlists (``make reset-check-synth reset-check-place``). Sign-off's size and register checks pass on the synthesized netlist, and its early checks on the placed DEF, as the landing checks run them.
 
 Why a third attempt was not run
 -------------------------------
@@ -444,7 +444,7 @@ Not run and not met
 * The start of 47.75% misses the 47.48% that the spare cells leave, by 3,214 um2, and the aim of 46.92% by 9,816 um2. The floorplan check passes, since it does not count the spare cells on this branch.
 * The spare cells were not added. Every figure here is without them.
 * ``runs/runs.csv`` gives the routed area as sign-off's placement check counts it, with the antenna diodes (605,246, 606,389 and 599,366 um2 for ``bd965f5``, ``afb6442`` and ``da10fb3``).
-* The full sign-off, the clock report, the scan shift simulation, the bench runs and the hand-off views were not run on the new layout. Sign-off's slack check ran on the three routed layouts and its placement check on that of ``da10fb3`` (599,366 um2 with the 57 antenna diodes).
+* The full sign-off, the clock report, the scan shift simulation, the bench runs, the rest of the landing checks and the hand-off views were not run on the new layout. Sign-off's slack check ran on the three routed layouts, its placement check on that of ``da10fb3`` (599,366 um2 with the 57 antenna diodes), and its size, register and early checks on ``da10fb3``'s netlists.
 * The global-route congestion probe (``make congestion``) was not run. Every routed layout had no gcell edge over the real capacity and no router violation after fill.
 * The routed figures of ``bd965f5`` come from a rebuild of that commit in this branch's build folder, whose databases later stages replaced, so its per-clock figures at ff rest on its routed DEF and sign-off's parasitics rather than on ``make crossings``.
 * Synthesis's own timing runs were diagnostic: the untimed bound, and the derate alone at medium and high effort. Only the settings of ``6131c88`` and ``be3fcd6`` went through placement and routing.
