@@ -295,16 +295,15 @@ foreach layer $high_layers {
 }
 verdict [expr {$high_wires == 0}] "$high_wires signal wire shapes above met4"
 
-# Check the footprint against the frozen table: die, pin shapes, macro places and supply straps
+# Check the footprint against the frozen table, moved east by the central channel's widening:
+# die, pin shapes, macro places and supply straps
+# The widening may add met4 straps of the core grid inside the added band, and nothing else.
 source flow/footprint.tcl
-set frozen {}
-set table [open $footprint_table]
-while {[gets $table line] >= 0} {
-    if {$line ne "" && [string index $line 0] ne "#"} {
-        lappend frozen [split $line "\t"]
-    }
-}
-close $table
+set widening [expr {round($footprint_widening * $dbu)}]
+set frozen [footprint_read $footprint_table]
+set band_low [footprint_east_edge $frozen]
+set band_high [expr {$band_low + $widening}]
+set frozen [footprint_widened $frozen $widening]
 set actual [footprint_rows]
 foreach kind {die pin macro strap} {
     array unset want
@@ -316,8 +315,23 @@ foreach kind {die pin macro strap} {
         set have($row) 1
     }
     set missing [lsort [lmap row [array names want] {expr {[info exists have($row)] ? [continue] : $row}}]]
-    set extra [lsort [lmap row [array names have] {expr {[info exists want($row)] ? [continue] : $row}}]]
-    set text "[array size want] $kind rows of $footprint_table, [llength $missing] missing, [llength $extra] not in it"
+    set extra {}
+    set added 0
+    foreach row [lsort [array names have]] {
+        if {[info exists want($row)]} {
+            continue
+        }
+        lassign $row row_kind net layer x0 y0 x1 y1
+        if {$row_kind eq "strap" && $layer eq "met4" && $x0 >= $band_low && $x1 <= $band_high} {
+            incr added
+        } else {
+            lappend extra $row
+        }
+    }
+    set text "[array size want] $kind rows of $footprint_table moved [format %.2f $footprint_widening] um east of the east column's edge, [llength $missing] missing, [llength $extra] not in it"
+    if {$added} {
+        append text ", $added met4 straps in the added band"
+    }
     if {[llength $missing]} {
         append text ", first missing: [lindex $missing 0]"
     }

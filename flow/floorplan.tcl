@@ -204,13 +204,15 @@ foreach {low high width} $east_gaps {
 
 # Place every pin on its frozen shape
 # The chip floorplan takes release 1.1's footprint, so each pin keeps the layer and box of the
-# footprint table, not a place that the pin placer would choose for this netlist. The supply
-# pins are the met5 straps, which the power grid stage draws.
+# footprint table, moved east with the east column by the central channel's widening, not a
+# place that the pin placer would choose for this netlist. The supply pins are the met5 straps,
+# which the power grid stage draws.
+source flow/footprint.tcl
 set tech [[ord::get_db] getTech]
-set table [open $footprint_table]
+set widening [expr {round($footprint_widening * $dbu)}]
 set placed_pins 0
-while {[gets $table line] >= 0} {
-    lassign [split $line "\t"] kind name layer x0 y0 x1 y1
+foreach row [footprint_widened [footprint_read $footprint_table] $widening] {
+    lassign $row kind name layer x0 y0 x1 y1
     if {$kind ne "pin" || $name in [list $power_net $ground_net]} {
         continue
     }
@@ -223,13 +225,12 @@ while {[gets $table line] >= 0} {
     $bpin setPlacementStatus FIRM
     incr placed_pins
 }
-close $table
 foreach bterm [$block getBTerms] {
     if {![llength [$bterm getBPins]]} {
         error "floorplan: pin [$bterm getName] has no shape in $footprint_table"
     }
 }
-puts "floorplan: $placed_pins pins placed from $footprint_table"
+puts [format "floorplan: %d pins placed from %s, the east ones %.2f um east" $placed_pins $footprint_table $footprint_widening]
 
 # Save the stage
 write_db $::env(FLOW_STAGE).odb
