@@ -383,10 +383,19 @@ if {$step eq "tree"} {
 
     # Group the free loads of clk_core by place, and give each group to the region whose centre
     # is nearest
+    # Spare flops take a root for each cluster, grouped apart from the other loads: clusters far
+    # from every register made the place split cut the registers' own groups into 94 roots.
     set region_others [lrepeat $clock_regions {}]
     set muxes [lmap iterm $others {expr {[string match $clock_mux_cells [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
     set others [lmap iterm $others {expr {$iterm in $muxes ? [continue] : $iterm}}]
-    foreach loads [concat [split_pins $others] [lmap iterm $muxes {list $iterm}]] {
+    set spare_groups [dict create]
+    foreach iterm $others {
+        if {[regexp $spare_cluster_pattern [[$iterm getInst] getName] -> cluster]} {
+            dict lappend spare_groups $cluster $iterm
+        }
+    }
+    set others [lmap iterm $others {expr {[regexp $spare_cluster_pattern [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+    foreach loads [concat [split_pins $others] [dict values $spare_groups] [lmap iterm $muxes {list $iterm}]] {
         set best [nearest [centroid [lmap iterm $loads {pin_point $iterm}]] $centres]
         lset region_others $best [concat [lindex $region_others $best] [list $loads]]
     }

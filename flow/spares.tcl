@@ -83,13 +83,23 @@ foreach rectangle $rectangles {
 puts "spares: [llength $centres] clusters"
 
 # Place the logic once to see the flops around each centre, then put every cell back
-# The trial placement is not kept; global placement proper runs with the clusters fixed.
+# The trial places as global placement proper does, timing-driven, so that the flops lie where
+# they will; it is not kept, and global placement proper runs with the clusters fixed.
 set saved {}
 foreach inst [$block getInsts] {
     lappend saved [list $inst [$inst getPlacementStatus] {*}[$inst getLocation]]
 }
+foreach lib [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)] {
+    read_liberty $lib
+}
+read_sdc $::env(FUNC_SDC)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -signal -layer $signal_wire_layer
+set_wire_rc -clock -layer $clock_wire_layer
 set_placement_padding -global -left $place_padding -right $place_padding
-global_placement -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+detailed_placement
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -100,7 +110,7 @@ foreach inst [$block getInsts] {
     lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
         [tree_of_net [[$inst findITerm CLK] getNet]]]
 }
-# Give each cluster the tree of most flops within reach of it, or clk_core where none lies so near
+# Give each cluster the tree of most flops within reach of it, or clk_core where too few lie so near
 # A cluster far from every sink of a tree built from its gate would stretch that whole tree, while
 # clk_core's trunk gives a far cluster a root of its own.
 set reach [expr {$spare_reach * $dbu}]
@@ -117,7 +127,7 @@ foreach centre $centres {
     }
     array unset votes
     set votes(clk_core) 0
-    foreach pair [lrange [lsort -real -index 0 $near] 0 [expr {$spare_domain_flops - 1}]] {
+    foreach pair $near {
         incr votes([lindex $pair 1])
     }
     set best ""
@@ -125,6 +135,9 @@ foreach centre $centres {
         if {[info exists votes($tree)] && ($best eq "" || $votes($tree) > $votes($best))} {
             set best $tree
         }
+    }
+    if {$votes($best) < $spare_domain_flops} {
+        set best clk_core
     }
     lappend domains $best
 }

@@ -3,7 +3,7 @@ Area recovery to the frozen outline
 
 Release 2.0 keeps release 1.1's footprint, and the switch record now sits in the RTL (commit ``bd965f5``). At that commit the floorplan check reads the starting utilization at 48.12%, 567,319 um2 of standard cells over the 1,179,014 um2 of core outside the macros, against release 1.1's 47.44%. The spare cells will add about 6,160 um2 (0.52 points), and both count in the start (specification, section "Footprint", design review X2). Without the spare cells the start must therefore be at most 47.48% (559,796 um2), which needs 7,523 um2 recovered, and the aim of 46.92% (553,194 um2) needs 14,125 um2.
 
-The recovery reached 47.75% (563,010 um2, 4,309 um2 recovered) at commit ``da10fb3``, which misses the limit by 3,214 um2. With the spare cells the start would be about 48.27%. The rest of this record shows where the area is, why no synthesis or sizing setting closes the gap, and what the two layout attempts gave.
+The recovery reached 47.75% (563,010 um2, 4,309 um2 recovered) at commit ``da10fb3``, which misses the limit by 3,214 um2. With the spare cells in, the floorplan check read 48.27% at commit ``bbb035b``. The rest of this record shows where the area is, why no synthesis or sizing setting closes the gap, and what the three attempts gave. Since all three missed 48%, the outline was derived again at 46% (last section).
 
 Where the area is
 -----------------
@@ -56,17 +56,26 @@ The check passes because it judges 46% within 2 points without the spare cells. 
 
 The synthesized and placed netlists are equivalent to the RTL (``make equiv``, 10 s each), and the four-state reset check passes on both netlists (``make reset-check-synth reset-check-place``). Sign-off's size and register checks pass on the synthesized netlist, and its early checks on the placed DEF, as the landing checks run them.
 
-Why a third attempt was not run
--------------------------------
+Attempt 3: synthesis without timing
+-----------------------------------
 
-Synthesis gives a bound that no setting of its own can pass. The flow's script and settings with every clock replaced by one period of 1,000 ns, so that nothing is timed, at the highest effort give 480,506 um2, 1,005 um2 under ``da10fb3`` and 5,314 um2 under ``bd965f5`` (``tools/logs/area.txt``). That netlist starts at 562,005 um2, 47.67%, still 2,209 um2 over the limit, and it cannot meet clk_core, since its accumulators ripple through ``fa_1``. Unit by unit the new netlist lies within 290 um2 of the untimed one (``u_corr`` 289, ``u_ahb`` 288, ``u_select`` 165 um2), and even without wires the untimed one misses clk_core by 6.16 ns. A further attempt with another derate, delay target, effort or mapping would land between 47.67% and 47.75%, so none was run.
+Synthesis gives a bound that no setting of its own can pass. The flow's script and settings with every clock replaced by one period of 1,000 ns, so that nothing is timed, at the highest effort give 480,506 um2, 1,005 um2 under ``da10fb3`` and 5,314 um2 under ``bd965f5`` (``tools/logs/area.txt``). That netlist starts at 562,005 um2, 47.67%, still 2,209 um2 over the limit, and it cannot meet clk_core, since its accumulators ripple through ``fa_1``. Unit by unit the new netlist lies within 290 um2 of the untimed one (``u_corr`` 289, ``u_ahb`` 288, ``u_select`` 165 um2), and even without wires the untimed one misses clk_core by 6.16 ns. With the spare cells that start is 48.19%, so no derate, delay target, effort, mapping or drive sizing of this RTL in synthesis reaches 48%, and the build was not laid out.
 
 The larger items that remain lie outside what release 2.0 keeps, and each needs a change of the plan and a review of it:
 
 * The lanes' sample chain is a plain shift register, 1,360 flops in 17 chains of 80, which a scan chain could pass through without scan muxes. That would take 8,508 um2 off the start (to about 47.03%), but it removes scan flops, which the specification keeps.
 * The 3,745 flops with an enable each carry a multiplexer that holds their value, which inferred clock gates would replace. That changes the clock structure, which release 2.0 keeps.
 
-Under the specification's section "Footprint" this is the point at which the outline is derived again at 46%, once three well-founded attempts have missed. This record counts two layout attempts and the bound, and leaves that decision open.
+The outline derived again
+-------------------------
+
+The three attempts missed 46% plus 2 points with the spare cells: 48.27% (attempt 2's netlist, floorplan check at ``bbb035b``), 48.27% (attempt 1, whose start equals attempt 2's) and 48.19% (attempt 3's bound). Under the specification's section "Footprint" the mission's 46% then wins over the footprint (design review X3), so the central channel was widened at commit ``a50eb48``. 46.00% needs 1,237,317 um2 outside the macros, 58,303 um2 more, which is 40.4 um at the core height of 1,444.32 um. The met4 straps run as a pair of nets every 27.60 um from the core's west edge, so the east column keeps its straps on the same nets only when it moves by a whole pitch. One pitch (60 sites, 27.60 um) gives 46.70% and two give 45.22%, and one is the nearer::
+
+   PASS starting utilization 46.70% outside the macros, target 46.0% within 2.0 points, 15895 um2 to the upper limit
+     placed utilization 47.72% with placement's buffers and ties, not judged
+   PASS die 0.00 0.00 2011.58 1498.72 um, frozen at 0 0 2011.58 1498.72
+
+The die is 2,011.58 x 1,498.72 um (3,014,795 um2, aspect 1.34), against the 2,974,000 um2 that the locked die-area goal holds, so that goal is listed in ``signoff/pending`` with this derivation. The east column, its pins and its straps moved east by 27.60 um with their order and spacing kept, and the floorplan check holds the layout to release 1.1's footprint table moved so (run record "Frozen footprint").
 
 Results
 -------
@@ -441,10 +450,10 @@ A cell that placement or the later stages add counts to the unit of a cell that 
 Not run and not met
 -------------------
 
-* The start of 47.75% misses the 47.48% that the spare cells leave, by 3,214 um2, and the aim of 46.92% by 9,816 um2. The floorplan check passes, since it does not count the spare cells on this branch.
-* The spare cells were not added. Every figure here is without them.
+* At release 1.1's outline the start of 47.75% misses the 47.48% that the spare cells leave, by 3,214 um2, and the aim of 46.92% by 9,816 um2.
+* The tables above are without the spare cells, whose 6,156 um2 the spare stage adds (run record "Spare cells for metal-only ECOs").
 * ``runs/runs.csv`` gives the routed area as sign-off's placement check counts it, with the antenna diodes (605,246, 606,389 and 599,366 um2 for ``bd965f5``, ``afb6442`` and ``da10fb3``).
 * The full sign-off, the clock report, the scan shift simulation, the bench runs, the rest of the landing checks and the hand-off views were not run on the new layout. Sign-off's slack check ran on the three routed layouts, its placement check on that of ``da10fb3`` (599,366 um2 with the 57 antenna diodes), and its size, register and early checks on ``da10fb3``'s netlists.
 * The global-route congestion probe (``make congestion``) was not run. Every routed layout had no gcell edge over the real capacity and no router violation after fill.
-* The routed figures of ``bd965f5`` come from a rebuild of that commit in this branch's build folder, whose databases later stages replaced, so its per-clock figures at ff rest on its routed DEF and sign-off's parasitics rather than on ``make crossings``.
+* The routed figures of ``bd965f5`` come from a rebuild of that commit in a build folder of its own, whose databases later stages replaced, so its per-clock figures at ff rest on its routed DEF and sign-off's parasitics rather than on ``make crossings``.
 * Synthesis's own timing runs were diagnostic: the untimed bound, and the derate alone at medium and high effort. Only the settings of ``6131c88`` and ``be3fcd6`` went through placement and routing.

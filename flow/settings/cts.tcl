@@ -59,14 +59,16 @@ set divider_gates {u_clkgen.u_div2_gate.u_cell u_clkgen.u_div4_gate.u_cell}
 # Gates and roots
 # Each gate stands at the centroid of its registers. The registers that share a net with gates
 # hang on root buffers, at most root_sinks of them and root_span um of half perimeter on each.
-# Every macro clock pin has a buffer of its own beside it. The span keeps two spare clusters, 200 um
-# apart, off one root: such a root of eight flops read 3.65 ns at ss once routed, 0.5 ns after the
-# rest of clk_core, because its leaf net ran 400 um behind a pad cell.
+# Every macro clock pin has a buffer of its own beside it. The spare flops of each cluster on
+# clk_core take a root of their own: four clusters on one root of 412 um half perimeter read
+# 3.65 ns at ss once routed, 0.5 ns after the rest of clk_core, because its leaf net ran 400 um
+# behind a pad cell.
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set clock_mux_cells sky130_fd_sc_hd__mux2_*
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set root_sinks 400
-set root_span 250.0
+set root_span 500.0
+set spare_cluster_pattern {^(spare_[0-9]+)_}
 
 # Macro clock drive
 # Every macro clock pin has a buf_12 beside it, driven by a buf_8, so the pin's edge does not

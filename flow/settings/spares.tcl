@@ -23,8 +23,10 @@ set spare_min_height 20.0
 # spacing rule, so the cells keep two sites apart and off the taps.
 set spare_gap_sites 2
 
-# Most flops within reach whose clock trees name a cluster's domain
-set spare_domain_flops 50
+# Fewest flops of one tree within reach that give a cluster that tree, and clk_core otherwise
+# The trial placement that counts them differs from the real one in detail: a channel cluster of
+# the west column counted 14 clk_rx flops in it where the real placement had none.
+set spare_domain_flops 20
 
 # Spare cells that a metal-only ECO has taken into use, by instance name
 # The spare check holds only their place and master, since the ECO cut their ties.
