@@ -19,7 +19,7 @@ In the first form of the stage (``f197981``) each cluster took the tree of most 
    cts: balance pass 0, 54 roots from 1.775 to 3.615 ns, aim 3.615 ns
    Error: cts.tcl, 796 cts: no delay and trunk sizing puts clk_core from 3.469 to 3.645 ns inside its window
 
-Release 1.1's tree had balanced 40 roots from 2.011 to 3.073 ns. The trees that are built from a gate or a mux serve only where their registers are, while clk_core's trunk gives a region of free loads a root of its own, so a far cluster costs clk_core nothing but a root. From ``e99274d`` a cluster takes the tree of most flops within 150 um of its centre, and clk_core where none lies so near. The balance then read 66 roots from 1.793 to 3.272 ns and the tree stage met the window.
+Release 1.1's tree had balanced 40 roots from 2.011 to 3.073 ns. The trees that are built from a gate or a mux serve only where their registers are, while clk_core's trunk gives a region of free loads a root of its own, so a far cluster costs clk_core nothing but a root. From ``e99274d`` a cluster takes the tree of most flops within 150 um of its centre, and clk_core where none lies so near (the threshold is 20 flops from ``71f2776``, below). The balance then read 66 roots from 1.793 to 3.272 ns and the tree stage met the window.
 
 Routed, that layout still missed the window: clk_core read 2.948 to 3.650 ns at ss (skew 0.702 ns). The eight latest sinks were the flops of four clusters in the north of the lane channel (``spare_23``, ``_24``, ``_26``, ``_27``, 3.647 to 3.650 ns), against 3.129 ns for every other register. The tree stage had put all eight on one root, since they were the only free clk_core loads of that region and lay within its 500 um half-perimeter limit. The root needed 1.6 ns of pad cells, and its leaf net ran 400 um, which the routing stage's clock ECO split behind a weak pad cell. From ``484bb90`` the root span is 250 um, so two clusters 200 um apart take roots of their own.
 
@@ -46,8 +46,23 @@ Routed, that layout still missed the window: clk_core read 2.948 to 3.650 ns at 
      - 3.145 to 3.365 ns
      - 0.219 ns
      - 90
+   * - ``a50eb48``, wider outline, root span 250 um
+     - tree stage stopped
+     - n/a
+     - 82
+   * - ``71f2776``, a root for each spare cluster
+     - 3.102 to 3.346 ns (trunk step)
+     - 0.244 ns
+     - 73
 
 The divided clocks on ``484bb90`` read up to 3.479 ns (clk_div2) and 3.571 ns (clk_div4) at ss, with means 0.12 and 0.20 ns after clk_core's.
+
+The 250 um span did not hold once the area recovery and the wider outline came in. At ``a50eb48`` the trial placement gave four clusters clk_rx (two in the west column's lower channel, two at the south of the lane channel), the clk_rx tree grew from 1.05 to 1.56 ns, and the tree stage stopped with 82 roots balanced from 1.924 to 3.940 ns. With those clusters on clk_core (working copy, not committed) the tree stage split the free clk_core loads into 102 roots at a 250 um span and 94 at 350 um, because the place split takes every free load at once and kept cutting the registers' own groups until the far clusters fit its span. Branch 2, which also drives the clk_rx and hclk muxes, carried 38 roots (7 without spare cells), and the tree stage stopped again::
+
+   cts: balance pass 0, 94 roots from 1.795 to 3.748 ns, aim 3.748 ns
+   Error: cts.tcl, 796 cts: no delay and trunk sizing puts clk_core from 3.608 to 3.789 ns inside its window
+
+From ``71f2776`` the spare flops of each cluster take a root of their own, grouped apart from the other free loads, and the span is 500 um again. The same runs also showed that the trial placement differed from the real one near the channels: it put 14 clk_rx flops within 150 um of ``spare_29`` in the west column's lower channel, where the real placement put none. The trial now places as global placement proper does (timing-driven, then legalized, repairs not kept), and a cluster takes a tree only when at least 20 of that tree's flops lie within 150 um of it, clk_core otherwise. The tree stage then balanced 73 roots from 1.690 to 3.445 ns, and the routed layout read clk_core from 3.102 to 3.346 ns at ss (trunk step).
 
 Sign-off settings
 -----------------
