@@ -188,4 +188,4 @@ The plan of release 2.0 (the switch record in the RTL, area recovered at the kep
      - Recovery falls short, so the outline is derived again at 46%. The placed logic of about 566,900 um2 then needs 53,300 to 66,700 um2 more outside the macros, about 37 to 46 um of core width. The east column, its straps and every east pin move, so the chip floorplan cannot take the block unchanged, and the die-area goal of the sign-off limits no longer holds.
      - serious
      - The footprint is binding until three different, well-founded recovery attempts miss 46% plus 2 points. Only then does the 46% target win: the central channel widens, the east column and its pins move east with their order and spacing kept, the die-area goal is changed at the 2.0 RTL freeze, and the integration notes give the new footprint. While the footprint is binding, the floorplan check holds the outline, the pins and the macro places to committed tables of release 1.1's footprint.
-     - The floorplan check against the committed footprint tables, seen to fail on a moved pin; sign-off's ``goals`` check on die area
+     - The floorplan check against the committed footprint tables, seen to fail on a moved pin; sign-off's ``goals`` check on die area. The three attempts missed (48.27% at best), so the outline was widened by 27.60 um and the check holds the layout to release 1.1's table moved so; the die-area goal stands in ``signoff/pending``

@@ -8,7 +8,9 @@ From release 2.0 the switch record is part of the design, and the layout is buil
 Footprint
 ---------
 
-Release 2.0 keeps the footprint of releases 1.1 and 1.2, so a chip floorplan made for them takes the block without change. The footprint is the outline of 1,983.98 x 1,498.72 um, every pin's shape, layer, side and order, the places and orientations of the six macros, and the met5 supply straps. The block's floorplan check compares the outline, the pins and the macro places with tables of release 1.1's footprint and fails on any difference.
+Release 2.0 changes the footprint of releases 1.1 and 1.2 in one way: the central channel is 27.60 um wider, so the die is 2,011.58 x 1,498.72 um (3,014,795 um2) in place of 1,983.98 x 1,498.72 um. The west column, its pins and the pins of the south edge stay where they were. The east column, every pin of the east edge and the straps over the east column move 27.60 um east, with their order, spacing, layers and shapes kept, and the horizontal met5 straps and supply pins grow by that width. The widening is one pitch of the met4 strap pair, so every strap keeps its net. A chip floorplan made for release 1.1 or 1.2 must therefore move the block's east neighbour, or the routes to the east pins, by 27.60 um.
+
+The widening follows from area. With the switch record and the spare cells the netlist starts at 48.27% of release 1.1's outline, over the 48% limit, and three recovery attempts missed it (run record "Area recovery to the frozen outline"). At the wider outline it starts at 46.70%. The die is larger than the 2,974,000 um2 that the sign-off limits hold for the outline, which stands in ``signoff/pending``. The floorplan check compares the outline, every pin shape, the macro places and the straps with the table of release 1.1's footprint moved so, and fails on any difference (run record "Frozen footprint").
 
 Clocks
 ------

@@ -371,7 +371,7 @@ A soft blockage covers each channel between two macros from its mouth to the cor
 Outline
 ~~~~~~~
 
-The outline was frozen with the first RTL freeze, and the floorplan takes the die and core as fixed. Their sizes are derived under "Sizes and margins". Starting utilization is the standard-cell area of the netlist as placed (scan flops and spare cells in) over the core area outside the macros, which is 1,179,014 um2. It is a result of each netlist: the floorplan reports it, and the floorplan check fails when it is more than 2 points from 46%. Placement then adds port buffers, ties and the rebuffering that timing-driven placement keeps, about 0.85 points, which the check reports without judging.
+The outline was frozen with the first RTL freeze, and the floorplan takes the die and core as fixed. Their sizes are derived under "Sizes and margins", and release 2.0 widens the central channel by 27.60 um (see Footprint). Starting utilization is the standard-cell area of the netlist as placed (scan flops and spare cells in) over the core area outside the macros, which is 1,179,014 um2 at the first outline and 1,218,877 um2 at release 2.0's. It is a result of each netlist: the floorplan reports it, and the floorplan check fails when it is more than 2 points from 46%. Placement then adds port buffers, ties and the rebuffering that timing-driven placement keeps, about 0.85 points, which the check reports without judging.
 
 The table gives the figures of the first RTL freeze, from which the outline was derived. The netlist of releases 1.0 and 1.1 starts at 47.44% at the same outline (run record "Fixed outline").
 
@@ -398,11 +398,9 @@ The table gives the figures of the first RTL freeze, from which the outline was 
 Footprint
 ~~~~~~~~~
 
-Release 2.0 keeps the footprint of release 1.1, so the chip floorplan takes the block without change. The footprint is the outline, every pin's shape, layer, side and order, the macro places and orientations, and the supply straps. The floorplan check compares the outline, the pins and the macro places and orientations with committed tables of release 1.1's footprint, and fails on any difference (design review X3).
+Release 2.0 was planned to keep the footprint of release 1.1, so that the chip floorplan takes the block without change. The footprint is the outline, every pin's shape, layer, side and order, the macro places and orientations, and the supply straps. The switch record and the spare cells take release 1.1's start of 47.44% to about 48.6% (see Sizes and margins), over the 48% limit, so release 2.0 recovers area from the logic off the critical paths, and removes no function, pipeline stage or scan flop. The footprint was binding until three different, well-founded recovery attempts had missed 48%, after which the 46% target wins over it (design review X3).
 
-The switch record and the spare cells take release 1.1's start of 47.44% to about 48.6% (see Sizes and margins), over the 48% limit. Release 2.0 therefore recovers area from the logic off the critical paths, and removes no function, pipeline stage or scan flop. The start must come within 46% plus 2 points with the spare cells in, and the aim is 47.44% or less.
-
-The footprint is binding until three different, well-founded recovery attempts have missed 48%. Only then does the 46% target win over it. The outline is then derived again at 46% by widening the central channel, the east column and its pins move east by the added width with their order and spacing kept, the die-area goal of the sign-off limits is changed at the 2.0 RTL freeze, and the integration notes give the new footprint.
+The three attempts reached 48.27% at best with the spare cells in (run record "Area recovery to the frozen outline"), so the outline was derived again at 46%. 46.00% needs 58,303 um2 more outside the macros, 40.4 um of core width. The central channel is widened by 27.60 um (60 sites), because the met4 straps run as a pair of nets every 27.60 um from the core's west edge and the east column keeps its straps on their nets only when it moves by a whole pitch. One pitch gives 46.70% and two give 45.22%, and one pitch is the nearer. The die is then 2,011.58 x 1,498.72 um and the core 1,960.98 x 1,444.32 um (4,263 sites), with 1,218,877 um2 outside the macros. The east column, its pins and its straps move east by 27.60 um with their order and spacing kept. The floorplan places every pin from the table of release 1.1's footprint moved so, and the floorplan check compares the outline, the pins, the macro places and the straps with it and fails on any difference (run record "Frozen footprint"). The die is larger than the die-area goal of the sign-off limits, which is listed as open with this derivation.
 
 Spare cells
 ~~~~~~~~~~~
@@ -436,7 +434,7 @@ About 40 clusters of spare cells are kept for metal-only ECOs. They lie on a reg
 
 Every spare gate input and the D input of each spare flop is tied to the LO output of the cluster's own ``conb_1``, and every gate output is left open. A metal change then only has to cut one tie and wire the input. Sign-off's structure check reports no constant output on the spare cells, since their gate outputs drive no net and each flop's output drives the next scan input, so the sign-off configuration lists none. An entry that matches no finding fails that check, so one is added only when the check reports a spare cell.
 
-The spare flops are ordinary registers (design review X1). Each takes the clock tree of the logic around its cluster, which is the tree of most of the flops (at most the 50 nearest) within 150 um of the cluster's centre in a trial placement that the stage then discards. A cluster with no flop that near takes clk_core, whose trunk gives a far cluster a root of its own, because a far sink added to a tree built from its gate stretches that whole tree. The result is clk_core in the lane channel and in the macro channels far from other logic, clk_div2 and clk_div4 beside the logic of their macros, and clk_rx along the south edge of the west column. The flop is clocked from that tree's root net when it is placed, and the tree stage then hangs it on a leaf like every other sink. It is reset by the synchronized reset from ``ribs_clkgen`` that most flops of that tree take (see Unit interfaces), and it is stitched into that tree's scan chain. Sign-off times it in both modes like every other register. With D tied, the flop loads 0 in every functional cycle, and in shift it passes the chain's data on.
+The spare flops are ordinary registers (design review X1). Each takes the clock tree of the logic around its cluster, which is the tree of most of the flops within 150 um of the cluster's centre in a trial placement that the stage then discards, where that tree has at least 20 flops so near. Any other cluster takes clk_core, whose trunk gives each spare cluster a root of its own, because a far sink added to a tree built from its gate stretches that whole tree. The result is clk_core in the lane channel and in the macro channels far from other logic, clk_div4 beside the logic of the east column, and clk_rx along the south edge of the west column. The flop is clocked from that tree's root net when it is placed, and the tree stage then hangs it on a leaf like every other sink. It is reset by the synchronized reset from ``ribs_clkgen`` that most flops of that tree take (see Unit interfaces), and it is stitched into that tree's scan chain. Sign-off times it in both modes like every other register. With D tied, the flop loads 0 in every functional cycle, and in shift it passes the chain's data on.
 
 The clusters are placed and fixed by a layout stage of their own after the power grid and before global placement, so that the placed design that the landing checks read holds them, and their area counts in the starting utilization (X2). A fixed cluster inside a blocked macro channel is allowed, since a soft blockage only keeps the placer's movable cells out. The spare check (``make check_spares``) holds every spare input to its tie and every spare flop to its leaf, reset and chain. The integration notes give the table of clusters and the way to use a spare.
 
@@ -662,4 +660,4 @@ RTL freeze
 
 The RTL was first frozen at commit ``04441c0``, and the outline of that RTL at 46% starting utilization was frozen with it: a die of 1,983.98 x 1,498.72 um (2,973,431 um2) and a core of 1,933.38 x 1,444.32 um, which the floorplan now takes as fixed. The RTL was changed after that freeze for local time (design review S1, with T1 to T4), because arrivals counted in clk_rx samples never showed a clk_core error to the DPLL that steers clk_core. It was frozen again at commit ``449a74c``, the RTL of releases 1.0 and 1.1, and equivalence, the four-state reset check and the flow were run again on it. Its netlist starts at 47.44% utilization at the frozen outline, within the floorplan check's 46% plus or minus 2 points (run record "Fixed outline"). A later RTL change needs a reason from a report, a review or a failing test, and goes into the commit that makes it.
 
-Release 1.2 added the switch record by ECO to release 1.1's routed layout, with the RTL change as a patch on a copy of the frozen sources. Release 2.0 takes that patched RTL into ``rtl/`` unchanged at commit ``bd965f5`` (two new modules, ``ribs_switch_record`` and ``ribs_core_resets``, and edits to ``iasi_ribs``, ``ribs_ahb`` and ``ribs_clkgen``), and the bench of release 1.2 into ``tb/``. The equivalence check compares the 2.0 netlist with that RTL. The 2.0 layout is built again from synthesis at the kept footprint (see Footprint), and release 1.2's ECO flow is no longer part of the project. Releases 1.1 and 1.2 are rebuilt from their release commits, which the README names.
+Release 1.2 added the switch record by ECO to release 1.1's routed layout, with the RTL change as a patch on a copy of the frozen sources. Release 2.0 takes that patched RTL into ``rtl/`` unchanged at commit ``bd965f5`` (two new modules, ``ribs_switch_record`` and ``ribs_core_resets``, and edits to ``iasi_ribs``, ``ribs_ahb`` and ``ribs_clkgen``), and the bench of release 1.2 into ``tb/``. The equivalence check compares the 2.0 netlist with that RTL. The 2.0 layout is built again from synthesis at the widened outline (see Footprint), and release 1.2's ECO flow is no longer part of the project. Releases 1.1 and 1.2 are rebuilt from their release commits, which the README names.
