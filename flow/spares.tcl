@@ -282,10 +282,14 @@ foreach centre $centres tree $domains {
         lset rows $index 5 $taken
     }
 
-    # Tie every gate input and flop data input low, and leave the gate outputs open
+    # Tie every gate input and flop data input, and leave the gate outputs open
+    # A cell's inputs alternate between the tie's low and high outputs, since the router left two
+    # inputs of one xor2 on one net with their mcons 0.17 um apart, under the 0.19 um rule.
     array set member $made
     set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
     [$member(tie) findITerm LO] connect $tie_net
+    set tie_high_net [odb::dbNet_create $block ${prefix}_tie_hi]
+    [$member(tie) findITerm HI] connect $tie_high_net
     foreach {role inst} $made {
         if {$role eq "tie"} {
             continue
@@ -300,15 +304,18 @@ foreach centre $centres tree $domains {
             [$inst findITerm SCD] connect $output
             continue
         }
+        set input 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
-                $iterm connect $tie_net
+                $iterm connect [expr {$input % 2 ? $tie_high_net : $tie_net}]
+                incr input
             }
         }
         $inst setDoNotTouch 1
     }
     $member(tie) setDoNotTouch 1
     $tie_net setDoNotTouch 1
+    $tie_high_net setDoNotTouch 1
     array unset member
     puts $table [format "%s\t%.2f\t%.2f\t%s\t%s\t%s\t%d" $prefix [um $cx] [um $cy] $tree \
         [$clock_net($tree) getName] [$reset_net($tree) getName] [expr {[llength $made] / 2}]]

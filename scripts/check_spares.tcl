@@ -130,8 +130,15 @@ foreach name $clusters {
     set xs {}
     set ys {}
     set tie [$block findInst ${name}_tie]
-    set tie_net [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm LO] getNet]}]
-    verdict [expr {$tie_net ne "NULL"}] "$name tie cell drives its LO net"
+    set tie_nets {}
+    if {$tie ne "NULL"} {
+        foreach pin {LO HI} {
+            if {[[$tie findITerm $pin] getNet] ne "NULL"} {
+                lappend tie_nets [[$tie findITerm $pin] getNet]
+            }
+        }
+    }
+    verdict [expr {[llength $tie_nets] == 2}] "$name tie cell drives its LO and HI nets"
     set flop_rows {}
     foreach line $spare_rows {
         foreach {role master_name} $line {
@@ -160,7 +167,7 @@ foreach name $clusters {
                 if {$in_use || ![$iterm isInputSignal] || ([string match flop* $role] && $pin ne "D")} {
                     continue
                 }
-                verdict [expr {$tie_net ne "NULL" && [$iterm getNet] eq $tie_net}] "$name $role $pin on ${name}_tie LO"
+                verdict [expr {[$iterm getNet] ne "NULL" && [$iterm getNet] in $tie_nets}] "$name $role $pin on ${name}_tie"
             }
             if {![string match flop* $role]} {
                 foreach iterm [$inst getITerms] {
