@@ -173,7 +173,7 @@ A missing or empty view fails its check, and any failed check fails the make tar
 Spare cells and metal-only ECOs
 -------------------------------
 
-About 40 clusters of spare cells let a late logic change be made in the metal layers alone, with the block's base layers and every cell place unchanged. The specification (section Spare cells) lists the cells of a cluster. Every spare gate input and each spare flop's D is tied to the LO output of the cluster's own ``conb_1``, every gate output is open, and each spare flop is an ordinary register of the clock tree, reset and scan chain that serve its place. The cells of a cluster are named ``spare_NN_`` and their role (``spare_07_nand1``, for example), and its tie net ``spare_NN_tie_lo``. The table at the end of this section gives every cluster.
+About 40 clusters of spare cells let a late logic change be made in the metal layers alone, with the block's base layers and every cell place unchanged. The specification (section Spare cells) lists the cells of a cluster. Every spare gate input and each spare flop's D is tied to an output of the cluster's own ``conb_1`` (a flop's D low, a gate's inputs alternately low and high in pin order), every gate output is open, and each spare flop is an ordinary register of the clock tree, reset and scan chain that serve its place. The cells of a cluster are named ``spare_NN_`` and their role (``spare_07_nand1``, for example), and its tie nets ``spare_NN_tie_lo`` and ``spare_NN_tie_hi``. The table at the end of this section gives every cluster.
 
 Using a spare gate
 ~~~~~~~~~~~~~~~~~~

@@ -430,9 +430,9 @@ About 40 clusters of spare cells are kept for metal-only ECOs. They lie on a reg
      - Input tied, output open
    * - ``conb_1``
      - 1
-     - Tie cell of the cluster, its LO output drives every tie
+     - Tie cell of the cluster, its LO and HI outputs drive every tie
 
-Every spare gate input and the D input of each spare flop is tied to the LO output of the cluster's own ``conb_1``, and every gate output is left open. A metal change then only has to cut one tie and wire the input. Sign-off's structure check reports no constant output on the spare cells, since their gate outputs drive no net and each flop's output drives the next scan input, so the sign-off configuration lists none. An entry that matches no finding fails that check, so one is added only when the check reports a spare cell.
+Every spare gate input and the D input of each spare flop is tied to an output of the cluster's own ``conb_1``, and every gate output is left open. Each flop's D is tied low, and a gate's inputs alternate between LO and HI in pin order, so that no two inputs of one cell share a net (two mcons of one xor2's tied inputs were once routed 0.17 um apart, under the 0.19 um rule). A metal change then only has to cut one tie and wire the input. Sign-off's structure check reports no constant output on the spare cells, since their gate outputs drive no net and each flop's output drives the next scan input, so the sign-off configuration lists none. An entry that matches no finding fails that check, so one is added only when the check reports a spare cell.
 
 The spare flops are ordinary registers (design review X1). Each takes the clock tree of the logic around its cluster, which is the tree of most of the flops within 150 um of the cluster's centre in a trial placement that the stage then discards, where that tree has at least 20 flops so near. Any other cluster takes clk_core, whose trunk gives each spare cluster a root of its own, because a far sink added to a tree built from its gate stretches that whole tree. The result is clk_core in the lane channel and in the macro channels far from other logic, clk_div4 beside the logic of the east column, and clk_rx along the south edge of the west column. The flop is clocked from that tree's root net when it is placed, and the tree stage then hangs it on a leaf like every other sink. It is reset by the synchronized reset from ``ribs_clkgen`` that most flops of that tree take (see Unit interfaces), and it is stitched into that tree's scan chain. Sign-off times it in both modes like every other register. With D tied, the flop loads 0 in every functional cycle, and in shift it passes the chain's data on.
 

@@ -1,7 +1,7 @@
 Spare cells for metal-only ECOs
 ===============================
 
-Release 2.0 places 40 clusters of spare cells before global placement (stage ``3_1_spares``, ``flow/spares.tcl``). The stage cuts the core at every macro edge, finds the free rectangles between the macros and lays a grid of tiles about 200 um on a side over each: three by seven in the central channel, three along each 683 um macro channel and along the strip under the west column, two along the 480 um channels and strip of the east column, and three up the 203 um pocket between ``u_log1`` and ``u_srctab``. Each cluster holds 14 cells (two ``sdfrtp_2``, ``mux2_2``, two each of ``nand2_2``, ``nor2_2`` and ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``, ``buf_4`` and its own ``conb_1``), 153.9 um2, 6,156 um2 in all, fixed on legal sites two sites apart and off the taps. Every gate input and each flop's D is on the cluster's tie, and the gate outputs are open.
+Release 2.0 places 40 clusters of spare cells before global placement (stage ``3_1_spares``, ``flow/spares.tcl``). The stage cuts the core at every macro edge, finds the free rectangles between the macros and lays a grid of tiles about 200 um on a side over each: three by seven in the central channel, three along each 683 um macro channel and along the strip under the west column, two along the 480 um channels and strip of the east column, and three up the 203 um pocket between ``u_log1`` and ``u_srctab``. Each cluster holds 14 cells (two ``sdfrtp_2``, ``mux2_2``, two each of ``nand2_2``, ``nor2_2`` and ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``, ``buf_4`` and its own ``conb_1``), 153.9 um2, 6,156 um2 in all, fixed on legal sites two sites apart and off the taps. Every gate input and each flop's D is on the cluster's tie, and the gate outputs are open (see Ties).
 
 The spare check (``make check_spares``) found on the placed design of ``e99274d`` and on the routed design of ``484bb90`` that every cell, tie, open output, clock, reset and scan enable is as built, and on the routed design that every spare flop hangs on a leaf of its tree and sits in a chain of that tree::
 
@@ -72,9 +72,19 @@ Sign-off's structure check passed on the routed layout of ``484bb90`` with no en
 Check on a bad input
 --------------------
 
-The check was run once on a copy of the placed DEF of ``e99274d`` in which the input ``A`` of ``spare_00_nand0`` was taken off its tie net. It failed and named the pin::
+The check was run on a copy of the placed DEF of ``e99274d`` in which the input ``A`` of ``spare_00_nand0`` was taken off its tie net, and again in the same way on the placed DEF of ``64337a2``, once the ties alternated. Both times it failed and named the pin::
 
-   FAIL spare_00 nand0 A on spare_00_tie LO
+   FAIL spare_00 nand0 A on spare_00_tie
    check spares: 2881 passed, 1 failed
+
+Ties
+----
+
+The first whole sign-off of the wider outline (``71f2776``) failed its routing and DRC checks on one cut::
+
+   fail rules/Cut_Spacing/mcon: 1 in .../routing/violations.txt: spare_04_tie_lo at 1876.110 66.640 um
+   fail rule/ct.2: 1 of 'ct.2 : min. mcon spacing : 0.19um' at (1876.11, 66.64) in iasi_ribs
+
+The router had dropped mcons on both inputs of ``spare_04_xor2``, which lay on one net, 0.34 um apart centre to centre, and its own check passes cuts of one net. From ``64337a2`` a gate's inputs alternate between the tie's LO and HI outputs in pin order, so no two inputs of a cell share a net, and each flop's D stays low.
 
 Not checked: the distance limit is taken from cell centres to cluster centres in a straight line, not along the wiring; the spare gates' timing is not checked, since their inputs are constant and their outputs open.
