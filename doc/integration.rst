@@ -19,7 +19,7 @@ Drive ``clk_core`` at 80 MHz from the DPLL-steered oscillator, ``clk_rx`` at 30.
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
-The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 1.1 (run record "Release 1.1 sign-off run") it reached them in 3.088 to 3.373 ns at ss (mean 3.177 ns), and the divided clocks reached their sinks in at most 3.492 ns, divider included. At ff the same tree read 1.148 to 1.292 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
+The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 2.0 (run record "Release 2.0 sign-off run") it reaches them in 3.192 to 3.439 ns at ss (mean 3.331 ns), and the divided clocks reach their sinks in at most 3.726 ns, divider included. At ff the same tree reads 1.181 to 1.310 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
 
 The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer their arcs to the ``clk_core`` pin, the divider's source, with the divider gate and the clk_div4 tree in the arc. If you time them against ``clk_core``, give them a multicycle of four clk_core periods (setup 4, hold 3), as the DPLL samples and drives them on its own clk_div4 of the same phase.
 
@@ -110,7 +110,7 @@ Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, se
 Power
 -----
 
-The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The static IR drop of 0.018% (0.32 mV) at 74.5 mW (release 1.1) was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.93 mm strap, which was not computed here, and must budget it in its own IR analysis.
+The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The static IR drop of 0.018% (0.32 mV) at 76.6 mW (release 2.0) was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.96 mm strap, which was not computed here, and must budget it in its own IR analysis.
 
 Views
 -----
@@ -232,7 +232,7 @@ The table below is generated from the layout. It gives each cluster's place and 
 Open items
 ----------
 
-Release 1.1 was handed over with the one open item below, listed in ``signoff/pending``.
+Release 2.0 is handed over with the two open items below, listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -241,5 +241,8 @@ Release 1.1 was handed over with the one open item below, listed in ``signoff/pe
      - Figure
      - Cause
    * - clk_core insertion at ff
-     - 1.148 to 1.292 ns against 3.0 to 3.5 ns (ss: 3.088 to 3.373 ns, inside)
+     - 1.181 to 1.310 ns against 3.0 to 3.5 ns (ss: 3.192 to 3.439 ns, inside)
      - A buffer tree keeps about 0.37 of its ss delay at ff, and no cell of the kit keeps more than 0.44, while both windows need 0.86. Balance your tree against the block's own insertion at each corner.
+   * - Die area
+     - 3,014,795 um2 against the 2,974,000 um2 of release 1.1's outline
+     - The central channel is 27.60 um wider, so the east edge, its pins and the east column's straps lie 27.60 um further east (see Footprint).

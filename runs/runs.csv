@@ -35,3 +35,8 @@ area_recovery_before,GDS,1.702,0.000,0.126,0,0,605246
 area_recovery_derate,global placement,1.549,0.000,0.275,n/a,n/a,578672
 area_recovery_attempt1,GDS,1.334,0.000,0.109,0,0,606389
 area_recovery_attempt2,GDS,1.300,0.000,0.120,0,0,599366
+spare_cells_nearest_flops,clock tree (stopped),1.875,0.000,0.306,n/a,n/a,n/a
+spare_cells_far_root,GDS,1.472,0.000,n/a,0,0,n/a
+spare_cells_root_span,GDS,1.579,0.000,0.133,0,0,613292
+spare_cells_wider_outline,clock tree (stopped),1.375,0.000,0.305,n/a,n/a,n/a
+release_2_0,GDS,1.586,0.000,0.048,0,0,609396
