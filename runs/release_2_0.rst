@@ -1,9 +1,9 @@
 Release 2.0 sign-off run
 ========================
 
-Release 2.0 is the block's next full implementation after release 1.2's ECO: the switch record in the RTL, the layout built again from synthesis, and 40 clusters of spare cells for metal-only ECOs. A clean checkout of commit ``2cd8ef7`` in a fresh folder ran ``make signoff`` and then ``make handoff`` (@TIMES@). The DEF that sign-off read has sha256 ``4f945104d2de150d``, the same as the working build of commit ``64337a2`` on which ``signoff run --record`` wrote the figures of ``runs/signoff.csv``.
+Release 2.0 is the block's next full implementation after release 1.2's ECO: the switch record in the RTL, the layout built again from synthesis, and 40 clusters of spare cells for metal-only ECOs. A clean checkout of commit ``2cd8ef7`` in a fresh folder ran ``make signoff`` and then ``make handoff`` (17 min 39 s and 7 min 28 s from an empty build folder). The DEF that sign-off read has sha256 ``4f945104d2de150d``, the same as the working build of commit ``64337a2`` on which ``signoff run --record`` wrote the figures of ``runs/signoff.csv``.
 
-Sign-off gave ``SIGNOFF OPEN iasi_ribs (not signed off): 28 passed; open: goals``. Every check passed but one item of ``goals``, the die area of 3,014,795 um2 against the locked 2,974,000 um2, which stands in ``signoff/pending`` (see Outline). The project's checks failed only on the clock report's ff window (design review R2). The design is therefore not signed off, and ``make signoff`` exits 1.
+Sign-off gave ``SIGNOFF OPEN iasi_ribs (not signed off): 29 passed; open: goals``. Every check passed but one item of ``goals``, the die area of 3,014,795 um2 against the locked 2,974,000 um2, which stands in ``signoff/pending`` (see Outline). The project's checks failed only on the clock report's ff window (design review R2). The design is therefore not signed off, and ``make signoff`` exits 1.
 
 Changes from release 1.2
 ------------------------
@@ -19,7 +19,41 @@ Sign-off
 
 ``signoff run signoff/iasi_ribs.toml`` gave::
 
-@VERDICTS@
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 25 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  antenna      1 of 1 items passed, 75 s
+   PASS  crossings    13 of 13 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  parasitics   3 of 3 items passed, 190 s
+   PASS  electrical   19 of 19 items passed, 190 s
+   PASS  corners      12 of 12 items passed, 192 s
+   PASS  slack        42 of 42 items passed, 193 s
+   PASS  routing      6 of 6 items passed, 209 s
+   PASS  bench        17 of 17 items passed, 211 s
+   PASS  coverage     5 of 5 items passed, 273 s
+   PASS  rtl          6 of 6 items passed, 276 s
+   PASS  macros       11 of 11 items passed, 280 s
+   PASS  clocks       22 of 22 items passed, 281 s
+   PASS  constrained  19 of 19 items passed, 281 s
+   PASS  exceptions   3 of 3 items passed, 282 s
+   PASS  sdc          22 of 22 items passed, 282 s
+   PASS  power        5 of 5 items passed, 354 s
+   PASS  ir           2 of 2 items passed, 387 s
+   PASS  gatesim      24 of 24 items passed, 399 s
+   PASS  lvs          11 of 11 items passed, 468 s
+   PASS  mutants      2 of 2 items passed, 564 s
+   PASS  drc          3 of 3 items passed, 658 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        6 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN iasi_ribs (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
 Before and after
 ----------------
@@ -49,7 +83,7 @@ Release 1.2's figures are those of its run record "Release 1.2 sign-off run" and
      - 46.70% (48.27% at release 1.1's outline)
    * - Placed utilization
      - 48.40% (release 1.1's placement)
-     - @PLACED@
+     - 47.66%
    * - Cell area (sign-off ``cell_area_um2``)
      - 605,000 um2
      - 609,396 um2
@@ -133,7 +167,31 @@ The project's checks
 Views
 -----
 
-@VIEWS@
+``make handoff`` wrote every view from ``build/route/7_final.odb`` and exited 0. ``check_views`` found no failed check, ``handoff_compare`` put the eight hand-off sessions within 0.8 ps of sign-off's slack with 0 checks failed, and ``handoff_standalone`` read the netlist, SPEF and SDC alone in OpenSTA at every corner and mode with no failure. The netlist view holds 43,780 cells with the six SRAMs.
+
+.. list-table:: Hand-off sessions against sign-off, worst slack (ns), ``build/handoff/compare.txt``
+   :header-rows: 1
+
+   * - Session
+     - Corner
+     - Setup, sign-off
+     - Hold, sign-off
+   * - model, func
+     - ss
+     - 1.5855, 1.5863
+     - 0.3480, 0.3483
+   * - model, func
+     - tt
+     - 3.7321, 3.7323
+     - 0.2241, 0.2245
+   * - model, func
+     - ff
+     - 4.0871, 4.0871
+     - 0.1217, 0.1218
+   * - constraints, shift
+     - ss
+     - 6.5788, 6.5788
+     - 0.4291, 0.4291
 
 Not run
 -------
