@@ -12,41 +12,9 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $::env(DESIGN_TOP)
 set block [ord::get_db_block]
 
-# Name each cell's unit from its path, where synthesis kept one
-set unit [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^(u_[^./]+)[./]} [$inst getName] -> name]} {
-        dict set unit [$inst getName] $name
-    }
-}
-
-# Give each made-up cell the unit of a cell that it drives, working back from the named ones
-set changed 1
-while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $unit $name]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            foreach load [[$iterm getNet] getITerms] {
-                set reader [[$load getInst] getName]
-                if {[dict exists $unit $reader]} {
-                    dict set unit $name [dict get $unit $reader]
-                    set changed 1
-                    break
-                }
-            }
-            if {[dict exists $unit $name]} {
-                break
-            }
-        }
-    }
-}
+# Name each cell's unit
+source flow/unit_procs.tcl
+set unit [cell_units $block]
 
 # Count cells and standard-cell area by unit; cells that reach only ports count to the top
 set counts [dict create]
