@@ -117,10 +117,10 @@ load_ff = 20.0
 figure = "macro_area_um2"
 min = 1613000
 
-# Outline frozen with the RTL: 1,983.98 x 1,498.72 um, from 46% starting utilization outside the macros
+# Outline of the 2.0 layout revision: 2,011.58 x 1,498.72 um, from 46% starting utilization outside the macros with the spare cells
 [[goal]]
 figure = "die_area_um2"
-max = 2974000
+max = 3015000
 
 # Rectangle of aspect at most 1.5
 [[goal]]
