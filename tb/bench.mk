@@ -2,46 +2,46 @@
 
 .PHONY: bench-verilator bench-build mutant-proofs
 
-BENCH_DIR := build/tb
-BENCH_BIN := $(BENCH_DIR)/obj/tb_iasi_ribs
+BENCH_DIR ?= build/tb
+BENCH_BIN = $(BENCH_DIR)/obj/tb_iasi_ribs
 BENCH_JOBS ?= 4
 BENCH_PERIOD := 12.5
 
-# Sources from the design description, so that the bench builds as sign-off builds it
-BENCH_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Sources from a design description, so that the bench builds as sign-off builds it. A patched copy
+# gives its own root, and the runs start there, since the bench reads its cases from tests/.
+BENCH_SRC ?= .
+BENCH_DESIGN ?= $(BENCH_SRC)/design.json
+BENCH_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 
 # Macro models, and the cell models of the PDK for the clock gates that the RTL instantiates
-BENCH_MODELS := $(wildcard tb/macros/*.v)
+BENCH_MODELS = $(wildcard $(BENCH_SRC)/tb/macros/*.v)
 PDK_ROOT ?= /opt/pdk
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-# Runs and their plusargs, as listed in design.json
-BENCH_RUNS := workload holdover core_reset rx_reset hclk_reset reset_sweep \
-              reset_random_1 reset_random_2 div_sync ahb drift weak
-BENCH_ARGS_workload       := +test=workload
+# Sign-off's runs and their plusargs, written from the design description
+BENCH_RUNS_MK = $(BENCH_DIR)/runs.mk
+$(BENCH_RUNS_MK): $(BENCH_DESIGN) scripts/bench_runs.py
+	@mkdir -p $(BENCH_DIR)
+	python3 scripts/bench_runs.py $(BENCH_DESIGN) > $@.new
+	@mv $@.new $@
+-include $(BENCH_RUNS_MK)
+
+# Runs that make signoff adds to sign-off's list. Holdover and core_reset are the release 1.1
+# sequences that sw_ring and sw_core_reset start with, the log wrap takes 66 rounds, and the age
+# clear needs a shorter age step than the signed-off 21 bits, so it has a build of its own.
 BENCH_ARGS_holdover       := +test=holdover
 BENCH_ARGS_core_reset     := +test=core_reset
-BENCH_ARGS_rx_reset       := +test=rx_reset
-BENCH_ARGS_hclk_reset     := +test=hclk_reset
-BENCH_ARGS_reset_sweep    := +test=reset_sweep
-BENCH_ARGS_reset_random_1 := +test=reset_random +seed=1
-BENCH_ARGS_reset_random_2 := +test=reset_random +seed=2 +case=weak
-BENCH_ARGS_div_sync       := +test=div_sync +case=path
-BENCH_ARGS_ahb            := +test=ahb
-BENCH_ARGS_drift          := +test=drift +case=clipped
-BENCH_ARGS_weak           := +test=case +case=weak
-
-# Runs outside sign-off's list: the log wrap takes 66 rounds, and the age clear needs a shorter age
-# step than the signed-off 21 bits, so it has a build of its own
 BENCH_ARGS_log_wrap       := +test=log_wrap +case=path
 BENCH_ARGS_age_clear      := +test=age_clear +case=path
+BENCH_EXTRA_RUNS := holdover core_reset log_wrap
+BENCH_RUNS = $(BENCH_SIGNOFF_RUNS) $(BENCH_EXTRA_RUNS)
 BENCH_AGE_STEP_BITS ?= 10
-BENCH_AGE_BIN := $(BENCH_DIR)/obj_age/tb_iasi_ribs
+BENCH_AGE_BIN = $(BENCH_DIR)/obj_age/tb_iasi_ribs
 
 bench-build: $(BENCH_BIN)
 
-BENCH_SOURCES = design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/macros/*.v)
+BENCH_SOURCES = $(BENCH_DESIGN) $(BENCH_DESIGN_FILES) $(BENCH_FILES) $(BENCH_MODELS)
 
 # Build the bench; BENCH_DEFINES and the object folder tell the two builds apart
 define bench_verilate
@@ -67,14 +67,14 @@ bench-verilator-%: $(BENCH_BIN)
 	@echo "bench $*: $(BENCH_ARGS_$*)"
 	@test -n "$(BENCH_ARGS_$*)" || (echo "bench $*: no such run"; exit 1)
 	@start=$$(date +%s.%N); \
-	./$(BENCH_BIN) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
+	(cd $(BENCH_SRC) && exec $(CURDIR)/$(BENCH_BIN) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD)) > $(BENCH_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	seconds=$$(printf "%.2f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	last=$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1); \
 	echo "$* $$seconds s: $$last" | tee $(BENCH_DIR)/$*.time; \
 	test $$status -eq 0 && test "$$last" = "BENCH PASS"
 
-# Run all of sign-off's runs and the age clear, and fail if any failed
+# Run sign-off's runs, the added runs and the age clear, and fail if any failed
 bench-verilator: $(BENCH_BIN) $(BENCH_AGE_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS) age_clear; do \
