@@ -2,17 +2,15 @@
 
 .PHONY: bench
 
-POPPY_BENCH_DIR := build/tb_poppy
+POPPY_BENCH_DIR ?= build/tb_poppy
 POPPY_BENCH_JOBS ?= 4
 POPPY_BENCH_SEED ?= 1
 POPPY_BENCH_LIMIT ?= 900
 
 # The runs and their plusargs, the sources, models and clock period come from tb/bench.mk, which is
-# read after this file, so they are used in recipes only. The switch record's two runs of
-# design.json, which that file does not list, are added here.
-POPPY_BENCH_RUNS = $(BENCH_RUNS) sw_ring sw_core_reset age_clear log_wrap
-BENCH_ARGS_sw_ring := +test=sw_ring
-BENCH_ARGS_sw_core_reset := +test=sw_core_reset
+# read after this file, so they are used in recipes only: sign-off's runs, the runs that make
+# signoff adds and the age clear.
+POPPY_BENCH_RUNS = $(BENCH_RUNS) age_clear
 
 # Run one in its own folder: make bench-workload
 bench-%:
@@ -24,15 +22,15 @@ bench-%:
 	@{ echo --timescale 1ns/1ps; echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
 	   $(if $(filter age_clear,$*),echo -DBENCH_AGE_STEP_BITS=$(BENCH_AGE_STEP_BITS);) \
 	   echo -v $(BENCH_CELLS)/primitives.v; echo -v $(BENCH_CELLS)/sky130_fd_sc_hd.v; \
-	   for file in $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(BENCH_FILES); do echo $$file; done; \
+	   for file in $(abspath $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(BENCH_FILES)); do echo $$file; done; \
 	 } > $(POPPY_BENCH_DIR)/$*/files.f
 
 	@# Compile and run at once; a time-out, a crash or a log without BENCH PASS fails the run
 	@echo "bench $*: poppy, $(BENCH_ARGS_$*), seed $(POPPY_BENCH_SEED)"
 	@start=$$(date +%s.%N); \
-	timeout $(POPPY_BENCH_LIMIT) poppy sim -f $(POPPY_BENCH_DIR)/$*/files.f --top tb_iasi_ribs \
+	(cd $(BENCH_SRC) && exec timeout $(POPPY_BENCH_LIMIT) poppy sim -f $(abspath $(POPPY_BENCH_DIR))/$*/files.f --top tb_iasi_ribs \
 	    --seed $(POPPY_BENCH_SEED) --threads 1 --build-threads 1 \
-	    $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(POPPY_BENCH_DIR)/$*/run.log 2>&1; \
+	    $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD)) > $(POPPY_BENCH_DIR)/$*/run.log 2>&1; \
 	status=$$?; \
 	seconds=$$(printf "%.2f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	echo $$status > $(POPPY_BENCH_DIR)/$*/exit; \
