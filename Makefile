@@ -32,6 +32,9 @@ SHELL := /bin/bash
 # Hand-off views
 -include Makefile.handoff
 
+# Release 2.1 do-not-use stratum, on a patched copy of the 2.0 sources
+-include Makefile.eco
+
 help:
 	@echo "make bench      run every testbench run in the simulator"
 	@echo "make bench-verilator  build and run sign-off's runs and the age clear in Verilator"
