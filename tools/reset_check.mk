@@ -1,6 +1,6 @@
 # Four-state reset check
 
-.PHONY: reset-check reset-check-rtl reset-check-synth reset-check-place
+.PHONY: reset-check reset-check-rtl reset-check-synth reset-check-place reset-check-routed
 
 VERIF ?= build/verif
 RESET_DIR := $(VERIF)/reset
@@ -12,6 +12,7 @@ RESET_INPUTS := zero x
 RESET_RTL_FILES ?= $(RTL_FILES)
 RESET_SYNTH_NETLIST ?= $(NETLIST)
 RESET_PLACED_NETLIST ?= $(VERIF)/equiv/netlists/placed.v
+RESET_ROUTED_NETLIST ?= $(FINAL).v
 
 # Kit cell models for the clock cells of the RTL and every cell of the netlists
 RESET_CELLS = $(KIT)/sky130_fd_sc_hd/verilog
@@ -52,3 +53,8 @@ reset-check-synth:
 
 reset-check-place: equiv-netlist
 	$(call reset_run,place,$(RESET_PLACED_NETLIST),-nospecify)
+
+# Routed netlist, with the clock trees, hold buffers and spare cells in
+reset-check-routed:
+	@test -e $(RESET_ROUTED_NETLIST) || { echo "reset-routed: no $(RESET_ROUTED_NETLIST)"; exit 1; }
+	$(call reset_run,routed,$(RESET_ROUTED_NETLIST),-nospecify)
