@@ -3,13 +3,19 @@
 .PHONY: equiv equiv-synth equiv-place equiv-reference equiv-netlist
 
 VERIF := build/verif
-EQUIV := $(VERIF)/equiv
+EQUIV ?= $(VERIF)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1800
 
 # Netlists under proof; set either one to prove another netlist of the same RTL
 EQUIV_SYNTH_NETLIST ?= $(NETLIST)
 EQUIV_PLACED_NETLIST ?= $(EQUIV)/netlists/placed.v
+
+# RTL of the reference, the synthesis stages whose hints the proof reads, and the database that the
+# placed netlist is written from; set them to prove a patched copy or a later layout
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+EQUIV_STAGES ?= $(FLOW)/synth/stages
+EQUIV_NETLIST_DB ?= $(PLACED).odb
 
 # The scan outputs are driven only after scan stitching, so they are compared in neither design.
 EQUIV_REMOVED_PORTS := scan_out
@@ -24,18 +30,18 @@ equiv: equiv-synth equiv-place
 equiv-reference:
 	@$(EQUIV_MAKE) -q $(SRAM_LIBS) || $(EQUIV_MAKE) $(SRAM_LIBS)
 	@mkdir -p $(EQUIV)/reference
-	@echo "equiv: writing the reference from $(words $(RTL_FILES)) RTL files"
+	@echo "equiv: writing the reference from $(words $(EQUIV_RTL_FILES)) RTL files"
 	@$(SYNTHESIS_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) \
 	    $(foreach macro,$(SRAMS),--blackbox $(macro)) $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
 	    --ignore-assertions --findings $(EQUIV)/reference/reference.findings -o $(EQUIV)/reference/reference.v \
-	    $(RTL_FILES) > $(EQUIV)/reference/reference.log 2>&1 || { tail -20 $(EQUIV)/reference/reference.log; exit 1; }
+	    $(EQUIV_RTL_FILES) > $(EQUIV)/reference/reference.log 2>&1 || { tail -20 $(EQUIV)/reference/reference.log; exit 1; }
 
 # Placed netlist, written from the placed database
 equiv-netlist:
-	@$(EQUIV_MAKE) $(PLACED).odb
+	@$(EQUIV_MAKE) $(EQUIV_NETLIST_DB)
 	@mkdir -p $(EQUIV)/netlists
-	@echo "equiv: writing the placed netlist from $(PLACED).odb"
-	@PLACED_DB=$(PLACED).odb PLACED_NETLIST=$(EQUIV)/netlists/placed.v $(LAYOUT_TOOL) -exit -no_splash \
+	@echo "equiv: writing the placed netlist from $(EQUIV_NETLIST_DB)"
+	@PLACED_DB=$(EQUIV_NETLIST_DB) PLACED_NETLIST=$(EQUIV)/netlists/placed.v $(LAYOUT_TOOL) -exit -no_splash \
 	    -threads $(EQUIV_THREADS) tools/equiv_netlist.tcl > $(EQUIV)/netlists/placed.log 2>&1 \
 	    || { tail -20 $(EQUIV)/netlists/placed.log; exit 1; }
 
@@ -53,7 +59,7 @@ define equiv_run
 	@mkdir -p $(EQUIV)/$(1)/in
 	@echo "equiv $(1): preparing $(2)"
 	@cp $(EQUIV)/reference/reference.v $(EQUIV)/reference/reference.v.boxes $(EQUIV)/$(1)/in/
-	@cp -r $(FLOW)/synth/stages $(EQUIV)/$(1)/in/stages
+	@cp -r $(EQUIV_STAGES) $(EQUIV)/$(1)/in/stages
 	@python3 tools/remove_ports.py $(2) $(EQUIV_REMOVED_PORTS) > $(EQUIV)/$(1)/in/netlist.v
 	@sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET_S@|$(EQUIV_BUDGET_S)|' \
 	    -e 's|@LIBERTY@|$(EQUIV_LIBERTY)|' tools/eqcheck.yaml > $(EQUIV)/$(1)/job.yaml
