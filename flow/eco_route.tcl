@@ -62,7 +62,13 @@ proc read_markers {report} {
 }
 
 if {$step eq "route"} {
-    # Route the signal nets that are left, around the held nets' special wiring
+    # Route the signal nets that are left, around the held nets' special wiring. A metal-only ECO
+    # names its own layers, so that its new wiring stays off the masks that it keeps.
+    if {[info exists ::env(ECO_SIGNAL_LAYERS)]} {
+        set signal_layers $::env(ECO_SIGNAL_LAYERS)
+        set clock_layers $::env(ECO_SIGNAL_LAYERS)
+    }
+    puts "eco route: signal layers $signal_layers"
     set_routing_layers -signal $signal_layers -clock $clock_layers
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -73,7 +79,13 @@ if {$step eq "route"} {
     # round gives back the held nets beside it
     set file [open $::env(ECO_RELEASE) w]
     close $file
-    detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
+    if {[info exists ::env(ECO_SIGNAL_LAYERS)]} {
+        lassign [split $::env(ECO_SIGNAL_LAYERS) -] bottom top
+        detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1 \
+            -bottom_routing_layer $bottom -top_routing_layer $top
+    } else {
+        detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
+    }
     lassign [read_markers $violations] markers held
     puts "eco route: $markers router violations, [llength $held] held nets among them"
 

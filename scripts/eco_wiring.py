@@ -285,13 +285,33 @@ def hold(arguments):
                 released |= min(crossings, key=len)
     route |= released
 
+    # Refuse to route again a net whose start wiring is on a layer that the ECO must keep
+    if arguments.keep_layers:
+        keep = set(arguments.keep_layers.split(","))
+        start_head, _, start_nets, _ = read_sections(arguments.start)
+        kept_layer = []
+        for name in sorted(route):
+            if name not in start_nets:
+                continue
+            _, statements = split_entry(start_nets[name])
+            layers = {statement.split()[0] for statement in statements}
+            cuts = {via_cut(token, start_head) for statement in statements for token in via_names(statement)}
+            if (layers | cuts) & keep:
+                kept_layer.append((name, sorted((layers | cuts) & keep)))
+        for name, layers in kept_layer[:20]:
+            print(f"eco wiring: {name} would be routed again, but its start wiring is on {' '.join(layers)}")
+        if kept_layer:
+            print(f"eco wiring: {len(kept_layer)} nets to route carry wiring on the kept layers {arguments.keep_layers}")
+            return 1
+        print(f"eco wiring: none of the {len(route)} nets to route carries wiring on {arguments.keep_layers}")
+
     kept, held = [], []
     for name in order:
         pins, statements = split_entry(nets[name])
         if name in route and statements:
             kept.append(unwired(nets[name]))
             continue
-        if name in route or not statements:
+        if name in route or (not statements and not arguments.hold_unwired):
             kept.append(nets[name])
             continue
         use = re.search(r"\+ USE (\w+)", nets[name])
@@ -372,6 +392,21 @@ def via_layer(via, head):
     return VIA_LAYERS[via]
 
 
+WIRE_WORDS = {"(", ")", "*", "RECT", "MASK", "TAPER", "TAPERRULE", "VIRTUAL", "STYLE"}
+
+
+def via_names(statement):
+    """Vias of one wiring statement: the names after its first word that are no number or keyword."""
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").split()[1:]
+    return [token for token in tokens if token not in WIRE_WORDS and not token.lstrip("-").isdigit()]
+CUT_ABOVE = {"li1": "mcon", "met1": "via", "met2": "via2", "met3": "via3", "met4": "via4"}
+
+
+def via_cut(via, head):
+    """Cut layer of a via, named as the technology LEF names it."""
+    return CUT_ABOVE.get(via_layer(via, head), via)
+
+
 def components(head):
     """Start and end of the COMPONENTS section in the text before NETS."""
     text = "".join(head)
@@ -394,6 +429,10 @@ def splice(arguments):
     routed_cells = set(read_cells_text(routed_text[routed_start:routed_end]))
     added = routed_cells - cells
     removed = cells - routed_cells
+    if arguments.same_cells and (added or removed):
+        print(f"eco wiring: the router added {len(added)} and removed {len(removed)} cells, first "
+              f"{sorted(added | removed)[:5]}; this ECO keeps every cell")
+        return 1
     head = [text[:start] + routed_text[routed_start:routed_end] + text[end:]]
 
     # Drop the supply connections of the fill that the router's antenna cells replaced
@@ -450,6 +489,9 @@ def main():
     command.add_argument("--cell-lef", required=True)
     command.add_argument("--start", required=True, help="the DEF before the stage, to find its new and moved cells")
     command.add_argument("--shut", help="pins that the router found shut in, one a line")
+    command.add_argument("--hold-unwired", action="store_true",
+                         help="hold the nets without wiring too, such as single pins on a layer above the ECO's")
+    command.add_argument("--keep-layers", help="comma-separated layers and cuts; fail if a net to route has start wiring on one")
     command.add_argument("--out", required=True)
     command.set_defaults(run=hold)
     command = commands.add_parser("splice", help="copy the routed nets' wiring into the patched DEF")
@@ -457,6 +499,7 @@ def main():
     command.add_argument("routed")
     command.add_argument("route")
     command.add_argument("--out", required=True)
+    command.add_argument("--same-cells", action="store_true", help="fail if the router added or removed a cell")
     command.set_defaults(run=splice)
     arguments = parser.parse_args()
     sys.exit(arguments.run(arguments))
