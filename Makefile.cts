@@ -85,6 +85,9 @@ SCAN_SIM_CHAINS ?= $(SCAN_CHAINS)
 SCAN_SIM_NETLIST ?= $(CTS)/8_cts.v
 SCAN_SIM_CELLS := $(KIT)/sky130_fd_sc_hd/verilog
 
+# Flops, by the start of their names, that must hold all ones together during the shift
+SCAN_SIM_WATCH ?=
+
 # Each stage writes its netlist beside its database
 $(CTS)/%.v: $(CTS)/%.odb ;
 $(SCAN_CHAINS): $(CTS)/6_stitch.odb ;
@@ -93,7 +96,7 @@ $(SCAN_CHAINS): $(CTS)/6_stitch.odb ;
 # through gates and buffers of no delay never races the data.
 scan_sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS) tests/scan/chain_probes.tcl tests/scan/tb_scan.sv
 	@mkdir -p $(SCAN_SIM)
-	tclsh tests/scan/chain_probes.tcl $(SCAN_SIM_CHAINS) $(SCAN_SIM)/scan_chains.svh
+	tclsh tests/scan/chain_probes.tcl $(SCAN_SIM_CHAINS) $(SCAN_SIM)/scan_chains.svh $(SCAN_SIM_WATCH)
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY=#1 -I$(SCAN_SIM) \
 	    -v $(SCAN_SIM_CELLS)/primitives.v -v $(SCAN_SIM_CELLS)/sky130_fd_sc_hd.v \
 	    $(addprefix -v ,$(wildcard tb/macros/*.v)) $(SCAN_SIM_NETLIST) tests/scan/tb_scan.sv > $(SCAN_SIM)/files.f

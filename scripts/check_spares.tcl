@@ -12,6 +12,14 @@ set dbu [$block getDefUnits]
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : ""}]
 puts "check spares: $::env(CHECK_DEF), clusters of $::env(CHECK_CLUSTERS), chains [expr {$chain_file eq "" ? "not stitched yet" : $chain_file}]"
 
+# Spare cells that an ECO has wired, from the ECO's list, beside any that the settings name
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    set file [open $::env(CHECK_USED)]
+    lappend spare_used {*}[lsearch -all -inline -not [split [read $file] "\n"] {}]
+    close $file
+}
+puts "check spares: [llength $spare_used] cells in use[expr {[llength $spare_used] ? ": [join $spare_used { }]" : ""}]"
+
 set passed 0
 set failed 0
 proc verdict {ok text} {
@@ -158,7 +166,17 @@ foreach name $clusters {
             }
             set in_use [expr {"${name}_$role" in $spare_used}]
             if {$in_use} {
-                puts "check spares: ${name}_$role is in use, so its ties and outputs are not checked"
+                puts "check spares: ${name}_$role is in use, so it is held to be wired instead of tied"
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    set net [$iterm getNet]
+                    if {[$iterm isInputSignal] && ![string match flop* $role]} {
+                        verdict [expr {$net ne "NULL" && $net ni $tie_nets}] "$name $role $pin wired off its tie"
+                    } elseif {[$iterm isOutputSignal] && ![string match flop* $role]} {
+                        verdict [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}] \
+                            "$name $role output $pin drives a load"
+                    }
+                }
             }
 
             # Every gate input and flop data input on the cluster's tie
@@ -263,6 +281,12 @@ verdict [expr {$cells > 0 && $far == 0}] [format "%d of %d logic cells over %.0f
     $far $cells $spare_reach [um $worst] $worst_cell]
 puts [format "check spares: %d logic cells, farthest %.1f um from a cluster (%s)" $cells [um $worst] $worst_cell]
 
+# Every cell in use must be a cell of a cluster
+foreach name $spare_used {
+    verdict [expr {[regexp {^(spare_[0-9]+)_(\w+)$} $name -> cluster role] && [$block findInst $name] ne "NULL"}] \
+        "$name in use is a spare cell"
+}
+
 # Write the cluster table
 if {[info exists ::env(CHECK_TABLE)] && $::env(CHECK_TABLE) ne ""} {
     set out [open $::env(CHECK_TABLE) w]
@@ -276,13 +300,16 @@ if {[info exists ::env(CHECK_TABLE)] && $::env(CHECK_TABLE) ne ""} {
     puts $out "     - Cells"
     puts $out "     - flop0 tree and chain"
     puts $out "     - flop1 tree and chain"
+    puts $out "     - In use"
     foreach row $rows_text {
         lassign $row name x y count flop0 flop1
+        set in_use [lmap cell $spare_used {expr {[string match ${name}_* $cell] ? [string range $cell [string length ${name}_] end] : [continue]}}]
         puts $out "   * - ``$name``"
         puts $out "     - $x, $y"
         puts $out "     - $count"
         puts $out "     - $flop0"
         puts $out "     - $flop1"
+        puts $out "     - [expr {[llength $in_use] ? [join $in_use {, }] : "none"}]"
     }
     close $out
     puts "check spares: table in $::env(CHECK_TABLE)"

@@ -1,10 +1,11 @@
 # Scan chain probes for the shift testbench
 
-if {$argc != 2} {
-    puts stderr "usage: tclsh chain_probes.tcl CHAINS.tsv PROBES.svh"
+if {$argc < 2 || $argc > 3} {
+    puts stderr "usage: tclsh chain_probes.tcl CHAINS.tsv PROBES.svh \[WATCHED_PREFIX\]"
     exit 2
 }
-lassign $argv chain_file probe_file
+lassign $argv chain_file probe_file watch_prefix
+set watched {}
 
 # Read the chain order, flops only; lockup latches hold no bit
 set input [open $chain_file]
@@ -32,6 +33,9 @@ while {[gets $input line] >= 0} {
     # The database escapes brackets, the netlist writes the whole name as an escaped identifier
     set name [string map {\\ {}} $name]
     lappend probes "  assign chain_state\[$chain\]\[$position\] = dut.\\$name .Q;"
+    if {$watch_prefix ne "" && [string first $watch_prefix $name] == 0} {
+        lappend watched "dut.\\$name .Q"
+    }
 }
 close $input
 if {![llength $lengths]} {
@@ -47,5 +51,20 @@ puts $output "  localparam int MAX_LENGTH = $longest;"
 puts $output "  localparam int LENGTHS \[CHAINS\] = '{[join $lengths {, }]};"
 puts $output "  wire \[MAX_LENGTH-1:0\] chain_state \[CHAINS\];"
 puts $output [join $probes "\n"]
+
+# Flops watched for a pattern that they must hold together during the shift
+puts $output "  localparam int WATCHED = [llength $watched];"
+if {[llength $watched]} {
+    puts $output "  wire \[WATCHED-1:0\] watched_state = {[join [lreverse $watched] {, }]};"
+} else {
+    puts $output "  wire watched_state = 1'b0;"
+}
 close $output
+if {$watch_prefix ne ""} {
+    puts "chain_probes: [llength $watched] flops watched, named from $watch_prefix"
+    if {![llength $watched]} {
+        puts stderr "chain_probes: no flop in the chains is named from $watch_prefix"
+        exit 1
+    }
+}
 puts "chain_probes: [llength $probes] flops in [llength $lengths] chains, lengths [join $lengths { }]"

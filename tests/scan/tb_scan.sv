@@ -61,6 +61,7 @@ module tb_scan;
   int errors = 0;
   int checked_outputs = 0;
   int checked_states = 0;
+  int watched_ones = 0;
 
   // Check every flop of every chain against the bits shifted in
   task automatic check_state();
@@ -115,6 +116,9 @@ module tb_scan;
       if (cycle > 0) begin
         check_outputs();
       end
+      if (WATCHED > 0 && &watched_state) begin
+        watched_ones++;
+      end
       if (cycle >= MAX_LENGTH && (cycle % 16 == 0 || cycle < MAX_LENGTH + 16)) begin
         check_state();
       end
@@ -133,6 +137,13 @@ module tb_scan;
     check_outputs();
     check_state();
 
+    // The watched flops must have held all ones together at least once
+    if (WATCHED > 0) begin
+      $display("scan shift: the %0d watched flops held all ones in %0d cycles", WATCHED, watched_ones);
+      if (watched_ones == 0) begin
+        errors++;
+      end
+    end
     $display("scan shift: %0d output bits and %0d flop states checked, %0d errors",
              checked_outputs, checked_states, errors);
     if (errors != 0) begin

@@ -4,7 +4,7 @@
 
 WINDOW_TIME_RTL ?= rtl/ribs_window_time.sv
 WINDOW_TIME_CLOCK ?= clk_div2
-WINDOW_TIME_DIR := build/window_time
+WINDOW_TIME_DIR ?= build/window_time
 WINDOW_TIME_BIN := $(WINDOW_TIME_DIR)/obj/tb_window_time
 WINDOW_TIME_SEEDS ?= 1 2
 
