@@ -381,31 +381,57 @@ class Source:
         return [control, self.threshold, self.prop_delay & MASK32, self.period & MASK32] + list(self.spare)
 
 
-class Selection:
-    """Round-end selection with hysteresis, holdover and the drift fit."""
+RULES = ("2.0", "2.1")
+DO_NOT_USE = 15
+QUIET_LIMIT = 15
 
-    def __init__(self, hyst=2, min_count=4):
+
+class Selection:
+    """Round-end selection with hysteresis, holdover and the drift fit.
+
+    rules names the release whose selection rules apply. Release 2.1 never qualifies a source of stratum 15,
+    and restarts the quiet rounds only at a round whose steering word is updated.
+    """
+
+    def __init__(self, hyst=2, min_count=4, rules="2.0"):
+        if rules not in RULES:
+            raise ValueError(f"rules {rules!r} are not one of {RULES}")
+        self.rules = rules
         self.hyst = max(hyst, 1)
         self.min_count = min_count
         self.selected = None
+        self.source = 0
         self.holdover = True
         self.candidate = None
         self.candidate_rounds = 0
-        self.empty_rounds = 0
+        self.quiet_rounds = 0
+        self.steered = False
+        self.found_mask = 0
+        self.qualified_mask = 0
         self.steer = 0
         self.stratum = 0
         self.drift = 0
 
+    def qualifies(self, source, found):
+        if self.rules == "2.1" and source.stratum == DO_NOT_USE:
+            return False
+        return bool(source.enable and found)
+
+    def restarts_quiet(self, best, steered):
+        if self.rules == "2.1":
+            return steered
+        return best is not None
+
+    def status(self):
+        """SELECTED_VALID and SELECTED as STATUS shows them; SELECTED keeps its source in holdover."""
+        return (not self.holdover, self.source)
+
     def end_round(self, sources, found, arrivals, log):
         """found[s] and arrivals[s] are this round's results; the log already holds them."""
-        qualified = [s for s in range(SOURCES) if sources[s].enable and found[s]]
+        qualified = [s for s in range(SOURCES) if self.qualifies(sources[s], found[s])]
         best = min(qualified, key=lambda s: (sources[s].stratum, s)) if qualified else None
-
-        # Count rounds without a qualified source
-        if best is None:
-            self.empty_rounds += 1
-        else:
-            self.empty_rounds = 0
+        self.found_mask = sum(1 << s for s in range(SOURCES) if found[s])
+        self.qualified_mask = sum(1 << s for s in qualified)
 
         # Count rounds with the same new candidate
         if best is None or best == self.selected:
@@ -416,19 +442,28 @@ class Selection:
         else:
             self.candidate = best
             self.candidate_rounds = 1
+        take = self.candidate is not None and self.candidate_rounds >= self.hyst
+        self.steered = take or (self.selected is not None and self.selected in qualified)
+
+        # Count quiet rounds
+        if self.restarts_quiet(best, self.steered):
+            self.quiet_rounds = 0
+        else:
+            self.quiet_rounds = min(self.quiet_rounds + 1, QUIET_LIMIT)
 
         # Switch, or enter holdover
-        if self.candidate is not None and self.candidate_rounds >= self.hyst:
+        if take:
             self.selected = self.candidate
+            self.source = self.candidate
             self.holdover = False
             self.candidate = None
             self.candidate_rounds = 0
-        if self.empty_rounds >= self.hyst:
+        if self.quiet_rounds >= self.hyst:
             self.selected = None
             self.holdover = True
 
         # Track the selected source and refit its drift
-        if self.selected is not None and self.selected in qualified:
+        if self.steered:
             source = sources[self.selected]
             self.steer = arrivals[self.selected]
             self.stratum = source.stratum

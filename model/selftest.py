@@ -9,6 +9,7 @@ from fractions import Fraction
 import numpy as np
 
 from model import ribs_model as rm
+from model import selection_trace as st
 
 PERIOD = 1 << 16
 CORE_PS = 12_500
@@ -380,6 +381,275 @@ def check_selection(hyst=2):
     return selection.drift == 768 and selection.steer == 768
 
 
+# Selection rules of release 2.1
+
+SELECTED, CHALLENGER, SECOND = 0, 1, 2
+TRACE_ROUNDS = 40
+CHALLENGES = {"every other round": lambda r: r % 2 == 1, "every third round": lambda r: r % 3 == 0,
+              "two rounds of three": lambda r: r % 3 != 0}
+
+
+def plan_rounds(found, strata, count=TRACE_ROUNDS):
+    """Scenario rounds with every source enabled: found(r) is the set found in round r, strata(r) the strata
+    that differ from 8."""
+    rounds = []
+    for r in range(count):
+        stratum = [8] * rm.SOURCES
+        for source, value in strata(r).items():
+            stratum[source] = value
+        rounds.append((set(found(r)), set(range(rm.SOURCES)), stratum))
+    return rounds
+
+
+def fields(hyst, rounds, rules):
+    return [st.unpack(word) for word in st.trace(hyst, rounds, rules)]
+
+
+def first_left(trace, start, source=SELECTED):
+    """First round from `start` on in which `source` is not selected, or None."""
+    for r in range(start, len(trace)):
+        if not trace[r]["valid"] or trace[r]["selected"] != source:
+            return r
+    return None
+
+
+def losing(turned, lost=False, challenge=None, second=None):
+    """Source 0 found at stratum 3, turned to 15 (or lost) from round `turned`, with challengers from then on."""
+    def found(r):
+        present = set() if lost and r >= turned else {SELECTED}
+        if r >= turned and challenge is not None and challenge(r):
+            present.add(CHALLENGER)
+        if r >= turned and second is not None and second(r):
+            present.add(SECOND)
+        return present
+
+    def strata(r):
+        return {SELECTED: 15 if r >= turned and not lost else 3, CHALLENGER: 5, SECOND: 6}
+    return plan_rounds(found, strata)
+
+
+def ends_within(rules, lost=False, second=False, hysts=range(1, 7)):
+    """Source 0 is left within HYST rounds over HYST, challenger patterns and the round of the change."""
+    for hyst in hysts:
+        for name, challenge in CHALLENGES.items():
+            for turned in (hyst, hyst + 1, hyst + 4):
+                other = (lambda r, c=challenge: not c(r)) if second else None
+                trace = fields(hyst, losing(turned, lost, challenge, other), rules)
+                held = first_left(trace, hyst - 1)
+                left = first_left(trace, turned)
+                if held is not None and held < turned or left is None or left - turned + 1 > hyst:
+                    report(f"HYST {hyst}, challenger {name}, from round {turned}: selected until round {held}, "
+                           f"{'never left' if left is None else f'left at round {left}'}")
+                    return False
+    return True
+
+
+def check_do_not_use(rules="2.1"):
+    """A source of stratum 15 is searched, timed and logged, counts in FOUND[15:0] and is never qualified."""
+    rng = np.random.default_rng(4)
+    lanes = 48
+    samples_i = rng.choice([-100, 100], rm.window_length(lanes))
+    samples_q = rng.choice([-100, 100], rm.window_length(lanes))
+    chips = (np.sign(samples_i[100:][:rm.CHIPS]), np.sign(samples_q[100:][:rm.CHIPS]))
+    never = (1 << 18) - 1
+    log = rm.Log()
+    selection = rm.Selection(hyst=2, rules=rules)
+    sources = [rm.Source(enable=s < 2, stratum=15 if s == 0 else 7, threshold=never) for s in range(rm.SOURCES)]
+    sources[0].threshold = 100 * rm.CHIPS
+
+    # Source 1 is found from round 3, and the host turns it to 15 for round 5 alone
+    for r in range(8):
+        sources[1].threshold = 100 * rm.CHIPS if r >= 3 else never
+        sources[1].stratum = 15 if r == 5 else 7
+        count = log.count[0]
+        status = selection.status()
+        found, _, arrivals = rm.run_round(samples_i, samples_q, 16_000 * r, sources, [chips], lanes, log, selection)
+        change = rm.is_change(status, selection.status())
+        report(f"round {r}: FOUND {selection.qualified_mask:04x}_{selection.found_mask:04x}, "
+               f"source 0 arrival {arrivals[0]} and log count {log.count[0]}, SELECTED_VALID and SELECTED "
+               f"{selection.status()}, steered {int(selection.steered)}, dpll_stratum {selection.stratum}")
+        if not found[0] or arrivals[0] is None or log.count[0] != count + 1 or not selection.found_mask & 1:
+            return False
+        if selection.qualified_mask & 1 or selection.selected == 0 or selection.candidate == 0:
+            return False
+        if selection.status() != ((True, 1) if r >= 4 else (False, 0)) or change != (r == 4):
+            return False
+        if r >= 4 and (selection.steered != (r != 5) or selection.stratum != 7):
+            return False
+    return True
+
+
+def check_y1(rules="2.1"):
+    """Y1: HYST 2, source 0 selected at stratum 3 and turned to 15, source 1 at stratum 5 found every other round."""
+    turned = 3
+    rounds = losing(turned, challenge=CHALLENGES["every other round"])
+    old = fields(2, rounds, "2.0")
+    new = fields(2, rounds, rules)
+    left_old = first_left(old, 1)
+    left_new = first_left(new, 1)
+    report(f"2.0 rules: source 0 {'never left' if left_old is None else f'left at round {left_old}'} in "
+           f"{TRACE_ROUNDS} rounds, dpll_stratum {old[-1]['stratum']}, COUNT {old[-1]['count']}")
+    if left_new is not None:
+        report(f"{rules} rules: stratum 15 from round {turned}, steering held in rounds {turned} to {left_new - 1}, "
+               f"holdover {new[left_new]['holdover']} at round {left_new}, dpll_stratum {new[-1]['stratum']}, "
+               f"COUNT {new[-1]['count']}")
+    if left_old is not None or old[-1]["stratum"] != 15:
+        return False
+    if left_new is None or left_new > turned + 1 or new[-1]["count"] != 2 or new[-1]["stratum"] != 3:
+        return False
+    if any(not field["holdover"] or field["selected"] != SELECTED or field["steered"] for field in new[left_new:]):
+        return False
+
+    # Every HYST and challenger pattern, with the write used in one round or the next
+    if not ends_within(rules):
+        return False
+    report(f"HYST 1 to 6, challenger every other round, every third and two of three: every selection left "
+           f"within HYST rounds of the first round at stratum 15")
+    return True
+
+
+def check_alternating(rules="2.1"):
+    """Two challengers that take turns, with source 0 turned to 15 or lost."""
+    turned = 3
+    every_other = CHALLENGES["every other round"]
+    for lost in (False, True):
+        rounds = losing(turned, lost, every_other, lambda r: not every_other(r))
+        old = fields(3, rounds, "2.0")
+        new = fields(3, rounds, rules)
+        left_old = first_left(old, 2)
+        left_new = first_left(new, 2)
+        how = "lost" if lost else "turned to 15"
+        report(f"HYST 3, source 0 {how} in round {turned}, sources 1 and 2 in turn: 2.0 rules "
+               f"{'never leave it' if left_old is None else f'leave it at round {left_old}'}, {rules} rules "
+               f"{'never leave it' if left_new is None else f'enter holdover at round {left_new}'}")
+        if left_old is not None or left_new is None or left_new > turned + 2:
+            return False
+        if any(not field["holdover"] for field in new[left_new:]) or new[-1]["count"] != 2:
+            return False
+        if not ends_within(rules, lost, second=True, hysts=range(2, 7)):
+            return False
+    report("HYST 2 to 6: every selection left within HYST rounds")
+
+    # With HYST 1 both rules take each challenger in its round
+    rounds = losing(turned, False, every_other, lambda r: not every_other(r))
+    counts = [fields(1, rounds, release)[-1]["count"] for release in ("2.0", rules)]
+    report(f"HYST 1: COUNT {counts[0]} under 2.0 rules and {counts[1]} under {rules} after {TRACE_ROUNDS} rounds")
+    return counts[1] == TRACE_ROUNDS - turned + 1
+
+
+def check_lost(rules="2.1"):
+    """A selected source lost, with a challenger found in some rounds."""
+    turned = 3
+    rounds = losing(turned, lost=True, challenge=CHALLENGES["every other round"])
+    old = fields(2, rounds, "2.0")
+    new = fields(2, rounds, rules)
+    left_old = first_left(old, 1)
+    left_new = first_left(new, 1)
+    frozen = sum(not field["steered"] and not field["holdover"] for field in old[turned:])
+    report(f"HYST 2, 2.0 rules: source 0 {'never left' if left_old is None else f'left at round {left_old}'}, "
+           f"steering word frozen in {frozen} rounds, dpll_holdover {old[-1]['holdover']}")
+    report(f"HYST 2, {rules} rules: {'never left' if left_new is None else f'holdover at round {left_new}'}, "
+           f"FOUND {new[-1]['qualified']:04x}_{new[-1]['found']:04x} in the last round")
+    if left_old is not None or frozen != TRACE_ROUNDS - turned:
+        return False
+    if left_new is None or left_new > turned + 1 or any(not field["holdover"] for field in new[left_new:]):
+        return False
+    if not ends_within(rules, lost=True):
+        return False
+    report("HYST 1 to 6, three challenger patterns: every lost selection left within HYST rounds")
+    return True
+
+
+def check_all_do_not_use(rules="2.1"):
+    """Every source at stratum 15, with source 4 selected, and from reset."""
+    every = set(range(rm.SOURCES))
+    turned = 5
+    hyst = 3
+    before = plan_rounds(lambda r: every, lambda r: {s: 15 for s in every} if r >= turned else {4: 3})
+    old = fields(hyst, before, "2.0")
+    new = fields(hyst, before, rules)
+    left_new = first_left(new, hyst - 1, 4)
+    report(f"source 4 selected, every stratum 15 from round {turned}, HYST {hyst}: 2.0 rules in holdover in "
+           f"{sum(field['holdover'] for field in old[hyst:])} rounds, {rules} rules leave source 4 at round "
+           f"{left_new} {'into holdover' if left_new is not None and new[left_new]['holdover'] else 'to another'}")
+    if first_left(new, hyst - 1, 4) is None or any(field["holdover"] for field in old[hyst - 1:]):
+        return False
+    if left_new > turned + hyst - 1 or any(not field["holdover"] or field["qualified"] for field in new[left_new:]):
+        return False
+    if new[-1]["found"] != 0xFFFF or new[-1]["count"] != 2 or new[-1]["stratum"] != 3:
+        return False
+
+    # After rst_core_n the table keeps its strata, and no source is ever selected
+    after = plan_rounds(lambda r: every, lambda r: {s: 15 for s in every})
+    old = fields(hyst, after, "2.0")
+    new = fields(hyst, after, rules)
+    chosen = next((r for r, field in enumerate(old) if field["valid"]), None)
+    report(f"from reset, every source at 15 and found: 2.0 rules select source {old[-1]['selected']} at round "
+           f"{chosen}, {rules} rules COUNT {new[-1]['count']} after {TRACE_ROUNDS} rounds")
+    if any(field["valid"] or not field["holdover"] or field["stratum"] or field["steered"] for field in new):
+        return False
+
+    # The selected source of stratum 15 after rst_core_n, with a challenger every third round
+    after = plan_rounds(lambda r: {SELECTED} | ({CHALLENGER} if r % 3 == 0 else set()),
+                        lambda r: {SELECTED: 15, CHALLENGER: 5})
+    new = fields(2, after, rules)
+    report(f"from reset, source 0 at 15 and source 1 every third round, HYST 2: COUNT {new[-1]['count']}, "
+           f"qualified in {sum(bool(field['qualified']) for field in new)} rounds")
+    return new[-1]["count"] == 0 and all(field["holdover"] for field in new)
+
+
+def check_as_before(hyst=2):
+    """A qualified selected source or a steady challenger behaves as in 2.0."""
+    turned = 4
+
+    # Source 0 qualified in every round, challengers 1 (better) and 2 (worse) found in some
+    steady = plan_rounds(lambda r: {SELECTED} | ({CHALLENGER} if r > 2 and r % 2 else set()) | ({SECOND} if r % 3 else set()),
+                         lambda r: {SELECTED: 3, CHALLENGER: 1, SECOND: 6})
+    traces = [fields(hyst, steady, rules) for rules in rm.RULES]
+    held = first_left(traces[1], 1)
+    report(f"source 0 qualified, intermittent challengers: traces {'equal' if traces[0] == traces[1] else 'differ'}, "
+           f"source 0 selected from round 1 {'to the end' if held is None else f'to round {held}'}")
+    if traces[0] != traces[1] or held is not None or not all(field["steered"] for field in traces[1][1:]):
+        return False
+
+    # Source 0 lost, and source 1 found in every round from the loss on or one round later
+    for delay in (0, 1):
+        rounds = plan_rounds(lambda r: {SELECTED} if r < turned else ({CHALLENGER} if r >= turned + delay else set()),
+                             lambda r: {SELECTED: 3, CHALLENGER: 5})
+        traces = [fields(hyst, rounds, rules) for rules in rm.RULES]
+        taken = [next(r for r, field in enumerate(trace) if field["valid"] and field["selected"] == CHALLENGER)
+                 for trace in traces]
+        holdover = [sum(field["holdover"] for field in trace[turned:]) for trace in traces]
+        report(f"source 0 lost at round {turned}, source 1 from round {turned + delay}: taken at round {taken[0]} and "
+               f"{taken[1]}, rounds in holdover {holdover[0]} and {holdover[1]} under 2.0 and 2.1 rules")
+        if taken != [turned + delay + 1] * 2 or holdover[0] or holdover[1] != delay:
+            return False
+        if delay == 0 and traces[0] != traces[1]:
+            return False
+
+    # Random scenarios without stratum 15: the rules differ only after a round with a candidate and no update
+    rng = random.Random(11)
+    equal = differ = 0
+    for trial in range(400):
+        trial_hyst = rng.randrange(1, 5)
+        strata = {s: rng.randrange(15) for s in range(6)}
+        chance = [rng.random() for _ in range(6)]
+        rounds = plan_rounds(lambda r: {s for s in range(6) if rng.random() < chance[s]}, lambda r: strata, 24)
+        old, new = (fields(trial_hyst, rounds, rules) for rules in rm.RULES)
+        quiet = [r for r, field in enumerate(old) if field["qualified"] and not field["steered"]]
+        first = next((r for r in range(len(old)) if old[r] != new[r]), None)
+        if first is None:
+            equal += 1
+            continue
+        differ += 1
+        if not quiet or first < quiet[0] or not new[first]["holdover"] or old[first]["holdover"]:
+            report(f"random scenario {trial}: first difference at round {first}, rounds with a candidate "
+                   f"and no update {quiet}")
+            return False
+    report(f"400 random scenarios: {equal} equal, {differ} differ, each first at a holdover that 2.1 enters "
+           f"after a round with a candidate and no update")
+    return True
+
 # Switch record
 
 SOURCE_A, SOURCE_B, SOURCE_C = 2, 5, 9
@@ -636,7 +906,8 @@ def check_switch_edges(write_delay=rm.DIV4_CYCLES):
 
 CHECKS = [check_half_band, check_full_scale, check_threshold_crossing, check_first_maximum,
           check_window_edges, check_interpolation_range, check_missed_symbols, check_drift_rounding,
-          check_drift_saturation, check_short_period, check_lanes, check_selection, check_window_wrap,
+          check_drift_saturation, check_short_period, check_lanes, check_selection, check_do_not_use, check_y1,
+          check_alternating, check_lost, check_all_do_not_use, check_as_before, check_window_wrap,
           check_window_phases, check_age_clear, check_age_steps, check_sparse_source, check_accuracy, check_fit_widths,
           check_switch_ring, check_switch_between_reads, check_switch_time, check_switch_core_reset, check_switch_edges]
 
@@ -654,6 +925,12 @@ BAD_INPUTS = {
     check_short_period: dict(period=rm.MIN_PERIOD),
     check_lanes: dict(skew=1),
     check_selection: dict(hyst=3),
+    check_do_not_use: dict(rules="2.0"),
+    check_y1: dict(rules="2.0"),
+    check_alternating: dict(rules="2.0"),
+    check_lost: dict(rules="2.0"),
+    check_all_do_not_use: dict(rules="2.0"),
+    check_as_before: dict(hyst=3),
     check_window_wrap: dict(window=raw_mean_time),
     check_window_phases: dict(limit=1),
     check_age_clear: dict(step_bits=24),
