@@ -73,7 +73,7 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 f
      - East
      - clk_div4
      - output 22.5 ns
-     - Stratum of the selected source
+     - Stratum of the selected source at its last steering update; from release 2.1 never 15
    * - ``dpll_holdover``
      - out
      - 1
@@ -256,7 +256,7 @@ Registers
      - ``STATUS``
      - RO
      - 0x0000_0020
-     - [3:0] SELECTED, [4] SELECTED_VALID, [5] HOLDOVER, [6] PHASED, [7] WINDOW_FULL, [8] ROUND_ACTIVE, [31:16] ROUND_COUNT
+     - [3:0] SELECTED, [4] SELECTED_VALID, [5] HOLDOVER, [6] PHASED, [7] WINDOW_FULL, [8] ROUND_ACTIVE, [31:16] ROUND_COUNT. In holdover SELECTED keeps the source selected last
    * - 0x010
      - ``ROUND_CYCLES``
      - RO
@@ -266,7 +266,7 @@ Registers
      - ``FOUND``
      - RO
      - 0
-     - [15:0] path found in the last completed round, [31:16] qualified in it
+     - [15:0] path found in the last completed round, whatever ENABLE and STRATUM are; [31:16] qualified in it (enabled and found, and from release 2.1 of stratum below 15)
    * - 0x018
      - ``STEER``
      - RO
@@ -330,7 +330,7 @@ Source s (0 to 15) owns words 16s to 16s + 15, at byte address 0x0400 + 64s + 4w
      - Fields
    * - 0
      - ``SRC_CONTROL``
-     - [0] ENABLE, [7:4] STRATUM, [11:8] REPLICA (index of its replica)
+     - [0] ENABLE, [7:4] STRATUM (0 is the best; from release 2.1, 15 means do not use), [11:8] REPLICA (index of its replica)
    * - 1
      - ``SRC_THRESHOLD``
      - [17:0] magnitude threshold
@@ -345,6 +345,17 @@ Source s (0 to 15) owns words 16s to 16s + 15, at byte address 0x0400 + 64s + 4w
      - Stored, no function
 
 Bits with no function are stored and read back. The table is not cleared by any reset.
+
+Do-not-use stratum
+~~~~~~~~~~~~~~~~~~
+
+From release 2.1 a ``STRATUM`` of 15 takes a source out of selection while you keep watching it. Such a source is still searched and timed every round. Each round in which its path is found sends its event on ``evt_*``, counts in ``EVENT_COUNT``, writes its log entry and sets its bit of ``FOUND[15:0]``. It never sets its bit of ``FOUND[31:16]``, is never the candidate and is never selected. The value matches the quality code 1111 ("do not use") of the synchronization status message (ITU-T G.781, option I). In release 2.0, 15 is an ordinary stratum, the lowest in rank.
+
+When you write 15 to the selected source, the block stops steering from it. ``dpll_steer`` and ``dpll_stratum`` hold their values, and within ``HYST`` rounds of the first round that uses the write the block either takes a challenger that has been the candidate for ``HYST`` rounds or enters holdover. ``STATUS`` and the switch record show that change like any other (see the specification, section Selection and holdover, for each case). If you write a stratum below 15 back before then, the source steers again from the first round that reads it, and the record shows no change. Once the block has left the source, it must again be the candidate for ``HYST`` rounds before it is selected.
+
+The selection reads ``ENABLE`` and ``STRATUM`` once a round, when the timing unit looks up the source after its search. A write that ends with OKAY during a round is used from the next round at the latest, and may already be used by the round in progress (see Collisions and order). To find out which round first used the write, read ``FOUND`` after each round: the source's bit of ``FOUND[31:16]`` is clear from that round on whenever its path was found.
+
+Release 2.1 also counts holdover from the last steering update, so a selected source that is lost is left within ``HYST`` rounds as well. In release 2.0 it stayed selected, with a frozen steering word and ``dpll_holdover`` low, as long as some other source was qualified in at least one of every ``HYST`` consecutive rounds.
 
 Replica memory
 ~~~~~~~~~~~~~~
@@ -374,6 +385,8 @@ Collisions and order
      - The write is served first; the fit reads its entries after the round's last write
    * - Host source-table access and the parameter fetch
      - The fetch is served first. Each search takes the parameters that the fetch read one search ahead, so a write takes effect from the next round at the latest, and may already be used in the current one
+   * - Host write of ``SRC_CONTROL`` and the timing unit's lookup of that source
+     - The parameter fetch is served first, then the lookup, then the host. A write served before the lookup reads ``SRC_CONTROL`` is used by the selection in that round. A write that is waiting while the lookup reads the source's three words (``SRC_CONTROL``, ``SRC_PROP_DELAY`` and ``SRC_PERIOD``), also one that arrives in the cycle of the ``SRC_CONTROL`` read, is served after the lookup's last read and used from the next round, and so is a write served after the lookup
    * - Window swap and a fill in progress
      - The swap happens only when a full window waits; the writer never writes the read buffer. A fill completes into the free buffer while a round runs
    * - AHB access while ``rst_core_n`` is low

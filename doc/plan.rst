@@ -153,16 +153,40 @@ For a source whose search found a path at position pos = 64 tau + f (in 1/64 sam
 
 where t_window is the local time of the window that the source was searched in, and 125/48 converts 1/64 sample to 1/16 cycle at the nominal R. ``PROP_DELAY`` is in 1/16 cycle too. T wraps every 2^32 / 16 cycles (3.36 s). The window's local time travels with the source's passes, so the last source of a round, whose result comes after the buffers have swapped, is timed against its own window (R6).
 
-The timing unit writes T into the source's next log entry and sends an event (``evt_offset`` = T, ``evt_source`` = s, ``evt_valid`` for one core cycle). A search that finds no path writes nothing and sends no event. The log keeps the last 64 arrivals of each source in a circular buffer, with a 6-bit write pointer and an entry count (0 to 64) for each source. Both are cleared by ``rst_core_n``.
+The timing unit writes T into the source's next log entry and sends an event (``evt_offset`` = T, ``evt_source`` = s, ``evt_valid`` for one core cycle). A search that finds no path writes nothing and sends no event. ``ENABLE`` and ``STRATUM`` play no part in this, so a disabled source, or from release 2.1 a source of stratum 15, is logged and sent as an event whenever its search finds a path. The log keeps the last 64 arrivals of each source in a circular buffer, with a 6-bit write pointer and an entry count (0 to 64) for each source. Both are cleared by ``rst_core_n``.
 
 Selection and holdover
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A source is qualified in a round if it is enabled and its search found a path. At the end of each round the candidate is the qualified source of lowest stratum, the lowest source number among equals. The selected source changes to the candidate only after the candidate has been the same source, different from the selected one, at the end of ``HYST`` consecutive rounds (``HYST`` = 0 is taken as 1). The block enters holdover after ``HYST`` consecutive rounds with no qualified source, and leaves it when a source is selected again. Entering holdover clears the selection, so a source that returns must again be the candidate for ``HYST`` rounds before it is selected and holdover ends. After ``rst_core_n`` no source is selected and the block is in holdover. At the end of a round the selection is updated first, so a source that becomes selected in a round steers with that round's arrival and is fitted in the same round.
+A source is qualified in a round if it is enabled and its search found a path, and from release 2.1 only if its stratum is also below 15. At the end of each round the candidate is the qualified source of lowest stratum, the lowest source number among equals. The selected source changes to the candidate only after the candidate has been the same source, different from the selected one, at the end of ``HYST`` consecutive rounds (``HYST`` = 0 is taken as 1). Taking the candidate is a steering update, and so is a round in which the selected source is qualified.
 
-When the selected source is qualified in a round, the steering word ``dpll_steer`` becomes its arrival T of that round (1/16 cycle) and ``dpll_stratum`` its stratum. In holdover, ``dpll_steer`` carries the drift D predicted by the fit below, ``dpll_stratum`` keeps the last stratum, and ``dpll_holdover`` is high. Otherwise the outputs hold their values.
+From release 2.1 the block enters holdover at the end of the ``HYST``-th consecutive round without a steering update, and leaves it when a source is selected again. The count of such rounds (``quiet_rounds``, saturating at 15) restarts at every round with a steering update, so a selected source that is lost or turned to stratum 15 is always left within ``HYST`` rounds, for a challenger or for holdover. In release 2.0 the count restarted at every round that had a candidate, and the block entered holdover only after ``HYST`` consecutive rounds with no qualified source. A challenger found in some rounds but never in ``HYST`` of them in a row then kept a lost selection and its frozen steering word for ever (design review Y1). The two holdover rules give the same result wherever the selected source is qualified in every round, or one challenger is the candidate in every round from the first round without a steering update on.
 
-At the end of each round in which the selected source was qualified, the selection unit fits the drift of the selected source from the last K = min(count, 64) log entries of that source, in age order e_0 (oldest) to e_K-1. With P the source's symbol period (``PERIOD``, in 1/16 cycle), it takes each gap between consecutive entries and accumulates the whole periods and the residuals from the oldest entry on:
+.. list-table:: Selection rules by release
+   :header-rows: 1
+
+   * - Rule
+     - Release 2.0
+     - Release 2.1
+   * - Qualified source
+     - enabled and found
+     - enabled, found and of stratum below 15
+   * - ``quiet_rounds`` restarts at a round
+     - with a candidate
+     - with a steering update (candidate taken, or selected source qualified)
+   * - Holdover is entered after
+     - ``HYST`` consecutive rounds with no qualified source
+     - ``HYST`` consecutive rounds with no steering update
+
+Entering holdover clears the selection, so a source that returns must again be the candidate for ``HYST`` rounds before it is selected and holdover ends. SELECTED keeps the source that was selected last. After ``rst_core_n`` no source is selected, SELECTED is 0 and the block is in holdover. At the end of a round the selection is updated first, so a source that becomes selected in a round steers with that round's arrival and is fitted in the same round.
+
+At each steering update, the steering word ``dpll_steer`` becomes the arrival T of the selected source in that round (1/16 cycle) and ``dpll_stratum`` its stratum. In holdover, ``dpll_steer`` carries the drift D predicted by the fit below, ``dpll_stratum`` keeps the last stratum, and ``dpll_holdover`` is high. Otherwise the outputs hold their values. From release 2.1 ``dpll_stratum`` therefore never shows 15.
+
+The selection takes ``ENABLE`` and ``STRATUM`` from the ``SRC_CONTROL`` word that the timing unit reads in its lookup of the source, once for each source in each round, after that source's search. The lookups of a round come in source order, about one source search (four passes) apart. The source table's single port serves the correlator's parameter fetch first, then the lookup, then the host, so a host write of ``SRC_CONTROL`` is used in the round of the write only if it is served before the lookup of its source reads that word. A write that meets the lookup waits until the lookup's last read. The interface specification gives the outcome for each order in its section Collisions and order.
+
+A write that ends with OKAY in round r is therefore used from round r + 1 at the latest, and may already be used in round r. Where the write changes whether a source s that was found is qualified, ``FOUND[16 + s]`` of round r shows which.
+
+At the end of each round with a steering update, the selection unit fits the drift of the selected source from the last K = min(count, 64) log entries of that source, in age order e_0 (oldest) to e_K-1. With P the source's symbol period (``PERIOD``, in 1/16 cycle), it takes each gap between consecutive entries and accumulates the whole periods and the residuals from the oldest entry on:
 
 * g_i = e_i - e_i-1 modulo 2^32, as an unsigned number, for i = 1 to K - 1
 * m_i = floor((g_i + floor(P/2)) / P), the whole periods in the gap
@@ -178,6 +202,48 @@ and fits r against n by least squares. The drift is
 in 1/16 cycle per symbol period with eight fraction bits (1/4096 cycle), truncated towards zero and saturated to 32 bits. Working on gaps keeps the wrap of T out of the fit even where the entries span more than 2^32 units, which a source caught once in many rounds does (T1), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT``, P is at least 65,536 (4,096 cycles, 51.2 us) and the denominator is positive, otherwise the last drift holds. After ``rst_core_n`` the drift is 0.
 
 A gap is exact only below 2^31 units (1.68 s), so a source whose log has not been written for that long starts a new history. Each source has an age of 0 to 15, counted in steps of 2^21 clk_div4 cycles (0.105 s, 2^27 units). Writing a source's entry sets its age to 0, also in the cycle of a step, and the entry is counted. A free-running 21-bit count of clk_div4 cycles, cleared by ``rst_core_n``, advances the age of every source by one, saturating at 15, each time it wraps. When a source's age becomes 15, its entry count is cleared (the write pointer is kept). The count is thus cleared between 14 and 15 steps (1.47 to 1.57 s) after the last entry, and two consecutive entries that the fit uses were written less than 15 x 2^27 units (2.01 x 10^9 < 2^31) apart. A round's arrival is written within a round (0.49 ms) of its window, so their gaps stay below 2^31 too. The step length is the parameter ``AGE_STEP_BITS`` (21) of ``iasi_ribs``; only 21 is signed off.
+
+Cases of release 2.1
+^^^^^^^^^^^^^^^^^^^^
+
+The table gives what you see with the rules of release 2.1. Round r is the first round whose lookup reads stratum 15 for the selected source S, or in which S is not found, and C is a challenger. A selection left for holdover shows SELECTED = S, SELECTED_VALID = 0 and HOLDOVER = 1 in ``STATUS``, adds one to COUNT, and writes a slot with SELECTED_VALID 0 and S. The DPLL port then shows ``dpll_holdover`` high, ``DRIFT`` (S's last fit) on ``dpll_steer`` and S's last stratum below 15 on ``dpll_stratum``. Until the selection is left, ``STATUS`` shows S selected, and the DPLL port holds S's arrival and stratum of round r - 1 with ``dpll_holdover`` low. With ``HYST`` = 1 every case below ends in round r.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 22 14
+
+   * - Case
+     - What you see
+     - Release 2.0
+     - Ends within
+   * - S turned to stratum 15, C found in some rounds but never ``HYST`` in a row
+     - ``FOUND[15:0]`` keeps S's bit and ``FOUND[31:16]`` drops it from round r on. Holdover comes at the end of round r + ``HYST`` - 1 and stays while C keeps its pattern, with C's bit in ``FOUND[31:16]`` in its rounds. A C found in ``HYST`` consecutive rounds is taken instead (a change to C, steered from that round)
+     - Stratum 15 is an ordinary stratum. S stays selected and steers with ``dpll_stratum`` at 15
+     - ``HYST`` rounds
+   * - S turned to 15 or lost, two challengers that take turns
+     - As above. Every round has a candidate, but each is new, so none is taken while they alternate. With ``HYST`` = 1 each is taken in its own round, and COUNT moves every round
+     - S is never left, since every round has a candidate
+     - ``HYST`` rounds
+   * - S lost, C found in some rounds
+     - As in the first case, except that S's bit is also clear in ``FOUND[15:0]``, and S sends no event and writes no log entry
+     - S is never left while C is found at least once in every ``HYST`` rounds. The steering word stays frozen and ``dpll_holdover`` low (Y1)
+     - ``HYST`` rounds
+   * - Every source at stratum 15
+     - ``FOUND[31:16]`` is 0 and ``FOUND[15:0]`` shows every path found. Holdover comes at the end of round r + ``HYST`` - 1 and stays until a stratum below 15 is written and that source is the candidate for ``HYST`` rounds. From reset in this state no source is selected and COUNT stays 0
+     - The lowest-numbered source found is the candidate, as for any equal strata
+     - ``HYST`` rounds
+   * - A source of stratum 15, selected or not
+     - Every round in which it is found sends its event on ``evt_*`` (``EVENT_COUNT`` counts it), writes its log entry (``LOG_STATE`` count up to 64, write pointer on, age 0) and sets its bit of ``FOUND[15:0]``. It is never the candidate and never in ``FOUND[31:16]``. While selected it has no steering update, so it is not fitted and ``DRIFT`` holds. A stratum below 15 written back before holdover makes it steer again from the round whose lookup reads it, with no change in the record
+     - It is qualified like any other source
+     - the round whose lookup reads 15
+   * - Stratum written in mid-round
+     - The round whose lookup reads the new word counts as round r, which is the round of the write or the next (see above). A write that meets the lookup of its own source, in the cycle of its ``SRC_CONTROL`` read or during its other two reads, is used from the next round. ``FOUND[16 + s]`` of the round of the write shows which
+     - The same lookup order, so an ``ENABLE`` written in mid-round takes effect in the same way
+     - ``HYST`` + 1 rounds from the round in which the write ends
+   * - ``rst_core_n`` in mid-round, S selected at stratum 15 (rounds r to r + ``HYST`` - 2, with ``HYST`` of 2 or more)
+     - The round in progress never completes. ``STATUS`` shows SELECTED 0, SELECTED_VALID 0, HOLDOVER 1 and ``ROUND_COUNT`` 0, ``FOUND`` is 0, COUNT and every slot read 0, and CORE_RESETS is one more. The DPLL outputs are 0 until the first ``div_sync``, and then ``dpll_holdover`` is high with ``dpll_steer`` and ``dpll_stratum`` at 0. The log counts restart from 0. The table keeps S at 15, so S is not selected while it stays there. Another source is selected at the end of the ``HYST``-th consecutive completed round in which it is the candidate, as change 1
+     - S is qualified, so it can be selected again after ``HYST`` rounds as the candidate
+     - at once
 
 DPLL port
 ~~~~~~~~~
@@ -623,7 +689,7 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
      - As ``lr_*`` and ``ls_*``, for host reads and ``LOG_STATE``
    * - ``tr_*``
      - timing to select
-     - ``tr_valid`` strobe, one for every source search, in source order; ``tr_last`` marks source 15 and ends the round for selection
+     - ``tr_valid`` strobe, one for every source search, in source order; ``tr_last`` marks source 15 and ends the round for selection. ``tr_qualified`` is the qualification of Selection and holdover, with the stratum rule from release 2.1
    * - ``st_h*``
      - ahb (clk_div4 side) to srctab
      - As ``rep_h*``
@@ -661,3 +727,12 @@ RTL freeze
 The RTL was first frozen at commit ``04441c0``, and the outline of that RTL at 46% starting utilization was frozen with it: a die of 1,983.98 x 1,498.72 um (2,973,431 um2) and a core of 1,933.38 x 1,444.32 um, which the floorplan now takes as fixed. The RTL was changed after that freeze for local time (design review S1, with T1 to T4), because arrivals counted in clk_rx samples never showed a clk_core error to the DPLL that steers clk_core. It was frozen again at commit ``449a74c``, the RTL of releases 1.0 and 1.1, and equivalence, the four-state reset check and the flow were run again on it. Its netlist starts at 47.44% utilization at the frozen outline, within the floorplan check's 46% plus or minus 2 points (run record "Fixed outline"). A later RTL change needs a reason from a report, a review or a failing test, and goes into the commit that makes it.
 
 Release 1.2 added the switch record by ECO to release 1.1's routed layout, with the RTL change as a patch on a copy of the frozen sources. Release 2.0 takes that patched RTL into ``rtl/`` unchanged at commit ``bd965f5`` (two new modules, ``ribs_switch_record`` and ``ribs_core_resets``, and edits to ``iasi_ribs``, ``ribs_ahb`` and ``ribs_clkgen``), and the bench of release 1.2 into ``tb/``. The equivalence check compares the 2.0 netlist with that RTL. The 2.0 layout is built again from synthesis at the widened outline (see Footprint), and release 1.2's ECO flow is no longer part of the project. Releases 1.1 and 1.2 are rebuilt from their release commits, which the README names.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO on the routed layout of release 2.0. It changes the two rules of selection in the table "Selection rules by release": a source of stratum 15 ("do not use") is never qualified, and holdover is counted from the last steering update. The ports, the register map, the timing and the footprint stay as in release 2.0.
+
+The RTL change is a patch on a copy of the 2.0 sources, which stay as they are. In ``ribs_timing`` the qualification that the selection reads becomes ``tr_qualified = result_found && enabled && tr_stratum != 15``, while the ``enabled`` register keeps its own hold path and scan connection (design review Y2). In ``ribs_select`` both the holdover decision and the restart of ``quiet_rounds`` take the steering update (``steer_update``) where release 2.0 took the candidate (``candidate_valid``). The 2.0 bench and test vectors keep checking the 2.0 layout, and wherever the releases differ this specification names the release of each rule.
+
+The reference model applies the rules of either release. Its selection traces for the 2.1 scenarios of the testbench are generated with the 2.1 rules, one word a round (see "Reference model", section "Selection traces").
