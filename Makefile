@@ -1,6 +1,6 @@
 # Iasi-RIBS build
 
-.PHONY: all ci check signoff handoff clean help
+.PHONY: all ci check signoff handoff equiv clean help
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG := signoff/iasi_ribs.toml
@@ -42,33 +42,56 @@ help:
 	@echo "make window-time simulate the window's local time alone against the model's vectors"
 	@echo "make place      synthesis, floorplan, power grid, scan swap and global placement"
 	@echo "make check      the checks that every landing runs"
-	@echo "make signoff    rebuild the layout to GDS, sign it off and run the project's own checks on it"
-	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC of the layout into build/handoff, and their checks"
+	@echo "make signoff    rebuild the 2.0 layout and the 2.1 ECO on it to GDS, sign off each and run the project's own checks on each"
+	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC of both layouts into build/handoff and build/eco/handoff, and their checks"
+	@echo "make equiv      prove the 2.0 netlists equal to the 2.0 RTL, and the 2.1 resynthesis and the ECO layout's netlist equal to the 2.1 RTL"
+	@echo "make signoff-base, make eco-signoff, make handoff-base, make eco-handoff  one layout at a time"
 
-# Landing checks: bench, mutants, coverage, model self-checks, window time, bench runs in the simulator, flow to global placement, floorplan, spare clusters, equivalence, reset check, early sign-off
+# Landing checks: bench, mutants, coverage, the same on the 2.1 patched copy, model self-checks and selection traces, window time, bench runs in the simulator on both copies, flow to global placement, floorplan, spare clusters, equivalence, reset check, early sign-off
 CI := build/ci
 check:
 	@echo "check: sign-off lock, design, bench, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/function
-	@echo "check: reference model self-checks"
+	@echo "check: the 2.1 patched copy, with its own configuration's lock, design, bench, mutants and coverage"
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/eco_function
+	@echo "check: reference model self-checks and the 2.1 selection traces"
 	python3 -m model.selftest
+	$(MAKE) eco-cases-check
 	@echo "check: window local time alone"
 	$(MAKE) window-time
-	@echo "check: every bench run in the simulator, the age clear and the log wrap included"
+	@echo "check: every bench run in the simulator, the age clear and the log wrap included, on both copies"
 	$(MAKE) bench
+	$(MAKE) eco-bench
 	@echo "check: flow through global placement"
 	$(MAKE) place
 	@echo "check: floorplan"
 	$(MAKE) check_floorplan
 	@echo "check: spare clusters"
 	$(MAKE) check_spares
-	@echo "check: equivalence of the synthesized and placed netlists with the RTL"
-	$(MAKE) equiv
+	@echo "check: equivalence of the synthesized and placed netlists with the 2.0 RTL, and of the 2.1 resynthesis with the 2.1 RTL"
+	$(MAKE) equiv-synth equiv-place eco-equiv-synth
 	@echo "check: four-state reset"
 	$(MAKE) reset-check
 	@echo "check: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI)/early
 	@echo "check: all passed"
+
+# Both layouts, 2.0's and the 2.1 ECO on it, each run when the other fails
+signoff:
+	@rm -f $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); status=0; \
+	    $(MAKE) --no-print-directory signoff-base || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; \
+	    echo "signoff: release 2.0 layout $$(tail -1 $(SIGNOFF_LOG) 2>/dev/null)"; \
+	    echo "signoff: release 2.1 ECO $$(tail -1 $(ECO_SIGNOFF_LOG) 2>/dev/null)"; \
+	    exit $$status
+
+# Views of both layouts, each built when the other fails
+handoff:
+	@status=0; \
+	    $(MAKE) --no-print-directory handoff-base || status=1; \
+	    $(MAKE) --no-print-directory eco-handoff || status=1; \
+	    exit $$status
 
 ci:
 	./.ci/run
