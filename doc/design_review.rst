@@ -1,7 +1,7 @@
 Iasi-RIBS design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0, in a section of their own below.
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0 and Y1 to Y4 from that of release 2.1, each in a section of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +189,38 @@ The plan of release 2.0 (the switch record in the RTL, area recovered at the kep
      - serious
      - The footprint is binding until three different, well-founded recovery attempts miss 46% plus 2 points. Only then does the 46% target win: the central channel widens, the east column and its pins move east with their order and spacing kept, the die-area goal is changed at the 2.0 RTL freeze, and the integration notes give the new footprint. While the footprint is binding, the floorplan check holds the outline, the pins and the macro places to committed tables of release 1.1's footprint.
      - The floorplan check against the committed footprint tables, seen to fail on a moved pin; sign-off's ``goals`` check on die area. The three attempts missed (48.27% at best), so the outline was widened by 27.60 um and the check holds the layout to release 1.1's table moved so; the die-area goal stands in ``signoff/pending``
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (the do-not-use stratum and the holdover rule as a metal-only ECO on the 2.0 layout) was reviewed against the rest of the plan, the 2.0 RTL and documents, the routed 2.0 layout and sign-off's help on frozen changes and equivalence. One serious and three moderate faults were shown, and the specification and the ECO carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Y1
+     - With ``HYST`` = 2, source 0 is selected at stratum 3 and the host writes 15 to it, while source 1 (stratum 5) is found every other round. In one round source 1 is the candidate with a streak of 1, so it is not taken, and ``quiet_rounds`` restarts because a candidate exists. In the next nothing is qualified, the streak returns to 0 and ``quiet_rounds`` reaches only 1. The pattern repeats for ever, so ``SELECTED_VALID`` stays 1, ``dpll_holdover`` 0, and ``dpll_steer`` and ``dpll_stratum`` stay frozen on the do-not-use source. Two challengers that take turns do the same, and so does a selected source that is lost in 2.0.
+     - serious
+     - ``quiet_rounds`` restarts only at a round in which the selected source was qualified or a candidate was taken (the rounds whose end updates the steering word), and the block enters holdover after ``HYST`` rounds without either. The ECO drives the four restart loads of ``quiet_rounds`` and the ``enter_holdover`` load from a spare inverter on the steering update at the round's end.
+     - Model self-checks ``check_y1``, ``check_alternating`` and ``check_lost``; bench runs ``st15_challenger``, ``st15_alternate`` and ``lost_challenger`` on the 2.1 copy, each against the model's selection trace; sign-off's ``equiv`` and ``rtl`` checks of the ECO netlist against the resynthesized 2.1 RTL
+   * - Y2
+     - In the routed 2.0 netlist ``u_timing.enabled`` drives three pins: the ``and3_1`` with ``result_found`` and ``tr_valid`` that feeds the selection, the ``a22o_1`` that forms the register's own next state, and the scan input of the next flop of its chain. Driving the whole net from the gated value makes the register clear itself while a stratum of 15 is held, so sign-off's register-by-register equivalence fails, and it corrupts the chain whenever the four stratum flops hold 1111.
+     - moderate
+     - Only the selection's load moves to the gated net, and the register's hold path and the chain stay on Q. The ECO script finds that load by its other inputs and stops unless it finds exactly one cell.
+     - Sign-off's ``equiv`` check of the ECO netlist; the scan shift simulation through every chain of the ECO netlist with the four stratum flops required to hold 1111 together (94 cycles), which fails at cycle 1639 when the chain's load is moved to the gated net (run record "Release 2.1 metal-only ECO")
+   * - Y3
+     - The spare check read ``spare_used`` from the spare stage's settings file, which is also an input of the 2.0 spare stage. Editing it reruns the 2.0 layout from that stage, and the 2.0 spare check then stops checking the ties of cells that are still tied in 2.0.
+     - moderate
+     - The ECO's make target gives the spare check its list of used cells (``SPARE_USED``, empty by default), and the 2.0 settings are unchanged.
+     - The spare check on both layouts in ``make signoff`` (the five used cells tied on 2.0, wired with loaded outputs on 2.1); the 2.0 DEF hash unchanged in the rebuild
+   * - Y4
+     - The ECO route used the flow's signal layers, met1 to met4, and gave back whole held nets on router violations. The new wires include vertical runs of about 100 um from a cluster to the ``enabled`` flop and to the selection's load, and the steering hold net that the holdover rule reads carries met4, so either a new wire or a net given back would change met4, which the ``[frozen]`` layers hold.
+     - moderate
+     - The changed nets route on met1 to met3 only, and the wiring script stops before routing when any net to route carries via3, met4, via4 or met5 wiring in the 2.0 layout. The holdover rule takes the steering update from the input of the hold net's inverter, which carries no met4, through a spare inverter, instead of the hold net itself.
+     - Sign-off's ``frozen`` check with layers via3, met4, via4 and met5; the mask comparison of the two GDS files (``make eco-masks``), in which only li1, mcon, met1, via, met2, via2 and met3 change
