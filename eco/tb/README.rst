@@ -3,10 +3,22 @@ Iasi-RIBS testbench
 
 The testbench ``tb_iasi_ribs`` drives the whole block (``iasi_ribs``, instance ``dut``) from its ports only and checks it against the specification and the interface specification. It reads the reference model's vectors from ``tests/cases/<case>/`` with ``$readmemh``, so every search result is compared with the model, and it computes the local time, the window times, the arrivals, the selection, the holdover drift, the log ages, the switch record, the divider phase and the AHB responses itself from the written rules. It writes no files and uses no DPI. ``LANES`` is taken from the RTL and read back from ``CONFIG``.
 
-This is the bench of release 1.2, which checks the switch record, and release 2.0 keeps it unchanged, so that the layout work of 2.0 cannot change what it checks. The build that sign-off runs overrides no parameter. The age-clear run needs a second build, in which the bench passes a shorter ``AGE_STEP_BITS`` to the block (see below). Only the step of 21 bits is signed off, and that run checks the age rule at the shorter step.
+This is the bench of release 2.1. It is a patch on the bench of release 2.0, which stays unchanged in ``tb/``, and it runs on the patched copy of the sources that ``make eco-src`` writes to ``build/eco/src``. Its own selection follows the rules of release 2.1: a source of stratum 15 is never qualified, and the block enters holdover after ``HYST`` rounds in which the steering word was not updated (specification, section Selection and holdover). Seven runs check these rules against the model's selection trace. The build that sign-off runs overrides no parameter. The age-clear run needs a second build, in which the bench passes a shorter ``AGE_STEP_BITS`` to the block (see below). Only the step of 21 bits is signed off, and that run checks the age rule at the shorter step.
 
 Running it
 ----------
+
+You edit the bench in ``eco/tb/`` and its scenarios in ``eco/tests/cases/sel/``, and then run:
+
+.. code-block:: sh
+
+   make eco-cases eco-cases-check   # the model's traces of the scenarios
+   make eco-tb-patch                # eco/tb.patch from eco/tb
+   make eco-src                     # the patched copy in build/eco/src
+   make eco-bench-verilator         # every run of the copy's description, the holdover, core_reset, log wrap and age clear
+   make eco-bench                   # the same runs in the simulator, four at a time
+
+The runs start in ``build/eco/src``, so the bench reads the copy's ``tests/cases``. The rest of this section describes the 2.0 commands, which work on the copy with ``BENCH_SRC=build/eco/src``.
 
 Sign-off builds the bench in Verilator and runs the twelve runs of ``design.json``, among them ``sw_ring`` and ``sw_core_reset``. Each of these two takes the place of a run of release 1.1 (``holdover`` and ``core_reset``) and runs that run's whole sequence and checks before its own part.
 
@@ -42,6 +54,8 @@ Runs
 ----
 
 A round at ``LANES`` = 80 is 37,888 core cycles of passes plus its overhead, about 474 us, so the runs are sized in rounds. Sign-off runs ``workload``, ``sw_ring``, ``sw_core_reset`` and the nine runs from ``rx_reset`` to ``weak``, the list of ``design.json``. On release 1.2's sources, which release 2.0 holds unchanged, these twelve took 45.4 s one after another in Verilator, over the 40 s that ``design.json`` allows, and sign-off's bench check passed with a note that the runs took 44 s in all (run record "Switch record in the testbench"). The wall time of each run is in that record.
+
+On the 2.1 copy the twelve runs took 44.4 s one after another in Verilator (workload 3.1, sw_ring 8.8, sw_core_reset 3.6, rx_reset 2.1, hclk_reset 1.4, reset_sweep 1.9, reset_random_1 2.2, reset_random_2 3.0, div_sync 2.7, ahb 3.2, drift 8.5 and weak 4.1 s), and the seven runs of release 2.1 took 39.5 s (st15_challenger 5.7, st15_alternate 5.9, lost_challenger 5.8, st15_all 5.8, st15_logged 4.7, st15_lookup_write 5.5 and st15_core_reset 6.2 s), 83.9 s in all. The copy's description therefore allows 84 s, over the 40 s of release 2.0. Each new run takes three to five rounds, about 0.5 ms of simulated time a round.
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +129,67 @@ A round at ``LANES`` = 80 is 37,888 core cycles of passes plus its overhead, abo
      - ``+test=log_wrap +case=path``
      - 68 rounds with ``PERIOD`` = 65,536, so that source 0 is logged 68 times and its log wraps. After each event its delay is lowered by a random number of periods and 8,000 units, so that the fit has a slope far from zero. Every fit is compared with the bench's own over the last 64 entries in age order, and each fit after the wrap must differ from a fit in slot order. The count must stay at 64 and the pointer wrap.
      - R11
+   * - ``st15_challenger``
+     - ``+test=st15_challenger``
+     - Five rounds with ``HYST`` = 2. Source 0 (stratum 3) is selected at round 1 and written to stratum 15 for round 2. Source 1 (stratum 5) is found in rounds 0, 2 and 4. Holdover must follow at round 3 and hold at round 4.
+     - Y1
+   * - ``st15_alternate``
+     - ``+test=st15_alternate``
+     - As ``st15_challenger``, with source 2 (stratum 6) found in rounds 1 and 3, so that a challenger is found in every round and no streak reaches 2. Holdover at round 3.
+     - Y1
+   * - ``lost_challenger``
+     - ``+test=lost_challenger``
+     - As ``st15_challenger``, but source 0 keeps stratum 3 and is not found from round 2 on. Holdover at round 3.
+     - Y1
+   * - ``st15_all``
+     - ``+test=st15_all``
+     - Every source enabled at stratum 15 and sources 0 to 2 found. Source 0 is at stratum 3 in rounds 1 and 2 only. ``FOUND[31:16]`` must be 0 in rounds 0, 3 and 4, nothing may be selected before round 2, and holdover must follow at round 4.
+     - Y1
+   * - ``st15_logged``
+     - ``+test=st15_logged``
+     - Four rounds with source 0 at stratum 15 and source 1 at stratum 5, both found. Source 1 is selected at round 1 and source 0 never. Source 0 must send an event in every round (checked against the model), be counted in ``FOUND[15:0]`` and not in ``FOUND[31:16]``, and have four log entries, which are read back with ``LOG_STATE[0]``.
+     - Y2
+   * - ``st15_lookup_write``
+     - ``+test=st15_lookup_write``
+     - Source 0 at stratum 3 is selected at round 1, with source 1 at stratum 5 found in every round. Stratum 15 is written to source 0 so that the write reaches the table during the timing unit's lookup of source 0 in round 2 (see Selection scenarios). The lookup is served first, so round 2 must still qualify source 0 at stratum 3, the new stratum is used from round 3, and source 1 is taken at round 4.
+     - Y1, Y2
+   * - ``st15_core_reset``
+     - ``+test=st15_core_reset``
+     - Source 0 at stratum 3 is selected at round 1 and written to 15 for round 2. ``rst_core_n`` comes in mid-round 2, while source 0 is still selected and ``dpll_stratum`` holds 3. After the reset values, the DPLL port before and after ``div_sync`` and three more rounds, in which source 0 is the only source found, nothing may be selected and COUNT must stay 0.
+     - Y1, W4
 
 ``make mutant-proofs`` proves that two surviving mutants change no output, one of the half-band saturation by equivalence and one of the correlator (a lane group's first flag without reset) by induction on a miter of the correlator at 80 lanes, which takes about 7 minutes (run record "Mutants in local time"). ``CORR_REGISTER`` names another register of the correlator whose reset the second proof removes instead.
 
 On release 1.1's sources the drift run took 7.7 s and the log wrap 56 s in Verilator, and 2.9 s and 17 s in the simulator (run record "Bench runs in both simulators"). The log wrap is kept out of ``design.json``, because sign-off runs the bench many times in its mutant check and the landing checks aim at 20 minutes. ``make check`` and ``make signoff`` run the fourteen runs of ``make bench`` in the simulator (about 26 s on four CPUs on release 1.1's sources), so the age clear and the log wrap run there. Ten runs therefore run in both simulators, ``holdover`` and ``core_reset`` in the simulator alone, and ``sw_ring`` and ``sw_core_reset`` in sign-off's Verilator build alone, which ``make check`` also runs through sign-off's bench check.
+
+Selection scenarios
+-------------------
+
+Each run of release 2.1 follows a scenario, ``tests/cases/sel/<run>.json``, that gives for each round the sources found, the sources enabled and every stratum, as the parameter fetch and the timing unit's lookup read them. The model writes the trace ``<run>.hex`` from it (``make eco-cases``), one line a round with the state after the round's update, and the bench reads it with ``$readmemh``. The scenarios use the ``main`` case, whose sources 0 to 2 are found in every window but a few of the 256 phases.
+
+The bench sets each round's state through the source table alone. A source in play keeps the case's threshold and is found as the model's vectors say. Every other source, and a source that a round must not find, gets a threshold of 0x3FFFF, which no magnitude (at most 195,072) exceeds. The enable and the stratum go into ``SRC_CONTROL``. The writes for round n + 1 are made in round n, after the latest time at which the events of sources 0 to 2 can come (the round's start plus 4 searches, 1,024 and the bench's slack of 1,500 core cycles), and before round n + 1 fetches source 0 in the last search of round n. So every round reads exactly the scenario. The bench's own rule takes the same timing: a table write after the latest event time of a source was missed by that round.
+
+After each round the bench compares the following with the trace, and it fails if the round's window gives other found sources than the scenario, or if the run settles another number of rounds than the trace holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trace bits
+     - Compared with
+   * - 15:0, 31:16
+     - ``FOUND``, both halves, read after the round
+   * - 35:32, 36, 37
+     - ``STATUS`` SELECTED, SELECTED_VALID and HOLDOVER, read after the round
+   * - 37, 41:38
+     - ``dpll_holdover`` and ``dpll_stratum`` after the update reaches the DPLL port (E + 1)
+   * - 55:44
+     - COUNT in ``SWITCH_COUNT``
+   * - 43
+     - For a change, ``SWITCH_SEL`` of slot COUNT mod 4 must hold SELECTED_VALID and SELECTED of the trace
+   * - 36 to 43
+     - The bench's own selection, stratum, update and change of the round
+
+The ``st15_lookup_write`` run places its write from the port side. Source 0's event in round 2 is due one round after its event in round 1, since the rounds run back to back. The bench takes the lookup's first read as 21 core cycles before that event and starts the write 12 core cycles before it. The write's request reaches the table 12 core cycles after the slave accepts it, about 15 after the start, which aims it at the lookup's three clk_div4 cycles (in the run it fell 6 core cycles after the first read and 5 before the end of the last). Both figures were measured once in a probe build of the 2.1 RTL, and the specification gives neither, so the run prints where the request fell and fails if it missed the lookup's three clk_div4 cycles. The interface specification, section Collisions and order, gives the outcome, which is that a write waiting while the lookup reads is used from the next round.
 
 Checks in every run
 -------------------
@@ -205,6 +276,11 @@ Where the specification allows more than one outcome, the bench accepts each of 
 
 Not covered
 -----------
+
+* Sign-off's design check allows twelve bench runs, and the copy's description lists nineteen, so the design check of the ECO's configuration fails (see below).
+* The placement of the ``st15_lookup_write`` write rests on two latencies from a probe build. A change of the bridge or the timing unit moves them, and the run then fails on its placement check rather than on the rule.
+* The trace of ``st15_core_reset`` covers the three rounds after the reset. The rounds before it are checked by the bench's own rule, and the round cut by the reset by neither.
+* A scenario names the found sources ahead of the run. A window at one of the few phases where the ``main`` case misses source 0, 1 or 2 would fail the run on the scenario check.
 
 * The age rule at the signed-off step of 2^21 clk_div4 cycles needs 1.5 s of simulated time. The ``age_clear`` run checks it at 2^10, and every other run checks that no age moves from 0 within its few milliseconds.
 * A wrap of ``core_time`` (every 53.7 s) inside a window is never reached at the top level (design review T2).

@@ -8,7 +8,7 @@
   "data": [
     "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 84,
   "timescale": "1ns/1ps",
   "plusargs": [
     "+test=workload",
