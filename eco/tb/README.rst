@@ -277,7 +277,8 @@ Where the specification allows more than one outcome, the bench accepts each of 
 Not covered
 -----------
 
-* Sign-off's design check allows twelve bench runs, and the copy's description lists nineteen, so the design check of the ECO's configuration fails (see below).
+* Sign-off's design check allows twelve bench runs, and the copy's description lists nineteen, so the design check of the ECO's configuration fails ("bench/runs: 19 runs (at most 12)").
+* Sign-off runs the bench from the project's root, where ``tests/cases/sel`` does not exist, so its bench, coverage and mutant checks fail the seven runs of release 2.1 with "no trace in tests/cases/sel/<run>.hex". The twelve runs of release 2.0 pass there. The runs pass when they start in the copy, as ``make eco-bench-verilator`` starts them.
 * The placement of the ``st15_lookup_write`` write rests on two latencies from a probe build. A change of the bridge or the timing unit moves them, and the run then fails on its placement check rather than on the rule.
 * The trace of ``st15_core_reset`` covers the three rounds after the reset. The rounds before it are checked by the bench's own rule, and the round cut by the reset by neither.
 * A scenario names the found sources ahead of the run. A window at one of the few phases where the ``main`` case misses source 0, 1 or 2 would fail the run on the scenario check.
