@@ -14,7 +14,7 @@ cases:
 # Selection traces of the release 2.1 scenarios
 .PHONY: eco-cases eco-cases-check
 
-ECO_SEL_CASES ?= eco/tests/cases/sel
+ECO_SEL_CASES ?= tests/cases/sel
 ECO_SEL_CHECK ?= build/eco_cases/sel
 ECO_SEL_CHECKS := check_selection check_do_not_use check_y1 check_alternating check_lost check_all_do_not_use \
     check_as_before

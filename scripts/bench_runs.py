@@ -5,6 +5,7 @@ import argparse
 import json
 import shlex
 import sys
+import tomllib
 
 
 def run_name(plusargs):
@@ -21,14 +22,29 @@ def run_name(plusargs):
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("design", help="design.json whose bench runs sign-off runs")
 parser.add_argument("--prefix", default="BENCH", help="prefix of the make variables")
+parser.add_argument("--extra", help="sign-off configuration whose [[extra_bench]] runs of the same bench are added")
 arguments = parser.parse_args()
 
 with open(arguments.design) as handle:
-    plusargs = json.load(handle)["bench"]["plusargs"]
+    bench = json.load(handle)["bench"]
+plusargs = list(bench["plusargs"])
+
+# Add the runs of a second bench that has the same top and files
+if arguments.extra:
+    with open(arguments.extra, "rb") as handle:
+        extras = tomllib.load(handle).get("extra_bench", [])
+    if not extras:
+        sys.exit(f"bench runs: {arguments.extra} has no [[extra_bench]]")
+    for extra in extras:
+        if extra["top"] != bench["top"] or [name.split("/")[-1] for name in extra["files"]] != \
+                [name.split("/")[-1] for name in bench["files"]]:
+            sys.exit(f"bench runs: an [[extra_bench]] of {arguments.extra} is another bench ({extra['top']})")
+        plusargs += extra["plusargs"]
 
 # Write the list and each run's plusargs, and refuse two runs of one name
 names = []
-print(f"# Written by scripts/bench_runs.py from {arguments.design}")
+print(f"# Written by scripts/bench_runs.py from {arguments.design}"
+      + (f" and the extra bench runs of {arguments.extra}" if arguments.extra else ""))
 for entry in plusargs:
     name = run_name(entry)
     if name in names:

@@ -2,6 +2,14 @@ include = ["signoff/iasi_ribs.limits.toml", "signoff/iasi_ribs.common.toml"]
 design = "build/eco/src/design.json"
 patience = 4
 
+# The 2.1 runs of the do-not-use stratum and the holdover rule, as a second bench of the copy, since
+# the description holds the twelve runs of 2.0 (sign-off allows no more)
+[[extra_bench]]
+top = "tb_iasi_ribs"
+files = ["build/eco/src/tb/ribs_bench_pkg.sv", "build/eco/src/tb/tb_iasi_ribs.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=st15_challenger", "+test=st15_alternate", "+test=lost_challenger", "+test=st15_all", "+test=st15_logged", "+test=st15_lookup_write", "+test=st15_core_reset"]
+
 # The 2.1 RTL resynthesized, and the metal-only ECO on the 2.0 routed layout
 [files]
 synth = "build/eco/synth/iasi_ribs.v"
@@ -36,3 +44,19 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 40
+
+# Each new term of the 2.1 RTL put back as in release 2.0, which the 2.1 bench runs must catch
+[[fault]]
+patch = "tests/faults/eco_stratum_term.patch"
+build = "make eco-patch eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_quiet_restart.patch"
+build = "make eco-patch eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_enter_holdover.patch"
+build = "make eco-patch eco-src"
+fails = "bench"

@@ -19,11 +19,13 @@ BENCH_MODELS = $(wildcard $(BENCH_SRC)/tb/macros/*.v)
 PDK_ROOT ?= /opt/pdk
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-# Sign-off's runs and their plusargs, written from the design description
+# Sign-off's runs and their plusargs, written from the design description and, where a sign-off
+# configuration names a second bench of the same sources, its runs too
+BENCH_EXTRA_CONFIG ?=
 BENCH_RUNS_MK = $(BENCH_DIR)/runs.mk
-$(BENCH_RUNS_MK): $(BENCH_DESIGN) scripts/bench_runs.py
+$(BENCH_RUNS_MK): $(BENCH_DESIGN) scripts/bench_runs.py $(BENCH_EXTRA_CONFIG)
 	@mkdir -p $(BENCH_DIR)
-	python3 scripts/bench_runs.py $(BENCH_DESIGN) > $@.new
+	python3 scripts/bench_runs.py $(BENCH_DESIGN) $(if $(BENCH_EXTRA_CONFIG),--extra $(BENCH_EXTRA_CONFIG)) > $@.new
 	@mv $@.new $@
 -include $(BENCH_RUNS_MK)
 

@@ -8,7 +8,7 @@ This is the bench of release 2.1. It is a patch on the bench of release 2.0, whi
 Running it
 ----------
 
-You edit the bench in ``eco/tb/`` and its scenarios in ``eco/tests/cases/sel/``, and then run:
+You edit the bench in ``eco/tb/`` and its scenarios in ``tests/cases/sel/``, and then run:
 
 .. code-block:: sh
 

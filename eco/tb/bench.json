@@ -8,7 +8,7 @@
   "data": [
     "tests/cases"
   ],
-  "seconds": 84,
+  "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
     "+test=workload",
@@ -22,13 +22,6 @@
     "+test=div_sync +case=path",
     "+test=ahb",
     "+test=drift +case=clipped",
-    "+test=case +case=weak",
-    "+test=st15_challenger",
-    "+test=st15_alternate",
-    "+test=lost_challenger",
-    "+test=st15_all",
-    "+test=st15_logged",
-    "+test=st15_lookup_write",
-    "+test=st15_core_reset"
+    "+test=case +case=weak"
   ]
 }
