@@ -5,6 +5,8 @@ Iasi-RIBS is delivered as a hardened sky130hd block with its GDS, LEF, Liberty t
 
 From release 2.0 the switch record is part of the design, and the layout is built again from synthesis. Release 1.2 had added the record by ECO to the routed layout of release 1.1.
 
+Release 2.1 is a metal-only ECO on the 2.0 layout. A source whose stratum is 15 is never qualified, and holdover is entered when the selected source has not been qualified and no candidate taken for ``HYST`` rounds in a row (specification, section Selection and holdover). Its footprint, pins, cell places, base layers, via3, met4, via4 and met5 are those of release 2.0, so a chip floorplan made for 2.0 takes it unchanged, and only the masks from li1 to met3 differ. Five spare cells are in use (see Spare cells and metal-only ECOs).
+
 Footprint
 ---------
 
@@ -202,7 +204,7 @@ No chain then crosses trees without a lockup latch. Note that the moved clock pi
 Checks after the change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Route only the nets that the change touches, with every other net held. ``flow/eco_route.tcl`` does this and was used for release 1.2's switch record ECO, but it has no make target in release 2.0. Then run the checks below on the changed layout. The change is done only when all of them pass.
+Route only the nets that the change touches, with every other net held, on the layers below the masks that the change keeps. ``flow/eco_route.tcl`` does this in a session of its own, and ``scripts/eco_wiring.py`` holds the other nets, refuses to route again a net whose wiring lies on a kept layer, and splices the new wiring into the layout. Release 2.1's ECO (``flow/eco_stratum.tcl``, ``make eco-layout``) is a worked example: it finds its nets, pins and clusters by query and routes 16 nets on met1 to met3. Then run the checks below on the changed layout. The change is done only when all of them pass.
 
 .. list-table::
    :header-rows: 1
@@ -220,19 +222,21 @@ Route only the nets that the change touches, with every other net held. ``flow/e
    * - The antenna check
      - No new wire breaks an antenna rule at the gate inputs that it reaches
 
-Before the spare check runs on a changed layout, name every spare cell that the change uses in ``spare_used`` (``flow/settings/spares.tcl``). The check then holds those cells only to their place and master, and still holds a used flop to its leaf, reset and chain.
+Give the spare check the cells that the change uses as a file of names (``make check_spares SPARE_USED=FILE``; release 2.1's ECO writes its own). The check then holds each used gate to its place and master, with every input off its tie and a loaded output, and still holds a used flop to its leaf, reset and chain. The settings of the spare stage stay unchanged, so the layout that the change starts from still rebuilds as it was.
+
+Release 2.1 uses ``nand0``, ``nand1``, ``o21ai`` and ``inv0`` of ``spare_07`` for the qualification and ``inv1`` of ``spare_06`` for the holdover rule. Both clusters are on the clk_div4 tree, beside the timing and selection logic. The other 555 spare cells are tied.
 
 Clusters
 ~~~~~~~~
 
-The table below is generated from the layout. It gives each cluster's place and cells, and the clock tree and scan chain of each of its flops.
+The table below is generated from the release 2.1 layout. It gives each cluster's place and cells, the clock tree and scan chain of each of its flops, and the cells that release 2.1 uses.
 
 .. include:: spare_clusters.rst
 
 Open items
 ----------
 
-Release 2.0 is handed over with the two open items below, listed in ``signoff/pending``.
+Releases 2.0 and 2.1 are handed over with the open item below, listed in ``signoff/pending`` for each layout.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +245,7 @@ Release 2.0 is handed over with the two open items below, listed in ``signoff/pe
      - Figure
      - Cause
    * - clk_core insertion at ff
-     - 1.181 to 1.310 ns against 3.0 to 3.5 ns (ss: 3.192 to 3.439 ns, inside)
+     - 1.181 to 1.310 ns against 3.0 to 3.5 ns, on both layouts (ss: 3.192 to 3.439 ns, inside)
      - A buffer tree keeps about 0.37 of its ss delay at ff, and no cell of the kit keeps more than 0.44, while both windows need 0.86. Balance your tree against the block's own insertion at each corner.
-   * - Die area
-     - 3,014,795 um2 against the 2,974,000 um2 of release 1.1's outline
-     - The central channel is 27.60 um wider, so the east edge, its pins and the east column's straps lie 27.60 um further east (see Footprint).
+
+The die area of 3,014,795 um2, which 2.0 listed as open against release 1.1's outline, is within the sign-off limits from release 2.1 on, since they now hold the 2.0 outline.
