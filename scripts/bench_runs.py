@@ -28,6 +28,7 @@ arguments = parser.parse_args()
 with open(arguments.design) as handle:
     bench = json.load(handle)["bench"]
 plusargs = list(bench["plusargs"])
+extra_count = 0
 
 # Add the runs of a second bench that has the same top and files
 if arguments.extra:
@@ -40,6 +41,7 @@ if arguments.extra:
                 [name.split("/")[-1] for name in bench["files"]]:
             sys.exit(f"bench runs: an [[extra_bench]] of {arguments.extra} is another bench ({extra['top']})")
         plusargs += extra["plusargs"]
+extra_count = len(plusargs) - len(bench["plusargs"])
 
 # Write the list and each run's plusargs, and refuse two runs of one name
 names = []
@@ -52,3 +54,4 @@ for entry in plusargs:
     names.append(name)
     print(f"{arguments.prefix}_ARGS_{name} := {entry}")
 print(f"{arguments.prefix}_SIGNOFF_RUNS := {' '.join(names)}")
+print(f"{arguments.prefix}_EXTRA_BENCH_RUNS := {' '.join(names[len(names) - extra_count:]) if extra_count else ''}")

@@ -468,6 +468,44 @@ def splice(arguments):
     return 0
 
 
+def statement_length(statement):
+    """Length of a wiring statement's path, in database units, and its layer."""
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+    points, last, index = [], (None, None), 1
+    while index < len(tokens):
+        if tokens[index] == "(" and tokens[index - 1] != "RECT":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            points.append((x, y))
+            last = (x, y)
+            index = close + 1
+        else:
+            index += 1
+    return tokens[0], sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1), (x2, y2) in zip(points, points[1:]))
+
+
+def lengths(arguments):
+    """Signal wire length by layer of a DEF, of every net or of the nets in a list."""
+    head, order, nets, _ = read_sections(arguments.layout)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", "".join(head), re.M).group(1))
+    names = read_names(arguments.nets) if arguments.nets else set(order)
+    missing = sorted(names - set(nets))
+    if missing:
+        print(f"eco wiring: {len(missing)} nets of the list are not in {arguments.layout}, first {missing[0]}")
+        return 1
+    totals = {}
+    for name in names:
+        for statement in split_entry(nets[name])[1]:
+            layer, length = statement_length(statement)
+            totals[layer] = totals.get(layer, 0) + length
+    for layer in sorted(totals):
+        print(f"eco wiring: {layer} {totals[layer] / units:.1f} um")
+    print(f"eco wiring: {len(names)} nets, {sum(totals.values()) / units:.1f} um in all")
+    return 0
+
+
 def read_cells_text(text):
     return [match.group(1) for match in re.finditer(r"^\s*- (\S+) ", text, re.M)]
 
@@ -501,6 +539,10 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--same-cells", action="store_true", help="fail if the router added or removed a cell")
     command.set_defaults(run=splice)
+    command = commands.add_parser("lengths", help="signal wire length by layer")
+    command.add_argument("layout")
+    command.add_argument("--nets", help="only the nets in this list, one a line")
+    command.set_defaults(run=lengths)
     arguments = parser.parse_args()
     sys.exit(arguments.run(arguments))
 

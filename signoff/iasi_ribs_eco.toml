@@ -45,18 +45,22 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
-# Each new term of the 2.1 RTL put back as in release 2.0, which the 2.1 bench runs must catch
+# Each new term of the 2.1 RTL put back as in release 2.0, which the seven 2.1 runs must catch. The
+# bench check runs only the description's twelve, so each fault runs the 2.1 runs in the simulator.
 [[fault]]
 patch = "tests/faults/eco_stratum_term.patch"
 build = "make eco-patch eco-src"
-fails = "bench"
+command = "make eco-bench-new"
+says = "eco-bench-new: FAIL"
 
 [[fault]]
 patch = "tests/faults/eco_quiet_restart.patch"
 build = "make eco-patch eco-src"
-fails = "bench"
+command = "make eco-bench-new"
+says = "eco-bench-new: FAIL"
 
 [[fault]]
 patch = "tests/faults/eco_enter_holdover.patch"
 build = "make eco-patch eco-src"
-fails = "bench"
+command = "make eco-bench-new"
+says = "eco-bench-new: FAIL"
