@@ -15,21 +15,22 @@ You edit the bench in ``eco/tb/`` and its scenarios in ``tests/cases/sel/``, and
    make eco-cases eco-cases-check   # the model's traces of the scenarios
    make eco-tb-patch                # eco/tb.patch from eco/tb
    make eco-src                     # the patched copy in build/eco/src
-   make eco-bench-verilator         # every run of the copy's description, the holdover, core_reset, log wrap and age clear
+   make eco-bench-verilator         # the copy's twelve runs, the seven of 2.1, holdover, core_reset, the log wrap and the age clear
+   make eco-bench-new               # the seven runs of 2.1 alone in the simulator
    make eco-bench                   # the same runs in the simulator, four at a time
 
 The runs start in ``build/eco/src``, so the bench reads the copy's ``tests/cases``. The rest of this section describes the 2.0 commands, which work on the copy with ``BENCH_SRC=build/eco/src``.
 
 Sign-off builds the bench in Verilator and runs the twelve runs of ``design.json``, among them ``sw_ring`` and ``sw_core_reset``. Each of these two takes the place of a run of release 1.1 (``holdover`` and ``core_reset``) and runs that run's whole sequence and checks before its own part.
 
-``make bench`` runs the bench in the team's simulator (see ``tools/README.rst``), four runs at a time. Its run list is that of ``tb/bench.mk``, which sign-off's lock check holds unchanged with the bench, and which still names ``holdover`` and ``core_reset`` in the places of ``sw_ring`` and ``sw_core_reset``, and it adds the age clear and the log wrap, fourteen runs in all. So ``make bench`` and ``make bench-verilator`` never run ``sw_ring`` and ``sw_core_reset``, which sign-off's bench check runs. You can run either of them in the simulator by giving its plusargs on the command line, as in the third line below. ``tb/bench.mk`` builds the bench in Verilator as sign-off does, so the bench must keep building and passing there too.
+``make bench`` runs the bench in the team's simulator (see ``tools/README.rst``), four runs at a time. ``tb/bench.mk`` writes its run list from ``design.json``, and from the ECO's configuration for the seven runs of 2.1, and adds the runs that ``make signoff`` runs beside them: ``holdover`` and ``core_reset`` (the release 1.1 sequences that ``sw_ring`` and ``sw_core_reset`` start with), the log wrap and the age clear. ``make bench-verilator`` runs the same list in Verilator. ``tb/bench.mk`` builds the bench in Verilator as sign-off does, so the bench must keep building and passing there too.
 
 .. code-block:: sh
 
-   make bench                    # fourteen runs in the simulator: tb/bench.mk's twelve, the age clear and the log wrap
+   make bench                    # every run in the simulator: sign-off's, holdover, core_reset, the log wrap and the age clear
    make bench-workload           # one run in the simulator; the names are those in the table below
-   make bench-sw_ring BENCH_ARGS_sw_ring=+test=sw_ring  # a run that tb/bench.mk does not list
-   make bench-verilator          # both Verilator builds, then tb/bench.mk's twelve runs and the age clear
+   make bench-sw_ring            # one of sign-off's runs in the simulator
+   make bench-verilator          # both Verilator builds, then the same runs
    make bench-verilator-log_wrap # one run in Verilator, here the log wrap
    make bench-build              # Verilator build only
 
@@ -55,7 +56,7 @@ Runs
 
 A round at ``LANES`` = 80 is 37,888 core cycles of passes plus its overhead, about 474 us, so the runs are sized in rounds. Sign-off runs ``workload``, ``sw_ring``, ``sw_core_reset`` and the nine runs from ``rx_reset`` to ``weak``, the list of ``design.json``. On release 1.2's sources, which release 2.0 holds unchanged, these twelve took 45.4 s one after another in Verilator, over the 40 s that ``design.json`` allows, and sign-off's bench check passed with a note that the runs took 44 s in all (run record "Switch record in the testbench"). The wall time of each run is in that record.
 
-On the 2.1 copy the twelve runs took 44.4 s one after another in Verilator (workload 3.1, sw_ring 8.8, sw_core_reset 3.6, rx_reset 2.1, hclk_reset 1.4, reset_sweep 1.9, reset_random_1 2.2, reset_random_2 3.0, div_sync 2.7, ahb 3.2, drift 8.5 and weak 4.1 s), and the seven runs of release 2.1 took 39.5 s (st15_challenger 5.7, st15_alternate 5.9, lost_challenger 5.8, st15_all 5.8, st15_logged 4.7, st15_lookup_write 5.5 and st15_core_reset 6.2 s), 83.9 s in all. The copy's description therefore allows 84 s, over the 40 s of release 2.0. Each new run takes three to five rounds, about 0.5 ms of simulated time a round.
+On the 2.1 copy the twelve runs took 44.4 s one after another in Verilator (workload 3.1, sw_ring 8.8, sw_core_reset 3.6, rx_reset 2.1, hclk_reset 1.4, reset_sweep 1.9, reset_random_1 2.2, reset_random_2 3.0, div_sync 2.7, ahb 3.2, drift 8.5 and weak 4.1 s), and the seven runs of release 2.1 took 39.5 s (st15_challenger 5.7, st15_alternate 5.9, lost_challenger 5.8, st15_all 5.8, st15_logged 4.7, st15_lookup_write 5.5 and st15_core_reset 6.2 s), 83.9 s in all. The copy's description keeps the twelve runs of 2.0 and their 40 s, since sign-off's design check allows twelve runs at most, and the seven runs of 2.1 are a second bench of the ECO's configuration (``[[extra_bench]]`` in ``signoff/iasi_ribs_eco.toml``), which sign-off's coverage and mutant checks run with the twelve. Its bench check runs the twelve alone, so the ECO's faults (one for each new term, put back as in 2.0) run the seven in the simulator (``make eco-bench-new``). ``tb/bench.mk`` adds the seven to the copy's run list, so ``make eco-bench`` and ``make eco-bench-verilator`` run all nineteen with the four added runs. The traces are in ``tests/cases/sel``, since sign-off runs the bench from the project's root. Each new run takes three to five rounds, about 0.5 ms of simulated time a round.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +161,7 @@ On the 2.1 copy the twelve runs took 44.4 s one after another in Verilator (work
 
 ``make mutant-proofs`` proves that two surviving mutants change no output, one of the half-band saturation by equivalence and one of the correlator (a lane group's first flag without reset) by induction on a miter of the correlator at 80 lanes, which takes about 7 minutes (run record "Mutants in local time"). ``CORR_REGISTER`` names another register of the correlator whose reset the second proof removes instead.
 
-On release 1.1's sources the drift run took 7.7 s and the log wrap 56 s in Verilator, and 2.9 s and 17 s in the simulator (run record "Bench runs in both simulators"). The log wrap is kept out of ``design.json``, because sign-off runs the bench many times in its mutant check and the landing checks aim at 20 minutes. ``make check`` and ``make signoff`` run the fourteen runs of ``make bench`` in the simulator (about 26 s on four CPUs on release 1.1's sources), so the age clear and the log wrap run there. Ten runs therefore run in both simulators, ``holdover`` and ``core_reset`` in the simulator alone, and ``sw_ring`` and ``sw_core_reset`` in sign-off's Verilator build alone, which ``make check`` also runs through sign-off's bench check.
+On release 1.1's sources the drift run took 7.7 s and the log wrap 56 s in Verilator, and 2.9 s and 17 s in the simulator (run record "Bench runs in both simulators"). The log wrap is kept out of ``design.json``, because sign-off runs the bench many times in its mutant check and the landing checks aim at 20 minutes. ``make check`` and ``make signoff`` run every run of ``make eco-bench`` in the simulator, so the age clear and the log wrap run there, and sign-off's twelve and the seven of 2.1 run in both simulators.
 
 Selection scenarios
 -------------------
@@ -277,8 +278,6 @@ Where the specification allows more than one outcome, the bench accepts each of 
 Not covered
 -----------
 
-* Sign-off's design check allows twelve bench runs, and the copy's description lists nineteen, so the design check of the ECO's configuration fails ("bench/runs: 19 runs (at most 12)").
-* Sign-off runs the bench from the project's root, where ``tests/cases/sel`` does not exist, so its bench, coverage and mutant checks fail the seven runs of release 2.1 with "no trace in tests/cases/sel/<run>.hex". The twelve runs of release 2.0 pass there. The runs pass when they start in the copy, as ``make eco-bench-verilator`` starts them.
 * The placement of the ``st15_lookup_write`` write rests on two latencies from a probe build. A change of the bridge or the timing unit moves them, and the run then fails on its placement check rather than on the rule.
 * The trace of ``st15_core_reset`` covers the three rounds after the reset. The rounds before it are checked by the bench's own rule, and the round cut by the reset by neither.
 * A scenario names the found sources ahead of the run. A window at one of the few phases where the ``main`` case misses source 0, 1 or 2 would fail the run on the scenario check.
@@ -292,4 +291,3 @@ Not covered
 * COUNT across its wrap from 4,095 to 0, and A, B, C, A between two passes. The model's self-check ``check_switch_ring`` covers both.
 * A ``div_sync`` re-phase between E and E + 1, which moves the DPLL outputs up to 128 units after the time. The ``div_sync`` run re-phases late in each round, but before E.
 * ``rst_core_n`` in each hclk cycle of a record read. ``reset_sweep`` sweeps ``CTRL`` and replica reads, and ``sw_core_reset`` reads the record before, during and after one reset.
-* ``sw_ring`` and ``sw_core_reset`` are not in ``tb/bench.mk``'s run list, so ``make bench`` runs them only when their plusargs are given (see Running it).
