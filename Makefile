@@ -47,14 +47,31 @@ help:
 	@echo "make equiv      prove the 2.0 netlists equal to the 2.0 RTL, and the 2.1 resynthesis and the ECO layout's netlist equal to the 2.1 RTL"
 	@echo "make signoff-base, make eco-signoff, make handoff-base, make eco-handoff  one layout at a time"
 
-# Landing checks: bench, mutants, coverage, the same on the 2.1 patched copy, model self-checks and selection traces, window time, bench runs in the simulator on both copies, flow to global placement, floorplan, spare clusters, equivalence, reset check, early sign-off
+# Landing checks: bench, mutants, coverage, the same on the 2.1 patched copy, model self-checks and selection traces, window time, bench runs in the simulator on both copies, flow to global placement, floorplan, spare clusters, equivalence, reset check, early sign-off.
+# The two sign-off runs of the RTL run beside the rest, each into a log of its own that is printed when it ends, since each runs its simulations mostly one at a time.
 CI := build/ci
+.PHONY: check check-function check-eco-function check-flow
 check:
+	$(MAKE) eco-src
+	@mkdir -p $(CI); \
+	    $(MAKE) --no-print-directory check-function > $(CI)/function.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory check-eco-function > $(CI)/eco_function.log 2>&1 & eco=$$!; \
+	    $(MAKE) --no-print-directory check-flow; flow=$$?; \
+	    wait $$function; function_status=$$?; wait $$eco; eco_status=$$?; \
+	    cat $(CI)/function.log $(CI)/eco_function.log; \
+	    echo "check: RTL sign-off of 2.0 exit $$function_status, of the 2.1 copy exit $$eco_status, the other checks exit $$flow"; \
+	    test $$function_status -eq 0 -a $$eco_status -eq 0 -a $$flow -eq 0
+	@echo "check: all passed"
+
+check-function:
 	@echo "check: sign-off lock, design, bench, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/function
+
+check-eco-function:
 	@echo "check: the 2.1 patched copy, with its own configuration's lock, design, bench, mutants and coverage"
-	$(MAKE) eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI)/eco_function
+
+check-flow:
 	@echo "check: reference model self-checks and the 2.1 selection traces"
 	python3 -m model.selftest
 	$(MAKE) eco-cases-check
@@ -75,7 +92,6 @@ check:
 	$(MAKE) reset-check
 	@echo "check: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI)/early
-	@echo "check: all passed"
 
 # Both layouts, 2.0's and the 2.1 ECO on it, each run when the other fails
 signoff:
