@@ -40,3 +40,5 @@ spare_cells_far_root,GDS,1.472,0.000,n/a,0,0,n/a
 spare_cells_root_span,GDS,1.579,0.000,0.133,0,0,613292
 spare_cells_wider_outline,clock tree (stopped),1.375,0.000,0.305,n/a,n/a,n/a
 release_2_0,GDS,1.586,0.000,0.048,0,0,609396
+eco_stratum,GDS,1.586,0.000,0.048,n/a,0,609396
+release_2_1,GDS,1.586,0.000,0.048,n/a,0,609396
