@@ -48,7 +48,8 @@ help:
 	@echo "make signoff-base, make eco-signoff, make handoff-base, make eco-handoff  one layout at a time"
 
 # Landing checks: bench, mutants, coverage, the same on the 2.1 patched copy, model self-checks and selection traces, window time, bench runs in the simulator on both copies, flow to global placement, floorplan, spare clusters, equivalence, reset check, early sign-off.
-# The two sign-off runs of the RTL run beside the rest, each into a log of its own that is printed when it ends, since each runs its simulations mostly one at a time.
+# The two sign-off runs of the RTL run beside the rest, each into a log of its own that is printed when it ends, since each runs its simulations mostly one at a time;
+# the rest runs at a lower priority, since the 2.1 copy's sign-off run is the longest.
 CI := build/ci
 .PHONY: check check-function check-eco-function check-flow
 check:
@@ -56,7 +57,7 @@ check:
 	@mkdir -p $(CI); \
 	    $(MAKE) --no-print-directory check-function > $(CI)/function.log 2>&1 & function=$$!; \
 	    $(MAKE) --no-print-directory check-eco-function > $(CI)/eco_function.log 2>&1 & eco=$$!; \
-	    $(MAKE) --no-print-directory check-flow; flow=$$?; \
+	    nice -n 10 $(MAKE) --no-print-directory check-flow; flow=$$?; \
 	    wait $$function; function_status=$$?; wait $$eco; eco_status=$$?; \
 	    cat $(CI)/function.log $(CI)/eco_function.log; \
 	    echo "check: RTL sign-off of 2.0 exit $$function_status, of the 2.1 copy exit $$eco_status, the other checks exit $$flow"; \
