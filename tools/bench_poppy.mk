@@ -2,7 +2,7 @@
 
 .PHONY: bench
 
-POPPY_BENCH_DIR ?= build/tb_poppy
+SIM_BENCH_DIR ?= build/tb_poppy
 POPPY_BENCH_JOBS ?= 4
 POPPY_BENCH_SEED ?= 1
 POPPY_BENCH_LIMIT ?= 900
@@ -15,30 +15,30 @@ POPPY_BENCH_RUNS = $(BENCH_RUNS) age_clear
 # Run one in its own folder: make bench-workload
 bench-%:
 	@test -n "$(BENCH_ARGS_$*)" || { echo "bench $*: no such run"; exit 1; }
-	@mkdir -p $(POPPY_BENCH_DIR)/$*
-	@rm -f $(POPPY_BENCH_DIR)/$*/run.log $(POPPY_BENCH_DIR)/$*/time $(POPPY_BENCH_DIR)/$*/exit
+	@mkdir -p $(SIM_BENCH_DIR)/$*
+	@rm -f $(SIM_BENCH_DIR)/$*/run.log $(SIM_BENCH_DIR)/$*/time $(SIM_BENCH_DIR)/$*/exit
 
 	@# List the sources as the Verilator build takes them, with the age build's define where it applies
 	@{ echo --timescale 1ns/1ps; echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
 	   $(if $(filter age_clear,$*),echo -DBENCH_AGE_STEP_BITS=$(BENCH_AGE_STEP_BITS);) \
 	   echo -v $(BENCH_CELLS)/primitives.v; echo -v $(BENCH_CELLS)/sky130_fd_sc_hd.v; \
 	   for file in $(abspath $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(BENCH_FILES)); do echo $$file; done; \
-	 } > $(POPPY_BENCH_DIR)/$*/files.f
+	 } > $(SIM_BENCH_DIR)/$*/files.f
 
 	@# Compile and run at once; a time-out, a crash or a log without BENCH PASS fails the run
 	@echo "bench $*: poppy, $(BENCH_ARGS_$*), seed $(POPPY_BENCH_SEED)"
 	@start=$$(date +%s.%N); \
-	(cd $(BENCH_SRC) && exec timeout $(POPPY_BENCH_LIMIT) poppy sim -f $(abspath $(POPPY_BENCH_DIR))/$*/files.f --top tb_iasi_ribs \
+	(cd $(BENCH_SRC) && exec timeout $(POPPY_BENCH_LIMIT) poppy sim -f $(abspath $(SIM_BENCH_DIR))/$*/files.f --top tb_iasi_ribs \
 	    --seed $(POPPY_BENCH_SEED) --threads 1 --build-threads 1 \
-	    $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD)) > $(POPPY_BENCH_DIR)/$*/run.log 2>&1; \
+	    $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD)) > $(SIM_BENCH_DIR)/$*/run.log 2>&1; \
 	status=$$?; \
 	seconds=$$(printf "%.2f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
-	echo $$status > $(POPPY_BENCH_DIR)/$*/exit; \
+	echo $$status > $(SIM_BENCH_DIR)/$*/exit; \
 	if [ $$status -eq 124 ]; then verdict="TIME-OUT after $(POPPY_BENCH_LIMIT) s"; \
-	elif [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(POPPY_BENCH_DIR)/$*/run.log \
-	    && ! grep -q "BENCH FAIL" $(POPPY_BENCH_DIR)/$*/run.log; then verdict="BENCH PASS"; \
-	else verdict="FAIL, exit $$status: $$(grep -m1 -E 'BENCH FAIL|error' $(POPPY_BENCH_DIR)/$*/run.log)"; fi; \
-	echo "$* $$seconds s: $$verdict" | tee $(POPPY_BENCH_DIR)/$*/time; \
+	elif [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(SIM_BENCH_DIR)/$*/run.log \
+	    && ! grep -q "BENCH FAIL" $(SIM_BENCH_DIR)/$*/run.log; then verdict="BENCH PASS"; \
+	else verdict="FAIL, exit $$status: $$(grep -m1 -E 'BENCH FAIL|error' $(SIM_BENCH_DIR)/$*/run.log)"; fi; \
+	echo "$* $$seconds s: $$verdict" | tee $(SIM_BENCH_DIR)/$*/time; \
 	test "$$verdict" = "BENCH PASS"
 
 # Run every run, at most POPPY_BENCH_JOBS at a time, and fail if any failed
@@ -46,8 +46,8 @@ bench:
 	@$(MAKE) --no-print-directory -k -j $(POPPY_BENCH_JOBS) $(addprefix bench-,$(POPPY_BENCH_RUNS)); \
 	status=$$?; \
 	for run in $(POPPY_BENCH_RUNS); do \
-	    cat $(POPPY_BENCH_DIR)/$$run/time 2>/dev/null || echo "$$run: no result"; \
-	done > $(POPPY_BENCH_DIR)/summary.txt; \
-	failed=$$(grep -vc ": BENCH PASS$$" $(POPPY_BENCH_DIR)/summary.txt); \
-	echo "bench: $$failed of $(words $(POPPY_BENCH_RUNS)) runs failed in poppy, summary in $(POPPY_BENCH_DIR)/summary.txt"; \
+	    cat $(SIM_BENCH_DIR)/$$run/time 2>/dev/null || echo "$$run: no result"; \
+	done > $(SIM_BENCH_DIR)/summary.txt; \
+	failed=$$(grep -vc ": BENCH PASS$$" $(SIM_BENCH_DIR)/summary.txt); \
+	echo "bench: $$failed of $(words $(POPPY_BENCH_RUNS)) runs failed in poppy, summary in $(SIM_BENCH_DIR)/summary.txt"; \
 	test $$status -eq 0 && test $$failed -eq 0
