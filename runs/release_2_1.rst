@@ -6,7 +6,7 @@ Release 2.1 is a metal-only ECO on release 2.0's routed layout: a source of stra
 * The 2.0 DEF came out as at release 2.0, sha256 ``4f945104d2de150d``, and the ECO's DEF, sha256 ``0262df832de95eb3``, equals that of the working build on which ``signoff run --record`` wrote the ECO's rows of ``runs/signoff.csv``, committed in ``288ecef``.
 * Both sign-offs gave SIGNOFF PASS. The project's checks failed only on the clock report's ff window on both layouts (design review R2), the one open item, so ``make signoff`` exited 2.
 
-Later commits change only documents, excerpts, the order in which ``make check`` runs the landing checks, ``scripts/slack_by_corner.py`` (which printed the slack table below from the two reports of this run) and the ``eco-excerpts`` target, none of which a layout or sign-off stage reads.
+Later commits change only documents, excerpts, the order in which ``make check`` runs the landing checks, ``scripts/slack_by_corner.py`` (which printed the slack table below from the two reports of this run), the ``eco-excerpts`` target and the folder of the 2.1 copy's simulator bench (``build/eco/tb_sim``), none of which a layout or sign-off stage reads.
 
 Release 2.0's layout
 --------------------
