@@ -254,7 +254,7 @@ Make printed ``warning: overriding recipe`` for ``build/eco/route/final/iasi_rib
 Landing checks
 --------------
 
-``.ci/run`` on a clean clone of ``62f3c17`` (the release commit's checks, in series) passed in 26 min 31 s while a sign-off run shared the machine: the 2.0 RTL's sign-off checks took 6 min 33 s and the 2.1 copy's 14 min 51 s of it, their Verilator builds and mutant simulations running mostly one at a time. ``make check`` now runs the two beside the other checks: ``.ci/run`` on a clean clone of ``2dad563`` passed in 21 min 31 s on an otherwise idle machine, and with the other checks at a lower priority, on a clean clone of ``ba53b09``, in 20 min 1 s, the 2.1 copy's sign-off checks (bench, coverage and mutants with the seven new runs as an extra bench, 19 min 54 s) being the longest part. That is at the 20-minute aim, with nothing to spare.
+``.ci/run`` on a clean clone of ``62f3c17`` (the release commit's checks, in series) passed in 26 min 31 s while a sign-off run shared the machine: the 2.0 RTL's sign-off checks took 6 min 33 s and the 2.1 copy's 14 min 51 s of it, their Verilator builds and mutant simulations running mostly one at a time. ``make check`` now runs the two beside the other checks: ``.ci/run`` on a clean clone of ``2dad563`` passed in 21 min 31 s on an otherwise idle machine, and with the other checks at a lower priority, on a clean clone of ``ba53b09``, in 20 min 1 s, the 2.1 copy's sign-off checks (bench, coverage and mutants with the seven new runs as an extra bench, 19 min 54 s) being the longest part. A clean clone of ``3631157``, whose changes move the 2.1 copy's simulator bench folder, passed in 22 min 56 s. The landing checks are therefore at or above the 20-minute aim.
 
 Not run
 -------
