@@ -51,3 +51,15 @@ bench:
 	failed=$$(grep -vc ": BENCH PASS$$" $(SIM_BENCH_DIR)/summary.txt); \
 	echo "bench: $$failed of $(words $(POPPY_BENCH_RUNS)) runs failed in poppy, summary in $(SIM_BENCH_DIR)/summary.txt"; \
 	test $$status -eq 0 && test $$failed -eq 0
+
+# The second bench's runs alone, which sign-off's faults run with a term of release 2.1 put back
+.PHONY: bench-selection
+bench-selection:
+	@$(MAKE) --no-print-directory $(BENCH_RUNS_MK) > /dev/null
+	@runs="$$(sed -n 's/^BENCH_EXTRA_BENCH_RUNS := //p' $(BENCH_RUNS_MK))"; \
+	    test -n "$$runs" || { echo "bench-selection: no second-bench runs in $(BENCH_RUNS_MK)"; exit 1; }; \
+	    $(MAKE) --no-print-directory -k -j $(POPPY_BENCH_JOBS) $$(for run in $$runs; do echo bench-$$run; done); \
+	    status=$$?; failed=0; \
+	    for run in $$runs; do grep -q ": BENCH PASS$$" $(SIM_BENCH_DIR)/$$run/time 2>/dev/null || failed=$$((failed + 1)); done; \
+	    echo "bench-selection: $$failed of $$(echo $$runs | wc -w) runs failed"; \
+	    if [ $$status -ne 0 ] || [ $$failed -ne 0 ]; then echo "bench-selection: FAIL"; exit 1; fi
