@@ -199,7 +199,10 @@ module ribs_select (
   assign challenger = candidate_valid && (!sel_valid || candidate_source != sel_source);
   assign quiet_next = quiet_rounds == 4'hf ? 4'hf : quiet_rounds + 4'd1;
   assign take_candidate = challenger && streak_next >= hysteresis;
-  assign enter_holdover = !candidate_valid && quiet_next >= hysteresis;
+  // From release 2.1 the quiet rounds are counted from the selected source: a round restarts the
+  // count only if the selected source was qualified in it or a candidate was taken, which is when
+  // the steering word is updated, so a selection that is no longer qualified is always left.
+  assign enter_holdover = !steer_update && quiet_next >= hysteresis;
   assign steer_update = take_candidate || (sel_valid && selected_qualified);
 
   always_comb begin
@@ -227,7 +230,7 @@ module ribs_select (
       found_mask <= found_round;
       qualified_mask <= qualified_round;
       round_count <= round_count + 16'd1;
-      quiet_rounds <= candidate_valid ? 4'd0 : quiet_next;
+      quiet_rounds <= steer_update ? 4'd0 : quiet_next;
 
       if (take_candidate) begin
         sel_source <= candidate_source;

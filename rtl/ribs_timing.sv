@@ -164,7 +164,9 @@ module ribs_timing (
   assign lw_source = result_source;
   assign tr_source = result_source;
   assign tr_found = result_found;
-  assign tr_qualified = result_found && enabled;
+  // From release 2.1 a source of stratum 15 ("do not use") is never qualified. It is still timed,
+  // logged and reported, and the enabled register keeps its own hold path and scan connection.
+  assign tr_qualified = result_found && enabled && tr_stratum != 4'd15;
   assign tr_arrival = lw_data;
   assign tr_last = result_last;
 

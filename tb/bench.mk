@@ -21,7 +21,7 @@ BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # Sign-off's runs and their plusargs, written from the design description and, where a sign-off
 # configuration names a second bench of the same sources, its runs too
-BENCH_EXTRA_CONFIG ?=
+BENCH_EXTRA_CONFIG ?= signoff/iasi_ribs.toml
 BENCH_RUNS_MK = $(BENCH_DIR)/runs.mk
 $(BENCH_RUNS_MK): $(BENCH_DESIGN) scripts/bench_runs.py $(BENCH_EXTRA_CONFIG)
 	@mkdir -p $(BENCH_DIR)

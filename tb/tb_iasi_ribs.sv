@@ -272,12 +272,18 @@ module tb_iasi_ribs;
     end
   endtask
 
+  // A source qualifies when enabled and of a stratum other than 15, the "do not use" code
+  function automatic bit usable(logic [31:0] control);
+    return control[0] && control[7:4] != 4'd15;
+  endfunction
+
   function automatic bit source_enable(int s);
     return table_value[16 * s][0];
   endfunction
 
-  function automatic logic [3:0] source_stratum(int s);
-    return table_value[16 * s][7:4];
+  // No magnitude exceeds a threshold of 195,072 (1.5 x 130,048) or more, so such a source is never found
+  function automatic bit threshold_blocks(logic [31:0] threshold);
+    return threshold[17:0] >= 18'd195072;
   endfunction
 
   // Expected search result of source s in the window that starts at sample j0
@@ -1322,6 +1328,8 @@ module tb_iasi_ribs;
   bit          round_last [MAX_ROUNDS];
   bit          round_silent [MAX_ROUNDS];
   bit [15:0]   round_found [MAX_ROUNDS];
+  bit [15:0]   round_blocked [MAX_ROUNDS];
+  logic [3:0]  round_stratum [MAX_ROUNDS][16];
   bit [15:0]   round_seen [MAX_ROUNDS];
   logic [31:0] round_offset [MAX_ROUNDS][16];
   logic [31:0] round_period [MAX_ROUNDS][16];
@@ -1358,6 +1366,11 @@ module tb_iasi_ribs;
     used_new = table_value[word];
     used_old = table_value[word];
     if (table_change[word] > round_high[r] + 16 * search_cycles + 1024)
+      used_new = table_old[word];
+
+    // The fetch reads a source's words before its search and the lookup before its event, so a write
+    // after the latest time of that event missed the round
+    if (table_change[word] > round_high[r] + (word / 16 + 2) * search_cycles + 1024 + SLACK)
       used_new = table_old[word];
     if (table_change[word] >= round_low[r] - 200)
       used_old = table_old[word];
@@ -1476,7 +1489,7 @@ module tb_iasi_ribs;
     if (round_sample[r] < 0)
       return;
     result = expected_result(round_sample[r], s);
-    if (round_silent[r])
+    if (round_silent[r] || round_blocked[r][s])
       result = 32'd0;
     if (!result[31]) begin
       fail($sformatf("round %0d (sample %0d): event of source %0d offset %08h, but the model finds no path", r, round_sample[r], s, entry.offset));
@@ -1634,7 +1647,8 @@ module tb_iasi_ribs;
     for (int s = 0; s < 16; s++) begin
       logic [31:0] result;
       result = expected_result(j0, s);
-      round_found[r][s] = result[31] && !round_silent[r];
+      round_blocked[r][s] = threshold_blocks(table_value[16 * s + 1]);
+      round_found[r][s] = result[31] && !round_silent[r] && !round_blocked[r][s];
       round_offset[r][s] = 32'd0;
       round_period[r][s] = table_value[16 * s + 3];
       round_log_count[r][s] = 0;
@@ -1673,7 +1687,8 @@ module tb_iasi_ribs;
   bit          holdover;
   int          candidate;
   int          candidate_rounds;
-  int          empty_rounds;
+  int          quiet_rounds;
+  bit          steer_updated;
   logic [31:0] steer;
   logic [3:0]  stratum;
   logic [31:0] drift;
@@ -1691,7 +1706,8 @@ module tb_iasi_ribs;
     holdover = 1'b1;
     candidate = -1;
     candidate_rounds = 0;
-    empty_rounds = 0;
+    quiet_rounds = 0;
+    steer_updated = 1'b0;
     steer = 32'd0;
     stratum = 4'd0;
     drift = 32'd0;
@@ -1712,13 +1728,12 @@ module tb_iasi_ribs;
     switch_selected_before = selected;
     best = -1;
     for (int s = 0; s < 16; s++) begin
-      if (qualified[s] && (best < 0 || source_stratum(s) < source_stratum(best)))
+      if (qualified[s] && (best < 0 || round_stratum[r][s] < round_stratum[r][best]))
         best = s;
     end
-    if (best < 0)
-      empty_rounds++;
-    else
-      empty_rounds = 0;
+
+    // The steering word is updated when the selected source is qualified or a candidate is taken
+    steer_updated = selected_valid && qualified[selected];
     if (best < 0 || (selected_valid && best == selected)) begin
       candidate = -1;
       candidate_rounds = 0;
@@ -1734,11 +1749,18 @@ module tb_iasi_ribs;
       holdover = 1'b0;
       candidate = -1;
       candidate_rounds = 0;
+      steer_updated = 1'b1;
       note($sformatf("round %0d: source %0d selected", r, selected));
     end
-    if (empty_rounds >= hyst) begin
+
+    // Count the rounds since the last update, and enter holdover after HYST of them
+    if (steer_updated)
+      quiet_rounds = 0;
+    else if (quiet_rounds < 15)
+      quiet_rounds++;
+    if (!steer_updated && quiet_rounds >= hyst) begin
       if (!holdover)
-        note($sformatf("round %0d: holdover", r));
+        note($sformatf("round %0d: holdover after %0d rounds without an update", r, quiet_rounds));
       selected_valid = 1'b0;
       holdover = 1'b1;
     end
@@ -1747,7 +1769,7 @@ module tb_iasi_ribs;
     if (selected_valid && qualified[selected]) begin
       int count;
       steer = round_offset[r][selected];
-      stratum = source_stratum(selected);
+      stratum = round_stratum[r][selected];
       count = round_log_count[r][selected];
 
       // Fit with the period that the source's search of this round used
@@ -2613,6 +2635,417 @@ module tb_iasi_ribs;
       #(100.0 + 20.0 * $urandom_range(100));
     end
   end
+
+  // ------------------------------------------------------------------
+  // Selection scenarios
+
+  // A scenario gives, for each round, the sources found, the sources enabled and every stratum, as
+  // the fetch and the lookup read them. The bench controls found through the threshold (the case's
+  // own, or one that no magnitude exceeds), so only the sources in play can be found at all. The
+  // model's trace of the same scenario gives the state after each round.
+  localparam int SCENE_ROUNDS = 8;
+  localparam int TRACE_LINES = 64;
+  localparam logic [31:0] THRESHOLD_NEVER = 32'h0003_FFFF;
+
+  int          scene_length = 0;
+  bit [15:0]   scene_found [SCENE_ROUNDS];
+  bit [15:0]   scene_enabled [SCENE_ROUNDS];
+  logic [3:0]  scene_stratum [SCENE_ROUNDS][16];
+  logic [31:0] case_threshold [16];
+  logic [63:0] trace [0:TRACE_LINES - 1];
+  int          trace_length = 0;
+  int          trace_generation = -1;
+  int          trace_checked = 0;
+  int          trace_base = 0;
+
+  // Fill rounds first to last with one state
+  function automatic void scene_rounds(int first, int last, bit [15:0] found, bit [15:0] enabled);
+    for (int n = first; n <= last; n++) begin
+      scene_found[n] = found;
+      scene_enabled[n] = enabled;
+    end
+  endfunction
+
+  function automatic void scene_strata(int first, int last, int s, logic [3:0] value);
+    for (int n = first; n <= last; n++)
+      scene_stratum[n][s] = value;
+  endfunction
+
+  // Read the model's trace of this run
+  task automatic trace_load();
+    string file;
+    file = {"tests/cases/sel/", test_name, ".hex"};
+    // Mark the lines past the file's end with a value whose top byte, zero in every trace line, is set
+    for (int i = 0; i < TRACE_LINES; i++)
+      trace[i] = '1;
+    $readmemh(file, trace);
+    trace_length = 0;
+    while (trace_length < TRACE_LINES && trace[trace_length] != '1)
+      trace_length++;
+    if (trace_length == 0)
+      fail($sformatf("no trace in %s", file));
+    else if (trace_length != scene_length)
+      fail($sformatf("%s has %0d rounds, the scenario %0d", file, trace_length, scene_length));
+    note($sformatf("trace %s: %0d rounds", file, trace_length));
+  endtask
+
+  // Table words of source s for round n of the scenario
+  function automatic logic [31:0] scene_control(int n, int s);
+    return (case_control[s] & ~32'h0000_00F1) | {24'd0, scene_stratum[n][s], 3'd0, scene_enabled[n][s]};
+  endfunction
+
+  function automatic logic [31:0] scene_threshold(int n, int s);
+    return scene_found[n][s] ? case_threshold[s] : THRESHOLD_NEVER;
+  endfunction
+
+  // Write the words that differ for round n
+  task automatic scene_apply(int n);
+    int writes;
+    writes = 0;
+    for (int s = 0; s < 16; s++) begin
+      if (table_value[16 * s] != scene_control(n, s)) begin
+        write_ok(SRCTAB_BASE + 13'(64 * s), scene_control(n, s));
+        writes++;
+      end
+      if (table_value[16 * s + 1] != scene_threshold(n, s)) begin
+        write_ok(SRCTAB_BASE + 13'(64 * s + 4), scene_threshold(n, s));
+        writes++;
+      end
+    end
+    note($sformatf("scenario round %0d: found %04h, enabled %04h, %0d table writes", n, scene_found[n], scene_enabled[n], writes));
+  endtask
+
+  // Keep the case's controls and thresholds, then set up round 0 of the scenario
+  task automatic scene_setup();
+    for (int s = 0; s < 16; s++) begin
+      case_control[s] = table_value[16 * s];
+      case_threshold[s] = table_value[16 * s + 1];
+      if (threshold_blocks(case_threshold[s]))
+        fail($sformatf("source %0d: the case's threshold %0d is never exceeded", s, case_threshold[s]));
+    end
+    trace_load();
+    scene_apply(0);
+  endtask
+
+  // Start the scenario's rounds with HYST = hyst and write each next round's table once the sources
+  // in play (0 to 2) have been searched and looked up. Round n + 1 fetches source 0 during the last
+  // search of round n, so the writes must be done by then.
+  task automatic scene_run(int hyst, int hook_round);
+    trace_generation = core_generation;
+    trace_base = rounds;
+    trace_checked = 0;
+    start_rounds((ctrl_setup & ~32'h0000_0F00) | {20'd0, 4'(hyst), 8'd0});
+    for (int n = 0; n < scene_length - 1; n++) begin
+      wait_rounds(trace_base + n + 1);
+      while (core_cycle < round_high[trace_base + n] + 5 * search_cycles + 1024 + SLACK)
+        @(posedge clk_core);
+      scene_apply(n + 1);
+      if (core_cycle > round_low[trace_base + n] + 14 * search_cycles)
+        fail($sformatf("scenario round %0d: table written too late for the next round", n + 1));
+      if (n == hook_round)
+        scene_hook();
+    end
+    wait_rounds(trace_base + scene_length);
+    stop_rounds();
+    if (trace_checked != trace_length)
+      fail($sformatf("%0d of the trace's %0d rounds checked", trace_checked, trace_length));
+  endtask
+
+  // Compare the state after round r with the model's trace and the bench's own selection
+  task automatic trace_round(int r, logic [31:0] settle_found, logic [31:0] settle_status);
+    logic [63:0] line;
+    logic [31:0] count_word;
+    logic [31:0] selection;
+    longint first;
+    longint last;
+    int n;
+    bit changed;
+    if (trace_generation != round_generation[r] || trace_length == 0)
+      return;
+    n = rounds_completed_generation - 1;
+    if (n >= trace_length) begin
+      fail($sformatf("round %0d: trace round %0d is past the trace's %0d rounds", r, n, trace_length));
+      return;
+    end
+    line = trace[n];
+    trace_checked++;
+
+    // Scenario against what the round's window gives
+    if (round_found[r] != scene_found[n])
+      fail($sformatf("trace round %0d: the window at sample %0d gives found %04h, the scenario %04h", n, round_sample[r], round_found[r], scene_found[n]));
+
+    // Registers and DPLL port against the model
+    if (settle_found != line[31:0])
+      fail($sformatf("trace round %0d: FOUND %08h, model %08h", n, settle_found, line[31:0]));
+    if (settle_status[3:0] != line[35:32] || settle_status[4] != line[36] || settle_status[5] != line[37])
+      fail($sformatf("trace round %0d: STATUS SELECTED %0d, SELECTED_VALID %0d, HOLDOVER %0d, model %0d, %0d, %0d",
+                     n, settle_status[3:0], settle_status[4], settle_status[5], line[35:32], line[36], line[37]));
+    if (dpll_holdover !== line[37] || dpll_stratum !== line[41:38])
+      fail($sformatf("trace round %0d: dpll_holdover %0d, dpll_stratum %0d, model %0d, %0d", n, dpll_holdover, dpll_stratum, line[37], line[41:38]));
+    read_ok(REG_SWITCH_COUNT, count_word, first, last);
+    if (count_word[11:0] != line[55:44])
+      fail($sformatf("trace round %0d: COUNT %0d, model %0d", n, count_word[11:0], line[55:44]));
+    if (line[43]) begin
+      read_ok(REG_SWITCH_SEL + 13'(SWITCH_STRIDE * (line[55:44] % SWITCH_SLOTS)), selection, first, last);
+      if (selection[4:0] != line[36:32])
+        fail($sformatf("trace round %0d: slot %0d holds valid %0d source %0d, model %0d, %0d",
+                       n, line[55:44] % SWITCH_SLOTS, selection[4], selection[3:0], line[36], line[35:32]));
+    end
+    if (line[63:56] != 8'd0)
+      fail($sformatf("trace round %0d: bits 63:56 of the trace are %02h", n, line[63:56]));
+
+    // Bench's own rule against the model
+    changed = switch_valid_before != selected_valid || (selected_valid && switch_selected_before != selected);
+    if (selected_valid != line[36] || (selected_valid && selected != int'(line[35:32])) || holdover != line[37] ||
+        stratum != line[41:38] || steer_updated != line[42] || changed != line[43])
+      fail($sformatf("trace round %0d: the bench's rule gives valid %0d source %0d holdover %0d stratum %0d update %0d change %0d, the model %0d %0d %0d %0d %0d %0d",
+                     n, selected_valid, selected, holdover, stratum, steer_updated, changed,
+                     line[36], line[35:32], line[37], line[41:38], line[42], line[43]));
+    note($sformatf("trace round %0d (round %0d): found %04h qualified %04h, valid %0d source %0d, holdover %0d, stratum %0d, COUNT %0d",
+                   n, r, line[15:0], line[31:16], line[36], line[35:32], line[37], line[41:38], line[55:44]));
+  endtask
+
+  // Holdover must hold from trace round n on, and the run must have reached it
+  task automatic expect_holdover_from(int n);
+    for (int i = 0; i < trace_length; i++) begin
+      if (i >= n && !trace[i][37])
+        fail($sformatf("trace round %0d: no holdover, expected from round %0d", i, n));
+      if (i == n - 1 && trace[i][37])
+        fail($sformatf("trace round %0d: holdover already, expected from round %0d", i, n));
+    end
+    if (!holdover)
+      fail("the run ended without holdover");
+  endtask
+
+  // Source s must never have been selected in this trace
+  task automatic expect_never_selected(int s);
+    for (int i = 0; i < trace_length; i++) begin
+      if (trace[i][36] && trace[i][35:32] == 4'(s))
+        fail($sformatf("trace round %0d: source %0d selected", i, s));
+    end
+  endtask
+
+  // Extra step of a run during scenario round n, after that round's writes
+  string hook_name = "";
+
+  task automatic scene_hook();
+    case (hook_name)
+      "lookup_write": lookup_write();
+      default: ;
+    endcase
+  endtask
+
+  // Challenger runs: source 0 selected at stratum 3 by round 1, then written to 15 or lost from
+  // round 2, with sources 1 and 2 found in turns; holdover must follow at round 3
+  task automatic test_challenger(bit lost, bit alternate);
+    bring_up(1'b0);
+    scene_length = 5;
+    for (int n = 0; n < scene_length; n++)
+      for (int s = 0; s < 16; s++)
+        scene_stratum[n][s] = 4'd7;
+    scene_strata(0, 4, 0, 4'd3);
+    scene_strata(0, 4, 1, 4'd5);
+    scene_strata(0, 4, 2, 4'd6);
+    if (!lost)
+      scene_strata(2, 4, 0, 4'd15);
+    scene_rounds(0, 4, 16'h0000, 16'h0007);
+    for (int n = 0; n < scene_length; n++) begin
+      scene_found[n][0] = lost ? n < 2 : 1'b1;
+      scene_found[n][1] = n % 2 == 0;
+      scene_found[n][2] = alternate && n % 2 == 1;
+    end
+    scene_setup();
+    scene_run(2, -1);
+    expect_holdover_from(3);
+    if (!lost)
+      note("source 0 written to stratum 15 from round 2: holdover at round 3");
+    check_log_contents();
+  endtask
+
+  // Every source at stratum 15 from reset, then source 0 at stratum 3 for two rounds, then every
+  // source at 15 again: nothing qualifies in rounds 0, 3 and 4, source 0 is selected at round 2, and
+  // holdover follows at round 4
+  task automatic test_st15_all();
+    bring_up(1'b0);
+    scene_length = 5;
+    for (int n = 0; n < scene_length; n++)
+      for (int s = 0; s < 16; s++)
+        scene_stratum[n][s] = 4'd15;
+    scene_strata(1, 2, 0, 4'd3);
+    scene_rounds(0, 4, 16'h0007, 16'hFFFF);
+    scene_setup();
+    scene_run(2, -1);
+    for (int n = 0; n < scene_length; n++) begin
+      if ((n == 0 || n >= 3) && trace[n][31:16] != 16'd0)
+        fail($sformatf("trace round %0d: every source is at stratum 15, but the trace qualifies %04h", n, trace[n][31:16]));
+    end
+    if (trace[0][36] || trace[1][36])
+      fail("a source is selected before source 0 left stratum 15");
+    if (!trace[2][36] || trace[2][35:32] != 4'd0)
+      fail("source 0 is not selected at round 2");
+    expect_holdover_from(4);
+  endtask
+
+  // Source 0 at stratum 15 and source 1 at stratum 5, both found in every round: source 1 is
+  // selected, and source 0 is still searched, timed, logged and sent as events in every round
+  task automatic test_st15_logged();
+    logic [31:0] value;
+    longint first;
+    longint last;
+    bring_up(1'b0);
+    scene_length = 4;
+    for (int n = 0; n < scene_length; n++)
+      for (int s = 0; s < 16; s++)
+        scene_stratum[n][s] = 4'd7;
+    scene_strata(0, 3, 0, 4'd15);
+    scene_strata(0, 3, 1, 4'd5);
+    scene_rounds(0, 3, 16'h0003, 16'h0003);
+    scene_setup();
+    scene_run(2, -1);
+    expect_never_selected(0);
+    for (int n = 0; n < scene_length; n++) begin
+      if (!trace[n][0] || trace[n][16])
+        fail($sformatf("trace round %0d: source 0 found %0d and qualified %0d, expected found and not qualified", n, trace[n][0], trace[n][16]));
+      if (!round_seen[trace_base + n][0])
+        fail($sformatf("trace round %0d: no event of source 0", n));
+    end
+    if (log_written[0] != scene_length)
+      fail($sformatf("source 0: %0d events, expected %0d", log_written[0], scene_length));
+    read_ok(REG_LOG_STATE, value, first, last);
+    if (value[6:0] != 7'(scene_length) || value[13:8] != 6'(scene_length))
+      fail($sformatf("LOG_STATE[0] %08h: count and pointer must be %0d", value, scene_length));
+    check_log_contents();
+    note($sformatf("source 0 at stratum 15: %0d events and log entries, LOG_STATE[0] %08h", log_written[0], value));
+  endtask
+
+  // Source 0 at stratum 3 selected by round 1, with source 1 at stratum 5 found in every round. The
+  // stratum 15 is written so that it reaches the table while the timing unit looks up source 0's
+  // words in round 2. The lookup is served first, so round 2 qualifies source 0 at stratum 3, the
+  // model sees the new stratum from round 3 on, and source 1 is taken at round 4.
+  // Core cycles from the lookup's first read to the source's event, and from the start of a table
+  // write to its request at the table, both measured in a probe build of the 2.1 RTL. Neither is
+  // given by the specification.
+  localparam int LOOKUP_LEAD = 21;
+  localparam int WRITE_LATENCY = 15;
+  localparam int ACCEPT_TO_REQUEST = 12;
+
+  task automatic test_st15_lookup_write();
+    bring_up(1'b0);
+    scene_length = 5;
+    for (int n = 0; n < scene_length; n++)
+      for (int s = 0; s < 16; s++)
+        scene_stratum[n][s] = 4'd7;
+    scene_strata(0, 2, 0, 4'd3);
+    scene_strata(3, 4, 0, 4'd15);
+    scene_strata(0, 4, 1, 4'd5);
+    scene_rounds(0, 4, 16'h0003, 16'h0003);
+    scene_setup();
+    hook_name = "lookup_write";
+    scene_run(2, 1);
+    if (!trace[2][16] || trace[3][16])
+      fail("the trace does not show the new stratum from round 3");
+    if (!trace[4][36] || trace[4][35:32] != 4'd1)
+      fail("source 1 is not selected at round 4");
+  endtask
+
+  // Place the write of stratum 15 on source 0's lookup in the next round. Source 0's event comes a
+  // fixed time after its round starts, and rounds run back to back, so the next event is due one
+  // round after the last.
+  task automatic lookup_write();
+    longint last_event;
+    longint due;
+    int count;
+    bit error;
+    logic [31:0] value;
+    int slot;
+    longint request;
+    count = event_history_cycle[0].size();
+    if (count < 2) begin
+      fail("lookup write: fewer than two events of source 0");
+      return;
+    end
+    last_event = event_history_cycle[0][count - 1];
+    due = 2 * last_event - event_history_cycle[0][count - 2] - LOOKUP_LEAD;
+
+    // Aim the request at the lookup's second clk_div4 cycle, the middle of its three reads
+    while (core_cycle < due + 3 - WRITE_LATENCY)
+      @(posedge clk_core);
+    ahb_access(1'b1, SRCTAB_BASE, scene_control(3, 0), 3'd2, error, value, slot);
+    if (error)
+      fail("lookup write: the write of stratum 15 ended in ERROR");
+    note($sformatf("stratum 15 written to source 0 for its lookup due at core cycle %0d, accepted at %0d, done at %0d",
+                   due, slot_accept_cycle[slot], slot_done_cycle[slot]));
+
+    // Judge the placement from the event that follows
+    while (event_history_cycle[0].size() == count)
+      @(posedge clk_core);
+    due = event_history_cycle[0][count] - LOOKUP_LEAD;
+    request = slot_accept_cycle[slot] + ACCEPT_TO_REQUEST;
+    note($sformatf("source 0's event at core cycle %0d puts its lookup at %0d to %0d, the write's request at about %0d",
+                   event_history_cycle[0][count], due, due + 11, request));
+    if (request < due || request > due + 11)
+      fail("lookup write: the write's request missed the three clk_div4 cycles of the lookup");
+  endtask
+
+  // Source 0 at stratum 3 is selected by round 1 and written to 15 before round 2, which cannot
+  // qualify it. rst_core_n in mid-round 2, with source 0 still selected, restarts the block, and the
+  // three rounds after it must never select source 0, the only source found.
+  task automatic test_st15_core_reset();
+    logic [31:0] value;
+    longint first;
+    longint last;
+    bring_up(1'b0);
+    scene_length = 3;
+    for (int n = 0; n < scene_length; n++)
+      for (int s = 0; s < 16; s++)
+        scene_stratum[n][s] = 4'd7;
+    scene_strata(0, 2, 0, 4'd3);
+    scene_strata(0, 2, 1, 4'd5);
+    scene_rounds(0, 2, 16'h0001, 16'h0003);
+    scene_setup();
+
+    // Before the reset, checked by the bench's own rule
+    start_rounds((ctrl_setup & ~32'h0000_0F00) | 32'h0000_0200);
+    wait_rounds(2);
+    while (core_cycle < round_high[1] + 5 * search_cycles + 1024 + SLACK)
+      @(posedge clk_core);
+    scene_strata(0, 2, 0, 4'd15);
+    scene_apply(0);
+    wait_rounds(3);
+    while (core_cycle < round_high[2] + 5 * search_cycles + 1024 + SLACK)
+      @(posedge clk_core);
+    wait (round_settled[1]);
+    if (!selected_valid || selected != 0)
+      fail("source 0 is not selected before the reset");
+    read_ok(REG_STATUS, value, first, last);
+    if (value[4:0] != 5'h10)
+      fail($sformatf("STATUS %08h before the reset: source 0 must be selected", value));
+    if (dpll_stratum !== 4'd3)
+      fail($sformatf("dpll_stratum %0d before the reset, expected 3 held", dpll_stratum));
+    note("source 0 of stratum 15 selected, rst_core_n in mid-round");
+
+    // Reset in mid-round, then the DPLL port waits for div_sync
+    core_reset_assert();
+    #(3000.0 - 0.001 * $urandom_range(1000));
+    core_reset_release();
+    note("rst_core_n released");
+    repeat (100) @(posedge hclk);
+    check_reset_values("after rst_core_n");
+    repeat (2000) @(posedge clk_core);
+    if (dpll_now() !== 37'd0)
+      fail("DPLL outputs left their reset values before div_sync");
+    pulse_div_sync($urandom_range(3), 2);
+    repeat (100) @(posedge clk_core);
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after rst_core_n");
+
+    // Rounds after the reset, against the trace
+    scene_run(2, -1);
+    expect_never_selected(0);
+    for (int n = 0; n < scene_length; n++) begin
+      if (trace[n][36] || !trace[n][37] || trace[n][55:44] != 12'd0)
+        fail($sformatf("trace round %0d: a selection or a change after the reset", n));
+    end
+  endtask
 
   // ------------------------------------------------------------------
   // Tests
@@ -4510,6 +4943,8 @@ module tb_iasi_ribs;
       longint last;
       bit [15:0] qualified;
       bit [15:0] unsure;
+      logic [31:0] found_value;
+      logic [31:0] status_value;
       logic [36:0] dpll_before;
       int generation;
       int longest;
@@ -4540,6 +4975,7 @@ module tb_iasi_ribs;
       read_ok(REG_FOUND, value, first, last);
       if (generation != core_generation)
         return;
+      found_value = value;
       if (value[15:0] != round_found[r])
         fail($sformatf("round %0d: FOUND %04h, model %04h", r, value[15:0], round_found[r]));
       qualified = 16'd0;
@@ -4548,9 +4984,14 @@ module tb_iasi_ribs;
         logic [31:0] control_old;
         logic [31:0] control_new;
         round_word(r, 16 * s, control_old, control_new);
-        if (control_old[0] != control_new[0])
+        if (usable(control_old) != usable(control_new))
           unsure[s] = round_found[r][s];
-        qualified[s] = round_found[r][s] && control_new[0];
+        if (control_old[7:4] != control_new[7:4] && usable(control_old) && usable(control_new) && round_found[r][s])
+          note($sformatf("round %0d: source %0d may have used stratum %0d or %0d, the bench takes the new one", r, s, control_old[7:4], control_new[7:4]));
+        qualified[s] = round_found[r][s] && usable(control_new);
+        round_stratum[r][s] = control_new[7:4];
+        if (usable(control_old) && !usable(control_new))
+          round_stratum[r][s] = control_old[7:4];
       end
       if ((value[31:16] & ~unsure) != (qualified & ~unsure))
         fail($sformatf("round %0d: FOUND qualified %04h, expected %04h", r, value[31:16], qualified));
@@ -4564,6 +5005,7 @@ module tb_iasi_ribs;
       dpll_checkpoint(dpll_before, dpll_expected(), round_low[r] + 15 * search_cycles, $sformatf("round %0d", r));
       selection_from = core_cycle;
       read_ok(REG_STATUS, value, first, last);
+      status_value = value;
       expected = {16'(rounds_completed_generation), 7'd0, value[8], value[7], 1'(phased_cycle >= 0), holdover, selected_valid, selected_valid ? 4'(selected) : value[3:0]};
       if (value != expected)
         fail($sformatf("round %0d: STATUS %08h, expected %08h", r, value, expected));
@@ -4617,6 +5059,8 @@ module tb_iasi_ribs;
 
       // Switch record after the update
       switch_read_all($sformatf("round %0d", r));
+      if (generation == core_generation)
+        trace_round(r, found_value, status_value);
       switch_settles++;
       note($sformatf("round %0d settled: qualified %04h, steer %08h, holdover %0d, %0d changes", r, qualified, steer, holdover, switch_count));
     endtask
@@ -4739,6 +5183,9 @@ module tb_iasi_ribs;
       "sw_core_reset": watchdog_us = 3200.0;
       "drift", "age_clear": watchdog_us = 7000.0;
       "log_wrap": watchdog_us = 40000.0;
+      "st15_challenger", "st15_alternate", "lost_challenger", "st15_all", "st15_lookup_write": watchdog_us = 3500.0;
+      "st15_logged": watchdog_us = 3000.0;
+      "st15_core_reset": watchdog_us = 3500.0;
       "core_reset", "rx_reset", "ahb": watchdog_us = 2600.0;
       default: watchdog_us = 2200.0;
     endcase
@@ -4767,6 +5214,13 @@ module tb_iasi_ribs;
       "drift": test_drift();
       "age_clear": test_age_clear();
       "log_wrap": test_log_wrap();
+      "st15_challenger": test_challenger(1'b0, 1'b0);
+      "st15_alternate": test_challenger(1'b0, 1'b1);
+      "lost_challenger": test_challenger(1'b1, 1'b0);
+      "st15_all": test_st15_all();
+      "st15_logged": test_st15_logged();
+      "st15_lookup_write": test_st15_lookup_write();
+      "st15_core_reset": test_st15_core_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     process_events(core_cycle);
