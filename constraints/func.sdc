@@ -3,9 +3,9 @@
 # Clocks
 create_clock -name clk_core -period 12.5 [get_ports clk_core]
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -edges {1 2 5} \
-    [get_pins u_clkgen.u_div2_gate.u_cell/GCLK]
+    [get_pins u_clkgen.u_div2_gate.g_cell.u_cell/GCLK]
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -edges {1 2 9} \
-    [get_pins u_clkgen.u_div4_gate.u_cell/GCLK]
+    [get_pins u_clkgen.u_div4_gate.g_cell.u_cell/GCLK]
 create_clock -name clk_rx -period 32.552 [get_ports clk_rx]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 

@@ -100,6 +100,7 @@ module iasi_ribs #(
   logic [31:0] smp_stamp;
 
   ribs_ingest u_ingest (
+    .scan_en       (scan_en),
     .clk_rx        (clk_rx_tree),
     .rst_rx_n      (rst_rx_sync_n),
     .rst_core_rx_n (rst_core_rx_n),
@@ -126,6 +127,7 @@ module iasi_ribs #(
   logic [31:0] win_time;
 
   ribs_window #(.LANES(LANES)) u_window (
+    .scan_en       (scan_en),
     .clk_div2      (clk_div2),
     .rst_div2_n    (rst_div2_n),
     .rst_rx_div2_n (rst_rx_div2_n),
@@ -154,6 +156,7 @@ module iasi_ribs #(
   logic [31:0] rep_hrdata;
 
   ribs_replica u_replica (
+    .scan_en     (scan_en),
     .clk_div2    (clk_div2),
     .rst_div2_n  (rst_div2_n),
     .rep_rd_en   (rep_rd_en),
@@ -221,6 +224,7 @@ module iasi_ribs #(
   logic        res_last;
 
   ribs_peak #(.LANES(LANES)) u_peak (
+    .scan_en       (scan_en),
     .clk_div2      (clk_div2),
     .rst_div2_n    (rst_div2_n),
     .unl_valid     (unl_valid),
@@ -254,6 +258,7 @@ module iasi_ribs #(
   logic [31:0] tl_period;
 
   ribs_srctab u_srctab (
+    .scan_en       (scan_en),
     .clk_div4      (clk_div4),
     .rst_div4_n    (rst_div4_n),
     .cur_source    (cur_source),
@@ -333,6 +338,7 @@ module iasi_ribs #(
   logic [31:0] event_count;
 
   ribs_timing u_timing (
+    .scan_en       (scan_en),
     .clk_div4      (clk_div4),
     .rst_div4_n    (rst_div4_n),
     .clk_core      (clk_core),
@@ -379,6 +385,7 @@ module iasi_ribs #(
   logic [31:0] dpll_status;
 
   ribs_select u_select (
+    .scan_en        (scan_en),
     .clk_div4       (clk_div4),
     .rst_div4_n     (rst_div4_n),
     .phased         (phased),
@@ -417,6 +424,7 @@ module iasi_ribs #(
 
   // Host port and registers
   ribs_ahb #(.LANES(LANES)) u_ahb (
+    .scan_en         (scan_en),
     .hclk            (hclk_tree),
     .rst_hclk_n      (rst_hclk_sync_n),
     .clk_div2        (clk_div2),

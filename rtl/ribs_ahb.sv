@@ -5,6 +5,7 @@ module ribs_ahb #(
 ) (
   input  logic        hclk,
   input  logic        rst_hclk_n,
+  input  logic        scan_en,
   input  logic        clk_div2,
   input  logic        rst_div2_n,
   input  logic        clk_div4,

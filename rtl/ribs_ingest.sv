@@ -3,6 +3,7 @@
 module ribs_ingest (
   input  logic        clk_rx,
   input  logic        rst_rx_n,
+  input  logic        scan_en,
   input  logic        rst_core_rx_n,
   input  logic [11:0] rx_i,
   input  logic [11:0] rx_q,

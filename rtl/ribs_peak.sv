@@ -5,6 +5,7 @@ module ribs_peak #(
 ) (
   input  logic        clk_div2,
   input  logic        rst_div2_n,
+  input  logic        scan_en,
   input  logic        unl_valid,
   input  logic [17:0] unl_i,
   input  logic [17:0] unl_q,

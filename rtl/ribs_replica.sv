@@ -3,6 +3,7 @@
 module ribs_replica (
   input  logic        clk_div2,
   input  logic        rst_div2_n,
+  input  logic        scan_en,
   input  logic        rep_rd_en,
   input  logic [8:0]  rep_rd_addr,
   output logic [31:0] rep_rd_data,

@@ -3,6 +3,7 @@
 module ribs_select (
   input  logic        clk_div4,
   input  logic        rst_div4_n,
+  input  logic        scan_en,
   input  logic        phased,
 
   input  logic [3:0]  cfg_hyst,

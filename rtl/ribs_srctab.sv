@@ -3,6 +3,7 @@
 module ribs_srctab (
   input  logic        clk_div4,
   input  logic        rst_div4_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  cur_source,
   output logic        par_valid,

@@ -3,6 +3,7 @@
 module ribs_timing (
   input  logic        clk_div4,
   input  logic        rst_div4_n,
+  input  logic        scan_en,
   input  logic        clk_core,
   input  logic        rst_core_n,
 

@@ -5,6 +5,7 @@ module ribs_window #(
 ) (
   input  logic        clk_div2,
   input  logic        rst_div2_n,
+  input  logic        scan_en,
   input  logic        rst_rx_div2_n,
   input  logic        smp_valid,
   output logic        smp_pop,

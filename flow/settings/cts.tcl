@@ -8,9 +8,9 @@ set scan_chain_count 8
 # lane, unload and front gates. The log gate sits behind the clk_div4 gate, so its flops are clk_div4's.
 set scan_trees {
     clk_core {}
-    clk_div4 u_clkgen.u_div4_gate.u_cell
+    clk_div4 u_clkgen.u_div4_gate.g_cell.u_cell
     hclk     u_clkgen.u_hclk_mux.u_cell
-    clk_div2 u_clkgen.u_div2_gate.u_cell
+    clk_div2 u_clkgen.u_div2_gate.g_cell.u_cell
     clk_rx   u_clkgen.u_rx_mux.u_cell
 }
 
@@ -54,7 +54,7 @@ set leaf_wire_rc {2.955e-3 1.605e-4}
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_prefix clk_core_trunk_
 set clock_regions 12
-set divider_gates {u_clkgen.u_div2_gate.u_cell u_clkgen.u_div4_gate.u_cell}
+set divider_gates {u_clkgen.u_div2_gate.g_cell.u_cell u_clkgen.u_div4_gate.g_cell.u_cell}
 
 # Gates and roots
 # Each gate stands at the centroid of its registers. The registers that share a net with gates
