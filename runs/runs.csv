@@ -42,3 +42,4 @@ spare_cells_wider_outline,clock tree (stopped),1.375,0.000,0.305,n/a,n/a,n/a
 release_2_0,GDS,1.586,0.000,0.048,0,0,609396
 eco_stratum,GDS,1.586,0.000,0.048,n/a,0,609396
 release_2_1,GDS,1.586,0.000,0.048,n/a,0,609396
+fold_2_1_synth,synthesis,0.040,n/a,n/a,n/a,n/a,481594
