@@ -248,10 +248,16 @@ if {$step eq "tree"} {
 
     # Split pins into the fewest groups by place that keep within root_sinks pins and root_span
     # of half perimeter each
-    proc split_pins {iterms} {
+    proc split_pins {iterms {limit ""}} {
+        if {$limit eq ""} {
+            set limit $::root_sinks
+        }
         set points [lmap iterm $iterms {pin_point $iterm}]
         set weights [lrepeat [llength $points] 1]
-        for {set count [expr {int(ceil([llength $points] / double($::root_sinks)))}]} {$count < [llength $points]} {incr count} {
+        if {[llength $points] == 1} {
+            return [list $iterms]
+        }
+        for {set count [expr {int(ceil([llength $points] / double($limit)))}]} {$count < [llength $points]} {incr count} {
             lassign [split_by_place $points $weights $count] group
             set wide 0
             for {set member 0} {$member < $count} {incr member} {
@@ -292,9 +298,26 @@ if {$step eq "tree"} {
         return $cell
     }
 
+    # Hang the clock gates of a net on branch buffers beside its source, one for each group of
+    # nearby gates, so that the source drives short nets and each gate starts a root of its own
+    proc branch_gates {source net gates prefix} {
+        set branches {}
+        if {[llength $gates] <= $::gates_unbranched} {
+            return $branches
+        }
+        set member 0
+        foreach loads [split_pins $gates $::branch_gates] {
+            set branch [buffer_loads $net $loads $::branch_cell ${prefix}_branch_$member [$source getLocation]]
+            lappend branches $branch
+            puts "cts: branch [$branch getName], [llength $loads] gates, beside [$source getName]"
+            incr member
+        }
+        return $branches
+    }
+
     # Put a divided net's free loads behind root buffers by region, so that they start at the
-    # depth of its gates
-    proc split_divided_net {gate prefix} {
+    # depth of its gates, and its gates behind branch buffers
+    proc split_divided_net {gate prefix {branch_prefix ""}} {
         set net [[output_of $gate] getNet]
         set gates {}
         set macros {}
@@ -309,6 +332,11 @@ if {$step eq "tree"} {
                 lappend others $iterm
             }
         }
+
+        if {$branch_prefix eq ""} {
+            set branch_prefix $::trunk_prefix$prefix
+        }
+        branch_gates $gate $net $gates $branch_prefix
 
         # Give each macro clock pin a buffer of its own beside it, fed from a root at the gate, since
         # the tree builder joins macros far apart on one leaf, whose long wire breaks the antenna
@@ -395,7 +423,7 @@ if {$step eq "tree"} {
         }
     }
     set others [lmap iterm $others {expr {[regexp $spare_cluster_pattern [[$iterm getInst] getName]] ? [continue] : $iterm}}]
-    foreach loads [concat [split_pins $others] [dict values $spare_groups] [lmap iterm $muxes {list $iterm}]] {
+    foreach loads [concat [split_pins $others] [dict values $spare_groups]] {
         set best [nearest [centroid [lmap iterm $loads {pin_point $iterm}]] $centres]
         lset region_others $best [concat [lindex $region_others $best] [list $loads]]
     }
@@ -411,6 +439,14 @@ if {$step eq "tree"} {
     [$trunk_start findITerm A] connect $port_net
     [$trunk_start findITerm X] connect $trunk_net
     puts "cts: trunk from the port at [microns $port_point] to the hub at [microns $hub]"
+
+    # Clock the muxes from the trunk's first stage
+    # In shift each mux passes clk_core to a tree with clock gates behind it, about 2 ns deep, so
+    # its clk_core input takes the earliest trunk point and the balance pads it to the rest.
+    foreach iterm $muxes {
+        $iterm connect $trunk_net
+        puts "cts: clock mux [[$iterm getInst] getName] on the trunk's first stage"
+    }
 
     # Split the trunk at the port into a run to the hub and a run to the divider gates
     # Each stage drives one long wire or a cluster of inputs, so every trunk pin sees an edge
@@ -443,10 +479,6 @@ if {$step eq "tree"} {
             foreach iterm $loads {
                 $iterm connect $branch_net
             }
-            if {[lindex $loads 0] in $muxes} {
-                puts "cts: clock mux [[[lindex $loads 0] getInst] getName] on branch $region"
-                continue
-            }
             set root [buffer_loads $branch_net $loads $root_cell clk_core_root_$roots]
             puts "cts: root [$root getName], [llength $loads] sinks, at [microns [$root getLocation]]"
             incr roots
@@ -466,6 +498,14 @@ if {$step eq "tree"} {
         $iterm connect $divider_net
         set gate [$iterm getInst]
         split_divided_net $gate [lindex [split [$gate getName] .] 1]
+    }
+
+    # Split each clock mux's net as a divided net is split, with its branches outside the trunk,
+    # since the clocks behind the muxes are balanced behind each mux alone
+    foreach iterm $muxes {
+        set mux [$iterm getInst]
+        set prefix [lindex [split [$mux getName] .] 1]
+        split_divided_net $mux $prefix clock_branch_$prefix
     }
     global_connect
 
@@ -537,14 +577,7 @@ if {$step eq "tree"} {
         return $times
     }
 
-    proc root_insertions {} {
-        set block [ord::get_db_block]
-        set sources [lmap name $::divider_gates {$block findInst $name}]
-        foreach inst [$block getInsts] {
-            if {[string match $::trunk_prefix* [$inst getName]] && [$inst getName] ni $::delay_cells} {
-                lappend sources $inst
-            }
-        }
+    proc root_insertions {sources} {
         set result {}
         foreach source $sources {
             foreach iterm [load_pins [[output_of $source] getNet]] {
@@ -568,57 +601,106 @@ if {$step eq "tree"} {
         return $result
     }
 
-    # Delay the early roots to the latest, each by the pad cell whose delay comes nearest
+    # Roots of the trunk: the divider gates, and the trunk's stages and branches but its delay cells
+    proc trunk_sources {} {
+        set block [ord::get_db_block]
+        set sources [lmap name $::divider_gates {$block findInst $name}]
+        foreach inst [$block getInsts] {
+            if {[string match $::trunk_prefix* [$inst getName]] && [$inst getName] ni $::delay_cells} {
+                lappend sources $inst
+            }
+        }
+        return $sources
+    }
+
+    # A clock mux and its branches
+    proc mux_sources {mux} {
+        set block [ord::get_db_block]
+        set sources [list $mux]
+        set prefix clock_branch_[lindex [split [$mux getName] .] 1]_branch_
+        foreach inst [$block getInsts] {
+            if {[string match $prefix* [$inst getName]]} {
+                lappend sources $inst
+            }
+        }
+        return $sources
+    }
+
+    # Delay the early roots of a set of sources to the latest, each by the pad cell whose delay
+    # comes nearest
+    proc balance_roots {label sources_command} {
+        global pads
+        set latest ""
+        for {set pass 0} {$pass < $::pad_passes} {incr pass} {
+            set roots [root_insertions [{*}$sources_command]]
+            if {![llength $roots]} {
+                return
+            }
+            if {$latest eq ""} {
+                set latest [tcl::mathfunc::max {*}[lmap row $roots {lindex $row 2}]]
+                set order [lsort -real -decreasing -index 2 $roots]
+                puts "cts: $label latest roots: [join [lmap row [lrange $order 0 5] {format "%s %.3f" [[lindex $row 0] getName] [lindex $row 2]}] {, }]"
+            }
+            set means [lmap row $roots {lindex $row 2}]
+            puts [format "cts: %s balance pass %d, %d roots from %.3f to %.3f ns, aim %.3f ns" $label $pass [llength $roots] \
+                [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest]
+            set added 0
+            foreach row $roots {
+                lassign $row root input mean
+                set short [expr {$latest - $mean}]
+                if {$short < $::pad_tolerance} {
+                    continue
+                }
+                set best ""
+                dict for {cell delay} $::pad_cells {
+                    if {$delay < $short + $::pad_tolerance && ($best eq "" || abs($delay - $short) < abs([dict get $::pad_cells $best] - $short))} {
+                        set best $cell
+                    }
+                }
+                if {$best eq ""} {
+                    continue
+                }
+                set pad [new_clock_cell $best clock_pad_$pads [$root getLocation]]
+                set pad_net [new_clock_net clock_pad_${pads}_clock]
+                set source_net [$input getNet]
+                set held [$source_net isDoNotTouch]
+                if {$held} {
+                    unset_dont_touch [$source_net getName]
+                }
+                [$pad findITerm A] connect $source_net
+                unset_dont_touch [$root getName]
+                $input disconnect
+                $input connect $pad_net
+                set_dont_touch [$root getName]
+                [$pad findITerm X] connect $pad_net
+                if {$held} {
+                    set_dont_touch [$source_net getName]
+                }
+                incr pads
+                incr added
+                puts [format "cts: %s %.3f ns early, %s ahead of it" [$root getName] $short $best]
+            }
+            if {!$added} {
+                break
+            }
+            global_connect
+            legalize
+            estimate_routed_clocks
+        }
+        set roots [root_insertions [{*}$sources_command]]
+        set means [lmap row $roots {lindex $row 2}]
+        puts [format "cts: %s, %d roots between %.3f and %.3f ns after %d pad cells in all" $label [llength $roots] \
+            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $pads]
+    }
+
+    # Balance behind each clock mux first, then every root of the trunk, the muxes among them
     set delay_cells {}
     set pads 0
-    set latest ""
-    for {set pass 0} {$pass < $pad_passes} {incr pass} {
-        set roots [root_insertions]
-        if {$latest eq ""} {
-            set latest [tcl::mathfunc::max {*}[lmap row $roots {lindex $row 2}]]
-        }
-        set means [lmap row $roots {lindex $row 2}]
-        puts [format "cts: balance pass %d, %d roots from %.3f to %.3f ns, aim %.3f ns" $pass [llength $roots] \
-            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest]
-        set added 0
-        foreach row $roots {
-            lassign $row root input mean
-            set short [expr {$latest - $mean}]
-            if {$short < $pad_tolerance} {
-                continue
-            }
-            set best ""
-            dict for {cell delay} $pad_cells {
-                if {$delay < $short + $pad_tolerance && ($best eq "" || abs($delay - $short) < abs([dict get $pad_cells $best] - $short))} {
-                    set best $cell
-                }
-            }
-            if {$best eq ""} {
-                continue
-            }
-            set pad [new_clock_cell $best clock_pad_$pads [$root getLocation]]
-            set pad_net [new_clock_net clock_pad_${pads}_clock]
-            [$pad findITerm A] connect [$input getNet]
-            unset_dont_touch [$root getName]
-            $input disconnect
-            $input connect $pad_net
-            set_dont_touch [$root getName]
-            [$pad findITerm X] connect $pad_net
-            incr pads
-            incr added
-            puts [format "cts: %s %.3f ns early, %s ahead of it" [$root getName] $short $best]
-        }
-        if {!$added} {
-            break
-        }
-        global_connect
-        legalize
-        estimate_routed_clocks
+    foreach iterm $muxes {
+        set mux [$iterm getInst]
+        balance_roots [$mux getName] [list mux_sources $mux]
     }
-    set roots [root_insertions]
-    set means [lmap row $roots {lindex $row 2}]
-    puts [format "cts: %d roots between %.3f and %.3f ns after %d pad cells" [llength $roots] \
-        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $pads]
+    balance_roots trunk trunk_sources
     check_divider_nets
 
     # Delay cells at the port, each in front of the first cell that the port drives

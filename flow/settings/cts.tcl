@@ -70,6 +70,14 @@ set root_sinks 400
 set root_span 500.0
 set spare_cluster_pattern {^(spare_[0-9]+)_}
 
+# Gates behind a divider gate or a clock mux
+# A divider gate or mux that drives more than gates_unbranched clock gates drives them through
+# branch buffers beside it, each for at most branch_gates gates within root_span, so that each
+# gate is a root of its own for the balance and the source's own net stays short.
+set gates_unbranched 2
+set branch_gates 12
+set branch_cell sky130_fd_sc_hd__clkbuf_16
+
 # Macro clock drive
 # Every macro clock pin has a buf_12 beside it, driven by a buf_8, so the pin's edge does not
 # depend on the macro root's long net: 0.057 to 0.064 ns at ss and 0.035 to 0.039 ns at tt on the
