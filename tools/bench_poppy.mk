@@ -41,15 +41,39 @@ bench-%:
 	echo "$* $$seconds s: $$verdict" | tee $(SIM_BENCH_DIR)/$*/time; \
 	test "$$verdict" = "BENCH PASS"
 
-# Run every run, at most POPPY_BENCH_JOBS at a time, and fail if any failed
-bench:
-	@$(MAKE) --no-print-directory -k -j $(POPPY_BENCH_JOBS) $(addprefix bench-,$(POPPY_BENCH_RUNS)); \
+# Run one of the gating bench in its own folder: make bench-gating-per_round_clears
+bench-gating-%:
+	@mkdir -p $(SIM_BENCH_DIR)/gating_$*
+	@rm -f $(SIM_BENCH_DIR)/gating_$*/run.log $(SIM_BENCH_DIR)/gating_$*/time $(SIM_BENCH_DIR)/gating_$*/exit
+	@{ echo --timescale 1ns/1ps; echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
+	   echo -v $(BENCH_CELLS)/primitives.v; echo -v $(BENCH_CELLS)/sky130_fd_sc_hd.v; \
+	   for file in $(abspath $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(GATING_BENCH_FILES)); do echo $$file; done; \
+	 } > $(SIM_BENCH_DIR)/gating_$*/files.f
+	@echo "bench gating $*: poppy, +test=$*, seed $(POPPY_BENCH_SEED)"
+	@start=$$(date +%s.%N); \
+	(cd $(BENCH_SRC) && exec timeout $(POPPY_BENCH_LIMIT) poppy sim -f $(abspath $(SIM_BENCH_DIR))/gating_$*/files.f \
+	    --top $(GATING_BENCH_TOP) --seed $(POPPY_BENCH_SEED) --threads 1 --build-threads 1 \
+	    +test=$* +period_ns=$(BENCH_PERIOD)) > $(SIM_BENCH_DIR)/gating_$*/run.log 2>&1; \
 	status=$$?; \
-	for run in $(POPPY_BENCH_RUNS); do \
+	seconds=$$(printf "%.2f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	echo $$status > $(SIM_BENCH_DIR)/gating_$*/exit; \
+	if [ $$status -eq 124 ]; then verdict="TIME-OUT after $(POPPY_BENCH_LIMIT) s"; \
+	elif [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(SIM_BENCH_DIR)/gating_$*/run.log \
+	    && ! grep -q "BENCH FAIL" $(SIM_BENCH_DIR)/gating_$*/run.log; then verdict="BENCH PASS"; \
+	else verdict="FAIL, exit $$status: $$(grep -m1 -E 'BENCH FAIL|error' $(SIM_BENCH_DIR)/gating_$*/run.log)"; fi; \
+	echo "gating_$* $$seconds s: $$verdict" | tee $(SIM_BENCH_DIR)/gating_$*/time; \
+	test "$$verdict" = "BENCH PASS"
+
+# Run every run, the gating bench's too, at most POPPY_BENCH_JOBS at a time, and fail if any failed
+bench:
+	@$(MAKE) --no-print-directory -k -j $(POPPY_BENCH_JOBS) $(addprefix bench-,$(POPPY_BENCH_RUNS)) \
+	    $(addprefix bench-gating-,$(GATING_BENCH_RUNS)); \
+	status=$$?; \
+	for run in $(POPPY_BENCH_RUNS) $(addprefix gating_,$(GATING_BENCH_RUNS)); do \
 	    cat $(SIM_BENCH_DIR)/$$run/time 2>/dev/null || echo "$$run: no result"; \
 	done > $(SIM_BENCH_DIR)/summary.txt; \
 	failed=$$(grep -vc ": BENCH PASS$$" $(SIM_BENCH_DIR)/summary.txt); \
-	echo "bench: $$failed of $(words $(POPPY_BENCH_RUNS)) runs failed in poppy, summary in $(SIM_BENCH_DIR)/summary.txt"; \
+	echo "bench: $$failed of $$(wc -l < $(SIM_BENCH_DIR)/summary.txt) runs failed in poppy, summary in $(SIM_BENCH_DIR)/summary.txt"; \
 	test $$status -eq 0 && test $$failed -eq 0
 
 # The second bench's runs alone, which sign-off's faults run with a term of release 2.1 put back

@@ -24,7 +24,7 @@ EQUIV_REMOVED_PORTS := scan_out
 # in its recipe, where the flow's variables are known.
 EQUIV_MAKE = $(MAKE) --no-print-directory
 
-equiv: equiv-synth equiv-place
+equiv: equiv-synth equiv-place gating-equiv
 
 # Reference from the RTL, with the macros as boxes
 equiv-reference:
