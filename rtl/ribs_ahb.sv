@@ -96,6 +96,7 @@ module ribs_ahb #(
   logic [10:0] word_addr;
   logic        write;
   logic        target_div2;
+  logic        clk_address;
   logic        hreadyout_next;
   logic        hresp_next;
 
@@ -201,20 +202,25 @@ module ribs_ahb #(
   end
 
   // Capture the address phase
-  always_ff @(posedge hclk or negedge rst_hclk_n) begin
+  clock_gate #(.DRIVE(1)) u_address_gate (
+    .CLK  (hclk),
+    .EN   (accept),
+    .TE   (scan_en),
+    .GCLK (clk_address)
+  );
+
+  always_ff @(posedge clk_address or negedge rst_hclk_n) begin
     if (!rst_hclk_n) begin
       write <= 1'b0;
       target_div2 <= 1'b0;
-    end else if (accept) begin
+    end else begin
       write <= ahb_hwrite;
       target_div2 <= to_div2;
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (accept) begin
-      word_addr <= ahb_haddr[12:2];
-    end
+  always_ff @(posedge clk_address) begin
+    word_addr <= ahb_haddr[12:2];
   end
 
   // Bridge to the replica
@@ -223,6 +229,7 @@ module ribs_ahb #(
     .rst_hclk_n   (rst_hclk_n),
     .clk          (clk_div2),
     .rst_n        (rst_div2_n),
+    .scan_en      (scan_en),
     .host_valid   (div2_valid),
     .host_addr    (word_addr[8:0]),
     .host_write   (write),
@@ -245,6 +252,7 @@ module ribs_ahb #(
     .rst_hclk_n   (rst_hclk_n),
     .clk          (clk_div4),
     .rst_n        (rst_div4_n),
+    .scan_en      (scan_en),
     .host_valid   (div4_valid),
     .host_addr    (word_addr),
     .host_write   (write),
@@ -310,6 +318,7 @@ module ribs_ahb #(
   ribs_switch_record u_switch_record (
     .clk_div4     (clk_div4),
     .rst_div4_n   (rst_div4_n),
+    .scan_en      (scan_en),
     .sel_source   (sel_source),
     .sel_valid    (sel_valid),
     .core_time    (core_time),

@@ -7,6 +7,7 @@ module ribs_bridge #(
   input  logic                  rst_hclk_n,
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  host_valid,
   input  logic [ADDR_WIDTH-1:0] host_addr,
@@ -39,6 +40,7 @@ module ribs_bridge #(
   logic [ADDR_WIDTH-1:0] held_addr;
   logic                  held_write;
   logic [31:0]           held_wdata;
+  logic                  clk_held;
 
   // Target side state
   logic                  busy;
@@ -46,6 +48,8 @@ module ribs_bridge #(
   logic                  start;
   logic                  finish;
   logic [31:0]           held_rdata;
+  logic                  clk_target;
+  logic                  clk_read_data;
 
   // Keep both host side synchronizers out of the hclk reset. After an hclk reset alone the
   // acknowledge of a dropped request must still be seen, and the target must read as ready
@@ -99,12 +103,17 @@ module ribs_bridge #(
   // Hold the transfer while the request is up
   // These registers take no reset. The target may still latch them just after an hclk reset
   // has dropped the request, so they must not change under it.
-  always_ff @(posedge hclk) begin
-    if (raise) begin
-      held_addr <= host_addr;
-      held_write <= host_write;
-      held_wdata <= host_wdata;
-    end
+  clock_gate #(.DRIVE(4)) u_held_gate (
+    .CLK  (hclk),
+    .EN   (raise),
+    .TE   (scan_en),
+    .GCLK (clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_addr <= host_addr;
+    held_write <= host_write;
+    held_wdata <= host_wdata;
   end
 
   // Target handshake
@@ -140,18 +149,29 @@ module ribs_bridge #(
   end
 
   // Latch the transfer at the start of the access
-  always_ff @(posedge clk) begin
-    if (start) begin
-      target_addr <= held_addr;
-      target_write <= held_write;
-      target_wdata <= held_wdata;
-    end
+  clock_gate #(.DRIVE(4)) u_target_gate (
+    .CLK  (clk),
+    .EN   (start),
+    .TE   (scan_en),
+    .GCLK (clk_target)
+  );
+
+  always_ff @(posedge clk_target) begin
+    target_addr <= held_addr;
+    target_write <= held_write;
+    target_wdata <= held_wdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      held_rdata <= target_rdata;
-    end
+  // Hold the read data
+  clock_gate #(.DRIVE(2)) u_read_data_gate (
+    .CLK  (clk),
+    .EN   (finish),
+    .TE   (scan_en),
+    .GCLK (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data) begin
+    held_rdata <= target_rdata;
   end
 
   // Four-phase order

@@ -59,6 +59,8 @@ module ribs_corr #(
   logic         window_issue;
   logic         win_asked;
   logic         win_arrived;
+  logic         clk_div2_step;
+  logic         clk_window_read;
 
   // Replica prefetch state
   logic [5:0] replica_pass;
@@ -81,28 +83,53 @@ module ribs_corr #(
   assign last_word = read_word == LAST_WORD;
   assign window_issue = round_state == ROUND_READ && (!pass_begin || pass_armed || replica_first);
 
+  // Step once per clk_div2 cycle
+  clock_gate #(.DRIVE(1)) u_div2_step_gate (
+    .CLK  (clk_core),
+    .EN   (div2_next),
+    .TE   (scan_en),
+    .GCLK (clk_div2_step)
+  );
+
+  always_ff @(posedge clk_div2_step or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pass_armed <= 1'b0;
+      win_rd_en <= 1'b0;
+      win_asked <= 1'b0;
+      win_arrived <= 1'b0;
+    end else begin
+      win_rd_en <= window_issue;
+      win_asked <= win_rd_en;
+      win_arrived <= win_asked;
+      pass_armed <= (pass_armed || replica_first) && !(window_issue && pass_begin);
+    end
+  end
+
+  // Step the read address
+  clock_gate #(.DRIVE(2)) u_window_read_gate (
+    .CLK  (clk_core),
+    .EN   (div2_next && window_issue),
+    .TE   (scan_en),
+    .GCLK (clk_window_read)
+  );
+
+  always_ff @(posedge clk_window_read or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_word <= 9'd0;
+      win_rd_addr <= 9'd0;
+    end else begin
+      win_rd_addr <= pass_begin ? pass_base : win_rd_addr + 9'd1;
+      read_word <= last_word ? 9'd0 : read_word + 9'd1;
+    end
+  end
+
+  // Count passes and step the round
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       round_state <= ROUND_IDLE;
       tail_count <= 2'd0;
       read_pass <= 6'd0;
-      read_word <= 9'd0;
-      pass_armed <= 1'b0;
-      win_rd_en <= 1'b0;
-      win_rd_addr <= 9'd0;
-      win_asked <= 1'b0;
-      win_arrived <= 1'b0;
     end else if (div2_next) begin
-      win_rd_en <= window_issue;
-      win_asked <= win_rd_en;
-      win_arrived <= win_asked;
-      pass_armed <= (pass_armed || replica_first) && !(window_issue && pass_begin);
-
-      if (window_issue) begin
-        win_rd_addr <= pass_begin ? pass_base : win_rd_addr + 9'd1;
-        read_word <= last_word ? 9'd0 : read_word + 9'd1;
-      end
-
       if (window_issue && last_word) begin
         read_pass <= read_pass + 6'd1;
       end
@@ -134,28 +161,46 @@ module ribs_corr #(
 
   // Round length
   logic [31:0] round_timer;
+  logic        clk_round_timer;
+  logic        clk_round_cycles;
+
+  clock_gate #(.DRIVE(2)) u_round_timer_gate (
+    .CLK  (clk_core),
+    .EN   (round_start || round_active),
+    .TE   (scan_en),
+    .GCLK (clk_round_timer)
+  );
+
+  always_ff @(posedge clk_round_timer or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      round_timer <= 32'd0;
+    end else begin
+      round_timer <= round_start ? 32'd1 : round_timer + 32'd1;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      round_timer <= 32'd0;
       round_active <= 1'b0;
+    end else if (round_start) begin
+      round_active <= 1'b1;
+    end else if (div2_next && tail_done) begin
+      round_active <= 1'b0;
+    end
+  end
+
+  clock_gate #(.DRIVE(2)) u_round_cycles_gate (
+    .CLK  (clk_core),
+    .EN   (div2_next && tail_done),
+    .TE   (scan_en),
+    .GCLK (clk_round_cycles)
+  );
+
+  always_ff @(posedge clk_round_cycles or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       round_cycles <= 32'd0;
     end else begin
-      if (round_start) begin
-        round_timer <= 32'd1;
-      end else if (round_active) begin
-        round_timer <= round_timer + 32'd1;
-      end
-
-      if (round_start) begin
-        round_active <= 1'b1;
-      end else if (div2_next && tail_done) begin
-        round_active <= 1'b0;
-      end
-
-      if (div2_next && tail_done) begin
-        round_cycles <= round_timer;
-      end
+      round_cycles <= round_timer;
     end
   end
 
@@ -164,6 +209,7 @@ module ribs_corr #(
   // the correlator was stopped is read afresh. The address keeps the source's replica index
   // between its words.
   logic chip_load;
+  logic clk_replica;
 
   assign replica_new = replica_word == 5'd0 && replica_pass[1:0] == 2'd0;
   assign replica_allowed = replica_pass != 6'd0 || (round_state == ROUND_READ && read_pass == 6'd0);
@@ -171,24 +217,37 @@ module ribs_corr #(
                          && (!replica_new || (par_valid && par_source == cur_source));
   assign replica_first = replica_issue && replica_word == 5'd0;
 
+  always_ff @(posedge clk_div2_step or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rep_rd_en <= 1'b0;
+    end else begin
+      rep_rd_en <= replica_issue;
+    end
+  end
+
+  clock_gate #(.DRIVE(1)) u_replica_gate (
+    .CLK  (clk_core),
+    .EN   (replica_issue),
+    .TE   (scan_en),
+    .GCLK (clk_replica)
+  );
+
+  always_ff @(posedge clk_replica or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      replica_word <= 5'd0;
+      rep_rd_addr <= 9'd0;
+    end else begin
+      rep_rd_addr <= {replica_new ? par_replica : rep_rd_addr[8:5], replica_word};
+      replica_word <= replica_word + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       replica_pass <= 6'd0;
-      replica_word <= 5'd0;
       replica_busy <= 1'b0;
-      rep_rd_en <= 1'b0;
-      rep_rd_addr <= 9'd0;
       cur_source <= 4'd0;
     end else begin
-      if (div2_next) begin
-        rep_rd_en <= replica_issue;
-      end
-
-      if (replica_issue) begin
-        rep_rd_addr <= {replica_new ? par_replica : rep_rd_addr[8:5], replica_word};
-        replica_word <= replica_word + 5'd1;
-      end
-
       if (replica_issue && replica_word == 5'd31) begin
         replica_pass <= replica_pass + 6'd1;
       end
@@ -212,15 +271,22 @@ module ribs_corr #(
   logic [9:0]  slot_index;
   logic        slot;
   logic        advance;
+  logic        clk_word;
+  logic        clk_slot_index;
 
   assign slot = slots_left != 2'd0;
   assign chip_load = slot && slot_index >= FIRST_SLOT && slot_index <= LAST_LOAD
                      && slot_index[3:0] == LOAD_PHASE;
 
-  always_ff @(posedge clk_core) begin
-    if (div2_first && win_arrived) begin
-      word <= win_rd_data;
-    end
+  clock_gate #(.DRIVE(2)) u_word_gate (
+    .CLK  (clk_core),
+    .EN   (div2_first && win_arrived),
+    .TE   (scan_en),
+    .GCLK (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
+    word <= win_rd_data;
   end
 
   // Hold the array in the one cycle that a lengthened clk_div2 period leaves without a sample
@@ -230,7 +296,6 @@ module ribs_corr #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       slots_left <= 2'd0;
-      slot_index <= 10'd0;
       advance <= 1'b1;
     end else begin
       if (div2_first && win_arrived) begin
@@ -239,11 +304,23 @@ module ribs_corr #(
         slots_left <= slots_left - 2'd1;
       end
 
-      if (slot) begin
-        slot_index <= slot_index == COPY_SLOT ? 10'd0 : slot_index + 10'd1;
-      end
-
       advance <= !(div2_next && win_asked && slots_left <= 2'd1);
+    end
+  end
+
+  // Count the slots of a pass
+  clock_gate #(.DRIVE(1)) u_slot_index_gate (
+    .CLK  (clk_core),
+    .EN   (slot),
+    .TE   (scan_en),
+    .GCLK (clk_slot_index)
+  );
+
+  always_ff @(posedge clk_slot_index or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slot_index <= 10'd0;
+    end else begin
+      slot_index <= slot_index == COPY_SLOT ? 10'd0 : slot_index + 10'd1;
     end
   end
 
@@ -297,6 +374,8 @@ module ribs_corr #(
   logic [6:0] unload_left;
   logic [5:0] copy_pass;
   logic [5:0] unload_pass;
+  logic       clk_copy;
+  logic       clk_unload_sum;
 
   assign copy_event = copy_stage[3] && advance;
   assign unload_shift = div2_next && unload_left != 7'd0;
@@ -369,35 +448,54 @@ module ribs_corr #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       unload_left <= 7'd0;
+    end else if (copy_event) begin
+      unload_left <= UNLOAD_COUNT;
+    end else if (unload_shift) begin
+      unload_left <= unload_left - 7'd1;
+    end
+  end
+
+  clock_gate #(.DRIVE(1)) u_copy_gate (
+    .CLK  (clk_core),
+    .EN   (copy_event),
+    .TE   (scan_en),
+    .GCLK (clk_copy)
+  );
+
+  always_ff @(posedge clk_copy or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       copy_pass <= 6'd0;
       unload_pass <= 6'd0;
+    end else begin
+      unload_pass <= copy_pass;
+      copy_pass <= copy_pass + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk_div2_step or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       unl_valid <= 1'b0;
       unl_first <= 1'b0;
       unl_last <= 1'b0;
       unl_source <= 4'd0;
     end else begin
-      if (copy_event) begin
-        unload_left <= UNLOAD_COUNT;
-        unload_pass <= copy_pass;
-        copy_pass <= copy_pass + 6'd1;
-      end else if (unload_shift) begin
-        unload_left <= unload_left - 7'd1;
-      end
-
-      if (div2_next) begin
-        unl_valid <= unload_left != 7'd0;
-        unl_first <= unload_left == UNLOAD_COUNT && unload_pass[1:0] == 2'd0;
-        unl_last <= unload_left == 7'd1 && unload_pass[1:0] == 2'd3;
-        unl_source <= unload_pass[5:2];
-      end
+      unl_valid <= unload_left != 7'd0;
+      unl_first <= unload_left == UNLOAD_COUNT && unload_pass[1:0] == 2'd0;
+      unl_last <= unload_left == 7'd1 && unload_pass[1:0] == 2'd3;
+      unl_source <= unload_pass[5:2];
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (unload_shift) begin
-      unl_i <= unload_link[LANES][35:18];
-      unl_q <= unload_link[LANES][17:0];
-    end
+  clock_gate #(.DRIVE(2)) u_unload_sum_gate (
+    .CLK  (clk_core),
+    .EN   (unload_shift),
+    .TE   (scan_en),
+    .GCLK (clk_unload_sum)
+  );
+
+  always_ff @(posedge clk_unload_sum) begin
+    unl_i <= unload_link[LANES][35:18];
+    unl_q <= unload_link[LANES][17:0];
   end
 
   // Sample and sum ranges

@@ -7,6 +7,7 @@ module ribs_divider #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 start,
   input  logic                 wide,
   input  logic [STEP_BITS-1:0] steps,
@@ -37,6 +38,9 @@ module ribs_divider #(
   logic                 fits;
   logic                 step;
   logic [WIDTH-1:0]     fitted;
+  logic                 step_load;
+  logic                 clk_step;
+  logic                 clk_low;
 
   assign shifted = {partial, shifter[WIDTH-1]};
   assign low_trial = {1'b0, shifted[LOW-1:0]} - {1'b0, divisor[LOW-1:0]};
@@ -57,23 +61,19 @@ module ribs_divider #(
   end
 
   // Step control
+  assign step_load = start || (busy && step);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
       done <= 1'b0;
       wide_run <= 1'b0;
       second <= 1'b0;
-      count <= '0;
     end else begin
       done <= busy && step && count == STEP_BITS'(1);
       if (start) begin
-        busy <= 1'b1;
         wide_run <= wide;
         second <= 1'b0;
-        count <= steps;
       end else if (busy && step) begin
-        busy <= count != STEP_BITS'(1);
-        count <= count - STEP_BITS'(1);
         second <= 1'b0;
       end else if (busy) begin
         second <= 1'b1;
@@ -81,19 +81,48 @@ module ribs_divider #(
     end
   end
 
+  clock_gate #(.DRIVE(4)) u_step_gate (
+    .CLK  (clk),
+    .EN   (step_load),
+    .TE   (scan_en),
+    .GCLK (clk_step)
+  );
+
+  always_ff @(posedge clk_step or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      count <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      count <= steps;
+    end else begin
+      busy <= count != STEP_BITS'(1);
+      count <= count - STEP_BITS'(1);
+    end
+  end
+
   // Subtract and shift
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_step) begin
     if (start) begin
       partial <= '0;
       shifter <= dividend;
-    end else if (busy && step) begin
+    end else begin
       partial <= fits ? fitted : shifted[WIDTH-1:0];
       shifter <= {shifter[WIDTH-2:0], fits};
     end
-    if (busy && !step) begin
-      low_result <= low_trial[LOW-1:0];
-      low_borrow <= low_trial[LOW];
-    end
+  end
+
+  // Keep the low part of a wide step
+  clock_gate #(.DRIVE(2)) u_low_gate (
+    .CLK  (clk),
+    .EN   (busy && !step),
+    .TE   (scan_en),
+    .GCLK (clk_low)
+  );
+
+  always_ff @(posedge clk_low) begin
+    low_result <= low_trial[LOW-1:0];
+    low_borrow <= low_trial[LOW];
   end
 
   assign quotient = shifter;

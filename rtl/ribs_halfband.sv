@@ -3,6 +3,7 @@
 module ribs_halfband (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
@@ -33,14 +34,24 @@ module ribs_halfband (
   logic signed [11:0] odd2_q;
   logic signed [11:0] odd3_i;
   logic signed [11:0] odd3_q;
+  logic               clk_even;
+  logic               clk_odd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Even inputs
+  clock_gate #(.DRIVE(4)) u_even_gate (
+    .CLK  (clk),
+    .EN   (in_valid && !odd),
+    .TE   (scan_en),
+    .GCLK (clk_even)
+  );
+
+  always_ff @(posedge clk_even or negedge rst_n) begin
     if (!rst_n) begin
       even1_i <= '0;
       even1_q <= '0;
       even2_i <= '0;
       even2_q <= '0;
-    end else if (in_valid && !odd) begin
+    end else begin
       even1_i <= in_i;
       even1_q <= in_q;
       even2_i <= even1_i;
@@ -48,7 +59,15 @@ module ribs_halfband (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Odd inputs, which also load the partial sums
+  clock_gate #(.DRIVE(4)) u_odd_gate (
+    .CLK  (clk),
+    .EN   (in_valid && odd),
+    .TE   (scan_en),
+    .GCLK (clk_odd)
+  );
+
+  always_ff @(posedge clk_odd or negedge rst_n) begin
     if (!rst_n) begin
       odd1_i <= '0;
       odd1_q <= '0;
@@ -56,7 +75,7 @@ module ribs_halfband (
       odd2_q <= '0;
       odd3_i <= '0;
       odd3_q <= '0;
-    end else if (in_valid && odd) begin
+    end else begin
       odd1_i <= in_i;
       odd1_q <= in_q;
       odd2_i <= odd1_i;
@@ -83,15 +102,13 @@ module ribs_halfband (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && odd) begin
-      near_i <= 16'(odd1_i) * 16'sd9 - 16'(in_i);
-      near_q <= 16'(odd1_q) * 16'sd9 - 16'(in_q);
-      far_i <= 16'(odd2_i) * 16'sd9 - 16'(odd3_i);
-      far_q <= 16'(odd2_q) * 16'sd9 - 16'(odd3_q);
-      center_i <= 13'(even2_i) + 13'sd1;
-      center_q <= 13'(even2_q) + 13'sd1;
-    end
+  always_ff @(posedge clk_odd) begin
+    near_i <= 16'(odd1_i) * 16'sd9 - 16'(in_i);
+    near_q <= 16'(odd1_q) * 16'sd9 - 16'(in_q);
+    far_i <= 16'(odd2_i) * 16'sd9 - 16'(odd3_i);
+    far_q <= 16'(odd2_q) * 16'sd9 - 16'(odd3_q);
+    center_i <= 13'(even2_i) + 13'sd1;
+    center_q <= 13'(even2_q) + 13'sd1;
   end
 
   // Sum, divide by 32 and saturate
@@ -101,6 +118,7 @@ module ribs_halfband (
   logic signed [17:0] sum_q;
   logic signed [12:0] scaled_i;
   logic signed [12:0] scaled_q;
+  logic               clk_out;
 
   assign sum_i = 18'(near_i) + 18'(far_i) + {center_i[12], center_i, 4'd0};
   assign sum_q = 18'(near_q) + 18'(far_q) + {center_q[12], center_q, 4'd0};
@@ -115,11 +133,16 @@ module ribs_halfband (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      out_i <= saturate(scaled_i);
-      out_q <= saturate(scaled_q);
-    end
+  clock_gate #(.DRIVE(2)) u_out_gate (
+    .CLK  (clk),
+    .EN   (partial_valid),
+    .TE   (scan_en),
+    .GCLK (clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    out_i <= saturate(scaled_i);
+    out_q <= saturate(scaled_q);
   end
 
   function automatic logic signed [11:0] saturate(input logic signed [12:0] value);

@@ -48,6 +48,7 @@ module ribs_ingest (
   ribs_halfband u_stage1 (
     .clk       (clk_rx),
     .rst_n     (rst_rx_n),
+    .scan_en   (scan_en),
     .in_valid  (port_valid),
     .in_i      (port_i),
     .in_q      (port_q),
@@ -59,6 +60,7 @@ module ribs_ingest (
   ribs_halfband u_stage2 (
     .clk       (clk_rx),
     .rst_n     (rst_rx_n),
+    .scan_en   (scan_en),
     .in_valid  (half_valid),
     .in_i      (half_i),
     .in_q      (half_q),
@@ -73,6 +75,7 @@ module ribs_ingest (
   logic              scaled_valid;
   logic        [7:0] scaled_i;
   logic        [7:0] scaled_q;
+  logic              clk_scaled;
 
   assign rounded_i = 9'((13'(quarter_i) + 13'sd8) >>> 4);
   assign rounded_q = 9'((13'(quarter_q) + 13'sd8) >>> 4);
@@ -85,11 +88,16 @@ module ribs_ingest (
     end
   end
 
-  always_ff @(posedge clk_rx) begin
-    if (quarter_valid) begin
-      scaled_i <= clip(rounded_i);
-      scaled_q <= clip(rounded_q);
-    end
+  clock_gate #(.DRIVE(1)) u_scaled_gate (
+    .CLK  (clk_rx),
+    .EN   (quarter_valid),
+    .TE   (scan_en),
+    .GCLK (clk_scaled)
+  );
+
+  always_ff @(posedge clk_scaled) begin
+    scaled_i <= clip(rounded_i);
+    scaled_q <= clip(rounded_q);
   end
 
   function automatic logic [7:0] clip(input logic signed [8:0] value);
@@ -149,6 +157,7 @@ module ribs_ingest (
   ribs_sample_fifo u_fifo (
     .clk_write   (clk_rx),
     .rst_write_n (write_reset_n),
+    .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_data  ({stamp, scaled_i, scaled_q}),
     .clk_read    (clk_div2),

@@ -61,13 +61,19 @@ module ribs_peak #(
   logic [17:0] threshold;
   logic [31:0] window_time;
   logic [3:0]  source;
+  logic        clk_first;
 
-  always_ff @(posedge clk_div2) begin
-    if (in_first) begin
-      threshold <= par_threshold;
-      window_time <= win_time;
-      source <= in_source;
-    end
+  clock_gate #(.DRIVE(4)) u_first_gate (
+    .CLK  (clk_div2),
+    .EN   (in_first),
+    .TE   (scan_en),
+    .GCLK (clk_first)
+  );
+
+  always_ff @(posedge clk_first) begin
+    threshold <= par_threshold;
+    window_time <= win_time;
+    source <= in_source;
   end
 
   // Magnitude
@@ -113,22 +119,35 @@ module ribs_peak #(
   logic        crossed_now;
   logic        done_now;
   logic        peak_here;
+  logic        clk_search;
 
   assign offset_now = mag_first ? 9'd0 : offset;
   assign crossed_now = !mag_first && crossed;
   assign done_now = !mag_first && done;
   assign peak_here = crossed_now && !done_now && mag <= previous;
 
-  always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
+  clock_gate #(.DRIVE(4)) u_search_gate (
+    .CLK  (clk_div2),
+    .EN   (mag_valid),
+    .TE   (scan_en),
+    .GCLK (clk_search)
+  );
+
+  always_ff @(posedge clk_search or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
       offset <= 9'd0;
       crossed <= 1'b0;
       done <= 1'b0;
-    end else if (mag_valid) begin
+    end else begin
       offset <= offset_now + 9'd1;
       crossed <= crossed_now || mag > threshold;
       done <= done_now || peak_here;
     end
+  end
+
+  always_ff @(posedge clk_search) begin
+    previous <= mag;
+    earlier <= previous;
   end
 
   // Keep the path and its two neighbours as the parabola's numerator and half denominator
@@ -136,18 +155,20 @@ module ribs_peak #(
   logic               path_inside;
   logic signed [18:0] numerator;
   logic signed [19:0] curvature;
+  logic               clk_path;
 
-  always_ff @(posedge clk_div2) begin
-    if (mag_valid) begin
-      previous <= mag;
-      earlier <= previous;
-    end
-    if (mag_valid && peak_here) begin
-      path_offset <= offset_now - 9'd1;
-      path_inside <= offset_now != 9'd1;
-      numerator <= signed'({1'b0, mag}) - signed'({1'b0, earlier});
-      curvature <= signed'({1'b0, previous, 1'b0}) - signed'({2'b00, earlier}) - signed'({2'b00, mag});
-    end
+  clock_gate #(.DRIVE(4)) u_path_gate (
+    .CLK  (clk_div2),
+    .EN   (mag_valid && peak_here),
+    .TE   (scan_en),
+    .GCLK (clk_path)
+  );
+
+  always_ff @(posedge clk_path) begin
+    path_offset <= offset_now - 9'd1;
+    path_inside <= offset_now != 9'd1;
+    numerator <= signed'({1'b0, mag}) - signed'({1'b0, earlier});
+    curvature <= signed'({1'b0, previous, 1'b0}) - signed'({2'b00, earlier}) - signed'({2'b00, mag});
   end
 
   // Divide, one quotient bit a cycle
@@ -161,19 +182,36 @@ module ribs_peak #(
   logic [25:0] trial;
   logic [5:0]  quotient;
   logic [6:0]  fraction;
+  logic        dividing;
+  logic        clk_divide;
 
   assign numerator_size = numerator[18] ? 18'(-numerator) : 18'(numerator);
   assign trial = remainder - {curvature[19:0], 6'd0};
   assign fraction = numerator[18] ? 7'(-{1'b0, quotient}) : {1'b0, quotient};
+  assign dividing = peak_state == PEAK_SETUP || peak_state == PEAK_DIVIDE;
 
-  always_ff @(posedge clk_div2) begin
+  clock_gate #(.DRIVE(2)) u_divide_gate (
+    .CLK  (clk_div2),
+    .EN   (dividing),
+    .TE   (scan_en),
+    .GCLK (clk_divide)
+  );
+
+  always_ff @(posedge clk_divide) begin
     if (peak_state == PEAK_SETUP) begin
       remainder <= {2'b00, numerator_size, 6'd0} + 26'(curvature);
       quotient <= 6'd0;
-    end
-    if (peak_state == PEAK_DIVIDE) begin
+    end else begin
       remainder <= trial[25] ? {remainder[24:0], 1'b0} : {trial[24:0], 1'b0};
       quotient <= {quotient[4:0], !trial[25]};
+    end
+  end
+
+  always_ff @(posedge clk_divide or negedge rst_div2_n) begin
+    if (!rst_div2_n) begin
+      steps <= 3'd0;
+    end else begin
+      steps <= peak_state == PEAK_SETUP ? 3'd6 : steps - 3'd1;
     end
   end
 
@@ -181,7 +219,6 @@ module ribs_peak #(
     if (!rst_div2_n) begin
       peak_state <= PEAK_SEARCH;
       path_found <= 1'b0;
-      steps <= 3'd0;
     end else begin
       case (peak_state)
         PEAK_SEARCH: begin
@@ -191,11 +228,9 @@ module ribs_peak #(
         end
         PEAK_SETUP: begin
           path_found <= done && path_inside && curvature > 20'sd0;
-          steps <= 3'd6;
           peak_state <= done && path_inside && curvature > 20'sd0 ? PEAK_DIVIDE : PEAK_PUBLISH;
         end
         PEAK_DIVIDE: begin
-          steps <= steps - 3'd1;
           if (steps == 3'd1) begin
             peak_state <= PEAK_PUBLISH;
           end
@@ -208,13 +243,22 @@ module ribs_peak #(
   end
 
   // Publish the source's result
-  always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
+  logic clk_publish;
+
+  clock_gate #(.DRIVE(4)) u_publish_gate (
+    .CLK  (clk_div2),
+    .EN   (peak_state == PEAK_PUBLISH),
+    .TE   (scan_en),
+    .GCLK (clk_publish)
+  );
+
+  always_ff @(posedge clk_publish or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
       res_toggle <= 1'b0;
       res_source <= 4'd0;
       res_found <= 1'b0;
       res_last <= 1'b0;
-    end else if (peak_state == PEAK_PUBLISH) begin
+    end else begin
       res_toggle <= ~res_toggle;
       res_source <= source;
       res_found <= path_found;
@@ -222,11 +266,9 @@ module ribs_peak #(
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (peak_state == PEAK_PUBLISH) begin
-      res_pos <= path_found ? {1'b0, path_offset, 6'd0} + {{9{fraction[6]}}, fraction} : 16'd0;
-      res_time <= window_time;
-    end
+  always_ff @(posedge clk_publish) begin
+    res_pos <= path_found ? {1'b0, path_offset, 6'd0} + {{9{fraction[6]}}, fraction} : 16'd0;
+    res_time <= window_time;
   end
 
   // Stream checks

@@ -130,6 +130,9 @@ module ribs_regs #(
   end
 
   // Control register
+  // Keep CTRL off a clock gate
+  // Its reset value is not 0, and a simulator that starts with the reset already low sees no
+  // reset edge, so behind a closed gate CTRL would read its power-on 0 until the first write.
   always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       cfg_run <= 1'b0;

@@ -46,6 +46,8 @@ module ribs_replica (
   logic chip_pending;
   logic host_pending;
   logic host_read_pending;
+  logic clk_chip_data;
+  logic clk_host_data;
 
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
@@ -61,13 +63,26 @@ module ribs_replica (
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (chip_pending) begin
-      rep_rd_data <= replica_dout;
-    end
-    if (host_read_pending) begin
-      rep_hrdata <= replica_dout;
-    end
+  clock_gate #(.DRIVE(2)) u_chip_data_gate (
+    .CLK  (clk_div2),
+    .EN   (chip_pending),
+    .TE   (scan_en),
+    .GCLK (clk_chip_data)
+  );
+
+  always_ff @(posedge clk_chip_data) begin
+    rep_rd_data <= replica_dout;
+  end
+
+  clock_gate #(.DRIVE(2)) u_host_data_gate (
+    .CLK  (clk_div2),
+    .EN   (host_read_pending),
+    .TE   (scan_en),
+    .GCLK (clk_host_data)
+  );
+
+  always_ff @(posedge clk_host_data) begin
+    rep_hrdata <= replica_dout;
   end
 
   // Request spacing

@@ -3,6 +3,7 @@
 module ribs_sample_fifo (
   input  logic        clk_write,
   input  logic        rst_write_n,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic [47:0] write_data,
   input  logic        clk_read,
@@ -12,7 +13,11 @@ module ribs_sample_fifo (
   output logic [47:0] read_data
 );
 
-  logic [47:0] storage [8];
+  // The entries are a packed array, so that synthesis does not infer a memory with eight write
+  // clocks. Each entry loads on its own gated clock, which the linter reads as several drivers.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0][47:0] storage;
+  /* verilator lint_on MULTIDRIVEN */
 
   // Write pointer and full flag
   logic [3:0] write_pointer;
@@ -21,24 +26,41 @@ module ribs_sample_fifo (
   logic [3:0] read_gray_synced;
   logic       full;
   logic       push;
+  logic       clk_write_pointer;
+  logic [7:0] clk_entry;
 
   assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
   assign push = write_valid & ~full;
   assign write_pointer_next = write_pointer + 4'd1;
 
-  always_ff @(posedge clk_write or negedge rst_write_n) begin
+  clock_gate #(.DRIVE(1)) u_write_pointer_gate (
+    .CLK  (clk_write),
+    .EN   (push),
+    .TE   (scan_en),
+    .GCLK (clk_write_pointer)
+  );
+
+  always_ff @(posedge clk_write_pointer or negedge rst_write_n) begin
     if (!rst_write_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (push) begin
+    end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
 
-  always_ff @(posedge clk_write) begin
-    if (push) begin
-      storage[write_pointer[2:0]] <= write_data;
+  // Write one entry
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    clock_gate #(.DRIVE(4)) u_entry_gate (
+      .CLK  (clk_write),
+      .EN   (push && write_pointer[2:0] == 3'(entry)),
+      .TE   (scan_en),
+      .GCLK (clk_entry[entry])
+    );
+
+    always_ff @(posedge clk_entry[entry]) begin
+      storage[entry] <= write_data;
     end
   end
 
@@ -48,17 +70,25 @@ module ribs_sample_fifo (
   logic [3:0] read_gray;
   logic [3:0] write_gray_synced;
   logic       pop;
+  logic       clk_read_pointer;
 
   assign read_valid = read_gray != write_gray_synced;
   assign pop = read_pop & read_valid;
   assign read_pointer_next = read_pointer + 4'd1;
   assign read_data = storage[read_pointer[2:0]];
 
-  always_ff @(posedge clk_read or negedge rst_read_n) begin
+  clock_gate #(.DRIVE(1)) u_read_pointer_gate (
+    .CLK  (clk_read),
+    .EN   (pop),
+    .TE   (scan_en),
+    .GCLK (clk_read_pointer)
+  );
+
+  always_ff @(posedge clk_read_pointer or negedge rst_read_n) begin
     if (!rst_read_n) begin
       read_pointer <= '0;
       read_gray <= '0;
-    end else if (pop) begin
+    end else begin
       read_pointer <= read_pointer_next;
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end

@@ -83,6 +83,10 @@ module ribs_select (
   logic [31:0]          selected_period;
   logic                 round_end;
   logic                 better;
+  logic                 candidate_load;
+  logic                 selected_load;
+  logic                 clk_candidate;
+  logic                 clk_selected;
 
   // Selection
   logic [3:0]           streak_source;
@@ -97,6 +101,10 @@ module ribs_select (
   logic                 steer_update;
   logic [31:0]          steer_arrival;
   logic [3:0]           steer_stratum;
+  logic                 steer_load;
+  logic                 clk_round;
+  logic                 clk_steer;
+  logic                 clk_dpll;
 
   // Fit
   fit_state_t                   fit_state;
@@ -119,6 +127,20 @@ module ribs_select (
   logic                         last_entry;
   logic                         product_done;
   logic                         subtract;
+  logic                         multiplying;
+  logic                         fit_start;
+  logic                         drift_load;
+  logic                         entry_step;
+  logic                         entry_sums_load;
+  logic                         operands_load;
+  logic                         product_sums_load;
+  logic                         clk_fit_start;
+  logic                         clk_drift;
+  logic                         clk_entry;
+  logic                         clk_previous_entry;
+  logic                         clk_entry_sums;
+  logic                         clk_operands;
+  logic                         clk_product_sums;
 
   // Per-entry terms
   logic [30:0]                  half;
@@ -149,16 +171,15 @@ module ribs_select (
   // Results arrive in source order, so a strictly lower stratum keeps the lowest source among
   // equals.
   assign better = tr_qualified && (!candidate_valid || tr_stratum < candidate_stratum);
+  assign candidate_load = tr_valid && better;
+  assign selected_load = tr_valid && tr_source == sel_source;
 
   always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       found_round <= 16'h0;
       qualified_round <= 16'h0;
       candidate_valid <= 1'b0;
-      candidate_source <= 4'd0;
-      candidate_stratum <= 4'd0;
       selected_qualified <= 1'b0;
-      selected_stratum <= 4'd0;
       round_end <= 1'b0;
     end else begin
       round_end <= tr_valid && tr_last;
@@ -171,28 +192,58 @@ module ribs_select (
       if (tr_valid) begin
         found_round[tr_source] <= tr_found;
         qualified_round[tr_source] <= tr_qualified;
-        if (better) begin
-          candidate_valid <= 1'b1;
-          candidate_source <= tr_source;
-          candidate_stratum <= tr_stratum;
-        end
-        if (tr_source == sel_source) begin
-          selected_qualified <= tr_qualified;
-          selected_stratum <= tr_stratum;
-        end
+      end
+      if (candidate_load) begin
+        candidate_valid <= 1'b1;
+      end
+      if (selected_load) begin
+        selected_qualified <= tr_qualified;
       end
     end
   end
 
-  always_ff @(posedge clk_div4) begin
-    if (tr_valid && better) begin
-      candidate_arrival <= tr_arrival;
-      candidate_period <= tr_period;
+  // Hold the candidate's words
+  clock_gate #(.DRIVE(4)) u_candidate_gate (
+    .CLK  (clk_div4),
+    .EN   (candidate_load),
+    .TE   (scan_en),
+    .GCLK (clk_candidate)
+  );
+
+  always_ff @(posedge clk_candidate or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      candidate_source <= 4'd0;
+      candidate_stratum <= 4'd0;
+    end else begin
+      candidate_source <= tr_source;
+      candidate_stratum <= tr_stratum;
     end
-    if (tr_valid && tr_source == sel_source) begin
-      selected_arrival <= tr_arrival;
-      selected_period <= tr_period;
+  end
+
+  always_ff @(posedge clk_candidate) begin
+    candidate_arrival <= tr_arrival;
+    candidate_period <= tr_period;
+  end
+
+  // Hold the selected source's words
+  clock_gate #(.DRIVE(4)) u_selected_gate (
+    .CLK  (clk_div4),
+    .EN   (selected_load),
+    .TE   (scan_en),
+    .GCLK (clk_selected)
+  );
+
+  always_ff @(posedge clk_selected or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      selected_stratum <= 4'd0;
+    end else begin
+      selected_stratum <= tr_stratum;
     end
+  end
+
+  always_ff @(posedge clk_selected) begin
+    selected_arrival <= tr_arrival;
+    selected_period <= tr_period;
   end
 
   // Decide at the end of the round
@@ -205,6 +256,7 @@ module ribs_select (
   // the steering word is updated, so a selection that is no longer qualified is always left.
   assign enter_holdover = !steer_update && quiet_next >= hysteresis;
   assign steer_update = take_candidate || (sel_valid && selected_qualified);
+  assign steer_load = round_end && steer_update;
 
   always_comb begin
     if (streak_count != 4'd0 && streak_source == candidate_source) begin
@@ -220,59 +272,100 @@ module ribs_select (
       sel_valid <= 1'b0;
       holdover <= 1'b1;
       streak_source <= 4'd0;
-      streak_count <= 4'd0;
-      quiet_rounds <= 4'd0;
-      steer_arrival <= 32'd0;
-      steer_stratum <= 4'd0;
-      found_mask <= 16'h0;
-      qualified_mask <= 16'h0;
-      round_count <= 16'd0;
     end else if (round_end) begin
-      found_mask <= found_round;
-      qualified_mask <= qualified_round;
-      round_count <= round_count + 16'd1;
-      quiet_rounds <= steer_update ? 4'd0 : quiet_next;
-
       if (take_candidate) begin
         sel_source <= candidate_source;
         sel_valid <= 1'b1;
         holdover <= 1'b0;
-        streak_count <= 4'd0;
       end else if (challenger) begin
         streak_source <= candidate_source;
-        streak_count <= streak_next;
-      end else begin
-        streak_count <= 4'd0;
       end
 
       if (enter_holdover) begin
         sel_valid <= 1'b0;
         holdover <= 1'b1;
       end
+    end
+  end
 
-      if (take_candidate) begin
-        steer_arrival <= candidate_arrival;
-        steer_stratum <= candidate_stratum;
-      end else if (steer_update) begin
-        steer_arrival <= selected_arrival;
-        steer_stratum <= selected_stratum;
+  // Count and record the round
+  clock_gate #(.DRIVE(4)) u_round_gate (
+    .CLK  (clk_div4),
+    .EN   (round_end),
+    .TE   (scan_en),
+    .GCLK (clk_round)
+  );
+
+  always_ff @(posedge clk_round or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      streak_count <= 4'd0;
+      quiet_rounds <= 4'd0;
+      found_mask <= 16'h0;
+      qualified_mask <= 16'h0;
+      round_count <= 16'd0;
+    end else begin
+      found_mask <= found_round;
+      qualified_mask <= qualified_round;
+      round_count <= round_count + 16'd1;
+      quiet_rounds <= steer_update ? 4'd0 : quiet_next;
+
+      if (challenger && !take_candidate) begin
+        streak_count <= streak_next;
+      end else begin
+        streak_count <= 4'd0;
       end
+    end
+  end
+
+  // Update the steering word
+  clock_gate #(.DRIVE(2)) u_steer_gate (
+    .CLK  (clk_div4),
+    .EN   (steer_load),
+    .TE   (scan_en),
+    .GCLK (clk_steer)
+  );
+
+  always_ff @(posedge clk_steer or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      steer_arrival <= 32'd0;
+      steer_stratum <= 4'd0;
+    end else if (take_candidate) begin
+      steer_arrival <= candidate_arrival;
+      steer_stratum <= candidate_stratum;
+    end else begin
+      steer_arrival <= selected_arrival;
+      steer_stratum <= selected_stratum;
     end
   end
 
   // DPLL port
   // The divided clocks are out of phase with the DPLL's until the first div_sync, so the
   // outputs keep their reset values and the inputs are ignored until then.
-  always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
+  clock_gate #(.DRIVE(2)) u_dpll_gate (
+    .CLK  (clk_div4),
+    .EN   (phased),
+    .TE   (scan_en),
+    .GCLK (clk_dpll)
+  );
+
+  always_ff @(posedge clk_dpll or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       dpll_steer <= 32'd0;
       dpll_stratum <= 4'd0;
       dpll_holdover <= 1'b0;
-      dpll_status <= 32'd0;
-    end else if (phased) begin
+    end else begin
       dpll_steer <= holdover ? drift : steer_arrival;
       dpll_stratum <= steer_stratum;
       dpll_holdover <= holdover;
+    end
+  end
+
+  // Keep the status word on the ungated clock with its hold. Behind a gate its seven constant top
+  // bits would lose their registers, which the equivalence check with release 2.1 pairs by name.
+  always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      dpll_status <= 32'd0;
+    end else if (phased) begin
       dpll_status <= {7'd0, dpll_lock, dpll_phase_err};
     end
   end
@@ -324,6 +417,7 @@ module ribs_select (
   ribs_divider #(.WIDTH(DIV_WIDTH)) u_divider (
     .clk       (clk_div4),
     .rst_n     (rst_div4_n),
+    .scan_en   (scan_en),
     .start     (divider_start),
     .wide      (divider_wide),
     .steps     (divider_steps),
@@ -341,20 +435,19 @@ module ribs_select (
   assign lr_source = fit_source;
   assign lr_slot = slot;
   assign ls_source = fit_source;
+  assign fit_start = fit_state == FIT_IDLE && steer_load;
+  assign drift_load = fit_state == FIT_QUOTIENT && divider_done;
 
   always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       fit_state <= FIT_IDLE;
-      fit_source <= 4'd0;
       lr_req <= 1'b0;
-      drift <= 32'd0;
     end else begin
       lr_req <= 1'b0;
       case (fit_state)
         FIT_IDLE: begin
-          if (round_end && steer_update) begin
+          if (fit_start) begin
             fit_state <= FIT_COUNT;
-            fit_source <= take_candidate ? candidate_source : sel_source;
           end
         end
         FIT_COUNT: begin
@@ -398,10 +491,45 @@ module ribs_select (
         default: begin
           if (divider_done) begin
             fit_state <= FIT_IDLE;
-            drift <= drift_next;
           end
         end
       endcase
+    end
+  end
+
+  // Take the source and period of a fit
+  clock_gate #(.DRIVE(2)) u_fit_start_gate (
+    .CLK  (clk_div4),
+    .EN   (fit_start),
+    .TE   (scan_en),
+    .GCLK (clk_fit_start)
+  );
+
+  always_ff @(posedge clk_fit_start or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      fit_source <= 4'd0;
+    end else begin
+      fit_source <= take_candidate ? candidate_source : sel_source;
+    end
+  end
+
+  always_ff @(posedge clk_fit_start) begin
+    fit_period <= take_candidate ? candidate_period : selected_period;
+  end
+
+  // Load the fit result
+  clock_gate #(.DRIVE(2)) u_drift_gate (
+    .CLK  (clk_div4),
+    .EN   (drift_load),
+    .TE   (scan_en),
+    .GCLK (clk_drift)
+  );
+
+  always_ff @(posedge clk_drift or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      drift <= 32'd0;
+    end else begin
+      drift <= drift_next;
     end
   end
 
@@ -410,73 +538,119 @@ module ribs_select (
   // The sums wrap at their width, which is exact because every final value fits.
   assign product_done = multiplier_bits == '0;
   assign subtract = fit_state == FIT_SUBTRACT;
+  assign multiplying = fit_state == FIT_MULTIPLY || fit_state == FIT_SCALE || fit_state == FIT_SUBTRACT;
+  assign entry_step = fit_state == FIT_COUNT || (fit_state == FIT_MULTIPLY && product_done);
+  assign entry_sums_load = fit_state == FIT_COUNT || (fit_state == FIT_DIVIDE && divider_done);
+  assign operands_load = (fit_state == FIT_DIVIDE && divider_done)
+                         || (multiplying && !product_done)
+                         || (fit_state == FIT_MULTIPLY && last_entry)
+                         || fit_state == FIT_SCALE;
+  assign product_sums_load = fit_state == FIT_COUNT
+                             || (multiplying && !product_done && multiplier_bits[0])
+                             || (fit_state == FIT_MULTIPLY && product_done && last_entry);
 
   always_ff @(posedge clk_div4) begin
-    case (fit_state)
-      FIT_IDLE: begin
-        if (round_end && steer_update) begin
-          fit_period <= take_candidate ? candidate_period : selected_period;
-        end
-      end
-      FIT_COUNT: begin
-        entry_total <= ls_count;
-        entry_index <= 7'd0;
-        slot <= ls_wptr - ls_count[5:0];
-        periods <= '0;
-        residual <= '0;
-        sum_n <= '0;
-        sum_r <= '0;
-        sum_nr <= '0;
-        sum_nn <= '0;
-      end
-      FIT_READ: begin
-        if (lr_done) begin
-          previous_entry <= lr_data;
-        end
-      end
-      FIT_DIVIDE: begin
-        if (divider_done) begin
-          periods <= periods_next;
-          residual <= residual_next;
-          sum_n <= sum_n + SUM_N_WIDTH'(periods_next);
-          sum_r <= sum_r + {{(SUM_R_WIDTH - RESIDUAL_WIDTH){residual_next[RESIDUAL_WIDTH-1]}}, residual_next};
-          multiplier_bits <= MULTIPLIER_WIDTH'(periods_next);
-          operand_a <= {{(SUM_WIDTH - RESIDUAL_WIDTH){residual_next[RESIDUAL_WIDTH-1]}}, residual_next};
-          operand_b <= SUM_WIDTH'(periods_next);
-        end
-      end
-      FIT_MULTIPLY, FIT_SCALE, FIT_SUBTRACT: begin
-        if (!product_done) begin
-          if (multiplier_bits[0]) begin
-            sum_nr <= subtract ? sum_nr - operand_a : sum_nr + operand_a;
-            sum_nn <= subtract ? sum_nn - operand_b : sum_nn + operand_b;
-          end
-          multiplier_bits <= multiplier_bits >> 1;
-          operand_a <= operand_a << 1;
-          operand_b <= operand_b << 1;
-        end
+    if (fit_state == FIT_COUNT) begin
+      entry_total <= ls_count;
+    end
+  end
 
-        // Load the next operands once a product is complete
-        if (product_done && fit_state == FIT_MULTIPLY) begin
-          entry_index <= entry_index + 7'd1;
-          slot <= slot + 6'd1;
-          if (last_entry) begin
-            multiplier_bits <= MULTIPLIER_WIDTH'(entry_total);
-            operand_a <= sum_nr;
-            operand_b <= sum_nn;
-            sum_nr <= '0;
-            sum_nn <= '0;
-          end
-        end
-        if (product_done && fit_state == FIT_SCALE) begin
-          multiplier_bits <= sum_n;
-          operand_a <= {{(SUM_WIDTH - SUM_R_WIDTH){sum_r[SUM_R_WIDTH-1]}}, sum_r};
-          operand_b <= SUM_WIDTH'(sum_n);
-        end
-      end
-      default: begin
-      end
-    endcase
+  // Step the entry and its log slot
+  clock_gate #(.DRIVE(1)) u_entry_gate (
+    .CLK  (clk_div4),
+    .EN   (entry_step),
+    .TE   (scan_en),
+    .GCLK (clk_entry)
+  );
+
+  always_ff @(posedge clk_entry) begin
+    if (fit_state == FIT_COUNT) begin
+      entry_index <= 7'd0;
+      slot <= ls_wptr - ls_count[5:0];
+    end else begin
+      entry_index <= entry_index + 7'd1;
+      slot <= slot + 6'd1;
+    end
+  end
+
+  // Keep the previous entry
+  clock_gate #(.DRIVE(2)) u_previous_entry_gate (
+    .CLK  (clk_div4),
+    .EN   (fit_state == FIT_READ && lr_done),
+    .TE   (scan_en),
+    .GCLK (clk_previous_entry)
+  );
+
+  always_ff @(posedge clk_previous_entry) begin
+    previous_entry <= lr_data;
+  end
+
+  // Sum the entry terms
+  clock_gate #(.DRIVE(4)) u_entry_sums_gate (
+    .CLK  (clk_div4),
+    .EN   (entry_sums_load),
+    .TE   (scan_en),
+    .GCLK (clk_entry_sums)
+  );
+
+  always_ff @(posedge clk_entry_sums) begin
+    if (fit_state == FIT_COUNT) begin
+      periods <= '0;
+      residual <= '0;
+      sum_n <= '0;
+      sum_r <= '0;
+    end else begin
+      periods <= periods_next;
+      residual <= residual_next;
+      sum_n <= sum_n + SUM_N_WIDTH'(periods_next);
+      sum_r <= sum_r + {{(SUM_R_WIDTH - RESIDUAL_WIDTH){residual_next[RESIDUAL_WIDTH-1]}}, residual_next};
+    end
+  end
+
+  // Shift the multiplier and operands
+  clock_gate #(.DRIVE(4)) u_operands_gate (
+    .CLK  (clk_div4),
+    .EN   (operands_load),
+    .TE   (scan_en),
+    .GCLK (clk_operands)
+  );
+
+  always_ff @(posedge clk_operands) begin
+    if (fit_state == FIT_DIVIDE) begin
+      multiplier_bits <= MULTIPLIER_WIDTH'(periods_next);
+      operand_a <= {{(SUM_WIDTH - RESIDUAL_WIDTH){residual_next[RESIDUAL_WIDTH-1]}}, residual_next};
+      operand_b <= SUM_WIDTH'(periods_next);
+    end else if (!product_done) begin
+      multiplier_bits <= multiplier_bits >> 1;
+      operand_a <= operand_a << 1;
+      operand_b <= operand_b << 1;
+    end else if (fit_state == FIT_MULTIPLY) begin
+      multiplier_bits <= MULTIPLIER_WIDTH'(entry_total);
+      operand_a <= sum_nr;
+      operand_b <= sum_nn;
+    end else begin
+      multiplier_bits <= sum_n;
+      operand_a <= {{(SUM_WIDTH - SUM_R_WIDTH){sum_r[SUM_R_WIDTH-1]}}, sum_r};
+      operand_b <= SUM_WIDTH'(sum_n);
+    end
+  end
+
+  // Accumulate the products
+  clock_gate #(.DRIVE(4)) u_product_sums_gate (
+    .CLK  (clk_div4),
+    .EN   (product_sums_load),
+    .TE   (scan_en),
+    .GCLK (clk_product_sums)
+  );
+
+  always_ff @(posedge clk_product_sums) begin
+    if (fit_state == FIT_COUNT || product_done) begin
+      sum_nr <= '0;
+      sum_nn <= '0;
+    end else begin
+      sum_nr <= subtract ? sum_nr - operand_a : sum_nr + operand_a;
+      sum_nn <= subtract ? sum_nn - operand_b : sum_nn + operand_b;
+    end
   end
 
   // Bounds behind the fit widths

@@ -62,6 +62,10 @@ module ribs_srctab (
   logic        hit_next;
   logic        hit_fetch;
   logic        commit_good;
+  logic        par_load;
+  logic        next_load;
+  logic        clk_par;
+  logic        clk_next;
 
   // Timing lookup and host access
   logic        lookup_pending;
@@ -79,6 +83,9 @@ module ribs_srctab (
   logic [31:0] table_dout;
   read_kind_t  issued_kind;
   read_kind_t  reading_kind;
+  logic        clk_tl_prop_delay;
+  logic        clk_tl_period;
+  logic        clk_host_data;
 
   // Compare the searched source with both parameter sets
   // cur_source is a clk_core register. The compares run in this domain's cycle, which the
@@ -201,51 +208,112 @@ module ribs_srctab (
   end
 
   // Capture table words
+  // The control word keeps its hold rather than a gate, since only five of its bits are read.
   always_ff @(posedge clk_div4) begin
     case (reading_kind)
-      READ_FETCH_CONTROL:     fetch_replica <= table_dout[11:8];
-      READ_LOOKUP_CONTROL:    tl_control <= table_dout;
-      READ_LOOKUP_PROP_DELAY: tl_prop_delay <= table_dout;
-      READ_LOOKUP_PERIOD:     tl_period <= table_dout;
-      READ_HOST:              st_hrdata <= table_dout;
-      default:                ;
+      READ_FETCH_CONTROL:  fetch_replica <= table_dout[11:8];
+      READ_LOOKUP_CONTROL: tl_control <= table_dout;
+      default:             ;
     endcase
   end
 
+  clock_gate #(.DRIVE(2)) u_tl_prop_delay_gate (
+    .CLK  (clk_div4),
+    .EN   (reading_kind == READ_LOOKUP_PROP_DELAY),
+    .TE   (scan_en),
+    .GCLK (clk_tl_prop_delay)
+  );
+
+  always_ff @(posedge clk_tl_prop_delay) begin
+    tl_prop_delay <= table_dout;
+  end
+
+  clock_gate #(.DRIVE(2)) u_tl_period_gate (
+    .CLK  (clk_div4),
+    .EN   (reading_kind == READ_LOOKUP_PERIOD),
+    .TE   (scan_en),
+    .GCLK (clk_tl_period)
+  );
+
+  always_ff @(posedge clk_tl_period) begin
+    tl_period <= table_dout;
+  end
+
+  clock_gate #(.DRIVE(2)) u_host_data_gate (
+    .CLK  (clk_div4),
+    .EN   (reading_kind == READ_HOST),
+    .TE   (scan_en),
+    .GCLK (clk_host_data)
+  );
+
+  always_ff @(posedge clk_host_data) begin
+    st_hrdata <= table_dout;
+  end
+
   // Presented and prefetched parameters
+  assign par_load = swap || commit_to_par;
+  assign next_load = commit && !commit_to_par;
+
   always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       par_valid <= 1'b0;
-      par_source <= 4'd0;
-      par_replica <= 4'd0;
-      par_threshold <= 18'd0;
       next_valid <= 1'b0;
-      next_source <= 4'd0;
-      next_replica <= 4'd0;
-      next_threshold <= 18'd0;
     end else begin
       if (swap) begin
         par_valid <= !hit_next;
-        par_source <= next_source;
-        par_replica <= next_replica;
-        par_threshold <= next_threshold;
       end else if (commit_to_par) begin
         par_valid <= commit_good;
-        par_source <= fetch_source;
-        par_replica <= fetch_replica;
-        par_threshold <= table_dout[17:0];
       end else if (hit_par) begin
         par_valid <= 1'b0;
       end
 
-      if (commit && !commit_to_par) begin
+      if (next_load) begin
         next_valid <= commit_good;
-        next_source <= fetch_source;
-        next_replica <= fetch_replica;
-        next_threshold <= table_dout[17:0];
       end else if (swap || hit_next) begin
         next_valid <= 1'b0;
       end
+    end
+  end
+
+  clock_gate #(.DRIVE(2)) u_par_gate (
+    .CLK  (clk_div4),
+    .EN   (par_load),
+    .TE   (scan_en),
+    .GCLK (clk_par)
+  );
+
+  always_ff @(posedge clk_par or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      par_source <= 4'd0;
+      par_replica <= 4'd0;
+      par_threshold <= 18'd0;
+    end else if (swap) begin
+      par_source <= next_source;
+      par_replica <= next_replica;
+      par_threshold <= next_threshold;
+    end else begin
+      par_source <= fetch_source;
+      par_replica <= fetch_replica;
+      par_threshold <= table_dout[17:0];
+    end
+  end
+
+  clock_gate #(.DRIVE(2)) u_next_gate (
+    .CLK  (clk_div4),
+    .EN   (next_load),
+    .TE   (scan_en),
+    .GCLK (clk_next)
+  );
+
+  always_ff @(posedge clk_next or negedge rst_div4_n) begin
+    if (!rst_div4_n) begin
+      next_source <= 4'd0;
+      next_replica <= 4'd0;
+      next_threshold <= 18'd0;
+    end else begin
+      next_source <= fetch_source;
+      next_replica <= fetch_replica;
+      next_threshold <= table_dout[17:0];
     end
   end
 

@@ -3,6 +3,7 @@
 module ribs_switch_record (
   input  logic        clk_div4,
   input  logic        rst_div4_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  sel_source,
   input  logic        sel_valid,
@@ -23,14 +24,19 @@ module ribs_switch_record (
   logic [27:0] time_sample;
 
   // Count and ring of the last four changes
+  // The multiple-driver lint check is off for the slot arrays, because the linter takes an
+  // array as one signal and each slot loads on its own gated clock.
   logic [11:0] change_count;
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0]  slot_source [4];
   logic        slot_valid [4];
   logic [27:0] slot_time [4];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic        change;
   logic [11:0] count_next;
   logic [1:0]  read_slot;
+  logic        clk_count;
 
   // Find a change of the selection
   // Entering and leaving holdover count, and a new source counts only while both selections
@@ -54,26 +60,45 @@ module ribs_switch_record (
   end
 
   // Count the changes
-  always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
+  clock_gate #(.DRIVE(1)) u_count_gate (
+    .CLK  (clk_div4),
+    .EN   (change),
+    .TE   (scan_en),
+    .GCLK (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       change_count <= 12'd0;
-    end else if (change) begin
+    end else begin
       change_count <= count_next;
     end
   end
 
   // Write change k into slot k mod 4
-  always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
-    if (!rst_div4_n) begin
-      for (int k = 0; k < 4; k++) begin
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic slot_write;
+    logic clk_slot;
+
+    assign slot_write = change && count_next[1:0] == 2'(k);
+
+    clock_gate #(.DRIVE(2)) u_slot_gate (
+      .CLK  (clk_div4),
+      .EN   (slot_write),
+      .TE   (scan_en),
+      .GCLK (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot or negedge rst_div4_n) begin
+      if (!rst_div4_n) begin
         slot_source[k] <= 4'd0;
         slot_valid[k] <= 1'b0;
         slot_time[k] <= 28'd0;
+      end else begin
+        slot_source[k] <= sel_source;
+        slot_valid[k] <= sel_valid;
+        slot_time[k] <= time_sample;
       end
-    end else if (change) begin
-      slot_source[count_next[1:0]] <= sel_source;
-      slot_valid[count_next[1:0]] <= sel_valid;
-      slot_time[count_next[1:0]] <= time_sample;
     end
   end
 

@@ -57,28 +57,39 @@ module ribs_timing (
   logic [15:0] result_pos;
   logic [31:0] result_time;
   logic        result_last;
+  logic        clk_result;
 
   // Arrival
   logic [21:0] scaled_pos;
   logic [16:0] path_delay;
   logic [31:0] arrival;
   logic        enabled;
+  logic        lookup_done;
+  logic        clk_lookup;
 
   // Event hand-off
   logic        event_toggle;
   logic        event_seen;
   logic        event_new;
+  logic        clk_event;
 
   // Detect a new result from the peak
   assign new_result = state == TIMING_IDLE && res_toggle != result_seen;
 
-  always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
+  clock_gate #(.DRIVE(4)) u_result_gate (
+    .CLK  (clk_div4),
+    .EN   (new_result),
+    .TE   (scan_en),
+    .GCLK (clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       result_seen <= 1'b0;
       result_source <= 4'd0;
       result_found <= 1'b0;
       result_last <= 1'b0;
-    end else if (new_result) begin
+    end else begin
       result_seen <= res_toggle;
       result_source <= res_source;
       result_found <= res_found;
@@ -86,11 +97,9 @@ module ribs_timing (
     end
   end
 
-  always_ff @(posedge clk_div4) begin
-    if (new_result) begin
-      result_pos <= res_pos;
-      result_time <= res_time;
-    end
+  always_ff @(posedge clk_result) begin
+    result_pos <= res_pos;
+    result_time <= res_time;
   end
 
   // Convert the path position from 1/64 sample to 1/16 cycle, rounded to nearest
@@ -112,8 +121,6 @@ module ribs_timing (
       tl_req <= 1'b0;
       lw_req <= 1'b0;
       tr_valid <= 1'b0;
-      event_toggle <= 1'b0;
-      event_count <= 32'd0;
     end else begin
       tl_req <= new_result;
       lw_req <= 1'b0;
@@ -128,8 +135,6 @@ module ribs_timing (
           if (tl_done) begin
             state <= TIMING_LOG;
             lw_req <= result_found;
-            event_toggle <= event_toggle ^ result_found;
-            event_count <= event_count + {31'd0, result_found};
           end
         end
         TIMING_LOG: begin
@@ -144,21 +149,32 @@ module ribs_timing (
   end
 
   // Hold the source's words for the log, the event and the selection
-  always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
+  assign lookup_done = state == TIMING_LOOKUP && tl_done;
+
+  clock_gate #(.DRIVE(4)) u_lookup_gate (
+    .CLK  (clk_div4),
+    .EN   (lookup_done),
+    .TE   (scan_en),
+    .GCLK (clk_lookup)
+  );
+
+  always_ff @(posedge clk_lookup or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
+      event_toggle <= 1'b0;
+      event_count <= 32'd0;
       enabled <= 1'b0;
       tr_stratum <= 4'd0;
-    end else if (state == TIMING_LOOKUP && tl_done) begin
+    end else begin
+      event_toggle <= event_toggle ^ result_found;
+      event_count <= event_count + {31'd0, result_found};
       enabled <= tl_control[0];
       tr_stratum <= tl_control[7:4];
     end
   end
 
-  always_ff @(posedge clk_div4) begin
-    if (state == TIMING_LOOKUP && tl_done) begin
-      lw_data <= arrival;
-      tr_period <= tl_period;
-    end
+  always_ff @(posedge clk_lookup) begin
+    lw_data <= arrival;
+    tr_period <= tl_period;
   end
 
   assign tl_source = result_source;
@@ -166,7 +182,7 @@ module ribs_timing (
   assign tr_source = result_source;
   assign tr_found = result_found;
   // From release 2.1 a source of stratum 15 ("do not use") is never qualified. It is still timed,
-  // logged and reported, and the enabled register keeps its own hold path and scan connection.
+  // logged and reported.
   assign tr_qualified = result_found && enabled && tr_stratum != 4'd15;
   assign tr_arrival = lw_data;
   assign tr_last = result_last;
@@ -180,15 +196,26 @@ module ribs_timing (
     if (!rst_core_n) begin
       event_seen <= 1'b0;
       evt_valid <= 1'b0;
-      evt_offset <= 32'd0;
-      evt_source <= 4'd0;
     end else begin
       event_seen <= event_toggle;
       evt_valid <= event_new;
-      if (event_new) begin
-        evt_offset <= lw_data;
-        evt_source <= result_source;
-      end
+    end
+  end
+
+  clock_gate #(.DRIVE(2)) u_event_gate (
+    .CLK  (clk_core),
+    .EN   (event_new),
+    .TE   (scan_en),
+    .GCLK (clk_event)
+  );
+
+  always_ff @(posedge clk_event or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      evt_offset <= 32'd0;
+      evt_source <= 4'd0;
+    end else begin
+      evt_offset <= lw_data;
+      evt_source <= result_source;
     end
   end
 

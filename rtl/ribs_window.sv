@@ -48,6 +48,7 @@ module ribs_window #(
   logic [15:0] even_sample;
   logic        start;
   logic        store;
+  logic        clk_store;
 
   assign fill_reset_n = rst_div2_n & rst_rx_div2_n;
   assign start = smp_valid & ~filling & ~last_write & ~win_full;
@@ -55,20 +56,30 @@ module ribs_window #(
 
   always_ff @(posedge clk_div2 or negedge fill_reset_n) begin
     if (!fill_reset_n) begin
-      filling <= 1'b0;
       last_write <= 1'b0;
+    end else begin
+      last_write <= store && sample_index == LAST_SAMPLE;
+    end
+  end
+
+  // Count the stored samples
+  clock_gate #(.DRIVE(1)) u_store_gate (
+    .CLK  (clk_div2),
+    .EN   (store),
+    .TE   (scan_en),
+    .GCLK (clk_store)
+  );
+
+  always_ff @(posedge clk_store or negedge fill_reset_n) begin
+    if (!fill_reset_n) begin
+      filling <= 1'b0;
+      sample_index <= '0;
+    end else if (sample_index == LAST_SAMPLE) begin
+      filling <= 1'b0;
       sample_index <= '0;
     end else begin
-      last_write <= 1'b0;
-      if (store) begin
-        sample_index <= sample_index + 10'd1;
-        filling <= 1'b1;
-      end
-      if (store && sample_index == LAST_SAMPLE) begin
-        sample_index <= '0;
-        filling <= 1'b0;
-        last_write <= 1'b1;
-      end
+      filling <= 1'b1;
+      sample_index <= sample_index + 10'd1;
     end
   end
 
@@ -81,6 +92,7 @@ module ribs_window #(
   ribs_window_time u_window_time (
     .clk_div2     (clk_div2),
     .rst_n        (rst_div2_n),
+    .scan_en      (scan_en),
     .sample_valid (store),
     .sample_first (start),
     .sample_stamp (smp_stamp),
@@ -92,6 +104,8 @@ module ribs_window #(
   logic        write_en;
   logic [8:0]  write_addr;
   logic [31:0] write_data;
+  logic        clk_even_sample;
+  logic        clk_write_word;
 
   always_ff @(posedge clk_div2 or negedge fill_reset_n) begin
     if (!fill_reset_n) begin
@@ -101,31 +115,67 @@ module ribs_window #(
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (store && !sample_index[0]) begin
-      even_sample <= {smp_i, smp_q};
-    end
-    if (store && sample_index[0]) begin
-      write_addr <= sample_index[9:1];
-      write_data <= {smp_i, smp_q, even_sample};
-    end
+  // Hold the even sample
+  clock_gate #(.DRIVE(1)) u_even_sample_gate (
+    .CLK  (clk_div2),
+    .EN   (store && !sample_index[0]),
+    .TE   (scan_en),
+    .GCLK (clk_even_sample)
+  );
+
+  always_ff @(posedge clk_even_sample) begin
+    even_sample <= {smp_i, smp_q};
+  end
+
+  // Form the word with the odd sample
+  clock_gate #(.DRIVE(2)) u_write_word_gate (
+    .CLK  (clk_div2),
+    .EN   (store && sample_index[0]),
+    .TE   (scan_en),
+    .GCLK (clk_write_word)
+  );
+
+  always_ff @(posedge clk_write_word) begin
+    write_addr <= sample_index[9:1];
+    write_data <= {smp_i, smp_q, even_sample};
   end
 
   // Mark full after the last word is written, swap at round start
+  logic clk_swap;
+
+  always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
+    if (!rst_div2_n) begin
+      win_full <= 1'b0;
+    end else if (swap) begin
+      win_full <= 1'b0;
+    end else if (last_write) begin
+      win_full <= 1'b1;
+    end
+  end
+
+  clock_gate #(.DRIVE(2)) u_swap_gate (
+    .CLK  (clk_div2),
+    .EN   (swap),
+    .TE   (scan_en),
+    .GCLK (clk_swap)
+  );
+
+  always_ff @(posedge clk_swap or negedge rst_div2_n) begin
+    if (!rst_div2_n) begin
+      win_time <= '0;
+    end else begin
+      win_time <= fill_time;
+    end
+  end
+
+  // Keep the buffer select off the gate
+  // It resets to 1, and a simulator that starts with the reset already low sees no reset edge,
+  // so behind a closed gate it would keep its power-on 0 until the first swap.
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
       read_buffer <= 1'b1;
-      win_full <= 1'b0;
-      win_time <= '0;
-    end else begin
-      if (last_write) begin
-        win_full <= 1'b1;
-      end
-      if (swap) begin
-        read_buffer <= ~read_buffer;
-        win_full <= 1'b0;
-        win_time <= fill_time;
-      end
+    end else if (swap) begin
+      read_buffer <= ~read_buffer;
     end
   end
 
@@ -160,6 +210,7 @@ module ribs_window #(
   // Capture read data after the falling edge
   logic read_pending;
   logic read_pending_buffer;
+  logic clk_read_data;
 
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
@@ -171,10 +222,15 @@ module ribs_window #(
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (read_pending) begin
-      win_rd_data <= buffer_dout[read_pending_buffer];
-    end
+  clock_gate #(.DRIVE(2)) u_read_data_gate (
+    .CLK  (clk_div2),
+    .EN   (read_pending),
+    .TE   (scan_en),
+    .GCLK (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data) begin
+    win_rd_data <= buffer_dout[read_pending_buffer];
   end
 
   // Buffer ownership

@@ -3,6 +3,7 @@
 module ribs_window_time (
   input  logic        clk_div2,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sample_valid,
   input  logic        sample_first,
   input  logic [31:0] sample_stamp,
@@ -17,24 +18,39 @@ module ribs_window_time (
   logic       summing;
   logic       summed;
   logic [7:0] sample_count;
+  logic       sum_load;
+  logic       clk_sum;
+
+  assign sum_load = sample_valid && (sample_first || summing);
 
   always_ff @(posedge clk_div2 or negedge rst_n) begin
     if (!rst_n) begin
       summing <= 1'b0;
       summed <= 1'b0;
-      sample_count <= 8'd0;
     end else begin
       summed <= 1'b0;
       if (sample_valid && sample_first) begin
         summing <= 1'b1;
-        sample_count <= 8'd1;
-      end else if (sample_valid && summing) begin
-        sample_count <= sample_count + 8'd1;
-        if (sample_count == 8'd255) begin
-          summing <= 1'b0;
-          summed <= 1'b1;
-        end
+      end else if (sample_valid && summing && sample_count == 8'd255) begin
+        summing <= 1'b0;
+        summed <= 1'b1;
       end
+    end
+  end
+
+  // The count and the sum load together
+  clock_gate #(.DRIVE(2)) u_sum_gate (
+    .CLK  (clk_div2),
+    .EN   (sum_load),
+    .TE   (scan_en),
+    .GCLK (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count <= 8'd0;
+    end else begin
+      sample_count <= sample_first ? 8'd1 : sample_count + 8'd1;
     end
   end
 
@@ -44,20 +60,28 @@ module ribs_window_time (
   logic [31:0] first_stamp;
   logic [31:0] distance;
   logic [19:0] distance_sum;
+  logic        clk_first_stamp;
 
   assign distance = sample_stamp - first_stamp;
 
-  always_ff @(posedge clk_div2) begin
-    if (sample_valid && sample_first) begin
-      first_stamp <= sample_stamp;
-      distance_sum <= 20'd0;
-    end else if (sample_valid && summing) begin
-      distance_sum <= distance_sum + distance[19:0];
-    end
+  clock_gate #(.DRIVE(2)) u_first_stamp_gate (
+    .CLK  (clk_div2),
+    .EN   (sample_valid && sample_first),
+    .TE   (scan_en),
+    .GCLK (clk_first_stamp)
+  );
+
+  always_ff @(posedge clk_first_stamp) begin
+    first_stamp <= sample_stamp;
+  end
+
+  always_ff @(posedge clk_sum) begin
+    distance_sum <= sample_first ? 20'd0 : distance_sum + distance[19:0];
   end
 
   // Extrapolate from the centre of the average to sample 0, in 1/16 cycle
   logic signed [20:0] centred_sum;
+  logic               clk_window_time;
 
   assign centred_sum = signed'({1'b0, distance_sum}) - signed'(NOMINAL_SUM);
 
@@ -71,10 +95,15 @@ module ribs_window_time (
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (summed) begin
-      window_time <= {first_stamp[27:0], 4'd0} + {{15{centred_sum[20]}}, centred_sum[20:4]};
-    end
+  clock_gate #(.DRIVE(2)) u_window_time_gate (
+    .CLK  (clk_div2),
+    .EN   (summed),
+    .TE   (scan_en),
+    .GCLK (clk_window_time)
+  );
+
+  always_ff @(posedge clk_window_time) begin
+    window_time <= {first_stamp[27:0], 4'd0} + {{15{centred_sum[20]}}, centred_sum[20:4]};
   end
 
   // Stamp spread behind the 20-bit sum
