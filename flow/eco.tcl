@@ -76,13 +76,18 @@ if {$step eq "antenna"} {
     puts "eco: [llength $antenna_pins] gate pins over an antenna limit"
 
     # Buffer each such pin from beside it, which leaves the long wire on the buffer's larger gate
+    # A held clock cell, such as a divider gate on its scan input, is released for the insertion.
     foreach name $antenna_pins {
         set iterm [$block findITerm $name]
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set load [$iterm getInst]
+        set load_held [$load isDoNotTouch]
+        $load setDoNotTouch 0
         insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins $name] \
             -location [list $x $y] -buffer_name antenna_buffer -net_name antenna_net
+        $load setDoNotTouch $load_held
     }
 
     # Repair the slew and load that the extracted wires break
