@@ -25,6 +25,7 @@ module tb_window_time;
   ribs_window_time dut (
     .`WINDOW_TIME_CLOCK(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .sample_valid(sample_valid),
     .sample_first(sample_first),
     .sample_stamp(sample_stamp),

@@ -8,15 +8,20 @@ WINDOW_TIME_DIR ?= build/window_time
 WINDOW_TIME_BIN := $(WINDOW_TIME_DIR)/obj/tb_window_time
 WINDOW_TIME_SEEDS ?= 1 2
 
+# The unit's clock gates, through the wrapper and the PDK's cell model
+WINDOW_TIME_GATE ?= rtl/clock_gate.sv
+WINDOW_TIME_CELLS ?= $(or $(PDK_ROOT),/opt/pdk)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
 # Build every time, since WINDOW_TIME_RTL may name another file than the last build took
 window-time-build:
 	@test -f $(WINDOW_TIME_RTL) || { echo "window-time: $(WINDOW_TIME_RTL) is missing"; exit 1; }
 	@mkdir -p $(WINDOW_TIME_DIR)
 	@echo "window-time: build $(WINDOW_TIME_RTL)"
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-	  -DWINDOW_TIME_CLOCK=$(WINDOW_TIME_CLOCK) --x-initial unique --x-assign unique \
+	  -DWINDOW_TIME_CLOCK=$(WINDOW_TIME_CLOCK) -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	  --top-module tb_window_time -Mdir $(WINDOW_TIME_DIR)/obj -o tb_window_time \
-	  $(WINDOW_TIME_RTL) tests/window_time/tb_window_time.sv > $(WINDOW_TIME_DIR)/build.log 2>&1 \
+	  -v $(WINDOW_TIME_CELLS)/primitives.v -v $(WINDOW_TIME_CELLS)/sky130_fd_sc_hd.v \
+	  $(WINDOW_TIME_GATE) $(WINDOW_TIME_RTL) tests/window_time/tb_window_time.sv > $(WINDOW_TIME_DIR)/build.log 2>&1 \
 	  || (grep -m5 '%Error' $(WINDOW_TIME_DIR)/build.log; exit 1)
 
 # Fail on a run that exits non-zero or whose last line is not the pass line
