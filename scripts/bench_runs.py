@@ -22,7 +22,7 @@ def run_name(plusargs):
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("design", help="design.json whose bench runs sign-off runs")
 parser.add_argument("--prefix", default="BENCH", help="prefix of the make variables")
-parser.add_argument("--extra", help="sign-off configuration whose [[extra_bench]] runs of the same bench are added")
+parser.add_argument("--extra", help="sign-off configuration whose [[extra_bench]] runs of the same top are added; other tops are left to their own targets")
 arguments = parser.parse_args()
 
 with open(arguments.design) as handle:
@@ -37,9 +37,10 @@ if arguments.extra:
     if not extras:
         sys.exit(f"bench runs: {arguments.extra} has no [[extra_bench]]")
     for extra in extras:
-        if extra["top"] != bench["top"] or [name.split("/")[-1] for name in extra["files"]] != \
-                [name.split("/")[-1] for name in bench["files"]]:
-            sys.exit(f"bench runs: an [[extra_bench]] of {arguments.extra} is another bench ({extra['top']})")
+        if extra["top"] != bench["top"]:
+            continue
+        if [name.split("/")[-1] for name in extra["files"]] != [name.split("/")[-1] for name in bench["files"]]:
+            sys.exit(f"bench runs: an [[extra_bench]] of {arguments.extra} has the top {extra['top']} with other files")
         plusargs += extra["plusargs"]
 extra_count = len(plusargs) - len(bench["plusargs"])
 

@@ -15,6 +15,15 @@ files = ["tb/ribs_bench_pkg.sv", "tb/tb_iasi_ribs.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=st15_challenger", "+test=st15_alternate", "+test=lost_challenger", "+test=st15_all", "+test=st15_logged", "+test=st15_lookup_write", "+test=st15_core_reset"]
 
+# Checks that the register clock gates need, in a bench of their own beside the locked one: an
+# access in the first cycle after each reset, a round started right after rst_core_n, the
+# per-round clears, and the gates in capture
+[[extra_bench]]
+top = "tb_gating"
+files = ["tb/ribs_bench_pkg.sv", "tb/tb_gating.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_first_access", "+test=first_round_after_reset", "+test=per_round_clears", "+test=scan_enable_hold"]
+
 # Each term of release 2.1 put back as in release 2.0, which the second bench must catch. The
 # bench check runs only the description's twelve, so each fault runs the second bench's runs in
 # the simulator.
@@ -143,3 +152,9 @@ scheme = "qualified"
 from = ["u_ahb.u_div2_bridge.held_rdata", "u_ahb.u_div4_bridge.held_rdata"]
 to = ["u_ahb.ahb_hrdata"]
 reason = "the target holds read data before it raises the acknowledge and until the request falls, and the host side takes it only on the synchronized acknowledge"
+
+# Power at the sustained workload's activity, half of the 6.3 mW that the enable flops and their
+# clock leaves took in release 2.1 saved by the register clock gates
+[[goal]]
+figure = "power_mw"
+max = 73.5

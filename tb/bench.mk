@@ -5,6 +5,7 @@
 BENCH_DIR ?= build/tb
 BENCH_BIN = $(BENCH_DIR)/obj/tb_iasi_ribs
 BENCH_JOBS ?= 4
+BENCH_TOP ?= tb_iasi_ribs
 BENCH_PERIOD := 12.5
 
 # Sources from a design description, so that the bench builds as sign-off builds it. A patched copy
@@ -50,7 +51,7 @@ define bench_verilate
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
 	  -DFUNCTIONAL -DUNIT_DELAY= $(2) --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  --top-module tb_iasi_ribs -Mdir $(1) -o tb_iasi_ribs \
+	  --top-module $(BENCH_TOP) -Mdir $(1) -o $(BENCH_TOP) \
 	  -v $(BENCH_CELLS)/primitives.v -v $(BENCH_CELLS)/sky130_fd_sc_hd.v \
 	  $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(1).log 2>&1 || (grep -m5 '%Error' $(1).log; exit 1)
 endef
@@ -76,14 +77,41 @@ bench-verilator-%: $(BENCH_BIN)
 	echo "$* $$seconds s: $$last" | tee $(BENCH_DIR)/$*.time; \
 	test $$status -eq 0 && test "$$last" = "BENCH PASS"
 
-# Run sign-off's runs, the added runs and the age clear, and fail if any failed
-bench-verilator: $(BENCH_BIN) $(BENCH_AGE_BIN)
+# The gating bench, a top of its own that sign-off runs as a second bench of the configuration
+GATING_BENCH_TOP := tb_gating
+GATING_BENCH_FILES = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("signoff/iasi_ribs.toml", "rb"))["extra_bench"] if b["top"] == "$(GATING_BENCH_TOP)")["files"]))')
+GATING_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(p.split("=")[1] for p in next(b for b in tomllib.load(open("signoff/iasi_ribs.toml", "rb"))["extra_bench"] if b["top"] == "$(GATING_BENCH_TOP)")["plusargs"]))')
+GATING_BENCH_BIN = $(BENCH_DIR)/obj_gating/$(GATING_BENCH_TOP)
+
+$(GATING_BENCH_BIN): $(BENCH_DESIGN) $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(GATING_BENCH_FILES) signoff/iasi_ribs.toml
+	$(MAKE) --no-print-directory bench-verilator-gating-build BENCH_FILES="$(GATING_BENCH_FILES)" BENCH_TOP=$(GATING_BENCH_TOP)
+
+.PHONY: bench-verilator-gating-build
+bench-verilator-gating-build:
+	$(call bench_verilate,$(BENCH_DIR)/obj_gating,)
+
+bench-verilator-gating-%: $(GATING_BENCH_BIN)
+	@echo "bench gating $*: +test=$*"
+	@start=$$(date +%s.%N); \
+	(cd $(BENCH_SRC) && exec $(CURDIR)/$(GATING_BENCH_BIN) +test=$* +period_ns=$(BENCH_PERIOD)) > $(BENCH_DIR)/gating_$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(printf "%.2f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/gating_$*.log | tail -1); \
+	echo "gating_$* $$seconds s: $$last" | tee $(BENCH_DIR)/gating_$*.time; \
+	test $$status -eq 0 && test "$$last" = "BENCH PASS"
+
+# Run sign-off's runs, the added runs, the age clear and the gating bench, and fail if any failed
+bench-verilator: $(BENCH_BIN) $(BENCH_AGE_BIN) $(GATING_BENCH_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS) age_clear; do \
 	  $(MAKE) --no-print-directory bench-verilator-$$run || failed=$$((failed + 1)); \
 	done; \
-	cat $(foreach run,$(BENCH_RUNS) age_clear,$(BENCH_DIR)/$(run).time) > $(BENCH_DIR)/summary.txt; \
-	echo "bench: $$failed of $(words $(BENCH_RUNS) age_clear) runs failed"; \
+	for run in $(GATING_BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory bench-verilator-gating-$$run || failed=$$((failed + 1)); \
+	done; \
+	cat $(foreach run,$(BENCH_RUNS) age_clear,$(BENCH_DIR)/$(run).time) \
+	    $(foreach run,$(GATING_BENCH_RUNS),$(BENCH_DIR)/gating_$(run).time) > $(BENCH_DIR)/summary.txt; \
+	echo "bench: $$failed of $(words $(BENCH_RUNS) age_clear $(GATING_BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
 # Proofs that mutant survivors change no output, on smtbmc with Z3: 11 (the half-band saturation)
@@ -99,3 +127,25 @@ mutant-proofs:
 	python3 tb/proofs/corr_lost_reset.py $(PROOF_DIR)/ribs_corr_mutant.sv '$(CORR_REGISTER)'
 	rm -rf $(PROOF_DIR)/corr_first
 	sby -f tb/proofs/corr_first_reset.sby -d $(PROOF_DIR)/corr_first proof
+
+# Duty of every clock gate at the sustained workload, from a build with a counter bound into each
+# gate, and the specification's table of the register clock gates from it and the netlist
+.PHONY: gate-duty gate-table
+BENCH_DUTY_BIN = $(BENCH_DIR)/obj_duty/tb_iasi_ribs
+GATE_DUTY := $(BENCH_DIR)/gate_duty.txt
+
+$(BENCH_DUTY_BIN): $(BENCH_SOURCES) tests/power/gate_duty.sv
+	$(call bench_verilate,$(BENCH_DIR)/obj_duty,tests/power/gate_duty.sv)
+
+gate-duty: $(BENCH_DUTY_BIN)
+	@echo "gate duty: workload run with a counter in every clock gate"
+	@(cd $(BENCH_SRC) && exec $(CURDIR)/$(BENCH_DUTY_BIN) $(BENCH_ARGS_workload) +period_ns=$(BENCH_PERIOD)) \
+	    > $(BENCH_DIR)/gate_duty.log 2>&1 || { tail -5 $(BENCH_DIR)/gate_duty.log; exit 1; }
+	@grep -qx "BENCH PASS" $(BENCH_DIR)/gate_duty.log || { echo "gate duty: the workload run did not pass"; exit 1; }
+	@grep "^GATE_DUTY " $(BENCH_DIR)/gate_duty.log > $(GATE_DUTY)
+	@echo "gate duty: $$(wc -l < $(GATE_DUTY)) gates counted"
+
+gate-table: gate-duty
+	@$(MAKE) --no-print-directory $(NETLIST)
+	python3 scripts/gate_table.py $(NETLIST) $(GATE_DUTY) tests/power/gate_enables.tsv --rst doc/clock_gates.rst \
+	    --tsv $(BENCH_DIR)/gate_table.tsv
