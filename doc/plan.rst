@@ -383,6 +383,19 @@ The clk_core trunk starts at the south port with delay cells, the last one sized
 
 The SRAM views are typical-only (tt, 1.8 V, 25 C), and every one of their tables is flat across the input slew, so they model no dependence on the input edge and every SRAM timing figure is an estimate. Every SRAM input pin, the clock pins included, is held to the views' default limit of 0.5 ns at every corner.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 3.0 the registers that load under an enable and hold their value otherwise are clocked through clock gates instead of holding through logic on D, to save the power of their clock pins and of the clock leaves that drive them. A group of registers of one unit and one clock that load under one enable shares one ``clock_gate`` instance (``sdlclkp_1``, ``_2`` or ``_4`` by the wrapper's ``DRIVE``), whose name says its group, and the register then loads on every edge of the gated clock. A gate serves at least 8 flops, and smaller groups keep their hold logic. A synchronous clear or load of a constant is part of the gate's enable. A register whose reset value is not 0 stays off the gates (``CTRL`` and the window's buffer select), because a simulator that starts with its reset already low sees no reset edge and, behind a closed gate, would keep its power-on 0 until the first load.
+
+These registers are never gated: synchronizer stages, the reset synchronizers, the divider's phase counter and the phase flags of ``ribs_clkgen``, ``core_time`` and its Gray register, and the registers behind the log gate, which already has its own gate. Every gate takes its test enable from ``scan_en``, like the lane and log gates, so in ``shift`` every flop shifts, and in capture the functional enable holds.
+
+The enable of a gate is met at the gate's own clock pin, which sees the edge earlier than the flops behind it by the gate's delay and the tree below it. Sign-off times these clock-gating checks in both modes at every corner, with no exception. The tree stage places each gate at the centroid of its registers and builds each domain through its gates, so a gate takes the place of a buffer stage (see Clock insertion and skew targets).
+
+The gated design is proved equal to the release 2.1 RTL register by register, with the library clock gates read as enables and ``scan_en`` and ``scan_mode`` held at 0 (``make gating-equiv``, design review Z2). The table gives every register clock gate, its enable and the share of its clock's edges that it passes in the sustained workload run (its duty).
+
+.. include:: clock_gates.rst
+
 Resets
 ------
 
@@ -731,8 +744,8 @@ Release 1.2 added the switch record by ECO to release 1.1's routed layout, with 
 Release 2.1
 -----------
 
-Release 2.1 is a metal-only ECO on the routed layout of release 2.0. It changes the two rules of selection in the table "Selection rules by release": a source of stratum 15 ("do not use") is never qualified, and holdover is counted from the last steering update. The ports, the register map, the timing and the footprint stay as in release 2.0.
+Release 2.1 was a metal-only ECO on the routed layout of release 2.0. It changed the two rules of selection in the table "Selection rules by release": a source of stratum 15 ("do not use") is never qualified, and holdover is counted from the last steering update. The ports, the register map, the timing and the footprint stayed as in release 2.0.
 
-The RTL change is a patch on a copy of the 2.0 sources, which stay as they are. In ``ribs_timing`` the qualification that the selection reads becomes ``tr_qualified = result_found && enabled && tr_stratum != 15``, while the ``enabled`` register keeps its own hold path and scan connection (design review Y2). In ``ribs_select`` both the holdover decision and the restart of ``quiet_rounds`` take the steering update (``steer_update``) where release 2.0 took the candidate (``candidate_valid``). The 2.0 bench and test vectors keep checking the 2.0 layout, and wherever the releases differ this specification names the release of each rule.
+Its RTL change was a patch on a copy of the 2.0 sources. In ``ribs_timing`` the qualification that the selection reads became ``tr_qualified = result_found && enabled && tr_stratum != 15`` (design review Y2), and in ``ribs_select`` both the holdover decision and the restart of ``quiet_rounds`` took the steering update (``steer_update``) where release 2.0 took the candidate (``candidate_valid``). Release 3.0 takes the 2.1 RTL, bench and test vectors into the design, so the rules of release 2.1 are the block's rules, and the 2.0 column of the table is kept as history. The 2.1 ECO flow is no longer part of the project, and releases 2.0 and 2.1 are rebuilt from their release commits, which the README names.
 
 The reference model applies the rules of either release. Its selection traces for the 2.1 scenarios of the testbench are generated with the 2.1 rules, one word a round (see "Reference model", section "Selection traces").
