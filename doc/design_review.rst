@@ -1,7 +1,7 @@
 Iasi-RIBS design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0 and Y1 to Y4 from that of release 2.1, each in a section of its own below.
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0, Y1 to Y4 from that of release 2.1 and Z1 to Z4 from that of release 3.0, each in a section of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,39 @@ The plan of release 2.1 (the do-not-use stratum and the holdover rule as a metal
      - moderate
      - The changed nets route on met1 to met3 only, and the wiring script stops before routing when any net to route carries via3, met4, via4 or met5 wiring in the 2.0 layout. The holdover rule takes the steering update from the input of the hold net's inverter, which carries no met4, through a spare inverter, instead of the hold net itself.
      - Sign-off's ``frozen`` check with layers via3, met4, via4 and met5; the mask comparison of the two GDS files (``make eco-masks``), in which only li1, mcon, met1, via, met2, via2 and met3 change
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0 (register clock gates, with release 2.1 folded into the RTL) was reviewed against the rest of the plan, the 2.1 RTL, the mapped 2.0 netlist, and the instance power, activity and clock reports of the rebuilt 2.0 layout. Two serious and two minor faults were shown, and the specification, the configuration and the flow carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Z1
+     - The locked limits hold no bound on sign-off's ``power_mw``, and no listed check reads power, so a 3.0 layout that saves nothing gives SIGNOFF PASS. The base was also off: split by the sinks on each leaf net, the enable flops take 1.44 mW of the leaf clock power, not about 2.4 mW, so about 6.3 mW can be gated, and the macros take 18.90 mW of ``power_mw``, not 14.0 mW.
+     - serious
+     - The configuration holds a goal of at most 73.5 mW on ``power_mw``, half of the 6.3 mW saved, so a miss fails sign-off until it is listed with its figure. The base is 4.87 mW of flops and 1.44 mW of leaves, and the macros 18.90 mW.
+     - Sign-off's ``goals`` check on the 3.0 layout; the release record's power by group before and after (run record "Release 3.0 sign-off run")
+   * - Z2
+     - The only proof against 2.1 was planned before any gate is added. A register with a per-round clear whose gate enable leaves the clear out keeps its old bit into the next round, synthesis carries the mistake into the netlist, so the netlist-to-RTL proof passes, and the locked bench catches it only if a run reads that register in that cycle.
+     - serious
+     - The gated RTL and the synthesized and placed netlists are proved equal to the 2.1 RTL register by register, with the library clock gates read as enables and ``scan_en`` and ``scan_mode`` held at 0 (``make gating-equiv``). The 2.1 RTL comes from the checkout itself (``tests/equiv/rtl_2_1``). The tests that the gating needs are in a bench of their own, ``tb/tb_gating.sv``.
+     - ``make gating-equiv`` in the landing checks and in ``make equiv``, seen failing (NOT-EQUIVALENT, at ``win_time[10]``) on the window-time sum gate with its first-sample clear left out; the gating bench's runs in sign-off and in both simulators
+   * - Z3
+     - Only 2,099 of the 3,745 enable flops hold through an ``a22o_1``, and the rest have the hold merged into other cells, so the saving is 14,150 to 22,200 um2, not up to 28,000. Under a rule of the strap-pitch count nearest 46%, counts 0 and 1 tie in the middle of that range, so a later change of about 1,000 um2 would move the east column, its pins and straps.
+     - minor
+     - The estimate is corrected, and the 2.0 footprint stays unless the start leaves 46% plus or minus 2 points.
+     - The floorplan check against the 2.0 footprint table, which reports the new start (run record "Release 3.0 sign-off run")
+   * - Z4
+     - The 2.1 ``sdlclkp_4`` takes 0.384 to 0.648 ns at ss, not about 0.3 ns. The latest clk_div4 branch ended at 3.727 ns at the switch record's ``time_sample``, and its 144 enable flops are on clk_div4, so a slot gate that replaces one inverter level ends near 4.07 ns, over the 4.0 ns cap.
+     - minor
+     - The tree stage builds each domain through its gates, each a root of its own behind a branch stage, and balances every root to the latest with pad cells, so the room for the gates comes from the pads that followed the divider gates. The switch record's flops are counted on clk_div4. Hold from clk_core into clk_div4 is checked again on the rebuilt trees.
+     - The clock report at ss (clk_div4 at most 4.0 ns, mean within 0.6 ns of clk_core's); the crossing list; sign-off's hold at ff
+

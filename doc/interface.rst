@@ -398,7 +398,7 @@ Collisions and order
    * - ``rst_rx_n`` during a fill
      - The partly filled window is discarded and restarted after the reset, and its local time is computed from its new first 256 samples
    * - ``rst_core_n`` while samples arrive
-     - The FIFO's clk_rx side is held in reset too; samples taken during the reset are dropped, and the first window after it holds only samples taken after both resets ended
+     - The FIFO's clk_rx side is held in reset too, and the decimator's output samples of that time are dropped. The first window after it starts with the first output sample accepted from the fourth clk_rx edge after the later synchronized release, whose stamp comes from the new run of ``core_time``. The filters keep running through ``rst_core_n``, so that sample can hold inputs captured at the pins shortly before the release
    * - A change of the selection and a read of ``SWITCH_COUNT``, ``SWITCH_SEL`` or ``SWITCH_TIME`` at the clk_div4 edge that writes the record
      - The read returns the value from before the change, and the next read the new one. A read returns what the registers hold in the clk_div4 cycle in which the register block serves it, which ends at the edge that takes its data. COUNT and the slot are written at the same edge, so a read of COUNT never runs ahead of the slots
    * - A selection update and reads of ``STATUS`` and ``SWITCH_COUNT``
