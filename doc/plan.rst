@@ -741,6 +741,8 @@ The RTL was first frozen at commit ``04441c0``, and the outline of that RTL at 4
 
 Release 1.2 added the switch record by ECO to release 1.1's routed layout, with the RTL change as a patch on a copy of the frozen sources. Release 2.0 takes that patched RTL into ``rtl/`` unchanged at commit ``bd965f5`` (two new modules, ``ribs_switch_record`` and ``ribs_core_resets``, and edits to ``iasi_ribs``, ``ribs_ahb`` and ``ribs_clkgen``), and the bench of release 1.2 into ``tb/``. The equivalence check compares the 2.0 netlist with that RTL. The 2.0 layout is built again from synthesis at the widened outline (see Footprint), and release 1.2's ECO flow is no longer part of the project. Releases 1.1 and 1.2 are rebuilt from their release commits, which the README names.
 
+Release 3.0 takes the 2.1 RTL into ``rtl/`` at commit ``dc39b10``, proved equal to its synthesized netlist before any gate was added (commit ``ac9e62e``), and adds the register clock gates (see Clock gating). The 3.0 RTL froze at commit ``5bbac95``, whose RTL the gating proof shows equal to the 2.1 RTL register by register. A later change needs a reason from a report, a review or a failing test.
+
 Release 2.1
 -----------
 
