@@ -92,6 +92,36 @@ if {![info exists ::env(CROSSING_CORNER)]} {
         }
         close $table
     }
+
+    # Add the worst clock-gating check of each corner
+    set table [open $folder/crossings.rst a]
+    puts $table ""
+    puts $table ".. list-table:: Worst clock-gating check over every clock gate's enable (ns)"
+    puts $table "   :header-rows: 1"
+    puts $table ""
+    puts $table "   * - Corner"
+    puts $table "     - Gates"
+    puts $table "     - Setup"
+    puts $table "     - At"
+    puts $table "     - Hold"
+    puts $table "     - At"
+    foreach corner $corners {
+        if {![file exists $folder/$corner.gating.tsv]} {
+            puts "crossings: FAIL no clock-gating row at $corner"
+            incr missing
+            continue
+        }
+        set file [open $folder/$corner.gating.tsv]
+        lassign [split [string trim [read $file]] "\t"] row_corner gates setup setup_end hold hold_end
+        close $file
+        puts $table "   * - $corner"
+        puts $table "     - $gates"
+        puts $table "     - $setup"
+        puts $table "     - ``$setup_end``"
+        puts $table "     - $hold"
+        puts $table "     - ``$hold_end``"
+    }
+    close $table
     if {$missing > 0} {
         error "crossings: $missing rows missing"
     }
@@ -170,3 +200,19 @@ if {[info exists ::env(CROSSING_NAMED)]} {
     }
     close $named
 }
+
+# Take the worst clock-gating check over the enable pins of every clock gate
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] -filter "lib_pin_name == GATE"]
+set row [list [llength $gate_pins]]
+foreach delay {max min} {
+    set paths [find_timing_paths -to $gate_pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        error "crossings: no $delay path to a clock gate enable at $corner"
+    }
+    set path [lindex $paths 0]
+    lappend row [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+}
+puts [format "crossings: clock-gating checks of %d gates at %s, setup %s (%s), hold %s (%s)" [lindex $row 0] $corner {*}[lrange $row 1 end]]
+set gating [open $folder/$corner.gating.tsv w]
+puts $gating [join [linsert $row 0 $corner] "\t"]
+close $gating
