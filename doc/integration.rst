@@ -3,16 +3,14 @@ Iasi-RIBS integration notes
 
 Iasi-RIBS is delivered as a hardened sky130hd block with its GDS, LEF, Liberty timing models at the slow, typical and fast corners, the routed netlist, SPEF and the constraints of both modes. This document tells you what the chip around it must provide. The ports and registers are specified in the interface specification (``doc/interface.rst``).
 
-From release 2.0 the switch record is part of the design, and the layout is built again from synthesis. Release 1.2 had added the record by ECO to the routed layout of release 1.1.
-
-Release 2.1 is a metal-only ECO on the 2.0 layout. A source whose stratum is 15 is never qualified, and holdover is entered when the selected source has not been qualified and no candidate taken for ``HYST`` rounds in a row (specification, section Selection and holdover). Its footprint, pins, cell places, base layers, via3, met4, via4 and met5 are those of release 2.0, so a chip floorplan made for 2.0 takes it unchanged, and only the masks from li1 to met3 differ. Five spare cells are in use (see Spare cells and metal-only ECOs).
+Release 3.0 is a new layout from synthesis with the footprint, pins and straps of releases 2.0 and 2.1, so a chip floorplan made for either takes it unchanged. It clocks the registers that load under an enable through clock gates, which cuts the block's power at the sustained workload from 76.6 mW to 70.7 mW, and it holds the rules of release 2.1: a source whose stratum is 15 is never qualified, and holdover is entered when the selected source has not been qualified and no candidate taken for ``HYST`` rounds in a row (specification, sections Selection and holdover and Clock gating). The ports, registers and timing at the ports are those of release 2.1.
 
 Footprint
 ---------
 
 Release 2.0 changes the footprint of releases 1.1 and 1.2 in one way: the central channel is 27.60 um wider, so the die is 2,011.58 x 1,498.72 um (3,014,795 um2) in place of 1,983.98 x 1,498.72 um. The west column, its pins and the pins of the south edge stay where they were. The east column, every pin of the east edge and the straps over the east column move 27.60 um east, with their order, spacing, layers and shapes kept, and the horizontal met5 straps and supply pins grow by that width. The widening is one pitch of the met4 strap pair, so every strap keeps its net. A chip floorplan made for release 1.1 or 1.2 must therefore move the block's east neighbour, or the routes to the east pins, by 27.60 um.
 
-The widening follows from area. With the switch record and the spare cells the netlist starts at 48.27% of release 1.1's outline, over the 48% limit, and three recovery attempts missed it (run record "Area recovery to the frozen outline"). At the wider outline it starts at 46.70%. The die is larger than the 2,974,000 um2 that the sign-off limits hold for the outline, which stands in ``signoff/pending``. The floorplan check compares the outline, every pin shape, the macro places and the straps with the table of release 1.1's footprint moved so, and fails on any difference (run record "Frozen footprint").
+The widening follows from area. With the switch record and the spare cells the netlist starts at 48.27% of release 1.1's outline, over the 48% limit, and three recovery attempts missed it (run record "Area recovery to the frozen outline"). At the wider outline it starts at 46.70%. The locked sign-off limits hold this outline from release 2.1 on. With the register clock gates of release 3.0 the netlist starts at 44.56% of it, still within 46% plus or minus 2 points, so the footprint stays. The floorplan check compares the outline, every pin shape, the macro places and the straps with the table of release 1.1's footprint moved so, and fails on any difference (run record "Frozen footprint").
 
 Clocks
 ------
@@ -21,7 +19,7 @@ Drive ``clk_core`` at 80 MHz from the DPLL-steered oscillator, ``clk_rx`` at 30.
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
-The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 2.0 (run record "Release 2.0 sign-off run") it reaches them in 3.192 to 3.439 ns at ss (mean 3.331 ns), and the divided clocks reach their sinks in at most 3.726 ns, divider included. At ff the same tree reads 1.181 to 1.310 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
+The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 3.0 (run record "Release 3.0 sign-off run") it reaches them in 3.118 to 3.304 ns at ss (mean 3.211 ns), and the divided clocks reach their sinks in at most 3.442 ns, divider and register clock gates included. At ff the same tree reads 1.147 to 1.263 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
 
 The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer their arcs to the ``clk_core`` pin, the divider's source, with the divider gate and the clk_div4 tree in the arc. If you time them against ``clk_core``, give them a multicycle of four clk_core periods (setup 4, hold 3), as the DPLL samples and drives them on its own clk_div4 of the same phase.
 
@@ -107,12 +105,12 @@ Write the source table and the replicas, then set ``RUN``. Unmapped addresses en
 Test
 ----
 
-Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port. From release 2.0 the chains also hold the switch record's flops and the spare flops, whose D is tied low, so a spare flop captures 0.
+Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, set ``scan_mode`` high and clock every flop from ``clk_core`` at 20 MHz: the divider gates pass every pulse, the clk_rx and hclk muxes select ``clk_core``, and ``scan_mode`` holds every reset off. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree or through a lockup latch where it passes from one tree to the next, and each ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional operation. ``iasi_ribs_shift.sdc`` times shift with 40% of the 50 ns period for each scan port. From release 2.0 the chains also hold the switch record's flops and the spare flops, whose D is tied low, so a spare flop captures 0. Every clock gate takes its test enable from ``scan_en``, so in shift every flop is clocked, and in capture (``scan_mode`` high, ``scan_en`` low) the functional enables hold the gated registers.
 
 Power
 -----
 
-The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The static IR drop of 0.018% (0.32 mV) at 76.6 mW (release 2.0) was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.96 mm strap, which was not computed here, and must budget it in its own IR analysis.
+The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The block takes 70.7 mW at the sustained workload at tt (release 3.0, with the SRAMs at their fixed 2.5 and 1.5 mW), against 76.6 mW for releases 2.0 and 2.1. The static IR drop of 0.026% (0.46 mV) at that power was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.96 mm strap, which was not computed here, and must budget it in its own IR analysis.
 
 Views
 -----
@@ -224,19 +222,19 @@ Route only the nets that the change touches, with every other net held, on the l
 
 Give the spare check the cells that the change uses as a file of names (``make check_spares SPARE_USED=FILE``; release 2.1's ECO writes its own). The check then holds each used gate to its place and master, with every input off its tie and a loaded output, and still holds a used flop to its leaf, reset and chain. The settings of the spare stage stay unchanged, so the layout that the change starts from still rebuilds as it was.
 
-Release 2.1 uses ``nand0``, ``nand1``, ``o21ai`` and ``inv0`` of ``spare_07`` for the qualification and ``inv1`` of ``spare_06`` for the holdover rule. Both clusters are on the clk_div4 tree, beside the timing and selection logic. The other 555 spare cells are tied.
+Release 2.1 used ``nand0``, ``nand1``, ``o21ai`` and ``inv0`` of ``spare_07`` for the qualification and ``inv1`` of ``spare_06`` for the holdover rule. Release 3.0 takes those rules into the RTL and places the clusters again, so every spare cell of its layout is tied, each spare flop on an ungated leaf of its tree.
 
 Clusters
 ~~~~~~~~
 
-The table below is generated from the release 2.1 layout. It gives each cluster's place and cells, the clock tree and scan chain of each of its flops, and the cells that release 2.1 uses.
+The table below is generated from the release 3.0 layout (``make spare_table``). It gives each cluster's place and cells and the clock tree and scan chain of each of its flops.
 
 .. include:: spare_clusters.rst
 
 Open items
 ----------
 
-Releases 2.0 and 2.1 are handed over with the open item below, listed in ``signoff/pending`` for each layout.
+Release 3.0 is handed over with the open item below, listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +243,5 @@ Releases 2.0 and 2.1 are handed over with the open item below, listed in ``signo
      - Figure
      - Cause
    * - clk_core insertion at ff
-     - 1.181 to 1.310 ns against 3.0 to 3.5 ns, on both layouts (ss: 3.192 to 3.439 ns, inside)
+     - 1.147 to 1.263 ns against 3.0 to 3.5 ns (ss: 3.118 to 3.304 ns, inside)
      - A buffer tree keeps about 0.37 of its ss delay at ff, and no cell of the kit keeps more than 0.44, while both windows need 0.86. Balance your tree against the block's own insertion at each corner.
-
-The die area of 3,014,795 um2, which 2.0 listed as open against release 1.1's outline, is within the sign-off limits from release 2.1 on, since they now hold the 2.0 outline.

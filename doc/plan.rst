@@ -379,7 +379,7 @@ Clock insertion and skew targets
      - no target
      - 0.6 ns
 
-The clk_core trunk starts at the south port with delay cells, the last one sized to the aim, and a ``clkbuf_16`` start stage that drives two ``clkbuf_16`` stages beside it. One drives the run of about 860 um to a hub stage at the centroid of the lane gates, which feeds ten ``clkbuf_16`` branch stages for the gates in twelve regions. The other drives the run to a stage between the two divider gates, which clocks both and nothing else, so each divider gate sits as deep below the port as a branch stage, the divided clocks pass trunk stages alone, and their gate delay plus own tree equals the rest of clk_core's tree. No trunk stage drives more than one long run or one cluster of inputs, so every trunk pin sees an edge no slower than the branch stages' at ss, and the delay that the window needs comes from the delay cells at the port, each of which drives only the next. Every clock gate is placed at the centroid of its registers, and each SRAM clock pin has a buffer of its own beside it. The tree is built and judged on wires calibrated to the extraction (see the run record "Clock trees inside the insertion window"), so the tree stage refuses a tree that misses the targets, and a scripted ECO on the routed layout trims the trunk on sign-off's extraction. A buffer tree at ff runs at about 0.37 of its ss delay, and no cell of the kit keeps more than 0.44 of its ss delay at ff, so a clk_core tree inside 3.0 to 3.5 ns at ss misses the 3.0 ns floor at ff (R2; run record "Clock insertion at the fast corner"). The latency script checks both corners, and that miss stays listed with its figure.
+The clk_core trunk starts at the south port with delay cells, the last one sized to the aim, and a ``clkbuf_16`` start stage that drives two ``clkbuf_16`` stages beside it. One drives the run of about 860 um to a hub stage at the centroid of the lane gates, which feeds ten ``clkbuf_16`` branch stages for the gates in twelve regions. The other drives the run to a stage between the two divider gates, which clocks both and nothing else, so each divider gate sits as deep below the port as a branch stage, the divided clocks pass trunk stages alone, and their gate delay plus own tree equals the rest of clk_core's tree. No trunk stage drives more than one long run or one cluster of inputs, so every trunk pin sees an edge no slower than the branch stages' at ss, and the delay that the window needs comes from the delay cells at the port, each of which drives only the next. Every clock gate is placed at the centroid of its registers, and each SRAM clock pin has a buffer of its own beside it. From release 3.0 the register clock gates behind a divider gate or a clock mux hang on ``clkbuf_16`` branch stages beside it, at most 12 gates within 500 um on each, so that each gate starts a root of its own. The tree stage balances every root of the trunk to the latest with pad cells, the roots behind each mux first among themselves, so a gate takes the place of the pad cells that a free root of its domain needs. The muxes' clk_core inputs take the trunk's first stage, since in shift each passes clk_core to a tree of about 2 ns with gates in it. The tree is built and judged on wires calibrated to the extraction (see the run record "Clock trees inside the insertion window"), so the tree stage refuses a tree that misses the targets, and a scripted ECO on the routed layout trims the trunk on sign-off's extraction. A buffer tree at ff runs at about 0.37 of its ss delay, and no cell of the kit keeps more than 0.44 of its ss delay at ff, so a clk_core tree inside 3.0 to 3.5 ns at ss misses the 3.0 ns floor at ff (R2; run record "Clock insertion at the fast corner"). The latency script checks both corners, and that miss stays listed with its figure.
 
 The SRAM views are typical-only (tt, 1.8 V, 25 C), and every one of their tables is flat across the input slew, so they model no dependence on the input edge and every SRAM timing figure is an estimate. Every SRAM input pin, the clock pins included, is held to the views' default limit of 0.5 ns at every corner.
 
