@@ -43,3 +43,5 @@ release_2_0,GDS,1.586,0.000,0.048,0,0,609396
 eco_stratum,GDS,1.586,0.000,0.048,n/a,0,609396
 release_2_1,GDS,1.586,0.000,0.048,n/a,0,609396
 fold_2_1_synth,synthesis,0.040,n/a,n/a,n/a,n/a,481594
+gating_synthesis,synthesis,0.007,n/a,n/a,n/a,n/a,455483
+release_3_0,GDS,0.479,0.000,0.064,0,0,580744
