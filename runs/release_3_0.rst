@@ -54,6 +54,19 @@ Sign-off
 
 The project's checks passed but the clock report: crossings with the clock-gating checks, the scan shift simulation through every chain, the floorplan check (48 passed, start 44.56%), the spare check (3,122 passed), the four-state reset check on the synthesized, placed and routed netlists, the window-time simulation and the 27 bench runs in the simulator.
 
+Clock trees at the tree stage
+-----------------------------
+
+The tree stage judges the trees on wires calibrated to the extraction, before routing, and stops on a miss. In this run it read, at ss::
+
+   cts: clk_core insertion  3.241 to  3.430 ns, mean  3.339 ns, skew 0.189 ns, clock-pin slew 0.196 ns
+   cts: clk_div2 insertion  3.240 to  3.455 ns, mean  3.349 ns, skew 0.214 ns, clock-pin slew 0.163 ns
+   cts: clk_div4 insertion  3.242 to  3.418 ns, mean  3.325 ns, skew 0.177 ns, clock-pin slew 0.185 ns
+   cts: clk_rx   insertion  1.822 to  2.012 ns, mean  1.903 ns, skew 0.189 ns, clock-pin slew 0.196 ns
+   cts: hclk     insertion  1.530 to  1.609 ns, mean  1.579 ns, skew 0.080 ns, clock-pin slew 0.172 ns
+
+So clk_core lay inside 3.0 to 3.5 ns and the divided clocks below 4.0 ns with means within 0.01 ns of clk_core's before any wire was routed. The first try of the stage on the gated netlist failed its window (clk_core 3.699 to 3.873 ns before the delay cells): the rx mux's roots, with gates behind them, were 2.0 ns deep, and the mux hung on a branch stage, so in shift its sinks read 3.84 ns and every other root was padded to them. The muxes now take the trunk's first stage. The routed layout then read clk_core at 3.118 to 3.304 ns on sign-off's extraction.
+
 Before and after
 ----------------
 
