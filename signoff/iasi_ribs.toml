@@ -17,12 +17,12 @@ plusargs = ["+test=st15_challenger", "+test=st15_alternate", "+test=lost_challen
 
 # Checks that the register clock gates need, in a bench of their own beside the locked one: an
 # access in the first cycle after each reset, a round started right after rst_core_n, the
-# per-round clears, and the gates in capture
+# per-round clears, the gates in capture, and switch-record reads at the edge of the update
 [[extra_bench]]
 top = "tb_gating"
 files = ["tb/ribs_bench_pkg.sv", "tb/tb_gating.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_first_access", "+test=first_round_after_reset", "+test=per_round_clears", "+test=scan_enable_hold"]
+plusargs = ["+test=reset_first_access", "+test=first_round_after_reset", "+test=per_round_clears", "+test=scan_enable_hold", "+test=record_edge"]
 
 # Each term of release 2.1 put back as in release 2.0, which the second bench must catch. The
 # bench check runs only the description's twelve, so each fault runs the second bench's runs in

@@ -430,7 +430,9 @@ module tb_gating;
 
   assign ahb_hready = ahb_hreadyout;
 
-  int transfers = 0;
+  int  transfers = 0;
+  real address_time = 0.0;
+  real transfer_end = 0.0;
 
   // The slave's outputs change on rising edges, so they are read at the falling edge
   task automatic bus_transfer(bit write, logic [12:0] addr, logic [31:0] wdata,
@@ -455,6 +457,7 @@ module tb_gating;
     end
     @(posedge bus_clock);
     #1;
+    address_time = $realtime - 1.0;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_haddr = 13'($urandom);
@@ -498,6 +501,7 @@ module tb_gating;
     @(posedge bus_clock);
     #1;
     ahb_hwdata = $urandom;
+    transfer_end = $realtime;
   endtask
 
   task automatic read_reg(logic [12:0] addr, output logic [31:0] value, output bit ok);
@@ -1396,6 +1400,268 @@ module tb_gating;
   endtask
 
   // ------------------------------------------------------------------
+  // Record reads at the update edge
+
+  // clk_core edge count at a time, and the hclk edge number of a time on the hclk grid
+  function automatic longint core_at(real t);
+    return longint'($floor((t - CORE_OFFSET) / 12.5)) + 1;
+  endfunction
+
+  function automatic longint hclk_at(real t);
+    return longint'($floor((t - HCLK_OFFSET) / HCLK_PERIOD + 0.5)) + 1;
+  endfunction
+
+  function automatic real hclk_time(longint j);
+    return HCLK_OFFSET + HCLK_PERIOD * real'(j - 1);
+  endfunction
+
+  // Tag dpll_phase_err with the clk_core edge count while the latency is measured
+  bit tag_phase_err = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (tag_phase_err) begin
+      #1;
+      dpll_phase_err = 24'(core_cycle);
+    end
+  end
+
+  // Edge of the last DPLL output change and of each source's last event
+  longint      update_cycle = 0;
+  longint      update_edges = 0;
+  logic [36:0] update_last = 37'd0;
+  longint      event_cycle [16];
+
+  always @(negedge clk_core) begin
+    if (rst_core_n && !$isunknown(dpll_now()) && dpll_now() != update_last) begin
+      update_cycle = core_cycle;
+      update_edges = core_edges;
+      update_last = dpll_now();
+    end
+    if (rst_core_n && evt_valid === 1'b1 && !$isunknown(evt_source))
+      event_cycle[evt_source] = core_cycle;
+  end
+
+  // Serve edge of a read, less the clk_core edge count at its address edge. It depends on the hclk
+  // edge mod 5 and on the hclk cycles since the last transfer ended, because the bridge's handshake
+  // is still returning for a few cycles after a transfer.
+  localparam int GAPS = 10;
+
+  longint serve_latency [5][GAPS];
+  bit     latency_known [5][GAPS];
+  int     read_span = 0;
+  longint latency_most = 0;
+
+  function automatic int latency_gap(real address, real last_end);
+    longint gap;
+    gap = hclk_at(address) - hclk_at(last_end);
+    return gap >= GAPS ? GAPS - 1 : int'(gap);
+  endfunction
+
+  typedef struct {
+    logic [12:0] addr;
+    longint      served;
+    logic [31:0] value;
+  } record_read_t;
+
+  record_read_t record_reads [$];
+
+  // Measure the latency with DPLL_STATUS. A value set on the pins after edge e is taken at the
+  // next clk_div4 edge e + 1, held to e + 5, and so returned by a read served at e + 5.
+  task automatic measure_latency();
+    int known;
+    tag_phase_err = 1'b1;
+    wait_core(8);
+    for (int i = 0; i < 320; i++) begin
+      logic [31:0] value;
+      longint start;
+      longint address;
+      longint tag;
+      longint served;
+      real last_end;
+      int phase;
+      int gap;
+      repeat ($urandom_range(9)) @(posedge hclk);
+      start = hclk_at($realtime);
+      last_end = transfer_end;
+      read_ok(REG_DPLL_STATUS, value);
+      read_span = int'(hclk_at($realtime) - start) > read_span ? int'(hclk_at($realtime) - start) : read_span;
+      address = core_at(address_time);
+      tag = address + longint'(signed'(24'(value[23:0] - 24'(address))));
+      served = tag + 5;
+      phase = int'(hclk_at(address_time) % 5);
+      gap = latency_gap(address_time, last_end);
+      if (!latency_known[phase][gap]) begin
+        serve_latency[phase][gap] = served - address;
+        latency_known[phase][gap] = 1'b1;
+        latency_most = served - address > latency_most ? served - address : latency_most;
+      end else begin
+        check(serve_latency[phase][gap] == served - address,
+              $sformatf("DPLL_STATUS read at hclk phase %0d, gap %0d, served %0d edges after its address edge, %0d before",
+                        phase, gap, served - address, serve_latency[phase][gap]));
+      end
+    end
+    tag_phase_err = 1'b0;
+    #1;
+    dpll_phase_err = 24'h5A3C96;
+    known = 0;
+    for (int k = 0; k < 5; k++)
+      for (int g = 0; g < GAPS; g++)
+        known += latency_known[k][g];
+    for (int k = 0; k < 5; k++)
+      note($sformatf("read latency at hclk phase %0d by gap 2 to 9: %0d %0d %0d %0d %0d %0d %0d %0d", k,
+                     serve_latency[k][2], serve_latency[k][3], serve_latency[k][4], serve_latency[k][5],
+                     serve_latency[k][6], serve_latency[k][7], serve_latency[k][8], serve_latency[k][9]));
+    note($sformatf("latency known for %0d phase and gap pairs, up to %0d hclk cycles a read", known, read_span));
+  endtask
+
+  task automatic record_read(logic [12:0] addr);
+    record_read_t entry;
+    real last_end;
+    int phase;
+    int gap;
+    last_end = transfer_end;
+    read_ok(addr, entry.value);
+    phase = int'(hclk_at(address_time) % 5);
+    gap = latency_gap(address_time, last_end);
+    check(latency_known[phase][gap], $sformatf("no latency measured at hclk phase %0d, gap %0d", phase, gap));
+    entry.addr = addr;
+    entry.served = core_at(address_time) + serve_latency[phase][gap];
+    record_reads.push_back(entry);
+  endtask
+
+  // Read slot k back to back around the predicted update edge, with one read placed at that edge
+  task automatic read_around_update(int k, longint predicted);
+    longint target_hclk;
+    longint last_end_hclk;
+    longint first_hclk;
+    int count;
+    bit found;
+    wait_until(predicted - 120);
+    record_reads.delete();
+
+    // Read before it, SWITCH_SEL and SWITCH_TIME in turn
+    count = 0;
+    while (core_at($realtime + HCLK_PERIOD * real'(2 * read_span)) + latency_most < predicted) begin
+      record_read((count % 2 == 0 ? REG_SWITCH_SEL : REG_SWITCH_TIME) + 13'(8 * k));
+      count++;
+    end
+
+    // Find the first address edge whose read is served at the predicted edge
+    last_end_hclk = hclk_at(transfer_end);
+    first_hclk = hclk_at($realtime) + 2;
+    found = 1'b0;
+    for (target_hclk = first_hclk; target_hclk < first_hclk + 4 * read_span; target_hclk++) begin
+      int phase;
+      int gap;
+      phase = int'(target_hclk % 5);
+      gap = target_hclk - last_end_hclk >= GAPS ? GAPS - 1 : int'(target_hclk - last_end_hclk);
+      if (latency_known[phase][gap] && core_at(hclk_time(target_hclk)) + serve_latency[phase][gap] == predicted) begin
+        found = 1'b1;
+        break;
+      end
+    end
+    check(found, $sformatf("no hclk edge gives a read served at clk_core edge %0d", predicted));
+
+    // Read at it, then after it
+    while (hclk_at($realtime) < target_hclk - 2)
+      @(posedge hclk);
+    #1;
+    record_read(REG_SWITCH_TIME + 13'(8 * k));
+    for (int i = 0; i < 6; i++)
+      record_read((i % 2 == 0 ? REG_SWITCH_SEL : REG_SWITCH_TIME) + 13'(8 * k));
+  endtask
+
+  // Each read up to the update edge returns the old slot, each later read the new one
+  task automatic check_update_reads(string what, int k, logic [31:0] old_select, logic [31:0] old_time,
+                                    logic [31:0] new_select, logic [31:0] new_time);
+    int at_edge;
+    int moves [2];
+    logic [31:0] last [2];
+    bit seen [2];
+    at_edge = 0;
+    moves = '{0, 0};
+    seen = '{1'b0, 1'b0};
+    foreach (record_reads[i]) begin
+      record_read_t entry;
+      bit is_time;
+      logic [31:0] expected;
+      entry = record_reads[i];
+      is_time = entry.addr[2];
+      expected = entry.served <= update_cycle ? (is_time ? old_time : old_select) : (is_time ? new_time : new_select);
+      check((entry.served - update_cycle) % 4 == 0,
+            $sformatf("%s: read served at clk_core edge %0d, off the clk_div4 grid of the update at %0d", what, entry.served, update_cycle));
+      check(entry.value === expected,
+            $sformatf("%s: %04h served %0d clk_div4 edges from the update read %08h, expected %08h (%s)", what, entry.addr,
+                      (entry.served - update_cycle) / 4, entry.value, expected, entry.served <= update_cycle ? "old" : "new"));
+      if (entry.served == update_cycle)
+        at_edge++;
+      if (seen[is_time] && entry.value !== last[is_time])
+        moves[is_time]++;
+      last[is_time] = entry.value;
+      seen[is_time] = 1'b1;
+    end
+    check(at_edge > 0, $sformatf("%s: no read of slot %0d served at the update edge", what, k));
+    check(moves[1] == 1, $sformatf("%s: SWITCH_TIME[%0d] changed %0d times in the reads", what, k, moves[1]));
+    check(moves[0] == (old_select != new_select), $sformatf("%s: SWITCH_SEL[%0d] changed %0d times in the reads", what, k, moves[0]));
+    note($sformatf("%s: slot %0d read %0d times, %0d at the update edge, SWITCH_TIME %08h to %08h",
+                   what, k, record_reads.size(), at_edge, old_time, new_time));
+  endtask
+
+  // Four changes, so that every slot is written once, slot 1 first
+  task automatic test_record_edge();
+    longint lead;
+    int lead_offset;
+    lead_offset = 3;
+    void'($value$plusargs("lead_offset=%d", lead_offset));
+    bring_up();
+    check_phased("power-on");
+    measure_latency();
+    write_table();
+    hyst = 1;
+    min_count = 2;
+    write_ctrl(1'b1);
+    lead = 13 * search_cycles + lead_offset;
+
+    for (int round = 1; round <= 4; round++) begin
+      string what;
+      int k;
+      logic [31:0] old_select;
+      logic [31:0] old_time;
+      longint predicted;
+      what = $sformatf("round %0d", round);
+      wait_round_start();
+      if (round == 4)
+        write_ctrl(1'b0);
+
+      // Lose every source in even rounds, so that each round changes the selection
+      wait_until(lookups_done());
+      check(event_cycle[2] > round_seen - 2000, $sformatf("%s: no event from source 2", what));
+      if (round % 2 == 1) begin
+        write_threshold(0, THRESHOLD_NEVER);
+        write_threshold(1, THRESHOLD_NEVER);
+        write_control(2, table_control[2] & ~32'd1);
+      end else begin
+        write_threshold(0, case_table[1]);
+        write_threshold(1, case_table[16 + 1]);
+        write_control(2, table_control[2] | 32'd1);
+      end
+
+      // Read the slot of the next change around its update, then settle the round
+      k = (switch_count + 1) % 4;
+      old_select = {27'd0, slot_select[k]};
+      old_time = slot_time[k];
+      predicted = event_cycle[2] + lead;
+      read_around_update(k, predicted);
+      wait_core(40);
+      note($sformatf("%s: update at clk_core edge %0d, %0d after the event of source 2, predicted %0d",
+                     what, update_cycle, update_cycle - event_cycle[2], predicted));
+      settle_round(what, round == 4);
+      check(switch_count == round, $sformatf("%s: %0d changes, expected %0d", what, switch_count, round));
+      check_update_reads(what, k, old_select, old_time, {27'd0, slot_select[k]}, slot_time[k]);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Watchdog and main
 
   real watchdog_us = 0.0;
@@ -1415,6 +1681,7 @@ module tb_gating;
       "reset_first_access": watchdog_us = 1500.0;
       "first_round_after_reset": watchdog_us = 1500.0;
       "per_round_clears": watchdog_us = 4000.0;
+      "record_edge": watchdog_us = 3000.0;
       default: watchdog_us = 1500.0;
     endcase
     case (test_name)
@@ -1422,6 +1689,7 @@ module tb_gating;
       "first_round_after_reset": test_first_round_after_reset();
       "per_round_clears": test_per_round_clears();
       "scan_enable_hold": test_scan_enable_hold();
+      "record_edge": test_record_edge();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     note($sformatf("%0d transfers, %0d events", transfers, event_total));
