@@ -7,7 +7,7 @@ Release 3.0 is a new layout from synthesis whose job is power: every group of at
 * Sign-off gave SIGNOFF PASS. The project's checks failed only on the clock report's ff window (design review R2), the one open item, so ``make signoff`` exited 2.
 * ``make handoff`` built the views and passed every check: ``check_views`` with no failed check (the netlist view holds 40,270 cells with the six SRAMs), ``handoff_compare`` with every session within 0.4 ps of sign-off's slack, and ``handoff_standalone`` with no failed reading.
 
-Later commits change only documents, excerpts, ``runs/signoff.csv``'s rows of the removed 2.1 configuration, the landing checks' gating proof (which now proves the gated RTL alone, since the direct netlist proofs gave no answer) and ``tools/``, none of which a layout or sign-off stage reads. The landing checks (``.ci/run``) passed on a clean clone of ``c6e5216`` in 23 min 35 s, while this ``make signoff`` ran beside them.
+Later commits change only documents, excerpts, ``runs/signoff.csv``'s rows of the removed 2.1 configuration, the landing checks' gating proof (which now proves the gated RTL alone, since the direct netlist proofs gave no answer) and ``tools/``, none of which a layout or sign-off stage reads. The landing checks (``.ci/run``) passed on a clean clone of ``c6e5216`` in 23 min 35 s, while this ``make signoff`` ran beside them. The gating bench then gained a fifth run, ``record_edge`` (commit ``5ca69fa``), which reads the switch-record slot being written at the edge of the update and catches this run's surviving mutant 6; on a clean clone of that commit the landing checks passed in 19 min 31 s with mutants at 90% and 90%.
 
 Sign-off
 --------
