@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Release 2.1 RTL for the gating proof
+# Earlier release's RTL for the equivalence proofs
 
 import argparse
 import hashlib
@@ -7,8 +7,9 @@ import pathlib
 import shutil
 import sys
 
-parser = argparse.ArgumentParser(description="Assemble the release 2.1 RTL from its kept files and the unchanged files of rtl/")
-parser.add_argument("kept", help="folder with files.sha256 and the kept copies of the files that changed since 2.1")
+parser = argparse.ArgumentParser(description="Assemble an earlier release's RTL from its kept files and the unchanged files of rtl/")
+parser.add_argument("kept", help="folder with files.sha256 and the kept copies of the files that changed since that release")
+parser.add_argument("--release", default="2.1", help="release name for the messages")
 parser.add_argument("--out", required=True, help="folder to write rtl/ and files.txt into")
 arguments = parser.parse_args()
 
@@ -18,7 +19,7 @@ manifest = kept / "files.sha256"
 if not manifest.exists():
     sys.exit(f"golden rtl: no {manifest}")
 
-# Check each file against its 2.1 digest
+# Check each file against its release digest
 rows = [line.split() for line in manifest.read_text().splitlines() if line.strip()]
 (out / "rtl").mkdir(parents=True, exist_ok=True)
 written = []
@@ -36,7 +37,7 @@ for digest, name in rows:
         continue
     actual = hashlib.sha256(source.read_bytes()).hexdigest()
     if actual != digest:
-        print(f"golden rtl: {source} differs from the 2.1 digest of {name}; keep the 2.1 copy in {kept}")
+        print(f"golden rtl: {source} differs from the {arguments.release} digest of {name}; keep the {arguments.release} copy in {kept}")
         failed += 1
         continue
     target = out / "rtl" / pathlib.Path(name).name
@@ -48,4 +49,4 @@ for digest, name in rows:
 if failed:
     sys.exit(f"golden rtl: {failed} of {len(rows)} files failed")
 (out / "files.txt").write_text(" ".join(written) + "\n")
-print(f"golden rtl: {len(rows)} files of release 2.1 in {out}/rtl, {taken['kept']} kept copies and {taken['rtl']} unchanged in rtl/")
+print(f"golden rtl: {len(rows)} files of release {arguments.release} in {out}/rtl, {taken['kept']} kept copies and {taken['rtl']} unchanged in rtl/")
