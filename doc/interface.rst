@@ -1,7 +1,7 @@
 Iasi-RIBS interface specification
 =================================
 
-This document gives everything that is seen at the block's ports and registers. The function behind it is in the specification (``doc/plan.rst``). Times are at the slow corner, counted from the mean clock arrival at the port registers.
+This document gives everything that is seen at the block's ports and registers. The function behind it is in the specification (``doc/plan.rst``). Times are at the slow corner, counted from the mean clock arrival at the port registers. The block runs at one of two speed grades, 80 MHz and 100 MHz (specification, section Speed grades). Port budgets are in ns and are the same at both. Every time figure at the registers and at ``evt_offset`` and ``dpll_steer`` is in clk_core cycles or 1/16 of one, so its unit in ns follows the grade: 1/16 cycle is 0.78125 ns at 80 MHz and 0.625 ns at 100 MHz.
 
 Ports
 -----
@@ -137,7 +137,7 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 f
    * - Port
      - Description
    * - ``clk_core``
-     - 80 MHz from the DPLL-steered oscillator; 20 MHz in ``shift``
+     - 80 MHz or 100 MHz (the speed grade) from the DPLL-steered oscillator; 20 MHz in ``shift``
    * - ``clk_rx``
      - 30.72 MHz from the RF interface, asynchronous to ``clk_core``
    * - ``hclk``
@@ -251,7 +251,7 @@ Registers
      - ``CTRL``
      - RW
      - 0x0004_0200
-     - [0] RUN, [11:8] HYST, [22:16] MIN_COUNT
+     - [0] RUN, [11:8] HYST, [22:16] MIN_COUNT, [24] RATE (0: 80 MHz, 1: 100 MHz; from release 4.0)
    * - 0x00C
      - ``STATUS``
      - RO
@@ -313,7 +313,7 @@ Registers
      - 0
      - Time of that change, 16 ``core_time`` in 1/16 clk_core cycle, modulo 2^32; [3:0] read 0
 
-Addresses 0x030 to 0x03F and 0x0A0 to 0x0FF are unmapped, and bits that the table does not list read 0. ``ROUND_COUNT`` counts completed rounds and wraps. ``PHASED`` is set by the first ``div_sync`` after ``rst_core_n``. ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``, except CORE_RESETS, which is kept in hclk and reset by ``rst_hclk_n`` alone. The reset value of ``SWITCH_COUNT`` is the one read after both resets.
+Addresses 0x030 to 0x03F and 0x0A0 to 0x0FF are unmapped, and bits that the table does not list read 0. ``ROUND_COUNT`` counts completed rounds and wraps. ``RATE`` selects the constants of the speed grade at which clk_core runs (specification, section Speed grades). Write it after ``rst_core_n`` and before you set ``RUN``, in the same write or an earlier one. It is 0 after ``rst_core_n``, so write it again after every core reset. In release 3.0 and before, bit 24 of ``CTRL`` reads 0 and ignores writes. ``PHASED`` is set by the first ``div_sync`` after ``rst_core_n``. ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``, except CORE_RESETS, which is kept in hclk and reset by ``rst_hclk_n`` alone. The reset value of ``SWITCH_COUNT`` is the one read after both resets.
 
 ``SWITCH_COUNT``, ``SWITCH_SEL`` and ``SWITCH_TIME`` (k = 0 to 3) form the switch record. They exist from release 1.2, which added them by ECO, and from release 2.0 they are part of the design like every other register. In release 1.1 and before, 0x02C and 0x080 to 0x09F are unmapped too. The record, its time and the rule by which you read it are in the specification, section Switch record. The record's registers are read only, reading them has no side effect, and writes to them are ignored and complete with OKAY.
 
@@ -395,6 +395,14 @@ Collisions and order
      - The request is dropped and the transfer ends in ERROR, unless its acknowledge had already reached the hclk side, in which case it ends OKAY with the data read before the reset. A write may or may not have taken effect
    * - AHB access during ``rst_hclk_n``, or in the first cycle after it
      - During: ``ahb_hreadyout`` low, ``ahb_hresp`` high. First cycle after: ERROR ends the transfer. A new address phase in that cycle is accepted normally
+   * - A write of ``CTRL`` that changes ``RATE``, with no round running and no full window waiting
+     - The window being filled is discarded and starts again with the next sample that the writer pops, at the new rate. Its local time is formed from its new first 256 samples
+   * - A write of ``CTRL`` that changes ``RATE`` while a full window waits (the first window after a reset is often full before you write ``RATE``)
+     - The waiting window is discarded (``WINDOW_FULL`` clears), the window being filled restarts as above, and no round starts until a window at the new rate is full, about 108 us at 7.68 Msps. ``RUN`` set in the same write or later starts the first round on that window (design review G1)
+   * - A write of ``CTRL`` that changes ``RATE`` during a round
+     - The round completes on its own window with that window's rate, and every result of it uses that rate. A full window that waits is discarded, the window being filled restarts, and the next round starts with the first window full at the new rate
+   * - A write of ``CTRL`` that leaves ``RATE`` as it was
+     - No effect on the windows
    * - ``rst_rx_n`` during a fill
      - The partly filled window is discarded and restarted after the reset, and its local time is computed from its new first 256 samples
    * - ``rst_core_n`` while samples arrive

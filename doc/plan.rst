@@ -1,7 +1,7 @@
 Iasi-RIBS specification
 =======================
 
-Iasi-RIBS is the radio-interface synchronization engine of a small-cell timing chip. It searches the downlink of up to 16 neighbour cells for their reference symbols, measures each first-path arrival against the local timebase, and steers the chip's DPLL from the best qualified source. It is one flat sky130hd block (``sky130_fd_sc_hd``) of about 38,000 cells with six SRAM macros, signed off at 80 MHz at ss, 1.60 V, 100 C.
+Iasi-RIBS is the radio-interface synchronization engine of a small-cell timing chip. It searches the downlink of up to 16 neighbour cells for their reference symbols, measures each first-path arrival against the local timebase, and steers the chip's DPLL from the best qualified source. It is one flat sky130hd block (``sky130_fd_sc_hd``) of about 38,000 cells with six SRAM macros, signed off at 80 MHz at ss, 1.60 V, 100 C, and from release 4.0 also at 100 MHz on the same layout (see Speed grades).
 
 Port, register and memory maps are in the interface specification (``doc/interface.rst``). This document gives the function, the clocking, the resets, the floorplan and the test structure.
 
@@ -56,6 +56,46 @@ Samples enter at the west edge on ``clk_rx``, are filtered and decimated, and fi
      - hclk
      - Count of ``rst_core_n`` releases, from release 1.2
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two speed grades. The 80 MHz grade is the requirements' own. The 100 MHz grade serves a chip whose steered oscillator runs at 100 MHz. Only the clk_core period and the two divided clocks change with the grade. clk_rx, hclk and the scan shift clock are the same in both, and so are the setup uncertainties (0.375, 0.75 and 1.5 ns for clk_core, clk_div2 and clk_div4), which are 3% of the 80 MHz periods and 3.75% of the 100 MHz ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_core
+     - clk_div2
+     - clk_div4
+     - R (core cycles a sample)
+     - Window constant C
+     - 1/64 sample in 1/16 cycle
+     - 1/16 cycle
+     - ``RATE``
+   * - 80 MHz
+     - 12.5 ns
+     - 25 ns
+     - 50 ns
+     - 125/12
+     - 340,000
+     - 125/48
+     - 0.78125 ns
+     - 0
+   * - 100 MHz
+     - 10.0 ns
+     - 20 ns
+     - 40 ns
+     - 625/48
+     - 425,000
+     - 625/192
+     - 0.625 ns
+     - 1
+
+Local time counts clk_core cycles at either grade, so every time figure of the interface (``core_time``, t_window, T, ``PROP_DELAY``, ``SRC_PERIOD``, the event offset, ``DRIFT`` and the steering word) stays in clk_core cycles or 1/16 of one. At 100 MHz you therefore program ``PROP_DELAY`` and ``SRC_PERIOD`` in units of 0.625 ns. Two constants tie local time to the sample rate: R, the nominal number of core cycles in one 7.68 Msps sample, with C = R times the sum of 0 to 255 in the window time, and R/4 as the conversion of a path position from 1/64 sample to 1/16 cycle in the timing unit. ``RATE`` (``CTRL`` bit 24) selects the pair, and is 0 after ``rst_core_n``, so a block whose host never writes it runs at the 80 MHz grade.
+
+Each window carries its rate. The window writer holds the rate with which it started the window being filled, and forms that window's local time with it. When ``RATE`` differs from the rate that the writer holds, the writer takes the new rate, discards a full window that waits (it is no longer full), and restarts the window being filled with the next sample that it pops, as a reset of clk_rx does (see Windows). A round starts only with a full window of the current ``RATE``. The window that a round searches keeps its rate with its local time through every pass, and the timing unit converts each of its sources' positions with that rate, so no result mixes the constants of two rates. A round that has started always completes. Write ``RATE`` after ``rst_core_n`` and before you set ``RUN``. The interface specification gives the outcome of a write at any other time, in its section Collisions and order.
+
 Ingest
 ~~~~~~
 
@@ -84,16 +124,16 @@ The Gray code of ``core_time`` is registered on clk_core, one cycle behind the c
 
    stamp = \left( \lfloor l(c + 4 T_{rx}) \rfloor - 1 \right) \bmod 2^{32}
 
-and on average a stamp is L = 4 T_rx / T_core - 1.5 cycles later than the local time of the capture (8.917 cycles, 142.7 units of 1/16 cycle, at 80 MHz and 30.72 MHz). The newest input of decimated sample j (counted from 0 after a reset of clk_rx) is input sample 4j + 3, counted among the inputs with ``rx_valid`` high.
+and on average a stamp is L = 4 T_rx / T_core - 1.5 cycles later than the local time of the capture (8.917 cycles, 142.7 units of 1/16 cycle, at 80 MHz and 30.72 MHz, and 11.521 cycles, 184.3 units, at 100 MHz). The newest input of decimated sample j (counted from 0 after a reset of clk_rx) is input sample 4j + 3, counted among the inputs with ``rx_valid`` high.
 
 The stamp crosses to clk_div2 with its sample, and the window writer computes the window's local time from the stamps of the window's first 256 samples, in 1/16 clk_core cycle (0.78125 ns):
 
 .. math::
 
    S = \sum_{i=0}^{255} \left( (stamp_i - stamp_0) \bmod 2^{32} \right), \qquad
-   t_{window} = \left( 16 \, stamp_0 + \left\lfloor \frac{S - 340000}{16} \right\rfloor \right) \bmod 2^{32}
+   t_{window} = \left( 16 \, stamp_0 + \left\lfloor \frac{S - C}{16} \right\rfloor \right) \bmod 2^{32}
 
-340,000 is R times the sum of 0 to 255, with R = 125/12 clk_core cycles a sample, the ratio of 80 MHz to 7.68 Msps. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2). With ``rx_valid`` high in every clk_rx cycle a difference is below 2,700 at any rate within 1% of the nominal ones. S is 20 bits wide and exact while every difference is below 4,096, that is while the first 256 samples arrive within 4,096 clk_core cycles (51.2 us), which ``rx_valid`` high in two clk_rx cycles of three still gives. An assertion checks that bound. The floor is arithmetic. Averaging 256 stamps takes out their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
+C is R times the sum of 0 to 255 at the window's rate (see Speed grades): 340,000 with R = 125/12, the ratio of 80 MHz to 7.68 Msps, and 425,000 with R = 625/48 at 100 MHz. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2). With ``rx_valid`` high in every clk_rx cycle a difference is below 2,700 at 80 MHz and below 3,400 at 100 MHz, at any rate within 1% of the nominal ones. S is 20 bits wide and exact while it stays below 2^20. ``rx_valid`` must be high in at least two clk_rx cycles of three, at either grade. At that lowest duty the first 256 samples span 1,530 clk_rx cycles, 3,984 core cycles at 80 MHz and 4,980 at 100 MHz, and S is about 510,000 and 637,000. An assertion checks that no difference reaches 2^20 and that S never passes 2^20 - 1 (design review G4). The floor is arithmetic. Averaging 256 stamps takes out their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
 
 Accuracy. With rx_valid high in every clk_rx cycle, R_true = 4 T_rx / T_core the true ratio and its relative error epsilon = R_true / R - 1 within 800 ppm, a path at position tau samples in the window (tau = pos / 64, see Timing and log) is reported within
 
@@ -101,7 +141,7 @@ Accuracy. With rx_valid high in every clk_rx cycle, R_true = 4 T_rx / T_core the
 
    |T - T_{true}| \le 16 \, |\tau - 127.5| \, R \, |\varepsilon| + 2
 
-units of 1/16 cycle, where T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. The first term is the cost of the nominal R (under 0.25 cycle at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
+units of 1/16 cycle, where T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. R is the grade's, and the first term is the cost of the nominal R (0.21 cycle at 80 MHz and 0.26 cycle at 100 MHz, at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
 
 No sample whose stamp can come from a cleared or settling count is accepted. The FIFO accepts samples only from the fourth clk_rx edge after the later of the two releases as clk_rx sees them (``rst_rx_n`` and ``rst_core_n``, each through its synchronizer), so every stamp in a window comes from one run of ``core_time``.
 
@@ -111,6 +151,8 @@ Windows
 A window is 512 + 4N consecutive samples (832 at N = 80), stored two samples a word: sample 2w in bits 15:0 of word w and sample 2w+1 in bits 31:16, with I in the upper byte of each half and Q in the lower byte. The window's local time is t_window above.
 
 The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill with the sample after the one popped on the swap edge. After reset buffer 0 fills first, and only one full window ever waits, so the local time of every window after the first depends on when the rounds start. Read it from ``WINDOW_TS``. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) ends, the partly filled window is discarded and restarted, and its local time is computed again from its new first 256 samples (R10). A full window that waits, the read buffer and their local times are kept.
+
+A change of ``RATE`` restarts the window being filled in the same way, and also discards a full window that waits, since its local time was formed at the other rate (see Speed grades, design review G1).
 
 Correlation
 ~~~~~~~~~~~
@@ -127,7 +169,7 @@ A pass streams samples pN to pN + 510 + N through the sample chain, one per core
 
 The unload registers shift towards ``ribs_peak`` one lane per clk_div2 cycle, lane N - 1 (offset pN) first, so the peak unit receives the offsets of a source in ascending order, 0 to 4N - 1, across its four passes. The unload of one pass overlaps the next pass.
 
-A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not, so a round has a fixed length. The correlator starts a round when the ``RUN`` bit is set and a full window is waiting, and a round that has started always completes its 64 passes, and a round takes at most 64 (512 + N) + 1,024 core cycles (38,912 at N = 80). The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
+A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not, so a round has a fixed length. The correlator starts a round when the ``RUN`` bit is set and a full window of the current ``RATE`` is waiting, and a round that has started always completes its 64 passes, and a round takes at most 64 (512 + N) + 1,024 core cycles (38,912 at N = 80). The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
 
 First path and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,9 +191,10 @@ For a source whose search found a path at position pos = 64 tau + f (in 1/64 sam
 
 .. math::
 
-   T = t_{window} + \left\lfloor \frac{125 \, pos + 24}{48} \right\rfloor - PROP\_DELAY
+   T = t_{window} + \left\lfloor \frac{125 \, pos + 24}{48} \right\rfloor - PROP\_DELAY \quad (80 \, \mathrm{MHz}), \qquad
+   T = t_{window} + \left\lfloor \frac{625 \, pos + 96}{192} \right\rfloor - PROP\_DELAY \quad (100 \, \mathrm{MHz})
 
-where t_window is the local time of the window that the source was searched in, and 125/48 converts 1/64 sample to 1/16 cycle at the nominal R. ``PROP_DELAY`` is in 1/16 cycle too. T wraps every 2^32 / 16 cycles (3.36 s). The window's local time travels with the source's passes, so the last source of a round, whose result comes after the buffers have swapped, is timed against its own window (R6).
+where t_window is the local time of the window that the source was searched in, and 125/48 or 625/192 converts 1/64 sample to 1/16 cycle at the nominal R of that window's rate. ``PROP_DELAY`` is in 1/16 cycle too. T wraps every 2^32 / 16 cycles (3.36 s). The window's local time travels with the source's passes, so the last source of a round, whose result comes after the buffers have swapped, is timed against its own window (R6).
 
 The timing unit writes T into the source's next log entry and sends an event (``evt_offset`` = T, ``evt_source`` = s, ``evt_valid`` for one core cycle). A search that finds no path writes nothing and sends no event. ``ENABLE`` and ``STRATUM`` play no part in this, so a disabled source, or from release 2.1 a source of stratum 15, is logged and sent as an event whenever its search finds a path. The log keeps the last 64 arrivals of each source in a circular buffer, with a 6-bit write pointer and an entry count (0 to 64) for each source. Both are cleared by ``rst_core_n``.
 
@@ -576,13 +619,16 @@ Sizes and margins
      - 64 (512 + N) + 1,024
    * - Window fill
      - 108 us at N = 80
-     - 832 samples at 7.68 Msps, well inside the 486 us round
+     - 832 samples at 7.68 Msps, well inside the 486 us round at 80 MHz and the 389 us round at 100 MHz
    * - Arrival wrap
-     - 3.36 s
-     - 2^32 units of 1/16 cycle at 80 MHz
+     - 3.36 s at 80 MHz, 2.68 s at 100 MHz
+     - 2^32 units of 1/16 cycle
    * - Window local-time sum
      - 20 bits
-     - 256 differences below 4,096; below 2,700 (255 R = 2,656 plus quantization) with ``rx_valid`` high in every cycle
+     - S below 2^20 = 1,048,576. At the lowest ``rx_valid`` duty (two cycles in three) S is about 510,000 at 80 MHz and 637,000 at 100 MHz. With ``rx_valid`` high in every cycle each difference is below 2,700 at 80 MHz (255 R = 2,656 plus quantization) and 3,400 at 100 MHz (255 R = 3,320)
+   * - Window constant
+     - 20 bits
+     - C = R x 32,640: 340,000 at 80 MHz, 425,000 at 100 MHz
    * - Fit widths
      - m 17 bits, n 23, sum of n 28, sum of n^2 50, r 38 signed, sum of r 43 signed, sum of n r 49 signed; numerator below 2^55, denominator below 2^56
      - P of 2^16 or more and gaps below 2^32 give m below 1.5 x 2^16, n_i below 63 m, abs(r_i) at most i P/2, and n_i abs(r_i) at most i^2 (2^31 + P/4); so 256 times the numerator fits a signed 64-bit dividend
