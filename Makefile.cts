@@ -32,9 +32,9 @@ $(CTS)/5_place.odb: $(CTS_INPUT).odb
 define cts_stage
 $(1): $(CTS)/$(2).odb
 $(CTS)/$(2).odb: private FLOW_THREADS := $(CTS_THREADS)
-$(CTS)/$(2).odb: $(call cts_sum,$(3)) $(SRAM_LIBS)
+$(CTS)/$(2).odb: $(call cts_sum,$(3) $(GRADE_SETTINGS)) $(SRAM_LIBS)
 	@mkdir -p $(CTS)/logs
-	CTS_STEP=$(5) FLOW_PREVIOUS=$(CTS)/$(4) FLOW_STAGE=$(CTS)/$(2) \
+	CORE_PERIOD=$(LAYOUT_CORE_PERIOD) CTS_STEP=$(5) FLOW_PREVIOUS=$(CTS)/$(4) FLOW_STAGE=$(CTS)/$(2) \
 	    $$(RUN_LAYOUT) -log $(CTS)/logs/$(2).log flow/$(6).tcl > /dev/null 2>&1 \
 	    || { tail -30 $(CTS)/logs/$(2).log; exit 1; }
 	@grep -E "^(scan stitch|cts):" $(CTS)/logs/$(2).log || true

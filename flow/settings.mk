@@ -16,6 +16,8 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
 # The SRAMs have a typical view only; the flow reads a run-time copy of it.
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(FLOW)/lib/$(sram)_TT_1p8V_25C.lib)
 
-# Constraints
+# Constraints, and the speed grade at which the layout stages read them
+GRADE_SETTINGS := flow/settings/grade.mk
+include $(GRADE_SETTINGS)
 FUNC_SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
