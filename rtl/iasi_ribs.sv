@@ -119,18 +119,21 @@ module iasi_ribs #(
   );
 
   // Window buffers
+  logic        cfg_rate;
   logic        round_start;
   logic        win_full;
   logic        win_rd_en;
   logic [8:0]  win_rd_addr;
   logic [31:0] win_rd_data;
   logic [31:0] win_time;
+  logic        win_rate;
 
   ribs_window #(.LANES(LANES)) u_window (
     .scan_en       (scan_en),
     .clk_div2      (clk_div2),
     .rst_div2_n    (rst_div2_n),
     .rst_rx_div2_n (rst_rx_div2_n),
+    .cfg_rate      (cfg_rate),
     .smp_valid     (smp_valid),
     .smp_pop       (smp_pop),
     .smp_i         (smp_i),
@@ -141,7 +144,8 @@ module iasi_ribs #(
     .win_rd_en     (win_rd_en),
     .win_rd_addr   (win_rd_addr),
     .win_rd_data   (win_rd_data),
-    .win_time      (win_time)
+    .win_time      (win_time),
+    .win_rate      (win_rate)
   );
 
   // Replica memory
@@ -221,6 +225,7 @@ module iasi_ribs #(
   logic        res_found;
   logic [15:0] res_pos;
   logic [31:0] res_time;
+  logic        res_rate;
   logic        res_last;
 
   ribs_peak #(.LANES(LANES)) u_peak (
@@ -235,11 +240,13 @@ module iasi_ribs #(
     .unl_last      (unl_last),
     .par_threshold (par_threshold),
     .win_time      (win_time),
+    .win_rate      (win_rate),
     .res_toggle    (res_toggle),
     .res_source    (res_source),
     .res_found     (res_found),
     .res_pos       (res_pos),
     .res_time      (res_time),
+    .res_rate      (res_rate),
     .res_last      (res_last)
   );
 
@@ -348,6 +355,7 @@ module iasi_ribs #(
     .res_found     (res_found),
     .res_pos       (res_pos),
     .res_time      (res_time),
+    .res_rate      (res_rate),
     .res_last      (res_last),
     .tl_req        (tl_req),
     .tl_source     (tl_source),
@@ -464,6 +472,7 @@ module iasi_ribs #(
     .cfg_run         (cfg_run),
     .cfg_hyst        (cfg_hyst),
     .cfg_min_count   (cfg_min_count),
+    .cfg_rate        (cfg_rate),
     .sel_source      (sel_source),
     .sel_valid       (sel_valid),
     .holdover        (holdover),

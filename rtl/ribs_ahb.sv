@@ -49,6 +49,7 @@ module ribs_ahb #(
   output logic        cfg_run,
   output logic [3:0]  cfg_hyst,
   output logic [6:0]  cfg_min_count,
+  output logic        cfg_rate,
 
   input  logic [3:0]  sel_source,
   input  logic        sel_valid,
@@ -295,6 +296,7 @@ module ribs_ahb #(
     .cfg_run        (cfg_run),
     .cfg_hyst       (cfg_hyst),
     .cfg_min_count  (cfg_min_count),
+    .cfg_rate       (cfg_rate),
     .sel_source     (sel_source),
     .sel_valid      (sel_valid),
     .holdover       (holdover),

@@ -14,11 +14,13 @@ module ribs_peak #(
   input  logic        unl_last,
   input  logic [17:0] par_threshold,
   input  logic [31:0] win_time,
+  input  logic        win_rate,
   output logic        res_toggle,
   output logic [3:0]  res_source,
   output logic        res_found,
   output logic [15:0] res_pos,
   output logic [31:0] res_time,
+  output logic        res_rate,
   output logic        res_last
 );
 
@@ -60,6 +62,7 @@ module ribs_peak #(
   // Latch the source's own threshold and window with its first offset
   logic [17:0] threshold;
   logic [31:0] window_time;
+  logic        window_rate;
   logic [3:0]  source;
   logic        clk_first;
 
@@ -73,6 +76,7 @@ module ribs_peak #(
   always_ff @(posedge clk_first) begin
     threshold <= par_threshold;
     window_time <= win_time;
+    window_rate <= win_rate;
     source <= in_source;
   end
 
@@ -269,6 +273,7 @@ module ribs_peak #(
   always_ff @(posedge clk_publish) begin
     res_pos <= path_found ? {1'b0, path_offset, 6'd0} + {{9{fraction[6]}}, fraction} : 16'd0;
     res_time <= window_time;
+    res_rate <= window_rate;
   end
 
   // Stream checks

@@ -33,6 +33,7 @@ module ribs_regs #(
   output logic        cfg_run,
   output logic [3:0]  cfg_hyst,
   output logic [6:0]  cfg_min_count,
+  output logic        cfg_rate,
 
   input  logic [3:0]  sel_source,
   input  logic        sel_valid,
@@ -101,7 +102,8 @@ module ribs_regs #(
       case (word)
         WORD_ID:           register_value = BLOCK_ID;
         WORD_CONFIG:       register_value = {8'h0, 8'd64, 8'd16, LANE_COUNT};
-        WORD_CTRL:         register_value = {9'h0, cfg_min_count, 4'h0, cfg_hyst, 7'h0, cfg_run};
+        WORD_CTRL:         register_value = {7'h0, cfg_rate, 1'b0, cfg_min_count, 4'h0, cfg_hyst, 7'h0,
+                                             cfg_run};
         WORD_STATUS:       register_value = {round_count, 7'h0, round_active, win_full, phased,
                                              holdover, sel_valid, sel_source};
         WORD_ROUND_CYCLES: register_value = round_cycles;
@@ -138,10 +140,12 @@ module ribs_regs #(
       cfg_run <= 1'b0;
       cfg_hyst <= 4'd2;
       cfg_min_count <= 7'd4;
+      cfg_rate <= 1'b0;
     end else if (target_req && to_regs && target_write && word == WORD_CTRL) begin
       cfg_run <= target_wdata[0];
       cfg_hyst <= target_wdata[11:8];
       cfg_min_count <= target_wdata[22:16];
+      cfg_rate <= target_wdata[24];
     end
   end
 

@@ -12,6 +12,7 @@ module ribs_timing (
   input  logic        res_found,
   input  logic [15:0] res_pos,
   input  logic [31:0] res_time,
+  input  logic        res_rate,
   input  logic        res_last,
 
   output logic        tl_req,
@@ -56,11 +57,12 @@ module ribs_timing (
   logic        result_found;
   logic [15:0] result_pos;
   logic [31:0] result_time;
+  logic        result_rate;
   logic        result_last;
   logic        clk_result;
 
   // Arrival
-  logic [21:0] scaled_pos;
+  logic [24:0] scaled_pos;
   logic [16:0] path_delay;
   logic [31:0] arrival;
   logic        enabled;
@@ -100,15 +102,17 @@ module ribs_timing (
   always_ff @(posedge clk_result) begin
     result_pos <= res_pos;
     result_time <= res_time;
+    result_rate <= res_rate;
   end
 
   // Convert the path position from 1/64 sample to 1/16 cycle, rounded to nearest
-  // 125/48 is the nominal ratio of the two units. The delay is registered in the cycle after the
-  // position, long before the source table answers the lookup.
-  assign scaled_pos = 22'(result_pos[14:0]) * 22'd125 + 22'd24;
+  // The ratio of the two units is 125/48 at the window's 80 MHz rate and 625/192 at 100 MHz,
+  // both taken here over 192 so that one divider serves. The delay is registered in the cycle
+  // after the position, long before the source table answers the lookup.
+  assign scaled_pos = 25'(result_pos[14:0]) * (result_rate ? 25'd625 : 25'd500) + 25'd96;
 
   always_ff @(posedge clk_div4) begin
-    path_delay <= 17'(scaled_pos / 22'd48);
+    path_delay <= 17'(scaled_pos / 25'd192);
   end
 
   // Arrival modulo 2^32, in 1/16 cycle

@@ -7,6 +7,7 @@ module ribs_window #(
   input  logic        rst_div2_n,
   input  logic        scan_en,
   input  logic        rst_rx_div2_n,
+  input  logic        cfg_rate,
   input  logic        smp_valid,
   output logic        smp_pop,
   input  logic [7:0]  smp_i,
@@ -17,7 +18,8 @@ module ribs_window #(
   input  logic        win_rd_en,
   input  logic [8:0]  win_rd_addr,
   output logic [31:0] win_rd_data,
-  output logic [31:0] win_time
+  output logic [31:0] win_time,
+  output logic        win_rate
 );
 
   localparam int SAMPLES = 512 + 4 * LANES;
@@ -30,6 +32,7 @@ module ribs_window #(
   // The writer always fills the buffer that is not the read buffer. Buffer 1 counts as the read
   // buffer after reset, so the first window goes to buffer 0.
   logic read_buffer;
+  logic full;
   logic swap;
   logic read_target;
 
@@ -38,9 +41,28 @@ module ribs_window #(
   // Send a read sampled on the swap edge to the new read buffer
   assign read_target = read_buffer ^ swap;
 
+  // Rate of the windows
+  // The writer follows RATE one clk_div2 cycle late, and a change discards the window being
+  // filled and the full window that waits, since their times belong to the old rate. Only a full
+  // window of the current rate counts as full for a round start. The copy loads on every edge,
+  // so it needs no gate.
+  logic fill_rate;
+  logic restart;
+
+  always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
+    if (!rst_div2_n) begin
+      fill_rate <= 1'b0;
+    end else begin
+      fill_rate <= cfg_rate;
+    end
+  end
+
+  assign restart = cfg_rate ^ fill_rate;
+  assign win_full = full & ~restart;
+
   // Fill the free buffer
   // A reset of clk_rx clears only the window in progress, so a full window and the read buffer
-  // survive it.
+  // survive it. A restart drops the sample of its cycle, as that reset does.
   logic        fill_reset_n;
   logic        filling;
   logic        last_write;
@@ -51,8 +73,8 @@ module ribs_window #(
   logic        clk_store;
 
   assign fill_reset_n = rst_div2_n & rst_rx_div2_n;
-  assign start = smp_valid & ~filling & ~last_write & ~win_full;
-  assign store = smp_valid & (filling | start);
+  assign start = smp_valid & ~filling & ~last_write & ~full & ~restart;
+  assign store = smp_valid & (filling | start) & ~restart;
 
   always_ff @(posedge clk_div2 or negedge fill_reset_n) begin
     if (!fill_reset_n) begin
@@ -65,7 +87,7 @@ module ribs_window #(
   // Count the stored samples
   clock_gate #(.DRIVE(1)) u_store_gate (
     .CLK  (clk_div2),
-    .EN   (store),
+    .EN   (store | restart),
     .TE   (scan_en),
     .GCLK (clk_store)
   );
@@ -74,7 +96,7 @@ module ribs_window #(
     if (!fill_reset_n) begin
       filling <= 1'b0;
       sample_index <= '0;
-    end else if (sample_index == LAST_SAMPLE) begin
+    end else if (restart || sample_index == LAST_SAMPLE) begin
       filling <= 1'b0;
       sample_index <= '0;
     end else begin
@@ -93,6 +115,7 @@ module ribs_window #(
     .clk_div2     (clk_div2),
     .rst_n        (rst_div2_n),
     .scan_en      (scan_en),
+    .rate         (fill_rate),
     .sample_valid (store),
     .sample_first (start),
     .sample_stamp (smp_stamp),
@@ -145,11 +168,11 @@ module ribs_window #(
 
   always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
-      win_full <= 1'b0;
-    end else if (swap) begin
-      win_full <= 1'b0;
+      full <= 1'b0;
+    end else if (swap || restart) begin
+      full <= 1'b0;
     end else if (last_write) begin
-      win_full <= 1'b1;
+      full <= 1'b1;
     end
   end
 
@@ -163,8 +186,10 @@ module ribs_window #(
   always_ff @(posedge clk_swap or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
       win_time <= '0;
+      win_rate <= 1'b0;
     end else begin
       win_time <= fill_time;
+      win_rate <= fill_rate;
     end
   end
 
@@ -241,7 +266,10 @@ module ribs_window #(
     round_start |-> win_full);
 
   full_window_timed: assert property (@(posedge clk_div2) disable iff (!rst_div2_n)
-    win_full |-> fill_time_valid);
+    full |-> fill_time_valid);
+
+  start_at_current_rate: assert property (@(posedge clk_div2) disable iff (!rst_div2_n)
+    swap |-> fill_rate == cfg_rate);
 
   window_fits: assert property (@(posedge clk_div2) disable iff (!rst_div2_n)
     win_rd_en |-> win_rd_addr < 9'(SAMPLES / 2));

@@ -4,6 +4,7 @@ module ribs_window_time (
   input  logic        clk_div2,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        rate,
   input  logic        sample_valid,
   input  logic        sample_first,
   input  logic [31:0] sample_stamp,
@@ -11,8 +12,9 @@ module ribs_window_time (
   output logic [31:0] window_time
 );
 
-  // R times the sum of 0 to 255, with R = 125/12 core cycles a sample
-  localparam logic [20:0] NOMINAL_SUM = 21'd340000;
+  // R times the sum of 0 to 255, with R = 125/12 or 625/48 core cycles a sample
+  localparam logic [20:0] NOMINAL_SUM_80 = 21'd340000;
+  localparam logic [20:0] NOMINAL_SUM_100 = 21'd425000;
 
   // Count the window's first 256 samples
   logic       summing;
@@ -83,7 +85,7 @@ module ribs_window_time (
   logic signed [20:0] centred_sum;
   logic               clk_window_time;
 
-  assign centred_sum = signed'({1'b0, distance_sum}) - signed'(NOMINAL_SUM);
+  assign centred_sum = signed'({1'b0, distance_sum}) - signed'(rate ? NOMINAL_SUM_100 : NOMINAL_SUM_80);
 
   always_ff @(posedge clk_div2 or negedge rst_n) begin
     if (!rst_n) begin
