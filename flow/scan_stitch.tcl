@@ -145,43 +145,11 @@ foreach {tree root} $scan_trees {
     lassign [center [lindex $order end]] x y
 }
 
-# Give the first tree chains of its own
-# A chain that passed from clk_core into a divided clock would put a lockup latch, open in
-# clk_core's low phase, in front of a scan input that the functional mode still times against the
-# divided clock's next edge, half a clk_core period later. The first tree of the walk (clk_core)
-# therefore takes whole chains, as many as keep the longest chain shortest, and the other trees
-# share the rest.
-set first_tree [lindex $scan_trees 0]
-set first_count [llength $flops($first_tree)]
-set rest_count [expr {$flop_count - $first_count}]
-set own_chains 0
-set shortest 0
-for {set own 1} {$own < $scan_chain_count} {incr own} {
-    set rest_chains [expr {$scan_chain_count - $own}]
-    set longest [expr {max(($first_count + $own - 1) / $own, ($rest_count + $rest_chains - 1) / $rest_chains)}]
-    if {$own_chains == 0 || $longest < $shortest} {
-        set own_chains $own
-        set shortest $longest
-    }
-}
-if {$own_chains == 0} {
-    error "scan stitch: $scan_chain_count chains leave $first_tree none of its own"
-}
-set lengths {}
-foreach {size count} [list $first_count $own_chains $rest_count [expr {$scan_chain_count - $own_chains}]] {
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set length [expr {$size / ($count - $chain)}]
-        lappend lengths $length
-        incr size -$length
-    }
-}
-puts "scan stitch: $first_tree takes $own_chains chains of its own, the other trees [expr {$scan_chain_count - $own_chains}]"
-
-# Cut the walk into chains of those lengths
+# Cut the walk into chains of equal length
 set chains {}
 set first 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set length [lindex $lengths $chain]
+    set length [expr {($flop_count - $first) / ($scan_chain_count - $chain)}]
     set members [lrange $sequence $first [expr {$first + $length - 1}]]
     incr first $length
 
