@@ -297,7 +297,7 @@ The lockup latch on the clk_core to clk_div4 crossing
 
 The scan order puts it there. ``flow/scan_stitch.tcl`` walks the trees in the order clk_core, clk_div4, hclk, clk_div2, clk_rx as one nearest-neighbour sequence, each tree from the flop nearest the end of the one before, and cuts the sequence into eight chains of equal length. clk_core's 9,256 flops fill 5.65 chains, so chain 5 took clk_core's last 1,067 flops and clk_div4's first 572, and crossed wherever the clk_core walk happened to end. A crossing in the other direction, from a divided clock into clk_core, would give the same half period.
 
-The stitch now gives clk_core whole chains of its own (commit ``1c86b27``), as many as keep the longest chain shortest, and the other trees share the rest, so no chain passes between clk_core and a divided clock. The stitch stage was run alone on the 3.0 placed database in ``build/grade_timing``. The unchanged script reproduced the release's chain file exactly, and the changed one gave:
+A stitch that gives clk_core whole chains of its own (commit ``1c86b27``, as many as keep the longest chain shortest, with the other trees sharing the rest) was tried, so that no chain passes between clk_core and a divided clock. The stitch stage was run alone on the 3.0 placed database. The unchanged script reproduced the release's chain file exactly, and the changed one gave:
 
 .. list-table:: Chains on the 3.0 placement
    :header-rows: 1
@@ -322,10 +322,11 @@ Every chain starts in clk_core, clk_div2 or clk_div4 and crosses only between th
 
 The cost is a longest chain 13% longer, so a pattern load takes 1,852 shift cycles instead of 1,639. On the routed layout the crossing's worst path is then expected to be a scan input into the first clk_div4 flop of a chain, under the 5.0 ns functional budget above (+1.413 ns for ``scan_in[6]`` on 3.0), so the gain at 10 ns is about 0.25 ns rather than the 1.0 ns that the placement estimate shows.
 
+The change was reverted, and the 4.0 layout keeps the equal-length stitch. The path through the latch is not a failing class at 10 ns (+1.157 ns, above the +0.5 ns line of this record), the gain on the routed layout would be about 0.25 ns, and the cost is 13% more shift cycles for every pattern. The 4.0 crossing report at both grades shows the path again.
+
 Not checked
 -----------
 
 * The tt corner and the shift mode.
-* The new stitch beyond the stitch stage. Its tree, routing, shift timing and sign-off come with the 4.0 layout.
 * A single session with both corners in separate modes (``define_scene``). One attempt gave no paths in its ss scene and was not pursued.
 * Slacks into and out of the SRAMs rest on their typical views and are estimates.
