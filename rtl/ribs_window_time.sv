@@ -81,25 +81,49 @@ module ribs_window_time (
     distance_sum <= sample_first ? 20'd0 : distance_sum + distance[19:0];
   end
 
-  // Extrapolate from the centre of the average to sample 0, in 1/16 cycle
+  // Centre the sum a cycle before the time is formed
+  // Only the add of stamp 0 follows this register, so the subtraction is out of the path into
+  // window_time. The window is full hundreds of samples later, so the extra cycle costs nothing.
+  // A window that starts in the cycle of the last sum cancels the time, as it would one cycle later.
   logic signed [20:0] centred_sum;
-  logic               clk_window_time;
+  logic               centred;
+  logic               clk_centred;
 
-  assign centred_sum = signed'({1'b0, distance_sum}) - signed'(rate ? NOMINAL_SUM_100 : NOMINAL_SUM_80);
+  always_ff @(posedge clk_div2 or negedge rst_n) begin
+    if (!rst_n) begin
+      centred <= 1'b0;
+    end else begin
+      centred <= summed && !(sample_valid && sample_first);
+    end
+  end
+
+  clock_gate #(.DRIVE(2)) u_centred_gate (
+    .CLK  (clk_div2),
+    .EN   (summed),
+    .TE   (scan_en),
+    .GCLK (clk_centred)
+  );
+
+  always_ff @(posedge clk_centred) begin
+    centred_sum <= signed'({1'b0, distance_sum}) - signed'(rate ? NOMINAL_SUM_100 : NOMINAL_SUM_80);
+  end
+
+  // Extrapolate from the centre of the average to sample 0, in 1/16 cycle
+  logic clk_window_time;
 
   always_ff @(posedge clk_div2 or negedge rst_n) begin
     if (!rst_n) begin
       time_valid <= 1'b0;
     end else if (sample_valid && sample_first) begin
       time_valid <= 1'b0;
-    end else if (summed) begin
+    end else if (centred) begin
       time_valid <= 1'b1;
     end
   end
 
   clock_gate #(.DRIVE(2)) u_window_time_gate (
     .CLK  (clk_div2),
-    .EN   (summed),
+    .EN   (centred),
     .TE   (scan_en),
     .GCLK (clk_window_time)
   );
@@ -108,8 +132,11 @@ module ribs_window_time (
     window_time <= {first_stamp[27:0], 4'd0} + {{15{centred_sum[20]}}, centred_sum[20:4]};
   end
 
-  // Stamp spread behind the 20-bit sum
-  distance_in_range: assert property (@(posedge clk_div2) disable iff (!rst_n)
-    sample_valid && summing && !sample_first |-> distance < 32'd4096);
+  // Keep the sum exact
+  // Each distance and the running sum must stay below 2^20, which rx_valid high in two clk_rx
+  // cycles of three still allows at 100 MHz.
+  sum_in_range: assert property (@(posedge clk_div2) disable iff (!rst_n)
+    sample_valid && summing && !sample_first
+    |-> distance < 32'h0010_0000 && {1'b0, distance_sum} + {1'b0, distance[19:0]} < 21'h10_0000);
 
 endmodule
