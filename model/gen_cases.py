@@ -353,39 +353,57 @@ def generate(name, lanes, root):
 # Window local time
 
 WINDOW_TIME_CASES = 64
-CORE_PS = 12_500
 NOMINAL_RX_PS = Fraction(10 ** 12, 30_720_000)
 
 
-def clocks_with_stamp(core, rx, rx_edge, sample, value):
+def clocks_with_stamp(core, rx, rx_edge, sample, value, rate=0):
     """Clocks that give decimated sample `sample` the stamp `value`, half a cycle after that count begins."""
-    clocks = rm.Clocks(core, rx, rx_edge=rx_edge)
+    clocks = rm.Clocks(core, rx, rx_edge=rx_edge, rate=rate)
     moment = clocks.capture(sample) + 4 * clocks.rx_period
     clocks.core_edge = moment - (value + Fraction(5, 2)) * clocks.core_period
     return clocks
 
 
-def wrapping_clocks(core, rx, rx_edge, sample):
+def wrapping_clocks(core, rx, rx_edge, sample, rate=0):
     """Clocks whose core_time wraps between the stamps of samples sample - 1 and sample."""
-    return clocks_with_stamp(core, rx, rx_edge, sample - 1, (1 << 32) - 1)
+    return clocks_with_stamp(core, rx, rx_edge, sample - 1, (1 << 32) - 1, rate)
 
 
-def window_time_cases():
-    """Clocks for each window: fixed corners first, then random ratios within 1% and random phases."""
+def lowest_duty():
+    """The clk_rx cycle of each valid input with rx_valid high in two cycles of three."""
+    return [3 * (k // 2) + k % 2 for k in range(4 * rm.AVERAGED)]
+
+
+def window_time_cases(rate=0):
+    """Clocks for each window: fixed corners first, then random ratios within 1% and random phases.
+
+    At the 100 MHz grade two windows with rx_valid at its lowest duty follow the corners.
+    """
     rng = random.Random(11)
-    fast = CORE_PS * (1 - Fraction(3, 10_000))
-    slow = CORE_PS * (1 + Fraction(3, 10_000))
+    core = rm.GRADES[rate].core_period_ps
+    fast = core * (1 - Fraction(3, 10_000))
+    slow = core * (1 + Fraction(3, 10_000))
     cases = [
-        ("nominal ratio, stamp(0) 0", clocks_with_stamp(CORE_PS, NOMINAL_RX_PS, 0, 0, 0)),
-        ("nominal ratio, wrap between samples 99 and 100", wrapping_clocks(CORE_PS, NOMINAL_RX_PS, 5_000, 100)),
-        ("nominal ratio, wrap between samples 0 and 1", wrapping_clocks(CORE_PS, NOMINAL_RX_PS, 5_000, 1)),
-        ("nominal ratio, wrap between samples 254 and 255", wrapping_clocks(CORE_PS, NOMINAL_RX_PS, 5_000, 255)),
-        ("30.72 MHz at 1 ps, wrap between samples 99 and 100", wrapping_clocks(CORE_PS, 32_552, 777, 100)),
-        ("clk_core 300 ppm fast", rm.Clocks(fast, NOMINAL_RX_PS, core_edge=-rng.randrange(1 << 45))),
-        ("clk_core 300 ppm slow", rm.Clocks(slow, NOMINAL_RX_PS, core_edge=-rng.randrange(1 << 45))),
-        ("clk_rx 1% fast", rm.Clocks(CORE_PS, NOMINAL_RX_PS * Fraction(100, 101), core_edge=-rng.randrange(1 << 45))),
-        ("clk_rx 1% slow, wrap between samples 200 and 201", wrapping_clocks(CORE_PS, NOMINAL_RX_PS * Fraction(101, 100), 99, 201)),
+        ("nominal ratio, stamp(0) 0", clocks_with_stamp(core, NOMINAL_RX_PS, 0, 0, 0, rate), None),
+        ("nominal ratio, wrap between samples 99 and 100", wrapping_clocks(core, NOMINAL_RX_PS, 5_000, 100, rate), None),
+        ("nominal ratio, wrap between samples 0 and 1", wrapping_clocks(core, NOMINAL_RX_PS, 5_000, 1, rate), None),
+        ("nominal ratio, wrap between samples 254 and 255", wrapping_clocks(core, NOMINAL_RX_PS, 5_000, 255, rate), None),
+        ("30.72 MHz at 1 ps, wrap between samples 99 and 100", wrapping_clocks(core, 32_552, 777, 100, rate), None),
+        ("clk_core 300 ppm fast", rm.Clocks(fast, NOMINAL_RX_PS, core_edge=-rng.randrange(1 << 45), rate=rate), None),
+        ("clk_core 300 ppm slow", rm.Clocks(slow, NOMINAL_RX_PS, core_edge=-rng.randrange(1 << 45), rate=rate), None),
+        ("clk_rx 1% fast", rm.Clocks(core, NOMINAL_RX_PS * Fraction(100, 101), core_edge=-rng.randrange(1 << 45), rate=rate),
+         None),
+        ("clk_rx 1% slow, wrap between samples 200 and 201",
+         wrapping_clocks(core, NOMINAL_RX_PS * Fraction(101, 100), 99, 201, rate), None),
     ]
+    if rate:
+        cases += [
+            ("rx_valid two cycles in three, clk_rx 1% slow",
+             rm.Clocks(core, NOMINAL_RX_PS * Fraction(101, 100), core_edge=-rng.randrange(1 << 45), rate=rate),
+             lowest_duty()),
+            ("rx_valid two cycles in three, wrap inside the window",
+             wrapping_clocks(core, NOMINAL_RX_PS, 3_000, 129, rate), lowest_duty()),
+        ]
     while len(cases) < WINDOW_TIME_CASES:
         ratio = 1 + Fraction(rng.randrange(-10_000, 10_001), 1_000_000)
         rx = NOMINAL_RX_PS * ratio
@@ -393,23 +411,26 @@ def window_time_cases():
         if len(cases) % 8 == 0:
             sample = rng.randrange(1, rm.AVERAGED)
             cases.append((f"random ratio {float(ratio):.6f}, wrap before sample {sample}",
-                          wrapping_clocks(CORE_PS, rx, edge, sample)))
+                          wrapping_clocks(core, rx, edge, sample, rate), None))
         else:
-            offset = rng.randrange(1 << 32) * CORE_PS + rng.randrange(CORE_PS)
-            cases.append((f"random ratio {float(ratio):.6f}", rm.Clocks(CORE_PS, rx, core_edge=-offset, rx_edge=edge)))
+            offset = rng.randrange(1 << 32) * core + rng.randrange(core)
+            cases.append((f"random ratio {float(ratio):.6f}",
+                          rm.Clocks(core, rx, core_edge=-offset, rx_edge=edge, rate=rate), None))
     return cases
 
 
-def generate_window_time(root):
-    print("window time: stamps and t_window")
+def generate_window_time(root, rate=0):
+    print(f"window time: stamps and t_window at the {rm.GRADES[rate].name} grade (RATE {rate})")
     stamps = []
     expected = []
-    for name, clocks in window_time_cases():
-        window = clocks.stamps(0, rm.AVERAGED)
-        t_window = rm.window_time(window)
+    for name, clocks, valid_inputs in window_time_cases(rate):
+        window = clocks.stamps(0, rm.AVERAGED, valid_inputs)
+        t_window = rm.window_time(window, rate)
         stamps += window
         expected.append(t_window)
-        print(f"  window {len(expected) - 1:2d}: stamp(0) {window[0]:#010x} t_window {t_window:#010x}  {name}")
+        spread = sum((stamp - window[0]) & rm.MASK32 for stamp in window)
+        print(f"  window {len(expected) - 1:2d}: stamp(0) {window[0]:#010x} t_window {t_window:#010x}  {name}"
+              + (f" (sum {spread})" if valid_inputs else ""))
 
     folder = root / "window_time"
     folder.mkdir(parents=True, exist_ok=True)
@@ -423,13 +444,15 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test vectors in tests/cases")
     parser.add_argument("--lanes", type=int, default=64)
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--rate", type=int, choices=sorted(rm.GRADES), default=0,
+                        help="RATE of the window-time vectors (0: 80 MHz, 1: 100 MHz)")
     parser.add_argument("cases", nargs="*", default=list(CASES) + ["window_time"])
     args = parser.parse_args()
     if args.lanes % 8 or not 48 <= args.lanes <= 80:
         sys.exit("LANES must be a multiple of 8 from 48 to 80")
     for name in args.cases:
         if name == "window_time":
-            generate_window_time(pathlib.Path(args.out))
+            generate_window_time(pathlib.Path(args.out), args.rate)
         else:
             generate(name, args.lanes, pathlib.Path(args.out))
 

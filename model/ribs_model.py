@@ -142,11 +142,30 @@ def search(samples_i, samples_q, chip_i, chip_q, threshold, lanes):
 # Local time
 
 UNIT = 16
-NOMINAL_RATIO = Fraction(125, 12)
 AVERAGED = 256
-NOMINAL_SUM = 340000
 SUM_BITS = 20
-DIFFERENCE_LIMIT = 2700
+
+
+class Grade:
+    """A speed grade: clk_core's period, the nominal ratio R and the window constant C = R x 32,640."""
+
+    def __init__(self, name, core_period_ps, ratio):
+        self.name = name
+        self.core_period_ps = core_period_ps
+        self.ratio = ratio
+        self.window_sum = ratio * (AVERAGED * (AVERAGED - 1) // 2)
+        assert self.window_sum.denominator == 1
+
+    def position_delay(self, pos):
+        """A path position in 1/64 sample as 1/16 cycle, pos R / 4 rounded to nearest."""
+        scale = self.ratio / 4
+        return (scale.numerator * pos + scale.denominator // 2) // scale.denominator
+
+
+# RATE in CTRL selects the grade, and is 0 after reset
+GRADES = {0: Grade("80 MHz", 12_500, Fraction(125, 12)), 1: Grade("100 MHz", 10_000, Fraction(625, 48))}
+NOMINAL_RATIO = GRADES[0].ratio
+NOMINAL_SUM = int(GRADES[0].window_sum)
 
 
 class WidthError(AssertionError):
@@ -160,40 +179,39 @@ def check_width(name, value, bits, signed=False):
         raise WidthError(f"{name} = {value} does not fit {bits} bits {kind}")
 
 
-def window_time(stamps):
-    """t_window in 1/16 cycle from the stamps of a window's first 256 samples."""
+def window_time(stamps, rate=0):
+    """t_window in 1/16 cycle from the stamps of a window's first 256 samples, at the window's rate."""
     first = stamps[0] & MASK32
     total = 0
     for stamp in stamps[:AVERAGED]:
-        difference = (stamp - first) & MASK32
-        if difference >= DIFFERENCE_LIMIT:
-            raise WidthError(f"stamp difference {difference} is not below {DIFFERENCE_LIMIT}")
-        total += difference
-    check_width("window sum", total, SUM_BITS)
+        total += (stamp - first) & MASK32
+        check_width("window sum", total, SUM_BITS)
 
     # Python's shift of a negative number is the arithmetic floor
-    return (UNIT * first + ((total - NOMINAL_SUM) >> 4)) & MASK32
+    return (UNIT * first + ((total - int(GRADES[rate].window_sum)) >> 4)) & MASK32
 
 
-def arrival(t_window, pos, prop_delay):
-    """Arrival T in 1/16 cycle, modulo 2^32, from a path position in 1/64 sample."""
+def arrival(t_window, pos, prop_delay, rate=0):
+    """Arrival T in 1/16 cycle, modulo 2^32, from a path position in 1/64 sample, at the window's rate."""
     if pos <= 0:
         raise ValueError(f"path position {pos} is not positive")
-    return (t_window + (125 * pos + 24) // 48 - prop_delay) & MASK32
+    return (t_window + GRADES[rate].position_delay(pos) - prop_delay) & MASK32
 
 
 class Clocks:
     """clk_core and clk_rx as exact periods and edges, in any one time unit (integer ps, say).
 
     core_edge is the first clk_core rising edge after rst_core_n rises, and rx_edge the clk_rx
-    edge that captures the first valid input after the FIFO starts to accept samples.
+    edge that captures the first valid input after the FIFO starts to accept samples. rate names
+    the grade whose nominal ratio the block applies.
     """
 
-    def __init__(self, core_period, rx_period, core_edge=0, rx_edge=0):
+    def __init__(self, core_period, rx_period, core_edge=0, rx_edge=0, rate=0):
         self.core_period = Fraction(core_period)
         self.rx_period = Fraction(rx_period)
         self.core_edge = Fraction(core_edge)
         self.rx_edge = Fraction(rx_edge)
+        self.rate = rate
 
     def local_time(self, t):
         """l(t) in clk_core cycles, not reduced modulo 2^32."""
@@ -206,7 +224,7 @@ class Clocks:
         return 4 * self.rx_period / self.core_period
 
     def epsilon(self):
-        return self.ratio() / NOMINAL_RATIO - 1
+        return self.ratio() / GRADES[self.rate].ratio - 1
 
     def latency(self):
         """L, the mean delay of a stamp after the capture, in clk_core cycles."""
@@ -233,7 +251,7 @@ class Clocks:
 
     def bound(self, tau):
         """Accuracy bound on |T - T_true| in 1/16 cycle for a path at tau samples."""
-        return UNIT * abs(Fraction(tau) - Fraction(255, 2)) * NOMINAL_RATIO * abs(self.epsilon()) + 2
+        return UNIT * abs(Fraction(tau) - Fraction(255, 2)) * GRADES[self.rate].ratio * abs(self.epsilon()) + 2
 
 
 def wrapped_difference(a, b):

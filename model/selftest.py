@@ -254,36 +254,42 @@ def check_sparse_source(fit=rm.drift_fit):
     return log.count[0] == 64 and abs(drift - true_drift) <= 1
 
 
-def check_accuracy(truth="simulated", phases=40, ratios=None):
-    """T3: every offset 0 to 319 within 16 |tau - 127.5| R |eps| + 2 units of the true arrival."""
+def check_accuracy(truth="simulated", phases=40, ratios=None, rate=0, applied=None):
+    """T3: every offset 0 to 319 within 16 |tau - 127.5| R |eps| + 2 units of the true arrival.
+
+    rate is the grade at which the clocks run, and applied the RATE with which the block forms the
+    window time and the arrival (the grade's own unless given).
+    """
     rng = random.Random(3)
-    nominal = rm.Clocks(CORE_PS, NOMINAL_RX_PS)
-    runs = [(f"R_true {ratio}", CORE_PS, CORE_PS * ratio / 4) for ratio in ratios] if ratios else [
-        ("nominal ratio", CORE_PS, NOMINAL_RX_PS),
-        ("30.72 MHz at 1 ps", CORE_PS, 32_552),
-        ("clk_core 300 ppm fast", CORE_PS * (1 - Fraction(3, 10_000)), NOMINAL_RX_PS),
-        ("clk_core 300 ppm slow", CORE_PS * (1 + Fraction(3, 10_000)), NOMINAL_RX_PS),
-        ("clk_core 12.496 ns at 1 ps", 12_496, 32_552),
-        ("clk_core 12.504 ns at 1 ps", 12_504, 32_552),
+    applied = rate if applied is None else applied
+    core_ps = rm.GRADES[rate].core_period_ps
+    nominal = rm.Clocks(core_ps, NOMINAL_RX_PS, rate=rate)
+    runs = [(f"R_true {ratio}", core_ps, core_ps * ratio / 4) for ratio in ratios] if ratios else [
+        ("nominal ratio", core_ps, NOMINAL_RX_PS),
+        ("30.72 MHz at 1 ps", core_ps, 32_552),
+        ("clk_core 300 ppm fast", core_ps * (1 - Fraction(3, 10_000)), NOMINAL_RX_PS),
+        ("clk_core 300 ppm slow", core_ps * (1 + Fraction(3, 10_000)), NOMINAL_RX_PS),
+        (f"clk_core {(core_ps - 4) / 1000:.3f} ns at 1 ps", core_ps - 4, 32_552),
+        (f"clk_core {(core_ps + 4) / 1000:.3f} ns at 1 ps", core_ps + 4, 32_552),
     ]
     failed = False
     for name, core, rx in runs:
         worst = None
         for phase in range(phases):
-            clocks = rm.Clocks(core, rx, core_edge=-rng.randrange(1 << 40), rx_edge=rng.randrange(1 << 20))
+            clocks = rm.Clocks(core, rx, core_edge=-rng.randrange(1 << 40), rx_edge=rng.randrange(1 << 20), rate=rate)
             reference = clocks if truth == "simulated" else rm.Clocks(
-                nominal.core_period, nominal.rx_period, clocks.core_edge, clocks.rx_edge)
+                nominal.core_period, nominal.rx_period, clocks.core_edge, clocks.rx_edge, rate=rate)
 
             # Start some windows about 10 ms after reset
             first = rng.randrange(80_000) if phase % 4 else 76_800 + rng.randrange(256)
-            t_window = rm.window_time(clocks.stamps(first, rm.AVERAGED))
+            t_window = rm.window_time(clocks.stamps(first, rm.AVERAGED), applied)
             capture = reference.capture(first)
             for tau in range(4 * LANES):
                 for fraction in (0, -32, 17, 32) if tau % 7 == 3 else (0,):
                     pos = 64 * tau + fraction
                     if pos <= 0:
                         continue
-                    result = rm.arrival(t_window, pos, 0)
+                    result = rm.arrival(t_window, pos, 0, applied)
                     error = abs(rm.wrapped_difference(result, reference.true_arrival(capture, Fraction(pos, 64))))
                     slack = reference.bound(Fraction(pos, 64)) - error
                     if worst is None or slack < worst[0]:
@@ -293,6 +299,51 @@ def check_accuracy(truth="simulated", phases=40, ratios=None):
                f"at tau {tau} f {fraction} (window at sample {first}), slack {float(slack):.3f}")
         failed |= slack < 0
     return not failed
+
+
+def check_accuracy_100(applied=1):
+    """T3 at the 100 MHz grade, with the window time and the arrival formed at RATE 1."""
+    return check_accuracy(rate=1, applied=applied, phases=20)
+
+
+def check_grade_constants(scale_100=Fraction(625, 192)):
+    """C is 340,000 and 425,000, and every position converts as the timing unit rounds it."""
+    sums = [int(rm.GRADES[rate].window_sum) for rate in (0, 1)]
+    report(f"C {sums[0]} at RATE 0 and {sums[1]} at RATE 1, both below 2^20")
+    if sums != [340_000, 425_000] or max(sums) >= 1 << rm.SUM_BITS:
+        return False
+
+    # Every 15-bit position, against the exact product rounded to nearest
+    worst = 0
+    for pos in range(1, 1 << 15):
+        for rate, scale, formula in ((0, Fraction(125, 48), (125 * pos + 24) // 48),
+                                     (1, scale_100, (625 * pos + 96) // 192)):
+            exact = pos * scale
+            converted = rm.GRADES[rate].position_delay(pos)
+            worst = max(worst, abs(converted - exact))
+            if converted != formula or abs(converted - exact) > Fraction(1, 2):
+                report(f"RATE {rate}, pos {pos}: {converted}, formula {formula}, exact {float(exact):.3f}")
+                return False
+    report(f"positions 1 to 32,767 within {float(worst):.4f} units of the exact product at both rates")
+    return True
+
+
+def check_lowest_duty(pattern=(2, 3)):
+    """G4: rx_valid high in two clk_rx cycles of three keeps S below 2^20 at both grades."""
+    high, cycle = pattern
+    valid_inputs = [cycle * (k // high) + k % high for k in range(4 * rm.AVERAGED)]
+    for rate in (0, 1):
+        clocks = rm.Clocks(rm.GRADES[rate].core_period_ps, NOMINAL_RX_PS, core_edge=-CORE_PS * 977, rate=rate)
+        stamps = clocks.stamps(0, rm.AVERAGED, valid_inputs)
+        spread = sum((stamp - stamps[0]) & rm.MASK32 for stamp in stamps)
+        span = (stamps[-1] - stamps[0]) & rm.MASK32
+        try:
+            rm.window_time(stamps, rate)
+        except rm.WidthError as error:
+            report(f"RATE {rate}: {error}")
+            return False
+        report(f"RATE {rate}: samples 0 to 255 span {span} cycles, S = {spread}")
+    return True
 
 
 def check_fit_widths(period=rm.MIN_PERIOD, trials=300):
@@ -908,7 +959,8 @@ CHECKS = [check_half_band, check_full_scale, check_threshold_crossing, check_fir
           check_window_edges, check_interpolation_range, check_missed_symbols, check_drift_rounding,
           check_drift_saturation, check_short_period, check_lanes, check_selection, check_do_not_use, check_y1,
           check_alternating, check_lost, check_all_do_not_use, check_as_before, check_window_wrap,
-          check_window_phases, check_age_clear, check_age_steps, check_sparse_source, check_accuracy, check_fit_widths,
+          check_window_phases, check_age_clear, check_age_steps, check_sparse_source, check_accuracy,
+          check_accuracy_100, check_grade_constants, check_lowest_duty, check_fit_widths,
           check_switch_ring, check_switch_between_reads, check_switch_time, check_switch_core_reset, check_switch_edges]
 
 # An input for each check on which it must fail
@@ -937,6 +989,9 @@ BAD_INPUTS = {
     check_age_steps: dict(step_bits=20),
     check_sparse_source: dict(fit=fit_from_oldest),
     check_accuracy: dict(truth="nominal"),
+    check_accuracy_100: dict(applied=0),
+    check_grade_constants: dict(scale_100=Fraction(625, 191)),
+    check_lowest_duty: dict(pattern=(1, 3)),
     check_fit_widths: dict(period=rm.MIN_PERIOD // 2),
     check_switch_ring: dict(record_class=OneRecord),
     check_switch_between_reads: dict(host_class=StatusHost),

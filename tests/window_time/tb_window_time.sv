@@ -16,6 +16,7 @@ module tb_window_time;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        rate = 1'b0;
   logic        sample_valid = 1'b0;
   logic        sample_first = 1'b0;
   logic [31:0] sample_stamp = '0;
@@ -26,6 +27,7 @@ module tb_window_time;
     .`WINDOW_TIME_CLOCK(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .rate(rate),
     .sample_valid(sample_valid),
     .sample_first(sample_first),
     .sample_stamp(sample_stamp),
@@ -207,6 +209,7 @@ module tb_window_time;
   initial begin
     string folder;
     int seed;
+    int rate_value;
 
     if (!$value$plusargs("vectors=%s", folder))
       folder = "tests/cases/window_time/";
@@ -214,6 +217,9 @@ module tb_window_time;
       seed = 1;
     if (!$value$plusargs("rise_edges=%d", rise_limit))
       rise_limit = RISE_EDGES;
+    if (!$value$plusargs("rate=%d", rate_value))
+      rate_value = 0;
+    rate = 1'(rate_value);
     void'($urandom(seed));
     for (int k = 0; k <= RISE_EDGES; k++)
       rise_count[k] = 0;
@@ -229,8 +235,8 @@ module tb_window_time;
     end
     $readmemh({folder, "stamps.hex"}, stamps, 0, windows * AVERAGED - 1);
     $readmemh({folder, "expect.hex"}, expected, 0, windows - 1);
-    $display("window time: %0d windows from %s, seed %0d, time_valid due %0d edges after sample 255",
-             windows, folder, seed, rise_limit);
+    $display("window time: %0d windows from %s at RATE %0d, seed %0d, time_valid due %0d edges after sample 255",
+             windows, folder, rate, seed, rise_limit);
 
     // Leave reset between edges
     repeat (3) @(negedge clk);
