@@ -1,7 +1,7 @@
 Iasi-RIBS design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0, Y1 to Y4 from that of release 2.1 and Z1 to Z4 from that of release 3.0, each in a section of its own below.
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0, Y1 to Y4 from that of release 2.1, Z1 to Z4 from that of release 3.0 and G1 to G4 from that of release 4.0, each in a section of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +260,37 @@ The plan of release 3.0 (register clock gates, with release 2.1 folded into the 
      - The tree stage builds each domain through its gates, each a root of its own behind a branch stage, and balances every root to the latest with pad cells, so the room for the gates comes from the pads that followed the divider gates. The switch record's flops are counted on clk_div4. Hold from clk_core into clk_div4 is checked again on the rebuilt trees.
      - The clock report at ss (clk_div4 at most 4.0 ns, mean within 0.6 ns of clk_core's); the crossing list; sign-off's hold at ff
 
+Release 4.0 review
+------------------
+
+The plan of release 4.0 (a 100 MHz speed grade on the same layout, with a rate field for local time) was reviewed against the rest of the plan, the 3.0 RTL, constraints and specification, and the 3.0 crossing report. One serious, two moderate and one minor fault were shown, and the specification, the RTL, the benches and the flow carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A 100 MHz chip after power-up or after ``rst_core_n`` alone. The window writer fills without waiting for ``RUN`` and forms the window time at the 256th sample, 33 us after the first, while the host loads the table and replicas (about 150 us) and only then writes the rate and ``RUN``. The waiting window was timed with 340,000 against a sum near 425,000, so t_window is 5,312 units (3.32 us) late, with every event and log entry of round 1, and the outlier stays in the source's log for up to 64 rounds.
+     - serious
+     - A write that changes ``RATE`` discards the waiting full window and restarts the one being filled, a round starts only with a full window of the current ``RATE``, and each window carries its rate to the timing unit, so no result mixes two rates (specification, Speed grades; interface specification, Collisions and order).
+     - Grade bench runs that write ``RATE`` after the first window is full and then set ``RUN``, and that write it during a round
+   * - G2
+     - The list of paths failing at 10 ns was an estimate from the 3.0 slacks less the change of period. It named only one direction of the clk_core and clk_div4 crossing (clk_div4 to clk_core is +2.399 ns at 80 MHz, about -0.1 ns at 10 ns), and that rule does not hold for a path launched by a lockup latch, which loses 1.25 ns rather than 2.5 ns.
+     - moderate
+     - The 3.0 routed layout was timed with the 10 ns constraints at ss and ff, one corner a session, and every class below +0.5 ns is listed with its cause. Both directions are in the crossing report at both grades.
+     - Run record "Release 3.0 layout at the 100 MHz grade"; the crossing report at both grades on the 4.0 layout (``make crossings crossings-100``)
+   * - G3
+     - One added stage in the holdover fit loads ``drift`` at least 64 clk_div4 cycles later at 64 entries, so a cycle-by-cycle proof against 3.0 finds a read of ``DRIFT`` that differs. The locked bench reads ``DRIFT`` about 4,000 clk_div4 cycles after the fit starts, and the 64-entry fit takes about 3,550, so about 500 cycles are spare; a stage for each product bit (about +980) would fail the bench.
+     - moderate
+     - The fit is checked against 3.0 by a miter that compares ``drift`` and the steering word at each load, not cycle by cycle, and its stages add a fixed latency for each entry, within about 250 clk_div4 cycles at 64 entries.
+     - The fit's miter against the 3.0 RTL; the locked bench's drift, log-wrap and holdover runs
+   * - G4
+     - With ``rx_valid`` high in two clk_rx cycles of three, which the specification allows, samples 0 to 255 span 1,530 clk_rx cycles, 4,980 core cycles at 100 MHz, and the assertion that each difference is below 4,096 fires, although the sum (about 637,000) still fits 20 bits.
+     - minor
+     - The bound is widened to what the sum allows: S is exact while it stays below 2^20, and the assertion holds that, so the lowest duty of two cycles in three stays allowed at both grades. The nominal-R error at 100 MHz for 200 samples at 100 ppm is 0.26 cycle.
+     - A grade-bench run at the lowest allowed ``rx_valid`` duty at 100 MHz; the window-time unit simulation at both rates
