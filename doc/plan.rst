@@ -460,7 +460,22 @@ Each domain has its own reset input, asserted asynchronously and released throug
      - the AHB slave, the hclk side of both bridges and the count of core resets
      - 16 hclk cycles (320 ns)
 
-The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
+The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). After ``rst_core_n`` rises, the clk_core reset synchronizer takes the release in one to two clk_core cycles, the first clk_div4 edge follows four clk_core cycles later, the clk_div4 reset synchronizer takes two clk_div4 edges, and the bridge's ready flag sets on the third. The hclk synchronizer then sees it in two to three hclk cycles. So the flag is seen high in hclk between 13 clk_core cycles plus 2 hclk cycles and 14 clk_core cycles plus 3 hclk cycles after the release, and each ``div_sync`` re-phase in that time adds up to three clk_core cycles.
+
+.. list-table:: Ready flag after ``rst_core_n`` rises, hclk at 50 MHz, no ``div_sync`` re-phase
+   :header-rows: 1
+
+   * - Grade
+     - Seen high in hclk
+     - An access is answered
+   * - 80 MHz
+     - 202.5 to 235.0 ns after the release
+     - with ERROR if the slave samples its address phase before 202.5 ns, and normally (OKAY) if at 235.0 ns or later
+   * - 100 MHz
+     - 170.0 to 200.0 ns after the release
+     - with ERROR before 170.0 ns, and normally at 200.0 ns or later
+
+The table holds for the registers, the source table and the log, which lie behind the clk_div4 bridge. The replica lies behind the clk_div2 bridge, whose flag sets about six clk_core cycles earlier, so an access to it at the later bound is answered normally too. A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
 
 The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset, with a stamp from the new run of ``core_time``. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only from the fourth clk_rx edge after the later of the two synchronized releases (see Local time). The filters are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``. A window that spans either reset is never marked full, and a round never searches a window whose stamps span a restart of ``core_time``.
 
