@@ -100,8 +100,35 @@ bench-verilator-gating-%: $(GATING_BENCH_BIN)
 	echo "gating_$* $$seconds s: $$last" | tee $(BENCH_DIR)/gating_$*.time; \
 	test $$status -eq 0 && test "$$last" = "BENCH PASS"
 
-# Run sign-off's runs, the added runs, the age clear and the gating bench, and fail if any failed
-bench-verilator: $(BENCH_BIN) $(BENCH_AGE_BIN) $(GATING_BENCH_BIN)
+# The grade bench of the 100 MHz speed grade, a top of its own that the 100 MHz sign-off configuration
+# runs as an extra bench. Each run sets clk_core to the grade's 10 ns whatever +period_ns says.
+GRADE_BENCH_DIR := build/grade_bench
+GRADE_BENCH_TOP := tb_grade
+GRADE_BENCH_FILES := tb/ribs_bench_pkg.sv tb/tb_grade.sv
+GRADE_BENCH_RUNS := workload drift_fast drift_slow drift_nominal rate_after_full rate_in_round low_duty ready_latency
+GRADE_BENCH_BIN = $(GRADE_BENCH_DIR)/obj/$(GRADE_BENCH_TOP)
+
+$(GRADE_BENCH_BIN): $(BENCH_DESIGN) $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(GRADE_BENCH_FILES)
+	@mkdir -p $(GRADE_BENCH_DIR)
+	$(MAKE) --no-print-directory bench-verilator-grade-build BENCH_FILES="$(GRADE_BENCH_FILES)" BENCH_TOP=$(GRADE_BENCH_TOP)
+
+.PHONY: bench-verilator-grade-build
+bench-verilator-grade-build:
+	$(call bench_verilate,$(GRADE_BENCH_DIR)/obj,)
+
+# Run one: make bench-verilator-grade-drift_fast. GRADE_ARGS adds plusargs, for example +rate=0.
+bench-verilator-grade-%: $(GRADE_BENCH_BIN)
+	@echo "bench grade $*: +test=$* $(GRADE_ARGS)"
+	@start=$$(date +%s.%N); \
+	(cd $(BENCH_SRC) && exec $(CURDIR)/$(GRADE_BENCH_BIN) +test=$* $(GRADE_ARGS) +period_ns=$(BENCH_PERIOD)) > $(GRADE_BENCH_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(printf "%.2f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	last=$$(grep -v '^- ' $(GRADE_BENCH_DIR)/$*.log | tail -1); \
+	echo "grade_$* $$seconds s: $$last" | tee $(GRADE_BENCH_DIR)/$*.time; \
+	test $$status -eq 0 && test "$$last" = "BENCH PASS"
+
+# Run sign-off's runs, the added runs, the age clear, the gating bench and the grade bench, and fail if any failed
+bench-verilator: $(BENCH_BIN) $(BENCH_AGE_BIN) $(GATING_BENCH_BIN) $(GRADE_BENCH_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS) age_clear; do \
 	  $(MAKE) --no-print-directory bench-verilator-$$run || failed=$$((failed + 1)); \
@@ -109,9 +136,13 @@ bench-verilator: $(BENCH_BIN) $(BENCH_AGE_BIN) $(GATING_BENCH_BIN)
 	for run in $(GATING_BENCH_RUNS); do \
 	  $(MAKE) --no-print-directory bench-verilator-gating-$$run || failed=$$((failed + 1)); \
 	done; \
+	for run in $(GRADE_BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory bench-verilator-grade-$$run || failed=$$((failed + 1)); \
+	done; \
 	cat $(foreach run,$(BENCH_RUNS) age_clear,$(BENCH_DIR)/$(run).time) \
-	    $(foreach run,$(GATING_BENCH_RUNS),$(BENCH_DIR)/gating_$(run).time) > $(BENCH_DIR)/summary.txt; \
-	echo "bench: $$failed of $(words $(BENCH_RUNS) age_clear $(GATING_BENCH_RUNS)) runs failed"; \
+	    $(foreach run,$(GATING_BENCH_RUNS),$(BENCH_DIR)/gating_$(run).time) \
+	    $(foreach run,$(GRADE_BENCH_RUNS),$(GRADE_BENCH_DIR)/$(run).time) > $(BENCH_DIR)/summary.txt; \
+	echo "bench: $$failed of $(words $(BENCH_RUNS) age_clear $(GATING_BENCH_RUNS) $(GRADE_BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
 # Proofs that mutant survivors change no output, on smtbmc with Z3: 11 (the half-band saturation)
