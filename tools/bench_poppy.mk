@@ -64,14 +64,43 @@ bench-gating-%:
 	echo "gating_$* $$seconds s: $$verdict" | tee $(SIM_BENCH_DIR)/gating_$*/time; \
 	test "$$verdict" = "BENCH PASS"
 
-# Run every run, the gating bench's too, at most POPPY_BENCH_JOBS at a time, and fail if any failed
+# Run one of the grade bench in its own folder under the grade bench's build folder:
+# make bench-grade-drift_fast. GRADE_ARGS adds plusargs, for example +rate=0.
+GRADE_POPPY_DIR = $(GRADE_BENCH_DIR)/poppy
+
+bench-grade-%:
+	@mkdir -p $(GRADE_POPPY_DIR)/$*
+	@rm -f $(GRADE_POPPY_DIR)/$*/run.log $(GRADE_POPPY_DIR)/$*/time $(GRADE_POPPY_DIR)/$*/exit
+	@{ echo --timescale 1ns/1ps; echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
+	   echo -v $(BENCH_CELLS)/primitives.v; echo -v $(BENCH_CELLS)/sky130_fd_sc_hd.v; \
+	   for file in $(abspath $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(GRADE_BENCH_FILES)); do echo $$file; done; \
+	 } > $(GRADE_POPPY_DIR)/$*/files.f
+	@echo "bench grade $*: poppy, +test=$* $(GRADE_ARGS), seed $(POPPY_BENCH_SEED)"
+	@start=$$(date +%s.%N); \
+	(cd $(BENCH_SRC) && exec timeout $(POPPY_BENCH_LIMIT) poppy sim -f $(abspath $(GRADE_POPPY_DIR))/$*/files.f \
+	    --top $(GRADE_BENCH_TOP) --seed $(POPPY_BENCH_SEED) --threads 1 --build-threads 1 \
+	    +test=$* $(GRADE_ARGS) +period_ns=$(BENCH_PERIOD)) > $(GRADE_POPPY_DIR)/$*/run.log 2>&1; \
+	status=$$?; \
+	seconds=$$(printf "%.2f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	echo $$status > $(GRADE_POPPY_DIR)/$*/exit; \
+	if [ $$status -eq 124 ]; then verdict="TIME-OUT after $(POPPY_BENCH_LIMIT) s"; \
+	elif [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(GRADE_POPPY_DIR)/$*/run.log \
+	    && ! grep -q "BENCH FAIL" $(GRADE_POPPY_DIR)/$*/run.log; then verdict="BENCH PASS"; \
+	else verdict="FAIL, exit $$status: $$(grep -m1 -E 'BENCH FAIL|error' $(GRADE_POPPY_DIR)/$*/run.log)"; fi; \
+	echo "grade_$* $$seconds s: $$verdict" | tee $(GRADE_POPPY_DIR)/$*/time; \
+	test "$$verdict" = "BENCH PASS"
+
+# Run every run, the gating and grade benches' too, at most POPPY_BENCH_JOBS at a time, and fail if any failed
 bench:
 	@$(MAKE) --no-print-directory -k -j $(POPPY_BENCH_JOBS) $(addprefix bench-,$(POPPY_BENCH_RUNS)) \
-	    $(addprefix bench-gating-,$(GATING_BENCH_RUNS)); \
+	    $(addprefix bench-gating-,$(GATING_BENCH_RUNS)) $(addprefix bench-grade-,$(GRADE_BENCH_RUNS)); \
 	status=$$?; \
-	for run in $(POPPY_BENCH_RUNS) $(addprefix gating_,$(GATING_BENCH_RUNS)); do \
+	{ for run in $(POPPY_BENCH_RUNS) $(addprefix gating_,$(GATING_BENCH_RUNS)); do \
 	    cat $(SIM_BENCH_DIR)/$$run/time 2>/dev/null || echo "$$run: no result"; \
-	done > $(SIM_BENCH_DIR)/summary.txt; \
+	  done; \
+	  for run in $(GRADE_BENCH_RUNS); do \
+	    cat $(GRADE_POPPY_DIR)/$$run/time 2>/dev/null || echo "grade_$$run: no result"; \
+	  done; } > $(SIM_BENCH_DIR)/summary.txt; \
 	failed=$$(grep -vc ": BENCH PASS$$" $(SIM_BENCH_DIR)/summary.txt); \
 	echo "bench: $$failed of $$(wc -l < $(SIM_BENCH_DIR)/summary.txt) runs failed in poppy, summary in $(SIM_BENCH_DIR)/summary.txt"; \
 	test $$status -eq 0 && test $$failed -eq 0
