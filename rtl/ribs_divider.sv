@@ -23,7 +23,10 @@ module ribs_divider #(
   // divisor is not latched and must stay stable while busy is high.
   // A narrow division (divisor below 2^(LOW-2)) takes one cycle a step on the low part of the
   // subtractor. A wide one takes two, with the borrow between the parts in a register, so no
-  // path carries through the whole width.
+  // path carries through the whole width. The low part forms its upper half for both borrows
+  // and picks one, so a step's borrow runs through half of it.
+  localparam int SPLIT = LOW / 2;
+
   logic                 busy;
   logic                 wide_run;
   logic                 second;
@@ -31,6 +34,9 @@ module ribs_divider #(
   logic [WIDTH-1:0]     partial;
   logic [WIDTH-1:0]     shifter;
   logic [WIDTH:0]       shifted;
+  logic [SPLIT:0]       low_lower;
+  logic [LOW-SPLIT:0]   low_upper;
+  logic [LOW-SPLIT:0]   low_upper_borrowed;
   logic [LOW:0]         low_trial;
   logic [WIDTH-LOW+1:0] high_trial;
   logic [LOW-1:0]       low_result;
@@ -43,7 +49,10 @@ module ribs_divider #(
   logic                 clk_low;
 
   assign shifted = {partial, shifter[WIDTH-1]};
-  assign low_trial = {1'b0, shifted[LOW-1:0]} - {1'b0, divisor[LOW-1:0]};
+  assign low_lower = {1'b0, shifted[SPLIT-1:0]} - {1'b0, divisor[SPLIT-1:0]};
+  assign low_upper = {1'b0, shifted[LOW-1:SPLIT]} - {1'b0, divisor[LOW-1:SPLIT]};
+  assign low_upper_borrowed = {1'b0, shifted[LOW-1:SPLIT]} + {1'b1, ~divisor[LOW-1:SPLIT]};
+  assign low_trial = {low_lower[SPLIT] ? low_upper_borrowed : low_upper, low_lower[SPLIT-1:0]};
   assign high_trial = {1'b0, shifted[WIDTH:LOW]} - {2'b0, divisor[WIDTH-1:LOW]}
                       - (WIDTH - LOW + 2)'(low_borrow);
 

@@ -58,14 +58,25 @@ module ribs_select (
   localparam int DIV_WIDTH = 64;
   localparam logic [31:0] MIN_PERIOD = 32'd65536;
 
-  typedef enum logic [2:0] {
+  // Split points of the wide sums
+  // Each wide sum adds its low part in one cycle and keeps the carry out in a register, which
+  // the high part takes in its next addition, so no carry runs through the whole width.
+  localparam int RESIDUAL_LOW = 19;
+  localparam int SUM_R_LOW = 22;
+  localparam int SUM_LOW = 28;
+
+  typedef enum logic [3:0] {
     FIT_IDLE,
     FIT_COUNT,
     FIT_READ,
+    FIT_GAP,
     FIT_DIVIDE,
+    FIT_TERMS,
+    FIT_OPERANDS,
     FIT_MULTIPLY,
     FIT_SCALE,
     FIT_SUBTRACT,
+    FIT_FINISH,
     FIT_QUOTIENT
   } fit_state_t;
 
@@ -112,44 +123,80 @@ module ribs_select (
   logic [31:0]                  fit_period;
   logic [6:0]                   entry_total;
   logic [6:0]                   entry_index;
+  logic                         first_entry;
   logic [5:0]                   slot;
   logic [31:0]                  previous_entry;
+  logic [32:0]                  rounded;
+  logic [32:0]                  gap_residual;
   logic [PERIODS_WIDTH-1:0]     periods;
   logic [RESIDUAL_WIDTH-1:0]    residual;
+  logic                         residual_carry;
+  logic                         residual_ready;
   logic [SUM_N_WIDTH-1:0]       sum_n;
   logic [SUM_R_WIDTH-1:0]       sum_r;
+  logic                         sum_r_carry;
   logic [SUM_WIDTH-1:0]         sum_nr;
+  logic                         sum_nr_carry;
   logic [SUM_WIDTH-1:0]         sum_nn;
+  logic                         sum_nn_carry;
   logic [SUM_WIDTH-1:0]         operand_a;
   logic [SUM_WIDTH-1:0]         operand_b;
   logic [MULTIPLIER_WIDTH-1:0]  multiplier_bits;
-  logic                         fit_skip;
-  logic                         last_entry;
   logic                         product_done;
   logic                         subtract;
+  logic                         dividing_den;
+  logic                         fit_skip;
+  logic                         last_entry;
   logic                         multiplying;
+  logic                         accumulate;
   logic                         fit_start;
   logic                         drift_load;
   logic                         entry_step;
-  logic                         entry_sums_load;
+  logic                         entry_read;
+  logic                         periods_load;
+  logic                         residual_load;
+  logic                         sum_n_load;
+  logic                         sum_r_load;
   logic                         operands_load;
   logic                         product_sums_load;
+  logic                         product_sums_clear;
   logic                         clk_fit_start;
   logic                         clk_drift;
   logic                         clk_entry;
   logic                         clk_previous_entry;
-  logic                         clk_entry_sums;
+  logic                         clk_gap_residual;
+  logic                         clk_periods;
+  logic                         clk_residual;
+  logic                         clk_sum_n;
+  logic                         clk_sum_r;
   logic                         clk_operands;
   logic                         clk_product_sums;
 
   // Per-entry terms
   logic [30:0]                  half;
   logic [31:0]                  gap;
-  logic [32:0]                  rounded;
+  logic [32:0]                  rounded_next;
   logic [GAP_PERIODS_WIDTH-1:0] gap_periods;
-  logic [32:0]                  gap_residual;
-  logic [PERIODS_WIDTH-1:0]     periods_next;
-  logic [RESIDUAL_WIDTH-1:0]    residual_next;
+  logic [RESIDUAL_WIDTH-1:0]    gap_residual_wide;
+  logic [RESIDUAL_LOW:0]        residual_low_next;
+  logic [RESIDUAL_WIDTH-RESIDUAL_LOW-1:0] residual_high_next;
+  logic [RESIDUAL_WIDTH-1:0]    residual_whole;
+  logic [SUM_R_WIDTH-1:0]       residual_term;
+  logic [SUM_R_LOW:0]           sum_r_low_next;
+  logic [SUM_R_WIDTH-SUM_R_LOW-1:0] sum_r_high_next;
+  logic [SUM_R_WIDTH-1:0]       sum_r_whole;
+
+  // Product terms
+  logic [SUM_WIDTH-1:0]         addend_a;
+  logic [SUM_WIDTH-1:0]         addend_b;
+  logic                         addend_carry;
+  logic [SUM_LOW:0]             sum_nr_low_next;
+  logic [SUM_WIDTH-SUM_LOW-1:0] sum_nr_high_next;
+  logic [SUM_LOW:0]             sum_nn_low_next;
+  logic [SUM_WIDTH-SUM_LOW-1:0] sum_nn_high_next;
+  logic [SUM_WIDTH-1:0]         sum_nr_whole;
+  logic [SUM_WIDTH-1:0]         sum_nn_whole;
+  logic [MULTIPLIER_WIDTH-1:0]  multiplier_next;
 
   // Final terms
   logic                         negative;
@@ -375,12 +422,24 @@ module ribs_select (
   // The divider gives the whole periods m of the gap rounded to nearest, and its remainder less
   // P/2 is the gap's residual.
   assign half = fit_period[31:1];
-  assign gap = entry_index == 7'd0 ? 32'd0 : lr_data - previous_entry;
-  assign rounded = {1'b0, gap} + {2'b0, half};
+  assign gap = first_entry ? 32'd0 : lr_data - previous_entry;
+  assign rounded_next = {1'b0, gap} + {2'b0, half};
   assign gap_periods = divider_quotient[GAP_PERIODS_WIDTH-1:0];
-  assign gap_residual = divider_remainder[32:0] - {2'b0, half};
-  assign periods_next = periods + PERIODS_WIDTH'(gap_periods);
-  assign residual_next = residual + {{(RESIDUAL_WIDTH - 33){gap_residual[32]}}, gap_residual};
+  assign gap_residual_wide = {{(RESIDUAL_WIDTH - 33){gap_residual[32]}}, gap_residual};
+
+  // Add the residual in two halves
+  assign residual_low_next = {1'b0, residual[RESIDUAL_LOW-1:0]} + {1'b0, gap_residual_wide[RESIDUAL_LOW-1:0]};
+  assign residual_high_next = residual[RESIDUAL_WIDTH-1:RESIDUAL_LOW] + gap_residual_wide[RESIDUAL_WIDTH-1:RESIDUAL_LOW];
+  assign residual_whole = {residual[RESIDUAL_WIDTH-1:RESIDUAL_LOW] + (RESIDUAL_WIDTH - RESIDUAL_LOW)'(residual_carry),
+                           residual[RESIDUAL_LOW-1:0]};
+
+  // Add the residual to its sum in two halves
+  assign residual_term = {{(SUM_R_WIDTH - RESIDUAL_WIDTH){residual[RESIDUAL_WIDTH-1]}}, residual};
+  assign sum_r_low_next = {1'b0, sum_r[SUM_R_LOW-1:0]} + {1'b0, residual_term[SUM_R_LOW-1:0]};
+  assign sum_r_high_next = sum_r[SUM_R_WIDTH-1:SUM_R_LOW] + residual_term[SUM_R_WIDTH-1:SUM_R_LOW]
+                           + (SUM_R_WIDTH - SUM_R_LOW)'(sum_r_carry);
+  assign sum_r_whole = {sum_r[SUM_R_WIDTH-1:SUM_R_LOW] + (SUM_R_WIDTH - SUM_R_LOW)'(sum_r_carry),
+                        sum_r[SUM_R_LOW-1:0]};
 
   // Final terms
   assign negative = sum_nr[SUM_WIDTH-1];
@@ -400,14 +459,14 @@ module ribs_select (
   end
 
   // Divide per entry and once at the end
-  assign divider_start = (fit_state == FIT_READ && lr_done)
-                         || (fit_state == FIT_SUBTRACT && product_done && !den_zero);
-  assign divider_steps = fit_state == FIT_READ ? 7'd33 : 7'(DIV_WIDTH);
-  assign divider_wide = fit_state != FIT_READ;
-  assign divider_divisor = fit_state == FIT_QUOTIENT ? DIV_WIDTH'(sum_nn) : DIV_WIDTH'(fit_period);
+  // The divisor is chosen by a register, so that the choice does not lead every step's subtract.
+  assign divider_start = fit_state == FIT_GAP || (fit_state == FIT_FINISH && !den_zero);
+  assign divider_steps = fit_state == FIT_GAP ? 7'd33 : 7'(DIV_WIDTH);
+  assign divider_wide = fit_state != FIT_GAP;
+  assign divider_divisor = dividing_den ? DIV_WIDTH'(sum_nn) : DIV_WIDTH'(fit_period);
 
   always_comb begin
-    if (fit_state == FIT_READ) begin
+    if (fit_state == FIT_GAP) begin
       divider_dividend = {rounded, 31'd0};
     end else begin
       divider_dividend = {1'b0, magnitude[SUM_WIDTH-2:0], 8'd0};
@@ -429,6 +488,8 @@ module ribs_select (
   );
 
   // Fit the selected source's drift
+  // An entry takes its read, a cycle for the gap, the division, two cycles for the sums and one
+  // cycle for each multiplier bit; the subtract ends with one cycle that completes the sums.
   assign fit_skip = ls_count < 7'd2 || ls_count < cfg_min_count || fit_period < MIN_PERIOD;
   assign last_entry = entry_index + 7'd1 == entry_total;
 
@@ -442,8 +503,12 @@ module ribs_select (
     if (!rst_div4_n) begin
       fit_state <= FIT_IDLE;
       lr_req <= 1'b0;
+      subtract <= 1'b0;
+      dividing_den <= 1'b0;
+      residual_ready <= 1'b0;
     end else begin
       lr_req <= 1'b0;
+      residual_ready <= fit_state == FIT_OPERANDS;
       case (fit_state)
         FIT_IDLE: begin
           if (fit_start) begin
@@ -460,13 +525,22 @@ module ribs_select (
         end
         FIT_READ: begin
           if (lr_done) begin
-            fit_state <= FIT_DIVIDE;
+            fit_state <= FIT_GAP;
           end
+        end
+        FIT_GAP: begin
+          fit_state <= FIT_DIVIDE;
         end
         FIT_DIVIDE: begin
           if (divider_done) begin
-            fit_state <= FIT_MULTIPLY;
+            fit_state <= FIT_TERMS;
           end
+        end
+        FIT_TERMS: begin
+          fit_state <= FIT_OPERANDS;
+        end
+        FIT_OPERANDS: begin
+          fit_state <= FIT_MULTIPLY;
         end
         FIT_MULTIPLY: begin
           if (product_done && last_entry) begin
@@ -479,18 +553,27 @@ module ribs_select (
         FIT_SCALE: begin
           if (product_done) begin
             fit_state <= FIT_SUBTRACT;
+            subtract <= 1'b1;
           end
         end
         FIT_SUBTRACT: begin
-          if (product_done && den_zero) begin
+          if (product_done) begin
+            fit_state <= FIT_FINISH;
+            subtract <= 1'b0;
+          end
+        end
+        FIT_FINISH: begin
+          if (den_zero) begin
             fit_state <= FIT_IDLE;
-          end else if (product_done) begin
+          end else begin
             fit_state <= FIT_QUOTIENT;
+            dividing_den <= 1'b1;
           end
         end
         default: begin
           if (divider_done) begin
             fit_state <= FIT_IDLE;
+            dividing_den <= 1'b0;
           end
         end
       endcase
@@ -536,18 +619,20 @@ module ribs_select (
   // Fit datapath
   // Each product is built by shift and add straight into its sum, one multiplier bit a cycle.
   // The sums wrap at their width, which is exact because every final value fits.
-  assign product_done = multiplier_bits == '0;
-  assign subtract = fit_state == FIT_SUBTRACT;
   assign multiplying = fit_state == FIT_MULTIPLY || fit_state == FIT_SCALE || fit_state == FIT_SUBTRACT;
+  assign accumulate = multiplying && !product_done && multiplier_bits[0];
   assign entry_step = fit_state == FIT_COUNT || (fit_state == FIT_MULTIPLY && product_done);
-  assign entry_sums_load = fit_state == FIT_COUNT || (fit_state == FIT_DIVIDE && divider_done);
-  assign operands_load = (fit_state == FIT_DIVIDE && divider_done)
+  assign entry_read = fit_state == FIT_READ && lr_done;
+  assign periods_load = fit_state == FIT_COUNT || fit_state == FIT_TERMS;
+  assign residual_load = fit_state == FIT_COUNT || fit_state == FIT_TERMS || fit_state == FIT_OPERANDS;
+  assign sum_n_load = fit_state == FIT_COUNT || fit_state == FIT_OPERANDS;
+  assign sum_r_load = fit_state == FIT_COUNT || residual_ready;
+  assign operands_load = fit_state == FIT_OPERANDS
                          || (multiplying && !product_done)
                          || (fit_state == FIT_MULTIPLY && last_entry)
                          || fit_state == FIT_SCALE;
-  assign product_sums_load = fit_state == FIT_COUNT
-                             || (multiplying && !product_done && multiplier_bits[0])
-                             || (fit_state == FIT_MULTIPLY && product_done && last_entry);
+  assign product_sums_clear = fit_state == FIT_COUNT || (fit_state == FIT_MULTIPLY && product_done && last_entry);
+  assign product_sums_load = product_sums_clear || accumulate || (fit_state == FIT_SUBTRACT && product_done);
 
   always_ff @(posedge clk_div4) begin
     if (fit_state == FIT_COUNT) begin
@@ -564,6 +649,7 @@ module ribs_select (
   );
 
   always_ff @(posedge clk_entry) begin
+    first_entry <= fit_state == FIT_COUNT;
     if (fit_state == FIT_COUNT) begin
       entry_index <= 7'd0;
       slot <= ls_wptr - ls_count[5:0];
@@ -573,41 +659,105 @@ module ribs_select (
     end
   end
 
-  // Keep the previous entry
+  // Keep the entry and round its gap
   clock_gate #(.DRIVE(2)) u_previous_entry_gate (
     .CLK  (clk_div4),
-    .EN   (fit_state == FIT_READ && lr_done),
+    .EN   (entry_read),
     .TE   (scan_en),
     .GCLK (clk_previous_entry)
   );
 
   always_ff @(posedge clk_previous_entry) begin
     previous_entry <= lr_data;
+    rounded <= rounded_next;
   end
 
-  // Sum the entry terms
-  clock_gate #(.DRIVE(4)) u_entry_sums_gate (
+  // Take the gap's residual from the division
+  clock_gate #(.DRIVE(2)) u_gap_residual_gate (
     .CLK  (clk_div4),
-    .EN   (entry_sums_load),
+    .EN   (fit_state == FIT_DIVIDE && divider_done),
     .TE   (scan_en),
-    .GCLK (clk_entry_sums)
+    .GCLK (clk_gap_residual)
   );
 
-  always_ff @(posedge clk_entry_sums) begin
+  always_ff @(posedge clk_gap_residual) begin
+    gap_residual <= divider_remainder[32:0] - {2'b0, half};
+  end
+
+  // Sum the periods
+  clock_gate #(.DRIVE(2)) u_periods_gate (
+    .CLK  (clk_div4),
+    .EN   (periods_load),
+    .TE   (scan_en),
+    .GCLK (clk_periods)
+  );
+
+  always_ff @(posedge clk_periods) begin
     if (fit_state == FIT_COUNT) begin
       periods <= '0;
-      residual <= '0;
-      sum_n <= '0;
-      sum_r <= '0;
     end else begin
-      periods <= periods_next;
-      residual <= residual_next;
-      sum_n <= sum_n + SUM_N_WIDTH'(periods_next);
-      sum_r <= sum_r + {{(SUM_R_WIDTH - RESIDUAL_WIDTH){residual_next[RESIDUAL_WIDTH-1]}}, residual_next};
+      periods <= periods + PERIODS_WIDTH'(gap_periods);
+    end
+  end
+
+  // Sum the residuals, low half first
+  clock_gate #(.DRIVE(2)) u_residual_gate (
+    .CLK  (clk_div4),
+    .EN   (residual_load),
+    .TE   (scan_en),
+    .GCLK (clk_residual)
+  );
+
+  always_ff @(posedge clk_residual) begin
+    if (fit_state == FIT_COUNT) begin
+      residual <= '0;
+      residual_carry <= 1'b0;
+    end else if (fit_state == FIT_TERMS) begin
+      residual <= {residual_high_next, residual_low_next[RESIDUAL_LOW-1:0]};
+      residual_carry <= residual_low_next[RESIDUAL_LOW];
+    end else begin
+      residual <= residual_whole;
+      residual_carry <= 1'b0;
+    end
+  end
+
+  // Sum n over the entries
+  clock_gate #(.DRIVE(2)) u_sum_n_gate (
+    .CLK  (clk_div4),
+    .EN   (sum_n_load),
+    .TE   (scan_en),
+    .GCLK (clk_sum_n)
+  );
+
+  always_ff @(posedge clk_sum_n) begin
+    if (fit_state == FIT_COUNT) begin
+      sum_n <= '0;
+    end else begin
+      sum_n <= sum_n + SUM_N_WIDTH'(periods);
+    end
+  end
+
+  // Sum r over the entries
+  // The carry of the low half stays pending until the next entry or the end of the entries.
+  clock_gate #(.DRIVE(2)) u_sum_r_gate (
+    .CLK  (clk_div4),
+    .EN   (sum_r_load),
+    .TE   (scan_en),
+    .GCLK (clk_sum_r)
+  );
+
+  always_ff @(posedge clk_sum_r) begin
+    if (fit_state == FIT_COUNT) begin
+      sum_r <= '0;
+      sum_r_carry <= 1'b0;
+    end else begin
+      sum_r <= {sum_r_high_next, sum_r_low_next[SUM_R_LOW-1:0]};
+      sum_r_carry <= sum_r_low_next[SUM_R_LOW];
     end
   end
 
   // Shift the multiplier and operands
+  // The multiplier is checked for zero as it is loaded, so product_done is a register.
   clock_gate #(.DRIVE(4)) u_operands_gate (
     .CLK  (clk_div4),
     .EN   (operands_load),
@@ -615,27 +765,52 @@ module ribs_select (
     .GCLK (clk_operands)
   );
 
-  always_ff @(posedge clk_operands) begin
-    if (fit_state == FIT_DIVIDE) begin
-      multiplier_bits <= MULTIPLIER_WIDTH'(periods_next);
-      operand_a <= {{(SUM_WIDTH - RESIDUAL_WIDTH){residual_next[RESIDUAL_WIDTH-1]}}, residual_next};
-      operand_b <= SUM_WIDTH'(periods_next);
+  always_comb begin
+    if (fit_state == FIT_OPERANDS) begin
+      multiplier_next = MULTIPLIER_WIDTH'(periods);
     end else if (!product_done) begin
-      multiplier_bits <= multiplier_bits >> 1;
+      multiplier_next = multiplier_bits >> 1;
+    end else if (fit_state == FIT_MULTIPLY) begin
+      multiplier_next = MULTIPLIER_WIDTH'(entry_total);
+    end else begin
+      multiplier_next = sum_n;
+    end
+  end
+
+  always_ff @(posedge clk_operands) begin
+    multiplier_bits <= multiplier_next;
+    product_done <= multiplier_next == '0;
+    if (fit_state == FIT_OPERANDS) begin
+      operand_a <= {{(SUM_WIDTH - RESIDUAL_WIDTH){residual_whole[RESIDUAL_WIDTH-1]}}, residual_whole};
+      operand_b <= SUM_WIDTH'(periods);
+    end else if (!product_done) begin
       operand_a <= operand_a << 1;
       operand_b <= operand_b << 1;
     end else if (fit_state == FIT_MULTIPLY) begin
-      multiplier_bits <= MULTIPLIER_WIDTH'(entry_total);
-      operand_a <= sum_nr;
-      operand_b <= sum_nn;
+      operand_a <= sum_nr_whole;
+      operand_b <= sum_nn_whole;
     end else begin
-      multiplier_bits <= sum_n;
-      operand_a <= {{(SUM_WIDTH - SUM_R_WIDTH){sum_r[SUM_R_WIDTH-1]}}, sum_r};
+      operand_a <= {{(SUM_WIDTH - SUM_R_WIDTH){sum_r_whole[SUM_R_WIDTH-1]}}, sum_r_whole};
       operand_b <= SUM_WIDTH'(sum_n);
     end
   end
 
-  // Accumulate the products
+  // Accumulate the products in two halves
+  // A cycle that adds nothing passes the pending carry into the high half, which completes the
+  // sums at the end of the subtract.
+  assign addend_a = accumulate ? operand_a ^ {SUM_WIDTH{subtract}} : '0;
+  assign addend_b = accumulate ? operand_b ^ {SUM_WIDTH{subtract}} : '0;
+  assign addend_carry = accumulate && subtract;
+
+  assign sum_nr_low_next = {1'b0, sum_nr[SUM_LOW-1:0]} + {1'b0, addend_a[SUM_LOW-1:0]} + (SUM_LOW + 1)'(addend_carry);
+  assign sum_nr_high_next = sum_nr[SUM_WIDTH-1:SUM_LOW] + addend_a[SUM_WIDTH-1:SUM_LOW]
+                            + (SUM_WIDTH - SUM_LOW)'(sum_nr_carry);
+  assign sum_nn_low_next = {1'b0, sum_nn[SUM_LOW-1:0]} + {1'b0, addend_b[SUM_LOW-1:0]} + (SUM_LOW + 1)'(addend_carry);
+  assign sum_nn_high_next = sum_nn[SUM_WIDTH-1:SUM_LOW] + addend_b[SUM_WIDTH-1:SUM_LOW]
+                            + (SUM_WIDTH - SUM_LOW)'(sum_nn_carry);
+  assign sum_nr_whole = {sum_nr[SUM_WIDTH-1:SUM_LOW] + (SUM_WIDTH - SUM_LOW)'(sum_nr_carry), sum_nr[SUM_LOW-1:0]};
+  assign sum_nn_whole = {sum_nn[SUM_WIDTH-1:SUM_LOW] + (SUM_WIDTH - SUM_LOW)'(sum_nn_carry), sum_nn[SUM_LOW-1:0]};
+
   clock_gate #(.DRIVE(4)) u_product_sums_gate (
     .CLK  (clk_div4),
     .EN   (product_sums_load),
@@ -644,12 +819,16 @@ module ribs_select (
   );
 
   always_ff @(posedge clk_product_sums) begin
-    if (fit_state == FIT_COUNT || product_done) begin
+    if (product_sums_clear) begin
       sum_nr <= '0;
+      sum_nr_carry <= 1'b0;
       sum_nn <= '0;
+      sum_nn_carry <= 1'b0;
     end else begin
-      sum_nr <= subtract ? sum_nr - operand_a : sum_nr + operand_a;
-      sum_nn <= subtract ? sum_nn - operand_b : sum_nn + operand_b;
+      sum_nr <= {sum_nr_high_next, sum_nr_low_next[SUM_LOW-1:0]};
+      sum_nr_carry <= sum_nr_low_next[SUM_LOW];
+      sum_nn <= {sum_nn_high_next, sum_nn_low_next[SUM_LOW-1:0]};
+      sum_nn_carry <= sum_nn_low_next[SUM_LOW];
     end
   end
 
@@ -657,13 +836,19 @@ module ribs_select (
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
     fit_state == FIT_DIVIDE && divider_done |-> divider_quotient[DIV_WIDTH-1:GAP_PERIODS_WIDTH] == '0);
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
-    fit_state == FIT_DIVIDE && divider_done
+    fit_state == FIT_TERMS
     |-> {1'b0, periods} + (PERIODS_WIDTH + 1)'(gap_periods) < (PERIODS_WIDTH + 1)'(1) << PERIODS_WIDTH);
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
-    fit_state == FIT_DIVIDE && divider_done
-    |-> {1'b0, sum_n} + (SUM_N_WIDTH + 1)'(periods_next) < (SUM_N_WIDTH + 1)'(1) << SUM_N_WIDTH);
+    fit_state == FIT_OPERANDS
+    |-> {1'b0, sum_n} + (SUM_N_WIDTH + 1)'(periods) < (SUM_N_WIDTH + 1)'(1) << SUM_N_WIDTH);
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
-    fit_state == FIT_SUBTRACT && product_done |-> !magnitude[SUM_WIDTH-1]);
+    fit_state == FIT_FINISH |-> !magnitude[SUM_WIDTH-1]);
+
+  // The sums are whole where they are read
+  assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
+    fit_state == FIT_FINISH |-> !sum_nr_carry && !sum_nn_carry);
+  assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
+    fit_state == FIT_MULTIPLY |-> !residual_carry);
 
   // Selection invariants
   assert property (@(posedge clk_div4) disable iff (!rst_div4_n)
