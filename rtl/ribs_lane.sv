@@ -48,17 +48,28 @@ module ribs_lane (
   end
 
   // Accumulate, restarting on the first chip of a pass
+  // The restart picks one of two finished sums, so the group's flag and its fanout tree never sit
+  // ahead of the carry chain. The two added sums are kept nets, because synthesis otherwise
+  // shares one adder between the arms and puts the flag back in front of it.
   logic [17:0] sum_i;
   logic [17:0] sum_q;
-  logic [17:0] base_i;
-  logic [17:0] base_q;
+  logic [17:0] wide_i;
+  logic [17:0] wide_q;
+  logic [17:0] start_i;
+  logic [17:0] start_q;
+  (* keep *) logic [17:0] added_i;
+  (* keep *) logic [17:0] added_q;
 
-  assign base_i = sum_i & {18{~first}};
-  assign base_q = sum_q & {18{~first}};
+  assign wide_i = {{9{term_i[8]}}, term_i};
+  assign wide_q = {{9{term_q[8]}}, term_q};
+  assign start_i = wide_i + {17'd0, carry[1]};
+  assign start_q = wide_q + {17'd0, carry[0]};
+  assign added_i = sum_i + wide_i + {17'd0, carry[1]};
+  assign added_q = sum_q + wide_q + {17'd0, carry[0]};
 
   always_ff @(posedge clk) begin
-    sum_i <= base_i + {{9{term_i[8]}}, term_i} + {17'd0, carry[1]};
-    sum_q <= base_q + {{9{term_q[8]}}, term_q} + {17'd0, carry[0]};
+    sum_i <= first ? start_i : added_i;
+    sum_q <= first ? start_q : added_q;
   end
 
   // Unload register
