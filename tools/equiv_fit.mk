@@ -1,6 +1,6 @@
 # Holdover fit of the selection unit against release 3.0
 
-.PHONY: fit-miter fit-miter-build fit-latency fit-formal fit-golden
+.PHONY: fit-miter fit-miter-build fit-miter-poppy fit-latency fit-formal fit-golden
 
 FIT := build/fit
 FIT_MITER := $(FIT)/miter
@@ -48,6 +48,20 @@ fit-miter: fit-miter-build
 	  echo "fit: seed $$seed in $$(( $$(date +%s) - start )) s: $$last"; \
 	  test $$status -eq 0 && test "$$last" = "FIT MITER PASS" || exit 1; \
 	done
+
+# The same miter in the four-state simulator, one seed, where unknown bits would show
+FIT_POPPY_FITS ?= 10000
+fit-miter-poppy: fit-golden
+	@mkdir -p $(FIT)/poppy
+	@printf "%s\n" "-v $(FIT_CELLS)/primitives.v" "-v $(FIT_CELLS)/sky130_fd_sc_hd.v" +define+FUNCTIONAL +define+UNIT_DELAY= \
+	  rtl/clock_gate.sv $(FIT_RTL) $(FIT_MITER)/golden/ribs_select_3_0.sv $(FIT_MITER)/golden/ribs_divider_3_0.sv \
+	  tests/equiv/fit/fit_log_port.sv tests/equiv/fit/fit_miter.sv > $(FIT)/poppy/files.f
+	@echo "fit: $(FIT_POPPY_FITS) fits in the four-state simulator"
+	@$(SIMULATOR) sim -f $(FIT)/poppy/files.f --top fit_miter -nospecify +seed=11 +fits=$(FIT_POPPY_FITS) \
+	  > $(FIT)/poppy/run.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^MISS|^fit miter: [0-9]" $(FIT)/poppy/run.log; \
+	  test $$status -eq 0 && grep -qx "FIT MITER PASS" $(FIT)/poppy/run.log
 
 # Latency of fits of 2, 16 and 64 entries with the log's own read timing, against the formula
 fit-latency: fit-miter-build
