@@ -453,6 +453,7 @@ module tb_grade;
   // Present the address phase at once, so that the next hclk edge takes it if the bus is ready, or
   // after the next hclk edge. The slave's outputs change on rising edges, so they are read between edges.
   longint address_edge = 0;
+  longint address_ps = 0;
   longint hclk_edges = 0;
 
   always @(posedge hclk)
@@ -479,6 +480,7 @@ module tb_grade;
       #1;
     end
     @(posedge hclk);
+    address_ps = now_ps();
     #1;
     address_edge = hclk_edges;
     ahb_hsel = 1'b0;
@@ -1061,6 +1063,7 @@ module tb_grade;
     round_t third;
     logic [31:0] status;
     int write_sample;
+    int write_end;
 
     // Round 1 at 80 MHz constants, RATE set while the next window waits full
     bring_up();
@@ -1074,6 +1077,7 @@ module tb_grade;
           $sformatf("STATUS %08h in mid-round 1, expected a full window waiting", status));
     write_sample = samples_taken();
     write_ctrl(1, 1'b1);
+    write_end = samples_taken();
     read_ok(REG_STATUS, status);
     check(!status[ST_WINDOW_FULL] && status[ST_ROUND_ACTIVE],
           $sformatf("STATUS %08h after RATE 1 in round 1, expected the round active and no window full", status));
@@ -1082,21 +1086,24 @@ module tb_grade;
 
     // Round 2 on the first window full at the new rate, RATE cleared during the next fill
     wait_round_start(1, write_sample - 2, round_limit, second);
-    check(second.first >= write_sample - 2 && second.first <= write_sample + 4,
-          $sformatf("round 2 searches the window from sample %0d, RATE was written at sample %0d", second.first, write_sample));
+    check(second.first >= write_sample - 2 && second.first <= write_end + 2,
+          $sformatf("round 2 searches the window from sample %0d, RATE was written between samples %0d and %0d",
+                    second.first, write_sample, write_end));
     check_spacing(first, second, last_round_cycles);
     wait_until(second.seen + 3000);
     read_ok(REG_STATUS, status);
     check(!status[ST_WINDOW_FULL], $sformatf("STATUS %08h early in round 2, expected the window still filling", status));
     write_sample = samples_taken();
     write_ctrl(0, 1'b1);
+    write_end = samples_taken();
     note($sformatf("RATE 0 written in round 2 at sample %0d, during the fill", write_sample));
     settle_round(second);
 
     // Round 3 on a window restarted at the write, at the 80 MHz constants
     wait_round_start(0, write_sample - 2, round_limit, third);
-    check(third.first >= write_sample - 2 && third.first <= write_sample + 4,
-          $sformatf("round 3 searches the window from sample %0d, RATE was written at sample %0d", third.first, write_sample));
+    check(third.first >= write_sample - 2 && third.first <= write_end + 2,
+          $sformatf("round 3 searches the window from sample %0d, RATE was written between samples %0d and %0d",
+                    third.first, write_sample, write_end));
     check_spacing(second, third, last_round_cycles);
     settle_round(third);
   endtask
@@ -1166,7 +1173,15 @@ module tb_grade;
   // A table word with no function, which no reset clears
   localparam logic [12:0] SPARE_WORD = SRCTAB_BASE + 13'(64 * 15 + 4 * 9);
 
-  localparam int SWEEP_EDGES = 16;
+  localparam int SWEEP_EDGES = 11;
+
+  // The ready flag after rst_core_n at 100 MHz (specification, section Resets): an access whose address
+  // phase the slave samples before the earliest time ends in ERROR, and one at the latest or later is
+  // answered normally
+  localparam real READY_EARLIEST_NS = 170.0;
+  localparam real READY_LATEST_NS = 200.0;
+  localparam real RELEASE_LEAD [2] = '{0.001, 9.999};
+  localparam logic [12:0] REPLICA_WORD = REPLICA_BASE + 13'(128 * 15 + 4 * 7);
 
   // Each reset alone with an access in the first hclk cycle after it, then rst_core_n with an access at
   // each hclk edge after it falls and after it rises
@@ -1176,13 +1191,16 @@ module tb_grade;
     logic [31:0] unused;
     bit error;
     longint release_edge;
-    bit okay [SWEEP_EDGES + 1];
+    longint release_ps;
+    logic [31:0] replica_marker;
     string sweep;
     bring_up();
     pulse_div_sync();
     write_ctrl(1, 1'b0);
     spare = 32'h5A5A_0001;
     write_ok(SPARE_WORD, spare);
+    replica_marker = 32'hC3A5_0F69;
+    write_ok(REPLICA_WORD, replica_marker);
 
     // rst_hclk_n alone: a CTRL write presented during it is taken in the first cycle after it
     fork
@@ -1220,9 +1238,10 @@ module tb_grade;
       join_none
       wait (!rst_core_n);
       assert_edge = hclk_edges;
-      if (k > 1)
+      if (k > 1) begin
         wait (hclk_edges >= assert_edge + k - 1);
-      #1;
+        #1;
+      end
       bus_transfer(1'b1, SPARE_WORD, attempt, 1'b1, unused, error);
       check(address_edge == assert_edge + k,
             $sformatf("write meant for hclk edge %0d after rst_core_n fell was taken at edge %0d", k, address_edge - assert_edge));
@@ -1240,27 +1259,48 @@ module tb_grade;
     end
     note($sformatf("rst_core_n falling: accesses at hclk edges 1 to 5 ended%s (E ERROR, O OKAY)", sweep));
 
-    // rst_core_n: a CTRL read at each hclk edge after it rises
-    sweep = "";
-    for (int k = 1; k <= SWEEP_EDGES; k++) begin
-      pulse_core_reset();
-      release_edge = hclk_edges;
-      if (k > 1)
-        wait (hclk_edges >= release_edge + k - 1);
-      #1;
-      bus_transfer(1'b0, REG_CTRL, 32'd0, 1'b1, value, error);
-      check(address_edge == release_edge + k,
-            $sformatf("read meant for hclk edge %0d after rst_core_n rose was taken at edge %0d", k, address_edge - release_edge));
-      okay[k] = !error;
-      sweep = {sweep, error ? " E" : " O"};
-      if (!error)
-        check(value == CTRL_RESET, $sformatf("CTRL read %08h at hclk edge %0d after rst_core_n, expected the reset value %08h",
-                                             value, k, CTRL_RESET));
-      wait_ready($sformatf("after rst_core_n, sweep %0d", k), 40);
+    // rst_core_n: a read at each hclk edge after it rises, from releases 1 ps before an hclk edge and
+    // 1 ps after the middle of an hclk cycle, so that the edges fall at 200.001 and 169.999 ns
+    foreach (RELEASE_LEAD[phase]) begin
+      sweep = "";
+      for (int k = 1; k <= SWEEP_EDGES; k++) begin
+        real seen_ns;
+        bit replica;
+        replica = phase == 0 && k == SWEEP_EDGES;
+        core_reset_assert();
+        wait_core(CORE_RESET_CYCLES);
+        @(posedge hclk);
+        #(HCLK_PERIOD - RELEASE_LEAD[phase]);
+        rst_core_n = 1'b1;
+        release_ps = now_ps();
+        events.delete();
+        hold_known = 1'b0;
+        release_edge = hclk_edges;
+        if (k > 1) begin
+          wait (hclk_edges >= release_edge + k - 1);
+          #1;
+        end
+        bus_transfer(1'b0, replica ? REPLICA_WORD : REG_CTRL, 32'd0, 1'b1, value, error);
+        seen_ns = real'(address_ps - release_ps) / 1000.0;
+        check(address_edge == release_edge + k,
+              $sformatf("read meant for hclk edge %0d after rst_core_n rose was taken at edge %0d", k, address_edge - release_edge));
+        sweep = {sweep, $sformatf(" %0.3f%s", seen_ns, error ? "E" : "O")};
+        if (seen_ns < READY_EARLIEST_NS)
+          check(error, $sformatf("read at %0.3f ns after rst_core_n rose ended with OKAY, before the ready flag's earliest %0.1f ns",
+                                 seen_ns, READY_EARLIEST_NS));
+        if (seen_ns >= READY_LATEST_NS)
+          check(!error, $sformatf("%s read at %0.3f ns after rst_core_n rose ended with ERROR, the ready flag's latest is %0.1f ns",
+                                  replica ? "replica" : "CTRL", seen_ns, READY_LATEST_NS));
+        if (!error && replica)
+          check(value == replica_marker, $sformatf("replica word read %08h after rst_core_n, written %08h", value, replica_marker));
+        else if (!error)
+          check(value == CTRL_RESET, $sformatf("CTRL read %08h at %0.3f ns after rst_core_n, expected the reset value %08h",
+                                               value, seen_ns, CTRL_RESET));
+        wait_ready($sformatf("after rst_core_n, sweep %0d", k), 40);
+      end
+      note($sformatf("rst_core_n rising, release %0.3f ns before an hclk edge: reads at (ns after release)%s (E ERROR, O OKAY)",
+                     RELEASE_LEAD[phase], sweep));
     end
-    note($sformatf("rst_core_n rising: accesses at hclk edges 1 to %0d ended%s (E ERROR, O OKAY)", SWEEP_EDGES, sweep));
-    check(!okay[1], "CTRL read in the first hclk cycle after rst_core_n ended with OKAY before the ready flag could rise");
-    check(okay[SWEEP_EDGES], $sformatf("CTRL read at hclk edge %0d after rst_core_n still ended with ERROR", SWEEP_EDGES));
   endtask
 
   // ------------------------------------------------------------------
