@@ -762,7 +762,7 @@ module tb_grade;
     round.ratio = 4.0 * real'(RX_PERIOD_PS) / real'(core_ps);
   endtask
 
-  // Arrival against its true time and the local-timebase bound (specification, Local time, Accuracy)
+  // Arrival against its true time and the local-timebase bound
   task automatic check_accuracy(ref round_t round, input int s);
     real ratio;
     real epsilon;
@@ -986,7 +986,7 @@ module tb_grade;
           $sformatf("only %0d arrivals and %0d moves checked", accuracy_checks, move_checks));
   endtask
 
-  // RATE written once the first window after reset is full at 80 MHz, then RUN (design review G1)
+  // RATE written once the first window after reset is full at 80 MHz, then RUN
   task automatic test_rate_after_full();
     round_t current;
     logic [31:0] status;
@@ -1108,7 +1108,7 @@ module tb_grade;
     settle_round(third);
   endtask
 
-  // rx_valid high in two clk_rx cycles of three at 100 MHz (design review G4)
+  // rx_valid high in two clk_rx cycles of three at 100 MHz
   task automatic test_low_duty(int count);
     round_t current;
     round_t previous;
@@ -1125,18 +1125,12 @@ module tb_grade;
     end
   endtask
 
-  // Reset pulses at the specification's minimum lengths, the core's released in the low phase of clk_core
+  // Reset pulses at their minimum lengths
   task automatic core_reset_assert();
     @(negedge clk_core);
     #2;
     rst_core_n = 1'b0;
     core_generation++;
-  endtask
-
-  task automatic pulse_core_reset();
-    core_reset_assert();
-    wait_core(CORE_RESET_CYCLES - 1);
-    core_reset_release();
   endtask
 
   task automatic pulse_rx_reset();
@@ -1175,9 +1169,8 @@ module tb_grade;
 
   localparam int SWEEP_EDGES = 11;
 
-  // The ready flag after rst_core_n at 100 MHz (specification, section Resets): an access whose address
-  // phase the slave samples before the earliest time ends in ERROR, and one at the latest or later is
-  // answered normally
+  // Ready flag after rst_core_n at 100 MHz. An access whose address phase the slave samples before the
+  // earliest time ends in ERROR, and one at the latest time or later is answered normally.
   localparam real READY_EARLIEST_NS = 170.0;
   localparam real READY_LATEST_NS = 200.0;
   localparam real RELEASE_LEAD [2] = '{0.001, 9.999};
