@@ -3,7 +3,9 @@
 set folder $::env(VIEWS_DIR)
 set top $::env(VIEWS_TOP)
 set corners $::env(VIEWS_CORNERS)
+# Views of the modes: name, source constraints and clk_core period (none for shift)
 set modes $::env(VIEWS_MODES)
+set grades [lmap entry $modes {expr {[lindex $entry 2] ne "" ? [lindex $entry 0] : [continue]}}]
 set failed 0
 
 proc fail {view text} {
@@ -155,7 +157,14 @@ if {[dict size $budgets] == 0} {
 # The file runs in an interpreter of its own, in which object queries return tagged names and
 # every other command does nothing. Files that it sources from its own folder are read too, and
 # others, such as the sign-off tool's SDC procedures, are skipped.
-proc exceptions {path} {
+proc exceptions {path period} {
+    # Run the file at the view's grade
+    set saved [expr {[info exists ::env(CORE_PERIOD)] ? [list $::env(CORE_PERIOD)] : {}}]
+    if {$period ne ""} {
+        set ::env(CORE_PERIOD) $period
+    } else {
+        unset -nocomplain ::env(CORE_PERIOD)
+    }
     set reader [interp create]
     $reader eval {
         set found {}
@@ -214,6 +223,11 @@ proc exceptions {path} {
     $reader eval [list read_file $path]
     set found [$reader eval {set found}]
     interp delete $reader
+    if {[llength $saved]} {
+        set ::env(CORE_PERIOD) [lindex $saved 0]
+    } else {
+        unset -nocomplain ::env(CORE_PERIOD)
+    }
 
     # Expand each exception into its pairs of start and end objects
     set pairs {}
@@ -265,33 +279,51 @@ proc exception_text {pair} {
 }
 
 # SDC: clocks, dividers, mode, budgets, exceptions and a delay on every port
+# The divided clocks' periods follow from their edges on clk_core.
 set expected_clocks {
-    func  {clk_core 12.5 clk_rx 32.552 hclk 20.0}
-    shift {clk_core 50.0}
+    func     {clk_core 12.5 clk_div2 25.0 clk_div4 50.0 clk_rx 32.552 hclk 20.0}
+    func_100 {clk_core 10.0 clk_div2 20.0 clk_div4 40.0 clk_rx 32.552 hclk 20.0}
+    shift    {clk_core 50.0}
 }
 set expected_dividers {
-    func  {clk_div2 {1 2 5} clk_div4 {1 2 9}}
-    shift {}
+    func     {clk_div2 {1 2 5} clk_div4 {1 2 9}}
+    func_100 {clk_div2 {1 2 5} clk_div4 {1 2 9}}
+    shift    {}
 }
 set expected_cases {
-    func  {scan_mode 0 scan_en 0}
-    shift {scan_mode 1}
+    func     {scan_mode 0 scan_en 0}
+    func_100 {scan_mode 0 scan_en 0}
+    shift    {scan_mode 1}
 }
-# The Gray-coded core_time crosses from clk_core into clk_rx under a bound of its own.
+# Bounds that follow the grade: the Gray-coded core_time into clk_rx and rst_core_n at one clk_core
+# period, rst_rx_n and the crossings between clk_rx and clk_div2 at clk_div2's period, the shorter of the two
 set expected_bounds {
-    func  {{clk_core clk_rx}}
+    func {
+        {clock:clk_core clock:clk_rx 12.5} {port:rst_core_n * 12.5} {port:rst_rx_n * 25.0}
+        {clock:clk_rx clock:clk_div2 25.0} {clock:clk_div2 clock:clk_rx 25.0}
+    }
+    func_100 {
+        {clock:clk_core clock:clk_rx 10.0} {port:rst_core_n * 10.0} {port:rst_rx_n * 20.0}
+        {clock:clk_rx clock:clk_div2 20.0} {clock:clk_div2 clock:clk_rx 20.0}
+    }
     shift {}
 }
 set clock_ports {clk_core clk_rx hclk}
 set timing [dict create]
-foreach mode $modes {
+foreach entry $modes {
+    lassign $entry mode source_mode period
     set view sdc/$mode
     set sdc $folder/${top}_$mode.sdc
+    if {![dict exists $expected_clocks $mode]} {
+        fail $view "is a view that this check has no clocks, dividers or bounds for"
+        continue
+    }
     if {[set file [open_view $view $sdc]] eq ""} {
         continue
     }
     set errors $failed
     set clocks [dict create]
+    set clock_names {}
     set sources [dict create]
     set dividers [dict create]
     set cases [dict create]
@@ -305,12 +337,14 @@ foreach mode $modes {
     set number 0
     foreach line [split [read $file] "\n"] {
         incr number
-        if {[regexp {^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]} $line -> name period port]} {
-            dict set clocks $name $period
+        if {[regexp {^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]} $line -> name clock_period port]} {
+            dict set clocks $name $clock_period
+            lappend clock_names $name
             dict set sources $name $port
         } elseif {[regexp {^create_generated_clock -name (\S+) -source \[get_ports \{(\S+)\}\] .*-edges \{([^\}]*)\}} \
                 $line -> name port edges]} {
             dict set dividers $name $edges
+            lappend clock_names $name
             dict set sources $name $port
         } elseif {[regexp {^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]} $line -> value port]} {
             dict set cases $port $value
@@ -344,9 +378,17 @@ foreach mode $modes {
     if {[llength $files]} {
         fail $view "names or runs other files, so it does not stand alone ([llength $files]): [some $files]"
     }
-    dict for {name period} [dict get $expected_clocks $mode] {
-        if {![dict exists $clocks $name] || abs([dict get $clocks $name] - $period) > 0.0001} {
-            fail $view "has no clock $name of $period ns"
+    set derived $clocks
+    dict for {name edges} $dividers {
+        foreach {clock port} $sources {
+            if {$port eq [dict get $sources $name] && [dict exists $clocks $clock]} {
+                dict set derived $name [expr {([lindex $edges end] - [lindex $edges 0]) / 2.0 * [dict get $clocks $clock]}]
+            }
+        }
+    }
+    dict for {name wanted_period} [dict get $expected_clocks $mode] {
+        if {![dict exists $derived $name] || abs([dict get $derived $name] - $wanted_period) > 0.0001} {
+            fail $view "has no clock $name of $wanted_period ns"
         }
     }
     dict for {name edges} [dict get $expected_dividers $mode] {
@@ -373,7 +415,7 @@ foreach mode $modes {
     }
 
     # Budgets of the port table, each against the mean clock arrival of its own clock
-    if {$mode eq "func"} {
+    if {$source_mode eq "func"} {
         set off_budget {}
         dict for {name entry} $budgets {
             lassign $entry clock value
@@ -395,12 +437,12 @@ foreach mode $modes {
     }
 
     # Every exception of the source constraints, and no other
-    set source [file join $::env(VIEWS_SOURCE_SDC) $mode.sdc]
-    if {[catch {exceptions $source} wanted]} {
+    set source [file join $::env(VIEWS_SOURCE_SDC) $source_mode.sdc]
+    if {[catch {exceptions $source $period} wanted]} {
         fail $view "cannot read the exceptions of $source: $wanted"
         set wanted {}
     }
-    if {[catch {exceptions $sdc} written]} {
+    if {[catch {exceptions $sdc ""} written]} {
         fail $view "cannot read its own exceptions: $written"
         set written {}
     }
@@ -438,20 +480,24 @@ foreach mode $modes {
     }
     set max_delays [llength [lsearch -all -index 0 $wanted set_max_delay]]
     foreach bound [dict get $expected_bounds $mode] {
-        lassign $bound from to
-        set wanted_bound [list set_max_delay -ignore_clock_latency * clock:$from {} clock:$to]
+        lassign $bound from to value
+        set wanted_bound [list set_max_delay -ignore_clock_latency $value $from {} $to]
         if {![llength [lmap pair $written {expr {[same_exception $wanted_bound $pair] ? 1 : [continue]}}]]} {
-            fail $view "has no set_max_delay -ignore_clock_latency from $from to $to"
+            fail $view "has no set_max_delay -ignore_clock_latency of $value ns from $from to $to"
         }
     }
 
     dict set timing $mode [dict create periods $clocks sources $sources uncertainty $uncertainty \
         derates $derates loads $loads]
     if {$failed == $errors} {
-        pass $view "clocks [join [dict keys $clocks] ", "], dividers\
+        set shown [lmap name $clock_names {
+            expr {[dict exists $derived $name] ? [format "%s %g" $name [dict get $derived $name]] : "$name unknown"}
+        }]
+        pass $view "clocks [join $shown ", "] ns, dividers\
             [expr {[dict size $dividers] ? [join [dict keys $dividers] ", "] : "none"}],\
             delays on [dict size $delayed] ports, [llength $wanted] exception pairs of $source\
-            ($max_delays set_max_delay), no file named"
+            [expr {$period ne "" ? "at $period ns " : ""}]($max_delays set_max_delay,\
+            [llength [dict get $expected_bounds $mode]] bounds of the grade), no file named"
     }
 }
 
@@ -665,20 +711,25 @@ proc flat_facts {path} {
     return $facts
 }
 
-if {[dict exists $timing func]} {
-    set func [dict get $timing func]
-} else {
-    fail lib "has no functional SDC view to read clocks, uncertainty, derates and loads from"
-    set func [dict create periods {} sources {} uncertainty {} derates {} loads {}]
-}
-set periods [dict get $func periods]
-set sources [dict get $func sources]
-set derates [dict get $func derates]
-foreach side {early late} {
-    if {![dict exists $derates $side]} {
-        fail lib "the functional SDC view sets no $side derate"
-        dict set derates $side 1.0
+# One model serves both grades, so it is held to flat timing at each, with the clocks,
+# uncertainty, derates and loads of that grade's functional view
+set grade_timing [dict create]
+foreach grade $grades {
+    if {![dict exists $timing $grade]} {
+        fail lib "has no functional SDC view $grade to read clocks, uncertainty, derates and loads from"
+        continue
     }
+    set func [dict get $timing $grade]
+    foreach side {early late} {
+        if {![dict exists $func derates $side]} {
+            fail lib "the $grade SDC view sets no $side derate"
+            dict set func derates $side 1.0
+        }
+    }
+    dict set grade_timing $grade $func
+}
+if {![dict size $grade_timing]} {
+    fail lib "has no functional SDC view to be checked with"
 }
 
 foreach corner $corners {
@@ -794,160 +845,172 @@ foreach corner $corners {
         fail $view "has clocks on '[lsort $clocks]', not on [lsort $clock_ports]"
     }
 
-    # Flat timing of the same layout at this corner
-    set flat_path [file join $::env(VIEWS_FLAT) $corner.tsv]
-    if {![file exists $flat_path]} {
-        fail $view "has no flat timing to be checked against: $flat_path"
-        set flat [dict create worst {} period {} clock_period {} input {} output {} arrival {}]
-    } else {
-        set flat [flat_facts $flat_path]
-    }
-
-    # Arcs of every budgeted bit on the clock pin that its clock comes from, and their values
-    set no_arcs {}
-    set crossing {}
-    set off {}
-    set checked 0
-    set worst_gaps [dict create]
-    dict for {name entry} $budgets {
-        if {$name in $unread || ![dict exists $pins $name]} {
-            continue
-        }
-        lassign $entry clock budget
-        set source [expr {[dict exists $sources $clock] ? [dict get $sources $clock] : ""}]
-        set direction [dict get $rtl_ports $name]
-        set arcs [lmap arc [dict get $pins $name arcs] {list [dict get $arc related] [dict get $arc type]}]
-        if {$direction eq "input"} {
-            set wanted [list "$source setup_rising" "$source hold_rising"]
-        } else {
-            set wanted [list "$source rising_edge"]
-        }
-        foreach arc $wanted {
-            if {$arc ni $arcs} {
-                lappend no_arcs "$name ($arc)"
-            }
-        }
-        foreach arc $arcs {
-            if {[lindex $arc 0] ne $source} {
-                lappend crossing "$name ($arc)"
-            }
-        }
-        incr checked
-
-        # Compare with the same port's worst paths in flat timing
-        if {![dict exists $flat $direction $name]} {
-            lappend off "$name (no flat path)"
-            continue
-        }
-        set sides [expr {$direction eq "input" ? {max setup_rising min hold_rising} : {max rising_edge min rising_edge}}]
-        foreach {delay type} $sides {
-            lassign [dict get $flat $direction $name $delay] flat_clock period arrival slack
-            if {$flat_clock ne $clock} {
-                lappend off "$name ($delay path on '$flat_clock' in flat timing, not $clock)"
-                continue
-            }
-            if {$direction eq "input"} {
-                set at {related_pin_transition 0 constrained_pin_transition 0}
-                set model [arc_value $pins $templates $name $type {rise_constraint fall_constraint} $at max]
-                set side [expr {$delay eq "max" ? "setup" : "hold"}]
-                set margin [dict get $func uncertainty $clock $side]
-                if {$delay eq "max"} {
-                    set expected [expr {$period - $arrival - $slack - $margin}]
-                } else {
-                    set expected [expr {$arrival - $slack - $margin}]
-                }
-            } else {
-                set load [expr {[dict get $func loads $name] + [dict get $pins $name capacitance]}]
-                set at [list input_net_transition 0 total_output_net_capacitance $load]
-                if {$delay eq "max"} {
-                    set model [arc_value $pins $templates $name $type {cell_rise cell_fall} $at max]
-                    set model [expr {$model eq "" ? "" : $model * [dict get $derates late]}]
-                } else {
-                    set model [arc_value $pins $templates $name $type {cell_rise cell_fall} $at min]
-                    set model [expr {$model eq "" ? "" : $model * [dict get $derates early]}]
-                }
-                set expected $arrival
-            }
-            if {$model eq ""} {
-                continue
-            }
-            set gap [expr {$model - $expected}]
-            set kind "$type $delay"
-            if {![dict exists $worst_gaps $kind] || abs($gap) > abs([dict get $worst_gaps $kind])} {
-                dict set worst_gaps $kind $gap
-            }
-            if {abs($gap) > $tolerance} {
-                lappend off [format "%s (%s %.4f ns, flat %.4f ns)" $name $type $model $expected]
-            }
-        }
-    }
-    if {[llength $no_arcs]} {
-        fail $view "lacks arcs of the port budgets ([llength $no_arcs]): [some $no_arcs]"
-    }
-    # A budgeted port reaches registers of its own clock alone, so no crossing exception touches it.
-    if {[llength $crossing]} {
-        fail $view "has arcs to other clocks than the budget's ([llength $crossing]): [some $crossing]"
-    }
-    if {[llength $off]} {
-        fail $view "has budget arcs more than $tolerance ns from flat timing ([llength $off]): [some $off]"
-    }
-
-    # Insertion of clk_core, as the chip will balance its tree against it
-    set at {input_net_transition 0 related_pin_transition 0}
-    set early [arc_value $pins $templates clk_core min_clock_tree_path {cell_rise} $at min]
-    set late [arc_value $pins $templates clk_core max_clock_tree_path {cell_rise} $at max]
-    set sinks {}
-    dict for {clock arrivals} [dict get $flat arrival] {
-        if {[dict exists $sources $clock] && [dict get $sources $clock] eq "clk_core"} {
-            lappend sinks {*}$arrivals
-        }
-    }
-    if {$early eq "" || $late eq ""} {
-        fail $view "has no clock tree path on clk_core"
-    } elseif {![llength $sinks]} {
-        fail $view "has no flat clock arrivals of clk_core to compare with"
-    } else {
-        set early [expr {$early * [dict get $derates early]}]
-        set late [expr {$late * [dict get $derates late]}]
-        set flat_early [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]]
-        set flat_late [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-        dict set tree_delay $corner $late
-        if {abs($early - $flat_early) > $tolerance || abs($late - $flat_late) > $tolerance} {
-            fail $view [format "gives clk_core an insertion of %.4f to %.4f ns, flat timing %.4f to %.4f ns over %d sinks" \
-                $early $late $flat_early $flat_late [llength $sinks]]
-        }
-        set insertion [format "clk_core insertion %.3f to %.3f ns" $early $late]
-    }
-
-    # Minimum period of each clock pin: its clocks' shortest periods, each scaled to the pin's clock
-    set periods_text {}
-    foreach port $clock_ports {
-        set model [arc_value $pins $templates $port minimum_period {rise_constraint fall_constraint} {} max]
-        set expected ""
-        set port_period ""
-        dict for {clock period} $periods {
-            if {[dict get $sources $clock] eq $port} {
-                set port_period $period
-            }
-        }
-        dict for {clock source} $sources {
-            if {$source eq $port && $port_period ne "" && [dict exists $flat period $clock]} {
-                set scaled [expr {[dict get $flat period $clock] * $port_period / [dict get $flat clock_period $clock]}]
-                set expected [expr {$expected eq "" ? $scaled : max($expected, $scaled)}]
-            }
-        }
-        if {$model eq "" || $expected eq ""} {
-            fail $view "has no minimum period of $port, or flat timing none"
-        } elseif {abs($model - $expected) > $tolerance} {
-            fail $view [format "gives %s a minimum period of %.4f ns, flat timing %.4f ns" $port $model $expected]
-        } else {
-            lappend periods_text [format "%s %.3f" $port $model]
-        }
-    }
     if {$failed == $errors} {
-        set gaps [lmap {kind gap} $worst_gaps {format "%s %+.4f" $kind $gap}]
-        pass $view "[dict size $signals] ports, clocks on [join [lsort $clocks] ", "], budget arcs on $checked bits,\
-            largest gaps to flat timing [join $gaps ", "] ns, $insertion, minimum period [join $periods_text ", "] ns"
+        pass $view "[dict size $signals] ports, clocks on [join [lsort $clocks] ", "]"
+    }
+
+    dict for {grade func} $grade_timing {
+        set view lib/$corner/$grade
+        set errors $failed
+        set periods [dict get $func periods]
+        set sources [dict get $func sources]
+        set derates [dict get $func derates]
+
+        # Flat timing of the same layout at this corner and grade
+        set flat_path [file join $::env(VIEWS_FLAT) $grade $corner.tsv]
+        if {![file exists $flat_path]} {
+            fail $view "has no flat timing to be checked against: $flat_path"
+            set flat [dict create worst {} period {} clock_period {} input {} output {} arrival {}]
+        } else {
+            set flat [flat_facts $flat_path]
+        }
+
+        # Arcs of every budgeted bit on the clock pin that its clock comes from, and their values
+        set no_arcs {}
+        set crossing {}
+        set off {}
+        set checked 0
+        set worst_gaps [dict create]
+        dict for {name entry} $budgets {
+            if {$name in $unread || ![dict exists $pins $name]} {
+                continue
+            }
+            lassign $entry clock budget
+            set source [expr {[dict exists $sources $clock] ? [dict get $sources $clock] : ""}]
+            set direction [dict get $rtl_ports $name]
+            set arcs [lmap arc [dict get $pins $name arcs] {list [dict get $arc related] [dict get $arc type]}]
+            if {$direction eq "input"} {
+                set wanted [list "$source setup_rising" "$source hold_rising"]
+            } else {
+                set wanted [list "$source rising_edge"]
+            }
+            foreach arc $wanted {
+                if {$arc ni $arcs} {
+                    lappend no_arcs "$name ($arc)"
+                }
+            }
+            foreach arc $arcs {
+                if {[lindex $arc 0] ne $source} {
+                    lappend crossing "$name ($arc)"
+                }
+            }
+            incr checked
+
+            # Compare with the same port's worst paths in flat timing
+            if {![dict exists $flat $direction $name]} {
+                lappend off "$name (no flat path)"
+                continue
+            }
+            set sides [expr {$direction eq "input" ? {max setup_rising min hold_rising} : {max rising_edge min rising_edge}}]
+            foreach {delay type} $sides {
+                lassign [dict get $flat $direction $name $delay] flat_clock period arrival slack
+                if {$flat_clock ne $clock} {
+                    lappend off "$name ($delay path on '$flat_clock' in flat timing, not $clock)"
+                    continue
+                }
+                if {$direction eq "input"} {
+                    set at {related_pin_transition 0 constrained_pin_transition 0}
+                    set model [arc_value $pins $templates $name $type {rise_constraint fall_constraint} $at max]
+                    set side [expr {$delay eq "max" ? "setup" : "hold"}]
+                    set margin [dict get $func uncertainty $clock $side]
+                    if {$delay eq "max"} {
+                        set expected [expr {$period - $arrival - $slack - $margin}]
+                    } else {
+                        set expected [expr {$arrival - $slack - $margin}]
+                    }
+                } else {
+                    set load [expr {[dict get $func loads $name] + [dict get $pins $name capacitance]}]
+                    set at [list input_net_transition 0 total_output_net_capacitance $load]
+                    if {$delay eq "max"} {
+                        set model [arc_value $pins $templates $name $type {cell_rise cell_fall} $at max]
+                        set model [expr {$model eq "" ? "" : $model * [dict get $derates late]}]
+                    } else {
+                        set model [arc_value $pins $templates $name $type {cell_rise cell_fall} $at min]
+                        set model [expr {$model eq "" ? "" : $model * [dict get $derates early]}]
+                    }
+                    set expected $arrival
+                }
+                if {$model eq ""} {
+                    continue
+                }
+                set gap [expr {$model - $expected}]
+                set kind "$type $delay"
+                if {![dict exists $worst_gaps $kind] || abs($gap) > abs([dict get $worst_gaps $kind])} {
+                    dict set worst_gaps $kind $gap
+                }
+                if {abs($gap) > $tolerance} {
+                    lappend off [format "%s (%s %.4f ns, flat %.4f ns)" $name $type $model $expected]
+                }
+            }
+        }
+        if {[llength $no_arcs]} {
+            fail $view "lacks arcs of the port budgets ([llength $no_arcs]): [some $no_arcs]"
+        }
+        # A budgeted port reaches registers of its own clock alone, so no crossing exception touches it.
+        if {[llength $crossing]} {
+            fail $view "has arcs to other clocks than the budget's ([llength $crossing]): [some $crossing]"
+        }
+        if {[llength $off]} {
+            fail $view "has budget arcs more than $tolerance ns from flat timing ([llength $off]): [some $off]"
+        }
+
+        # Insertion of clk_core, as the chip will balance its tree against it
+        set at {input_net_transition 0 related_pin_transition 0}
+        set early [arc_value $pins $templates clk_core min_clock_tree_path {cell_rise} $at min]
+        set late [arc_value $pins $templates clk_core max_clock_tree_path {cell_rise} $at max]
+        set sinks {}
+        dict for {clock arrivals} [dict get $flat arrival] {
+            if {[dict exists $sources $clock] && [dict get $sources $clock] eq "clk_core"} {
+                lappend sinks {*}$arrivals
+            }
+        }
+        if {$early eq "" || $late eq ""} {
+            fail $view "has no clock tree path on clk_core"
+        } elseif {![llength $sinks]} {
+            fail $view "has no flat clock arrivals of clk_core to compare with"
+        } else {
+            set early [expr {$early * [dict get $derates early]}]
+            set late [expr {$late * [dict get $derates late]}]
+            set flat_early [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]]
+            set flat_late [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+            dict set tree_delay $corner $late
+            if {abs($early - $flat_early) > $tolerance || abs($late - $flat_late) > $tolerance} {
+                fail $view [format "gives clk_core an insertion of %.4f to %.4f ns, flat timing %.4f to %.4f ns over %d sinks" \
+                    $early $late $flat_early $flat_late [llength $sinks]]
+            }
+            set insertion [format "clk_core insertion %.3f to %.3f ns" $early $late]
+        }
+
+        # Minimum period of each clock pin: its clocks' shortest periods, each scaled to the pin's clock
+        set periods_text {}
+        foreach port $clock_ports {
+            set model [arc_value $pins $templates $port minimum_period {rise_constraint fall_constraint} {} max]
+            set expected ""
+            set port_period ""
+            dict for {clock period} $periods {
+                if {[dict get $sources $clock] eq $port} {
+                    set port_period $period
+                }
+            }
+            dict for {clock source} $sources {
+                if {$source eq $port && $port_period ne "" && [dict exists $flat period $clock]} {
+                    set scaled [expr {[dict get $flat period $clock] * $port_period / [dict get $flat clock_period $clock]}]
+                    set expected [expr {$expected eq "" ? $scaled : max($expected, $scaled)}]
+                }
+            }
+            if {$model eq "" || $expected eq ""} {
+                fail $view "has no minimum period of $port, or flat timing none"
+            } elseif {abs($model - $expected) > $tolerance} {
+                fail $view [format "gives %s a minimum period of %.4f ns, flat timing %.4f ns" $port $model $expected]
+            } else {
+                lappend periods_text [format "%s %.3f" $port $model]
+            }
+        }
+        if {$failed == $errors} {
+            set gaps [lmap {kind gap} $worst_gaps {format "%s %+.4f" $kind $gap}]
+            pass $view "against flat timing with clk_core at [format %g [dict get $periods clk_core]] ns: budget arcs on $checked bits,\
+                largest gaps [join $gaps ", "] ns, $insertion, minimum period [join $periods_text ", "] ns"
+        }
     }
 }
 

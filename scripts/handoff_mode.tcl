@@ -21,7 +21,8 @@ set ::clock_tree_built 1
 suppress_message STA 1010
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-puts "handoff: parasitics $::env(MODE_SPEF), constraints $::env(MODE_SDC)"
+set core_period [format %g [get_property [get_clocks clk_core] period]]
+puts "handoff: parasitics $::env(MODE_SPEF), constraints $::env(MODE_SDC), clk_core at $core_period ns"
 puts [format "handoff: %s at ss, worst setup slack %.4f ns, worst hold slack %.4f ns" $mode \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -34,7 +35,7 @@ set lines [split [string trimright [read $file] "\n"] "\n"]
 close $file
 set first [lsearch -not -regexp $lines {^\s*(#.*)?$}]
 set file [open $sdc w]
-puts $file "# Iasi-RIBS $mode constraints, resolved on the routed clock trees at ss"
+puts $file "# Iasi-RIBS $mode constraints with clk_core at $core_period ns, resolved on the routed clock trees at ss"
 puts $file [join [lrange $lines $first end] "\n"]
 close $file
 file delete $sdc.new

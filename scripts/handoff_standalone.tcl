@@ -22,7 +22,8 @@ foreach clock [all_clocks] {
         set paths [find_timing_paths -path_group $name -path_delay $delay]
         lappend slack [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
     }
-    puts [format "standalone: %s %s clock %-8s setup %9s hold %9s" $mode $corner $name {*}$slack]
+    puts [format "standalone: %s %s clock %-8s period %7.3f setup %9s hold %9s" $mode $corner $name \
+        [get_property $clock period] {*}$slack]
 }
 puts [format "standalone: %s %s worst setup %.4f hold %.4f" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
