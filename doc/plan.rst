@@ -244,7 +244,7 @@ and fits r against n by least squares. The drift is
 
 in 1/16 cycle per symbol period with eight fraction bits (1/4096 cycle), truncated towards zero and saturated to 32 bits. Working on gaps keeps the wrap of T out of the fit even where the entries span more than 2^32 units, which a source caught once in many rounds does (T1), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT``, P is at least 65,536 (4,096 cycles, 51.2 us) and the denominator is positive, otherwise the last drift holds. After ``rst_core_n`` the drift is 0.
 
-From the clk_div4 edge at which a steering update starts it to the edge that loads ``DRIFT``, a fit of K entries takes 41 K + b(n_1) + ... + b(n_K-1) + b(K) + b(n_1 + ... + n_K-1) + 133 clk_div4 cycles, where b(x) is the number of bits of x (0 for 0), when each log read is answered two cycles after its request. A host access or a timing write that delays a read adds its cycles. Each entry takes its read (3 cycles), one cycle to round its gap, the division (34), two cycles to add its residual in halves, and one cycle for each bit of n_i plus one. The two products then take b(K) + 1 and b(sum of n) + 1 cycles, one cycle completes the sums, and the final division takes 129. A fit of 64 entries takes at most 4,241 cycles, 106 us at 80 MHz and 85 us at 100 MHz. From release 4.0 the fit is pipelined for the 40 ns clk_div4 of the 100 MHz grade and takes 3 K + 1 cycles more than in release 3.0 (at most 4,048 cycles at 64 entries), with the same results.
+From the clk_div4 edge at which a steering update starts it to the edge that loads ``DRIFT``, a fit of K entries takes 41 K + b(n_1) + ... + b(n_K-1) + b(K) + b(n_1 + ... + n_K-1) + 133 clk_div4 cycles, where b(x) is the number of bits of x (0 for 0), when each log read is answered two cycles after its request. A host access or a timing write that delays a read adds its cycles. Each entry takes its read (3 cycles), one cycle to round its gap, the division (34), two cycles to add its residual in halves, and one cycle for each bit of n_i plus one. The two products then take b(K) + 1 and b(sum of n) + 1 cycles, one cycle completes the sums, and the final division takes 129. A fit of 64 entries takes at most 4,241 cycles, 212 us at 80 MHz and 170 us at 100 MHz. From release 4.0 the fit is pipelined for the 40 ns clk_div4 of the 100 MHz grade and takes 3 K + 1 cycles more than in release 3.0 (at most 4,048 cycles at 64 entries), with the same results.
 
 A gap is exact only below 2^31 units (1.68 s), so a source whose log has not been written for that long starts a new history. Each source has an age of 0 to 15, counted in steps of 2^21 clk_div4 cycles (0.105 s, 2^27 units). Writing a source's entry sets its age to 0, also in the cycle of a step, and the entry is counted. A free-running 21-bit count of clk_div4 cycles, cleared by ``rst_core_n``, advances the age of every source by one, saturating at 15, each time it wraps. When a source's age becomes 15, its entry count is cleared (the write pointer is kept). The count is thus cleared between 14 and 15 steps (1.47 to 1.57 s) after the last entry, and two consecutive entries that the fit uses were written less than 15 x 2^27 units (2.01 x 10^9 < 2^31) apart. A round's arrival is written within a round (0.49 ms) of its window, so their gaps stay below 2^31 too. The step length is the parameter ``AGE_STEP_BITS`` (21) of ``iasi_ribs``; only 21 is signed off.
 
