@@ -105,7 +105,7 @@ bench-verilator-gating-%: $(GATING_BENCH_BIN)
 GRADE_BENCH_DIR := build/grade_bench
 GRADE_BENCH_TOP := tb_grade
 GRADE_BENCH_FILES := tb/ribs_bench_pkg.sv tb/tb_grade.sv
-GRADE_BENCH_RUNS := workload drift_fast drift_slow drift_nominal rate_after_full rate_in_round low_duty ready_latency
+GRADE_BENCH_RUNS := workload_100 drift_fast drift_slow drift_nominal rate_after_full rate_in_round low_duty ready_latency
 GRADE_BENCH_BIN = $(GRADE_BENCH_DIR)/obj/$(GRADE_BENCH_TOP)
 
 $(GRADE_BENCH_BIN): $(BENCH_DESIGN) $(BENCH_DESIGN_FILES) $(BENCH_MODELS) $(GRADE_BENCH_FILES)

@@ -78,7 +78,7 @@ module tb_grade;
   // ------------------------------------------------------------------
   // Run options and reporting
 
-  string test_name = "workload";
+  string test_name = "workload_100";
   real   grade_ns = 10.0;
   int    rate_setting = 1;
   bit    options_ready = 1'b0;
@@ -1311,7 +1311,7 @@ module tb_grade;
                    HCLK_PERIOD, rate_setting));
     load_case();
     case (test_name)
-      "workload": begin
+      "workload_100": begin
         test_workload(4);
         $display("FIGURE lanes %0d", lanes);
         $display("FIGURE round_cycles %0d", worst_round);
