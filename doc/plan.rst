@@ -94,7 +94,7 @@ One layout serves two speed grades. The 80 MHz grade is the requirements' own. T
 
 Local time counts clk_core cycles at either grade, so every time figure of the interface (``core_time``, t_window, T, ``PROP_DELAY``, ``SRC_PERIOD``, the event offset, ``DRIFT`` and the steering word) stays in clk_core cycles or 1/16 of one. At 100 MHz you therefore program ``PROP_DELAY`` and ``SRC_PERIOD`` in units of 0.625 ns. Two constants tie local time to the sample rate: R, the nominal number of core cycles in one 7.68 Msps sample, with C = R times the sum of 0 to 255 in the window time, and R/4 as the conversion of a path position from 1/64 sample to 1/16 cycle in the timing unit. ``RATE`` (``CTRL`` bit 24) selects the pair, and is 0 after ``rst_core_n``, so a block whose host never writes it runs at the 80 MHz grade.
 
-Each window carries its rate. The window writer holds the rate with which it started the window being filled, and forms that window's local time with it. When ``RATE`` differs from the rate that the writer holds, the writer takes the new rate, discards a full window that waits (it is no longer full), and restarts the window being filled with the next sample that it pops, as a reset of clk_rx does (see Windows). A round starts only with a full window of the current ``RATE``. The window that a round searches keeps its rate with its local time through every pass, and the timing unit converts each of its sources' positions with that rate, so no result mixes the constants of two rates. A round that has started always completes. Write ``RATE`` after ``rst_core_n`` and before you set ``RUN``. The interface specification gives the outcome of a write at any other time, in its section Collisions and order.
+Each window carries its rate. The window writer holds the rate with which it started the window being filled, and forms that window's local time with it. When ``RATE`` differs from the rate that the writer holds, the writer takes the new rate, discards a full window that waits (it is no longer full), and restarts the window being filled, as a reset of clk_rx does (see Windows). This happens in the clk_div2 cycle that begins at the clk_div4 edge at which ``CTRL`` takes the write. In that cycle ``WINDOW_FULL`` and the correlator's full flag already read 0, and the sample that the writer pops is dropped, so the new window starts with the sample popped in the next clk_div2 cycle. A round starts only with a full window of the current ``RATE``. The window that a round searches keeps its rate with its local time through every pass, and the timing unit converts each of its sources' positions with that rate, so no result mixes the constants of two rates. A round that has started always completes. Write ``RATE`` after ``rst_core_n`` and before you set ``RUN``. The interface specification gives the outcome of a write at any other time, in its section Collisions and order.
 
 Ingest
 ~~~~~~
@@ -116,7 +116,7 @@ Local time
 
 Arrivals are measured in local time, the time of clk_core, because clk_core is the clock that the DPLL steers. A count of clk_rx samples would measure a neighbour against the RF interface's clock, and an error of clk_core would never reach the DPLL (design review S1).
 
-``core_time`` is a 32-bit count of clk_core cycles in ``ribs_clkgen``. It is 0 while ``rst_core_n`` is low and until the second clk_core rising edge after ``rst_core_n`` rises, and every later rising edge adds one, modulo 2^32 (a wrap every 53.7 s). For the definitions below, the local time of a moment t between the k-th and the (k+1)-th clk_core rising edge after ``rst_core_n`` rises (k of 2 or more) is l(t) = k - 2 + (t - t_k) / T_core, in clk_core cycles, where t_k is the time of the k-th edge and T_core the clk_core period. ``core_time`` at t is floor(l(t)).
+``core_time`` is a 32-bit count of clk_core cycles in ``ribs_clkgen``. It is 0 while ``rst_core_n`` is low and until the second clk_core rising edge after ``rst_core_n`` rises, and every later rising edge adds one, modulo 2^32 (a wrap every 53.7 s at 80 MHz and 42.9 s at 100 MHz). For the definitions below, the local time of a moment t between the k-th and the (k+1)-th clk_core rising edge after ``rst_core_n`` rises (k of 2 or more) is l(t) = k - 2 + (t - t_k) / T_core, in clk_core cycles, where t_k is the time of the k-th edge and T_core the clk_core period. ``core_time`` at t is floor(l(t)).
 
 The Gray code of ``core_time`` is registered on clk_core, one cycle behind the count, and crosses into clk_rx through a two-flop synchronizer on each bit. These paths are bounded by set_max_delay -ignore_clock_latency of one clk_core period, so the code that the second stage holds is always one of two adjacent counts. The stamp of an output sample is the binary value of the code that the second stage holds at the clk_rx edge that writes the sample into the FIFO. The FIFO write comes six clk_rx edges after the input register captures the newest input of that output sample from the ``rx_*`` pins, whatever ``rx_valid`` does in between. So, with c the time of that capture and T_rx the clk_rx period,
 
@@ -194,7 +194,7 @@ For a source whose search found a path at position pos = 64 tau + f (in 1/64 sam
    T = t_{window} + \left\lfloor \frac{125 \, pos + 24}{48} \right\rfloor - PROP\_DELAY \quad (80 \, \mathrm{MHz}), \qquad
    T = t_{window} + \left\lfloor \frac{625 \, pos + 96}{192} \right\rfloor - PROP\_DELAY \quad (100 \, \mathrm{MHz})
 
-where t_window is the local time of the window that the source was searched in, and 125/48 or 625/192 converts 1/64 sample to 1/16 cycle at the nominal R of that window's rate. ``PROP_DELAY`` is in 1/16 cycle too. T wraps every 2^32 / 16 cycles (3.36 s). The window's local time travels with the source's passes, so the last source of a round, whose result comes after the buffers have swapped, is timed against its own window (R6).
+where t_window is the local time of the window that the source was searched in, and 125/48 or 625/192 converts 1/64 sample to 1/16 cycle at the nominal R of that window's rate. ``PROP_DELAY`` is in 1/16 cycle too. T wraps every 2^32 / 16 cycles (3.36 s at 80 MHz, 2.68 s at 100 MHz). The window's local time travels with the source's passes, so the last source of a round, whose result comes after the buffers have swapped, is timed against its own window (R6).
 
 The timing unit writes T into the source's next log entry and sends an event (``evt_offset`` = T, ``evt_source`` = s, ``evt_valid`` for one core cycle). A search that finds no path writes nothing and sends no event. ``ENABLE`` and ``STRATUM`` play no part in this, so a disabled source, or from release 2.1 a source of stratum 15, is logged and sent as an event whenever its search finds a path. The log keeps the last 64 arrivals of each source in a circular buffer, with a 6-bit write pointer and an entry count (0 to 64) for each source. Both are cleared by ``rst_core_n``.
 
@@ -246,7 +246,7 @@ in 1/16 cycle per symbol period with eight fraction bits (1/4096 cycle), truncat
 
 From the clk_div4 edge at which a steering update starts it to the edge that loads ``DRIFT``, a fit of K entries takes 41 K + b(n_1) + ... + b(n_K-1) + b(K) + b(n_1 + ... + n_K-1) + 133 clk_div4 cycles, where b(x) is the number of bits of x (0 for 0), when each log read is answered two cycles after its request. A host access or a timing write that delays a read adds its cycles. Each entry takes its read (3 cycles), one cycle to round its gap, the division (34), two cycles to add its residual in halves, and one cycle for each bit of n_i plus one. The two products then take b(K) + 1 and b(sum of n) + 1 cycles, one cycle completes the sums, and the final division takes 129. A fit of 64 entries takes at most 4,241 cycles, 212 us at 80 MHz and 170 us at 100 MHz. From release 4.0 the fit is pipelined for the 40 ns clk_div4 of the 100 MHz grade and takes 3 K + 1 cycles more than in release 3.0 (at most 4,048 cycles at 64 entries), with the same results.
 
-A gap is exact only below 2^31 units (1.68 s), so a source whose log has not been written for that long starts a new history. Each source has an age of 0 to 15, counted in steps of 2^21 clk_div4 cycles (0.105 s, 2^27 units). Writing a source's entry sets its age to 0, also in the cycle of a step, and the entry is counted. A free-running 21-bit count of clk_div4 cycles, cleared by ``rst_core_n``, advances the age of every source by one, saturating at 15, each time it wraps. When a source's age becomes 15, its entry count is cleared (the write pointer is kept). The count is thus cleared between 14 and 15 steps (1.47 to 1.57 s) after the last entry, and two consecutive entries that the fit uses were written less than 15 x 2^27 units (2.01 x 10^9 < 2^31) apart. A round's arrival is written within a round (0.49 ms) of its window, so their gaps stay below 2^31 too. The step length is the parameter ``AGE_STEP_BITS`` (21) of ``iasi_ribs``; only 21 is signed off.
+A gap is exact only below 2^31 units (1.68 s at 80 MHz, 1.34 s at 100 MHz), so a source whose log has not been written for that long starts a new history. Each source has an age of 0 to 15, counted in steps of 2^21 clk_div4 cycles (0.105 s at 80 MHz and 0.084 s at 100 MHz, 2^27 units). Writing a source's entry sets its age to 0, also in the cycle of a step, and the entry is counted. A free-running 21-bit count of clk_div4 cycles, cleared by ``rst_core_n``, advances the age of every source by one, saturating at 15, each time it wraps. When a source's age becomes 15, its entry count is cleared (the write pointer is kept). The count is thus cleared between 14 and 15 steps (1.47 to 1.57 s at 80 MHz, 1.17 to 1.26 s at 100 MHz) after the last entry, and two consecutive entries that the fit uses were written less than 15 x 2^27 units (2.01 x 10^9 < 2^31) apart. A round's arrival is written within a round (0.49 ms) of its window, so their gaps stay below 2^31 too. The step length is the parameter ``AGE_STEP_BITS`` (21) of ``iasi_ribs``; only 21 is signed off.
 
 Cases of release 2.1
 ^^^^^^^^^^^^^^^^^^^^
@@ -298,7 +298,7 @@ The DPLL ports are timed on clk_div4, since the DPLL's own divider is phased by 
 Switch record
 ~~~~~~~~~~~~~
 
-The switch record lets the host see every change of the selected reference and when it took effect. ``STATUS`` shows only the current selection, and a round lasts about 0.47 ms, so a change and its return can both fall between two polls (design review W1). The record and its registers exist from release 1.2, which added them by ECO to the routed layout of release 1.1, where their addresses are unmapped. From release 2.0 the record is part of the design like any other unit. Its 182 flops (177 on clk_div4 and 5 on hclk) are ordinary registers, placed with the rest of the logic from synthesis and clocked and scanned in the ordinary clock trees and chains.
+The switch record lets the host see every change of the selected reference and when it took effect. ``STATUS`` shows only the current selection, and a round lasts about 0.47 ms at 80 MHz (0.38 ms at 100 MHz), so a change and its return can both fall between two polls (design review W1). The record and its registers exist from release 1.2, which added them by ECO to the routed layout of release 1.1, where their addresses are unmapped. From release 2.0 the record is part of the design like any other unit. Its 182 flops (177 on clk_div4 and 5 on hclk) are ordinary registers, placed with the rest of the logic from synthesis and clocked and scanned in the ordinary clock trees and chains.
 
 A change is a selection update at the end of a round after which SELECTED_VALID differs from its value before the update, or after which both values are 1 and SELECTED differs. Entering holdover and leaving it are changes, so the first selection after ``rst_core_n`` is change 1. An update that leaves the selection as it was is no change, even if the steering word moved.
 
@@ -311,7 +311,7 @@ Let E be the clk_div4 edge at which a round's update reaches the selection regis
 
 The record keeps a copy of SELECTED and SELECTED_VALID that is one clk_div4 cycle old, and sees a change in the clk_div4 cycle after E, when the two differ. It writes COUNT and the slot at E + 1, the edge at which the DPLL outputs change.
 
-The time of a change is 16 times the value that ``core_time`` holds in the clk_core cycle that ends at E, modulo 2^32, in 1/16 clk_core cycle. Bits 3:0 of a time read 0, and the time wraps every 3.36 s, as the arrivals do. With the local time l of the section Local time and t_E the clk_core edge on which E falls, the time is 16 (l(t_E) - 1) modulo 2^32. The DPLL outputs change at E + 1, which is 80 units (five clk_core cycles) after that time, or up to 128 units when a ``div_sync`` re-phase lengthens the clk_div4 period after E.
+The time of a change is 16 times the value that ``core_time`` holds in the clk_core cycle that ends at E, modulo 2^32, in 1/16 clk_core cycle. Bits 3:0 of a time read 0, and the time wraps every 3.36 s at 80 MHz (2.68 s at 100 MHz), as the arrivals do. With the local time l of the section Local time and t_E the clk_core edge on which E falls, the time is 16 (l(t_E) - 1) modulo 2^32. The DPLL outputs change at E + 1, which is 80 units (five clk_core cycles) after that time, or up to 128 units when a ``div_sync`` re-phase lengthens the clk_div4 period after E.
 
 The time is that of the update, not the local time of the window that the round searched. Under sustained work the window lies about 0.95 ms before the update, and after a round in which no source is found no event carries that round's window at all (W3).
 
@@ -333,7 +333,7 @@ You read the record in passes:
 
 COUNT and a slot are written at one edge, so the slots of a pass whose two reads of ``SWITCH_COUNT`` agree hold exactly the changes that COUNT names. The transition of change n goes from the selection in the slot of change n - 1 to that of change n, so the record alone gives every transition, even one that falls between your reads (W2).
 
-If COUNT moved by more than four since your previous pass, the changes before the last four are lost, and their number is the difference less four. The difference is exact if you run a pass at least every 1.9 s (see Sizes and margins).
+If COUNT moved by more than four since your previous pass, the changes before the last four are lost, and their number is the difference less four. The difference is exact if you run a pass at least every 1.5 s (see Sizes and margins).
 
 A CORE_RESETS that differs from your previous pass means that ``rst_core_n`` restarted the record (W4). COUNT then counts from that reset, every time after it belongs to a new run of ``core_time``, and the changes before it that you had not read are lost. An ERROR on any read means that the core domain is in reset, and you start the pass again once the reads succeed.
 
@@ -354,15 +354,15 @@ Clocking
      - Used by
    * - clk_core
      - port ``clk_core``
-     - 12.5 ns
+     - 12.5 ns (80 MHz grade) or 10.0 ns (100 MHz grade)
      - correlator, event outputs, phase counter
    * - clk_div2
      - divider gate on the clk_core trunk
-     - 25 ns, high 6.25 ns
+     - 25 ns, high 6.25 ns (20 ns, high 5 ns, at 100 MHz)
      - ingest read side, window, replica, peak
    * - clk_div4
      - divider gate on the clk_core trunk
-     - 50 ns, high 6.25 ns
+     - 50 ns, high 6.25 ns (40 ns, high 5 ns, at 100 MHz)
      - timing, log, source table, selection, registers, DPLL port
    * - clk_rx
      - port ``clk_rx``
@@ -454,7 +454,7 @@ Each domain has its own reset input, asserted asynchronously and released throug
      - Minimum length
    * - ``rst_core_n``
      - clk_core, clk_div2 and clk_div4 logic, ``core_time`` (which restarts from 0 when the reset ends), the phase counter (the divided clocks stop while it is low), the FIFO's clk_rx side through a synchronizer, the log pointers, counts and ages, the selection, the switch record and the DPLL outputs
-     - 32 clk_core cycles (400 ns)
+     - 32 clk_core cycles (400 ns at 80 MHz, 320 ns at 100 MHz)
    * - ``rst_rx_n``
      - clk_rx logic (filters, the ``core_time`` synchronizer, FIFO write side), and through a synchronizer the FIFO's clk_div2 side and the partly filled window
      - 16 clk_rx cycles (521 ns)
@@ -657,7 +657,7 @@ Sizes and margins
      - COUNT 12, four slots of 5 selection and 28 time bits (bits 3:0 of a time are 0), the selection's one-cycle copy 5 and the 28 bits of the ``core_time`` sample that a time uses, on clk_div4. CORE_RESETS 4 and its copy of the ready flag 1, on hclk
    * - COUNT
      - 12 bits
-     - 4,096 changes take at least 4,096 rounds of 37,888 core cycles, 1.94 s, so a pass every 1.9 s sees every loss
+     - 4,096 changes take at least 4,096 rounds of 37,888 core cycles, 1.94 s at 80 MHz and 1.55 s at 100 MHz, so a pass every 1.5 s sees every loss at either grade
 
 Unit interfaces
 ---------------
@@ -720,7 +720,7 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
      - Protocol
    * - ``core_gray``
      - clkgen (clk_core) to ingest (clk_rx)
-     - Gray code of ``core_time``, a clk_core register one cycle behind the count; each bit enters its own two-flop synchronizer on clk_rx, bounded by set_max_delay -ignore_clock_latency of 12.5 ns
+     - Gray code of ``core_time``, a clk_core register one cycle behind the count; each bit enters its own two-flop synchronizer on clk_rx, bounded by set_max_delay -ignore_clock_latency of one clk_core period (12.5 or 10.0 ns)
    * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_stamp``, ``smp_pop``
      - ingest FIFO read side to window (clk_div2)
      - ``smp_*`` show the oldest FIFO entry while ``smp_valid`` is high; ``smp_pop`` high on a clk_div2 edge removes it
