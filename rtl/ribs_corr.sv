@@ -340,7 +340,7 @@ module ribs_corr #(
   logic [16:0] sample_delay;
   logic [1:0]  chip_stage1;
   logic [1:0]  chip_stage2;
-  logic [2:0]  first_stage;
+  logic [1:0]  first_stage;
   logic [3:0]  copy_stage;
 
   clock_gate u_front_gate (
@@ -360,10 +360,10 @@ module ribs_corr #(
 
   always_ff @(posedge clk_front or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      first_stage <= 3'd0;
+      first_stage <= 2'd0;
       copy_stage <= 4'd0;
     end else begin
-      first_stage <= {first_stage[1:0], slot && slot_index == FIRST_SLOT};
+      first_stage <= {first_stage[0], slot && slot_index == FIRST_SLOT};
       copy_stage <= {copy_stage[2:0], slot && slot_index == COPY_SLOT};
     end
   end
@@ -393,7 +393,7 @@ module ribs_corr #(
     logic       unload_enable;
     logic [1:0] chip;
     logic [1:0] carry;
-    logic       first;
+    logic       restart;
     logic       copy;
 
     assign unload_enable = (copy && advance) || unload_shift;
@@ -420,10 +420,10 @@ module ribs_corr #(
 
     always_ff @(posedge clk_lane or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        first <= 1'b0;
+        restart <= 1'b0;
         copy <= 1'b0;
       end else begin
-        first <= first_stage[2];
+        restart <= first_stage[1];
         copy <= copy_stage[2];
       end
     end
@@ -434,7 +434,7 @@ module ribs_corr #(
         .clk_unload (clk_unload),
         .chip_in    (chip),
         .sample_in  (sample_link[8 * g + i]),
-        .first      (first),
+        .restart    (restart),
         .carry      (carry),
         .copy       (copy),
         .unload_in  (unload_link[8 * g + i]),

@@ -5,7 +5,7 @@ module ribs_lane (
   input  logic        clk_unload,
   input  logic [1:0]  chip_in,
   input  logic [16:0] sample_in,
-  input  logic        first,
+  input  logic        restart,
   input  logic [1:0]  carry,
   input  logic        copy,
   input  logic [35:0] unload_in,
@@ -47,29 +47,20 @@ module ribs_lane (
     term_q <= pick_q ^ {9{~chip[0]}};
   end
 
-  // Accumulate, restarting on the first chip of a pass
-  // The restart picks one of two finished sums, so the group's flag and its fanout tree never sit
-  // ahead of the carry chain. The two added sums are kept nets, because synthesis otherwise
-  // shares one adder between the arms and puts the flag back in front of it.
+  // Accumulate, cleared in the cycle before a pass's first chip
+  // The clear comes one cycle ahead of the first chip and acts on the finished sum, so the group's
+  // flag and its fanout tree run beside the carry chain instead of ahead of it.
   logic [17:0] sum_i;
   logic [17:0] sum_q;
-  logic [17:0] wide_i;
-  logic [17:0] wide_q;
-  logic [17:0] start_i;
-  logic [17:0] start_q;
-  (* keep *) logic [17:0] added_i;
-  (* keep *) logic [17:0] added_q;
+  logic [17:0] added_i;
+  logic [17:0] added_q;
 
-  assign wide_i = {{9{term_i[8]}}, term_i};
-  assign wide_q = {{9{term_q[8]}}, term_q};
-  assign start_i = wide_i + {17'd0, carry[1]};
-  assign start_q = wide_q + {17'd0, carry[0]};
-  assign added_i = sum_i + wide_i + {17'd0, carry[1]};
-  assign added_q = sum_q + wide_q + {17'd0, carry[0]};
+  assign added_i = sum_i + {{9{term_i[8]}}, term_i} + {17'd0, carry[1]};
+  assign added_q = sum_q + {{9{term_q[8]}}, term_q} + {17'd0, carry[0]};
 
   always_ff @(posedge clk) begin
-    sum_i <= first ? start_i : added_i;
-    sum_q <= first ? start_q : added_q;
+    sum_i <= added_i & {18{~restart}};
+    sum_q <= added_q & {18{~restart}};
   end
 
   // Unload register
