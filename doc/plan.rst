@@ -437,7 +437,7 @@ These registers are never gated: synchronizer stages, the reset synchronizers, t
 
 The enable of a gate is met at the gate's own clock pin, which sees the edge earlier than the flops behind it by the gate's delay and the tree below it. Sign-off times these clock-gating checks in both modes at every corner, with no exception. The tree stage places each gate at the centroid of its registers and builds each domain through its gates, so a gate takes the place of a buffer stage (see Clock insertion and skew targets).
 
-The gated design is proved equal to the release 2.1 RTL register by register, with the library clock gates read as enables and ``scan_en`` and ``scan_mode`` held at 0 (``make gating-equiv``, design review Z2). The table gives every register clock gate, its enable and the share of its clock's edges that it passes in the sustained workload run (its duty).
+The gated design of release 3.0 was proved equal to the release 2.1 RTL register by register, with the library clock gates read as enables and ``scan_en`` and ``scan_mode`` held at 0 (design review Z2). Release 4.0 adds the gates of the pipelined fit and of the window time's centred sum, and is proved equal to release 3.0 at ``RATE`` 0 (``make equiv``, see Speed grades). The table gives every register clock gate, its enable and the share of its clock's edges that it passes in the sustained workload run (its duty).
 
 .. include:: clock_gates.rst
 
@@ -462,7 +462,9 @@ Each domain has its own reset input, asserted asynchronously and released throug
      - the AHB slave, the hclk side of both bridges and the count of core resets
      - 16 hclk cycles (320 ns)
 
-The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). After ``rst_core_n`` rises, the clk_core reset synchronizer takes the release in one to two clk_core cycles, the first clk_div4 edge follows four clk_core cycles later, the clk_div4 reset synchronizer takes two clk_div4 edges, and the bridge's ready flag sets on the third. The hclk synchronizer then sees it in two to three hclk cycles. So the flag is seen high in hclk between 13 clk_core cycles plus 2 hclk cycles and 14 clk_core cycles plus 3 hclk cycles after the release, and each ``div_sync`` re-phase in that time adds up to three clk_core cycles.
+The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
+
+After ``rst_core_n`` rises, the clk_core reset synchronizer takes the release in one to two clk_core cycles, the first clk_div4 edge follows four clk_core cycles later, the clk_div4 reset synchronizer takes two clk_div4 edges, and the bridge's ready flag sets on the third. The hclk synchronizer then sees it in two to three hclk cycles. So the flag is seen high in hclk between 13 clk_core cycles plus 2 hclk cycles and 14 clk_core cycles plus 3 hclk cycles after the release, and each ``div_sync`` re-phase in that time adds up to three clk_core cycles.
 
 .. list-table:: Ready flag after ``rst_core_n`` rises, hclk at 50 MHz, no ``div_sync`` re-phase
    :header-rows: 1
@@ -477,7 +479,7 @@ The lengths cover every handshake that a reset must clear. While ``rst_core_n`` 
      - 170.0 to 200.0 ns after the release
      - with ERROR before 170.0 ns, and normally at 200.0 ns or later
 
-The table holds for the registers, the source table and the log, which lie behind the clk_div4 bridge. The replica lies behind the clk_div2 bridge, whose flag sets about six clk_core cycles earlier, so an access to it at the later bound is answered normally too. A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
+The table holds for the registers, the source table and the log, which lie behind the clk_div4 bridge. The replica lies behind the clk_div2 bridge, whose flag sets about six clk_core cycles earlier, so an access to it at the later bound is answered normally too.
 
 The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset, with a stamp from the new run of ``core_time``. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only from the fourth clk_rx edge after the later of the two synchronized releases (see Local time). The filters are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``. A window that spans either reset is never marked full, and a round never searches a window whose stamps span a restart of ``core_time``.
 
