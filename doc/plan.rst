@@ -96,6 +96,8 @@ Local time counts clk_core cycles at either grade, so every time figure of the i
 
 Each window carries its rate. The window writer holds the rate with which it started the window being filled, and forms that window's local time with it. When ``RATE`` differs from the rate that the writer holds, the writer takes the new rate, discards a full window that waits (it is no longer full), and restarts the window being filled, as a reset of clk_rx does (see Windows). This happens in the clk_div2 cycle that begins at the clk_div4 edge at which ``CTRL`` takes the write. In that cycle ``WINDOW_FULL`` and the correlator's full flag already read 0, and the sample that the writer pops is dropped, so the new window starts with the sample popped in the next clk_div2 cycle. A round starts only with a full window of the current ``RATE``. The window that a round searches keeps its rate with its local time through every pass, and the timing unit converts each of its sources' positions with that rate, so no result mixes the constants of two rates. A round that has started always completes. Write ``RATE`` after ``rst_core_n`` and before you set ``RUN``. The interface specification gives the outcome of a write at any other time, in its section Collisions and order.
 
+With ``RATE`` at 0 the block of release 4.0 behaves as release 3.0 at its ports and registers, except that a fit loads ``DRIFT`` 3 K + 1 clk_div4 cycles later (see Selection and holdover). Three internal changes make the 10 ns grade: the lanes clear their sums after the add, one cycle ahead of a pass's first chip (see Correlation); the fit adds in halves with its decodes in registers; and the window time centres its sum in a register of its own, one clk_div2 cycle before it loads ``window_time``. ``make equiv`` proves the changed units equal to release 3.0 with ``RATE`` held at 0: the register block, the AHB slave, the peak and timing units and the window register by register, the correlator by a sequential proof, and the fit by a miter of every ``DRIFT`` and steering load.
+
 Ingest
 ~~~~~~
 
@@ -165,7 +167,7 @@ For source s with replica c (512 QPSK chips, each chip ci + j cq with ci, cq in 
 
 so the real part is the sum of ci I + cq Q and the imaginary part the sum of ci Q - cq I. Lane k holds offset tau = pN + N - 1 - k of the source, and the four passes cover offsets 0 to 4N - 1. Every sum is within plus or minus 130,048 and is kept in 18 bits. A chip bit of 1 means -1 (ci is bit 2n+1 and cq bit 2n of the replica, see the interface specification).
 
-A pass streams samples pN to pN + 510 + N through the sample chain, one per core cycle: N - 1 cycles fill the chain, 512 cycles accumulate, and the pass ends with one cycle that copies every lane's sums into its unload register, so a pass takes 512 + N core cycles. The array advances only in core cycles that deliver a sample. The window is read one word (two samples) per clk_div2 cycle, so a clk_div2 cycle that a ``div_sync`` re-phase lengthens delivers two samples in three core cycles, and the lane clock gates, the chip pipeline and the sample chain hold for the missing cycles (R3). A pass then takes one more core cycle for each re-phase that falls inside it.
+A pass streams samples pN to pN + 510 + N through the sample chain, one per core cycle: N - 1 cycles fill the chain, 512 cycles accumulate, and the pass ends with one cycle that copies every lane's sums into its unload register, so a pass takes 512 + N core cycles. From release 4.0 each lane clears its sums in the last fill cycle, after its add, with a group flag one cycle ahead of the first chip, so the flag's fanout runs beside the carry chain. The array advances only in core cycles that deliver a sample. The window is read one word (two samples) per clk_div2 cycle, so a clk_div2 cycle that a ``div_sync`` re-phase lengthens delivers two samples in three core cycles, and the lane clock gates, the chip pipeline and the sample chain hold for the missing cycles (R3). A pass then takes one more core cycle for each re-phase that falls inside it.
 
 The unload registers shift towards ``ribs_peak`` one lane per clk_div2 cycle, lane N - 1 (offset pN) first, so the peak unit receives the offsets of a source in ascending order, 0 to 4N - 1, across its four passes. The unload of one pass overlaps the next pass.
 
