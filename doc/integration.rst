@@ -12,10 +12,39 @@ Release 2.0 changes the footprint of releases 1.1 and 1.2 in one way: the centra
 
 The widening follows from area. With the switch record and the spare cells the netlist starts at 48.27% of release 1.1's outline, over the 48% limit, and three recovery attempts missed it (run record "Area recovery to the frozen outline"). At the wider outline it starts at 46.70%. The locked sign-off limits hold this outline from release 2.1 on. With the register clock gates of release 3.0 the netlist starts at 44.56% of it, still within 46% plus or minus 2 points, so the footprint stays. The floorplan check compares the outline, every pin shape, the macro places and the straps with the table of release 1.1's footprint moved so, and fails on any difference (run record "Frozen footprint").
 
+Speed grades
+------------
+
+One layout is signed off at two speed grades: 80 MHz, the block's own, and 100 MHz, for a chip whose steered oscillator runs at 100 MHz (specification, section Speed grades). The grades differ only in the clk_core period and the divided clocks that follow it. ``clk_rx``, ``hclk``, the scan shift clock, the port budgets in ns and the setup uncertainties are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_core, clk_div2, clk_div4
+     - ``RATE``
+     - Unit of every time figure (1/16 clk_core cycle)
+     - Constraints view
+     - Sign-off configuration
+   * - 80 MHz
+     - 12.5, 25 and 50 ns
+     - 0 (reset value)
+     - 0.78125 ns
+     - ``iasi_ribs_func.sdc``
+     - ``signoff/iasi_ribs.toml``
+   * - 100 MHz
+     - 10.0, 20 and 40 ns
+     - 1
+     - 0.625 ns
+     - ``iasi_ribs_func_100.sdc``
+     - ``signoff/iasi_ribs_100.toml``
+
+At 100 MHz write ``RATE`` (``CTRL`` bit 24) after every ``rst_core_n`` and before you set ``RUN``, in the same write or an earlier one. A block left at ``RATE`` 0 on a 100 MHz clock forms every window time and arrival with the 80 MHz constants, about 3.3 us late. Program ``SRC_PROP_DELAY`` and ``SRC_PERIOD`` in 1/16 clk_core cycle at the grade's clock (0.625 ns at 100 MHz), and read the event offset, the log, ``WINDOW_TS``, ``DRIFT`` and the steering word in the same unit. In ``constraints/func.sdc`` the environment variable ``CORE_PERIOD`` sets the grade (12.5 unless set), and every bound that is a period follows it: the ``core_time`` bound into clk_rx and the ``rst_core_n`` bound at one clk_core period, the ``rst_rx_n`` bound and the clk_rx crossings at 20 ns at 100 MHz (25 ns at 80 MHz), and the hclk crossings at 20 ns in both.
+
 Clocks
 ------
 
-Drive ``clk_core`` at 80 MHz from the DPLL-steered oscillator, ``clk_rx`` at 30.72 MHz from the RF interface and ``hclk`` at 50 MHz from the fabric. All three enter at the south edge. ``clk_rx`` and ``hclk`` are asynchronous to ``clk_core`` and to each other.
+Drive ``clk_core`` at 80 MHz or 100 MHz (the speed grade) from the DPLL-steered oscillator, ``clk_rx`` at 30.72 MHz from the RF interface and ``hclk`` at 50 MHz from the fabric. All three enter at the south edge. ``clk_rx`` and ``hclk`` are asynchronous to ``clk_core`` and to each other.
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
@@ -47,9 +76,9 @@ Each reset is active low, asserts asynchronously and must be held for its minimu
 Local time
 ----------
 
-Every arrival is in local time, in units of 1/16 clk_core cycle (0.78125 ns at 80 MHz): ``evt_offset``, the log entries, ``WINDOW_TS`` and ``dpll_steer`` while a source is selected. The count behind it restarts from 0 when ``rst_core_n`` ends, and T wraps every 2^32 units (3.36 s). Write ``SRC_PROP_DELAY`` and ``SRC_PERIOD`` in the same unit. In holdover ``dpll_steer`` carries the drift in 1/4096 cycle per symbol period.
+Every arrival is in local time, in units of 1/16 clk_core cycle (0.78125 ns at 80 MHz, 0.625 ns at 100 MHz): ``evt_offset``, the log entries, ``WINDOW_TS`` and ``dpll_steer`` while a source is selected. The count behind it restarts from 0 when ``rst_core_n`` ends, and T wraps every 2^32 units (3.36 s at 80 MHz, 2.68 s at 100 MHz). Write ``SRC_PROP_DELAY`` and ``SRC_PERIOD`` in the same unit. In holdover ``dpll_steer`` carries the drift in 1/4096 cycle per symbol period.
 
-The block reports a path later than its arrival at the ``rx_*`` pins by a constant: the stamp's own latency of 4 clk_rx periods less 1.5 clk_core cycles (8.92 cycles, 142.7 units), the half-band filters' delay of 9 clk_rx cycles, and your path from the antenna to the pins. Calibrate them out as one constant, measured with a source of known timing. Within a window, a path tau samples from the window's sample 127.5 is off by tau x 125/12 x epsilon cycles, where epsilon is the relative error of clk_core against clk_rx's nominal ratio, plus at most 2 units of rounding.
+The block reports a path later than its arrival at the ``rx_*`` pins by a constant: the stamp's own latency of 4 clk_rx periods less 1.5 clk_core cycles (8.92 cycles, 142.7 units, at 80 MHz; 11.52 cycles, 184.3 units, at 100 MHz), the half-band filters' delay of 9 clk_rx cycles, and your path from the antenna to the pins. Calibrate them out as one constant, measured with a source of known timing. Within a window, a path tau samples from the window's sample 127.5 is off by tau x R x epsilon cycles (R = 125/12 at 80 MHz and 625/48 at 100 MHz), where epsilon is the relative error of clk_core against clk_rx's nominal ratio, plus at most 2 units of rounding.
 
 Port timing
 -----------
@@ -100,7 +129,7 @@ The block is an AHB-Lite slave with a 13-bit byte address. The map in brief is b
    * - 0x1000 to 0x1FFF
      - Log, 64 arrivals a source, read only
 
-Write the source table and the replicas, then set ``RUN``. Unmapped addresses end in ERROR.
+Write the source table and the replicas, and at 100 MHz ``RATE``, then set ``RUN``. Unmapped addresses end in ERROR.
 
 Test
 ----
@@ -138,11 +167,11 @@ Views
    * - ``iasi_ribs_ss_100C_1v60.lib``, ``iasi_ribs_tt_025C_1v80.lib``, ``iasi_ribs_ff_n40C_1v95.lib``
      - Timing model of the routed block, in the session of its SPEF
      - That corner's cell Liberty, the SRAMs' typical Liberty, the corner's SPEF and a copy of the functional constraints without the ``set_driving_cell`` line
-   * - ``iasi_ribs_func.sdc``, ``iasi_ribs_shift.sdc``
-     - Constraints of each mode, read on the routed DEF with the ss SPEF and written out whole
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register or latch nearest its clock's mean arrival at ss, the one that the block's sign-off counts from
+   * - ``iasi_ribs_func.sdc``, ``iasi_ribs_func_100.sdc``, ``iasi_ribs_shift.sdc``
+     - Constraints of each mode, the functional one at each speed grade, read on the routed DEF with the ss SPEF and written out whole
+     - ``constraints/func.sdc`` (at 12.5 ns, and with ``CORE_PERIOD`` at 10.0 for the 100 MHz view) and ``constraints/shift.sdc``, with the divided clocks as generated clocks on the divider gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``) and each port delay referred to the register or latch nearest its clock's mean arrival at ss, the one that the block's sign-off counts from
 
-The timing models describe the functional mode. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their input arcs hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), but their output and clock tree arcs do not, so put your own derate on the block's cell as on any other cell (without it ``evt_valid`` read 0.27 ns early at ss on a layout before release 1.0, run record "Hand-off views of the routed layout"). The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
+The timing models describe the functional mode, and their arcs do not depend on the clock period, so one model of each corner serves both speed grades; ``make check_views`` compares each with flat timing at both. Use ``iasi_ribs_func.sdc`` for a chip at 80 MHz and ``iasi_ribs_func_100.sdc`` at 100 MHz. Scan shift is covered by the netlist and ``iasi_ribs_shift.sdc``. The models leave out the port drivers, so that your own drivers are counted once. Their input arcs hold the block's own derate for on-chip variation (5%, and 10% on the SRAMs), but their output and clock tree arcs do not, so put your own derate on the block's cell as on any other cell (without it ``evt_valid`` read 0.27 ns early at ss on a layout before release 1.0, run record "Hand-off views of the routed layout"). The DPLL ports are timed on clk_div4 inside the block, and in the models their arcs refer to ``clk_core``, the divider's source, so they include the divider gate and the clk_div4 tree. The scan ports have no arcs, because ``scan_mode`` and ``scan_en`` are held low, and neither has ``ahb_htrans[0]``, which the slave does not decode.
 
 Exceptions that name an end point, such as the crossings' ``set_max_delay`` and ``set_false_path -hold``, are not carried into the models. They bound only paths between registers inside the block, because every budgeted port reaches registers of its own clock alone.
 
@@ -164,9 +193,9 @@ Timing next to the SRAMs rests on their typical-only Liberty (tt, 1.8 V, 25 C), 
    * - SPEF
      - Design name, every port bit, the nets
    * - SDC
-     - The mode's clocks and dividers, ``scan_mode`` (and in ``func`` also ``scan_en``) held, a delay on every other port except the clocks, the port table's budgets, every ``set_max_delay`` and ``set_false_path -hold`` of the source constraints (the ``core_time`` bound from clk_core to clk_rx among them), and no sourced or named file
+     - The mode's clocks and dividers at the view's grade, ``scan_mode`` (and in ``func`` also ``scan_en``) held, a delay on every other port except the clocks, the port table's budgets, every ``set_max_delay`` and ``set_false_path -hold`` of the source constraints (the ``core_time`` bound from clk_core to clk_rx among them), and no sourced or named file
    * - Whole set
-     - Worst setup and hold of the hand-off sessions at each corner and mode against sign-off's on the same DEF, the model sessions and flat timing with the source constraints' port drivers put back (``make handoff_compare``), and the netlist, SPEF and SDC read alone in OpenSTA with the kit's Liberty outside the checkout (``make handoff_standalone``)
+     - Worst setup and hold of the hand-off sessions at each corner and mode, the functional mode at both grades, against sign-off's of each grade's configuration on the same DEF, the model sessions and flat timing with the source constraints' port drivers put back (``make handoff_compare``), and the netlist, SPEF and SDC read alone in OpenSTA with the kit's Liberty outside the checkout (``make handoff_standalone``)
 
 A missing or empty view fails its check, and any failed check fails the make target.
 
