@@ -121,7 +121,7 @@ The block is an AHB-Lite slave with a 13-bit byte address. The map in brief is b
    * - Address
      - Content
    * - 0x0000 to 0x00FF
-     - ``ID``, ``CONFIG`` (LANES), ``CTRL`` (RUN, HYST, MIN_COUNT), ``STATUS``, ``ROUND_CYCLES``, ``FOUND``, ``STEER``, ``DRIFT``, ``DPLL_STATUS``, ``EVENT_COUNT``, ``WINDOW_TS`` and ``LOG_STATE`` of each source
+     - ``ID``, ``CONFIG`` (LANES), ``CTRL`` (RUN, HYST, MIN_COUNT, RATE), ``STATUS``, ``ROUND_CYCLES``, ``FOUND``, ``STEER``, ``DRIFT``, ``DPLL_STATUS``, ``EVENT_COUNT``, ``WINDOW_TS`` and ``LOG_STATE`` of each source
    * - 0x0400 to 0x07FF
      - Source table, 16 words a source: enable, stratum, replica, threshold, ``SRC_PROP_DELAY`` and ``SRC_PERIOD`` in 1/16 cycle
    * - 0x0800 to 0x0FFF
