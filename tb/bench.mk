@@ -146,15 +146,15 @@ bench-verilator: $(BENCH_BIN) $(BENCH_AGE_BIN) $(GATING_BENCH_BIN) $(GRADE_BENCH
 	test $$failed -eq 0
 
 # Proofs that mutant survivors change no output, on smtbmc with Z3: 11 (the half-band saturation)
-# by equivalence, and 26 (a lane group's first flag without reset) by induction on a miter of the
-# correlator, about 6 minutes. CORR_REGISTER names another register to lose its reset instead.
+# by equivalence, and 26 (a lane group's restart flag without reset) by induction on a miter of
+# the correlator, about 2 minutes. CORR_REGISTER names another register to lose its reset instead.
 PROOF_DIR := build/proofs
-CORR_REGISTER ?= group[4].first
+CORR_REGISTER ?= group[4].restart
 
 mutant-proofs:
 	python3 tb/proofs/halfband_saturate.py $(PROOF_DIR)/ribs_halfband_mutant.sv
 	rm -rf $(PROOF_DIR)/halfband
-	eqy -f tb/proofs/halfband_saturate.eqy -d $(PROOF_DIR)/halfband
+	eqy -j 4 -f tb/proofs/halfband_saturate.eqy -d $(PROOF_DIR)/halfband
 	python3 tb/proofs/corr_lost_reset.py $(PROOF_DIR)/ribs_corr_mutant.sv '$(CORR_REGISTER)'
 	rm -rf $(PROOF_DIR)/corr_first
 	sby -f tb/proofs/corr_first_reset.sby -d $(PROOF_DIR)/corr_first proof

@@ -10,7 +10,7 @@ module corr_checks #(
   input  logic [4:0]           registers_same,
   input  logic [LANES / 8-1:0] groups_same,
   input  logic [LANES-1:0]     lanes_same,
-  input  logic [6:0]           control,
+  input  logic [5:0]           control,
   input  logic [7:0]           cleared
 );
 
@@ -40,7 +40,7 @@ module corr_checks #(
       always_comb assert (lanes_same[i]);
     end
 
-    for (genvar i = 0; i < 7; i++) begin : control_check
+    for (genvar i = 0; i < 6; i++) begin : control_check
       always_comb assert (control[i]);
     end
 

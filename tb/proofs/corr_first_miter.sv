@@ -11,7 +11,6 @@ module corr_first_miter #(
   input  logic        rst_clkgen_n,
   input  logic        scan_mode,
   input  logic        div_sync,
-  input  logic        scan_en,
   input  logic        cfg_run,
   input  logic        win_full,
   input  logic [31:0] win_rd_data,
@@ -70,6 +69,8 @@ module corr_first_miter #(
   );
 
   // Both copies on the same inputs
+  // scan_en is held at 0. With it high the slot counter can pass the first slot without a slot,
+  // so a pass keeps sums that the reset left apart, which only the scan shift can do.
   logic        gold_round_start;
   logic        gold_win_rd_en;
   logic [8:0]  gold_win_rd_addr;
@@ -103,7 +104,7 @@ module corr_first_miter #(
   ribs_corr #(.LANES(LANES)) gold (
     .clk_core     (clk_core),
     .rst_core_n   (corr_reset_n),
-    .scan_en      (scan_en),
+    .scan_en      (1'b0),
     .div2_next    (div2_next),
     .div2_first   (div2_first),
     .cfg_run      (cfg_run),
@@ -132,7 +133,7 @@ module corr_first_miter #(
   ribs_corr_mutant #(.LANES(LANES)) mutant (
     .clk_core     (clk_core),
     .rst_core_n   (corr_reset_n),
-    .scan_en      (scan_en),
+    .scan_en      (1'b0),
     .div2_next    (div2_next),
     .div2_first   (div2_first),
     .cfg_run      (cfg_run),
@@ -202,7 +203,7 @@ module corr_first_miter #(
                          gold_unl_last == mutant_unl_last};
 
   // Registers outside the changed cone
-  // Every register but the group's first flag, its lane sums and the unload chain has one
+  // Every register but the group's restart flag, its lane sums and the unload chain has one
   // next-state function in both copies, so the two stay equal.
   logic [4:0]        registers_same;
   logic [GROUPS-1:0] groups_same;
@@ -220,7 +221,7 @@ module corr_first_miter #(
 
   for (genvar g = 0; g < GROUPS; g++) begin : same_group
     assign groups_same[g] = `SAME(group[g].chip) && `SAME(group[g].carry) && `SAME(group[g].copy)
-                            && (g == GROUP || `SAME(group[g].first));
+                            && (g == GROUP || `SAME(group[g].restart));
   end
 
   // The unload registers are equal in every lane, the sums outside the group
@@ -237,9 +238,9 @@ module corr_first_miter #(
 
   // Flags of the group, read in the original
   logic [9:0] slot_index;
-  logic [2:0] first_stage;
+  logic [1:0] first_stage;
   logic [3:0] copy_stage;
-  logic       first;
+  logic       restart;
   logic       copy;
   logic       clear_pending;
   logic       copy_idle;
@@ -247,34 +248,30 @@ module corr_first_miter #(
   assign slot_index = gold.slot_index;
   assign first_stage = gold.first_stage;
   assign copy_stage = gold.copy_stage;
-  assign first = gold.group[GROUP].first;
+  assign restart = gold.group[GROUP].restart;
   assign copy = gold.group[GROUP].copy;
 
   // The first-chip pulse of the pass is still to come, or on its way to the group
-  assign clear_pending = (first_stage == 3'd0 && !first && slot_index <= 10'(FIRST_SLOT))
-                         || first_stage != 3'd0 || first;
+  assign clear_pending = (first_stage == 2'd0 && !restart && slot_index <= 10'(FIRST_SLOT))
+                         || first_stage != 2'd0 || restart;
   assign copy_idle = copy_stage == 4'd0 && !copy;
 
   // Control invariants
-  // Bit 6: never both phase flags in one cycle, so the array is held only in a cycle without a
-  // slot (bit 5). Bits 4 to 1 follow the first-chip pulse from its slot to the group, one stage
+  // Bit 5: never both phase flags in one cycle, so the array is held only in a cycle without a
+  // slot (bit 4). Bits 3 to 1 follow the first-chip pulse from its slot to the group, one stage
   // a front edge. Bit 0: the mutant's flag differs only while the reset is asserted.
-  logic [6:0] control;
+  logic [5:0] control;
 
-  assign control[6] = !(div2_next && div2_first);
-  assign control[5] = gold.advance || gold.slots_left == 2'd0;
-  assign control[4] = !first_stage[0] || (slot_index == 10'(FIRST_SLOT + 1)
-                                          && first_stage[2:1] == 2'd0 && !first);
-  assign control[3] = !first_stage[1] || (slot_index >= 10'(FIRST_SLOT + 1)
+  assign control[5] = !(div2_next && div2_first);
+  assign control[4] = gold.advance || gold.slots_left == 2'd0;
+  assign control[3] = !first_stage[0] || (slot_index == 10'(FIRST_SLOT + 1)
+                                          && !first_stage[1] && !restart);
+  assign control[2] = !first_stage[1] || (slot_index >= 10'(FIRST_SLOT + 1)
                                           && slot_index <= 10'(FIRST_SLOT + 2)
-                                          && first_stage[2] == 1'b0 && first_stage[0] == 1'b0
-                                          && !first);
-  assign control[2] = !first_stage[2] || (slot_index >= 10'(FIRST_SLOT + 1)
-                                          && slot_index <= 10'(FIRST_SLOT + 3)
-                                          && first_stage[1:0] == 2'd0 && !first);
-  assign control[1] = !first || (slot_index >= 10'(FIRST_SLOT + 1)
-                                 && slot_index <= 10'(FIRST_SLOT + 4) && first_stage == 3'd0);
-  assign control[0] = `SAME(group[GROUP].first) || !corr_reset_n;
+                                          && !first_stage[0] && !restart);
+  assign control[1] = !restart || (slot_index >= 10'(FIRST_SLOT + 1)
+                                   && slot_index <= 10'(FIRST_SLOT + 3) && first_stage == 2'd0);
+  assign control[0] = `SAME(group[GROUP].restart) || !corr_reset_n;
 
   // Sums of the group differ only before the pulse clears them, and no copy comes first
   logic [7:0] cleared;

@@ -5,12 +5,12 @@ import pathlib
 import re
 import sys
 
-# Name the register: group[4].first for the survivor, or another register of a lane group or of
+# Name the register: group[4].restart for the survivor, or another register of a lane group or of
 # the unit, such as group[4].copy or copy_stage
 if len(sys.argv) not in (2, 3):
     sys.exit("usage: corr_lost_reset.py OUTPUT [REGISTER]")
 target = pathlib.Path(sys.argv[1])
-register = sys.argv[2] if len(sys.argv) > 2 else "group[4].first"
+register = sys.argv[2] if len(sys.argv) > 2 else "group[4].restart"
 match = re.fullmatch(r"(?:group\[(\d+)\]\.)?(\w+)", register)
 if not match:
     sys.exit(f"corr_lost_reset: cannot read the register name {register}")
