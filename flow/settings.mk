@@ -2,7 +2,9 @@
 
 FLOW := build/flow
 DESIGN_TOP := iasi_ribs
-FLOW_THREADS := 8
+# Four threads leave room for a sign-off or bench run beside the layout, and the layout repeats
+# exactly at a fixed count.
+FLOW_THREADS := 4
 
 # Kit views, the slow corner for synthesis and placement
 PDK_ROOT ?= /opt/pdk
