@@ -1,0 +1,47 @@
+// Checks of the correlator against release 3.0
+
+module lanes_seq_checks #(
+  parameter int LANES = 80,
+  parameter bit INVARIANTS = 1'b1
+) (
+  input  logic                 started,
+  input  logic                 start_same,
+  input  logic [13:0]          outputs_same,
+  input  logic [5:0]           registers_same,
+  input  logic [LANES / 8-1:0] groups_same,
+  input  logic [LANES-1:0]     lanes_same,
+  input  logic [6:0]           control
+);
+
+  // Start both copies in one state
+  always_comb begin
+    if (!started) begin
+      assume (start_same);
+    end
+  end
+
+  // Compare every output in every cycle
+  for (genvar i = 0; i < 14; i++) begin : output_check
+    always_comb assert (outputs_same[i]);
+  end
+
+  // Invariants, left out to look for an output difference alone
+  if (INVARIANTS) begin : invariant_checks
+    for (genvar i = 0; i < 6; i++) begin : register_check
+      always_comb assert (registers_same[i]);
+    end
+
+    for (genvar i = 0; i < LANES / 8; i++) begin : group_check
+      always_comb assert (groups_same[i]);
+    end
+
+    for (genvar i = 0; i < LANES; i++) begin : lane_check
+      always_comb assert (lanes_same[i]);
+    end
+
+    for (genvar i = 0; i < 7; i++) begin : control_check
+      always_comb assert (control[i]);
+    end
+  end
+
+endmodule
