@@ -1,6 +1,6 @@
 # Correlator unit at the 100 MHz grade against release 3.0
 
-.PHONY: lanes-golden lanes-synth lanes-synth-golden lanes-synth-current lanes-prove
+.PHONY: lanes-golden lanes-synth lanes-synth-golden lanes-synth-current lanes-prove lanes-seq lanes-seq-golden
 
 LANES_DIR := build/lanes
 LANES_THREADS ?= 4
@@ -45,8 +45,10 @@ lanes-synth-current: $(SRAM_LIBS)
 lanes-synth: lanes-synth-golden lanes-synth-current
 
 # The correlator against release 3.0, register by register, with the clock gates read as enables
-# and scan held off. The lane count rides in the file lists, which both readers take. A scratch
-# candidate may stand in: make lanes-prove LANES_CANDIDATE="FILES" LANES_PROOF=NAME
+# and scan held off. This holds only for a change that keeps every register, as the add-then-select
+# form did. The restart after the add moves the flag a cycle ahead, so release 4.0 fails it and is
+# proved by lanes-seq below. The lane count rides in the file lists, which both readers take. A
+# scratch candidate may stand in: make lanes-prove LANES_CANDIDATE="FILES" LANES_PROOF=NAME
 LANES_CANDIDATE ?= $(LANES_UNIT_FILES)
 LANES_PROOF ?= prove
 
@@ -56,3 +58,40 @@ lanes-prove: lanes-golden $(SRAM_LIBS)
 	$(call gating_reference,$(LANES_DIR)/$(LANES_PROOF),ribs_corr,-G LANES=$(LANES_COUNT) $(LANES_GOLDEN_FILES))
 	$(call gating_candidate,$(LANES_DIR)/$(LANES_PROOF),ribs_corr,-G LANES=$(LANES_COUNT) $(LANES_CANDIDATE))
 	$(call gating_prove,$(LANES_DIR)/$(LANES_PROOF),ribs_corr,both,,scan_en: 0,clk_core)
+
+# Sequential proof of the correlator against release 3.0
+# A miter of both at the block's lane count compares every output in every cycle from reset and
+# closes by k-induction on smtbmc with Z3. The proof's file list names build/lanes_seq/in, so the
+# folder is fixed. Task prove8 is the reduced instance at 8 lanes. A scratch copy of either file
+# may stand in: make lanes-seq LANES_SEQ_CORR=FILE LANES_SEQ_LANE=FILE LANES_SEQ_RUN=NAME
+LANES_SEQ := build/lanes_seq
+LANES_SEQ_TASKS ?= prove$(LANES_COUNT)
+LANES_SEQ_CORR ?= rtl/ribs_corr.sv
+LANES_SEQ_LANE ?= rtl/ribs_lane.sv
+LANES_SEQ_RUN ?=
+
+# Rename the release 3.0 correlator and lane, so both designs read together
+lanes-seq-golden:
+	@python3 scripts/golden_rtl.py tests/equiv/rtl_3_0 --release 3.0 --out $(LANES_SEQ)/golden
+	@mkdir -p $(LANES_SEQ)/in
+	@for module in ribs_corr ribs_lane; do \
+	  sed -e 's/\bribs_corr\b/ribs_corr_3_0/g' -e 's/\bribs_lane\b/ribs_lane_3_0/g' \
+	    $(LANES_SEQ)/golden/rtl/$$module.sv > $(LANES_SEQ)/in/$${module}_3_0.sv; \
+	done
+	@echo "lanes: release 3.0 correlator renamed in $(LANES_SEQ)/in"
+
+# Fail on every verdict but a pass, a time-out and an unclosed induction included
+lanes-seq: lanes-seq-golden
+	@cp $(LANES_SEQ_CORR) $(LANES_SEQ)/in/ribs_corr.sv
+	@cp $(LANES_SEQ_LANE) $(LANES_SEQ)/in/ribs_lane.sv
+	@for task in $(LANES_SEQ_TASKS); do \
+	  run=$(LANES_SEQ)/$${task}$(if $(LANES_SEQ_RUN),_$(LANES_SEQ_RUN)); \
+	  echo "lanes: $$task of $(LANES_SEQ_CORR) and $(LANES_SEQ_LANE) against release 3.0 in $$run"; \
+	  rm -rf $$run; \
+	  start=$$(date +%s); \
+	  sby -f tests/equiv/lanes/lanes_seq.sby -d $$run $$task > $$run.log 2>&1; \
+	  grep -E "summary: +(engine_0|failed|counterexample)" $$run.log | head -6; \
+	  verdict=$$(grep -o "DONE ([A-Z]*, rc=[0-9]*)" $$run.log); \
+	  echo "lanes: $$task $${verdict:-gave no verdict} after $$(( $$(date +%s) - start )) s"; \
+	  test "$$verdict" = "DONE (PASS, rc=0)" || exit 1; \
+	done
