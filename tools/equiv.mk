@@ -24,7 +24,19 @@ EQUIV_REMOVED_PORTS := scan_out
 # in its recipe, where the flow's variables are known.
 EQUIV_MAKE = $(MAKE) --no-print-directory
 
-equiv: equiv-synth equiv-place gating-equiv
+equiv: equiv-synth equiv-place grade-equiv
+
+# Release 4.0 against release 3.0 with RATE at 0: the changed units register by register
+# (tools/equiv_rate.mk), the holdover fit by its miter of drift and steering loads
+# (tools/equiv_fit.mk), and the correlator by its sequential proof (tools/equiv_lanes.mk)
+.PHONY: grade-equiv grade-equiv-check
+grade-equiv: rate-equiv fit-miter lanes-seq
+
+# The landing checks run the miter on one seed of fewer fits, and the correlator's proof on the
+# reduced instance of 8 lanes (seconds, against about 15 minutes at 80)
+grade-equiv-check: rate-equiv
+	@$(EQUIV_MAKE) lanes-seq LANES_SEQ_TASKS=prove8
+	@$(EQUIV_MAKE) fit-miter FIT_SEEDS=1 FIT_FITS=5000
 
 # Reference from the RTL, with the macros as boxes
 equiv-reference:
