@@ -41,12 +41,13 @@ help:
 	@echo "make check      the checks that every landing runs"
 	@echo "make signoff    rebuild the layout to GDS, sign it off and run the project's own checks"
 	@echo "make handoff    GDS, LEF, timing models, netlist, SPEF and SDC into build/handoff, and their checks"
-	@echo "make equiv      prove the synthesized and placed netlists equal to the RTL, and the RTL and both netlists equal to release 2.1's with the clock gates read as enables"
+	@echo "make equiv      prove the synthesized and placed netlists equal to the RTL, and the RTL equal to release 3.0's at RATE 0 (units, the fit's miter, the correlator)"
 
 # Landing checks: bench, mutants and coverage in sign-off, model self-checks and selection traces,
 # window time, bench runs in the simulator, flow to global placement, floorplan, spare clusters,
-# equivalence, reset check, early sign-off. Sign-off's RTL run goes beside the rest, into a log of
-# its own that is printed when it ends, since it runs its simulations mostly one at a time.
+# equivalence with the RTL and with release 3.0, reset check, early sign-off. Sign-off's RTL run
+# goes beside the rest, into a log of its own that is printed when it ends, since it runs its
+# simulations mostly one at a time.
 CI := build/ci
 .PHONY: check check-function check-flow
 check:
@@ -77,8 +78,8 @@ check-flow:
 	$(MAKE) check_floorplan
 	@echo "check: spare clusters"
 	$(MAKE) check_spares
-	@echo "check: equivalence of the synthesized and placed netlists with the RTL, and of the RTL and both netlists with release 2.1's"
-	$(MAKE) equiv-synth equiv-place gating-equiv
+	@echo "check: equivalence of the synthesized and placed netlists with the RTL, and of the RTL with release 3.0's at RATE 0"
+	$(MAKE) equiv-synth equiv-place grade-equiv-check
 	@echo "check: four-state reset"
 	$(MAKE) reset-check
 	@echo "check: early sign-off on the placed layout"
