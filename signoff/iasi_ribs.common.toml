@@ -1,6 +1,5 @@
 # Iasi-RIBS sign-off settings shared by both speed grades
 
-design = "design.json"
 patience = 4
 
 [files]

@@ -1,4 +1,5 @@
 include = ["signoff/iasi_ribs.limits.toml", "signoff/iasi_ribs.common.toml"]
+design = "design.json"
 
 # The runs of the do-not-use stratum and the holdover rule, as a second bench, since the
 # description holds twelve runs (sign-off allows no more)
