@@ -810,6 +810,8 @@ Release 1.2 added the switch record by ECO to release 1.1's routed layout, with 
 
 Release 3.0 takes the 2.1 RTL into ``rtl/`` at commit ``dc39b10``, proved equal to its synthesized netlist before any gate was added (commit ``ac9e62e``), and adds the register clock gates (see Clock gating). The 3.0 RTL froze at commit ``5bbac95``, whose RTL the gating proof shows equal to the 2.1 RTL register by register. A later change needs a reason from a report, a review or a failing test.
 
+Release 4.0 adds the rate field, the lanes' clear after the add, the pipelined fit and the window time's centred sum (see Speed grades). The 4.0 RTL froze at commit ``36e7444``, with the locked bench, the gating bench and the grade bench passing, mutants at 90% and 90% and coverage at 99.5% of lines and 98.8% of branches in the 80 MHz configuration's functional checks, and the changed units proved equal to release 3.0 at ``RATE`` 0 (``make equiv``). A later change needs a reason from a report, a review or a failing test.
+
 Release 2.1
 -----------
 
