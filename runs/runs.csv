@@ -45,3 +45,7 @@ release_2_1,GDS,1.586,0.000,0.048,n/a,0,609396
 fold_2_1_synth,synthesis,0.040,n/a,n/a,n/a,n/a,481594
 gating_synthesis,synthesis,0.007,n/a,n/a,n/a,n/a,455483
 release_3_0,GDS,0.479,0.000,0.064,0,0,580744
+grade_100_timing_3_0,GDS (release 3.0 at 10 ns),-3.938,-880.777,0.109,n/a,0,580744
+grade_100_synthesis_3_0,GDS,0.630,0.000,0.044,n/a,0,n/a
+lanes_restart_select,global placement,0.508,0.000,0.278,n/a,n/a,n/a
+lanes_restart_clear,GDS,1.232,0.000,0.028,n/a,0,594810
