@@ -69,10 +69,13 @@ foreach path $::env(EXCERPT_CLOCK) {
     excerpt clock_report_$corner.txt $path "make clock_report on $database at $corner in $mode, parasitics $parasitics" $kept
 }
 
-# Copy the crossing table, named by the sessions that measured it
-set path $::env(EXCERPT_CROSSINGS)
-set lines [source_lines $path $layout]
-if {[llength $lines]} {
+# Copy the crossing table of each speed grade, named by the sessions that measured it
+foreach path $::env(EXCERPT_CROSSINGS) {
+    set lines [source_lines $path $layout]
+    if {![llength $lines]} {
+        continue
+    }
+    set name [file tail [file dirname $path]].txt
     set runs {}
     foreach corner {ss ff} {
         set log [file join [file dirname $path] $corner.log]
@@ -89,23 +92,25 @@ if {[llength $lines]} {
         unset session
     }
     if {[llength $runs] == 2 && [llength [lsearch -all -regexp $lines {^   \* - clk_}]] == 6} {
-        excerpt crossings.txt $path "make crossings, [join $runs " and "]" $lines
+        excerpt $name $path "make [file rootname [string map {_ -} $name]], [join $runs " and "]" $lines
     } elseif {[llength $runs] == 2} {
         fail "$path does not list six crossings"
     }
 }
 
-# Copy the round length of the sustained workload
-set path $::env(EXCERPT_WORKLOAD)
-set lines [source_lines $path]
-if {[llength $lines]} {
+# Copy the round length of the sustained workload of each speed grade
+foreach {path name} $::env(EXCERPT_WORKLOAD) {
+    set lines [source_lines $path]
+    if {![llength $lines]} {
+        continue
+    }
     set kept [lsearch -all -inline -regexp $lines {^(\[ *0\.000 us\] run |FIGURE |BENCH )}]
     if {![llength [lsearch -all -regexp $kept {^FIGURE round_cycles \d+$}]]} {
         fail "$path has no FIGURE round_cycles line"
     } elseif {![llength [lsearch -all -exact $kept "BENCH PASS"]]} {
         fail "$path does not end in BENCH PASS"
     } else {
-        excerpt workload.txt $path "testbench [string trim [lindex [split [lindex $kept 0] \]] 1]]" $kept
+        excerpt $name $path "testbench [string trim [lindex [split [lindex $kept 0] \]] 1]]" $kept
     }
 }
 
