@@ -3,7 +3,7 @@ Iasi-RIBS integration notes
 
 Iasi-RIBS is delivered as a hardened sky130hd block with its GDS, LEF, Liberty timing models at the slow, typical and fast corners, the routed netlist, SPEF and the constraints of both modes. This document tells you what the chip around it must provide. The ports and registers are specified in the interface specification (``doc/interface.rst``).
 
-Release 3.0 is a new layout from synthesis with the footprint, pins and straps of releases 2.0 and 2.1, so a chip floorplan made for either takes it unchanged. It clocks the registers that load under an enable through clock gates, which cuts the block's power at the sustained workload from 76.6 mW to 70.7 mW, and it holds the rules of release 2.1: a source whose stratum is 15 is never qualified, and holdover is entered when the selected source has not been qualified and no candidate taken for ``HYST`` rounds in a row (specification, sections Selection and holdover and Clock gating). The ports, registers and timing at the ports are those of release 2.1.
+Release 4.0 is a new layout from synthesis with the footprint, pins and straps of releases 2.0 to 3.0, so a chip floorplan made for any of them takes it unchanged. It is signed off at two speed grades, ``clk_core`` at 80 MHz and at 100 MHz (see Speed grades below), and adds ``RATE`` in ``CTRL``, which a 100 MHz chip must set. At ``RATE`` 0 its ports, registers and timing at the ports are those of release 3.0, except that a holdover fit loads ``DRIFT`` 3 K + 1 clk_div4 cycles later (specification, section Selection and holdover). Release 3.0 clocked the registers that load under an enable through clock gates, and release 2.1 set the selection rules: a source whose stratum is 15 is never qualified, and holdover is entered when the selected source has not been qualified and no candidate taken for ``HYST`` rounds in a row.
 
 Footprint
 ---------
@@ -48,7 +48,7 @@ Drive ``clk_core`` at 80 MHz or 100 MHz (the speed grade) from the DPLL-steered 
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
-The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 3.0 (run record "Release 3.0 sign-off run") it reaches them in 3.118 to 3.304 ns at ss (mean 3.211 ns), and the divided clocks reach their sinks in at most 3.442 ns, divider and register clock gates included. At ff the same tree reads 1.147 to 1.263 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
+The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 4.0 (run record "Release 4.0 sign-off run") it reaches them in 3.108 to 3.342 ns at ss (mean 3.197 ns), and the divided clocks reach their sinks in at most 3.463 ns, divider and register clock gates included. At ff the same tree reads 1.136 to 1.261 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
 
 The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer their arcs to the ``clk_core`` pin, the divider's source, with the divider gate and the clk_div4 tree in the arc. If you time them against ``clk_core``, give them a multicycle of four clk_core periods (setup 4, hold 3), as the DPLL samples and drives them on its own clk_div4 of the same phase.
 
@@ -139,7 +139,7 @@ Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, se
 Power
 -----
 
-The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The block takes 70.7 mW at the sustained workload at tt (release 3.0, with the SRAMs at their fixed 2.5 and 1.5 mW), against 76.6 mW for releases 2.0 and 2.1. The static IR drop of 0.026% (0.46 mV) at that power was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.96 mm strap, which was not computed here, and must budget it in its own IR analysis.
+The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The block takes 72.8 mW at the sustained workload at tt at 80 MHz (release 4.0, with the SRAMs at their fixed 2.5 and 1.5 mW), against 70.7 mW for release 3.0, and about 88.6 mW at 100 MHz, an estimate, since the SRAMs count at their 80 MHz figures there and take about a quarter more. The static IR drop of 0.018% (0.32 mV) at the 80 MHz power was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.96 mm strap, which was not computed here, and must budget it in its own IR analysis.
 
 Views
 -----
