@@ -10,7 +10,7 @@ Footprint
 
 Release 2.0 changes the footprint of releases 1.1 and 1.2 in one way: the central channel is 27.60 um wider, so the die is 2,011.58 x 1,498.72 um (3,014,795 um2) in place of 1,983.98 x 1,498.72 um. The west column, its pins and the pins of the south edge stay where they were. The east column, every pin of the east edge and the straps over the east column move 27.60 um east, with their order, spacing, layers and shapes kept, and the horizontal met5 straps and supply pins grow by that width. The widening is one pitch of the met4 strap pair, so every strap keeps its net. A chip floorplan made for release 1.1 or 1.2 must therefore move the block's east neighbour, or the routes to the east pins, by 27.60 um.
 
-The widening follows from area. With the switch record and the spare cells the netlist starts at 48.27% of release 1.1's outline, over the 48% limit, and three recovery attempts missed it (run record "Area recovery to the frozen outline"). At the wider outline it starts at 46.70%. The locked sign-off limits hold this outline from release 2.1 on. With the register clock gates of release 3.0 the netlist starts at 44.56% of it, still within 46% plus or minus 2 points, so the footprint stays. The floorplan check compares the outline, every pin shape, the macro places and the straps with the table of release 1.1's footprint moved so, and fails on any difference (run record "Frozen footprint").
+The widening follows from area. With the switch record and the spare cells the netlist starts at 48.27% of release 1.1's outline, over the 48% limit, and three recovery attempts missed it (run record "Area recovery to the frozen outline"). At the wider outline it starts at 46.70%. The locked sign-off limits hold this outline from release 2.1 on. With the register clock gates of release 3.0 the netlist starts at 44.56% of it, and with synthesis at 10 ns in release 4.0 at 45.10%, still within 46% plus or minus 2 points, so the footprint stays. The floorplan check compares the outline, every pin shape, the macro places and the straps with the table of release 1.1's footprint moved so, and fails on any difference (run record "Frozen footprint").
 
 Speed grades
 ------------
@@ -251,12 +251,12 @@ Route only the nets that the change touches, with every other net held, on the l
 
 Give the spare check the cells that the change uses as a file of names (``make check_spares SPARE_USED=FILE``; release 2.1's ECO writes its own). The check then holds each used gate to its place and master, with every input off its tie and a loaded output, and still holds a used flop to its leaf, reset and chain. The settings of the spare stage stay unchanged, so the layout that the change starts from still rebuilds as it was.
 
-Release 2.1 used ``nand0``, ``nand1``, ``o21ai`` and ``inv0`` of ``spare_07`` for the qualification and ``inv1`` of ``spare_06`` for the holdover rule. Release 3.0 takes those rules into the RTL and places the clusters again, so every spare cell of its layout is tied, each spare flop on an ungated leaf of its tree.
+Release 2.1 used ``nand0``, ``nand1``, ``o21ai`` and ``inv0`` of ``spare_07`` for the qualification and ``inv1`` of ``spare_06`` for the holdover rule. Release 3.0 takes those rules into the RTL and places the clusters again, so every spare cell of its layout is tied, each spare flop on an ungated leaf of its tree, and release 4.0 places them again in the same way.
 
 Clusters
 ~~~~~~~~
 
-The table below is generated from the release 3.0 layout (``make spare_table``). It gives each cluster's place and cells and the clock tree and scan chain of each of its flops.
+The table below is generated from the release 4.0 layout (``make spare_table``). It gives each cluster's place and cells and the clock tree and scan chain of each of its flops.
 
 .. include:: spare_clusters.rst
 
