@@ -8,7 +8,7 @@ Release 4.0 is a new layout from synthesis whose job is speed: one routed layout
 * The project's checks failed only on the clock report's ff window (design review R2), the one open item: crossings and clock-gating checks at both grades, the scan shift simulation through every chain (8 chains of 1,650 to 1,651 flops), the floorplan check (start 45.10%), the spare check (3,121 passed), the four-state reset check on the synthesized, placed and routed netlists, the window-time simulation at both rates and all 36 bench runs in the simulator passed.
 * ``make handoff`` built the views, with a functional constraints view for each grade, and passed every check (``check_views`` with no failed check, the netlist view holding 43,063 cells with the six SRAMs and each timing model within 6.3 ps of flat timing at both grades; ``handoff_compare`` with all 12 sessions, the functional mode at both grades, equal to sign-off's slack to 0.1 ps; ``handoff_standalone`` with none of the 9 readings failed). The timing model at ss gives clk_core a minimum period of 8.965 ns.
 
-The landing checks (``.ci/run``) passed on a clean clone of ``a2f55f5`` in 18 min 31 s, beside this run, with mutants at 90% and 90%.
+The landing checks (``.ci/run``) passed on a clean clone of ``a2f55f5`` in 18 min 31 s, beside this run, with mutants at 90% and 90%. Later commits change only documents, excerpts, ``runs/signoff.csv`` (the figures that run recorded), ``make excerpts`` (both grades) and the kept 3.0 RTL (two copies of files that 4.0 did not change leave, since the proofs take them from ``rtl/``); no layout or sign-off stage reads any of them.
 
 Timing at 10 ns, before and after
 ---------------------------------
