@@ -97,10 +97,14 @@ module ribs_clkgen (
     .q     (hclk_release)
   );
 
+  // Take rst_rx_n into clk_div2 on its edges, in both directions
+  // The window fill and the FIFO's read side feed the full flag, the buffer macros and the window
+  // time, which this reset leaves alone, so it must not clear them between clk_div2 edges. clk_div2
+  // runs while rst_rx_n is low, and the core reset clears the pair with the rest of the domain.
   sync_2ff u_rst_rx_div2_sync (
     .clk   (clk_div2),
-    .rst_n (rx_reset_n),
-    .d     (1'b1),
+    .rst_n (core_reset_n),
+    .d     (rx_reset_n),
     .q     (rx_div2_release)
   );
 
@@ -120,6 +124,8 @@ module ribs_clkgen (
   assign rst_core_rx_n = core_rx_release | scan_mode;
 
   // Divider sync edge
+  // Both stages reset high, so a div_sync that is already high when the reset ends is not taken
+  // as a rising edge. The DPLL outside this reset phased on that edge long before.
   logic div_sync_q;
   logic div_sync_qq;
   logic sync_pulse;
@@ -127,8 +133,8 @@ module ribs_clkgen (
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
-      div_sync_q <= 1'b0;
-      div_sync_qq <= 1'b0;
+      div_sync_q <= 1'b1;
+      div_sync_qq <= 1'b1;
       rephase <= 1'b0;
     end else begin
       div_sync_q <= div_sync;

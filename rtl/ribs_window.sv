@@ -274,4 +274,13 @@ module ribs_window #(
   window_fits: assert property (@(posedge clk_div2) disable iff (!rst_div2_n)
     win_rd_en |-> win_rd_addr < 9'(SAMPLES / 2));
 
+  // A reset of clk_rx alone clears the fill on a clk_div2 edge, never while a write is under way
+  // between edges, so full and the last word's write always agree. Taken on that edge, the
+  // clear comes while clk_div2 is still high.
+  always @(negedge fill_reset_n) begin
+    if (rst_div2_n && (write_en || last_write)) begin
+      fill_clear_on_edge: assert (clk_div2);
+    end
+  end
+
 endmodule
