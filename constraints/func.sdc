@@ -87,7 +87,8 @@ set_input_delay 0.0 -clock hclk [get_ports rst_hclk_n]
 # clocks and the FIFO's clk_rx side.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_rx_n clears clk_rx and the FIFO's clk_div2 side.
+# rst_rx_n clears clk_rx, and reaches clk_div2 as the data of a synchronizer that clears the FIFO's
+# read side and the window fill on clk_div2 edges.
 set_max_delay [expr {min($rx_period, $div2_period)}] -ignore_clock_latency -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports rst_rx_n]
 # rst_hclk_n clears hclk only.

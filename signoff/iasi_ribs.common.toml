@@ -69,8 +69,15 @@ reason = "Gray code of core_time, a clk_core register one cycle behind the count
 scheme = "reset"
 modes = ["func"]
 from = ["rst_rx_n"]
-to = ["u_clkgen.u_rst_rx_div2_sync.stage1", "u_clkgen.u_rst_rx_div2_sync.stage2", "u_clkgen.u_rst_rx_sync.stage1", "u_clkgen.u_rst_rx_sync.stage2"]
-reason = "rst_rx_n asserts asynchronously and is released through synchronizers on clk_rx and on clk_div2, whose side of the FIFO and window it clears"
+to = ["u_clkgen.u_rst_rx_sync.stage1", "u_clkgen.u_rst_rx_sync.stage2"]
+reason = "rst_rx_n asserts asynchronously on clk_rx and is released through a synchronizer there"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_rx_n"]
+to = ["u_clkgen.u_rst_rx_div2_sync.stage1"]
+reason = "rst_rx_n is the data of a two-flop synchronizer on clk_div2, which clears the FIFO's read side and the window fill on clk_div2 edges in both directions, since they feed the full flag, the buffer macros and the window time, which this reset leaves alone"
 
 [[crossing]]
 scheme = "reset"
@@ -83,8 +90,8 @@ reason = "rst_hclk_n asserts asynchronously and is released through a synchroniz
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_clkgen.u_rst_core_rx_sync.stage1", "u_clkgen.u_rst_core_rx_sync.stage2", "u_clkgen.u_rst_core_sync.stage1", "u_clkgen.u_rst_core_sync.stage2", "u_clkgen.u_rst_div*_sync.stage*"]
-reason = "rst_core_n asserts asynchronously and is released through synchronizers on clk_core, clk_div2, clk_div4 and, for the FIFO's write side, clk_rx"
+to = ["u_clkgen.u_rst_core_rx_sync.stage1", "u_clkgen.u_rst_core_rx_sync.stage2", "u_clkgen.u_rst_core_sync.stage1", "u_clkgen.u_rst_core_sync.stage2", "u_clkgen.u_rst_div*_sync.stage*", "u_clkgen.u_rst_rx_div2_sync.stage*"]
+reason = "rst_core_n asserts asynchronously and is released through synchronizers on clk_core, clk_div2, clk_div4 and, for the FIFO's write side, clk_rx. It also clears the clk_div2 synchronizer of rst_rx_n, whose output then holds the FIFO's read side and the window fill in reset with the rest of clk_div2. On clk_rx it clears the write pointer and the settling count between edges, which can cut the write of a FIFO word, but the FIFO's read side is in the same reset and every word is written again before it is read"
 
 [[crossing]]
 scheme = "reset"
