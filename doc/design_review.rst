@@ -60,8 +60,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R10
      - ``rst_rx_n`` alone clears the write pointer only, so the reader takes stale entries and the window timestamp is off.
      - serious
-     - A synchronized rx reset clears the FIFO's read side and the partly filled window, which restarts, and its local time is computed again from its new first samples.
-     - Bench run ``rx_reset``: ``rst_rx_n`` during a fill at each sample phase, the next window checked against the model
+     - An rx reset synchronized into clk_div2, asserted and released on its edges, clears the FIFO's read side and the partly filled window, which restarts, and its local time is computed again from its new first samples. A window whose last word is written before that edge is marked full.
+     - Bench run ``rx_reset``: ``rst_rx_n`` during a fill at each sample phase, the next window checked against the model; bench run ``rx_reset_last_write``: ``rst_rx_n`` in the clk_div2 cycle of a window's last write, with an assertion in the window that the fill is never cleared between clk_div2 edges while a write is under way
    * - R11
      - After a source is lost, most of its 64 log entries are invalid; after a wrap the newest entries sit at low addresses; the 32-bit arrival wraps every 8.74 s and puts a 2^32 step into the fit.
      - serious
@@ -75,8 +75,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R13
      - After ``rst_core_n`` alone the dividers restart out of phase with the DPLL's until the next ``div_sync``, so the DPLL port budgets do not hold.
      - minor
-     - DPLL outputs keep their reset values and inputs are ignored until the first ``div_sync``.
-     - Bench runs ``core_reset`` and ``div_sync``, DPLL port before and after the first ``div_sync``
+     - DPLL outputs keep their reset values and inputs are ignored until the first rising edge of ``div_sync`` taken after the reset. A ``div_sync`` that is already high when the reset ends is not taken, because the DPLL's divider, which is not reset with the block, phased on it before.
+     - Bench runs ``core_reset``, ``div_sync`` and ``div_sync_release``, the last with ``div_sync`` rising during ``rst_core_n`` and held past the release and checked against a DPLL divider that is not reset
    * - S1
      - Arrival times are counted in clk_rx samples, and clk_rx is asynchronous to clk_core, so a clk_core frequency error never shows in the measured arrival, and the DPLL loop never measures the clock it steers.
      - serious

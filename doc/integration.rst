@@ -46,7 +46,7 @@ Clocks
 
 Drive ``clk_core`` at 80 MHz or 100 MHz (the speed grade) from the DPLL-steered oscillator, ``clk_rx`` at 30.72 MHz from the RF interface and ``hclk`` at 50 MHz from the fabric. All three enter at the south edge. ``clk_rx`` and ``hclk`` are asynchronous to ``clk_core`` and to each other.
 
-The block divides ``clk_core`` by two and by four itself. The DPLL's divider must be phased by the same ``div_sync`` pulse and follow the same rule: when the clk_core edge S first samples ``div_sync`` high, both divided clocks rise on edge S + 5. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
+The block divides ``clk_core`` by two and by four itself. The DPLL's divider, which the block's reset does not reach, must phase on every rising edge of ``div_sync``. When clk_core edge S is the first to sample ``div_sync`` high, its clk_div4 must rise on edge S + 5 and on every fourth edge after, as the block's does. After ``rst_core_n`` the block does not take a ``div_sync`` that is already high when the reset ends. It keeps the DPLL outputs at their reset values and ignores the DPLL inputs until the next rising edge, so the two dividers agree whenever the port is in use (specification, section Clocking). Space the rising edges as the interface specification's port table requires. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
 The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 4.0 (run record "Release 4.0 sign-off run") it reaches them in 3.108 to 3.342 ns at ss (mean 3.197 ns), and the divided clocks reach their sinks in at most 3.463 ns, divider and register clock gates included. At ff the same tree reads 1.136 to 1.261 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
 
@@ -65,10 +65,10 @@ Each reset is active low, asserts asynchronously and must be held for its minimu
      - What it clears
    * - ``rst_core_n``
      - 32 clk_core cycles (400 ns)
-     - The clk_core, clk_div2 and clk_div4 logic, ``core_time`` (local time restarts from 0), the log pointers, counts and ages, the selection and the DPLL outputs. Host accesses end in ERROR while it is low, and the DPLL outputs keep their reset values until the first ``div_sync`` after it
+     - The clk_core, clk_div2 and clk_div4 logic, ``core_time`` (local time restarts from 0), the log pointers, counts and ages, the selection and the DPLL outputs. Host accesses end in ERROR while it is low, and the DPLL outputs keep their reset values until the first rising edge of ``div_sync`` that the block takes after the reset
    * - ``rst_rx_n``
      - 16 clk_rx cycles (521 ns)
-     - The filters, the stamp synchronizer, the FIFO and the window being filled, which restarts
+     - The filters, the stamp synchronizer, the FIFO and the window being filled, which restarts unless its last word is written before the reset reaches clk_div2 on the second or third clk_div2 edge
    * - ``rst_hclk_n``
      - 16 hclk cycles (320 ns)
      - The AHB slave and the hclk side of its bridges
@@ -78,7 +78,7 @@ Local time
 
 Every arrival is in local time, in units of 1/16 clk_core cycle (0.78125 ns at 80 MHz, 0.625 ns at 100 MHz): ``evt_offset``, the log entries, ``WINDOW_TS`` and ``dpll_steer`` while a source is selected. The count behind it restarts from 0 when ``rst_core_n`` ends, and T wraps every 2^32 units (3.36 s at 80 MHz, 2.68 s at 100 MHz). Write ``SRC_PROP_DELAY`` and ``SRC_PERIOD`` in the same unit. In holdover ``dpll_steer`` carries the drift in 1/4096 cycle per symbol period.
 
-The block reports a path later than its arrival at the ``rx_*`` pins by a constant: the stamp's own latency of 4 clk_rx periods less 1.5 clk_core cycles (8.92 cycles, 142.7 units, at 80 MHz; 11.52 cycles, 184.3 units, at 100 MHz), the half-band filters' delay of 9 clk_rx cycles, and your path from the antenna to the pins. Calibrate them out as one constant, measured with a source of known timing. Within a window, a path tau samples from the window's sample 127.5 is off by tau x R x epsilon cycles (R = 125/12 at 80 MHz and 625/48 at 100 MHz), where epsilon is the relative error of clk_core against clk_rx's nominal ratio, plus at most 2 units of rounding.
+The block reports a path later than its arrival at the ``rx_*`` pins by a constant: the stamp's own latency of 4 clk_rx periods less 1.5 clk_core cycles (8.92 cycles, 142.7 units, at 80 MHz; 11.52 cycles, 184.3 units, at 100 MHz), the half-band filters' delay of 9 clk_rx cycles, and your path from the antenna to the pins. Calibrate them out as one constant, measured with a source of known timing. Within a window, a path tau samples from the window's sample 127.5 is off by tau x R x epsilon cycles (R = 125/12 at 80 MHz and 625/48 at 100 MHz), where epsilon is the relative error of clk_core against clk_rx's nominal ratio, plus at most 2 units of rounding at 80 MHz and 2.05 units at 100 MHz.
 
 Port timing
 -----------

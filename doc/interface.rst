@@ -59,7 +59,7 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 f
      - East
      - clk_core
      - input 5.0 ns
-     - Divider phase pulse from the chip; its rising edge counts
+     - Divider phase pulse from the chip. Only its rising edge counts, and rising edges must be at least 64 clk_core cycles apart. A ``div_sync`` that is already high when ``rst_core_n`` ends is not taken, and the block waits for its next rising edge (specification, section Clocking)
    * - ``dpll_steer``
      - out
      - 32
@@ -189,7 +189,7 @@ AHB-Lite slave
      - out
      - 1
 
-The slave registers an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are high. IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers are supported. A transfer is answered with a two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high), and has no effect, when
+The slave registers an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are high. IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers are supported. A transfer is answered at once with a two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high), and has no effect, when
 
 * ``ahb_hsize`` is not 2 (word) or ``ahb_haddr[1:0]`` is not 0,
 * the address is not mapped, or is a write to the log,
@@ -256,7 +256,7 @@ Registers
      - ``STATUS``
      - RO
      - 0x0000_0020
-     - [3:0] SELECTED, [4] SELECTED_VALID, [5] HOLDOVER, [6] PHASED, [7] WINDOW_FULL, [8] ROUND_ACTIVE, [31:16] ROUND_COUNT. In holdover SELECTED keeps the source selected last
+     - [3:0] SELECTED, [4] SELECTED_VALID, [5] HOLDOVER, [6] PHASED (a rising edge of ``div_sync`` taken since ``rst_core_n``), [7] WINDOW_FULL, [8] ROUND_ACTIVE, [31:16] ROUND_COUNT. In holdover SELECTED keeps the source selected last
    * - 0x010
      - ``ROUND_CYCLES``
      - RO
@@ -313,7 +313,7 @@ Registers
      - 0
      - Time of that change, 16 ``core_time`` in 1/16 clk_core cycle, modulo 2^32; [3:0] read 0
 
-Addresses 0x030 to 0x03F and 0x0A0 to 0x0FF are unmapped, and bits that the table does not list read 0. ``ROUND_COUNT`` counts completed rounds and wraps. ``RATE`` selects the constants of the speed grade at which clk_core runs (specification, section Speed grades). Write it after ``rst_core_n`` and before you set ``RUN``, in the same write or an earlier one. It is 0 after ``rst_core_n``, so write it again after every core reset. In release 3.0 and before, bit 24 of ``CTRL`` reads 0 and ignores writes. ``PHASED`` is set by the first ``div_sync`` after ``rst_core_n``. ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``, except CORE_RESETS, which is kept in hclk and reset by ``rst_hclk_n`` alone. The reset value of ``SWITCH_COUNT`` is the one read after both resets.
+Addresses 0x030 to 0x03F and 0x0A0 to 0x0FF are unmapped, and bits that the table does not list read 0. ``ROUND_COUNT`` counts completed rounds and wraps. ``RATE`` selects the constants of the speed grade at which clk_core runs (specification, section Speed grades). Write it after ``rst_core_n`` and before you set ``RUN``, in the same write or an earlier one. It is 0 after ``rst_core_n``, so write it again after every core reset. In release 3.0 and before, bit 24 of ``CTRL`` reads 0 and ignores writes. ``PHASED`` is set by the first rising edge of ``div_sync`` that the block takes after ``rst_core_n``. A ``div_sync`` that is already high when the reset ends is not taken (specification, section Clocking). ``STATUS`` reset value has HOLDOVER set. All registers are in the clk_div4 domain and are reset by ``rst_core_n``, except CORE_RESETS, which is kept in hclk and reset by ``rst_hclk_n`` alone. The reset value of ``SWITCH_COUNT`` is the one read after both resets.
 
 ``SWITCH_COUNT``, ``SWITCH_SEL`` and ``SWITCH_TIME`` (k = 0 to 3) form the switch record. They exist from release 1.2, which added them by ECO, and from release 2.0 they are part of the design like every other register. In release 1.1 and before, 0x02C and 0x080 to 0x09F are unmapped too. The record, its time and the rule by which you read it are in the specification, section Switch record. The record's registers are read only, reading them has no side effect, and writes to them are ignored and complete with OKAY.
 
@@ -384,7 +384,7 @@ Collisions and order
    * - Drift fit reads and a timing write
      - The write is served first; the fit reads its entries after the round's last write
    * - Host source-table access and the parameter fetch
-     - The fetch is served first. Each search takes the parameters that the fetch read one search ahead, so a write takes effect from the next round at the latest, and may already be used in the current one
+     - The fetch is served first. A write of word 0 or 1 of a source makes the table drop that source's fetched parameters and fetch them again. A search therefore takes ``REPLICA`` as it stands at its first replica word and ``THRESHOLD`` as it stands when its first offset reaches the peak unit, so a write that ends up to about a pass into the search is still used by it. A write that lands in the clk_div4 cycle in which the source's prefetched parameters are taken up makes the search wait for the new fetch. That search and every later result of the round then come 12 core cycles late, and ``ROUND_CYCLES`` reads 10 to 12 more. A write takes effect from the next round at the latest, and may already be used in the current one
    * - Host write of ``SRC_CONTROL`` and the timing unit's lookup of that source
      - The parameter fetch is served first, then the lookup, then the host. A write served before the lookup reads ``SRC_CONTROL`` is used by the selection in that round. A write that is waiting while the lookup reads the source's three words (``SRC_CONTROL``, ``SRC_PROP_DELAY`` and ``SRC_PERIOD``), also one that arrives in the cycle of the ``SRC_CONTROL`` read, is served after the lookup's last read and used from the next round, and so is a write served after the lookup
    * - Window swap and a fill in progress
@@ -394,7 +394,7 @@ Collisions and order
    * - AHB access in flight when ``rst_core_n`` goes low
      - The request is dropped and the transfer ends in ERROR, unless its acknowledge had already reached the hclk side, in which case it ends OKAY with the data read before the reset. A write may or may not have taken effect
    * - AHB access during ``rst_hclk_n``, or in the first cycle after it
-     - During: ``ahb_hreadyout`` low, ``ahb_hresp`` high. First cycle after: ERROR ends the transfer. A new address phase in that cycle is accepted normally
+     - During: ``ahb_hreadyout`` low, ``ahb_hresp`` high. First cycle after: ERROR ends the transfer. A new address phase in that cycle is accepted normally. A write in flight when ``rst_hclk_n`` goes low may or may not take effect, because ``rst_hclk_n`` does not clear the bridge's held address and data, so the clk_div2 or clk_div4 side may still take the request
    * - A write of ``CTRL`` that changes ``RATE``, with no round running and no full window waiting
      - The window being filled is discarded and starts again with the next sample that the writer pops, at the new rate. Its local time is formed from its new first 256 samples
    * - A write of ``CTRL`` that changes ``RATE`` while a full window waits (the first window after a reset is often full before you write ``RATE``)
@@ -404,7 +404,7 @@ Collisions and order
    * - A write of ``CTRL`` that leaves ``RATE`` as it was
      - No effect on the windows
    * - ``rst_rx_n`` during a fill
-     - The partly filled window is discarded and restarted after the reset, and its local time is computed from its new first 256 samples
+     - The FIFO's read side and the window fill are cleared on the second or third clk_div2 edge after ``rst_rx_n`` falls, never between edges. A window whose last word is written before that edge is marked full with every word written, since its samples were all in the FIFO before ``rst_rx_n`` fell. Otherwise the partly filled window is discarded and restarts after the reset, and its local time is computed from its new first 256 samples. The full flag and the last word's write always agree
    * - ``rst_core_n`` while samples arrive
      - The FIFO's clk_rx side is held in reset too, and the decimator's output samples of that time are dropped. The first window after it starts with the first output sample accepted from the fourth clk_rx edge after the later synchronized release, whose stamp comes from the new run of ``core_time``. The filters keep running through ``rst_core_n``, so that sample can hold inputs captured at the pins shortly before the release
    * - A change of the selection and a read of ``SWITCH_COUNT``, ``SWITCH_SEL`` or ``SWITCH_TIME`` at the clk_div4 edge that writes the record
@@ -425,4 +425,4 @@ Collisions and order
 Integration
 -----------
 
-Connect ``scan_mode`` to 0 and ``scan_en`` to 0 in functional operation. ``div_sync`` must reach the block and the DPLL in the same clk_core cycle. The DPLL must sample ``dpll_steer``, ``dpll_stratum`` and ``dpll_holdover`` on its own clk_div4, which the same ``div_sync`` rule phases, and must drive ``dpll_lock`` and ``dpll_phase_err`` from it.
+Connect ``scan_mode`` to 0 and ``scan_en`` to 0 in functional operation. ``div_sync`` must reach the block and the DPLL in the same clk_core cycle. The DPLL must sample ``dpll_steer``, ``dpll_stratum`` and ``dpll_holdover`` on its own clk_div4, which every rising edge of ``div_sync`` phases (integration notes, section Clocks), and must drive ``dpll_lock`` and ``dpll_phase_err`` from it.

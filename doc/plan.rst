@@ -126,7 +126,7 @@ The Gray code of ``core_time`` is registered on clk_core, one cycle behind the c
 
    stamp = \left( \lfloor l(c + 4 T_{rx}) \rfloor - 1 \right) \bmod 2^{32}
 
-and on average a stamp is L = 4 T_rx / T_core - 1.5 cycles later than the local time of the capture (8.917 cycles, 142.7 units of 1/16 cycle, at 80 MHz and 30.72 MHz, and 11.521 cycles, 184.3 units, at 100 MHz). The newest input of decimated sample j (counted from 0 after a reset of clk_rx) is input sample 4j + 3, counted among the inputs with ``rx_valid`` high.
+and on average a stamp is L = 4 T_rx / T_core - 1.5 cycles later than the local time of the capture (8.917 cycles, 142.7 units of 1/16 cycle, at 80 MHz and 30.72 MHz, and 11.521 cycles, 184.3 units, at 100 MHz). The newest input of decimated sample j (counted from 0 after a reset of clk_rx) is input sample 4j + 3, counted among the inputs with ``rx_valid`` high from the third clk_rx rising edge after ``rst_rx_n`` rises, since the input register leaves reset through the two-flop synchronizer.
 
 The stamp crosses to clk_div2 with its sample, and the window writer computes the window's local time from the stamps of the window's first 256 samples, in 1/16 clk_core cycle (0.78125 ns):
 
@@ -135,15 +135,15 @@ The stamp crosses to clk_div2 with its sample, and the window writer computes th
    S = \sum_{i=0}^{255} \left( (stamp_i - stamp_0) \bmod 2^{32} \right), \qquad
    t_{window} = \left( 16 \, stamp_0 + \left\lfloor \frac{S - C}{16} \right\rfloor \right) \bmod 2^{32}
 
-C is R times the sum of 0 to 255 at the window's rate (see Speed grades): 340,000 with R = 125/12, the ratio of 80 MHz to 7.68 Msps, and 425,000 with R = 625/48 at 100 MHz. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2). With ``rx_valid`` high in every clk_rx cycle a difference is below 2,700 at 80 MHz and below 3,400 at 100 MHz, at any rate within 1% of the nominal ones. S is 20 bits wide and exact while it stays below 2^20. ``rx_valid`` must be high in at least two clk_rx cycles of three, at either grade. At that lowest duty the first 256 samples span 1,530 clk_rx cycles, 3,984 core cycles at 80 MHz and 4,980 at 100 MHz, and S is about 510,000 and 637,000. An assertion checks that no difference reaches 2^20 and that S never passes 2^20 - 1 (design review G4). The floor is arithmetic. Averaging 256 stamps takes out their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
+C is R times the sum of 0 to 255 at the window's rate (see Speed grades): 340,000 with R = 125/12, the ratio of 80 MHz to 7.68 Msps, and 425,000 with R = 625/48 at 100 MHz. Each difference is taken modulo 2^32, so a wrap of ``core_time`` inside a window does no harm (T2). With ``rx_valid`` high in every clk_rx cycle a difference is below 2,700 at 80 MHz and below 3,400 at 100 MHz, at any rate within 1% of the nominal ones. S is 20 bits wide and exact while it stays below 2^20. ``rx_valid`` must be high in at least two clk_rx cycles of three, at either grade. At that lowest duty the first 256 samples span 1,530 clk_rx cycles, 3,984 core cycles at 80 MHz and 4,980 at 100 MHz, and S is about 510,000 and 637,000. An assertion checks that no difference reaches 2^20 and that S never passes 2^20 - 1 (design review G4). The floor is arithmetic. Averaging 256 stamps takes out most of their quantization, since the stamp's fraction steps through twelve values of 1/12 cycle at 80 MHz and 48 values of 1/48 cycle at 100 MHz. The window's local time is that of its sample 0, extrapolated from the centre of the average (sample 127.5) with the nominal R.
 
 Accuracy. With rx_valid high in every clk_rx cycle, R_true = 4 T_rx / T_core the true ratio and its relative error epsilon = R_true / R - 1 within 800 ppm, a path at position tau samples in the window (tau = pos / 64, see Timing and log) is reported within
 
 .. math::
 
-   |T - T_{true}| \le 16 \, |\tau - 127.5| \, R \, |\varepsilon| + 2
+   |T - T_{true}| \le 16 \, |\tau - 127.5| \, R \, |\varepsilon| + b
 
-units of 1/16 cycle, where T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. R is the grade's, and the first term is the cost of the nominal R (0.21 cycle at 80 MHz and 0.26 cycle at 100 MHz, at 200 samples from the centre and 100 ppm), and the 2 units cover the roundings and the residual of the stamps' quantization. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
+units of 1/16 cycle, with b = 2 at 80 MHz and b = 2.05 at 100 MHz, where T_true = 16 (l(c_0) + L + tau R_true) - PROP_DELAY, with c_0 the capture time of the newest input of the window's sample 0. R is the grade's, the first term is the cost of the nominal R (0.21 cycle at 80 MHz and 0.26 cycle at 100 MHz, at 200 samples from the centre and 100 ppm), and b covers the roundings and the residual of the stamps' quantization. At 100 MHz R is 13 + 1/48, so the 256 stamps of a window hold 5 1/3 cycles of their fraction, and the leftover third moves their mean by up to half a unit. Over every window phase this gives up to 2.043 units beyond the first term (at -549.675 ppm, for example, with sample 0 captured at a local-time fraction of 0.4950 to 0.4956), hence the larger b. The host calibrates L, the half-band filters' delay (9 clk_rx cycles) and its own path to the ``rx_*`` pins out as one constant, measured with a source of known timing.
 
 No sample whose stamp can come from a cleared or settling count is accepted. The FIFO accepts samples only from the fourth clk_rx edge after the later of the two releases as clk_rx sees them (``rst_rx_n`` and ``rst_core_n``, each through its synchronizer), so every stamp in a window comes from one run of ``core_time``.
 
@@ -152,7 +152,7 @@ Windows
 
 A window is 512 + 4N consecutive samples (832 at N = 80), stored two samples a word: sample 2w in bits 15:0 of word w and sample 2w+1 in bits 31:16, with I in the upper byte of each half and Q in the lower byte. The window's local time is t_window above.
 
-The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill with the sample after the one popped on the swap edge. After reset buffer 0 fills first, and only one full window ever waits, so the local time of every window after the first depends on when the rounds start. Read it from ``WINDOW_TS``. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) ends, the partly filled window is discarded and restarted, and its local time is computed again from its new first 256 samples (R10). A full window that waits, the read buffer and their local times are kept.
+The writer fills the free buffer from the FIFO. It starts a window with the first sample it pops while the buffer is free, so a window is always consecutive samples. Once the window holds 512 + 4N samples it is marked full, and the writer pops and drops samples until a buffer is free again, so the FIFO never holds up the clk_rx side. A full window waits until the correlator starts a round. At round start the full buffer becomes the read buffer and the other buffer becomes free and starts to fill with the sample after the one popped on the swap edge. After reset buffer 0 fills first, and only one full window ever waits, so the local time of every window after the first depends on when the rounds start. Read it from ``WINDOW_TS``. If the writer is in the middle of a window when a reset of clk_rx (``rst_rx_n``) reaches clk_div2, the partly filled window is discarded and restarted after the reset, and its local time is computed again from its new first 256 samples (R10). A window whose last word is written before that clk_div2 edge is marked full with every word written, since all its samples were in the FIFO before ``rst_rx_n`` fell, so the full flag and the last word's write always agree (see Resets). A full window that waits, the read buffer and their local times are kept.
 
 A change of ``RATE`` restarts the window being filled in the same way, and also discards a full window that waits, since its local time was formed at the other rate (see Speed grades, design review G1).
 
@@ -167,11 +167,15 @@ For source s with replica c (512 QPSK chips, each chip ci + j cq with ci, cq in 
 
 so the real part is the sum of ci I + cq Q and the imaginary part the sum of ci Q - cq I. Lane k holds offset tau = pN + N - 1 - k of the source, and the four passes cover offsets 0 to 4N - 1. Every sum is within plus or minus 130,048 and is kept in 18 bits. A chip bit of 1 means -1 (ci is bit 2n+1 and cq bit 2n of the replica, see the interface specification).
 
-A pass streams samples pN to pN + 510 + N through the sample chain, one per core cycle: N - 1 cycles fill the chain, 512 cycles accumulate, and the pass ends with one cycle that copies every lane's sums into its unload register, so a pass takes 512 + N core cycles. From release 4.0 each lane clears its sums in the last fill cycle, after its add, with a group flag one cycle ahead of the first chip, so the flag's fanout runs beside the carry chain. The array advances only in core cycles that deliver a sample. The window is read one word (two samples) per clk_div2 cycle, so a clk_div2 cycle that a ``div_sync`` re-phase lengthens delivers two samples in three core cycles, and the lane clock gates, the chip pipeline and the sample chain hold for the missing cycles (R3). A pass then takes one more core cycle for each re-phase that falls inside it.
+A pass streams samples pN to pN + 510 + N through the sample chain, one per core cycle: N - 1 cycles fill the chain, 512 cycles accumulate, and the pass ends with one cycle that copies every lane's sums into its unload register, so a pass takes 512 + N core cycles. From release 4.0 each lane clears its sums in the last fill cycle, after its add, with a group flag one cycle ahead of the first chip, so the flag's fanout runs beside the carry chain. The array advances only in core cycles that deliver a sample. The window is read one word (two samples) per clk_div2 cycle, so a clk_div2 cycle that a ``div_sync`` re-phase lengthens delivers two samples in three core cycles, and the lane clock gates, the chip pipeline and the sample chain hold for the missing cycles (R3). A pass then takes one more core cycle for each re-phase inside it that lengthens a clk_div2 period (p of 0 or 2 in the table under Clocking). A re-phase with p of 1 or 3 leaves the pass's length unchanged.
 
 The unload registers shift towards ``ribs_peak`` one lane per clk_div2 cycle, lane N - 1 (offset pN) first, so the peak unit receives the offsets of a source in ascending order, 0 to 4N - 1, across its four passes. The unload of one pass overlaps the next pass.
 
-A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not, so a round has a fixed length. The correlator starts a round when the ``RUN`` bit is set and a full window of the current ``RATE`` is waiting, and a round that has started always completes its 64 passes, and a round takes at most 64 (512 + N) + 1,024 core cycles (38,912 at N = 80). The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
+A round is 16 sources, each searched with four passes, back to back. Every source is searched, enabled or not. The correlator starts a round when the ``RUN`` bit is set and a full window of the current ``RATE`` is waiting, and a round that has started always completes its 64 passes. The round length reported in ``ROUND_CYCLES`` is counted in core cycles from the round's start to the start of the next round, or to the end of the last pass if no round follows at once.
+
+A round takes 64 (512 + N) + 6 core cycles at either grade (37,894 at N = 80, 35,846 at N = 48). It is longer only by one core cycle for each re-phase that lengthens a clk_div2 period, and by the waits for a parameter fetch described below. A re-phase lengthens clk_div2 only when it comes an odd number of clk_core cycles after the one before it, so with the rising edges of ``div_sync`` at least 64 cycles apart (interface specification, section Ports) such re-phases come at least 65 cycles apart and add at most 593 cycles at N = 80. That is well inside the 1,018 cycles between 37,894 and the round's bound of 64 (512 + N) + 1,024 core cycles (38,912 at N = 80).
+
+Each search takes ``REPLICA`` and ``THRESHOLD`` of its source from the source table, which fetches them one search ahead. A host write of word 0 or 1 of a source makes the table drop that source's fetched parameters and fetch them again. A search therefore takes ``REPLICA`` as it stands at its first replica word and ``THRESHOLD`` as it stands when its first offset reaches the peak unit, so a write that ends up to about a pass into the search is still used by it. A write that lands in the clk_div4 cycle in which the source's prefetched parameters are taken up makes the search wait for the new fetch. That search and every later result of the round then come 12 core cycles late, and ``ROUND_CYCLES`` reads 10 to 12 more (37,904 or 37,906 instead of 37,894 at N = 80). A write of the table takes effect from the next round at the latest, and may already be used in the current one.
 
 First path and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +227,7 @@ From release 2.1 the block enters holdover at the end of the ``HYST``-th consecu
      - ``HYST`` consecutive rounds with no qualified source
      - ``HYST`` consecutive rounds with no steering update
 
-Entering holdover clears the selection, so a source that returns must again be the candidate for ``HYST`` rounds before it is selected and holdover ends. SELECTED keeps the source that was selected last. After ``rst_core_n`` no source is selected, SELECTED is 0 and the block is in holdover. At the end of a round the selection is updated first, so a source that becomes selected in a round steers with that round's arrival and is fitted in the same round.
+Entering holdover clears the selection, so a source that returns must again be the candidate for ``HYST`` rounds before it is selected and holdover ends, and rounds in which it was already the candidate before holdover count. SELECTED keeps the source that was selected last. After ``rst_core_n`` no source is selected, SELECTED is 0 and the block is in holdover. At the end of a round the selection is updated first, so a source that becomes selected in a round steers with that round's arrival and is fitted in the same round.
 
 At each steering update, the steering word ``dpll_steer`` becomes the arrival T of the selected source in that round (1/16 cycle) and ``dpll_stratum`` its stratum. In holdover, ``dpll_steer`` carries the drift D predicted by the fit below, ``dpll_stratum`` keeps the last stratum, and ``dpll_holdover`` is high. Otherwise the outputs hold their values. From release 2.1 ``dpll_stratum`` therefore never shows 15.
 
@@ -246,7 +250,7 @@ and fits r against n by least squares. The drift is
 
 in 1/16 cycle per symbol period with eight fraction bits (1/4096 cycle), truncated towards zero and saturated to 32 bits. Working on gaps keeps the wrap of T out of the fit even where the entries span more than 2^32 units, which a source caught once in many rounds does (T1), and fitting against the number of periods keeps missed symbols from biasing it (a source missed twice, logged at 0, P, 2P and 5P, gives D = 0). The fit runs only if K is at least ``MIN_COUNT``, P is at least 65,536 (4,096 cycles, 51.2 us) and the denominator is positive, otherwise the last drift holds. After ``rst_core_n`` the drift is 0.
 
-From the clk_div4 edge at which a steering update starts it to the edge that loads ``DRIFT``, a fit of K entries takes 41 K + b(n_1) + ... + b(n_K-1) + b(K) + b(n_1 + ... + n_K-1) + 133 clk_div4 cycles, where b(x) is the number of bits of x (0 for 0), when each log read is answered two cycles after its request. A host access or a timing write that delays a read adds its cycles. Each entry takes its read (3 cycles), one cycle to round its gap, the division (34), two cycles to add its residual in halves, and one cycle for each bit of n_i plus one. The two products then take b(K) + 1 and b(sum of n) + 1 cycles, one cycle completes the sums, and the final division takes 129. A fit of 64 entries takes at most 4,241 cycles, 212 us at 80 MHz and 170 us at 100 MHz. From release 4.0 the fit is pipelined for the 40 ns clk_div4 of the 100 MHz grade and takes 3 K + 1 cycles more than in release 3.0 (at most 4,048 cycles at 64 entries), with the same results.
+From the clk_div4 edge at which a steering update starts it to the edge that loads ``DRIFT``, a fit of K entries in release 4.0 takes 41 K + b(n_1) + ... + b(n_K-1) + b(K) + b(n_1 + ... + n_K-1) + 133 clk_div4 cycles, where b(x) is the number of bits of x (0 for 0), when each log read is answered two cycles after its request. A host access or a timing write that delays a read adds its cycles. Each entry takes its read (3 cycles), one cycle to round its gap, the division (34), two cycles to add its residual in halves, and one cycle for each bit of n_i plus one. The two products then take b(K) + 1 and b(sum of n) + 1 cycles, one cycle completes the sums, and the final division takes 129. A fit of 64 entries takes at most 4,241 cycles, 212 us at 80 MHz and 170 us at 100 MHz. The fit is pipelined for the 40 ns clk_div4 of the 100 MHz grade and takes 3 K + 1 cycles more than in release 3.0, whose fit of 64 entries took at most 4,048 cycles, with the same results.
 
 A gap is exact only below 2^31 units (1.68 s at 80 MHz, 1.34 s at 100 MHz), so a source whose log has not been written for that long starts a new history. Each source has an age of 0 to 15, counted in steps of 2^21 clk_div4 cycles (0.105 s at 80 MHz and 0.084 s at 100 MHz, 2^27 units). Writing a source's entry sets its age to 0, also in the cycle of a step, and the entry is counted. A free-running 21-bit count of clk_div4 cycles, cleared by ``rst_core_n``, advances the age of every source by one, saturating at 15, each time it wraps. When a source's age becomes 15, its entry count is cleared (the write pointer is kept). The count is thus cleared between 14 and 15 steps (1.47 to 1.57 s at 80 MHz, 1.17 to 1.26 s at 100 MHz) after the last entry, and two consecutive entries that the fit uses were written less than 15 x 2^27 units (2.01 x 10^9 < 2^31) apart. A round's arrival is written within a round (0.49 ms) of its window, so their gaps stay below 2^31 too. The step length is the parameter ``AGE_STEP_BITS`` (21) of ``iasi_ribs``; only 21 is signed off.
 
@@ -288,14 +292,14 @@ The table gives what you see with the rules of release 2.1. Round r is the first
      - The same lookup order, so an ``ENABLE`` written in mid-round takes effect in the same way
      - ``HYST`` + 1 rounds from the round in which the write ends
    * - ``rst_core_n`` in mid-round, S selected at stratum 15 (rounds r to r + ``HYST`` - 2, with ``HYST`` of 2 or more)
-     - The round in progress never completes. ``STATUS`` shows SELECTED 0, SELECTED_VALID 0, HOLDOVER 1 and ``ROUND_COUNT`` 0, ``FOUND`` is 0, COUNT and every slot read 0, and CORE_RESETS is one more. The DPLL outputs are 0 until the first ``div_sync``, and then ``dpll_holdover`` is high with ``dpll_steer`` and ``dpll_stratum`` at 0. The log counts restart from 0. The table keeps S at 15, so S is not selected while it stays there. Another source is selected at the end of the ``HYST``-th consecutive completed round in which it is the candidate, as change 1
+     - The round in progress never completes. ``STATUS`` shows SELECTED 0, SELECTED_VALID 0, HOLDOVER 1 and ``ROUND_COUNT`` 0, ``FOUND`` is 0, COUNT and every slot read 0, and CORE_RESETS is one more. The DPLL outputs are 0 until the first rising edge of ``div_sync`` that the block takes after the reset, and then ``dpll_holdover`` is high with ``dpll_steer`` and ``dpll_stratum`` at 0. The log counts restart from 0. The table keeps S at 15, so S is not selected while it stays there. Another source is selected at the end of the ``HYST``-th consecutive completed round in which it is the candidate, as change 1
      - S is qualified, so it can be selected again after ``HYST`` rounds as the candidate
      - at once
 
 DPLL port
 ~~~~~~~~~
 
-The DPLL ports are timed on clk_div4, since the DPLL's own divider is phased by the same ``div_sync``. After ``rst_core_n`` the DPLL outputs keep their reset values (all zero) and the inputs ``dpll_lock`` and ``dpll_phase_err`` are ignored until the first ``div_sync`` has re-phased the dividers (R13). From then on the inputs are sampled on every clk_div4 edge into ``DPLL_STATUS``.
+The DPLL ports are timed on clk_div4, since the DPLL's own divider is phased by the same ``div_sync``. After ``rst_core_n`` the DPLL outputs keep their reset values (all zero) and the inputs ``dpll_lock`` and ``dpll_phase_err`` are ignored until the first rising edge of ``div_sync`` that the block takes after the reset has re-phased the dividers (R13, see Clocking). From then on the inputs are sampled on every clk_div4 edge into ``DPLL_STATUS``.
 
 Switch record
 ~~~~~~~~~~~~~
@@ -377,7 +381,11 @@ Clocking
 
 Each divided clock is the output of an ``sdlclkp`` clock gate on the clk_core trunk, so the divider adds no register to the clock path (R1). A gate passes the clk_core pulse that follows a core cycle in which its enable is high. The enables come from a 2-bit phase counter p in the main clk_core tree: clk_div2 passes the edge after each cycle with p odd, clk_div4 the edge after each cycle with p = 3, so clk_div4 edges always coincide with clk_div2 edges. Both clocks keep the high phase of clk_core, which gives them 25% and 12.5% duty and puts the SRAMs' falling edge 6.25 ns after the rising edge.
 
-``div_sync`` is sampled by clk_core into a register in the main tree. Let S be the clk_core edge that first samples it high. The counter is loaded so that both divided clocks rise together on edge S + 5, and every second (clk_div2) or fourth (clk_div4) edge after it. A re-phase never shortens a period: a clk_div4 edge that would fall on S + 2 is suppressed, and a clk_div2 edge is never passed on two consecutive clk_core edges. So one period of clk_div2 is lengthened by at most one core cycle and one period of clk_div4 by at most three, and none is shortened. A ``div_sync`` that is already in phase (both clocks would rise on S + 5 anyway) changes nothing. ``div_sync`` is taken as a pulse: only its rising edge counts, and a ``div_sync`` that is high when ``rst_core_n`` ends counts as a rising edge. ``phased`` is high from edge S + 2. The DPLL's divider must follow the same rule, so that both dividers rise on the same edge.
+``div_sync`` is sampled by clk_core in two register stages in the main tree, and only its rising edge counts. Let S be the clk_core edge that takes a rising edge, the first edge that samples ``div_sync`` high after a low sample on the edge before. The counter is loaded so that both divided clocks rise together on edge S + 5, and every second (clk_div2) or fourth (clk_div4) edge after it. A re-phase never shortens a period: a clk_div4 edge that would fall on S + 2 is suppressed, and a clk_div2 edge is never passed on two consecutive clk_core edges. So one period of clk_div2 is lengthened by at most one core cycle and one period of clk_div4 by at most three, and none is shortened. A ``div_sync`` that is already in phase (both clocks would rise on S + 5 anyway) changes nothing. ``phased`` is high from edge S + 2.
+
+``rst_core_n`` sets both sample stages high. Let R be the clk_core edge on which the clk_core reset synchronizer releases, which is the second rising edge after ``rst_core_n`` rises, or the third when ``rst_core_n`` rises within the setup and hold window of the first. The first sample is taken on edge R + 1 and only sets the level, so S is R + 2 or later. A ``div_sync`` that is high on edge R + 1 is not taken, whether it rose during the reset or during the release, and the block waits for its next rising edge. Until then ``phased`` stays 0, the DPLL outputs keep their reset values and the DPLL inputs are ignored, as after any ``rst_core_n`` without ``div_sync``. A ``div_sync`` that is low on edge R + 1 and rises later is taken on the first edge S that samples it high, and the divided clocks rise together on S + 5 as the table below gives.
+
+The DPLL's divider is not reset with the block. It must phase on every rising edge of ``div_sync``. Its clk_div4 then rises on edge S + 5, where S is the first clk_core edge that samples ``div_sync`` high, and on every fourth edge after. Both dividers then rise on the same edges from the first rising edge that the block takes, after every sequence of ``div_sync`` and ``rst_core_n`` that the interface specification allows.
 
 .. list-table:: Divider phase after a div_sync sampled on edge S
    :header-rows: 1
@@ -446,7 +454,7 @@ The gated design of release 3.0 was proved equal to the release 2.1 RTL register
 Resets
 ------
 
-Each domain has its own reset input, asserted asynchronously and released through a two-flop synchronizer in every domain that it clears.
+Each domain has its own reset input, asserted asynchronously and released through a two-flop synchronizer in every domain that it clears. The one exception is the clk_div2 side of ``rst_rx_n``, which is asserted on clk_div2 edges too.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -458,7 +466,7 @@ Each domain has its own reset input, asserted asynchronously and released throug
      - clk_core, clk_div2 and clk_div4 logic, ``core_time`` (which restarts from 0 when the reset ends), the phase counter (the divided clocks stop while it is low), the FIFO's clk_rx side through a synchronizer, the log pointers, counts and ages, the selection, the switch record and the DPLL outputs
      - 32 clk_core cycles (400 ns at 80 MHz, 320 ns at 100 MHz)
    * - ``rst_rx_n``
-     - clk_rx logic (filters, the ``core_time`` synchronizer, FIFO write side), and through a synchronizer the FIFO's clk_div2 side and the partly filled window
+     - clk_rx logic (filters, the ``core_time`` synchronizer, FIFO write side), and the FIFO's clk_div2 side and the partly filled window through a synchronizer that asserts and releases on clk_div2 edges, so they are cleared on the second or third clk_div2 edge after ``rst_rx_n`` falls and never between edges. clk_div2 runs while ``rst_rx_n`` is low, and ``rst_core_n`` clears this synchronizer with the core domain
      - 16 clk_rx cycles (521 ns)
    * - ``rst_hclk_n``
      - the AHB slave, the hclk side of both bridges and the count of core resets
@@ -483,7 +491,7 @@ After ``rst_core_n`` rises, the clk_core reset synchronizer takes the release in
 
 The table holds for the registers, the source table and the log, which lie behind the clk_div4 bridge. The replica lies behind the clk_div2 bridge, whose flag sets about six clk_core cycles earlier, so an access to it at the later bound is answered normally too.
 
-The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset, with a stamp from the new run of ``core_time``. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only from the fourth clk_rx edge after the later of the two synchronized releases (see Local time). The filters are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``. A window that spans either reset is never marked full, and a round never searches a window whose stamps span a restart of ``core_time``.
+The samples that ingest accepts must all be taken after both the clk_rx and the core side have left reset, with a stamp from the new run of ``core_time``. So ``rst_core_n`` also clears the FIFO's write side through a synchronizer, and the FIFO accepts samples only from the fourth clk_rx edge after the later of the two synchronized releases (see Local time). The filters are reset by ``rst_rx_n`` alone and keep running through ``rst_core_n``. A window whose samples span either reset is never marked full, and a round never searches a window whose stamps span a restart of ``core_time``.
 
 The AHB slave leaves reset as if it ended an ERROR response (``HREADYOUT`` low and ``HRESP`` high while in reset, then one cycle of ``HREADYOUT`` high with ``HRESP`` high), so a transfer whose address phase came while the slave was in reset ends in ERROR and is never acknowledged with OKAY.
 
@@ -686,7 +694,7 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
    * - ``div4_first``
      - begins on a clk_div4 rising edge
    * - ``phased``
-     - follows the first ``div_sync`` re-phase after ``rst_core_n`` (stays high)
+     - follows the first re-phase after ``rst_core_n``, from the first rising edge of ``div_sync`` that the block takes (stays high)
 
 .. list-table:: Resets from ``ribs_clkgen`` (active low, asserted asynchronously, released on the named clock, held high by ``scan_mode``)
    :header-rows: 1
@@ -710,7 +718,7 @@ The top level (``rtl/iasi_ribs.sv``) connects the units by the signals below. Th
      - ``rst_hclk_n``
      - hclk
    * - ``rst_rx_div2_n``
-     - ``rst_rx_n``
+     - ``rst_rx_n`` on a clk_div2 edge, and ``rst_core_n``
      - clk_div2
    * - ``rst_core_rx_n``
      - ``rst_core_n``
