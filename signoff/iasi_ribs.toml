@@ -1,13 +1,14 @@
 include = ["signoff/iasi_ribs.limits.toml", "signoff/iasi_ribs.common.toml"]
 design = "design.json"
 
-# The runs of the do-not-use stratum and the holdover rule, as a second bench, since the
-# description holds twelve runs (sign-off allows no more)
+# The runs of the do-not-use stratum and the holdover rule, and of div_sync and rst_rx_n at the
+# reset edges of the clock crossings, as a second bench, since the description holds twelve runs
+# (sign-off allows no more)
 [[extra_bench]]
 top = "tb_iasi_ribs"
 files = ["tb/ribs_bench_pkg.sv", "tb/tb_iasi_ribs.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=st15_challenger", "+test=st15_alternate", "+test=lost_challenger", "+test=st15_all", "+test=st15_logged", "+test=st15_lookup_write", "+test=st15_core_reset"]
+plusargs = ["+test=st15_challenger", "+test=st15_alternate", "+test=lost_challenger", "+test=st15_all", "+test=st15_logged", "+test=st15_lookup_write", "+test=st15_core_reset", "+test=div_sync_release", "+test=rx_reset_last_write"]
 
 # Checks that the register clock gates need, in a bench of their own beside the locked one: an
 # access in the first cycle after each reset, a round started right after rst_core_n, the
@@ -35,6 +36,19 @@ says = "bench-selection: FAIL"
 patch = "tests/faults/enter_holdover.patch"
 command = "make bench-selection"
 says = "bench-selection: FAIL"
+
+# Release 4.0's reset edges put back, which the second bench's reset-edge runs must catch: the
+# div_sync sample stages reset low, and the clk_div2 synchronizer of rst_rx_n cleared by the reset
+# itself, which the window's assertion sees as a clear between clk_div2 edges
+[[fault]]
+patch = "tests/faults/div_sync_release.patch"
+command = "make bench-div_sync_release"
+says = "not just after a clk_div4 edge of the block's divider"
+
+[[fault]]
+patch = "tests/faults/rx_reset_edge.patch"
+command = "make bench-rx_reset_last_write SIM_BENCH_DIR=build/rx_reset_edge || { grep -h fill_clear_on_edge build/rx_reset_edge/rx_reset_last_write/run.log; exit 1; }"
+says = "fill_clear_on_edge"
 
 # Functional and scan-shift modes
 [[mode]]

@@ -665,9 +665,18 @@ module tb_iasi_ribs;
   int     sync_hold = 0;
   int     sync_count = 0;
   int     sync_phase_count [4];
-  bit     sync_at_release = 1'b0;
-  bit     sync_after_release = 1'b0;
+  int     sync_release_edges = 0;
   bit     sync_force = 1'b0;
+
+  // The DPLL's own divider, which rst_core_n does not reset. It takes every rising edge of div_sync
+  // on the first clk_core edge that samples it high and follows the same phase table.
+  int     dpll_phase = 0;
+  bit     dpll_known = 1'b0;
+  bit     dpll_sync_active = 1'b0;
+  bit     dpll_sync_sampled = 1'b0;
+  longint dpll_sync_edge = -100;
+  longint dpll_div4_edge = -100;
+  bit     dpll_div4_next = 1'b0;
 
   always @(posedge clk_core) begin
     bit div2;
@@ -696,35 +705,49 @@ module tb_iasi_ribs;
         div_known = 1'b1;
         if (phased_cycle < 0)
           phased_cycle = core_cycle + 1;
-        sync_after_release = 1'b0;
       end
       sync_active = 1'b0;
     end
 
     // Rising edge of div_sync sampled at this edge
+    // The block's two sample stages hold 1 through rst_core_n and until its synchronizer releases on
+    // the second edge, so the third edge only takes the level. A div_sync that is high then is no
+    // rising edge, and the dividers stay unknown until the next one.
     if (!rst_core_n) begin
       div_known = 1'b0;
       sync_active = 1'b0;
       phased_cycle = -1;
-      sync_at_release = div_sync;
-    end else if (sync_at_release) begin
-
-      // A div_sync held high through the end of rst_core_n counts on an edge that the reset synchronizer
-      // sets, so the bench knows only the earliest phase until the next div_sync.
-      if (phased_cycle < 0)
-        phased_cycle = core_cycle + 5;
-      if (!div_sync) begin
-        sync_at_release = 1'b0;
-        sync_after_release = 1'b1;
+      sync_release_edges = 0;
+    end else begin
+      if (sync_release_edges < 3)
+        sync_release_edges++;
+      if (div_sync && !sync_sampled) begin
+        sync_edge = core_cycle;
+        sync_active = 1'b1;
+        syncs_since_release++;
+        if (div_known)
+          sync_phase_count[div_phase]++;
       end
-    end else if (div_sync && !sync_sampled) begin
-      sync_edge = core_cycle;
-      sync_active = 1'b1;
-      syncs_since_release++;
-      if (div_known)
-        sync_phase_count[div_phase]++;
     end
-    sync_sampled = rst_core_n && div_sync;
+    sync_sampled = !rst_core_n || sync_release_edges < 3 || div_sync;
+
+    // Step the DPLL's divider, which samples div_sync whatever the block's reset does
+    if (dpll_known && dpll_phase == 3 && !(dpll_sync_active && core_cycle == dpll_sync_edge + 2))
+      dpll_div4_edge = core_cycle;
+    if (dpll_sync_active && core_cycle == dpll_sync_edge + 2)
+      dpll_phase = 1;
+    else
+      dpll_phase = (dpll_phase + 1) % 4;
+    if (dpll_sync_active && core_cycle == dpll_sync_edge + 4) begin
+      dpll_known = 1'b1;
+      dpll_sync_active = 1'b0;
+    end
+    if (div_sync && !dpll_sync_sampled) begin
+      dpll_sync_edge = core_cycle;
+      dpll_sync_active = 1'b1;
+    end
+    dpll_sync_sampled = div_sync;
+    dpll_div4_next = dpll_known && dpll_phase == 3 && !(dpll_sync_active && core_cycle + 1 == dpll_sync_edge + 2);
 
     // Raise div_sync for the requested phase
     if (sync_hold > 0) begin
@@ -760,6 +783,7 @@ module tb_iasi_ribs;
 
   dpll_input_t dpll_input_history [$];
   int          dpll_input_rate = 16;
+  bit          dpll_inputs_strict = 1'b0;
 
   always @(posedge clk_core) begin
     bit change;
@@ -770,6 +794,16 @@ module tb_iasi_ribs;
       change = div4_edge_now && $urandom_range(dpll_input_rate - 1) == 0;
     else
       change = $urandom_range(3 * dpll_input_rate) == 0;
+
+    // Strict inputs hold a new value only across each clk_div4 edge of the DPLL's own divider and
+    // carry noise in every other cycle, so DPLL_STATUS can return only values taken on those edges
+    if (dpll_inputs_strict && dpll_known) begin
+      change = dpll_div4_next;
+      if (!change) begin
+        dpll_lock = 1'($urandom);
+        dpll_phase_err = 24'($urandom);
+      end
+    end
     if (change) begin
       dpll_input_t entry;
       dpll_lock = 1'($urandom);
@@ -917,9 +951,12 @@ module tb_iasi_ribs;
     end else if (dpll_last_known && value != dpll_last) begin
       dpll_change_t entry;
 
-      // A change must follow a clk_div4 edge of the DPLL's own divider, which shift mode does not keep
-      if (!scan_mode && !((sync_at_release || sync_after_release) && core_cycle >= phased_cycle) && (!div_known || last_div4_edge != core_cycle))
-        fail($sformatf("DPLL outputs changed to %010h at core cycle %0d, not just after a clk_div4 edge of the DPLL divider", value, core_cycle));
+      // A change must follow a clk_div4 edge of the block's divider, and of the DPLL's own divider,
+      // neither of which shift mode keeps
+      if (!scan_mode && (!div_known || last_div4_edge != core_cycle))
+        fail($sformatf("DPLL outputs changed to %010h at core cycle %0d, not just after a clk_div4 edge of the block's divider", value, core_cycle));
+      if (!scan_mode && (!dpll_known || dpll_div4_edge != core_cycle))
+        fail($sformatf("DPLL outputs changed to %010h at core cycle %0d, not just after a clk_div4 edge of the DPLL's own divider", value, core_cycle));
       if (phased_cycle < 0 || core_cycle < phased_cycle)
         fail("DPLL outputs changed before the first div_sync after rst_core_n");
       entry.cycle = core_cycle;
@@ -4022,6 +4059,154 @@ module tb_iasi_ribs;
     stop_rounds();
   endtask
 
+  // ------------------------------------------------------------------
+  // rst_rx_n in the cycle of a window's last write
+
+  int last_write_tries = 0;
+  int last_write_hits = 0;
+  int last_write_full = 0;
+
+  // Time of the nth clk_div2 edge of the block's divider after a time, while no re-phase is due
+  function automatic longint div2_edge_after(longint at_ps, int nth);
+    longint edge_ps;
+    edge_ps = core_edge_ps - (core_cycle - last_div2_edge) * core_whole_ps;
+    while (edge_ps <= at_ps)
+      edge_ps += 2 * core_whole_ps;
+    return edge_ps + 2 * (nth - 1) * core_whole_ps;
+  endfunction
+
+  // Predict the clk_div2 edge on which the writer stores the last sample of a window that started
+  // at sample 0 of this rx epoch. The FIFO takes a sample six clk_rx edges after the input register
+  // captures its newest input, the write pointer crosses on the next two clk_div2 edges, and the
+  // writer pops the sample on the third.
+  task automatic await_last_store(output longint store_ps);
+    int g;
+    int slot;
+    longint capture_ps;
+    wait (epoch_of_first == rx_epoch);
+    g = serial_of(window_samples - 1);
+    wait (samples_captured > g);
+    #0.005;
+    slot = g % SAMPLE_RING;
+    if (sample_serial[slot] != g || sample_index[slot] != window_samples - 1 || sample_epoch[slot] != rx_epoch)
+      fail($sformatf("sample %0d of rx epoch %0d was not captured as the bench expects", window_samples - 1, rx_epoch));
+    capture_ps = edge_ps[sample_edge[slot] % EDGE_RING];
+    store_ps = div2_edge_after(capture_ps + 6 * period_ps(rx_period), 3);
+  endtask
+
+  // Assert rst_rx_n alone at an offset from the predicted store of the last sample, and tell from
+  // STATUS whether the window came out full. The word that holds the last two samples is written in
+  // the clk_div2 cycle after that store.
+  task automatic last_write_try(int number, real offset_ns, output bit full, output logic [31:0] window_ts, output bit near);
+    longint store_ps;
+    longint target_ps;
+    longint first;
+    longint last;
+    logic [31:0] value;
+    int first_serial;
+    bit low;
+    string where;
+    string outcome;
+    await_last_store(store_ps);
+    first_serial = serial_of(0);
+    target_ps = store_ps + longint'(offset_ns * 1000.0);
+    if (target_ps <= now_ps()) begin
+      fail($sformatf("try %0d: the store of sample %0d was predicted too late", number, window_samples - 1));
+      target_ps = now_ps() + 1;
+    end
+    #(real'(target_ps - now_ps()) / 1000.0);
+
+    // Count a try in that cycle after clk_div2 has fallen
+    low = target_ps - store_ps > core_whole_ps / 2 && target_ps - store_ps < 2 * core_whole_ps;
+    last_write_tries++;
+    if (low)
+      last_write_hits++;
+    rx_reset_assert();
+    #(16 * rx_period);
+    rx_reset_release();
+
+    // Read the outcome once the reset has crossed
+    repeat (40) @(posedge hclk);
+    read_ok(REG_STATUS, value, first, last);
+    full = value[ST_WINDOW_FULL];
+    near = 1'b0;
+    window_ts = 32'd0;
+    where = "";
+    if (low)
+      where = ", in the last write's cycle with clk_div2 low";
+    outcome = "discarded";
+    if (full)
+      outcome = "full";
+    note($sformatf("try %0d: rst_rx_n %0.1f ns from the store of sample %0d%s, window %s", number, offset_ns, window_samples - 1, where, outcome));
+
+    // The fill clears on the second or third clk_div2 edge after rst_rx_n falls, and the last word
+    // is written on the edge after the store, so a fall within a clk_div2 cycle of the store leaves
+    // the window full
+    if (target_ps - store_ps > -2 * core_whole_ps && target_ps - store_ps < 2 * core_whole_ps && !full)
+      fail($sformatf("try %0d: rst_rx_n %0.1f ns from the store of sample %0d discarded a window whose last word the reset cannot reach", number, offset_ns, window_samples - 1));
+    if (full) begin
+      last_write_full++;
+      if (!predict_window(first_serial, window_ts, near))
+        fail($sformatf("try %0d: the bench has no stamps for the full window", number));
+    end else begin
+      fill_known = 1'b1;
+      fill_after_round = 1'b0;
+      fill_low = 0;
+      fill_high = 1;
+    end
+  endtask
+
+  // Restart a fill at sample 0 with rst_rx_n. It is asserted while clk_div2 is high, so that only the
+  // tries clear the fill between clk_div2 edges.
+  task automatic restart_fill();
+    longint edge_ps;
+    repeat (100) @(posedge clk_rx);
+    edge_ps = div2_edge_after(now_ps(), 1);
+    #(real'(edge_ps + 2000 - now_ps()) / 1000.0);
+    note("rst_rx_n to restart the fill at sample 0");
+    pulse_rx_reset(16);
+  endtask
+
+  // Sweep rst_rx_n across the last write of several windows. A full window must be searched by the
+  // next round with the time of its own first samples, and a discarded one restarts at sample 0.
+  task automatic test_rx_reset_last_write();
+    real offsets [6] = '{-45.0, -33.0, 9.0, -39.0, -28.0, 17.0};
+    bring_up(1'b0);
+
+    // Search the first window, and restart the fill that its swap began
+    start_rounds(ctrl_setup);
+    wait_rounds(1);
+    restart_fill();
+    for (int i = 0; i < 6; i++) begin
+      bit full;
+      bit near;
+      logic [31:0] window_ts;
+      int r;
+      last_write_try(i + 1, offsets[i], full, window_ts, near);
+      if (!full)
+        continue;
+
+      // Search the full window, started now or after the running round
+      r = rounds;
+      if (!run_bit)
+        start_rounds(ctrl_setup);
+      wait_rounds(r + 1);
+      if (round_sample[r] != 0 || (round_ts[r] != window_ts && !(near && (round_ts[r] == window_ts + 32'd1 || round_ts[r] == window_ts - 32'd1))))
+        fail($sformatf("round %0d: WINDOW_TS %08h from sample %0d, expected %08h of the window full at try %0d", r, round_ts[r], round_sample[r], window_ts, i + 1));
+
+      // Restart the fill that the swap began, so that the next window starts at sample 0
+      if (i < 5)
+        restart_fill();
+    end
+    note($sformatf("%0d tries, %0d in the last write's cycle with clk_div2 low, %0d windows full", last_write_tries, last_write_hits, last_write_full));
+    if (last_write_hits == 0)
+      fail("no try asserted rst_rx_n in the last write's cycle with clk_div2 low");
+    if (rounds == 0)
+      fail("no try left a full window");
+    else
+      stop_rounds();
+  endtask
+
   // rst_hclk_n over each cycle of a transfer, with accesses during and just after
   task automatic test_hclk_reset();
     int length;
@@ -4417,25 +4602,147 @@ module tb_iasi_ribs;
     repeat (20)
       read_known(REG_DPLL_STATUS, "after div_sync");
 
-    // A div_sync held high as rst_core_n ends counts as a rising edge
+    // A div_sync held high as rst_core_n ends is no rising edge, so the port waits for the next one
     sync_force = 1'b1;
     repeat (20) @(posedge clk_core);
     pulse_core_reset(40);
     note("rst_core_n ended with div_sync high");
     repeat (400) @(posedge clk_core);
-    expect_read(REG_STATUS, STATUS_RESET | 32'h0000_0040, "div_sync high as rst_core_n ends");
-    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync high as rst_core_n ends");
+    expect_read(REG_STATUS, STATUS_RESET, "div_sync high as rst_core_n ends");
+    repeat (5)
+      read_known(REG_DPLL_STATUS, "div_sync high as rst_core_n ends");
+    if (dpll_now() !== 37'd0)
+      fail("DPLL outputs left their reset values with div_sync held high after rst_core_n");
+
+    // Drop it, and the port still waits
     sync_force = 1'b0;
-    repeat (20) @(posedge clk_core);
+    repeat (400) @(posedge clk_core);
+    expect_read(REG_STATUS, STATUS_RESET, "after the held div_sync fell");
+    repeat (5)
+      read_known(REG_DPLL_STATUS, "after the held div_sync fell");
+    if (dpll_now() !== 37'd0)
+      fail("DPLL outputs left their reset values after the held div_sync fell");
+
+    // The next rising edge phases the dividers
     pulse_div_sync($urandom_range(3), 1);
     repeat (200) @(posedge clk_core);
-    dpll_checkpoint(dpll_checked_value, dpll_expected(), phased_cycle, "div_sync after the held one");
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after the held one");
+    expect_read(REG_STATUS, STATUS_RESET | 32'h0000_0040, "div_sync after the held one");
     repeat (5)
       read_known(REG_DPLL_STATUS, "after the held div_sync");
     for (int p = 0; p < 4; p++) begin
       if (sync_phase_count[p] == 0)
         fail($sformatf("no div_sync at divider phase %0d", p));
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // div_sync held across the release of rst_core_n
+
+  int held_answers = 0;
+
+  // Read STATUS and DPLL_STATUS until a cycle, taking each read that the slave answers
+  task automatic read_unphased(int number, longint until_cycle, longint fall_cycle);
+    while (core_cycle < until_cycle) begin
+      bit error;
+      logic [31:0] value;
+      int slot;
+      ahb_access(1'b0, REG_STATUS, 32'd0, 3'd2, error, value, slot);
+      if (!error && !slot_hit[slot]) begin
+        if ((value & ~(32'd1 << ST_WINDOW_FULL)) != STATUS_RESET)
+          fail($sformatf("release %0d: STATUS %08h after rst_core_n with div_sync held, expected %08h", number, value, STATUS_RESET));
+        if (slot_done_cycle[slot] <= fall_cycle)
+          held_answers++;
+      end
+      ahb_access(1'b0, REG_DPLL_STATUS, 32'd0, 3'd2, error, value, slot);
+      if (!error && !slot_hit[slot]) begin
+        if (value != 32'd0)
+          fail($sformatf("release %0d: DPLL_STATUS %08h after rst_core_n with div_sync held, expected 0", number, value));
+        if (slot_done_cycle[slot] <= fall_cycle)
+          held_answers++;
+      end
+    end
+  endtask
+
+  // Raise div_sync rise cycles into a reset of 45 clk_core cycles and drop it 60 cycles later, at
+  // the block and the DPLL alike. The DPLL phases on it, and the block must not.
+  task automatic held_sync_release(int number, int rise);
+    longint rise_cycle;
+    longint release_cycle;
+    int away;
+    @(posedge clk_core);
+    #(1.0 + 0.001 * $urandom_range(10000));
+    core_reset_assert();
+    repeat (rise) @(posedge clk_core);
+    #0.5;
+    sync_force = 1'b1;
+    rise_cycle = core_cycle;
+    repeat (45 - rise) @(posedge clk_core);
+    #(1.0 + 0.001 * $urandom_range(10000));
+    core_reset_release();
+    release_cycle = core_cycle;
+    if (dpll_sync_edge != rise_cycle + 1)
+      fail($sformatf("release %0d: the DPLL divider model took div_sync at cycle %0d, expected %0d", number, dpll_sync_edge, rise_cycle + 1));
+
+    // Show where a block that took the held level on the third edge after the release would run
+    away = int'((release_cycle + 3 - dpll_sync_edge) % 4);
+    note($sformatf("release %0d: div_sync rose %0d cycles into rst_core_n; taken at the release, it would put clk_div4 %0d clk_core edges off the DPLL's",
+                   number, rise, away));
+
+    // Read while it is held and after it falls
+    fork
+      begin
+        wait (core_cycle >= rise_cycle + 60);
+        sync_force = 1'b0;
+      end
+      read_unphased(number, rise_cycle + 140, rise_cycle + 60);
+    join
+    repeat (200) @(posedge clk_core);
+    expect_read(REG_STATUS, STATUS_RESET, $sformatf("release %0d, after the held div_sync fell", number));
+    repeat (3)
+      read_known(REG_DPLL_STATUS, $sformatf("release %0d, after the held div_sync fell", number));
+    if (dpll_now() !== 37'd0)
+      fail($sformatf("release %0d: DPLL outputs left their reset values before the next div_sync", number));
+  endtask
+
+  // The block steers, then six releases of rst_core_n with div_sync held high across them while
+  // the DPLL keeps running, then a real div_sync and a round that steers again
+  task automatic test_div_sync_release();
+    int rises [6] = '{20, 21, 22, 23, 26, 28};
+    int first;
+    bring_up(1'b0);
+    dpll_inputs_strict = 1'b1;
+    start_rounds((ctrl_setup & ~32'h0000_0F00) | 32'h0000_0100);
+    wait_rounds(2);
+    wait (round_settled[0]);
+    if (!selected_valid || dpll_now() == 37'd0)
+      fail("no source steers the DPLL before the resets");
+    note($sformatf("source %0d steers: dpll_steer %08h, dpll_stratum %0d", selected, dpll_steer, dpll_stratum));
+    repeat (5)
+      read_known(REG_DPLL_STATUS, "before the resets");
+
+    // Releases with div_sync held high
+    for (int i = 0; i < 6; i++)
+      held_sync_release(i + 1, rises[i]);
+    note($sformatf("%0d reads answered with OKAY while div_sync was held after a release", held_answers));
+
+    // A real rising edge phases the block with the DPLL
+    pulse_div_sync($urandom_range(3), 1);
+    repeat (200) @(posedge clk_core);
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after the held ones");
+    if (!div_known || !dpll_known || last_div4_edge != dpll_div4_edge)
+      fail("the block's divider and the DPLL's differ after div_sync");
+    expect_read(REG_STATUS, STATUS_RESET | (32'd1 << ST_PHASED), "div_sync after the held ones");
+    repeat (10)
+      read_known(REG_DPLL_STATUS, "after div_sync");
+
+    // Steer again, on the DPLL's edges
+    first = rounds;
+    start_rounds((ctrl_setup & ~32'h0000_0F00) | 32'h0000_0100);
+    wait_rounds(first + 1);
+    stop_rounds();
+    if (!selected_valid)
+      fail("no source steers the DPLL after div_sync");
   endtask
 
   // Registers that hold their values while no round has run
@@ -5209,6 +5516,8 @@ module tb_iasi_ribs;
       "reset_sweep": test_reset_sweep();
       "reset_random": test_reset_random();
       "div_sync": test_div_sync();
+      "div_sync_release": test_div_sync_release();
+      "rx_reset_last_write": test_rx_reset_last_write();
       "ahb": test_ahb();
       "case": test_case(2);
       "drift": test_drift();
