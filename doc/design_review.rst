@@ -60,7 +60,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R10
      - ``rst_rx_n`` alone clears the write pointer only, so the reader takes stale entries and the window timestamp is off.
      - serious
-     - An rx reset synchronized into clk_div2, asserted and released on its edges, clears the FIFO's read side and the partly filled window, which restarts, and its local time is computed again from its new first samples. A window whose last word is written before that edge is marked full.
+     - An rx reset synchronized into clk_div2, asserted and released on its edges, clears the FIFO's read side and the partly filled window, which restarts, and its local time is computed again from its new first samples. A window whose last word is written on that edge or before it is marked full.
      - Bench run ``rx_reset``: ``rst_rx_n`` during a fill at each sample phase, the next window checked against the model; bench run ``rx_reset_last_write``: ``rst_rx_n`` in the clk_div2 cycle of a window's last write, with an assertion in the window that the fill is never cleared between clk_div2 edges while a write is under way
    * - R11
      - After a source is lost, most of its 64 log entries are invalid; after a wrap the newest entries sit at low addresses; the 32-bit arrival wraps every 8.74 s and puts a 2^32 step into the fit.

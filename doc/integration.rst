@@ -68,7 +68,7 @@ Each reset is active low, asserts asynchronously and must be held for its minimu
      - The clk_core, clk_div2 and clk_div4 logic, ``core_time`` (local time restarts from 0), the log pointers, counts and ages, the selection and the DPLL outputs. Host accesses end in ERROR while it is low, and the DPLL outputs keep their reset values until the first rising edge of ``div_sync`` that the block takes after the reset
    * - ``rst_rx_n``
      - 16 clk_rx cycles (521 ns)
-     - The filters, the stamp synchronizer, the FIFO and the window being filled, which restarts unless its last word is written before the reset reaches clk_div2 on the second or third clk_div2 edge
+     - The filters, the stamp synchronizer, the FIFO and the window being filled, which restarts unless its last word is written on or before the clk_div2 edge that takes the reset, the second or third after ``rst_rx_n`` falls
    * - ``rst_hclk_n``
      - 16 hclk cycles (320 ns)
      - The AHB slave and the hclk side of its bridges

@@ -404,7 +404,7 @@ Collisions and order
    * - A write of ``CTRL`` that leaves ``RATE`` as it was
      - No effect on the windows
    * - ``rst_rx_n`` during a fill
-     - The FIFO's read side and the window fill are cleared on the second or third clk_div2 edge after ``rst_rx_n`` falls, never between edges. A window whose last word is written before that edge is marked full with every word written, since its samples were all in the FIFO before ``rst_rx_n`` fell. Otherwise the partly filled window is discarded and restarts after the reset, and its local time is computed from its new first 256 samples. The full flag and the last word's write always agree
+     - The FIFO's read side and the window fill are cleared on the second or third clk_div2 edge after ``rst_rx_n`` falls, never between edges. A window whose last word is written on that edge or before it is marked full with every word written, since its samples were all in the FIFO before ``rst_rx_n`` fell. Otherwise the partly filled window is discarded and restarts after the reset, and its local time is computed from its new first 256 samples. The full flag and the last word's write always agree
    * - ``rst_core_n`` while samples arrive
      - The FIFO's clk_rx side is held in reset too, and the decimator's output samples of that time are dropped. The first window after it starts with the first output sample accepted from the fourth clk_rx edge after the later synchronized release, whose stamp comes from the new run of ``core_time``. The filters keep running through ``rst_core_n``, so that sample can hold inputs captured at the pins shortly before the release
    * - A change of the selection and a read of ``SWITCH_COUNT``, ``SWITCH_SEL`` or ``SWITCH_TIME`` at the clk_div4 edge that writes the record

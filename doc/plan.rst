@@ -96,7 +96,7 @@ Local time counts clk_core cycles at either grade, so every time figure of the i
 
 Each window carries its rate. The window writer holds the rate with which it started the window being filled, and forms that window's local time with it. When ``RATE`` differs from the rate that the writer holds, the writer takes the new rate, discards a full window that waits (it is no longer full), and restarts the window being filled, as a reset of clk_rx does (see Windows). This happens in the clk_div2 cycle that begins at the clk_div4 edge at which ``CTRL`` takes the write. In that cycle ``WINDOW_FULL`` and the correlator's full flag already read 0, and the sample that the writer pops is dropped, so the new window starts with the sample popped in the next clk_div2 cycle. A round starts only with a full window of the current ``RATE``. The window that a round searches keeps its rate with its local time through every pass, and the timing unit converts each of its sources' positions with that rate, so no result mixes the constants of two rates. A round that has started always completes. Write ``RATE`` after ``rst_core_n`` and before you set ``RUN``. The interface specification gives the outcome of a write at any other time, in its section Collisions and order.
 
-With ``RATE`` at 0 the block of release 4.0 behaves as release 3.0 at its ports and registers, except that a fit loads ``DRIFT`` 3 K + 1 clk_div4 cycles later (see Selection and holdover). Three internal changes make the 10 ns grade: the lanes clear their sums after the add, one cycle ahead of a pass's first chip (see Correlation); the fit adds in halves with its decodes in registers; and the window time centres its sum in a register of its own, one clk_div2 cycle before it loads ``window_time``. ``make equiv`` proves the changed units equal to release 3.0 with ``RATE`` held at 0: the register block, the AHB slave, the peak and timing units and the window register by register, the correlator by a sequential proof, and the fit by a miter of every ``DRIFT`` and steering load.
+With ``RATE`` at 0 the block behaves as release 3.0 at its ports and registers, except that a fit loads ``DRIFT`` 3 K + 1 clk_div4 cycles later (see Selection and holdover) and, from release 4.1, at two reset edges: a ``div_sync`` that is high when ``rst_core_n`` ends is not taken (see Clocking), and the clk_div2 side of ``rst_rx_n`` is asserted on clk_div2 edges (see Resets). Three internal changes make the 10 ns grade: the lanes clear their sums after the add, one cycle ahead of a pass's first chip (see Correlation); the fit adds in halves with its decodes in registers; and the window time centres its sum in a register of its own, one clk_div2 cycle before it loads ``window_time``. ``make equiv`` proves the changed units equal to release 3.0 with ``RATE`` held at 0: the register block, the AHB slave, the peak and timing units and the window register by register, the correlator by a sequential proof, and the fit by a miter of every ``DRIFT`` and steering load.
 
 Ingest
 ~~~~~~
@@ -819,6 +819,8 @@ Release 1.2 added the switch record by ECO to release 1.1's routed layout, with 
 Release 3.0 takes the 2.1 RTL into ``rtl/`` at commit ``dc39b10``, proved equal to its synthesized netlist before any gate was added (commit ``ac9e62e``), and adds the register clock gates (see Clock gating). The 3.0 RTL froze at commit ``5bbac95``, whose RTL the gating proof shows equal to the 2.1 RTL register by register. A later change needs a reason from a report, a review or a failing test.
 
 Release 4.0 adds the rate field, the lanes' clear after the add, the pipelined fit and the window time's centred sum (see Speed grades). The 4.0 RTL froze at commit ``36e7444``, with the locked bench, the gating bench and the grade bench passing, mutants at 90% and 90% and coverage at 99.5% of lines and 98.8% of branches in the 80 MHz configuration's functional checks, and the changed units proved equal to release 3.0 at ``RATE`` 0 (``make equiv``). A later change needs a reason from a report, a review or a failing test.
+
+Release 4.1 changes the 4.0 RTL at two reset edges of the clock crossings, each for a fault that a new bench run shows on release 4.0 (design review R10 and R13): the two sample stages of ``div_sync`` reset high, and the clk_div2 synchronizer of ``rst_rx_n`` takes the reset as data, so that it asserts on clk_div2 edges. The change is commit ``10a4edb``.
 
 Release 2.1
 -----------
