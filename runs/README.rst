@@ -27,4 +27,4 @@ Runs
 
 Before the clock tree is built, slacks are taken with ideal clocks and placement estimates of the wires. Every slack that involves an SRAM rests on its typical view, derated by 10%, and is an estimate.
 
-From release 4.0 the layout is built at the 100 MHz grade, and the rows of its runs (``grade_100_*``, ``lanes_restart_*`` and ``release_4_0``) give setup at 10 ns; hold is the worst over both modes at ff, which does not depend on the period.
+From release 4.0 the layout is built at the 100 MHz grade, and the rows of its runs (``grade_100_*``, ``lanes_restart_*``, ``release_4_0`` and ``release_4_1``) give setup at 10 ns; hold is the worst over both modes at ff, which does not depend on the period.
