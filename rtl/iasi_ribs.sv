@@ -55,6 +55,9 @@ module iasi_ribs #(
   logic rst_hclk_sync_n;
   logic rst_rx_div2_n;
   logic rst_core_rx_n;
+  logic rst_core_port_n;
+  logic rst_div2_port_n;
+  logic rst_div4_port_n;
   logic div2_next;
   logic div4_next;
   logic div2_first;
@@ -83,6 +86,9 @@ module iasi_ribs #(
     .rst_hclk_sync_n (rst_hclk_sync_n),
     .rst_rx_div2_n   (rst_rx_div2_n),
     .rst_core_rx_n   (rst_core_rx_n),
+    .rst_core_port_n (rst_core_port_n),
+    .rst_div2_port_n (rst_div2_port_n),
+    .rst_div4_port_n (rst_div4_port_n),
     .div2_next       (div2_next),
     .div4_next       (div4_next),
     .div2_first      (div2_first),
@@ -160,18 +166,19 @@ module iasi_ribs #(
   logic [31:0] rep_hrdata;
 
   ribs_replica u_replica (
-    .scan_en     (scan_en),
-    .clk_div2    (clk_div2),
-    .rst_div2_n  (rst_div2_n),
-    .rep_rd_en   (rep_rd_en),
-    .rep_rd_addr (rep_rd_addr),
-    .rep_rd_data (rep_rd_data),
-    .rep_hreq    (rep_hreq),
-    .rep_hwrite  (rep_hwrite),
-    .rep_haddr   (rep_haddr),
-    .rep_hwdata  (rep_hwdata),
-    .rep_hdone   (rep_hdone),
-    .rep_hrdata  (rep_hrdata)
+    .scan_en         (scan_en),
+    .clk_div2        (clk_div2),
+    .rst_div2_n      (rst_div2_n),
+    .rst_div2_port_n (rst_div2_port_n),
+    .rep_rd_en       (rep_rd_en),
+    .rep_rd_addr     (rep_rd_addr),
+    .rep_rd_data     (rep_rd_data),
+    .rep_hreq        (rep_hreq),
+    .rep_hwrite      (rep_hwrite),
+    .rep_haddr       (rep_haddr),
+    .rep_hwdata      (rep_hwdata),
+    .rep_hdone       (rep_hdone),
+    .rep_hrdata      (rep_hrdata)
   );
 
   // Correlator
@@ -193,6 +200,7 @@ module iasi_ribs #(
   ribs_corr #(.LANES(LANES)) u_corr (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_sync_n),
+    .rst_port_n   (rst_core_port_n),
     .scan_en      (scan_en),
     .div2_next    (div2_next),
     .div2_first   (div2_first),
@@ -265,26 +273,27 @@ module iasi_ribs #(
   logic [31:0] tl_period;
 
   ribs_srctab u_srctab (
-    .scan_en       (scan_en),
-    .clk_div4      (clk_div4),
-    .rst_div4_n    (rst_div4_n),
-    .cur_source    (cur_source),
-    .par_valid     (par_valid),
-    .par_source    (par_source),
-    .par_replica   (par_replica),
-    .par_threshold (par_threshold),
-    .tl_req        (tl_req),
-    .tl_source     (tl_source),
-    .tl_done       (tl_done),
-    .tl_control    (tl_control),
-    .tl_prop_delay (tl_prop_delay),
-    .tl_period     (tl_period),
-    .st_hreq       (st_hreq),
-    .st_hwrite     (st_hwrite),
-    .st_haddr      (st_haddr),
-    .st_hwdata     (st_hwdata),
-    .st_hdone      (st_hdone),
-    .st_hrdata     (st_hrdata)
+    .scan_en         (scan_en),
+    .clk_div4        (clk_div4),
+    .rst_div4_n      (rst_div4_n),
+    .rst_div4_port_n (rst_div4_port_n),
+    .cur_source      (cur_source),
+    .par_valid       (par_valid),
+    .par_source      (par_source),
+    .par_replica     (par_replica),
+    .par_threshold   (par_threshold),
+    .tl_req          (tl_req),
+    .tl_source       (tl_source),
+    .tl_done         (tl_done),
+    .tl_control      (tl_control),
+    .tl_prop_delay   (tl_prop_delay),
+    .tl_period       (tl_period),
+    .st_hreq         (st_hreq),
+    .st_hwrite       (st_hwrite),
+    .st_haddr        (st_haddr),
+    .st_hwdata       (st_hwdata),
+    .st_hdone        (st_hdone),
+    .st_hrdata       (st_hrdata)
   );
 
   // Log
@@ -437,8 +446,10 @@ module iasi_ribs #(
     .rst_hclk_n      (rst_hclk_sync_n),
     .clk_div2        (clk_div2),
     .rst_div2_n      (rst_div2_n),
+    .rst_div2_port_n (rst_div2_port_n),
     .clk_div4        (clk_div4),
     .rst_div4_n      (rst_div4_n),
+    .rst_div4_port_n (rst_div4_port_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),

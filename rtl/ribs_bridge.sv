@@ -7,6 +7,7 @@ module ribs_bridge #(
   input  logic                  rst_hclk_n,
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   input  logic                  host_valid,
@@ -128,10 +129,8 @@ module ribs_bridge #(
       busy <= 1'b0;
       dropped <= 1'b0;
       acknowledge <= 1'b0;
-      target_req <= 1'b0;
     end else begin
       ready <= 1'b1;
-      target_req <= start;
       if (start) begin
         busy <= 1'b1;
         dropped <= 1'b0;
@@ -145,6 +144,17 @@ module ribs_bridge #(
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Request the access
+  // The request selects a memory that keeps its words through the target's reset, so it takes the
+  // reset that asserts only while the target clock is stopped.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      target_req <= 1'b0;
+    end else begin
+      target_req <= start;
     end
   end
 

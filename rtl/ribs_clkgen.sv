@@ -20,6 +20,9 @@ module ribs_clkgen (
   output logic        rst_hclk_sync_n,
   output logic        rst_rx_div2_n,
   output logic        rst_core_rx_n,
+  output logic        rst_core_port_n,
+  output logic        rst_div2_port_n,
+  output logic        rst_div4_port_n,
   output logic        div2_next,
   output logic        div4_next,
   output logic        div2_first,
@@ -115,6 +118,50 @@ module ribs_clkgen (
     .q     (core_rx_release)
   );
 
+  // Take rst_core_n on clk_core edges for the memory ports and the divider
+  // The source table and the replica keep their words through this reset, so the registers that
+  // drive their ports must not be cleared near an edge of their clock, and the divider must not be
+  // cleared between clk_core edges, where it could cut a divided pulse. The divider stops on the
+  // edge after the reset is taken, and the port logic is cleared one edge later, from a register,
+  // while both divided clocks are stopped. The port logic leaves reset with its domain, and the
+  // divider starts on the edge after that.
+  logic core_taken_n;
+  logic core_stopped_n;
+  logic core_ports_n;
+  logic ports_hold_n;
+  logic divider_run;
+  logic div2_port_release;
+  logic div4_port_release;
+
+  sync_2ff u_rst_core_take (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (core_taken_n)
+  );
+
+  always_ff @(posedge clk_core) begin
+    core_stopped_n <= core_taken_n;
+    core_ports_n <= core_taken_n | core_stopped_n;
+  end
+
+  assign ports_hold_n = core_ports_n | scan_mode;
+  assign divider_run = core_taken_n & core_ports_n | scan_mode;
+
+  sync_2ff u_rst_div2_port_sync (
+    .clk   (clk_div2),
+    .rst_n (ports_hold_n),
+    .d     (1'b1),
+    .q     (div2_port_release)
+  );
+
+  sync_2ff u_rst_div4_port_sync (
+    .clk   (clk_div4),
+    .rst_n (ports_hold_n),
+    .d     (1'b1),
+    .q     (div4_port_release)
+  );
+
   assign rst_core_sync_n = core_release | scan_mode;
   assign rst_div2_n = div2_release | scan_mode;
   assign rst_div4_n = div4_release | scan_mode;
@@ -122,6 +169,9 @@ module ribs_clkgen (
   assign rst_hclk_sync_n = hclk_release | scan_mode;
   assign rst_rx_div2_n = rx_div2_release | scan_mode;
   assign rst_core_rx_n = core_rx_release | scan_mode;
+  assign rst_core_port_n = ports_hold_n;
+  assign rst_div2_port_n = div2_port_release | scan_mode;
+  assign rst_div4_port_n = div4_port_release | scan_mode;
 
   // Divider sync edge
   // Both stages reset high, so a div_sync that is already high when the reset ends is not taken
@@ -148,14 +198,15 @@ module ribs_clkgen (
   // Phase counter and gate enables
   // A re-phase loads the counter with 1, so both clocks rise together four edges later. The
   // clk_div4 enable is dropped when that load would follow it at once, and the clk_div2 enable
-  // never stays high for two cycles, so a re-phase only ever lengthens a period.
+  // never stays high for two cycles, so a re-phase only ever lengthens a period. The counter is
+  // cleared on clk_core edges alone (see the memory ports' reset above).
   logic [1:0] phase;
   logic [1:0] phase_next;
 
   assign phase_next = rephase ? 2'd1 : phase + 2'd1;
 
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
+  always_ff @(posedge clk_core) begin
+    if (!divider_run) begin
       phase <= 2'd0;
       div2_next <= 1'b0;
       div4_next <= 1'b0;
@@ -198,6 +249,19 @@ module ribs_clkgen (
       core_time <= core_time + 32'd1;
       core_gray <= core_time ^ (core_time >> 1);
     end
+  end
+
+  // Clear the memory ports in the high phase of a clk_core cycle that no divided edge began
+  always @(negedge rst_core_port_n) begin
+    port_clear_off_divided_edge: assert (clk_core && !clk_div2 && !clk_div4);
+  end
+
+  always @(negedge rst_div2_port_n) begin
+    port_clear_off_divided_edge_div2: assert (clk_core && !clk_div2 && !clk_div4);
+  end
+
+  always @(negedge rst_div4_port_n) begin
+    port_clear_off_divided_edge_div4: assert (clk_core && !clk_div2 && !clk_div4);
   end
 
   // Divided edges

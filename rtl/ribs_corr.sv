@@ -5,6 +5,7 @@ module ribs_corr #(
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_port_n,
   input  logic        scan_en,
   input  logic        div2_next,
   input  logic        div2_first,
@@ -217,8 +218,10 @@ module ribs_corr #(
                          && (!replica_new || (par_valid && par_source == cur_source));
   assign replica_first = replica_issue && replica_word == 5'd0;
 
-  always_ff @(posedge clk_div2_step or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // The read request selects the replica macro and its address, and the replica keeps its words
+  // through rst_core_n, so the request takes the reset that asserts only while clk_div2 is stopped.
+  always_ff @(posedge clk_div2_step or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       rep_rd_en <= 1'b0;
     end else begin
       rep_rd_en <= replica_issue;

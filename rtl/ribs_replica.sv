@@ -3,6 +3,7 @@
 module ribs_replica (
   input  logic        clk_div2,
   input  logic        rst_div2_n,
+  input  logic        rst_div2_port_n,
   input  logic        scan_en,
   input  logic        rep_rd_en,
   input  logic [8:0]  rep_rd_addr,
@@ -16,13 +17,15 @@ module ribs_replica (
 );
 
   // Hold a host request that meets a chip read
+  // The flag drives the macro's select and write enable, and the replica keeps its words through
+  // rst_core_n, so it takes the reset that asserts only while clk_div2 is stopped.
   logic host_waiting;
   logic host_go;
 
   assign host_go = (rep_hreq | host_waiting) & ~rep_rd_en;
 
-  always_ff @(posedge clk_div2 or negedge rst_div2_n) begin
-    if (!rst_div2_n) begin
+  always_ff @(posedge clk_div2 or negedge rst_div2_port_n) begin
+    if (!rst_div2_port_n) begin
       host_waiting <= 1'b0;
     end else begin
       host_waiting <= (rep_hreq | host_waiting) & rep_rd_en;

@@ -3,6 +3,7 @@
 module ribs_srctab (
   input  logic        clk_div4,
   input  logic        rst_div4_n,
+  input  logic        rst_div4_port_n,
   input  logic        scan_en,
 
   input  logic [3:0]  cur_source,
@@ -163,37 +164,47 @@ module ribs_srctab (
   assign hit_fetch = write_hit && st_haddr[7:4] == fetch_source;
   assign commit_good = !fetch_stale && !hit_fetch;
 
-  // Issue and capture
+  // Capture what was issued
   always_ff @(posedge clk_div4 or negedge rst_div4_n) begin
     if (!rst_div4_n) begin
       reading_kind <= READ_NONE;
-      fetch_busy <= 1'b0;
-      fetch_issued <= 2'd0;
-      fetch_source <= 4'd0;
       fetch_stale <= 1'b0;
-      lookup_pending <= 1'b0;
-      lookup_issued <= 2'd0;
-      host_pending <= 1'b0;
       tl_done <= 1'b0;
       st_hdone <= 1'b0;
     end else begin
       reading_kind <= issued_kind;
       tl_done <= reading_kind == READ_LOOKUP_PERIOD;
       st_hdone <= reading_kind == READ_HOST || (host_access && st_hwrite);
+      if (fetch_start) begin
+        fetch_stale <= 1'b0;
+      end else if (fetch_busy && hit_fetch && !commit) begin
+        fetch_stale <= 1'b1;
+      end
+    end
+  end
+
+  // Issue fetch, lookup and host accesses
+  // These registers drive the macro's select, write enable and address, and the table keeps its
+  // words through rst_core_n, so they take the reset that asserts only while clk_div4 is stopped.
+  always_ff @(posedge clk_div4 or negedge rst_div4_port_n) begin
+    if (!rst_div4_port_n) begin
+      fetch_busy <= 1'b0;
+      fetch_issued <= 2'd0;
+      fetch_source <= 4'd0;
+      lookup_pending <= 1'b0;
+      lookup_issued <= 2'd0;
+      host_pending <= 1'b0;
+    end else begin
       host_pending <= host_wants && !host_access;
 
       if (fetch_start) begin
         fetch_busy <= 1'b1;
         fetch_issued <= 2'd0;
         fetch_source <= fetch_target;
-        fetch_stale <= 1'b0;
       end else if (commit) begin
         fetch_busy <= 1'b0;
       end else if (fetch_read) begin
         fetch_issued <= fetch_issued + 2'd1;
-      end
-      if (fetch_busy && hit_fetch && !commit) begin
-        fetch_stale <= 1'b1;
       end
 
       if (tl_req) begin

@@ -57,6 +57,9 @@ module lanes_seq_miter #(
     .rst_hclk_sync_n (),
     .rst_rx_div2_n   (),
     .rst_core_rx_n   (),
+    .rst_core_port_n (),
+    .rst_div2_port_n (),
+    .rst_div4_port_n (),
     .div2_next       (div2_next),
     .div4_next       (),
     .div2_first      (div2_first),
@@ -130,6 +133,7 @@ module lanes_seq_miter #(
   ribs_corr #(.LANES(LANES)) current (
     .clk_core     (clk_core),
     .rst_core_n   (corr_reset_n),
+    .rst_port_n   (corr_reset_n),
     .scan_en      (1'b0),
     .div2_next    (div2_next),
     .div2_first   (div2_first),
