@@ -17,8 +17,11 @@ rate-golden:
 # The candidate unit read into simple gates by Yosys, as for the gating proof. A new input that $(4)
 # names leaves the ports and is held at 0, and each rate copy that it names is read as the constant
 # 0, which is the value that the copy holds from its first load while RATE is 0. The new outputs
-# that $(5) names leave the ports.
-# $(1) run folder, $(2) top, $(3) files, $(4) inputs and registers read as 0, $(5) outputs removed, $(6) boxes
+# that $(5) names leave the ports. Each new input that $(7) names as INPUT=SOURCE leaves the ports
+# and is driven from the input SOURCE: the memory ports' resets of release 4.2 are read as their
+# domains' resets, from which they differ only in when they assert.
+# $(1) run folder, $(2) top, $(3) files, $(4) inputs and registers read as 0, $(5) outputs removed, $(6) boxes,
+# $(7) inputs tied to other inputs
 define rate_candidate
 	@mkdir -p $(1)/in
 	@echo "rate: reading $(words $(3)) RTL files of $(2) into simple gates$(if $(4), with $(4) read as 0)"
@@ -27,6 +30,7 @@ define rate_candidate
 	    hierarchy -top $(2); proc; flatten; memory -nordff; opt_dff -nodffe -nosdff; \
 	    $(foreach name,$(4),delete w:$(name) %ci1 c:* %i; delete -port w:$(name); connect -set $(name) 1'b0;) \
 	    $(foreach port,$(5),delete -port w:$(port);) \
+	    $(foreach pair,$(7),delete -port w:$(firstword $(subst =, ,$(pair))); connect -set $(subst =, ,$(pair));) \
 	    techmap; dfflegalize $(GATING_DFF_CELLS); setundef -zero; opt_clean; write_verilog -noattr -noexpr $(1)/in/candidate.v" \
 	    > /dev/null || { tail -20 $(1)/candidate.log; exit 1; }
 endef
@@ -65,11 +69,11 @@ endef
 RATE_PAIRED := "registers: paired"
 
 # One unit, register by register: $(1) run, $(2) top, $(3) registers read as 0, $(4) outputs
-# removed, $(5) held inputs, $(6) clocks, $(7) boxes
+# removed, $(5) held inputs, $(6) clocks, $(7) boxes, $(8) inputs tied to other inputs
 define rate_unit
 	@rm -rf $(RATE_EQUIV)/$(1)
 	$(call rate_reference,$(RATE_EQUIV)/$(1),$(2),$(RATE_GOLDEN_FILES),$(7))
-	$(call rate_candidate,$(RATE_EQUIV)/$(1),$(2),$(RTL_FILES),$(3),$(4),$(7))
+	$(call rate_candidate,$(RATE_EQUIV)/$(1),$(2),$(RTL_FILES),$(3),$(4),$(7),$(8))
 	$(call rate_prove,$(RATE_EQUIV)/$(1),$(2),$(5),$(6),$(RATE_PAIRED))
 	$(call rate_expect,$(RATE_EQUIV)/$(1),0)
 endef
@@ -78,7 +82,7 @@ rate-equiv-regs: rate-golden
 	$(call rate_unit,regs,ribs_regs,cfg_rate,cfg_rate,,clk_div4,)
 
 rate-equiv-ahb: rate-golden
-	$(call rate_unit,ahb,ribs_ahb,u_regs.cfg_rate,cfg_rate,scan_en: 0,hclk$(RATE_COMMA) clk_div2$(RATE_COMMA) clk_div4,)
+	$(call rate_unit,ahb,ribs_ahb,u_regs.cfg_rate,cfg_rate,scan_en: 0,hclk$(RATE_COMMA) clk_div2$(RATE_COMMA) clk_div4,,rst_div2_port_n=rst_div2_n rst_div4_port_n=rst_div4_n)
 
 rate-equiv-peak: rate-golden
 	$(call rate_unit,peak,ribs_peak,win_rate window_rate res_rate,res_rate,scan_en: 0,clk_div2,)
