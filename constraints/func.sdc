@@ -84,7 +84,8 @@ set_input_delay 0.0 -clock hclk [get_ports rst_hclk_n]
 
 # The resets assert asynchronously and reach only their synchronizers, so each is bounded by the
 # fastest clock that it clears and has no hold check. rst_core_n clears clk_core, both divided
-# clocks and the FIFO's clk_rx side.
+# clocks and the FIFO's clk_rx side, and is the data of a clk_core synchronizer that stops the
+# divider and clears the memory ports' logic from a register, whose paths are timed.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_rx_n clears clk_rx, and reaches clk_div2 as the data of a synchronizer that clears the FIFO's

@@ -90,8 +90,15 @@ reason = "rst_hclk_n asserts asynchronously and is released through a synchroniz
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_clkgen.u_rst_core_rx_sync.stage1", "u_clkgen.u_rst_core_rx_sync.stage2", "u_clkgen.u_rst_core_sync.stage1", "u_clkgen.u_rst_core_sync.stage2", "u_clkgen.u_rst_div*_sync.stage*", "u_clkgen.u_rst_rx_div2_sync.stage*"]
-reason = "rst_core_n asserts asynchronously and is released through synchronizers on clk_core, clk_div2, clk_div4 and, for the FIFO's write side, clk_rx. It also clears the clk_div2 synchronizer of rst_rx_n, whose output then holds the FIFO's read side and the window fill in reset with the rest of clk_div2. On clk_rx it clears the write pointer and the settling count between edges, which can cut the write of a FIFO word, but the FIFO's read side is in the same reset and every word is written again before it is read"
+to = ["u_clkgen.u_rst_core_rx_sync.stage1", "u_clkgen.u_rst_core_rx_sync.stage2", "u_clkgen.u_rst_core_sync.stage1", "u_clkgen.u_rst_core_sync.stage2", "u_clkgen.u_rst_div2_sync.stage*", "u_clkgen.u_rst_div4_sync.stage*", "u_clkgen.u_rst_rx_div2_sync.stage*"]
+reason = "rst_core_n asserts asynchronously on every core-domain register but the divider and the memory ports' logic, and is released through synchronizers on clk_core, clk_div2, clk_div4 and, for the FIFO's write side, clk_rx. It also clears the clk_div2 synchronizer of rst_rx_n, whose output then holds the FIFO's read side and the window fill in reset with the rest of clk_div2. On clk_rx it clears the write pointer and the settling count between edges, which can cut the write of a FIFO word, but the FIFO's read side is in the same reset and every word is written again before it is read"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_clkgen.u_rst_core_take.stage1"]
+reason = "rst_core_n is the data of a two-flop synchronizer on clk_core, which is the reset's only path to the source table and the replica memory, whose words it keeps. On the edge after the synchronizer takes the reset the divider is cleared, so the divided clocks stop, and one edge later a register clears the logic that drives both memories' select, write enable and address while both divided clocks are stopped: the table's fetch, lookup and held host-access registers and the clk_div4 bridge's request through a clk_div4 synchronizer, the replica's held request and the clk_div2 bridge's request through a clk_div2 synchronizer, and the correlator's replica read request on clk_core. Those paths lie among the synchronous clocks and are timed, recovery and removal included. The table's and the replica's addresses and data from the bridges are held registers without a reset, and the timing unit's lookup source, which keeps its domain's reset, only addresses reads"
 
 [[crossing]]
 scheme = "reset"
