@@ -185,15 +185,23 @@ module ribs_ahb #(
 
   // Response registers
   // Reset holds the first cycle of an ERROR, so a transfer whose address phase came during
-  // the reset ends in ERROR on the cycle after it.
-  always_ff @(posedge hclk or negedge rst_hclk_n) begin
+  // the reset ends in ERROR on the cycle after it. The state selects a bridge and opens the
+  // gate of its held registers, which the reset leaves alone, so it is cleared on hclk edges,
+  // while the outputs take the reset at once.
+  always_ff @(posedge hclk) begin
     if (!rst_hclk_n) begin
       state <= PORT_ERROR_FIRST;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge rst_hclk_n) begin
+    if (!rst_hclk_n) begin
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b1;
       ahb_hrdata <= 32'h0;
     end else begin
-      state <= state_next;
       ahb_hreadyout <= hreadyout_next;
       ahb_hresp <= hresp_next;
       if (state_next == PORT_DONE && !write) begin
@@ -212,17 +220,11 @@ module ribs_ahb #(
     .GCLK (clk_address)
   );
 
-  always_ff @(posedge clk_address or negedge rst_hclk_n) begin
-    if (!rst_hclk_n) begin
-      write <= 1'b0;
-      target_div2 <= 1'b0;
-    end else begin
-      write <= ahb_hwrite;
-      target_div2 <= to_div2;
-    end
-  end
-
+  // The transfer's address, direction and bridge take no reset. They feed the bridges' held
+  // registers, which the reset leaves alone, and every transfer loads them before they are read.
   always_ff @(posedge clk_address) begin
+    write <= ahb_hwrite;
+    target_div2 <= to_div2;
     word_addr <= ahb_haddr[12:2];
   end
 

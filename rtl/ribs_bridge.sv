@@ -69,9 +69,12 @@ module ribs_bridge #(
     .q     (ready_sync)
   );
 
+  // The request's synchronizer and the target's busy state feed the target request and the
+  // gate of the target registers, which select and address memories that keep their words
+  // through the target's reset, so they take the reset that asserts only while clk is stopped.
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (port_rst_n),
     .d     (request),
     .q     (request_sync)
   );
@@ -93,7 +96,10 @@ module ribs_bridge #(
     end
   end
 
-  always_ff @(posedge hclk or negedge rst_hclk_n) begin
+  // Clear the request on hclk edges
+  // The request opens the gate of the held registers, which the reset leaves alone, so a clear
+  // between edges could load them while the target may still take them.
+  always_ff @(posedge hclk) begin
     if (!rst_hclk_n) begin
       request <= 1'b0;
     end else begin
@@ -119,18 +125,17 @@ module ribs_bridge #(
 
   // Target handshake
   // A request that falls while its access runs was dropped by an hclk reset. The access
-  // completes but is not acknowledged, so a later request never takes its data.
+  // completes but is not acknowledged, so a later request never takes its data. The target's
+  // reset clears the acknowledge at once, which can only raise start after a finished access,
+  // while the held registers still equal the target registers.
   assign start = !busy && !acknowledge && request_sync;
   assign finish = busy && target_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready <= 1'b0;
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       busy <= 1'b0;
       dropped <= 1'b0;
-      acknowledge <= 1'b0;
     end else begin
-      ready <= 1'b1;
       if (start) begin
         busy <= 1'b1;
         dropped <= 1'b0;
@@ -139,6 +144,15 @@ module ribs_bridge #(
       end else if (busy && !request_sync) begin
         dropped <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      ready <= 1'b1;
       if (finish) begin
         acknowledge <= request_sync && !dropped;
       end else if (!request_sync) begin

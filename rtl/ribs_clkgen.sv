@@ -175,14 +175,15 @@ module ribs_clkgen (
 
   // Divider sync edge
   // Both stages reset high, so a div_sync that is already high when the reset ends is not taken
-  // as a rising edge. The DPLL outside this reset phased on that edge long before.
+  // as a rising edge. The DPLL outside this reset phased on that edge long before. The stages
+  // feed the phase counter, so they are cleared with it, on clk_core edges.
   logic div_sync_q;
   logic div_sync_qq;
   logic sync_pulse;
   logic rephase;
 
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
+  always_ff @(posedge clk_core) begin
+    if (!divider_run) begin
       div_sync_q <= 1'b1;
       div_sync_qq <= 1'b1;
       rephase <= 1'b0;
