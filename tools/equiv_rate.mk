@@ -81,8 +81,11 @@ endef
 rate-equiv-regs: rate-golden
 	$(call rate_unit,regs,ribs_regs,cfg_rate,cfg_rate,,clk_div4,)
 
+# The AHB slave is proved with rst_hclk_n held high, since from release 4.2 its state and the
+# bridges' requests are cleared on hclk edges and its address registers take no reset, so its
+# registers differ from 3.0 only in that reset, which the benches' hclk reset runs cover.
 rate-equiv-ahb: rate-golden
-	$(call rate_unit,ahb,ribs_ahb,u_regs.cfg_rate,cfg_rate,scan_en: 0,hclk$(RATE_COMMA) clk_div2$(RATE_COMMA) clk_div4,,rst_div2_port_n=rst_div2_n rst_div4_port_n=rst_div4_n)
+	$(call rate_unit,ahb,ribs_ahb,u_regs.cfg_rate,cfg_rate,scan_en: 0$(RATE_COMMA) rst_hclk_n: 1,hclk$(RATE_COMMA) clk_div2$(RATE_COMMA) clk_div4,,rst_div2_port_n=rst_div2_n rst_div4_port_n=rst_div4_n)
 
 rate-equiv-peak: rate-golden
 	$(call rate_unit,peak,ribs_peak,win_rate window_rate res_rate,res_rate,scan_en: 0,clk_div2,)
