@@ -78,6 +78,8 @@ check-flow:
 	$(MAKE) check_floorplan
 	@echo "check: spare clusters"
 	$(MAKE) check_spares
+	@echo "check: resets of the kept memories' ports"
+	$(MAKE) check_port_resets
 	@echo "check: equivalence of the synthesized and placed netlists with the RTL, and of the RTL with release 3.0's at RATE 0"
 	$(MAKE) equiv-synth equiv-place grade-equiv-check
 	@echo "check: four-state reset"
