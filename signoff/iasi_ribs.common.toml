@@ -84,7 +84,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_hclk_n"]
 to = ["u_clkgen.u_rst_hclk_sync.stage1", "u_clkgen.u_rst_hclk_sync.stage2"]
-reason = "rst_hclk_n asserts asynchronously and is released through a synchronizer on hclk"
+reason = "rst_hclk_n asserts asynchronously and is released through a synchronizer on hclk. The AHB slave's state and the bridges' requests take the synchronizer's output as data and clear on hclk edges, because they open the gates of the bridges' held registers, which the reset leaves alone"
 
 [[crossing]]
 scheme = "reset"
@@ -98,7 +98,7 @@ scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_core_n"]
 to = ["u_clkgen.u_rst_core_take.stage1"]
-reason = "rst_core_n is the data of a two-flop synchronizer on clk_core, which is the reset's only path to the source table and the replica memory, whose words it keeps. On the edge after the synchronizer takes the reset the divider is cleared, so the divided clocks stop, and one edge later a register clears the logic that drives both memories' select, write enable and address while both divided clocks are stopped: the table's fetch, lookup and held host-access registers and the clk_div4 bridge's request through a clk_div4 synchronizer, the replica's held request and the clk_div2 bridge's request through a clk_div2 synchronizer, and the correlator's replica read request on clk_core. Those paths lie among the synchronous clocks and are timed, recovery and removal included. The table's and the replica's addresses and data from the bridges are held registers without a reset, and the timing unit's lookup source, which keeps its domain's reset, only addresses reads"
+reason = "rst_core_n is the data of a two-flop synchronizer on clk_core, which is the reset's only path to the source table and the replica memory, whose words it keeps. On the edge after the synchronizer takes the reset the divider and the div_sync sample stages are cleared, so the divided clocks stop, and one edge later a register clears the logic that drives both memories' select, write enable and address while both divided clocks are stopped: the table's fetch, lookup and held host-access registers and the clk_div4 bridge's target request, busy flag and request synchronizer through a clk_div4 synchronizer, the replica's held request and the clk_div2 bridge's through a clk_div2 synchronizer, and the correlator's replica read request on clk_core. Those paths lie among the synchronous clocks and are timed, recovery and removal included. The table's and the replica's addresses and data from the bridges are held registers without a reset, loaded only on clock edges. The timing unit's lookup source and the correlator's replica read address keep their domain's reset and only address reads. make check_port_resets holds every register at the two memories' ports to these rules"
 
 [[crossing]]
 scheme = "reset"
