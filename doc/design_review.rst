@@ -1,7 +1,7 @@
 Iasi-RIBS design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0, Y1 to Y4 from that of release 2.1, Z1 to Z4 from that of release 3.0 and G1 to G4 from that of release 4.0, each in a section of its own below.
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below is a failing case of the plan as it stood, with its severity, the fix that the specification now carries (or the reason for none), and the test or run that covers it. Findings R1 to R13 come from the first review, R14 from reading release 4.1's RTL for the cause of R10, S1 to S6 from a second reading of the plan, T1 to T4 from the review of the local-time change that S1 called for, and W1 to W6 from the review of the switch record of release 1.2 in its first form, two registers with the count of changes, the previous selection and the window time of the last change. Findings X1 to X3 come from the review of release 2.0, Y1 to Y4 from that of release 2.1, Z1 to Z4 from that of release 3.0, G1 to G4 from that of release 4.0 and P1 to P5 from that of release 4.2's fix of R14, each in a section of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,11 @@ The plan was reviewed against the requirements by working concrete cases through
      - minor
      - DPLL outputs keep their reset values and inputs are ignored until the first rising edge of ``div_sync`` taken after the reset. A ``div_sync`` that is already high when the reset ends is not taken, because the DPLL's divider, which is not reset with the block, phased on it before.
      - Bench runs ``core_reset``, ``div_sync`` and ``div_sync_release``, the last with ``div_sync`` rising during ``rst_core_n`` and held past the release and checked against a DPLL divider that is not reset
+   * - R14
+     - The source table and the replica keep their words through ``rst_core_n``, but the registers that form their select, write enable and address, and the divider, are cleared at once. A clear just after a divided edge has passed the gate reaches the port inside the macro's setup and hold window (the edge arrives about 3.3 ns later), so a host write can land at a fetch or lookup address or a mixture, and a clear of the divider near a clk_core edge can cut a divided pulse.
+     - serious
+     - ``rst_core_n`` is also taken through a synchronizer on clk_core. The divider and the ``div_sync`` sample stages are cleared on the next clk_core edge, and the ports' logic (with the bridges' target side) one edge later from a register, while both divided clocks are stopped. The rest of the core domains still clear at once. A write in flight takes effect at its own address or not at all (see P1 to P5).
+     - Bench run ``core_reset_ports``, ``rst_core_n`` swept across host writes to both memories, every word read back; an assertion in the clock generator that the ports' logic is cleared only in the high phase of a clk_core cycle that no divided edge began; sign-off fault ``core_reset_ports.patch``; ``make check_port_resets``
    * - S1
      - Arrival times are counted in clk_rx samples, and clk_rx is asynchronous to clk_core, so a clk_core frequency error never shows in the measured arrival, and the DPLL loop never measures the clock it steers.
      - serious
@@ -294,3 +299,43 @@ The plan of release 4.0 (a 100 MHz speed grade on the same layout, with a rate f
      - minor
      - The bound is widened to what the sum allows: S is exact while it stays below 2^20, and the assertion holds that, so the lowest duty of two cycles in three stays allowed at both grades. The nominal-R error at 100 MHz for 200 samples at 100 ppm is 0.26 cycle.
      - A grade-bench run at the lowest allowed ``rx_valid`` duty at 100 MHz; the window-time unit simulation at both rates
+
+Release 4.2 review
+------------------
+
+The fix of R14 in release 4.2 was reviewed against the specification's Clocking and Resets sections and the changed RTL, by working edge-by-edge cases of ``rst_core_n``, ``rst_hclk_n`` and ``div_sync`` through it. One serious, one moderate and three minor faults were shown, and the RTL, the specification and the checks carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The replica is loaded with RUN at 0, and the bridge's request synchronizer has just risen for a read of word 0x1DF after a write of word 0x020. ``rst_core_n`` falls about 2 ns before the clk_div2 edge E1 and clears the request synchronizer and ``busy`` at once, so the bridge's ``start`` falls inside the target gate's window: the target address registers take a runt clock and hold a mixture (0x1FF, say) with the old write flag and data, while the target request takes 1. On the last clk_div2 edge E3, before the divider stops, the macro writes 0x11111111 to word 0x1FF.
+     - serious
+     - The request synchronizer, ``busy`` and ``dropped`` of each bridge's target side take the ports' reset, so ``start`` changes only on clock edges. The acknowledge keeps the immediate reset; it can only raise ``start`` after a finished access, while the held registers equal the target registers, so the gate reloads the same bits and the access is at most repeated.
+     - ``make check_port_resets`` (gate enables and clk_div2 data inputs of the port registers); bench run ``core_reset_ports``
+   * - P2
+     - The clock generator's assertion watches only the three port resets. Put the bridge's target request back on its domain's immediate reset and no port reset changes, so the assertion never fires, and a zero-delay simulation shows no corrupt word either.
+     - moderate
+     - A structural check walks back from every select, write enable, address, mask and data pin of both macros and their clock gates, and holds each register to the ports' reset or none, with the read-only addresses listed. It fails on that netlist (3 failures) and on the fault patch (190).
+     - ``make check_port_resets`` in the landing checks (synthesized netlist) and in ``make signoff`` (routed DEF)
+   * - P3
+     - The ``div_sync`` sample stages and ``rephase`` kept the immediate reset while the phase counter cleared on edges. With ``div_sync`` sampled high on edge 8 and ``rst_core_n`` taken one edge late, the counter's flops take a mixed load on edge 10, and clk_div4 rises on 11 and 13, 25 ns apart at 80 MHz.
+     - minor
+     - The sample stages and ``rephase`` are cleared with the counter, on clk_core edges. R, from which they count after the reset, becomes the third clk_core edge after ``rst_core_n`` rises.
+     - Bench runs ``div_sync`` and ``div_sync_release`` with the bench's model at the new R; the lanes' proof against 3.0 with the new clock generator
+   * - P4
+     - ``rst_hclk_n`` cleared the bridge's request and the slave's state at once. If the request clears first, the held registers' gate enable pulses, and an hclk edge in that pulse reloads the held data from ``ahb_hwdata``, which a master reset by the same event need not hold, so a write in flight writes its own address with data that was never written.
+     - minor
+     - The slave's state and the bridges' requests take the synchronized ``rst_hclk_n`` as data and clear on hclk edges, the slave's outputs still at once, and the slave's transfer address, direction and bridge select take no reset. A write in flight goes to its own address with its own data or not at all.
+     - Bench runs ``hclk_reset`` and ``core_reset_ports`` (``rst_hclk_n`` swept across host writes, every word read back); the locked bench's reset responses
+   * - P5
+     - The first text said the divided clocks stop from the third edge, where their last edge can be on it; defined R from a synchronizer that the divider does not follow, so the two can resolve on different edges; and called every port access's address its own, which the replica's chip read address, cleared at once, is not.
+     - minor
+     - The specification gives the last divided edge, defines R from the counter's own release, and lists the two read-only addresses that keep their domain's reset.
+     - The specification's Clocking and Resets sections

@@ -55,7 +55,7 @@ The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer 
 Resets
 ------
 
-Each reset is active low, asserts asynchronously and must be held for its minimum length. The resets can be applied in any order and alone.
+Each reset is active low, asserts asynchronously and must be held for its minimum length. The resets can be applied in any order and alone. ``rst_core_n`` is also taken on clk_core edges for the logic that drives the source table's and the replica's ports and for the divider, so clk_core must run while it is low. The divided clocks stop from the third or fourth clk_core edge after it falls, and those ports are cleared one edge later, so a host write in flight to either memory takes effect at its own address or not at all, and every other word of both memories is kept.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ Each reset is active low, asserts asynchronously and must be held for its minimu
      - What it clears
    * - ``rst_core_n``
      - 32 clk_core cycles (400 ns)
-     - The clk_core, clk_div2 and clk_div4 logic, ``core_time`` (local time restarts from 0), the log pointers, counts and ages, the selection and the DPLL outputs. Host accesses end in ERROR while it is low, and the DPLL outputs keep their reset values until the first rising edge of ``div_sync`` that the block takes after the reset
+     - The clk_core, clk_div2 and clk_div4 logic, ``core_time`` (local time restarts from 0), the log pointers, counts and ages, the selection and the DPLL outputs. Host accesses end in ERROR while it is low and until 215.0 to 247.5 ns (100 MHz: 180.0 to 210.0 ns) after it rises, and the DPLL outputs keep their reset values until the first rising edge of ``div_sync`` that the block takes after the reset. The source table and the replica memory keep their words
    * - ``rst_rx_n``
      - 16 clk_rx cycles (521 ns)
      - The filters, the stamp synchronizer, the FIFO and the window being filled, which restarts unless its last word is written on or before the clk_div2 edge that takes the reset, the second or third after ``rst_rx_n`` falls

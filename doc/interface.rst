@@ -143,11 +143,11 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 f
    * - ``hclk``
      - 50 MHz fabric clock, asynchronous to ``clk_core``
    * - ``rst_core_n``
-     - Active low, asynchronous assertion; minimum 32 clk_core cycles
+     - Active low, asynchronous assertion, except for the port logic of the source table and the replica (cleared on the fourth or fifth clk_core edge after it falls) and the divided clocks (whose last edge comes on the third or fourth); minimum 32 clk_core cycles, with clk_core running
    * - ``rst_rx_n``
      - Active low, asynchronous assertion; minimum 16 clk_rx cycles
    * - ``rst_hclk_n``
-     - Active low, asynchronous assertion; minimum 16 hclk cycles
+     - Active low, asynchronous assertion, except for the slave's state and the bridges' requests, which are cleared on the first hclk edge after it falls; minimum 16 hclk cycles
 
 AHB-Lite slave
 --------------
@@ -392,9 +392,9 @@ Collisions and order
    * - AHB access while ``rst_core_n`` is low
      - Two-cycle ERROR, no effect, from a synchronized ready flag
    * - AHB access in flight when ``rst_core_n`` goes low
-     - The request is dropped and the transfer ends in ERROR, unless its acknowledge had already reached the hclk side, in which case it ends OKAY with the data read before the reset. A write may or may not have taken effect
+     - The request is dropped and the transfer ends in ERROR, unless its acknowledge had already reached the hclk side, in which case it ends OKAY with the data read before the reset. A write may or may not have taken effect. A write to the source table or the replica memory either takes effect at its own address or not at all, and every other word of both memories is kept (specification, section Resets)
    * - AHB access during ``rst_hclk_n``, or in the first cycle after it
-     - During: ``ahb_hreadyout`` low, ``ahb_hresp`` high. First cycle after: ERROR ends the transfer. A new address phase in that cycle is accepted normally. A write in flight when ``rst_hclk_n`` goes low may or may not take effect, because ``rst_hclk_n`` does not clear the bridge's held address and data, so the clk_div2 or clk_div4 side may still take the request
+     - During: ``ahb_hreadyout`` low, ``ahb_hresp`` high. First cycle after: ERROR ends the transfer. A new address phase in that cycle is accepted normally. A write in flight when ``rst_hclk_n`` goes low may or may not take effect, because ``rst_hclk_n`` does not clear the bridge's held address and data, so the clk_div2 or clk_div4 side may still take the request. If it does, the write goes to its own address with its own data
    * - A write of ``CTRL`` that changes ``RATE``, with no round running and no full window waiting
      - The window being filled is discarded and starts again with the next sample that the writer pops, at the new rate. Its local time is formed from its new first 256 samples
    * - A write of ``CTRL`` that changes ``RATE`` while a full window waits (the first window after a reset is often full before you write ``RATE``)

@@ -96,7 +96,7 @@ Local time counts clk_core cycles at either grade, so every time figure of the i
 
 Each window carries its rate. The window writer holds the rate with which it started the window being filled, and forms that window's local time with it. When ``RATE`` differs from the rate that the writer holds, the writer takes the new rate, discards a full window that waits (it is no longer full), and restarts the window being filled, as a reset of clk_rx does (see Windows). This happens in the clk_div2 cycle that begins at the clk_div4 edge at which ``CTRL`` takes the write. In that cycle ``WINDOW_FULL`` and the correlator's full flag already read 0, and the sample that the writer pops is dropped, so the new window starts with the sample popped in the next clk_div2 cycle. A round starts only with a full window of the current ``RATE``. The window that a round searches keeps its rate with its local time through every pass, and the timing unit converts each of its sources' positions with that rate, so no result mixes the constants of two rates. A round that has started always completes. Write ``RATE`` after ``rst_core_n`` and before you set ``RUN``. The interface specification gives the outcome of a write at any other time, in its section Collisions and order.
 
-With ``RATE`` at 0 the block behaves as release 3.0 at its ports and registers, except that a fit loads ``DRIFT`` 3 K + 1 clk_div4 cycles later (see Selection and holdover) and, from release 4.1, at two reset edges: a ``div_sync`` that is high when ``rst_core_n`` ends is not taken (see Clocking), and the clk_div2 side of ``rst_rx_n`` is asserted on clk_div2 edges (see Resets). Three internal changes make the 10 ns grade: the lanes clear their sums after the add, one cycle ahead of a pass's first chip (see Correlation); the fit adds in halves with its decodes in registers; and the window time centres its sum in a register of its own, one clk_div2 cycle before it loads ``window_time``. ``make equiv`` proves the changed units equal to release 3.0 with ``RATE`` held at 0: the register block, the AHB slave, the peak and timing units and the window register by register, the correlator by a sequential proof, and the fit by a miter of every ``DRIFT`` and steering load.
+With ``RATE`` at 0 the block behaves as release 3.0 at its ports and registers, except that a fit loads ``DRIFT`` 3 K + 1 clk_div4 cycles later (see Selection and holdover) and, from release 4.1, at two reset edges: a ``div_sync`` that is high when ``rst_core_n`` ends is not taken (see Clocking), and the clk_div2 side of ``rst_rx_n`` is asserted on clk_div2 edges (see Resets). From release 4.2 the logic at the source table's and the replica's ports, the divider and the ``div_sync`` stages take ``rst_core_n`` on clk_core edges, and the AHB slave's state and the bridges' requests take ``rst_hclk_n`` on hclk edges (see Resets), so the divided clocks start one clk_core edge later after ``rst_core_n`` and the ready flag rises one clk_core cycle later. Three internal changes make the 10 ns grade: the lanes clear their sums after the add, one cycle ahead of a pass's first chip (see Correlation); the fit adds in halves with its decodes in registers; and the window time centres its sum in a register of its own, one clk_div2 cycle before it loads ``window_time``. ``make equiv`` proves the changed units equal to release 3.0 with ``RATE`` held at 0: the register block, the AHB slave, the peak and timing units and the window register by register, the correlator by a sequential proof, and the fit by a miter of every ``DRIFT`` and steering load.
 
 Ingest
 ~~~~~~
@@ -383,7 +383,7 @@ Each divided clock is the output of an ``sdlclkp`` clock gate on the clk_core tr
 
 ``div_sync`` is sampled by clk_core in two register stages in the main tree, and only its rising edge counts. Let S be the clk_core edge that takes a rising edge, the first edge that samples ``div_sync`` high after a low sample on the edge before. The counter is loaded so that both divided clocks rise together on edge S + 5, and every second (clk_div2) or fourth (clk_div4) edge after it. A re-phase never shortens a period: a clk_div4 edge that would fall on S + 2 is suppressed, and a clk_div2 edge is never passed on two consecutive clk_core edges. So one period of clk_div2 is lengthened by at most one core cycle and one period of clk_div4 by at most three, and none is shortened. A ``div_sync`` that is already in phase (both clocks would rise on S + 5 anyway) changes nothing. ``phased`` is high from edge S + 2.
 
-``rst_core_n`` sets both sample stages high. Let R be the clk_core edge on which the clk_core reset synchronizer releases, which is the second rising edge after ``rst_core_n`` rises, or the third when ``rst_core_n`` rises within the setup and hold window of the first. The first sample is taken on edge R + 1 and only sets the level, so S is R + 2 or later. A ``div_sync`` that is high on edge R + 1 is not taken, whether it rose during the reset or during the release, and the block waits for its next rising edge. Until then ``phased`` stays 0, the DPLL outputs keep their reset values and the DPLL inputs are ignored, as after any ``rst_core_n`` without ``div_sync``. A ``div_sync`` that is low on edge R + 1 and rises later is taken on the first edge S that samples it high, and the divided clocks rise together on S + 5 as the table below gives.
+``rst_core_n`` sets both sample stages high. Let R be the clk_core edge on which the phase counter and the sample stages leave reset, which is the third rising edge after ``rst_core_n`` rises, or the fourth when ``rst_core_n`` rises within the setup and hold window of the first (see Resets). The first sample is taken on edge R + 1 and only sets the level, so S is R + 2 or later. A ``div_sync`` that is high on edge R + 1 is not taken, whether it rose during the reset or during the release, and the block waits for its next rising edge. Until then ``phased`` stays 0, the DPLL outputs keep their reset values and the DPLL inputs are ignored, as after any ``rst_core_n`` without ``div_sync``. A ``div_sync`` that is low on edge R + 1 and rises later is taken on the first edge S that samples it high, and the divided clocks rise together on S + 5 as the table below gives.
 
 The DPLL's divider is not reset with the block. It must phase on every rising edge of ``div_sync``. Its clk_div4 then rises on edge S + 5, where S is the first clk_core edge that samples ``div_sync`` high, and on every fourth edge after. Both dividers then rise on the same edges from the first rising edge that the block takes, after every sequence of ``div_sync`` and ``rst_core_n`` that the interface specification allows.
 
@@ -454,7 +454,7 @@ The gated design of release 3.0 was proved equal to the release 2.1 RTL register
 Resets
 ------
 
-Each domain has its own reset input, asserted asynchronously and released through a two-flop synchronizer in every domain that it clears. The one exception is the clk_div2 side of ``rst_rx_n``, which is asserted on clk_div2 edges too.
+Each domain has its own reset input, asserted asynchronously and released through a two-flop synchronizer in every domain that it clears. Some registers are cleared on clock edges instead, because they drive state that their reset leaves alone: the clk_div2 side of ``rst_rx_n``; under ``rst_core_n`` the logic that drives the ports of the source table and the replica memory, with the phase counter of the divided clocks and the sample stages of ``div_sync``; and under ``rst_hclk_n`` the AHB slave's state and the bridges' requests, which open the gates of the bridges' held registers.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -463,18 +463,22 @@ Each domain has its own reset input, asserted asynchronously and released throug
      - Clears
      - Minimum length
    * - ``rst_core_n``
-     - clk_core, clk_div2 and clk_div4 logic, ``core_time`` (which restarts from 0 when the reset ends), the phase counter (the divided clocks stop while it is low), the FIFO's clk_rx side through a synchronizer, the log pointers, counts and ages, the selection, the switch record and the DPLL outputs
+     - clk_core, clk_div2 and clk_div4 logic, ``core_time`` (which restarts from 0 when the reset ends), the FIFO's clk_rx side through a synchronizer, the log pointers, counts and ages, the selection, the switch record and the DPLL outputs, all at once. The phase counter (the divided clocks stop), the sample stages of ``div_sync`` and the logic of the source table's and the replica's ports on clk_core edges, as described below
      - 32 clk_core cycles (400 ns at 80 MHz, 320 ns at 100 MHz)
    * - ``rst_rx_n``
      - clk_rx logic (filters, the ``core_time`` synchronizer, FIFO write side), and the FIFO's clk_div2 side and the partly filled window through a synchronizer that asserts and releases on clk_div2 edges, so they are cleared on the second or third clk_div2 edge after ``rst_rx_n`` falls and never between edges. clk_div2 runs while ``rst_rx_n`` is low, and ``rst_core_n`` clears this synchronizer with the core domain
      - 16 clk_rx cycles (521 ns)
    * - ``rst_hclk_n``
-     - the AHB slave, the hclk side of both bridges and the count of core resets
+     - the AHB slave, the hclk side of both bridges and the count of core resets. The slave's state and the bridges' requests are cleared on the first hclk edge after it falls, the slave's outputs at once
      - 16 hclk cycles (320 ns)
 
-The lengths cover every handshake that a reset must clear. While ``rst_core_n`` is low the divided clocks are stopped, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
+The lengths cover every handshake that a reset must clear. The divided clocks have their last edge on the third or fourth clk_core edge after ``rst_core_n`` falls, and the hclk side sees the clk_div2 and clk_div4 domains as not ready within three hclk cycles (a synchronized ready flag). A bridge request in flight is then dropped and answered with ERROR. After ``rst_hclk_n`` alone, a new request is raised only when the target side's acknowledge, synchronized back, is low, so an access right after the reset can never take an old acknowledge (R9). The minimum ``rst_hclk_n`` length lets the clk_div4 side see the dropped request and lower its acknowledge in that time.
 
-After ``rst_core_n`` rises, the clk_core reset synchronizer takes the release in one to two clk_core cycles, the first clk_div4 edge follows four clk_core cycles later, the clk_div4 reset synchronizer takes two clk_div4 edges, and the bridge's ready flag sets on the third. The hclk synchronizer then sees it in two to three hclk cycles. So the flag is seen high in hclk between 13 clk_core cycles plus 2 hclk cycles and 14 clk_core cycles plus 3 hclk cycles after the release, and each ``div_sync`` re-phase in that time adds up to three clk_core cycles.
+The source table and the replica memory keep their words through ``rst_core_n``, so the registers that drive their select, write enable and address must not change near an edge of their clock (clk_div4 for the table, clk_div2 for the replica). These are the table's fetch, lookup and held host-access registers, the replica's held host request, the correlator's replica read request, and on each bridge's target side the request, the busy flag and the request's synchronizer. They take a reset of their own, made from ``rst_core_n`` taken through a two-flop synchronizer on clk_core. On the clk_core edge after the synchronizer takes the reset, which is the third after ``rst_core_n`` falls, or the fourth when it falls within the setup and hold window of the first, the phase counter and the sample stages of ``div_sync`` are cleared, so the last divided edge comes on that edge at the latest. On the next edge a register clears the ports' logic, while both divided clocks are stopped. The rest of the core domains are in reset from the fall of ``rst_core_n`` on. In between, a host request that a bridge has already synchronized can still start, and an access that has started or is held can still finish, always at its own address with its own data, because the bridges' target registers load only on clock edges. A finished access can be repeated once with the same address and data. Every other request behind the ports is in reset and starts nothing. A write in flight therefore either takes effect at its own address or not at all, and every other word of the table and the replica is kept. The phase counter is cleared on clk_core edges alone, so that no divided pulse is cut at its gate or shortened. The table's address of a timing lookup and the replica's address of a chip read keep the reset of their domains, since they only ever address reads.
+
+When ``rst_core_n`` rises, the clk_core logic leaves reset on the second rising edge after it, or the third when it rises within the setup and hold window of the first. The correlator's replica read request, the phase counter and the sample stages of ``div_sync`` follow one edge later, on edge R as Clocking defines it. The ports' logic on clk_div2 and clk_div4 leaves reset on the same divided edge as the rest of its domain, through synchronizers of its own. The phase counter counts from edge R + 1 on, so the first divided edges come on R + 2 (clk_div2) and R + 4 (both clocks).
+
+After ``rst_core_n`` rises, the clk_core reset synchronizer takes the release in one to two clk_core cycles, the first clk_div4 edge follows five clk_core cycles later, the clk_div4 reset synchronizer takes two clk_div4 edges, and the bridge's ready flag sets on the third. The hclk synchronizer then sees it in two to three hclk cycles. So the flag is seen high in hclk between 14 clk_core cycles plus 2 hclk cycles and 15 clk_core cycles plus 3 hclk cycles after the release, and each ``div_sync`` re-phase in that time adds up to three clk_core cycles.
 
 .. list-table:: Ready flag after ``rst_core_n`` rises, hclk at 50 MHz, no ``div_sync`` re-phase
    :header-rows: 1
@@ -483,11 +487,11 @@ After ``rst_core_n`` rises, the clk_core reset synchronizer takes the release in
      - Seen high in hclk
      - An access is answered
    * - 80 MHz
-     - 202.5 to 235.0 ns after the release
-     - with ERROR if the slave samples its address phase before 202.5 ns, and normally (OKAY) if at 235.0 ns or later
+     - 215.0 to 247.5 ns after the release
+     - with ERROR if the slave samples its address phase before 215.0 ns, and normally (OKAY) if at 247.5 ns or later
    * - 100 MHz
-     - 170.0 to 200.0 ns after the release
-     - with ERROR before 170.0 ns, and normally at 200.0 ns or later
+     - 180.0 to 210.0 ns after the release
+     - with ERROR before 180.0 ns, and normally at 210.0 ns or later
 
 The table holds for the registers, the source table and the log, which lie behind the clk_div4 bridge. The replica lies behind the clk_div2 bridge, whose flag sets about six clk_core cycles earlier, so an access to it at the later bound is answered normally too.
 
@@ -821,6 +825,8 @@ Release 3.0 takes the 2.1 RTL into ``rtl/`` at commit ``dc39b10``, proved equal 
 Release 4.0 adds the rate field, the lanes' clear after the add, the pipelined fit and the window time's centred sum (see Speed grades). The 4.0 RTL froze at commit ``36e7444``, with the locked bench, the gating bench and the grade bench passing, mutants at 90% and 90% and coverage at 99.5% of lines and 98.8% of branches in the 80 MHz configuration's functional checks, and the changed units proved equal to release 3.0 at ``RATE`` 0 (``make equiv``). A later change needs a reason from a report, a review or a failing test.
 
 Release 4.1 changes the 4.0 RTL at two reset edges of the clock crossings, each for a fault that a new bench run shows on release 4.0 (design review R10 and R13): the two sample stages of ``div_sync`` reset high, and the clk_div2 synchronizer of ``rst_rx_n`` takes the reset as data, so that it asserts on clk_div2 edges. The change is commit ``10a4edb``.
+
+Release 4.2 changes the 4.1 RTL so that no reset clears, between clock edges, a register that drives a port of the source table or the replica memory, which keep their words through the resets (design review R14 and P1 to P5). ``rst_core_n`` is also taken through a synchronizer on clk_core, which clears the divider and the ``div_sync`` stages on clk_core edges and the ports' logic one edge later from a register, and ``rst_hclk_n`` clears the AHB slave's state and the bridges' requests on hclk edges. The changes are commits ``f8de26e`` and ``364c80d``.
 
 Release 2.1
 -----------
