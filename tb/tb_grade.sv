@@ -1171,9 +1171,9 @@ module tb_grade;
 
   // Ready flag after rst_core_n at 100 MHz. An access whose address phase the slave samples before the
   // earliest time ends in ERROR, and one at the latest time or later is answered normally.
-  localparam real READY_EARLIEST_NS = 170.0;
-  localparam real READY_LATEST_NS = 200.0;
-  localparam real RELEASE_LEAD [2] = '{0.001, 9.999};
+  localparam real READY_EARLIEST_NS = 180.0;
+  localparam real READY_LATEST_NS = 210.0;
+  localparam real RELEASE_LEAD [2] = '{10.001, 19.999};
   localparam logic [12:0] REPLICA_WORD = REPLICA_BASE + 13'(128 * 15 + 4 * 7);
 
   // Each reset alone with an access in the first hclk cycle after it, then rst_core_n with an access at
@@ -1252,8 +1252,8 @@ module tb_grade;
     end
     note($sformatf("rst_core_n falling: accesses at hclk edges 1 to 5 ended%s (E ERROR, O OKAY)", sweep));
 
-    // rst_core_n: a read at each hclk edge after it rises, from releases 1 ps before an hclk edge and
-    // 1 ps after the middle of an hclk cycle, so that the edges fall at 200.001 and 169.999 ns
+    // rst_core_n: a read at each hclk edge after it rises, from releases 1 ps before the middle of an
+    // hclk cycle and 1 ps after an hclk edge, so that the edges fall at 210.001 and 179.999 ns
     foreach (RELEASE_LEAD[phase]) begin
       sweep = "";
       for (int k = 1; k <= SWEEP_EDGES; k++) begin

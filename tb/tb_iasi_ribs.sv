@@ -298,7 +298,7 @@ module tb_iasi_ribs;
   // ------------------------------------------------------------------
   // Reset history
 
-  localparam int MAX_RESETS = 64;
+  localparam int MAX_RESETS = 1024;
   realtime core_assert_ns [MAX_RESETS];
   realtime core_release_ns [MAX_RESETS];
   int      core_resets = 0;
@@ -668,6 +668,10 @@ module tb_iasi_ribs;
   int     sync_release_edges = 0;
   bit     sync_force = 1'b0;
 
+  // The block's divider leaves reset on the third clk_core edge after rst_core_n rises (R), and the
+  // fourth (R + 1) takes the first sample of div_sync
+  localparam int SYNC_FIRST_SAMPLE = 4;
+
   // The DPLL's own divider, which rst_core_n does not reset. It takes every rising edge of div_sync
   // on the first clk_core edge that samples it high and follows the same phase table.
   int     dpll_phase = 0;
@@ -710,8 +714,8 @@ module tb_iasi_ribs;
     end
 
     // Rising edge of div_sync sampled at this edge
-    // The block's two sample stages hold 1 through rst_core_n and until its synchronizer releases on
-    // the second edge, so the third edge only takes the level. A div_sync that is high then is no
+    // The block's two sample stages hold 1 through rst_core_n and until they leave reset with the
+    // phase counter on edge R, so edge R + 1 only takes the level. A div_sync that is high then is no
     // rising edge, and the dividers stay unknown until the next one.
     if (!rst_core_n) begin
       div_known = 1'b0;
@@ -719,7 +723,7 @@ module tb_iasi_ribs;
       phased_cycle = -1;
       sync_release_edges = 0;
     end else begin
-      if (sync_release_edges < 3)
+      if (sync_release_edges < SYNC_FIRST_SAMPLE)
         sync_release_edges++;
       if (div_sync && !sync_sampled) begin
         sync_edge = core_cycle;
@@ -729,7 +733,7 @@ module tb_iasi_ribs;
           sync_phase_count[div_phase]++;
       end
     end
-    sync_sampled = !rst_core_n || sync_release_edges < 3 || div_sync;
+    sync_sampled = !rst_core_n || sync_release_edges < SYNC_FIRST_SAMPLE || div_sync;
 
     // Step the DPLL's divider, which samples div_sync whatever the block's reset does
     if (dpll_known && dpll_phase == 3 && !(dpll_sync_active && core_cycle == dpll_sync_edge + 2))
@@ -4207,6 +4211,597 @@ module tb_iasi_ribs;
       stop_rounds();
   endtask
 
+  // ------------------------------------------------------------------
+  // rst_core_n across a host write to the source table or the replica
+
+  // Sweeps: SRC_THRESHOLD of sources 3 and 0 and a word of an unused replica with no round running,
+  // then the same table word and replica word during rounds
+  localparam int SWEEP_TABLE = 0;
+  localparam int SWEEP_SOURCE = 1;
+  localparam int SWEEP_REPLICA = 2;
+  localparam int SWEEP_ROUND_TABLE = 3;
+  localparam int SWEEP_ROUND_REPLICA = 4;
+  localparam int PORT_SWEEPS = 5;
+  localparam int PORT_CYCLES = 64;
+
+  int  port_tries [PORT_SWEEPS];
+  int  port_taken [PORT_SWEEPS];
+  int  port_okay [PORT_SWEEPS];
+  int  port_unplaced [PORT_SWEEPS];
+  int  port_cycle_hits [PORT_SWEEPS][PORT_CYCLES];
+  int  port_writes = 0;
+  real ready_earliest_ns;
+  real ready_latest_ns;
+  real ready_error_last [2];
+  real ready_okay_first [2];
+  int  ready_early_reads = 0;
+  int  ready_late_reads [2] = '{0, 0};
+
+  function automatic string port_sweep_name(int sweep);
+    case (sweep)
+      SWEEP_TABLE: return "table, source 3 threshold, no round";
+      SWEEP_SOURCE: return "table, source 0 threshold, no round";
+      SWEEP_REPLICA: return "replica, no round";
+      SWEEP_ROUND_TABLE: return "table during a round";
+      default: return "replica during a round";
+    endcase
+  endfunction
+
+  function automatic logic [12:0] port_address(int memory, int word);
+    return memory == 0 ? SRCTAB_BASE + 13'(4 * word) : REPLICA_BASE + 13'(4 * word);
+  endfunction
+
+  function automatic logic [31:0] port_shadow(int memory, int word);
+    return memory == 0 ? table_value[word] : replica_value[word];
+  endfunction
+
+  // A value of this write's own. A table word keeps its threshold field, so the rounds find the same
+  // sources, and the write is told apart by the bits that have no function.
+  function automatic logic [31:0] port_value(int memory, logic [31:0] old_value);
+    logic [31:0] value;
+    port_writes++;
+    if (memory == 0)
+      value = {14'(port_writes) ^ 14'h2A5D, old_value[17:0]};
+    else
+      value = {16'(port_writes) ^ 16'hC35A, 16'(port_writes)};
+    if (value == old_value)
+      value[31] = ~value[31];
+    return value;
+  endfunction
+
+  function automatic void port_settle(int memory, int word, logic [31:0] value);
+    if (memory == 0) begin
+      table_old[word] = value;
+      table_value[word] = value;
+      table_known[word] = 1'b1;
+      table_change[word] = core_cycle;
+    end else begin
+      replica_value[word] = value;
+      replica_known[word] = 1'b1;
+    end
+  endfunction
+
+  // clk_div4 and clk_div2 edges of the divider model after one time, up to and including another.
+  // The divider must have run unchanged since before the first time.
+  function automatic void divided_edges(longint from_ps, longint to_ps, output int div4, output int div2);
+    div4 = 0;
+    div2 = 0;
+    for (longint i = div4_total - 1; i >= 0 && i > div4_total - 256; i--) begin
+      longint edge_ps;
+      edge_ps = div4_ps[i % DIV4_RING];
+      if (edge_ps > from_ps && edge_ps <= to_ps) begin
+        div4++;
+        div2++;
+      end
+      if (edge_ps + 2 * core_whole_ps > from_ps && edge_ps + 2 * core_whole_ps <= to_ps)
+        div2++;
+      if (edge_ps + 2 * core_whole_ps <= from_ps)
+        break;
+    end
+  endfunction
+
+  // Longest of four writes to a word with no reset, from the address phase to the end of the transfer
+  task automatic port_transfer_ns(int memory, int word, output real longest);
+    logic [12:0] addr;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    int slot;
+    addr = port_address(memory, word);
+    longest = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      value = port_value(memory, port_shadow(memory, word));
+      ahb_access(1'b1, addr, value, 3'd2, error, rdata, slot);
+      if (error)
+        fail($sformatf("write at %04h with no reset ended in ERROR", addr));
+      else
+        port_settle(memory, word, value);
+      if (slot_done_ns[slot] - slot_accept_ns[slot] > longest)
+        longest = slot_done_ns[slot] - slot_accept_ns[slot];
+      repeat (3 + i) @(posedge hclk);
+    end
+  endtask
+
+  // Read a word until the slave answers normally. The first read is placed on the last hclk edge
+  // before the ready flag's earliest time, or on the first edge at its latest time or after. A table
+  // read sampled before the earliest time must end in ERROR, and a read of either memory sampled at
+  // the latest time or later must be answered normally.
+  task automatic port_ready(int memory, logic [12:0] addr, bit late, longint release_ps, output logic [31:0] value);
+    longint period;
+    longint bound_ps;
+    longint edge_ps;
+    longint push_ps;
+    bit error;
+    int slot;
+    int reads;
+    period = longint'(hclk_period * 1000.0);
+    bound_ps = release_ps + longint'((late ? ready_latest_ns : ready_earliest_ns) * 1000.0);
+    edge_ps = hclk_edge_ps;
+    while (edge_ps + period < bound_ps)
+      edge_ps += period;
+    if (late && edge_ps < bound_ps)
+      edge_ps += period;
+
+    // Queue the first read in the cycle before the one that presents it
+    push_ps = edge_ps - period - period / 2;
+    if (push_ps > now_ps())
+      #(real'(push_ps - now_ps()) / 1000.0);
+    reads = 0;
+    do begin
+      real seen_ns;
+      ahb_access(1'b0, addr, 32'd0, 3'd2, error, value, slot);
+      seen_ns = real'(slot_accept_ps[slot] - release_ps) / 1000.0;
+      if (reads == 0) begin
+        if (slot_accept_ps[slot] != edge_ps)
+          fail($sformatf("read at %04h meant for %0.3f ns after rst_core_n rose was sampled at %0.3f ns",
+                         addr, real'(edge_ps - release_ps) / 1000.0, seen_ns));
+        else if (late)
+          ready_late_reads[memory]++;
+        else
+          ready_early_reads++;
+      end
+      reads++;
+      if (error) begin
+        if (seen_ns > ready_error_last[memory])
+          ready_error_last[memory] = seen_ns;
+        if (seen_ns >= ready_latest_ns)
+          fail($sformatf("read at %04h sampled %0.3f ns after rst_core_n rose ended in ERROR, the ready flag's latest is %0.1f ns",
+                         addr, seen_ns, ready_latest_ns));
+      end else begin
+        if (seen_ns < ready_okay_first[memory])
+          ready_okay_first[memory] = seen_ns;
+        if (memory == 0 && seen_ns < ready_earliest_ns)
+          fail($sformatf("read at %04h sampled %0.3f ns after rst_core_n rose ended with OKAY, before the ready flag's earliest %0.1f ns",
+                         addr, seen_ns, ready_earliest_ns));
+      end
+    end while (error && reads < 64);
+    if (error) begin
+      fail($sformatf("reads at %04h still end in ERROR %0d reads after rst_core_n", addr, reads));
+      finish_run();
+    end
+  endtask
+
+  // One try: a write to a word of the table (memory 0) or the replica (1), and rst_core_n at its
+  // minimum length. The reset falls a fraction of a clk_core period after a rising edge, at the first
+  // such time after the write's address phase and then cycles periods later. The word must then hold
+  // its old or its new value, the new one if the write ended with OKAY. Index is the clk_div4 (table)
+  // or clk_div2 (replica) cycle after the address phase in which the reset fell, or -1 while the
+  // divider phase is unknown.
+  task automatic port_try(int sweep, int memory, int word, int cycles, real fraction,
+                          output int index, output bit taken, output bit okay, output longint accept_cycle, output longint fall_cycle);
+    logic [12:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    longint accept_ps;
+    longint edge_ps;
+    longint fall_ps;
+    longint release_ps;
+    bit error;
+    bit known;
+    int slot;
+    int div4;
+    int div2;
+    addr = port_address(memory, word);
+    old_value = port_shadow(memory, word);
+    new_value = port_value(memory, old_value);
+
+    // Delay the write by 0 to 4 hclk cycles in turn, so that its address phase meets clk_div4 at each
+    // phase that hclk takes against it
+    repeat (port_writes % 5) @(posedge hclk);
+    ahb_start(1'b1, addr, new_value, 3'd2, slot);
+
+    // Place the fall at its phase of clk_core, first after the address phase and then cycles later
+    wait (slot_accepted[slot]);
+    accept_ps = now_ps();
+    accept_cycle = core_cycle;
+    known = div_known;
+    edge_ps = core_edge_ps;
+    while (edge_ps + core_whole_ps <= accept_ps)
+      edge_ps += core_whole_ps;
+    fall_ps = edge_ps + longint'(fraction * real'(core_whole_ps));
+    if (fall_ps <= accept_ps)
+      fall_ps += core_whole_ps;
+    fall_ps += cycles * core_whole_ps;
+    #(real'(fall_ps - now_ps()) / 1000.0);
+    fall_cycle = core_cycle;
+    core_reset_assert();
+    divided_edges(accept_ps, fall_ps, div4, div2);
+    index = known ? (memory == 0 ? div4 : div2) : -1;
+    #(32 * core_period);
+    core_reset_release();
+    release_ps = now_ps();
+    ahb_wait(slot, 1'b1, addr, 3'd2, error, value);
+    okay = !error;
+
+    // Read the word back once the slave answers again
+    port_ready(memory, addr, memory == 1 || port_writes % 2 == 0, release_ps, value);
+    taken = value == new_value;
+    if (!taken && value != old_value)
+      fail($sformatf("%s: word %0d read %08h after rst_core_n, neither its old value %08h nor the new %08h",
+                     port_sweep_name(sweep), word, value, old_value, new_value));
+    else if (okay && !taken)
+      fail($sformatf("%s: the write of %08h to word %0d ended with OKAY, but the word kept %08h",
+                     port_sweep_name(sweep), new_value, word, old_value));
+    port_settle(memory, word, value);
+    port_tries[sweep]++;
+    if (taken)
+      port_taken[sweep]++;
+    if (okay)
+      port_okay[sweep]++;
+    if (index >= 0 && index < PORT_CYCLES)
+      port_cycle_hits[sweep][index]++;
+    else
+      port_unplaced[sweep]++;
+
+    // Phase the dividers again, so that the model knows the next write's divided edges. The DPLL
+    // outputs then show holdover.
+    pulse_div_sync(0, 1);
+    repeat (8) @(posedge clk_core);
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after rst_core_n");
+  endtask
+
+  // Sweep the fall over every clk_core cycle of a write's transfer, four times in each cycle. The four
+  // places move by a twentieth of a period from one cycle to the next, so that each clk_div4 cycle
+  // sees sixteen places and each clk_div2 cycle eight.
+  task automatic port_sweep(int sweep, int memory, int word, int cycles);
+    for (int k = 0; k < cycles; k++) begin
+      int low;
+      int high;
+      int taken_count;
+      int okay_count;
+      low = PORT_CYCLES;
+      high = -1;
+      taken_count = 0;
+      okay_count = 0;
+      for (int j = 0; j < 4; j++) begin
+        int index;
+        bit taken;
+        bit okay;
+        longint accept_cycle;
+        longint fall_cycle;
+        port_try(sweep, memory, word, k, (real'(j) + 0.1 + 0.2 * real'(k % 4)) / 4.0, index, taken, okay, accept_cycle, fall_cycle);
+        if (index < low)
+          low = index;
+        if (index > high)
+          high = index;
+        taken_count += taken;
+        okay_count += okay;
+      end
+      note($sformatf("%s: rst_core_n %0d clk_core cycles after the address phase, %s cycles %0d to %0d, %0d of 4 writes took effect, %0d ended OKAY",
+                     port_sweep_name(sweep), k, memory == 0 ? "clk_div4" : "clk_div2", low, high, taken_count, okay_count));
+    end
+  endtask
+
+  // A try during a round. The table write is aimed at the timing unit's lookup of the source after the
+  // first one found, which comes while the table fetches the parameters of the source after that. The
+  // replica write goes in during the first search, while the correlator reads replica words.
+  task automatic port_round_try(int memory, int word, int cycles, real fraction);
+    int r;
+    int first;
+    int index;
+    bit taken;
+    bit okay;
+    longint due;
+    longint accept_cycle;
+    longint fall_cycle;
+    start_rounds(ctrl_setup);
+    wait (rounds_in_generation > 0);
+    r = rounds - 1;
+    probe_pause(1'b1);
+    if (memory == 0) begin
+      first = -1;
+      for (int s = 13; s >= 0; s--) begin
+        if (round_found[r][s])
+          first = s;
+      end
+      if (first < 0) begin
+        fail($sformatf("round %0d: the model finds no source to place the table write on", r));
+        finish_run();
+      end
+      while (event_history_cycle[first].size() == 0)
+        @(posedge clk_core);
+      due = event_history_cycle[first][0] + search_cycles - LOOKUP_LEAD;
+      while (core_cycle < due + 3 - WRITE_LATENCY)
+        @(posedge clk_core);
+      port_try(SWEEP_ROUND_TABLE, 0, word, cycles, fraction, index, taken, okay, accept_cycle, fall_cycle);
+      note($sformatf("%s: lookup of source %0d due at core cycle %0d, write accepted at %0d, request at about %0d, rst_core_n at %0d (clk_div4 cycle %0d), write %s%s",
+                     port_sweep_name(SWEEP_ROUND_TABLE), first + 1, due, accept_cycle, accept_cycle + ACCEPT_TO_REQUEST, fall_cycle, index,
+                     taken ? "took effect" : "did not take effect", okay ? ", OKAY" : ""));
+    end else begin
+      repeat (800) @(posedge clk_core);
+      port_try(SWEEP_ROUND_REPLICA, 1, word, cycles, fraction, index, taken, okay, accept_cycle, fall_cycle);
+      note($sformatf("%s: write accepted at core cycle %0d, %0d cycles into round %0d, rst_core_n at %0d (clk_div2 cycle %0d), write %s%s",
+                     port_sweep_name(SWEEP_ROUND_REPLICA), accept_cycle, accept_cycle - round_high[r], r, fall_cycle, index,
+                     taken ? "took effect" : "did not take effect", okay ? ", OKAY" : ""));
+    end
+    probe_pause(1'b0);
+  endtask
+
+  // rst_hclk_n alone across a write: tries, writes that took effect and writes that ended OKAY, for
+  // the table (0) and the replica (1)
+  int hclk_port_tries [2] = '{0, 0};
+  int hclk_port_taken [2] = '{0, 0};
+  int hclk_port_okay [2] = '{0, 0};
+  int hclk_port_starts = 0;
+
+  // One try: a write to a word of the table (memory 0) or the replica (1), and rst_hclk_n alone at
+  // its minimum length, falling a number of hclk periods and a fraction of one after the edge that
+  // drives the write's address phase. The word must then hold its old or its new value, the new one
+  // if the write ended with OKAY, and the other word, read last before the write, must keep its value.
+  task automatic hclk_port_try(int memory, int word, int other, int cycles, real fraction, output bit taken, output bit okay);
+    logic [12:0] addr;
+    logic [12:0] other_addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    longint seen;
+    longint drive_ps;
+    longint fall_ps;
+    bit error;
+    int slot;
+    addr = port_address(memory, word);
+    other_addr = port_address(memory, other);
+    old_value = port_shadow(memory, word);
+    new_value = port_value(memory, old_value);
+
+    // Start on each of the five hclk edges that follow a clk_div4 edge in turn, so that the write
+    // meets the divided clocks at each phase that hclk takes against them
+    seen = div4_total;
+    wait (div4_total > seen);
+    @(posedge hclk);
+    repeat (hclk_port_starts % 5) @(posedge hclk);
+    hclk_port_starts++;
+    ahb_start(1'b1, addr, new_value, 3'd2, slot);
+    wait (address_valid && address_phase.id % SLOTS == slot);
+    drive_ps = now_ps();
+
+    // Hold rst_hclk_n for its minimum length, from the same place in the hclk cycle to the same place
+    fall_ps = drive_ps + longint'((real'(cycles) + fraction) * hclk_period * 1000.0);
+    #(real'(fall_ps - now_ps()) / 1000.0);
+    hclk_reset_assert();
+    #(16 * hclk_period);
+    hclk_reset_release();
+    ahb_wait(slot, 1'b1, addr, 3'd2, error, value);
+    okay = !error;
+
+    // Read the other word first, where a write that took the earlier transfer's address would land,
+    // then the written word
+    ahb_access(1'b0, other_addr, 32'd0, 3'd2, error, value, slot);
+    if (!error && value != port_shadow(memory, other))
+      fail($sformatf("rst_hclk_n %0.1f hclk cycles into a write of %s word %0d: word %0d changed to %08h from %08h",
+                     real'(cycles) + fraction, memory == 0 ? "table" : "replica", word, other, value, port_shadow(memory, other)));
+    ahb_access(1'b0, addr, 32'd0, 3'd2, error, value, slot);
+    if (error) begin
+      fail($sformatf("read of %04h after rst_hclk_n ended in ERROR", addr));
+      value = old_value;
+    end
+    taken = value == new_value;
+    if (!taken && value != old_value)
+      fail($sformatf("rst_hclk_n %0.1f hclk cycles into a write of %08h to %s word %0d: it reads %08h, neither its old value %08h nor the new one",
+                     real'(cycles) + fraction, new_value, memory == 0 ? "table" : "replica", word, value, old_value));
+    else if (okay && !taken)
+      fail($sformatf("rst_hclk_n %0.1f hclk cycles into a write to %s word %0d: the write ended with OKAY, but the word kept %08h",
+                     real'(cycles) + fraction, memory == 0 ? "table" : "replica", word, old_value));
+    port_settle(memory, word, value);
+    hclk_port_tries[memory]++;
+    if (taken)
+      hclk_port_taken[memory]++;
+    if (okay)
+      hclk_port_okay[memory]++;
+  endtask
+
+  // Sweep the fall from the address phase to the cycle after the write ends, five times in each hclk
+  // cycle, alternating between two words. The places keep clear of both hclk edges, where the bench
+  // samples the response, and of the bus's drive 1 ns after the rising edge.
+  task automatic hclk_port_sweep(int memory, int words [2], int cycles);
+    string name;
+    name = memory == 0 ? "table" : "replica";
+    if (!div_known)
+      pulse_div_sync(0, 1);
+    for (int k = 0; k <= cycles; k++) begin
+      int taken_count;
+      int okay_count;
+      taken_count = 0;
+      okay_count = 0;
+      for (int j = 0; j < 5; j++) begin
+        bit taken;
+        bit okay;
+        int i;
+        i = 5 * k + j;
+        hclk_port_try(memory, words[i % 2], words[(i + 1) % 2], k, 0.07 + 0.2 * real'((j + 2 * k) % 5), taken, okay);
+        taken_count += taken;
+        okay_count += okay;
+      end
+      note($sformatf("%s: rst_hclk_n %0d hclk cycles after the address phase was driven, %0d of 5 writes took effect, %0d ended OKAY",
+                     name, k, taken_count, okay_count));
+    end
+    note($sformatf("%s: %0d rst_hclk_n resets, %0d writes took effect (%0d of them ended OKAY) and %0d did not",
+                   name, hclk_port_tries[memory], hclk_port_taken[memory], hclk_port_okay[memory], hclk_port_tries[memory] - hclk_port_taken[memory]));
+    if (hclk_port_taken[memory] == 0 || hclk_port_taken[memory] == hclk_port_tries[memory] || hclk_port_okay[memory] == 0)
+      fail($sformatf("%s: the rst_hclk_n sweep missed either end of the write", name));
+  endtask
+
+  // rst_core_n at its minimum length across host writes to the source table and the replica, with the
+  // fall swept over each write's transfer, first with no round running and then during rounds. The
+  // setup writes every word of both memories, and the run reads them all back at the end.
+  task automatic test_core_reset_ports();
+    int table_word;
+    int source_word;
+    int replica_word;
+    int unused;
+    int table_cycles;
+    int replica_cycles;
+    int table_needed;
+    int replica_needed;
+    int kept;
+    int sweep_words;
+    real table_ns;
+    real replica_ns;
+    int table_round_cycles [4] = '{8, 16, 24, 32};
+    int replica_round_cycles [3] = '{3, 7, 11};
+    int hclk_table_words [2];
+    int hclk_replica_words [2];
+    bring_up(1'b1);
+    for (int i = 0; i < PORT_SWEEPS; i++) begin
+      port_tries[i] = 0;
+      port_taken[i] = 0;
+      port_okay[i] = 0;
+      port_unplaced[i] = 0;
+      for (int c = 0; c < PORT_CYCLES; c++)
+        port_cycle_hits[i][c] = 0;
+    end
+    ready_error_last = '{-1.0, -1.0};
+    ready_okay_first = '{1.0e9, 1.0e9};
+    ready_earliest_ns = 14.0 * core_period + 2.0 * hclk_period;
+    ready_latest_ns = 15.0 * core_period + 3.0 * hclk_period;
+
+    // Words to write, and their transfers with no reset
+    table_word = 16 * 3 + 1;
+    source_word = 16 * 0 + 1;
+    unused = -1;
+    for (int r = 15; r >= 0; r--) begin
+      if (!replica_used[r] && unused < 0)
+        unused = r;
+    end
+    replica_word = 32 * unused + 13;
+    port_transfer_ns(0, table_word, table_ns);
+    port_transfer_ns(1, replica_word, replica_ns);
+    table_cycles = int'($ceil(table_ns / core_period)) + 1;
+    replica_cycles = int'($ceil(replica_ns / core_period)) + 1;
+    table_needed = int'($floor(table_ns / (4.0 * core_period)));
+    replica_needed = int'($floor(replica_ns / (2.0 * core_period)));
+    note($sformatf("table word %0d takes %0.1f ns to write and replica word %0d %0.1f ns, so the sweeps cover %0d and %0d clk_core cycles",
+                   table_word, table_ns, replica_word, replica_ns, table_cycles, replica_cycles));
+    note($sformatf("ready flag after rst_core_n rises: seen between %0.1f and %0.1f ns", ready_earliest_ns, ready_latest_ns));
+
+    // No round running
+    port_sweep(SWEEP_TABLE, 0, table_word, table_cycles);
+    port_sweep(SWEEP_SOURCE, 0, source_word, table_cycles);
+    port_sweep(SWEEP_REPLICA, 1, replica_word, replica_cycles);
+
+    // During rounds, aimed at the lookup and the fetch, and at the correlator's replica reads
+    foreach (table_round_cycles[i])
+      port_round_try(0, table_word, table_round_cycles[i], (real'(i) + 0.3) / 4.0);
+    foreach (replica_round_cycles[i])
+      port_round_try(1, replica_word, replica_round_cycles[i], (real'(i) + 0.6) / 3.0);
+    poll_enable = 1'b0;
+
+    // rst_hclk_n alone across writes to spare table words of two sources and to two words of the
+    // unused replica, with no round running
+    wait (ahb_queue.size() == 0 && !data_ours);
+    hclk_table_words = '{16 * 6 + 9, 16 * 9 + 6};
+    hclk_replica_words = '{32 * unused + 2, 32 * unused + 29};
+    port_transfer_ns(0, hclk_table_words[0], table_ns);
+    port_transfer_ns(1, hclk_replica_words[0], replica_ns);
+    note($sformatf("rst_hclk_n sweeps: table words %0d and %0d take %0.1f ns to write and replica words %0d and %0d %0.1f ns",
+                   hclk_table_words[0], hclk_table_words[1], table_ns, hclk_replica_words[0], hclk_replica_words[1], replica_ns));
+    hclk_port_sweep(0, hclk_table_words, int'($ceil(table_ns / hclk_period)) + 1);
+    hclk_port_sweep(1, hclk_replica_words, int'($ceil(replica_ns / hclk_period)) + 1);
+
+    // Outcomes and the divided cycles that the falls reached
+    for (int i = 0; i < PORT_SWEEPS; i++) begin
+      int low;
+      int high;
+      int needed;
+      int first_cycle;
+      int last_cycle;
+      low = 1 << 30;
+      high = 0;
+      first_cycle = -1;
+      last_cycle = -1;
+      needed = i == SWEEP_REPLICA ? replica_needed : table_needed;
+      for (int c = 0; c < PORT_CYCLES; c++) begin
+        if (port_cycle_hits[i][c] == 0)
+          continue;
+        if (first_cycle < 0)
+          first_cycle = c;
+        last_cycle = c;
+        if (port_cycle_hits[i][c] < low)
+          low = port_cycle_hits[i][c];
+        if (port_cycle_hits[i][c] > high)
+          high = port_cycle_hits[i][c];
+      end
+      note($sformatf("%s: %0d resets, %0d writes took effect (%0d of them ended OKAY) and %0d did not, the falls reached %s cycles %0d to %0d after the address phase, %0d to %0d times each",
+                     port_sweep_name(i), port_tries[i], port_taken[i], port_okay[i], port_tries[i] - port_taken[i],
+                     i == SWEEP_REPLICA || i == SWEEP_ROUND_REPLICA ? "clk_div2" : "clk_div4", first_cycle, last_cycle, low, high));
+      if (port_unplaced[i] > 0)
+        fail($sformatf("%s: %0d resets fell where the divider model had no phase", port_sweep_name(i), port_unplaced[i]));
+      if (i < SWEEP_ROUND_TABLE) begin
+        for (int c = 1; c <= needed; c++) begin
+          if (port_cycle_hits[i][c] == 0)
+            fail($sformatf("%s: no reset fell in %s cycle %0d after the address phase", port_sweep_name(i),
+                           i == SWEEP_REPLICA ? "clk_div2" : "clk_div4", c));
+        end
+        if (port_taken[i] == 0 || port_taken[i] == port_tries[i])
+          fail($sformatf("%s: the sweep missed either end of the write", port_sweep_name(i)));
+      end
+    end
+    note($sformatf("ready flag: %0d table reads placed on the last hclk edge before %0.1f ns, and %0d table and %0d replica reads on the first edge from %0.1f ns",
+                   ready_early_reads, ready_earliest_ns, ready_late_reads[0], ready_late_reads[1], ready_latest_ns));
+    note($sformatf("ready flag: table reads ended in ERROR up to %0.3f ns after the release and OKAY from %0.3f ns, replica reads %s and OKAY from %0.3f ns",
+                   ready_error_last[0], ready_okay_first[0],
+                   ready_error_last[1] < 0.0 ? "never in ERROR" : $sformatf("in ERROR up to %0.3f ns", ready_error_last[1]), ready_okay_first[1]));
+    if (ready_early_reads == 0 || ready_late_reads[0] == 0 || ready_late_reads[1] == 0)
+      fail("no read was placed on one of the ready flag's bounds");
+
+    // Every word of both memories: the swept words hold the value read after their last reset
+    kept = 0;
+    sweep_words = 0;
+    for (int batch = 0; batch < 12; batch++) begin
+      int slots [$];
+      logic [12:0] addrs [$];
+      for (int i = 0; i < 64; i++) begin
+        int slot;
+        addrs.push_back(batch < 4 ? SRCTAB_BASE + 13'(4 * (64 * batch + i)) : REPLICA_BASE + 13'(4 * (64 * (batch - 4) + i)));
+        ahb_start(1'b0, addrs[i], 32'd0, 3'd2, slot);
+        slots.push_back(slot);
+      end
+      foreach (addrs[i]) begin
+        bit error;
+        logic [31:0] value;
+        logic [31:0] expected;
+        int word;
+        int memory;
+        memory = batch < 4 ? 0 : 1;
+        word = batch < 4 ? 64 * batch + i : 64 * (batch - 4) + i;
+        ahb_wait(slots[i], 1'b0, addrs[i], 3'd2, error, value);
+        expected = port_shadow(memory, word);
+        if (error)
+          fail($sformatf("read-back at %04h ended in ERROR", addrs[i]));
+        else if (value != expected)
+          fail($sformatf("read-back: %s word %0d reads %08h, expected %08h", memory == 0 ? "table" : "replica", word, value, expected));
+        else if ((memory == 0 && (word == table_word || word == source_word || word == hclk_table_words[0] || word == hclk_table_words[1])) ||
+                 (memory == 1 && (word == replica_word || word == hclk_replica_words[0] || word == hclk_replica_words[1])))
+          sweep_words++;
+        else
+          kept++;
+      end
+    end
+    note($sformatf("read-back: %0d of %0d table and replica words hold their setup values, and %0d swept words the value read after their last reset",
+                   kept, 256 + 512 - 7, sweep_words));
+  endtask
+
   // rst_hclk_n over each cycle of a transfer, with accesses during and just after
   task automatic test_hclk_reset();
     int length;
@@ -4637,39 +5232,57 @@ module tb_iasi_ribs;
   endtask
 
   // ------------------------------------------------------------------
-  // div_sync held across the release of rst_core_n
+  // div_sync around the release of rst_core_n
+
+  // Cycles for which a held div_sync stays high after it rises. The ready flag comes up to 247.5 ns
+  // after the release and a read takes about 260 ns more, so the hold runs past several reads.
+  localparam int SYNC_HELD_CYCLES = 100;
 
   int held_answers = 0;
+  int late_answers = 0;
 
-  // Read STATUS and DPLL_STATUS until a cycle, taking each read that the slave answers
-  task automatic read_unphased(int number, longint until_cycle, longint fall_cycle);
+  // Read STATUS and DPLL_STATUS until a cycle, and check each read that the slave answers against
+  // the divider model. Returns the PHASED bit of the last STATUS read, or -1 if none was answered.
+  task automatic read_after_release(string what, longint until_cycle, longint fall_cycle, output int answers, output int phased);
+    answers = 0;
+    phased = -1;
     while (core_cycle < until_cycle) begin
       bit error;
       logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] mask;
       int slot;
       ahb_access(1'b0, REG_STATUS, 32'd0, 3'd2, error, value, slot);
       if (!error && !slot_hit[slot]) begin
-        if ((value & ~(32'd1 << ST_WINDOW_FULL)) != STATUS_RESET)
-          fail($sformatf("release %0d: STATUS %08h after rst_core_n with div_sync held, expected %08h", number, value, STATUS_RESET));
+        expected = STATUS_RESET | (phased_cycle >= 0 ? 32'd1 << ST_PHASED : 32'd0);
+        mask = ~(32'd1 << ST_WINDOW_FULL);
+        if (phased_cycle >= 0 && slot_accept_cycle[slot] <= phased_cycle)
+          mask[ST_PHASED] = 1'b0;
+        if ((value & mask) != (expected & mask))
+          fail($sformatf("%s: STATUS %08h, expected %08h", what, value, expected));
+        phased = value[ST_PHASED];
         if (slot_done_cycle[slot] <= fall_cycle)
-          held_answers++;
+          answers++;
       end
       ahb_access(1'b0, REG_DPLL_STATUS, 32'd0, 3'd2, error, value, slot);
       if (!error && !slot_hit[slot]) begin
-        if (value != 32'd0)
-          fail($sformatf("release %0d: DPLL_STATUS %08h after rst_core_n with div_sync held, expected 0", number, value));
+        check_known_read(REG_DPLL_STATUS, value, slot_accept_cycle[slot], slot_done_cycle[slot], what);
         if (slot_done_cycle[slot] <= fall_cycle)
-          held_answers++;
+          answers++;
       end
     end
   endtask
 
-  // Raise div_sync rise cycles into a reset of 45 clk_core cycles and drop it 60 cycles later, at
+  // Raise div_sync rise cycles into a reset of 45 clk_core cycles and hold it past the release, at
   // the block and the DPLL alike. The DPLL phases on it, and the block must not.
   task automatic held_sync_release(int number, int rise);
     longint rise_cycle;
     longint release_cycle;
     int away;
+    int answers;
+    int phased;
+    string what;
+    what = $sformatf("release %0d with div_sync held", number);
     @(posedge clk_core);
     #(1.0 + 0.001 * $urandom_range(10000));
     core_reset_assert();
@@ -4682,33 +5295,85 @@ module tb_iasi_ribs;
     core_reset_release();
     release_cycle = core_cycle;
     if (dpll_sync_edge != rise_cycle + 1)
-      fail($sformatf("release %0d: the DPLL divider model took div_sync at cycle %0d, expected %0d", number, dpll_sync_edge, rise_cycle + 1));
+      fail($sformatf("%s: the DPLL divider model took div_sync at cycle %0d, expected %0d", what, dpll_sync_edge, rise_cycle + 1));
 
-    // Show where a block that took the held level on the third edge after the release would run
-    away = int'((release_cycle + 3 - dpll_sync_edge) % 4);
+    // Show where a block that took the held level at its first sample after the release would run
+    away = int'((release_cycle + SYNC_FIRST_SAMPLE - dpll_sync_edge) % 4);
     note($sformatf("release %0d: div_sync rose %0d cycles into rst_core_n; taken at the release, it would put clk_div4 %0d clk_core edges off the DPLL's",
                    number, rise, away));
 
     // Read while it is held and after it falls
     fork
       begin
-        wait (core_cycle >= rise_cycle + 60);
+        wait (core_cycle >= rise_cycle + SYNC_HELD_CYCLES);
         sync_force = 1'b0;
       end
-      read_unphased(number, rise_cycle + 140, rise_cycle + 60);
+      read_after_release(what, rise_cycle + SYNC_HELD_CYCLES + 80, rise_cycle + SYNC_HELD_CYCLES, answers, phased);
     join
+    held_answers += answers;
     repeat (200) @(posedge clk_core);
-    expect_read(REG_STATUS, STATUS_RESET, $sformatf("release %0d, after the held div_sync fell", number));
+    expect_read(REG_STATUS, STATUS_RESET, $sformatf("%s, after it fell", what));
     repeat (3)
-      read_known(REG_DPLL_STATUS, $sformatf("release %0d, after the held div_sync fell", number));
+      read_known(REG_DPLL_STATUS, $sformatf("%s, after it fell", what));
     if (dpll_now() !== 37'd0)
-      fail($sformatf("release %0d: DPLL outputs left their reset values before the next div_sync", number));
+      fail($sformatf("%s: DPLL outputs left their reset values before the next div_sync", what));
   endtask
 
-  // The block steers, then six releases of rst_core_n with div_sync held high across them while
-  // the DPLL keeps running, then a real div_sync and a round that steers again
+  // A reset of 45 clk_core cycles with div_sync low, then div_sync first high on edge first_edge
+  // after the release and high for width edges. The divider model decides whether the block takes
+  // it, and the block's STATUS, DPLL_STATUS and DPLL outputs must agree.
+  task automatic late_sync_release(int number, int first_edge, int width);
+    longint release_cycle;
+    longint fall_cycle;
+    int answers;
+    int phased;
+    string what;
+    what = $sformatf("release %0d, div_sync first high on edge R%s", number,
+                     first_edge == SYNC_FIRST_SAMPLE - 1 ? "" : $sformatf(" + %0d", first_edge - SYNC_FIRST_SAMPLE + 1));
+    @(posedge clk_core);
+    #(0.1 * core_period + 0.0008 * core_period * $urandom_range(1000));
+    core_reset_assert();
+    repeat (45) @(posedge clk_core);
+    #(0.1 * core_period + 0.0008 * core_period * $urandom_range(1000));
+    core_reset_release();
+    release_cycle = core_cycle;
+
+    // Raise it just after edge first_edge - 1 and drop it just after its last high edge
+    fall_cycle = release_cycle + first_edge + width - 1;
+    wait (core_cycle >= release_cycle + first_edge - 1);
+    #0.5;
+    sync_force = 1'b1;
+    fork
+      begin
+        wait (core_cycle >= fall_cycle);
+        #0.5;
+        sync_force = 1'b0;
+      end
+      read_after_release(what, fall_cycle + 80, fall_cycle, answers, phased);
+    join
+    late_answers += answers;
+    repeat (200) @(posedge clk_core);
+
+    // The DPLL outputs move to holdover after a taken edge and stay at zero otherwise
+    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, what);
+    if (phased_cycle >= 0 && (!div_known || !dpll_known || last_div4_edge != dpll_div4_edge))
+      fail($sformatf("%s: the block's divider and the DPLL's differ", what));
+    read_after_release(what, core_cycle + 1, -1, answers, phased);
+    if (phased < 0)
+      fail($sformatf("%s: no STATUS read was answered", what));
+    repeat (3)
+      read_known(REG_DPLL_STATUS, what);
+    note($sformatf("%s, high for %0d clk_core edge%s: PHASED reads %0d, and the divider model %s", what, width, width == 1 ? "" : "s",
+                   phased, phased_cycle >= 0 ? "took it" : "did not take it"));
+  endtask
+
+  // The block steers, then six releases of rst_core_n with div_sync held high across them and six
+  // with div_sync rising on the edges around the block's first sample, while the DPLL keeps
+  // running, then a real div_sync and a round that steers again
   task automatic test_div_sync_release();
-    int rises [6] = '{20, 21, 22, 23, 26, 28};
+    int rises [6] = '{21, 22, 23, 24, 27, 29};
+    int late_edges [6] = '{5, 4, 6, 3, 5, 4};
+    int late_widths [6] = '{1, 1, 3, 2, 60, 60};
     int first;
     bring_up(1'b0);
     dpll_inputs_strict = 1'b1;
@@ -4725,14 +5390,22 @@ module tb_iasi_ribs;
     for (int i = 0; i < 6; i++)
       held_sync_release(i + 1, rises[i]);
     note($sformatf("%0d reads answered with OKAY while div_sync was held after a release", held_answers));
+    if (held_answers == 0)
+      fail("no read was answered while div_sync was held after a release");
+
+    // Releases with div_sync rising on edges R to R + 3. The block must not take it on R + 1, and
+    // must take it on R + 2, so a divider model one edge off fails here.
+    for (int i = 0; i < 6; i++)
+      late_sync_release(7 + i, late_edges[i], late_widths[i]);
+    note($sformatf("%0d reads answered with OKAY while a late div_sync was high", late_answers));
 
     // A real rising edge phases the block with the DPLL
     pulse_div_sync($urandom_range(3), 1);
     repeat (200) @(posedge clk_core);
-    dpll_checkpoint(37'd0, dpll_expected(), phased_cycle, "div_sync after the held ones");
+    dpll_checkpoint(dpll_checked_value, dpll_expected(), phased_cycle, "div_sync after the releases");
     if (!div_known || !dpll_known || last_div4_edge != dpll_div4_edge)
       fail("the block's divider and the DPLL's differ after div_sync");
-    expect_read(REG_STATUS, STATUS_RESET | (32'd1 << ST_PHASED), "div_sync after the held ones");
+    expect_read(REG_STATUS, STATUS_RESET | (32'd1 << ST_PHASED), "div_sync after the releases");
     repeat (10)
       read_known(REG_DPLL_STATUS, "after div_sync");
 
@@ -5494,6 +6167,7 @@ module tb_iasi_ribs;
       "st15_logged": watchdog_us = 3000.0;
       "st15_core_reset": watchdog_us = 3500.0;
       "core_reset", "rx_reset", "ahb": watchdog_us = 2600.0;
+      "core_reset_ports": watchdog_us = 6000.0;
       default: watchdog_us = 2200.0;
     endcase
     case (test_name)
@@ -5518,6 +6192,7 @@ module tb_iasi_ribs;
       "div_sync": test_div_sync();
       "div_sync_release": test_div_sync_release();
       "rx_reset_last_write": test_rx_reset_last_write();
+      "core_reset_ports": test_core_reset_ports();
       "ahb": test_ahb();
       "case": test_case(2);
       "drift": test_drift();
