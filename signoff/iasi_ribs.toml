@@ -8,7 +8,7 @@ design = "design.json"
 top = "tb_iasi_ribs"
 files = ["tb/ribs_bench_pkg.sv", "tb/tb_iasi_ribs.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=st15_challenger", "+test=st15_alternate", "+test=lost_challenger", "+test=st15_all", "+test=st15_logged", "+test=st15_lookup_write", "+test=st15_core_reset", "+test=div_sync_release", "+test=rx_reset_last_write"]
+plusargs = ["+test=st15_challenger", "+test=st15_alternate", "+test=lost_challenger", "+test=st15_all", "+test=st15_logged", "+test=st15_lookup_write", "+test=st15_core_reset", "+test=div_sync_release", "+test=rx_reset_last_write", "+test=core_reset_ports"]
 
 # Checks that the register clock gates need, in a bench of their own beside the locked one: an
 # access in the first cycle after each reset, a round started right after rst_core_n, the
@@ -49,6 +49,15 @@ says = "not just after a clk_div4 edge of the block's divider"
 patch = "tests/faults/rx_reset_edge.patch"
 command = "make bench-rx_reset_last_write SIM_BENCH_DIR=build/rx_reset_edge || { grep -h fill_clear_on_edge build/rx_reset_edge/rx_reset_last_write/run.log; exit 1; }"
 says = "fill_clear_on_edge"
+
+# Release 4.1's memory ports put back: the logic that drives the source table's and the replica's
+# select, write enable and address cleared with its domain, and the divider and the div_sync
+# stages with clk_core, so rst_core_n clears them between clock edges, which the clock
+# generator's assertion sees in the run that sweeps rst_core_n across host writes to both memories
+[[fault]]
+patch = "tests/faults/core_reset_ports.patch"
+command = "make bench-core_reset_ports SIM_BENCH_DIR=build/core_reset_ports || { grep -h port_clear_off_divided_edge build/core_reset_ports/core_reset_ports/run.log; exit 1; }"
+says = "port_clear_off_divided_edge"
 
 # Functional and scan-shift modes
 [[mode]]

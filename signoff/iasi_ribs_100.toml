@@ -32,7 +32,7 @@ plusargs = ["+test=workload +period_ns=12.5", "+test=sw_ring +period_ns=12.5", "
 top = "tb_iasi_ribs"
 files = ["tb/ribs_bench_pkg.sv", "tb/tb_iasi_ribs.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=st15_challenger +period_ns=12.5", "+test=st15_alternate +period_ns=12.5", "+test=lost_challenger +period_ns=12.5", "+test=st15_all +period_ns=12.5", "+test=st15_logged +period_ns=12.5", "+test=st15_lookup_write +period_ns=12.5", "+test=st15_core_reset +period_ns=12.5", "+test=div_sync_release +period_ns=12.5", "+test=rx_reset_last_write +period_ns=12.5"]
+plusargs = ["+test=st15_challenger +period_ns=12.5", "+test=st15_alternate +period_ns=12.5", "+test=lost_challenger +period_ns=12.5", "+test=st15_all +period_ns=12.5", "+test=st15_logged +period_ns=12.5", "+test=st15_lookup_write +period_ns=12.5", "+test=st15_core_reset +period_ns=12.5", "+test=div_sync_release +period_ns=12.5", "+test=rx_reset_last_write +period_ns=12.5", "+test=core_reset_ports +period_ns=12.5"]
 
 # The gating bench, which runs at its own period
 [[extra_bench]]

@@ -40,8 +40,10 @@ module corr_checks #(
       always_comb assert (lanes_same[i]);
     end
 
+    // The divider is cleared on clk_core edges alone, so in the first cycle its phase flags may
+    // hold any value, and its own invariant holds from the second cycle on.
     for (genvar i = 0; i < 6; i++) begin : control_check
-      always_comb assert (control[i]);
+      always_comb assert (!started || control[i]);
     end
 
     for (genvar i = 0; i < 8; i++) begin : cleared_check
