@@ -76,7 +76,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - After ``rst_core_n`` alone the dividers restart out of phase with the DPLL's until the next ``div_sync``, so the DPLL port budgets do not hold.
      - minor
      - DPLL outputs keep their reset values and inputs are ignored until the first rising edge of ``div_sync`` taken after the reset. A ``div_sync`` that is already high when the reset ends is not taken, because the DPLL's divider, which is not reset with the block, phased on it before.
-     - Bench runs ``core_reset``, ``div_sync`` and ``div_sync_release``, the last with ``div_sync`` rising during ``rst_core_n`` and held past the release and checked against a DPLL divider that is not reset
+     - Bench runs ``core_reset``, ``div_sync`` and ``div_sync_release``, the last with ``div_sync`` rising during ``rst_core_n`` and held past the release, and first high on each edge from R to R + 3, checked against a DPLL divider that is not reset
    * - R14
      - The source table and the replica keep their words through ``rst_core_n``, but the registers that form their select, write enable and address, and the divider, are cleared at once. A clear just after a divided edge has passed the gate reaches the port inside the macro's setup and hold window (the edge arrives about 3.3 ns later), so a host write can land at a fetch or lookup address or a mixture, and a clear of the divider near a clk_core edge can cut a divided pulse.
      - serious
