@@ -3,14 +3,14 @@ Iasi-RIBS integration notes
 
 Iasi-RIBS is delivered as a hardened sky130hd block with its GDS, LEF, Liberty timing models at the slow, typical and fast corners, the routed netlist, SPEF and the constraints of both modes. This document tells you what the chip around it must provide. The ports and registers are specified in the interface specification (``doc/interface.rst``).
 
-Release 4.1 is a new layout from synthesis with the footprint, pins and straps of releases 2.0 to 4.0, so a chip floorplan made for any of them takes it unchanged. It is signed off at two speed grades, ``clk_core`` at 80 MHz and at 100 MHz (see Speed grades below), and has ``RATE`` in ``CTRL``, which a 100 MHz chip must set. Release 4.1 differs from 4.0 only at two reset edges: a ``div_sync`` that is already high when ``rst_core_n`` ends is not taken (see Clocks), and the clk_div2 side of ``rst_rx_n`` is asserted on clk_div2 edges. At ``RATE`` 0 its ports, registers and timing at the ports are otherwise those of release 3.0, except that a holdover fit loads ``DRIFT`` 3 K + 1 clk_div4 cycles later (specification, section Selection and holdover). Release 3.0 clocked the registers that load under an enable through clock gates, and release 2.1 set the selection rules: a source whose stratum is 15 is never qualified, and holdover is entered when the selected source has not been qualified and no candidate taken for ``HYST`` rounds in a row.
+Release 4.2 is a new layout from synthesis with the footprint, pins and straps of releases 2.0 to 4.1, so a chip floorplan made for any of them takes it unchanged. It is signed off at two speed grades, ``clk_core`` at 80 MHz and at 100 MHz (see Speed grades below), and has ``RATE`` in ``CTRL``, which a 100 MHz chip must set. Release 4.1 differs from 4.0 only at two reset edges: a ``div_sync`` that is already high when ``rst_core_n`` ends is not taken (see Clocks), and the clk_div2 side of ``rst_rx_n`` is asserted on clk_div2 edges. Release 4.2 differs from 4.1 only in its reset sequences: the logic at the source table's and the replica's ports, the divider and the ``div_sync`` stages take ``rst_core_n`` on clk_core edges, and the AHB slave's state and the bridges' requests take ``rst_hclk_n`` on hclk edges, so the divided clocks start one clk_core edge later after ``rst_core_n`` and the ready flag rises one clk_core cycle later (see Resets). At ``RATE`` 0 its ports, registers and timing at the ports are otherwise those of release 3.0, except that a holdover fit loads ``DRIFT`` 3 K + 1 clk_div4 cycles later (specification, section Selection and holdover). Release 3.0 clocked the registers that load under an enable through clock gates, and release 2.1 set the selection rules: a source whose stratum is 15 is never qualified, and holdover is entered when the selected source has not been qualified and no candidate taken for ``HYST`` rounds in a row.
 
 Footprint
 ---------
 
 Release 2.0 changes the footprint of releases 1.1 and 1.2 in one way: the central channel is 27.60 um wider, so the die is 2,011.58 x 1,498.72 um (3,014,795 um2) in place of 1,983.98 x 1,498.72 um. The west column, its pins and the pins of the south edge stay where they were. The east column, every pin of the east edge and the straps over the east column move 27.60 um east, with their order, spacing, layers and shapes kept, and the horizontal met5 straps and supply pins grow by that width. The widening is one pitch of the met4 strap pair, so every strap keeps its net. A chip floorplan made for release 1.1 or 1.2 must therefore move the block's east neighbour, or the routes to the east pins, by 27.60 um.
 
-The widening follows from area. With the switch record and the spare cells the netlist starts at 48.27% of release 1.1's outline, over the 48% limit, and three recovery attempts missed it (run record "Area recovery to the frozen outline"). At the wider outline it starts at 46.70%. The locked sign-off limits hold this outline from release 2.1 on. With the register clock gates of release 3.0 the netlist starts at 44.56% of it, and with synthesis at 10 ns in release 4.1 at 45.09%, still within 46% plus or minus 2 points, so the footprint stays. The floorplan check compares the outline, every pin shape, the macro places and the straps with the table of release 1.1's footprint moved so, and fails on any difference (run record "Frozen footprint").
+The widening follows from area. With the switch record and the spare cells the netlist starts at 48.27% of release 1.1's outline, over the 48% limit, and three recovery attempts missed it (run record "Area recovery to the frozen outline"). At the wider outline it starts at 46.70%. The locked sign-off limits hold this outline from release 2.1 on. With the register clock gates of release 3.0 the netlist starts at 44.56% of it, with synthesis at 10 ns in release 4.1 at 45.09%, and in release 4.2 at 45.19%, still within 46% plus or minus 2 points, so the footprint stays. The floorplan check compares the outline, every pin shape, the macro places and the straps with the table of release 1.1's footprint moved so, and fails on any difference (run record "Frozen footprint").
 
 Speed grades
 ------------
@@ -48,7 +48,7 @@ Drive ``clk_core`` at 80 MHz or 100 MHz (the speed grade) from the DPLL-steered 
 
 The block divides ``clk_core`` by two and by four itself. The DPLL's divider, which the block's reset does not reach, must phase on every rising edge of ``div_sync``. When clk_core edge S is the first to sample ``div_sync`` high, its clk_div4 must rise on edge S + 5 and on every fourth edge after, as the block's does. After ``rst_core_n`` the block does not take a ``div_sync`` that is already high when the reset ends. It keeps the DPLL outputs at their reset values and ignores the DPLL inputs until the next rising edge, so the two dividers agree whenever the port is in use (specification, section Clocking). Space the rising edges as the interface specification's port table requires. Route ``div_sync`` so that it reaches the block and the DPLL in the same clk_core cycle. The DPLL ports of the block are timed against the block's own ``clk_div4``, so the DPLL must sample and drive them on its own divided clock of the same phase.
 
-The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 4.1 (run record "Release 4.1 sign-off run") it reaches them in 3.120 to 3.374 ns at ss (mean 3.238 ns), and the divided clocks reach their sinks in at most 3.454 ns, divider and register clock gates included. At ff the same tree reads 1.151 to 1.265 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
+The clk_core tree inside the block must reach every register and SRAM clock pin in 3.0 to 3.5 ns at ss, the window that matches the neighbours' 3.2 ns trees for the single-cycle paths on ``evt_*`` and ``div_sync``. In release 4.2 (run record "Release 4.2 sign-off run") it reaches them in 3.133 to 3.386 ns at ss (mean 3.226 ns), and the divided clocks reach their sinks in at most 3.469 ns, divider and register clock gates included. At ff the same tree reads 1.158 to 1.293 ns, because a buffer tree at ff keeps only about 0.37 of its ss delay and no cell of the kit keeps more than 0.44. The window is missed at ff, so your tree must match the block's own insertion at each corner, not the 3.2 ns aim. The timing models give that insertion at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``), and the hand-off record checks it against flat timing of the same layout.
 
 The DPLL ports are timed on ``clk_div4`` inside the block, but the models refer their arcs to the ``clk_core`` pin, the divider's source, with the divider gate and the clk_div4 tree in the arc. If you time them against ``clk_core``, give them a multicycle of four clk_core periods (setup 4, hold 3), as the DPLL samples and drives them on its own clk_div4 of the same phase.
 
@@ -139,7 +139,7 @@ Tie ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift, se
 Power
 -----
 
-The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The block takes 72.0 mW at the sustained workload at tt at 80 MHz (release 4.1, with the SRAMs at their fixed 2.5 and 1.5 mW), and about 87.6 mW at 100 MHz, an estimate, since the SRAMs count at their 80 MHz figures there and take about a quarter more. The static IR drop of 0.019% (0.34 mV) at the 80 MHz power was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.96 mm strap, which was not computed here, and must budget it in its own IR analysis.
+The block's supply pins are its met5 straps, VPWR and VGND, which run east to west over the whole core (1.6 um wide, 27.2 um pitch). Signals inside the block use met1 to met4 only, and no chip signal may cross the block on met5. The block takes 72.6 mW at the sustained workload at tt at 80 MHz (release 4.2, with the SRAMs at their fixed 2.5 and 1.5 mW), and about 88.5 mW at 100 MHz, an estimate, since the SRAMs count at their 80 MHz figures there and take about a quarter more. The static IR drop of 0.020% (0.36 mV) at the 80 MHz power was computed with every met5 strap held at its supply over its whole length, the block's pins as sign-off feeds them. That figure holds only if the chip feeds each strap along its length, with a bump or a chip strap over it at short spacing; a chip that feeds the straps only at their ends on the east and west edges adds the drop along each 1.96 mm strap, which was not computed here, and must budget it in its own IR analysis.
 
 Views
 -----
@@ -251,12 +251,12 @@ Route only the nets that the change touches, with every other net held, on the l
 
 Give the spare check the cells that the change uses as a file of names (``make check_spares SPARE_USED=FILE``; release 2.1's ECO writes its own). The check then holds each used gate to its place and master, with every input off its tie and a loaded output, and still holds a used flop to its leaf, reset and chain. The settings of the spare stage stay unchanged, so the layout that the change starts from still rebuilds as it was.
 
-Release 2.1 used ``nand0``, ``nand1``, ``o21ai`` and ``inv0`` of ``spare_07`` for the qualification and ``inv1`` of ``spare_06`` for the holdover rule. Release 3.0 takes those rules into the RTL and places the clusters again, so every spare cell of its layout is tied, each spare flop on an ungated leaf of its tree, and releases 4.0 and 4.1 place them again in the same way.
+Release 2.1 used ``nand0``, ``nand1``, ``o21ai`` and ``inv0`` of ``spare_07`` for the qualification and ``inv1`` of ``spare_06`` for the holdover rule. Release 3.0 takes those rules into the RTL and places the clusters again, so every spare cell of its layout is tied, each spare flop on an ungated leaf of its tree, and releases 4.0 to 4.2 place them again in the same way.
 
 Clusters
 ~~~~~~~~
 
-The table below is generated from the release 4.1 layout (``make spare_table``). It gives each cluster's place and cells and the clock tree and scan chain of each of its flops.
+The table below is generated from the release 4.2 layout (``make spare_table``). It gives each cluster's place and cells and the clock tree and scan chain of each of its flops.
 
 .. include:: spare_clusters.rst
 

@@ -51,3 +51,4 @@ lanes_restart_select,global placement,0.508,0.000,0.278,n/a,n/a,n/a
 lanes_restart_clear,GDS,1.232,0.000,0.028,n/a,0,594810
 release_4_0,GDS,1.232,0.000,0.028,0,0,594814
 release_4_1,GDS,0.734,0.000,0.064,0,0,589193
+release_4_2,GDS,0.844,0.000,0.073,0,0,595062
